@@ -1,0 +1,536 @@
+Interface and behaviour
+=======================
+
+The block ``jtr_top`` takes four receive paths of the 2x2 dual-polarized modem
+at two samples per symbol and returns four equalized symbol streams, aligned in
+time and framed, to the LDPC decoder. This note specifies everything that is
+seen at the ports and registers. The reference model (``model/jtr_model.py``)
+implements it bit for bit, and the testbench checks the RTL against it.
+
+We count time in edges of ``clk``. "Edge e" is the rising edge at which a
+register captures; a sample that the testbench drives before edge e and that the
+input register takes at edge e is "captured at edge e".
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Description
+   * - ``clk``
+     - Core clock, 7.518 ns (133.0 MHz). The only clock input.
+   * - ``aclk_en``
+     - AXI clock enable from the chip's clock controller, high in every second
+       cycle. The block gates ``clk`` with it to make ``aclk`` (15.036 ns),
+       whose rising edges are the ``clk`` edges at which ``aclk_en`` was high
+       in the preceding cycle.
+   * - ``rst_n``
+     - Core reset, active low, asynchronous assertion.
+   * - ``s_axi_aresetn``
+     - AXI and configuration reset, active low.
+   * - ``test_mode``
+     - High in scan test. It holds both resets inactive inside the block.
+
+The AXI slave runs on ``aclk``. Everything else runs on ``clk``. The two clocks
+are edge-aligned, so every path between them is timed as a single ``clk`` cycle
+and no synchronizer is used between them.
+
+**Core reset alone.** While ``rst_n`` is low the datapath is held in reset:
+west samples are dropped, every ``str*_valid`` and ``str*_frame`` is low, and
+all loop state is cleared. Registers and the AXI port keep working, and writes
+made during the core reset are kept. When ``rst_n`` is first sampled high at
+edge e, the core restarts and the first west sample accepted is the one captured
+at edge e+3 (if ``RUN`` is set).
+
+**AXI reset alone.** ``s_axi_aresetn`` resets the AXI slave at once and, through
+a two-stage synchronizer, every register of the block (including the
+partitions' configuration) at one ``clk`` edge. The default ``RUN`` is 0, so the
+core is flushed as long as ``RUN`` stays clear. The AXI channels accept nothing
+(``AWREADY``, ``WREADY`` and ``ARREADY`` low) while ``s_axi_aresetn`` is low
+and until the registers have left reset, which is at most 4 ``aclk`` cycles
+after ``s_axi_aresetn`` is sampled high. A request presented in the first cycle
+after that is accepted and completes normally.
+
+**Restart.** The core restarts (a synchronous flush of one cycle or longer,
+followed by a fresh start) on any of these:
+
+- the end of a core reset,
+- ``CTRL.RUN`` written from 0 to 1 (while ``RUN`` is 0 the core is held flushed),
+- any write of a history offset (``PATH_OFFSET``) or a deskew (``DESKEW``),
+  whether the value changes or not.
+
+A restart clears the lead counters, the history and delay-line fill counts, the
+window, the phase accumulators, the phase trackers and loop integrators, the
+equalizer and detector history and the frame count. It keeps all registers. The
+first west sample accepted after a register-triggered restart is the one
+captured at edge w+3, where w is the edge at which the register is written in the
+``clk`` domain; the testbench should hold the west valids low around a restart
+that it wants to align exactly.
+
+After a restart no output is built from data from before it: a symbol is
+produced only once the window holds samples written since the restart, and the
+east valids stay low until the delay lines hold only symbols written since.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``, ``aclk_en``
+     - in
+     - 1
+     - Clock, core reset, AXI clock enable
+   * - ``ant0_iq`` .. ``ant3_iq``
+     - in
+     - 24
+     - West samples of antenna k: I in bits 23:12, Q in 11:0, two's complement
+   * - ``ant0_valid`` .. ``ant3_valid``
+     - in
+     - 1
+     - Sample of antenna k present in this cycle
+   * - ``str0_soft`` .. ``str3_soft``
+     - out
+     - 20
+     - Soft symbol of stream k: I in bits 19:10, Q in 9:0, two's complement
+   * - ``str0_dec`` .. ``str3_dec``
+     - out
+     - 8
+     - Decision of stream k: I level index in bits 7:4, Q level index in 3:0
+   * - ``str0_valid`` .. ``str3_valid``
+     - out
+     - 1
+     - East word valid (all four are equal)
+   * - ``str0_frame`` .. ``str3_frame``
+     - out
+     - 1
+     - First symbol of a frame (all four are equal, only with valid)
+   * - ``s_axi_aresetn``
+     - in
+     - 1
+     - AXI reset
+   * - ``s_axi_awaddr``, ``s_axi_araddr``
+     - in
+     - 12
+     - Byte address; bits 1:0 are ignored
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_wvalid``, ``s_axi_wready``
+     - in/out
+     - 1
+     - Write address and data handshakes
+   * - ``s_axi_wdata``, ``s_axi_wstrb``
+     - in
+     - 32, 4
+     - Write data; ``WSTRB`` is ignored and every write sets the whole register
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp``
+     - out/in/out
+     - 1, 1, 2
+     - Write response, always OKAY
+   * - ``s_axi_arvalid``, ``s_axi_arready``
+     - in/out
+     - 1
+     - Read address handshake
+   * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata``, ``s_axi_rresp``
+     - out/in/out/out
+     - 1, 1, 32, 2
+     - Read data, response always OKAY
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - Scan shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - in/out
+     - 8
+     - Scan chains; ``scan_out`` is low in the RTL and driven by the chains after scan insertion
+
+West interface
+--------------
+
+Each antenna delivers at most one sample a cycle, with its own valid. The
+antennas carry the same sample instants, so sample number n of every antenna
+belongs to one instant. The block numbers each antenna's samples from 0 at the
+restart and uses sample n only once all four antennas have delivered it. A gap on
+one antenna therefore delays all four paths and never slips one against the
+others.
+
+The source must keep these rules:
+
+- The sample rate is never below two samples per transmitted symbol. The block
+  can drop a symbol slot to follow a slower transmitter (see the phase tracker),
+  never add one.
+- No antenna leads the slowest one by more than ``254 - PATH_OFFSET`` samples
+  (the room in its history buffer). A sample beyond that room is not written, its
+  buffer word keeps an older sample, and ``STATUS.OVERRUN`` of that path is set.
+  Later samples go to their own addresses, so the fault is confined to one
+  sample.
+
+A cycle in which the four valids differ sets ``STATUS.SKEW`` of every path. This
+is for information, since the alignment above handles it.
+
+**Lead counters.** Every path keeps a lead counter ``L[a]`` for each antenna,
+8 bits, saturating at 255, cleared at a restart. In a cycle with registered
+valids ``v[a]``, let ``t[a] = L[a] + v[a]``. The cycle is an *advance* when
+every ``t[a]`` is at least 1, and then ``L[a] = t[a] - 1``, otherwise
+``L[a] = t[a]``. The number of advances since the restart is ``m``, the count
+of samples that every antenna has delivered.
+
+**History buffer.** Path k writes its own antenna's sample number ``w`` (the
+count of its own valids before this one) at address ``w mod 256`` in the cycle
+after it is captured, when ``w - m <= 254 - PATH_OFFSET``. At every advance it
+reads address ``(m - 1 - PATH_OFFSET) mod 256`` before incrementing ``m``, so
+the read sample has index ``r = m - 1 - PATH_OFFSET`` (with ``m`` before the
+increment). A read with ``r < 0`` is made but its data is discarded. The write
+and the read never meet on one address in one cycle.
+
+East interface
+--------------
+
+Each valid east word carries stream k's soft symbol and decision. The four
+streams are valid in the same cycles, one symbol at most every second cycle,
+and the same frame marker. The decoder must take every valid word; there is no
+back-pressure.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. Unlisted addresses read 0 and
+ignore writes. Fields are unsigned unless marked signed. "W1C" bits are sticky
+and cleared by writing 1.
+
+.. list-table:: Top registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Description
+   * - 0x000
+     - ``CTRL``
+     - 0 ``RUN``
+     - 0
+     - Core runs while 1; 0 flushes it. A 0 to 1 write restarts it.
+   * - 0x004
+     - ``STATUS``
+     - 3:0 ``CLAMP``
+     - 0
+     - W1C. Phase tracker of antenna a reached an end of its range.
+   * - 0x008
+     - ``FRAME_LEN``
+     - 15:0
+     - 1024
+     - Symbols a frame. Values 0 and 1 mark every symbol.
+   * - 0x00C
+     - ``FRAME_SLIP``
+     - 15:0
+     - 0
+     - Write s to delay the following markers by s symbols. Reads the slip still
+       to be taken.
+   * - 0x010 + 4k
+     - ``DESKEW[k]``
+     - 7:0
+     - 0
+     - Delay of stream k in symbols, 0 to 255. A write restarts the core.
+   * - 0x040 + 16a + 4s
+     - ``DMAT[a][s]``
+     - 11:0 signed
+     - 1024 if a = s, else 0
+     - Decoupling matrix entry, 1.0 = 1024.
+   * - 0x080 + 4a
+     - ``KP[a]``
+     - 11:0
+     - 0
+     - Proportional gain of antenna a's loop.
+   * - 0x090 + 4a
+     - ``KI[a]``
+     - 11:0
+     - 0
+     - Integral gain of antenna a's loop.
+
+Path k's registers appear at ``0x400 + 0x100 k + 4 i`` for path register
+index i:
+
+.. list-table:: Path registers
+   :header-rows: 1
+
+   * - Index
+     - Name
+     - Bits
+     - Reset
+     - Description
+   * - 0x00
+     - ``PATH_OFFSET``
+     - 7:0
+     - 0
+     - History offset in samples, 0 to 254; 255 is taken as 254. A write restarts the core.
+   * - 0x01
+     - ``PATH_STATUS``
+     - 0 ``SKEW``, 1 ``OVERRUN``
+     - 0
+     - W1C.
+   * - 0x10 + 4a + t
+     - ``COEF[a][t]``
+     - 23:12 real, 11:0 imaginary, both signed
+     - 0
+     - Equalizer tap t (t < ``TAPS``) on antenna a for stream k, 1.0 = 1024.
+       Indices with t of ``TAPS`` or more read 0.
+
+Register behaviour at collisions:
+
+- The AXI slave serves one request at a time. When a complete write (address and
+  data) and a read are both waiting at one ``aclk`` edge, the write is served
+  first. A read issued after a write response returns the written value.
+- Each request acts exactly once, whatever the number of idle ``aclk`` cycles
+  between requests.
+- A write to ``COEF`` lands between two symbols: every symbol is computed
+  entirely with the old or entirely with the new value. The first symbol to use
+  it is not specified beyond that it is computed after the write response.
+- A write to ``DMAT``, ``KP`` or ``KI`` lands between two loop updates of that
+  antenna in the same way.
+- ``FRAME_LEN`` is compared at each valid east word, so a change acts at the
+  next one. ``FRAME_SLIP`` replaces any slip still to be taken.
+- A ``PATH_OFFSET`` or ``DESKEW`` write restarts the core and loses lock. This
+  is deliberate: the phase and loop state belong to the old alignment, and a
+  loop restarted from zero phase reacquires the nearest lock point within its
+  range.
+- W1C bits set by the core in the same cycle as a clearing write stay set.
+
+Processing
+----------
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic shift (rounds
+towards minus infinity). ``sat_n(x)`` clamps x to the signed n-bit range.
+
+**Symbol slots and window.** Path k keeps the last six read samples in a window,
+``x[r-5]`` to ``x[r]`` after the read of sample r. A read with ``r >= 5`` and r
+odd is a *symbol slot*. Its reference sample is ``c = r - 3``.
+
+**Phase.** Each path holds a phase ``tau``, 16 bits signed, in units of 1/4096
+sample, and a count of pending slot skips, 4 bits. Both are cleared at a
+restart. Each phase update from the top adds ``phase_step`` to ``tau`` and
+``phase_skip`` to the pending count. At a symbol slot:
+
+- if the pending count is nonzero, it is decremented and the slot produces no
+  symbol;
+- otherwise the slot produces a symbol interpolated at sample position
+  ``c + tau/4096``, with base ``b = tau >>> 12`` (always -1, 0 or 1) and
+  ``mu = (tau mod 4096) >>> 2`` (10 bits).
+
+**Cubic Farrow interpolator (Lagrange).** With ``p[i] = x[c + b + i]`` for
+i = -1, 0, 1, 2, separately for I and Q (12-bit signed):
+
+.. code-block:: text
+
+   a3 = -p[-1] + 3 p[0] - 3 p[1] + p[2]
+   a2 = 3 p[-1] - 6 p[0] + 3 p[1]
+   a1 = -2 p[-1] - 3 p[0] + 6 p[1] - p[2]
+   a0 = 6 p[0]
+   h2 = a2 + ((a3 * mu) >>> 10)
+   h1 = a1 + ((h2 * mu) >>> 10)
+   h0 = a0 + ((h1 * mu) >>> 10)
+   z  = sat_10((h0 * 683 + 8192) >>> 14)
+
+``z`` is the interpolated sample scaled to 10 bits (h0 is six times the
+interpolated 12-bit value, and 683/16384 is close to 1/24). Path k's ``z`` (I
+and Q) is its exchange output ``xo``, and every path receives the ``xo`` of all
+four.
+
+**Equalizer row.** Path k keeps the last ``TAPS`` exchange words of every
+antenna, ``u[a][t]`` for t = 0 (newest) to ``TAPS - 1``, cleared to zero at a
+restart. With ``W = COEF[a][t]`` (real ``wr``, imaginary ``wi``) and
+``u = (ur, ui)``:
+
+.. code-block:: text
+
+   accR = sum over a, t of (wr * ur - wi * ui)
+   accI = sum over a, t of (wr * ui + wi * ur)
+   yI   = sat_10((accR + 512) >>> 10)
+   yQ   = sat_10((accI + 512) >>> 10)
+
+**Slicer.** 256-QAM, 16 levels an axis, levels at ``64 i - 480``. The index of
+each axis is ``(y + 512) >>> 6`` (always 0 to 15), and the level used by the
+detector is ``d = 2 i - 15``. ``str_soft = {yI, yQ}``, ``str_dec = {iI, iQ}``.
+
+**Mueller-Muller detector.** With ``y[n-1]`` and ``d[n-1]`` from the previous
+symbol of the stream (zero after a restart):
+
+.. code-block:: text
+
+   e   = yI[n] dI[n-1] + yQ[n] dQ[n-1] - yI[n-1] dI[n] - yQ[n-1] dQ[n]
+   ted = e >>> 4            (12-bit signed, no saturation needed)
+
+**Decoupling matrix.** With the four stream errors ``ted[s]`` of one symbol:
+``ea[a] = (sum over s of DMAT[a][s] * ted[s] + 512) >>> 10`` (16-bit signed).
+
+**Loop filter.** Per antenna, with integrator ``v[a]`` (32-bit signed, zero
+after a restart):
+
+.. code-block:: text
+
+   step[a] = sat_16((KP[a] * ea[a] + v[a]) >>> 10)    (v before this update)
+   v[a]    = sat_32(v[a] + KI[a] * ea[a])
+
+**Phase tracker.** The top keeps a copy ``T[a]`` of each path's phase, zero
+after a restart, and at each update:
+
+.. code-block:: text
+
+   q[a] = T[a] + step[a], clamped to -4096 .. 8191 (clamping sets STATUS.CLAMP[a])
+   skip = 1 if q[a] >= 4096 for all four a, else 0
+   T[a] = q[a] - 8192 * skip
+   phase_step[a] = T[a](new) - T[a](old);   phase_skip = skip
+
+So every path's ``tau`` stays within -4096 to 8191, and a skip moves all four
+interpolation points one symbol back together while the slot that would have
+taken them is dropped. This follows a transmitter whose symbol rate is below
+half the sample rate, with no limit on the accumulated offset.
+
+**Deskew delay lines.** The symbols since the restart are numbered j = 0, 1, ...
+over all produced symbols (the four streams are produced together). At symbol j
+the top stores every stream's word and outputs, for each stream k, the word of
+symbol ``j - DESKEW[k]``. East words are valid only from symbol ``j = max over
+k of DESKEW[k]`` on.
+
+**Framer.** The top counts valid east words in a frame count, zero after a
+restart. A valid word is *absorbed* while a slip is to be taken: the slip count
+is decremented and the frame count does not move. Otherwise the word carries
+``frame = 1`` if the count is 0, and the count then advances, wrapping to 0 after
+the word at which ``count + 1 >= FRAME_LEN``.
+
+Timing
+------
+
+The pipeline timing is part of the specification because the loop's behaviour
+depends on it. Relative to the edge F at which a symbol slot loads the Farrow
+input register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - F - 4
+     - the input register captures the sample whose arrival completes the advance
+   * - F - 3
+     - the advance: history write and read
+   * - F - 2
+     - history read data registered
+   * - F - 1
+     - window shifted
+   * - F
+     - Farrow input register loaded (symbol slot)
+   * - F + 4
+     - ``xo`` registered in every path
+   * - F + 5
+     - ``xi`` registered in every path
+   * - F + 9
+     - equalizer output
+   * - F + 10
+     - slicer output, ``str`` of the path registered
+   * - F + 11
+     - ``ted_err`` registered; delay-line write in the top
+   * - F + 12
+     - delay-line read; detector errors registered in the top
+   * - F + 13
+     - east word registered at the east ports
+   * - F + 15
+     - decoupled errors registered
+   * - F + 16
+     - loop filter registered
+   * - F + 17
+     - ``phase_step`` registered in the top (phase tracker)
+   * - F + 18
+     - ``phase_step`` registered in every path
+   * - F + 19
+     - ``tau`` and the pending skips updated
+
+So the update made from the symbol loaded at F is used by every slot whose load
+edge is F + 20 or later. This rule is exact with gaps at the west, during which
+several updates can arrive between two slots.
+
+Latency figures, with ``PATH_OFFSET`` = o and the deskew d:
+
+- West sample to east symbol: the sample used as ``p[0]`` is captured
+  22 + o + 2d edges before the east word at the oldest base (b = -1) and 20 +
+  o + 2d at the newest (b = 1), with samples every cycle. The limit is 25 beyond
+  the offsets.
+- Decision to applied phase: the decision is registered at F + 10 and used at the
+  slot loaded at F + 20, 10 edges, with samples every cycle. The limit is 12.
+- Symbol throughput: one symbol every 2 cycles with samples every cycle.
+
+Path partition ``jtr_path``
+---------------------------
+
+The top instantiates four copies, ``u_path0`` to ``u_path3``, and path k
+serves antenna k and stream k.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - Datapath reset, driven from a register in the top (reset and flush)
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - Configuration reset, synchronous, from a register in the top
+   * - ``ant_iq``
+     - in
+     - 24
+     - Own antenna's samples
+   * - ``ant_valid``
+     - in
+     - 4
+     - All four antennas' valids
+   * - ``xo_iq``, ``xo_valid``
+     - out
+     - 20, 1
+     - Interpolated sample (I in 19:10), to every path
+   * - ``xi_iq``, ``xi_valid``
+     - in
+     - 80, 4
+     - All four paths' ``xo``, antenna a in bits 20a+19 to 20a
+   * - ``str_soft``, ``str_dec``, ``str_valid``
+     - out
+     - 20, 8, 1
+     - Stream k to the top's delay line
+   * - ``ted_err``, ``ted_valid``
+     - out
+     - 12, 1
+     - Timing error of stream k
+   * - ``phase_step``, ``phase_skip``, ``phase_valid``
+     - in
+     - 16, 1, 1
+     - Phase update of antenna k
+   * - ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 6, 24
+     - Configuration write; path register index in ``cfg_addr``
+   * - ``cfg_rdata``
+     - out
+     - 24
+     - Register at ``cfg_addr``, registered
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in/in/out
+     - 1, 2, 2
+     - Scan
+
+Every data port is registered next to its pin. The top drives ``cfg_we``,
+``cfg_addr`` and ``cfg_wdata`` from registers and decodes the path from the
+address; ``cfg_we`` is high for one cycle in the selected path only. The path
+applies a write two edges after the top's register, and ``cfg_rdata`` shows the
+register at ``cfg_addr`` two edges after it is driven.

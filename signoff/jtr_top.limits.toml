@@ -1,0 +1,80 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 25000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal2"
+
+[[timing.clock]]
+name = ["aclk"]
+modes = ["func"]
+period_ns = 15.036
+
+[[timing.clock]]
+name = ["*"]
+modes = ["func"]
+period_ns = 7.518
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.port]]
+name = ["ant*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["str*"]
+modes = ["func"]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["func"]
+input_ns = [0.0, 7.5]
+output_ns = [0.0, 7.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["clk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["str*"]
+load_ff = 20.0
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[goal]]
+figure = "bench_cycles_per_symbol"
+max = 2.0
+
+[[goal]]
+figure = "bench_sample_to_symbol_cycles"
+max = 25
+
+[[goal]]
+figure = "bench_decision_to_phase_cycles"
+max = 12
