@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, and a
+second set of cases was read against it later. Each entry below gives the
+failing case as it stood in the plan, its severity, what we changed, and the
+test or run that covers it. The testbench runs are those of
+``doc/verification.rst``. No requirement was eased.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At offset 0 the history read addressed the word written at the same
+       edge. The macro has no conflict handling, and the model returned the
+       sample written 256 cycles earlier, so the latency read about 275 cycles.
+     - serious
+     - Reads go to the write count less 1 less the offset (0 to 254), and
+       ``jtr_sram_2p`` asserts that its ports never meet.
+     - ``offsets`` run (0, 1, 254 and 17), the wrapper's assertion in every
+       RTL and netlist run
+   * - R2
+     - The latency budget counted the newest window base and the first half of
+       each shared unit. The oldest base gave up to 26 cycles against 25.
+     - serious
+     - Window cut to one sample either side, main tap at t = 0, delay-line data
+       straight into the east register. 22 cycles at the oldest base, 10 from
+       decision to phase.
+     - ``latency`` run, at both bases, prints both figures
+   * - R3
+     - After a restart with a large offset, reads returned words from before
+       it (X in a four-state run), which reached every integrator.
+     - serious
+     - Symbol slots start only once the window holds new samples, the east
+       valids only once the delay lines hold new symbols, and a restart clears
+       all loop state.
+     - ``core_reset`` and ``axi_reset`` runs, the four-state run from power-up
+       at the largest offsets
+   * - R4
+     - An AXI reset falling mid-cycle changed coefficients at no timed edge and
+       reached the partitions at different times.
+     - serious
+     - ``cfg_rst_n`` is synchronous in assertion and release and leaves one
+       register for all four partitions. Only the AXI slave sees the raw reset.
+     - ``axi_reset`` run, reset asserted at three points within the period
+   * - R5
+     - A request held over two ``clk`` cycles acted twice, and a one-cycle read
+       pulse could fall between ``aclk`` edges.
+     - serious
+     - ``aclk_en`` is registered as the AXI phase. Requests cross by a toggle
+       handshake and act once, and read data is held until taken.
+     - ``axi`` run, 0 to 3 idle cycles, paths 0 and 3
+   * - R6
+     - A one-cycle gap on one antenna put that path half a symbol late for good.
+     - serious
+     - Each antenna's samples are numbered and written on their own valid, and
+       a sample is used once every antenna has delivered it (lead counters).
+     - ``gaps`` run, gaps on all four and on one antenna
+   * - R7
+     - The top's macro grid used Metal5, which the top may not use for power.
+     - serious
+     - TopMetal1 straps over each SRAM supply stripe, joined by stacked vias,
+       with Metal5 only as via landings.
+     - floorplan check in CI on the top's DEF, sign-off grid and IR checks
+   * - R8
+     - The outline was sized at 52% of standard cells over the core less the
+       SRAM, a measure no tool uses.
+     - serious
+     - Utilization is standard cells plus SRAM over the core, at the start of
+       placement with scan flops in.
+     - floorplan check in CI, utilization recorded in ``runs/``
+   * - R9
+     - The slow Liberty asks up to 1.38 ns of hold on SRAM address pins.
+     - minor
+     - 1.1 ns budget, SRAM clock slew near 0.2 ns, room for two delay cells an
+       input, bit masks tied high.
+     - hold reports into every SRAM after the tree and after routing
+   * - R10
+     - I and Q interpolated in consecutive cycles from the live window used
+       different samples.
+     - minor
+     - The four selected samples and mu are loaded into one input register in
+       the slot.
+     - every run compares each east word with the model, mu swept by the loop
+   * - R11
+     - The deskew was not counted among the programmed buffer offsets, so a
+       deskew of 4 symbols gave 30 cycles.
+     - minor
+     - The offsets are the history offset in cycles and the deskew at two
+       cycles a symbol.
+     - ``latency`` and ``offsets`` runs at several offset and deskew settings
+
+Second review
+-------------
+
+These cases were found by reading the plan against the requirements. Each held
+for the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A transmitter 1 ppm slow moves the needed phase by 133 samples a
+       second, so a phase accumulator with fixed stops runs into them within
+       23 ms and stays there with valid but wrong output.
+     - serious
+     - The top tracks every path's phase. When all four have moved past one
+       sample it moves all four back by a symbol together and the next slot is
+       dropped. The west port must deliver at least two samples a symbol.
+     - ``skip`` run (transmitter 0.5% slow, many skips)
+   * - S2
+     - With the cycle dropped on all paths when one valid is low, three
+       antennas lose a sample and the fourth is stored one sample late.
+     - serious
+     - As R6: samples are written on their own valid and used by number.
+     - ``gaps`` run
+   * - S3
+     - Phase steps arriving during a west gap were either lost (one input
+       register) or added once per slot (repeated), and the model could
+       disagree with the RTL.
+     - serious
+     - Each update is added once when it arrives, and a slot uses all that
+       arrived by a fixed edge (F + 20). The rule is in the specification and
+       the model.
+     - ``gaps`` run, bit-exact against the model
+   * - S4
+     - After an offset write the old phase was kept, so a loop near its stop
+       could settle half a symbol off and saturate.
+     - serious
+     - An offset or deskew write restarts the core, which clears the phase and
+       loop state, and the loop reacquires from zero phase.
+     - ``frame`` run (offset write restarts the stream), ``offsets`` run
+   * - S5
+     - The frame marker counted from the restart, so it could not be aligned
+       with the transmitted frames without restarting the output.
+     - serious
+     - ``FRAME_SLIP`` delays the following markers by a programmed number of
+       symbols on all four streams, without a restart. The count starts at the
+       first valid east word after a restart.
+     - ``frame`` run
