@@ -293,7 +293,8 @@ Register behaviour at collisions:
 - A write to ``DMAT``, ``KP`` or ``KI`` lands between two loop updates of that
   antenna in the same way.
 - ``FRAME_LEN`` is compared at each valid east word, so a change acts at the
-  next one. ``FRAME_SLIP`` replaces any slip still to be taken.
+  next one. ``FRAME_SLIP`` replaces any slip still to be taken. A slip still to
+  be taken is kept through a restart, like the registers.
 - A ``PATH_OFFSET`` or ``DESKEW`` write restarts the core and loses lock. This
   is deliberate: the phase and loop state belong to the old alignment, and a
   loop restarted from zero phase reacquires the nearest lock point within its
@@ -307,8 +308,13 @@ All arithmetic is two's complement. ``>>>`` is an arithmetic shift (rounds
 towards minus infinity). ``sat_n(x)`` clamps x to the signed n-bit range.
 
 **Symbol slots and window.** Path k keeps the last six read samples in a window,
-``x[r-5]`` to ``x[r]`` after the read of sample r. A read with ``r >= 5`` and r
-odd is a *symbol slot*. Its reference sample is ``c = r - 3``.
+``x[r-5]`` to ``x[r]`` after the read of sample r. An advance at which ``m``
+(before the increment) is even is a *symbol slot*, in every path at once, since
+``m`` is common to all paths while the offsets differ. Its reference sample is
+``c = r - 3``. A path whose window does not yet hold six samples read since the
+restart (``r < 5``) gives no ``xo`` at a slot, and a path acts on its ``xi``
+words only in a cycle in which all four ``xi`` valids are high. The first symbol
+is therefore made at the first slot at which every path has ``r >= 5``.
 
 **Phase.** Each path holds a phase ``tau``, 16 bits signed, in units of 1/4096
 sample, and a count of pending slot skips, 4 bits. Both are cleared at a
@@ -342,7 +348,7 @@ four.
 
 **Equalizer row.** Path k keeps the last ``TAPS`` exchange words of every
 antenna, ``u[a][t]`` for t = 0 (newest) to ``TAPS - 1``, cleared to zero at a
-restart. With ``W = COEF[a][t]`` (real ``wr``, imaginary ``wi``) and
+restart. They shift when all four ``xi`` valids are high. With ``W = COEF[a][t]`` (real ``wr``, imaginary ``wi``) and
 ``u = (ur, ui)``:
 
 .. code-block:: text

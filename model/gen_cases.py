@@ -1,0 +1,379 @@
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+# Keep the checkout free of bytecode caches.
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from jtr_model import PATHS, TAPS, Config, coef_write, run  # noqa: E402
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+AMPLITUDE = 64                  # 12-bit LSBs per unit of symbol level
+ROLLOFF = 0.3
+PULSE_SPAN = 16                 # symbols each side of the pulse centre
+SNR_DB = 32.0
+PREAMBLE = 500                  # symbols of corner points
+GAIN_KP = 1000
+GAIN_KI = 4
+
+
+# TRANSMITTER AND CHANNEL
+
+def raised_cosine(t):
+    denominator = 1.0 - (2.0 * ROLLOFF * t) ** 2
+    singular = np.abs(denominator) < 1e-9
+    shape = np.where(singular, np.pi / 4, np.cos(np.pi * ROLLOFF * t) / np.where(singular, 1.0, denominator))
+    return np.sinc(t) * shape
+
+
+@dataclass
+class Transmitter:
+    levels: np.ndarray          # stream, symbol, axis: index 0 to 15
+    first: int                  # number of the first symbol
+    period: float               # samples a symbol
+
+    def symbols(self):
+        return (2 * self.levels[:, :, 0] - 15) + 1j * (2 * self.levels[:, :, 1] - 15)
+
+
+@dataclass
+class Channel:
+    mixing: np.ndarray          # antenna, stream
+    echo: np.ndarray            # antenna, stream, one symbol later
+    delays: list                # per antenna, fractional delay in samples at each sample number
+    integer_delays: list = field(default_factory=lambda: [0] * PATHS)
+
+
+def make_transmitter(rng, first_time, last_time, period=2.0, preambles=(0,)):
+    first = int(np.floor(first_time / period)) - PULSE_SPAN - 2
+    last = int(np.ceil(last_time / period)) + PULSE_SPAN + 2
+    levels = rng.integers(0, 16, (PATHS, last - first + 1, 2))
+
+    # Send only the corner points first, because the decision-directed detector pulls in from
+    # less than a tenth of a sample on full 256-QAM but from most of a sample on the corners.
+    numbers = np.arange(first, last + 1)
+    for start in preambles:
+        inside = (numbers < start / period + PREAMBLE) & (numbers >= start / period - PULSE_SPAN)
+        levels[:, inside] = np.where(levels[:, inside] >= 8, 15, 0)
+    return Transmitter(levels, first, period)
+
+
+def make_mixing(rng, cross_polar=0.12, cross_antenna=0.05, echo=0.04):
+    magnitude = np.full((PATHS, PATHS), cross_antenna)
+    for a in range(PATHS):
+        magnitude[a, a ^ 1] = cross_polar
+        magnitude[a, a] = 1.12     # keeps the inverse's main taps below 2.0
+    mixing = magnitude * np.exp(1j * rng.uniform(-np.pi, np.pi, (PATHS, PATHS)))
+    spread = np.where(np.eye(PATHS) > 0, 1.0, 0.3)
+    echoes = echo * spread * np.exp(1j * rng.uniform(-np.pi, np.pi, (PATHS, PATHS)))
+    return mixing, echoes
+
+
+def receive(rng, transmitter, channel, count):
+    symbols = transmitter.symbols()
+    combined = channel.mixing @ symbols
+    combined[:, 1:] += channel.echo @ symbols[:, :-1]
+    received = np.zeros((PATHS, count), complex)
+    numbers = np.arange(count)
+    span = np.arange(-PULSE_SPAN, PULSE_SPAN + 1)
+    for a in range(PATHS):
+        time = (numbers - channel.integer_delays[a] - channel.delays[a][:count]) / transmitter.period
+        nearest = np.floor(time).astype(int)[:, None] + span[None, :]
+        weights = raised_cosine(time[:, None] - nearest)
+        received[a] = np.sum(weights * combined[a, nearest - transmitter.first], axis=1)
+
+    power = np.mean(np.abs(received) ** 2, axis=1, keepdims=True)
+    sigma = np.sqrt(power / 10 ** (SNR_DB / 10) / 2)
+    received += sigma * (rng.standard_normal(received.shape) + 1j * rng.standard_normal(received.shape))
+
+    scaled = np.rint(AMPLITUDE * received)
+    clipped = int(np.sum(np.abs(scaled.real) > 2047) + np.sum(np.abs(scaled.imag) > 2047))
+    real = np.clip(scaled.real, -2048, 2047).astype(int)
+    imaginary = np.clip(scaled.imag, -2048, 2047).astype(int)
+    words = ((real & 0xFFF) << 12) | (imaginary & 0xFFF)
+    return words, clipped
+
+
+def inverse_coefficients(channel):
+    gain = 128.0 / AMPLITUDE       # slicer levels at 32 a unit, z at a quarter of the sample
+    inverse = np.linalg.inv(channel.mixing)
+    feedback = -channel.echo @ inverse
+    taps = []
+    term = inverse
+    for _ in range(TAPS):
+        taps.append(gain * 1024 * term)
+        term = term @ feedback
+    coef = [[[None] * TAPS for _ in range(PATHS)] for _ in range(PATHS)]
+    for k in range(PATHS):
+        for a in range(PATHS):
+            for t in range(TAPS):
+                value = taps[t][k, a]
+                real = int(np.clip(np.rint(value.real), -2048, 2047))
+                imaginary = int(np.clip(np.rint(value.imag), -2048, 2047))
+                coef[k][a][t] = (real, imaginary)
+    return coef
+
+
+# WEST SCHEDULES
+
+def continuous_schedule(count):
+    return np.ones((PATHS, count), bool)
+
+
+def gap_schedule(rng, count):
+    common = np.ones(count, bool)
+    line = 40
+    while line < count:
+        line += int(rng.integers(6, 40))
+        common[line:line + int(rng.integers(1, 8))] = False
+        line += 8
+    valid = np.repeat(common[None, :], PATHS, axis=0)
+
+    # Lags and leads are placed one after another, each settled before the next starts.
+    events = [(1, 3, "lag"), (2, 17, "lag"), (0, 1, "lead"), (3, 40, "lag"), (1, 9, "lead"),
+              (2, 120, "lag"), (0, 5, "lag"), (3, 25, "lead"), (1, 60, "lag")]
+    line = 150
+    for antenna, length, kind in events:
+        busy = np.flatnonzero(common[line:]) + line
+        idle = np.flatnonzero(~common[line:]) + line
+        if kind == "lag":
+            dropped = busy[:length]
+            added = idle[idle > dropped[-1]][:length]
+        else:
+            added = idle[:length]
+            dropped = busy[busy > added[-1]][:length]
+        if len(added) < length or len(dropped) < length:
+            raise ValueError("schedule too short for its lags")
+        valid[antenna, dropped] = False
+        valid[antenna, added] = True
+        line = max(added[-1], dropped[-1]) + int(rng.integers(20, 120))
+    return valid
+
+
+def make_lines(rng, valid, words):
+    lines = []
+    used = [0] * PATHS
+    for line in range(valid.shape[1]):
+        bits = 0
+        samples = []
+        for a in range(PATHS):
+            if valid[a, line]:
+                bits |= 1 << a
+                samples.append(int(words[a, used[a]]))
+                used[a] += 1
+            else:
+                samples.append(int(rng.integers(0, 1 << 24)))     # junk under a low valid
+        lines.append((bits, samples))
+    return lines
+
+
+# CASES
+
+@dataclass
+class Case:
+    name: str
+    config: Config
+    lines: list
+    params: dict
+    transmitter: Transmitter
+    channel: Channel
+    preambles: tuple = (0,)
+    restart_line: int = 0
+    alternate: list = None      # COEF writes made in mid-traffic
+    results: dict = field(default_factory=dict)
+
+
+def build(name, seed, count, delays, config, valid=None, period=2.0, integer_delays=None, preambles=(0,),
+          **params):
+    rng = np.random.default_rng(seed)
+    if valid is None:
+        valid = continuous_schedule(count)
+    samples = int(valid.sum(axis=1).max())
+    channel = Channel(*make_mixing(rng), delays=delays, integer_delays=integer_delays or [0] * PATHS)
+    shift = max(channel.integer_delays) + 3
+    transmitter = make_transmitter(rng, -shift, samples + 3, period, preambles)
+    words, clipped = receive(rng, transmitter, channel, samples)
+    config.coef = inverse_coefficients(channel)
+    lines = make_lines(rng, valid, words)
+    params = dict(params, clipped_samples=clipped)
+    return Case(name, config, lines, params, transmitter, channel, preambles)
+
+
+def loop_config(frame_len, kp=None, ki=None):
+    config = Config()
+    config.frame_len = frame_len
+    config.kp = [kp or GAIN_KP] * PATHS
+    config.ki = [ki or GAIN_KI] * PATHS
+    return config
+
+
+def fixed(values, count):
+    return [np.full(count, value) for value in values]
+
+
+def workload():
+    count = 4000
+    return build("workload", 1, count, fixed([0.1, -0.25, 0.8, 0.35], count), loop_config(100))
+
+
+def gaps():
+    count = 5000
+    valid = gap_schedule(np.random.default_rng(102), count)
+    return build("gaps", 2, count, fixed([0.3, -0.2, 0.7, 0.05], count), loop_config(100), valid=valid)
+
+
+def offsets():
+    count = 4000
+    config = loop_config(64)
+    config.frame_slip = 5
+    config.offset = [0, 1, 254, 17]
+    config.deskew = [0, 1, 255, 3]
+    config.kp = [1000, 900, 1100, 1000]
+    config.ki = [4, 3, 5, 4]
+    config.dmat = [[1000, 24, -16, 8], [-20, 1010, 12, -8], [16, -12, 990, 20], [-8, 16, -24, 1020]]
+    integer_delays = [254 - o for o in config.offset]
+    return build("offsets", 3, count, fixed([-0.25, 0.4, 0.8, 0.1], count), config,
+                 integer_delays=integer_delays)
+
+
+def skip():
+    count = 6000
+    config = loop_config(256, kp=1500, ki=16)
+    return build("skip", 4, count, fixed([-0.3, -0.15, -0.4, -0.2], count), config, period=2.0 / 0.995,
+                 symbol_rate="0.995 x half the sample rate")
+
+
+def clamp():
+    count = 3000
+    numbers = np.arange(count)
+    ramp = 0.6 + 1.5 * np.clip((numbers - 400) / 1600, 0.0, 1.0)
+    delays = [np.full(count, 0.55), np.full(count, 0.6), ramp, np.full(count, 0.5)]
+    return build("clamp", 5, count, delays, loop_config(1),
+                 antenna2_delay="0.6 rising to 2.1 samples over lines 400 to 2000")
+
+
+def coefchange():
+    count = 3000
+    config = Config()
+    config.frame_len = 0
+    case = build("coefchange", 6, count, fixed([0.0] * PATHS, count), config)
+    case.alternate = []
+    for k in range(PATHS):
+        real, imaginary = config.coef[k][k][0]
+        case.alternate.append(coef_write(k, k, 0, (-imaginary, real)))
+    case.params["suggested_write_line"] = 1500
+    return case
+
+
+def restart():
+    count = 4000
+    case = build("restart", 7, count, fixed([0.3, 0.45, 0.6, 0.75], count), loop_config(100),
+                 preambles=(0, 1013))
+    case.restart_line = 1013
+    case.params.update(reset_asserted_after_line=999, reset_released_line=1010, restart_first_line=1013)
+    return case
+
+
+BUILDERS = [workload, gaps, offsets, skip, clamp, coefchange, restart]
+
+
+# FILES
+
+def write_hex(path, name, values, digits):
+    lines = [f"// generated by model/gen_cases.py, case {name}"]
+    lines += [f"{value:0{digits}x}" for value in values]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def stim_value(bits, samples):
+    value = bits << 96
+    for a, sample in enumerate(samples):
+        value |= sample << (24 * a)
+    return value
+
+
+def summarize(params, result, prefix="", base=0):
+    params[prefix + "east_words"] = len(result.words)
+    params[prefix + "symbols"] = len(result.symbols)
+    params[prefix + "skips"] = result.skips
+    params[prefix + "dropped_slots"] = result.dropped
+    if result.words:
+        params[prefix + "first_east_edge"] = base + result.words[0].edge
+        params[prefix + "last_east_edge"] = base + result.words[-1].edge
+    params[prefix + "clamp_end"] = f"{result.clamp:x}"
+    status = [((result.skew >> k) & 1) | (((result.overrun >> k) & 1) << 1) for k in range(PATHS)]
+    params[prefix + "path_status_end"] = " ".join(f"{value:x}" for value in status)
+
+
+def generate(case):
+    writes = case.config.register_writes()
+    config = Config.from_writes(writes)
+    result = run(config, case.lines)
+    case.results["main"] = result
+
+    extra = {}
+    params = {
+        "lines": len(case.lines),
+        "taps": TAPS,
+        "path_offset": " ".join(str(o) for o in config.offset),
+        "deskew": " ".join(str(d) for d in config.deskew),
+        "frame_len": config.frame_len,
+        "frame_slip": config.frame_slip,
+        "kp": " ".join(str(v) for v in config.kp),
+        "ki": " ".join(str(v) for v in config.ki),
+        "integer_delays": " ".join(str(d) for d in case.channel.integer_delays),
+        "fractional_delays": " ".join(f"{float(d[0]):.3f}" for d in case.channel.delays),
+    }
+    summarize(params, result)
+
+    if case.restart_line:
+        last_line = case.params["reset_asserted_after_line"]
+        params["words_registered_by_reset"] = sum(word.edge <= last_line for word in result.words)
+        second = run(config, case.lines[case.restart_line:])
+        case.results["restarted"] = second
+        extra["expect2"] = second.words
+        summarize(params, second, "restarted_", case.restart_line)
+    if case.alternate:
+        changed = Config.from_writes(writes[:-1] + case.alternate + writes[-1:])
+        third = run(changed, case.lines)
+        case.results["alternate"] = third
+        extra["expect_alt"] = third.words
+        summarize(params, third, "alternate_")
+    params.update(case.params)
+
+    folder = CASES / case.name
+    folder.mkdir(parents=True, exist_ok=True)
+    write_hex(folder / "stim.hex", case.name, [stim_value(*line) for line in case.lines], 25)
+    write_hex(folder / "expect.hex", case.name, [word.packed() for word in result.words], 29)
+    write_hex(folder / "regs.hex", case.name, [(address << 32) | data for address, data in writes], 11)
+    if "expect2" in extra:
+        write_hex(folder / "expect2.hex", case.name, [word.packed() for word in extra["expect2"]], 29)
+    if "expect_alt" in extra:
+        write_hex(folder / "expect_alt.hex", case.name, [word.packed() for word in extra["expect_alt"]], 29)
+        write_hex(folder / "regs_alt.hex", case.name,
+                  [(address << 32) | data for address, data in case.alternate], 11)
+    counts = [len(case.lines), len(result.words), len(writes),
+              len(extra.get("expect2", [])), len(extra.get("expect_alt", [])), len(case.alternate or [])]
+    write_hex(folder / "count.hex", case.name, counts, 8)
+    (folder / "params.txt").write_text("".join(f"{key} {value}\n" for key, value in params.items()))
+    return case
+
+
+def main(names):
+    cases = []
+    for builder in BUILDERS:
+        if names and builder.__name__ not in names:
+            continue
+        case = generate(builder())
+        cases.append(case)
+        print(f"{case.name}: {len(case.lines)} lines, {len(case.results['main'].words)} east words")
+    return cases
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])

@@ -1,0 +1,351 @@
+import re
+from collections import deque
+from dataclasses import dataclass, field
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+PACKAGE = ROOT / "rtl" / "jtr_pkg.sv"
+
+PATHS = 4
+HISTORY_WORDS = 256
+PHASE_MIN = -4096
+PHASE_MAX = 8191
+SKIP_THRESHOLD = 4096
+SYMBOL_PHASE = 8192
+UPDATE_DELAY = 19               # slot load to tau update
+EAST_DELAY = 13                 # slot load to east word
+LOAD_DELAY = 4                  # capture of the completing sample to slot load
+
+
+def read_taps(package=PACKAGE):
+    match = re.search(r"localparam\s+int\s+TAPS\s*=\s*(\d+)\s*;", package.read_text())
+    if match is None:
+        raise ValueError(f"TAPS not found in {package}")
+    return int(match.group(1))
+
+
+TAPS = read_taps()
+
+
+def saturate(value, bits):
+    high = (1 << (bits - 1)) - 1
+    return max(-high - 1, min(high, value))
+
+
+def to_signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def check_range(value, bits, name):
+    if saturate(value, bits) != value:
+        raise OverflowError(f"{name} = {value} does not fit {bits} bits")
+    return value
+
+
+# REGISTERS
+
+class Config:
+    def __init__(self):
+        self.run = 0
+        self.frame_len = 1024
+        self.frame_slip = 0
+        self.deskew = [0] * PATHS
+        self.dmat = [[1024 if a == s else 0 for s in range(PATHS)] for a in range(PATHS)]
+        self.kp = [0] * PATHS
+        self.ki = [0] * PATHS
+        self.offset = [0] * PATHS
+        self.coef = [[[(0, 0)] * TAPS for _ in range(PATHS)] for _ in range(PATHS)]   # path, antenna, tap
+
+    def write(self, address, data):
+        address &= 0xFFC
+        data &= 0xFFFFFFFF
+        if address >= 0x400 and address < 0x800:
+            self.write_path((address - 0x400) >> 8, (address & 0xFF) >> 2, data)
+        elif address == 0x000:
+            self.run = data & 1
+        elif address == 0x008:
+            self.frame_len = data & 0xFFFF
+        elif address == 0x00C:
+            self.frame_slip = data & 0xFFFF
+        elif 0x010 <= address < 0x020:
+            self.deskew[(address - 0x010) >> 2] = data & 0xFF
+        elif 0x040 <= address < 0x080:
+            index = (address - 0x040) >> 2
+            self.dmat[index >> 2][index & 3] = to_signed(data, 12)
+        elif 0x080 <= address < 0x090:
+            self.kp[(address - 0x080) >> 2] = data & 0xFFF
+        elif 0x090 <= address < 0x0A0:
+            self.ki[(address - 0x090) >> 2] = data & 0xFFF
+
+    def write_path(self, path, index, data):
+        if index == 0x00:
+            self.offset[path] = data & 0xFF
+        elif 0x10 <= index < 0x20:
+            antenna = (index - 0x10) >> 2
+            tap = (index - 0x10) & 3
+            if tap < TAPS:
+                self.coef[path][antenna][tap] = (to_signed(data >> 12, 12), to_signed(data, 12))
+
+    def register_writes(self):
+        writes = [(0x008, self.frame_len)]
+        if self.frame_slip:
+            writes.append((0x00C, self.frame_slip))
+        writes += [(0x010 + 4 * k, self.deskew[k]) for k in range(PATHS)]
+        for a in range(PATHS):
+            for s in range(PATHS):
+                writes.append((0x040 + 16 * a + 4 * s, self.dmat[a][s] & 0xFFF))
+        writes += [(0x080 + 4 * a, self.kp[a]) for a in range(PATHS)]
+        writes += [(0x090 + 4 * a, self.ki[a]) for a in range(PATHS)]
+        for k in range(PATHS):
+            writes.append((path_address(k, 0x00), self.offset[k]))
+            for a in range(PATHS):
+                for t in range(TAPS):
+                    writes.append(coef_write(k, a, t, self.coef[k][a][t]))
+        writes.append((0x000, 1))
+        return writes
+
+    @classmethod
+    def from_writes(cls, writes):
+        config = cls()
+        for address, data in writes:
+            config.write(address, data)
+        return config
+
+
+def path_address(path, index):
+    return 0x400 + 0x100 * path + 4 * index
+
+
+def coef_write(path, antenna, tap, value):
+    real, imaginary = value
+    return (path_address(path, 0x10 + 4 * antenna + tap), ((real & 0xFFF) << 12) | (imaginary & 0xFFF))
+
+
+# ARITHMETIC
+
+def farrow(p, mu):
+    a3 = -p[0] + 3 * p[1] - 3 * p[2] + p[3]
+    a2 = 3 * p[0] - 6 * p[1] + 3 * p[2]
+    a1 = -2 * p[0] - 3 * p[1] + 6 * p[2] - p[3]
+    a0 = 6 * p[1]
+    h2 = a2 + ((a3 * mu) >> 10)
+    h1 = a1 + ((h2 * mu) >> 10)
+    h0 = a0 + ((h1 * mu) >> 10)
+    return saturate((h0 * 683 + 8192) >> 14, 10)
+
+
+def equalize(row, history):
+    acc_real = 0
+    acc_imaginary = 0
+    for a in range(PATHS):
+        for t in range(TAPS):
+            wr, wi = row[a][t]
+            ur, ui = history[a][t]
+            acc_real += wr * ur - wi * ui
+            acc_imaginary += wr * ui + wi * ur
+    return saturate((acc_real + 512) >> 10, 10), saturate((acc_imaginary + 512) >> 10, 10)
+
+
+def slice_level(y):
+    return (y + 512) >> 6
+
+
+def detect(current, previous):
+    y_i, y_q, d_i, d_q = current
+    p_i, p_q, e_i, e_q = previous
+    error = y_i * e_i + y_q * e_q - p_i * d_i - p_q * d_q
+    return check_range(error >> 4, 12, "ted")
+
+
+# RUN
+
+@dataclass
+class Word:
+    edge: int
+    frame: int
+    streams: list               # per stream (soft I, soft Q, index I, index Q)
+
+    def packed(self):
+        value = self.frame << 112
+        for k, (y_i, y_q, i_i, i_q) in enumerate(self.streams):
+            soft = ((y_i & 0x3FF) << 10) | (y_q & 0x3FF)
+            value |= ((soft << 8) | (i_i << 4) | i_q) << (28 * k)
+        return value
+
+
+@dataclass
+class Symbol:
+    index: int
+    edge: int                   # slot load edge F
+    centre: list                # reference sample c of each path
+    tau: list
+    soft: list
+    ted: list
+    error: list
+    step: list
+    skip: int
+
+
+@dataclass
+class Result:
+    words: list = field(default_factory=list)
+    symbols: list = field(default_factory=list)
+    clamp: int = 0
+    skew: int = 0
+    overrun: int = 0
+    skips: int = 0
+    dropped: int = 0
+    updates: list = field(default_factory=list)     # (edge, T after the update)
+
+
+def split_sample(word):
+    return to_signed(word >> 12, 12), to_signed(word, 12)
+
+
+def run(config, lines):
+    """Run from a restart. lines[i] = (valid bits, four 24-bit words), captured at edge i."""
+    result = Result()
+    offsets = [min(o, 254) for o in config.offset]
+    first_slot = 6 + max(offsets)
+    longest_deskew = max(config.deskew)
+
+    lead = [0] * PATHS
+    delivered = [0] * PATHS
+    memory = [[None] * HISTORY_WORDS for _ in range(PATHS)]
+    windows = [deque(maxlen=6) for _ in range(PATHS)]
+    advances = 0
+
+    tau = [0] * PATHS
+    pending = 0
+    arrivals = deque()
+    tracker = [0] * PATHS
+    integrator = [0] * PATHS
+    history = [[(0, 0)] * TAPS for _ in range(PATHS)]
+    previous = [(0, 0, 0, 0)] * PATHS
+    produced = []
+
+    frame_count = 0
+    slip = config.frame_slip
+
+    for line, (valid, samples) in enumerate(lines):
+        valids = [(valid >> a) & 1 for a in range(PATHS)]
+        if len(set(valids)) > 1:
+            result.skew = 0xF
+
+        # HISTORY WRITE
+        # The room is measured against m before this edge's advance, so a write never meets the read.
+        for k in range(PATHS):
+            if not valids[k]:
+                continue
+            if delivered[k] - advances <= 254 - offsets[k]:
+                memory[k][delivered[k] % HISTORY_WORDS] = split_sample(samples[k])
+            else:
+                result.overrun |= 1 << k
+            delivered[k] += 1
+
+        # LEAD COUNTERS
+        total = [lead[a] + valids[a] for a in range(PATHS)]
+        advance = min(total) >= 1
+        lead = [min(255, t - advance) for t in total]
+        if not advance:
+            continue
+
+        # HISTORY READ
+        m = advances
+        advances += 1
+        for k in range(PATHS):
+            r = m - 1 - offsets[k]
+            if r >= 0:
+                windows[k].append(memory[k][r % HISTORY_WORDS])
+
+        # Slots follow the parity of r + PATH_OFFSET and wait for every path's window, so that the four
+        # paths load their Farrow registers in one cycle whatever their offsets.
+        if m % 2 or m < first_slot:
+            continue
+
+        # SYMBOL SLOT
+        load = line + LOAD_DELAY
+        while arrivals and arrivals[0][0] < load:
+            _, steps, skip = arrivals.popleft()
+            tau = [check_range(tau[k] + steps[k], 16, "tau") for k in range(PATHS)]
+            pending += skip
+        if pending > 15:
+            raise OverflowError("pending skip count exceeds 4 bits")
+        if pending:
+            pending -= 1
+            result.dropped += 1
+            continue
+
+        # FARROW AND EXCHANGE
+        exchange = []
+        centres = []
+        for k in range(PATHS):
+            base = tau[k] >> 12
+            mu = (tau[k] % 4096) >> 2
+            window = list(windows[k])
+            points = window[1 + base:5 + base]
+            if any(point is None for point in points):
+                raise ValueError(f"path {k} interpolates a history word not written since the restart")
+            z_i = farrow([point[0] for point in points], mu)
+            z_q = farrow([point[1] for point in points], mu)
+            exchange.append((z_i, z_q))
+            centres.append(m - 4 - offsets[k])
+        for a in range(PATHS):
+            history[a] = [exchange[a]] + history[a][:TAPS - 1]
+
+        # EQUALIZER, SLICER, DETECTOR
+        streams = []
+        teds = []
+        for k in range(PATHS):
+            y_i, y_q = equalize(config.coef[k], history)
+            i_i = slice_level(y_i)
+            i_q = slice_level(y_q)
+            current = (y_i, y_q, 2 * i_i - 15, 2 * i_q - 15)
+            teds.append(detect(current, previous[k]))
+            previous[k] = current
+            streams.append((y_i, y_q, i_i, i_q))
+
+        # DECOUPLING AND LOOP FILTER
+        errors = []
+        steps = []
+        for a in range(PATHS):
+            total_error = sum(config.dmat[a][s] * teds[s] for s in range(PATHS))
+            error = check_range((total_error + 512) >> 10, 16, "decoupled error")
+            errors.append(error)
+            steps.append(saturate((config.kp[a] * error + integrator[a]) >> 10, 16))
+            integrator[a] = saturate(integrator[a] + config.ki[a] * error, 32)
+
+        # PHASE TRACKER
+        targets = []
+        for a in range(PATHS):
+            q = tracker[a] + steps[a]
+            if q < PHASE_MIN or q > PHASE_MAX:
+                result.clamp |= 1 << a
+                q = max(PHASE_MIN, min(PHASE_MAX, q))
+            targets.append(q)
+        skip = int(all(q >= SKIP_THRESHOLD for q in targets))
+        targets = [q - SYMBOL_PHASE * skip for q in targets]
+        phase_steps = [targets[a] - tracker[a] for a in range(PATHS)]
+        tracker = targets
+        result.skips += skip
+        arrivals.append((load + UPDATE_DELAY, phase_steps, skip))
+        result.updates.append((load + UPDATE_DELAY, list(tracker)))
+
+        index = len(produced)
+        produced.append(streams)
+        result.symbols.append(Symbol(index, load, centres, list(tau), streams, teds, errors, steps, skip))
+
+        # DESKEW AND FRAMER
+        if index < longest_deskew:
+            continue
+        east = [produced[index - config.deskew[k]][k] for k in range(PATHS)]
+        if slip:
+            slip -= 1
+            frame = 0
+        else:
+            frame = int(frame_count == 0)
+            frame_count = 0 if frame_count + 1 >= config.frame_len else frame_count + 1
+        result.words.append(Word(load + EAST_DELAY, frame, east))
+
+    return result
