@@ -1,0 +1,46 @@
+lassign $argv top out
+set sources [lrange $argv 2 end]
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set macro RM_IHPSG13_2P_256x32_c2_bm_bist
+file mkdir $out
+
+set_thread_count 4
+
+# LIBRARIES
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_sram/lef/$macro.lef
+
+# Scan flops come in after the floorplan, delay cells only with hold repair.
+set_dont_use {sg13g2_sdf* sg13g2_dly* sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_ebufn* sg13g2_einvn* sg13g2_dlh* sg13g2_dll* sg13g2_fill* sg13g2_decap*}
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
+
+# DESIGN
+if {$top eq "jtr_top"} {
+    read_rtl -top $top -blackbox jtr_path $sources
+} else {
+    read_rtl -top $top $sources
+}
+
+# REGISTERS AND CLOCK GATES
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+set_clock_gating -cells sg13g2_slgcp_1
+
+read_sdc -read_dir /opt/signoff constraints/${top}_func.sdc
+
+synthesize -stages $out/stages
+write_hints $out/hints
+
+# RESULTS
+write_netlist $out/$top.v
+write_register_record $out/registers.tsv
+report_results > $out/results.txt
+report_cell_usage > $out/cells.txt
+report_estimate -path_count 4 > $out/estimate.txt
+report_checks -path_count 20 -format end > $out/endpoints.txt
+report_checks -path_count 5 > $out/paths.txt
