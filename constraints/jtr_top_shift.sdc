@@ -1,0 +1,39 @@
+# CLOCKS
+# The clock gates pass clk while scan_en is high, so shift has no divided clock.
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.22 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# TEST
+# Shift mode: the chains move on every clk edge and test mode holds both resets inactive.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# DESIGN RULES
+# The library's fanout limit of 8 also binds nets driven from ports.
+set_max_fanout 8 [current_design]
+
+# PORT ENVIRONMENT
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports str*]
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+
+# VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 10.0 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 0.0 [all_inputs -no_clocks]
+set_output_delay {*}$outside -max 10.0 [all_outputs]
+set_output_delay {*}$outside -min 0.0 [all_outputs]
+
+# ASYNCHRONOUS RESETS
+# rst_n and s_axi_aresetn assert asynchronously. With their 10 ns outside, their spread is bounded to one shift period, and hold does not apply to an asynchronous assertion.
+set_max_delay -ignore_clock_latency 40.0 -from [get_ports {rst_n s_axi_aresetn}]
+set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]

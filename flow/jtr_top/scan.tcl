@@ -1,0 +1,24 @@
+# SCAN CHAINS
+# Top flops go to the segment of the partition row that holds them, then split west and east.
+set block [ord::get_db_block]
+set path_names [lsort -dictionary [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "jtr_path" ? [$inst getName] : [continue]} }]]
+set paths [lmap name $path_names { $block findInst $name }]
+set rows [lreverse [split_even [sort_by inst_y [scan_flops]] 4]]
+set segments {}
+foreach row $rows {
+    foreach half [split_even [sort_by inst_x $row] 2] {
+        lappend segments [u_order $half 1]
+    }
+}
+set segments [keep_synchronizers_whole $segments [synchronizer_pairs $sync_pattern]]
+report_chains $segments
+
+for {set index 0} {$index < $scan_chains} {incr index} {
+    set path [lindex $paths [expr {$index / $partition_chains}]]
+    set chain [expr {$index % $partition_chains}]
+    set scan_in [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set scan_out [[$block findBTerm "scan_out\[$index\]"] getNet]
+    set last [link_chain [lindex $segments $index] $scan_in]
+    feed_pin [$path findITerm "scan_in\[$chain\]"] $last scan_in_buffer_$index
+    drive_port $scan_out [output_net $path "scan_out\[$chain\]"] scan_out_buffer_$index
+}

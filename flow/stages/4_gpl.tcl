@@ -1,0 +1,16 @@
+source flow/lib/common.tcl
+source flow/lib/scan_chains.tcl
+open_stage 3_pdn
+
+report_utilization 4_gpl_start
+source flow/$block_name/placement.tcl
+global_placement -timing_driven -density $placement_density
+
+source flow/$block_name/scan.tcl
+global_connect
+global_placement -incremental -density $placement_density
+
+check_constraints
+estimate_parasitics -placement
+timing_summary 4_gpl
+save_stage 4_gpl
