@@ -1,0 +1,74 @@
+// Proportional-integral loop filters of the four antennas.
+module jtr_loop_filter
+  import jtr_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       ea_valid,
+  input  logic [3:0][15:0]           ea,
+  input  logic [3:0][COEF_W-1:0]     kp,
+  input  logic [3:0][COEF_W-1:0]     ki,
+  output logic                       step_valid,
+  output logic [3:0][PHASE_W-1:0]    step
+);
+
+  localparam int GAIN_W = COEF_W + 16;
+  localparam int SUM_W = 33;
+
+  // SATURATION
+  function automatic logic signed [PHASE_W-1:0] clamp_step(input logic signed [SUM_W-11:0] x);
+    if (x[SUM_W-11:PHASE_W-1] != {(SUM_W-9-PHASE_W){x[SUM_W-11]}})
+      return x[SUM_W-11] ? 16'sh8000 : 16'sh7fff;
+    else
+      return x[PHASE_W-1:0];
+  endfunction
+
+  function automatic logic signed [31:0] clamp_integral(input logic signed [SUM_W-1:0] x);
+    if (x[SUM_W-1] != x[SUM_W-2])
+      return x[SUM_W-1] ? 32'sh8000_0000 : 32'sh7fff_ffff;
+    else
+      return x[31:0];
+  endfunction
+
+  // FILTER
+  logic signed [31:0]        integral [4];
+  logic signed [GAIN_W-1:0]  kp_term [4];
+  logic signed [GAIN_W-1:0]  ki_term [4];
+  logic signed [SUM_W-1:0]   step_sum [4];
+  logic signed [SUM_W-1:0]   integral_sum [4];
+  logic signed [PHASE_W-1:0] step_next [4];
+  logic signed [31:0]        integral_next [4];
+
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      kp_term[a] = signed'({1'b0, kp[a]}) * signed'(ea[a]);
+      ki_term[a] = signed'({1'b0, ki[a]}) * signed'(ea[a]);
+      step_sum[a] = SUM_W'(kp_term[a]) + SUM_W'(integral[a]);
+      integral_sum[a] = SUM_W'(ki_term[a]) + SUM_W'(integral[a]);
+      step_next[a] = clamp_step(step_sum[a][SUM_W-1:10]);
+      integral_next[a] = clamp_integral(integral_sum[a]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_valid <= 1'b0;
+      for (int a = 0; a < 4; a++)
+        integral[a] <= '0;
+    end else begin
+      step_valid <= ea_valid;
+      if (ea_valid) begin
+        for (int a = 0; a < 4; a++)
+          integral[a] <= integral_next[a];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ea_valid) begin
+      for (int a = 0; a < 4; a++)
+        step[a] <= step_next[a];
+    end
+  end
+
+endmodule

@@ -1,0 +1,86 @@
+// Phase tracker holding a copy of every path's phase, with clamp and slot skip.
+module jtr_phase_tracker
+  import jtr_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    step_valid,
+  input  logic [3:0][PHASE_W-1:0] step,
+  output logic                    phase_valid,
+  output logic [3:0][PHASE_W-1:0] phase_step,
+  output logic                    phase_skip,
+  output logic [3:0]              clamp_hit
+);
+
+  localparam int TRACK_W = 14;             // -4096 to 8191
+  localparam int SUM_W = PHASE_W + 1;
+
+  logic signed [TRACK_W-1:0] track [4];
+  logic signed [SUM_W-1:0]   sum [4];
+  logic [3:0]                over;
+  logic [3:0]                under;
+  logic [3:0]                late;
+  logic                      skip;
+  logic signed [TRACK_W-1:0] bounded [4];
+  logic signed [PHASE_W-1:0] move [4];
+
+  // CLAMP
+  // The move before a skip is found beside the sum: the step itself, or the
+  // distance from the old phase to the end of the range that it reached.
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      sum[a] = SUM_W'(track[a]) + SUM_W'(signed'(step[a]));
+      over[a] = sum[a] > SUM_W'(8191);
+      under[a] = sum[a] < -SUM_W'(4096);
+      if (over[a]) begin
+        bounded[a] = TRACK_W'(8191);
+        move[a] = PHASE_W'(8191) - PHASE_W'(track[a]);
+      end else if (under[a]) begin
+        bounded[a] = -TRACK_W'(4096);
+        move[a] = -PHASE_W'(4096) - PHASE_W'(track[a]);
+      end else begin
+        bounded[a] = sum[a][TRACK_W-1:0];
+        move[a] = signed'(step[a]);
+      end
+      late[a] = over[a] || (!under[a] && sum[a] >= SUM_W'(4096));
+    end
+  end
+
+  // SKIP
+  // A skip takes 8192 off the phase, which changes only bits 15:13 of the
+  // move and bit 13 of the 14-bit phase.
+  logic signed [TRACK_W-1:0] track_next [4];
+  logic signed [PHASE_W-1:0] delta [4];
+
+  assign skip = &late;
+
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      track_next[a] = {bounded[a][TRACK_W-1] ^ skip, bounded[a][TRACK_W-2:0]};
+      delta[a] = {move[a][PHASE_W-1:13] - {2'b00, skip}, move[a][12:0]};
+    end
+  end
+
+  assign clamp_hit = step_valid ? (over | under) : 4'b0000;
+
+  // UPDATE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_valid <= 1'b0;
+      phase_skip <= 1'b0;
+      phase_step <= '0;
+      for (int a = 0; a < 4; a++)
+        track[a] <= '0;
+    end else begin
+      phase_valid <= step_valid;
+      if (step_valid) begin
+        phase_skip <= skip;
+        for (int a = 0; a < 4; a++) begin
+          track[a] <= track_next[a];
+          phase_step[a] <= delta[a];
+        end
+      end
+    end
+  end
+
+endmodule
