@@ -4,14 +4,14 @@ SIM_FILES = tb/jtr_top_tb.f
 SIM_SEED ?= 1
 SIM_PERIOD_NS ?= 7.518
 SIM_TESTS ?= workload latency gaps offsets skip clamp coefchange core_reset axi_reset axi frame
-SIM_DIR = build/tb/poppy
+SIM_DIR = build/tb/four_state
 
 # FOUR-STATE RUNS OF THE TOP BENCH
 # A run passes when the simulator exits 0 and the log ends with BENCH PASS.
-.PHONY: poppy-sim
-poppy-sim: $(addprefix poppy-sim-,$(SIM_TESTS))
+.PHONY: sim
+sim: $(addprefix sim-,$(SIM_TESTS))
 
-poppy-sim-%:
+sim-%:
 	@mkdir -p $(SIM_DIR)
 	@start=$$(date +%s.%N); \
 	$(POPPY) sim -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED) --timescale 1ns/1ps \
