@@ -1,0 +1,247 @@
+Verification
+============
+
+The top-level testbench ``jtr_top_tb`` checks ``jtr_top`` at its ports and
+registers against the interface specification and against the reference
+model's vectors. It instantiates the block once, as ``dut``, with no parameter
+override and no reference inside it, and it writes no files. Each run is
+selected by ``+test=NAME`` and takes the clock period from ``+period_ns``.
+``aclk_en`` toggles every cycle, so ``aclk`` has twice the period. A run ends
+with ``BENCH PASS`` only when it made at least one check and none failed, and a
+watchdog ends a run that hangs.
+
+Running it
+----------
+
+``tb/run_verilator.sh`` builds the bench once with Verilator into
+``build/tb/verilator`` and runs every test, or those named on its command line.
+It prints one line a run, with the figures, and the total time.
+``tb/check_bench.sh`` then shows that the checks fail on bad inputs (see
+below). The four-state runs use the simulator's make include in ``tools/``::
+
+   python3 model/gen_cases.py
+   tb/run_verilator.sh
+   tb/check_bench.sh
+   make -k -f tools/simulator.mk sim
+
+The file list ``tb/jtr_top_tb.f`` takes the kit's two-port SRAM model from
+``$PDK_ROOT`` with ``FUNCTIONAL`` defined, a behavioural clock gate from
+``tb/cells`` (for our own runs only), the RTL from ``rtl/`` and the bench.
+
+Case files
+----------
+
+The case runs read ``tests/cases/NAME/``, written by the model's generator.
+The bench checks that each file exists and holds as many lines as
+``count.hex`` gives. It makes the writes of ``regs.hex``, holds the west valids
+low for 10 cycles after the response to the last one, and drives line i so that
+it is captured at edge T0 + i. Every valid east word is compared, all four
+streams and the marker, in order, and the count of words must match. The first
+and last east edges, counted from T0, must equal the model's, and ``STATUS``
+and every ``PATH_STATUS`` must end as the model's ``clamp_end`` and
+``path_status_end``.
+
+Port assertions
+---------------
+
+These hold in every run, sampled at every ``clk`` edge (AXI at every ``aclk``
+edge), once both resets have been released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Rule
+   * - ``east_valids_equal``, ``east_frames_equal``
+     - The four ``str*_valid`` are equal, and so are the four ``str*_frame``.
+   * - ``east_frame_with_valid``
+     - A marker only with valid.
+   * - ``east_valids_known``, ``east_data_known``
+     - No unknown valid or marker, and no unknown word while valid.
+   * - ``east_quiet_in_core_reset``
+     - Valids and markers low while ``rst_n`` is low.
+   * - ``scan_out_low``
+     - ``scan_out`` is 0 in functional mode.
+   * - ``axi_outputs_known``, ``axi_rdata_known``
+     - No unknown ready or valid, and no unknown read data while ``RVALID``.
+   * - ``axi_bresp_okay``, ``axi_rresp_okay``
+     - Responses are OKAY.
+   * - ``axi_b_held``, ``axi_r_held``
+     - A response waiting for ``BREADY`` or ``RREADY`` stays, unchanged.
+   * - ``axi_b_after_request``, ``axi_r_after_request``
+     - No response without an accepted request.
+   * - ``axi_quiet_in_reset``
+     - No ready and no response while ``s_axi_aresetn`` is low.
+
+Test plan
+---------
+
+The review findings R1 to R11 are those of the design review. The results are
+from the runs of the current RTL in Verilator at 7.518 ns. Each run took 0.02
+to 0.07 s, 0.47 s together, after a build of about 60 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 14 34
+
+   * - Run
+     - Checks
+     - Covers
+     - Result
+   * - ``workload``
+     - Case ``workload``, continuous traffic with ``STATUS`` and
+       ``PATH_STATUS`` polled every 480 cycles. Prints
+       ``cycles_per_symbol``, the cycles from the first to the last east word
+       over the words less one. This run gives the power activity.
+     - throughput, R10
+     - Pass. 1,997 words equal, first and last at T0 + 23 and T0 + 4015 as in
+       the model, 2.0000 cycles a symbol.
+   * - ``latency``
+     - Pulses on stream 3, routed by ``DMAT`` into the integrators of
+       antennas 0 and 1, drive their phases to +4096 (newest base, mu 0) and
+       to the clamp of -4096 (oldest base, mu 0), and antenna 2 stays at 0.
+       A ramp of distinct samples then shows which sample each symbol used
+       as p[0]. The settings are offset 0, offset 6, deskews 2, 5 and 1, and
+       offset 17 with deskews 4, 1 and 0. For decision to phase, the same
+       stimulus with ``KP`` 0 and 4095, restarted between, and the first
+       east word that differs, less the Timing table's slot-to-east 13 and
+       decision at F + 10. Prints ``sample_to_symbol_cycles`` (worst of both
+       bases, beyond the offsets) and ``decision_to_phase_cycles``.
+     - R2, R11, latency limits
+     - Pass. At the newest, oldest and middle base the latency was 20, 22
+       and 21 cycles at offset 0, 26, 28 and 27 at offset 6, 24, 32 and 23
+       with the deskews, and 45, 41 and 38 at offset 17. Each is 20, 22 or 21
+       beyond the offsets, as specified. Figures 22 and 10.
+   * - ``gaps``
+     - Case ``gaps``. ``SKEW`` set on every path, then cleared by W1C.
+     - R6
+     - Pass. 2,190 words equal, ``SKEW`` set on all four paths and cleared.
+   * - ``offsets``
+     - Case ``offsets``, ``PATH_OFFSET`` 0, 1, 254, 17 and ``DESKEW`` 0, 1,
+       255, 3.
+     - R1, R3, R11
+     - Pass. 1,615 words equal, first at T0 + 787 (23 + 254 + 2 x 255) and
+       last at T0 + 4015, as in the model.
+   * - ``skip``
+     - Case ``skip``, transmitter 0.5% slow.
+     - slot skips
+     - Pass. 2,982 words equal, with the model's 15 skips.
+   * - ``clamp``
+     - Case ``clamp``. ``STATUS.CLAMP`` as the model, kept after writing 0
+       and the other bits, cleared by writing its own bits.
+     - phase tracker range
+     - Pass. 1,497 words equal, ``CLAMP`` 0x4, cleared by W1C.
+   * - ``coefchange``
+     - Case ``coefchange``. The ``COEF`` writes of ``regs_alt.hex`` near line
+       1500, then ``KP``, ``KI``, ``DMAT`` and ``FRAME_LEN`` written again with
+       their values. Each stream must switch once from the old words to the
+       new, after its write's response. Then ``KP``, ``KI``, ``DMAT`` and
+       ``FRAME_LEN`` changed in traffic, with the east words every 2 cycles
+       and markers 40 words apart afterwards.
+     - R10, register landing
+     - Pass. Streams 0 to 3 switch at words 747, 751, 755 and 759, 9 edges
+       after their responses. Cadence kept.
+   * - ``core_reset``
+     - Case ``restart``. ``rst_n`` low 1 ns after the edge of line 999 and
+       first sampled high at line 1010. ``FRAME_LEN`` written during the reset
+       and read in the first cycle after it, while west samples continue.
+       Words before the reset against ``expect.hex``, after it against
+       ``expect2.hex``.
+     - R3, core reset
+     - Pass. 488 words before the reset (the model registers 489, the last
+       at the edge of the assertion), 1,491 after, first at T0 + 1036 as in
+       the model. ``FRAME_LEN`` reads the 77 written during the reset.
+   * - ``axi_reset``
+     - ``s_axi_aresetn`` low at 1 ns, half a period and a period less 1 ns
+       after an edge, in the workload traffic. A write and a read wait through
+       the reset and must each act once. No east word after the flush, every
+       register at its default, then the workload case again.
+     - R3, R4
+     - Pass. Requests taken 3 ``aclk`` cycles after the first ``aclk`` edge
+       with the reset high, once each. 241, 346 and 452 words before the
+       three resets, none after. The rerun gave 1,997 equal words.
+   * - ``axi``
+     - Field widths, read after write, ``TAPS`` found by writing every tap,
+       a write and a read presented together (the read returns the new
+       value, the write is answered first), 24 accesses to path 0, path 3 and
+       top registers at 0 to 7 ``clk`` cycles apart (0 to 3 idle ``aclk``
+       cycles, both phases) with every handshake counted, ``BREADY`` and
+       ``RREADY`` held low, 14 unmapped addresses and the taps beyond
+       ``TAPS`` read 0 and ignore writes, W1C of ``SKEW`` and ``OVERRUN``
+       (one antenna 300 samples ahead).
+     - R5, register map
+     - Pass. 193 checks, ``TAPS`` 2 as in the model.
+   * - ``frame``
+     - ``FRAME_LEN`` 10, 7, 1, 0, ``FRAME_SLIP`` 3, 5 replaced by 2, and 30
+       read while half taken, against a framer reference, with traffic paused
+       around each write. A ``DESKEW`` write and a ``PATH_OFFSET`` write of 30
+       in traffic. Every word after the restart must be built from the new
+       samples, and the first one must carry a marker.
+     - R3, framer
+     - Pass. The first word after the ``DESKEW`` restart came 32 edges after
+       the write's response, and after the ``PATH_OFFSET`` restart 62 edges,
+       both with a marker and the new samples.
+
+An earlier revision of the RTL failed ``offsets`` and ``frame``. It took symbol
+slots before the window of a path with a nonzero offset held samples written
+since the restart. In ``offsets`` it gave 1,742 words from T0 + 533, with
+stream 2 at 0 and, in the four-state run, every word unknown. After the
+``PATH_OFFSET`` restart of ``frame``, stream 2 carried the level of before the
+restart in 13 words.
+
+Four-state runs
+---------------
+
+All eleven runs were also made once in the four-state simulator (seed 1), on
+the same RTL. Each took 0.19 to 0.45 s and ended with ``BENCH PASS``, with no
+unknown value at the ports. Every run still exits 1, so none passes there. The
+SRAM wrapper's assertion that the two ports never meet reports unknown
+addresses on all eight SRAMs at the first clock edge, while the block is still
+in reset.
+
+Checks seen to fail
+-------------------
+
+``tb/check_bench.sh`` runs the bench on copies of the cases with one fault
+each, with faults that the bench injects on request (``+fault=NAME``), and
+against a faulty stand-in for the block in ``tb/selftest``. Every entry must
+end in ``BENCH FAIL`` with its own message. All 23 were caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Check that fails
+   * - one digit of a word in ``expect.hex`` (workload, axi_reset) or
+       ``expect2.hex`` (restart)
+     - word comparison
+   * - ``expect_alt.hex`` digit
+     - old or new word, switching once
+   * - ``first_east_edge`` moved by 2
+     - east word timing
+   * - ``clamp_end``, ``path_status_end`` changed
+     - status at the end
+   * - last line of ``stim.hex`` removed, ``stim.hex`` missing
+     - case file checks
+   * - ``PATH_OFFSET`` one more than the bench assumes
+     - latency against the specification
+   * - ``KP`` left at 0 in the second run
+     - decision to phase
+   * - a written value off by one
+     - back-to-back read-back
+   * - ``FRAME_SLIP`` 4 written where the reference takes 3
+     - framer reference
+   * - unknown test name, a watchdog of 2,000 cycles
+     - run selection, watchdog
+   * - stand-in with unequal valids, a valid in core reset, markers without
+       valid, ``scan_out`` high, ready in AXI reset, responses dropped before
+       ready, changing read data, SLVERR
+     - ``east_valids_equal``, ``east_quiet_in_core_reset``,
+       ``east_frame_with_valid``, ``scan_out_low``, ``axi_quiet_in_reset``,
+       ``axi_b_held``, ``axi_r_held``, ``axi_rresp_okay``
+
+``east_data_known`` and ``axi_rdata_known`` failed on the earlier revision of
+the RTL, in the four-state ``offsets`` run. ``east_valids_known``, ``east_frames_equal``,
+``axi_outputs_known``, ``axi_bresp_okay``, the responses without requests, the
+collision and exactly-once counts, and the reset timing checks of
+``core_reset`` and ``axi_reset`` have not yet been seen to fail.

@@ -1,0 +1,96 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+work=build/tb/selftest
+bench=build/tb/verilator/obj/Vjtr_top_tb
+period_ns=7.518
+caught=0
+missed=0
+if [ ! -x "$bench" ]; then
+  echo "no bench at $bench: run tb/run_verilator.sh first"
+  exit 1
+fi
+mkdir -p "$work"
+
+# Each entry must end in BENCH FAIL with the named message in its log.
+expect_failure() {
+  local name=$1 pattern=$2 program=$3
+  shift 3
+  local log="$work/$name.log"
+  timeout 60 "$program" "$@" +period_ns="$period_ns" > "$log" 2>&1
+  if grep -v '^- ' "$log" | tail -n 1 | grep -q 'BENCH FAIL' && grep -q -- "$pattern" "$log"; then
+    printf '%-26s caught\n' "$name"
+    caught=$((caught + 1))
+  else
+    printf '%-26s MISSED, see %s\n' "$name" "$log"
+    missed=$((missed + 1))
+  fi
+}
+
+flip_line() {
+  python3 - "$1" "$2" <<'PYTHON'
+import sys
+path, number = sys.argv[1], int(sys.argv[2])
+lines = open(path).read().split("\n")
+digit = lines[number][-1]
+lines[number] = lines[number][:-1] + ("0" if digit != "0" else "1")
+open(path, "w").write("\n".join(lines))
+PYTHON
+}
+
+set_param() {
+  sed -i "s/^$2 .*/$2 $3/" "$1"
+}
+
+# BAD CASE FILES
+rm -rf "$work/cases" "$work/missing"
+cp -r tests/cases "$work/cases"
+cp -r tests/cases "$work/missing"
+cases=$work/cases
+flip_line "$cases/workload/expect.hex" 500
+set_param "$cases/gaps/params.txt" path_status_end "1 1 1 3"
+set_param "$cases/skip/params.txt" first_east_edge 25
+set_param "$cases/clamp/params.txt" clamp_end 0
+flip_line "$cases/coefchange/expect_alt.hex" 1200
+flip_line "$cases/restart/expect2.hex" 700
+sed -i '$d' "$cases/offsets/stim.hex"
+rm "$work/missing/workload/stim.hex"
+
+expect_failure workload_word 'workload word 499' "$bench" +test=workload +cases="$cases/"
+expect_failure gaps_status 'PATH_STATUS of path 3' "$bench" +test=gaps +cases="$cases/"
+expect_failure skip_timing 'timing differs from the model' "$bench" +test=skip +cases="$cases/"
+expect_failure clamp_status 'STATUS at the end' "$bench" +test=clamp +cases="$cases/"
+expect_failure coefchange_alt 'is neither the old' "$bench" +test=coefchange +cases="$cases/"
+expect_failure restart_second 'core_reset after word 699' "$bench" +test=core_reset +cases="$cases/"
+expect_failure offsets_short_stim 'disagrees with count.hex' "$bench" +test=offsets +cases="$cases/"
+expect_failure axi_reset_rerun 'axi_reset rerun word 499' "$bench" +test=axi_reset +cases="$cases/"
+expect_failure missing_stim 'cannot open' "$bench" +test=workload +cases="$work/missing/"
+
+# FAULTS IN THE BENCH
+expect_failure latency_offset 'differs from the specification' "$bench" +test=latency +fault=latency_offset
+expect_failure phase_gain 'KP changed no word' "$bench" +test=latency +fault=phase_gain
+expect_failure axi_value 'back-to-back' "$bench" +test=axi +fault=axi_value
+expect_failure frame_slip 'slip 3 word' "$bench" +test=frame +fault=frame_slip
+expect_failure unknown_test 'unknown test' "$bench" +test=none
+expect_failure watchdog 'watchdog' "$bench" +test=workload +watchdog_cycles=2000
+
+# FAULTY STAND-IN FOR THE BLOCK
+if verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module jtr_top_tb \
+     tb/selftest/jtr_top.sv tb/jtr_top_tb.sv -Mdir "$work/obj" > "$work/build.log" 2>&1; then
+  stand_in=$work/obj/Vjtr_top_tb
+  expect_failure east_valids_equal 'east valids differ' "$stand_in" +test=axi
+  expect_failure east_frame_with_valid 'without valid' "$stand_in" +test=axi
+  expect_failure scan_out_low 'scan_out 01' "$stand_in" +test=axi
+  expect_failure axi_b_held 'write response dropped' "$stand_in" +test=axi
+  expect_failure axi_rresp_okay 'RRESP 10' "$stand_in" +test=axi
+  expect_failure axi_r_held 'read data dropped' "$stand_in" +test=axi
+  expect_failure axi_quiet_in_reset 'active while s_axi_aresetn' "$stand_in" +test=axi_reset
+  expect_failure east_quiet_in_core_reset 'during core reset' "$stand_in" +test=core_reset
+else
+  echo "stand-in build failed, see $work/build.log"
+  missed=$((missed + 1))
+fi
+
+echo "$caught caught, $missed missed"
+[ "$missed" -eq 0 ]

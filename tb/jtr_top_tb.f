@@ -1,0 +1,3 @@
+-f tb/models.f
+-f tb/rtl.f
+tb/jtr_top_tb.sv

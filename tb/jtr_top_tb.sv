@@ -1,0 +1,1826 @@
+`timescale 1ns / 1ps
+
+module jtr_top_tb;
+
+  localparam int STIM_MAX = 8192;
+  localparam int EXPECT_MAX = 4096;
+  localparam int REGS_MAX = 256;
+  localparam int EAST_MAX = 16384;
+  localparam int READ_LOG = 256;
+  localparam int SAMPLE_MAX = 2048;
+  localparam int DRAIN_CYCLES = 80;
+  localparam int AXI_TIMEOUT = 96;
+  localparam int WATCHDOG_CYCLES = 150000;
+  localparam int MESSAGE_LIMIT = 40;
+
+  localparam logic [11:0] CTRL = 12'h000;
+  localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] FRAME_LEN = 12'h008;
+  localparam logic [11:0] FRAME_SLIP = 12'h00C;
+
+  localparam logic [23:0] UNIT_TAP = 24'h400000;
+  localparam logic [11:0] KI_HELD = 12'h09C;
+
+  // CLOCKS, RESETS AND TEST PINS
+  real period_ns = 7.518;
+  logic clk = 1'b0;
+  logic aclk_en = 1'b0;
+  logic rst_n = 1'b0;
+  logic s_axi_aresetn = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = 8'h00;
+  wire [7:0] scan_out;
+
+  // WEST
+  logic [3:0] west_valid = 4'h0;
+  logic [23:0] west_iq [4] = '{default: 24'h000000};
+
+  // EAST
+  wire [19:0] str0_soft, str1_soft, str2_soft, str3_soft;
+  wire [7:0] str0_dec, str1_dec, str2_dec, str3_dec;
+  wire str0_valid, str1_valid, str2_valid, str3_valid;
+  wire str0_frame, str1_frame, str2_frame, str3_frame;
+
+  // AXI
+  logic [11:0] s_axi_awaddr = 12'h000;
+  logic s_axi_awvalid = 1'b0;
+  wire s_axi_awready;
+  logic [31:0] s_axi_wdata = 32'h0;
+  logic [3:0] s_axi_wstrb = 4'h0;
+  logic s_axi_wvalid = 1'b0;
+  wire s_axi_wready;
+  wire s_axi_bvalid;
+  logic s_axi_bready = 1'b1;
+  wire [1:0] s_axi_bresp;
+  logic [11:0] s_axi_araddr = 12'h000;
+  logic s_axi_arvalid = 1'b0;
+  wire s_axi_arready;
+  wire s_axi_rvalid;
+  logic s_axi_rready = 1'b1;
+  wire [31:0] s_axi_rdata;
+  wire [1:0] s_axi_rresp;
+
+  jtr_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .aclk_en       (aclk_en),
+    .ant0_iq       (west_iq[0]),
+    .ant1_iq       (west_iq[1]),
+    .ant2_iq       (west_iq[2]),
+    .ant3_iq       (west_iq[3]),
+    .ant0_valid    (west_valid[0]),
+    .ant1_valid    (west_valid[1]),
+    .ant2_valid    (west_valid[2]),
+    .ant3_valid    (west_valid[3]),
+    .str0_soft     (str0_soft),
+    .str1_soft     (str1_soft),
+    .str2_soft     (str2_soft),
+    .str3_soft     (str3_soft),
+    .str0_dec      (str0_dec),
+    .str1_dec      (str1_dec),
+    .str2_dec      (str2_dec),
+    .str3_dec      (str3_dec),
+    .str0_valid    (str0_valid),
+    .str1_valid    (str1_valid),
+    .str2_valid    (str2_valid),
+    .str3_valid    (str3_valid),
+    .str0_frame    (str0_frame),
+    .str1_frame    (str1_frame),
+    .str2_frame    (str2_frame),
+    .str3_frame    (str3_frame),
+    .s_axi_aresetn (s_axi_aresetn),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  wire [3:0] east_valid = {str3_valid, str2_valid, str1_valid, str0_valid};
+  wire [3:0] east_frame = {str3_frame, str2_frame, str1_frame, str0_frame};
+  wire [111:0] east_data = {str3_soft, str3_dec, str2_soft, str2_dec, str1_soft, str1_dec, str0_soft, str0_dec};
+
+  // MONITOR STATE
+  longint edge_number = 0;
+  bit checks_armed = 1'b0;
+  bit rst_low_before = 1'b1;
+
+  // RESULTS
+  int errors = 0;
+  int checks = 0;
+  string test_name = "";
+  string case_root = "tests/cases/";
+  string fault = "";          // deliberate bench error, for showing that a check fails
+
+  int messages = 0;
+
+  function automatic void fail(input string message);
+    errors++;
+    messages++;
+    if (messages <= MESSAGE_LIMIT)
+      $display("ERROR edge %0d: %s", edge_number, message);
+    else if (messages == MESSAGE_LIMIT + 1)
+      $display("ERROR further messages suppressed");
+  endfunction
+
+  // Port assertions print their first few failures each, and count the rest.
+  int assertion_failures [string];
+
+  function automatic void assertion_failed(input string name, input string message);
+    if (!assertion_failures.exists(name))
+      assertion_failures[name] = 0;
+    assertion_failures[name]++;
+    errors++;
+    if (assertion_failures[name] <= 3)
+      $display("ERROR edge %0d: %s: %s", edge_number, name, message);
+  endfunction
+
+  function automatic void check(input bit condition, input string message);
+    checks++;
+    if (!condition)
+      fail(message);
+  endfunction
+
+  task automatic finish_run();
+    foreach (assertion_failures[name])
+      $display("assertion %s failed %0d times", name, assertion_failures[name]);
+    if (errors == 0 && checks > 0) begin
+      $display("%s: %0d checks", test_name, checks);
+      $display("BENCH PASS");
+    end else begin
+      $display("%s: %0d checks, %0d errors", test_name, checks, errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // CLOCK
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      $display("no +period_ns given, clk period %.3f ns", period_ns);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    int watchdog_cycles;
+    if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles))
+      watchdog_cycles = WATCHDOG_CYCLES;
+    #1;
+    #(watchdog_cycles * period_ns);
+    fail($sformatf("watchdog: %0d cycles without an end", watchdog_cycles));
+    finish_run();
+  end
+
+  // MONITOR
+  // Every check below samples the ports just before the edge, so a word
+  // registered at edge e is seen at edge e + 1 and logged as edge e.
+  logic [112:0] east_word [EAST_MAX];
+  longint east_edge [EAST_MAX];
+  int east_count = 0;
+
+  int aw_count = 0;
+  int w_count = 0;
+  int b_count = 0;
+  int ar_count = 0;
+  int r_count = 0;
+  longint last_aw_edge = 0;
+  longint last_w_edge = 0;
+  longint last_b_edge = 0;
+  longint last_ar_edge = 0;
+  longint last_r_edge = 0;
+  logic [31:0] read_log [READ_LOG];
+  bit b_stalled = 1'b0;
+  bit r_stalled = 1'b0;
+  logic [1:0] b_stalled_resp;
+  logic [31:0] r_stalled_data;
+  logic [1:0] r_stalled_resp;
+
+  always @(posedge clk) begin
+    edge_number = edge_number + 1;
+    watch_east();
+    if (aclk_en)
+      watch_axi();
+    aclk_en <= ~aclk_en;
+  end
+
+  task automatic watch_east();
+    if (checks_armed) begin
+      east_valids_known: assert (!$isunknown(east_valid) && !$isunknown(east_frame))
+        else assertion_failed("east_valids_known", $sformatf("east valid or frame unknown: %b %b", east_valid, east_frame));
+      east_valids_equal: assert (east_valid == 4'b0000 || east_valid == 4'b1111)
+        else assertion_failed("east_valids_equal", $sformatf("east valids differ: %b", east_valid));
+      east_frames_equal: assert (east_frame == 4'b0000 || east_frame == 4'b1111)
+        else assertion_failed("east_frames_equal", $sformatf("east frames differ: %b", east_frame));
+      east_frame_with_valid: assert ((east_frame & ~east_valid) == 4'b0000)
+        else assertion_failed("east_frame_with_valid", $sformatf("frame %b without valid %b", east_frame, east_valid));
+      scan_out_low: assert (scan_out == 8'h00)
+        else assertion_failed("scan_out_low", $sformatf("scan_out %h in functional mode", scan_out));
+      if (east_valid[0] === 1'b1) begin
+        east_data_known: assert (!$isunknown(east_data))
+          else assertion_failed("east_data_known", "east word unknown while valid");
+      end
+    end
+    if (checks_armed && rst_low_before && !rst_n) begin
+      east_quiet_in_core_reset: assert (east_valid === 4'b0000 && east_frame === 4'b0000)
+        else assertion_failed("east_quiet_in_core_reset", $sformatf("east valid %b during core reset", east_valid));
+    end
+    rst_low_before = !rst_n;
+    if (east_valid[0] === 1'b1 && east_count < EAST_MAX) begin
+      east_word[east_count] = {east_frame[0], east_data};
+      east_edge[east_count] = edge_number - 1;
+      east_count++;
+    end
+  endtask
+
+  task automatic watch_axi();
+    bit aw_taken;
+    bit w_taken;
+    bit b_taken;
+    bit ar_taken;
+    bit r_taken;
+    aw_taken = s_axi_awvalid && s_axi_awready === 1'b1;
+    w_taken = s_axi_wvalid && s_axi_wready === 1'b1;
+    b_taken = s_axi_bvalid === 1'b1 && s_axi_bready;
+    ar_taken = s_axi_arvalid && s_axi_arready === 1'b1;
+    r_taken = s_axi_rvalid === 1'b1 && s_axi_rready;
+
+    if (checks_armed) begin
+      axi_outputs_known: assert (!$isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
+        else assertion_failed("axi_outputs_known", "AXI handshake output unknown");
+      if (s_axi_bvalid === 1'b1) begin
+        axi_bresp_okay: assert (s_axi_bresp === 2'b00)
+          else assertion_failed("axi_bresp_okay", $sformatf("BRESP %b", s_axi_bresp));
+      end
+      if (s_axi_rvalid === 1'b1) begin
+        axi_rdata_known: assert (!$isunknown(s_axi_rdata))
+          else assertion_failed("axi_rdata_known", "RDATA unknown while RVALID");
+        axi_rresp_okay: assert (s_axi_rresp === 2'b00)
+          else assertion_failed("axi_rresp_okay", $sformatf("RRESP %b", s_axi_rresp));
+      end
+    end
+
+    if (!s_axi_aresetn) begin
+      if (checks_armed) begin
+        axi_quiet_in_reset: assert (s_axi_awready !== 1'b1 && s_axi_wready !== 1'b1 && s_axi_arready !== 1'b1
+                                    && s_axi_bvalid !== 1'b1 && s_axi_rvalid !== 1'b1)
+          else assertion_failed("axi_quiet_in_reset", "AXI channel active while s_axi_aresetn is low");
+      end
+      b_stalled = 1'b0;
+      r_stalled = 1'b0;
+      return;
+    end
+
+    if (b_stalled) begin
+      axi_b_held: assert (s_axi_bvalid === 1'b1 && s_axi_bresp === b_stalled_resp)
+        else assertion_failed("axi_b_held", "write response dropped or changed before BREADY");
+    end
+    if (r_stalled) begin
+      axi_r_held: assert (s_axi_rvalid === 1'b1 && s_axi_rdata === r_stalled_data && s_axi_rresp === r_stalled_resp)
+        else assertion_failed("axi_r_held", "read data dropped or changed before RREADY");
+    end
+    b_stalled = s_axi_bvalid === 1'b1 && !s_axi_bready;
+    b_stalled_resp = s_axi_bresp;
+    r_stalled = s_axi_rvalid === 1'b1 && !s_axi_rready;
+    r_stalled_data = s_axi_rdata;
+    r_stalled_resp = s_axi_rresp;
+
+    if (b_taken) begin
+      axi_b_after_request: assert (b_count < aw_count && b_count < w_count)
+        else assertion_failed("axi_b_after_request", "write response without an accepted write");
+      b_count++;
+      last_b_edge = edge_number;
+    end
+    if (r_taken) begin
+      axi_r_after_request: assert (r_count < ar_count)
+        else assertion_failed("axi_r_after_request", "read data without an accepted read");
+      read_log[r_count % READ_LOG] = s_axi_rdata;
+      r_count++;
+      last_r_edge = edge_number;
+    end
+    if (aw_taken) begin
+      aw_count++;
+      last_aw_edge = edge_number;
+    end
+    if (w_taken) begin
+      w_count++;
+      last_w_edge = edge_number;
+    end
+    if (ar_taken) begin
+      ar_count++;
+      last_ar_edge = edge_number;
+    end
+  endtask
+
+  // CYCLES
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    wait_cycles(6);
+    s_axi_aresetn = 1'b1;
+    rst_n = 1'b1;
+    wait_cycles(12);
+    checks_armed = 1'b1;
+  endtask
+
+  // AXI MASTER
+  // Requests are presented at the falling edge, so each aclk edge sees
+  // stable inputs. The monitor counts handshakes, which the tasks wait on.
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input bit now = 1'b0);
+    int aw_goal;
+    int w_goal;
+    int b_goal;
+    int waited;
+    if (!now)
+      @(negedge clk);
+    aw_goal = aw_count + 1;
+    w_goal = w_count + 1;
+    b_goal = b_count + 1;
+    s_axi_awaddr = address;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = 1'b1;
+    waited = 0;
+    while (b_count < b_goal) begin
+      @(negedge clk);
+      if (aw_count >= aw_goal)
+        s_axi_awvalid = 1'b0;
+      if (w_count >= w_goal)
+        s_axi_wvalid = 1'b0;
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("write of %08h to %03h not answered", data, address));
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, input bit now = 1'b0);
+    int ar_goal;
+    int r_goal;
+    int waited;
+    if (!now)
+      @(negedge clk);
+    ar_goal = ar_count + 1;
+    r_goal = r_count + 1;
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    waited = 0;
+    data = 32'hDEAD_BEEF;
+    while (r_count < r_goal) begin
+      @(negedge clk);
+      if (ar_count >= ar_goal)
+        s_axi_arvalid = 1'b0;
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("read of %03h not answered", address));
+        s_axi_arvalid = 1'b0;
+        return;
+      end
+    end
+    data = read_log[(r_goal - 1) % READ_LOG];
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected,
+                                 input logic [31:0] mask = 32'hFFFF_FFFF, input string label = "");
+    logic [31:0] value;
+    axi_read(address, value);
+    check((value & mask) === (expected & mask),
+          $sformatf("%s register %03h reads %08h, expected %08h under mask %08h", label, address, value, expected, mask));
+  endtask
+
+  // REGISTER MAP
+  function automatic logic [11:0] deskew_address(input int stream);
+    return 12'(12'h010 + 4 * stream);
+  endfunction
+
+  function automatic logic [11:0] dmat_address(input int antenna, input int stream);
+    return 12'(12'h040 + 16 * antenna + 4 * stream);
+  endfunction
+
+  function automatic logic [11:0] kp_address(input int antenna);
+    return 12'(12'h080 + 4 * antenna);
+  endfunction
+
+  function automatic logic [11:0] ki_address(input int antenna);
+    return 12'(12'h090 + 4 * antenna);
+  endfunction
+
+  function automatic logic [11:0] path_offset_address(input int path);
+    return 12'(12'h400 + 12'h100 * path);
+  endfunction
+
+  function automatic logic [11:0] path_status_address(input int path);
+    return 12'(12'h404 + 12'h100 * path);
+  endfunction
+
+  function automatic logic [11:0] coef_address(input int path, input int antenna, input int tap);
+    return 12'(12'h400 + 12'h100 * path + 4 * (16 + 4 * antenna + tap));
+  endfunction
+
+  // CASE FILES
+  logic [99:0] stim_mem [STIM_MAX];
+  logic [112:0] expect_mem [EXPECT_MAX];
+  logic [112:0] expect2_mem [EXPECT_MAX];
+  logic [112:0] expect_alt_mem [EXPECT_MAX];
+  logic [43:0] regs_mem [REGS_MAX];
+  logic [43:0] regs_alt_mem [REGS_MAX];
+  logic [31:0] count_mem [6];
+  int stim_lines;
+  int expect_lines;
+  int regs_lines;
+  int expect2_lines;
+  int alt_lines;
+  int regs_alt_lines;
+  string case_folder = "";
+
+  // WEST DRIVER
+  int line_now = -1;
+  bit playing = 1'b0;
+  longint line_edge [STIM_MAX];
+
+  task automatic drive_west(input logic [99:0] line);
+    @(negedge clk);
+    west_valid = line[99:96];
+    for (int a = 0; a < 4; a++)
+      west_iq[a] = line[24 * a +: 24];
+  endtask
+
+  task automatic west_idle();
+    @(negedge clk);
+    west_valid = 4'h0;
+    for (int a = 0; a < 4; a++)
+      west_iq[a] = 24'h000000;
+  endtask
+
+  // Callers that wait on line_now clear it before they fork.
+  task automatic play_lines(input int first, input int last);
+    playing = 1'b1;
+    for (int i = first; i <= last; i++) begin
+      drive_west(stim_mem[i]);
+      line_edge[i] = edge_number + 1;
+      line_now = i;
+    end
+    west_idle();
+    playing = 1'b0;
+  endtask
+
+  task automatic east_reset();
+    east_count = 0;
+  endtask
+
+
+  function automatic bit file_present(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return 1'b0;
+    end
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  // A line count that disagrees with count.hex shows as a sentinel left in
+  // place (file too short) or overwritten past the end (file too long).
+  task automatic load_case(input string name);
+    string path;
+    case_folder = {case_root, name, "/"};
+    for (int i = 0; i < 6; i++)
+      count_mem[i] = 32'h0;
+    for (int i = 0; i < STIM_MAX; i++)
+      stim_mem[i] = '1;
+    for (int i = 0; i < EXPECT_MAX; i++) begin
+      expect_mem[i] = '1;
+      expect2_mem[i] = '1;
+      expect_alt_mem[i] = '1;
+    end
+    for (int i = 0; i < REGS_MAX; i++) begin
+      regs_mem[i] = '1;
+      regs_alt_mem[i] = '1;
+    end
+
+    path = {case_folder, "count.hex"};
+    if (file_present(path))
+      $readmemh(path, count_mem);
+    stim_lines = count_mem[0];
+    expect_lines = count_mem[1];
+    regs_lines = count_mem[2];
+    expect2_lines = count_mem[3];
+    alt_lines = count_mem[4];
+    regs_alt_lines = count_mem[5];
+    check(stim_lines > 0 && stim_lines < STIM_MAX, $sformatf("%s: %0d stim lines", name, stim_lines));
+    check(expect_lines > 0 && expect_lines < EXPECT_MAX, $sformatf("%s: %0d expect lines", name, expect_lines));
+    check(regs_lines > 0 && regs_lines < REGS_MAX, $sformatf("%s: %0d register writes", name, regs_lines));
+    check(expect2_lines < EXPECT_MAX && alt_lines < EXPECT_MAX && regs_alt_lines < REGS_MAX,
+          $sformatf("%s: second part too long", name));
+    if (errors > 0)
+      return;
+
+    path = {case_folder, "stim.hex"};
+    if (file_present(path))
+      $readmemh(path, stim_mem);
+    check(stim_mem[stim_lines - 1] !== '1 && stim_mem[stim_lines] === '1, $sformatf("%s disagrees with count.hex", path));
+    path = {case_folder, "expect.hex"};
+    if (file_present(path))
+      $readmemh(path, expect_mem);
+    check(expect_mem[expect_lines - 1] !== '1 && expect_mem[expect_lines] === '1, $sformatf("%s disagrees with count.hex", path));
+    path = {case_folder, "regs.hex"};
+    if (file_present(path))
+      $readmemh(path, regs_mem);
+    check(regs_mem[regs_lines - 1] !== '1 && regs_mem[regs_lines] === '1, $sformatf("%s disagrees with count.hex", path));
+    check(regs_mem[regs_lines - 1] === {12'h000, 32'h1}, $sformatf("%s does not end with CTRL = 1", path));
+    if (expect2_lines > 0) begin
+      path = {case_folder, "expect2.hex"};
+      if (file_present(path))
+        $readmemh(path, expect2_mem);
+      check(expect2_mem[expect2_lines - 1] !== '1 && expect2_mem[expect2_lines] === '1, $sformatf("%s disagrees with count.hex", path));
+    end
+    if (alt_lines > 0) begin
+      path = {case_folder, "expect_alt.hex"};
+      if (file_present(path))
+        $readmemh(path, expect_alt_mem);
+      check(expect_alt_mem[alt_lines - 1] !== '1 && expect_alt_mem[alt_lines] === '1, $sformatf("%s disagrees with count.hex", path));
+    end
+    if (regs_alt_lines > 0) begin
+      path = {case_folder, "regs_alt.hex"};
+      if (file_present(path))
+        $readmemh(path, regs_alt_mem);
+      check(regs_alt_mem[regs_alt_lines - 1] !== '1 && regs_alt_mem[regs_alt_lines] === '1, $sformatf("%s disagrees with count.hex", path));
+    end
+    void'(file_present({case_folder, "params.txt"}));
+    $display("case %s: %0d lines, %0d words, %0d register writes", name, stim_lines, expect_lines, regs_lines);
+  endtask
+
+  // The entry of params.txt under key, one word (position 0 is the first
+  // value after the key). Missing entries give an empty string.
+  function automatic string param_text(input string key, input int position = 0);
+    int fd;
+    string line;
+    string words [$];
+    string word;
+    fd = $fopen({case_folder, "params.txt"}, "r");
+    if (fd == 0)
+      return "";
+    while (!$feof(fd)) begin
+      line = "";
+      void'($fgets(line, fd));
+      words.delete();
+      word = "";
+      for (int i = 0; i < line.len(); i++) begin
+        // character codes, since one simulator reads "\r" as a plain r
+        if (line[i] == 8'd32 || line[i] == 8'd9 || line[i] == 8'd10 || line[i] == 8'd13) begin
+          if (word.len() > 0)
+            words.push_back(word);
+          word = "";
+        end else begin
+          word = {word, string'(line[i])};
+        end
+      end
+      if (word.len() > 0)
+        words.push_back(word);
+      if (words.size() > position + 1 && words[0] == key) begin
+        $fclose(fd);
+        return words[position + 1];
+      end
+    end
+    $fclose(fd);
+    return "";
+  endfunction
+
+  function automatic longint param_number(input string key, input int position = 0);
+    string text;
+    longint value;
+    text = param_text(key, position);
+    value = -1;
+    if (text == "")
+      fail($sformatf("%sparams.txt has no entry %0d under %s", case_folder, position, key));
+    else if ((text[0] < "0" || text[0] > "9") && text[0] != "-")
+      fail($sformatf("params.txt: %s is not a number: %s", key, text));
+    else
+      value = text.atoi();
+    return value;
+  endfunction
+
+  function automatic longint param_hex(input string key, input int position = 0);
+    string text;
+    longint value;
+    text = param_text(key, position);
+    value = -1;
+    if (text == "")
+      fail($sformatf("%sparams.txt has no entry %0d under %s", case_folder, position, key));
+    else if (text.len() > 2 && text.substr(0, 1) == "0x")
+      value = text.substr(2, text.len() - 1).atohex();
+    else
+      value = text.atohex();
+    return value;
+  endfunction
+
+  task automatic program_case();
+    for (int i = 0; i < regs_lines; i++)
+      axi_write(regs_mem[i][43:32], regs_mem[i][31:0]);
+    wait_cycles(10);
+  endtask
+
+  // COMPARISON
+  function automatic logic [112:0] reference_word(input int source, input int index);
+    case (source)
+      0: return expect_mem[index];
+      1: return expect2_mem[index];
+      default: return expect_alt_mem[index];
+    endcase
+  endfunction
+
+  function automatic string describe(input logic [112:0] word);
+    string text;
+    text = $sformatf("frame %0d", word[112]);
+    for (int k = 0; k < 4; k++)
+      text = {text, $sformatf(" s%0d %0d,%0d/%h", k, $signed(word[28 * k + 18 +: 10]),
+                              $signed(word[28 * k + 8 +: 10]), word[28 * k +: 8])};
+    return text;
+  endfunction
+
+  function automatic int compare_words(input int source, input int reference_first, input int east_first,
+                                       input int count, input string label);
+    int mismatches;
+    logic [112:0] wanted;
+    logic [112:0] seen;
+    mismatches = 0;
+    for (int i = 0; i < count; i++) begin
+      wanted = reference_word(source, reference_first + i);
+      seen = east_word[east_first + i];
+      checks++;
+      if (seen !== wanted) begin
+        mismatches++;
+        if (mismatches <= 6)
+          fail($sformatf("%s word %0d (edge %0d): seen %s, model %s", label, reference_first + i,
+                         east_edge[east_first + i], describe(seen), describe(wanted)));
+        else
+          errors++;
+      end
+    end
+    $display("%s: %0d words compared, %0d differ", label, count, mismatches);
+    return mismatches;
+  endfunction
+
+  function automatic void compare_edges(input string prefix, input int east_first, input int count,
+                                        input longint start_edge, input string label);
+    longint first_model;
+    longint last_model;
+    longint first_seen;
+    longint last_seen;
+    first_model = param_number({prefix, "first_east_edge"});
+    last_model = param_number({prefix, "last_east_edge"});
+    if (count <= 0) begin
+      fail($sformatf("%s: no east words", label));
+      return;
+    end
+    first_seen = east_edge[east_first] - start_edge;
+    last_seen = east_edge[east_first + count - 1] - start_edge;
+    $display("%s: first word at T0+%0d (model %0d), last at T0+%0d (model %0d)",
+             label, first_seen, first_model, last_seen, last_model);
+    check(first_seen == first_model && last_seen == last_model, $sformatf("%s: east word timing differs from the model", label));
+  endfunction
+
+  task automatic compare_end_status(input string prefix);
+    expect_register(STATUS, 32'(param_hex({prefix, "clamp_end"})), 32'hFFFF_FFFF, "STATUS at the end");
+    for (int k = 0; k < 4; k++)
+      expect_register(path_status_address(k), 32'(param_hex({prefix, "path_status_end"}, k)),
+                      32'hFFFF_FFFF, $sformatf("PATH_STATUS of path %0d at the end", k));
+  endtask
+
+  task automatic run_plain_case(input string name);
+    int mismatches;
+    load_case(name);
+    if (errors > 0)
+      return;
+    program_case();
+    east_reset();
+    play_lines(0, stim_lines - 1);
+    west_idle();
+    wait_cycles(DRAIN_CYCLES);
+    check(east_count == expect_lines, $sformatf("%s: %0d east words, model %0d", name, east_count, expect_lines));
+    mismatches = compare_words(0, 0, 0, east_count < expect_lines ? east_count : expect_lines, name);
+    compare_edges("", 0, east_count, line_edge[0], name);
+    compare_end_status("");
+  endtask
+
+  // SPECIFICATION ARITHMETIC
+  function automatic logic signed [9:0] saturate_10(input longint value);
+    if (value > 511)
+      return 10'sd511;
+    if (value < -512)
+      return -10'sd512;
+    return 10'(value);
+  endfunction
+
+  // Farrow output at mu = 0 and base 0, which the tests that own the loop keep.
+  function automatic logic signed [9:0] interpolated(input logic signed [11:0] sample);
+    longint h0;
+    h0 = 6 * longint'(sample);
+    return saturate_10((h0 * 683 + 8192) >>> 14);
+  endfunction
+
+  // Stream word for a unit main tap on the stream's own antenna.
+  function automatic logic [27:0] unit_stream_word(input logic [23:0] iq);
+    logic signed [9:0] y_i;
+    logic signed [9:0] y_q;
+    logic [3:0] index_i;
+    logic [3:0] index_q;
+    y_i = interpolated(iq[23:12]);
+    y_q = interpolated(iq[11:0]);
+    index_i = 4'((int'(y_i) + 512) >>> 6);
+    index_q = 4'((int'(y_q) + 512) >>> 6);
+    return {y_i, y_q, index_i, index_q};
+  endfunction
+
+  // WORKLOAD
+  task automatic poll_status();
+    logic [31:0] value;
+    while (playing) begin
+      wait_cycles(480);
+      if (!playing)
+        break;
+      axi_read(STATUS, value);
+      for (int k = 0; k < 4; k++)
+        axi_read(path_status_address(k), value);
+    end
+  endtask
+
+  task automatic run_workload();
+    int mismatches;
+    real cycles_per_symbol;
+    load_case("workload");
+    if (errors > 0)
+      return;
+    program_case();
+    east_reset();
+    playing = 1'b1;
+    fork
+      play_lines(0, stim_lines - 1);
+      poll_status();
+    join
+    west_idle();
+    wait_cycles(DRAIN_CYCLES);
+    check(east_count == expect_lines, $sformatf("workload: %0d east words, model %0d", east_count, expect_lines));
+    mismatches = compare_words(0, 0, 0, east_count < expect_lines ? east_count : expect_lines, "workload");
+    compare_edges("", 0, east_count, line_edge[0], "workload");
+    compare_end_status("");
+    if (east_count > 1) begin
+      cycles_per_symbol = real'(east_edge[east_count - 1] - east_edge[0]) / real'(east_count - 1);
+      $display("FIGURE cycles_per_symbol %.4f", cycles_per_symbol);
+    end else begin
+      fail("workload: too few east words for the throughput figure");
+    end
+  endtask
+
+  // GAPS
+  task automatic run_gaps();
+    run_plain_case("gaps");
+    for (int k = 0; k < 4; k++)
+      expect_register(path_status_address(k), 32'h1, 32'h1, $sformatf("PATH_STATUS.SKEW of path %0d", k));
+    for (int k = 0; k < 4; k++)
+      axi_write(path_status_address(k), 32'h1);
+    for (int k = 0; k < 4; k++)
+      expect_register(path_status_address(k), 32'h0, 32'h1, $sformatf("PATH_STATUS.SKEW of path %0d after its clear", k));
+  endtask
+
+  // SKIP
+  task automatic run_skip();
+    run_plain_case("skip");
+    $display("skip: the model takes %0d slot skips", param_number("skips"));
+    check(param_number("skips") > 0, "skip: the case has no skips");
+  endtask
+
+  // CLAMP
+  task automatic run_clamp();
+    logic [31:0] status;
+    longint clamp_end;
+    run_plain_case("clamp");
+    clamp_end = param_hex("clamp_end");
+    check(clamp_end[2] == 1'b1, "clamp: the case does not clamp antenna 2");
+    axi_read(STATUS, status);
+    $display("clamp: STATUS %08h, model CLAMP %h", status, clamp_end);
+    axi_write(STATUS, 32'h0);
+    expect_register(STATUS, 32'(clamp_end), 32'hFFFF_FFFF, "STATUS after writing 0");
+    axi_write(STATUS, 32'(~clamp_end & 32'hF));
+    expect_register(STATUS, 32'(clamp_end), 32'hFFFF_FFFF, "STATUS after writing the clear bits");
+    axi_write(STATUS, 32'(clamp_end));
+    expect_register(STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after its W1C clear");
+  endtask
+
+  // COEFFICIENT CHANGE
+  task automatic run_coefchange();
+    longint write_line;
+    longint response_edge [4];
+    int switch_index [4];
+    bit switched;
+    logic [27:0] seen;
+    logic [27:0] old_value;
+    logic [27:0] new_value;
+    int mark;
+    int markers;
+    longint frame_write_edge;
+    int last_marker;
+    int spacing_errors;
+    load_case("coefchange");
+    if (errors > 0)
+      return;
+    check(regs_alt_lines > 0 && alt_lines == expect_lines, "coefchange: second part missing or of another length");
+    write_line = param_number("suggested_write_line");
+    for (int k = 0; k < 4; k++) begin
+      response_edge[k] = 0;
+      switch_index[k] = -1;
+    end
+    program_case();
+    east_reset();
+    line_now = -1;
+    fork
+      play_lines(0, stim_lines - 1);
+      begin
+        wait (line_now >= write_line);
+        for (int i = 0; i < regs_alt_lines; i++) begin
+          axi_write(regs_alt_mem[i][43:32], regs_alt_mem[i][31:0]);
+          if (regs_alt_mem[i][43:32] >= 12'h400)
+            response_edge[(regs_alt_mem[i][43:32] - 12'h400) >> 8] = last_b_edge;
+        end
+        // same values again, while the stream runs
+        for (int i = 0; i < regs_lines; i++)
+          if (regs_mem[i][43:32] == FRAME_LEN || (regs_mem[i][43:32] >= 12'h040 && regs_mem[i][43:32] < 12'h0A0))
+            axi_write(regs_mem[i][43:32], regs_mem[i][31:0]);
+      end
+    join
+    west_idle();
+    wait_cycles(DRAIN_CYCLES);
+
+    check(east_count == expect_lines, $sformatf("coefchange: %0d east words, model %0d", east_count, expect_lines));
+    for (int k = 0; k < 4; k++) begin
+      switched = 1'b0;
+      for (int i = 0; i < east_count && i < expect_lines; i++) begin
+        seen = east_word[i][28 * k +: 28];
+        old_value = expect_mem[i][28 * k +: 28];
+        new_value = expect_alt_mem[i][28 * k +: 28];
+        checks++;
+        if (!switched && seen === old_value)
+          continue;
+        if (!switched && seen === new_value) begin
+          switched = 1'b1;
+          switch_index[k] = i;
+          continue;
+        end
+        if (switched && seen === new_value)
+          continue;
+        fail($sformatf("coefchange stream %0d word %0d (edge %0d): %0d,%0d is neither the old %0d,%0d nor the new %0d,%0d",
+                       k, i, east_edge[i], $signed(seen[27:18]), $signed(seen[17:8]), $signed(old_value[27:18]),
+                       $signed(old_value[17:8]), $signed(new_value[27:18]), $signed(new_value[17:8])));
+        break;
+      end
+      if (switch_index[k] < 0) begin
+        fail($sformatf("coefchange: stream %0d never took the new COEF", k));
+      end else begin
+        $display("coefchange: stream %0d switches at word %0d, edge %0d, write response at edge %0d",
+                 k, switch_index[k], east_edge[switch_index[k]], response_edge[k]);
+        check(east_edge[switch_index[k]] > response_edge[k],
+              $sformatf("coefchange: stream %0d took the new COEF before the write response", k));
+      end
+    end
+    for (int i = 0; i < east_count && i < expect_lines; i++)
+      check(east_word[i][112] === expect_mem[i][112], $sformatf("coefchange: frame of word %0d", i));
+    compare_edges("", 0, east_count, line_edge[0], "coefchange");
+
+    // Gains, matrix and frame length change with the stream running.
+    mark = east_count;
+    frame_write_edge = 0;
+    line_now = -1;
+    fork
+      play_lines(0, 1399);
+      begin
+        wait (line_now >= 300);
+        for (int a = 0; a < 4; a++) begin
+          axi_write(kp_address(a), 32'(3 + a));
+          axi_write(ki_address(a), 32'(a & 1));
+          axi_write(dmat_address(a, a), 32'(1000 + 8 * a));
+          axi_write(dmat_address(a, (a + 1) % 4), 32'hFF0);
+        end
+        axi_write(FRAME_LEN, 32'd40);
+        frame_write_edge = last_b_edge;
+      end
+    join
+    west_idle();
+    wait_cycles(DRAIN_CYCLES);
+    spacing_errors = 0;
+    check(east_count - mark > 600, $sformatf("coefchange: %0d words in the second part", east_count - mark));
+    for (int i = mark + 1; i < east_count; i++)
+      if (east_edge[i] - east_edge[i - 1] != 2)
+        spacing_errors++;
+    check(spacing_errors == 0, $sformatf("coefchange: east cadence broken %0d times after mid-traffic writes", spacing_errors));
+    markers = 0;
+    last_marker = -1;
+    for (int i = mark; i < east_count; i++) begin
+      if (east_edge[i] <= frame_write_edge + 30 || !east_word[i][112])
+        continue;
+      if (last_marker >= 0)
+        check(i - last_marker == 40, $sformatf("coefchange: markers %0d words apart after FRAME_LEN = 40", i - last_marker));
+      last_marker = i;
+      markers++;
+    end
+    check(markers >= 5, $sformatf("coefchange: %0d markers after FRAME_LEN = 40", markers));
+  endtask
+
+  // CORE RESET
+  task automatic run_core_reset();
+    longint assert_line;
+    longint release_line;
+    longint first_line;
+    longint reset_edge;
+    longint release_edge;
+    longint write_response;
+    logic [31:0] frame_len_case;
+    logic [31:0] value;
+    int before_count;
+    int after_first;
+    longint registered;
+    int mismatches;
+    load_case("restart");
+    if (errors > 0)
+      return;
+    assert_line = param_number("reset_asserted_after_line");
+    release_line = param_number("reset_released_line");
+    first_line = param_number("restart_first_line");
+    check(expect2_lines > 0, "restart: expect2.hex is empty");
+    check(first_line == release_line + 3, "restart: first line after the reset is not the release line + 3");
+    frame_len_case = 32'd1024;
+    for (int i = 0; i < regs_lines; i++)
+      if (regs_mem[i][43:32] == FRAME_LEN)
+        frame_len_case = regs_mem[i][31:0];
+    program_case();
+    east_reset();
+    reset_edge = 0;
+    line_now = -1;
+    fork
+      play_lines(0, stim_lines - 1);
+      begin
+        wait (line_now == assert_line);
+        @(posedge clk);
+        #1.0;
+        rst_n = 1'b0;
+        reset_edge = edge_number;
+        axi_write(FRAME_LEN, 32'd77);
+        write_response = last_b_edge;
+        check(line_now < release_line - 1, "core_reset: register write did not finish inside the reset");
+        wait (line_now >= release_line - 1);
+        fork
+          begin
+            @(negedge clk);
+            rst_n = 1'b1;
+            release_edge = edge_number + 1;
+          end
+          axi_read(FRAME_LEN, value);
+        join
+        $display("core_reset: rst_n low after edge %0d (line %0d), first sampled high at edge %0d (line %0d)",
+                 reset_edge, assert_line, release_edge, release_line);
+        check(release_edge == line_edge[release_line], "core_reset: release not at the line's edge");
+        check(write_response < release_edge, "core_reset: write response came after the reset");
+        check(value == 32'd77, $sformatf("core_reset: FRAME_LEN written in the reset reads %0d", value));
+        axi_write(FRAME_LEN, frame_len_case);
+      end
+    join
+    west_idle();
+    wait_cycles(DRAIN_CYCLES);
+
+    before_count = 0;
+    while (before_count < east_count && east_edge[before_count] <= reset_edge)
+      before_count++;
+    after_first = before_count;
+    // The word registered at the edge of the assertion is cleared before
+    // the next edge, so the port may show one word fewer than the model.
+    registered = param_number("words_registered_by_reset");
+    $display("core_reset: %0d words before the reset (model registers %0d), %0d after",
+             before_count, registered, east_count - before_count);
+    check(before_count > 100 && (before_count == registered || before_count == registered - 1),
+          "core_reset: words before the reset differ from the model's count");
+    mismatches = compare_words(0, 0, 0, before_count, "core_reset before");
+    check(east_count - after_first == expect2_lines,
+          $sformatf("core_reset: %0d words after the reset, model %0d", east_count - after_first, expect2_lines));
+    mismatches = compare_words(1, 0, after_first,
+                               east_count - after_first < expect2_lines ? east_count - after_first : expect2_lines,
+                               "core_reset after");
+    compare_edges("restarted_", after_first, east_count - after_first, line_edge[0], "core_reset after");
+  endtask
+
+  // AXI RESET
+  task automatic check_defaults(input logic [31:0] frame_len);
+    expect_register(CTRL, 32'h0, 32'hFFFF_FFFF, "default CTRL");
+    expect_register(STATUS, 32'h0, 32'hFFFF_FFFF, "default STATUS");
+    expect_register(FRAME_LEN, frame_len, 32'hFFFF_FFFF, "FRAME_LEN");
+    expect_register(FRAME_SLIP, 32'h0, 32'hFFFF_FFFF, "default FRAME_SLIP");
+    for (int k = 0; k < 4; k++)
+      expect_register(deskew_address(k), 32'h0, 32'hFFFF_FFFF, "default DESKEW");
+    for (int a = 0; a < 4; a++)
+      for (int s = 0; s < 4; s++)
+        expect_register(dmat_address(a, s), a == s ? 32'h400 : 32'h0, 32'h0000_0FFF, "default DMAT");
+    for (int a = 0; a < 4; a++) begin
+      expect_register(kp_address(a), 32'h0, 32'hFFFF_FFFF, "default KP");
+      expect_register(ki_address(a), 32'h0, 32'hFFFF_FFFF, "default KI");
+    end
+    for (int k = 0; k < 4; k++) begin
+      expect_register(path_offset_address(k), 32'h0, 32'hFFFF_FFFF, "default PATH_OFFSET");
+      expect_register(path_status_address(k), 32'h0, 32'hFFFF_FFFF, "default PATH_STATUS");
+      for (int a = 0; a < 4; a++)
+        for (int t = 0; t < 4; t++)
+          expect_register(coef_address(k, a, t), 32'h0, 32'hFFFF_FFFF, "default COEF");
+    end
+  endtask
+
+  task automatic axi_reset_phase(input int phase, input real offset, input int cut_line);
+    longint reset_edge;
+    longint high_edge;
+    longint accept_edge;
+    int aw_start;
+    int w_start;
+    int b_start;
+    int ar_start;
+    int r_start;
+    int waited;
+    int seen;
+    int late;
+    int mismatches;
+    program_case();
+    east_reset();
+    reset_edge = 0;
+    line_now = -1;
+    fork
+      play_lines(0, cut_line + 60);
+      begin
+        wait (line_now == cut_line);
+        @(posedge clk);
+        #(offset);
+        s_axi_aresetn = 1'b0;
+        reset_edge = edge_number;
+        $display("axi_reset %0d: s_axi_aresetn low %.3f ns after edge %0d (line %0d)", phase, offset, reset_edge, cut_line);
+
+        // requests wait through the reset
+        @(negedge clk);
+        aw_start = aw_count;
+        w_start = w_count;
+        b_start = b_count;
+        ar_start = ar_count;
+        r_start = r_count;
+        s_axi_awaddr = FRAME_LEN;
+        s_axi_wdata = 32'd333;
+        s_axi_wstrb = 4'hF;
+        s_axi_awvalid = 1'b1;
+        s_axi_wvalid = 1'b1;
+        s_axi_araddr = CTRL;
+        s_axi_arvalid = 1'b1;
+        wait_cycles(12);
+        check(aw_count == aw_start && w_count == w_start && ar_count == ar_start,
+              "axi_reset: request accepted during the reset");
+        s_axi_aresetn = 1'b1;
+        high_edge = aclk_en ? edge_number + 1 : edge_number + 2;
+        accept_edge = 0;
+        waited = 0;
+        while ((b_count == b_start || r_count == r_start) && waited < AXI_TIMEOUT) begin
+          @(negedge clk);
+          waited++;
+          if (aw_count > aw_start)
+            s_axi_awvalid = 1'b0;
+          if (w_count > w_start)
+            s_axi_wvalid = 1'b0;
+          if (ar_count > ar_start)
+            s_axi_arvalid = 1'b0;
+          if (accept_edge == 0 && (aw_count > aw_start || ar_count > ar_start))
+            accept_edge = aw_count > aw_start ? last_aw_edge : last_ar_edge;
+        end
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+        wait_cycles(8);
+        $display("axi_reset %0d: first aclk edge with the reset high %0d, first request accepted at %0d",
+                 phase, high_edge, accept_edge);
+        check(accept_edge > 0 && accept_edge <= high_edge + 10,
+              "axi_reset: request not accepted within 4 aclk cycles after the reset");
+        check(aw_count == aw_start + 1 && w_count == w_start + 1 && b_count == b_start + 1,
+              $sformatf("axi_reset: write waiting through the reset acted %0d/%0d/%0d times",
+                        aw_count - aw_start, w_count - w_start, b_count - b_start));
+        check(ar_count == ar_start + 1 && r_count == r_start + 1,
+              $sformatf("axi_reset: read waiting through the reset acted %0d/%0d times",
+                        ar_count - ar_start, r_count - r_start));
+        check(read_log[r_start % READ_LOG] == 32'h0, "axi_reset: CTRL is not 0 after the reset");
+      end
+    join
+    west_idle();
+    wait_cycles(DRAIN_CYCLES);
+
+    // RUN clears with the registers, and the flush empties the east port.
+    seen = 0;
+    late = 0;
+    for (int i = 0; i < east_count; i++) begin
+      if (east_edge[i] <= reset_edge + 8)
+        seen++;
+      else
+        late++;
+    end
+    $display("axi_reset %0d: %0d words before the flush, %0d after", phase, seen, late);
+    check(seen > 100 && seen <= expect_lines, "axi_reset: too few words before the reset");
+    check(late == 0, "axi_reset: east words after the AXI reset cleared RUN");
+    mismatches = compare_words(0, 0, 0, seen, $sformatf("axi_reset %0d before", phase));
+    check_defaults(32'd333);
+  endtask
+
+  task automatic run_axi_reset();
+    real offsets [3];
+    int mismatches;
+    load_case("workload");
+    if (errors > 0)
+      return;
+    offsets[0] = 1.0;
+    offsets[1] = period_ns / 2.0;
+    offsets[2] = period_ns - 1.0;
+    for (int phase = 0; phase < 3; phase++)
+      axi_reset_phase(phase, offsets[phase], 500 + 211 * phase);
+
+    program_case();
+    east_reset();
+    play_lines(0, stim_lines - 1);
+    west_idle();
+    wait_cycles(DRAIN_CYCLES);
+    check(east_count == expect_lines, $sformatf("axi_reset: %0d east words, model %0d", east_count, expect_lines));
+    mismatches = compare_words(0, 0, 0, east_count < expect_lines ? east_count : expect_lines, "axi_reset rerun");
+    compare_edges("", 0, east_count, line_edge[0], "axi_reset rerun");
+  endtask
+
+  // AXI PORT
+  task automatic collide(input logic [11:0] write_address, input logic [31:0] data,
+                         input logic [11:0] read_address, input logic [31:0] expected, input int lead);
+    int aw_start;
+    int w_start;
+    int b_start;
+    int ar_start;
+    int r_start;
+    int waited;
+    longint b_edge;
+    longint r_edge;
+    wait_cycles(1 + lead);
+    aw_start = aw_count;
+    w_start = w_count;
+    b_start = b_count;
+    ar_start = ar_count;
+    r_start = r_count;
+    s_axi_awaddr = write_address;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_araddr = read_address;
+    s_axi_arvalid = 1'b1;
+    b_edge = 0;
+    r_edge = 0;
+    waited = 0;
+    while ((b_count == b_start || r_count == r_start) && waited < AXI_TIMEOUT) begin
+      @(negedge clk);
+      waited++;
+      if (aw_count > aw_start)
+        s_axi_awvalid = 1'b0;
+      if (w_count > w_start)
+        s_axi_wvalid = 1'b0;
+      if (ar_count > ar_start)
+        s_axi_arvalid = 1'b0;
+      if (b_edge == 0 && b_count > b_start)
+        b_edge = last_b_edge;
+      if (r_edge == 0 && r_count > r_start)
+        r_edge = last_r_edge;
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    wait_cycles(6);
+    check(aw_count == aw_start + 1 && w_count == w_start + 1 && b_count == b_start + 1
+          && ar_count == ar_start + 1 && r_count == r_start + 1,
+          $sformatf("collision at %03h/%03h: handshakes %0d %0d %0d %0d %0d", write_address, read_address,
+                    aw_count - aw_start, w_count - w_start, b_count - b_start, ar_count - ar_start, r_count - r_start));
+    check(read_log[r_start % READ_LOG] === expected,
+          $sformatf("collision at %03h/%03h: read %08h, expected %08h", write_address, read_address,
+                    read_log[r_start % READ_LOG], expected));
+    check(b_edge <= r_edge, $sformatf("collision at %03h: write answered at %0d after the read at %0d",
+                                      write_address, b_edge, r_edge));
+  endtask
+
+  task automatic back_to_back(input int taps, input int spacing);
+    logic [11:0] address [12];
+    logic [31:0] mask [12];
+    bit is_write [12];
+    logic [31:0] data;
+    logic [31:0] shadow [12];
+    int aw_start;
+    int w_start;
+    int b_start;
+    int ar_start;
+    int r_start;
+    int writes;
+    int reads;
+    int slot;
+    address[0] = coef_address(0, 1, 0);
+    address[1] = coef_address(3, 2, taps - 1);
+    address[2] = coef_address(0, 3, taps - 1);
+    address[3] = coef_address(3, 0, 0);
+    address[4] = kp_address(2);
+    address[5] = path_offset_address(3);
+    for (int i = 0; i < 4; i++)
+      mask[i] = 32'h00FF_FFFF;
+    mask[4] = 32'h0000_0FFF;
+    mask[5] = 32'h0000_00FF;
+    for (int i = 0; i < 6; i++) begin
+      shadow[i] = 32'(i * 17 + spacing) & mask[i];
+      axi_write(address[i], shadow[i]);
+    end
+    aw_start = aw_count;
+    w_start = w_count;
+    b_start = b_count;
+    ar_start = ar_count;
+    r_start = r_count;
+    writes = 0;
+    reads = 0;
+    @(negedge clk);
+    for (int step = 0; step < 24; step++) begin
+      slot = (step * 5 + spacing) % 6;
+      if (step % 3 != 2) begin
+        data = $urandom() & mask[slot];
+        if (slot == 5)
+          data = data % 255;
+        axi_write(address[slot], fault == "axi_value" ? data ^ 32'h1 : data, 1'b1);
+        shadow[slot] = data;
+        writes++;
+      end else begin
+        axi_read(address[slot], data, 1'b1);
+        reads++;
+        check(data === shadow[slot], $sformatf("back-to-back (%0d cycles apart) read of %03h: %08h, written %08h",
+                                              spacing, address[slot], data, shadow[slot]));
+      end
+      wait_cycles(spacing);
+    end
+    for (int slot_index = 0; slot_index < 6; slot_index++) begin
+      axi_read(address[slot_index], data, 1'b1);
+      reads++;
+      check(data === shadow[slot_index], $sformatf("back-to-back (%0d cycles apart) final read of %03h: %08h, written %08h",
+                                                   spacing, address[slot_index], data, shadow[slot_index]));
+      wait_cycles(spacing);
+    end
+    wait_cycles(8);
+    check(aw_count - aw_start == writes && w_count - w_start == writes
+          && b_count - b_start == writes && ar_count - ar_start == reads && r_count - r_start == reads,
+          $sformatf("back-to-back (%0d cycles apart): %0d writes gave %0d/%0d responses, %0d reads gave %0d/%0d",
+                    spacing, writes, aw_count - aw_start, b_count - b_start, reads, ar_count - ar_start, r_count - r_start));
+  endtask
+
+  task automatic run_axi();
+    logic [31:0] value;
+    logic [11:0] unmapped [14];
+    int taps;
+    int w_start;
+
+    // FIELDS AND READ-AFTER-WRITE
+    axi_write(FRAME_LEN, 32'hFFFF_FFFF);
+    expect_register(FRAME_LEN, 32'h0000_FFFF, 32'hFFFF_FFFF, "FRAME_LEN width");
+    axi_write(FRAME_SLIP, 32'h0001_0005);
+    expect_register(FRAME_SLIP, 32'h0000_0005, 32'hFFFF_FFFF, "FRAME_SLIP width");
+    axi_write(deskew_address(2), 32'hFFFF_FF5A);
+    expect_register(deskew_address(2), 32'h0000_005A, 32'hFFFF_FFFF, "DESKEW width");
+    axi_write(kp_address(3), 32'hFFFF_FFFF);
+    expect_register(kp_address(3), 32'h0000_0FFF, 32'hFFFF_FFFF, "KP width");
+    axi_write(ki_address(1), 32'h0000_1234);
+    expect_register(ki_address(1), 32'h0000_0234, 32'hFFFF_FFFF, "KI width");
+    axi_write(dmat_address(1, 2), 32'h0000_0ABC);
+    expect_register(dmat_address(1, 2), 32'h0000_0ABC, 32'h0000_0FFF, "DMAT field");
+    axi_write(CTRL, 32'hFFFF_FFFE);
+    expect_register(CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL width");
+    axi_write(path_offset_address(1), 32'h0000_01FE);
+    expect_register(path_offset_address(1), 32'h0000_00FE, 32'hFFFF_FFFF, "PATH_OFFSET width");
+    axi_write(path_offset_address(1), 32'h0);
+
+    // TAPS
+    taps = 0;
+    for (int t = 0; t < 4; t++)
+      axi_write(coef_address(0, 2, t), 32'h00A5_5A00 + t);
+    for (int t = 0; t < 4; t++) begin
+      axi_read(coef_address(0, 2, t), value);
+      if (value == 32'h00A5_5A00 + t && taps == t)
+        taps++;
+      else
+        check(value == 32'h0, $sformatf("COEF tap %0d reads %08h, neither written nor 0", t, value));
+    end
+    $display("axi: %0d taps a pair", taps);
+    check(taps >= 1, "axi: no COEF tap holds its value");
+    case_folder = {case_root, "workload/"};
+    check(taps == param_number("taps"), "axi: taps differ from the model's");
+
+    // COLLISIONS
+    collide(FRAME_LEN, 32'h0000_1234, FRAME_LEN, 32'h0000_1234, 0);
+    collide(FRAME_LEN, 32'h0000_4321, FRAME_LEN, 32'h0000_4321, 1);
+    collide(coef_address(3, 1, 0), 32'h0012_3456, coef_address(3, 1, 0), 32'h0012_3456, 0);
+    collide(coef_address(3, 1, 0), 32'h0065_4321, coef_address(3, 1, 0), 32'h0065_4321, 1);
+    collide(coef_address(0, 0, 0), 32'h0011_1111, coef_address(3, 1, 0), 32'h0065_4321, 0);
+    collide(kp_address(0), 32'h0000_0777, coef_address(0, 0, 0), 32'h0011_1111, 1);
+
+    // BACK-TO-BACK, 0 TO 3 IDLE ACLK CYCLES, BOTH PHASES
+    for (int spacing = 0; spacing < 8; spacing++)
+      back_to_back(taps, spacing);
+
+    // BACKPRESSURE
+    @(negedge clk);
+    s_axi_bready = 1'b0;
+    w_start = b_count;
+    fork
+      axi_write(KI_HELD, 32'h0000_0321, 1'b1);
+      begin
+        wait_cycles(14);
+        check(b_count == w_start && s_axi_bvalid === 1'b1, "axi: write response not held while BREADY is low");
+        s_axi_bready = 1'b1;
+      end
+    join
+    s_axi_rready = 1'b0;
+    w_start = r_count;
+    fork
+      axi_read(KI_HELD, value);
+      begin
+        wait_cycles(14);
+        check(r_count == w_start && s_axi_rvalid === 1'b1, "axi: read data not held while RREADY is low");
+        s_axi_rready = 1'b1;
+      end
+    join
+    check(value == 32'h0000_0321, $sformatf("axi: read under backpressure %08h", value));
+
+    // UNMAPPED ADDRESSES
+    unmapped = '{12'h020, 12'h03C, 12'h0A0, 12'h0FC, 12'h100, 12'h3FC, 12'h408, 12'h43C,
+                 12'h480, 12'h4FC, 12'h508, 12'h7FC, 12'h800, 12'hFFC};
+    axi_write(FRAME_LEN, 32'h0000_0055);
+    axi_write(deskew_address(0), 32'h0000_0011);
+    for (int i = 0; i < 14; i++)
+      axi_write(unmapped[i], 32'hFFFF_FFFF);
+    for (int i = 0; i < 14; i++)
+      expect_register(unmapped[i], 32'h0, 32'hFFFF_FFFF, "unmapped");
+    for (int t = taps; t < 4; t++) begin
+      axi_write(coef_address(3, 3, t), 32'h00FF_FFFF);
+      expect_register(coef_address(3, 3, t), 32'h0, 32'hFFFF_FFFF, "COEF beyond TAPS");
+    end
+    expect_register(FRAME_LEN, 32'h0000_0055, 32'hFFFF_FFFF, "FRAME_LEN after unmapped writes");
+    expect_register(deskew_address(0), 32'h0000_0011, 32'hFFFF_FFFF, "DESKEW after unmapped writes");
+    expect_register(path_offset_address(0), 32'h0, 32'hFFFF_FFFF, "PATH_OFFSET after unmapped writes");
+    expect_register(path_offset_address(1), 32'h0, 32'hFFFF_FFFF, "PATH_OFFSET after unmapped writes");
+    expect_register(path_status_address(1), 32'h0, 32'hFFFF_FFFF, "PATH_STATUS after unmapped writes");
+    axi_write(deskew_address(0), 32'h0);
+    axi_write(deskew_address(2), 32'h0);
+
+    // W1C
+    axi_write(FRAME_LEN, 32'd16);
+    axi_write(CTRL, 32'h1);
+    wait_cycles(10);
+    @(negedge clk);
+    west_valid = 4'b0001;
+    @(negedge clk);
+    west_valid = 4'b0000;
+    wait_cycles(10);
+    for (int k = 0; k < 4; k++)
+      expect_register(path_status_address(k), 32'h1, 32'hFFFF_FFFF, $sformatf("SKEW of path %0d", k));
+    axi_write(path_status_address(0), 32'h0);
+    expect_register(path_status_address(0), 32'h1, 32'hFFFF_FFFF, "SKEW after writing 0");
+    axi_write(path_status_address(0), 32'h2);
+    expect_register(path_status_address(0), 32'h1, 32'hFFFF_FFFF, "SKEW after clearing OVERRUN");
+    axi_write(path_status_address(0), 32'h1);
+    expect_register(path_status_address(0), 32'h0, 32'hFFFF_FFFF, "SKEW after its clear");
+    expect_register(path_status_address(3), 32'h1, 32'hFFFF_FFFF, "SKEW of path 3 after path 0's clear");
+    for (int k = 1; k < 4; k++)
+      axi_write(path_status_address(k), 32'h1);
+
+    // one antenna runs 300 samples ahead, beyond the room of 254
+    for (int i = 0; i < 300; i++) begin
+      @(negedge clk);
+      west_valid = 4'b0001;
+      west_iq[0] = 24'(i * 40503);
+    end
+    @(negedge clk);
+    west_valid = 4'b0000;
+    wait_cycles(10);
+    expect_register(path_status_address(0), 32'h3, 32'hFFFF_FFFF, "OVERRUN of the leading path");
+    for (int k = 1; k < 4; k++)
+      expect_register(path_status_address(k), 32'h1, 32'hFFFF_FFFF, $sformatf("PATH_STATUS of path %0d", k));
+    axi_write(path_status_address(0), 32'h2);
+    expect_register(path_status_address(0), 32'h1, 32'hFFFF_FFFF, "PATH_STATUS after clearing OVERRUN");
+    for (int k = 0; k < 4; k++)
+      axi_write(path_status_address(k), 32'h3);
+    for (int k = 0; k < 4; k++)
+      expect_register(path_status_address(k), 32'h0, 32'hFFFF_FFFF, "PATH_STATUS after its clear");
+    axi_write(STATUS, 32'hF);
+    expect_register(STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS with no clamp");
+    axi_write(CTRL, 32'h0);
+    expect_register(CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL");
+  endtask
+
+  // FRAMER
+  int frame_count;
+  int frame_slip;
+  int frame_len;
+
+  function automatic logic [111:0] constant_words(input logic [95:0] samples);
+    logic [111:0] words;
+    for (int k = 0; k < 4; k++)
+      words[28 * k +: 28] = unit_stream_word(samples[24 * k +: 24]);
+    return words;
+  endfunction
+
+  function automatic void check_frames(input int first, input int last, input logic [95:0] samples, input string label);
+    bit marker;
+    logic [111:0] words;
+    words = constant_words(samples);
+    for (int i = first; i < last; i++) begin
+      if (frame_slip > 0) begin
+        frame_slip--;
+        marker = 1'b0;
+      end else begin
+        marker = frame_count == 0;
+        frame_count = frame_count + 1 >= frame_len ? 0 : frame_count + 1;
+      end
+      check(east_word[i][112] == marker, $sformatf("%s word %0d (edge %0d): frame %0d, expected %0d",
+                                                   label, i, east_edge[i], east_word[i][112], marker));
+      check(east_word[i][111:0] === words, $sformatf("%s word %0d (edge %0d): %s, expected %s", label, i, east_edge[i],
+                                                     describe(east_word[i]), describe({marker, words})));
+    end
+  endfunction
+
+  task automatic play_constant(input logic [95:0] samples, input int cycles);
+    for (int i = 0; i < cycles; i++)
+      drive_west({4'hF, samples});
+  endtask
+
+  task automatic pause_west();
+    west_idle();
+    wait_cycles(40);
+  endtask
+
+  task automatic frame_segment(input logic [95:0] samples, input int cycles, input int minimum, input string label);
+    int mark;
+    mark = east_count;
+    play_constant(samples, cycles);
+    pause_west();
+    check(east_count - mark >= minimum, $sformatf("%s: %0d words", label, east_count - mark));
+    check_frames(mark, east_count, samples, label);
+  endtask
+
+  task automatic restart_segment(input logic [11:0] address, input logic [31:0] data,
+                                 input logic [95:0] old_samples, input logic [95:0] new_samples, input string label);
+    int mark;
+    int w_start;
+    int b_start;
+    int first_new;
+    longint response;
+    logic [111:0] old_words;
+    logic [111:0] new_words;
+    mark = east_count;
+    w_start = w_count;
+    b_start = b_count;
+    old_words = constant_words(old_samples);
+    new_words = constant_words(new_samples);
+    fork
+      begin
+        wait_cycles(30);
+        axi_write(address, data);
+      end
+      begin
+        while (w_count == w_start)
+          drive_west({4'hF, old_samples});
+        west_idle();
+        while (b_count == b_start)
+          @(negedge clk);
+        wait_cycles(3);
+        play_constant(new_samples, 160);
+      end
+    join
+    response = last_b_edge;
+    pause_west();
+    first_new = -1;
+    for (int i = mark; i < east_count; i++)
+      if (east_word[i][111:0] !== old_words) begin
+        first_new = i;
+        break;
+      end
+    if (first_new < 0) begin
+      fail($sformatf("%s: no word after the restart", label));
+      return;
+    end
+    $display("%s: write answered at edge %0d, last old word at edge %0d, first new word (%0d) at edge %0d",
+             label, response, first_new > mark ? east_edge[first_new - 1] : 0, first_new, east_edge[first_new]);
+    for (int i = mark; i < first_new; i++)
+      check(east_edge[i] <= response + 1, $sformatf("%s: old word at edge %0d, after the write response at %0d", label, east_edge[i], response));
+    check_frames(mark, first_new, old_samples, {label, " before"});
+    check(east_count - first_new >= 60, $sformatf("%s: %0d words after the restart", label, east_count - first_new));
+    frame_count = 0;
+    check(east_word[first_new][112] == 1'b1, $sformatf("%s: first word after the restart has no marker", label));
+    check_frames(first_new, east_count, new_samples, {label, " after"});
+  endtask
+
+  task automatic run_frame();
+    logic [95:0] levels [4];
+    logic [31:0] value;
+    int mark;
+    levels[0] = {12'd700, 12'd900, 12'd500, -12'd600, -12'd400, 12'd300, 12'd200, 12'd1000};
+    levels[1] = {-12'd1200, 12'd100, 12'd1500, -12'd800, -12'd300, -12'd900, 12'd1100, 12'd60};
+    levels[2] = {12'd40, -12'd1700, -12'd1000, 12'd1300, 12'd600, 12'd800, -12'd1500, -12'd200};
+    for (int k = 0; k < 4; k++)
+      axi_write(coef_address(k, k, 0), UNIT_TAP);
+    axi_write(FRAME_LEN, 32'd10);
+    axi_write(CTRL, 32'h1);
+    wait_cycles(10);
+    east_reset();
+    frame_count = 0;
+    frame_slip = 0;
+    frame_len = 10;
+
+    frame_segment(levels[0], 200, 80, "frame length 10");
+    axi_write(FRAME_LEN, 32'd7);
+    frame_len = 7;
+    frame_segment(levels[0], 100, 40, "frame length 7");
+
+    axi_write(FRAME_SLIP, fault == "frame_slip" ? 32'd4 : 32'd3);
+    expect_register(FRAME_SLIP, 32'd3, 32'hFFFF_FFFF, "FRAME_SLIP before its words");
+    frame_slip = 3;
+    frame_segment(levels[0], 60, 20, "slip 3");
+    expect_register(FRAME_SLIP, 32'd0, 32'hFFFF_FFFF, "FRAME_SLIP once taken");
+
+    axi_write(FRAME_SLIP, 32'd5);
+    axi_write(FRAME_SLIP, 32'd2);
+    expect_register(FRAME_SLIP, 32'd2, 32'hFFFF_FFFF, "FRAME_SLIP replaced");
+    frame_slip = 2;
+    frame_segment(levels[0], 60, 20, "slip 2 replacing 5");
+
+    axi_write(FRAME_SLIP, 32'd30);
+    frame_slip = 30;
+    mark = east_count;
+    frame_segment(levels[0], 30, 8, "slip 30, part one");
+    expect_register(FRAME_SLIP, 32'(30 - (east_count - mark)), 32'hFFFF_FFFF, "FRAME_SLIP partly taken");
+    frame_segment(levels[0], 80, 30, "slip 30, part two");
+    expect_register(FRAME_SLIP, 32'd0, 32'hFFFF_FFFF, "FRAME_SLIP once taken");
+
+    axi_write(FRAME_LEN, 32'd1);
+    frame_len = 1;
+    frame_segment(levels[0], 40, 15, "frame length 1");
+    axi_write(FRAME_LEN, 32'd0);
+    frame_len = 0;
+    frame_segment(levels[0], 40, 15, "frame length 0");
+    axi_write(FRAME_LEN, 32'd10);
+    frame_len = 10;
+    frame_segment(levels[0], 100, 40, "frame length 10 again");
+
+    restart_segment(deskew_address(1), 32'd2, levels[0], levels[1], "restart by DESKEW");
+    restart_segment(path_offset_address(2), 32'd30, levels[1], levels[2], "restart by PATH_OFFSET");
+    axi_read(FRAME_SLIP, value);
+    check(value == 32'h0, "frame: slip left at the end");
+  endtask
+
+  // LATENCY
+  localparam int PULSES = 32;
+  localparam int PULSE_FIRST = 16;
+  localparam int PULSE_SPACING = 8;
+  localparam int RAMP_FIRST = PULSE_FIRST + PULSE_SPACING * PULSES + 64;
+  localparam int RAMP_LENGTH = 400;
+  localparam logic [11:0] PULSE_LEVEL = 12'd2016;
+
+  logic signed [9:0] ramp_level [256];
+  longint sample_edge [SAMPLE_MAX];
+
+  function automatic logic [11:0] ramp_sample(input int index);
+    return 12'(16 * (index % 256) - 2040);
+  endfunction
+
+  task automatic program_loop_test(input int offset, input int deskew [4], input int kp0, input bit ramp_phase);
+    axi_write(CTRL, 32'h0);
+    for (int k = 0; k < 4; k++) begin
+      axi_write(path_offset_address(k), fault == "latency_offset" ? 32'(offset + 1) : 32'(offset));
+      axi_write(deskew_address(k), 32'(deskew[k]));
+      axi_write(coef_address(k, k, 0), UNIT_TAP);
+    end
+    for (int a = 0; a < 4; a++)
+      for (int s = 0; s < 4; s++)
+        axi_write(dmat_address(a, s), 32'h0);
+    axi_write(dmat_address(0, 3), 32'h400);
+    if (ramp_phase)
+      axi_write(dmat_address(1, 3), 32'hC00);
+    for (int a = 0; a < 4; a++) begin
+      axi_write(kp_address(a), a == 0 ? 32'(kp0) : 32'h0);
+      axi_write(ki_address(a), ramp_phase && a < 2 ? 32'd2081 : 32'h0);
+    end
+    axi_write(CTRL, 32'h1);
+    wait_cycles(10);
+  endtask
+
+  // Pulses of 504 on stream 3 give the error pair +63, -63 through the
+  // matrix, so with KI = 2081 each pulse moves antenna 0 by +128 and
+  // antenna 1 by -129. Thirty-two pulses leave tau at +4096 (base +1, mu 0)
+  // and at the clamp of -4096 (base -1, mu 0). The ramp then tells by its
+  // value which sample each symbol took as p[0].
+  task automatic measure_latency(input int offset, input int deskew [4], output longint measured [3]);
+    logic [23:0] pulse;
+    logic [23:0] level;
+    logic [27:0] field;
+    logic signed [9:0] y_i;
+    logic signed [9:0] y_q;
+    int index;
+    int sample;
+    int words [3];
+    longint latency;
+    program_loop_test(offset, deskew, 0, 1'b1);
+    east_reset();
+    for (int n = 0; n < RAMP_FIRST + RAMP_LENGTH; n++) begin
+      pulse = 24'h0;
+      if (n >= PULSE_FIRST && n < PULSE_FIRST + PULSE_SPACING * PULSES && (n - PULSE_FIRST) % PULSE_SPACING < 2)
+        pulse = {PULSE_LEVEL, PULSE_LEVEL};
+      level = n >= RAMP_FIRST ? {ramp_sample(n - RAMP_FIRST), ramp_sample(n - RAMP_FIRST)} : 24'h0;
+      drive_west({4'hF, pulse, level, level, level});
+      sample_edge[n] = edge_number + 1;
+    end
+    west_idle();
+    wait_cycles(DRAIN_CYCLES);
+
+    for (int k = 0; k < 3; k++) begin
+      measured[k] = -1;
+      words[k] = 0;
+    end
+    for (int i = 0; i < east_count; i++)
+      for (int k = 0; k < 3; k++) begin
+        field = east_word[i][28 * k +: 28];
+        y_i = field[27:18];
+        y_q = field[17:8];
+        if (y_i == 0 && y_q == 0)
+          continue;
+        index = -1;
+        for (int j = 0; j < 256; j++)
+          if (ramp_level[j] == y_i)
+            index = j;
+        if (index < 0 || y_q != y_i) begin
+          fail($sformatf("latency: stream %0d word at edge %0d is %0d,%0d, no sample of the ramp at mu = 0",
+                         k, east_edge[i], y_i, y_q));
+          continue;
+        end
+        sample = -1;
+        for (int n = RAMP_FIRST + index; n < RAMP_FIRST + RAMP_LENGTH; n += 256)
+          if (sample_edge[n] < east_edge[i])
+            sample = n;
+        if (sample < 0) begin
+          fail($sformatf("latency: stream %0d word at edge %0d comes before its sample", k, east_edge[i]));
+          continue;
+        end
+        latency = east_edge[i] - sample_edge[sample];
+        if (measured[k] < 0)
+          measured[k] = latency;
+        else if (latency != measured[k])
+          fail($sformatf("latency: stream %0d took %0d then %0d cycles", k, measured[k], latency));
+        words[k]++;
+      end
+    for (int k = 0; k < 3; k++)
+      check(words[k] >= 150, $sformatf("latency: %0d ramp words on stream %0d", words[k], k));
+  endtask
+
+  task automatic play_phase_pattern(output int count, output logic [27:0] stream0 [256], output longint edges [256],
+                                    output longint pulse_edge);
+    logic [11:0] saw;
+    longint start;
+    east_reset();
+    for (int n = 0; n < 300; n++) begin
+      saw = 12'(256 * (n % 16) - 2048);
+      drive_west({4'hF, (n == 120 || n == 121) ? {PULSE_LEVEL, PULSE_LEVEL} : 24'h0, 24'h0, 24'h0, saw, saw});
+      if (n == 0)
+        start = edge_number + 1;
+    end
+    west_idle();
+    wait_cycles(DRAIN_CYCLES);
+    count = east_count < 256 ? east_count : 256;
+    pulse_edge = -1;
+    for (int i = 0; i < count; i++) begin
+      stream0[i] = east_word[i][27:0];
+      edges[i] = east_edge[i] - start;
+      if ($signed(east_word[i][111:102]) == 504) begin
+        check(pulse_edge < 0, "decision to phase: two pulse words on stream 3");
+        pulse_edge = edges[i];
+      end
+    end
+  endtask
+
+  task automatic run_latency();
+    int offsets [4];
+    int deskews [4][4];
+    longint measured [3];
+    longint worst;
+    longint beyond;
+    longint spec [3];
+    string bases [3];
+    int open_count;
+    int loop_count;
+    logic [27:0] open_words [256];
+    logic [27:0] loop_words [256];
+    longint open_edges [256];
+    longint loop_edges [256];
+    longint open_pulse;
+    longint loop_pulse;
+    int first_difference;
+    longint decision_to_phase;
+
+    for (int j = 0; j < 256; j++) begin
+      ramp_level[j] = interpolated(ramp_sample(j));
+      for (int i = 0; i < j; i++)
+        check(ramp_level[i] != ramp_level[j], "latency: ramp levels not distinct");
+    end
+    offsets = '{0, 6, 0, 17};
+    deskews = '{'{0, 0, 0, 0}, '{0, 0, 0, 0}, '{2, 5, 1, 3}, '{4, 1, 0, 2}};
+    bases = '{"newest (tau +4096)", "oldest (tau -4096)", "middle (tau 0)"};
+    worst = 0;
+    for (int setting = 0; setting < 4; setting++) begin
+      measure_latency(offsets[setting], deskews[setting], measured);
+      for (int k = 0; k < 3; k++) begin
+        spec[k] = (k == 0 ? 20 : k == 1 ? 22 : 21) + offsets[setting] + 2 * deskews[setting][k];
+        beyond = measured[k] - offsets[setting] - 2 * deskews[setting][k];
+        $display("latency: PATH_OFFSET %0d, DESKEW %0d, stream %0d at the %s base: %0d cycles, %0d beyond the offsets (specification %0d)",
+                 offsets[setting], deskews[setting][k], k, bases[k], measured[k], beyond, spec[k]);
+        check(measured[k] == spec[k], $sformatf("latency: stream %0d differs from the specification", k));
+        if (k < 2 && beyond > worst)
+          worst = beyond;
+      end
+    end
+    $display("FIGURE sample_to_symbol_cycles %0d", worst);
+
+    // DECISION TO APPLIED PHASE
+    program_loop_test(0, '{0, 0, 0, 0}, 0, 1'b0);
+    play_phase_pattern(open_count, open_words, open_edges, open_pulse);
+    axi_write(kp_address(0), fault == "phase_gain" ? 32'd0 : 32'd4095);
+    axi_write(CTRL, 32'h0);
+    axi_write(CTRL, 32'h1);
+    wait_cycles(10);
+    play_phase_pattern(loop_count, loop_words, loop_edges, loop_pulse);
+    check(open_count == loop_count && open_count > 100,
+          $sformatf("decision to phase: %0d and %0d words", open_count, loop_count));
+    check(open_pulse == loop_pulse && loop_pulse > 0, "decision to phase: pulse word missing or moved");
+    first_difference = -1;
+    for (int i = 0; i < open_count && i < loop_count; i++) begin
+      check(open_edges[i] == loop_edges[i], "decision to phase: the two runs differ in timing");
+      if (first_difference < 0 && open_words[i] !== loop_words[i])
+        first_difference = i;
+    end
+    if (first_difference < 0) begin
+      fail("decision to phase: KP changed no word");
+    end else begin
+      decision_to_phase = loop_edges[first_difference] - loop_pulse - 10;
+      $display("decision to phase: decision word at T0+%0d, first word moved by it at T0+%0d, slot to east 13 and decision at F + 10",
+               loop_pulse, loop_edges[first_difference]);
+      $display("FIGURE decision_to_phase_cycles %0d", decision_to_phase);
+      check(decision_to_phase == 10, "decision to phase differs from the specification's 10 edges");
+    end
+  endtask
+
+  // RUN SELECTION
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "";
+    if ($value$plusargs("cases=%s", case_root))
+      $display("cases from %s", case_root);
+    if ($value$plusargs("fault=%s", fault))
+      $display("fault %s injected into the bench", fault);
+    power_up();
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "gaps": run_gaps();
+      "offsets": run_plain_case("offsets");
+      "skip": run_skip();
+      "clamp": run_clamp();
+      "coefchange": run_coefchange();
+      "core_reset": run_core_reset();
+      "axi_reset": run_axi_reset();
+      "axi": run_axi();
+      "frame": run_frame();
+      default: fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

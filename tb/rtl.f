@@ -1,0 +1,3 @@
+rtl/jtr_pkg.sv
+-y rtl
++libext+.sv
