@@ -1,0 +1,50 @@
+include = "signoff/jtr_path.limits.toml"
+design = "designs/jtr_path.json"
+
+[files]
+synth = "build/jtr_path/synth/jtr_path.v"
+def = "build/jtr_path/final.def"
+gds = "build/jtr_path/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/jtr_path_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jtr_path_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# PARTITION BUDGET
+# Every data port is registered next to its pin, and the top has the rest of the period.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["clk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"

@@ -1,0 +1,46 @@
+include = "signoff/jtr_top.limits.toml"
+design = "designs/jtr_top.json"
+
+[files]
+synth = "build/jtr_top/synth/jtr_top.v"
+def = "build/jtr_top/final.def"
+gds = "build/jtr_top/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/jtr_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jtr_top_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "jtr_path"
+lef = "build/jtr_path/views/jtr_path.lef"
+gds = "build/jtr_path/final.gds"
+lib = { slow = "build/jtr_path/views/jtr_path_slow.lib", typical = "build/jtr_path/views/jtr_path_typ.lib", fast = "build/jtr_path/views/jtr_path_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asynchronous assertion, released through jtr_rst_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["s_axi_aresetn"]
+modes = ["func"]
+reason = "AXI reset, synchronized on clk for the register file and on aclk for the slave"
