@@ -89,7 +89,7 @@ module jtr_farrow
   logic signed [SAMPLE_W-1:0] point [4];   // half in work, I then Q
   logic [SAMPLE_W-1:0]        point_q [4];
   logic [MU_W-1:0]            mu;
-  logic [3:0]                 busy;        // load edge plus 1 to 4
+  logic [3:0]                 busy;        // cycles 1 to 4 after the load
 
   always_ff @(posedge clk) begin
     if (load) begin
@@ -170,7 +170,8 @@ module jtr_farrow
   // The last Horner step and the scaling by 683 are folded into one product
   // so that the cycle has one carry chain. With h1 mu = 1024 g + fraction,
   // 683 g equals (683 mu h1 - 683 fraction) / 1024 exactly, which keeps the
-  // floor of h0 bit for bit.
+  // floor of h0 bit for bit. total is 1024 (683 h0 + 8192), where
+  // 683 a0 = 4098 p0.
   logic [MU_W-1:0]      fraction;
   logic signed [34:0]   total;
   logic signed [10:0]   rounded;
