@@ -1,0 +1,61 @@
+# EQUIVALENCE OF THE PLACED PARTITION
+# eqcheck refuses inputs in its own folder, and a job that named its hints through the build link
+# ran out of time with no answer. Each job therefore runs in the real folder under build/ci, with
+# its inputs in in/ and every other path resolved.
+EQUIVALENCE_TOP := jtr_path
+EQUIVALENCE_STAGE ?= 4_gpl
+EQUIVALENCE_DIR := build/ci/equivalence
+EQUIVALENCE_SELFTEST_DIR := build/ci/equivalence_selftest
+EQUIVALENCE_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+EQUIVALENCE_HINTS := build/$(EQUIVALENCE_TOP)/synth/stages
+
+# NETLIST AND REFERENCE
+$(EQUIVALENCE_DIR)/in/$(EQUIVALENCE_STAGE).v: build/$(EQUIVALENCE_TOP)/$(EQUIVALENCE_STAGE).odb scripts/ci_write_netlist.tcl
+	@mkdir -p $(@D)
+	CI_DATABASE=$< CI_NETLIST=$@ $(LAYOUT_RUN) scripts/ci_write_netlist.tcl > $(EQUIVALENCE_DIR)/write_netlist.log 2>&1 \
+	    || { tail -20 $(EQUIVALENCE_DIR)/write_netlist.log; exit 1; }
+
+$(EQUIVALENCE_DIR)/in/netlist.v: $(EQUIVALENCE_DIR)/in/$(EQUIVALENCE_STAGE).v scripts/ci_edit_netlist.py
+	python3 scripts/ci_edit_netlist.py $< $@ --remove-port scan_out
+
+$(EQUIVALENCE_DIR)/in/reference.v: $(RTL)
+	@mkdir -p $(@D)
+	$(SYNTHESIS) ref --top $(EQUIVALENCE_TOP) $(addprefix --lib ,$(EQUIVALENCE_LIBERTY)) --remove-port scan_out \
+	    --findings $(EQUIVALENCE_DIR)/reference.findings -o $@ $(RTL) > $(EQUIVALENCE_DIR)/reference.log 2>&1 \
+	    || { tail -20 $(EQUIVALENCE_DIR)/reference.log; exit 1; }
+
+# JOBS
+# Takes the job's folder and the one exit status that passes.
+define equivalence_job
+	@mkdir -p $(1)/in
+	@sed -e 's|@TOP@|$(EQUIVALENCE_TOP)|g' \
+	    -e "s|@LIBERTY@|$$(for file in $(EQUIVALENCE_LIBERTY); do printf "'%s', " "$$(realpath -e $$file)"; done | sed 's/, $$//')|" \
+	    -e "s|@HINTS@|$$(realpath -e $(EQUIVALENCE_HINTS))|" tools/equivalence.yaml > $(1)/job.yaml
+	@(cd "$$(realpath $(1))" && $(EQUIVALENCE) --config job.yaml > run.log 2>&1); status=$$?; \
+	case $$status in \
+	    0) verdict="equivalent" ;; \
+	    1) verdict="not equivalent" ;; \
+	    2) verdict="no answer" ;; \
+	    3) verdict="the netlist was refused" ;; \
+	    4) verdict="the job, a library or the reference was refused" ;; \
+	    *) verdict="the checker could not run" ;; \
+	esac; \
+	sed -n "s/.*Verdict: /verdict: /p" $(1)/run.log; \
+	echo "equivalence: $(1): exit $$status, $$verdict"; \
+	if [ $$status -ne $(2) ]; then tail -20 $(1)/run.log; exit 1; fi
+endef
+
+.PHONY: equivalence equivalence-selftest
+
+equivalence: $(EQUIVALENCE_DIR)/in/netlist.v $(EQUIVALENCE_DIR)/in/reference.v build/$(EQUIVALENCE_TOP)/synth/$(EQUIVALENCE_TOP).v
+	$(call equivalence_job,$(EQUIVALENCE_DIR),0)
+
+# The checker must reject the netlist with one gate changed. Success here means that it did.
+equivalence-selftest: $(EQUIVALENCE_DIR)/in/netlist.v $(EQUIVALENCE_DIR)/in/reference.v build/$(EQUIVALENCE_TOP)/synth/$(EQUIVALENCE_TOP).v
+	@mkdir -p $(EQUIVALENCE_SELFTEST_DIR)/in
+	cp $(EQUIVALENCE_DIR)/in/reference.v $(EQUIVALENCE_DIR)/in/reference.v.boxes $(EQUIVALENCE_SELFTEST_DIR)/in/
+	python3 scripts/ci_edit_netlist.py $(EQUIVALENCE_DIR)/in/netlist.v $(EQUIVALENCE_SELFTEST_DIR)/in/netlist.v \
+	    --swap-cell sg13g2_nand2_1 sg13g2_nor2_1
+	$(call equivalence_job,$(EQUIVALENCE_SELFTEST_DIR),1)
+	@echo "selftest: the checker rejected the netlist with one gate changed"
