@@ -1,0 +1,55 @@
+include tools/equivalence.mk
+
+# CONTINUOUS INTEGRATION
+# Each step runs in its own make call and keeps its log in build/ci/logs. The first failure ends the run.
+CI_STEPS := tools signoff flow equivalence early floorplan
+CI_LOGS := build/ci/logs
+CI_JOBS ?= 4
+
+.PHONY: ci ci-tools ci-signoff ci-equivalence ci-early ci-floorplan
+
+ci:
+	@mkdir -p $(CI_LOGS)
+	@rm -f $(CI_LOGS)/summary.txt
+	@set -o pipefail; passed=0; failed=0; begin=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory ci-$$step 2>&1 | tee $(CI_LOGS)/$$step.log; then \
+	        result=PASS; passed=$$((passed + 1)); \
+	    else \
+	        result=FAIL; failed=$$((failed + 1)); \
+	    fi; \
+	    printf '%-12s %s %5d s\n' $$step $$result $$(( $$(date +%s) - start )) >> $(CI_LOGS)/summary.txt; \
+	    if [ $$result = FAIL ]; then break; fi; \
+	done; \
+	for step in $(CI_STEPS); do \
+	    grep -q "^$$step " $(CI_LOGS)/summary.txt || printf '%-12s not run\n' $$step >> $(CI_LOGS)/summary.txt; \
+	done; \
+	printf 'total        %9d s\n' $$(( $$(date +%s) - begin )) >> $(CI_LOGS)/summary.txt; \
+	echo; echo "CI SUMMARY"; cat $(CI_LOGS)/summary.txt; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# TOOLS
+ci-tools:
+	@for tool in $(SYNTHESIS) $(LAYOUT) $(EQUIVALENCE) signoff python3; do \
+	    path=$$(command -v $$tool) || { echo "ci: $$tool is not installed"; exit 1; }; \
+	    echo "$$tool: $$path"; \
+	done
+
+# SIGN-OFF OF THE FUNCTION
+ci-signoff:
+	signoff run signoff/jtr_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j $(CI_JOBS)
+
+# EQUIVALENCE
+ci-equivalence: equivalence equivalence-selftest
+
+# EARLY SIGN-OFF
+# The partition on the placement that CI made, and the top, which CI does not place, on its netlist.
+ci-early: build/jtr_path/4_gpl.def build/jtr_top/synth/jtr_top.v
+	signoff run signoff/jtr_path.toml --early build/jtr_path/4_gpl.def --out build/signoff/ci_path_early -j $(CI_JOBS)
+	signoff run signoff/jtr_top.toml --early build/jtr_top/synth/jtr_top.v --out build/signoff/ci_top_early -j $(CI_JOBS)
+
+# FLOORPLAN
+ci-floorplan: check-floorplan-selftest check-floorplan-jtr_path

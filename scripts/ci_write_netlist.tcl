@@ -1,0 +1,2 @@
+read_db $::env(CI_DATABASE)
+write_verilog $::env(CI_NETLIST)
