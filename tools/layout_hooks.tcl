@@ -1,2 +1,8 @@
 # The layout tool leaves the nets of ports under case analysis unbuffered unless told, and scan_en is one of them.
 set repair_design_args {-case_ports}
+
+# The global router does not stop on overflow: it lays wires off the tracks of the upper layers and
+# warns with GRT-9013.
+proc global_route_overflowed {messages} {
+    regexp {GRT-9013} $messages
+}
