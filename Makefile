@@ -5,7 +5,7 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
 RTL := rtl/jtr_pkg.sv $(filter-out rtl/jtr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-STAGES := 1_floorplan 2_scan 3_pdn 4_gpl 5_repair 6_dpl
+STAGES := 1_floorplan 2_scan 3_pdn 4_gpl 5_repair 6_dpl 7_cts 8_grt 9_route 10_eco
 CORNERS := slow typ fast
 VIEWS := build/jtr_path/views
 
@@ -20,6 +20,9 @@ $(HASH)/%.sha: % FORCE
 	@sha256sum $< | cmp -s - $@ 2>/dev/null || sha256sum $< > $@
 
 FORCE:
+
+# Stamps named only through a pattern rule would count as intermediate and be deleted.
+.PRECIOUS: $(HASH)/%.sha
 
 # Runs a step with its log and time, and shows the end of the log when it fails.
 define run_logged
@@ -40,7 +43,7 @@ $(foreach level,jtr_path jtr_top,$(eval $(call synthesis,$(level))))
 
 # LAYOUT STAGES
 common_inputs = flow/lib/common.tcl flow/$(1)/setup.tcl constraints/$(1)_func.sdc tools/layout_hooks.tcl \
-    $(if $(filter jtr_top,$(1)),$(VIEWS)/jtr_path.lef $(VIEWS)/jtr_path_slow.lib)
+    $(if $(filter jtr_top,$(1)),$(VIEWS)/jtr_path.lef $(foreach corner,$(CORNERS),$(VIEWS)/jtr_path_$(corner).lib))
 stage_inputs.1_floorplan = build/$(1)/synth/$(1).v flow/$(1)/floorplan.tcl flow/lib/tracks.tcl flow/lib/blockages.tcl \
     flow/lib/check_macros.tcl
 stage_inputs.2_scan = build/$(1)/1_floorplan.odb
@@ -48,6 +51,10 @@ stage_inputs.3_pdn = build/$(1)/2_scan.odb flow/$(1)/pdn.tcl flow/lib/check_supp
 stage_inputs.4_gpl = build/$(1)/3_pdn.odb flow/lib/scan_chains.tcl flow/$(1)/placement.tcl flow/$(1)/scan.tcl
 stage_inputs.5_repair = build/$(1)/4_gpl.odb
 stage_inputs.6_dpl = build/$(1)/5_repair.odb flow/lib/check_macros.tcl flow/lib/check_supplies.tcl $(wildcard flow/$(1)/antennas.tcl)
+stage_inputs.7_cts = build/$(1)/6_dpl.odb flow/$(1)/clock.tcl $(wildcard flow/$(1)/balance.tcl)
+stage_inputs.8_grt = build/$(1)/7_cts.odb flow/$(1)/route.tcl
+stage_inputs.9_route = build/$(1)/8_grt.odb flow/$(1)/route.tcl
+stage_inputs.10_eco = build/$(1)/9_route.odb flow/$(1)/route.tcl flow/$(1)/eco.tcl $(wildcard flow/$(1)/balance.tcl)
 
 define stage
 build/$(1)/$(2).odb: $(call hashes,flow/stages/$(2).tcl $(call common_inputs,$(1)) $(call stage_inputs.$(2),$(1)))
@@ -56,15 +63,48 @@ build/$(1)/$(2).def: build/$(1)/$(2).odb
 endef
 $(foreach level,jtr_path jtr_top,$(foreach step,$(STAGES),$(eval $(call stage,$(level),$(step)))))
 
+# FINAL LAYOUT
+# The routed database that the final stage takes: the ECO's where a level needs one.
+final_stage.jtr_path := 9_route
+final_stage.jtr_top := 10_eco
+
+define final
+build/$(1)/final.odb: $(call hashes,flow/stages/final.tcl $(call common_inputs,$(1)) build/$(1)/$(final_stage.$(1)).odb)
+	$$(call run_logged,FLOW_BLOCK=$(1) FLOW_FINAL_STAGE=$(final_stage.$(1)) $(LAYOUT_RUN) flow/stages/final.tcl,build/$(1)/logs/final.log)
+build/$(1)/final.def build/$(1)/final.v $(foreach corner,$(CORNERS),build/$(1)/final_$(corner).spef): build/$(1)/final.odb
+endef
+$(foreach level,jtr_path jtr_top,$(eval $(call final,$(level))))
+
+# GDS
+# The DEF is streamed with the kit's cell and SRAM layouts; the top takes the partition's GDS whole.
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KIT_LEF := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+KIT_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+# The SRAM's layout has empty placeholder cells.
+EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+stream = python3 flow/lib/stream_gds.py --def build/$(1)/final.def --top $(1) --out build/$(1)/final.gds \
+    --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map --allow-empty '$(EMPTY_CELLS)' \
+    $(addprefix --lef ,$(KIT_LEF) $(2)) $(addprefix --cells ,$(KIT_GDS)) $(addprefix --block ,$(3))
+
+build/jtr_path/final.gds: $(call hashes,build/jtr_path/final.def flow/lib/stream_gds.py)
+	$(call run_logged,$(call stream,jtr_path),build/jtr_path/logs/gds.log)
+build/jtr_top/final.gds: $(call hashes,build/jtr_top/final.def build/jtr_path/final.gds $(VIEWS)/jtr_path.lef flow/lib/stream_gds.py)
+	$(call run_logged,$(call stream,jtr_top,$(VIEWS)/jtr_path.lef,build/jtr_path/final.gds),build/jtr_top/logs/gds.log)
+
 # PARTITION VIEWS
 # One corner a session, since several loaded corners give every view the slow clock-to-output.
-$(VIEWS)/jtr_path_%.lib: $(call hashes,build/jtr_path/6_dpl.odb flow/stages/views.tcl $(call common_inputs,jtr_path))
+$(VIEWS)/jtr_path_%.lib: $(call hashes,build/jtr_path/final.odb build/jtr_path/final_%.spef flow/stages/views.tcl $(call common_inputs,jtr_path))
 	$(call run_logged,FLOW_BLOCK=jtr_path FLOW_CORNER=$* $(LAYOUT_RUN) flow/stages/views.tcl,build/jtr_path/logs/views_$*.log)
 $(VIEWS)/jtr_path.lef: $(VIEWS)/jtr_path_slow.lib
+$(VIEWS)/jtr_path.v: build/jtr_path/final.v
+	cp $< $@
+$(VIEWS)/jtr_path_%.spef: build/jtr_path/final_%.spef
+	cp $< $@
 
 # PICTURES
-build/%/picture.png: $(call hashes,flow/lib/picture.tcl) build/%/6_dpl.def
-	$(call run_logged,FLOW_BLOCK=$* FLOW_PICTURE_STAGE=6_dpl $(VIEW_RUN) flow/lib/picture.tcl,build/$*/logs/picture.log)
+build/%/picture.png: $(call hashes,flow/lib/picture.tcl) build/%/final.def
+	$(call run_logged,FLOW_BLOCK=$* FLOW_PICTURE_STAGE=final $(VIEW_RUN) flow/lib/picture.tcl,build/$*/logs/picture.log)
 
 # FLOORPLAN CHECKS
 check-floorplan-%: build/%/6_dpl.def build/%/3_pdn.def
@@ -81,11 +121,44 @@ check-floorplan-selftest: build/jtr_path/6_dpl.def build/jtr_path/3_pdn.def
 	@grep "orientation" build/flow/selftest/check.log
 	@echo "selftest: the checker rejected the turned SRAM"
 
+# FLAT TIMING
+# Both levels' routed netlists and parasitics, one session for each mode and corner.
+FLAT_INPUTS := build/jtr_top/final.v $(VIEWS)/jtr_path.v \
+    $(foreach corner,slow fast,build/jtr_top/final_$(corner).spef $(VIEWS)/jtr_path_$(corner).spef) \
+    $(foreach mode,func shift,constraints/jtr_top_$(mode).sdc)
+FLAT_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,build/flow/flat_timing/$(mode)_$(corner).rpt))
+
+build/flow/flat_timing/%.rpt: $(call hashes,scripts/flat_timing.tcl $(FLAT_INPUTS))
+	@mkdir -p $(@D)
+	$(call run_logged,FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_REPORT=$@ \
+	    $(LAYOUT_RUN) scripts/flat_timing.tcl,build/flow/logs/flat_timing_$*.log)
+
+flat-timing: $(FLAT_REPORTS)
+	python3 scripts/check_flat_timing.py $(FLAT_REPORTS)
+
+# The checker must reject a report with a missed skew limit and one without its hold line.
+flat-timing-selftest: $(FLAT_REPORTS)
+	@mkdir -p build/flow/selftest
+	sed 's/^skew u_path2: [0-9.]* ns/skew u_path2: 0.151 ns/' $< > build/flow/selftest/func_slow_skew.rpt
+	sed '/^hold:/d' $< > build/flow/selftest/func_slow_section.rpt
+	@for case in skew section; do \
+	    if python3 scripts/check_flat_timing.py build/flow/selftest/func_slow_$$case.rpt $(wordlist 2,4,$(FLAT_REPORTS)) \
+	            > build/flow/selftest/flat_$$case.log 2>&1; then \
+	        cat build/flow/selftest/flat_$$case.log; echo "selftest: the checker passed a report with a spoilt $$case"; exit 1; \
+	    fi; \
+	    grep "^FAIL" build/flow/selftest/flat_$$case.log; \
+	done
+	@echo "selftest: the checker rejected both spoilt reports"
+
 # TARGETS
-.PHONY: synth place views picture ci-flow check-floorplan check-floorplan-selftest FORCE
+.PHONY: synth place cts route gds views picture flat-timing flat-timing-selftest eco ci-flow check-floorplan check-floorplan-selftest FORCE
 synth: build/jtr_path/synth/jtr_path.v build/jtr_top/synth/jtr_top.v
 place: build/jtr_path/6_dpl.odb build/jtr_top/6_dpl.odb
-views: $(foreach corner,$(CORNERS),$(VIEWS)/jtr_path_$(corner).lib) $(VIEWS)/jtr_path.lef
+cts: build/jtr_path/7_cts.odb build/jtr_top/7_cts.odb
+route: build/jtr_path/final.odb build/jtr_top/final.odb
+gds: build/jtr_path/final.gds build/jtr_top/final.gds
+eco: build/jtr_path/10_eco.odb build/jtr_top/10_eco.odb
+views: $(foreach corner,$(CORNERS),$(VIEWS)/jtr_path_$(corner).lib $(VIEWS)/jtr_path_$(corner).spef) $(VIEWS)/jtr_path.lef $(VIEWS)/jtr_path.v
 picture: build/jtr_path/picture.png build/jtr_top/picture.png
 check-floorplan: check-floorplan-jtr_path check-floorplan-jtr_top
 
@@ -93,6 +166,4 @@ check-floorplan: check-floorplan-jtr_path check-floorplan-jtr_top
 ci-flow: synth build/jtr_path/4_gpl.def build/jtr_path/3_pdn.def
 	python3 scripts/check_floorplan.py jtr_path --placed build/jtr_path/4_gpl.def --start build/jtr_path/3_pdn.def --global-placement
 
-# The clock tree, routing and the GDS are not part of the flow yet.
-cts route gds:
-	@echo "$@: not in the flow yet"; exit 1
+include ci.mk

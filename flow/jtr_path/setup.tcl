@@ -18,6 +18,13 @@ set west_pins {ant_iq* ant_valid*}
 set signal_layers Metal1-Metal5
 set placement_density 0.60
 
+# REPAIR
+# Hold repair keeps 0.1 ns in hand: the SRAM inputs ask about 1.1 ns at the slow corner, more with a slower clock edge.
+set hold_margin 0.10
+set route_setup_floor -0.15                ;# worst setup slack at global route that detailed routing may start from
+# Extraction after detailed routing took up to 0.23 ns of setup slack that global routes had shown.
+set route_setup_margin 0.10
+
 # SCAN
 set scan_chains 2
 set scan_in_port scan_in

@@ -24,6 +24,13 @@ set north_layers {Metal2 Metal4}
 set signal_layers Metal1-TopMetal1
 set placement_density 0.50
 
+# REPAIR
+# Hold repair keeps 0.1 ns in hand: the SRAM inputs ask about 1.1 ns at the slow corner, more with a slower clock edge.
+set hold_margin 0.10
+set route_setup_floor -0.15                ;# worst setup slack at global route that detailed routing may start from
+# Extraction after detailed routing took up to 0.23 ns of setup slack that global routes had shown.
+set route_setup_margin 0.10
+
 # SCAN
 # Chain 2p+c runs through a top segment and then chain c of partition p.
 set scan_chains 8

@@ -11,8 +11,12 @@ set_thread_count 4
 
 source flow/$block_name/setup.tcl
 
-# Options that only one layout tool takes come from its hook file.
+# Options that only one layout tool takes come from its hook file. Global routing that overflows
+# stops with an error; a router that goes on regardless has its sign of overflow named there.
 set repair_design_args {}
+proc global_route_overflowed {messages} {
+    return 0
+}
 if {[info exists ::env(FLOW_HOOKS)]} {
     source $::env(FLOW_HOOKS)
 }
@@ -26,16 +30,123 @@ set sram_corner(slow) slow_1p08V_125C
 set sram_corner(typ) typ_1p20V_25C
 set sram_corner(fast) fast_1p32V_m55C
 
-proc read_libraries {corner} {
+# Extraction gives nominal wires; the slow corner takes 12% more capacitance and the fast one 12% less.
+set wire_capacitance(slow) 1.12
+set wire_capacitance(typ) 1.0
+set wire_capacitance(fast) 0.88
+
+# With more than one corner, each library is read for its own corner.
+proc read_libraries {args} {
     global platform sram_dir sram_cell cell_corner sram_corner block_name partition_views
+    set scene {}
+    if {[llength $args] > 1} {
+        define_corners {*}$args
+    }
     read_lef $platform/lef/sg13g2_tech.lef
     read_lef $platform/lef/sg13g2_stdcell.lef
     read_lef $sram_dir/lef/$sram_cell.lef
-    read_liberty $platform/lib/sg13g2_stdcell_$cell_corner($corner).lib
-    read_liberty $sram_dir/lib/${sram_cell}_$sram_corner($corner).lib
     if {$block_name eq "jtr_top"} {
         read_lef $partition_views/jtr_path.lef
-        read_liberty $partition_views/jtr_path_$corner.lib
+    }
+    foreach corner $args {
+        if {[llength $args] > 1} {
+            set scene [list -corner $corner]
+        }
+        read_liberty {*}$scene $platform/lib/sg13g2_stdcell_$cell_corner($corner).lib
+        read_liberty {*}$scene $sram_dir/lib/${sram_cell}_$sram_corner($corner).lib
+        if {$block_name eq "jtr_top"} {
+            read_liberty {*}$scene $partition_views/jtr_path_$corner.lib
+        }
+    }
+}
+
+# Cut resistances in ohms, from the technology LEF.
+proc cut_resistances {} {
+    global platform
+    set channel [open $platform/lef/sg13g2_tech.lef]
+    set layer ""
+    set cut 0
+    set found {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^LAYER (\S+)} $line -> layer]} {
+            set cut 0
+        } elseif {[regexp {^\s*TYPE CUT} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE ([\d.eE+-]+)} $line -> ohms]} {
+            dict set found $layer $ohms
+        }
+    }
+    close $channel
+    return $found
+}
+
+# The platform's wire values for estimates, with each corner's capacitance. Its vias have a tenth
+# of the resistance that extraction gives them, so the estimates take the LEF's.
+proc set_corner_wires {corners} {
+    global platform wire_capacitance
+    set channel [open $platform/setRC.tcl]
+    set lines [split [read $channel] \n]
+    close $channel
+    foreach corner $corners {
+        foreach line $lines {
+            if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command options]} continue
+            set at [lsearch -exact $options -capacitance]
+            if {$at >= 0} {
+                lset options [expr {$at + 1}] [expr {[lindex $options [expr {$at + 1}]] * $wire_capacitance($corner)}]
+            }
+            $command {*}$options -corner $corner
+        }
+        dict for {layer ohms} [cut_resistances] {
+            if {$layer ni {Cont GatPoly}} {
+                set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}] -corner $corner
+            }
+        }
+    }
+}
+
+# Repairs see the slow corner with the most wire capacitance and the fast one with the least at once.
+set repair_corners {slow fast}
+
+proc open_corners {previous} {
+    global build_dir block_name repair_corners
+    read_libraries {*}$repair_corners
+    read_db $build_dir/$previous.odb
+    read_constraints constraints/${block_name}_func.sdc
+    set_corner_wires $repair_corners
+}
+
+# Extraction takes each via's resistance from the technology LEF. Each corner reads the nominal
+# parasitics with its capacitance scaled.
+proc extract_corners {corners stem} {
+    global platform wire_capacitance
+    dict for {layer ohms} [cut_resistances] {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    write_spef ${stem}_nominal.spef
+    set channel [open ${stem}_nominal.spef]
+    set text [read $channel]
+    close $channel
+    file delete ${stem}_nominal.spef
+    if {![regexp {\*C_UNIT 1 PF} $text]} {
+        error "extraction: ${stem}_nominal.spef has no capacitance unit of 1 PF to scale"
+    }
+    foreach corner $corners {
+        set channel [open ${stem}_$corner.spef w]
+        puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $wire_capacitance($corner) PF"]
+        close $channel
+    }
+}
+
+proc read_corner_parasitics {corners stem} {
+    foreach corner $corners {
+        if {[llength $corners] > 1} {
+            read_spef -corner $corner ${stem}_$corner.spef
+        } else {
+            read_spef ${stem}_$corner.spef
+        }
     }
 }
 
@@ -63,36 +174,56 @@ proc save_stage {name} {
     write_def $build_dir/$name.def
 }
 
-proc timing_summary {name} {
+proc timing_summary {name {corners {}}} {
     global build_dir
-    set worst [worst_slack -max]
-    set total [total_negative_slack -max]
-    set hold [worst_slack -min]
-    set line [format "%s: setup worst slack %.3f ns, WNS %.3f ns, TNS %.2f ns, hold worst slack %.3f ns" \
-        $name $worst [expr {min($worst, 0)}] $total $hold]
-    puts $line
-    with_output_to_variable paths { report_checks -path_delay max -group_path_count 20 -format end }
-    with_output_to_variable worst_path { report_checks -path_delay max -fields {slew cap fanout} -digits 3 }
-    with_output_to_variable hold_path { report_checks -path_delay min -digits 3 }
+    set lines {}
+    set scenes {}
+    foreach corner [expr {[llength $corners] ? $corners : {{}}}] {
+        set scene [expr {$corner eq "" ? {} : [list -scene $corner]}]
+        set worst [worst_slack -max {*}$scene]
+        set hold [worst_slack -min {*}$scene]
+        lappend lines [format "%s%s: setup worst slack %.3f ns, WNS %.3f ns, TNS %.2f ns, hold worst slack %.3f ns, hold TNS %.2f ns" \
+            $name [expr {$corner eq "" ? "" : " $corner"}] $worst [expr {min($worst, 0)}] [total_negative_slack -max {*}$scene] \
+            $hold [total_negative_slack -min {*}$scene]]
+        lappend scenes $scene
+    }
+    puts [join $lines \n]
     set channel [open $build_dir/reports/$name.timing.rpt w]
-    puts $channel $line
-    puts $channel $paths
-    puts $channel $worst_path
-    puts $channel $hold_path
+    puts $channel [join $lines \n]
+    foreach scene $scenes {
+        with_output_to_variable paths { report_checks -path_delay max {*}$scene -group_path_count 20 -format end }
+        with_output_to_variable worst_path { report_checks -path_delay max {*}$scene -fields {slew cap fanout} -digits 3 }
+        with_output_to_variable hold_path { report_checks -path_delay min {*}$scene -digits 3 }
+        puts $channel $paths
+        puts $channel $worst_path
+        puts $channel $hold_path
+    }
     close $channel
 }
 
-# Every endpoint and port must be timed, and every register clocked.
+# Every endpoint and port must be timed, and every register clocked. An input port that drives
+# nothing is left out: once its budget has a reference pin the layout tool counts it as an endpoint.
 proc check_constraints {} {
     with_output_to_variable gaps { check_setup -verbose }
-    if {[string trim $gaps] ne ""} {
+    set named {}
+    set idle {}
+    foreach line [split $gaps \n] {
+        if {![regexp {^\s+(\S+)\s*$} $line -> name]} continue
+        set port [get_ports -quiet $name]
+        if {[llength $port] && [get_property $port direction] eq "input" && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} {
+            lappend idle $name
+        } else {
+            lappend named $name
+        }
+    }
+    if {[llength $named] || ([string trim $gaps] ne "" && ![llength $idle])} {
         puts $gaps
         error "constraints leave gaps"
     }
-    puts "constraints: every endpoint timed"
+    puts "constraints: every endpoint timed[expr {[llength $idle] ? ", [llength $idle] input ports drive nothing" : ""}]"
 }
 
-# Standard cells and macros over the core, as the floorplan is sized.
+# Standard cells and macros over the core, as the floorplan is sized; fill cells are left out.
 proc report_utilization {name} {
     global build_dir
     set block [ord::get_db_block]
@@ -100,6 +231,7 @@ proc report_utilization {name} {
     set macro_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} continue
         set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]

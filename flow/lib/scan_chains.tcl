@@ -136,10 +136,11 @@ proc drive_port {port_net source_net name} {
 }
 
 # Feed a block's input pin through a buffer of its own, so that it shares no net with the block's
-# data pins; repair must not take the buffer out again.
+# data pins; repair must not take the buffer out again. The new net is named apart from the buffer,
+# since netlist readers refuse a net and a cell of one name.
 proc feed_pin {iterm source_net name} {
     set block [ord::get_db_block]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] $name]
     [$buffer findITerm A] connect $source_net
     [$buffer findITerm X] connect $net
