@@ -1,0 +1,101 @@
+Runs
+====
+
+One line a run that reached a new stage or decided something. Slacks are in ns at
+the slow corner (hold at the fast corner after the clock tree), from the flow's
+own timer unless the stage is ``signoff``. TNS was 0 wherever the worst slack is
+positive. The records named in the last column give the cause and fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area um2
+     - Record
+   * - 67a7406
+     - jtr_path
+     - synthesis
+     - -0.58 (ideal clocks)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 222,401
+     - ``trial_netlist.rst``
+   * - 67a7406
+     - jtr_top
+     - synthesis
+     - -0.63 (ideal clocks)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 227,957
+     - ``trial_netlist.rst``
+   * - 92a8d8f
+     - jtr_path
+     - detailed placement
+     - +0.297
+     - 0
+     - -0.643 (before the tree)
+     - 0.099 (placer)
+     - n/a
+     - 262,950
+     - ``trial_netlist.rst``
+   * - 92a8d8f
+     - jtr_top
+     - detailed placement
+     - +0.061
+     - 0
+     - -0.318 (before the tree)
+     - 0.099 (placer)
+     - n/a
+     - 276,948
+     - ``trial_netlist.rst``
+   * - 11d8902
+     - jtr_path
+     - detailed route
+     - +0.193
+     - 0
+     - +0.061
+     - none
+     - 0
+     - 269,714
+     - ``first_route.rst``
+   * - 11d8902
+     - jtr_top
+     - ECO after route
+     - +0.389
+     - 0
+     - +0.089
+     - none
+     - 0
+     - 291,743
+     - ``first_route.rst``
+   * - 11d8902
+     - jtr_path
+     - signoff (timing, layout)
+     - +0.177
+     - 0
+     - +0.054
+     - none
+     - 0
+     - 269,714
+     - ``first_route.rst``
+   * - 11d8902
+     - jtr_top
+     - signoff (timing, layout)
+     - +0.377
+     - 0
+     - +0.077
+     - none
+     - 0
+     - 291,743
+     - ``first_route.rst``
