@@ -1,0 +1,184 @@
+include tools/scan.mk
+ifeq ($(filter tools/simulator.mk,$(MAKEFILE_LIST)),)
+include tools/simulator.mk
+endif
+
+.PHONY: signoff handoff scan-sim scan-sim-jtr_path scan-sim-jtr_top scan-sim-selftest check-targets check-targets-selftest
+
+# SCAN SHIFT THROUGH EVERY CHAIN
+SCAN_DIR := build/scan
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SCAN_MODELS := $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v \
+    $(SRAM)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+PATH_CHAINS := build/jtr_path/reports/scan_chains.txt
+TOP_CHAINS := build/jtr_top/reports/scan_chains.txt
+
+# $(call scan_bench,RUN,MODULE,NETLIST,OPTIONS) writes the bench of one run and simulates it.
+define scan_bench
+	@python3 scripts/scan_bench.py --top $(2) --netlist $(3) $(4) $(addprefix --source ,$(SCAN_MODELS)) --out $(SCAN_DIR)/$(1)
+	@start=$$(date +%s); \
+	$(call scan_simulate,$(SCAN_DIR)/$(1)/files.f,$(SCAN_DIR)/$(1)/simulation.log) \
+	    || { tail -20 $(SCAN_DIR)/$(1)/simulation.log; echo "scan: the simulation of $(1) stopped"; exit 1; }; \
+	echo "scan: $(1) simulated in $$(( $$(date +%s) - start )) s"
+endef
+
+scan-sim-jtr_path: build/jtr_path/final.v $(PATH_CHAINS)
+	$(call scan_bench,jtr_path,jtr_path,build/jtr_path/final.v,--chains $(PATH_CHAINS))
+	@python3 scripts/scan_check.py --expect $(SCAN_DIR)/jtr_path/chains.json --log $(SCAN_DIR)/jtr_path/simulation.log
+
+# The top holds the partition's hand-off netlist in each of its four places.
+scan-sim-jtr_top: build/jtr_top/final.v $(VIEWS)/jtr_path.v $(TOP_CHAINS) $(PATH_CHAINS)
+	$(call scan_bench,jtr_top,jtr_top,build/jtr_top/final.v,--chains $(TOP_CHAINS) --partition-chains $(PATH_CHAINS) --source $(VIEWS)/jtr_path.v)
+	@python3 scripts/scan_check.py --expect $(SCAN_DIR)/jtr_top/chains.json --log $(SCAN_DIR)/jtr_top/simulation.log
+
+scan-sim:
+	@status=0; \
+	for level in jtr_path jtr_top; do $(MAKE) --no-print-directory scan-sim-$$level || status=1; done; \
+	if [ $$status -eq 0 ]; then echo "scan-sim: every chain of both levels passed"; else echo "scan-sim: FAIL"; fi; \
+	exit $$status
+
+# The check must reject a partition whose chain 1 leaves out one flop. Success here means it did.
+scan-sim-selftest: build/jtr_path/final.v $(PATH_CHAINS)
+	@mkdir -p $(SCAN_DIR)/selftest
+	python3 scripts/scan_break.py --netlist build/jtr_path/final.v --chains $(PATH_CHAINS) --chain 1 --position 100 \
+	    --out $(SCAN_DIR)/selftest/jtr_path.v
+	$(call scan_bench,selftest,jtr_path,$(SCAN_DIR)/selftest/jtr_path.v,--chains $(PATH_CHAINS))
+	@if python3 scripts/scan_check.py --expect $(SCAN_DIR)/selftest/chains.json --log $(SCAN_DIR)/selftest/simulation.log \
+	        > $(SCAN_DIR)/selftest/check.log 2>&1; then \
+	    cat $(SCAN_DIR)/selftest/check.log; echo "selftest: the check passed a chain one flop short"; exit 1; \
+	fi
+	@cat $(SCAN_DIR)/selftest/check.log
+	@grep -q "^chain 0: PASS" $(SCAN_DIR)/selftest/check.log && grep -q "^chain 1: FAIL" $(SCAN_DIR)/selftest/check.log \
+	    || { echo "selftest: the check did not single out chain 1"; exit 1; }
+	@echo "selftest: the check rejected chain 1, one flop short"
+
+# TARGETS THAT SIGN-OFF DOES NOT MEASURE
+TARGETS_DIR := build/targets
+TARGETS_SIGNOFF_PATH ?= build/signoff/jtr_path
+TARGETS_SIGNOFF_TOP ?= build/signoff/jtr_top
+START_UTILIZATION := build/jtr_path/reports/4_gpl_start.utilization.txt
+TARGETS_INPUTS := build/jtr_top/final.def build/jtr_path/final.def $(VIEWS)/jtr_path.lef
+check_targets = python3 scripts/check_targets.py --top-def build/jtr_top/final.def --partition-def build/jtr_path/final.def \
+    --partition-lef $(VIEWS)/jtr_path.lef --start-utilization $(START_UTILIZATION) \
+    --signoff-top $(TARGETS_SIGNOFF_TOP)/report.json --signoff-path $(TARGETS_SIGNOFF_PATH)/report.json \
+    --flat-timing $(TARGETS_DIR)/flat_timing.log $(1)
+
+# The flat-timing check judges the interface skew, and check-targets reads its output.
+$(TARGETS_DIR)/flat_timing.log: FORCE
+	@mkdir -p $(@D)
+	@$(MAKE) --no-print-directory flat-timing > $@ 2>&1; echo "flat-timing exit $$?" >> $@
+
+check-targets: $(TARGETS_INPUTS) $(TARGETS_DIR)/flat_timing.log
+	@$(call check_targets)
+
+# Each spoilt input must fail its own target.
+define targets_case
+	@if $(call check_targets,$(2)) > $(TARGETS_DIR)/selftest/$(1).log 2>&1; then \
+	    cat $(TARGETS_DIR)/selftest/$(1).log; echo "selftest: check-targets passed the spoilt $(1)"; exit 1; \
+	fi
+	@grep "^FAIL $(3)" $(TARGETS_DIR)/selftest/$(1).log \
+	    || { cat $(TARGETS_DIR)/selftest/$(1).log; echo "selftest: check-targets failed the spoilt $(1) for another reason"; exit 1; }
+endef
+
+check-targets-selftest: $(TARGETS_INPUTS) $(TARGETS_DIR)/flat_timing.log
+	@mkdir -p $(TARGETS_DIR)/selftest
+	sed 's/utilization [0-9.]*%/utilization 50.80%/' $(START_UTILIZATION) > $(TARGETS_DIR)/selftest/utilization.txt
+	awk '/^ *- u_path1 jtr_path /{ $$8 -= 12000 } 1' build/jtr_top/final.def > $(TARGETS_DIR)/selftest/final.def
+	sed 's/"text": "[0-9.]* % (at most/"text": "2.95 % (at most/' $(TARGETS_SIGNOFF_PATH)/report.json > $(TARGETS_DIR)/selftest/report.json
+	sed '/^shift  *fast /d' $(TARGETS_DIR)/flat_timing.log > $(TARGETS_DIR)/selftest/flat_timing.log
+	$(call targets_case,utilization,--start-utilization $(TARGETS_DIR)/selftest/utilization.txt,partition utilization)
+	$(call targets_case,channel,--top-def $(TARGETS_DIR)/selftest/final.def,partition channels)
+	$(call targets_case,drop,--signoff-path $(TARGETS_DIR)/selftest/report.json,static IR drop)
+	$(call targets_case,skew,--flat-timing $(TARGETS_DIR)/selftest/flat_timing.log,interface skew: not read)
+	@echo "selftest: check-targets rejected the spoilt utilization, channel, drop and skew inputs"
+
+# SIGN-OFF
+# Both levels are rebuilt and signed off one at a time, the partition first, since the top's levels
+# check reads the partition's verdict. Sub-makes are called through SUBMAKE, so that make -n lists the
+# sequence without running it.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_LOGS := $(TARGETS_DIR)/signoff
+SIGNOFF_SUMMARY := $(SIGNOFF_LOGS)/summary.txt
+SUBMAKE = $(MAKE) --no-print-directory
+
+# $(call signoff_item,NAME,COMMAND): an item runs only after a good build, and adds a line to the summary.
+define signoff_item
+	@if grep -q "^build .* PASS" $(SIGNOFF_SUMMARY); then \
+	    echo "=== $(1)"; start=$$(date +%s); \
+	    if $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then result=PASS; else result=FAIL; fi; \
+	    tail -n 4 $(SIGNOFF_LOGS)/$(1).log; \
+	    printf '%-20s %s %6d s\n' $(1) $$result $$(( $$(date +%s) - start )) >> $(SIGNOFF_SUMMARY); \
+	else \
+	    printf '%-20s not run\n' $(1) >> $(SIGNOFF_SUMMARY); \
+	fi
+endef
+
+# Only SIGNOFF PASS signs a level off. OPEN and the rest count as failures here.
+define signoff_level
+	@if grep -q "^build .* PASS" $(SIGNOFF_SUMMARY); then \
+	    echo "=== signoff $(1)"; start=$$(date +%s); \
+	    signoff run signoff/$(1).toml --out build/signoff/$(1) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+	    verdict=$$(grep "^SIGNOFF " $(SIGNOFF_LOGS)/$(1).log | tail -n 1); \
+	    echo "$${verdict:-no verdict}" > $(SIGNOFF_LOGS)/$(1).verdict; \
+	    case "$$verdict" in "SIGNOFF PASS"*) result=PASS ;; *) result=FAIL ;; esac; \
+	    echo "$$verdict"; \
+	    printf '%-20s %s %6d s  %s\n' "signoff $(1)" $$result $$(( $$(date +%s) - start )) "$$(echo "$$verdict" | cut -d ' ' -f 1-2)" >> $(SIGNOFF_SUMMARY); \
+	else \
+	    echo "no verdict: not run" > $(SIGNOFF_LOGS)/$(1).verdict; \
+	    printf '%-20s not run\n' "signoff $(1)" >> $(SIGNOFF_SUMMARY); \
+	fi
+endef
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/*.log $(SIGNOFF_LOGS)/*.verdict
+	@echo "=== build"; start=$$(date +%s); \
+	if $(SUBMAKE) gds views > $(SIGNOFF_LOGS)/build.log 2>&1; then result=PASS; else result=FAIL; tail -n 25 $(SIGNOFF_LOGS)/build.log; fi; \
+	printf '%-20s %s %6d s\n' build $$result $$(( $$(date +%s) - start )) > $(SIGNOFF_SUMMARY)
+	$(call signoff_level,jtr_path)
+	$(call signoff_level,jtr_top)
+	$(call signoff_item,flat-timing,$(SUBMAKE) flat-timing)
+	$(call signoff_item,scan-sim,$(SUBMAKE) scan-sim)
+	$(call signoff_item,xcheck,$(SUBMAKE) xcheck)
+	$(call signoff_item,check-floorplan,$(SUBMAKE) check-floorplan)
+	$(call signoff_item,check-targets,$(SUBMAKE) check-targets)
+	@echo; echo "SIGN-OFF SUMMARY"; cat $(SIGNOFF_SUMMARY); \
+	for level in jtr_path jtr_top; do echo "$$level: $$(cat $(SIGNOFF_LOGS)/$$level.verdict)"; done; \
+	failed=$$(grep -cv " PASS " $(SIGNOFF_SUMMARY)); \
+	if [ $$failed -eq 0 ]; then \
+	    echo "signoff: both levels SIGNOFF PASS and every check passed"; \
+	else \
+	    echo "signoff: not signed off, $$failed of $$(wc -l < $(SIGNOFF_SUMMARY)) items failed or did not run (SIGNOFF OPEN counts as not signed off)"; \
+	    exit 1; \
+	fi
+
+# HAND-OFF VIEWS
+HANDOFF := build/handoff
+HANDOFF_FILES := $(HANDOFF)/gds/jtr_top.gds $(HANDOFF)/lef/jtr_path.lef \
+    $(foreach corner,$(CORNERS),$(HANDOFF)/lib/jtr_path_$(corner).lib) \
+    $(foreach level,jtr_path jtr_top,$(HANDOFF)/netlist/$(level).v $(foreach corner,$(CORNERS),$(HANDOFF)/spef/$(level)_$(corner).spef)) \
+    $(patsubst constraints/%,$(HANDOFF)/sdc/%,$(wildcard constraints/*.sdc)) \
+    $(patsubst build/flow/flat_timing/%,$(HANDOFF)/timing/flat_%,$(FLAT_REPORTS))
+
+copy = @mkdir -p $(@D); cp $< $@
+
+$(HANDOFF)/gds/jtr_top.gds: build/jtr_top/final.gds
+	$(copy)
+$(HANDOFF)/lef/jtr_path.lef: $(VIEWS)/jtr_path.lef
+	$(copy)
+$(HANDOFF)/lib/%.lib: $(VIEWS)/%.lib
+	$(copy)
+$(HANDOFF)/netlist/%.v: build/%/final.v
+	$(copy)
+$(HANDOFF)/spef/jtr_path_%.spef: build/jtr_path/final_%.spef
+	$(copy)
+$(HANDOFF)/spef/jtr_top_%.spef: build/jtr_top/final_%.spef
+	$(copy)
+$(HANDOFF)/sdc/%.sdc: constraints/%.sdc
+	$(copy)
+$(HANDOFF)/timing/flat_%.rpt: build/flow/flat_timing/%.rpt
+	$(copy)
+
+handoff: $(HANDOFF_FILES)
+	@cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)) > SHA256SUMS
+	@echo "handoff: $(words $(HANDOFF_FILES)) files and their SHA256SUMS in $(HANDOFF)"
