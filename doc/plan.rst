@@ -185,6 +185,50 @@ slew. We budget 1.1 ns, hold the SRAM clock pins' slew near 0.2 ns, tie the bit
 masks high, and leave room for two delay cells beside each timed input along the
 pin edge.
 
+Floorplan
+---------
+
+.. code-block:: text
+
+        north: clk, aclk_en, rst_n, s_axi_*
+   +-------------------------------------------+--------------------------+
+   | u_path0 (R0)   SRAM in the SW corner      | spine | AXI, registers   |
+   | ant0 west      window, Farrow, equalizer  |       | delay line 0     | str0 east
+   +------------- 20.16 um channel ------------+       | delay line 1     | str1 east
+   | u_path1 (MX)   SRAM in the NW corner      |       |                  |
+   +------------- 20.16 um channel ------------+       | matrix, loops    |
+   | u_path2 (R0)                              |       | delay line 2     | str2 east
+   +------------- 20.16 um channel ------------+       | delay line 3     | str3 east
+   | u_path3 (MX)                              |       |                  |
+   +-------------------------------------------+--------------------------+
+        south: scan_en, test_mode, scan_in, scan_out
+
+The four partitions stand in a column on the west, 30.24 um inside the die
+edge, with plain channels of 20.16 um between them. ``u_path1`` and ``u_path3``
+are mirrored, so each pair's SRAMs sit back to back at the west end of their
+shared channel. In a partition the samples enter on the west edge above the
+SRAM, whose pins face north into the logic, and data flows east through the
+Farrow filter to the equalizer. Every other partition pin is on the east edge,
+on Metal3 and Metal5, facing the top's spine.
+
+The top column east of the partitions holds the spine next to their east edges
+(exchange, configuration bus, clock trunk and repeaters), the four delay-line
+SRAMs one to a partition row with their pins facing the row's logic, the
+decoupling matrix and loops at the middle and the AXI logic at the north end.
+Each stream's east pins stand at its partition's height.
+
+Utilization is the area of the standard cells and the SRAM over the core area,
+at the start of placement with the scan flops in. With TAPS = 2 the partition's
+cells take 239,876 um2 at that point and the SRAM 96,267 um2, 336,143 um2 in all.
+At 52% that asks for 646,400 um2. We take 100 rows (378.00 um) and 3,583 sites
+(1,719.84 um), 650,100 um2, which gives 51.7%. With a margin of one row and six
+sites the partition outline is 1,725.60 x 385.56 um.
+
+The die height follows from the column: 4 x 385.56 + 3 x 20.16 + 2 x 30.24 =
+1,663.20 um. At 1.6:1 the die is 2,661.12 um wide, which leaves a top column of
+905 um, enough for the 702.83 um SRAM beside the spine. The outline is
+2,661.12 x 1,663.20 um.
+
 Power
 -----
 
