@@ -8,7 +8,8 @@ override and no reference inside it, and it writes no files. Each run is
 selected by ``+test=NAME`` and takes the clock period from ``+period_ns``.
 ``aclk_en`` toggles every cycle, so ``aclk`` has twice the period. A run ends
 with ``BENCH PASS`` only when it made at least one check and none failed, and a
-watchdog ends a run that hangs.
+watchdog ends a run that hangs. There are twelve runs. Sign-off runs the first
+eleven, and ``xcheck`` is meant for the four-state simulator.
 
 Running it
 ----------
@@ -23,6 +24,7 @@ below). The four-state runs use the simulator's make include in ``tools/``::
    tb/run_verilator.sh
    tb/check_bench.sh
    make -k -f tools/simulator.mk sim
+   make -f tools/simulator.mk xcheck xcheck-selftest
 
 The file list ``tb/jtr_top_tb.f`` takes the kit's two-port SRAM model from
 ``$PDK_ROOT`` with ``FUNCTIONAL`` defined, a behavioural clock gate from
@@ -40,6 +42,31 @@ streams and the marker, in order, and the count of words must match. The first
 and last east edges, counted from T0, must equal the model's, and ``STATUS``
 and every ``PATH_STATUS`` must end as the model's ``clamp_end`` and
 ``path_status_end``.
+
+Two cases serve as the second part of a run. Before each, the bench clears
+``CTRL`` and the sticky status bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Lines
+     - What it covers
+   * - ``pending``
+     - 1,600
+     - Samples whose levels turn one way round the slicer's decision
+       points, so every detector error is positive. With ``KP`` and ``KI``
+       4095 and every ``DMAT`` entry 2047 the integrators saturate, and every
+       loop update clamps at 8191 and skips. Six common gaps of 26 to 48
+       cycles each start where up to ten updates are still to come. The
+       model's count of pending skips reaches 10 at five gaps and 9 at one
+       (``pending_peak``), and 339 slots are dropped.
+   * - ``restarts``
+     - 4,900
+     - 49 segments of 100 lines of workload traffic, each run by the model
+       from its own restart (``segments``, ``segment_lines``). Offsets 0, 2,
+       1, 0 and deskews 0, 1, 0, 2. Every segment gives 44 words, the first
+       at 29 and the last at 115 edges after its first line.
 
 Port assertions
 ---------------
@@ -62,8 +89,9 @@ edge), once both resets have been released.
      - Valids and markers low while ``rst_n`` is low.
    * - ``scan_out_low``
      - ``scan_out`` is 0 in functional mode.
-   * - ``axi_outputs_known``, ``axi_rdata_known``
-     - No unknown ready or valid, and no unknown read data while ``RVALID``.
+   * - ``axi_outputs_known``, ``axi_resp_known``, ``axi_rdata_known``
+     - No unknown ready or valid, no unknown ``BRESP`` or ``RRESP``, and no
+       unknown read data while ``RVALID``.
    * - ``axi_bresp_okay``, ``axi_rresp_okay``
      - Responses are OKAY.
    * - ``axi_b_held``, ``axi_r_held``
@@ -78,7 +106,7 @@ Test plan
 
 The review findings R1 to R11 are those of the design review. The results are
 from the runs of the current RTL in Verilator at 7.518 ns. Each run took 0.02
-to 0.07 s, 0.47 s together, after a build of about 60 s.
+to 0.17 s, 0.61 s for all twelve, after a build of 77 to 100 s.
 
 .. list-table::
    :header-rows: 1
@@ -123,9 +151,11 @@ to 0.07 s, 0.47 s together, after a build of about 60 s.
      - Pass. 1,615 words equal, first at T0 + 787 (23 + 254 + 2 x 255) and
        last at T0 + 4015, as in the model.
    * - ``skip``
-     - Case ``skip``, transmitter 0.5% slow.
-     - slot skips
-     - Pass. 2,982 words equal, with the model's 15 skips.
+     - Case ``skip``, transmitter 0.5% slow. Then case ``pending``, with up
+       to ten skips pending across a west gap.
+     - slot skips, pending count
+     - Pass. 2,982 words equal, with the model's 15 skips. In ``pending``
+       351 words equal, with 347 skips and 10 pending at most.
    * - ``clamp``
      - Case ``clamp``. ``STATUS.CLAMP`` as the model, kept after writing 0
        and the other bits, cleared by writing its own bits.
@@ -147,19 +177,43 @@ to 0.07 s, 0.47 s together, after a build of about 60 s.
        and read in the first cycle after it, while west samples continue.
        Words before the reset against ``expect.hex``, after it against
        ``expect2.hex``.
-     - R3, core reset
+       Then the restart sweep on case ``restarts``. The data of a segment
+       stops and the next restart comes 0 to 23 cycles later, 24 times by
+       ``rst_n`` (low from 1 ns after an edge to the first, second or third
+       falling edge, so also for less than a cycle) and 24 times by a
+       rewrite of ``PATH_OFFSET`` or ``DESKEW`` with its own value, so that
+       it lands in every cycle of the last symbols' computation and their
+       loop updates. The next segment starts with the first sample that
+       the restart accepts, at edge e + 3 after ``rst_n`` and 3 edges after
+       the write's response. Each segment's words are compared with the
+       model's, with their edges. After ``rst_n`` exactly the words
+       registered before the edge of the assertion must be out. After a
+       write they must include those registered before the write was taken
+       and none registered after its response edge + 1.
+     - R3, core reset, restart
      - Pass. 488 words before the reset (the model registers 489, the last
        at the edge of the assertion), 1,491 after, first at T0 + 1036 as in
-       the model. ``FRAME_LEN`` reads the 77 written during the reset.
+       the model. ``FRAME_LEN`` reads the 77 written during the reset. In
+       the sweep 36 to 44 words of each segment came out before its
+       restart, every one as the model's, and no spurious word came after
+       any restart.
    * - ``axi_reset``
      - ``s_axi_aresetn`` low at 1 ns, half a period and a period less 1 ns
        after an edge, in the workload traffic. A write and a read wait through
        the reset and must each act once. No east word after the flush, every
        register at its default, then the workload case again.
+       Then every register set to ones in every field, an AXI reset and
+       the defaults again. Then 768 resets that fall 0 to 11 cycles after a
+       ``COEF`` write is presented, on every tap of every path, low for one
+       cycle or for four, each followed by a read of that register. A reset
+       of one cycle reaches the path registers at one edge, which is where a
+       write that lands in the reset would show.
      - R3, R4
      - Pass. Requests taken 3 ``aclk`` cycles after the first ``aclk`` edge
        with the reset high, once each. 241, 346 and 452 words before the
-       three resets, none after. The rerun gave 1,997 equal words.
+       three resets, none after. Every register at its default after the
+       reset of the set registers, and every ``COEF`` at 0 after the cut
+       writes. The rerun gave 1,997 equal words.
    * - ``axi``
      - Field widths, read after write, ``TAPS`` found by writing every tap,
        a write and a read presented together (the read returns the new
@@ -168,19 +222,34 @@ to 0.07 s, 0.47 s together, after a build of about 60 s.
        cycles, both phases) with every handshake counted, ``BREADY`` and
        ``RREADY`` held low, 14 unmapped addresses and the taps beyond
        ``TAPS`` read 0 and ignore writes, W1C of ``SKEW`` and ``OVERRUN``
-       (one antenna 300 samples ahead).
-     - R5, register map
-     - Pass. 193 checks, ``TAPS`` 2 as in the model.
+       (one antenna 300 samples ahead). Every ``COEF`` of every path, and
+       every ``DESKEW``, ``DMAT``, ``KP``, ``KI``, ``FRAME_LEN``,
+       ``FRAME_SLIP`` and ``PATH_OFFSET``, written with a value of its own
+       and then its complement in the reverse order, all written before any
+       is read. The room of each history buffer, with offsets 0, 17, 254 and
+       100 on paths 0 to 3: antenna k alone delivers 255 - ``PATH_OFFSET``
+       samples without ``OVERRUN``, and the next sets it on path k alone.
+     - R5, register map, history room
+     - Pass. 345 checks, ``TAPS`` 2 as in the model.
    * - ``frame``
      - ``FRAME_LEN`` 10, 7, 1, 0, ``FRAME_SLIP`` 3, 5 replaced by 2, and 30
        read while half taken, against a framer reference, with traffic paused
        around each write. A ``DESKEW`` write and a ``PATH_OFFSET`` write of 30
-       in traffic. Every word after the restart must be built from the new
-       samples, and the first one must carry a marker.
-     - R3, framer
+       on path 2 in traffic, then ``PATH_OFFSET`` 40 on path 0, the longest,
+       so that the other paths' windows fill first. Every word after the
+       restart must be built from the new samples, and the first one must
+       carry a marker.
+     - R3, framer, first symbol
      - Pass. The first word after the ``DESKEW`` restart came 32 edges after
-       the write's response, and after the ``PATH_OFFSET`` restart 62 edges,
-       both with a marker and the new samples.
+       the write's response, after the ``PATH_OFFSET`` restart of path 2 62
+       edges and after that of path 0 72 edges, all with a marker and the
+       new samples.
+   * - ``xcheck``
+     - The four-state reset check below.
+     - R3, unknowns
+     - Pass in the four-state simulator. 183 and 168 east words after the
+       two restarts, no unknown port from edge 1 to edge 2,687. The run
+       also passes in Verilator, where it shows nothing about unknowns.
 
 An earlier revision of the RTL failed ``offsets`` and ``frame``. It took symbol
 slots before the window of a path with a nonzero offset held samples written
@@ -193,11 +262,83 @@ Four-state runs
 ---------------
 
 All eleven runs were also made once in the four-state simulator (seed 1), on
-the same RTL. Each took 0.19 to 0.45 s and ended with ``BENCH PASS``, with no
-unknown value at the ports. Every run still exits 1, so none passes there. The
-SRAM wrapper's assertion that the two ports never meet reports unknown
-addresses on all eight SRAMs at the first clock edge, while the block is still
-in reset.
+the same RTL. Each took 0.14 to 0.38 s, exited 0 and ended with
+``BENCH PASS``, with no unknown value at the ports.
+
+Four-state reset check
+----------------------
+
+``make -f tools/simulator.mk xcheck`` runs ``+test=xcheck`` in the
+four-state simulator, where the SRAMs' unwritten words are unknown. Both
+resets go from an unknown level to low 1 ns into the run, so that their
+asynchronous assertion acts at once as at power-up, and the port assertions
+hold from the first edge on. They cover every ``str*_valid`` and
+``str*_frame``, every AXI ready, valid and response, the east words while
+valid and the read data while ``RVALID``. Every ``PATH_OFFSET`` is 254 (255 on
+path 1) and every ``DESKEW`` 255. Random samples flow every cycle, a
+``PATH_OFFSET`` rewrite restarts the core after 60 samples, before the history
+buffers have been written through, and a ``DESKEW`` rewrite restarts it again
+1,100 cycles later. ``STATUS`` is read in the traffic. The target fails unless
+the run exits 0 and ends with ``BENCH PASS``.
+
+``make -f tools/simulator.mk xcheck-selftest`` runs the same check on the
+stand-in ``tb/selftest/jtr_top_unknown.sv``, whose east valids come from a
+register without reset, and passes only when the run ends with ``BENCH FAIL``
+on ``east_valids_known``. It did, at the first edge.
+
+With both resets low from time 0 the simulator sees no falling edge, so the
+asynchronous resets act only at the first clock edge of their domain. The
+check was first run that way, and the AXI ready and valid outputs were
+unknown at the first ``aclk`` edge (edge 2), before the slave's reset had
+acted. This is a matter of the simulation's start, not of the block.
+
+Mutants
+-------
+
+Sign-off's mutant check was run with the default seed and with seeds 2 and
+3, on the bench as it stands. It passed its bars each time. Before the tests
+of this revision it caught 27 of 30 and 18 of 20 with the default seed, 30 of
+30 and 19 of 20 with seed 2, and 28 of 30 and 16 of 20 with seed 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Drawn over all modules
+     - In control logic
+     - Survivors
+   * - 1 (default)
+     - 29 of 30 caught, one more proved equivalent
+     - 18 of 20 caught
+     - Pending decrement, bit 3 stuck at 0, in paths 1 and 3. ``sum_valid``
+       of path 1's equalizer without reset.
+   * - 2
+     - 30 of 30 caught, two more proved equivalent
+     - 20 of 20 caught, two more proved equivalent
+     - None
+   * - 3
+     - 29 of 30 caught, three more proved equivalent
+     - 17 of 20 caught
+     - Saturation of path 2's equalizer, bit 7 of the input stuck at 0 in
+       the comparison. Pending increment of 0 in path 1. Skip input held off
+       in path 2. ``second`` of path 3's equalizer without reset.
+
+No test reaches the survivors, for these reasons.
+
+- A pending skip count of one path that falls short of the others' (bit 3 of
+  the decrement stuck at 0, an increment of 0, or the skip input held off).
+  The four paths take their symbol slots together, and a path with fewer
+  pending skips only loads its interpolator alone at a slot that the others
+  drop. A path acts on the exchange words only when all four are valid, so
+  that load changes nothing. Case ``pending`` takes the count to 10, and the
+  mutants still pass it.
+- ``sum_valid`` or ``second`` of an equalizer without its reset. The flag
+  before each is reset, so it clears at the first edge of any reset, and the
+  flag after each is held in reset at that edge. The datapath reset always
+  spans at least one edge, so only a data register can take an extra value,
+  and the next symbol overwrites it before it is used.
+- Bit 7 of the saturation input stuck at 0 in the comparison with 511. A
+  value above 511 has a higher bit set, so the comparison never changes.
 
 Checks seen to fail
 -------------------
@@ -205,7 +346,7 @@ Checks seen to fail
 ``tb/check_bench.sh`` runs the bench on copies of the cases with one fault
 each, with faults that the bench injects on request (``+fault=NAME``), and
 against a faulty stand-in for the block in ``tb/selftest``. Every entry must
-end in ``BENCH FAIL`` with its own message. All 23 were caught.
+end in ``BENCH FAIL`` with its own message. All 30 were caught.
 
 .. list-table::
    :header-rows: 1
@@ -217,6 +358,11 @@ end in ``BENCH FAIL`` with its own message. All 23 were caught.
      - word comparison
    * - ``expect_alt.hex`` digit
      - old or new word, switching once
+   * - one digit of a word in ``expect.hex`` of ``pending`` and of
+       ``restarts``
+     - word comparison of the second case, restart sweep
+   * - ``pending_peak`` 8
+     - pending count of the case
    * - ``first_east_edge`` moved by 2
      - east word timing
    * - ``clamp_end``, ``path_status_end`` changed
@@ -229,6 +375,13 @@ end in ``BENCH FAIL`` with its own message. All 23 were caught.
      - decision to phase
    * - a written value off by one
      - back-to-back read-back
+   * - bit 18 of the ``COEF`` values of path 3 flipped
+     - read-back of every ``COEF`` bit
+   * - one sample fewer ahead than the room
+     - history room
+   * - ``FRAME_LEN`` expected at its written value after the reset, a
+       ``COEF`` cut by the reset expected at its written value
+     - defaults after the reset, writes cut by the reset
    * - ``FRAME_SLIP`` 4 written where the reference takes 3
      - framer reference
    * - unknown test name, a watchdog of 2,000 cycles
@@ -241,7 +394,15 @@ end in ``BENCH FAIL`` with its own message. All 23 were caught.
        ``axi_b_held``, ``axi_r_held``, ``axi_rresp_okay``
 
 ``east_data_known`` and ``axi_rdata_known`` failed on the earlier revision of
-the RTL, in the four-state ``offsets`` run. ``east_valids_known``, ``east_frames_equal``,
-``axi_outputs_known``, ``axi_bresp_okay``, the responses without requests, the
-collision and exactly-once counts, and the reset timing checks of
-``core_reset`` and ``axi_reset`` have not yet been seen to fail.
+the RTL, in the four-state ``offsets`` run. The mutant check saw the new tests
+fail on the mutants that they answer. ``frame`` failed with the interpolator of
+path 0 busy for good, ``axi`` with bit 18 of a ``COEF`` read-back of path 3
+stuck, with a ``DMAT`` write that reached the whole row and with the history
+room one sample short, and ``axi_reset`` with an imaginary ``COEF`` part that a
+write could still change in reset. ``east_valids_known`` failed on the
+stand-in of ``xcheck-selftest``, and ``axi_outputs_known`` in the first form
+of the four-state reset check. ``east_frames_equal``, ``axi_resp_known``,
+``axi_bresp_okay``, the responses without requests, the collision and
+exactly-once counts, the reset timing checks of ``core_reset`` and
+``axi_reset``, and the word counts and start edges of the restart sweep have
+not yet been seen to fail.

@@ -8,7 +8,7 @@ import numpy as np
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from jtr_model import PATHS, TAPS, Config, coef_write, run  # noqa: E402
+from jtr_model import LOAD_DELAY, PATHS, TAPS, UPDATE_DELAY, Config, coef_write, run  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -185,6 +185,7 @@ class Case:
     preambles: tuple = (0,)
     restart_line: int = 0
     alternate: list = None      # COEF writes made in mid-traffic
+    segment_lines: int = 0      # played as separate runs, each after a restart
     results: dict = field(default_factory=dict)
 
 
@@ -279,7 +280,99 @@ def restart():
     return case
 
 
-BUILDERS = [workload, gaps, offsets, skip, clamp, coefchange, restart]
+# Points (y, d) of one axis that turn one way round the origin, so that the
+# detector's error y[n] d[n-1] - y[n-1] d[n] is positive at every step.
+TURNING = [-504, 320, 440, -456]
+
+
+def turning_lines(count, gaps, noise, junk):
+    lines = []
+    sent = 0
+    for line in range(count):
+        if any(start <= line < start + length for start, length in gaps):
+            lines.append((0, [int(word) for word in junk[line]]))
+            continue
+        samples = []
+        for a in range(PATHS):
+            real = 4 * TURNING[(sent // 2 + a) % 4] + int(noise[a, sent, 0])
+            imaginary = 4 * TURNING[(sent // 2 + a + 2) % 4] + int(noise[a, sent, 1])
+            samples.append(((real & 0xFFF) << 12) | (imaginary & 0xFFF))
+        lines.append((0xF, samples))
+        sent += 1
+    return lines
+
+
+def pending_peak(config, lines, result):
+    """Largest count of pending skips at a slot, replayed from the symbols' updates (common gaps only)."""
+    first_slot = 6 + max(min(o, 254) for o in config.offset)
+    arrivals = sorted((symbol.edge + UPDATE_DELAY, symbol.skip) for symbol in result.symbols)
+    pending = 0
+    peak = 0
+    taken = 0
+    advances = 0
+    for line, (valid, _) in enumerate(lines):
+        if valid not in (0, 0xF):
+            raise ValueError("pending_peak follows common gaps only")
+        if not valid:
+            continue
+        slot = advances % 2 == 0 and advances >= first_slot
+        advances += 1
+        if not slot:
+            continue
+        while taken < len(arrivals) and arrivals[taken][0] < line + LOAD_DELAY:
+            pending += arrivals[taken][1]
+            taken += 1
+        peak = max(peak, pending)
+        pending = max(0, pending - 1)
+    return peak
+
+
+def pending():
+    count = 1600
+    config = Config()
+    config.frame_len = 50
+    config.kp = [4095] * PATHS
+    config.ki = [4095] * PATHS
+    config.dmat = [[2047] * PATHS for _ in range(PATHS)]
+    for k in range(PATHS):
+        config.coef[k][k][0] = (1024, 0)
+    rng = np.random.default_rng(8)
+    noise = rng.integers(-24, 25, (PATHS, count, 2))
+    junk = rng.integers(0, 1 << 24, (count, PATHS))
+
+    # Every update skips once the integrators saturate. Each gap starts where the most
+    # symbols of the last 20 cycles still have their update to come, so that it
+    # collects up to ten pending skips.
+    gaps = []
+    line = 200
+    for length in (30, 41, 26, 36, 48, 33):
+        edges = [symbol.edge for symbol in run(config, turning_lines(count, gaps, noise, junk)).symbols]
+        start = max(range(line, line + 80),
+                    key=lambda p: (sum(p - 17 <= edge <= p + LOAD_DELAY - 1 for edge in edges), -p))
+        gaps.append((start, length))
+        line = start + length + 60
+    lines = turning_lines(count, gaps, noise, junk)
+    peak = pending_peak(config, lines, run(config, lines))
+    if peak < 9:
+        raise ValueError(f"pending: at most {peak} skips pending")
+    channel = Channel(np.eye(PATHS), np.zeros((PATHS, PATHS)), fixed([0.0] * PATHS, count))
+    params = {"pending_peak": peak, "gaps": " ".join(f"{start}+{length}" for start, length in gaps)}
+    return Case("pending", config, lines, params, None, channel)
+
+
+def restarts():
+    segments = 49
+    length = 100
+    count = segments * length
+    config = loop_config(100)
+    config.offset = [0, 2, 1, 0]
+    config.deskew = [0, 1, 0, 2]
+    case = build("restarts", 9, count, fixed([0.2, -0.1, 0.45, 0.3], count), config)
+    case.segment_lines = length
+    return case
+
+
+BUILDERS = [workload, gaps, offsets, skip, clamp, coefchange, restart, pending, restarts]
 
 
 # FILES
@@ -310,10 +403,41 @@ def summarize(params, result, prefix="", base=0):
     params[prefix + "path_status_end"] = " ".join(f"{value:x}" for value in status)
 
 
+def run_segments(config, lines, length, params):
+    """Each segment runs from its own restart, and every one must give the same word timing."""
+    words = []
+    combined = None
+    for start in range(0, len(lines), length):
+        part = run(config, lines[start:start + length])
+        edges = [word.edge for word in part.words]
+        if not edges or edges != list(range(edges[0], edges[0] + 2 * len(edges), 2)):
+            raise ValueError(f"segment at line {start}: east words not every 2 cycles")
+        if combined is None:
+            combined = part
+            params.update(segments=len(lines) // length, segment_lines=length, segment_words=len(edges),
+                          segment_first_edge=edges[0], segment_last_edge=edges[-1])
+        elif len(edges) != params["segment_words"] or edges[0] != params["segment_first_edge"]:
+            raise ValueError(f"segment at line {start}: word timing differs from the first segment")
+        else:
+            combined.symbols += part.symbols
+            combined.skips += part.skips
+            combined.dropped += part.dropped
+            combined.clamp |= part.clamp
+            combined.skew |= part.skew
+            combined.overrun |= part.overrun
+        words += part.words
+    combined.words = words
+    return combined
+
+
 def generate(case):
     writes = case.config.register_writes()
     config = Config.from_writes(writes)
-    result = run(config, case.lines)
+    segment_params = {}
+    if case.segment_lines:
+        result = run_segments(config, case.lines, case.segment_lines, segment_params)
+    else:
+        result = run(config, case.lines)
     case.results["main"] = result
 
     extra = {}
@@ -330,6 +454,7 @@ def generate(case):
         "fractional_delays": " ".join(f"{float(d[0]):.3f}" for d in case.channel.delays),
     }
     summarize(params, result)
+    params.update(segment_params)
 
     if case.restart_line:
         last_line = case.params["reset_asserted_after_line"]

@@ -57,6 +57,15 @@ flip_line "$cases/restart/expect2.hex" 700
 sed -i '$d' "$cases/offsets/stim.hex"
 rm "$work/missing/workload/stim.hex"
 
+# The second cases of skip and core_reset run only when the first passes,
+# so their faults go into a copy of their own.
+rm -rf "$work/second" "$work/peak"
+cp -r tests/cases "$work/second"
+cp -r tests/cases "$work/peak"
+flip_line "$work/second/pending/expect.hex" 200
+flip_line "$work/second/restarts/expect.hex" 1000
+set_param "$work/peak/pending/params.txt" pending_peak 8
+
 expect_failure workload_word 'workload word 499' "$bench" +test=workload +cases="$cases/"
 expect_failure gaps_status 'PATH_STATUS of path 3' "$bench" +test=gaps +cases="$cases/"
 expect_failure skip_timing 'timing differs from the model' "$bench" +test=skip +cases="$cases/"
@@ -66,11 +75,18 @@ expect_failure restart_second 'core_reset after word 699' "$bench" +test=core_re
 expect_failure offsets_short_stim 'disagrees with count.hex' "$bench" +test=offsets +cases="$cases/"
 expect_failure axi_reset_rerun 'axi_reset rerun word 499' "$bench" +test=axi_reset +cases="$cases/"
 expect_failure missing_stim 'cannot open' "$bench" +test=workload +cases="$work/missing/"
+expect_failure pending_word 'pending word 199' "$bench" +test=skip +cases="$work/second/"
+expect_failure pending_peak 'never has 9 skips pending' "$bench" +test=skip +cases="$work/peak/"
+expect_failure restart_sweep_word 'its data word 999' "$bench" +test=core_reset +cases="$work/second/"
 
 # FAULTS IN THE BENCH
 expect_failure latency_offset 'differs from the specification' "$bench" +test=latency +fault=latency_offset
 expect_failure phase_gain 'KP changed no word' "$bench" +test=latency +fault=phase_gain
 expect_failure axi_value 'back-to-back' "$bench" +test=axi +fault=axi_value
+expect_failure coef_bit 'of path 3, pass 0 register' "$bench" +test=axi +fault=coef_bit
+expect_failure room 'OVERRUN of path 0 after 256 samples ahead' "$bench" +test=axi +fault=room
+expect_failure reset_defaults 'FRAME_LEN register 008' "$bench" +test=axi_reset +fault=reset_frame_len
+expect_failure reset_cut 'reset of 4 cycles 11 cycles after its write' "$bench" +test=axi_reset +fault=reset_cut
 expect_failure frame_slip 'slip 3 word' "$bench" +test=frame +fault=frame_slip
 expect_failure unknown_test 'unknown test' "$bench" +test=none
 expect_failure watchdog 'watchdog' "$bench" +test=workload +watchdog_cycles=2000

@@ -264,6 +264,8 @@ module jtr_top_tb;
     if (checks_armed) begin
       axi_outputs_known: assert (!$isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
         else assertion_failed("axi_outputs_known", "AXI handshake output unknown");
+      axi_resp_known: assert (!$isunknown({s_axi_bresp, s_axi_rresp}))
+        else assertion_failed("axi_resp_known", $sformatf("BRESP %b or RRESP %b unknown", s_axi_bresp, s_axi_rresp));
       if (s_axi_bvalid === 1'b1) begin
         axi_bresp_okay: assert (s_axi_bresp === 2'b00)
           else assertion_failed("axi_bresp_okay", $sformatf("BRESP %b", s_axi_bresp));
@@ -809,10 +811,26 @@ module jtr_top_tb;
   endtask
 
   // SKIP
+  // A second case in one run starts from RUN cleared and the sticky bits
+  // cleared, since the end status is compared with the model's.
+  task automatic next_case();
+    axi_write(CTRL, 32'h0);
+    axi_write(STATUS, 32'hF);
+    for (int k = 0; k < 4; k++)
+      axi_write(path_status_address(k), 32'h3);
+  endtask
+
   task automatic run_skip();
     run_plain_case("skip");
     $display("skip: the model takes %0d slot skips", param_number("skips"));
     check(param_number("skips") > 0, "skip: the case has no skips");
+
+    // PENDING SKIPS ACROSS GAPS
+    next_case();
+    run_plain_case("pending");
+    $display("pending: the model takes %0d slot skips, up to %0d pending", param_number("skips"),
+             param_number("pending_peak"));
+    check(param_number("pending_peak") >= 9, "pending: the case never has 9 skips pending");
   endtask
 
   // CLAMP
@@ -1029,6 +1047,122 @@ module jtr_top_tb;
                                east_count - after_first < expect2_lines ? east_count - after_first : expect2_lines,
                                "core_reset after");
     compare_edges("restarted_", after_first, east_count - after_first, line_edge[0], "core_reset after");
+
+    run_restart_sweep();
+  endtask
+
+  // RESTART SWEEP
+  // Each segment of case restarts is a run of its own from a restart. The
+  // data stops at the end of a segment and the next restart comes 0 to 23
+  // cycles later, first by rst_n and then by a register write, so that it
+  // lands in every cycle of the last symbols' computation. The next segment
+  // starts with the first sample that the restart accepts.
+  localparam int SWEEP_STEPS = 24;
+
+  function automatic logic [31:0] case_register(input logic [11:0] address);
+    for (int i = 0; i < regs_lines; i++)
+      if (regs_mem[i][43:32] == address)
+        return regs_mem[i][31:0];
+    fail($sformatf("regs.hex has no write to %03h", address));
+    return 32'h0;
+  endfunction
+
+  task automatic run_restart_sweep();
+    int segments;
+    int length;
+    int words;
+    longint first_edge;
+    int step;
+    int mark;
+    int kept;
+    int lowest;
+    int highest;
+    longint start_edge;
+    longint cut_edge;
+    longint accept_edge;
+    longint response_edge;
+    longint release_edge;
+    logic [11:0] address;
+    int misplaced;
+    string label;
+
+    load_case("restarts");
+    if (errors > 0)
+      return;
+    segments = int'(param_number("segments"));
+    length = int'(param_number("segment_lines"));
+    words = int'(param_number("segment_words"));
+    first_edge = param_number("segment_first_edge");
+    check(segments == 2 * SWEEP_STEPS + 1 && segments * length == stim_lines && segments * words == expect_lines,
+          "restart sweep: the case does not have one segment a step");
+    if (errors > 0)
+      return;
+    next_case();
+    program_case();
+    east_reset();
+    release_edge = 0;
+    response_edge = 0;
+    for (int segment = 0; segment < segments; segment++) begin
+      mark = east_count;
+      step = segment % SWEEP_STEPS;
+      play_lines(segment * length, (segment + 1) * length - 1);
+      start_edge = line_edge[segment * length];
+      if (segment > 0 && segment <= SWEEP_STEPS)
+        check(start_edge == release_edge + 3,
+              $sformatf("restart sweep: segment %0d starts at edge %0d, release at %0d", segment, start_edge, release_edge));
+      else if (segment > SWEEP_STEPS)
+        check(start_edge == response_edge + 3,
+              $sformatf("restart sweep: segment %0d starts at edge %0d, response at %0d", segment, start_edge, response_edge));
+
+      // Words registered before the restart's edge are out, none after it.
+      if (segment == segments - 1) begin
+        wait_cycles(DRAIN_CYCLES);
+        lowest = words;
+        highest = words;
+        label = "restart sweep, last segment";
+      end else if (segment < SWEEP_STEPS) begin
+        wait_cycles(step);
+        @(posedge clk);
+        #1.0;
+        rst_n = 1'b0;
+        cut_edge = edge_number;
+        wait_cycles(1 + segment % 3);
+        rst_n = 1'b1;
+        release_edge = edge_number + 1;
+        wait_cycles(2);
+        lowest = 0;
+        while (lowest < words && start_edge + first_edge + 2 * lowest < cut_edge)
+          lowest++;
+        highest = lowest;
+        label = $sformatf("restart sweep, segment %0d, rst_n low %0d cycles after its data", segment, step);
+      end else begin
+        wait_cycles(step);
+        address = segment % 2 ? deskew_address(segment / 2 % 4) : path_offset_address(segment / 2 % 4);
+        axi_write(address, case_register(address), 1'b1);
+        accept_edge = last_aw_edge < last_w_edge ? last_w_edge : last_aw_edge;
+        response_edge = last_b_edge;
+        wait_cycles(1);
+        lowest = 0;
+        while (lowest < words && start_edge + first_edge + 2 * lowest < accept_edge)
+          lowest++;
+        highest = lowest;
+        while (highest < words && start_edge + first_edge + 2 * highest <= response_edge + 1)
+          highest++;
+        label = $sformatf("restart sweep, segment %0d, write to %03h %0d cycles after its data", segment, address, step);
+      end
+
+      kept = east_count - mark;
+      check(kept >= lowest && kept <= highest,
+            $sformatf("%s: %0d words, model %0d to %0d", label, kept, lowest, highest));
+      if (kept > words)
+        kept = words;
+      void'(compare_words(0, segment * words, mark, kept, label));
+      misplaced = 0;
+      for (int i = 0; i < kept; i++)
+        if (east_edge[mark + i] != start_edge + first_edge + 2 * i)
+          misplaced++;
+      check(misplaced == 0, $sformatf("%s: %0d words off the model's edges", label, misplaced));
+    end
   endtask
 
   // AXI RESET
@@ -1154,6 +1288,11 @@ module jtr_top_tb;
   task automatic run_axi_reset();
     real offsets [3];
     int mismatches;
+    logic [11:0] address;
+    logic [31:0] field;
+    int taps;
+    int aw_start;
+    int w_start;
     load_case("workload");
     if (errors > 0)
       return;
@@ -1162,6 +1301,66 @@ module jtr_top_tb;
     offsets[2] = period_ns - 1.0;
     for (int phase = 0; phase < 3; phase++)
       axi_reset_phase(phase, offsets[phase], 500 + 211 * phase);
+
+    // EVERY REGISTER SET, THEN RESET
+    // Each field holds ones, so a register that misses the reset keeps a
+    // value that the defaults check sees.
+    for (int number = 0; number < SETTINGS; number++) begin
+      setting(number, address, field);
+      axi_write(address, number >= 30 ? 32'hFE : field);
+    end
+    for (int k = 0; k < 4; k++)
+      for (int a = 0; a < 4; a++)
+        for (int t = 0; t < 4; t++)
+          axi_write(coef_address(k, a, t), 32'h00FF_FFFF);
+    axi_write(CTRL, 32'h1);
+    expect_register(coef_address(2, 3, 1), 32'h00FF_FFFF, 32'hFFFF_FFFF, "COEF before the reset");
+    expect_register(dmat_address(1, 2), 32'hFFF, 32'hFFF, "DMAT before the reset");
+    @(posedge clk);
+    #1.0;
+    s_axi_aresetn = 1'b0;
+    wait_cycles(5);
+    s_axi_aresetn = 1'b1;
+    wait_cycles(12);
+    check_defaults(fault == "reset_frame_len" ? 32'hFFFF : 32'd1024);
+
+    // WRITES CUT BY THE RESET
+    // s_axi_aresetn falls 0 to 11 cycles after a COEF write is presented,
+    // so that the reset reaches the path in every step of the write, and
+    // stays low for one cycle or for four. The register must read its
+    // default afterwards.
+    taps = int'(param_number("taps"));
+    for (int k = 0; k < 4; k++)
+      for (int a = 0; a < 4; a++)
+        for (int t = 0; t < taps; t++)
+          for (int cut = 0; cut < 24; cut++) begin
+            int delay;
+            delay = cut % 12;
+            aw_start = aw_count;
+            w_start = w_count;
+            @(negedge clk);
+            s_axi_awaddr = coef_address(k, a, t);
+            s_axi_wdata = 32'h00FF_FFFF;
+            s_axi_wstrb = 4'hF;
+            s_axi_awvalid = 1'b1;
+            s_axi_wvalid = 1'b1;
+            for (int i = 0; i < delay; i++) begin
+              @(negedge clk);
+              if (aw_count > aw_start)
+                s_axi_awvalid = 1'b0;
+              if (w_count > w_start)
+                s_axi_wvalid = 1'b0;
+            end
+            s_axi_aresetn = 1'b0;
+            s_axi_awvalid = 1'b0;
+            s_axi_wvalid = 1'b0;
+            wait_cycles(cut < 12 ? 1 : 4);
+            s_axi_aresetn = 1'b1;
+            wait_cycles(12);
+            expect_register(coef_address(k, a, t), fault == "reset_cut" && cut == 23 ? 32'h00FF_FFFF : 32'h0,
+                            32'hFFFF_FFFF, $sformatf("COEF[%0d][%0d] of path %0d, reset of %0d cycles %0d cycles after its write",
+                                                     a, t, k, cut < 12 ? 1 : 4, delay));
+          end
 
     program_case();
     east_reset();
@@ -1296,11 +1495,71 @@ module jtr_top_tb;
                     spacing, writes, aw_count - aw_start, b_count - b_start, reads, ar_count - ar_start, r_count - r_start));
   endtask
 
+  function automatic logic [31:0] coef_pattern(input int path, input int antenna, input int tap, input int pass);
+    logic [23:0] value;
+    value = 24'h5A3C96 ^ 24'((16 * path + 4 * antenna + tap) * 24'h041041);
+    return {8'h00, pass == 0 ? value : ~value};
+  endfunction
+
+  // Configuration registers other than COEF, by number: DESKEW, DMAT, KP,
+  // KI, FRAME_LEN, FRAME_SLIP and PATH_OFFSET. No pattern gives a
+  // PATH_OFFSET of 255, which reads back as written only up to 254.
+  localparam int SETTINGS = 34;
+
+  function automatic void setting(input int number, output logic [11:0] address, output logic [31:0] field);
+    if (number < 4) begin
+      address = deskew_address(number);
+      field = 32'hFF;
+    end else if (number < 20) begin
+      address = dmat_address((number - 4) / 4, (number - 4) % 4);
+      field = 32'hFFF;
+    end else if (number < 24) begin
+      address = kp_address(number - 20);
+      field = 32'hFFF;
+    end else if (number < 28) begin
+      address = ki_address(number - 24);
+      field = 32'hFFF;
+    end else if (number < 30) begin
+      address = number == 28 ? FRAME_LEN : FRAME_SLIP;
+      field = 32'hFFFF;
+    end else begin
+      address = path_offset_address(number - 30);
+      field = 32'hFF;
+    end
+  endfunction
+
+  function automatic logic [31:0] setting_pattern(input int number, input int pass, input logic [31:0] field);
+    logic [31:0] value;
+    value = 32'h5A3C96 ^ 32'(number * 32'h041041);
+    return (pass == 0 ? value : ~value) & field;
+  endfunction
+
+  task automatic restore_defaults();
+    logic [11:0] address;
+    logic [31:0] field;
+    for (int number = 0; number < SETTINGS; number++) begin
+      setting(number, address, field);
+      if (address == FRAME_LEN)
+        axi_write(address, 32'd1024);
+      else if (number >= 4 && number < 20 && (number - 4) / 4 == (number - 4) % 4)
+        axi_write(address, 32'h400);
+      else
+        axi_write(address, 32'h0);
+    end
+    for (int k = 0; k < 4; k++)
+      for (int a = 0; a < 4; a++)
+        for (int t = 0; t < 4; t++)
+          axi_write(coef_address(k, a, t), 32'h0);
+  endtask
+
   task automatic run_axi();
     logic [31:0] value;
     logic [11:0] unmapped [14];
     int taps;
     int w_start;
+    logic [11:0] address;
+    logic [31:0] field;
+    int room [4];
 
     // FIELDS AND READ-AFTER-WRITE
     axi_write(FRAME_LEN, 32'hFFFF_FFFF);
@@ -1336,6 +1595,46 @@ module jtr_top_tb;
     check(taps >= 1, "axi: no COEF tap holds its value");
     case_folder = {case_root, "workload/"};
     check(taps == param_number("taps"), "axi: taps differ from the model's");
+
+    // EVERY COEF BIT OF EVERY PATH
+    // Each register takes a value of its own and then its complement, all
+    // written before any is read, so every bit reads back as 0 and as 1.
+    // The complements go in the reverse order.
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int step = 0; step < 16 * taps; step++) begin
+        int k;
+        int a;
+        int t;
+        k = (pass == 0 ? step : 16 * taps - 1 - step) / (4 * taps);
+        a = (pass == 0 ? step : 16 * taps - 1 - step) / taps % 4;
+        t = (pass == 0 ? step : 16 * taps - 1 - step) % taps;
+        axi_write(coef_address(k, a, t), coef_pattern(k, a, t, pass) ^ (fault == "coef_bit" && k == 3 ? 32'h40000 : 32'h0));
+      end
+      for (int k = 0; k < 4; k++)
+        for (int a = 0; a < 4; a++)
+          for (int t = 0; t < taps; t++)
+            expect_register(coef_address(k, a, t), coef_pattern(k, a, t, pass), 32'hFFFF_FFFF,
+                            $sformatf("COEF[%0d][%0d] of path %0d, pass %0d", a, t, k, pass));
+    end
+
+    // EVERY OTHER CONFIGURATION BIT
+    // The second pass writes in the reverse order, so a register that a
+    // write to another one also changes is left with the wrong value in one
+    // of the passes. DMAT reads back its 12 bits, whatever lies above them.
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int step = 0; step < SETTINGS; step++) begin
+        int number;
+        number = pass == 0 ? step : SETTINGS - 1 - step;
+        setting(number, address, field);
+        axi_write(address, setting_pattern(number, pass, field));
+      end
+      for (int number = 0; number < SETTINGS; number++) begin
+        setting(number, address, field);
+        expect_register(address, setting_pattern(number, pass, field),
+                        number >= 4 && number < 20 ? 32'hFFF : 32'hFFFF_FFFF, $sformatf("setting %0d, pass %0d", number, pass));
+      end
+    end
+    restore_defaults();
 
     // COLLISIONS
     collide(FRAME_LEN, 32'h0000_1234, FRAME_LEN, 32'h0000_1234, 0);
@@ -1435,6 +1734,38 @@ module jtr_top_tb;
       expect_register(path_status_address(k), 32'h0, 32'hFFFF_FFFF, "PATH_STATUS after its clear");
     axi_write(STATUS, 32'hF);
     expect_register(STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS with no clamp");
+
+    // ROOM OF EACH HISTORY BUFFER
+    // Antenna k alone delivers samples 0 to 254 - PATH_OFFSET, which all
+    // fit, and then one more, which is the first overrun.
+    room = '{254, 237, 0, 154};
+    for (int k = 0; k < 4; k++) begin
+      axi_write(path_offset_address(k), 32'(254 - room[k]));
+      wait_cycles(10);
+      for (int j = 0; j < 4; j++)
+        axi_write(path_status_address(j), 32'h3);
+      for (int i = 0; i <= room[k]; i++) begin
+        @(negedge clk);
+        west_valid = 4'(1 << k);
+        west_iq[k] = 24'(i * 40503);
+      end
+      @(negedge clk);
+      west_valid = 4'h0;
+      wait_cycles(10);
+      expect_register(path_status_address(k), 32'h0, 32'h2, $sformatf("OVERRUN of path %0d after %0d samples ahead", k, room[k] + 1));
+      @(negedge clk);
+      west_valid = fault == "room" ? 4'h0 : 4'(1 << k);
+      @(negedge clk);
+      west_valid = 4'h0;
+      wait_cycles(10);
+      expect_register(path_status_address(k), 32'h2, 32'h2, $sformatf("OVERRUN of path %0d after %0d samples ahead", k, room[k] + 2));
+      for (int j = 0; j < 4; j++)
+        if (j != k)
+          expect_register(path_status_address(j), 32'h0, 32'h2, $sformatf("OVERRUN of path %0d while path %0d leads", j, k));
+      axi_write(path_offset_address(k), 32'h0);
+    end
+    for (int j = 0; j < 4; j++)
+      axi_write(path_status_address(j), 32'h3);
     axi_write(CTRL, 32'h0);
     expect_register(CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL");
   endtask
@@ -1490,7 +1821,8 @@ module jtr_top_tb;
   endtask
 
   task automatic restart_segment(input logic [11:0] address, input logic [31:0] data,
-                                 input logic [95:0] old_samples, input logic [95:0] new_samples, input string label);
+                                 input logic [95:0] old_samples, input logic [95:0] new_samples, input string label,
+                                 input int cycles = 160);
     int mark;
     int w_start;
     int b_start;
@@ -1515,7 +1847,7 @@ module jtr_top_tb;
         while (b_count == b_start)
           @(negedge clk);
         wait_cycles(3);
-        play_constant(new_samples, 160);
+        play_constant(new_samples, cycles);
       end
     join
     response = last_b_edge;
@@ -1595,6 +1927,10 @@ module jtr_top_tb;
 
     restart_segment(deskew_address(1), 32'd2, levels[0], levels[1], "restart by DESKEW");
     restart_segment(path_offset_address(2), 32'd30, levels[1], levels[2], "restart by PATH_OFFSET");
+
+    // Path 0 now has the longest offset, so the other paths' windows fill
+    // first and their exchange words must wait for it.
+    restart_segment(path_offset_address(0), 32'd40, levels[2], levels[0], "restart by PATH_OFFSET of path 0", 200);
     axi_read(FRAME_SLIP, value);
     check(value == 32'h0, "frame: slip left at the end");
   endtask
@@ -1797,6 +2133,76 @@ module jtr_top_tb;
     end
   endtask
 
+  // FOUR-STATE RESET CHECK
+  // For the four-state simulator, where the SRAMs' unwritten words are
+  // unknown. The port assertions start at the first edge, once the resets
+  // have been asserted.
+  logic [31:0] noise_state = 32'h1234_5678;
+
+  function automatic logic [95:0] noise_samples();
+    logic [95:0] samples;
+    for (int a = 0; a < 4; a++) begin
+      noise_state = noise_state * 32'd1664525 + 32'd1013904223;
+      samples[24 * a +: 24] = noise_state[31:8];
+    end
+    return samples;
+  endfunction
+
+  task automatic play_noise(input int cycles);
+    for (int i = 0; i < cycles; i++) begin
+      drive_west({4'hF, noise_samples()});
+      if (i % 400 == 200)
+        fork
+          begin
+            logic [31:0] value;
+            axi_read(STATUS, value);
+          end
+        join_none
+    end
+  endtask
+
+  task automatic xcheck_part(input int cycles, input int minimum, input string label);
+    int mark;
+    mark = east_count;
+    play_noise(cycles);
+    check(east_count - mark >= minimum, $sformatf("xcheck %s: %0d east words", label, east_count - mark));
+    $display("xcheck %s: %0d east words", label, east_count - mark);
+  endtask
+
+  task automatic restart_in_traffic(input logic [11:0] address, input logic [31:0] data, input int cycles);
+    fork
+      play_noise(cycles);
+      begin
+        wait_cycles(cycles / 2);
+        axi_write(address, data);
+      end
+    join
+  endtask
+
+  task automatic run_xcheck();
+    for (int k = 0; k < 4; k++) begin
+      axi_write(path_offset_address(k), k == 1 ? 32'd255 : 32'd254);
+      axi_write(deskew_address(k), 32'd255);
+      axi_write(coef_address(k, k, 0), UNIT_TAP);
+      axi_write(coef_address(k, k ^ 1, 1), 32'h040FC0);
+      axi_write(kp_address(k), 32'd600);
+      axi_write(ki_address(k), 32'd2);
+    end
+    axi_write(FRAME_LEN, 32'd64);
+    axi_write(CTRL, 32'h1);
+    east_reset();
+
+    // The first restart comes before the history buffers have been written
+    // through, the second after.
+    restart_in_traffic(path_offset_address(2), 32'd254, 120);
+    xcheck_part(1100, 100, "after PATH_OFFSET");
+    restart_in_traffic(deskew_address(3), 32'd255, 60);
+    xcheck_part(1100, 100, "after DESKEW");
+    west_idle();
+    wait_cycles(DRAIN_CYCLES);
+    $display("xcheck: ports checked at every edge from edge 1 to edge %0d", edge_number);
+  endtask
+
   // RUN SELECTION
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1805,6 +2211,18 @@ module jtr_top_tb;
       $display("cases from %s", case_root);
     if ($value$plusargs("fault=%s", fault))
       $display("fault %s injected into the bench", fault);
+    // The resets leave an unknown level for low 1 ns into the run, so that
+    // their asynchronous assertion acts at once as it does at power-up; a
+    // level that is low from time 0 makes no event.
+    if (test_name == "xcheck") begin
+      rst_n = 1'bx;
+      s_axi_aresetn = 1'bx;
+      #1.0;
+      rst_n = 1'b0;
+      s_axi_aresetn = 1'b0;
+      #0.1;
+      checks_armed = 1'b1;
+    end
     power_up();
     case (test_name)
       "workload": run_workload();
@@ -1818,6 +2236,7 @@ module jtr_top_tb;
       "axi_reset": run_axi_reset();
       "axi": run_axi();
       "frame": run_frame();
+      "xcheck": run_xcheck();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();
