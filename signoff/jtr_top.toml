@@ -32,7 +32,25 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow"
 
+# PORTS LEFT CONSTANT OR UNREAD
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp", "s_axi_rdata[24]", "s_axi_rdata[25]", "s_axi_rdata[26]", "s_axi_rdata[27]", "s_axi_rdata[28]", "s_axi_rdata[29]", "s_axi_rdata[30]", "s_axi_rdata[31]"]
+reason = "every response is OKAY, and no register is wider than 24 bits"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wstrb", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "registers are word-addressed and at most 24 bits wide, and every write sets the whole register"
+
 # CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["s_axi_aresetn"]
+to = ["u_axi_rst_sync.stage"]
+modes = ["func"]
+reason = "AXI reset into the slave's own synchronizer on aclk, asynchronous assertion"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

@@ -13,12 +13,17 @@ foreach row $rows {
 set segments [keep_synchronizers_whole $segments [synchronizer_pairs $sync_pattern]]
 report_chains $segments
 
+# Chain 2p + c enters partition p's chain c straight from its scan input, as the RTL wires it, and
+# the top segment follows. The partition pins then keep their RTL connection, which the equivalence
+# checks compare.
 for {set index 0} {$index < $scan_chains} {incr index} {
     set path [lindex $paths [expr {$index / $partition_chains}]]
     set chain [expr {$index % $partition_chains}]
     set scan_in [[$block findBTerm "scan_in\[$index\]"] getNet]
     set scan_out [[$block findBTerm "scan_out\[$index\]"] getNet]
-    set last [link_chain [lindex $segments $index] $scan_in]
-    feed_pin [$path findITerm "scan_in\[$chain\]"] $last scan_in_buffer_$index
-    drive_port $scan_out [output_net $path "scan_out\[$chain\]"] scan_out_buffer_$index
+    if {[[$path findITerm "scan_in\[$chain\]"] getNet] ne $scan_in} {
+        error "scan: [$path getName]/scan_in\[$chain\] is not on scan_in\[$index\]"
+    }
+    set last [link_chain [lindex $segments $index] [output_net $path "scan_out\[$chain\]"]]
+    drive_port $scan_out $last scan_out_buffer_$index
 }

@@ -135,22 +135,6 @@ proc drive_port {port_net source_net name} {
     $buffer setPlacementStatus PLACED
 }
 
-# Feed a block's input pin through a buffer of its own, so that it shares no net with the block's
-# data pins; repair must not take the buffer out again. The new net is named apart from the buffer,
-# since netlist readers refuse a net and a cell of one name.
-proc feed_pin {iterm source_net name} {
-    set block [ord::get_db_block]
-    set net [odb::dbNet_create $block ${name}_net]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] $name]
-    [$buffer findITerm A] connect $source_net
-    [$buffer findITerm X] connect $net
-    connect_input $iterm $net
-    set box [$iterm getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
-}
-
 proc remove_if_unused {inst} {
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} continue
