@@ -251,3 +251,15 @@ eight: chain 2p + c runs through a top segment and partition p's chain c.
 Lengths are balanced within 10%, and no chain ends on a synchronizer's first
 stage. Clock gates take ``scan_en`` as test enable. The scan ports stand in the
 RTL with the outputs tied low and are connected when the chains are stitched.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7b8322e, the last commit that changed ``rtl/``,
+with ``TAPS`` = 2. The first full pass through routing, GDS and the sign-off
+checks of both levels called for no RTL change. From here on an RTL change needs
+a reason from a report, a review finding or a failing test, and the change and
+its reason are recorded in ``runs/``.
+
+The die outline at freeze is 2,661.12 x 1,663.20 um (1.600:1), as derived in
+the floorplan above from 52% partition utilization.
