@@ -81,6 +81,22 @@ levels are routed.
      - none
      - shift only
 
+Routed
+------
+
+The first routed top (commit 11d8902) used Metal2 to Metal4 for most of the
+spine's wiring, with 42 mm of TopMetal1 and no TopMetal2, as sign-off's wire
+lengths by layer show. Every bus still takes one cycle, with repeaters only, and
+flat timing at the slow corner has +0.28 ns of setup slack on the paths between
+the partitions and the top. The spine was crowded along the partitions' east
+pin edge, and some top nets now cross the east end of ``u_path1`` on TopMetal1,
+between the partition's own TopMetal1 supply straps. These are feedthroughs in
+all but name, and the next floorplan revision should either widen the spine or
+list them here with their nets.
+
+Estimates
+---------
+
 The longest exchange route, ``u_path0`` to ``u_path3`` with the mirrored pin
 positions, is about 1.6 mm of buffered Metal4, roughly 0.9 ns at the slow corner,
 inside the 3.7 ns that the partition budget leaves between two partitions. The
