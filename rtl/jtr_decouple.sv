@@ -48,10 +48,12 @@ module jtr_decouple
   end
 
   // The multipliers serve two rows in consecutive cycles, so symbols must be
-  // at least two cycles apart.
-  always_ff @(posedge clk) begin
-    if (ted_v)
-      assert (!ted_valid[0]);
+  // at least two cycles apart. The check runs at the falling edge, so that it
+  // never judges the power-up state before the resets act.
+  always @(negedge clk) begin
+    if (ted_v === 1'b1)
+      assert (ted_valid[0] !== 1'b1)
+        else $error("jtr_decouple: detector errors in two consecutive cycles");
   end
 
   // PRODUCTS

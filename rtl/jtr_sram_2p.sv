@@ -9,9 +9,10 @@ module jtr_sram_2p (
   output logic [31:0] rd_data
 );
 
-  // The macro has no conflict handling, so the two ports must never meet. Unknown
-  // enables are passed over, since they occur only before the first reset edge.
-  always_ff @(posedge clk) begin
+  // The macro has no conflict handling, so the two ports must never meet. The
+  // check runs at the falling edge on what the macro takes at the next rising
+  // edge, so that it never judges the power-up state before the resets act.
+  always @(negedge clk) begin
     if (wr_en === 1'b1 && rd_en === 1'b1)
       assert (wr_addr != rd_addr)
         else $error("jtr_sram_2p: write and read on address %0d in one cycle", wr_addr);
