@@ -2211,18 +2211,23 @@ module jtr_top_tb;
       $display("cases from %s", case_root);
     if ($value$plusargs("fault=%s", fault))
       $display("fault %s injected into the bench", fault);
-    // The resets leave an unknown level for low 1 ns into the run, so that
-    // their asynchronous assertion acts at once as it does at power-up; a
-    // level that is low from time 0 makes no event.
+    // The resets fall 1 ns into the run, so that their asynchronous
+    // assertion acts before the first clock edge as it does at power-up; a
+    // level that is low from time 0 makes no event. The four-state check
+    // starts them unknown, the other runs high.
     if (test_name == "xcheck") begin
       rst_n = 1'bx;
       s_axi_aresetn = 1'bx;
-      #1.0;
-      rst_n = 1'b0;
-      s_axi_aresetn = 1'b0;
-      #0.1;
-      checks_armed = 1'b1;
+    end else begin
+      rst_n = 1'b1;
+      s_axi_aresetn = 1'b1;
     end
+    #1.0;
+    rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    #0.1;
+    if (test_name == "xcheck")
+      checks_armed = 1'b1;
     power_up();
     case (test_name)
       "workload": run_workload();
