@@ -255,11 +255,14 @@ RTL with the outputs tied low and are connected when the chains are stitched.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 7b8322e, the last commit that changed ``rtl/``,
-with ``TAPS`` = 2. The first full pass through routing, GDS and the sign-off
-checks of both levels called for no RTL change. From here on an RTL change needs
-a reason from a report, a review finding or a failing test, and the change and
-its reason are recorded in ``runs/``.
+The RTL is frozen at commit 34d8ed5 with ``TAPS`` = 2. The first full pass
+through routing, GDS and the sign-off checks of both levels called for one RTL
+change: sign-off's gate-level simulation of ``jtr_path`` failed on the two
+assertions (SRAM ports, symbol spacing at the decoupling matrix), which judged
+the power-up state at the first clock edge before the resets had acted. Both now
+check at the falling edge. No logic changed. From here on an RTL change needs a
+reason from a report, a review finding or a failing test, and the change and its
+reason are recorded in ``runs/``.
 
 The die outline at freeze is 2,661.12 x 1,663.20 um (1.600:1), as derived in
 the floorplan above from 52% partition utilization.
