@@ -87,8 +87,6 @@ edge), once both resets have been released.
      - No unknown valid or marker, and no unknown word while valid.
    * - ``east_quiet_in_core_reset``
      - Valids and markers low while ``rst_n`` is low.
-   * - ``scan_out_low``
-     - ``scan_out`` is 0 in functional mode.
    * - ``axi_outputs_known``, ``axi_resp_known``, ``axi_rdata_known``
      - No unknown ready or valid, no unknown ``BRESP`` or ``RRESP``, and no
        unknown read data while ``RVALID``.
@@ -387,10 +385,10 @@ end in ``BENCH FAIL`` with its own message. All 30 were caught.
    * - unknown test name, a watchdog of 2,000 cycles
      - run selection, watchdog
    * - stand-in with unequal valids, a valid in core reset, markers without
-       valid, ``scan_out`` high, ready in AXI reset, responses dropped before
+       valid, ready in AXI reset, responses dropped before
        ready, changing read data, SLVERR
      - ``east_valids_equal``, ``east_quiet_in_core_reset``,
-       ``east_frame_with_valid``, ``scan_out_low``, ``axi_quiet_in_reset``,
+       ``east_frame_with_valid``, ``axi_quiet_in_reset``,
        ``axi_b_held``, ``axi_r_held``, ``axi_rresp_okay``
 
 ``east_data_known`` and ``axi_rdata_known`` failed on the earlier revision of

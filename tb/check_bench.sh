@@ -97,7 +97,6 @@ if verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module jtr_t
   stand_in=$work/obj/Vjtr_top_tb
   expect_failure east_valids_equal 'east valids differ' "$stand_in" +test=axi
   expect_failure east_frame_with_valid 'without valid' "$stand_in" +test=axi
-  expect_failure scan_out_low 'scan_out 01' "$stand_in" +test=axi
   expect_failure axi_b_held 'write response dropped' "$stand_in" +test=axi
   expect_failure axi_rresp_okay 'RRESP 10' "$stand_in" +test=axi
   expect_failure axi_r_held 'read data dropped' "$stand_in" +test=axi

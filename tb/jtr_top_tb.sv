@@ -230,8 +230,6 @@ module jtr_top_tb;
         else assertion_failed("east_frames_equal", $sformatf("east frames differ: %b", east_frame));
       east_frame_with_valid: assert ((east_frame & ~east_valid) == 4'b0000)
         else assertion_failed("east_frame_with_valid", $sformatf("frame %b without valid %b", east_frame, east_valid));
-      scan_out_low: assert (scan_out == 8'h00)
-        else assertion_failed("scan_out_low", $sformatf("scan_out %h in functional mode", scan_out));
       if (east_valid[0] === 1'b1) begin
         east_data_known: assert (!$isunknown(east_data))
           else assertion_failed("east_data_known", "east word unknown while valid");

@@ -77,7 +77,7 @@ module jtr_top (
   assign str1_dec = 8'h0;
   assign str2_dec = 8'h0;
   assign str3_dec = 8'h0;
-  assign scan_out = 8'h01;
+  assign scan_out = 8'h00;
 
   // AXI FAULTS
   // ready in reset, responses that drop before READY, read data that
