@@ -97,6 +97,7 @@ check-targets-selftest: $(TARGETS_INPUTS) $(TARGETS_DIR)/flat_timing.log
 # check reads the partition's verdict. Sub-makes are called through SUBMAKE, so that make -n lists the
 # sequence without running it.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=                           # --record renews runs/signoff.csv, which is then committed
 SIGNOFF_LOGS := $(TARGETS_DIR)/signoff
 SIGNOFF_SUMMARY := $(SIGNOFF_LOGS)/summary.txt
 SUBMAKE = $(MAKE) --no-print-directory
@@ -117,7 +118,7 @@ endef
 define signoff_level
 	@if grep -q "^build .* PASS" $(SIGNOFF_SUMMARY); then \
 	    echo "=== signoff $(1)"; start=$$(date +%s); \
-	    signoff run signoff/$(1).toml --out build/signoff/$(1) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+	    signoff run signoff/$(1).toml --out build/signoff/$(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
 	    verdict=$$(grep "^SIGNOFF " $(SIGNOFF_LOGS)/$(1).log | tail -n 1); \
 	    echo "$${verdict:-no verdict}" > $(SIGNOFF_LOGS)/$(1).verdict; \
 	    case "$$verdict" in "SIGNOFF PASS"*) result=PASS ;; *) result=FAIL ;; esac; \

@@ -342,19 +342,23 @@ def check_chains(layout, settings, plan, check, paths):
     check.expect(count == plan["chains"], f"{count} chains in the settings, {plan['chains']} planned")
     lengths = []
     for index in range(count):
+        # At the top, chain 2p + c enters partition p's chain c from its scan input, and the top
+        # segment follows the partition's scan output.
+        start = net_of.get(("PIN", f"scan_in[{index}]"))
+        if paths is not None:
+            path = paths[index // 2] if index // 2 < len(paths) else None
+            found, reached = follow(start)
+            entered = any((path, f"scan_in[{index % 2}]") in loads[net] for net in reached)
+            check.expect(entered and not found, f"chain {index} does not enter {path} chain {index % 2} from scan_in[{index}]")
+            start = net_of.get((path, f"scan_out[{index % 2}]"))
         chain = []
-        found, reached = follow(net_of.get(("PIN", f"scan_in[{index}]")))
+        found, reached = follow(start)
         while len(found) == 1 and len(chain) <= len(flops):
             chain.append(found[0])
             found, reached = follow(net_of.get((found[0], "Q")))
         check.expect(len(found) == 0, f"chain {index} branches after {chain[-1] if chain else 'its input'}")
         check.expect(chain, f"chain {index} is not stitched")
         lengths.append(len(chain))
-        if paths is not None:
-            path = paths[index // 2] if index // 2 < len(paths) else None
-            entered = any((path, f"scan_in[{index % 2}]") in loads[net] for net in reached)
-            check.expect(entered, f"chain {index} does not enter {path} chain {index % 2}")
-            _, reached = follow(net_of.get((path, f"scan_out[{index % 2}]")))
         check.expect(any(("PIN", f"scan_out[{index}]") in loads[net] for net in reached), f"chain {index} does not reach scan_out[{index}]")
         # a synchronizer's first stage is followed by the stage it feeds
         for position, flop in enumerate(chain):
