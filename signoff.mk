@@ -134,7 +134,8 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/*.log $(SIGNOFF_LOGS)/*.verdict
 	@echo "=== build"; start=$$(date +%s); \
-	if $(SUBMAKE) gds views > $(SIGNOFF_LOGS)/build.log 2>&1; then result=PASS; else result=FAIL; tail -n 25 $(SIGNOFF_LOGS)/build.log; fi; \
+	if $(SUBMAKE) gds > $(SIGNOFF_LOGS)/build.log 2>&1 && $(SUBMAKE) views >> $(SIGNOFF_LOGS)/build.log 2>&1; \
+	then result=PASS; else result=FAIL; tail -n 25 $(SIGNOFF_LOGS)/build.log; fi; \
 	printf '%-20s %s %6d s\n' build $$result $$(( $$(date +%s) - start )) > $(SIGNOFF_SUMMARY)
 	$(call signoff_level,jtr_path)
 	$(call signoff_level,jtr_top)
