@@ -338,6 +338,16 @@ No test reaches the survivors, for these reasons.
 - Bit 7 of the saturation input stuck at 0 in the comparison with 511. A
   value above 511 has a higher bit set, so the comparison never changes.
 
+The whole sign-off of ``jtr_path`` draws its own mutants, over the partition's
+modules alone. Its run at commit ce638d4 passed the bars and left one survivor
+that no test has answered yet: bit 2 of the equalizer's registered half sum
+``real_ui`` inverted. Every east word of the workload and coefficient-change
+runs stays equal with it. A change of 4 in that half sum moves a rounded soft
+value only where the full sum lies within 4 of a rounding step, and we have
+not yet shown whether the rounding makes that unreachable for these data or
+whether a case with finer control of the equalizer input would reach it. It
+stays listed as open.
+
 Checks seen to fail
 -------------------
 

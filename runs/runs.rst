@@ -99,3 +99,23 @@ positive. The records named in the last column give the cause and fix.
      - 0
      - 291,743
      - ``first_route.rst``
+   * - 03512d1
+     - jtr_path
+     - signoff (whole)
+     - +0.177
+     - 0
+     - +0.054
+     - none
+     - 0
+     - 269,714
+     - ``final_signoff.rst``
+   * - 03512d1
+     - jtr_top
+     - signoff (whole)
+     - +0.603
+     - 0
+     - +0.059
+     - none
+     - 0
+     - 291,899
+     - ``interface_skew.rst``, ``final_signoff.rst``
