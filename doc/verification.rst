@@ -339,14 +339,15 @@ No test reaches the survivors, for these reasons.
   value above 511 has a higher bit set, so the comparison never changes.
 
 The whole sign-off of ``jtr_path`` draws its own mutants, over the partition's
-modules alone. Its run at commit ce638d4 passed the bars and left one survivor
-that no test has answered yet: bit 2 of the equalizer's registered half sum
-``real_ui`` inverted. Every east word of the workload and coefficient-change
-runs stays equal with it. A change of 4 in that half sum moves a rounded soft
-value only where the full sum lies within 4 of a rounding step, and we have
-not yet shown whether the rounding makes that unreachable for these data or
-whether a case with finer control of the equalizer input would reach it. It
-stays listed as open.
+modules alone. Its run at commit 03512d1 passed the bars and left one survivor:
+bit 2 of the equalizer's registered half sum ``real_ui`` with its output
+inverted. No test can reach it. In the mutated netlist the register's hold path
+also takes the inverted output, so the stored bit toggles at every edge without
+a load. The half sum is read only by the rounding register, exactly two edges
+after it loads, and by then the bit has toggled back to its true value. The
+model shows that a true error in that bit would reach the east port (29 of
+7,988 equalizer outputs of the ``workload`` case would change), so the bench
+would see it.
 
 Checks seen to fail
 -------------------
