@@ -94,12 +94,16 @@ build/jtr_top/final.gds: $(call hashes,build/jtr_top/final.def build/jtr_path/fi
 
 # PARTITION VIEWS
 # One corner a session, since several loaded corners give every view the slow clock-to-output.
-$(VIEWS)/jtr_path_%.lib: $(call hashes,build/jtr_path/final.odb build/jtr_path/final_%.spef flow/stages/views.tcl $(call common_inputs,jtr_path))
+# Static pattern rules, since make lets no pattern rule stand twice in one chain and every
+# prerequisite here already goes through the content stamps' pattern rule.
+VIEW_LIBS := $(foreach corner,$(CORNERS),$(VIEWS)/jtr_path_$(corner).lib)
+VIEW_SPEFS := $(foreach corner,$(CORNERS),$(VIEWS)/jtr_path_$(corner).spef)
+$(VIEW_LIBS): $(VIEWS)/jtr_path_%.lib: $(call hashes,build/jtr_path/final.odb build/jtr_path/final_%.spef flow/stages/views.tcl $(call common_inputs,jtr_path))
 	$(call run_logged,FLOW_BLOCK=jtr_path FLOW_CORNER=$* $(LAYOUT_RUN) flow/stages/views.tcl,build/jtr_path/logs/views_$*.log)
 $(VIEWS)/jtr_path.lef: $(VIEWS)/jtr_path_slow.lib
 $(VIEWS)/jtr_path.v: build/jtr_path/final.v
 	cp $< $@
-$(VIEWS)/jtr_path_%.spef: build/jtr_path/final_%.spef
+$(VIEW_SPEFS): $(VIEWS)/jtr_path_%.spef: build/jtr_path/final_%.spef
 	cp $< $@
 
 # PICTURES
