@@ -70,7 +70,8 @@ First review
      - serious
      - TopMetal1 straps over each SRAM supply stripe, joined by stacked vias,
        with Metal5 only as via landings.
-     - floorplan check in CI on the top's DEF, sign-off grid and IR checks
+     - floorplan check of the top's DEF in ``make signoff`` (supply layers),
+       sign-off grid and IR checks at the top
    * - R8
      - The outline was sized at 52% of standard cells over the core less the
        SRAM, a measure no tool uses.
