@@ -97,3 +97,28 @@ Our own checks in the same run:
    func   fast        2.767      0.000     0.061     0.000  0.070 0.065 0.072 0.067
    shift  slow       27.168      0.000     0.244     0.000  0.079 0.078 0.087 0.078
    shift  fast       28.813      0.000     0.061     0.000  0.070 0.065 0.072 0.067
+
+Clean checkout
+--------------
+
+The same command from a fresh checkout of commit 0c7e803 into an empty folder,
+with no build folder, rebuilt both levels in 137 s (DEFs identical to the run
+above) and signed them off, with the record compared this time:
+
+.. code-block:: text
+
+   build                PASS    137 s
+   signoff jtr_path     PASS    809 s  SIGNOFF PASS
+   signoff jtr_top      PASS   1102 s  SIGNOFF PASS
+   flat-timing          PASS     20 s
+   scan-sim             PASS      5 s
+   xcheck               PASS      0 s
+   check-floorplan      PASS      3 s
+   check-targets        PASS      4 s
+   jtr_path: SIGNOFF PASS jtr_path: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   jtr_top: SIGNOFF PASS jtr_top: 31 passed; not applicable: frozen, rebuilt, faults
+   signoff: both levels SIGNOFF PASS and every check passed
+
+``make ci`` from a fresh checkout of the same commit, with an empty HOME, passed
+in 360 s (sign-off checks 285 s, flow 16 s, equivalence 18 s, early sign-off
+34 s, floorplan 7 s).
