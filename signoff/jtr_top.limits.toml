@@ -78,3 +78,8 @@ max = 25
 [[goal]]
 figure = "bench_decision_to_phase_cycles"
 max = 12
+
+# Outline fixed at RTL freeze: 2,661.12 x 1,663.20 um (1.6:1), from 52% partition utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 4426000
