@@ -1,9 +1,11 @@
 # CLOCKS
 create_clock -name clk -period 7.518 [get_ports clk]
 
-# aclk is clk gated by aclk_en in every second cycle, made by the one clock gate of the AXI clock.
+# aclk is made by the one clock gate of the AXI clock, which passes clk's high phase in every second
+# cycle. It rises on clk edges 1 and 5 and falls on edge 2, so it is high for 3.759 ns of 15.036 ns,
+# not a 50% clock. Every register on aclk takes the rising edge.
 set aclk_gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *aclk*]
-create_generated_clock -name aclk -source [get_ports clk] -divide_by 2 [get_pins -of_objects $aclk_gate -filter "direction == output"]
+create_generated_clock -name aclk -source [get_ports clk] -edges {1 2 5} [get_pins -of_objects $aclk_gate -filter "direction == output"]
 
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
