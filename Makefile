@@ -47,7 +47,7 @@ common_inputs = flow/lib/common.tcl flow/$(1)/setup.tcl constraints/$(1)_func.sd
 stage_inputs.1_floorplan = build/$(1)/synth/$(1).v flow/$(1)/floorplan.tcl flow/lib/tracks.tcl flow/lib/blockages.tcl \
     flow/lib/check_macros.tcl
 stage_inputs.2_scan = build/$(1)/1_floorplan.odb
-stage_inputs.3_pdn = build/$(1)/2_scan.odb flow/$(1)/pdn.tcl flow/lib/check_supplies.tcl
+stage_inputs.3_pdn = build/$(1)/2_scan.odb flow/$(1)/pdn.tcl flow/lib/check_supplies.tcl $(wildcard flow/$(1)/routing_blockages.tcl)
 stage_inputs.4_gpl = build/$(1)/3_pdn.odb flow/lib/scan_chains.tcl flow/$(1)/placement.tcl flow/$(1)/scan.tcl
 stage_inputs.5_repair = build/$(1)/4_gpl.odb
 stage_inputs.6_dpl = build/$(1)/5_repair.odb flow/lib/check_macros.tcl flow/lib/check_supplies.tcl $(wildcard flow/$(1)/antennas.tcl)
@@ -110,6 +110,10 @@ $(VIEW_SPEFS): $(VIEWS)/jtr_path_%.spef: build/jtr_path/final_%.spef
 build/%/picture.png: $(call hashes,flow/lib/picture.tcl) build/%/final.def
 	$(call run_logged,FLOW_BLOCK=$* FLOW_PICTURE_STAGE=final $(VIEW_RUN) flow/lib/picture.tcl,build/$*/logs/picture.log)
 
+# The top's TopMetal1 alone shows that no top signal crosses a partition.
+build/jtr_top/picture_TopMetal1.png: $(call hashes,flow/lib/picture_layer.tcl) build/jtr_top/final.def
+	$(call run_logged,FLOW_BLOCK=jtr_top FLOW_PICTURE_LAYER=TopMetal1 $(VIEW_RUN) flow/lib/picture_layer.tcl,build/jtr_top/logs/picture_TopMetal1.log)
+
 # FLOORPLAN CHECKS
 check-floorplan-%: build/%/6_dpl.def build/%/3_pdn.def
 	python3 scripts/check_floorplan.py $* --placed build/$*/6_dpl.def --start build/$*/3_pdn.def
@@ -163,7 +167,7 @@ route: build/jtr_path/final.odb build/jtr_top/final.odb
 gds: build/jtr_path/final.gds build/jtr_top/final.gds
 eco: build/jtr_path/10_eco.odb build/jtr_top/10_eco.odb
 views: $(foreach corner,$(CORNERS),$(VIEWS)/jtr_path_$(corner).lib $(VIEWS)/jtr_path_$(corner).spef) $(VIEWS)/jtr_path.lef $(VIEWS)/jtr_path.v
-picture: build/jtr_path/picture.png build/jtr_top/picture.png
+picture: build/jtr_path/picture.png build/jtr_top/picture.png build/jtr_top/picture_TopMetal1.png
 check-floorplan: check-floorplan-jtr_path check-floorplan-jtr_top
 
 # CI: synthesis and the partition through global placement, with its floorplan and scan checked there.

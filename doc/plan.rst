@@ -217,6 +217,16 @@ SRAMs one to a partition row with their pins facing the row's logic, the
 decoupling matrix and loops at the middle and the AXI logic at the north end.
 Each stream's east pins stand at its partition's height.
 
+No top signal crosses a partition. The partition's abstract leaves TopMetal1 open
+between its supply straps, so the top places a routing blockage on TopMetal1 over
+each partition, clear of the straps. Every north-south wire of the top then runs
+east of the partitions, in the spine, over the delay-line SRAMs (whose Metal1 to
+Metal4 are blocked) or among the top logic.
+The SRAMs stand 20.16 um from the core's east edge, which is room for the east
+pins, and the spine between the partitions and the SRAMs is 179.04 um wide, of
+which the SRAM halos take 10.08 um. The east output registers stand along the
+SRAMs' pin edges.
+
 Utilization is the area of the standard cells and the SRAM over the core area,
 at the start of placement with the scan flops in. With TAPS = 2 the partition's
 cells take 239,876 um2 at that point and the SRAM 96,267 um2, 336,143 um2 in all.

@@ -9,7 +9,7 @@ set partition_orients {R0 MX R0 MX}        ;# u_path0 at the north
 # DELAY-LINE SRAMS
 # One per partition row, back to back in pairs like the partitions' own SRAMs.
 set sram_orients {MX R0 MX R0}
-set sram_east_gap 60.0                     ;# room for the east output registers and pins
+set sram_east_gap 20.16                    ;# east output pins; the registers stand along the SRAM pin edge
 set macro_halo {10.08 5.04}                ;# x y, narrow so that hold delay cells sit near the SRAM pins
 set delay_cell_depth 7.56                  ;# two rows at half density beyond the pin-side halo
 
