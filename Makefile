@@ -154,8 +154,47 @@ flat-timing-selftest: $(FLAT_REPORTS)
 	done
 	@echo "selftest: the checker rejected both spoilt reports"
 
+# PARTITION ABSTRACT
+# The abstract is read alone with the technology and compared with the routed partition.
+LEF_REPORT := build/flow/check_lef.txt
+check_lef = LEF_TECH=$(word 1,$(KIT_LEF)) LEF_KIT="$(wordlist 2,3,$(KIT_LEF))" LEF_ROUTED=build/jtr_path/final.def \
+    LEF_ABSTRACT=$(1) LEF_REPORT=$(2) $(LAYOUT_RUN) scripts/check_lef.tcl
+LEF_INPUTS := $(call hashes,scripts/check_lef.tcl $(VIEWS)/jtr_path.lef build/jtr_path/final.def)
+
+# The report stays whatever its verdict, and a run that ends without one fails here.
+$(LEF_REPORT): $(LEF_INPUTS)
+	@mkdir -p $(@D) build/flow/logs
+	@$(call check_lef,$(VIEWS)/jtr_path.lef,$@) > build/flow/logs/check_lef.log 2>&1 || true
+	@grep -q "^check-lef: " $@ 2>/dev/null || { tail -20 build/flow/logs/check_lef.log; echo "check-lef: no verdict"; exit 1; }
+
+check-lef: $(LEF_REPORT)
+	@cat $<
+	@grep -q "^check-lef: PASS" $<
+
+# $(call lef_case,CASE,WHAT,FAILURE): the spoilt abstract must fail with the named failure.
+define lef_case
+	@if $(call check_lef,build/flow/selftest/$(1).lef,build/flow/selftest/$(1).txt) > build/flow/selftest/$(1).log 2>&1; then \
+	    cat build/flow/selftest/$(1).txt; echo "selftest: check-lef passed the $(2)"; exit 1; \
+	fi
+	@grep "^FAIL $(3)" build/flow/selftest/$(1).txt \
+	    || { tail -20 build/flow/selftest/$(1).log; echo "selftest: check-lef failed the $(2) for another reason"; exit 1; }
+endef
+
+check-lef-selftest: $(LEF_INPUTS)
+	@mkdir -p build/flow/selftest
+	awk '/^ *PIN xo_iq\[3\]$$/ { pin = 1 } pin && $$1 == "RECT" { $$3 += 0.42; $$5 += 0.42; pin = 0 } 1' $(VIEWS)/jtr_path.lef \
+	    > build/flow/selftest/moved_pin.lef
+	awk '/^ *OBS$$/ { obs = 1 } obs && /LAYER Metal2 ;/ { skip = 2 } skip { skip--; next } 1' $(VIEWS)/jtr_path.lef \
+	    > build/flow/selftest/dropped_obstruction.lef
+	awk '{ print } /^ *PIN clk$$/ { print "    SHAPE ABUTMENT ;" }' $(VIEWS)/jtr_path.lef > build/flow/selftest/unknown_line.lef
+	$(call lef_case,moved_pin,abstract with xo_iq[3] moved,pin xo_iq\[3\]: shapes differ)
+	$(call lef_case,dropped_obstruction,abstract without its Metal2 obstruction,layer Metal2: used by the routed partition)
+	$(call lef_case,unknown_line,abstract with a line it does not know,abstract line [0-9]*: unparsed)
+	@echo "selftest: check-lef rejected the moved pin, the dropped obstruction and the unknown line"
+
 # TARGETS
-.PHONY: synth place cts route gds views picture flat-timing flat-timing-selftest eco ci-flow check-floorplan check-floorplan-selftest FORCE
+.PHONY: synth place cts route gds views picture flat-timing flat-timing-selftest eco ci-flow check-floorplan check-floorplan-selftest \
+    check-lef check-lef-selftest FORCE
 synth: build/jtr_path/synth/jtr_path.v build/jtr_top/synth/jtr_top.v
 place: build/jtr_path/6_dpl.odb build/jtr_top/6_dpl.odb
 cts: build/jtr_path/7_cts.odb build/jtr_top/7_cts.odb
