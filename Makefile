@@ -192,9 +192,49 @@ check-lef-selftest: $(LEF_INPUTS)
 	$(call lef_case,unknown_line,abstract with a line it does not know,abstract line [0-9]*: unparsed)
 	@echo "selftest: check-lef rejected the moved pin, the dropped obstruction and the unknown line"
 
+# ROUTED BUSES
+# The buses between the partitions and the top, and every top wire inside a partition's outline.
+ifndef BUILD_COMMIT
+BUILD_COMMIT := $(shell git describe --always --dirty --abbrev=7 2>/dev/null)
+endif
+BUS_ROUTES := build/flow/bus_routes
+CROSSINGS_ALLOWED := flow/jtr_top/crossings.allow
+bus_routes = python3 scripts/bus_routes.py --top-def $(1) --partition-lef $(VIEWS)/jtr_path.lef $(addprefix --lef ,$(KIT_LEF)) \
+    --allow $(2) --build $(BUILD_COMMIT) --table $(3).rst --summary $(3).txt
+BUS_INPUTS := $(call hashes,scripts/bus_routes.py build/jtr_top/final.def $(VIEWS)/jtr_path.lef $(CROSSINGS_ALLOWED))
+
+# The table stays whatever the crossings' verdict, and a run that ends without one fails here.
+$(BUS_ROUTES).rst $(BUS_ROUTES).txt &: $(BUS_INPUTS)
+	@mkdir -p $(@D) build/flow/logs
+	@$(call bus_routes,build/jtr_top/final.def,$(CROSSINGS_ALLOWED),$(BUS_ROUTES)) > build/flow/logs/bus_routes.log 2>&1 || true
+	@grep -q "^bus-routes: \(PASS\|FAIL\)" $(BUS_ROUTES).txt 2>/dev/null \
+	    || { tail -20 build/flow/logs/bus_routes.log; echo "bus-routes: no verdict"; exit 1; }
+
+bus-routes: $(BUS_ROUTES).txt
+	@cat $<
+	@grep -q "^bus-routes: PASS" $<
+
+# The check must reject a layout with one net's segment moved over u_path2. The crossings of the
+# present layout are allowed for these runs, so that only the moved segment can fail it.
+bus-routes-selftest: $(BUS_ROUTES).txt
+	@mkdir -p build/flow/selftest
+	awk '/^crossing / { print $$2, $$3, $$4, "present in the layout" }' $< > build/flow/selftest/crossings.allow
+	python3 scripts/move_segment.py --def build/jtr_top/final.def --partition-lef $(VIEWS)/jtr_path.lef \
+	    --net 's_axi_wdata[0]' --over u_path2 --out build/flow/selftest/moved_segment.def
+	@$(call bus_routes,build/jtr_top/final.def,build/flow/selftest/crossings.allow,build/flow/selftest/present) \
+	    > build/flow/selftest/present.log 2>&1 \
+	    || { tail -5 build/flow/selftest/present.log; echo "selftest: bus-routes failed the present layout with its crossings allowed"; exit 1; }
+	@if $(call bus_routes,build/flow/selftest/moved_segment.def,build/flow/selftest/crossings.allow,build/flow/selftest/moved) \
+	        > build/flow/selftest/moved.log 2>&1; then \
+	    tail -3 build/flow/selftest/moved.txt; echo "selftest: bus-routes passed a segment moved over u_path2"; exit 1; \
+	fi
+	@grep "^bus-routes: FAIL, 1 crossing not in .*(u_path2 Metal2: s_axi_wdata\[0\])" build/flow/selftest/moved.txt \
+	    || { tail -5 build/flow/selftest/moved.log; echo "selftest: bus-routes failed the moved segment for another reason"; exit 1; }
+	@echo "selftest: bus-routes rejected the segment moved over u_path2"
+
 # TARGETS
 .PHONY: synth place cts route gds views picture flat-timing flat-timing-selftest eco ci-flow check-floorplan check-floorplan-selftest \
-    check-lef check-lef-selftest FORCE
+    check-lef check-lef-selftest bus-routes bus-routes-selftest FORCE
 synth: build/jtr_path/synth/jtr_path.v build/jtr_top/synth/jtr_top.v
 place: build/jtr_path/6_dpl.odb build/jtr_top/6_dpl.odb
 cts: build/jtr_path/7_cts.odb build/jtr_top/7_cts.odb

@@ -6,10 +6,10 @@ layers, stations and cycles. The partitions stand in a column on the west, and
 the top's spine runs north to south along their east edges. Partition pins other
 than the west samples sit on the east edge on Metal3 and Metal5, and the spine
 runs on Metal4, so every bus leaves its partition eastwards, turns into the
-spine, and enters its destination from the spine. No top signal crosses a
-partition, so there are no feedthroughs. This is the first version, from the
-floorplan. Routed layers and measured delays replace the estimates once the
-levels are routed.
+spine, and enters its destination from the spine. The plan puts no top signal
+over a partition, so that there are no feedthroughs, but the routed top has
+some on TopMetal1 (see Routed). The table below is the plan from the floorplan,
+and the routed figures follow it.
 
 .. list-table::
    :header-rows: 1
@@ -84,15 +84,73 @@ levels are routed.
 Routed
 ------
 
-The first routed top (commit 11d8902) used Metal2 to Metal4 for most of the
-spine's wiring, with 42 mm of TopMetal1 and no TopMetal2, as sign-off's wire
-lengths by layer show. Every bus still takes one cycle, with repeaters only, and
-flat timing at the slow corner has +0.28 ns of setup slack on the paths between
-the partitions and the top. The spine was crowded along the partitions' east
-pin edge, and some top nets now cross the east end of ``u_path1`` on TopMetal1,
-between the partition's own TopMetal1 supply straps. These are feedthroughs in
-all but name, and the next floorplan revision should either widen the spine or
-list them here with their nets.
+``make bus-routes`` traces every bus of the routed top from its driving pin
+through the repeaters that the layout inserted, and writes the table in
+``runs/bus_routes.rst``. The figures here are from the build of commit 0c7e803.
+The top holds 1,378,907 um of signal wire, most of it on Metal3 (457,925 um),
+Metal4 (342,312 um) and Metal2 (323,859 um), with 166,325 um on Metal5,
+47,681 um on Metal1, 40,806 um on TopMetal1 and none on TopMetal2. Flat timing
+at the slow corner has +0.277 ns of setup slack (``runs/final_signoff.rst``).
+
+The spine carries most of the exchange and configuration wiring on Metal4, as
+planned, but the router also took Metal5 and TopMetal1 for the long runs. The
+longest route from ``u_path0`` to ``u_path3`` is 1,575 um with one repeater,
+938 um of it on Metal4, close to the estimate below. The reverse direction is
+longer (1,972 um), since it climbs to TopMetal1 for 841 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Bits, fanout
+     - Repeaters
+     - Longest route (um)
+     - On Metal4 (um)
+   * - exchange, ``u_path0`` to ``u_path3``
+     - 21, 1
+     - 22
+     - 1,575
+     - 938
+   * - exchange, ``u_path3`` to ``u_path0``
+     - 21, 1
+     - 22
+     - 1,972 (841 on TopMetal1)
+     - 319
+   * - exchange, all paths
+     - 84, 4
+     - 98
+     - 1,972
+     - 319
+   * - configuration write
+     - 34, 1 to 4
+     - 47
+     - 2,234
+     - 976
+   * - resets
+     - 2, 4
+     - 22
+     - 2,418
+     - 894
+   * - clock
+     - 1, 4
+     - 11
+     - 1,880 (1,179 on TopMetal1)
+     - 256
+
+Top nets cross the partitions on TopMetal1, which the partition's abstract
+leaves open between its supply straps (``make check-lef``). Twenty-one nets run
+over the full height of a partition, in twenty-two crossings. Twenty cross the
+east end of ``u_path1``, between x = 1,467 and 1,746 um, among them the clock
+net ``clknet_2_0__f_clk``, and one of these (``net1703``) goes on over
+``u_path0``. The last one (``u_phase_tracker.phase_step[19]``) crosses
+``u_path2``. They short nothing,
+because the partition has nothing but its straps on TopMetal1. Note that each
+level's parasitics are extracted apart, so any coupling between these wires and
+the partition's wiring below them is in neither level's SPEF. None of them is
+listed in ``flow/jtr_top/crossings.allow``, so ``make bus-routes`` fails, and
+``make handoff`` with it. Either the floorplan keeps them off the partitions
+(a wider spine, or a TopMetal1 obstruction over the partitions' east end), or
+each one is listed in that file with its reason.
 
 Estimates
 ---------
