@@ -3,7 +3,7 @@ ifeq ($(filter tools/simulator.mk,$(MAKEFILE_LIST)),)
 include tools/simulator.mk
 endif
 
-.PHONY: signoff handoff scan-sim scan-sim-jtr_path scan-sim-jtr_top scan-sim-selftest check-targets check-targets-selftest
+.PHONY: signoff handoff handoff-selftest scan-sim scan-sim-jtr_path scan-sim-jtr_top scan-sim-selftest check-targets check-targets-selftest
 
 # SCAN SHIFT THROUGH EVERY CHAIN
 SCAN_DIR := build/scan
@@ -155,12 +155,17 @@ signoff:
 	fi
 
 # HAND-OFF VIEWS
+# Every view is named here, so that a missing one stops the hand-off, and the checks' reports go
+# with them. The manifest gives each file's size in bytes and SHA-256.
 HANDOFF := build/handoff
+MODES := func shift
 HANDOFF_FILES := $(HANDOFF)/gds/jtr_top.gds $(HANDOFF)/lef/jtr_path.lef \
     $(foreach corner,$(CORNERS),$(HANDOFF)/lib/jtr_path_$(corner).lib) \
     $(foreach level,jtr_path jtr_top,$(HANDOFF)/netlist/$(level).v $(foreach corner,$(CORNERS),$(HANDOFF)/spef/$(level)_$(corner).spef)) \
-    $(patsubst constraints/%,$(HANDOFF)/sdc/%,$(wildcard constraints/*.sdc)) \
-    $(patsubst build/flow/flat_timing/%,$(HANDOFF)/timing/flat_%,$(FLAT_REPORTS))
+    $(foreach level,jtr_path jtr_top,$(foreach mode,$(MODES),$(HANDOFF)/sdc/$(level)_$(mode).sdc)) \
+    $(patsubst build/flow/flat_timing/%,$(HANDOFF)/timing/flat_%,$(FLAT_REPORTS)) \
+    $(HANDOFF)/checks/check_lef.txt $(HANDOFF)/checks/bus_routes.rst $(HANDOFF)/checks/bus_routes.txt
+HANDOFF_CHECKS := check-lef:checks/check_lef.txt bus-routes:checks/bus_routes.txt
 
 copy = @mkdir -p $(@D); cp $< $@
 
@@ -180,7 +185,46 @@ $(HANDOFF)/sdc/%.sdc: constraints/%.sdc
 	$(copy)
 $(HANDOFF)/timing/flat_%.rpt: build/flow/flat_timing/%.rpt
 	$(copy)
+$(HANDOFF)/checks/check_lef.txt: $(LEF_REPORT)
+	$(copy)
+$(HANDOFF)/checks/bus_routes.%: $(BUS_ROUTES).%
+	$(copy)
 
+# The manifest is written even when a check failed, and the hand-off then fails after it.
 handoff: $(HANDOFF_FILES)
-	@cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)) > SHA256SUMS
-	@echo "handoff: $(words $(HANDOFF_FILES)) files and their SHA256SUMS in $(HANDOFF)"
+	@rm -f $(HANDOFF)/SHA256SUMS $(HANDOFF)/MANIFEST
+	@cd $(HANDOFF) && for file in $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)); do \
+	    [ -s $$file ] || { echo "handoff: $$file is missing or empty" >&2; exit 1; }; \
+	    echo "$$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1)"; \
+	done > MANIFEST.part && mv MANIFEST.part MANIFEST || { rm -f MANIFEST.part; exit 1; }
+	@extra=$$(cd $(HANDOFF) && find . -type f ! -name MANIFEST | sed 's|^\./||' | sort | comm -23 - <(cut -d ' ' -f 1 MANIFEST | sort)); \
+	if [ -n "$$extra" ]; then echo "handoff: $(HANDOFF) holds files that the manifest does not list:" $$extra; exit 1; fi
+	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST) files in $(HANDOFF)/MANIFEST"
+	@failed=""; \
+	for check in $(HANDOFF_CHECKS); do \
+	    name=$${check%%:*}; report=$(HANDOFF)/$${check#*:}; \
+	    grep "^$$name: " $$report; grep -q "^$$name: PASS" $$report || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "handoff: FAIL, the views are in place but$$failed did not pass"; exit 1; fi
+	@echo "handoff: PASS"
+
+# The hand-off must stop on an empty view and on a view that cannot be made. A copy of the hand-off
+# gets an empty SDC newer than its source, so that make keeps it, and a third mode asks for an SDC
+# that the constraints do not hold.
+HANDOFF_SELFTEST := build/flow/selftest/handoff
+handoff-selftest:
+	@rm -rf $(HANDOFF_SELFTEST)
+	@mkdir -p $(HANDOFF_SELFTEST)/sdc
+	@touch $(HANDOFF_SELFTEST)/sdc/jtr_path_shift.sdc
+	@if $(SUBMAKE) handoff HANDOFF=$(HANDOFF_SELFTEST) > $(HANDOFF_SELFTEST).log 2>&1; then \
+	    echo "selftest: the hand-off passed an empty SDC"; exit 1; \
+	fi
+	@grep "^handoff: sdc/jtr_path_shift.sdc is missing or empty" $(HANDOFF_SELFTEST).log \
+	    || { tail -5 $(HANDOFF_SELFTEST).log; echo "selftest: the hand-off failed the empty SDC for another reason"; exit 1; }
+	@if $(SUBMAKE) -n handoff HANDOFF=$(HANDOFF_SELFTEST) MODES="func shift test" > $(HANDOFF_SELFTEST)_mode.log 2>&1; then \
+	    echo "selftest: the hand-off passed a mode without constraints"; exit 1; \
+	fi
+	@grep "No rule to make target .*sdc/jtr_path_test.sdc" $(HANDOFF_SELFTEST)_mode.log \
+	    || { tail -5 $(HANDOFF_SELFTEST)_mode.log; echo "selftest: the hand-off failed the missing mode for another reason"; exit 1; }
+	@rm -rf $(HANDOFF_SELFTEST)
+	@echo "selftest: the hand-off rejected the empty SDC and the mode without constraints"
