@@ -163,6 +163,7 @@ HANDOFF_FILES := $(HANDOFF)/gds/jtr_top.gds $(HANDOFF)/lef/jtr_path.lef \
     $(foreach corner,$(CORNERS),$(HANDOFF)/lib/jtr_path_$(corner).lib) \
     $(foreach level,jtr_path jtr_top,$(HANDOFF)/netlist/$(level).v $(foreach corner,$(CORNERS),$(HANDOFF)/spef/$(level)_$(corner).spef)) \
     $(foreach level,jtr_path jtr_top,$(foreach mode,$(MODES),$(HANDOFF)/sdc/$(level)_$(mode).sdc)) \
+    $(foreach mode,$(MODES),$(HANDOFF)/sdc/jtr_top_$(mode)_resolved.sdc) \
     $(patsubst build/flow/flat_timing/%,$(HANDOFF)/timing/flat_%,$(FLAT_REPORTS)) \
     $(HANDOFF)/checks/check_lef.txt $(HANDOFF)/checks/bus_routes.rst $(HANDOFF)/checks/bus_routes.txt
 HANDOFF_CHECKS := check-lef:checks/check_lef.txt bus-routes:checks/bus_routes.txt
@@ -183,6 +184,9 @@ $(HANDOFF)/spef/jtr_top_%.spef: build/jtr_top/final_%.spef
 	$(copy)
 $(HANDOFF)/sdc/%.sdc: constraints/%.sdc
 	$(copy)
+$(HANDOFF)/sdc/jtr_top_%_resolved.sdc: constraints/jtr_top_%.sdc scripts/write_handoff_sdc.tcl build/jtr_top/final.odb build/jtr_top/final_slow.spef
+	@mkdir -p $(@D)
+	$(call run_logged,FLOW_BLOCK=jtr_top HANDOFF_MODE=$* HANDOFF_SDC=$@ $(LAYOUT_RUN) scripts/write_handoff_sdc.tcl,build/flow/logs/handoff_sdc_$*.log)
 $(HANDOFF)/timing/flat_%.rpt: build/flow/flat_timing/%.rpt
 	$(copy)
 $(HANDOFF)/checks/check_lef.txt: $(LEF_REPORT)
