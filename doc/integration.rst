@@ -1,0 +1,495 @@
+Integration notes
+=================
+
+We deliver ``jtr_top`` to the chip as a hard block in IHP SG13G2. It is a
+rectangle of 2,661.12 x 1,663.20 um with signal pins on all four edges, one
+supply domain (``VDD``, ``VSS``) on TopMetal2 straps, one clock input ``clk``
+at 7.518 ns and an AXI clock made inside from ``clk`` and ``aclk_en``. The four
+path partitions (``u_path0`` to ``u_path3``) and the four delay-line SRAMs are
+inside it. The behaviour at the ports is specified in *Interface and
+behaviour*, and the routes between the partitions and the top in *Bus plan*.
+
+Unless another run is named, every figure here comes from the whole sign-off of
+commit 03512d1 and the build that it made (run record *Whole sign-off at commit
+03512d1*). A clean checkout of commit 0c7e803 rebuilt the same layouts and
+signed them off again. Pins, layers and wire crossings are read from that
+build's routed top DEF (``build/jtr_top/final.def``) and partition abstract
+(``build/jtr_path/views/jtr_path.lef``).
+
+Delivery
+--------
+
+The hand-off views are built from a checkout with::
+
+   make handoff
+
+It builds whatever is missing, from synthesis to the flat timing reports, and
+copies the views into ``build/handoff/``. It does not run the sign-off, which
+``make signoff`` does. Next to the views it writes ``SHA256SUMS`` and
+``MANIFEST``, which gives the size and SHA-256 of every file, and a copy of the
+release's ``MANIFEST`` is committed in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/handoff/``
+     - Contents
+   * - ``gds/jtr_top.gds``
+     - Merged layout of the block: the top, the partition's layout in its four
+       places, the kit's standard cells and SRAMs
+   * - ``lef/jtr_path.lef``
+     - Abstract of the partition
+   * - ``lib/jtr_path_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing views of the partition, one a corner
+   * - ``netlist/jtr_top.v``, ``netlist/jtr_path.v``
+     - Routed netlists of both levels, without fill cells
+   * - ``spef/jtr_top_{slow,typ,fast}.spef``, ``spef/jtr_path_{slow,typ,fast}.spef``
+     - Extracted parasitics of both levels, one file a corner
+   * - ``sdc/jtr_top_func.sdc``, ``sdc/jtr_top_shift.sdc``
+     - Constraints of the block in functional and shift mode
+   * - ``sdc/jtr_path_func.sdc``, ``sdc/jtr_path_shift.sdc``
+     - Partition budget, as the partition was closed
+   * - ``timing/flat_{func,shift}_{slow,fast}.rpt``
+     - Flat timing of both levels' routed netlists and parasitics
+
+The chip times the block flat, as our own flat timing does. It links
+``jtr_top.v`` with ``jtr_path.v``, reads ``jtr_top_CORNER.spef`` for the top and
+``jtr_path_CORNER.spef`` once for each partition instance (``read_spef -path
+u_pathK``), with the kit's cell and SRAM Liberty of that corner. The partition's
+abstract and timing views are needed only to place or time the top with the
+partitions as macros.
+
+Both levels passed DRC (0 violations, no waiver) and LVS in the sign-off.
+
+Outline and pins
+----------------
+
+The die origin is at the lower left corner. The core is inset by 2.88 um on the
+west and east and 3.78 um on the south and north. The partitions stand in a
+column on the west, and the top logic and SRAMs in a column on the east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Origin (um)
+     - Orientation
+     - Size (um)
+   * - ``u_path0``
+     - 30.24, 1,247.40
+     - R0
+     - 1,725.60 x 385.56
+   * - ``u_path1``
+     - 30.24, 841.68
+     - MX
+     - 1,725.60 x 385.56
+   * - ``u_path2``
+     - 30.24, 435.96
+     - R0
+     - 1,725.60 x 385.56
+   * - ``u_path3``
+     - 30.24, 30.24
+     - MX
+     - 1,725.60 x 385.56
+   * - four delay-line SRAMs
+     - x 1,895.04, one at each partition's height
+     - MX and R0 in turn, from the north
+     - 702.83 x 136.97
+
+Every signal pin is a 0.20 x 0.72 um rectangle at the die edge. Pins on the
+west and east edges are on Metal3 and Metal5, and pins on the north and south
+edges on Metal2 and Metal4. Positions are pin centres.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Layers
+     - Position (um)
+   * - Antenna 0 to 3
+     - ``antK_iq[23:0]``, ``antK_valid``
+     - west
+     - Metal3, Metal5
+     - y 1,355.76 to 1,407.84 (antenna 0), 1,027.32 to 1,079.40 (1),
+       583.80 to 596.40 (2), 255.36 to 289.80 (3)
+   * - Stream 0 to 3
+     - ``strK_soft[19:0]``, ``strK_dec[7:0]``, ``strK_valid``, ``strK_frame``
+     - east
+     - Metal3, Metal5
+     - y 1,247.40 to 1,395.24 (stream 0), 841.68 to 1,099.56 (1),
+       555.24 to 820.68 (2), 267.96 to 414.96 (3)
+   * - Clock and core reset
+     - ``clk``, ``aclk_en``, ``rst_n``
+     - north
+     - Metal2 (``clk``, ``rst_n``), Metal4 (``aclk_en``)
+     - x 2,086.08, 1,800.96 and 1,903.68
+   * - AXI4-Lite
+     - ``s_axi_*``, 107 pins
+     - north
+     - Metal2, Metal4
+     - x 1,776.00 to 2,638.08
+   * - Test
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south
+     - Metal2, Metal4
+     - x 1,776.00 to 1,964.16
+
+Each antenna enters at the height of its own partition's sample pins, and each
+stream leaves at its partition's height, so the west and east neighbours see
+the block's four rows.
+
+Layers over the block
+~~~~~~~~~~~~~~~~~~~~~
+
+The partition's abstract obstructs Metal1 to Metal5 over its whole outline. On
+TopMetal1 it holds only its supply pins, 34 ``VDD`` and 34 ``VSS`` vertical
+straps of 3.2 um at a pitch of 50.4 um, so the top can route between them.
+TopMetal2 is free in the abstract, and the top's supply straps cross the
+partitions there.
+
+Inside its outline the top uses Metal1 to TopMetal1 for signals and Metal1,
+TopMetal1 and TopMetal2 for power, with Metal2 to Metal5 only as via landings
+on the supply stacks. The top's routed wire has 40.8 mm on TopMetal1 and none on
+TopMetal2 (sign-off wire lengths by layer of ``jtr_top``). The chip must
+therefore treat Metal1 to TopMetal1 as blocked over the whole outline. It may
+route over the block on TopMetal2 only, east to west in the 22.0 um gaps between
+the block's supply straps.
+
+Power
+-----
+
+The block has one supply domain. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are tied
+to ``VDD`` and ``VSS!`` to ``VSS`` inside, and the chip brings no separate
+array supply.
+
+The supply pins are the top's horizontal TopMetal2 straps, 3.2 um wide at a
+pitch of 50.4 um for each net, with ``VDD`` and ``VSS`` alternating 25.2 um
+apart. Each net has 33 straps across the full die width and one shorter strap
+near the south (``VDD``) or north (``VSS``) edge. The full-width straps reach the
+west and east die edges, where the chip's grid can join them on TopMetal2.
+Below them the top has Metal1 rails and TopMetal1 vertical straps of 3.2 um at
+50.4 um outside the partitions (4.42 um over the delay-line SRAMs). Over the
+partitions the TopMetal2 straps join the partitions' own TopMetal1 straps.
+
+The static IR-drop limit of 3% a rail is split between the levels, since their
+drops add: at most 2.0% inside a partition and 1.0% at the top. The drop in the
+chip's grid up to the block's straps comes on top of these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Partition
+     - Top
+     - Together
+     - Run
+   * - ``VDD``
+     - 0.047% (0.568 mV)
+     - 0.074% (0.890 mV)
+     - 0.121%
+     - sign-off ``ir`` of each level, ``make check-targets``
+   * - ``VSS``
+     - 0.052% (0.624 mV)
+     - 0.045% (0.545 mV)
+     - 0.097%
+     - as above
+
+The block takes 120.0 mW at the typical corner on the testbench's ``workload``
+run at 7.518 ns, of which each partition takes 24.8 mW (sign-off ``power`` of
+each level).
+
+Clocks
+------
+
+``clk`` enters on the north edge (Metal2, x 2,086.08 um) and is the only clock
+input. The constraints drive it with ``sg13g2_buf_8``, and the net behind its
+pin carries about 44 fF at the slow corner (sign-off timing report of
+``jtr_top``). The top's
+tree gives each partition's clock pin an early branch, so that the partitions'
+registers line up with the top's registers.
+
+The port budgets below count from the mean clock arrival at the block's
+registers. The chip's tree must therefore treat the ``clk`` pin as a sink with
+this insertion delay and clock the block's registers together with its own
+registers that face the block.
+
+.. list-table:: Mean clock arrival at the registers, from the ``clk`` pin
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+     - Run
+   * - ``clk``
+     - 1.658 ns
+     - 1.037 ns
+     - 0.681 ns
+     - sign-off ``clocks`` of ``jtr_top``
+   * - ``aclk``
+     - 1.719 ns
+     - 1.088 ns
+     - 0.730 ns
+     - as above
+
+At the slow corner the registers on port paths lie within 0.106 ns of the mean
+on ``clk`` and within 0.003 ns on ``aclk`` (same run).
+
+``aclk`` is made by one latch-based clock gate (``u_aclk_gate``) from ``clk``
+and ``aclk_en``. The gate passes the high phase of ``clk`` in every second
+cycle, so ``aclk`` rises with every second rising edge of ``clk`` and is high
+for 3.759 ns of its 15.036 ns period. A rising edge of ``aclk`` comes at the
+``clk`` edge that ends a cycle in which ``aclk_en`` was high. The chip must
+drive ``aclk_en`` from the same enable that makes its own AXI clock, high in
+every second cycle and in the cycle before each rising edge of that clock, so
+that ``aclk`` and the AXI fabric's clock rise at the same ``clk`` edge. The AXI
+ports are timed against ``aclk``, and an enable of the other phase moves every
+AXI transfer by one ``clk`` cycle. Paths between ``clk`` and ``aclk`` inside the
+block are timed as one ``clk`` cycle and need no synchronizer.
+
+In scan shift ``scan_en`` enables every clock gate, so ``aclk`` follows ``clk``,
+and ``clk`` runs at 40 ns (25 MHz). With ``scan_en`` low, in capture as in
+functional mode, ``aclk`` follows ``aclk_en``.
+
+Resets
+------
+
+The two resets are independent. Each is specified alone in *Interface and
+behaviour*, section *Clocks and resets*, and no order between them is
+required. ``test_mode`` must stay low in functional operation, because it
+holds both resets inactive inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Assertion and release inside
+     - What it resets alone
+   * - ``rst_n``
+     - Asserts asynchronously, released through a two-stage synchronizer on
+       ``clk``
+     - The datapath of the partitions and the top. West samples are dropped,
+       every ``str*_valid`` and ``str*_frame`` is low, and the loop state is
+       cleared. Registers and the AXI port keep working, and writes made during
+       the reset are kept.
+   * - ``s_axi_aresetn``
+     - Resets the AXI slave asynchronously (released on ``aclk``) and every
+       register of the block, the partitions' configuration included, through a
+       two-stage synchronizer on ``clk`` at one ``clk`` edge
+     - The AXI slave and every register, to their defaults. ``CTRL.RUN`` is 0
+       by default, and the core stays flushed until software sets it.
+
+The chip must keep to these rules:
+
+- ``clk`` runs and ``aclk_en`` toggles while either reset is low and when it is
+  released, because the configuration reset acts and releases on ``clk`` edges
+  and the AXI slave's reset releases on ``aclk``.
+- ``s_axi_aresetn`` is driven like the other AXI inputs, within its 7.5 ns
+  budget against ``aclk``, and stays low for at least one ``aclk`` cycle, so
+  that the registers see it at a ``clk`` edge.
+- ``rst_n`` acts at once when it is asserted. Its release passes a
+  synchronizer, and the block was timed with it arriving within 3.0 ns of a
+  ``clk`` edge.
+- After ``s_axi_aresetn`` is sampled high, ``AWREADY``, ``WREADY`` and
+  ``ARREADY`` stay low for at most 4 ``aclk`` cycles. A request presented in the
+  first cycle after that is accepted.
+- When ``rst_n`` is first sampled high at edge e, the first west sample
+  accepted is the one captured at edge e + 3, if ``CTRL.RUN`` is set. Samples
+  before that are dropped.
+
+The testbench holds both resets low for 6 ``clk`` cycles at power-up. It
+asserts each reset alone in mid-traffic, ``rst_n`` also for less than a cycle
+and ``s_axi_aresetn`` also for one ``clk`` cycle, and checks an access in the
+first cycle after each (runs ``core_reset`` and ``axi_reset`` of
+*Verification*, section *Test plan*).
+
+Timing
+------
+
+The chip uses the top's constraints, one file a mode. Both set 5% early and late
+derates on cells and nets and an uncertainty of 0.22 ns for setup and 0.05 ns
+for hold on every clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SDC
+     - ``clk``
+     - ``scan_en``, ``test_mode``
+   * - Functional
+     - ``jtr_top_func.sdc``
+     - 7.518 ns, with ``aclk`` at 15.036 ns
+     - 0, 0
+   * - Scan shift
+     - ``jtr_top_shift.sdc``
+     - 40 ns, no divided clock
+     - 1, 1
+
+The port budgets are set with ``at_mean_arrival`` from the sign-off command's
+``sdc.tcl``. It returns ``-clock`` with a ``-reference_pin`` at the register
+whose clock arrival lies nearest the mean at every loaded corner. A chip flow
+without that command needs a procedure that does the same.
+
+.. list-table:: Port budgets in functional mode, each against the clock's mean arrival
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget (max, min)
+     - What the chip must guarantee
+   * - ``ant*_iq``, ``ant*_valid``
+     - ``clk``
+     - input 3.0 ns, 0.0 ns
+     - Data reaches the pin at most 3.0 ns after the edge and does not change
+       before it
+   * - ``str*``
+     - ``clk``
+     - output 3.8 ns, 0.0 ns
+     - Its path from the pin to its register, setup included, fits in 3.8 ns,
+       and its hold is met with the data changing at the edge
+   * - ``s_axi_*`` inputs
+     - ``aclk``
+     - input 7.5 ns, 0.0 ns
+     - As for the west inputs, against ``aclk``
+   * - ``s_axi_*`` outputs
+     - ``aclk``
+     - output 7.5 ns, 0.0 ns
+     - As for the east outputs, against ``aclk``
+   * - ``rst_n``, ``aclk_en``, ``scan_en``, ``test_mode``, ``scan_in``
+     - ``clk``
+     - input 3.0 ns, 0.0 ns
+     - As for the west inputs
+   * - ``scan_out``
+     - ``clk``
+     - output 3.8 ns, 0.0 ns
+     - As for the east outputs
+
+In shift mode every input and output has 10.0 ns, against ``clk`` at 40 ns.
+``rst_n`` and ``s_axi_aresetn`` keep a maximum delay of one period of their
+clock from the port, and no hold check, because they assert asynchronously.
+
+The block was closed with every input driven by ``sg13g2_buf_4``, ``clk`` by
+``sg13g2_buf_8``, and a load of 10 fF on every output and 20 fF on ``str*``.
+The chip must drive the inputs at least that strongly and buffer the outputs
+near the pins. With 0.0 ns of outside delay, the block's own hold slack from
+the west inputs is +0.098 ns at the fast corner (sign-off ``slack`` of
+``jtr_top``, ``ant0_iq[4]``), and west data must not change before the block's
+mean clock arrival.
+
+.. list-table:: Corners of the views
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - SRAM
+     - Wire capacitance in the SPEF
+   * - slow
+     - ``slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - 1.12 x nominal
+   * - typ
+     - ``typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+     - nominal
+   * - fast
+     - ``fast_1p32V_m40C``
+     - ``fast_1p32V_m55C``
+     - 0.88 x nominal
+
+The kit has no fast SRAM view at -40 C, so the fast corner takes the one at
+-55 C. The three SPEF files of a level hold one nominal extraction and differ
+only in their ``*C_UNIT`` line, which a reader must honour.
+
+Inside the block every partition data port is registered next to its pin. The
+partition was closed against 5.5 ns of input and output delay at each port,
+against its own mean clock arrival, which leaves 3.7 ns for the top's route and
+the skew between partitions. Flat timing across both levels met every limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Run
+   * - Flat setup, functional, slow
+     - +0.277 ns
+     - ``make flat-timing``
+   * - Flat hold, functional and shift, fast
+     - +0.061 ns
+     - ``make flat-timing``
+   * - Flat setup, shift, slow
+     - +27.168 ns
+     - ``make flat-timing``
+   * - Skew at the partition interfaces, limit 150 ps
+     - 79, 78, 87 and 78 ps (slow), 70, 65, 72 and 67 ps (fast)
+     - ``make flat-timing``
+
+Test
+----
+
+The block has full scan with mux-D scan flops, and every register of both levels
+is in a chain. Chain 2p + c enters at ``scan_in[2p+c]``, runs first through
+chain c of partition p and then through a segment of top registers, and leaves
+at ``scan_out[2p+c]``. Shift needs ``scan_en`` and ``test_mode`` high and
+``clk`` at 40 ns (25 MHz).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Partition part
+     - Top part
+     - Length
+   * - 0, 4
+     - 649
+     - 154
+     - 803
+   * - 1, 3, 5, 7
+     - 648
+     - 154
+     - 802
+   * - 2, 6
+     - 649
+     - 153
+     - 802
+
+The lengths are read from the build's chain reports. The shift simulation of
+the routed netlists (``make scan-sim``) shifted a pattern through every chain of
+both levels, and flat timing in shift mode has +27.168 ns of setup and
++0.061 ns of hold slack.
+
+``test_mode`` holds ``rst_n``, ``s_axi_aresetn`` and the datapath reset
+inactive inside the block, since they act as asynchronous resets of scan flops.
+``scan_en`` selects the scan input of every flop and enables every clock
+gate.
+
+Known limits and open points
+----------------------------
+
+- In the signed-off layout 22 top nets cross partitions on TopMetal1, between
+  the partitions' supply straps: 20 over the east 290 um of ``u_path1``, one
+  over ``u_path0`` and one over ``u_path2``, 8.5 mm in all, one of them a
+  branch of the clock tree (read from the routed top DEF). A TopMetal1 routing
+  blockage over every partition is being added to the top's routing, so that
+  top signals keep off the partitions. The layers that the chip may use are
+  the same with or without these crossings.
+- The hand-off has no abstract or timing view of ``jtr_top`` itself. The chip
+  takes the merged GDS, both netlists and SPEFs and times the block flat.
+- The SDC needs the sign-off command's ``sdc.tcl`` for ``at_mean_arrival`` (see
+  Timing).
+- The functional SDC declares ``aclk`` as ``clk`` divided by two, high for
+  7.518 ns, while the gate's output is high for 3.759 ns. Every register on
+  ``aclk`` takes the rising edge, and setup and hold do not depend on the
+  falling edge, but minimum pulse width on ``aclk`` is checked against the
+  longer high phase.
+- The sign-off times two modes, functional and shift. Capture with
+  ``test_mode`` high is not timed as a mode of its own.
+- The SPEF corners scale capacitance only, and resistance is nominal at every
+  corner. The sign-off extracts its own corners and times them.
+- Each antenna's loop locks to its nearest lock point, and with a phase range
+  of three samples two antennas can in principle lock a symbol apart
+  (*Interface and behaviour*, section *Processing*). The chip's software
+  programs the history offsets for the integer alignment between antennas.
