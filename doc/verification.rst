@@ -410,8 +410,82 @@ stuck, with a ``DMAT`` write that reached the whole row and with the history
 room one sample short, and ``axi_reset`` with an imaginary ``COEF`` part that a
 write could still change in reset. ``east_valids_known`` failed on the
 stand-in of ``xcheck-selftest``, and ``axi_outputs_known`` in the first form
-of the four-state reset check. ``east_frames_equal``, ``axi_resp_known``,
-``axi_bresp_okay``, the responses without requests, the collision and
-exactly-once counts, the reset timing checks of ``core_reset`` and
-``axi_reset``, and the word counts and start edges of the restart sweep have
-not yet been seen to fail.
+of the four-state reset check. The check of ``core_reset`` that its
+``FRAME_LEN`` write is answered inside the core reset failed on the AXI phase
+fault below. ``east_frames_equal``, ``axi_resp_known``, ``axi_bresp_okay``, the
+responses without requests, the collision and exactly-once counts, the other
+reset timing checks of ``core_reset`` and ``axi_reset``, and the word counts
+and start edges of the restart sweep have not yet been seen to fail.
+
+Sign-off faults
+---------------
+
+The top's sign-off configuration lists five faults of the block's own
+(``[[fault]]`` in ``signoff/jtr_top.toml``). Each is a patch in
+``tests/cases/faults``, written by hand, that changes one or two lines of the
+RTL or of the top's wiring. Sign-off plants it in a copy of the project and
+passes it only when the named bench run, which passes on the clean copy, then
+fails. No patch touches a built file, so none has a build step. The partition's
+sign-off runs the same bench, so each fault is listed once, at the top, where
+every one of them is inside the design under test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 14 28
+
+   * - Fault
+     - Planted bug
+     - Named run
+     - Runs that fail
+   * - ``exchange_crossed``
+     - ``xo`` of ``u_path1`` and ``u_path2`` crossed where the top joins the
+       exchange, so every equalizer row takes antennas 1 and 2 swapped.
+     - ``workload``
+     - 10 of 11, all but ``axi``. All 1,997 words of ``workload`` differ.
+   * - ``axi_phase_parity``
+     - ``aclk_en`` registered inverted as the AXI phase, so a request acts in
+       the ``clk`` cycle before an ``aclk`` edge (R5).
+     - ``core_reset``
+     - ``core_reset`` alone. Its ``FRAME_LEN`` write is answered after the
+       core reset instead of inside it.
+   * - ``history_collision``
+     - History read address without the 1 below the advance count, so at
+       offset 0 the read meets the write on one address (R1).
+     - ``offsets``
+     - 10 of 11, all but ``axi``, at the SRAM wrapper's assertion on path 0.
+   * - ``lagging_antenna_slip``
+     - History write address moved by any antenna's valid instead of its own,
+       so an antenna that lags slips a sample instead of being realigned (R6,
+       S2).
+     - ``gaps``
+     - ``gaps`` alone. Every word from word 66 on differs (2,124 of 2,190),
+       and ``STATUS`` ends with ``CLAMP`` of antenna 2 set.
+   * - ``phase_step_per_slot``
+     - Interpolator adds the last phase step at every symbol slot instead of
+       once on arrival (S3).
+     - ``gaps``
+     - 8 of 11, all but ``coefchange``, ``axi`` and ``frame``. In ``gaps``
+       2,114 of 2,190 words differ. ``latency`` measures 12 edges from
+       decision to phase against the specified 10.
+
+``signoff run signoff/jtr_top.toml --only faults -j 4`` at commit 7ddd27e
+caught all five, each in its named run, and the clean copy passed all 14 bench
+items. The check took 175 s, 59 s of it for the clean bench, and it runs inside
+every whole sign-off of the top. An earlier run of the same RTL changes took 150 s.
+The last column comes from our Verilator runs of the eleven sign-off runs on a
+patched copy of each (``tb/run_verilator.sh``).
+
+The collision stops the run at the wrapper's assertion before the bench
+compares a word. With that stop lifted (``+verilator+error+limit``), the bench's
+own checks also failed in ``offsets``: all 1,615 words differed, and ``STATUS``
+ended with ``CLAMP`` of antenna 3 set.
+
+The AXI phase fault loses no access and doubles none in simulation, so ``axi``
+passes. The acknowledge now changes at the ``aclk`` edges at which the slave
+samples it, which the plan rules out, and in our zero-delay runs the slave sees
+it one ``aclk`` cycle later. Every access is therefore answered one ``aclk``
+cycle later, and a write lands one ``clk`` edge later after the ``aclk`` edge
+at which it is taken. The interface specification fixes neither the AXI
+response time nor the edge at which a request acts, so the bench has no check
+that this fault breaks outright. It is caught only because ``core_reset`` requires its write to be
+answered within the 11-cycle core reset.
