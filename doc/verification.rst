@@ -470,8 +470,10 @@ every one of them is inside the design under test.
 
 ``signoff run signoff/jtr_top.toml --only faults -j 4`` at commit 7ddd27e
 caught all five, each in its named run, and the clean copy passed all 14 bench
-items. The check took 175 s, 59 s of it for the clean bench, and it runs inside
-every whole sign-off of the top. An earlier run of the same RTL changes took 150 s.
+items. The check took 175 s, 59 s of it for the clean bench, with an empty
+build folder, and an earlier run of the same RTL changes took 150 s. It runs
+inside every whole sign-off of the top, where each copy also takes the built
+files that sign-off copies, so it may take longer there.
 The last column comes from our Verilator runs of the eleven sign-off runs on a
 patched copy of each (``tb/run_verilator.sh``).
 
