@@ -132,7 +132,9 @@ FLAT_INPUTS := build/jtr_top/final.v $(VIEWS)/jtr_path.v \
     $(foreach mode,func shift,constraints/jtr_top_$(mode).sdc)
 FLAT_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,build/flow/flat_timing/$(mode)_$(corner).rpt))
 
-build/flow/flat_timing/%.rpt: $(call hashes,scripts/flat_timing.tcl $(FLAT_INPUTS))
+FLAT_SCRIPTS := scripts/flat_timing.tcl scripts/flat_design.tcl scripts/partition_buses.tcl
+
+build/flow/flat_timing/%.rpt: $(call hashes,$(FLAT_SCRIPTS) $(FLAT_INPUTS))
 	@mkdir -p $(@D)
 	$(call run_logged,FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_REPORT=$@ \
 	    $(LAYOUT_RUN) scripts/flat_timing.tcl,build/flow/logs/flat_timing_$*.log)
@@ -140,19 +142,29 @@ build/flow/flat_timing/%.rpt: $(call hashes,scripts/flat_timing.tcl $(FLAT_INPUT
 flat-timing: $(FLAT_REPORTS)
 	python3 scripts/check_flat_timing.py $(FLAT_REPORTS)
 
-# The checker must reject a report with a missed skew limit and one without its hold line.
+# $(call flat_case,NAME,REPORTS,FAILURE): the checker must reject the spoilt reports, and for the spoilt part.
+define flat_case
+	@if python3 scripts/check_flat_timing.py $(2) > build/flow/selftest/flat_$(1).log 2>&1; then \
+	    cat build/flow/selftest/flat_$(1).log; echo "selftest: the checker passed a report with a spoilt $(1)"; exit 1; \
+	fi
+	@grep "^FAIL .*$(3)" build/flow/selftest/flat_$(1).log \
+	    || { cat build/flow/selftest/flat_$(1).log; echo "selftest: the checker failed the spoilt $(1) for another reason"; exit 1; }
+endef
+
+# A missed skew limit, a missing hold line, a negative boundary slack at either corner and a long exchange route.
 flat-timing-selftest: $(FLAT_REPORTS)
 	@mkdir -p build/flow/selftest
 	sed 's/^skew u_path2: [0-9.]* ns/skew u_path2: 0.151 ns/' $< > build/flow/selftest/func_slow_skew.rpt
 	sed '/^hold:/d' $< > build/flow/selftest/func_slow_section.rpt
-	@for case in skew section; do \
-	    if python3 scripts/check_flat_timing.py build/flow/selftest/func_slow_$$case.rpt $(wordlist 2,4,$(FLAT_REPORTS)) \
-	            > build/flow/selftest/flat_$$case.log 2>&1; then \
-	        cat build/flow/selftest/flat_$$case.log; echo "selftest: the checker passed a report with a spoilt $$case"; exit 1; \
-	    fi; \
-	    grep "^FAIL" build/flow/selftest/flat_$$case.log; \
-	done
-	@echo "selftest: the checker rejected both spoilt reports"
+	sed 's/^\(boundary setup u_path1 exchange_out: slack \)[0-9.]*/\1-0.012/' $< > build/flow/selftest/func_slow_boundary.rpt
+	sed 's/^\(boundary hold u_path3 stream: slack \)[0-9.]*/\1-0.004/' $(word 2,$(FLAT_REPORTS)) > build/flow/selftest/func_fast_hold.rpt
+	sed 's/^\(exchange u_path2: longest route \)[0-9.]*/\13.912/' $< > build/flow/selftest/func_slow_route.rpt
+	$(call flat_case,skew,build/flow/selftest/func_slow_skew.rpt $(wordlist 2,4,$(FLAT_REPORTS)),u_path2 interface skew 0.151)
+	$(call flat_case,section,build/flow/selftest/func_slow_section.rpt $(wordlist 2,4,$(FLAT_REPORTS)),no hold line)
+	$(call flat_case,boundary,build/flow/selftest/func_slow_boundary.rpt $(wordlist 2,4,$(FLAT_REPORTS)),u_path1 exchange_out setup slack -0.012)
+	$(call flat_case,hold,$< build/flow/selftest/func_fast_hold.rpt $(wordlist 3,4,$(FLAT_REPORTS)),u_path3 stream hold slack -0.004)
+	$(call flat_case,route,build/flow/selftest/func_slow_route.rpt $(wordlist 2,4,$(FLAT_REPORTS)),u_path2 longest exchange route 3.912)
+	@echo "selftest: the checker rejected the spoilt skew, section, boundary, hold and route"
 
 # TARGETS
 .PHONY: synth place cts route gds views picture flat-timing flat-timing-selftest eco ci-flow check-floorplan check-floorplan-selftest FORCE

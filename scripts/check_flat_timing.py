@@ -6,7 +6,19 @@ import sys
 RUNS = [(mode, corner) for mode in ("func", "shift") for corner in ("slow", "fast")]
 PARTITIONS = ["u_path0", "u_path1", "u_path2", "u_path3"]
 SKEW_LIMIT = 0.150
-SECTIONS = ["WORST SETUP ENDPOINTS", "WORST HOLD ENDPOINTS", "WORST SETUP PATH", "WORST HOLD PATH", "END"]
+# The top's share of a cycle between two partitions: 7.518 - 0.22 - 2 x 1.8 ns.
+EXCHANGE_ROUTE_LIMIT = 3.7
+# 20 xo_iq bits and xo_valid, each to all four placements.
+EXCHANGE_ROUTES = 84
+BUSES = ["west_samples", "exchange_in", "exchange_out", "stream", "timing_error", "phase_update", "config_write",
+         "config_read", "resets", "scan"]
+# In shift mode test_mode holds the partitions' resets high by case analysis.
+UNTIMED = {("shift", "resets")}
+BOUNDARY_SECTIONS = {"setup": "BOUNDARY SETUP", "hold": "BOUNDARY HOLD"}
+# Setup is judged at the slow corner and hold at the fast one.
+JUDGED = {"setup": "slow", "hold": "fast"}
+SECTIONS = ["BOUNDARY SETUP", "BOUNDARY HOLD", "EXCHANGE ROUTES", "WORST SETUP ENDPOINTS", "WORST HOLD ENDPOINTS",
+            "WORST SETUP PATH", "WORST HOLD PATH", "END"]
 
 LINES = {
     "setup": re.compile(r"^setup: worst slack (-?[\d.]+) ns, TNS (-?[\d.]+) ns$", re.M),
@@ -14,8 +26,79 @@ LINES = {
     "parasitics": re.compile(r"^parasitics: (\d+) loaded drivers unannotated, (\d+) idle drivers unannotated$", re.M),
     "top": re.compile(r"^top registers: (\d+), mean clock arrival (-?[\d.]+) ns$", re.M),
 }
+BOUNDARY = re.compile(r"^boundary (setup|hold) (u_path\d) (\w+): (?:slack (-?[\d.]+) ns over (\d+) pins, worst (\S+) to (\S+)"
+                      r"|untimed over (\d+) pins)$")
+EXCHANGE = re.compile(r"^exchange (u_path\d): longest route (-?[\d.]+) ns over (\d+) routes, (\S+) to (\S+) \((\S+) to (\S+)\)$")
 SKEW = re.compile(r"^skew (u_path\d): ([\d.]+) ns over (\d+) register pairs, boundary registers ([-+][\d.]+) ns "
                   r"from the top's mean, worst (.*)$", re.M)
+
+
+# The lines from a section's heading to the next heading. Every one of them must parse.
+def section_lines(text, heading):
+    match = re.search(rf"^{heading}\n((?:(?![A-Z][A-Z ]+$).*\n)*)", text, re.M)
+    if not match:
+        return None
+    return [line for line in match.group(1).split("\n") if line.strip()]
+
+
+def check_boundary(path, text, run, faults):
+    mode, corner = run
+    worst = {}
+    for check, heading in BOUNDARY_SECTIONS.items():
+        lines = section_lines(text, heading)
+        if lines is None:
+            continue
+        seen = {}
+        for line in lines:
+            match = BOUNDARY.match(line)
+            if not match or match.group(1) != check:
+                faults.append(f"{path}: unparsed line in {heading}: {line!r}")
+                continue
+            partition, bus = match.group(2), match.group(3)
+            if bus not in BUSES or partition not in PARTITIONS:
+                faults.append(f"{path}: unknown bus or placement in {heading}: {line!r}")
+                continue
+            if (partition, bus) in seen:
+                faults.append(f"{path}: {partition} {bus} twice in {heading}")
+            seen[(partition, bus)] = match.group(4)
+            if match.group(4) is None:
+                if (mode, bus) not in UNTIMED:
+                    faults.append(f"{path}: {partition} {bus} has no timed {check} path")
+                continue
+            slack = float(match.group(4))
+            if corner == JUDGED[check]:
+                if slack < 0:
+                    faults.append(f"{path}: {partition} {bus} {check} slack {match.group(4)} ns, from {match.group(6)} "
+                                  f"to {match.group(7)}")
+                if partition not in worst.get(check, {}) or slack < worst[check][partition][0]:
+                    worst.setdefault(check, {})[partition] = (slack, bus)
+        missing = [f"{partition} {bus}" for partition in PARTITIONS for bus in BUSES if (partition, bus) not in seen]
+        if missing:
+            faults.append(f"{path}: {heading} lacks {', '.join(missing)}")
+    return worst
+
+
+def check_exchange(path, text, run, faults):
+    routes = {}
+    lines = section_lines(text, "EXCHANGE ROUTES")
+    if lines is None:
+        return routes
+    for line in lines:
+        match = EXCHANGE.match(line)
+        if not match:
+            faults.append(f"{path}: unparsed line in EXCHANGE ROUTES: {line!r}")
+            continue
+        partition, delay, count = match.group(1), float(match.group(2)), int(match.group(3))
+        routes[partition] = delay
+        if count != EXCHANGE_ROUTES:
+            faults.append(f"{path}: {partition} has {count} exchange routes timed, not {EXCHANGE_ROUTES}")
+        if run[1] == "slow" and delay > EXCHANGE_ROUTE_LIMIT:
+            faults.append(f"{path}: {partition} longest exchange route {match.group(2)} ns over {EXCHANGE_ROUTE_LIMIT} ns, "
+                          f"{match.group(4)} to {match.group(5)}")
+    for partition in PARTITIONS:
+        if partition not in routes:
+            faults.append(f"{path}: no exchange route of {partition}")
+    return routes
 
 
 def check(path, faults, rows):
@@ -54,8 +137,14 @@ def check(path, faults, rows):
         faults.append(f"{path}: hold worst slack {found['hold'][0]} ns")
     if "parasitics" in found and int(found["parasitics"][0]) > 0:
         faults.append(f"{path}: {found['parasitics'][0]} loaded drivers have no parasitics")
-    rows.append((run, found, skews))
+    boundary = check_boundary(path, text, run, faults)
+    routes = check_exchange(path, text, run, faults)
+    rows.append((run, found, skews, boundary, routes))
     return run
+
+
+def figure(worst):
+    return f"{'?':>7} {'?':13}" if worst is None else f"{worst[0]:7.3f} {worst[1]:13}"
 
 
 parser = argparse.ArgumentParser()
@@ -70,11 +159,24 @@ for run in RUNS:
         faults.append(f"no report for mode {run[0]} at the {run[1]} corner")
 
 print(f"{'mode':6} {'corner':6} {'setup':>10} {'setup TNS':>10} {'hold':>9} {'hold TNS':>9}  skew u_path0..3 (ns)")
-for (mode, corner), found, skews in rows:
+for (mode, corner), found, skews, _, _ in rows:
     setup = found.get("setup", ("?", "?"))
     hold = found.get("hold", ("?", "?"))
     skew = " ".join(skews[name][1] if name in skews else "?" for name in PARTITIONS)
     print(f"{mode:6} {corner:6} {setup[0]:>10} {setup[1]:>10} {hold[0]:>9} {hold[1]:>9}  {skew}")
+
+print()
+print("Worst boundary slack of each placement, setup at slow and hold at fast; longest exchange route at slow (ns)")
+print(f"{'placement':9} {'mode':6} {'setup':>7} {'bus':13} {'hold':>7} {'bus':13} {'route':>6}")
+judged = {(mode, check): boundary[check] for (mode, corner), _, _, boundary, _ in rows
+          for check in boundary if corner == JUDGED[check]}
+routes = {mode: found for (mode, corner), _, _, _, found in rows if corner == "slow"}
+for partition in PARTITIONS:
+    for mode in ("func", "shift"):
+        setup = judged.get((mode, "setup"), {}).get(partition)
+        hold = judged.get((mode, "hold"), {}).get(partition)
+        route = routes.get(mode, {}).get(partition)
+        print(f"{partition:9} {mode:6} {figure(setup)} {figure(hold)} {'?' if route is None else f'{route:.3f}':>6}")
 for fault in faults:
     print(f"FAIL {fault}")
 if faults:

@@ -1,34 +1,7 @@
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set report $::env(FLAT_REPORT)
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram_cell RM_IHPSG13_2P_256x32_c2_bm_bist
-set partitions {u_path0 u_path1 u_path2 u_path3}
-set cell_corner(slow) slow_1p08V_125C
-set cell_corner(fast) fast_1p32V_m40C
-set sram_corner(slow) slow_1p08V_125C
-set sram_corner(fast) fast_1p32V_m55C
-
-# DESIGN
-# The partition comes in as its routed netlist, not its timing view, so that its paths are timed through.
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $sram_dir/lef/$sram_cell.lef
-read_liberty $platform/lib/sg13g2_stdcell_$cell_corner($corner).lib
-read_liberty $sram_dir/lib/${sram_cell}_$sram_corner($corner).lib
-read_verilog build/jtr_path/views/jtr_path.v
-read_verilog build/jtr_top/final.v
-link_design -hier jtr_top
-
-# CONSTRAINTS AND PARASITICS
-set ::clock_tree_built 1
-read_sdc constraints/jtr_top_$mode.sdc
-set_propagated_clock [all_clocks]
-read_spef build/jtr_top/final_$corner.spef
-foreach partition $partitions {
-    read_spef -path $partition build/jtr_path/views/jtr_path_$corner.spef
-}
+source scripts/flat_design.tcl
 
 # INTERFACE SKEW
 # Each data port of a partition is registered next to its pin. The skew of a port is the largest
@@ -120,6 +93,78 @@ foreach partition $partitions {
     puts $channel [format "skew %s: %.3f ns over %d register pairs, boundary registers %+.3f ns from the top's mean, worst %s" \
         $partition $worst $pairs [expr {$mean - $top_mean}] [join $pair " to "]]
 }
+
+# BOUNDARY
+# The worst path through each bus of each placement, setup and hold alike. The check reads setup
+# from the slow corner's report and hold from the fast corner's.
+source scripts/partition_buses.tcl
+foreach partition $partitions {
+    set buses($partition) [bus_pins $partition]
+}
+foreach {check delay} {setup max hold min} {
+    puts $channel "BOUNDARY [string toupper $check]"
+    foreach partition $partitions {
+        dict for {bus pins} $buses($partition) {
+            set worst [lindex [find_timing_paths -through $pins -path_delay $delay -sort_by_slack] 0]
+            if {$worst eq ""} {
+                puts $channel [format "boundary %s %s %s: untimed over %d pins" $check $partition $bus [llength $pins]]
+                continue
+            }
+            puts $channel [format "boundary %s %s %s: slack %.3f ns over %d pins, worst %s to %s" $check $partition $bus \
+                [get_property $worst slack] [llength $pins] \
+                [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+        }
+    }
+}
+
+# EXCHANGE ROUTES
+# Each exchange bit is followed to every placement, from the driver of the sender's xo pin to the first
+# load behind the receiver's xi pin. The route so holds the short stubs inside both partitions too.
+# Inside a partition a port's net carries the port's name, which finds both ends on the path.
+puts $channel "EXCHANGE ROUTES"
+foreach sender $partitions {
+    set longest {}
+    set routes 0
+    foreach xo [dict get $buses($sender) exchange_out] {
+        foreach receiver $partitions {
+            set xi [dict get $buses($receiver) exchange_in]
+            set xi_names [lmap pin $xi {get_full_name $pin}]
+            set worst [lindex [find_timing_paths -through $xo -through $xi -path_delay max -sort_by_slack] 0]
+            if {$worst eq ""} continue
+            set driver {}
+            set load {}
+            foreach point [get_property $worst points] {
+                set pin [get_property $point pin]
+                set net [get_full_name [get_property $pin net]]
+                set direction [get_property $pin direction]
+                if {![llength $driver]} {
+                    if {$direction eq "output" && $net eq [get_full_name $xo]} {
+                        set driver [list [get_full_name $pin] [get_property $point arrival]]
+                    }
+                } elseif {$direction eq "input" && $net in $xi_names} {
+                    set load [list [get_full_name $pin] [get_property $point arrival] $net]
+                    break
+                }
+            }
+            if {![llength $driver] || ![llength $load]} {
+                error "exchange: the path from [get_full_name $xo] to $receiver shows no driver or no load at the pins"
+            }
+            incr routes
+            set delay [expr {[lindex $load 1] - [lindex $driver 1]}]
+            if {![llength $longest] || $delay > [lindex $longest 0]} {
+                set longest [list $delay [get_full_name $xo] [lindex $load 2] [lindex $driver 0] [lindex $load 0]]
+            }
+        }
+    }
+    if {!$routes} {
+        puts $channel "exchange $sender: untimed"
+        continue
+    }
+    lassign $longest delay xo xi driver load
+    puts $channel [format "exchange %s: longest route %.3f ns over %d routes, %s to %s (%s to %s)" \
+        $sender $delay $routes $xo $xi $driver $load]
+}
+
 puts $channel "WORST SETUP ENDPOINTS"
 with_output_to_variable text { report_checks -path_delay max -group_path_count 10 -format end }
 puts $channel $text

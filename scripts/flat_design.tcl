@@ -1,0 +1,28 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_cell RM_IHPSG13_2P_256x32_c2_bm_bist
+set partitions {u_path0 u_path1 u_path2 u_path3}
+set cell_corner(slow) slow_1p08V_125C
+set cell_corner(fast) fast_1p32V_m40C
+set sram_corner(slow) slow_1p08V_125C
+set sram_corner(fast) fast_1p32V_m55C
+
+# DESIGN
+# The partition comes in as its routed netlist, not its timing view, so that its paths are timed through.
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $sram_dir/lef/$sram_cell.lef
+read_liberty $platform/lib/sg13g2_stdcell_$cell_corner($corner).lib
+read_liberty $sram_dir/lib/${sram_cell}_$sram_corner($corner).lib
+read_verilog build/jtr_path/views/jtr_path.v
+read_verilog build/jtr_top/final.v
+link_design -hier jtr_top
+
+# CONSTRAINTS AND PARASITICS
+set ::clock_tree_built 1
+read_sdc constraints/jtr_top_$mode.sdc
+set_propagated_clock [all_clocks]
+read_spef build/jtr_top/final_$corner.spef
+foreach partition $partitions {
+    read_spef -path $partition build/jtr_path/views/jtr_path_$corner.spef
+}
