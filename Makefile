@@ -166,8 +166,55 @@ flat-timing-selftest: $(FLAT_REPORTS)
 	$(call flat_case,route,build/flow/selftest/func_slow_route.rpt $(wordlist 2,4,$(FLAT_REPORTS)),u_path2 longest exchange route 3.912)
 	@echo "selftest: the checker rejected the spoilt skew, section, boundary, hold and route"
 
+# GENERATED RECORDS
+# The build that a record names in its first line. Name it on the command line where the build is
+# older than the checkout.
+RECORD_BUILD ?= the build of checkout $(shell git rev-parse --short HEAD)
+
+# PARTITION VIEWS AGAINST FLAT TIMING
+# The top with the partition's views and the flat top, each at both corners, in mode func.
+VIEWS_CHECK := build/flow/check_views
+VIEWS_CHECK_SCRIPTS := scripts/check_views.tcl scripts/flat_design.tcl scripts/partition_buses.tcl
+VIEWS_CHECK_INPUTS := build/jtr_top/final.odb build/jtr_top/final.v $(VIEWS)/jtr_path.v $(VIEWS)/jtr_path.lef \
+    $(foreach corner,slow fast,build/jtr_top/final_$(corner).spef $(VIEWS)/jtr_path_$(corner).spef) constraints/jtr_top_func.sdc
+VIEWS_CHECK_LIBS := $(foreach corner,slow fast,$(VIEWS)/jtr_path_$(corner).lib)
+VIEWS_CHECK_SESSIONS := $(foreach timing,views flat,$(foreach corner,slow fast,$(VIEWS_CHECK)/$(timing)_$(corner).txt))
+VIEWS_EXCEPTIONS := flow/jtr_path/view_exceptions.toml
+
+# $(call views_session,TIMING,CORNER,LIBERTY,OUT,LOG)
+views_session = $(call run_logged,VIEWS_TIMING=$(1) VIEWS_CORNER=$(2) VIEWS_LIBERTY=$(3) VIEWS_OUT=$(4) \
+    $(LAYOUT_RUN) scripts/check_views.tcl,$(5))
+
+$(VIEWS_CHECK)/%.txt: $(call hashes,$(VIEWS_CHECK_SCRIPTS) $(VIEWS_CHECK_INPUTS) $(VIEWS_CHECK_LIBS))
+	@mkdir -p $(@D)
+	$(call views_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(VIEWS)/jtr_path_$(word 2,$(subst _, ,$*)).lib,$@,build/flow/logs/check_views_$*.log)
+
+# $(call check_views,VIEWS_SLOW,LIBERTY_SLOW,OUT)
+check_views = python3 scripts/check_views.py --views-slow $(1) --flat-slow $(VIEWS_CHECK)/flat_slow.txt \
+    --views-fast $(VIEWS_CHECK)/views_fast.txt --flat-fast $(VIEWS_CHECK)/flat_fast.txt --exceptions $(VIEWS_EXCEPTIONS) \
+    --liberty $(2) $(VIEWS)/jtr_path_fast.lib --inputs $(VIEWS_CHECK_INPUTS) --build "$(RECORD_BUILD)" --out $(3)
+
+check-views: $(VIEWS_CHECK_SESSIONS) $(VIEWS_EXCEPTIONS)
+	$(call check_views,$(VIEWS_CHECK)/views_slow.txt,$(VIEWS)/jtr_path_slow.lib,$(VIEWS_CHECK)/view_vs_flat.rst)
+
+# The check must reject a slow view whose cfg_rdata[5] leaves the partition 100 ps early, on its bus alone.
+check-views-selftest: $(VIEWS_CHECK_SESSIONS) $(VIEWS_EXCEPTIONS)
+	@mkdir -p $(VIEWS_CHECK)/selftest
+	python3 scripts/shorten_view_arc.py --liberty $(VIEWS)/jtr_path_slow.lib --pin 'cfg_rdata[5]' --by 0.1 \
+	    --out $(VIEWS_CHECK)/selftest/jtr_path_slow.lib
+	$(call views_session,views,slow,$(VIEWS_CHECK)/selftest/jtr_path_slow.lib,$(VIEWS_CHECK)/selftest/views_slow.txt,build/flow/logs/check_views_selftest.log)
+	@if $(call check_views,$(VIEWS_CHECK)/selftest/views_slow.txt,$(VIEWS_CHECK)/selftest/jtr_path_slow.lib,$(VIEWS_CHECK)/selftest/view_vs_flat.rst) \
+	        > $(VIEWS_CHECK)/selftest/check.log 2>&1; then \
+	    cat $(VIEWS_CHECK)/selftest/check.log; echo "selftest: check-views passed a view with cfg_rdata[5] 100 ps early"; exit 1; \
+	fi
+	@grep "^FAIL" $(VIEWS_CHECK)/selftest/check.log
+	@test "$$(grep -c '^FAIL' $(VIEWS_CHECK)/selftest/check.log)" = 1 \
+	    && grep -q "^FAIL config_read setup at the slow corner: .* at u_path[0-3]/cfg_rdata\[5\]" $(VIEWS_CHECK)/selftest/check.log \
+	    || { cat $(VIEWS_CHECK)/selftest/check.log; echo "selftest: check-views failed the early cfg_rdata[5] for another reason"; exit 1; }
+	@echo "selftest: check-views rejected the view with cfg_rdata[5] 100 ps early, on config_read alone"
+
 # TARGETS
-.PHONY: synth place cts route gds views picture flat-timing flat-timing-selftest eco ci-flow check-floorplan check-floorplan-selftest FORCE
+.PHONY: synth place cts route gds views picture flat-timing flat-timing-selftest check-views check-views-selftest eco ci-flow check-floorplan check-floorplan-selftest FORCE
 synth: build/jtr_path/synth/jtr_path.v build/jtr_top/synth/jtr_top.v
 place: build/jtr_path/6_dpl.odb build/jtr_top/6_dpl.odb
 cts: build/jtr_path/7_cts.odb build/jtr_top/7_cts.odb
