@@ -171,6 +171,33 @@ flat-timing-selftest: $(FLAT_REPORTS)
 # older than the checkout.
 RECORD_BUILD ?= the build of checkout $(shell git rev-parse --short HEAD)
 
+# PATH RECORD
+# Each level alone and the flat block, in both modes, setup at slow and hold at fast, and the flat block
+# again at a clock 10% faster. A session file is named LEVEL-MODE-CORNER.
+PATH_RECORD := build/flow/path_record
+FASTER_PERIOD := 6.835
+RECORD_SCRIPTS := scripts/path_record.tcl scripts/flat_design.tcl flow/lib/common.tcl flow/jtr_path/setup.tcl \
+    flow/jtr_top/setup.tcl tools/layout_hooks.tcl
+RECORD_INPUTS := build/jtr_path/final.odb build/jtr_top/final.odb $(VIEWS)/jtr_path.lef \
+    $(foreach corner,slow fast,build/jtr_path/final_$(corner).spef $(VIEWS)/jtr_path_$(corner).lib) \
+    $(foreach mode,func shift,constraints/jtr_path_$(mode).sdc) $(FLAT_INPUTS)
+RECORD_SESSIONS := $(foreach level,jtr_path jtr_top flat,$(foreach mode,func shift,$(foreach corner,slow fast,$(PATH_RECORD)/$(level)-$(mode)-$(corner).txt)))
+RECORD_FASTER := $(foreach corner,slow fast,$(PATH_RECORD)/faster-$(corner).txt)
+
+$(PATH_RECORD)/faster-%.txt: $(call hashes,$(RECORD_SCRIPTS) $(RECORD_INPUTS))
+	@mkdir -p $(@D)
+	$(call run_logged,RECORD_LEVEL=flat RECORD_MODE=func RECORD_CORNER=$* RECORD_PERIOD=$(FASTER_PERIOD) RECORD_OUT=$@ \
+	    $(LAYOUT_RUN) scripts/path_record.tcl,build/flow/logs/path_record_faster_$*.log)
+
+$(PATH_RECORD)/%.txt: $(call hashes,$(RECORD_SCRIPTS) $(RECORD_INPUTS))
+	@mkdir -p $(@D)
+	$(call run_logged,RECORD_LEVEL=$(word 1,$(subst -, ,$*)) RECORD_MODE=$(word 2,$(subst -, ,$*)) \
+	    RECORD_CORNER=$(word 3,$(subst -, ,$*)) RECORD_OUT=$@ $(LAYOUT_RUN) scripts/path_record.tcl,build/flow/logs/path_record_$*.log)
+
+path-record: $(RECORD_SESSIONS) $(RECORD_FASTER)
+	python3 scripts/path_record.py --sessions $(RECORD_SESSIONS) --faster $(RECORD_FASTER) --inputs $(RECORD_INPUTS) \
+	    --build "$(RECORD_BUILD)" --out $(PATH_RECORD)/closed_paths.rst
+
 # PARTITION VIEWS AGAINST FLAT TIMING
 # The top with the partition's views and the flat top, each at both corners, in mode func.
 VIEWS_CHECK := build/flow/check_views
@@ -214,7 +241,7 @@ check-views-selftest: $(VIEWS_CHECK_SESSIONS) $(VIEWS_EXCEPTIONS)
 	@echo "selftest: check-views rejected the view with cfg_rdata[5] 100 ps early, on config_read alone"
 
 # TARGETS
-.PHONY: synth place cts route gds views picture flat-timing flat-timing-selftest check-views check-views-selftest eco ci-flow check-floorplan check-floorplan-selftest FORCE
+.PHONY: synth place cts route gds views picture flat-timing flat-timing-selftest path-record check-views check-views-selftest eco ci-flow check-floorplan check-floorplan-selftest FORCE
 synth: build/jtr_path/synth/jtr_path.v build/jtr_top/synth/jtr_top.v
 place: build/jtr_path/6_dpl.odb build/jtr_top/6_dpl.odb
 cts: build/jtr_path/7_cts.odb build/jtr_top/7_cts.odb
