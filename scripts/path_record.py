@@ -250,7 +250,8 @@ lines = [
     "top with the partition's timing views in its four placements, as sign-off times it, and the whole block flat",
     "with both levels' routed netlists and SPEF, as flat timing does. Each table gives the five worst endpoints of",
     "mode ``func`` and the worst of mode ``shift``, one path each. Slacks are in ns and the split of each path",
-    "in ps.",
+    "in ps. The parasitics are the flow's own extraction of each level at each corner, not sign-off's, so the",
+    "figures can differ from sign-off's by some tens of ps.",
     "",
 ]
 
