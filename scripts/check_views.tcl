@@ -4,7 +4,8 @@ set out $::env(VIEWS_OUT)
 set mode func
 
 # DESIGN
-# Flat, as flat timing reads it, or the top with the partition's timing view, as sign-off reads it.
+# Flat, as flat timing reads it, or the top with the partition's timing views, parasitics first as sign-off
+# reads them.
 if {$timing eq "flat"} {
     source scripts/flat_design.tcl
 } elseif {$timing eq "views"} {
@@ -25,12 +26,10 @@ if {$timing eq "flat"} {
     read_liberty $sram_dir/lib/${sram_cell}_$sram_corner($corner).lib
     read_liberty $liberty
     read_db build/jtr_top/final.odb
-
-    # Constraints before parasitics, in the same order as the flat session.
+    read_spef build/jtr_top/final_$corner.spef
     set ::clock_tree_built 1
     read_sdc constraints/jtr_top_$mode.sdc
     set_propagated_clock [all_clocks]
-    read_spef build/jtr_top/final_$corner.spef
 } else {
     error "views: VIEWS_TIMING is $timing, not flat or views"
 }
