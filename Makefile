@@ -136,7 +136,9 @@ FLAT_INPUTS := build/jtr_top/final.v $(VIEWS)/jtr_path.v \
     $(foreach mode,func shift,constraints/jtr_top_$(mode).sdc)
 FLAT_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,build/flow/flat_timing/$(mode)_$(corner).rpt))
 
-build/flow/flat_timing/%.rpt: $(call hashes,scripts/flat_timing.tcl $(FLAT_INPUTS))
+FLAT_SCRIPTS := scripts/flat_timing.tcl scripts/flat_design.tcl scripts/partition_buses.tcl
+
+build/flow/flat_timing/%.rpt: $(call hashes,$(FLAT_SCRIPTS) $(FLAT_INPUTS))
 	@mkdir -p $(@D)
 	$(call run_logged,FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_REPORT=$@ \
 	    $(LAYOUT_RUN) scripts/flat_timing.tcl,build/flow/logs/flat_timing_$*.log)
@@ -144,19 +146,103 @@ build/flow/flat_timing/%.rpt: $(call hashes,scripts/flat_timing.tcl $(FLAT_INPUT
 flat-timing: $(FLAT_REPORTS)
 	python3 scripts/check_flat_timing.py $(FLAT_REPORTS)
 
-# The checker must reject a report with a missed skew limit and one without its hold line.
+# $(call flat_case,NAME,REPORTS,FAILURE): the checker must reject the spoilt reports, and for the spoilt part.
+define flat_case
+	@if python3 scripts/check_flat_timing.py $(2) > build/flow/selftest/flat_$(1).log 2>&1; then \
+	    cat build/flow/selftest/flat_$(1).log; echo "selftest: the checker passed a report with a spoilt $(1)"; exit 1; \
+	fi
+	@grep "^FAIL .*$(3)" build/flow/selftest/flat_$(1).log \
+	    || { cat build/flow/selftest/flat_$(1).log; echo "selftest: the checker failed the spoilt $(1) for another reason"; exit 1; }
+endef
+
+# A missed skew limit, a missing hold line, a negative boundary slack at either corner and a long exchange route.
 flat-timing-selftest: $(FLAT_REPORTS)
 	@mkdir -p build/flow/selftest
 	sed 's/^skew u_path2: [0-9.]* ns/skew u_path2: 0.151 ns/' $< > build/flow/selftest/func_slow_skew.rpt
 	sed '/^hold:/d' $< > build/flow/selftest/func_slow_section.rpt
-	@for case in skew section; do \
-	    if python3 scripts/check_flat_timing.py build/flow/selftest/func_slow_$$case.rpt $(wordlist 2,4,$(FLAT_REPORTS)) \
-	            > build/flow/selftest/flat_$$case.log 2>&1; then \
-	        cat build/flow/selftest/flat_$$case.log; echo "selftest: the checker passed a report with a spoilt $$case"; exit 1; \
-	    fi; \
-	    grep "^FAIL" build/flow/selftest/flat_$$case.log; \
-	done
-	@echo "selftest: the checker rejected both spoilt reports"
+	sed 's/^\(boundary setup u_path1 exchange_out: slack \)[0-9.]*/\1-0.012/' $< > build/flow/selftest/func_slow_boundary.rpt
+	sed 's/^\(boundary hold u_path3 stream: slack \)[0-9.]*/\1-0.004/' $(word 2,$(FLAT_REPORTS)) > build/flow/selftest/func_fast_hold.rpt
+	sed 's/^\(exchange u_path2: longest route \)[0-9.]*/\13.912/' $< > build/flow/selftest/func_slow_route.rpt
+	$(call flat_case,skew,build/flow/selftest/func_slow_skew.rpt $(wordlist 2,4,$(FLAT_REPORTS)),u_path2 interface skew 0.151)
+	$(call flat_case,section,build/flow/selftest/func_slow_section.rpt $(wordlist 2,4,$(FLAT_REPORTS)),no hold line)
+	$(call flat_case,boundary,build/flow/selftest/func_slow_boundary.rpt $(wordlist 2,4,$(FLAT_REPORTS)),u_path1 exchange_out setup slack -0.012)
+	$(call flat_case,hold,$< build/flow/selftest/func_fast_hold.rpt $(wordlist 3,4,$(FLAT_REPORTS)),u_path3 stream hold slack -0.004)
+	$(call flat_case,route,build/flow/selftest/func_slow_route.rpt $(wordlist 2,4,$(FLAT_REPORTS)),u_path2 longest exchange route 3.912)
+	@echo "selftest: the checker rejected the spoilt skew, section, boundary, hold and route"
+
+# GENERATED RECORDS
+# The build that a record names in its first line. Name it on the command line where the build is
+# older than the checkout.
+RECORD_BUILD ?= the build of checkout $(shell git rev-parse --short HEAD)
+
+# PATH RECORD
+# Each level alone and the flat block, in both modes, setup at slow and hold at fast, and the flat block
+# again at a clock 10% faster. A session file is named LEVEL-MODE-CORNER.
+PATH_RECORD := build/flow/path_record
+FASTER_PERIOD := 6.835
+RECORD_SCRIPTS := scripts/path_record.tcl scripts/flat_design.tcl flow/lib/common.tcl flow/jtr_path/setup.tcl \
+    flow/jtr_top/setup.tcl tools/layout_hooks.tcl
+RECORD_INPUTS := build/jtr_path/final.odb build/jtr_top/final.odb $(VIEWS)/jtr_path.lef \
+    $(foreach corner,slow fast,build/jtr_path/final_$(corner).spef $(VIEWS)/jtr_path_$(corner).lib) \
+    $(foreach mode,func shift,constraints/jtr_path_$(mode).sdc) $(FLAT_INPUTS)
+RECORD_SESSIONS := $(foreach level,jtr_path jtr_top flat,$(foreach mode,func shift,$(foreach corner,slow fast,$(PATH_RECORD)/$(level)-$(mode)-$(corner).txt)))
+RECORD_FASTER := $(foreach corner,slow fast,$(PATH_RECORD)/faster-$(corner).txt)
+
+$(PATH_RECORD)/faster-%.txt: $(call hashes,$(RECORD_SCRIPTS) $(RECORD_INPUTS))
+	@mkdir -p $(@D)
+	$(call run_logged,RECORD_LEVEL=flat RECORD_MODE=func RECORD_CORNER=$* RECORD_PERIOD=$(FASTER_PERIOD) RECORD_OUT=$@ \
+	    $(LAYOUT_RUN) scripts/path_record.tcl,build/flow/logs/path_record_faster_$*.log)
+
+$(PATH_RECORD)/%.txt: $(call hashes,$(RECORD_SCRIPTS) $(RECORD_INPUTS))
+	@mkdir -p $(@D)
+	$(call run_logged,RECORD_LEVEL=$(word 1,$(subst -, ,$*)) RECORD_MODE=$(word 2,$(subst -, ,$*)) \
+	    RECORD_CORNER=$(word 3,$(subst -, ,$*)) RECORD_OUT=$@ $(LAYOUT_RUN) scripts/path_record.tcl,build/flow/logs/path_record_$*.log)
+
+path-record: $(RECORD_SESSIONS) $(RECORD_FASTER)
+	python3 scripts/path_record.py --sessions $(RECORD_SESSIONS) --faster $(RECORD_FASTER) --inputs $(RECORD_INPUTS) \
+	    --build "$(RECORD_BUILD)" --out $(PATH_RECORD)/closed_paths.rst
+
+# PARTITION VIEWS AGAINST FLAT TIMING
+# The top with the partition's views and the flat top, each at both corners, in mode func.
+VIEWS_CHECK := build/flow/check_views
+VIEWS_CHECK_SCRIPTS := scripts/check_views.tcl scripts/flat_design.tcl scripts/partition_buses.tcl
+VIEWS_CHECK_INPUTS := build/jtr_top/final.odb build/jtr_top/final.v $(VIEWS)/jtr_path.v $(VIEWS)/jtr_path.lef \
+    $(foreach corner,slow fast,build/jtr_top/final_$(corner).spef $(VIEWS)/jtr_path_$(corner).spef) constraints/jtr_top_func.sdc
+VIEWS_CHECK_LIBS := $(foreach corner,slow fast,$(VIEWS)/jtr_path_$(corner).lib)
+VIEWS_CHECK_SESSIONS := $(foreach timing,views flat,$(foreach corner,slow fast,$(VIEWS_CHECK)/$(timing)_$(corner).txt))
+VIEWS_EXCEPTIONS := flow/jtr_path/view_exceptions.toml
+
+# $(call views_session,TIMING,CORNER,LIBERTY,OUT,LOG)
+views_session = $(call run_logged,VIEWS_TIMING=$(1) VIEWS_CORNER=$(2) VIEWS_LIBERTY=$(3) VIEWS_OUT=$(4) \
+    $(LAYOUT_RUN) scripts/check_views.tcl,$(5))
+
+$(VIEWS_CHECK)/%.txt: $(call hashes,$(VIEWS_CHECK_SCRIPTS) $(VIEWS_CHECK_INPUTS) $(VIEWS_CHECK_LIBS))
+	@mkdir -p $(@D)
+	$(call views_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(VIEWS)/jtr_path_$(word 2,$(subst _, ,$*)).lib,$@,build/flow/logs/check_views_$*.log)
+
+# $(call check_views,VIEWS_SLOW,LIBERTY_SLOW,OUT)
+check_views = python3 scripts/check_views.py --views-slow $(1) --flat-slow $(VIEWS_CHECK)/flat_slow.txt \
+    --views-fast $(VIEWS_CHECK)/views_fast.txt --flat-fast $(VIEWS_CHECK)/flat_fast.txt --exceptions $(VIEWS_EXCEPTIONS) \
+    --liberty $(2) $(VIEWS)/jtr_path_fast.lib --inputs $(VIEWS_CHECK_INPUTS) --build "$(RECORD_BUILD)" --out $(3)
+
+check-views: $(VIEWS_CHECK_SESSIONS) $(VIEWS_EXCEPTIONS)
+	$(call check_views,$(VIEWS_CHECK)/views_slow.txt,$(VIEWS)/jtr_path_slow.lib,$(VIEWS_CHECK)/view_vs_flat.rst)
+
+# The check must reject a slow view whose cfg_rdata[5] leaves the partition 100 ps early, on its bus alone.
+check-views-selftest: $(VIEWS_CHECK_SESSIONS) $(VIEWS_EXCEPTIONS)
+	@mkdir -p $(VIEWS_CHECK)/selftest
+	python3 scripts/shorten_view_arc.py --liberty $(VIEWS)/jtr_path_slow.lib --pin 'cfg_rdata[5]' --by 0.1 \
+	    --out $(VIEWS_CHECK)/selftest/jtr_path_slow.lib
+	$(call views_session,views,slow,$(VIEWS_CHECK)/selftest/jtr_path_slow.lib,$(VIEWS_CHECK)/selftest/views_slow.txt,build/flow/logs/check_views_selftest.log)
+	@if $(call check_views,$(VIEWS_CHECK)/selftest/views_slow.txt,$(VIEWS_CHECK)/selftest/jtr_path_slow.lib,$(VIEWS_CHECK)/selftest/view_vs_flat.rst) \
+	        > $(VIEWS_CHECK)/selftest/check.log 2>&1; then \
+	    cat $(VIEWS_CHECK)/selftest/check.log; echo "selftest: check-views passed a view with cfg_rdata[5] 100 ps early"; exit 1; \
+	fi
+	@grep "^FAIL" $(VIEWS_CHECK)/selftest/check.log
+	@test "$$(grep -c '^FAIL' $(VIEWS_CHECK)/selftest/check.log)" = 1 \
+	    && grep -q "^FAIL config_read setup at the slow corner: .* at u_path[0-3]/cfg_rdata\[5\]" $(VIEWS_CHECK)/selftest/check.log \
+	    || { cat $(VIEWS_CHECK)/selftest/check.log; echo "selftest: check-views failed the early cfg_rdata[5] for another reason"; exit 1; }
+	@echo "selftest: check-views rejected the view with cfg_rdata[5] 100 ps early, on config_read alone"
 
 # PARTITION ABSTRACT
 # The abstract is read alone with the technology and compared with the routed partition.
@@ -237,8 +323,8 @@ bus-routes-selftest: $(BUS_ROUTES).txt
 	@echo "selftest: bus-routes rejected the segment moved over u_path2"
 
 # TARGETS
-.PHONY: synth place cts route gds views picture flat-timing flat-timing-selftest eco ci-flow check-floorplan check-floorplan-selftest \
-    check-lef check-lef-selftest bus-routes bus-routes-selftest FORCE
+.PHONY: synth place cts route gds views picture flat-timing flat-timing-selftest path-record check-views check-views-selftest \
+    eco ci-flow check-floorplan check-floorplan-selftest check-lef check-lef-selftest bus-routes bus-routes-selftest FORCE
 synth: build/jtr_path/synth/jtr_path.v build/jtr_top/synth/jtr_top.v
 place: build/jtr_path/6_dpl.odb build/jtr_top/6_dpl.odb
 cts: build/jtr_path/7_cts.odb build/jtr_top/7_cts.odb
