@@ -144,6 +144,10 @@ signoff:
 	$(call signoff_item,xcheck,$(SUBMAKE) xcheck)
 	$(call signoff_item,check-floorplan,$(SUBMAKE) check-floorplan)
 	$(call signoff_item,check-targets,$(SUBMAKE) check-targets)
+	$(call signoff_item,check-views,$(SUBMAKE) check-views)
+	$(call signoff_item,check-lef,$(SUBMAKE) check-lef)
+	$(call signoff_item,bus-routes,$(SUBMAKE) bus-routes)
+	$(call signoff_item,path-record,$(SUBMAKE) path-record)
 	@echo; echo "SIGN-OFF SUMMARY"; cat $(SIGNOFF_SUMMARY); \
 	for level in jtr_path jtr_top; do echo "$$level: $$(cat $(SIGNOFF_LOGS)/$$level.verdict)"; done; \
 	failed=$$(grep -cv " PASS " $(SIGNOFF_SUMMARY)); \

@@ -18,11 +18,13 @@ read_verilog build/jtr_path/views/jtr_path.v
 read_verilog build/jtr_top/final.v
 link_design -hier jtr_top
 
-# CONSTRAINTS AND PARASITICS
-set ::clock_tree_built 1
-read_sdc constraints/jtr_top_$mode.sdc
-set_propagated_clock [all_clocks]
+# PARASITICS AND CONSTRAINTS
+# The parasitics come first, so that the port budgets' reference register is picked on extracted
+# clock arrivals, as sign-off picks it.
 read_spef build/jtr_top/final_$corner.spef
 foreach partition $partitions {
     read_spef -path $partition build/jtr_path/views/jtr_path_$corner.spef
 }
+set ::clock_tree_built 1
+read_sdc constraints/jtr_top_$mode.sdc
+set_propagated_clock [all_clocks]
