@@ -1,162 +1,195 @@
 Bus plan
 ========
 
-Every bus between the partitions and the top is listed below with its route,
-layers, stations and cycles. The partitions stand in a column on the west, and
-the top's spine runs north to south along their east edges. Partition pins other
-than the west samples sit on the east edge on Metal3 and Metal5, and the spine
-runs on Metal4, so every bus leaves its partition eastwards, turns into the
-spine, and enters its destination from the spine. The plan puts no top signal
-over a partition, so that there are no feedthroughs, but the routed top has
-some on TopMetal1 (see Routed). The table below is the plan from the floorplan,
-and the routed figures follow it.
+The four partitions stand in a column on the west, and the top's spine runs
+north to south along their east edges, 179.04 um wide between the partitions
+and the delay-line SRAMs. Every partition pin but the west samples sits on the
+east edge, on Metal3 and Metal5, so every bus leaves its partition eastwards,
+runs in the spine and enters its destination from there. Every partition data
+port is registered next to its pin, and flat timing has no multicycle path, so
+each bus below takes exactly one ``clk`` cycle.
+
+No top signal crosses a partition, and there are no feedthroughs. The
+partition's abstract obstructs Metal1 to Metal5 and leaves TopMetal1 open
+between its supply straps, and the top places a routing blockage on TopMetal1
+over each partition, clear of those straps. ``make bus-routes`` reads the
+routed top DEF and fails on any top signal wire inside a partition's outline
+that ``flow/jtr_top/crossings.allow`` does not list. That file is empty, and
+the check finds none. The picture ``runs/jtr_top_topmetal1.png`` shows the
+top's TopMetal1 alone. Only supply wiring runs over the partitions (TopMetal2
+straps and their vias down to the partitions' TopMetal1 straps).
+
+Routed buses
+------------
+
+Figures come from the routed top of the closing run (``runs/closure.rst``):
+wire and repeaters from ``make bus-routes`` (``runs/bus_routes.rst`` holds the
+full table), slack from ``make flat-timing``, the worst over the four
+placements, setup at the slow corner and hold at the fast corner, mode
+``func``. Layers are those that carry most of each bus.
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 18 8 16 8 8 8 8
 
    * - Bus
      - From, to
-     - Bits
-     - Layers
-     - Stations
-     - Cycles
+     - Bits, fanout
+     - Main layers
+     - Repeaters
+     - Longest route (um)
+     - Setup (ns)
+     - Hold (ns)
    * - ``ant*_iq``
      - west pins to ``u_path k``
-     - 24 each
-     - Metal3 and Metal5, about 30 um
-     - none
-     - captured by the partition input register
+     - 96, 1
+     - Metal2, Metal3
+     - 115
+     - 125
+     - 2.200
+     - 0.123
    * - ``ant*_valid``
-     - each west valid pin to all four paths
-     - 4, fanout 4
-     - Metal2 and Metal4 in the 30 um west margin
-     - none
-     - captured by the partition input register
+     - each west pin to all four paths
+     - 4, 4
+     - Metal4
+     - 8
+     - 1,285
+     - (with ``ant*_iq``)
+     - (with ``ant*_iq``)
    * - ``xo`` to ``xi``
      - every path to all four paths
-     - 4 x 21, fanout 4
-     - Metal4 spine, Metal3 stubs
-     - none, repeaters only
-     - 1
+     - 84, 4
+     - Metal4, Metal2
+     - 100
+     - 1,772
+     - 2.538
+     - 0.539
    * - ``str``
-     - ``u_path k`` to delay line k
-     - 29
-     - Metal3 and Metal5
-     - none
-     - 1 (into the SRAM write)
-   * - ``ted_err``
+     - ``u_path k`` to delay line k and the framer
+     - 116, 1 to 6
+     - Metal3, Metal5
+     - 334
+     - 1,053
+     - 3.127
+     - 0.202
+   * - ``ted``
      - every path to the decoupling matrix
-     - 4 x 13
-     - Metal4 spine
-     - none
-     - 1
-   * - ``phase_step``, ``phase_skip``, ``phase_valid``
+     - 52, 1 to 14
+     - Metal3, Metal4
+     - 7
+     - 458
+     - 4.065
+     - 0.282
+   * - ``phase_*``
      - phase tracker to every path
-     - 4 x 18
-     - Metal4 spine
-     - none
-     - 1
+     - 66, 1 to 4
+     - Metal3, Metal4
+     - 2
+     - 1,259
+     - 4.327
+     - 0.308
    * - ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
      - register file to every path
-     - 4 + 30, address and data fanout 4
-     - Metal4 spine
-     - none
-     - 1
+     - 34, 1 to 4
+     - Metal4, Metal2
+     - 48
+     - 1,901
+     - 3.210
+     - 0.300
    * - ``cfg_rdata``
      - every path to the register file
-     - 4 x 24
-     - Metal4 spine
-     - none
+     - 96, 1
+     - Metal4
      - 1
+     - 1,063
+     - 2.382
+     - 0.360
    * - ``rst_n``, ``cfg_rst_n``
      - reset registers to every path
-     - 2, fanout 4
-     - Metal4 spine
-     - none
-     - 1
-   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - 2, 4
+     - Metal4, Metal3
+     - 33
+     - 1,664
+     - 1.460 (recovery)
+     - 0.541 (removal)
+   * - ``scan_in``, ``scan_out``
      - south pins and top segments to the paths
-     - 8 chains, 1 enable
-     - Metal4 spine
-     - none
+     - 16, 1
+     - Metal4
+     - 16
+     - 1,485
+     - 1.628
+     - 0.308
+   * - ``scan_en``
+     - south pin to every path
+     - 1, 4
+     - Metal4
+     - 11
+     - 1,806
      - shift only
+     - shift only
+   * - ``clk``
+     - north pin to every path's clock pin
+     - 1, 4
+     - TopMetal1, Metal4, Metal5
+     - 11
+     - 2,212
+     - skew 87 to 104 ps
+     - (limit 150 ps)
 
-Routed
-------
+The slack of a bus counts the whole register-to-register path, so it includes
+the logic behind the pin registers where a bus feeds a clock gate enable
+(``xi_valid``, ``phase_valid``, ``cfg_we``). Scan slack is that of mode
+``func``, where the scan inputs are still timed. In mode ``shift`` at 40 ns the
+flat setup slack is 27.0 ns and the hold slack the same 0.061 ns as in
+``func`` (both inside a partition).
 
-``make bus-routes`` traces every bus of the routed top from its driving pin
-through the repeaters that the layout inserted, and writes the table in
-``runs/bus_routes.rst``. The figures here are from the build of commit 0c7e803.
-The top holds 1,378,907 um of signal wire, most of it on Metal3 (457,925 um),
-Metal4 (342,312 um) and Metal2 (323,859 um), with 166,325 um on Metal5,
-47,681 um on Metal1, 40,806 um on TopMetal1 and none on TopMetal2. Flat timing
-at the slow corner has +0.277 ns of setup slack (``runs/final_signoff.rst``).
+Exchange between the outermost partitions
+-----------------------------------------
 
-The spine carries most of the exchange and configuration wiring on Metal4, as
-planned, but the router also took Metal5 and TopMetal1 for the long runs. The
-longest route from ``u_path0`` to ``u_path3`` is 1,575 um with one repeater,
-938 um of it on Metal4, close to the estimate below. The reverse direction is
-longer (1,972 um), since it climbs to TopMetal1 for 841 um.
+The exchange between ``u_path0`` and ``u_path3`` spans the whole column and is
+the block's longest data route.
 
 .. list-table::
    :header-rows: 1
 
-   * - Bus
-     - Bits, fanout
+   * - Direction
+     - Longest route
      - Repeaters
-     - Longest route (um)
-     - On Metal4 (um)
-   * - exchange, ``u_path0`` to ``u_path3``
-     - 21, 1
-     - 22
-     - 1,575
-     - 938
-   * - exchange, ``u_path3`` to ``u_path0``
-     - 21, 1
-     - 22
-     - 1,972 (841 on TopMetal1)
-     - 319
-   * - exchange, all paths
-     - 84, 4
-     - 98
-     - 1,972
-     - 319
-   * - configuration write
-     - 34, 1 to 4
-     - 47
-     - 2,234
-     - 976
-   * - resets
-     - 2, 4
-     - 22
-     - 2,418
-     - 894
-   * - clock
-     - 1, 4
-     - 11
-     - 1,880 (1,179 on TopMetal1)
-     - 256
+     - Route delay, slow
+     - Worst exchange setup slack into the receiver
+   * - ``u_path0`` to ``u_path3``
+     - 1,485 um
+     - 1
+     - 1.680 ns (``xo_iq[17]``)
+     - 2.538 ns
+   * - ``u_path3`` to ``u_path0``
+     - 1,772 um
+     - 2
+     - 1.477 ns (``xo_iq[15]``)
+     - 2.948 ns
 
-Top nets cross the partitions on TopMetal1, which the partition's abstract
-leaves open between its supply straps (``make check-lef``). Twenty-one nets run
-over the full height of a partition, in twenty-two crossings. Twenty cross the
-east end of ``u_path1``, between x = 1,467 and 1,746 um, among them the clock
-net ``clknet_2_0__f_clk``, and one of these (``net1703``) goes on over
-``u_path0``. The last one (``u_phase_tracker.phase_step[19]``) crosses
-``u_path2``. They short nothing,
-because the partition has nothing but its straps on TopMetal1. Note that each
-level's parasitics are extracted apart, so any coupling between these wires and
-the partition's wiring below them is in neither level's SPEF. None of them is
-listed in ``flow/jtr_top/crossings.allow``, so ``make bus-routes`` fails, and
-``make handoff`` with it. Either the floorplan keeps them off the partitions
-(a wider spine, or a TopMetal1 obstruction over the partitions' east end), or
-each one is listed in that file with its reason.
+The route delay runs from the sending partition's output buffer to the
+receiving partition's input buffer (``EXCHANGE ROUTES`` in the flat timing
+report). Against the 7.518 ns period it takes 22%, and it lies well inside the
+3.7 ns that the partition budget leaves to the top between two partitions
+(*Plan*, Boundary budgets). The longest exchange route of any placement is
+1.680 ns, so the one partition budget holds in all four places.
 
-Estimates
----------
+Folded pairs
+------------
 
-The longest exchange route, ``u_path0`` to ``u_path3`` with the mirrored pin
-positions, is about 1.6 mm of buffered Metal4, roughly 0.9 ns at the slow corner,
-inside the 3.7 ns that the partition budget leaves between two partitions. The
-buses towards the top registers end at the spine's middle, where the decoupling
-matrix and loops stand, and are shorter.
+The reference design folds its processor array so that symmetric pairs share
+bus wiring (*IBM Extends DSP Performance with Mfast*, section Fold, Bend, and
+Mutate). We use the same idea for the exchange. In the partition the ``xo``
+pins lie 53.66 to 97.34 um from its south edge. ``u_path1`` and ``u_path3`` are
+mirrored, so each pair's ``xo`` pins face each other across the pair's shared
+channel, within about 100 um of it. Each ``xo`` bit is one net of fanout 4,
+the sender's own ``xi`` included: the partner in the pair is reached by a
+short stub across the channel, and the other pair by one trunk on Metal4 down
+the spine between the two channels. The 84 exchange bits take 127.5 mm of
+wire in all, 1.52 mm a bit for its four receivers, which is less than the
+longest single route (1.77 mm) because the trunk is shared. What the pairs do not share is the ``xi`` side. The 80
+``xi_iq`` pins spread over 258 um of the partition's edge, because the
+equalizer's registers behind them fill the partition's east end, so each
+trunk branches into every partition along its edge.

@@ -27,7 +27,7 @@ First review
      - Reads go to the write count less 1 less the offset (0 to 254), and
        ``jtr_sram_2p`` asserts that its ports never meet.
      - ``offsets`` run (0, 1, 254 and 17), the wrapper's assertion in every
-       RTL and netlist run
+       RTL and netlist run, sign-off fault ``history_collision``
    * - R2
      - The latency budget counted the newest window base and the first half of
        each shared unit. The oldest base gave up to 26 cycles against 25.
@@ -58,13 +58,17 @@ First review
      - serious
      - ``aclk_en`` is registered as the AXI phase. Requests cross by a toggle
        handshake and act once, and read data is held until taken.
-     - ``axi`` run, 0 to 3 idle cycles, paths 0 and 3
+     - ``axi`` run, 0 to 3 idle cycles, paths 0 and 3. Sign-off fault
+       ``axi_phase_parity`` (enable of the other parity) is caught only by
+       the ``core_reset`` run's response time, since the specification fixes
+       no AXI response time
    * - R6
      - A one-cycle gap on one antenna put that path half a symbol late for good.
      - serious
      - Each antenna's samples are numbered and written on their own valid, and
        a sample is used once every antenna has delivered it (lead counters).
-     - ``gaps`` run, gaps on all four and on one antenna
+     - ``gaps`` run, gaps on all four and on one antenna, sign-off fault
+       ``lagging_antenna_slip``
    * - R7
      - The top's macro grid used Metal5, which the top may not use for power.
      - serious
@@ -138,7 +142,8 @@ for the plan.
      - Each update is added once when it arrives, and a slot uses all that
        arrived by a fixed edge (F + 20). The rule is in the specification and
        the model.
-     - ``gaps`` run, bit-exact against the model
+     - ``gaps`` run, bit-exact against the model, sign-off fault
+       ``phase_step_per_slot``
    * - S4
      - After an offset write the old phase was kept, so a loop near its stop
        could settle half a symbol off and saturate.
@@ -154,3 +159,57 @@ for the plan.
        symbols on all four streams, without a restart. The count starts at the
        first valid east word after a restart.
      - ``frame`` run
+
+Closure
+-------
+
+These cases were found by reading the signed-off layout and its views against
+the bus plan and the hand-off. None needed an RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - 22 top nets, one a clock branch, crossed ``u_path1`` and two other
+       partitions on TopMetal1 between the partition's supply straps, which
+       the bus plan did not allow.
+     - serious
+     - TopMetal1 routing blockage over each partition, and the delay-line
+       SRAMs moved to 20.16 um from the east edge, which widens the spine
+       from 139 to 179 um.
+     - ``make bus-routes`` (fails on any top wire in a partition), picture of
+       the top's TopMetal1
+   * - C2
+     - ``aclk`` was a 50% clock in the SDC, while the gate passes only
+       ``clk``'s high phase (3.759 ns of 15.036 ns).
+     - minor
+     - Generated clock with edges 1, 2 and 5 of ``clk``. Every ``aclk``
+       register takes the rising edge.
+     - sign-off ``slack`` and ``clocks`` of the top, ``make flat-timing``
+   * - C3
+     - The top's SDC takes its port budgets' reference register from a
+       procedure of the sign-off tool, which a chip flow does not have.
+     - serious
+     - The hand-off also carries the SDC of each mode written out resolved,
+       with the reference pins named.
+     - ``make handoff`` (resolved SDC in the manifest)
+   * - C4
+     - Flat timing read the SDC before the parasitics, so the port budgets'
+       reference register was picked on unextracted clock arrivals.
+     - minor
+     - Parasitics first, as sign-off reads them.
+     - ``make flat-timing``, ``make check-views``
+   * - C5
+     - The partition's timing views and abstract were never compared with
+       the routed partition and flat timing.
+     - serious
+     - Views compared bus by bus with flat timing (20 ps limit, two listed
+       exceptions from the port budgets' reference), abstract read back and
+       compared with the routed partition.
+     - ``make check-views``, ``make check-lef``, each with a selftest

@@ -224,7 +224,7 @@ east of the partitions, in the spine, over the delay-line SRAMs (whose Metal1 to
 Metal4 are blocked) or among the top logic.
 The SRAMs stand 20.16 um from the core's east edge, which is room for the east
 pins, and the spine between the partitions and the SRAMs is 179.04 um wide, of
-which the SRAM halos take 10.08 um. The east output registers stand along the
+which the SRAM halos take 10.08 um. Most east output registers stand along the
 SRAMs' pin edges.
 
 Utilization is the area of the standard cells and the SRAM over the core area,
