@@ -9,11 +9,13 @@ path partitions (``u_path0`` to ``u_path3``) and the four delay-line SRAMs are
 inside it. The behaviour at the ports is specified in *Interface and
 behaviour*, and the routes between the partitions and the top in *Bus plan*.
 
-Unless another run is named, every figure here comes from the whole sign-off of
-commit 03512d1 and the build that it made (run record *Whole sign-off at commit
-03512d1*). A clean checkout of commit 0c7e803 rebuilt the same layouts and
-signed them off again. Pins, layers and wire crossings are read from that
-build's routed top DEF (``build/jtr_top/final.def``) and partition abstract
+Unless another run is named, the top's figures come from the closing run
+(``runs/closure.rst``), the whole sign-off of the top as rebuilt at commit
+f950de1, and the flat figures from ``make flat-timing`` on the closed build.
+The partition's layout did not change in that rebuild, so its figures come from
+its own whole sign-off (run record *Whole sign-off at commit 03512d1*). Pins,
+layers and wire crossings are read from the closed build's routed top DEF
+(``build/jtr_top/final.def``) and partition abstract
 (``build/jtr_path/views/jtr_path.lef``).
 
 Delivery
@@ -23,11 +25,13 @@ The hand-off views are built from a checkout with::
 
    make handoff
 
-It builds whatever is missing, from synthesis to the flat timing reports, and
-copies the views into ``build/handoff/``. It does not run the sign-off, which
-``make signoff`` does. Next to the views it writes ``SHA256SUMS`` and
-``MANIFEST``, which gives the size and SHA-256 of every file, and a copy of the
-release's ``MANIFEST`` is committed in ``runs/``.
+It builds whatever is missing, from synthesis to the flat timing reports and
+the reports of ``make check-lef`` and ``make bus-routes``, and copies the views
+into ``build/handoff/``. It does not run the sign-off, which ``make signoff``
+does. Next to the views it writes ``MANIFEST``, one line a file with its path,
+size in bytes and SHA-256. The hand-off fails on a missing or empty file, on a
+file that the manifest does not list, and on a failed ``check-lef`` or
+``bus-routes`` report. The manifest is written in every case.
 
 .. list-table::
    :header-rows: 1
@@ -46,20 +50,42 @@ release's ``MANIFEST`` is committed in ``runs/``.
    * - ``spef/jtr_top_{slow,typ,fast}.spef``, ``spef/jtr_path_{slow,typ,fast}.spef``
      - Extracted parasitics of both levels, one file a corner
    * - ``sdc/jtr_top_func.sdc``, ``sdc/jtr_top_shift.sdc``
-     - Constraints of the block in functional and shift mode
+     - Constraints of the block in functional and shift mode, as the project
+       keeps them
+   * - ``sdc/jtr_top_func_resolved.sdc``, ``sdc/jtr_top_shift_resolved.sdc``
+     - The same constraints written out with the reference pin of every port
+       budget named, for a chip flow (see Timing)
    * - ``sdc/jtr_path_func.sdc``, ``sdc/jtr_path_shift.sdc``
      - Partition budget, as the partition was closed
    * - ``timing/flat_{func,shift}_{slow,fast}.rpt``
-     - Flat timing of both levels' routed netlists and parasitics
+     - Flat timing of both levels' routed netlists and parasitics, with the
+       worst slack of each placement's ports by bus
+   * - ``checks/check_lef.txt``
+     - The partition's abstract read back against its routed layout
+   * - ``checks/bus_routes.rst``, ``checks/bus_routes.txt``
+     - Routed buses between the levels, wire by layer, and the check that no
+       top wire lies inside a partition
+   * - ``MANIFEST``
+     - Path, size and SHA-256 of every other file
 
 The chip times the block flat, as our own flat timing does. It links
 ``jtr_top.v`` with ``jtr_path.v``, reads ``jtr_top_CORNER.spef`` for the top and
 ``jtr_path_CORNER.spef`` once for each partition instance (``read_spef -path
-u_pathK``), with the kit's cell and SRAM Liberty of that corner. The partition's
-abstract and timing views are needed only to place or time the top with the
-partitions as macros.
+u_pathK``), with the kit's cell and SRAM Liberty of that corner, and then the
+resolved SDC of the mode. The partition's abstract and timing views are needed
+only to place or time the top with the partitions as macros. Against flat
+timing the views are at most 20 ps optimistic on every bus but two. On the west
+samples and the scan inputs they are up to 18.5 ps optimistic in setup at the
+slow corner and 37.5 ps at the fast corner, within the 50 ps that the check
+allows these two buses (``make check-views`` on the closed build). With the
+views the port budgets' reference register is taken over the top's registers,
+flat over every register, and the view's clock pin carries the partition's
+clock net as one lumped load.
 
-Both levels passed DRC (0 violations, no waiver) and LVS in the sign-off.
+Both levels passed DRC (0 violations, no waiver) and LVS in sign-off, the top
+in the closing run. Neither level's DRC checked density, and both took the
+kit's SRAMs as black boxes, as the top took the partition, which passed its own
+DRC.
 
 Outline and pins
 ----------------
@@ -92,7 +118,7 @@ column on the west, and the top logic and SRAMs in a column on the east.
      - MX
      - 1,725.60 x 385.56
    * - four delay-line SRAMs
-     - x 1,895.04, one at each partition's height
+     - x 1,934.88, one at each partition's height
      - MX and R0 in turn, from the north
      - 702.83 x 136.97
 
@@ -118,13 +144,13 @@ edges on Metal2 and Metal4. Positions are pin centres.
      - ``strK_soft[19:0]``, ``strK_dec[7:0]``, ``strK_valid``, ``strK_frame``
      - east
      - Metal3, Metal5
-     - y 1,247.40 to 1,395.24 (stream 0), 841.68 to 1,099.56 (1),
-       555.24 to 820.68 (2), 267.96 to 414.96 (3)
+     - y 1,247.40 to 1,396.92 (stream 0), 880.32 to 1,092.00 (1),
+       540.96 to 820.68 (2), 266.28 to 414.96 (3)
    * - Clock and core reset
      - ``clk``, ``aclk_en``, ``rst_n``
      - north
      - Metal2 (``clk``, ``rst_n``), Metal4 (``aclk_en``)
-     - x 2,086.08, 1,800.96 and 1,903.68
+     - x 2,063.04, 1,778.88 and 1,947.84
    * - AXI4-Lite
      - ``s_axi_*``, 107 pins
      - north
@@ -134,7 +160,7 @@ edges on Metal2 and Metal4. Positions are pin centres.
      - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - south
      - Metal2, Metal4
-     - x 1,776.00 to 1,964.16
+     - x 1,776.00 to 2,001.60
 
 Each antenna enters at the height of its own partition's sample pins, and each
 stream leaves at its partition's height, so the west and east neighbours see
@@ -145,17 +171,22 @@ Layers over the block
 
 The partition's abstract obstructs Metal1 to Metal5 over its whole outline. On
 TopMetal1 it holds only its supply pins, 34 ``VDD`` and 34 ``VSS`` vertical
-straps of 3.2 um at a pitch of 50.4 um, so the top can route between them.
-TopMetal2 is free in the abstract, and the top's supply straps cross the
-partitions there.
+straps of 3.2 um at a pitch of 50.4 um. TopMetal2 is free in the abstract, and
+the top's supply straps cross the partitions there.
+
+The top places a TopMetal1 routing blockage over each partition in the gaps
+between those straps (``flow/jtr_top/routing_blockages.tcl``), and no top
+signal runs over a partition. ``make bus-routes`` on the closed build finds no
+top signal wire or via inside a partition's outline. Over the partitions lies
+only the top's supply grid.
 
 Inside its outline the top uses Metal1 to TopMetal1 for signals and Metal1,
 TopMetal1 and TopMetal2 for power, with Metal2 to Metal5 only as via landings
-on the supply stacks. The top's routed wire has 40.8 mm on TopMetal1 and none on
-TopMetal2 (sign-off wire lengths by layer of ``jtr_top``). The chip must
-therefore treat Metal1 to TopMetal1 as blocked over the whole outline. It may
-route over the block on TopMetal2 only, east to west in the 22.0 um gaps between
-the block's supply straps.
+on the supply stacks. The top's routed signal wire is 1,334,460 um, of which
+28,674 um is on TopMetal1 and none on TopMetal2 (wire lengths by layer of the
+closing run). The chip must therefore treat Metal1 to TopMetal1 as blocked over
+the whole outline. It may route over the block on TopMetal2 only, east to west
+in the 22.0 um gaps between the block's supply straps.
 
 Power
 -----
@@ -187,28 +218,27 @@ chip's grid up to the block's straps comes on top of these figures.
      - Run
    * - ``VDD``
      - 0.047% (0.568 mV)
-     - 0.074% (0.890 mV)
-     - 0.121%
-     - sign-off ``ir`` of each level, ``make check-targets``
+     - 0.116% (1.39 mV)
+     - 0.163%
+     - sign-off ``ir`` of each level, the top's in the closing run
    * - ``VSS``
      - 0.052% (0.624 mV)
-     - 0.045% (0.545 mV)
-     - 0.097%
+     - 0.098% (1.17 mV)
+     - 0.150%
      - as above
 
-The block takes 120.0 mW at the typical corner on the testbench's ``workload``
+The block takes 120.4 mW at the typical corner on the testbench's ``workload``
 run at 7.518 ns, of which each partition takes 24.8 mW (sign-off ``power`` of
-each level).
+each level, the top's in the closing run).
 
 Clocks
 ------
 
-``clk`` enters on the north edge (Metal2, x 2,086.08 um) and is the only clock
+``clk`` enters on the north edge (Metal2, x 2,063.04 um) and is the only clock
 input. The constraints drive it with ``sg13g2_buf_8``, and the net behind its
-pin carries about 44 fF at the slow corner (sign-off timing report of
-``jtr_top``). The top's
-tree gives each partition's clock pin an early branch, so that the partitions'
-registers line up with the top's registers.
+pin carries about 39 fF at the slow corner (timing report of the closing run).
+The top's tree gives each partition's clock pin an early branch, so that the
+partitions' registers line up with the top's registers.
 
 The port budgets below count from the mean clock arrival at the block's
 registers. The chip's tree must therefore treat the ``clk`` pin as a sink with
@@ -224,26 +254,27 @@ registers that face the block.
      - Fast
      - Run
    * - ``clk``
-     - 1.658 ns
-     - 1.037 ns
-     - 0.681 ns
-     - sign-off ``clocks`` of ``jtr_top``
+     - 1.916 ns
+     - 1.173 ns
+     - 0.748 ns
+     - sign-off ``clocks`` of the closing run
    * - ``aclk``
-     - 1.719 ns
-     - 1.088 ns
-     - 0.730 ns
+     - 1.930 ns
+     - 1.180 ns
+     - 0.748 ns
      - as above
 
-At the slow corner the registers on port paths lie within 0.106 ns of the mean
-on ``clk`` and within 0.003 ns on ``aclk`` (same run).
+At the slow corner the registers on port paths lie within 0.092 ns of the mean
+on ``clk`` and within 0.005 ns on ``aclk`` (same run).
 
 ``aclk`` is made by one latch-based clock gate (``u_aclk_gate``) from ``clk``
 and ``aclk_en``. The gate passes the high phase of ``clk`` in every second
 cycle, so ``aclk`` rises with every second rising edge of ``clk`` and is high
-for 3.759 ns of its 15.036 ns period. A rising edge of ``aclk`` comes at the
-``clk`` edge that ends a cycle in which ``aclk_en`` was high. The chip must
-drive ``aclk_en`` from the same enable that makes its own AXI clock, high in
-every second cycle and in the cycle before each rising edge of that clock, so
+for 3.759 ns of its 15.036 ns period. The functional SDC declares it with
+``clk`` edges 1, 2 and 5 (``-edges {1 2 5}``). A rising edge of ``aclk`` comes
+at the ``clk`` edge that ends a cycle in which ``aclk_en`` was high. The chip
+must drive ``aclk_en`` from the same enable that makes its own AXI clock, high
+in every second cycle and in the cycle before each rising edge of that clock, so
 that ``aclk`` and the AXI fabric's clock rise at the same ``clk`` edge. The AXI
 ports are timed against ``aclk``, and an enable of the other phase moves every
 AXI transfer by one ``clk`` cycle. Paths between ``clk`` and ``aclk`` inside the
@@ -321,17 +352,23 @@ for hold on every clock.
      - ``scan_en``, ``test_mode``
    * - Functional
      - ``jtr_top_func.sdc``
-     - 7.518 ns, with ``aclk`` at 15.036 ns
+     - 7.518 ns, with ``aclk`` at 15.036 ns, high for 3.759 ns
      - 0, 0
    * - Scan shift
      - ``jtr_top_shift.sdc``
      - 40 ns, no divided clock
      - 1, 1
 
-The port budgets are set with ``at_mean_arrival`` from the sign-off command's
-``sdc.tcl``. It returns ``-clock`` with a ``-reference_pin`` at the register
-whose clock arrival lies nearest the mean at every loaded corner. A chip flow
-without that command needs a procedure that does the same.
+The project's SDC sets the port budgets with ``at_mean_arrival`` from the
+sign-off command's ``sdc.tcl``. It returns ``-clock`` with a ``-reference_pin``
+at the register whose clock arrival lies nearest the mean at every loaded
+corner. The hand-off therefore also carries each mode's SDC resolved
+(``jtr_top_func_resolved.sdc``, ``jtr_top_shift_resolved.sdc``), with every
+budget's reference pin named, and the chip flow reads it as plain SDC without
+that procedure. ``make handoff`` writes it from the routed top with the
+partitions' timing views and the slow corner's parasitics
+(``scripts/write_handoff_sdc.tcl``). The reference registers are therefore the
+top's own registers nearest the mean clock arrival at the slow corner.
 
 .. list-table:: Port budgets in functional mode, each against the clock's mean arrival
    :header-rows: 1
@@ -375,8 +412,8 @@ The block was closed with every input driven by ``sg13g2_buf_4``, ``clk`` by
 ``sg13g2_buf_8``, and a load of 10 fF on every output and 20 fF on ``str*``.
 The chip must drive the inputs at least that strongly and buffer the outputs
 near the pins. With 0.0 ns of outside delay, the block's own hold slack from
-the west inputs is +0.098 ns at the fast corner (sign-off ``slack`` of
-``jtr_top``, ``ant0_iq[4]``), and west data must not change before the block's
+the west inputs is +0.095 ns at the fast corner (sign-off ``slack`` of the
+closing run, ``ant1_iq[0]``), and west data must not change before the block's
 mean clock arrival.
 
 .. list-table:: Corners of the views
@@ -406,7 +443,11 @@ only in their ``*C_UNIT`` line, which a reader must honour.
 Inside the block every partition data port is registered next to its pin. The
 partition was closed against 5.5 ns of input and output delay at each port,
 against its own mean clock arrival, which leaves 3.7 ns for the top's route and
-the skew between partitions. Flat timing across both levels met every limit.
+the skew between partitions. The longest exchange route takes 1.680 ns at the
+slow corner (``u_path0`` to ``u_path3``, ``xo_iq[17]``). Flat timing across both
+levels met every limit. In functional mode the worst flat slack at any
+placement's ports is +1.460 ns in setup (resets) and +0.123 ns in hold (west
+samples).
 
 .. list-table::
    :header-rows: 1
@@ -416,16 +457,16 @@ the skew between partitions. Flat timing across both levels met every limit.
      - Run
    * - Flat setup, functional, slow
      - +0.277 ns
-     - ``make flat-timing``
+     - ``make flat-timing`` on the closed build
    * - Flat hold, functional and shift, fast
      - +0.061 ns
-     - ``make flat-timing``
+     - as above
    * - Flat setup, shift, slow
-     - +27.168 ns
-     - ``make flat-timing``
+     - +27.109 ns
+     - as above
    * - Skew at the partition interfaces, limit 150 ps
-     - 79, 78, 87 and 78 ps (slow), 70, 65, 72 and 67 ps (fast)
-     - ``make flat-timing``
+     - 87, 98, 96 and 104 ps (slow), 70, 75, 63 and 70 ps (fast)
+     - as above
 
 Test
 ----
@@ -456,10 +497,12 @@ at ``scan_out[2p+c]``. Shift needs ``scan_en`` and ``test_mode`` high and
      - 153
      - 802
 
-The lengths are read from the build's chain reports. The shift simulation of
-the routed netlists (``make scan-sim``) shifted a pattern through every chain of
-both levels, and flat timing in shift mode has +27.168 ns of setup and
-+0.061 ns of hold slack.
+The lengths are read from the closed build's chain reports and are those of
+commit 03512d1. The shift simulation of the routed netlists (``make scan-sim``)
+shifted a pattern through every chain of both levels on the layouts of commit
+03512d1 (run record *Whole sign-off at commit 03512d1*). It is not part of the
+closing run and has not been repeated on the closed top. Flat timing of the
+closed build in shift mode has +27.109 ns of setup and +0.061 ns of hold slack.
 
 ``test_mode`` holds ``rst_n``, ``s_axi_aresetn`` and the datapath reset
 inactive inside the block, since they act as asynchronous resets of scan flops.
@@ -469,22 +512,13 @@ gate.
 Known limits and open points
 ----------------------------
 
-- In the signed-off layout 22 top nets cross partitions on TopMetal1, between
-  the partitions' supply straps: 20 over the east 290 um of ``u_path1``, one
-  over ``u_path0`` and one over ``u_path2``, 8.5 mm in all, one of them a
-  branch of the clock tree (read from the routed top DEF). A TopMetal1 routing
-  blockage over every partition is being added to the top's routing, so that
-  top signals keep off the partitions. The layers that the chip may use are
-  the same with or without these crossings.
 - The hand-off has no abstract or timing view of ``jtr_top`` itself. The chip
   takes the merged GDS, both netlists and SPEFs and times the block flat.
-- The SDC needs the sign-off command's ``sdc.tcl`` for ``at_mean_arrival`` (see
-  Timing).
-- The functional SDC declares ``aclk`` as ``clk`` divided by two, high for
-  7.518 ns, while the gate's output is high for 3.759 ns. Every register on
-  ``aclk`` takes the rising edge, and setup and hold do not depend on the
-  falling edge, but minimum pulse width on ``aclk`` is checked against the
-  longer high phase.
+- The resolved SDC fixes the reference registers picked at the slow corner.
+  Sign-off picks them afresh at each corner from its own extraction, and in the
+  closing run it took a different register at each corner. The chip's port
+  slacks with the resolved SDC can therefore differ from sign-off's by the
+  spread of those registers' clock arrivals, which we have not measured.
 - The sign-off times two modes, functional and shift. Capture with
   ``test_mode`` high is not timed as a mode of its own.
 - The SPEF corners scale capacitance only, and resistance is nominal at every
