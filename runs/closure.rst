@@ -68,6 +68,34 @@ detailed with no violation.
      - 120.0 mW
      - 120.4 mW
 
+.. list-table:: Top signal wire by layer, sign-off ``routing`` of the top (um)
+   :header-rows: 1
+
+   * - Layer
+     - 03512d1
+     - f950de1
+   * - Metal1
+     - 47,681
+     - 40,999
+   * - Metal2
+     - 323,859
+     - 338,561
+   * - Metal3
+     - 457,925
+     - 441,945
+   * - Metal4
+     - 342,312
+     - 376,834
+   * - Metal5
+     - 166,325
+     - 107,446
+   * - TopMetal1
+     - 40,806
+     - 28,674
+   * - TopMetal2
+     - 0
+     - 0
+
 ``make bus-routes`` now fails on any top wire inside a partition that
 ``flow/jtr_top/crossings.allow`` does not list (the file is empty), and
 ``runs/jtr_top_topmetal1.png`` shows the top's TopMetal1 alone. The top's
