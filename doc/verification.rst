@@ -422,12 +422,13 @@ Sign-off faults
 
 The top's sign-off configuration lists five faults of the block's own
 (``[[fault]]`` in ``signoff/jtr_top.toml``). Each is a patch in
-``tests/cases/faults``, written by hand, that changes one or two lines of the
-RTL or of the top's wiring. Sign-off plants it in a copy of the project and
-passes it only when the named bench run, which passes on the clean copy, then
-fails. No patch touches a built file, so none has a build step. The partition's
-sign-off runs the same bench, so each fault is listed once, at the top, where
-every one of them is inside the design under test.
+``tests/cases/faults`` that changes one or two lines of the RTL or of the top's
+wiring. Sign-off plants it in a copy of the project and passes it only when the
+named bench run, which passes on the clean copy, then fails. No patch touches a
+built file, so none has a build step. The partition's configuration lists the
+three faults that lie inside the partition's RTL (``history_collision``,
+``lagging_antenna_slip`` and ``phase_step_per_slot``) as well, since its
+sign-off runs the same bench.
 
 .. list-table::
    :header-rows: 1
