@@ -17,16 +17,16 @@ jtr_path,wire_length_um,878544
 jtr_top,bench_cycles_per_symbol,2
 jtr_top,bench_decision_to_phase_cycles,10
 jtr_top,bench_sample_to_symbol_cycles,22
-jtr_top,cell_area_um2,291899
+jtr_top,cell_area_um2,288912
 jtr_top,core_area_um2,4.39632e+06
 jtr_top,die_area_um2,4.42597e+06
 jtr_top,excepted_endpoints,20
 jtr_top,exceptions,10
-jtr_top,hold_slack_ns,0.059211
+jtr_top,hold_slack_ns,0.095273
 jtr_top,max_delays_ns,62.554
 jtr_top,period_ns,7.518
-jtr_top,power_mw,120.012
-jtr_top,setup_slack_ns,0.602916
-jtr_top,synth_cells,19029
+jtr_top,power_mw,120.389
+jtr_top,setup_slack_ns,0.504988
+jtr_top,synth_cells,18927
 jtr_top,timed_endpoints,7286
-jtr_top,wire_length_um,1.37891e+06
+jtr_top,wire_length_um,1.33446e+06
