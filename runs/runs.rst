@@ -119,3 +119,23 @@ positive. The records named in the last column give the cause and fix.
      - 0
      - 291,899
      - ``interface_skew.rst``, ``final_signoff.rst``
+   * - f950de1 less the SRAM move
+     - jtr_top
+     - global route, stopped on overflow
+     - n/a
+     - n/a
+     - n/a
+     - 81 gcell edges, 83 tracks
+     - n/a
+     - n/a
+     - ``closure.rst``
+   * - f950de1
+     - jtr_top
+     - signoff (whole, ``--record``)
+     - +0.505
+     - 0
+     - +0.095
+     - none
+     - 0
+     - 288,912
+     - ``closure.rst``
