@@ -16,7 +16,10 @@ The partition's layout did not change in that rebuild, so its figures come from
 its own whole sign-off (run record *Whole sign-off at commit 03512d1*). Pins,
 layers and wire crossings are read from the closed build's routed top DEF
 (``build/jtr_top/final.def``) and partition abstract
-(``build/jtr_path/views/jtr_path.lef``).
+(``build/jtr_path/views/jtr_path.lef``). The release run of commit 2123398
+(``runs/release_1.0.rst``) rebuilt the same layouts, byte for byte in DEF and
+netlist, signed both levels off with ``--release`` and repeated every own
+check, with the same figures.
 
 Delivery
 --------
@@ -31,7 +34,10 @@ into ``build/handoff/``. It does not run the sign-off, which ``make signoff``
 does. Next to the views it writes ``MANIFEST``, one line a file with its path,
 size in bytes and SHA-256. The hand-off fails on a missing or empty file, on a
 file that the manifest does not list, and on a failed ``check-lef`` or
-``bus-routes`` report. The manifest is written in every case.
+``bus-routes`` report. The manifest is written in every case. The manifest of
+release 1.0 is ``runs/handoff_manifest.txt``. The GDS holds its write date in
+its header, so its SHA-256 differs from build to build while its layout does
+not.
 
 .. list-table::
    :header-rows: 1
@@ -497,12 +503,10 @@ at ``scan_out[2p+c]``. Shift needs ``scan_en`` and ``test_mode`` high and
      - 153
      - 802
 
-The lengths are read from the closed build's chain reports and are those of
-commit 03512d1. The shift simulation of the routed netlists (``make scan-sim``)
-shifted a pattern through every chain of both levels on the layouts of commit
-03512d1 (run record *Whole sign-off at commit 03512d1*). It is not part of the
-closing run and has not been repeated on the closed top. Flat timing of the
-closed build in shift mode has +27.109 ns of setup and +0.061 ns of hold slack.
+The lengths are read from the closed build's chain reports. The shift
+simulation of the routed netlists (``make scan-sim``) shifted a pattern through
+every chain of both levels in the release run. Flat timing of the closed build
+in shift mode has +27.109 ns of setup and +0.061 ns of hold slack.
 
 ``test_mode`` holds ``rst_n``, ``s_axi_aresetn`` and the datapath reset
 inactive inside the block, since they act as asynchronous resets of scan flops.
@@ -514,11 +518,13 @@ Known limits and open points
 
 - The hand-off has no abstract or timing view of ``jtr_top`` itself. The chip
   takes the merged GDS, both netlists and SPEFs and times the block flat.
-- The resolved SDC fixes the reference registers picked at the slow corner.
-  Sign-off picks them afresh at each corner from its own extraction, and in the
-  closing run it took a different register at each corner. The chip's port
-  slacks with the resolved SDC can therefore differ from sign-off's by the
-  spread of those registers' clock arrivals, which we have not measured.
+- The resolved SDC fixes the reference register picked at the slow corner
+  (``u_loop_filter.step[26]``). Sign-off picks one afresh at each corner from
+  its own extraction, and in the closing run it took a different register at
+  each corner. With the flow's extraction the slow corner's register lies
+  1 ps (typical) and 7 ps (fast) from the mean clock arrival, midway between
+  early and late, so the chip's port slacks with the resolved SDC can differ
+  from sign-off's by about that much.
 - The sign-off times two modes, functional and shift. Capture with
   ``test_mode`` high is not timed as a mode of its own.
 - The SPEF corners scale capacitance only, and resistance is nominal at every
