@@ -1,6 +1,9 @@
 Whole sign-off at commit 03512d1
 ================================
 
+The top has since been closed again and released (``runs/closure.rst``,
+``runs/release_1.0.rst``). This record keeps the first whole sign-off.
+
 ``make signoff`` from the committed files at commit 03512d1 (run record written with
 ``--record`` into ``runs/signoff.csv``). The check lines of each level, as sign-off printed
 them, without its notes:
