@@ -104,8 +104,13 @@ detailed with no violation.
 supply grid still crosses the partitions on TopMetal2, and one TopMetal1
 supply strap of the top lies along each partition's east edge, as the power
 plan lays them. The clock arrives 0.26 ns later at the top's registers than
-before. We did not trace why. The port budgets count from the mean arrival, so
-it costs no slack, but the chip sees the longer insertion delay.
+before, because the tree builder sized the first four trunk stages smaller in
+the new floorplan (``sg13g2_inv_4``, ``sg13g2_inv_4``, ``sg13g2_buf_8`` and
+``sg13g2_buf_8`` where it had taken ``sg13g2_inv_16``, ``sg13g2_inv_16``,
+``sg13g2_buf_16`` and ``sg13g2_buf_16``), and the trunk reaches its third stage
+0.28 ns later (a timing session on both builds at the slow corner, clock path
+of ``u_regfile`` registers). The port budgets count from the mean arrival, so it
+costs no slack, but the chip sees the longer insertion delay.
 
 The AXI clock
 -------------
