@@ -155,7 +155,8 @@ define flat_case
 	    || { cat build/flow/selftest/flat_$(1).log; echo "selftest: the checker failed the spoilt $(1) for another reason"; exit 1; }
 endef
 
-# A missed skew limit, a missing hold line, a negative boundary slack at either corner and a long exchange route.
+# A missed skew limit, a missing hold line, a negative boundary slack at either corner, a long exchange route,
+# a missing bus route section and a long bus route between partitions.
 flat-timing-selftest: $(FLAT_REPORTS)
 	@mkdir -p build/flow/selftest
 	sed 's/^skew u_path2: [0-9.]* ns/skew u_path2: 0.151 ns/' $< > build/flow/selftest/func_slow_skew.rpt
@@ -163,12 +164,16 @@ flat-timing-selftest: $(FLAT_REPORTS)
 	sed 's/^\(boundary setup u_path1 exchange_out: slack \)[0-9.]*/\1-0.012/' $< > build/flow/selftest/func_slow_boundary.rpt
 	sed 's/^\(boundary hold u_path3 stream: slack \)[0-9.]*/\1-0.004/' $(word 2,$(FLAT_REPORTS)) > build/flow/selftest/func_fast_hold.rpt
 	sed 's/^\(exchange u_path2: longest route \)[0-9.]*/\13.912/' $< > build/flow/selftest/func_slow_route.rpt
+	sed '/^BUS ROUTES$$/,/^WORST SETUP ENDPOINTS$$/{/^WORST SETUP ENDPOINTS$$/!d}' $< > build/flow/selftest/func_slow_bus_section.rpt
+	sed 's/^\(bus u_path1 exchange_in: longest route \)[0-9.]*/\13.705/' $< > build/flow/selftest/func_slow_bus_route.rpt
 	$(call flat_case,skew,build/flow/selftest/func_slow_skew.rpt $(wordlist 2,4,$(FLAT_REPORTS)),u_path2 interface skew 0.151)
 	$(call flat_case,section,build/flow/selftest/func_slow_section.rpt $(wordlist 2,4,$(FLAT_REPORTS)),no hold line)
 	$(call flat_case,boundary,build/flow/selftest/func_slow_boundary.rpt $(wordlist 2,4,$(FLAT_REPORTS)),u_path1 exchange_out setup slack -0.012)
 	$(call flat_case,hold,$< build/flow/selftest/func_fast_hold.rpt $(wordlist 3,4,$(FLAT_REPORTS)),u_path3 stream hold slack -0.004)
 	$(call flat_case,route,build/flow/selftest/func_slow_route.rpt $(wordlist 2,4,$(FLAT_REPORTS)),u_path2 longest exchange route 3.912)
-	@echo "selftest: the checker rejected the spoilt skew, section, boundary, hold and route"
+	$(call flat_case,bus_section,build/flow/selftest/func_slow_bus_section.rpt $(wordlist 2,4,$(FLAT_REPORTS)),no BUS ROUTES section)
+	$(call flat_case,bus_route,build/flow/selftest/func_slow_bus_route.rpt $(wordlist 2,4,$(FLAT_REPORTS)),u_path1 exchange_in bus route 3.705)
+	@echo "selftest: the checker rejected the spoilt skew, section, boundary, hold, route, bus section and bus route"
 
 # GENERATED RECORDS
 # The build that a record names in its first line. Name it on the command line where the build is

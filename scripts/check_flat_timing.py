@@ -14,11 +14,15 @@ BUSES = ["west_samples", "exchange_in", "exchange_out", "stream", "timing_error"
          "config_read", "resets", "scan"]
 # In shift mode test_mode holds the partitions' resets high by case analysis.
 UNTIMED = {("shift", "resets")}
+# Case analysis holds scan_en in both modes, so its route has no timed path.
+CONSTANT_PORTS = {"func": {"scan_en"}, "shift": {"scan_en"}}
+# The buses that run from one partition to another and so get the top's share of the cycle.
+PARTITION_TO_PARTITION = {"exchange_in", "exchange_out"}
 BOUNDARY_SECTIONS = {"setup": "BOUNDARY SETUP", "hold": "BOUNDARY HOLD"}
 # Setup is judged at the slow corner and hold at the fast one.
 JUDGED = {"setup": "slow", "hold": "fast"}
-SECTIONS = ["BOUNDARY SETUP", "BOUNDARY HOLD", "EXCHANGE ROUTES", "WORST SETUP ENDPOINTS", "WORST HOLD ENDPOINTS",
-            "WORST SETUP PATH", "WORST HOLD PATH", "END"]
+SECTIONS = ["BOUNDARY SETUP", "BOUNDARY HOLD", "EXCHANGE ROUTES", "BUS ROUTES", "WORST SETUP ENDPOINTS",
+            "WORST HOLD ENDPOINTS", "WORST SETUP PATH", "WORST HOLD PATH", "END"]
 
 LINES = {
     "setup": re.compile(r"^setup: worst slack (-?[\d.]+) ns, TNS (-?[\d.]+) ns$", re.M),
@@ -29,6 +33,9 @@ LINES = {
 BOUNDARY = re.compile(r"^boundary (setup|hold) (u_path\d) (\w+): (?:slack (-?[\d.]+) ns over (\d+) pins, worst (\S+) to (\S+)"
                       r"|untimed over (\d+) pins)$")
 EXCHANGE = re.compile(r"^exchange (u_path\d): longest route (-?[\d.]+) ns over (\d+) routes, (\S+) to (\S+) \((\S+) to (\S+)\)$")
+BUS_ROUTE = re.compile(r"^bus (u_path\d) (\w+): (?:longest route (-?[\d.]+) ns over (\d+) routes, (\S+) \((\S+) to (\S+)\), "
+                       r"top cells (\d+) \(repeaters (\d+), logic (\d+)\), (\d+) of (\d+) pins timed(?:, untimed (\S+))?"
+                       r"|untimed over (\d+) pins)$")
 SKEW = re.compile(r"^skew (u_path\d): ([\d.]+) ns over (\d+) register pairs, boundary registers ([-+][\d.]+) ns "
                   r"from the top's mean, worst (.*)$", re.M)
 
@@ -101,6 +108,50 @@ def check_exchange(path, text, run, faults):
     return routes
 
 
+def check_bus_routes(path, text, run, faults):
+    mode, corner = run
+    routes = {}
+    lines = section_lines(text, "BUS ROUTES")
+    if lines is None:
+        return routes
+    if not lines:
+        faults.append(f"{path}: BUS ROUTES is empty")
+        return routes
+    for line in lines:
+        match = BUS_ROUTE.match(line)
+        if not match:
+            faults.append(f"{path}: unparsed line in BUS ROUTES: {line!r}")
+            continue
+        partition, bus = match.group(1), match.group(2)
+        if bus not in BUSES or partition not in PARTITIONS:
+            faults.append(f"{path}: unknown bus or placement in BUS ROUTES: {line!r}")
+            continue
+        if (partition, bus) in routes:
+            faults.append(f"{path}: {partition} {bus} twice in BUS ROUTES")
+        if match.group(3) is None:
+            routes[(partition, bus)] = None
+            if (mode, bus) not in UNTIMED:
+                faults.append(f"{path}: {partition} {bus} has no timed route")
+            continue
+        delay = float(match.group(3))
+        timed, pins = int(match.group(11)), int(match.group(12))
+        untimed = set(match.group(13).split(",")) if match.group(13) else set()
+        routes[(partition, bus)] = (delay, match.group(5), match.group(6), match.group(7), int(match.group(9)),
+                                    int(match.group(10)))
+        unexpected = sorted(untimed - CONSTANT_PORTS[mode])
+        if (timed < pins) != bool(untimed) or timed > pins:
+            faults.append(f"{path}: {partition} {bus} times {timed} of {pins} pins, untimed {match.group(13)}")
+        elif unexpected:
+            faults.append(f"{path}: {partition} {bus} has no timed route through {', '.join(unexpected)}")
+        if corner == "slow" and bus in PARTITION_TO_PARTITION and delay > EXCHANGE_ROUTE_LIMIT:
+            faults.append(f"{path}: {partition} {bus} bus route {match.group(3)} ns over {EXCHANGE_ROUTE_LIMIT} ns, "
+                          f"{match.group(6)} to {match.group(7)}")
+    missing = [f"{partition} {bus}" for partition in PARTITIONS for bus in BUSES if (partition, bus) not in routes]
+    if missing:
+        faults.append(f"{path}: BUS ROUTES lacks {', '.join(missing)}")
+    return routes
+
+
 def check(path, faults, rows):
     try:
         with open(path) as file:
@@ -139,7 +190,8 @@ def check(path, faults, rows):
         faults.append(f"{path}: {found['parasitics'][0]} loaded drivers have no parasitics")
     boundary = check_boundary(path, text, run, faults)
     routes = check_exchange(path, text, run, faults)
-    rows.append((run, found, skews, boundary, routes))
+    bus_routes = check_bus_routes(path, text, run, faults)
+    rows.append((run, found, skews, boundary, routes, bus_routes))
     return run
 
 
@@ -159,7 +211,7 @@ for run in RUNS:
         faults.append(f"no report for mode {run[0]} at the {run[1]} corner")
 
 print(f"{'mode':6} {'corner':6} {'setup':>10} {'setup TNS':>10} {'hold':>9} {'hold TNS':>9}  skew u_path0..3 (ns)")
-for (mode, corner), found, skews, _, _ in rows:
+for (mode, corner), found, skews, _, _, _ in rows:
     setup = found.get("setup", ("?", "?"))
     hold = found.get("hold", ("?", "?"))
     skew = " ".join(skews[name][1] if name in skews else "?" for name in PARTITIONS)
@@ -168,15 +220,33 @@ for (mode, corner), found, skews, _, _ in rows:
 print()
 print("Worst boundary slack of each placement, setup at slow and hold at fast; longest exchange route at slow (ns)")
 print(f"{'placement':9} {'mode':6} {'setup':>7} {'bus':13} {'hold':>7} {'bus':13} {'route':>6}")
-judged = {(mode, check): boundary[check] for (mode, corner), _, _, boundary, _ in rows
+judged = {(mode, check): boundary[check] for (mode, corner), _, _, boundary, _, _ in rows
           for check in boundary if corner == JUDGED[check]}
-routes = {mode: found for (mode, corner), _, _, _, found in rows if corner == "slow"}
+routes = {mode: found for (mode, corner), _, _, _, found, _ in rows if corner == "slow"}
 for partition in PARTITIONS:
     for mode in ("func", "shift"):
         setup = judged.get((mode, "setup"), {}).get(partition)
         hold = judged.get((mode, "hold"), {}).get(partition)
         route = routes.get(mode, {}).get(partition)
         print(f"{partition:9} {mode:6} {figure(setup)} {figure(hold)} {'?' if route is None else f'{route:.3f}':>6}")
+print()
+print("Longest top route of each bus over the four placements at the slow corner (ns), and the route in mode func")
+print(f"{'bus':13} {'func':>7} {'at':8} {'shift':>7} {'at':8} route")
+bus_routes = {mode: found for (mode, corner), _, _, _, _, found in rows if corner == "slow"}
+for bus in BUSES:
+    figures = []
+    route = ""
+    for mode in ("func", "shift"):
+        timed = [(found, partition) for (partition, name), found in bus_routes.get(mode, {}).items()
+                 if name == bus and found is not None]
+        if not timed:
+            figures.append(f"{'untimed' if mode in bus_routes else '?':>7} {'':8}")
+            continue
+        longest, partition = max(timed, key=lambda item: item[0][0])
+        figures.append(f"{longest[0]:7.3f} {partition:8}")
+        if mode == "func":
+            route = f"{longest[2]} to {longest[3]} (repeaters {longest[4]}, logic {longest[5]})"
+    print(f"{bus:13} {' '.join(figures)} {route}")
 for fault in faults:
     print(f"FAIL {fault}")
 if faults:

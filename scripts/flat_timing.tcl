@@ -165,6 +165,225 @@ foreach sender $partitions {
         $sender $delay $routes $xo $xi $driver $load]
 }
 
+# BUS ROUTES
+# The top's part of every route of every bus, wire and repeaters with any top logic between. An
+# output's route runs from the partition's output buffer to the first cell past the top, a top
+# endpoint or another partition's input buffer. An input's route runs from the last cell before the
+# top, the top's startpoint or another partition's output buffer, to the first cell behind the pin.
+# Both ends so lie as the exchange routes' do, stubs inside the partitions included.
+
+# Each point of a path as name, direction, arrival, net and cell, read at once.
+proc path_points {path} {
+    set found {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set net ""
+        set cell ""
+        if {![get_property $pin is_port]} {
+            set net [get_full_name [get_property $pin net]]
+            set cell [get_property [get_cells -of_objects $pin] ref_name]
+        }
+        lappend found [list [get_full_name $pin] [get_property $pin direction] [get_property $point arrival] $net $cell]
+    }
+    return $found
+}
+
+proc in_partition {name} {
+    regexp {^u_path[0-3]/} $name
+}
+
+proc route_span {points start end} {
+    set repeaters 0
+    set logic 0
+    foreach point [lrange $points [expr {$start + 1}] [expr {$end - 1}]] {
+        lassign $point name direction arrival net cell
+        if {$direction ne "output" || $cell eq ""} continue
+        if {[regexp {^sg13g2_(buf|inv|dlygate4sd\d)_\d+$} $cell]} {
+            incr repeaters
+        } else {
+            incr logic
+        }
+    }
+    set delay [expr {[lindex $points $end 2] - [lindex $points $start 2]}]
+    list $delay [lindex $points $start 0] [lindex $points $end 0] $repeaters $logic
+}
+
+# From the output buffer on a bus net to the first partition pin after it, else to the endpoint.
+proc output_span {points bus_nets} {
+    set start -1
+    set index 0
+    foreach point $points {
+        lassign $point name direction arrival net
+        if {$start < 0} {
+            if {$direction eq "output" && [dict exists $bus_nets $net]} {
+                set start $index
+                set bus_net $net
+            }
+        } elseif {[in_partition $name]} {
+            return [linsert [route_span $points $start $index] 1 $bus_net]
+        }
+        incr index
+    }
+    if {$start < 0} {
+        error "bus routes: a path to [lindex $points end 0] shows no output buffer on the bus"
+    }
+    linsert [route_span $points $start [expr {[llength $points] - 1}]] 1 $bus_net
+}
+
+# From the last partition pin before a bus load, else from the startpoint, to that load.
+proc input_span {points loads} {
+    set end -1
+    set index 0
+    foreach point $points {
+        if {[dict exists $loads [lindex $point 0]]} {
+            set end $index
+            break
+        }
+        incr index
+    }
+    if {$end < 0} {
+        error "bus routes: a path to [lindex $points end 0] passes no load of the bus"
+    }
+    set start 0
+    for {set index [expr {$end - 1}]} {$index >= 0} {incr index -1} {
+        if {[in_partition [lindex $points $index 0]]} {
+            set start $index
+            break
+        }
+    }
+    linsert [route_span $points $start $end] 1 [dict get $loads [lindex $points $end 0]]
+}
+
+# A startpoint by its port or register, as the fan-in search and a path's first point give it.
+proc startpoint_name {pin} {
+    if {[get_property $pin is_port]} {
+        return [get_full_name $pin]
+    }
+    get_full_name [get_cells -of_objects $pin]
+}
+
+proc source_name {point} {
+    lassign $point name direction arrival net cell
+    expr {$cell eq "" ? $name : [file dirname $name]}
+}
+
+# The longest span of each route, keyed by its ends.
+proc add_span {spans_name span} {
+    upvar $spans_name spans
+    set ends [lrange $span 2 3]
+    if {![dict exists $spans $ends] || [lindex $span 0] > [lindex [dict get $spans $ends] 0]} {
+        dict set spans $ends $span
+    }
+}
+
+# A route is timed at both edges of its bus pin or load. Each edge takes one wide search for each
+# direction of the bus, then one for each pin or startpoint and load that the wide one left out.
+proc bus_routes {pins} {
+    set outputs {}
+    set loads {}
+    foreach pin $pins {
+        set name [get_full_name $pin]
+        if {[get_property $pin direction] eq "output"} {
+            dict set outputs $name $pin
+        } else {
+            foreach load [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+                dict set loads [get_full_name $load] $name
+            }
+        }
+    }
+
+    set spans {}
+    set timed {}
+    foreach edge {rise fall} {
+        # OUTPUTS
+        set covered {}
+        if {[dict size $outputs]} {
+            foreach path [find_timing_paths -${edge}_through [dict values $outputs] -path_delay max \
+                    -group_path_count 100000 -endpoint_path_count [expr {2 * [dict size $outputs]}]] {
+                set span [output_span [path_points $path] $outputs]
+                dict set covered [lindex $span 1] 1
+                add_span spans $span
+            }
+        }
+        dict for {name pin} $outputs {
+            if {[dict exists $covered $name]} continue
+            foreach path [find_timing_paths -${edge}_through $pin -path_delay max -group_path_count 100000 -endpoint_path_count 2] {
+                add_span spans [output_span [path_points $path] $outputs]
+                dict set covered $name 1
+            }
+        }
+        set timed [dict merge $timed $covered]
+
+        # INPUTS
+        set covered {}
+        if {[dict size $loads]} {
+            foreach path [find_timing_paths -${edge}_through [get_pins [dict keys $loads]] -path_delay max \
+                    -group_path_count [expr {20 * [dict size $loads]}] -endpoint_path_count 2] {
+                set points [path_points $path]
+                set span [input_span $points $loads]
+                dict set covered [list [source_name [lindex $points 0]] [lindex $span 3]] 1
+                dict set timed [lindex $span 1] 1
+                add_span spans $span
+            }
+        }
+        dict for {load name} $loads {
+            foreach startpoint [get_fanin -to [get_pins $name] -startpoints_only -flat] {
+                if {[dict exists $covered [list [startpoint_name $startpoint] $load]]} continue
+                set path [lindex [find_timing_paths -from $startpoint -${edge}_through [get_pins $load] -path_delay max] 0]
+                if {$path eq ""} continue
+                add_span spans [input_span [path_points $path] [dict create $load $name]]
+                dict set timed $name 1
+            }
+        }
+    }
+
+    set untimed {}
+    foreach pin $pins {
+        set name [get_full_name $pin]
+        if {![dict exists $timed $name]} {
+            regsub {\[\d+\]$} [file tail $name] {} port
+            dict set untimed $port 1
+        }
+    }
+    list $spans [dict size $timed] [dict keys $untimed]
+}
+
+# The points of the 1024th to the 2047th path that a session finds can't be read, so a wide search
+# uses those up before the bus searches, which find thousands. An unreadable point still stops the run.
+set spent 0
+while {$spent < 2048} {
+    set found [llength [find_timing_paths -path_delay max -group_path_count 2048 -endpoint_path_count 4]]
+    if {!$found} {
+        error "bus routes: the design shows no timed path"
+    }
+    incr spent $found
+}
+
+puts $channel "BUS ROUTES"
+foreach partition $partitions {
+    dict for {bus pins} $buses($partition) {
+        lassign [bus_routes $pins] spans timed untimed
+        if {![dict size $spans]} {
+            puts $channel [format "bus %s %s: untimed over %d pins" $partition $bus [llength $pins]]
+            continue
+        }
+        set longest {}
+        foreach span [dict values $spans] {
+            if {![llength $longest] || [lindex $span 0] > [lindex $longest 0]} {
+                set longest $span
+            }
+        }
+        lassign $longest delay name start end repeaters logic
+        set line [format "bus %s %s: longest route %.3f ns over %d routes, %s (%s to %s), top cells %d (repeaters %d, logic %d), %d of %d pins timed" \
+            $partition $bus $delay [dict size $spans] $name $start $end [expr {$repeaters + $logic}] $repeaters $logic \
+            $timed [llength $pins]]
+        if {[llength $untimed]} {
+            append line ", untimed [join $untimed ,]"
+        }
+        puts $channel $line
+    }
+}
+
 puts $channel "WORST SETUP ENDPOINTS"
 with_output_to_variable text { report_checks -path_delay max -group_path_count 10 -format end }
 puts $channel $text
