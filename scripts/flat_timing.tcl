@@ -35,11 +35,11 @@ proc interface_skew {partition} {
         regsub {\[\d+\]$} [string range [get_full_name $port] [string length $partition/] end] {} name
         if {$name in {clk rst_n cfg_rst_n}} continue
         if {[get_property $port direction] eq "input"} {
-            set inside [register_clock_pins [get_fanout -from $port -endpoints_only]]
-            set outside [register_clock_pins [get_fanin -to $port -startpoints_only]]
+            set inside [register_clock_pins [get_fanout -from $port -endpoints_only -flat]]
+            set outside [register_clock_pins [get_fanin -to $port -startpoints_only -flat]]
         } else {
-            set inside [register_clock_pins [get_fanin -to $port -startpoints_only]]
-            set outside [register_clock_pins [get_fanout -from $port -endpoints_only]]
+            set inside [register_clock_pins [get_fanin -to $port -startpoints_only -flat]]
+            set outside [register_clock_pins [get_fanout -from $port -endpoints_only -flat]]
         }
         set inside [dict filter $inside key $partition/*]
         set outside [dict filter $outside script {key value} { expr {![string match $partition/* $key]} }]
