@@ -22,15 +22,19 @@ straps and their vias down to the partitions' TopMetal1 straps).
 Routed buses
 ------------
 
-Figures come from the routed top of the closing run (``runs/closure.rst``):
+Figures come from the routed top of release 1.0 (``runs/release_1.0.rst``):
 wire and repeaters from ``make bus-routes`` (``runs/bus_routes.rst`` holds the
-full table), slack from ``make flat-timing``, the worst over the four
-placements, setup at the slow corner and hold at the fast corner, mode
-``func``. Layers are those that carry most of each bus.
+full table), route delay and slack from ``make flat-timing``, the worst over the
+four placements, route delay and setup at the slow corner and hold at the fast
+corner, mode ``func``. Layers are those that carry most of each bus. The route
+delay is the top's part of the path, from the sending partition's output
+buffer or the top's register or port to the receiving partition's input buffer
+or the top's register, and it includes the top logic where a bus ends in logic
+(the ``BUS ROUTES`` section of the flat timing report).
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 18 8 16 8 8 8 8
+   :widths: 14 18 8 14 8 8 8 8 8
 
    * - Bus
      - From, to
@@ -38,6 +42,7 @@ placements, setup at the slow corner and hold at the fast corner, mode
      - Main layers
      - Repeaters
      - Longest route (um)
+     - Route delay (ns)
      - Setup (ns)
      - Hold (ns)
    * - ``ant*_iq``
@@ -46,6 +51,7 @@ placements, setup at the slow corner and hold at the fast corner, mode
      - Metal2, Metal3
      - 115
      - 125
+     - (with ``ant*_valid``)
      - 2.200
      - 0.123
    * - ``ant*_valid``
@@ -54,6 +60,7 @@ placements, setup at the slow corner and hold at the fast corner, mode
      - Metal4
      - 8
      - 1,285
+     - 1.000
      - (with ``ant*_iq``)
      - (with ``ant*_iq``)
    * - ``xo`` to ``xi``
@@ -62,6 +69,7 @@ placements, setup at the slow corner and hold at the fast corner, mode
      - Metal4, Metal2
      - 100
      - 1,772
+     - 1.680
      - 2.538
      - 0.539
    * - ``str``
@@ -70,6 +78,7 @@ placements, setup at the slow corner and hold at the fast corner, mode
      - Metal3, Metal5
      - 334
      - 1,053
+     - 2.459 (7 logic cells)
      - 3.127
      - 0.202
    * - ``ted``
@@ -78,6 +87,7 @@ placements, setup at the slow corner and hold at the fast corner, mode
      - Metal3, Metal4
      - 7
      - 458
+     - 2.068 (2 logic cells)
      - 4.065
      - 0.282
    * - ``phase_*``
@@ -86,6 +96,7 @@ placements, setup at the slow corner and hold at the fast corner, mode
      - Metal3, Metal4
      - 2
      - 1,259
+     - 0.861
      - 4.327
      - 0.308
    * - ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
@@ -94,6 +105,7 @@ placements, setup at the slow corner and hold at the fast corner, mode
      - Metal4, Metal2
      - 48
      - 1,901
+     - 1.781
      - 3.210
      - 0.300
    * - ``cfg_rdata``
@@ -102,6 +114,7 @@ placements, setup at the slow corner and hold at the fast corner, mode
      - Metal4
      - 1
      - 1,063
+     - 2.891 (4 logic cells)
      - 2.382
      - 0.360
    * - ``rst_n``, ``cfg_rst_n``
@@ -110,6 +123,7 @@ placements, setup at the slow corner and hold at the fast corner, mode
      - Metal4, Metal3
      - 33
      - 1,664
+     - 3.812 (1 logic cell)
      - 1.460 (recovery)
      - 0.541 (removal)
    * - ``scan_in``, ``scan_out``
@@ -118,6 +132,7 @@ placements, setup at the slow corner and hold at the fast corner, mode
      - Metal4
      - 16
      - 1,485
+     - 1.367
      - 1.628
      - 0.308
    * - ``scan_en``
@@ -126,6 +141,7 @@ placements, setup at the slow corner and hold at the fast corner, mode
      - Metal4
      - 11
      - 1,806
+     - held by case analysis
      - shift only
      - shift only
    * - ``clk``
@@ -134,7 +150,8 @@ placements, setup at the slow corner and hold at the fast corner, mode
      - TopMetal1, Metal4, Metal5
      - 11
      - 2,212
-     - skew 87 to 104 ps
+     - (clock)
+     - skew 93 to 104 ps
      - (limit 150 ps)
 
 The slack of a bus counts the whole register-to-register path, so it includes

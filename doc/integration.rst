@@ -471,7 +471,7 @@ samples).
      - +27.109 ns
      - as above
    * - Skew at the partition interfaces, limit 150 ps
-     - 87, 98, 96 and 104 ps (slow), 70, 75, 63 and 70 ps (fast)
+     - 93, 98, 96 and 104 ps (slow), 70, 75, 63 and 70 ps (fast)
      - as above
 
 Test

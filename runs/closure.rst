@@ -59,7 +59,7 @@ detailed with no violation.
      - +0.277 / +0.061 ns
    * - Interface skew, slow (limit 150 ps)
      - 78 to 87 ps
-     - 87 to 104 ps
+     - 93 to 104 ps
    * - Clock arrival at the top's registers, slow
      - 1.658 ns
      - 1.916 ns
@@ -97,6 +97,10 @@ detailed with no violation.
    * - TopMetal2
      - 0
      - 0
+
+The interface skew check now traces each port's fan-in and fan-out through the
+hierarchy, which adds about 40 register pairs a placement, mostly on the
+exchange. Traced as before, the closed layout reads 87 to 104 ps.
 
 ``make bus-routes`` now fails on any top wire inside a partition that
 ``flow/jtr_top/crossings.allow`` does not list (the file is empty), and
