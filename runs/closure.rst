@@ -99,7 +99,7 @@ detailed with no violation.
      - 0
 
 The interface skew check now traces each port's fan-in and fan-out through the
-hierarchy, which adds about 40 register pairs a placement, mostly on the
+hierarchy, which adds 107 to 109 register pairs a placement, mostly on the
 exchange. Traced as before, the closed layout reads 87 to 104 ps.
 
 ``make bus-routes`` now fails on any top wire inside a partition that
