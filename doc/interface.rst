@@ -301,6 +301,55 @@ Register behaviour at collisions:
   range.
 - W1C bits set by the core in the same cycle as a clearing write stay set.
 
+AXI timing
+----------
+
+Edges here are ``clk`` edges, as elsewhere. A request is taken at the ``aclk``
+edge A at which its handshake completes (valid and ready both high), and the
+following ``aclk`` edges are A + 2, A + 4 and so on.
+
+The slave takes a request only while it is idle, with no request in flight and
+no response waiting. At an ``aclk`` edge at which it is idle and sees
+``AWVALID`` and ``WVALID`` both high, it raises ``AWREADY`` and ``WREADY``
+together for one ``aclk`` cycle. The address and data handshakes of a write
+therefore always complete together, at the next ``aclk`` edge, whether the
+master raises the two valids together or apart. A valid that waits alone is not
+taken. ``ARREADY`` is raised in the same way from ``ARVALID`` when no complete
+write waits.
+
+Each response comes at a fixed edge after A:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Response registered
+     - Response handshake, ready high
+   * - Write, any address
+     - ``BVALID`` at A + 2
+     - A + 4
+   * - Read of 0x000 to 0x3FC or 0x800 to 0xFFC
+     - ``RVALID`` and ``RDATA`` at A + 2
+     - A + 4
+   * - Read of a path register, 0x400 to 0x7FC
+     - ``RVALID`` and ``RDATA`` at A + 6
+     - A + 8
+
+``BREADY`` or ``RREADY`` low does not delay the response, but it holds it:
+``BVALID``, or ``RVALID`` with ``RDATA``, stays high and unchanged until the
+first ``aclk`` edge at which the ready is high, however long that takes. No
+request is taken while a response waits. The slave can raise a ready again at
+the ``aclk`` edge after the response handshake, so the next request is taken 4
+edges after it at the earliest.
+
+A write acts in the ``clk`` cycle after A. A top register holds the written
+value from edge A + 1, and a path register two edges later (see the path
+partition). A write that restarts the core is written at w = A + 1 in the sense
+of the restart rule, including a ``PATH_OFFSET`` write, whose restart comes
+from the top, so the first west sample accepted after it is the one captured at
+edge A + 4. For example, with samples every cycle, no offset and no deskew, the
+first east word after a write of ``RUN`` from 0 to 1 is registered at A + 27.
+
 Processing
 ----------
 
