@@ -107,5 +107,53 @@ else
   missed=$((missed + 1))
 fi
 
+# SPOILT COPIES OF THE RTL
+# A sed that matches nothing leaves the file as it was, which is reported
+# here rather than as a missed fault.
+spoil() {
+  local name=$1 file=$2 expression=$3
+  sed -i "$expression" "$work/$name/$file"
+  if cmp -s "rtl/$file" "$work/$name/$file"; then
+    echo "spoil $name: no match in $file"
+    return 1
+  fi
+}
+
+build_spoilt() {
+  local name=$1
+  sed -e "s#^rtl/#$work/$name/#" -e "s#^-y rtl\$#-y $work/$name#" tb/rtl.f > "$work/$name/rtl.f"
+  verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --top-module jtr_top_tb \
+    -f tb/models.f -f "$work/$name/rtl.f" tb/jtr_top_tb.sv -Mdir "$work/$name/obj" > "$work/$name/build.log" 2>&1
+}
+
+# Late: the AXI phase from the other parity of aclk_en, and a write taken
+# on either valid alone. Early: the write response raised at the handshake,
+# and a path read answered two edges early.
+for name in late early; do
+  rm -rf "$work/$name"
+  mkdir -p "$work/$name"
+  cp rtl/*.sv "$work/$name/"
+done
+if spoil late jtr_regfile.sv 's/axi_phase <= aclk_en;/axi_phase <= !aclk_en;/' \
+   && spoil late jtr_axi_slave.sv 's/write_present = s_axi_awvalid && s_axi_wvalid;/write_present = s_axi_awvalid || s_axi_wvalid;/' \
+   && build_spoilt late; then
+  expect_failure axi_b_late 'axi_b_time: write to 008 taken at edge [0-9]* answered late' "$work/late/obj/Vjtr_top_tb" +test=axi
+  expect_failure axi_r_late 'axi_r_time: read of 008 taken at edge [0-9]* answered late' "$work/late/obj/Vjtr_top_tb" +test=axi
+  expect_failure axi_apart 'address taken at edge [0-9]*, data at [0-9]*, both due at' "$work/late/obj/Vjtr_top_tb" +test=axi
+  expect_failure write_edge 'CTRL write of RUN taken at edge [0-9]*: first east word after it at edge' "$work/late/obj/Vjtr_top_tb" +test=axi
+else
+  echo "late copy not built, see $work/late"
+  missed=$((missed + 1))
+fi
+if spoil early jtr_axi_slave.sv 's/s_axi_bvalid <= (done && req_write)/s_axi_bvalid <= write_taken/' \
+   && spoil early jtr_regfile.sv 's/!path_start_read) || path_read\[3\])/!path_start_read) || path_read[1])/' \
+   && build_spoilt early; then
+  expect_failure axi_b_early 'axi_b_time: write to 008 taken at edge [0-9]* answered early' "$work/early/obj/Vjtr_top_tb" +test=axi
+  expect_failure axi_r_early 'axi_r_time: read of 4[0-9a-f]* taken at edge [0-9]* answered early' "$work/early/obj/Vjtr_top_tb" +test=axi
+else
+  echo "early copy not built, see $work/early"
+  missed=$((missed + 1))
+fi
+
 echo "$caught caught, $missed missed"
 [ "$missed" -eq 0 ]

@@ -10,6 +10,9 @@ module jtr_top_tb;
   localparam int SAMPLE_MAX = 2048;
   localparam int DRAIN_CYCLES = 80;
   localparam int AXI_TIMEOUT = 96;
+  localparam int WRITE_RESPONSE_EDGES = 4;      // handshake to BVALID seen, clk edges
+  localparam int READ_RESPONSE_EDGES = 4;
+  localparam int PATH_READ_RESPONSE_EDGES = 8;  // 0x400 to 0x7FC
   localparam int WATCHDOG_CYCLES = 150000;
   localparam int MESSAGE_LIMIT = 40;
 
@@ -130,6 +133,10 @@ module jtr_top_tb;
   string fault = "";          // deliberate bench error, for showing that a check fails
 
   int messages = 0;
+  int taken_writes = 0;
+  int taken_reads = 0;
+  int timed_writes = 0;        // responses checked for their edge
+  int timed_reads = 0;
 
   function automatic void fail(input string message);
     errors++;
@@ -159,6 +166,8 @@ module jtr_top_tb;
   endfunction
 
   task automatic finish_run();
+    $display("AXI response time checked on %0d of %0d writes and %0d of %0d reads taken",
+             timed_writes, taken_writes, timed_reads, taken_reads);
     foreach (assertion_failures[name])
       $display("assertion %s failed %0d times", name, assertion_failures[name]);
     if (errors == 0 && checks > 0) begin
@@ -211,6 +220,30 @@ module jtr_top_tb;
   logic [1:0] b_stalled_resp;
   logic [31:0] r_stalled_data;
   logic [1:0] r_stalled_resp;
+
+  // RESPONSE TIME
+  bit aw_open = 1'b0;
+  bit w_open = 1'b0;
+  bit b_expected = 1'b0;
+  longint b_due = 0;
+  longint b_taken_edge = 0;
+  logic [11:0] b_address;
+  bit r_expected = 1'b0;
+  longint r_due = 0;
+  longint r_taken_edge = 0;
+  logic [11:0] r_address;
+  bit axi_reset_fell = 1'b0;
+
+  function automatic string lateness(input logic response_valid);
+    if (response_valid === 1'b1)
+      return $sformatf("early, valid at edge %0d where it was due", edge_number);
+    return "late, valid still low";
+  endfunction
+
+  // A reset shorter than an aclk cycle can fall between two samples of the
+  // monitor, so its edge is kept here.
+  always @(negedge s_axi_aresetn)
+    axi_reset_fell = 1'b1;
 
   always @(posedge clk) begin
     edge_number = edge_number + 1;
@@ -276,6 +309,14 @@ module jtr_top_tb;
       end
     end
 
+    if (!s_axi_aresetn || axi_reset_fell) begin
+      aw_open = 1'b0;
+      w_open = 1'b0;
+      b_expected = 1'b0;
+      r_expected = 1'b0;
+      axi_reset_fell = 1'b0;
+    end
+
     if (!s_axi_aresetn) begin
       if (checks_armed) begin
         axi_quiet_in_reset: assert (s_axi_awready !== 1'b1 && s_axi_wready !== 1'b1 && s_axi_arready !== 1'b1
@@ -301,6 +342,23 @@ module jtr_top_tb;
     r_stalled_data = s_axi_rdata;
     r_stalled_resp = s_axi_rresp;
 
+    // A response is checked at the first edge that sees its valid, or at
+    // the edge where it is due, whichever comes first.
+    if (b_expected && (s_axi_bvalid === 1'b1 || edge_number >= b_due)) begin
+      timed_writes++;
+      axi_b_time: assert (s_axi_bvalid === 1'b1 && edge_number == b_due)
+        else assertion_failed("axi_b_time", $sformatf("write to %03h taken at edge %0d answered %s at edge %0d",
+                                                      b_address, b_taken_edge, lateness(s_axi_bvalid), b_due));
+      b_expected = 1'b0;
+    end
+    if (r_expected && (s_axi_rvalid === 1'b1 || edge_number >= r_due)) begin
+      timed_reads++;
+      axi_r_time: assert (s_axi_rvalid === 1'b1 && edge_number == r_due)
+        else assertion_failed("axi_r_time", $sformatf("read of %03h taken at edge %0d answered %s at edge %0d",
+                                                      r_address, r_taken_edge, lateness(s_axi_rvalid), r_due));
+      r_expected = 1'b0;
+    end
+
     if (b_taken) begin
       axi_b_after_request: assert (b_count < aw_count && b_count < w_count)
         else assertion_failed("axi_b_after_request", "write response without an accepted write");
@@ -325,6 +383,29 @@ module jtr_top_tb;
     if (ar_taken) begin
       ar_count++;
       last_ar_edge = edge_number;
+    end
+
+    // A write is taken once both its address and its data are.
+    if (aw_taken) begin
+      aw_open = 1'b1;
+      b_address = s_axi_awaddr;
+    end
+    if (w_taken)
+      w_open = 1'b1;
+    if (aw_open && w_open) begin
+      aw_open = 1'b0;
+      w_open = 1'b0;
+      taken_writes++;
+      b_expected = 1'b1;
+      b_taken_edge = edge_number;
+      b_due = edge_number + WRITE_RESPONSE_EDGES;
+    end
+    if (ar_taken) begin
+      taken_reads++;
+      r_expected = 1'b1;
+      r_taken_edge = edge_number;
+      r_due = edge_number + (s_axi_araddr[11:10] == 2'b01 ? PATH_READ_RESPONSE_EDGES : READ_RESPONSE_EDGES);
+      r_address = s_axi_araddr;
     end
   endtask
 
@@ -1550,6 +1631,83 @@ module jtr_top_tb;
           axi_write(coef_address(k, a, t), 32'h0);
   endtask
 
+  // ADDRESS AND DATA APART
+  // The second valid rises lead cycles after the first (data first for a
+  // negative lead). The slave is idle, so both handshakes must complete
+  // together, at the aclk edge after the first one that sees both valids.
+  task automatic write_apart(input logic [11:0] address, input logic [31:0] data, input int lead);
+    int aw_start;
+    int w_start;
+    int b_start;
+    int waited;
+    longint both_seen;
+    wait_cycles(4);
+    aw_start = aw_count;
+    w_start = w_count;
+    b_start = b_count;
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    if (lead >= 0)
+      s_axi_awvalid = 1'b1;
+    if (lead <= 0)
+      s_axi_wvalid = 1'b1;
+    wait_cycles(lead < 0 ? -lead : lead);
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    both_seen = aclk_en ? edge_number + 1 : edge_number + 2;
+    waited = 0;
+    while (b_count == b_start && waited < AXI_TIMEOUT) begin
+      @(negedge clk);
+      waited++;
+      if (aw_count > aw_start)
+        s_axi_awvalid = 1'b0;
+      if (w_count > w_start)
+        s_axi_wvalid = 1'b0;
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    check(aw_count == aw_start + 1 && w_count == w_start + 1 && b_count == b_start + 1,
+          $sformatf("write with the data %0d cycles after the address: handshakes %0d %0d %0d", lead,
+                    aw_count - aw_start, w_count - w_start, b_count - b_start));
+    check(last_aw_edge == both_seen + 2 && last_w_edge == both_seen + 2,
+          $sformatf("write with the data %0d cycles after the address: address taken at edge %0d, data at %0d, both due at %0d",
+                    lead, last_aw_edge, last_w_edge, both_seen + 2));
+  endtask
+
+  // EDGE OF A WRITE
+  // A write taken at edge A acts at edge A + 1, so a restart by a write
+  // accepts the sample captured at A + 4 first. With samples every cycle,
+  // no offset and no deskew, sample 6 completes the advance of the first
+  // symbol slot (F - 4), and its east word is registered at F + 13, which
+  // is A + 27. Words registered up to A + 1 come from before the restart.
+  task automatic restart_edge(input logic [11:0] address, input logic [31:0] data, input string label);
+    int first_new;
+    longint taken;
+    first_new = -1;
+    fork
+      play_constant({24'h3A0_5C0, 24'hC40_2E0, 24'h1F0_D10, 24'hE20_0B0}, 120);
+      begin
+        wait_cycles(40);
+        axi_write(address, data);
+        taken = last_aw_edge;
+      end
+    join
+    west_idle();
+    wait_cycles(40);
+    for (int i = 0; i < east_count; i++)
+      if (east_edge[i] > taken + 1) begin
+        first_new = i;
+        break;
+      end
+    if (first_new < 0)
+      fail($sformatf("%s taken at edge %0d: no east word after it", label, taken));
+    else
+      check(east_edge[first_new] == taken + 27,
+            $sformatf("%s taken at edge %0d: first east word after it at edge %0d, due at %0d",
+                      label, taken, east_edge[first_new], taken + 27));
+  endtask
+
   task automatic run_axi();
     logic [31:0] value;
     logic [11:0] unmapped [14];
@@ -1670,6 +1828,11 @@ module jtr_top_tb;
     join
     check(value == 32'h0000_0321, $sformatf("axi: read under backpressure %08h", value));
 
+    // ADDRESS AND DATA APART
+    for (int lead = -3; lead <= 3; lead++)
+      write_apart(FRAME_LEN, 32'(200 + lead), lead);
+    expect_register(FRAME_LEN, 32'd203, 32'hFFFF_FFFF, "FRAME_LEN after the writes with address and data apart");
+
     // UNMAPPED ADDRESSES
     unmapped = '{12'h020, 12'h03C, 12'h0A0, 12'h0FC, 12'h100, 12'h3FC, 12'h408, 12'h43C,
                  12'h480, 12'h4FC, 12'h508, 12'h7FC, 12'h800, 12'hFFC};
@@ -1764,6 +1927,15 @@ module jtr_top_tb;
     end
     for (int j = 0; j < 4; j++)
       axi_write(path_status_address(j), 32'h3);
+
+    // RESTART BY A WRITE
+    axi_write(CTRL, 32'h0);
+    east_reset();
+    restart_edge(CTRL, 32'h1, "CTRL write of RUN");
+    restart_edge(deskew_address(1), 32'h0, "DESKEW write");
+    restart_edge(path_offset_address(2), 32'h0, "PATH_OFFSET write");
+    for (int j = 0; j < 4; j++)
+      expect_register(path_status_address(j), 32'h0, 32'hFFFF_FFFF, "PATH_STATUS after the restarts");
     axi_write(CTRL, 32'h0);
     expect_register(CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL");
   endtask
