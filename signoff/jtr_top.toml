@@ -72,7 +72,7 @@ fails = "bench:run/test=workload"
 [[fault]]
 name = "axi_phase_parity"
 patch = "tests/cases/faults/axi_phase_parity.patch"
-fails = "bench:run/test=core_reset"
+fails = "bench:run/test=axi"
 
 [[fault]]
 name = "history_collision"
