@@ -58,10 +58,12 @@ First review
      - serious
      - ``aclk_en`` is registered as the AXI phase. Requests cross by a toggle
        handshake and act once, and read data is held until taken.
-     - ``axi`` run, 0 to 3 idle cycles, paths 0 and 3. Sign-off fault
-       ``axi_phase_parity`` (enable of the other parity) is caught only by
-       the ``core_reset`` run's response time, since the specification fixes
-       no AXI response time
+     - ``axi`` run, 0 to 3 idle cycles, paths 0 and 3, and the response
+       edge of every access in every run (``axi_b_time``, ``axi_r_time``).
+       Sign-off fault ``axi_phase_parity`` (enable of the other parity) is
+       caught by the ``axi`` run at its first write response, in
+       ``signoff run signoff/jtr_top.toml --only
+       design,bench,coverage,mutants,faults -j 4`` at commit 29f40bd
    * - R6
      - A one-cycle gap on one antenna put that path half a symbol late for good.
      - serious

@@ -18,7 +18,7 @@ Running it
 ``build/tb/verilator`` and runs every test, or those named on its command line.
 It prints one line a run, with the figures, and the total time.
 ``tb/check_bench.sh`` then shows that the checks fail on bad inputs (see
-below). The four-state runs use the simulator's make include in ``tools/``::
+below), in about 5 minutes, most of them for its three builds. The four-state runs use the simulator's make include in ``tools/``::
 
    python3 model/gen_cases.py
    tb/run_verilator.sh
@@ -72,7 +72,9 @@ Port assertions
 ---------------
 
 These hold in every run, sampled at every ``clk`` edge (AXI at every ``aclk``
-edge), once both resets have been released.
+edge), once both resets have been released. The two response-time assertions
+hold from the first access on, and each run prints how many responses it timed
+against the requests taken.
 
 .. list-table::
    :header-rows: 1
@@ -98,13 +100,26 @@ edge), once both resets have been released.
      - No response without an accepted request.
    * - ``axi_quiet_in_reset``
      - No ready and no response while ``s_axi_aresetn`` is low.
+   * - ``axi_b_time``, ``axi_r_time``
+     - Every response comes at the edge that the interface specification
+       gives (AXI timing): ``BVALID`` is first seen 4 edges after the write is taken
+       (address and data), ``RVALID`` 4 edges after a read is taken, or 8
+       for a path register. A response is checked at the first ``aclk`` edge
+       that sees its valid or at the edge where it is due, whichever comes
+       first, so an early and a late one both fail. A request cut off by an
+       AXI reset, even one shorter than an ``aclk`` cycle, has no response
+       and is not timed.
 
 Test plan
 ---------
 
 The review findings R1 to R11 are those of the design review. The results are
-from the runs of the current RTL in Verilator at 7.518 ns. Each run took 0.02
-to 0.17 s, 0.61 s for all twelve, after a build of 77 to 100 s.
+from the runs of the current RTL in Verilator at 7.518 ns. The last, with
+``tb/run_verilator.sh`` at commit 29f40bd, took 0.03 to 0.20 s a run and 0.73 s
+for all twelve, after a build of 89 s. In it the eleven sign-off runs timed
+2,091 write and 1,601 read responses, every one at its edge. The other 256
+writes taken, all in ``axi_reset``, lost their response to a reset that fell
+after the handshake.
 
 .. list-table::
    :header-rows: 1
@@ -227,8 +242,18 @@ to 0.17 s, 0.61 s for all twelve, after a build of 77 to 100 s.
        is read. The room of each history buffer, with offsets 0, 17, 254 and
        100 on paths 0 to 3: antenna k alone delivers 255 - ``PATH_OFFSET``
        samples without ``OVERRUN``, and the next sets it on path k alone.
-     - R5, register map, history room
-     - Pass. 345 checks, ``TAPS`` 2 as in the model.
+       Seven writes with the data 3 cycles before to 3 cycles after the
+       address, each of which must have both handshakes at the ``aclk``
+       edge after the first one that sees both valids. Then, in constant
+       traffic with no offset and no deskew, a ``CTRL`` write of ``RUN``
+       from 0 to 1, a ``DESKEW`` write and a ``PATH_OFFSET`` write, each
+       taken at edge A, whose first east word must come at A + 27 (first
+       sample accepted at A + 4).
+     - R5, register map, history room, AXI timing
+     - Pass. 367 checks, ``TAPS`` 2 as in the model. 500 write and 328 read
+       responses at their edges, each write with its address and data apart
+       taken at its edge, and the first east word at A + 27 after each of
+       the three writes.
    * - ``frame``
      - ``FRAME_LEN`` 10, 7, 1, 0, ``FRAME_SLIP`` 3, 5 replaced by 2, and 30
        read while half taken, against a framer reference, with traffic paused
@@ -261,7 +286,10 @@ Four-state runs
 
 All eleven runs were also made once in the four-state simulator (seed 1), on
 the same RTL. Each took 0.14 to 0.38 s, exited 0 and ended with
-``BENCH PASS``, with no unknown value at the ports.
+``BENCH PASS``, with no unknown value at the ports. With the AXI timing checks
+(commit 29f40bd) they passed again in 0.19 to 0.53 s each, ``axi`` with the same
+500 write and 328 read responses at their edges as in Verilator, and so did
+``xcheck`` and ``xcheck-selftest``.
 
 Four-state reset check
 ----------------------
@@ -294,9 +322,12 @@ Mutants
 -------
 
 Sign-off's mutant check was run with the default seed and with seeds 2 and
-3, on the bench as it stands. It passed its bars each time. Before the tests
-of this revision it caught 27 of 30 and 18 of 20 with the default seed, 30 of
-30 and 19 of 20 with seed 2, and 28 of 30 and 16 of 20 with seed 3.
+3, on the bench before its AXI timing checks. It passed its bars each time.
+Before the tests of this revision it caught 27 of 30 and 18 of 20 with the
+default seed, 30 of 30 and 19 of 20 with seed 2, and 28 of 30 and 16 of 20 with
+seed 3. With the AXI timing checks (commit 29f40bd) the default seed gave the
+same result as in the table, with the same three survivors. Seeds 2 and 3 have
+not been run on that bench.
 
 .. list-table::
    :header-rows: 1
@@ -353,9 +384,10 @@ Checks seen to fail
 -------------------
 
 ``tb/check_bench.sh`` runs the bench on copies of the cases with one fault
-each, with faults that the bench injects on request (``+fault=NAME``), and
-against a faulty stand-in for the block in ``tb/selftest``. Every entry must
-end in ``BENCH FAIL`` with its own message. All 30 were caught.
+each, with faults that the bench injects on request (``+fault=NAME``), against
+a faulty stand-in for the block in ``tb/selftest``, and on two copies of the
+RTL that it spoils with ``sed`` in ``build/tb/selftest``. Every entry must end
+in ``BENCH FAIL`` with its own message. All 35 were caught at commit 29f40bd.
 
 .. list-table::
    :header-rows: 1
@@ -401,6 +433,13 @@ end in ``BENCH FAIL`` with its own message. All 30 were caught.
      - ``east_valids_equal``, ``east_quiet_in_core_reset``,
        ``east_frame_with_valid``, ``axi_quiet_in_reset``,
        ``axi_b_held``, ``axi_r_held``, ``axi_rresp_okay``
+   * - RTL with the AXI phase taken from the other parity of ``aclk_en``,
+       and a write taken on either valid alone
+     - ``axi_b_time`` and ``axi_r_time`` (late), both handshakes of a write
+       apart, first east word after a restarting write
+   * - RTL with the write response raised at the handshake, and a path read
+       answered two edges early
+     - ``axi_b_time`` and ``axi_r_time`` (early)
 
 ``east_data_known`` and ``axi_rdata_known`` failed on the earlier revision of
 the RTL, in the four-state ``offsets`` run. The mutant check saw the new tests
@@ -446,9 +485,10 @@ sign-off runs the same bench.
    * - ``axi_phase_parity``
      - ``aclk_en`` registered inverted as the AXI phase, so a request acts in
        the ``clk`` cycle before an ``aclk`` edge (R5).
-     - ``core_reset``
-     - ``core_reset`` alone. Its ``FRAME_LEN`` write is answered after the
-       core reset instead of inside it.
+     - ``axi``
+     - All 11, at the first write response (``axi_b_time``). In ``axi`` all
+       500 write and 328 read responses are late, and the first east word
+       after each restarting write comes at A + 28.
    * - ``history_collision``
      - History read address without the 1 below the advance count, so at
        offset 0 the read meets the write on one address (R1).
@@ -475,20 +515,31 @@ items. The check took 175 s, 59 s of it for the clean bench, with an empty
 build folder, and an earlier run of the same RTL changes took 150 s. It runs
 inside every whole sign-off of the top, where each copy also takes the built
 files that sign-off copies, so it may take longer there.
+
+With the AXI timing checks, ``signoff run signoff/jtr_top.toml --only
+design,bench,coverage,mutants,faults -j 4`` at commit 29f40bd passed all five
+checks in 6 minutes (SIGNOFF PARTIAL, as the other checks were not run). The
+bench passed its 14 items in 46 s, and faults caught all five, each in its
+named run, in 94 s. ``axi_phase_parity`` failed ``axi`` at its first write
+response, and the planted copy failed all 11 bench runs. ``signoff run
+signoff/jtr_path.toml --only bench,faults -j 4`` at the same commit passed its
+14 bench items and caught the partition's three faults (52 s).
+
 The last column comes from our Verilator runs of the eleven sign-off runs on a
-patched copy of each (``tb/run_verilator.sh``).
+patched copy of each (``tb/run_verilator.sh``), with the bench of commit
+29f40bd for ``axi_phase_parity`` and the earlier bench for the others.
 
 The collision stops the run at the wrapper's assertion before the bench
 compares a word. With that stop lifted (``+verilator+error+limit``), the bench's
 own checks also failed in ``offsets``: all 1,615 words differed, and ``STATUS``
 ended with ``CLAMP`` of antenna 3 set.
 
-The AXI phase fault loses no access and doubles none in simulation, so ``axi``
-passes. The acknowledge now changes at the ``aclk`` edges at which the slave
-samples it, which the plan rules out, and in our zero-delay runs the slave sees
-it one ``aclk`` cycle later. Every access is therefore answered one ``aclk``
-cycle later, and a write lands one ``clk`` edge later after the ``aclk`` edge
-at which it is taken. The interface specification fixes neither the AXI
-response time nor the edge at which a request acts, so the bench has no check
-that this fault breaks outright. It is caught only because ``core_reset`` requires its write to be
-answered within the 11-cycle core reset.
+The AXI phase fault loses no access and doubles none in simulation. The
+acknowledge now changes at the ``aclk`` edges at which the slave samples it,
+which the plan rules out, and in our zero-delay runs the slave sees it one
+``aclk`` cycle later. Every access is therefore answered one ``aclk`` cycle
+later, and a write lands one ``clk`` edge later after the ``aclk`` edge at which
+it is taken. The interface specification now fixes both (AXI timing), and the
+bench times every response, so the fault fails every run at its first access.
+Before that it was caught only because ``core_reset`` requires its write to be
+answered within the 11-cycle core reset, which is the bench's own timing.
