@@ -18,7 +18,8 @@ Running it
 ``build/tb/verilator`` and runs every test, or those named on its command line.
 It prints one line a run, with the figures, and the total time.
 ``tb/check_bench.sh`` then shows that the checks fail on bad inputs (see
-below), in about 5 minutes, most of them for its three builds. The four-state runs use the simulator's make include in ``tools/``::
+below), in about 5 minutes, most of them for its three builds. The four-state
+runs use the simulator's make include in ``tools/``::
 
    python3 model/gen_cases.py
    tb/run_verilator.sh
