@@ -335,7 +335,7 @@ Each response comes at a fixed edge after A:
      - ``RVALID`` and ``RDATA`` at A + 6
      - A + 8
 
-``BREADY`` or ``RREADY`` low does not delay the response, but it holds it:
+``BREADY`` or ``RREADY`` low does not delay the response but holds it.
 ``BVALID``, or ``RVALID`` with ``RDATA``, stays high and unchanged until the
 first ``aclk`` edge at which the ready is high, however long that takes. No
 request is taken while a response waits. The slave can raise a ready again at
