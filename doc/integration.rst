@@ -284,7 +284,11 @@ in every second cycle and in the cycle before each rising edge of that clock, so
 that ``aclk`` and the AXI fabric's clock rise at the same ``clk`` edge. The AXI
 ports are timed against ``aclk``, and an enable of the other phase moves every
 AXI transfer by one ``clk`` cycle. Paths between ``clk`` and ``aclk`` inside the
-block are timed as one ``clk`` cycle and need no synchronizer.
+block are timed as one ``clk`` cycle and need no synchronizer. The slave's
+response edges and the edge at which a write acts are specified in *Interface
+and behaviour*, section *AXI timing*. A write is answered one ``aclk`` cycle
+after it is taken, a read of a top register also, and a read of a path
+register three ``aclk`` cycles after.
 
 In scan shift ``scan_en`` enables every clock gate, so ``aclk`` follows ``clk``,
 and ``clk`` runs at 40 ns (25 MHz). With ``scan_en`` low, in capture as in
