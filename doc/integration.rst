@@ -16,7 +16,7 @@ The partition's layout did not change in that rebuild, so its figures come from
 its own whole sign-off (run record *Whole sign-off at commit 03512d1*). Pins,
 layers and wire crossings are read from the closed build's routed top DEF
 (``build/jtr_top/final.def``) and partition abstract
-(``build/jtr_path/views/jtr_path.lef``). The release run of commit 2123398
+(``build/jtr_path/views/jtr_path.lef``). The release run of commit 0586b0f
 (``runs/release_1.0.rst``) rebuilt the same layouts, byte for byte in DEF and
 netlist, signed both levels off with ``--release`` and repeated every own
 check, with the same figures.

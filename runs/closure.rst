@@ -9,7 +9,7 @@ and the partition's layout did not change (the partition's DEF, netlist, SPEF
 and views are identical). The figures below come from the top rebuilt at
 commit f950de1, its whole sign-off with ``--record`` and ``make flat-timing``,
 ``make bus-routes`` and ``make path-record`` on that build. The release run of
-commit 2123398 rebuilt the same layouts from a fresh checkout, byte for byte in
+commit 0586b0f rebuilt the same layouts from a fresh checkout, byte for byte in
 DEF and netlist, and gave the same figures (``runs/release_1.0.rst``).
 
 Top nets over the partitions

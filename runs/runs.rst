@@ -159,3 +159,23 @@ positive. The records named in the last column give the cause and fix.
      - 0
      - 288,912
      - ``release_1.0.rst``
+   * - 0586b0f
+     - jtr_path
+     - signoff (whole, ``--release``)
+     - +0.177
+     - 0
+     - +0.054
+     - none
+     - 0
+     - 269,714
+     - ``release_1.0.rst``
+   * - 0586b0f
+     - jtr_top
+     - signoff (whole, ``--release``)
+     - +0.505
+     - 0
+     - +0.095
+     - none
+     - 0
+     - 288,912
+     - ``release_1.0.rst``
