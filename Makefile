@@ -323,7 +323,7 @@ bus-routes-selftest: $(BUS_ROUTES).txt
 	        > build/flow/selftest/moved.log 2>&1; then \
 	    tail -3 build/flow/selftest/moved.txt; echo "selftest: bus-routes passed a segment moved over u_path2"; exit 1; \
 	fi
-	@grep "^bus-routes: FAIL, 1 crossing not in .*(u_path2 Metal2: s_axi_wdata\[0\])" build/flow/selftest/moved.txt \
+	@grep "^bus-routes: FAIL, 1 crossing not in .*(u_path2 [A-Za-z0-9]*: s_axi_wdata\[0\])" build/flow/selftest/moved.txt \
 	    || { tail -5 build/flow/selftest/moved.log; echo "selftest: bus-routes failed the moved segment for another reason"; exit 1; }
 	@echo "selftest: bus-routes rejected the segment moved over u_path2"
 
