@@ -12,4 +12,4 @@ if {$block_name eq "jtr_top"} {
 read_def build/$block_name/$stage.def
 
 # Power straps hide the cells, so the supply nets are left out of the picture.
-save_image -width 2000 -display_option {Nets/Power false} -display_option {Nets/Ground false} build/$block_name/picture.png
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} build/$block_name/picture.png

@@ -19,4 +19,4 @@ foreach tech_layer [[ord::get_db_tech] getLayers] {
         lappend options -display_option [list Layers/[$tech_layer getName] [expr {[$tech_layer getName] eq $layer}]]
     }
 }
-save_image -width 2000 {*}$options build/$block_name/picture_$layer.png
+save_image -width 800 {*}$options build/$block_name/picture_$layer.png
