@@ -199,7 +199,7 @@ Registers
 ---------
 
 Registers are 32 bits wide at word addresses. Unlisted addresses read 0 and
-ignore writes. Fields are unsigned unless marked signed. "W1C" bits are sticky
+ignore writes, and so do writes to a read-only register. Fields are unsigned unless marked signed. "W1C" bits are sticky
 and cleared by writing 1.
 
 .. list-table:: Top registers
@@ -251,6 +251,12 @@ and cleared by writing 1.
      - 11:0
      - 0
      - Integral gain of antenna a's loop.
+   * - 0x0A0 + 4a
+     - ``LOOP_INTEGRAL[a]``
+     - 31:0 signed
+     - 0
+     - Read only. Integrator ``v[a]`` of antenna a's loop filter, as its latest
+       loop update left it. Cleared by a restart. Release 1.1 on.
 
 Path k's registers appear at ``0x400 + 0x100 k + 4 i`` for path register
 index i:
@@ -300,6 +306,12 @@ Register behaviour at collisions:
   loop restarted from zero phase reacquires the nearest lock point within its
   range.
 - W1C bits set by the core in the same cycle as a clearing write stay set.
+- A read of ``LOOP_INTEGRAL[a]`` taken at ``aclk`` edge A (see AXI timing)
+  returns ``v[a]`` as it is held between edges A and A + 1. A loop update
+  registered at edge A or earlier is seen, and one registered at A + 1 or later
+  is not. A read that meets an update therefore returns one whole value, never
+  a mix: the new value for an update registered at A, the old one for an update
+  registered at A + 1. Loop updates are registered at F + 16 (see Timing).
 
 AXI timing
 ----------
@@ -429,6 +441,9 @@ after a restart):
 
    step[a] = sat_16((KP[a] * ea[a] + v[a]) >>> 10)    (v before this update)
    v[a]    = sat_32(v[a] + KI[a] * ea[a])
+
+The integrator is the loop's estimate of the sampling-clock frequency offset,
+and software reads it at ``LOOP_INTEGRAL[a]``.
 
 **Phase tracker.** The top keeps a copy ``T[a]`` of each path's phase, zero
 after a restart, and at each update:
