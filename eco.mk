@@ -30,3 +30,36 @@ eco1-synth: $(ECO1)/synth/jtr_top.v
 $(ECO1)/synth/jtr_top.v: $(ECO1_SRC)/applied.txt $(call hashes,tools/synth.tcl constraints/jtr_top_func.sdc)
 	$(call run_logged,$(SYNTHESIZE) jtr_top $(ECO1)/synth $(ECO1_RTL),$(ECO1)/logs/synth.log)
 	@python3 scripts/netlist_stats.py $@ | tee $(ECO1)/synth/summary.txt
+
+# CONES
+# The fan-in cones of the registers and ports whose function changes: the register file's read
+# data, and the AXI read data above bit 23 with its ports, which were constant.
+ECO1_TOP := $(ECO1)/jtr_top
+ECO1_ENDPOINTS := u_regfile.ack_rdata[*] $(foreach bit,24 25 26 27 28 29 30 31,u_axi_slave.s_axi_rdata[$(bit)] s_axi_rdata[$(bit)])
+ECO1_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+    $(VIEWS)/jtr_path_slow.lib
+
+$(ECO1_TOP)/cones.tcl $(ECO1_TOP)/cones.txt &: $(call hashes,scripts/eco_cones.py build/jtr_top/synth/jtr_top.v $(ECO1)/synth/jtr_top.v $(VIEWS)/jtr_path_slow.lib)
+	@mkdir -p $(@D)
+	python3 scripts/eco_cones.py --released build/jtr_top/synth/jtr_top.v --patched $(ECO1)/synth/jtr_top.v \
+	    $(addprefix --liberty ,$(ECO1_LIBERTY)) $(addprefix --endpoint ',$(addsuffix ',$(ECO1_ENDPOINTS))) \
+	    --tcl $(ECO1_TOP)/cones.tcl --summary $(ECO1_TOP)/cones.txt
+
+# LAYOUT
+# The stages start from the released routed top, which make rebuilds first.
+eco1_run = ECO_BUILD=$(ECO1_TOP) ECO_START=$(1) ECO_CHAINS=build/jtr_top/reports/scan_chains.txt FLOW_BLOCK=jtr_top $(LAYOUT_RUN)
+
+$(ECO1_TOP)/functional.odb: $(call hashes,flow/eco1/functional.tcl $(ECO1_TOP)/cones.tcl build/jtr_top/final.odb \
+        build/jtr_top/reports/scan_chains.txt $(call common_inputs,jtr_top) flow/jtr_top/route.tcl)
+	$(call run_logged,$(call eco1_run,build/jtr_top/final.odb) flow/eco1/functional.tcl,$(ECO1_TOP)/logs/functional.log)
+
+$(ECO1_TOP)/repair.odb: $(call hashes,flow/eco1/repair.tcl $(ECO1_TOP)/functional.odb $(call common_inputs,jtr_top) flow/jtr_top/route.tcl)
+	$(call run_logged,$(call eco1_run,$(ECO1_TOP)/functional.odb) flow/eco1/repair.tcl,$(ECO1_TOP)/logs/repair.log)
+
+$(ECO1_TOP)/final.odb: $(call hashes,flow/eco1/final.tcl $(ECO1_TOP)/repair.odb $(call common_inputs,jtr_top))
+	$(call run_logged,$(call eco1_run,$(ECO1_TOP)/repair.odb) flow/eco1/final.tcl,$(ECO1_TOP)/logs/final.log)
+$(ECO1_TOP)/final.def $(ECO1_TOP)/final.v $(foreach corner,$(CORNERS),$(ECO1_TOP)/final_$(corner).spef): $(ECO1_TOP)/final.odb
+
+# GDS
+$(ECO1_TOP)/final.gds: $(call hashes,$(ECO1_TOP)/final.def build/jtr_path/final.gds $(VIEWS)/jtr_path.lef flow/lib/stream_gds.py)
+	$(call run_logged,$(subst build/jtr_top/,$(ECO1_TOP)/,$(call stream,jtr_top,$(VIEWS)/jtr_path.lef,build/jtr_path/final.gds)),$(ECO1_TOP)/logs/gds.log)
