@@ -63,3 +63,9 @@ $(ECO1_TOP)/final.def $(ECO1_TOP)/final.v $(foreach corner,$(CORNERS),$(ECO1_TOP
 # GDS
 $(ECO1_TOP)/final.gds: $(call hashes,$(ECO1_TOP)/final.def build/jtr_path/final.gds $(VIEWS)/jtr_path.lef flow/lib/stream_gds.py)
 	$(call run_logged,$(subst build/jtr_top/,$(ECO1_TOP)/,$(call stream,jtr_top,$(VIEWS)/jtr_path.lef,build/jtr_path/final.gds)),$(ECO1_TOP)/logs/gds.log)
+
+# PICTURE
+# The changed region, with the new cells filled in red.
+$(ECO1_TOP)/picture_eco.png: $(call hashes,scripts/eco_picture.py $(ECO1_TOP)/final.def)
+	python3 scripts/eco_picture.py --def $(ECO1_TOP)/final.def $(addprefix --lef ,$(wordlist 2,3,$(KIT_LEF)) $(VIEWS)/jtr_path.lef) \
+	    --cells $(ECO1_TOP)/reports/functional.cells.txt --cells $(ECO1_TOP)/reports/repair.cells.txt --out $@

@@ -111,6 +111,14 @@ set channel [open $build_dir/reports/repair.drc.rpt]
 set markers [llength [regexp -all -inline -line {^violation type} [read $channel]]]
 close $channel
 puts "repair: $markers router violations, $antennas antenna violations"
+set channel [open $build_dir/reports/repair.cells.txt w]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $standing [$inst getName]] && ![string match sg13g2_fill_* $master]} {
+        puts $channel "added [$inst getName] $master"
+    }
+}
+close $channel
 save_stage repair
 if {$markers || $antennas} {
     error "repair: $markers router violations and $antennas antenna violations are left; the database is saved for a look"

@@ -1,0 +1,108 @@
+#!/usr/bin/env python3
+"""Draws the region that an ECO changed, from the DEF, with the ECO's new cells filled in red."""
+
+import argparse
+import re
+
+import klayout.db as db
+import klayout.lay as lay
+
+
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as channel:
+            for line in channel:
+                found = re.match(r"\s*MACRO\s+(\S+)", line)
+                if found:
+                    macro = found.group(1)
+                found = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
+                if found and macro:
+                    sizes[macro] = (float(found.group(1)), float(found.group(2)))
+    return sizes
+
+
+def read_components(path):
+    with open(path) as channel:
+        text = channel.read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    components = []
+    for found in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)[^;]*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                             section, re.M):
+        name, master, x, y, orient = found.groups()
+        components.append((name.replace("\\", ""), master, int(x) / units, int(y) / units, orient))
+    return components
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--cells", action="append", required=True, help="records whose 'added NAME MASTER' lines name the new cells")
+    parser.add_argument("--margin", type=float, default=20.0)
+    parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    sizes = read_sizes(args.lef)
+    new = set()
+    for path in args.cells:
+        with open(path) as channel:
+            for line in channel:
+                if line.startswith("added "):
+                    new.add(line.split()[1].replace("\\", ""))
+
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("eco")
+    released_layer = layout.layer(1, 0)
+    new_layer = layout.layer(2, 0)
+    macro_layer = layout.layer(3, 0)
+    region = None
+    drawn = 0
+    for name, master, x, y, orient in read_components(args.def_path):
+        if master.startswith("sg13g2_fill_") or master not in sizes:
+            continue
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        box = db.DBox(x, y, x + width, y + height)
+        if name in new:
+            top.shapes(new_layer).insert(box)
+            drawn += 1
+            region = box if region is None else region + box
+        elif master.startswith("sg13g2_"):
+            top.shapes(released_layer).insert(box)
+        else:
+            top.shapes(macro_layer).insert(box)
+    if region is None:
+        raise SystemExit("eco_picture: no new cell is in the DEF")
+    region = region.enlarged(args.margin, args.margin)
+
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    view.show_layout(layout, False)
+    view.clear_layers()
+    for layer, frame, fill, pattern in ((released_layer, 0xb0b0b0, 0xdcdcdc, 0), (macro_layer, 0x3050a0, 0xc8d4f0, 0),
+                                        (new_layer, 0xc00000, 0xe01010, 0)):
+        properties = lay.LayerProperties()
+        info = layout.get_info(layer)
+        properties.source = f"{info.layer}/{info.datatype}@1"
+        properties.frame_color = frame
+        properties.fill_color = fill
+        properties.dither_pattern = pattern
+        properties.width = 1
+        view.insert_layer(view.end_layers(), properties)
+    view.max_hier()
+    view.zoom_box(region)
+    height = int(args.width * region.height() / region.width())
+    view.save_image_with_options(args.out, args.width, height, 0, 0, 0, region, False)
+    print(f"eco_picture: {drawn} new cells, region {region.left:.1f} {region.bottom:.1f} {region.right:.1f} {region.top:.1f} um")
+
+
+if __name__ == "__main__":
+    main()
