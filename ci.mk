@@ -2,11 +2,11 @@ include tools/equivalence.mk
 
 # CONTINUOUS INTEGRATION
 # Each step runs in its own make call and keeps its log in build/ci/logs. The first failure ends the run.
-CI_STEPS := tools signoff flow equivalence early floorplan
+CI_STEPS := tools signoff eco1 flow equivalence early floorplan
 CI_LOGS := build/ci/logs
 CI_JOBS ?= 4
 
-.PHONY: ci ci-tools ci-signoff ci-equivalence ci-early ci-floorplan
+.PHONY: ci ci-tools ci-signoff ci-eco1 ci-equivalence ci-early ci-floorplan
 
 ci:
 	@mkdir -p $(CI_LOGS)
@@ -41,6 +41,12 @@ ci-tools:
 # SIGN-OFF OF THE FUNCTION
 ci-signoff:
 	signoff run signoff/jtr_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j $(CI_JOBS)
+
+# ECO 1
+# The patched copy of the sources, and the function of the ECO's configuration on it.
+ci-eco1:
+	$(MAKE) --no-print-directory eco1-src
+	signoff run signoff/jtr_top_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1 -j $(CI_JOBS)
 
 # EQUIVALENCE
 ci-equivalence: equivalence equivalence-selftest
