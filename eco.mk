@@ -5,7 +5,7 @@ ECO1 := build/eco1
 ECO1_SRC := $(ECO1)/src
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO1_TREE := rtl model tb tests/cases
-ECO1_INPUTS := $(shell find $(ECO1_TREE) -type f | sort) $(ECO1_PATCHES)
+ECO1_INPUTS := $(shell find $(ECO1_TREE) -type f | sort) $(ECO1_PATCHES) eco.mk
 ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(RTL))
 
 # A patch applies with no fuzz or none at all, and a rejected hunk fails the build.
@@ -18,16 +18,27 @@ $(ECO1_SRC)/applied.txt: $(call hashes,$(ECO1_INPUTS))
 	        || { echo "eco1: $$patch no longer applies"; rm -rf $(ECO1_SRC); exit 1; }; \
 	    echo "eco1: applied $$patch"; \
 	done
-	@sha256sum $(ECO1_PATCHES) > $@
+	@printf '%s\n' '-f tb/models.f' $(ECO1_SRC)/rtl/jtr_pkg.sv '-y $(ECO1_SRC)/rtl' '+libext+.sv' $(ECO1_SRC)/tb/jtr_top_tb.sv \
+	    > $(ECO1_SRC)/sim.f
+	@sha256sum $(ECO1_INPUTS) > $@
+
+$(filter-out $(ECO1_SRC)/applied.txt,$(ECO1_RTL) $(ECO1_SRC)/sim.f): $(ECO1_SRC)/applied.txt ;
 
 eco1-src: $(ECO1_SRC)/applied.txt
 eco1-synth: $(ECO1)/synth/jtr_top.v
 
-.PHONY: eco1-src eco1-synth
+# Four-state runs of the patched bench on the patched RTL: every run, and the reset check.
+ECO1_SIM := SIM_FILES=$(ECO1_SRC)/sim.f
+eco1-sim: $(ECO1_SRC)/applied.txt
+	$(MAKE) --no-print-directory sim $(ECO1_SIM) SIM_DIR=$(ECO1)/tb/four_state SIM_TESTS="$(SIM_TESTS) integral"
+eco1-xcheck: $(ECO1_SRC)/applied.txt
+	$(MAKE) --no-print-directory xcheck $(ECO1_SIM) XCHECK_DIR=$(ECO1)/tb/xcheck
+
+.PHONY: eco1-src eco1-synth eco1-xcheck eco1-sim
 
 # SYNTHESIS OF THE PATCHED RTL
 # The same script and constraints as the released top.
-$(ECO1)/synth/jtr_top.v: $(ECO1_SRC)/applied.txt $(call hashes,tools/synth.tcl constraints/jtr_top_func.sdc)
+$(ECO1)/synth/jtr_top.v: $(call hashes,$(ECO1_RTL) tools/synth.tcl constraints/jtr_top_func.sdc)
 	$(call run_logged,$(SYNTHESIZE) jtr_top $(ECO1)/synth $(ECO1_RTL),$(ECO1)/logs/synth.log)
 	@python3 scripts/netlist_stats.py $@ | tee $(ECO1)/synth/summary.txt
 
