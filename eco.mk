@@ -25,7 +25,8 @@ $(ECO1_SRC)/applied.txt: $(call hashes,$(ECO1_INPUTS))
 $(filter-out $(ECO1_SRC)/applied.txt,$(ECO1_RTL) $(ECO1_SRC)/sim.f): $(ECO1_SRC)/applied.txt ;
 
 eco1-src: $(ECO1_SRC)/applied.txt
-eco1-synth: $(ECO1)/synth/jtr_top.v
+eco1-synth: $(ECO1)/synth/jtr_top.v $(ECO1)/synth/jtr_top_eco.v
+eco1-cones: $(ECO1_TOP)/cones.txt
 
 # Four-state runs of the patched bench on the patched RTL: every run, and the reset check.
 ECO1_SIM := SIM_FILES=$(ECO1_SRC)/sim.f
@@ -34,7 +35,7 @@ eco1-sim: $(ECO1_SRC)/applied.txt
 eco1-xcheck: $(ECO1_SRC)/applied.txt
 	$(MAKE) --no-print-directory xcheck $(ECO1_SIM) XCHECK_DIR=$(ECO1)/tb/xcheck
 
-.PHONY: eco1-src eco1-synth eco1-xcheck eco1-sim
+.PHONY: eco1-src eco1-synth eco1-cones eco1-xcheck eco1-sim
 
 # SYNTHESIS OF THE PATCHED RTL
 # The same script and constraints as the released top.
@@ -50,11 +51,15 @@ ECO1_ENDPOINTS := u_regfile.ack_rdata[*] $(foreach bit,24 25 26 27 28 29 30 31,u
 ECO1_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
     $(VIEWS)/jtr_path_slow.lib
 
-$(ECO1_TOP)/cones.tcl $(ECO1_TOP)/cones.txt &: $(call hashes,scripts/eco_cones.py build/jtr_top/synth/jtr_top.v $(ECO1)/synth/jtr_top.v $(VIEWS)/jtr_path_slow.lib)
+# The same edit on the released netlist gives the ECO netlist, which equivalence compares with the
+# layout: a full synthesis of the patched RTL builds the unchanged multipliers anew, and their proof
+# against the released ones stays undecided.
+$(ECO1_TOP)/cones.tcl $(ECO1_TOP)/cones.txt $(ECO1)/synth/jtr_top_eco.v &: $(call hashes,scripts/eco_cones.py \
+        build/jtr_top/synth/jtr_top.v $(ECO1)/synth/jtr_top.v $(VIEWS)/jtr_path_slow.lib)
 	@mkdir -p $(@D)
 	python3 scripts/eco_cones.py --released build/jtr_top/synth/jtr_top.v --patched $(ECO1)/synth/jtr_top.v \
 	    $(addprefix --liberty ,$(ECO1_LIBERTY)) $(addprefix --endpoint ',$(addsuffix ',$(ECO1_ENDPOINTS))) \
-	    --tcl $(ECO1_TOP)/cones.tcl --summary $(ECO1_TOP)/cones.txt
+	    --tcl $(ECO1_TOP)/cones.tcl --summary $(ECO1_TOP)/cones.txt --splice $(ECO1)/synth/jtr_top_eco.v
 
 # LAYOUT
 # The stages start from the released routed top, which make rebuilds first.

@@ -6,10 +6,12 @@ compares them with the released netlist's cones of the same endpoints.
 """
 
 import argparse
+import hashlib
 import re
 import sys
 from collections import defaultdict
 
+DIRECTIONS = {}
 SEQUENTIAL = re.compile(r"sg13g2_(s?dfrbp|dlh|dll|dfrbpq|sdfrbpq|slgcp|lgcp)")
 TIE = {"sg13g2_tiehi": 1, "sg13g2_tielo": 0}
 
@@ -250,24 +252,24 @@ def cone(netlist, net):
 
 
 def signature(netlist, gates, leaves, root):
-    """A cone's structure with gate and internal net names left out."""
+    """A digest of a cone's structure with gate and internal net names left out."""
     names = {}
     for kind, name, pin, net in leaves:
         names[net] = f"{kind}:{name}:{pin}"
-    order = {}
+    digests = {}
 
     def walk(net):
         if net in names:
             return names[net]
-        if net in order:
-            return order[net]
+        if net in digests:
+            return digests[net]
         name, pin = netlist.driver[net]
-        order[net] = f"loop:{len(order)}"
+        digests[net] = "loop"
         inputs = sorted((input_pin, walk(input_net)) for input_pin, input_net in netlist.pins[name].items()
                         if (name, input_pin) != netlist.driver.get(input_net))
         text = f"{netlist.cells[name]}.{pin}({','.join(f'{p}={n}' for p, n in inputs)})"
-        order[net] = text
-        return text
+        digests[net] = hashlib.sha1(text.encode()).hexdigest()
+        return digests[net]
     return walk(root)
 
 
@@ -318,6 +320,138 @@ def db_name(name):
     return name.replace("[", "\\[").replace("]", "\\]")
 
 
+# SPLICED NETLIST
+def verilog_name(netlist, name):
+    base = re.match(r"(.*)\[(\d+)\]$", name)
+    if base and base.group(1) in netlist.vectors:
+        return name
+    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name):
+        return name
+    return "\\" + name + " "
+
+
+def splice(released, patched, new_ends, old_ends, gates, added_registers, prefix, header, path):
+    """The released netlist with the patched cones in place of the released ones, and the gates that
+    these leave driving nothing swept: the reference of the layout after the same edits."""
+    cells = dict(released.cells)
+    pins = {name: dict(connections) for name, connections in released.pins.items()}
+    order = list(released.order)
+    internal = set()
+    for gate in gates:
+        for pin, net in patched.pins[gate].items():
+            if patched.driver.get(net) == (gate, pin):
+                internal.add(net)
+    for name in added_registers:
+        internal.add(patched.pins[name]["Q"])
+
+    def mapped(net):
+        if net in internal:
+            return prefix + net
+        name, pin = patched.driver[net]
+        if name == "port":
+            return net
+        kind = kind_of(patched, name)
+        if kind == "tie":
+            raise SystemExit(f"eco_cones: constant leaf {net} is not handled")
+        if name not in released.pins:
+            raise SystemExit(f"eco_cones: leaf {name} is not in the released netlist")
+        return released.pins[name][pin]
+
+    for gate in gates:
+        cells[prefix + gate] = patched.cells[gate]
+        pins[prefix + gate] = {pin: mapped(net) for pin, net in patched.pins[gate].items()}
+        order.append(prefix + gate)
+    for name in added_registers:
+        connections = {}
+        for pin, net in patched.pins[name].items():
+            if pin in ("D", "Q"):
+                connections[pin] = mapped(net)
+                continue
+            siblings = similar(name, [load[0] for load in patched.loads[net] if load[1] == pin
+                                      and load[0] != "port" and load[0] not in added_registers])
+            connections[pin] = released.pins[siblings[0]][pin]
+        cells[name] = patched.cells[name]
+        pins[name] = connections
+        order.append(name)
+    old_nets = []
+    for label, name, pin, net in new_ends:
+        if name == "port":
+            driver, driver_pin = released.driver[label]
+            if not released.cells[driver].startswith("sg13g2_buf_"):
+                raise SystemExit(f"eco_cones: output port {label} has no port buffer")
+            old_nets.append(pins[driver]["A"])
+            pins[driver]["A"] = mapped(net)
+        elif label in old_ends:
+            old_nets.append(pins[name]["D"])
+            pins[name]["D"] = mapped(net)
+
+    # SWEEP
+    drivers = {}
+    loads = defaultdict(set)
+    for name in order:
+        for pin, net in pins[name].items():
+            if direction(DIRECTIONS, cells[name], pin) == "output":
+                drivers[net] = name
+            else:
+                loads[net].add(name)
+    outputs = {port for port, kind in released.ports.items() if kind == "output"}
+    removed = set()
+    stack = list(old_nets)
+    while stack:
+        net = stack.pop()
+        if loads[net] - removed or net in outputs or net not in drivers:
+            continue
+        name = drivers[net]
+        if name in removed or kind_of_cell(cells[name]) != "gate":
+            continue
+        if any(loads[other] - removed or other in outputs for pin, other in pins[name].items()
+               if direction(DIRECTIONS, cells[name], pin) == "output"):
+            continue
+        removed.add(name)
+        stack += [other for pin, other in pins[name].items() if direction(DIRECTIONS, cells[name], pin) != "output"]
+
+    # WRITE
+    used = set()
+    lines = [header.rstrip()]
+    body = []
+    for name in order:
+        if name in removed:
+            continue
+        groups = defaultdict(dict)
+        for pin, net in pins[name].items():
+            used.add(net)
+            found = re.match(r"(\w+)\[(\d+)\]$", pin)
+            if found:
+                groups[found.group(1)][int(found.group(2))] = net
+            else:
+                groups[pin] = net
+        texts = []
+        for pin, net in groups.items():
+            if isinstance(net, dict):
+                bits = ", ".join(verilog_name(released, net[index]) for index in sorted(net, reverse=True))
+                texts.append(f"    .{pin}({{ {bits} }})")
+            else:
+                texts.append(f"    .{pin}({verilog_name(released, net)})")
+        body.append(f"  {cells[name]} {verilog_name(released, name)} (\n" + ",\n".join(texts) + "\n  );")
+    for net in sorted(used):
+        if net in released.ports:
+            continue
+        lines.append(f"  wire {verilog_name(released, net)};")
+    with open(path, "w") as channel:
+        channel.write("\n".join(lines + body) + "\nendmodule\n")
+    return len(removed)
+
+
+def kind_of_cell(cell):
+    if cell in TIE:
+        return "tie"
+    if SEQUENTIAL.match(cell):
+        return "register"
+    if not cell.startswith("sg13g2_"):
+        return "macro"
+    return "gate"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--released", required=True)
@@ -327,9 +461,12 @@ def main():
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--splice", help="also write the released netlist with the patched cones in place")
     args = parser.parse_args()
+    global DIRECTIONS
 
     directions = read_directions(args.liberty)
+    DIRECTIONS = directions
     released = Netlist(args.released)
     patched = Netlist(args.patched)
     released.connectivity(directions)
@@ -434,6 +571,14 @@ def main():
     with open(args.tcl, "w") as channel:
         channel.write("\n".join(lines) + "\n")
 
+    swept = None
+    if args.splice:
+        with open(args.released) as channel:
+            text = channel.read()
+        first = re.search(r"^\s*(wire|sg13g2_|RM_|jtr_path)", text, re.M)
+        header = text[:first.start()]
+        swept = splice(released, patched, new_ends, old_ends, gates, added_registers, args.prefix, header, args.splice)
+
     # SUMMARY
     counts = defaultdict(int)
     for row in rows:
@@ -444,6 +589,8 @@ def main():
                       f"{len([leaf for leaf in leaves if leaf[3] not in internal])} leaves\n")
         channel.write(f"released cones: {len(old_gates)} gates, {len(exclusive)} read by nothing else, "
                       f"{len(removed_ties)} tied ports\n")
+        if swept is not None:
+            channel.write(f"spliced netlist: {len(gates)} gates and {len(added_registers)} registers added, {swept} gates swept\n")
         for label, status, old_size, new_size in rows:
             channel.write(f"endpoint {label}: {status}, released cone {old_size} gates, patched cone {new_size} gates\n")
     print(open(args.summary).read().split("endpoint ")[0].strip())
