@@ -129,50 +129,59 @@ check-floorplan-selftest: build/jtr_path/6_dpl.def build/jtr_path/3_pdn.def
 	@grep "orientation" build/flow/selftest/check.log
 	@echo "selftest: the checker rejected the turned SRAM"
 
+# THE ROUTED TOP
+# The checks that read the routed top take it from TOP_BUILD and write under TOP_RESULTS, so that a
+# later build of the top is checked beside the released one (make flat-timing TOP_BUILD=build/eco1/jtr_top).
+TOP_BUILD := build/jtr_top
+TOP_RESULTS := $(patsubst %/jtr_top,%,$(TOP_BUILD))
+TOP_SELFTEST := $(TOP_RESULTS)/flow/selftest
+
 # FLAT TIMING
 # Both levels' routed netlists and parasitics, one session for each mode and corner.
-FLAT_INPUTS := build/jtr_top/final.v $(VIEWS)/jtr_path.v \
-    $(foreach corner,slow fast,build/jtr_top/final_$(corner).spef $(VIEWS)/jtr_path_$(corner).spef) \
+flat_inputs = $(1)/final.v $(VIEWS)/jtr_path.v \
+    $(foreach corner,slow fast,$(1)/final_$(corner).spef $(VIEWS)/jtr_path_$(corner).spef) \
     $(foreach mode,func shift,constraints/jtr_top_$(mode).sdc)
-FLAT_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,build/flow/flat_timing/$(mode)_$(corner).rpt))
+FLAT_INPUTS := $(call flat_inputs,$(TOP_BUILD))
+FLAT_DIR := $(TOP_RESULTS)/flow/flat_timing
+FLAT_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT_DIR)/$(mode)_$(corner).rpt))
 
 FLAT_SCRIPTS := scripts/flat_timing.tcl scripts/flat_design.tcl scripts/partition_buses.tcl
 
-build/flow/flat_timing/%.rpt: $(call hashes,$(FLAT_SCRIPTS) $(FLAT_INPUTS))
+$(FLAT_DIR)/%.rpt: $(call hashes,$(FLAT_SCRIPTS) $(FLAT_INPUTS))
 	@mkdir -p $(@D)
-	$(call run_logged,FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_REPORT=$@ \
-	    $(LAYOUT_RUN) scripts/flat_timing.tcl,build/flow/logs/flat_timing_$*.log)
+	$(call run_logged,FLAT_TOP_BUILD=$(TOP_BUILD) FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_REPORT=$@ \
+	    $(LAYOUT_RUN) scripts/flat_timing.tcl,$(TOP_RESULTS)/flow/logs/flat_timing_$*.log)
 
 flat-timing: $(FLAT_REPORTS)
 	python3 scripts/check_flat_timing.py $(FLAT_REPORTS)
 
 # $(call flat_case,NAME,REPORTS,FAILURE): the checker must reject the spoilt reports, and for the spoilt part.
 define flat_case
-	@if python3 scripts/check_flat_timing.py $(2) > build/flow/selftest/flat_$(1).log 2>&1; then \
-	    cat build/flow/selftest/flat_$(1).log; echo "selftest: the checker passed a report with a spoilt $(1)"; exit 1; \
+	@if python3 scripts/check_flat_timing.py $(2) > $(TOP_SELFTEST)/flat_$(1).log 2>&1; then \
+	    cat $(TOP_SELFTEST)/flat_$(1).log; echo "selftest: the checker passed a report with a spoilt $(1)"; exit 1; \
 	fi
-	@grep "^FAIL .*$(3)" build/flow/selftest/flat_$(1).log \
-	    || { cat build/flow/selftest/flat_$(1).log; echo "selftest: the checker failed the spoilt $(1) for another reason"; exit 1; }
+	@grep "^FAIL .*$(3)" $(TOP_SELFTEST)/flat_$(1).log \
+	    || { cat $(TOP_SELFTEST)/flat_$(1).log; echo "selftest: the checker failed the spoilt $(1) for another reason"; exit 1; }
 endef
 
 # A missed skew limit, a missing hold line, a negative boundary slack at either corner, a long exchange route,
 # a missing bus route section and a long bus route between partitions.
 flat-timing-selftest: $(FLAT_REPORTS)
-	@mkdir -p build/flow/selftest
-	sed 's/^skew u_path2: [0-9.]* ns/skew u_path2: 0.151 ns/' $< > build/flow/selftest/func_slow_skew.rpt
-	sed '/^hold:/d' $< > build/flow/selftest/func_slow_section.rpt
-	sed 's/^\(boundary setup u_path1 exchange_out: slack \)[0-9.]*/\1-0.012/' $< > build/flow/selftest/func_slow_boundary.rpt
-	sed 's/^\(boundary hold u_path3 stream: slack \)[0-9.]*/\1-0.004/' $(word 2,$(FLAT_REPORTS)) > build/flow/selftest/func_fast_hold.rpt
-	sed 's/^\(exchange u_path2: longest route \)[0-9.]*/\13.912/' $< > build/flow/selftest/func_slow_route.rpt
-	sed '/^BUS ROUTES$$/,/^WORST SETUP ENDPOINTS$$/{/^WORST SETUP ENDPOINTS$$/!d}' $< > build/flow/selftest/func_slow_bus_section.rpt
-	sed 's/^\(bus u_path1 exchange_in: longest route \)[0-9.]*/\13.705/' $< > build/flow/selftest/func_slow_bus_route.rpt
-	$(call flat_case,skew,build/flow/selftest/func_slow_skew.rpt $(wordlist 2,4,$(FLAT_REPORTS)),u_path2 interface skew 0.151)
-	$(call flat_case,section,build/flow/selftest/func_slow_section.rpt $(wordlist 2,4,$(FLAT_REPORTS)),no hold line)
-	$(call flat_case,boundary,build/flow/selftest/func_slow_boundary.rpt $(wordlist 2,4,$(FLAT_REPORTS)),u_path1 exchange_out setup slack -0.012)
-	$(call flat_case,hold,$< build/flow/selftest/func_fast_hold.rpt $(wordlist 3,4,$(FLAT_REPORTS)),u_path3 stream hold slack -0.004)
-	$(call flat_case,route,build/flow/selftest/func_slow_route.rpt $(wordlist 2,4,$(FLAT_REPORTS)),u_path2 longest exchange route 3.912)
-	$(call flat_case,bus_section,build/flow/selftest/func_slow_bus_section.rpt $(wordlist 2,4,$(FLAT_REPORTS)),no BUS ROUTES section)
-	$(call flat_case,bus_route,build/flow/selftest/func_slow_bus_route.rpt $(wordlist 2,4,$(FLAT_REPORTS)),u_path1 exchange_in bus route 3.705)
+	@mkdir -p $(TOP_SELFTEST)
+	sed 's/^skew u_path2: [0-9.]* ns/skew u_path2: 0.151 ns/' $< > $(TOP_SELFTEST)/func_slow_skew.rpt
+	sed '/^hold:/d' $< > $(TOP_SELFTEST)/func_slow_section.rpt
+	sed 's/^\(boundary setup u_path1 exchange_out: slack \)[0-9.]*/\1-0.012/' $< > $(TOP_SELFTEST)/func_slow_boundary.rpt
+	sed 's/^\(boundary hold u_path3 stream: slack \)[0-9.]*/\1-0.004/' $(word 2,$(FLAT_REPORTS)) > $(TOP_SELFTEST)/func_fast_hold.rpt
+	sed 's/^\(exchange u_path2: longest route \)[0-9.]*/\13.912/' $< > $(TOP_SELFTEST)/func_slow_route.rpt
+	sed '/^BUS ROUTES$$/,/^WORST SETUP ENDPOINTS$$/{/^WORST SETUP ENDPOINTS$$/!d}' $< > $(TOP_SELFTEST)/func_slow_bus_section.rpt
+	sed 's/^\(bus u_path1 exchange_in: longest route \)[0-9.]*/\13.705/' $< > $(TOP_SELFTEST)/func_slow_bus_route.rpt
+	$(call flat_case,skew,$(TOP_SELFTEST)/func_slow_skew.rpt $(wordlist 2,4,$(FLAT_REPORTS)),u_path2 interface skew 0.151)
+	$(call flat_case,section,$(TOP_SELFTEST)/func_slow_section.rpt $(wordlist 2,4,$(FLAT_REPORTS)),no hold line)
+	$(call flat_case,boundary,$(TOP_SELFTEST)/func_slow_boundary.rpt $(wordlist 2,4,$(FLAT_REPORTS)),u_path1 exchange_out setup slack -0.012)
+	$(call flat_case,hold,$< $(TOP_SELFTEST)/func_fast_hold.rpt $(wordlist 3,4,$(FLAT_REPORTS)),u_path3 stream hold slack -0.004)
+	$(call flat_case,route,$(TOP_SELFTEST)/func_slow_route.rpt $(wordlist 2,4,$(FLAT_REPORTS)),u_path2 longest exchange route 3.912)
+	$(call flat_case,bus_section,$(TOP_SELFTEST)/func_slow_bus_section.rpt $(wordlist 2,4,$(FLAT_REPORTS)),no BUS ROUTES section)
+	$(call flat_case,bus_route,$(TOP_SELFTEST)/func_slow_bus_route.rpt $(wordlist 2,4,$(FLAT_REPORTS)),u_path1 exchange_in bus route 3.705)
 	@echo "selftest: the checker rejected the spoilt skew, section, boundary, hold, route, bus section and bus route"
 
 # GENERATED RECORDS
@@ -189,7 +198,7 @@ RECORD_SCRIPTS := scripts/path_record.tcl scripts/flat_design.tcl flow/lib/commo
     flow/jtr_top/setup.tcl tools/layout_hooks.tcl
 RECORD_INPUTS := build/jtr_path/final.odb build/jtr_top/final.odb $(VIEWS)/jtr_path.lef \
     $(foreach corner,slow fast,build/jtr_path/final_$(corner).spef $(VIEWS)/jtr_path_$(corner).lib) \
-    $(foreach mode,func shift,constraints/jtr_path_$(mode).sdc) $(FLAT_INPUTS)
+    $(foreach mode,func shift,constraints/jtr_path_$(mode).sdc) $(call flat_inputs,build/jtr_top)
 RECORD_SESSIONS := $(foreach level,jtr_path jtr_top flat,$(foreach mode,func shift,$(foreach corner,slow fast,$(PATH_RECORD)/$(level)-$(mode)-$(corner).txt)))
 RECORD_FASTER := $(foreach corner,slow fast,$(PATH_RECORD)/faster-$(corner).txt)
 
@@ -292,18 +301,18 @@ check-lef-selftest: $(LEF_INPUTS)
 ifndef BUILD_COMMIT
 BUILD_COMMIT := $(shell git describe --always --dirty --abbrev=7 2>/dev/null)
 endif
-BUS_ROUTES := build/flow/bus_routes
+BUS_ROUTES := $(TOP_RESULTS)/flow/bus_routes
 CROSSINGS_ALLOWED := flow/jtr_top/crossings.allow
 bus_routes = python3 scripts/bus_routes.py --top-def $(1) --partition-lef $(VIEWS)/jtr_path.lef $(addprefix --lef ,$(KIT_LEF)) \
     --allow $(2) --build $(BUILD_COMMIT) --table $(3).rst --summary $(3).txt
-BUS_INPUTS := $(call hashes,scripts/bus_routes.py build/jtr_top/final.def $(VIEWS)/jtr_path.lef $(CROSSINGS_ALLOWED))
+BUS_INPUTS := $(call hashes,scripts/bus_routes.py $(TOP_BUILD)/final.def $(VIEWS)/jtr_path.lef $(CROSSINGS_ALLOWED))
 
 # The table stays whatever the crossings' verdict, and a run that ends without one fails here.
 $(BUS_ROUTES).rst $(BUS_ROUTES).txt &: $(BUS_INPUTS)
-	@mkdir -p $(@D) build/flow/logs
-	@$(call bus_routes,build/jtr_top/final.def,$(CROSSINGS_ALLOWED),$(BUS_ROUTES)) > build/flow/logs/bus_routes.log 2>&1 || true
+	@mkdir -p $(@D) $(TOP_RESULTS)/flow/logs
+	@$(call bus_routes,$(TOP_BUILD)/final.def,$(CROSSINGS_ALLOWED),$(BUS_ROUTES)) > $(TOP_RESULTS)/flow/logs/bus_routes.log 2>&1 || true
 	@grep -q "^bus-routes: \(PASS\|FAIL\)" $(BUS_ROUTES).txt 2>/dev/null \
-	    || { tail -20 build/flow/logs/bus_routes.log; echo "bus-routes: no verdict"; exit 1; }
+	    || { tail -20 $(TOP_RESULTS)/flow/logs/bus_routes.log; echo "bus-routes: no verdict"; exit 1; }
 
 bus-routes: $(BUS_ROUTES).txt
 	@cat $<
@@ -312,19 +321,19 @@ bus-routes: $(BUS_ROUTES).txt
 # The check must reject a layout with one net's segment moved over u_path2. The crossings of the
 # present layout are allowed for these runs, so that only the moved segment can fail it.
 bus-routes-selftest: $(BUS_ROUTES).txt
-	@mkdir -p build/flow/selftest
-	awk '/^crossing / { print $$2, $$3, $$4, "present in the layout" }' $< > build/flow/selftest/crossings.allow
-	python3 scripts/move_segment.py --def build/jtr_top/final.def --partition-lef $(VIEWS)/jtr_path.lef \
-	    --net 's_axi_wdata[0]' --over u_path2 --out build/flow/selftest/moved_segment.def
-	@$(call bus_routes,build/jtr_top/final.def,build/flow/selftest/crossings.allow,build/flow/selftest/present) \
-	    > build/flow/selftest/present.log 2>&1 \
-	    || { tail -5 build/flow/selftest/present.log; echo "selftest: bus-routes failed the present layout with its crossings allowed"; exit 1; }
-	@if $(call bus_routes,build/flow/selftest/moved_segment.def,build/flow/selftest/crossings.allow,build/flow/selftest/moved) \
-	        > build/flow/selftest/moved.log 2>&1; then \
-	    tail -3 build/flow/selftest/moved.txt; echo "selftest: bus-routes passed a segment moved over u_path2"; exit 1; \
+	@mkdir -p $(TOP_SELFTEST)
+	awk '/^crossing / { print $$2, $$3, $$4, "present in the layout" }' $< > $(TOP_SELFTEST)/crossings.allow
+	python3 scripts/move_segment.py --def $(TOP_BUILD)/final.def --partition-lef $(VIEWS)/jtr_path.lef \
+	    --net 's_axi_wdata[0]' --over u_path2 --out $(TOP_SELFTEST)/moved_segment.def
+	@$(call bus_routes,$(TOP_BUILD)/final.def,$(TOP_SELFTEST)/crossings.allow,$(TOP_SELFTEST)/present) \
+	    > $(TOP_SELFTEST)/present.log 2>&1 \
+	    || { tail -5 $(TOP_SELFTEST)/present.log; echo "selftest: bus-routes failed the present layout with its crossings allowed"; exit 1; }
+	@if $(call bus_routes,$(TOP_SELFTEST)/moved_segment.def,$(TOP_SELFTEST)/crossings.allow,$(TOP_SELFTEST)/moved) \
+	        > $(TOP_SELFTEST)/moved.log 2>&1; then \
+	    tail -3 $(TOP_SELFTEST)/moved.txt; echo "selftest: bus-routes passed a segment moved over u_path2"; exit 1; \
 	fi
-	@grep "^bus-routes: FAIL, 1 crossing not in .*(u_path2 [A-Za-z0-9]*: s_axi_wdata\[0\])" build/flow/selftest/moved.txt \
-	    || { tail -5 build/flow/selftest/moved.log; echo "selftest: bus-routes failed the moved segment for another reason"; exit 1; }
+	@grep "^bus-routes: FAIL, 1 crossing not in .*(u_path2 [A-Za-z0-9]*: s_axi_wdata\[0\])" $(TOP_SELFTEST)/moved.txt \
+	    || { tail -5 $(TOP_SELFTEST)/moved.log; echo "selftest: bus-routes failed the moved segment for another reason"; exit 1; }
 	@echo "selftest: bus-routes rejected the segment moved over u_path2"
 
 # TARGETS

@@ -11,7 +11,7 @@ CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SCAN_MODELS := $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v \
     $(SRAM)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 PATH_CHAINS := build/jtr_path/reports/scan_chains.txt
-TOP_CHAINS := build/jtr_top/reports/scan_chains.txt
+TOP_CHAINS := $(TOP_BUILD)/reports/scan_chains.txt
 
 # $(call scan_bench,RUN,MODULE,NETLIST,OPTIONS) writes the bench of one run and simulates it.
 define scan_bench
@@ -26,9 +26,11 @@ scan-sim-jtr_path: build/jtr_path/final.v $(PATH_CHAINS)
 	$(call scan_bench,jtr_path,jtr_path,build/jtr_path/final.v,--chains $(PATH_CHAINS))
 	@python3 scripts/scan_check.py --expect $(SCAN_DIR)/jtr_path/chains.json --log $(SCAN_DIR)/jtr_path/simulation.log
 
-# The top holds the partition's hand-off netlist in each of its four places.
-scan-sim-jtr_top: build/jtr_top/final.v $(VIEWS)/jtr_path.v $(TOP_CHAINS) $(PATH_CHAINS)
-	$(call scan_bench,jtr_top,jtr_top,build/jtr_top/final.v,--chains $(TOP_CHAINS) --partition-chains $(PATH_CHAINS) --source $(VIEWS)/jtr_path.v)
+# The top holds the partition's hand-off netlist in each of its four places. The top of TOP_BUILD is
+# simulated in its own folder under TOP_RESULTS.
+scan-sim-jtr_top: SCAN_DIR := $(TOP_RESULTS)/scan
+scan-sim-jtr_top: $(TOP_BUILD)/final.v $(VIEWS)/jtr_path.v $(TOP_CHAINS) $(PATH_CHAINS)
+	$(call scan_bench,jtr_top,jtr_top,$(TOP_BUILD)/final.v,--chains $(TOP_CHAINS) --partition-chains $(PATH_CHAINS) --source $(VIEWS)/jtr_path.v)
 	@python3 scripts/scan_check.py --expect $(SCAN_DIR)/jtr_top/chains.json --log $(SCAN_DIR)/jtr_top/simulation.log
 
 scan-sim:
@@ -160,38 +162,41 @@ signoff:
 
 # HAND-OFF VIEWS
 # Every view is named here, so that a missing one stops the hand-off, and the checks' reports go
-# with them. The manifest gives each file's size in bytes and SHA-256.
-HANDOFF := build/handoff
+# with them. The manifest gives each file's size in bytes and SHA-256. The top's files come from
+# TOP_BUILD and its checks' results from TOP_RESULTS, and the partition's are those of build/jtr_path.
+HANDOFF := $(TOP_RESULTS)/handoff
 MODES := func shift
 HANDOFF_FILES := $(HANDOFF)/gds/jtr_top.gds $(HANDOFF)/lef/jtr_path.lef \
     $(foreach corner,$(CORNERS),$(HANDOFF)/lib/jtr_path_$(corner).lib) \
     $(foreach level,jtr_path jtr_top,$(HANDOFF)/netlist/$(level).v $(foreach corner,$(CORNERS),$(HANDOFF)/spef/$(level)_$(corner).spef)) \
     $(foreach level,jtr_path jtr_top,$(foreach mode,$(MODES),$(HANDOFF)/sdc/$(level)_$(mode).sdc)) \
     $(foreach mode,$(MODES),$(HANDOFF)/sdc/jtr_top_$(mode)_resolved.sdc) \
-    $(patsubst build/flow/flat_timing/%,$(HANDOFF)/timing/flat_%,$(FLAT_REPORTS)) \
+    $(patsubst $(FLAT_DIR)/%,$(HANDOFF)/timing/flat_%,$(FLAT_REPORTS)) \
     $(HANDOFF)/checks/check_lef.txt $(HANDOFF)/checks/bus_routes.rst $(HANDOFF)/checks/bus_routes.txt
 HANDOFF_CHECKS := check-lef:checks/check_lef.txt bus-routes:checks/bus_routes.txt
 
 copy = @mkdir -p $(@D); cp $< $@
 
-$(HANDOFF)/gds/jtr_top.gds: build/jtr_top/final.gds
+$(HANDOFF)/gds/jtr_top.gds: $(TOP_BUILD)/final.gds
 	$(copy)
 $(HANDOFF)/lef/jtr_path.lef: $(VIEWS)/jtr_path.lef
 	$(copy)
 $(HANDOFF)/lib/%.lib: $(VIEWS)/%.lib
 	$(copy)
-$(HANDOFF)/netlist/%.v: build/%/final.v
+$(HANDOFF)/netlist/jtr_path.v: build/jtr_path/final.v
+	$(copy)
+$(HANDOFF)/netlist/jtr_top.v: $(TOP_BUILD)/final.v
 	$(copy)
 $(HANDOFF)/spef/jtr_path_%.spef: build/jtr_path/final_%.spef
 	$(copy)
-$(HANDOFF)/spef/jtr_top_%.spef: build/jtr_top/final_%.spef
+$(HANDOFF)/spef/jtr_top_%.spef: $(TOP_BUILD)/final_%.spef
 	$(copy)
 $(HANDOFF)/sdc/%.sdc: constraints/%.sdc
 	$(copy)
-$(HANDOFF)/sdc/jtr_top_%_resolved.sdc: constraints/jtr_top_%.sdc scripts/write_handoff_sdc.tcl build/jtr_top/final.odb build/jtr_top/final_slow.spef
+$(HANDOFF)/sdc/jtr_top_%_resolved.sdc: constraints/jtr_top_%.sdc scripts/write_handoff_sdc.tcl $(TOP_BUILD)/final.odb $(TOP_BUILD)/final_slow.spef
 	@mkdir -p $(@D)
-	$(call run_logged,FLOW_BLOCK=jtr_top HANDOFF_MODE=$* HANDOFF_SDC=$@ $(LAYOUT_RUN) scripts/write_handoff_sdc.tcl,build/flow/logs/handoff_sdc_$*.log)
-$(HANDOFF)/timing/flat_%.rpt: build/flow/flat_timing/%.rpt
+	$(call run_logged,FLOW_BLOCK=jtr_top HANDOFF_TOP=$(TOP_BUILD) HANDOFF_MODE=$* HANDOFF_SDC=$@ $(LAYOUT_RUN) scripts/write_handoff_sdc.tcl,$(TOP_RESULTS)/flow/logs/handoff_sdc_$*.log)
+$(HANDOFF)/timing/flat_%.rpt: $(FLAT_DIR)/%.rpt
 	$(copy)
 $(HANDOFF)/checks/check_lef.txt: $(LEF_REPORT)
 	$(copy)

@@ -6,6 +6,10 @@ set cell_corner(slow) slow_1p08V_125C
 set cell_corner(fast) fast_1p32V_m40C
 set sram_corner(slow) slow_1p08V_125C
 set sram_corner(fast) fast_1p32V_m55C
+set top_build build/jtr_top
+if {[info exists ::env(FLAT_TOP_BUILD)]} {
+    set top_build $::env(FLAT_TOP_BUILD)
+}
 
 # DESIGN
 # The partition comes in as its routed netlist, not its timing view, so that its paths are timed through.
@@ -15,13 +19,13 @@ read_lef $sram_dir/lef/$sram_cell.lef
 read_liberty $platform/lib/sg13g2_stdcell_$cell_corner($corner).lib
 read_liberty $sram_dir/lib/${sram_cell}_$sram_corner($corner).lib
 read_verilog build/jtr_path/views/jtr_path.v
-read_verilog build/jtr_top/final.v
+read_verilog $top_build/final.v
 link_design -hier jtr_top
 
 # PARASITICS AND CONSTRAINTS
 # The parasitics come first, so that the port budgets' reference register is picked on extracted
 # clock arrivals, as sign-off picks it.
-read_spef build/jtr_top/final_$corner.spef
+read_spef $top_build/final_$corner.spef
 foreach partition $partitions {
     read_spef -path $partition build/jtr_path/views/jtr_path_$corner.spef
 }
