@@ -147,17 +147,33 @@ FLAT_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT_DIR)
 
 FLAT_SCRIPTS := scripts/flat_timing.tcl scripts/flat_design.tcl scripts/partition_buses.tcl
 
-$(FLAT_DIR)/%.rpt: $(call hashes,$(FLAT_SCRIPTS) $(FLAT_INPUTS))
+# READ PATH
+# READ_PATH=yes adds the LOOP_INTEGRAL read, from the loop integrators through the register file's read
+# data and the AXI slave's read data registers to s_axi_rdata, which exists from release 1.1 on.
+# READ_PATH_FROM puts other registers in the integrators' place, for a build without that read. Such a
+# read is narrower, so the checker then does not ask for every bit to be timed.
+READ_PATH :=
+READ_PATH_FROM := u_loop_filter.integral*
+READ_PATH_OPTIONS := $(FLAT_DIR)/read_path.txt
+read_path_check = $(if $(READ_PATH),--read-path $(if $(filter-out u_loop_filter.integral*,$(READ_PATH_FROM)),--read-from '$(READ_PATH_FROM)'))
+
+# The option's file changes only with the option, so that the reports are redone when it does.
+$(READ_PATH_OPTIONS): FORCE
 	@mkdir -p $(@D)
-	$(call run_logged,FLAT_TOP_BUILD=$(TOP_BUILD) FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_REPORT=$@ \
+	@echo "read path from $(READ_PATH_FROM)" | cmp -s - $@ 2>/dev/null || echo "read path from $(READ_PATH_FROM)" > $@
+
+$(FLAT_DIR)/%.rpt: $(call hashes,$(FLAT_SCRIPTS) $(FLAT_INPUTS)) $(if $(READ_PATH),$(READ_PATH_OPTIONS))
+	@mkdir -p $(@D)
+	$(call run_logged,FLAT_TOP_BUILD=$(TOP_BUILD) $(if $(READ_PATH),FLAT_READ_FROM='$(READ_PATH_FROM)') \
+	    FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_REPORT=$@ \
 	    $(LAYOUT_RUN) scripts/flat_timing.tcl,$(TOP_RESULTS)/flow/logs/flat_timing_$*.log)
 
 flat-timing: $(FLAT_REPORTS)
-	python3 scripts/check_flat_timing.py $(FLAT_REPORTS)
+	python3 scripts/check_flat_timing.py $(read_path_check) $(FLAT_REPORTS)
 
 # $(call flat_case,NAME,REPORTS,FAILURE): the checker must reject the spoilt reports, and for the spoilt part.
 define flat_case
-	@if python3 scripts/check_flat_timing.py $(2) > $(TOP_SELFTEST)/flat_$(1).log 2>&1; then \
+	@if python3 scripts/check_flat_timing.py $(read_path_check) $(2) > $(TOP_SELFTEST)/flat_$(1).log 2>&1; then \
 	    cat $(TOP_SELFTEST)/flat_$(1).log; echo "selftest: the checker passed a report with a spoilt $(1)"; exit 1; \
 	fi
 	@grep "^FAIL .*$(3)" $(TOP_SELFTEST)/flat_$(1).log \
@@ -183,6 +199,22 @@ flat-timing-selftest: $(FLAT_REPORTS)
 	$(call flat_case,bus_section,$(TOP_SELFTEST)/func_slow_bus_section.rpt $(wordlist 2,4,$(FLAT_REPORTS)),no BUS ROUTES section)
 	$(call flat_case,bus_route,$(TOP_SELFTEST)/func_slow_bus_route.rpt $(wordlist 2,4,$(FLAT_REPORTS)),u_path1 exchange_in bus route 3.705)
 	@echo "selftest: the checker rejected the spoilt skew, section, boundary, hold, route, bus section and bus route"
+
+# The read path's section removed, a line that does not parse, a negative setup slack into the read data
+# registers at slow and a negative hold slack out at s_axi_rdata at fast. Needs READ_PATH=yes.
+read-path-selftest: $(FLAT_REPORTS)
+	@test -n "$(READ_PATH)" || { echo "read-path-selftest: READ_PATH is not set, so the reports hold no read path"; exit 1; }
+	@mkdir -p $(TOP_SELFTEST)
+	sed '/^READ PATH$$/,/^WORST SETUP ENDPOINTS$$/{/^WORST SETUP ENDPOINTS$$/!d}' $< > $(TOP_SELFTEST)/func_slow_read_section.rpt
+	sed '/^read hold u_regfile/s/ endpoints/ bits/' $< > $(TOP_SELFTEST)/func_slow_read_line.rpt
+	sed 's/^\(read setup [^ ]* to u_regfile\.ack_rdata\*: slack \)[0-9.]*/\1-0.021/' $< > $(TOP_SELFTEST)/func_slow_read_setup.rpt
+	sed 's/^\(read hold u_axi_slave\.s_axi_rdata\* to s_axi_rdata\*: slack \)[0-9.]*/\1-0.003/' $(word 2,$(FLAT_REPORTS)) \
+	    > $(TOP_SELFTEST)/func_fast_read_hold.rpt
+	$(call flat_case,read_section,$(TOP_SELFTEST)/func_slow_read_section.rpt $(wordlist 2,4,$(FLAT_REPORTS)),no READ PATH section)
+	$(call flat_case,read_line,$(TOP_SELFTEST)/func_slow_read_line.rpt $(wordlist 2,4,$(FLAT_REPORTS)),unparsed line in READ PATH: 'read hold u_regfile)
+	$(call flat_case,read_setup,$(TOP_SELFTEST)/func_slow_read_setup.rpt $(wordlist 2,4,$(FLAT_REPORTS)),read setup .* to u_regfile.ack_rdata\* slack -0.021)
+	$(call flat_case,read_hold,$< $(TOP_SELFTEST)/func_fast_read_hold.rpt $(wordlist 3,4,$(FLAT_REPORTS)),read hold u_axi_slave.s_axi_rdata\* to s_axi_rdata\* slack -0.003)
+	@echo "selftest: the checker rejected the read path's missing section, unparsed line, negative setup and negative hold"
 
 # GENERATED RECORDS
 # The build that a record names in its first line. Name it on the command line where the build is
@@ -337,7 +369,7 @@ bus-routes-selftest: $(BUS_ROUTES).txt
 	@echo "selftest: bus-routes rejected the segment moved over u_path2"
 
 # TARGETS
-.PHONY: synth place cts route gds views picture flat-timing flat-timing-selftest path-record check-views check-views-selftest \
+.PHONY: synth place cts route gds views picture flat-timing flat-timing-selftest read-path-selftest path-record check-views check-views-selftest \
     eco ci-flow check-floorplan check-floorplan-selftest check-lef check-lef-selftest bus-routes bus-routes-selftest FORCE
 synth: build/jtr_path/synth/jtr_path.v build/jtr_top/synth/jtr_top.v
 place: build/jtr_path/6_dpl.odb build/jtr_top/6_dpl.odb

@@ -36,6 +36,10 @@ EXCHANGE = re.compile(r"^exchange (u_path\d): longest route (-?[\d.]+) ns over (
 BUS_ROUTE = re.compile(r"^bus (u_path\d) (\w+): (?:longest route (-?[\d.]+) ns over (\d+) routes, (\S+) \((\S+) to (\S+)\), "
                        r"top cells (\d+) \(repeaters (\d+), logic (\d+)\), (\d+) of (\d+) pins timed(?:, untimed (\S+))?"
                        r"|untimed over (\d+) pins)$")
+READ = re.compile(r"^read (setup|hold) (\S+) to (\S+): (?:slack (-?[\d.]+) ns at (\d+) of (\d+) endpoints, worst (\S+) to (\S+)"
+                  r"|untimed at (\d+) endpoints)$")
+# The LOOP_INTEGRAL read, register group by register group.
+READ_STAGES = ["u_loop_filter.integral*", "u_regfile.ack_rdata*", "u_axi_slave.s_axi_rdata*", "s_axi_rdata*"]
 SKEW = re.compile(r"^skew (u_path\d): ([\d.]+) ns over (\d+) register pairs, boundary registers ([-+][\d.]+) ns "
                   r"from the top's mean, worst (.*)$", re.M)
 
@@ -152,7 +156,48 @@ def check_bus_routes(path, text, run, faults):
     return routes
 
 
-def check(path, faults, rows):
+# A read segment must be timed in mode func, and in mode shift where a path exists. Unless another start
+# stands in for the integrators, every bit of each segment's end must be reached.
+def check_read_path(path, text, run, faults, start):
+    mode, corner = run
+    found = {}
+    lines = section_lines(text, "READ PATH")
+    if lines is None:
+        faults.append(f"{path}: no READ PATH section")
+        return found
+    stages = [start] + READ_STAGES[1:]
+    segments = list(zip(stages, stages[1:]))
+    for line in lines:
+        match = READ.match(line)
+        if not match:
+            faults.append(f"{path}: unparsed line in READ PATH: {line!r}")
+            continue
+        check, segment = match.group(1), (match.group(2), match.group(3))
+        if segment not in segments:
+            faults.append(f"{path}: READ PATH names {segment[0]} to {segment[1]}, not a segment of the read from {start}")
+            continue
+        if (check, segment) in found:
+            faults.append(f"{path}: read {check} {segment[0]} to {segment[1]} twice")
+        if match.group(4) is None:
+            found[(check, segment)] = None
+            if mode == "func":
+                faults.append(f"{path}: read {check} {segment[0]} to {segment[1]} is untimed")
+            continue
+        slack, timed, ends = float(match.group(4)), int(match.group(5)), int(match.group(6))
+        found[(check, segment)] = slack
+        if timed > ends or (start == READ_STAGES[0] and timed != ends):
+            faults.append(f"{path}: read {check} {segment[0]} to {segment[1]} reaches {timed} of {ends} endpoints")
+        if corner == JUDGED[check] and slack < 0:
+            faults.append(f"{path}: read {check} {segment[0]} to {segment[1]} slack {match.group(4)} ns, "
+                          f"worst {match.group(7)} to {match.group(8)}")
+    missing = [f"{check} {segment[0]} to {segment[1]}" for check in JUDGED for segment in segments
+               if (check, segment) not in found]
+    if missing:
+        faults.append(f"{path}: READ PATH lacks {', '.join(missing)}")
+    return found
+
+
+def check(path, faults, rows, read_from):
     try:
         with open(path) as file:
             text = file.read()
@@ -191,7 +236,8 @@ def check(path, faults, rows):
     boundary = check_boundary(path, text, run, faults)
     routes = check_exchange(path, text, run, faults)
     bus_routes = check_bus_routes(path, text, run, faults)
-    rows.append((run, found, skews, boundary, routes, bus_routes))
+    read = check_read_path(path, text, run, faults, read_from) if read_from else None
+    rows.append((run, found, skews, boundary, routes, bus_routes, read))
     return run
 
 
@@ -201,17 +247,20 @@ def figure(worst):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("reports", nargs="+")
+parser.add_argument("--read-path", action="store_true", help="the reports must hold the LOOP_INTEGRAL read path")
+parser.add_argument("--read-from", default=READ_STAGES[0],
+                    help="registers that stand in for the integrators, on a build without their read")
 args = parser.parse_args()
 
 faults = []
 rows = []
-seen = [check(path, faults, rows) for path in args.reports]
+seen = [check(path, faults, rows, args.read_from if args.read_path else None) for path in args.reports]
 for run in RUNS:
     if run not in seen:
         faults.append(f"no report for mode {run[0]} at the {run[1]} corner")
 
 print(f"{'mode':6} {'corner':6} {'setup':>10} {'setup TNS':>10} {'hold':>9} {'hold TNS':>9}  skew u_path0..3 (ns)")
-for (mode, corner), found, skews, _, _, _ in rows:
+for (mode, corner), found, skews, *_ in rows:
     setup = found.get("setup", ("?", "?"))
     hold = found.get("hold", ("?", "?"))
     skew = " ".join(skews[name][1] if name in skews else "?" for name in PARTITIONS)
@@ -220,9 +269,9 @@ for (mode, corner), found, skews, _, _, _ in rows:
 print()
 print("Worst boundary slack of each placement, setup at slow and hold at fast; longest exchange route at slow (ns)")
 print(f"{'placement':9} {'mode':6} {'setup':>7} {'bus':13} {'hold':>7} {'bus':13} {'route':>6}")
-judged = {(mode, check): boundary[check] for (mode, corner), _, _, boundary, _, _ in rows
+judged = {(mode, check): boundary[check] for (mode, corner), _, _, boundary, *_ in rows
           for check in boundary if corner == JUDGED[check]}
-routes = {mode: found for (mode, corner), _, _, _, found, _ in rows if corner == "slow"}
+routes = {mode: found for (mode, corner), _, _, _, found, *_ in rows if corner == "slow"}
 for partition in PARTITIONS:
     for mode in ("func", "shift"):
         setup = judged.get((mode, "setup"), {}).get(partition)
@@ -232,7 +281,7 @@ for partition in PARTITIONS:
 print()
 print("Longest top route of each bus over the four placements at the slow corner (ns), and the route in mode func")
 print(f"{'bus':13} {'func':>7} {'at':8} {'shift':>7} {'at':8} route")
-bus_routes = {mode: found for (mode, corner), _, _, _, _, found in rows if corner == "slow"}
+bus_routes = {mode: found for (mode, corner), _, _, _, _, found, _ in rows if corner == "slow"}
 for bus in BUSES:
     figures = []
     route = ""
@@ -247,6 +296,23 @@ for bus in BUSES:
         if mode == "func":
             route = f"{longest[2]} to {longest[3]} (repeaters {longest[4]}, logic {longest[5]})"
     print(f"{bus:13} {' '.join(figures)} {route}")
+if args.read_path:
+    print()
+    print(f"Worst slack of the read from {args.read_from}, setup at slow and hold at fast (ns)")
+    print(f"{'segment':52} {'mode':6} {'setup':>8} {'hold':>8}")
+    stages = [args.read_from] + READ_STAGES[1:]
+    judged = {(mode, check): read for (mode, corner), *_, read in rows for check in JUDGED
+              if corner == JUDGED[check] and read is not None}
+    for segment in zip(stages, stages[1:]):
+        for mode in ("func", "shift"):
+            slacks = []
+            for check in JUDGED:
+                if (mode, check) not in judged or (check, segment) not in judged[(mode, check)]:
+                    slacks.append("?")
+                else:
+                    slack = judged[(mode, check)][(check, segment)]
+                    slacks.append("untimed" if slack is None else f"{slack:.3f}")
+            print(f"{segment[0] + ' to ' + segment[1]:52} {mode:6} {slacks[0]:>8} {slacks[1]:>8}")
 for fault in faults:
     print(f"FAIL {fault}")
 if faults:

@@ -384,6 +384,45 @@ foreach partition $partitions {
     }
 }
 
+# READ PATH
+# The register read that FLAT_READ_FROM names, from its registers to the register file's read data, on
+# to the AXI slave's read data registers and out at s_axi_rdata. Only the data pins count as ends, since
+# a scan input can be fed from a register of the same read.
+proc read_pins {pattern pin} {
+    set pins [get_pins -quiet $pattern/$pin]
+    if {![llength $pins]} {
+        error "read path: no pin $pin matches $pattern"
+    }
+    return $pins
+}
+
+if {[info exists ::env(FLAT_READ_FROM)]} {
+    set start $::env(FLAT_READ_FROM)
+    set segments [list \
+        $start [read_pins $start CLK] u_regfile.ack_rdata* [read_pins u_regfile.ack_rdata* D] \
+        u_regfile.ack_rdata* [read_pins u_regfile.ack_rdata* CLK] u_axi_slave.s_axi_rdata* [read_pins u_axi_slave.s_axi_rdata* D] \
+        u_axi_slave.s_axi_rdata* [read_pins u_axi_slave.s_axi_rdata* CLK] s_axi_rdata* [get_ports s_axi_rdata*]]
+    puts $channel "READ PATH"
+    foreach {check delay} {setup max hold min} {
+        foreach {from_name from to_name to} $segments {
+            set paths [find_timing_paths -from $from -to $to -path_delay $delay -sort_by_slack \
+                -group_path_count [llength $to] -endpoint_path_count 1]
+            set ends {}
+            foreach path $paths {
+                dict set ends [get_full_name [get_property $path endpoint]] 1
+            }
+            if {![llength $paths]} {
+                puts $channel [format "read %s %s to %s: untimed at %d endpoints" $check $from_name $to_name [llength $to]]
+                continue
+            }
+            set worst [lindex $paths 0]
+            puts $channel [format "read %s %s to %s: slack %.3f ns at %d of %d endpoints, worst %s to %s" \
+                $check $from_name $to_name [get_property $worst slack] [dict size $ends] [llength $to] \
+                [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+        }
+    }
+}
+
 puts $channel "WORST SETUP ENDPOINTS"
 with_output_to_variable text { report_checks -path_delay max -group_path_count 10 -format end }
 puts $channel $text
