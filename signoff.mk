@@ -3,7 +3,7 @@ ifeq ($(filter tools/simulator.mk,$(MAKEFILE_LIST)),)
 include tools/simulator.mk
 endif
 
-.PHONY: signoff handoff handoff-selftest scan-sim scan-sim-jtr_path scan-sim-jtr_top scan-sim-selftest check-targets check-targets-selftest
+.PHONY: signoff handoff handoff-selftest compare-manifests compare-manifests-selftest scan-sim scan-sim-jtr_path scan-sim-jtr_top scan-sim-selftest check-targets check-targets-selftest
 
 # SCAN SHIFT THROUGH EVERY CHAIN
 SCAN_DIR := build/scan
@@ -241,3 +241,38 @@ handoff-selftest:
 	    || { tail -5 $(HANDOFF_SELFTEST)_mode.log; echo "selftest: the hand-off failed the missing mode for another reason"; exit 1; }
 	@rm -rf $(HANDOFF_SELFTEST)
 	@echo "selftest: the hand-off rejected the empty SDC and the mode without constraints"
+
+# HAND-OFF AGAINST AN EARLIER ONE
+# The partition's views and the top's constraints must come out byte for byte as released. With
+# TOP_CHANGED=yes the top's own files may differ, and without it only the GDS may.
+MANIFEST_REFERENCE := runs/handoff_manifest.txt
+TOP_CHANGED :=
+compare_manifests = python3 scripts/compare_manifests.py $(1) $(2) $(if $(3),--top-changed)
+
+compare-manifests:
+	@$(call compare_manifests,$(MANIFEST_REFERENCE),$(HANDOFF)/MANIFEST,$(TOP_CHANGED))
+
+# $(call manifest_case,NAME,TOP_CHANGED,FAILURE): the comparison must reject the spoilt manifest NAME.txt.
+define manifest_case
+	@if $(call compare_manifests,$(MANIFEST_REFERENCE),$(MANIFEST_SELFTEST)/$(1).txt,$(2)) > $(MANIFEST_SELFTEST)/$(1).log 2>&1; then \
+	    cat $(MANIFEST_SELFTEST)/$(1).log; echo "selftest: compare-manifests passed $(1).txt"; exit 1; \
+	fi
+	@grep "^FAIL $(3)" $(MANIFEST_SELFTEST)/$(1).log \
+	    || { cat $(MANIFEST_SELFTEST)/$(1).log; echo "selftest: compare-manifests failed $(1).txt for another reason"; exit 1; }
+endef
+
+# The released manifest against itself, then with one partition Liberty changed while the top may
+# change, with the top netlist changed while it may not, and with the partition netlist left out.
+MANIFEST_SELFTEST := build/flow/selftest/manifests
+spoil_checksum = awk '$$1 == "$(1)" { $$3 = (substr($$3, 1, 1) == "0" ? "1" : "0") substr($$3, 2) } 1'
+compare-manifests-selftest:
+	@mkdir -p $(MANIFEST_SELFTEST)
+	@$(call compare_manifests,$(MANIFEST_REFERENCE),$(MANIFEST_REFERENCE),) > $(MANIFEST_SELFTEST)/itself.log 2>&1 \
+	    || { cat $(MANIFEST_SELFTEST)/itself.log; echo "selftest: compare-manifests failed the released manifest against itself"; exit 1; }
+	$(call spoil_checksum,lib/jtr_path_slow.lib) $(MANIFEST_REFERENCE) > $(MANIFEST_SELFTEST)/partition_lib.txt
+	$(call spoil_checksum,netlist/jtr_top.v) $(MANIFEST_REFERENCE) > $(MANIFEST_SELFTEST)/top_netlist.txt
+	sed '/^netlist\/jtr_path\.v /d' $(MANIFEST_REFERENCE) > $(MANIFEST_SELFTEST)/no_partition_netlist.txt
+	$(call manifest_case,partition_lib,yes,lib/jtr_path_slow.lib: differs)
+	$(call manifest_case,top_netlist,,netlist/jtr_top.v: differs)
+	$(call manifest_case,no_partition_netlist,yes,netlist/jtr_path.v: in $(MANIFEST_REFERENCE) only)
+	@echo "selftest: compare-manifests rejected the changed partition Liberty, the changed top netlist and the missing partition netlist"

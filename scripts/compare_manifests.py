@@ -1,0 +1,101 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+LINE = re.compile(r"^(\S+) (\d+) ([0-9a-f]{64})$")
+
+# The partition is handed off once for every build of the top, and the top's constraints are not
+# rebuilt, so these must be the same byte for byte.
+PARTITION = [r"lef/jtr_path\.lef", r"lib/jtr_path_\w+\.lib", r"netlist/jtr_path\.v", r"spef/jtr_path_\w+\.spef",
+             r"sdc/jtr_path_\w+\.sdc", r"checks/check_lef\.txt"]
+CONSTRAINTS = [r"sdc/jtr_top_(?!\w+_resolved)\w+\.sdc"]
+GDS = [r"gds/jtr_top\.gds"]
+TOP = [r"netlist/jtr_top\.v", r"spef/jtr_top_\w+\.spef", r"sdc/jtr_top_\w+_resolved\.sdc", r"timing/flat_\w+\.rpt",
+       r"checks/bus_routes\.(rst|txt)"]
+KINDS = [("partition", PARTITION), ("constraints", CONSTRAINTS), ("gds", GDS), ("top", TOP)]
+
+
+def kind(path):
+    for name, patterns in KINDS:
+        if any(re.fullmatch(pattern, path) for pattern in patterns):
+            return name
+    return None
+
+
+def read(path, faults):
+    files = {}
+    try:
+        with open(path) as text:
+            lines = text.read().splitlines()
+    except OSError as error:
+        faults.append(f"{path}: {error}")
+        return files
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        match = LINE.match(line)
+        if not match:
+            faults.append(f"{path} line {number}: unparsed {line!r}")
+            continue
+        if match.group(1) in files:
+            faults.append(f"{path}: {match.group(1)} twice")
+        files[match.group(1)] = (int(match.group(2)), match.group(3))
+    if not files:
+        faults.append(f"{path}: no file listed")
+    return files
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("reference", help="manifest of the earlier hand-off")
+    parser.add_argument("new", help="manifest of the new hand-off")
+    parser.add_argument("--top-changed", action="store_true",
+                        help="the top was rebuilt, so its netlist, parasitics and reports may differ")
+    args = parser.parse_args()
+
+    faults = []
+    reference = read(args.reference, faults)
+    new = read(args.new, faults)
+    # The stream writer puts the date into the GDS header (BGNLIB), so even a rebuild of the same
+    # layout gives another checksum.
+    allowed = {"gds": "its header holds the date it was written"}
+    if args.top_changed:
+        allowed["gds"] = "the top's layout changed, and its header holds the date it was written"
+        allowed["top"] = "the top was rebuilt"
+
+    same = {}
+    for path in sorted(set(reference) | set(new)):
+        name = kind(path)
+        if name is None:
+            faults.append(f"{path}: not a hand-off file that this comparison knows")
+            continue
+        if path not in new:
+            faults.append(f"{path}: in {args.reference} only")
+            continue
+        if path not in reference:
+            faults.append(f"{path}: in {args.new} only")
+            continue
+        if reference[path] == new[path]:
+            same.setdefault(name, []).append(path)
+            if name in ("partition", "constraints"):
+                print(f"same     {path}")
+            continue
+        sizes = f"{reference[path][0]} to {new[path][0]} bytes"
+        if name in allowed:
+            print(f"differs  {path} ({sizes}), allowed: {allowed[name]}")
+        else:
+            print(f"differs  {path} ({sizes})")
+            faults.append(f"{path}: differs, and a {name} file must be the same")
+
+    for fault in faults:
+        print(f"FAIL {fault}")
+    counts = ", ".join(f"{len(same.get(name, []))} {name}" for name, _ in KINDS)
+    if faults:
+        print(f"compare-manifests: FAIL, {len(faults)} {'fault' if len(faults) == 1 else 'faults'}; the same: {counts}")
+        sys.exit(1)
+    print(f"compare-manifests: PASS, every partition and constraints file the same; the same: {counts}")
+
+
+if __name__ == "__main__":
+    main()
