@@ -30,3 +30,28 @@ eco1-synth: $(ECO1)/synth/jtr_top.v
 $(ECO1)/synth/jtr_top.v: $(ECO1_SRC)/applied.txt $(call hashes,tools/synth.tcl constraints/jtr_top_func.sdc)
 	$(call run_logged,$(SYNTHESIZE) jtr_top $(ECO1)/synth $(ECO1_RTL),$(ECO1)/logs/synth.log)
 	@python3 scripts/netlist_stats.py $@ | tee $(ECO1)/synth/summary.txt
+
+# ECO 1: CHECKS OF THE ROUTED TOP
+# The released checks run on the ECO's routed top, with their results under build/eco1. The partition
+# is the released one, so only the top is simulated and compared.
+ECO1_TOP := $(ECO1)/jtr_top
+ECO1_CHECK = $(MAKE) --no-print-directory TOP_BUILD=$(ECO1_TOP) READ_PATH=yes
+
+eco1-flat-timing:
+	@$(ECO1_CHECK) flat-timing
+
+eco1-read-path-selftest:
+	@$(ECO1_CHECK) read-path-selftest
+
+eco1-scan-sim:
+	@$(ECO1_CHECK) scan-sim-jtr_top
+
+eco1-bus-routes:
+	@$(ECO1_CHECK) bus-routes
+
+# The hand-off, then its manifest against the released one.
+eco1-handoff:
+	@$(ECO1_CHECK) handoff
+	@$(ECO1_CHECK) compare-manifests TOP_CHANGED=yes
+
+.PHONY: eco1-flat-timing eco1-read-path-selftest eco1-scan-sim eco1-bus-routes eco1-handoff
