@@ -156,10 +156,10 @@ def check_bus_routes(path, text, run, faults):
     return routes
 
 
-# A read segment must be timed in mode func, and in mode shift where a path exists. Unless another start
-# stands in for the integrators, every bit of each segment's end must be reached.
+# A read segment must be timed in both modes, since the flops' data checks hold in mode shift too. Unless
+# another start stands in for the integrators, every bit of each segment's end must be reached.
 def check_read_path(path, text, run, faults, start):
-    mode, corner = run
+    corner = run[1]
     found = {}
     lines = section_lines(text, "READ PATH")
     if lines is None:
@@ -180,8 +180,7 @@ def check_read_path(path, text, run, faults, start):
             faults.append(f"{path}: read {check} {segment[0]} to {segment[1]} twice")
         if match.group(4) is None:
             found[(check, segment)] = None
-            if mode == "func":
-                faults.append(f"{path}: read {check} {segment[0]} to {segment[1]} is untimed")
+            faults.append(f"{path}: read {check} {segment[0]} to {segment[1]} is untimed")
             continue
         slack, timed, ends = float(match.group(4)), int(match.group(5)), int(match.group(6))
         found[(check, segment)] = slack
