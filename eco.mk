@@ -33,7 +33,7 @@ $(ECO1)/synth/jtr_top.v: $(ECO1_SRC)/applied.txt $(call hashes,tools/synth.tcl c
 
 # ECO 1: CHECKS OF THE ROUTED TOP
 # The released checks run on the ECO's routed top, with their results under build/eco1. The partition
-# is the released one, so only the top is simulated and compared.
+# is the released one, so the scan shift runs on the top alone.
 ECO1_TOP := $(ECO1)/jtr_top
 ECO1_CHECK = $(MAKE) --no-print-directory TOP_BUILD=$(ECO1_TOP) READ_PATH=yes
 
