@@ -85,3 +85,27 @@ $(ECO1_TOP)/final.gds: $(call hashes,$(ECO1_TOP)/final.def build/jtr_path/final.
 $(ECO1_TOP)/picture_eco.png: $(call hashes,scripts/eco_picture.py $(ECO1_TOP)/final.def)
 	python3 scripts/eco_picture.py --def $(ECO1_TOP)/final.def $(addprefix --lef ,$(wordlist 2,3,$(KIT_LEF)) $(VIEWS)/jtr_path.lef) \
 	    --cells $(ECO1_TOP)/reports/functional.cells.txt --cells $(ECO1_TOP)/reports/repair.cells.txt --out $@
+
+# ECO 1: CHECKS OF THE ROUTED TOP
+# The released checks run on the ECO's routed top, with their results under build/eco1. The partition
+# is the released one, so the scan shift runs on the top alone.
+ECO1_CHECK = $(MAKE) --no-print-directory TOP_BUILD=$(ECO1_TOP) READ_PATH=yes
+
+eco1-flat-timing:
+	@$(ECO1_CHECK) flat-timing
+
+eco1-read-path-selftest:
+	@$(ECO1_CHECK) read-path-selftest
+
+eco1-scan-sim:
+	@$(ECO1_CHECK) scan-sim-jtr_top
+
+eco1-bus-routes:
+	@$(ECO1_CHECK) bus-routes
+
+# The hand-off, then its manifest against the released one.
+eco1-handoff:
+	@$(ECO1_CHECK) handoff
+	@$(ECO1_CHECK) compare-manifests TOP_CHANGED=yes
+
+.PHONY: eco1-flat-timing eco1-read-path-selftest eco1-scan-sim eco1-bus-routes eco1-handoff
