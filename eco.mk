@@ -3,6 +3,7 @@
 # and the bench are patches in eco/, applied in order to a copy of those folders.
 ECO1 := build/eco1
 ECO1_SRC := $(ECO1)/src
+ECO1_TOP := $(ECO1)/jtr_top
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO1_TREE := rtl model tb tests/cases
 ECO1_INPUTS := $(shell find $(ECO1_TREE) -type f | sort) $(ECO1_PATCHES) eco.mk
@@ -28,6 +29,12 @@ eco1-src: $(ECO1_SRC)/applied.txt
 eco1-synth: $(ECO1)/synth/jtr_top.v $(ECO1)/synth/jtr_top_eco.v
 eco1-cones: $(ECO1_TOP)/cones.txt
 
+# The ECO's layout with its GDS and picture, and the except list of its [frozen] table.
+eco1: $(ECO1_TOP)/final.gds $(ECO1_TOP)/picture_eco.png
+	python3 scripts/eco_frozen.py --cells $(ECO1_TOP)/reports/functional.cells.txt --config signoff/jtr_top_eco1.toml --check
+eco1-frozen: $(ECO1_TOP)/final.odb
+	python3 scripts/eco_frozen.py --cells $(ECO1_TOP)/reports/functional.cells.txt --config signoff/jtr_top_eco1.toml
+
 # Four-state runs of the patched bench on the patched RTL: every run, and the reset check.
 ECO1_SIM := SIM_FILES=$(ECO1_SRC)/sim.f
 eco1-sim: $(ECO1_SRC)/applied.txt
@@ -35,7 +42,7 @@ eco1-sim: $(ECO1_SRC)/applied.txt
 eco1-xcheck: $(ECO1_SRC)/applied.txt
 	$(MAKE) --no-print-directory xcheck $(ECO1_SIM) XCHECK_DIR=$(ECO1)/tb/xcheck
 
-.PHONY: eco1-src eco1-synth eco1-cones eco1-xcheck eco1-sim
+.PHONY: eco1 eco1-frozen eco1-src eco1-synth eco1-cones eco1-xcheck eco1-sim
 
 # SYNTHESIS OF THE PATCHED RTL
 # The same script and constraints as the released top.
@@ -46,7 +53,6 @@ $(ECO1)/synth/jtr_top.v: $(call hashes,$(ECO1_RTL) tools/synth.tcl constraints/j
 # CONES
 # The fan-in cones of the registers and ports whose function changes: the register file's read
 # data, and the AXI read data above bit 23 with its ports, which were constant.
-ECO1_TOP := $(ECO1)/jtr_top
 ECO1_ENDPOINTS := u_regfile.ack_rdata[*] $(foreach bit,24 25 26 27 28 29 30 31,u_axi_slave.s_axi_rdata[$(bit)] s_axi_rdata[$(bit)])
 ECO1_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
     $(VIEWS)/jtr_path_slow.lib
@@ -103,9 +109,13 @@ eco1-scan-sim:
 eco1-bus-routes:
 	@$(ECO1_CHECK) bus-routes
 
+# The targets against the ECO's own sign-off run.
+eco1-check-targets:
+	@$(ECO1_CHECK) check-targets TARGETS_SIGNOFF_TOP=build/signoff/jtr_top_eco1
+
 # The hand-off, then its manifest against the released one.
 eco1-handoff:
 	@$(ECO1_CHECK) handoff
 	@$(ECO1_CHECK) compare-manifests TOP_CHANGED=yes
 
-.PHONY: eco1-flat-timing eco1-read-path-selftest eco1-scan-sim eco1-bus-routes eco1-handoff
+.PHONY: eco1-flat-timing eco1-read-path-selftest eco1-scan-sim eco1-bus-routes eco1-check-targets eco1-handoff

@@ -55,12 +55,12 @@ scan-sim-selftest: build/jtr_path/final.v $(PATH_CHAINS)
 	@echo "selftest: the check rejected chain 1, one flop short"
 
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE
-TARGETS_DIR := build/targets
+TARGETS_DIR := $(TOP_RESULTS)/targets
 TARGETS_SIGNOFF_PATH ?= build/signoff/jtr_path
 TARGETS_SIGNOFF_TOP ?= build/signoff/jtr_top
 START_UTILIZATION := build/jtr_path/reports/4_gpl_start.utilization.txt
-TARGETS_INPUTS := build/jtr_top/final.def build/jtr_path/final.def $(VIEWS)/jtr_path.lef
-check_targets = python3 scripts/check_targets.py --top-def build/jtr_top/final.def --partition-def build/jtr_path/final.def \
+TARGETS_INPUTS := $(TOP_BUILD)/final.def build/jtr_path/final.def $(VIEWS)/jtr_path.lef
+check_targets = python3 scripts/check_targets.py --top-def $(TOP_BUILD)/final.def --partition-def build/jtr_path/final.def \
     --partition-lef $(VIEWS)/jtr_path.lef --start-utilization $(START_UTILIZATION) \
     --signoff-top $(TARGETS_SIGNOFF_TOP)/report.json --signoff-path $(TARGETS_SIGNOFF_PATH)/report.json \
     --flat-timing $(TARGETS_DIR)/flat_timing.log $(1)
@@ -85,7 +85,7 @@ endef
 check-targets-selftest: $(TARGETS_INPUTS) $(TARGETS_DIR)/flat_timing.log
 	@mkdir -p $(TARGETS_DIR)/selftest
 	sed 's/utilization [0-9.]*%/utilization 50.80%/' $(START_UTILIZATION) > $(TARGETS_DIR)/selftest/utilization.txt
-	awk '/^ *- u_path1 jtr_path /{ $$8 -= 12000 } 1' build/jtr_top/final.def > $(TARGETS_DIR)/selftest/final.def
+	awk '/^ *- u_path1 jtr_path /{ $$8 -= 12000 } 1' $(TOP_BUILD)/final.def > $(TARGETS_DIR)/selftest/final.def
 	sed 's/"text": "[0-9.]* % (at most/"text": "2.95 % (at most/' $(TARGETS_SIGNOFF_PATH)/report.json > $(TARGETS_DIR)/selftest/report.json
 	sed '/^shift  *fast /d' $(TARGETS_DIR)/flat_timing.log > $(TARGETS_DIR)/selftest/flat_timing.log
 	$(call targets_case,utilization,--start-utilization $(TARGETS_DIR)/selftest/utilization.txt,partition utilization)
@@ -100,13 +100,14 @@ check-targets-selftest: $(TARGETS_INPUTS) $(TARGETS_DIR)/flat_timing.log
 # sequence without running it.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=                           # --record renews runs/signoff.csv, which is then committed
-SIGNOFF_LOGS := $(TARGETS_DIR)/signoff
+SIGNOFF_LOGS := build/targets/signoff
 SIGNOFF_SUMMARY := $(SIGNOFF_LOGS)/summary.txt
 SUBMAKE = $(MAKE) --no-print-directory
 
-# $(call signoff_item,NAME,COMMAND): an item runs only after a good build, and adds a line to the summary.
+# $(call signoff_item,NAME,COMMAND[,BUILD]): an item runs only after a good build (the summary's line
+# BUILD, by default build), and adds a line to the summary.
 define signoff_item
-	@if grep -q "^build .* PASS" $(SIGNOFF_SUMMARY); then \
+	@if grep -q "^$(or $(3),build) .* PASS" $(SIGNOFF_SUMMARY); then \
 	    echo "=== $(1)"; start=$$(date +%s); \
 	    if $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then result=PASS; else result=FAIL; fi; \
 	    tail -n 4 $(SIGNOFF_LOGS)/$(1).log; \
@@ -118,7 +119,7 @@ endef
 
 # Only SIGNOFF PASS signs a level off. OPEN and the rest count as failures here.
 define signoff_level
-	@if grep -q "^build .* PASS" $(SIGNOFF_SUMMARY); then \
+	@if grep -q "^$(or $(2),build) .* PASS" $(SIGNOFF_SUMMARY); then \
 	    echo "=== signoff $(1)"; start=$$(date +%s); \
 	    signoff run signoff/$(1).toml --out build/signoff/$(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
 	    verdict=$$(grep "^SIGNOFF " $(SIGNOFF_LOGS)/$(1).log | tail -n 1); \
@@ -150,11 +151,21 @@ signoff:
 	$(call signoff_item,check-lef,$(SUBMAKE) check-lef)
 	$(call signoff_item,bus-routes,$(SUBMAKE) bus-routes)
 	$(call signoff_item,path-record,$(SUBMAKE) path-record)
+	@echo "=== build eco1"; start=$$(date +%s); \
+	if $(SUBMAKE) eco1 > $(SIGNOFF_LOGS)/build_eco1.log 2>&1; \
+	then result=PASS; else result=FAIL; tail -n 25 $(SIGNOFF_LOGS)/build_eco1.log; fi; \
+	printf '%-20s %s %6d s\n' build-eco1 $$result $$(( $$(date +%s) - start )) >> $(SIGNOFF_SUMMARY)
+	$(call signoff_level,jtr_top_eco1,build-eco1)
+	$(call signoff_item,eco1-flat-timing,$(SUBMAKE) eco1-flat-timing,build-eco1)
+	$(call signoff_item,eco1-scan-sim,$(SUBMAKE) eco1-scan-sim,build-eco1)
+	$(call signoff_item,eco1-xcheck,$(SUBMAKE) eco1-xcheck,build-eco1)
+	$(call signoff_item,eco1-check-targets,$(SUBMAKE) eco1-check-targets,build-eco1)
+	$(call signoff_item,eco1-bus-routes,$(SUBMAKE) eco1-bus-routes,build-eco1)
 	@echo; echo "SIGN-OFF SUMMARY"; cat $(SIGNOFF_SUMMARY); \
-	for level in jtr_path jtr_top; do echo "$$level: $$(cat $(SIGNOFF_LOGS)/$$level.verdict)"; done; \
+	for level in jtr_path jtr_top jtr_top_eco1; do echo "$$level: $$(cat $(SIGNOFF_LOGS)/$$level.verdict)"; done; \
 	failed=$$(grep -cv " PASS " $(SIGNOFF_SUMMARY)); \
 	if [ $$failed -eq 0 ]; then \
-	    echo "signoff: both levels SIGNOFF PASS and every check passed"; \
+	    echo "signoff: every level SIGNOFF PASS and every check passed"; \
 	else \
 	    echo "signoff: not signed off, $$failed of $$(wc -l < $(SIGNOFF_SUMMARY)) items failed or did not run (SIGNOFF OPEN counts as not signed off)"; \
 	    exit 1; \
