@@ -21,6 +21,36 @@ layers and wire crossings are read from the closed build's routed top DEF
 netlist, signed both levels off with ``--release`` and repeated every own
 check, with the same figures.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only registers ``LOOP_INTEGRAL[a]`` at 0x0A0 + 4a,
+the loop integrators, for software that monitors lock and reports the clock
+offset (*Interface and behaviour*, Registers). It was made as a functional ECO
+on the released routed top (``runs/eco1.rst``), so that the chip's integration
+of release 1.0 stays valid:
+
+- pins, pin order, the outline, the supply straps and the partition are
+  unchanged. Every partition file of the 1.1 hand-off (abstract, Liberty,
+  netlist, SPEF, SDC) is byte for byte that of 1.0, as the two manifests show;
+- the top's netlist, its SPEF, the merged GDS and the resolved SDC change, and
+  the chip takes all four again;
+- ``s_axi_rdata[31:24]`` now carry data, driven by registers like the other
+  read data bits and timed with the same budget. In release 1.0 they were
+  constant 0;
+- no released cell was moved or resized. 949 cells were added (antenna diodes
+  aside) and 502 removed, in the spine beside the partitions and between the
+  two pairs of delay-line SRAMs; no top signal crosses a partition;
+- the top's registers now see the clock 33 to 45 ps later at the slow corner
+  (mean 1.959 ns at the port registers, 1.916 ns in 1.0), because the new
+  wires beside the clock trunk add coupling capacitance. The port budgets count
+  from the mean arrival, so the chip's tree must take the new insertion delay.
+  The interface skew is at most 127 ps (150 ps allowed).
+
+The 1.1 hand-off is built with ``make eco1-handoff`` into
+``build/eco1/handoff``, with its manifest compared with the released one
+(``runs/handoff_manifest_1.1.txt``).
+
 Delivery
 --------
 

@@ -544,3 +544,56 @@ it is taken. The interface specification now fixes both (AXI timing), and the
 bench times every response, so the fault fails every run at its first access.
 Before that it was caught only because ``core_reset`` requires its write to be
 answered within the 11-cycle core reset, which is the bench's own timing.
+
+Release 1.1: loop integrator readback
+-------------------------------------
+
+The ECO that adds ``LOOP_INTEGRAL[a]`` changes the model, the cases and the
+bench by patches in ``eco/`` (``2_model.patch``, ``3_bench.patch``), which
+``make eco1-src`` applies after the RTL patch to a copy in
+``build/eco1/src``. The released files stay as they are. The sign-off
+configuration ``signoff/jtr_top_eco1.toml`` runs the patched bench on the
+patched RTL. The patched bench reads its cases from the copy by default, so it
+runs from the project's root like the released one.
+
+The model keeps the four integrators after every loop update, with the edge
+at which the update is registered (F + 16), and gives the value that a read
+taken at any ``aclk`` edge A returns. The generator writes the case
+``integral``: 2,400 lines, a ``DESKEW`` write that restarts the core with nine
+loop updates still in the pipeline, and 2,000 more lines whose loop runs the
+other way, with 269 planned accesses in ``plan.hex``. The nine released cases
+come out of the patched generator byte for byte.
+
+The new run ``integral`` is the twelfth that sign-off runs. It compares every
+read with all 32 bits and checks every response edge:
+
+- all four registers read 0 after reset, after writes of ones with the core
+  stopped (which change no register) and with ``RUN`` set before the first
+  sample;
+- 91 reads meet a loop update registered at A and must return the new value,
+  75 meet one registered at A + 1 and must return the old one, and 32 meet no
+  update; every antenna has both kinds of collision in each part;
+- 35 reads hold ``RREADY`` low for 16 edges while updates land;
+- 35 writes to ``LOOP_INTEGRAL`` in traffic change nothing that the following
+  reads and the east words show;
+- reads 8 to 32 edges after the restart return 0, and the second part reads
+  the new integrators, of the other sign, until the data drains;
+- the east words of both parts match the model's.
+
+The run was seen to fail on two faults of the patched register file, which
+are also sign-off faults of the ECO's configuration. With the integrator one
+loop update late, 230 of 3,524 checks failed, first ``read of 0ac planned at
+T0+28 (edge 1844, update at A): 00000000, model fffc44ec``. With antenna 1's
+integrator at ``LOOP_INTEGRAL[2]``, 54 failed, first ``read of 0a8 planned at
+T0+98 (edge 1914, update at A + 1): fc95f6a4, model 0079b760``. The other
+eleven runs passed with each fault.
+
+``make eco1-sim`` runs all twelve runs in the four-state simulator (5.5 s) and
+``make eco1-xcheck`` the reset check, both on the patched copy. Weaknesses:
+
+- writes to ``LOOP_INTEGRAL`` in traffic are checked only through the reads
+  and east words that follow; the check of every register's default runs with
+  the core stopped;
+- the released ``axi`` run still reads 0x0A0 as an unlisted address. It passes
+  because the core is stopped there, so ``LOOP_INTEGRAL[0]`` reads 0;
+- ``tb/check_bench.sh`` has no entry for the new run.

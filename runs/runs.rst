@@ -179,3 +179,33 @@ positive. The records named in the last column give the cause and fix.
      - 0
      - 288,912
      - ``release_1.0.rst``
+   * - 14969c5
+     - jtr_top_eco1
+     - ECO functional stage (trial)
+     - -1.030 (after the edits), +0.348 after repair
+     - 0
+     - +0.101
+     - none
+     - 0
+     - 294,475
+     - ``eco1.rst``
+   * - 14969c5
+     - jtr_top_eco1
+     - signoff ``equiv`` against a full synthesis of the patched RTL, default and ``patience = 4``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``eco1.rst`` (64 registers undecided; ECO netlist taken)
+   * - 2212d89
+     - jtr_top_eco1
+     - signoff (whole, ``--record``)
+     - +0.373
+     - 0
+     - +0.101
+     - none
+     - 0
+     - 294,475
+     - ``eco1.rst``

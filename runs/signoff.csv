@@ -30,3 +30,19 @@ jtr_top,setup_slack_ns,0.504988
 jtr_top,synth_cells,18927
 jtr_top,timed_endpoints,7286
 jtr_top,wire_length_um,1.33446e+06
+jtr_top_eco1,bench_cycles_per_symbol,2
+jtr_top_eco1,bench_decision_to_phase_cycles,10
+jtr_top_eco1,bench_sample_to_symbol_cycles,22
+jtr_top_eco1,cell_area_um2,294475
+jtr_top_eco1,core_area_um2,4.39632e+06
+jtr_top_eco1,die_area_um2,4.42597e+06
+jtr_top_eco1,excepted_endpoints,20
+jtr_top_eco1,exceptions,10
+jtr_top_eco1,hold_slack_ns,0.100634
+jtr_top_eco1,max_delays_ns,62.554
+jtr_top_eco1,period_ns,7.518
+jtr_top_eco1,power_mw,120.623
+jtr_top_eco1,setup_slack_ns,0.372837
+jtr_top_eco1,synth_cells,19204
+jtr_top_eco1,timed_endpoints,7374
+jtr_top_eco1,wire_length_um,1.48354e+06
