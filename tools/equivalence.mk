@@ -9,6 +9,7 @@ EQUIVALENCE_SELFTEST_DIR := build/ci/equivalence_selftest
 EQUIVALENCE_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 EQUIVALENCE_HINTS := build/$(EQUIVALENCE_TOP)/synth/stages
+EQUIVALENCE_JOB := tools/equivalence.yaml
 
 # NETLIST AND REFERENCE
 $(EQUIVALENCE_DIR)/in/$(EQUIVALENCE_STAGE).v: build/$(EQUIVALENCE_TOP)/$(EQUIVALENCE_STAGE).odb scripts/ci_write_netlist.tcl
@@ -31,7 +32,7 @@ define equivalence_job
 	@mkdir -p $(1)/in
 	@sed -e 's|@TOP@|$(EQUIVALENCE_TOP)|g' \
 	    -e "s|@LIBERTY@|$$(for file in $(EQUIVALENCE_LIBERTY); do printf "'%s', " "$$(realpath -e $$file)"; done | sed 's/, $$//')|" \
-	    -e "s|@HINTS@|$$(realpath -e $(EQUIVALENCE_HINTS))|" tools/equivalence.yaml > $(1)/job.yaml
+	    -e "s|@HINTS@|$$(realpath -e $(EQUIVALENCE_HINTS))|" $(EQUIVALENCE_JOB) > $(1)/job.yaml
 	@(cd "$$(realpath $(1))" && $(EQUIVALENCE) --config job.yaml > run.log 2>&1); status=$$?; \
 	case $$status in \
 	    0) verdict="equivalent" ;; \
@@ -59,3 +60,26 @@ equivalence-selftest: $(EQUIVALENCE_DIR)/in/netlist.v $(EQUIVALENCE_DIR)/in/refe
 	    --swap-cell sg13g2_nand2_1 sg13g2_nor2_1
 	$(call equivalence_job,$(EQUIVALENCE_SELFTEST_DIR),1)
 	@echo "selftest: the checker rejected the netlist with one gate changed"
+
+# EQUIVALENCE OF THE ECO'D TOP WITH THE PATCHED RTL
+# The routed top of ECO 1 against the patched RTL, with the partitions as boxes and the stages of the
+# patched RTL's synthesis as hints. The top has two clocks and sixteen multipliers, which its own job
+# file allows for.
+ECO1_EQUIVALENCE_DIR := build/eco1/equivalence
+
+$(ECO1_EQUIVALENCE_DIR)/in/netlist.v: build/eco1/jtr_top/final.v scripts/ci_edit_netlist.py
+	@mkdir -p $(@D)
+	python3 scripts/ci_edit_netlist.py $< $@ --remove-port scan_out
+
+$(ECO1_EQUIVALENCE_DIR)/in/reference.v: $(ECO1_SRC)/applied.txt
+	@mkdir -p $(@D)
+	$(SYNTHESIS) ref --top jtr_top --blackbox jtr_path $(addprefix --lib ,$(EQUIVALENCE_LIBERTY)) --remove-port scan_out \
+	    --findings $(ECO1_EQUIVALENCE_DIR)/reference.findings -o $@ $(ECO1_RTL) > $(ECO1_EQUIVALENCE_DIR)/reference.log 2>&1 \
+	    || { tail -20 $(ECO1_EQUIVALENCE_DIR)/reference.log; exit 1; }
+
+.PHONY: eco1-equivalence
+eco1-equivalence: EQUIVALENCE_TOP := jtr_top
+eco1-equivalence: EQUIVALENCE_HINTS := build/eco1/synth/stages
+eco1-equivalence: EQUIVALENCE_JOB := tools/equivalence_top.yaml
+eco1-equivalence: $(ECO1_EQUIVALENCE_DIR)/in/netlist.v $(ECO1_EQUIVALENCE_DIR)/in/reference.v build/eco1/synth/jtr_top.v
+	$(call equivalence_job,$(ECO1_EQUIVALENCE_DIR),0)
