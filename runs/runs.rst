@@ -209,3 +209,13 @@ positive. The records named in the last column give the cause and fix.
      - 0
      - 294,475
      - ``eco1.rst``
+   * - f253d90
+     - jtr_top_eco1
+     - signoff (whole, ``--release``), with ``jtr_path`` and ``jtr_top``
+     - +0.373
+     - 0
+     - +0.101
+     - none
+     - 0
+     - 294,475
+     - ``release_1.1.rst``
