@@ -16,10 +16,11 @@ and ``make`` still rebuilds the 1.0 layouts: the routed top's netlist
 ``eco/1_rtl.patch`` to ``eco/3_bench.patch``, which ``make eco1-src`` applies
 with no fuzz to a copy in ``build/eco1/src``.
 
-Every figure below comes from the build of commit 2212d89 plus the documents
-of this record, unless another run is named: ``make eco1``, the whole
-sign-off ``signoff run signoff/jtr_top_eco1.toml --record`` and our own
-checks of the ECO build.
+Every figure below comes from the build of commit 2212d89, unless another run
+is named: ``make eco1``, the whole sign-off ``signoff run
+signoff/jtr_top_eco1.toml --record`` and our own checks of the ECO build. The
+release run of commit f253d90 (``runs/release_1.1.rst``) built the same ECO
+layout, byte for byte in DEF and netlist, and repeated every figure.
 
 Synthesis difference
 --------------------
@@ -323,7 +324,10 @@ netlist with the patched cones spliced in and the 490 dead gates swept, the
 same edit as the layout's, against which ``equiv`` proves all 1,246
 registers. ``rtl`` compares the layout with the patched RTL: 961 of 1,250
 registers proved, the rest in 64 random runs of 20,000 cycles with no
-difference.
+difference. Our own equivalence check, guided by the stages of the patched
+RTL's synthesis, proves the whole routed top equal to the patched RTL with
+``scan_en`` held at 0 (``make eco1-equivalence``: ``Verdict: EQUIVALENT (exit
+0)`` in 1,261 s), so the full proof stands outside sign-off.
 
 Not run on the ECO build: the path record and the comparison of the
 partition's views with flat timing, which concern the unchanged partition,
