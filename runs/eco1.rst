@@ -130,6 +130,7 @@ Changes
      - at most 3,780
    * - Cells of the top, buffers and ties aside
      - 18,737 (18,486 in 1.0); 86,773 in all
+     - about 12,500 (estimate), about 84,000 in all
 
 Signal wire by layer, from ``scripts/def_wires.py`` on the two routed DEFs
 (um). 2,491 nets were routed differently or are new, and 502 were removed.
