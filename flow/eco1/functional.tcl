@@ -5,7 +5,7 @@ set ::clock_tree_built 1
 read_libraries {*}$repair_corners
 read_db $::env(ECO_START)
 read_constraints constraints/${block_name}_func.sdc
-source flow/$block_name/route.tcl
+source [flow_script route.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set prefix eco1_

@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 read_libraries {*}$repair_corners
 read_db $build_dir/functional.odb
 read_constraints constraints/${block_name}_func.sdc
-source flow/$block_name/route.tcl
+source [flow_script route.tcl]
 set block [ord::get_db_block]
 
 # PARASITICS

@@ -1,5 +1,19 @@
 set block_name $::env(FLOW_BLOCK)
-set build_dir build/$block_name
+
+# VARIANT
+# A later base of a level is built in a folder of its own, and takes a script from flow/VARIANT
+# where one stands there in place of the level's own.
+set flow_variant [expr {[info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : ""}]
+set build_dir [expr {$flow_variant eq "" ? "build/$block_name" : "build/$flow_variant/$block_name"}]
+
+proc flow_script {name} {
+    global flow_variant block_name
+    if {$flow_variant ne "" && [file exists flow/$flow_variant/$name]} {
+        return flow/$flow_variant/$name
+    }
+    return flow/$block_name/$name
+}
+
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_cell RM_IHPSG13_2P_256x32_c2_bm_bist
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -9,7 +23,7 @@ file mkdir $build_dir/reports
 # Runs repeat exactly only with a fixed thread count.
 set_thread_count 4
 
-source flow/$block_name/setup.tcl
+source [flow_script setup.tcl]
 
 # Options that only one layout tool takes come from its hook file. Global routing that overflows
 # stops with an error; a router that goes on regardless has its sign of overflow named there.

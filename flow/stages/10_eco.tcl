@@ -1,7 +1,7 @@
 source flow/lib/common.tcl
 set ::clock_tree_built 1
 open_corners 9_route
-source flow/$block_name/route.tcl
+source [flow_script route.tcl]
 set_thread_count 8
 
 # PARASITICS
@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
         lappend locked [$inst getName]
     }
 }
-source flow/$block_name/eco.tcl
+source [flow_script eco.tcl]
 set locked [lmap name $locked { expr {[set inst [$block findInst $name]] eq "NULL" ? [continue] : $inst} }]
 foreach inst $locked {
     if {[[$inst getMaster] getName] ne [lindex [dict get $standing [$inst getName]] 0]} {

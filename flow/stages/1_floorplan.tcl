@@ -6,7 +6,7 @@ link_design $block_name
 read_constraints constraints/${block_name}_func.sdc
 source $platform/setRC.tcl
 
-source flow/$block_name/floorplan.tcl
+source [flow_script floorplan.tcl]
 source flow/lib/check_macros.tcl
 
 save_stage 1_floorplan

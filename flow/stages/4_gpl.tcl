@@ -3,10 +3,10 @@ source flow/lib/scan_chains.tcl
 open_stage 3_pdn
 
 report_utilization 4_gpl_start
-source flow/$block_name/placement.tcl
+source [flow_script placement.tcl]
 global_placement -timing_driven -density $placement_density
 
-source flow/$block_name/scan.tcl
+source [flow_script scan.tcl]
 global_connect
 global_placement -incremental -density $placement_density
 

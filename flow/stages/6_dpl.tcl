@@ -1,8 +1,8 @@
 source flow/lib/common.tcl
 open_stage 5_repair
 
-if {[file exists flow/$block_name/antennas.tcl]} {
-    source flow/$block_name/antennas.tcl
+if {[file exists [flow_script antennas.tcl]]} {
+    source [flow_script antennas.tcl]
 }
 detailed_placement
 check_placement -verbose

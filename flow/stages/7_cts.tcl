@@ -2,7 +2,7 @@ source flow/lib/common.tcl
 open_corners 6_dpl
 estimate_parasitics -placement
 
-source flow/$block_name/clock.tcl
+source [flow_script clock.tcl]
 
 # PORT BUDGETS
 # The budgets count from the registers' mean clock arrival, which exists only now.

@@ -1,7 +1,7 @@
 source flow/lib/common.tcl
 set ::clock_tree_built 1
 open_corners 7_cts
-source flow/$block_name/route.tcl
+source [flow_script route.tcl]
 
 # GLOBAL ROUTE
 set congestion $build_dir/reports/8_grt.congestion.rpt

@@ -1,7 +1,7 @@
 source flow/lib/common.tcl
 set ::clock_tree_built 1
 open_corners 8_grt
-source flow/$block_name/route.tcl
+source [flow_script route.tcl]
 
 # DETAILED ROUTE
 # A fixed thread count keeps the router's result the same from run to run.
