@@ -18,6 +18,7 @@ TOP12_TOP := $(TOP12)/jtr_top
 
 
 # CLOCK FIGURES
+include clockfig.mk
 
 
 # CHECKS OF THE ROUTED TOP
