@@ -65,3 +65,45 @@ clock-figures-selftest: $(CLOCK_REPORTS)
 	@echo "selftest: clock-figures rejected the late top mean, the skew at slow and at fast, the SRAM slew, the missing section and the unparsed line"
 
 .PHONY: clock-figures clock-figures-record clock-figures-selftest
+
+# TRUNK COUPLING
+# The trunk's nets from a list that the layout writes (CLOCK_TRUNK_NETS) or a pattern of their names
+# (CLOCK_TRUNK_PATTERN, a regular expression), or else traced from clk down to the nets that drive
+# registers, SRAMs, clock gates or partition pins. Nominal parasitics. A baseline (CLOCK_COUPLING_BASELINE,
+# a SPEF) shows the partner nets that a change brought beside the trunk.
+CLOCK_TRUNK_NETS :=
+CLOCK_TRUNK_PATTERN :=
+CLOCK_COUPLING_BASELINE :=
+CLOCK_COUPLING := $(TOP_RESULTS)/flow/clock_coupling
+clock_coupling = python3 scripts/clock_coupling.py --spef $(1) $(if $(CLOCK_TRUNK_NETS),--nets $(CLOCK_TRUNK_NETS)) \
+    $(if $(CLOCK_TRUNK_PATTERN),--pattern '$(CLOCK_TRUNK_PATTERN)') $(2) --out $(3)
+
+clock-coupling: $(TOP_BUILD)/final_typ.spef $(CLOCK_TRUNK_NETS) $(CLOCK_COUPLING_BASELINE)
+	@mkdir -p $(CLOCK_COUPLING)
+	$(call clock_coupling,$<,$(if $(CLOCK_COUPLING_BASELINE),--baseline $(CLOCK_COUPLING_BASELINE)),$(CLOCK_COUPLING)/final.txt)
+
+# $(call coupling_case,NAME,SPEF,OPTIONS,FAILURE)
+define coupling_case
+	@if python3 scripts/clock_coupling.py --spef $(2) $(3) --out $(CLOCK_COUPLING)/selftest/$(1).txt \
+	        > $(CLOCK_COUPLING)/selftest/$(1).log 2>&1; then \
+	    tail -3 $(CLOCK_COUPLING)/selftest/$(1).log; echo "selftest: clock-coupling passed the spoilt $(1)"; exit 1; \
+	fi
+	@grep "^FAIL .*$(4)" $(CLOCK_COUPLING)/selftest/$(1).log \
+	    || { tail -3 $(CLOCK_COUPLING)/selftest/$(1).log; echo "selftest: clock-coupling failed the spoilt $(1) for another reason"; exit 1; }
+endef
+
+# The clock port's net with a total that its capacitances do not add to and with a capacitance that does
+# not parse, and a list that names a net the layout lacks.
+clock-coupling-selftest: $(TOP_BUILD)/final_typ.spef
+	@mkdir -p $(CLOCK_COUPLING)/selftest
+	awk '$$1 ~ /^\*[0-9]+$$/ && $$2 == "clk" { id = $$1 } $$1 == "*D_NET" && $$2 == id { $$3 = $$3 * 2 } 1' $< \
+	    > $(CLOCK_COUPLING)/selftest/total.spef
+	awk '$$1 ~ /^\*[0-9]+$$/ && $$2 == "clk" { id = $$1 } $$1 == "*D_NET" { net = $$2 } net == id && NF == 3 && $$2 == "clk" { $$4 = "x" } 1' $< \
+	    > $(CLOCK_COUPLING)/selftest/capacitance.spef
+	printf '%s\n' clk clk_trunk_missing > $(CLOCK_COUPLING)/selftest/list.txt
+	$(call coupling_case,total,$(CLOCK_COUPLING)/selftest/total.spef,,net clk: ground and coupling add to)
+	$(call coupling_case,capacitance,$(CLOCK_COUPLING)/selftest/capacitance.spef,,unparsed capacitance in clk: 1 clk [0-9.e-]* x)
+	$(call coupling_case,list,$<,--nets $(CLOCK_COUPLING)/selftest/list.txt,1 listed nets not in the parasitics: clk_trunk_missing)
+	@echo "selftest: clock-coupling rejected the net whose total does not add up, the unparsed capacitance and the net missing from the list"
+
+.PHONY: clock-coupling clock-coupling-selftest
