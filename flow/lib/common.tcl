@@ -31,6 +31,12 @@ set repair_design_args {}
 proc global_route_overflowed {messages} {
     return 0
 }
+
+# Nets that detailed routing should take before all others. Where the layout tool has an option for
+# that, its hook file adds it to the arguments of detailed_route.
+set detailed_route_args {}
+proc route_first {nets} {
+}
 if {[info exists ::env(FLOW_HOOKS)]} {
     source $::env(FLOW_HOOKS)
 }
@@ -174,8 +180,13 @@ proc read_constraints {sdc} {
     }
 }
 
+# FLOW_START names the database to open in place of the previous stage's: that of a stage which a
+# variant puts between two shared ones.
 proc open_stage {previous} {
     global build_dir platform block_name
+    if {[info exists ::env(FLOW_START)]} {
+        set previous $::env(FLOW_START)
+    }
     read_libraries slow
     read_db $build_dir/$previous.odb
     read_constraints constraints/${block_name}_func.sdc

@@ -66,7 +66,7 @@ dict for {name net} $touched {
 }
 puts "eco: [llength [$block getInsts]] cells against [dict size $standing] before, [dict size $touched] nets routed afresh"
 global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/10_eco.drc.rpt -verbose 1
+detailed_route -output_drc $build_dir/reports/10_eco.drc.rpt -verbose 1 {*}$detailed_route_args
 
 # FILL
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

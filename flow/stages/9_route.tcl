@@ -7,7 +7,7 @@ source [flow_script route.tcl]
 # A fixed thread count keeps the router's result the same from run to run.
 set_thread_count 8
 set violations $build_dir/reports/9_route.drc.rpt
-detailed_route -output_drc $violations -verbose 1
+detailed_route -output_drc $violations -verbose 1 {*}$detailed_route_args
 
 # FILL
 # Plain fill cells only, since the decap cells break the Metal1 spacing rule M1.b.
