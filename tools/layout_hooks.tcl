@@ -6,3 +6,9 @@ set repair_design_args {-case_ports}
 proc global_route_overflowed {messages} {
     regexp {GRT-9013} $messages
 }
+
+# The router takes these nets first, and they give way last.
+proc route_first {nets} {
+    global detailed_route_args
+    lappend detailed_route_args -first_nets $nets
+}
