@@ -1,0 +1,82 @@
+# REGISTER TAPS
+# Each register on the port's net moves to the nearest register tap, and each clock gate to the gate tap.
+set block [ord::get_db_block]
+set port_net [[$block findBTerm clk] getNet]
+set register_taps [lsort -dictionary [lmap inst [$block getInsts] { expr {[string match clk_trunk_registers* [$inst getName]] ? $inst : [continue]} }]]
+set tap_points [lmap tap $register_taps { $tap getLocation }]
+foreach tap $register_taps {
+    set tap_nets([$tap getName]) [[$tap findITerm X] getNet]
+    set tap_count([$tap getName]) 0
+}
+set gate_net [[[$block findInst clk_trunk_gates] findITerm X] getNet]
+set gates 0
+foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "clk_trunk_root"} continue
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+        $iterm disconnect
+        $iterm connect $gate_net
+        incr gates
+        continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    foreach tap $register_taps point $tap_points {
+        set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $tap
+            set best_distance $distance
+        }
+    }
+    $iterm disconnect
+    $iterm connect $tap_nets([$best getName])
+    incr tap_count([$best getName])
+}
+foreach tap $register_taps {
+    puts "clock: [$tap getName] takes $tap_count([$tap getName]) sinks"
+}
+puts "clock: clk_trunk_gates takes $gates clock gates"
+
+# TREES BELOW THE TAPS
+# The trunk stays as placed. Each register tap and each clock gate's output gets a tree, with the
+# released tree's limits.
+set tree_nets [concat [lmap tap $register_taps { [[$tap findITerm X] getNet] getName }] [list [$gate_net getName]]]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 8 -max_slew 0.2 -max_skew 0.05
+estimate_parasitics -placement
+
+# TOP AGAINST PARTITIONS
+# The chain of the top's branch sets its delay in steps of a stage. The top's hub is then sized so
+# that the partitions' registers, at the mean of their view's earliest and latest, come nearest the
+# mean of the top's registers, all four at once.
+source flow/jtr_top/balance.tcl
+proc mean_partition_gap {} {
+    global partitions
+    set top_mean [top_mean_arrival]
+    expr {[tcl::mathop::+ {*}[lmap partition $partitions { partition_gap $partition $top_mean }]] / [llength $partitions]}
+}
+set hub [get_cells clk_trunk_east]
+unset_dont_touch $hub
+set best {}
+foreach size {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} {
+    replace_cell $hub $size
+    estimate_parasitics -placement
+    set gap [mean_partition_gap]
+    puts [format "clock: top hub %s, partitions' registers %+.3f ns from the top's mean" $size [expr {-$gap}]]
+    if {![llength $best] || abs($gap) < abs([lindex $best 0])} {
+        set best [list $gap $size]
+    }
+}
+replace_cell $hub [lindex $best 1]
+set_dont_touch $hub
+estimate_parasitics -placement
+
+set top_mean [top_mean_arrival]
+puts [format "clock: top hub %s, top registers' mean arrival %.3f ns at the slow corner" [lindex $best 1] $top_mean]
+foreach partition $partitions {
+    puts [format "clock: %s registers %+.3f ns from the top's mean" $partition [expr {-[partition_gap $partition $top_mean]}]]
+}
+report_clock_latency
