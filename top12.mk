@@ -60,7 +60,7 @@ endef
 $(foreach step,$(TOP12_STAGES),$(eval $(call top12_stage,$(step))))
 
 # FINAL LAYOUT
-TOP12_FINAL_STAGE := 9_route
+TOP12_FINAL_STAGE := 10_eco
 
 $(TOP12_TOP)/final.odb: $(call hashes,flow/stages/final.tcl $(TOP12_COMMON) $(TOP12_TOP)/$(TOP12_FINAL_STAGE).odb)
 	$(call run_logged,FLOW_FINAL_STAGE=$(TOP12_FINAL_STAGE) $(TOP12_LAYOUT) flow/stages/final.tcl,$(TOP12_TOP)/logs/final.log)

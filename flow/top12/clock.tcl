@@ -45,14 +45,58 @@ foreach inst [$block getInsts] {
         lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
-clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 8 -max_slew 0.2 -max_skew 0.05
+clock_tree_synthesis -clk_nets $tree_nets -root_buf sg13g2_buf_16 -sink_clustering_size 8 -max_slew 0.2 -max_skew 0.05
+estimate_parasitics -placement
+
+# TAPS AGAINST EACH OTHER
+# Each tree is even within itself, but the trees differ by their size and spread, and the SRAMs and
+# gates have none. Every other tap is sized so that its registers come nearest the mean of the
+# latest register tap's.
+proc sinks_mean {tap} {
+    set arrivals {}
+    set nets [list [get_nets -of_objects [get_pins -of_objects [get_cells $tap] -filter "direction == output"]]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            if {[get_property $pin is_register_clock] || [string match */?_CLK [get_full_name $pin]]} {
+                lappend arrivals [slow_arrival $pin]
+            } else {
+                lappend nets {*}[get_nets -quiet -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]]
+            }
+        }
+    }
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+source flow/jtr_top/balance.tcl
+set tap_names [lmap tap $register_taps { $tap getName }]
+set latest [lindex [lsort -real -decreasing -index 1 [lmap name $tap_names { list $name [sinks_mean $name] }]] 0]
+lassign $latest latest_tap target
+puts [format "clock: %s is the latest register tap, its registers at %.3f ns" $latest_tap $target]
+foreach name [concat $tap_names {clk_trunk_gates clk_trunk_aclk clk_trunk_sram0 clk_trunk_sram1 clk_trunk_sram2 clk_trunk_sram3}] {
+    if {$name eq $latest_tap} continue
+    set cell [get_cells $name]
+    unset_dont_touch $cell
+    set best {}
+    foreach size {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
+        replace_cell $cell $size
+        estimate_parasitics -placement
+        set gap [expr {[sinks_mean $name] - $target}]
+        if {![llength $best] || abs($gap) < abs([lindex $best 0])} {
+            set best [list $gap $size]
+        }
+    }
+    replace_cell $cell [lindex $best 1]
+    set_dont_touch $cell
+    puts [format "clock: %s as %s, its sinks %+.3f ns from the latest register tap" $name [lindex $best 1] [lindex $best 0]]
+}
 estimate_parasitics -placement
 
 # TOP AGAINST PARTITIONS
 # The chain of the top's branch sets its delay in steps of a stage. The top's hub is then sized so
 # that the partitions' registers, at the mean of their view's earliest and latest, come nearest the
 # mean of the top's registers, all four at once.
-source flow/jtr_top/balance.tcl
 proc mean_partition_gap {} {
     global partitions
     set top_mean [top_mean_arrival]
@@ -73,6 +117,31 @@ foreach size {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} {
 replace_cell $hub [lindex $best 1]
 set_dont_touch $hub
 estimate_parasitics -placement
+
+# Where the top still comes late, the partition taps are made weaker, all four alike.
+if {[lindex $best 0] > 0.025} {
+    set taps [get_cells clk_trunk_path*]
+    foreach tap $taps {
+        unset_dont_touch $tap
+    }
+    set best_taps [list [lindex $best 0] sg13g2_inv_16]
+    foreach size {sg13g2_inv_8 sg13g2_inv_4} {
+        foreach tap $taps {
+            replace_cell $tap $size
+        }
+        estimate_parasitics -placement
+        set gap [mean_partition_gap]
+        puts [format "clock: partition taps %s, partitions' registers %+.3f ns from the top's mean" $size [expr {-$gap}]]
+        if {abs($gap) < abs([lindex $best_taps 0])} {
+            set best_taps [list $gap $size]
+        }
+    }
+    foreach tap $taps {
+        replace_cell $tap [lindex $best_taps 1]
+        set_dont_touch $tap
+    }
+    estimate_parasitics -placement
+}
 
 set top_mean [top_mean_arrival]
 puts [format "clock: top hub %s, top registers' mean arrival %.3f ns at the slow corner" [lindex $best 1] $top_mean]

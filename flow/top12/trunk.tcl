@@ -198,8 +198,8 @@ foreach point $register_points index {0 1 2 3} {
 }
 
 # SRAM taps on the pin edge, beyond the halo and the room kept for hold delay cells. An SRAM is a
-# sink of its own with no tree below, so three stages ahead of its tap stand in for the tree.
-set sram_delay_stages 3
+# sink of its own with no tree below, so five light stages ahead of its tap stand in for the tree.
+set sram_delay_stages 5
 set sram_taps {}
 set sram_chains {}
 set sram_tap_offset [expr {[lindex $macro_halo 1] + $delay_cell_depth + 0.5 * $row_height}]
@@ -210,7 +210,7 @@ foreach sram $delay_lines pins $sram_pins index {0 1 2 3} {
     } else {
         set y [expr {[microns [$box yMin]] - $sram_tap_offset}]
     }
-    set sram_chain [trunk_chain clk_trunk_sram${index}_delay $stage_cell $sram_delay_stages [list [expr {$east_x - 60}] $y]]
+    set sram_chain [trunk_chain clk_trunk_sram${index}_delay $stage_cell $sram_delay_stages [list [expr {$east_x - 14 * $sram_delay_stages - 10}] $y]]
     set tap [trunk_cell clk_trunk_sram$index $sram_tap_cell [list $east_x $y]]
     trunk_net [lindex $sram_chain end] [list [trunk_input $tap]]
     lappend sram_chains $sram_chain
@@ -221,7 +221,8 @@ foreach sram $delay_lines pins $sram_pins index {0 1 2 3} {
 # The AXI clock gate stands beside its own tap at the north register point. The tree behind it and
 # the gate itself take half a nanosecond, so its tap leaves the chain one stage before the top's hub.
 # The register file's own gates, which the placer puts, get a tap of their own at the north point
-# that the tree builder joins to them.
+# that the tree builder joins to them. It leaves the top's hub, a level ahead of the register taps,
+# since the gates and their registers come after it.
 set aclk_gate [lindex [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [string match *aclk* [$inst getName]] ? $inst : [continue]} }] 0]
 if {$aclk_gate eq ""} {
     error "trunk: no AXI clock gate found"
@@ -246,9 +247,9 @@ foreach stage [lrange $chain 0 end-1] next [lrange $chain 1 end] {
     trunk_net $stage [list [trunk_input $next]]
 }
 trunk_net [lindex $chain end] [list [trunk_input $east] [trunk_input $aclk_tap]]
-trunk_net $east [list [trunk_input $east_north] [trunk_input $east_south]]
+trunk_net $east [list [trunk_input $east_north] [trunk_input $east_south] [trunk_input $gate_tap]]
 trunk_net $east_north [concat [lmap tap [lrange $register_taps 0 1] { trunk_input $tap }] \
-    [lmap sram_chain [lrange $sram_chains 0 1] { trunk_input [lindex $sram_chain 0] }] [list [trunk_input $gate_tap]]]
+    [lmap sram_chain [lrange $sram_chains 0 1] { trunk_input [lindex $sram_chain 0] }]]
 trunk_net $east_south [concat [lmap tap [lrange $register_taps 2 3] { trunk_input $tap }] \
     [lmap sram_chain [lrange $sram_chains 2 3] { trunk_input [lindex $sram_chain 0] }]]
 
