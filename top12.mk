@@ -66,18 +66,15 @@ $(TOP12_TOP)/final.odb: $(call hashes,flow/stages/final.tcl $(TOP12_COMMON) $(TO
 	$(call run_logged,FLOW_FINAL_STAGE=$(TOP12_FINAL_STAGE) $(TOP12_LAYOUT) flow/stages/final.tcl,$(TOP12_TOP)/logs/final.log)
 $(TOP12_TOP)/final.def $(TOP12_TOP)/final.v $(foreach corner,$(CORNERS),$(TOP12_TOP)/final_$(corner).spef): $(TOP12_TOP)/final.odb
 
-# GDS AND PICTURES
+# GDS
 # Streamed as the released top, with the partition's GDS whole.
 $(TOP12_TOP)/final.gds: $(call hashes,$(TOP12_TOP)/final.def build/jtr_path/final.gds $(VIEWS)/jtr_path.lef flow/lib/stream_gds.py)
 	$(call run_logged,$(subst build/jtr_top/,$(TOP12_TOP)/,$(call stream,jtr_top,$(VIEWS)/jtr_path.lef,build/jtr_path/final.gds)),$(TOP12_TOP)/logs/gds.log)
 
-$(TOP12_TOP)/picture.png: $(call hashes,flow/lib/picture.tcl) $(TOP12_TOP)/final.def
-	$(call run_logged,FLOW_BLOCK=jtr_top FLOW_VARIANT=top12 FLOW_PICTURE_STAGE=final $(VIEW_RUN) flow/lib/picture.tcl,$(TOP12_TOP)/logs/picture.log)
-
 top12-place: $(TOP12_TOP)/6_dpl.odb
 top12-cts: $(TOP12_TOP)/7_cts.odb
 top12-route: $(TOP12_TOP)/final.odb
-top12: $(TOP12_TOP)/final.gds $(TOP12_TOP)/picture.png
+top12: $(TOP12_TOP)/final.gds
 
 .PHONY: top12 top12-place top12-cts top12-route
 
