@@ -59,10 +59,10 @@ proc interface_skew {partition} {
     list $worst $pairs $worst_pair $inside_arrivals
 }
 
-# The top's own registers, those outside every partition.
+# The top's own registers, those outside every partition. Spare flops have their clock tied.
 set top_arrivals {}
 foreach clock_pin [get_pins -hierarchical */* -filter "is_register_clock == true"] {
-    if {[regexp {^u_path[0-3]/} [get_full_name $clock_pin]]} continue
+    if {[regexp {^(u_path[0-3]/|spare_)} [get_full_name $clock_pin]]} continue
     lappend top_arrivals [arrival $clock_pin]
 }
 set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]

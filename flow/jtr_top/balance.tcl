@@ -40,6 +40,7 @@ proc top_mean_arrival {} {
     set arrivals {}
     foreach pin [get_pins -hierarchical */* -filter "is_register_clock == true"] {
         if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+        if {[string match spare_* [get_full_name $pin]]} continue   ;# spare flops, clock tied
         lappend arrivals [slow_arrival $pin]
     }
     expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}

@@ -217,24 +217,37 @@ proc timing_summary {name {corners {}}} {
 
 # Every endpoint and port must be timed, and every register clocked. An input port that drives
 # nothing is left out: once its budget has a reference pin the layout tool counts it as an endpoint.
+# So is the clock pin of a spare flop, which its cluster's tie cell holds.
 proc check_constraints {} {
     with_output_to_variable gaps { check_setup -verbose }
     set named {}
     set idle {}
+    set spares {}
     foreach line [split $gaps \n] {
         if {![regexp {^\s+(\S+)\s*$} $line -> name]} continue
         set port [get_ports -quiet $name]
         if {[llength $port] && [get_property $port direction] eq "input" && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} {
             lappend idle $name
+        } elseif {[tied_spare_clock $name]} {
+            lappend spares $name
         } else {
             lappend named $name
         }
     }
-    if {[llength $named] || ([string trim $gaps] ne "" && ![llength $idle])} {
+    if {[llength $named] || ([string trim $gaps] ne "" && ![llength $idle] && ![llength $spares])} {
         puts $gaps
         error "constraints leave gaps"
     }
-    puts "constraints: every endpoint timed[expr {[llength $idle] ? ", [llength $idle] input ports drive nothing" : ""}]"
+    puts "constraints: every endpoint timed[expr {[llength $idle] ? ", [llength $idle] input ports drive nothing" : ""}][expr {[llength $spares] ? ", [llength $spares] spare flops with their clock tied" : ""}]"
+}
+
+proc tied_spare_clock {name} {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin] || ![get_property $pin is_register_clock] || ![string match spare_* $name]} {
+        return 0
+    }
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    expr {[llength $drivers] == 1 && [string match sg13g2_tie* [get_property [get_cells -of_objects $drivers] ref_name]]}
 }
 
 # Standard cells and macros over the core, as the floorplan is sized; fill cells are left out.
