@@ -15,6 +15,7 @@ TOP12_TOP := $(TOP12)/jtr_top
 
 
 # SPARE CELLS
+include spares.mk
 
 
 # CLOCK FIGURES
