@@ -318,7 +318,9 @@ def check_chains(layout, settings, plan, check, paths):
         for inst, pin in data["pins"]:
             net_of[(inst, pin)] = net
             loads[net].append((inst, pin))
-    flops = {name for name, c in layout.components.items() if fnmatch.fnmatchcase(c["cell"], SCAN_FLOP)}
+    # Spare flops have their scan pins tied and belong to no chain.
+    flops = {name for name, c in layout.components.items()
+             if fnmatch.fnmatchcase(c["cell"], SCAN_FLOP) and not name.startswith("spare_")}
     buffers = {name: ("X" if c["cell"].startswith("sg13g2_buf_") else "Y") for name, c in layout.components.items()
                if re.match(r"sg13g2_(buf|inv)_", c["cell"])}
 
