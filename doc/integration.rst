@@ -547,6 +547,107 @@ inactive inside the block, since they act as asynchronous resets of scan flops.
 ``scan_en`` selects the scan input of every flop and enables every clock
 gate.
 
+Spare cells
+-----------
+
+From release 1.2 the top carries clusters of spare cells, and we plan the next
+change to the top as a metal-only change with them. Such a change keeps every
+cell, place and supply of the base and alters only wires and vias: it takes
+cells from the nearest complete clusters, lifts their inputs off the tie nets
+and wires them in. The partition has no spare cells, so a change inside it
+still needs all layers.
+
+Each cluster is four rows high and 18.72 um wide and holds 17 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Instances in cluster NN
+   * - ``sg13g2_sdfrbpq_1``, scan flop with reset
+     - 2
+     - ``spare_NN_flop0``, ``spare_NN_flop1``
+   * - ``sg13g2_nand2_1``
+     - 2
+     - ``spare_NN_nand0``, ``spare_NN_nand1``
+   * - ``sg13g2_nor2_1``
+     - 2
+     - ``spare_NN_nor0``, ``spare_NN_nor1``
+   * - ``sg13g2_inv_1``
+     - 2
+     - ``spare_NN_inv0``, ``spare_NN_inv1``
+   * - ``sg13g2_mux2_1``
+     - 1
+     - ``spare_NN_mux``
+   * - ``sg13g2_xor2_1``
+     - 1
+     - ``spare_NN_xor``
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - ``spare_NN_aoi``
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - ``spare_NN_oai``
+   * - ``sg13g2_buf_2``
+     - 1
+     - ``spare_NN_buffer``
+   * - ``sg13g2_tielo``
+     - 4
+     - ``spare_NN_tie0`` to ``spare_NN_tie3``, nets ``spare_NN_tie0_net``
+       to ``spare_NN_tie3_net``
+
+Every input is tied low by one of the cluster's own tie cells, eight inputs to
+a tie cell, and every output is left open. The flops are therefore held in
+reset with their clock, scan enable and scan input tied, so they load no clock
+net and are in no scan chain. The cells and the tie nets are marked
+``dont_touch``, and the routed netlist holds every spare cell with its open
+outputs. A flop taken into use gets its clock from a leaf of the tree, which
+was not balanced for it, and joins no chain unless the change stitches it in.
+
+The clusters are placed and fixed after the power grid and the clock trunk and
+before the functional placement (``flow/top12/spares.tcl``). There are 29,
+numbered from the north:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row of clusters
+     - Clusters
+     - Serves
+   * - Along the core's north edge
+     - 4
+     - AXI slave and register file
+   * - Along the pin edge of each delay-line SRAM
+     - 4 each, 16 in all
+     - the delay lines, and the framer beside delay line 1
+   * - Across the middle of the band between the SRAM pairs
+     - 4
+     - decoupling matrix, loop filters and phase tracker
+   * - In the spine, where each SRAM pair stands back to back
+     - 1 each, 2 in all
+     - the top registers in the spine beside the SRAMs
+   * - Along the core's south edge
+     - 3
+     - coverage alone
+
+The rows east of the spine start at the SRAMs' west edge (x 1,934.88 um) and
+end 7.68 um inside the core's east edge. Rows where a change is likeliest have
+a cluster every 232 um, and the south edge row one every 348 um. No cluster
+stands in a channel between partitions, in an SRAM's halo, in the delay cells'
+room along an SRAM's pins or within two rows of a core edge, where the port
+buffers stand. The spine holds only the two clusters against the SRAM halos, at
+heights where both SRAMs' pins face away, and each takes 19 um of its width
+over four rows. Without them the spine's west edge beside a pair would lie up
+to 226 um from the nearest cluster.
+
+Every top site lies within 200 um of a cluster, which the placement script
+checks before the functional placement. ``make top12-spare-cells`` reads the
+routed top's DEF and checks the clusters' mix, the tie-offs, the spare cells'
+share of the top's cells (1.5% to 2.5%, counting every standard cell but fill,
+antenna diodes and the spares) and the distance from every top register to the
+nearest complete cluster's outline, at most 200 um.
+
 Known limits and open points
 ----------------------------
 
