@@ -80,6 +80,7 @@ top12: $(TOP12_TOP)/final.gds
 
 
 # SPARE CELLS
+include spares.mk
 
 
 # CLOCK FIGURES
