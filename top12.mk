@@ -32,7 +32,7 @@ top12_stage_script = $(firstword $(wildcard flow/top12/$(1).tcl) flow/stages/$(1
 
 TOP12_COMMON := flow/lib/common.tcl flow/jtr_top/setup.tcl $(wildcard flow/top12/setup.tcl) constraints/jtr_top_func.sdc \
     tools/layout_hooks.tcl $(VIEWS)/jtr_path.lef $(foreach corner,$(CORNERS),$(VIEWS)/jtr_path_$(corner).lib)
-top12_inputs.1_floorplan = $(TOP12_TOP)/synth/jtr_top.v flow/jtr_top/floorplan.tcl flow/top12/floorplan.tcl build/jtr_top/1_floorplan.def \
+top12_inputs.1_floorplan = $(TOP12_TOP)/synth/jtr_top.v flow/jtr_top/floorplan.tcl flow/top12/floorplan.tcl flow/top12/pins.txt \
     flow/lib/tracks.tcl flow/lib/blockages.tcl flow/lib/check_macros.tcl
 top12_inputs.2_scan = $(TOP12_TOP)/1_floorplan.odb
 top12_inputs.3_pdn = $(TOP12_TOP)/2_scan.odb $(call top12_script,pdn.tcl) flow/lib/check_supplies.tcl $(call top12_script,routing_blockages.tcl)
@@ -44,6 +44,10 @@ top12_inputs.7_cts = $(TOP12_TOP)/6_dpl.odb $(call top12_script,clock.tcl) $(cal
 top12_inputs.8_grt = $(TOP12_TOP)/7_cts.odb $(call top12_script,route.tcl)
 top12_inputs.9_route = $(TOP12_TOP)/8_grt.odb $(call top12_script,route.tcl)
 top12_inputs.10_eco = $(TOP12_TOP)/9_route.odb $(call top12_script,route.tcl) $(call top12_script,eco.tcl) $(call top12_script,balance.tcl)
+
+# The released top's pins, kept as a table since main builds no 1.0 top after the release.
+top12-pins: build/jtr_top/1_floorplan.def
+	python3 scripts/release_pins.py --def $< --release "release 1.0 (commit 0586b0f)" --out flow/top12/pins.txt
 
 # Placement opens the trunk stage's database in place of the power grid's.
 top12_start.4_gpl := FLOW_START=3_trunk
@@ -76,7 +80,7 @@ top12-cts: $(TOP12_TOP)/7_cts.odb
 top12-route: $(TOP12_TOP)/final.odb
 top12: $(TOP12_TOP)/final.gds
 
-.PHONY: top12 top12-place top12-cts top12-route
+.PHONY: top12 top12-pins top12-place top12-cts top12-route
 
 
 # SPARE CELLS
