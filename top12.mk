@@ -40,10 +40,10 @@ top12_inputs.3_trunk = $(TOP12_TOP)/3_pdn.odb flow/top12/trunk.tcl $(wildcard fl
 top12_inputs.4_gpl = $(TOP12_TOP)/3_trunk.odb flow/lib/scan_chains.tcl $(call top12_script,placement.tcl) $(call top12_script,scan.tcl)
 top12_inputs.5_repair = $(TOP12_TOP)/4_gpl.odb
 top12_inputs.6_dpl = $(TOP12_TOP)/5_repair.odb flow/lib/check_macros.tcl flow/lib/check_supplies.tcl $(call top12_script,antennas.tcl)
-top12_inputs.7_cts = $(TOP12_TOP)/6_dpl.odb $(call top12_script,clock.tcl) $(call top12_script,balance.tcl)
+top12_inputs.7_cts = $(TOP12_TOP)/6_dpl.odb $(call top12_script,clock.tcl) $(call top12_script,balance.tcl) flow/jtr_top/balance.tcl
 top12_inputs.8_grt = $(TOP12_TOP)/7_cts.odb $(call top12_script,route.tcl)
 top12_inputs.9_route = $(TOP12_TOP)/8_grt.odb $(call top12_script,route.tcl)
-top12_inputs.10_eco = $(TOP12_TOP)/9_route.odb $(call top12_script,route.tcl) $(call top12_script,eco.tcl) $(call top12_script,balance.tcl)
+top12_inputs.10_eco = $(TOP12_TOP)/9_route.odb $(call top12_script,route.tcl) $(call top12_script,eco.tcl) $(call top12_script,balance.tcl) flow/jtr_top/balance.tcl
 
 # The released top's pins, kept as a table since main builds no 1.0 top after the release.
 top12-pins: build/jtr_top/1_floorplan.def

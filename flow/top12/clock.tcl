@@ -1,6 +1,20 @@
 # REGISTER TAPS
 # Each register on the port's net moves to the nearest register tap, and each clock gate to the gate tap.
 set block [ord::get_db_block]
+
+# CLOCK WIRES
+# The platform's clock wire has four times the resistance per micron that extraction gave the trees
+# below the taps and ten times the trunk's, whose rule doubles the width. The trees route mostly on
+# Metal4 and Metal5 and match Metal4's value, so the clock is estimated with it.
+set channel [open $platform/setRC.tcl]
+if {![regexp -line {^set_layer_rc -layer Metal4 -resistance (\S+) -capacitance (\S+)} [read $channel] -> clock_resistance clock_capacitance]} {
+    error "clock: no Metal4 wire values in $platform/setRC.tcl"
+}
+close $channel
+foreach corner $repair_corners {
+    set_wire_rc -clock -resistance $clock_resistance -capacitance [expr {$clock_capacitance * $wire_capacitance($corner)}] -corner $corner
+}
+
 set port_net [[$block findBTerm clk] getNet]
 set register_taps [lsort -dictionary [lmap inst [$block getInsts] { expr {[string match clk_trunk_registers* [$inst getName]] ? $inst : [continue]} }]]
 set tap_points [lmap tap $register_taps { $tap getLocation }]
@@ -69,7 +83,7 @@ proc sinks_mean {tap} {
     expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
 
-source flow/jtr_top/balance.tcl
+source [flow_script balance.tcl]
 set tap_names [lmap tap $register_taps { $tap getName }]
 set latest [lindex [lsort -real -decreasing -index 1 [lmap name $tap_names { list $name [sinks_mean $name] }]] 0]
 lassign $latest latest_tap target
@@ -96,20 +110,21 @@ estimate_parasitics -placement
 # TOP AGAINST PARTITIONS
 # The chain of the top's branch sets its delay in steps of a stage. The top's hub is then sized so
 # that the partitions' registers, at the mean of their view's earliest and latest, come nearest the
-# mean of the top's registers, all four at once.
+# mean of the top registers that meet them, all four at once.
+set meeting_pins [meeting_clock_pins]
 proc mean_partition_gap {} {
-    global partitions
-    set top_mean [top_mean_arrival]
-    expr {[tcl::mathop::+ {*}[lmap partition $partitions { partition_gap $partition $top_mean }]] / [llength $partitions]}
+    global partitions meeting_pins
+    set target [meeting_mean $meeting_pins]
+    expr {[tcl::mathop::+ {*}[lmap partition $partitions { partition_gap $partition $target }]] / [llength $partitions]}
 }
-set hub [get_cells clk_trunk_east]
+set hub [get_cells clk_trunk_top]
 unset_dont_touch $hub
 set best {}
 foreach size {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} {
     replace_cell $hub $size
     estimate_parasitics -placement
     set gap [mean_partition_gap]
-    puts [format "clock: top hub %s, partitions' registers %+.3f ns from the top's mean" $size [expr {-$gap}]]
+    puts [format "clock: top hub %s, partitions' registers %+.3f ns from those they meet" $size [expr {-$gap}]]
     if {![llength $best] || abs($gap) < abs([lindex $best 0])} {
         set best [list $gap $size]
     }
@@ -131,7 +146,7 @@ if {[lindex $best 0] > 0.025} {
         }
         estimate_parasitics -placement
         set gap [mean_partition_gap]
-        puts [format "clock: partition taps %s, partitions' registers %+.3f ns from the top's mean" $size [expr {-$gap}]]
+        puts [format "clock: partition taps %s, partitions' registers %+.3f ns from those they meet" $size [expr {-$gap}]]
         if {abs($gap) < abs([lindex $best_taps 0])} {
             set best_taps [list $gap $size]
         }
@@ -144,8 +159,10 @@ if {[lindex $best 0] > 0.025} {
 }
 
 set top_mean [top_mean_arrival]
-puts [format "clock: top hub %s, top registers' mean arrival %.3f ns at the slow corner" [lindex $best 1] $top_mean]
+set target [meeting_mean $meeting_pins]
+puts [format "clock: top hub %s, top registers' mean arrival %.3f ns at the slow corner, %d that meet the partitions %.3f ns" \
+    [lindex $best 1] $top_mean [llength $meeting_pins] $target]
 foreach partition $partitions {
-    puts [format "clock: %s registers %+.3f ns from the top's mean" $partition [expr {-[partition_gap $partition $top_mean]}]]
+    puts [format "clock: %s registers %+.3f ns from those they meet" $partition [expr {-[partition_gap $partition $target]}]]
 }
 report_clock_latency

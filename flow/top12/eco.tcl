@@ -1,6 +1,104 @@
+# CLOCK TRIM
+# The clock stage balanced the trunk and the trees on placement estimates, which miss the routed
+# clock by tens of picoseconds. On the extracted parasitics, the last stage ahead of each SRAM tap
+# and the leaves of the top registers that meet the partitions are sized, each toward the mean of
+# the top registers that meet the partitions. Trimmed trunk stages move off their fixed place only
+# as far as legalizing their new size asks.
+source [flow_script balance.tcl]
+set meeting_pins [meeting_clock_pins]
+set block [ord::get_db_block]
+set clock_masters {}
+foreach inst [$block getInsts] {
+    if {[string match clk_trunk_* [$inst getName]] || [string match clkbuf_* [$inst getName]]} {
+        dict set clock_masters [$inst getName] [[$inst getMaster] getName]
+    }
+}
+
+proc trim_cell {name sizes gap_of} {
+    set cell [get_cells $name]
+    unset_dont_touch $cell
+    set best {}
+    foreach size $sizes {
+        replace_cell $cell $size
+        set gap [{*}$gap_of]
+        if {![llength $best] || abs($gap) < abs([lindex $best 0])} {
+            set best [list $gap $size]
+        }
+    }
+    replace_cell $cell [lindex $best 1]
+    set_dont_touch $cell
+    return $best
+}
+
+proc sram_gap {sram} {
+    global meeting_pins
+    expr {[slow_arrival [get_pins $sram/A_CLK]] - [meeting_mean $meeting_pins]}
+}
+
+proc leaf_gap {pins target} {
+    expr {[meeting_mean $pins] - $target}
+}
+
+proc one_gap {partition} {
+    global meeting_pins
+    expr {-[partition_gap $partition [meeting_mean $meeting_pins]]}
+}
+
+proc mean_gap {} {
+    global partitions
+    expr {[tcl::mathop::+ {*}[lmap partition $partitions { one_gap $partition }]] / [llength $partitions]}
+}
+
+# SRAM taps
+# The tap drives two pins alone and hardly changes with its size, so the last stage ahead of it is sized.
+set srams [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == $sram_cell"] { get_full_name $cell }]]
+foreach sram $srams index {0 1 2 3} {
+    set before [sram_gap $sram]
+    set stage clk_trunk_sram${index}_delay4
+    lassign [trim_cell $stage {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1} [list sram_gap $sram]] gap size
+    puts [format "trim: %s as %s, SRAM clock %+.3f ns from the registers that meet the partitions, %+.3f before" $stage $size $gap $before]
+}
+
+# Leaves of the registers that meet the partitions
+# A leaf whose registers stand more than 15 ps off the mean is sized toward it, an inverter as an
+# inverter, since the tree builder drives most leaves with inverters.
+set target [meeting_mean $meeting_pins]
+set leaves {}
+foreach pin $meeting_pins {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    if {[string match clkbuf_* [get_full_name $driver]]} {
+        dict lappend leaves [get_full_name $driver] $pin
+    }
+}
+set leaves_sized 0
+dict for {leaf pins} $leaves {
+    set before [leaf_gap $pins $target]
+    if {abs($before) <= 0.015} continue
+    regexp {^(sg13g2_(?:buf|inv))_\d+$} [get_property [get_cells $leaf] ref_name] -> family
+    lassign [trim_cell $leaf [lmap strength {16 8 4 2} { string cat $family _ $strength }] [list leaf_gap $pins $target]] gap size
+    puts [format "trim: %s as %s, its %d registers %+.3f ns from the mean of those that meet the partitions, %+.3f before" \
+        $leaf $size [llength $pins] $gap $before]
+    incr leaves_sized
+}
+puts "trim: $leaves_sized of [dict size $leaves] leaves sized"
+
+# The partitions keep the taps of the clock stage. Their registers are judged through the view's
+# clock tree path, which follows the slew at the clock pin, and a tap sized on a routed net changed
+# that slew by more than the view tracks: a trial moved the partitions 75 ps where the view said 43.
+puts [format "trim: partitions' registers %+.3f ns from those they meet" [mean_gap]]
+
+dict for {name master} $clock_masters {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] ne $master} {
+        puts "trim: $name from $master to [[$inst getMaster] getName]"
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
 # REPAIR ON THE ROUTED LAYOUT
-# The trunk and the trees below its taps met their skew at the clock stage, so the clock is left as
-# routed. Slew and load first, then setup and hold, on extracted parasitics.
+# Slew and load first, then setup and hold, on extracted parasitics.
 repair_design
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.05

@@ -175,22 +175,29 @@ foreach partition $partitions index {0 1 2 3} {
 }
 
 # STAGES TO THE TOP
-# The top's branch leaves the center through a chain of stages along the way east, which holds the
-# top's registers back by the partition's own insertion delay less the tree below the register taps.
+# The top's branch leaves the center through a chain of stages along the spine, which holds the top's
+# registers back by the partition's own insertion delay less the tree below the register taps. Its
+# hub stands at the spine's east side, where the middle region of the top begins.
+# Each SRAM pair blocks Metal1 to Metal4 over 294 um of height and its TopMetal1 carries the SRAM
+# straps, so a trunk net with loads on both sides of a pair was routed round it through the spine,
+# up to 1.3 mm for 0.3 mm. Every region of the top (north of the north pair, between the pairs, south
+# of the south pair) therefore gets a hub of its own, reached from the top's hub along the spine.
+set top_x [expr {$spine_east - [lindex $macro_halo 0] - 20}]
 set top_delay_stages 2
 set chain {}
 for {set index 0} {$index < $top_delay_stages} {incr index} {
     set share [expr {($index + 1.0) / ($top_delay_stages + 1)}]
-    lappend chain [trunk_cell clk_trunk_delay$index $stage_cell [list [expr {$spine_x + $share * ($east_x - $spine_x)}] $channel_middle]]
+    lappend chain [trunk_cell clk_trunk_delay$index $stage_cell [list [expr {$spine_x + $share * ($top_x - $spine_x)}] $channel_middle]]
 }
-set east [trunk_cell clk_trunk_east $stage_cell [list $east_x $channel_middle]]
+set top_hub [trunk_cell clk_trunk_top $stage_cell [list $top_x $channel_middle]]
 
-# The rows between two SRAMs are cut, so the hubs of the north and south halves stand in the middle
-# region, halfway to the SRAMs' pin edges.
-set north_edge [microns [[[lindex $delay_lines 1] getBBox] yMin]]
-set south_edge [microns [[[lindex $delay_lines 2] getBBox] yMax]]
-set east_north [trunk_cell clk_trunk_east_north $stage_cell [list $east_x [expr {($channel_middle + $north_edge) / 2}]]]
-set east_south [trunk_cell clk_trunk_east_south $stage_cell [list $east_x [expr {($channel_middle + $south_edge) / 2}]]]
+# Region hubs between the register tap and the SRAM tap that each drives
+set north_top [microns [[[lindex $delay_lines 0] getBBox] yMax]]
+set south_bottom [microns [[[lindex $delay_lines 3] getBBox] yMin]]
+set region_x [expr {([lindex $register_points 0 0] + $east_x) / 2}]
+set hub_north [trunk_cell clk_trunk_top_north $stage_cell [list $region_x [expr {($north_top + [lindex $register_points 0 1]) / 2}]]]
+set hub_middle [trunk_cell clk_trunk_top_middle $stage_cell [list $region_x $channel_middle]]
+set hub_south [trunk_cell clk_trunk_top_south $stage_cell [list $region_x [expr {($south_bottom + [lindex $register_points 3 1]) / 2}]]]
 
 set register_taps {}
 foreach point $register_points index {0 1 2 3} {
@@ -246,12 +253,12 @@ trunk_net $south [lmap tap [lrange $partition_taps 2 3] { trunk_input $tap }]
 foreach stage [lrange $chain 0 end-1] next [lrange $chain 1 end] {
     trunk_net $stage [list [trunk_input $next]]
 }
-trunk_net [lindex $chain end] [list [trunk_input $east] [trunk_input $aclk_tap]]
-trunk_net $east [list [trunk_input $east_north] [trunk_input $east_south] [trunk_input $gate_tap]]
-trunk_net $east_north [concat [lmap tap [lrange $register_taps 0 1] { trunk_input $tap }] \
-    [lmap sram_chain [lrange $sram_chains 0 1] { trunk_input [lindex $sram_chain 0] }]]
-trunk_net $east_south [concat [lmap tap [lrange $register_taps 2 3] { trunk_input $tap }] \
-    [lmap sram_chain [lrange $sram_chains 2 3] { trunk_input [lindex $sram_chain 0] }]]
+trunk_net [lindex $chain end] [list [trunk_input $top_hub] [trunk_input $aclk_tap]]
+trunk_net $top_hub [list [trunk_input $hub_north] [trunk_input $hub_middle] [trunk_input $hub_south] [trunk_input $gate_tap]]
+trunk_net $hub_north [list [trunk_input [lindex $register_taps 0]] [trunk_input [lindex $sram_chains 0 0]]]
+trunk_net $hub_middle [concat [lmap tap [lrange $register_taps 1 2] { trunk_input $tap }] \
+    [lmap sram_chain [lrange $sram_chains 1 2] { trunk_input [lindex $sram_chain 0] }]]
+trunk_net $hub_south [list [trunk_input [lindex $register_taps 3]] [trunk_input [lindex $sram_chains 3 0]]]
 
 # Taps of the fixed sinks
 foreach tap $partition_taps partition $partitions {
@@ -285,3 +292,8 @@ foreach point $register_points index {0 1 2 3} {
     puts [format "trunk: register tap %d at %.2f %.2f" $index {*}$point]
 }
 puts "trunk: [llength $stages] stage cells, [llength $trunk_nets] nets with the rule clock_trunk"
+
+# The trunk's nets, for the coupling figures of the routed top
+set channel [open $build_dir/reports/trunk_nets.txt w]
+puts $channel [join [lsort [lmap net $trunk_nets { $net getName }]] \n]
+close $channel
