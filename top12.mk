@@ -6,7 +6,48 @@ TOP12 := build/top12
 TOP12_TOP := $(TOP12)/jtr_top
 
 # SOURCES
+# The 1.1 sources are eco1's patched copy. The fold/ patches hold what release 1.2 adds on top of it,
+# and apply to a copy of that in build/top12/src. rtl/ and the rest stay 1.0's until the release.
+TOP12_SRC := $(TOP12)/src
+TOP12_PATCHES := $(sort $(wildcard fold/*.patch))
+TOP12_RTL := $(addprefix $(TOP12_SRC)/,$(RTL))
+TOP12_INPUTS := $(ECO1_SRC)/applied.txt $(TOP12_PATCHES) top12.mk
 
+$(TOP12_SRC)/applied.txt: $(call hashes,$(TOP12_INPUTS))
+	@rm -rf $(TOP12_SRC)
+	@mkdir -p $(TOP12_SRC)
+	@cd $(ECO1_SRC) && cp -r --parents $(ECO1_TREE) $(abspath $(TOP12_SRC))/
+	@for patch in $(TOP12_PATCHES); do \
+	    patch -d $(TOP12_SRC) -p1 -F 0 -N -s --no-backup-if-mismatch -r - < $$patch \
+	        || { echo "top12: $$patch no longer applies"; rm -rf $(TOP12_SRC); exit 1; }; \
+	    echo "top12: applied $$patch"; \
+	done
+	@printf '%s\n' '-f tb/models.f' $(TOP12_SRC)/rtl/jtr_pkg.sv '-y $(TOP12_SRC)/rtl' '+libext+.sv' $(TOP12_SRC)/tb/jtr_top_tb.sv \
+	    > $(TOP12_SRC)/sim.f
+	@sha256sum $(TOP12_INPUTS) > $@
+
+$(filter-out $(TOP12_SRC)/applied.txt,$(TOP12_RTL) $(TOP12_SRC)/sim.f): $(TOP12_SRC)/applied.txt ;
+
+top12-src: $(TOP12_SRC)/applied.txt
+
+# Four-state runs of the 1.2 bench on the 1.2 RTL: every run, and the reset check.
+TOP12_SIM := SIM_FILES=$(TOP12_SRC)/sim.f
+top12-sim: $(TOP12_SRC)/applied.txt
+	$(MAKE) --no-print-directory sim $(TOP12_SIM) SIM_DIR=$(TOP12)/tb/four_state SIM_TESTS="$(SIM_TESTS) integral"
+top12-xcheck: $(TOP12_SRC)/applied.txt
+	$(MAKE) --no-print-directory xcheck $(TOP12_SIM) XCHECK_DIR=$(TOP12)/tb/xcheck
+
+# The bench's own scripts run in a copy of the 1.2 sources, with their results under its build/
+# folder: every run in Verilator, then every bad input that the bench must reject.
+TOP12_BENCH := $(TOP12)/bench
+top12-bench: $(TOP12_SRC)/applied.txt
+	@rm -rf $(TOP12_BENCH)
+	@mkdir -p $(TOP12_BENCH)
+	@cd $(TOP12_SRC) && cp -r --parents $(ECO1_TREE) $(abspath $(TOP12_BENCH))/
+	cd $(TOP12_BENCH) && tb/run_verilator.sh
+	cd $(TOP12_BENCH) && tb/check_bench.sh
+
+.PHONY: top12-src top12-sim top12-xcheck top12-bench
 
 # SYNTHESIS
 
