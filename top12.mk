@@ -49,6 +49,30 @@ top12-bench: $(TOP12_SRC)/applied.txt
 
 .PHONY: top12-src top12-sim top12-xcheck top12-bench
 
+# RELEASE 1.1, REBUILT
+# From release 1.2 on, rtl/ holds the 1.2 function, so the start of the [frozen] table is made again
+# from the 1.1 release commit, exported whole, and built by its own make with its own build folder
+# inside the export.
+REL11_COMMIT := f253d90
+REL11 := build/rel11
+REL11_SRC := $(REL11)/src
+
+$(REL11)/exported.txt:
+	@git cat-file -e $(REL11_COMMIT)^{commit} 2>/dev/null \
+	    || { echo "rel11: commit $(REL11_COMMIT) of release 1.1 is not in this clone, so release 1.1 cannot be rebuilt"; exit 1; }
+	@rm -rf $(REL11_SRC)
+	@mkdir -p $(REL11_SRC)
+	git archive $(REL11_COMMIT) | tar -x -C $(REL11_SRC)
+	@git rev-parse $(REL11_COMMIT) > $@
+
+$(REL11_SRC)/build/eco1/jtr_top/final.def: $(REL11)/exported.txt
+	$(call run_logged,(cd $(REL11_SRC) && env -u MAKEFLAGS -u MFLAGS make eco1),$(REL11)/logs/eco1.log)
+
+rel11: $(REL11_SRC)/build/eco1/jtr_top/final.def
+
+.PHONY: rel11
+
+
 # SYNTHESIS
 
 
