@@ -47,7 +47,40 @@ top12-bench: $(TOP12_SRC)/applied.txt
 	cd $(TOP12_BENCH) && tb/run_verilator.sh
 	cd $(TOP12_BENCH) && tb/check_bench.sh
 
-.PHONY: top12-src top12-sim top12-xcheck top12-bench
+# FOLDED SOURCES AGAINST THE PATCHED COPY
+# scripts/fold_compare.py lists every file of the source folders as the same or not in a folded tree
+# and in the patched copy, and by which patch it differs from the tree before them.
+FOLD_SELFTEST := $(TOP12)/fold/selftest
+fold_compare = python3 scripts/fold_compare.py --folded $(1) --reference $(2) --base $(3) \
+    $(foreach patch,$(4),--patch $(patch)) --out $(5)
+
+# $(call fold_case,NAME,FOLDED,BASE,FAILURE): the comparison must fail on the spoilt tree, and for the spoilt file.
+define fold_case
+	@if $(call fold_compare,$(2),$(TOP12_SRC),$(3),$(ECO1_PATCHES) $(TOP12_PATCHES),$(FOLD_SELFTEST)/$(1).rst) \
+	        > $(FOLD_SELFTEST)/$(1).log 2>&1; then \
+	    cat $(FOLD_SELFTEST)/$(1).log; echo "selftest: fold-compare passed the $(1) tree"; exit 1; \
+	fi
+	@grep "^FAIL $(4)$$" $(FOLD_SELFTEST)/$(1).log \
+	    || { cat $(FOLD_SELFTEST)/$(1).log; echo "selftest: fold-compare failed the $(1) tree for another reason"; exit 1; }
+endef
+
+# The patched copy against itself, then a folded tree with a line added to the register file, and a
+# base whose framer differs from the copy's while no patch names it.
+top12-fold-compare-selftest: $(TOP12_SRC)/applied.txt
+	@rm -rf $(FOLD_SELFTEST)
+	@mkdir -p $(FOLD_SELFTEST)
+	@$(call fold_compare,$(TOP12_SRC),$(TOP12_SRC),.,$(ECO1_PATCHES) $(TOP12_PATCHES),$(FOLD_SELFTEST)/itself.rst) \
+	    > $(FOLD_SELFTEST)/itself.log 2>&1 || { cat $(FOLD_SELFTEST)/itself.log; echo "selftest: fold-compare failed the patched copy against itself"; exit 1; }
+	cp -r $(TOP12_SRC) $(FOLD_SELFTEST)/folded
+	echo "// spoilt" >> $(FOLD_SELFTEST)/folded/rtl/jtr_regfile.sv
+	mkdir -p $(FOLD_SELFTEST)/base
+	cp -r --parents $(ECO1_TREE) $(FOLD_SELFTEST)/base/
+	sed -i 's/^module jtr_framer/module  jtr_framer/' $(FOLD_SELFTEST)/base/rtl/jtr_framer.sv
+	$(call fold_case,spoilt,$(FOLD_SELFTEST)/folded,.,rtl/jtr_regfile.sv: differs)
+	$(call fold_case,unpatched,$(TOP12_SRC),$(FOLD_SELFTEST)/base,rtl/jtr_framer.sv: changed by no patch)
+	@echo "selftest: fold-compare rejected the spoilt register file and the change that no patch makes"
+
+.PHONY: top12-src top12-sim top12-xcheck top12-bench top12-fold-compare-selftest
 
 # RELEASE 1.1, REBUILT
 # From release 1.2 on, rtl/ holds the 1.2 function, so the start of the [frozen] table is made again
