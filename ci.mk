@@ -2,11 +2,11 @@ include tools/equivalence.mk
 
 # CONTINUOUS INTEGRATION
 # Each step runs in its own make call and keeps its log in build/ci/logs. The first failure ends the run.
-CI_STEPS := tools signoff eco1 flow equivalence early floorplan
+CI_STEPS := tools signoff eco1 top12 flow equivalence early floorplan
 CI_LOGS := build/ci/logs
 CI_JOBS ?= 4
 
-.PHONY: ci ci-tools ci-signoff ci-eco1 ci-equivalence ci-early ci-floorplan
+.PHONY: ci ci-tools ci-signoff ci-eco1 ci-top12 ci-equivalence ci-early ci-floorplan
 
 ci:
 	@mkdir -p $(CI_LOGS)
@@ -47,6 +47,14 @@ ci-signoff:
 ci-eco1:
 	$(MAKE) --no-print-directory eco1-src
 	signoff run signoff/jtr_top_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1 -j $(CI_JOBS)
+
+# RELEASE 1.2
+# The 1.2 copy of the sources, the function of its configuration on it, and the comparison that the
+# folding into rtl/ will be checked with, seen to fail.
+ci-top12:
+	$(MAKE) --no-print-directory top12-src
+	signoff run signoff/jtr_top_12.toml --only lock,design,bench --out build/signoff/ci_top12 -j $(CI_JOBS)
+	$(MAKE) --no-print-directory top12-fold-compare-selftest
 
 # EQUIVALENCE
 ci-equivalence: equivalence equivalence-selftest
