@@ -597,3 +597,58 @@ eleven runs passed with each fault.
 - the released ``axi`` run still reads 0x0A0 as an unlisted address. It passes
   because the core is stopped there, so ``LOOP_INTEGRAL[0]`` reads 0;
 - ``tb/check_bench.sh`` has no entry for the new run.
+
+Release 1.2: the bench's loose ends
+-----------------------------------
+
+Release 1.2 builds the top again from the RTL with the 1.1 function. Until its
+release the sources of record stay those of 1.0, and the 1.2 sources are the
+patched copy of 1.1 with the patches of ``fold/`` on top, made by ``make
+top12-src`` in ``build/top12/src``. ``fold/1_bench.patch`` changes the bench
+and its scripts only:
+
+- the ``axi`` run lists ``LOOP_INTEGRAL[a]`` at 0x0A0 to 0x0AC as read-only
+  registers. Each reads 0 before and after writes of ones and of a pattern,
+  and 0x0B0, the word after them, takes the place of 0x0A0 in the list of
+  unmapped addresses;
+- ``tb/check_bench.sh`` has five entries for ``integral``. They are listed
+  below;
+- ``tb/run_verilator.sh`` runs ``integral`` with the other runs;
+- the bench reads ``tests/cases/`` of the tree that holds it, found from its
+  own file name. The copy therefore runs its own cases both from the project's
+  root, as sign-off runs it, and from its own folder, as the scripts run it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Spoilt input
+     - Message looked for
+   * - ``integral_read``
+     - the value of a planned read of 0x0A0 in ``plan.hex``
+     - the read with its value and the model's
+   * - ``integral_second_word``
+     - word 299 of ``expect2.hex``
+     - ``integral second part word 299``
+   * - ``integral_short_plan``
+     - the last line of ``plan.hex`` removed
+     - ``plan.hex disagrees with params.txt``
+   * - ``integral_late``
+     - the late RTL copy of the entries above
+     - ``axi_r_time`` for the first read of 0x0A0
+   * - ``integral_sign``
+     - an RTL copy whose register file clears bit 31 of ``LOOP_INTEGRAL``
+     - the first read of 0x0AC, ``7ffc44ec`` against ``fffc44ec``
+
+``make top12-bench`` runs both scripts in a copy of the 1.2 sources. On the
+sources of commit fb1ad74 all 13 runs passed in Verilator and ``check_bench.sh`` caught all 40
+entries in 8.5 minutes. ``make top12-sim`` passed the twelve sign-off runs in
+the four-state simulator and ``make top12-xcheck`` the reset check.
+
+``signoff run signoff/jtr_top_12.toml --only
+lock,design,bench,coverage,mutants,faults -j 4`` on the same sources passed
+all six checks in 390 s. The bench passed its 15 items, coverage reached 532 of
+532 lines and 231 of 232 branches, and mutants caught 29 of 30 (one more proved
+equivalent) and 18 of 20, with the three survivors of the default seed above.
+Faults caught the top's five and the readback's two (``integral_swapped``,
+``integral_stale``), each in its named run.
