@@ -6,6 +6,104 @@ TOP12 := build/top12
 TOP12_TOP := $(TOP12)/jtr_top
 
 # SOURCES
+# The 1.1 sources are eco1's patched copy. The fold/ patches hold what release 1.2 adds on top of it,
+# and apply to a copy of that in build/top12/src. rtl/ and the rest stay 1.0's until the release.
+TOP12_SRC := $(TOP12)/src
+TOP12_PATCHES := $(sort $(wildcard fold/*.patch))
+TOP12_RTL := $(addprefix $(TOP12_SRC)/,$(RTL))
+TOP12_INPUTS := $(ECO1_SRC)/applied.txt $(TOP12_PATCHES) top12.mk
+
+$(TOP12_SRC)/applied.txt: $(call hashes,$(TOP12_INPUTS))
+	@rm -rf $(TOP12_SRC)
+	@mkdir -p $(TOP12_SRC)
+	@cd $(ECO1_SRC) && cp -r --parents $(ECO1_TREE) $(abspath $(TOP12_SRC))/
+	@for patch in $(TOP12_PATCHES); do \
+	    patch -d $(TOP12_SRC) -p1 -F 0 -N -s --no-backup-if-mismatch -r - < $$patch \
+	        || { echo "top12: $$patch no longer applies"; rm -rf $(TOP12_SRC); exit 1; }; \
+	    echo "top12: applied $$patch"; \
+	done
+	@printf '%s\n' '-f tb/models.f' $(TOP12_SRC)/rtl/jtr_pkg.sv '-y $(TOP12_SRC)/rtl' '+libext+.sv' $(TOP12_SRC)/tb/jtr_top_tb.sv \
+	    > $(TOP12_SRC)/sim.f
+	@sha256sum $(TOP12_INPUTS) > $@
+
+$(filter-out $(TOP12_SRC)/applied.txt,$(TOP12_RTL) $(TOP12_SRC)/sim.f): $(TOP12_SRC)/applied.txt ;
+
+top12-src: $(TOP12_SRC)/applied.txt
+
+# Four-state runs of the 1.2 bench on the 1.2 RTL: every run, and the reset check.
+TOP12_SIM := SIM_FILES=$(TOP12_SRC)/sim.f
+top12-sim: $(TOP12_SRC)/applied.txt
+	$(MAKE) --no-print-directory sim $(TOP12_SIM) SIM_DIR=$(TOP12)/tb/four_state SIM_TESTS="$(SIM_TESTS) integral"
+top12-xcheck: $(TOP12_SRC)/applied.txt
+	$(MAKE) --no-print-directory xcheck $(TOP12_SIM) XCHECK_DIR=$(TOP12)/tb/xcheck
+
+# The bench's own scripts run in a copy of the 1.2 sources, with their results under its build/
+# folder: every run in Verilator, then every bad input that the bench must reject.
+TOP12_BENCH := $(TOP12)/bench
+top12-bench: $(TOP12_SRC)/applied.txt
+	@rm -rf $(TOP12_BENCH)
+	@mkdir -p $(TOP12_BENCH)
+	@cd $(TOP12_SRC) && cp -r --parents $(ECO1_TREE) $(abspath $(TOP12_BENCH))/
+	cd $(TOP12_BENCH) && tb/run_verilator.sh
+	cd $(TOP12_BENCH) && tb/check_bench.sh
+
+# FOLDED SOURCES AGAINST THE PATCHED COPY
+# scripts/fold_compare.py lists every file of the source folders as the same or not in a folded tree
+# and in the patched copy, and by which patch it differs from the tree before them.
+FOLD_SELFTEST := $(TOP12)/fold/selftest
+fold_compare = python3 scripts/fold_compare.py --folded $(1) --reference $(2) --base $(3) \
+    $(foreach patch,$(4),--patch $(patch)) --out $(5)
+
+# $(call fold_case,NAME,FOLDED,BASE,FAILURE): the comparison must fail on the spoilt tree, and for the spoilt file.
+define fold_case
+	@if $(call fold_compare,$(2),$(TOP12_SRC),$(3),$(ECO1_PATCHES) $(TOP12_PATCHES),$(FOLD_SELFTEST)/$(1).rst) \
+	        > $(FOLD_SELFTEST)/$(1).log 2>&1; then \
+	    cat $(FOLD_SELFTEST)/$(1).log; echo "selftest: fold-compare passed the $(1) tree"; exit 1; \
+	fi
+	@grep "^FAIL $(4)$$" $(FOLD_SELFTEST)/$(1).log \
+	    || { cat $(FOLD_SELFTEST)/$(1).log; echo "selftest: fold-compare failed the $(1) tree for another reason"; exit 1; }
+endef
+
+# The patched copy against itself, then a folded tree with a line added to the register file, and a
+# base whose framer differs from the copy's while no patch names it.
+top12-fold-compare-selftest: $(TOP12_SRC)/applied.txt
+	@rm -rf $(FOLD_SELFTEST)
+	@mkdir -p $(FOLD_SELFTEST)
+	@$(call fold_compare,$(TOP12_SRC),$(TOP12_SRC),.,$(ECO1_PATCHES) $(TOP12_PATCHES),$(FOLD_SELFTEST)/itself.rst) \
+	    > $(FOLD_SELFTEST)/itself.log 2>&1 || { cat $(FOLD_SELFTEST)/itself.log; echo "selftest: fold-compare failed the patched copy against itself"; exit 1; }
+	cp -r $(TOP12_SRC) $(FOLD_SELFTEST)/folded
+	echo "// spoilt" >> $(FOLD_SELFTEST)/folded/rtl/jtr_regfile.sv
+	mkdir -p $(FOLD_SELFTEST)/base
+	cp -r --parents $(ECO1_TREE) $(FOLD_SELFTEST)/base/
+	sed -i 's/^module jtr_framer/module  jtr_framer/' $(FOLD_SELFTEST)/base/rtl/jtr_framer.sv
+	$(call fold_case,spoilt,$(FOLD_SELFTEST)/folded,.,rtl/jtr_regfile.sv: differs)
+	$(call fold_case,unpatched,$(TOP12_SRC),$(FOLD_SELFTEST)/base,rtl/jtr_framer.sv: changed by no patch)
+	@echo "selftest: fold-compare rejected the spoilt register file and the change that no patch makes"
+
+.PHONY: top12-src top12-sim top12-xcheck top12-bench top12-fold-compare-selftest
+
+# RELEASE 1.1, REBUILT
+# From release 1.2 on, rtl/ holds the 1.2 function, so the start of the [frozen] table is made again
+# from the 1.1 release commit, exported whole, and built by its own make with its own build folder
+# inside the export.
+REL11_COMMIT := f253d90
+REL11 := build/rel11
+REL11_SRC := $(REL11)/src
+
+$(REL11)/exported.txt:
+	@git cat-file -e $(REL11_COMMIT)^{commit} 2>/dev/null \
+	    || { echo "rel11: commit $(REL11_COMMIT) of release 1.1 is not in this clone, so release 1.1 cannot be rebuilt"; exit 1; }
+	@rm -rf $(REL11_SRC)
+	@mkdir -p $(REL11_SRC)
+	git archive $(REL11_COMMIT) | tar -x -C $(REL11_SRC)
+	@git rev-parse $(REL11_COMMIT) > $@
+
+$(REL11_SRC)/build/eco1/jtr_top/final.def: $(REL11)/exported.txt
+	$(call run_logged,(cd $(REL11_SRC) && env -u MAKEFLAGS -u MFLAGS make eco1),$(REL11)/logs/eco1.log)
+
+rel11: $(REL11_SRC)/build/eco1/jtr_top/final.def
+
+.PHONY: rel11
 
 
 # SYNTHESIS
