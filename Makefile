@@ -107,11 +107,11 @@ $(VIEW_SPEFS): $(VIEWS)/jtr_path_%.spef: build/jtr_path/final_%.spef
 	cp $< $@
 
 # PICTURES
-build/%/picture.png: $(call hashes,flow/lib/picture.tcl) build/%/final.def
+build/%/picture.png: $(call hashes,flow/lib/picture.tcl flow/lib/common.tcl) build/%/final.def
 	$(call run_logged,FLOW_BLOCK=$* FLOW_PICTURE_STAGE=final $(VIEW_RUN) flow/lib/picture.tcl,build/$*/logs/picture.log)
 
 # The top's TopMetal1 alone shows that no top signal crosses a partition.
-build/jtr_top/picture_TopMetal1.png: $(call hashes,flow/lib/picture_layer.tcl) build/jtr_top/final.def
+build/jtr_top/picture_TopMetal1.png: $(call hashes,flow/lib/picture_layer.tcl flow/lib/common.tcl) build/jtr_top/final.def
 	$(call run_logged,FLOW_BLOCK=jtr_top FLOW_PICTURE_LAYER=TopMetal1 $(VIEW_RUN) flow/lib/picture_layer.tcl,build/jtr_top/logs/picture_TopMetal1.log)
 
 # FLOORPLAN CHECKS

@@ -1,15 +1,13 @@
-set block_name $::env(FLOW_BLOCK)
+source flow/lib/common.tcl
 set layer $::env(FLOW_PICTURE_LAYER)
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $sram_dir/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+read_lef $sram_dir/lef/$sram_cell.lef
 if {$block_name eq "jtr_top"} {
-    read_lef build/jtr_path/views/jtr_path.lef
+    read_lef $partition_views/jtr_path.lef
 }
-read_def build/$block_name/final.def
+read_def $build_dir/final.def
 
 # One routing layer with its signal wires and blockages, and the macro outlines for orientation.
 set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false} \
@@ -19,4 +17,4 @@ foreach tech_layer [[ord::get_db_tech] getLayers] {
         lappend options -display_option [list Layers/[$tech_layer getName] [expr {[$tech_layer getName] eq $layer}]]
     }
 }
-save_image -width 800 {*}$options build/$block_name/picture_$layer.png
+save_image -width 800 {*}$options $build_dir/picture_$layer.png
