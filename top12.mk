@@ -173,12 +173,21 @@ $(TOP12_TOP)/final.def $(TOP12_TOP)/final.v $(foreach corner,$(CORNERS),$(TOP12_
 $(TOP12_TOP)/final.gds: $(call hashes,$(TOP12_TOP)/final.def build/jtr_path/final.gds $(VIEWS)/jtr_path.lef flow/lib/stream_gds.py)
 	$(call run_logged,$(subst build/jtr_top/,$(TOP12_TOP)/,$(call stream,jtr_top,$(VIEWS)/jtr_path.lef,build/jtr_path/final.gds)),$(TOP12_TOP)/logs/gds.log)
 
+# PICTURES
+# The routed top as the released picture, and its TopMetal1 alone.
+$(TOP12_TOP)/picture.png: $(call hashes,flow/lib/picture.tcl flow/lib/common.tcl) $(TOP12_TOP)/final.def
+	$(call run_logged,FLOW_BLOCK=jtr_top FLOW_VARIANT=top12 FLOW_PICTURE_STAGE=final $(VIEW_RUN) flow/lib/picture.tcl,$(TOP12_TOP)/logs/picture.log)
+
+$(TOP12_TOP)/picture_TopMetal1.png: $(call hashes,flow/lib/picture_layer.tcl flow/lib/common.tcl) $(TOP12_TOP)/final.def
+	$(call run_logged,FLOW_BLOCK=jtr_top FLOW_VARIANT=top12 FLOW_PICTURE_LAYER=TopMetal1 $(VIEW_RUN) flow/lib/picture_layer.tcl,$(TOP12_TOP)/logs/picture_TopMetal1.log)
+
 top12-place: $(TOP12_TOP)/6_dpl.odb
 top12-cts: $(TOP12_TOP)/7_cts.odb
 top12-route: $(TOP12_TOP)/final.odb
 top12: $(TOP12_TOP)/final.gds
+top12-picture: $(TOP12_TOP)/picture.png $(TOP12_TOP)/picture_TopMetal1.png
 
-.PHONY: top12 top12-pins top12-place top12-cts top12-route
+.PHONY: top12 top12-pins top12-place top12-cts top12-route top12-picture
 
 
 # SPARE CELLS
