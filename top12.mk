@@ -181,13 +181,25 @@ $(TOP12_TOP)/picture.png: $(call hashes,flow/lib/picture.tcl flow/lib/common.tcl
 $(TOP12_TOP)/picture_TopMetal1.png: $(call hashes,flow/lib/picture_layer.tcl flow/lib/common.tcl) $(TOP12_TOP)/final.def
 	$(call run_logged,FLOW_BLOCK=jtr_top FLOW_VARIANT=top12 FLOW_PICTURE_LAYER=TopMetal1 $(VIEW_RUN) flow/lib/picture_layer.tcl,$(TOP12_TOP)/logs/picture_TopMetal1.log)
 
+# The clock trunk on the floorplan, from the nets that the trunk stage lists. The target copies it
+# to runs/top12_clock_trunk.png, which is committed.
+$(TOP12_TOP)/reports/trunk_nets.txt: $(TOP12_TOP)/3_trunk.odb ;
+
+TOP12_PICTURE_LEF := $(addprefix --lef ,$(wordlist 2,3,$(KIT_LEF)) $(VIEWS)/jtr_path.lef)
+$(TOP12_TOP)/picture_trunk.png: $(call hashes,scripts/trunk_picture.py scripts/drawing.py scripts/eco_picture.py \
+        $(TOP12_TOP)/final.def $(TOP12_TOP)/reports/trunk_nets.txt)
+	python3 scripts/trunk_picture.py --def $(TOP12_TOP)/final.def $(TOP12_PICTURE_LEF) \
+	    --nets $(TOP12_TOP)/reports/trunk_nets.txt --out $@
+
 top12-place: $(TOP12_TOP)/6_dpl.odb
 top12-cts: $(TOP12_TOP)/7_cts.odb
 top12-route: $(TOP12_TOP)/final.odb
 top12: $(TOP12_TOP)/final.gds
 top12-picture: $(TOP12_TOP)/picture.png $(TOP12_TOP)/picture_TopMetal1.png
+top12-trunk-picture: $(TOP12_TOP)/picture_trunk.png
+	cp $< runs/top12_clock_trunk.png
 
-.PHONY: top12 top12-pins top12-place top12-cts top12-route top12-picture
+.PHONY: top12 top12-pins top12-place top12-cts top12-route top12-picture top12-trunk-picture
 
 
 # SPARE CELLS

@@ -1,0 +1,163 @@
+import re
+
+import klayout.db as db
+import klayout.lay as lay
+
+from eco_picture import read_components, read_sizes
+
+# The viewer's sans-serif font (font 2) is about 0.83 of the text size wide a character.
+CHARACTER_WIDTH = 0.83
+
+
+def read_def_head(text):
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    found = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    die = db.DBox(*(int(value) / units for value in found.groups()))
+    return units, die
+
+
+def text_box(string, left, bottom, size):
+    return db.DBox(left, bottom, left + CHARACTER_WIDTH * size * len(string), bottom + size)
+
+
+def centred_text_box(string, centre, size):
+    width = CHARACTER_WIDTH * size * len(string)
+    return db.DBox(centre.x - width / 2, centre.y - size / 2, centre.x + width / 2, centre.y + size / 2)
+
+
+# A layout of plain shapes, one layer for each style key, drawn with the viewer.
+class Drawing:
+    def __init__(self):
+        self.layout = db.Layout()
+        self.layout.dbu = 0.001
+        self.top = self.layout.create_cell("picture")
+        self.layers = {}
+
+    def shapes(self, key):
+        if key not in self.layers:
+            self.layers[key] = self.layout.layer(len(self.layers) + 1, 0)
+        return self.top.shapes(self.layers[key])
+
+    def text(self, string, box):
+        self.shapes("text").insert(db.DText(string, db.DTrans(db.DVector(box.left, box.bottom)), box.height(), 2))
+
+    # Texts take the text colour, and the mark that the viewer puts at a text's origin takes the
+    # layer's, which is the background's.
+    def save(self, styles, region, width, path):
+        styles = dict(styles, text=(0xffffff, 0xffffff, 0))
+        view = lay.LayoutView()
+        view.set_config("background-color", "#ffffff")
+        view.set_config("grid-visible", "false")
+        view.set_config("text-visible", "true")
+        view.set_config("text-color", "#202020")
+        view.show_layout(self.layout, False)
+        view.clear_layers()
+        for key, index in self.layers.items():
+            frame, fill, pattern = styles[key]
+            properties = lay.LayerProperties()
+            info = self.layout.get_info(index)
+            properties.source = f"{info.layer}/{info.datatype}@1"
+            properties.frame_color = frame
+            properties.fill_color = fill
+            properties.dither_pattern = pattern
+            properties.width = 1
+            view.insert_layer(view.end_layers(), properties)
+        view.max_hier()
+        view.zoom_box(region)
+        height = int(width * region.height() / region.width())
+        view.save_image_with_options(path, width, height, 0, 0, 0, region, False)
+
+
+FLOORPLAN_STYLES = {
+    "cell": (0xebebeb, 0xebebeb, 0),
+    "partition": (0x8d99b3, 0xe6eaf2, 0),
+    "sram": (0xb19a6c, 0xf1ead9, 0),
+    "die": (0x404040, 0x404040, 1),
+}
+
+
+# FLOORPLAN
+# The die, the partitions and SRAMs named, and every other cell faint. Cells that the caller picks
+# are returned with their boxes and not drawn.
+def draw_floorplan(drawing, def_path, lef_paths, die, picked):
+    sizes = read_sizes(lef_paths)
+    chosen = []
+    names = []
+    for name, master, x, y, orient in read_components(def_path):
+        if master.startswith(("sg13g2_fill_", "sg13g2_decap_")) or master not in sizes:
+            continue
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        box = db.DBox(x, y, x + width, y + height)
+        if picked(name, master):
+            chosen.append((name, master, box))
+        elif master == "jtr_path":
+            drawing.shapes("partition").insert(box)
+            names.append((name, box, 40))
+        elif master.startswith("RM_IHPSG13_"):
+            drawing.shapes("sram").insert(box)
+            found = re.search(r"g_line\[(\d+)\]", name)
+            names.append((f"delay line {found.group(1)}" if found else name, box, 28))
+        else:
+            drawing.shapes("cell").insert(box)
+    drawing.shapes("die").insert(die)
+    for name, box, size in names:
+        drawing.text(name, centred_text_box(name, box.center(), size))
+    return chosen
+
+
+def draw_legend(drawing, entries, region, bottom):
+    column_width = (region.width() - 80) / 4
+    for index, (key, legend) in enumerate(entries):
+        x = region.left + 40 + (index % 4) * column_width
+        y = bottom - (index // 4) * 55
+        drawing.shapes(key).insert(db.DBox(x, y, x + 40, y + 18))
+        drawing.text(legend, text_box(legend, x + 55, y - 2, 24))
+
+
+# LABELS
+# Each label takes the first place around its mark that is clear of the marks, the obstacles and the
+# labels placed before it. A label beside its mark is nearer that mark than any other, and one that
+# stands off has a leader line that crosses no other mark.
+class Labels:
+    def __init__(self, bounds, marks, obstacles):
+        self.bounds = bounds
+        self.marks = list(marks)
+        self.taken = list(marks) + list(obstacles)
+
+    def nearest_is(self, box, anchor):
+        def distance(point):
+            return max(box.left - point.x, point.x - box.right, 0) + max(box.bottom - point.y, point.y - box.top, 0)
+        return all(distance(anchor) <= distance(mark.center()) for mark in self.marks)
+
+    def crosses_mark(self, anchor, end):
+        others = [mark for mark in self.marks if not mark.contains(anchor)]
+        steps = 50
+        for step in range(1, steps + 1):
+            point = anchor + (end - anchor) * (step / steps)
+            if any(mark.contains(point) for mark in others):
+                return True
+        return False
+
+    def place(self, string, anchor, size, near=14):
+        width = CHARACTER_WIDTH * size * len(string)
+        for distance in (near, 40, 80, 130, 190):
+            for dx, dy in ((1, 0), (-1, 0), (0, 1), (0, -1), (1, 1), (-1, 1), (1, -1), (-1, -1)):
+                left = anchor.x + dx * distance - (width if dx < 0 else 0 if dx > 0 else width / 2)
+                bottom = anchor.y + dy * distance - (size if dy < 0 else 0 if dy > 0 else size / 2)
+                box = db.DBox(left, bottom, left + width, bottom + size)
+                if not self.bounds.contains(box.p1) or not self.bounds.contains(box.p2):
+                    continue
+                if any(box.overlaps(other) for other in self.taken):
+                    continue
+                leader = None
+                if distance > near:
+                    leader = db.DPoint(min(max(anchor.x, box.left), box.right), min(max(anchor.y, box.bottom), box.top))
+                    if self.crosses_mark(anchor, leader):
+                        continue
+                elif not self.nearest_is(box, anchor):
+                    continue
+                self.taken.append(box.enlarged(4, 4))
+                return box, leader
+        raise SystemExit(f"picture: no room for the label {string}")
