@@ -140,19 +140,22 @@ class Labels:
                 return True
         return False
 
-    def place(self, string, anchor, size, near=14):
+    def place(self, string, mark, size, first=(1, 0)):
+        anchor = mark.center()
         width = CHARACTER_WIDTH * size * len(string)
-        for distance in (near, 40, 80, 130, 190):
-            for dx, dy in ((1, 0), (-1, 0), (0, 1), (0, -1), (1, 1), (-1, 1), (1, -1), (-1, -1)):
-                left = anchor.x + dx * distance - (width if dx < 0 else 0 if dx > 0 else width / 2)
-                bottom = anchor.y + dy * distance - (size if dy < 0 else 0 if dy > 0 else size / 2)
+        directions = [(1, 0), (-1, 0), (0, 1), (0, -1), (1, 1), (-1, 1), (1, -1), (-1, -1)]
+        directions.remove(first)
+        for gap in (5, 30, 70, 120, 180):
+            for dx, dy in [first] + directions:
+                left = {1: mark.right + gap, -1: mark.left - gap - width, 0: anchor.x - width / 2}[dx]
+                bottom = {1: mark.top + gap, -1: mark.bottom - gap - size, 0: anchor.y - size / 2}[dy]
                 box = db.DBox(left, bottom, left + width, bottom + size)
                 if not self.bounds.contains(box.p1) or not self.bounds.contains(box.p2):
                     continue
                 if any(box.overlaps(other) for other in self.taken):
                     continue
                 leader = None
-                if distance > near:
+                if gap > 5:
                     leader = db.DPoint(min(max(anchor.x, box.left), box.right), min(max(anchor.y, box.bottom), box.top))
                     if self.crosses_mark(anchor, leader):
                         continue

@@ -124,19 +124,19 @@ def main():
         drawing.shapes(("tap", kind) if kind is not None else "stage").insert(mark)
         marks.append(mark)
         if kind is not None or "delay" not in name:
-            labelled.append((name[len("clk_trunk_"):], centre, kind))
-    pin_mark = db.DBox(clock_pin.x - 10, clock_pin.y - 20, clock_pin.x + 10, clock_pin.y)
+            labelled.append((name[len("clk_trunk_"):], mark, kind))
+    pin_mark = db.DBox(clock_pin.x - 10, clock_pin.y - 4, clock_pin.x + 10, clock_pin.y + 16)
     drawing.shapes("stage").insert(pin_mark)
     marks.append(pin_mark)
 
     region = db.DBox(die.left - 40, die.bottom - 190, die.right + 40, die.top + 60)
     labels = Labels(region, marks, wire_boxes)
-    for name, centre, kind in [(args.clock_pin, clock_pin, None)] + sorted(labelled, key=lambda item: item[2] is None):
+    for name, mark, kind in [(args.clock_pin, pin_mark, None)] + sorted(labelled, key=lambda item: item[2] is None):
         size = 24 if kind is not None or name == args.clock_pin else 20
-        box, leader = labels.place(name, centre, size)
+        box, leader = labels.place(name, mark, size, first=(0, 1) if mark is pin_mark else (1, 0))
         drawing.text(name, box)
         if leader is not None:
-            drawing.shapes(("leader", kind)).insert(db.DPath([centre, leader], 1.5))
+            drawing.shapes(("leader", kind)).insert(db.DPath([mark.center(), leader], 1.5))
 
     entries = [(("wire", colour), legend) for layers, colour, legend in LAYER_COLOURS
                if any(wire_layer in layers for wire_layer in lengths)]
