@@ -191,6 +191,11 @@ $(TOP12_TOP)/picture_trunk.png: $(call hashes,scripts/trunk_picture.py scripts/d
 	python3 scripts/trunk_picture.py --def $(TOP12_TOP)/final.def $(TOP12_PICTURE_LEF) \
 	    --nets $(TOP12_TOP)/reports/trunk_nets.txt --out $@
 
+# The routed top's spare clusters, outlined and numbered, with the area within 200 um of them. The
+# target copies it to runs/top12_spare_clusters.png, which is committed.
+$(TOP12_TOP)/picture_spares.png: $(call hashes,scripts/spare_picture.py scripts/drawing.py scripts/eco_picture.py $(TOP12_TOP)/final.def)
+	python3 scripts/spare_picture.py --def $(TOP12_TOP)/final.def $(TOP12_PICTURE_LEF) --out $@
+
 top12-place: $(TOP12_TOP)/6_dpl.odb
 top12-cts: $(TOP12_TOP)/7_cts.odb
 top12-route: $(TOP12_TOP)/final.odb
@@ -198,8 +203,10 @@ top12: $(TOP12_TOP)/final.gds
 top12-picture: $(TOP12_TOP)/picture.png $(TOP12_TOP)/picture_TopMetal1.png
 top12-trunk-picture: $(TOP12_TOP)/picture_trunk.png
 	cp $< runs/top12_clock_trunk.png
+top12-spare-picture: $(TOP12_TOP)/picture_spares.png
+	cp $< runs/top12_spare_clusters.png
 
-.PHONY: top12 top12-pins top12-place top12-cts top12-route top12-picture top12-trunk-picture
+.PHONY: top12 top12-pins top12-place top12-cts top12-route top12-picture top12-trunk-picture top12-spare-picture
 
 
 # SPARE CELLS
