@@ -31,6 +31,12 @@ set repair_design_args {}
 proc global_route_overflowed {messages} {
     return 0
 }
+
+# Nets that detailed routing should take before all others. Where the layout tool has an option for
+# that, its hook file adds it to the arguments of detailed_route.
+set detailed_route_args {}
+proc route_first {nets} {
+}
 if {[info exists ::env(FLOW_HOOKS)]} {
     source $::env(FLOW_HOOKS)
 }
@@ -174,8 +180,13 @@ proc read_constraints {sdc} {
     }
 }
 
+# FLOW_START names the database to open in place of the previous stage's: that of a stage which a
+# variant puts between two shared ones.
 proc open_stage {previous} {
     global build_dir platform block_name
+    if {[info exists ::env(FLOW_START)]} {
+        set previous $::env(FLOW_START)
+    }
     read_libraries slow
     read_db $build_dir/$previous.odb
     read_constraints constraints/${block_name}_func.sdc
@@ -217,24 +228,37 @@ proc timing_summary {name {corners {}}} {
 
 # Every endpoint and port must be timed, and every register clocked. An input port that drives
 # nothing is left out: once its budget has a reference pin the layout tool counts it as an endpoint.
+# So is the clock pin of a spare flop, which its cluster's tie cell holds.
 proc check_constraints {} {
     with_output_to_variable gaps { check_setup -verbose }
     set named {}
     set idle {}
+    set spares {}
     foreach line [split $gaps \n] {
         if {![regexp {^\s+(\S+)\s*$} $line -> name]} continue
         set port [get_ports -quiet $name]
         if {[llength $port] && [get_property $port direction] eq "input" && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} {
             lappend idle $name
+        } elseif {[tied_spare_clock $name]} {
+            lappend spares $name
         } else {
             lappend named $name
         }
     }
-    if {[llength $named] || ([string trim $gaps] ne "" && ![llength $idle])} {
+    if {[llength $named] || ([string trim $gaps] ne "" && ![llength $idle] && ![llength $spares])} {
         puts $gaps
         error "constraints leave gaps"
     }
-    puts "constraints: every endpoint timed[expr {[llength $idle] ? ", [llength $idle] input ports drive nothing" : ""}]"
+    puts "constraints: every endpoint timed[expr {[llength $idle] ? ", [llength $idle] input ports drive nothing" : ""}][expr {[llength $spares] ? ", [llength $spares] spare flops with their clock tied" : ""}]"
+}
+
+proc tied_spare_clock {name} {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin] || ![get_property $pin is_register_clock] || ![string match spare_* $name]} {
+        return 0
+    }
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    expr {[llength $drivers] == 1 && [string match sg13g2_tie* [get_property [get_cells -of_objects $drivers] ref_name]]}
 }
 
 # Standard cells and macros over the core, as the floorplan is sized; fill cells are left out.
