@@ -107,9 +107,7 @@ rel11: $(REL11_SRC)/build/eco1/jtr_top/final.def
 
 
 # SYNTHESIS
-# The same script and constraints as the released top. The RTL is 1.1's patched copy until the folded
-# sources stand in $(TOP12)/src; the two are the same text.
-TOP12_RTL := $(ECO1_RTL)
+# The same script and constraints as the released top, on the 1.2 sources.
 
 $(TOP12)/synth/jtr_top.v: $(call hashes,$(TOP12_RTL) tools/synth.tcl constraints/jtr_top_func.sdc)
 	$(call run_logged,$(SYNTHESIZE) jtr_top $(TOP12)/synth $(TOP12_RTL),$(TOP12)/logs/synth.log)
