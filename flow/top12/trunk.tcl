@@ -120,9 +120,10 @@ proc trunk_input {inst} {
     $inst findITerm A
 }
 
+# A net takes its driver's name with _net, since netlist readers refuse a cell and a net of one name.
 proc trunk_net {driver loads} {
     global block trunk_nets
-    set net [odb::dbNet_create $block [$driver getName]]
+    set net [odb::dbNet_create $block [$driver getName]_net]
     $net setSigType CLOCK
     [trunk_output $driver] connect $net
     foreach load $loads {
@@ -271,7 +272,7 @@ trunk_net $aclk_tap [list [$aclk_gate findITerm CLK]]
 
 # The register and gate taps drive nothing until the tree is built.
 foreach tap [concat $register_taps [list $gate_tap]] {
-    set net [odb::dbNet_create $block [$tap getName]]
+    set net [odb::dbNet_create $block [$tap getName]_net]
     $net setSigType CLOCK
     [trunk_output $tap] connect $net
 }
