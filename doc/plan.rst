@@ -99,6 +99,281 @@ the two clocks are timed as one ``clk`` cycle, and no synchronizer is needed.
 ``test_mode`` high, ``clk`` at 40 ns) the clock gate's test enable is
 ``scan_en``, so ``aclk`` follows ``clk``.
 
+Clocking
+--------
+
+From release 1.2 the top's clock is a trunk laid out by plan. It runs from the
+``clk`` pin on the north edge to taps for each partition's clock pin, the four
+delay-line SRAMs, the top's register groups and the AXI clock gate. The stage
+cells of the trunk are placed at points that the trunk stage
+(``flow/top12/trunk.tcl``) finds by query on the floorplan, fixed before
+placement and routed before the signals. The tree builder builds only the
+levels below the register taps and behind the clock gates. In release 1.0 the
+tree builder chose the whole tree. Its insertion delay at the top's registers
+rose from 1.658 ns in the first top build to 1.916 ns in the released layout
+(``runs/closure.rst``) and to 1.959 ns in 1.1, where the new wires beside the
+trunk delayed the top's registers by 33 to 45 ps (``runs/eco1.rst``).
+
+Partition insertion delay
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition's registers see the clock later than its ``clk`` pin by the
+partition's own tree. Its timing views give the earliest and latest register
+(``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk``) against the
+slew at the pin. We take the mean of the two as the partition's insertion
+delay. The table gives the rising edge at index points of the views' tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Slew at ``clk``
+     - Earliest
+     - Latest
+     - Insertion delay
+   * - slow
+     - 0.039 ns
+     - 0.874 ns
+     - 1.045 ns
+     - 0.960 ns
+   * - slow
+     - 0.174 ns
+     - 0.934 ns
+     - 1.105 ns
+     - 1.019 ns
+   * - fast
+     - 0.039 ns
+     - 0.379 ns
+     - 0.443 ns
+     - 0.411 ns
+   * - fast
+     - 0.174 ns
+     - 0.417 ns
+     - 0.481 ns
+     - 0.449 ns
+
+The spread between earliest and latest is 0.171 ns at slow and 0.064 ns at
+fast at every slew. The insertion delay grows with the slew at the pin, so the
+size of a partition tap changes it, and the clock stage sizes the taps against
+the views.
+
+Trunk
+~~~~~
+
+The floorplan fixes where the trunk can run. The partitions end at
+x = 30.24 + 1,725.60 = 1,755.84 um and the SRAMs begin 179.04 um further east,
+so the spine's centre line is at x 1,845.36 um. The channels between partition
+rows have their centre lines at y 1,237.32, 831.60 and 425.88 um. Each
+partition's ``clk`` pin is on its east edge (Metal3), 215.04 um above the
+outline's lower edge in R0 and 170.52 um in MX, which puts the four pins at
+y 1,462.44, 1,012.20, 651.00 and 200.76 um. Every pin is therefore 225.12 um from
+the centre line of the channel next to it, and a branch down the middle
+channel that splits at the two outer channels reaches all four pins over the
+same wire.
+
+.. code-block:: text
+
+   clk pin -- root -- center -+- north -+- path0 tap -- u_path0/clk
+                              |         +- path1 tap -- u_path1/clk
+                              +- south -+- path2 tap -- u_path2/clk
+                              |         +- path3 tap -- u_path3/clk
+                              +- delay0 -- delay1 -+- aclk tap -- AXI clock gate
+                                                   +- top hub -+- gates tap -- register file's gates
+                                                               +- north hub -- registers0 tap, SRAM 0 chain
+                                                               +- middle hub -- registers1 and 2 taps, SRAM 1 and 2 chains
+                                                               +- south hub -- registers3 tap, SRAM 3 chain
+
+Every stage is named ``clk_trunk_`` and its net takes the stage's name with
+``_net``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell as placed
+     - Place
+   * - ``root``
+     - ``sg13g2_inv_16``
+     - under the ``clk`` pin, in the top row
+   * - ``center``
+     - ``sg13g2_inv_16``
+     - on the spine's centre line, in the middle channel
+   * - ``north``, ``south``
+     - ``sg13g2_inv_16``
+     - on the spine's centre line, in the north and south channels
+   * - ``path0`` to ``path3``
+     - ``sg13g2_inv_16``
+     - level with the partition's ``clk`` pin, 10 um east of the partition's
+       halo (10.08 um)
+   * - ``delay0``, ``delay1``
+     - ``sg13g2_buf_16``
+     - in the middle channel, at a third and two thirds of the way to the top hub
+   * - ``top``
+     - ``sg13g2_buf_16``
+     - in the middle channel, 20 um west of the SRAMs' halo
+   * - ``top_north``, ``top_middle``, ``top_south``
+     - ``sg13g2_buf_16``
+     - midway between the register taps and the SRAM clock pins in x, north
+       of the north SRAM pair, in the middle channel and south of the south
+       pair
+   * - ``registers0`` to ``registers3``
+     - ``sg13g2_buf_16``
+     - at the centroid of the top's rows in each partition row's band, from
+       channel centre line to channel centre line
+   * - ``sram0_delay0`` to ``sram3_delay4``
+     - ``sg13g2_buf_16``
+     - five in a row west of each SRAM tap
+   * - ``sram0`` to ``sram3``
+     - ``sg13g2_buf_8``
+     - at the mean x of the eight SRAM clock pins, in the row beyond the SRAM's
+       pin-side halo and its two rows of hold delay cells
+   * - ``aclk``, ``gates``
+     - ``sg13g2_buf_16``
+     - 20 um east and 20 um west of the north register tap, with the AXI clock
+       gate fixed beside ``aclk``
+
+The partition branch has four inverters, so each ``clk`` pin gets the clock in
+phase. Its wire is about 1,050 um from the ``clk`` pin to ``center``, 406 um on
+to ``north`` or ``south``, 294 um to the tap and 20 um to the pin, 1.77 mm in
+all and the same for every partition. We make this branch as fast as the
+floorplan allows and hold the top's branch back to meet it, since the
+partition's registers come a whole partition tree after their pin. The two
+delay buffers, the top hub and the region hubs do that. Each SRAM gets five
+light stages ahead of its tap, because an SRAM is a sink with no tree below it
+and the stages stand in for the depth that the registers' trees have. The
+region hubs exist because an SRAM pair blocks Metal1 to Metal4 over 294 um of
+height and its TopMetal1 carries the SRAM straps. A trunk net with loads on
+both sides of a pair was routed round it through the spine, so every region of
+the top (north of the north pair, between the pairs and south of the south
+pair) is fed from its own hub along the spine.
+
+The sizes in the table are those placed. The clock stage sizes the taps on
+placement estimates. Every register tap and the SRAM, gate and AXI taps are
+sized toward the latest register tap. The top hub is then sized so that the
+partitions' registers come nearest the top registers that meet them, all four
+partitions at once. Where the top still comes more than 25 ps late, the four
+partition taps are weakened alike to ``sg13g2_inv_8`` or ``sg13g2_inv_4``.
+Every trunk stage is fixed and marked don't-touch, so the tree builder and the
+repairs leave it alone.
+
+Layers and wire rule
+~~~~~~~~~~~~~~~~~~~~
+
+The trunk runs north-south on Metal4 and east-west on Metal5, the preferred
+directions of the two layers, and may use TopMetal1. Metal1 to Metal3 serve
+only to reach the stage pins. The spine's lower layers carry the exchange and
+configuration buses, and the SRAMs block Metal1 to Metal4.
+
+All trunk nets carry the rule ``clock_trunk``, twice the default width and three
+times the default spacing on every layer. On Metal4 and Metal5 that is 0.40 um
+wide with 0.63 um to the next wire, where the default is 0.20 um with 0.21 um.
+On TopMetal1 it is 3.28 um with 4.92 um.
+
+- The spacing is what 1.1 lacked. Its new wires came to the default spacing
+  beside the trunk and added coupling capacitance (the net behind
+  ``clkbuf_1_0_0_clk`` went from 0.0892 to 0.0967 pF). Three times the spacing
+  leaves roughly a third of the lateral coupling to a neighbour on the same
+  layer, and a later change that routes beside the trunk cannot come closer.
+- The double width halves the resistance of the long runs, 1.77 mm from the
+  ``clk`` pin to each partition.
+- A shield is not used. It would need supply wires beside the trunk on Metal4
+  and Metal5, where the top's grid has none, and the top may not put power on
+  Metal5.
+- A trunk wire with its spacing takes 0.40 + 2 x 0.63 = 1.66 um, about three and
+  a half Metal4 tracks (0.48 um pitch). The spine has about 350 Metal4 tracks
+  between the halos, and only a few trunk runs stand side by side in it.
+
+Global routing keeps the clock's nets that reach no register or macro on
+Metal4 to TopMetal1, and the router takes the trunk's nets ahead of all others.
+We read the routed DEF of the 1.2 build at commit 66beb93, with a separation
+check in KLayout for the spacing. Every trunk net carries the rule. The
+router keeps the rule's width and spacing along the Metal4 and Metal5 runs,
+which hold most of the trunk's wire, and uses no TopMetal1. At the stage pins
+it tapers to the default width on Metal1 to Metal3, where neighbours may come
+to the default spacing. The run record gives the lengths and the coupling.
+
+Arrivals at the taps
+~~~~~~~~~~~~~~~~~~~~
+
+The partition's registers must line up with the top's registers that meet
+them across its ports. With ``T`` the mean arrival of those top registers and
+``I`` the partition's insertion delay from the table above, the partition's
+``clk`` pin must see the clock at ``T - I``. Those top registers hang on the
+same register taps as the rest, so ``T`` stays near the mean arrival of all top
+registers, whose target is at most 1.70 ns at slow. At slow and with about
+0.17 ns of slew at the pin, the partition pins must therefore see the clock no
+later than 1.70 - 1.02 = 0.68 ns.
+
+.. list-table:: Arrival that each tap must give, slow corner
+   :header-rows: 1
+
+   * - Tap
+     - Sinks
+     - Arrival
+   * - ``path0`` to ``path3``
+     - the partitions' ``clk`` pins
+     - ``T - I``, at most 0.68 ns, the same at all four
+   * - ``registers0`` to ``registers3``
+     - the top's registers, through the trees below them
+     - ``T`` at the registers, at most 1.70 ns
+   * - ``gates``
+     - the register file's clock gates
+     - ``T`` at the registers behind the gates
+   * - ``sram0`` to ``sram3``
+     - ``A_CLK`` and ``B_CLK`` of each delay-line SRAM
+     - ``T``, with a slew of at most 0.2 ns
+   * - ``aclk``
+     - the AXI clock gate
+     - no later than ``T`` at the AXI registers
+
+The AXI registers are met by no partition, and the AXI port budgets count from
+``aclk``'s own mean arrival. The gate and the tree behind it take about half a
+nanosecond, so the ``aclk`` tap leaves the chain one stage before the top hub.
+The register file's gates come a level ahead of their registers in the same
+way, so the ``gates`` tap leaves the top hub a level ahead of the register
+taps.
+
+Trees below the taps
+~~~~~~~~~~~~~~~~~~~~
+
+After placement each register on the port's net moves to the nearest register
+tap, and each register-file clock gate to the ``gates`` tap. The tree builder
+then builds one tree for each register tap's net and for each clock gate's
+output, with a maximum slew of 0.2 ns, a skew bound of 0.05 ns, clusters of
+eight sinks and ``sg13g2_buf_16`` at each root. It does not touch the trunk.
+
+Post-route trim
+~~~~~~~~~~~~~~~
+
+The clock stage balances on placement estimates, which miss the routed clock
+by tens of picoseconds. After detailed routing, on the extracted parasitics,
+the last delay stage ahead of each SRAM tap and the leaves of the top
+registers that meet the partitions are sized toward the mean of those
+registers. A leaf is sized only where its registers stand more than 15 ps off
+that mean. The partition taps keep the sizes of the clock stage. The partition
+is judged through its view's clock tree path, which follows the slew at the
+pin, and a tap sized on a routed net changed that slew by more than the view
+tracks. The run record gives every clock figure before and after the trim.
+
+Targets
+~~~~~~~
+
+Measured flat with SPEF by the project's own scripts (``make clock-figures
+TOP_BUILD=build/top12/jtr_top``), in mode ``func``, in all four placements:
+
+- the mean clock arrival at the top's registers is at most 1.70 ns at slow;
+- the interface skew at each partition is at most 100 ps at slow and at fast,
+  and the limit of the specification stays 150 ps;
+- the slew at the SRAM clock pins is at most 0.2 ns.
+
+The interface skew pairs each register behind a partition port with every top
+register that it meets, each at the mean of its early and late arrival. Two
+spreads add to the offset between the two sides' means. One is the spread of
+the partition's own registers behind its ports, which the partition's layout
+fixes. The other is that of the top's trees, which the tree builder holds
+within 0.05 ns. The clock stage balances the two means to within 25 ps and the
+trim narrows the top's side.
+
 Pipeline budgets
 ----------------
 
@@ -174,10 +449,12 @@ east outputs have 3.8 ns of output delay from the east register, which takes the
 delay-line SRAM's read data, so its clock-to-output and up to 1 mm of buffered
 wire must fit the 3.5 ns left. AXI has 7.5 ns each way against ``aclk``.
 
-The top's clock tree gives each partition's clock pin an early branch, so that
-the partition's registers (pin latency plus the partition's own insertion delay
-from its timing view) line up with the top's registers. Skew at the partition
-interfaces is at most 150 ps, measured flat.
+The partition's registers (pin latency plus the partition's own insertion delay
+from its timing view) must line up with the top's registers, so each
+partition's clock pin gets the clock earlier than the top's registers. In
+release 1.0 the tree builder gave each partition pin an early branch of the
+top's tree. From release 1.2 the planned clock trunk does (see Clocking). Skew
+at the partition interfaces is at most 150 ps, measured flat.
 
 Hold into the SRAMs is the other limit. The slow Liberty asks 0.85 to 1.38 ns on
 the address and 1.03 to 1.09 ns on data and bit mask, rising with the clock
