@@ -105,6 +105,26 @@ foreach name [concat $tap_names {clk_trunk_gates clk_trunk_aclk clk_trunk_sram0 
     set_dont_touch $cell
     puts [format "clock: %s as %s, its sinks %+.3f ns from the latest register tap" $name [lindex $best 1] [lindex $best 0]]
 }
+
+# An SRAM tap drives two pins alone and hardly moves them with its size, so the last stage ahead of
+# it is sized too, as the post-route trim does.
+foreach index {0 1 2 3} {
+    set name clk_trunk_sram$index
+    set stage [get_cells clk_trunk_sram${index}_delay4]
+    unset_dont_touch $stage
+    set best {}
+    foreach size {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1} {
+        replace_cell $stage $size
+        estimate_parasitics -placement
+        set gap [expr {[sinks_mean $name] - $target}]
+        if {![llength $best] || abs($gap) < abs([lindex $best 0])} {
+            set best [list $gap $size]
+        }
+    }
+    replace_cell $stage [lindex $best 1]
+    set_dont_touch $stage
+    puts [format "clock: clk_trunk_sram%d_delay4 as %s, its SRAM %+.3f ns from the latest register tap" $index [lindex $best 1] [lindex $best 0]]
+}
 estimate_parasitics -placement
 
 # TOP AGAINST PARTITIONS
@@ -133,27 +153,42 @@ replace_cell $hub [lindex $best 1]
 set_dont_touch $hub
 estimate_parasitics -placement
 
-# Where the top still comes late, the partition taps are made weaker, all four alike.
+# Where the top still comes late, the partition branch is made slower, all four partitions alike.
+# The delay goes mainly into the north and south stages, which the taps share in pairs. The taps stay
+# strong, since a weak tap gives the partition's long clock net a slow edge (0.22 ns from an inv_4),
+# at which the view's insertion delay came 35 ps later than the partition's routed netlist.
 if {[lindex $best 0] > 0.025} {
     set taps [get_cells clk_trunk_path*]
-    foreach tap $taps {
-        unset_dont_touch $tap
+    set shared [get_cells {clk_trunk_north clk_trunk_south}]
+    foreach cell [concat $taps $shared] {
+        unset_dont_touch $cell
     }
-    set best_taps [list [lindex $best 0] sg13g2_inv_16]
-    foreach size {sg13g2_inv_8 sg13g2_inv_4} {
-        foreach tap $taps {
-            replace_cell $tap $size
-        }
-        estimate_parasitics -placement
-        set gap [mean_partition_gap]
-        puts [format "clock: partition taps %s, partitions' registers %+.3f ns from those they meet" $size [expr {-$gap}]]
-        if {abs($gap) < abs([lindex $best_taps 0])} {
-            set best_taps [list $gap $size]
+    set best_branch [list [lindex $best 0] sg13g2_inv_16 sg13g2_inv_16]
+    foreach tap_size {sg13g2_inv_16 sg13g2_inv_8} {
+        foreach shared_size {sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_4} {
+            foreach tap $taps {
+                replace_cell $tap $tap_size
+            }
+            foreach stage $shared {
+                replace_cell $stage $shared_size
+            }
+            estimate_parasitics -placement
+            set gap [mean_partition_gap]
+            puts [format "clock: partition taps %s, north and south %s, partitions' registers %+.3f ns from those they meet" \
+                $tap_size $shared_size [expr {-$gap}]]
+            if {abs($gap) < abs([lindex $best_branch 0])} {
+                set best_branch [list $gap $tap_size $shared_size]
+            }
         }
     }
+    lassign $best_branch -> tap_size shared_size
     foreach tap $taps {
-        replace_cell $tap [lindex $best_taps 1]
+        replace_cell $tap $tap_size
         set_dont_touch $tap
+    }
+    foreach stage $shared {
+        replace_cell $stage $shared_size
+        set_dont_touch $stage
     }
     estimate_parasitics -placement
 }
