@@ -277,9 +277,12 @@ foreach tap [concat $register_taps [list $gate_tap]] {
 }
 
 # WIRE RULE
-# Twice the width and three times the spacing on every layer, so that neighbours couple less to the
-# trunk.
-create_ndr -name clock_trunk -width *2 -spacing *3
+# Twice the width and five times the spacing on every layer, which keeps two tracks free on either
+# side of a trunk wire. At three times the spacing the router filled the second track (0.66 um from
+# a Metal4 trunk wire), where the tree builder's own rule already keeps neighbours, and wires there
+# gave three quarters of the trunk's coupling. At the third track coupling per micron is about 40%
+# of that.
+create_ndr -name clock_trunk -width *2 -spacing *5
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
