@@ -1,9 +1,9 @@
 # CLOCK TRIM
 # The clock stage balanced the trunk and the trees on placement estimates, which miss the routed
 # clock by tens of picoseconds. On the extracted parasitics, the last stage ahead of each SRAM tap
-# and the leaves of the top registers that meet the partitions are sized, each toward the mean of
-# the top registers that meet the partitions. Trimmed trunk stages move off their fixed place only
-# as far as legalizing their new size asks.
+# and the leaves of the top registers that meet the partitions are sized, each toward the
+# partitions' registers, whose arrival the trim leaves as it is. Trimmed trunk stages move off their
+# fixed place only as far as legalizing their new size asks.
 source [flow_script balance.tcl]
 set meeting_pins [meeting_clock_pins]
 set block [ord::get_db_block]
@@ -31,8 +31,8 @@ proc trim_cell {name sizes gap_of} {
 }
 
 proc sram_gap {sram} {
-    global meeting_pins
-    expr {[slow_arrival [get_pins $sram/A_CLK]] - [meeting_mean $meeting_pins]}
+    global partition_level
+    expr {[slow_arrival [get_pins $sram/A_CLK]] - $partition_level}
 }
 
 proc leaf_gap {pins target} {
@@ -49,6 +49,10 @@ proc mean_gap {} {
     expr {[tcl::mathop::+ {*}[lmap partition $partitions { one_gap $partition }]] / [llength $partitions]}
 }
 
+# The partitions' registers, at the mean of their view's earliest and latest
+set partition_level [expr {[meeting_mean $meeting_pins] + [mean_gap]}]
+puts [format "trim: partitions' registers at %.3f ns, %+.3f ns from the top registers that meet them" $partition_level [mean_gap]]
+
 # SRAM taps
 # The tap drives two pins alone and hardly changes with its size, so the last stage ahead of it is sized.
 set srams [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == $sram_cell"] { get_full_name $cell }]]
@@ -56,13 +60,13 @@ foreach sram $srams index {0 1 2 3} {
     set before [sram_gap $sram]
     set stage clk_trunk_sram${index}_delay4
     lassign [trim_cell $stage {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1} [list sram_gap $sram]] gap size
-    puts [format "trim: %s as %s, SRAM clock %+.3f ns from the registers that meet the partitions, %+.3f before" $stage $size $gap $before]
+    puts [format "trim: %s as %s, SRAM clock %+.3f ns from the partitions' registers, %+.3f before" $stage $size $gap $before]
 }
 
 # Leaves of the registers that meet the partitions
-# A leaf whose registers stand more than 15 ps off the mean is sized toward it, an inverter as an
-# inverter, since the tree builder drives most leaves with inverters.
-set target [meeting_mean $meeting_pins]
+# A leaf whose registers stand more than 15 ps off the partitions' registers is sized toward them,
+# an inverter as an inverter, since the tree builder drives most leaves with inverters.
+set target $partition_level
 set leaves {}
 foreach pin $meeting_pins {
     set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
@@ -76,7 +80,7 @@ dict for {leaf pins} $leaves {
     if {abs($before) <= 0.015} continue
     regexp {^(sg13g2_(?:buf|inv))_\d+$} [get_property [get_cells $leaf] ref_name] -> family
     lassign [trim_cell $leaf [lmap strength {16 8 4 2} { string cat $family _ $strength }] [list leaf_gap $pins $target]] gap size
-    puts [format "trim: %s as %s, its %d registers %+.3f ns from the mean of those that meet the partitions, %+.3f before" \
+    puts [format "trim: %s as %s, its %d registers %+.3f ns from the partitions' registers, %+.3f before" \
         $leaf $size [llength $pins] $gap $before]
     incr leaves_sized
 }
