@@ -242,6 +242,19 @@ $aclk_gate setOrient [$aclk_tap getOrient]
 $aclk_gate setLocation [expr {[$tap_box xMax] + [ord::microns_to_dbu [expr {4 * $site_width}]]}] [$tap_box yMin]
 $aclk_gate setPlacementStatus FIRM
 
+# The gate is kept from the repair below, and the port buffering skips a net with such a load, so
+# its enable port gets the input buffer here. The placer places it.
+set enable_net [[$block findBTerm aclk_en] getNet]
+set enable_loads [$enable_net getITerms]
+set enable_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] aclk_en_input]
+set buffered_net [odb::dbNet_create $block aclk_en_buffered]
+foreach iterm $enable_loads {
+    $iterm disconnect
+    $iterm connect $buffered_net
+}
+[$enable_buffer findITerm A] connect $enable_net
+[$enable_buffer findITerm X] connect $buffered_net
+
 # NETS
 # The port's net keeps the registers until the tree is built and their taps are chosen by place.
 set port_net [$clock_port getNet]
