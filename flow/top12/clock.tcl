@@ -157,31 +157,38 @@ estimate_parasitics -placement
 # The delay goes mainly into the north and south stages, which the taps share in pairs. The taps stay
 # strong, since a weak tap gives the partition's long clock net a slow edge (0.22 ns from an inv_4),
 # at which the view's insertion delay came 35 ps later than the partition's routed netlist.
+# The shared stages move the partitions in steps of 60 to 110 ps, the taps in steps of 20 to 40 ps
+# and the first stage of the top's chain moves the top in steps of 5 to 50 ps, so the three are
+# chosen together.
 if {[lindex $best 0] > 0.025} {
     set taps [get_cells clk_trunk_path*]
     set shared [get_cells {clk_trunk_north clk_trunk_south}]
-    foreach cell [concat $taps $shared] {
+    set first [get_cells clk_trunk_delay0]
+    foreach cell [concat $taps $shared $first] {
         unset_dont_touch $cell
     }
-    set best_branch [list [lindex $best 0] sg13g2_inv_16 sg13g2_inv_16]
+    set best_branch {}
     foreach tap_size {sg13g2_inv_16 sg13g2_inv_8} {
         foreach shared_size {sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_4} {
-            foreach tap $taps {
-                replace_cell $tap $tap_size
-            }
-            foreach stage $shared {
-                replace_cell $stage $shared_size
-            }
-            estimate_parasitics -placement
-            set gap [mean_partition_gap]
-            puts [format "clock: partition taps %s, north and south %s, partitions' registers %+.3f ns from those they meet" \
-                $tap_size $shared_size [expr {-$gap}]]
-            if {abs($gap) < abs([lindex $best_branch 0])} {
-                set best_branch [list $gap $tap_size $shared_size]
+            foreach first_size {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
+                foreach tap $taps {
+                    replace_cell $tap $tap_size
+                }
+                foreach stage $shared {
+                    replace_cell $stage $shared_size
+                }
+                replace_cell $first $first_size
+                estimate_parasitics -placement
+                set gap [mean_partition_gap]
+                puts [format "clock: partition taps %s, north and south %s, top's first stage %s, partitions' registers %+.3f ns from those they meet" \
+                    $tap_size $shared_size $first_size [expr {-$gap}]]
+                if {![llength $best_branch] || abs($gap) < abs([lindex $best_branch 0])} {
+                    set best_branch [list $gap $tap_size $shared_size $first_size]
+                }
             }
         }
     }
-    lassign $best_branch -> tap_size shared_size
+    lassign $best_branch -> tap_size shared_size first_size
     foreach tap $taps {
         replace_cell $tap $tap_size
         set_dont_touch $tap
@@ -190,6 +197,8 @@ if {[lindex $best 0] > 0.025} {
         replace_cell $stage $shared_size
         set_dont_touch $stage
     }
+    replace_cell $first $first_size
+    set_dont_touch $first
     estimate_parasitics -placement
 }
 

@@ -1,7 +1,8 @@
 # CLOCK TRIM
 # The clock stage balanced the trunk and the trees on placement estimates, which miss the routed
-# clock by tens of picoseconds. On the extracted parasitics, the last stage ahead of each SRAM tap
-# and the leaves of the top registers that meet the partitions are sized, each toward the
+# clock by tens of picoseconds; the routed top came 15 to 30 ps earlier against the partitions than
+# estimated. On the extracted parasitics, the register and gate taps, the last stage ahead of each
+# SRAM tap and the leaves of the top registers that meet the partitions are sized, each toward the
 # partitions' registers, whose arrival the trim leaves as it is. Trimmed trunk stages move off their
 # fixed place only as far as legalizing their new size asks.
 source [flow_script balance.tcl]
@@ -35,6 +36,26 @@ proc sram_gap {sram} {
     expr {[slow_arrival [get_pins $sram/A_CLK]] - $partition_level}
 }
 
+# The registers and SRAMs that meet the partitions in the tree below a cell
+proc meeting_below {name} {
+    global meeting_pins
+    set wanted [lmap pin $meeting_pins { get_full_name $pin }]
+    set found {}
+    set nets [list [get_nets -of_objects [get_pins -of_objects [get_cells $name] -filter "direction == output"]]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            if {[get_full_name $pin] in $wanted} {
+                lappend found $pin
+            } elseif {![get_property $pin is_register_clock]} {
+                lappend nets {*}[get_nets -quiet -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]]
+            }
+        }
+    }
+    return $found
+}
+
 proc leaf_gap {pins target} {
     expr {[meeting_mean $pins] - $target}
 }
@@ -52,6 +73,16 @@ proc mean_gap {} {
 # The partitions' registers, at the mean of their view's earliest and latest
 set partition_level [expr {[meeting_mean $meeting_pins] + [mean_gap]}]
 puts [format "trim: partitions' registers at %.3f ns, %+.3f ns from the top registers that meet them" $partition_level [mean_gap]]
+
+# Register and gate taps
+foreach tap [concat [lsort [lmap cell [get_cells clk_trunk_registers*] { get_full_name $cell }]] clk_trunk_gates] {
+    set pins [meeting_below $tap]
+    if {![llength $pins]} continue
+    set before [leaf_gap $pins $partition_level]
+    lassign [trim_cell $tap {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} [list leaf_gap $pins $partition_level]] gap size
+    puts [format "trim: %s as %s, its %d registers that meet the partitions %+.3f ns from the partitions' registers, %+.3f before" \
+        $tap $size [llength $pins] $gap $before]
+}
 
 # SRAM taps
 # The tap drives two pins alone and hardly changes with its size, so the last stage ahead of it is sized.
