@@ -155,8 +155,8 @@ estimate_parasitics -placement
 
 # Where the top still comes late, the partition branch is made slower, all four partitions alike.
 # The delay goes mainly into the north and south stages, which the taps share in pairs. The taps stay
-# strong, since a weak tap gives the partition's long clock net a slow edge (0.22 ns from an inv_4),
-# at which the view's insertion delay came 35 ps later than the partition's routed netlist.
+# strong, since the partition's insertion delay grows by about 40 ps for each 0.1 ns of edge at its
+# clock pin, and a weak tap (an inv_4 gave 0.22 ns) leaves that edge to the routed net's load.
 # The shared stages move the partitions in steps of 60 to 110 ps, the taps in steps of 20 to 40 ps
 # and the first stage of the top's chain moves the top in steps of 5 to 50 ps, so the three are
 # chosen together.
