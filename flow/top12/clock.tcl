@@ -105,6 +105,26 @@ foreach name [concat $tap_names {clk_trunk_gates clk_trunk_aclk clk_trunk_sram0 
     set_dont_touch $cell
     puts [format "clock: %s as %s, its sinks %+.3f ns from the latest register tap" $name [lindex $best 1] [lindex $best 0]]
 }
+
+# An SRAM tap drives two pins alone and hardly moves them with its size, so the last stage ahead of
+# it is sized too, as the post-route trim does.
+foreach index {0 1 2 3} {
+    set name clk_trunk_sram$index
+    set stage [get_cells clk_trunk_sram${index}_delay4]
+    unset_dont_touch $stage
+    set best {}
+    foreach size {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1} {
+        replace_cell $stage $size
+        estimate_parasitics -placement
+        set gap [expr {[sinks_mean $name] - $target}]
+        if {![llength $best] || abs($gap) < abs([lindex $best 0])} {
+            set best [list $gap $size]
+        }
+    }
+    replace_cell $stage [lindex $best 1]
+    set_dont_touch $stage
+    puts [format "clock: clk_trunk_sram%d_delay4 as %s, its SRAM %+.3f ns from the latest register tap" $index [lindex $best 1] [lindex $best 0]]
+}
 estimate_parasitics -placement
 
 # TOP AGAINST PARTITIONS
@@ -133,28 +153,52 @@ replace_cell $hub [lindex $best 1]
 set_dont_touch $hub
 estimate_parasitics -placement
 
-# Where the top still comes late, the partition taps are made weaker, all four alike.
+# Where the top still comes late, the partition branch is made slower, all four partitions alike.
+# The delay goes mainly into the north and south stages, which the taps share in pairs. The taps stay
+# strong, since the partition's insertion delay grows by about 40 ps for each 0.1 ns of edge at its
+# clock pin, and a weak tap (an inv_4 gave 0.22 ns) leaves that edge to the routed net's load.
+# The shared stages move the partitions in steps of 60 to 110 ps, the taps in steps of 20 to 40 ps
+# and the first stage of the top's chain moves the top in steps of 5 to 50 ps, so the three are
+# chosen together.
 if {[lindex $best 0] > 0.025} {
     set taps [get_cells clk_trunk_path*]
-    foreach tap $taps {
-        unset_dont_touch $tap
+    set shared [get_cells {clk_trunk_north clk_trunk_south}]
+    set first [get_cells clk_trunk_delay0]
+    foreach cell [concat $taps $shared $first] {
+        unset_dont_touch $cell
     }
-    set best_taps [list [lindex $best 0] sg13g2_inv_16]
-    foreach size {sg13g2_inv_8 sg13g2_inv_4} {
-        foreach tap $taps {
-            replace_cell $tap $size
-        }
-        estimate_parasitics -placement
-        set gap [mean_partition_gap]
-        puts [format "clock: partition taps %s, partitions' registers %+.3f ns from those they meet" $size [expr {-$gap}]]
-        if {abs($gap) < abs([lindex $best_taps 0])} {
-            set best_taps [list $gap $size]
+    set best_branch {}
+    foreach tap_size {sg13g2_inv_16 sg13g2_inv_8} {
+        foreach shared_size {sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_4} {
+            foreach first_size {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
+                foreach tap $taps {
+                    replace_cell $tap $tap_size
+                }
+                foreach stage $shared {
+                    replace_cell $stage $shared_size
+                }
+                replace_cell $first $first_size
+                estimate_parasitics -placement
+                set gap [mean_partition_gap]
+                puts [format "clock: partition taps %s, north and south %s, top's first stage %s, partitions' registers %+.3f ns from those they meet" \
+                    $tap_size $shared_size $first_size [expr {-$gap}]]
+                if {![llength $best_branch] || abs($gap) < abs([lindex $best_branch 0])} {
+                    set best_branch [list $gap $tap_size $shared_size $first_size]
+                }
+            }
         }
     }
+    lassign $best_branch -> tap_size shared_size first_size
     foreach tap $taps {
-        replace_cell $tap [lindex $best_taps 1]
+        replace_cell $tap $tap_size
         set_dont_touch $tap
     }
+    foreach stage $shared {
+        replace_cell $stage $shared_size
+        set_dont_touch $stage
+    }
+    replace_cell $first $first_size
+    set_dont_touch $first
     estimate_parasitics -placement
 }
 

@@ -1,9 +1,10 @@
 # CLOCK TRIM
 # The clock stage balanced the trunk and the trees on placement estimates, which miss the routed
-# clock by tens of picoseconds. On the extracted parasitics, the last stage ahead of each SRAM tap
-# and the leaves of the top registers that meet the partitions are sized, each toward the mean of
-# the top registers that meet the partitions. Trimmed trunk stages move off their fixed place only
-# as far as legalizing their new size asks.
+# clock by tens of picoseconds; the routed top came 15 to 30 ps earlier against the partitions than
+# estimated. On the extracted parasitics, the register and gate taps, the last stage ahead of each
+# SRAM tap and the leaves of the top registers that meet the partitions are sized, each toward the
+# partitions' registers, whose arrival the trim leaves as it is. Trimmed trunk stages move off their
+# fixed place only as far as legalizing their new size asks.
 source [flow_script balance.tcl]
 set meeting_pins [meeting_clock_pins]
 set block [ord::get_db_block]
@@ -31,8 +32,28 @@ proc trim_cell {name sizes gap_of} {
 }
 
 proc sram_gap {sram} {
+    global partition_level
+    expr {[slow_arrival [get_pins $sram/A_CLK]] - $partition_level}
+}
+
+# The registers and SRAMs that meet the partitions in the tree below a cell
+proc meeting_below {name} {
     global meeting_pins
-    expr {[slow_arrival [get_pins $sram/A_CLK]] - [meeting_mean $meeting_pins]}
+    set wanted [lmap pin $meeting_pins { get_full_name $pin }]
+    set found {}
+    set nets [list [get_nets -of_objects [get_pins -of_objects [get_cells $name] -filter "direction == output"]]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            if {[get_full_name $pin] in $wanted} {
+                lappend found $pin
+            } elseif {![get_property $pin is_register_clock]} {
+                lappend nets {*}[get_nets -quiet -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]]
+            }
+        }
+    }
+    return $found
 }
 
 proc leaf_gap {pins target} {
@@ -49,6 +70,20 @@ proc mean_gap {} {
     expr {[tcl::mathop::+ {*}[lmap partition $partitions { one_gap $partition }]] / [llength $partitions]}
 }
 
+# The partitions' registers, at the mean of their view's earliest and latest
+set partition_level [expr {[meeting_mean $meeting_pins] + [mean_gap]}]
+puts [format "trim: partitions' registers at %.3f ns, %+.3f ns from the top registers that meet them" $partition_level [mean_gap]]
+
+# Register and gate taps
+foreach tap [concat [lsort [lmap cell [get_cells clk_trunk_registers*] { get_full_name $cell }]] clk_trunk_gates] {
+    set pins [meeting_below $tap]
+    if {![llength $pins]} continue
+    set before [leaf_gap $pins $partition_level]
+    lassign [trim_cell $tap {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} [list leaf_gap $pins $partition_level]] gap size
+    puts [format "trim: %s as %s, its %d registers that meet the partitions %+.3f ns from the partitions' registers, %+.3f before" \
+        $tap $size [llength $pins] $gap $before]
+}
+
 # SRAM taps
 # The tap drives two pins alone and hardly changes with its size, so the last stage ahead of it is sized.
 set srams [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == $sram_cell"] { get_full_name $cell }]]
@@ -56,13 +91,13 @@ foreach sram $srams index {0 1 2 3} {
     set before [sram_gap $sram]
     set stage clk_trunk_sram${index}_delay4
     lassign [trim_cell $stage {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1} [list sram_gap $sram]] gap size
-    puts [format "trim: %s as %s, SRAM clock %+.3f ns from the registers that meet the partitions, %+.3f before" $stage $size $gap $before]
+    puts [format "trim: %s as %s, SRAM clock %+.3f ns from the partitions' registers, %+.3f before" $stage $size $gap $before]
 }
 
 # Leaves of the registers that meet the partitions
-# A leaf whose registers stand more than 15 ps off the mean is sized toward it, an inverter as an
-# inverter, since the tree builder drives most leaves with inverters.
-set target [meeting_mean $meeting_pins]
+# A leaf whose registers stand more than 15 ps off the partitions' registers is sized toward them,
+# an inverter as an inverter, since the tree builder drives most leaves with inverters.
+set target $partition_level
 set leaves {}
 foreach pin $meeting_pins {
     set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
@@ -76,7 +111,7 @@ dict for {leaf pins} $leaves {
     if {abs($before) <= 0.015} continue
     regexp {^(sg13g2_(?:buf|inv))_\d+$} [get_property [get_cells $leaf] ref_name] -> family
     lassign [trim_cell $leaf [lmap strength {16 8 4 2} { string cat $family _ $strength }] [list leaf_gap $pins $target]] gap size
-    puts [format "trim: %s as %s, its %d registers %+.3f ns from the mean of those that meet the partitions, %+.3f before" \
+    puts [format "trim: %s as %s, its %d registers %+.3f ns from the partitions' registers, %+.3f before" \
         $leaf $size [llength $pins] $gap $before]
     incr leaves_sized
 }

@@ -243,6 +243,19 @@ $aclk_gate setOrient [$aclk_tap getOrient]
 $aclk_gate setLocation [expr {[$tap_box xMax] + [ord::microns_to_dbu [expr {4 * $site_width}]]}] [$tap_box yMin]
 $aclk_gate setPlacementStatus FIRM
 
+# The gate is kept from the repair below, and the port buffering skips a net with such a load, so
+# its enable port gets the input buffer here. The placer places it.
+set enable_net [[$block findBTerm aclk_en] getNet]
+set enable_loads [$enable_net getITerms]
+set enable_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] aclk_en_input]
+set buffered_net [odb::dbNet_create $block aclk_en_buffered]
+foreach iterm $enable_loads {
+    $iterm disconnect
+    $iterm connect $buffered_net
+}
+[$enable_buffer findITerm A] connect $enable_net
+[$enable_buffer findITerm X] connect $buffered_net
+
 # NETS
 # The port's net keeps the registers until the tree is built and their taps are chosen by place.
 set port_net [$clock_port getNet]
@@ -278,9 +291,12 @@ foreach tap [concat $register_taps [list $gate_tap]] {
 }
 
 # WIRE RULE
-# Twice the width and three times the spacing on every layer, so that neighbours couple less to the
-# trunk.
-create_ndr -name clock_trunk -width *2 -spacing *3
+# Twice the width and five times the spacing on every layer, which keeps two tracks free on either
+# side of a trunk wire. At three times the spacing the router filled the second track (0.66 um from
+# a Metal4 trunk wire), where the tree builder's own rule already keeps neighbours, and wires there
+# gave three quarters of the trunk's coupling. At the third track coupling per micron is about 40%
+# of that.
+create_ndr -name clock_trunk -width *2 -spacing *5
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
