@@ -301,8 +301,7 @@ foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 set stages [lmap inst [$block getInsts] { expr {[string match clk_trunk_* [$inst getName]] ? $inst : [continue]} }]
-# The AXI clock gate stays free of dont_touch, which would keep the port buffer off aclk_en.
-foreach inst $stages {
+foreach inst [concat $stages [list $aclk_gate]] {
     set_dont_touch [$inst getName]
 }
 puts [format "trunk: spine at x %.2f, east trunk at x %.2f, channels at y %.2f %.2f %.2f" $spine_x $east_x {*}$channels]
