@@ -37,11 +37,13 @@ set cluster_height [expr {$cluster_rows * $row_height}]
 
 # PATTERN
 # Every top site stays within reach of a complete cluster, so that the next change to the top can
-# be made in metal alone.
-set coverage_radius 200.0                  ;# um from any top site to the nearest cluster
-set likely_pitch 240.0                     ;# um between clusters where a change is likeliest
-set base_pitch 360.0
-set band_row_pitch 240.0                   ;# um between rows of clusters across a band
+# be made in metal alone. Beyond that the clusters stand where a change is likeliest.
+set coverage_radius 200.0                  ;# um from any top site or register to the nearest cluster
+set fill_radius 187.0                      ;# um, below the reach, for the coarse sites that the cover works on
+set cluster_count 31                       ;# about 2% of the top's cells
+set rest_charge 2.0                        ;# coarse sites that a register of the rest costs
+set cluster_spacing 60.0                  ;# um between the centres of two clusters at least
+set bus_reach 130.0                        ;# um of the spine east of the partitions that its buses take
 set edge_clearance [expr {2 * $row_height}] ;# port buffers under the pins on the core edges
 
 # FLOORPLAN
@@ -59,10 +61,7 @@ if {[llength $partitions] != 4 || [llength $srams] != 4} {
     error "spares: [llength $partitions] partitions and [llength $srams] delay-line SRAMs found, 4 of each expected"
 }
 set spine_west [tcl::mathfunc::max {*}[lmap inst $partitions { [$inst getBBox] xMax }]]
-set spine_east [tcl::mathfunc::min {*}[lmap inst $srams { [$inst getBBox] xMin }]]
-set column_east [expr {[$core xMax] - $edge_clearance - $cluster_width}]
 lassign [lmap value $macro_halo { ord::microns_to_dbu $value }] halo_x halo_y
-set delay_cell_room [ord::microns_to_dbu $delay_cell_depth]
 
 # Row segments by their southern edge
 set rows {}
@@ -73,7 +72,11 @@ foreach row [$block getRows] {
 
 # KEEP-OUTS
 # Placed cells and macros with their halos, every placement blockage (the channels and the delay
-# cells' room along the SRAM pins), and the spine, whose buses and repeaters keep its width.
+# cells' room along the SRAM pins), the core's edges and the spine's bus channels. In the routed
+# top of 6937be3 the exchange, configuration, phase update and scan buses and 97% of their
+# repeaters in the spine lay within 120 um of the partitions' east edges, and east of 130 um only
+# the stream and timing error buses crossed it on Metal3 and above, so clusters in the spine stay
+# east of that.
 set keep_outs {}
 foreach inst [$block getInsts] {
     if {![$inst isPlaced]} continue
@@ -87,7 +90,10 @@ foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-set spine [list $spine_west [$core yMin] $spine_east [$core yMax]]
+lappend keep_outs [list $spine_west [$core yMin] [expr {$spine_west + [ord::microns_to_dbu $bus_reach]}] [$core yMax]]
+lappend keep_outs [list [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + $edge_clearance}]]
+lappend keep_outs [list [$core xMin] [expr {[$core yMax] - $edge_clearance}] [$core xMax] [$core yMax]]
+lappend keep_outs [list [expr {[$core xMax] - $edge_clearance}] [$core yMin] [$core xMax] [$core yMax]]
 
 proc overlaps {box others} {
     lassign $box x1 y1 x2 y2
@@ -100,11 +106,12 @@ proc overlaps {box others} {
     return 0
 }
 
-proc cluster_fits {x y in_spine} {
-    global rows row_height cluster_rows cluster_width cluster_height keep_outs spine
+proc cluster_fits {x y} {
+    global rows row_height cluster_rows cluster_width cluster_height keep_outs
     for {set row 0} {$row < $cluster_rows} {incr row} {
+        set row_y [expr {$y + $row * $row_height}]
         set found 0
-        foreach segment [expr {[dict exists $rows [expr {$y + $row * $row_height}]] ? [dict get $rows [expr {$y + $row * $row_height}]] : {}}] {
+        foreach segment [expr {[dict exists $rows $row_y] ? [dict get $rows $row_y] : {}}] {
             lassign $segment x1 x2
             if {$x1 <= $x && $x + $cluster_width <= $x2} {
                 set found 1
@@ -115,115 +122,254 @@ proc cluster_fits {x y in_spine} {
             return 0
         }
     }
-    set box [list $x $y [expr {$x + $cluster_width}] [expr {$y + $cluster_height}]]
-    if {!$in_spine && [overlaps $box [list $spine]]} {
-        return 0
-    }
-    expr {![overlaps $box $keep_outs]}
+    expr {![overlaps [list $x $y [expr {$x + $cluster_width}] [expr {$y + $cluster_height}]] $keep_outs]}
 }
 
-# The free place nearest to a wanted south-west corner, on the site and row grid.
-proc nearest_fit {x y {in_spine 0}} {
-    global core site_width row_height
-    set x [expr {[$core xMin] + round(double($x - [$core xMin]) / $site_width) * $site_width}]
-    set y [expr {[$core yMin] + round(double($y - [$core yMin]) / $row_height) * $row_height}]
-    set best {}
-    for {set step 0} {$step <= 40} {incr step} {
-        set reach [expr {$step * $row_height}]
-        if {[llength $best] && $reach > [lindex $best 0]} break
-        foreach dy [lsort -unique [list $reach [expr {-$reach}]]] {
-            for {set sites 0} {$sites <= 400} {incr sites} {
-                set dx [expr {$sites * $site_width}]
-                set distance [expr {hypot($dx, $dy)}]
-                if {[llength $best] && $distance >= [lindex $best 0]} break
-                foreach sign {1 -1} {
-                    if {[cluster_fits [expr {$x + $sign * $dx}] [expr {$y + $dy}] $in_spine]} {
-                        set best [list $distance [expr {$x + $sign * $dx}] [expr {$y + $dy}]]
-                        break
-                    }
+# Distance from a point to a cluster's outline, in dbu
+proc reach {x y place} {
+    global cluster_width cluster_height
+    lassign $place a1 b1
+    set a2 [expr {$a1 + $cluster_width}]
+    set b2 [expr {$b1 + $cluster_height}]
+    expr {hypot(max($a1 - $x, 0, $x - $a2), max($b1 - $y, 0, $y - $b2))}
+}
+
+# TRIAL PLACEMENT
+# A quick global placement shows where the registers of the modules that a change is likeliest to
+# touch will land, and guides the clusters toward them. It is undone before the clusters go in, so
+# every movable cell is unplaced again and the real placement starts as it would have.
+set movable {}
+foreach inst [$block getInsts] {
+    if {![$inst isFixed]} {
+        lappend movable $inst [$inst getPlacementStatus] [$inst getLocation] [$inst getOrient]
+    }
+}
+global_placement -density $placement_density
+
+set module_groups {
+    {u_regfile.* u_axi_slave.*}
+    {u_loop_filter.* u_phase_tracker.*}
+    {u_deskew.* u_framer.*}
+}
+set registers {}                          ;# x y group, group 3 for the rest of the top
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] || ![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    set group 3
+    for {set index 0} {$index < 3} {incr index} {
+        foreach pattern [lindex $module_groups $index] {
+            if {[string match $pattern $name]} {
+                set group $index
+            }
+        }
+    }
+    set box [$inst getBBox]
+    lappend registers [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $group
+}
+foreach {inst status location orient} $movable {
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus $status
+}
+set group_sizes {0 0 0 0}
+foreach {x y group} $registers {
+    lset group_sizes $group [expr {[lindex $group_sizes $group] + 1}]
+}
+if {0 in [lrange $group_sizes 0 2]} {
+    error "spares: the trial placement shows no register of [lindex $module_groups [lsearch $group_sizes 0]]"
+}
+puts "spares: trial placement, registers by group [join $group_sizes {, }]"
+
+# CANDIDATES
+# Free places on a grid of 20 um by five rows, with the registers that each would reach.
+set radius [ord::microns_to_dbu $coverage_radius]
+set candidates {}
+for {set y [$core yMin]} {$y < [$core yMax]} {incr y [expr {5 * $row_height}]} {
+    for {set x $spine_west} {$x < [$core xMax]} {incr x [expr {42 * $site_width}]} {
+        if {![cluster_fits $x $y]} continue
+        set reached {}
+        set index 0
+        foreach {register_x register_y group} $registers {
+            if {[reach $register_x $register_y [list $x $y]] <= $radius} {
+                lappend reached $index
+            }
+            incr index
+        }
+        lappend candidates [list $x $y $reached]
+    }
+}
+puts "spares: [llength $candidates] candidate places"
+
+set places {}
+proc spaced {x y} {
+    global places cluster_spacing
+    foreach place $places {
+        if {hypot([lindex $place 0] - $x, [lindex $place 1] - $y) < [ord::microns_to_dbu $cluster_spacing]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set reach_of {}                           ;# registers that a place reaches
+proc add_cluster {x y kind reached} {
+    global places keep_outs cluster_width cluster_height reach_of
+    dict set reach_of [list $x $y] $reached
+    lappend places [list $x $y $kind]
+    lappend keep_outs [list $x $y [expr {$x + $cluster_width}] [expr {$y + $cluster_height}]]
+}
+
+# SITES
+# Every row site outside the full blockages, at a flop's centre, and a coarse sample of them.
+set full_blockages {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} continue
+    set box [$blockage getBBox]
+    lappend full_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set flop_half_width [expr {[[[ord::get_db] findMaster sg13g2_sdfrbpq_1] getWidth] / 2}]
+proc sample_sites {step row_step} {
+    global rows row_height flop_half_width full_blockages core
+    set sites {}
+    dict for {y segments} $rows {
+        if {(($y - [$core yMin]) / $row_height) % $row_step} continue
+        set centre_y [expr {$y + $row_height / 2}]
+        foreach segment $segments {
+            lassign $segment x1 x2
+            for {set x [expr {$x1 + $flop_half_width}]} {$x <= $x2 - $flop_half_width} {incr x $step} {
+                if {![overlaps [list $x $centre_y [expr {$x + 1}] [expr {$centre_y + 1}]] $full_blockages]} {
+                    lappend sites $x $centre_y
                 }
             }
         }
     }
-    if {![llength $best]} {
-        error "spares: no room for a cluster near [ord::dbu_to_microns $x], [ord::dbu_to_microns $y] um"
-    }
-    lrange $best 1 2
+    return $sites
 }
 
-# Values from a to b at most pitch apart, both ends included.
-proc spread {a b pitch} {
-    if {$b - $a < 1} {
-        return [list $a]
+# Registers in reach by group, and the likely groups' means above the rest's, lowest and summed
+proc group_gains {reached} {
+    global registers
+    set gains {0 0 0 0}
+    foreach index $reached {
+        set group [lindex $registers [expr {3 * $index + 2}]]
+        lset gains $group [expr {[lindex $gains $group] + 1}]
     }
-    set count [expr {int(ceil(double($b - $a) / $pitch)) + 1}]
-    set values {}
-    for {set index 0} {$index < $count} {incr index} {
-        lappend values [expr {round($a + $index * double($b - $a) / ($count - 1))}]
-    }
-    return $values
+    return $gains
 }
 
-# BANDS
-# The east column between the SRAMs' keep-outs: each SRAM with its halo, and on its pin side the
-# delay cells' room (pins north for MX, south for R0).
-set sram_spans {}
-foreach sram $srams {
-    set box [$sram getBBox]
-    set south [expr {[$box yMin] - $halo_y - ([$sram getOrient] eq "R0" ? $delay_cell_room : 0)}]
-    set north [expr {[$box yMax] + $halo_y + ([$sram getOrient] eq "MX" ? $delay_cell_room : 0)}]
-    lappend sram_spans [list $south $north [$sram getOrient]]
+proc margins {totals} {
+    global group_sizes
+    set means [lmap total $totals size $group_sizes { expr {double($total) / $size} }]
+    set margins [lmap mean [lrange $means 0 2] { expr {$mean - [lindex $means 3]} }]
+    list [tcl::mathfunc::min {*}$margins] [tcl::mathop::+ {*}$margins]
 }
-set sram_spans [lsort -integer -index 0 $sram_spans]
-set bands {}
-set floor [$core yMin]
-set floor_pins 0
-foreach span $sram_spans {
-    lassign $span south north orient
-    if {$south - $floor >= $cluster_height} {
-        lappend bands [list $floor $south $floor_pins [expr {$orient eq "R0"}]]
-    }
-    set floor $north
-    set floor_pins [expr {$orient eq "MX"}]
-}
-lappend bands [list $floor [$core yMax] $floor_pins 0]
 
-# CLUSTERS IN THE BANDS
-# A row along an SRAM's pin edge serves its delay line. The AXI slave and register file stand at
-# the north end, the matrix, loops, phase tracker and framer in the middle, so every band but the
-# southmost takes the closer pitch; the southmost holds only delay line 3 along its SRAM.
-set places {}
-foreach band $bands {
-    lassign $band south north south_pins north_pins
-    set low [expr {$south == [$core yMin] ? $south + $edge_clearance : $south}]
-    set high [expr {$north == [$core yMax] ? $north - $edge_clearance - $cluster_height : $north - $cluster_height}]
-    set southmost [expr {$south == [$core yMin]}]
-    foreach y [spread $low $high [ord::microns_to_dbu $band_row_pitch]] {
-        set delay_line [expr {($y == $low && $south_pins) || ($y == $high && $north_pins)}]
-        set pitch [expr {$delay_line || !$southmost ? $likely_pitch : $base_pitch}]
-        foreach x [spread $spine_east $column_east [ord::microns_to_dbu $pitch]] {
-            lappend places [concat [nearest_fit $x $y] [expr {$pitch == $likely_pitch ? "close" : "base"}]]
-            lappend keep_outs [list {*}[lrange [lindex $places end] 0 1] \
-                [expr {[lindex $places end 0] + $cluster_width}] [expr {[lindex $places end 1] + $cluster_height}]]
+# COVER
+# While a coarse site or a register of the trial lies beyond reach, a cluster goes at the free place within reach of the
+# farthest one that reaches the most sites still uncovered, less a charge for the rest's registers.
+set group_totals {0 0 0 0}
+set coarse [concat [sample_sites [ord::microns_to_dbu 20] 5] [join [lmap {x y group} $registers { list $x $y }]]]
+set fill [ord::microns_to_dbu $fill_radius]
+set nearest {}
+foreach {x y} $coarse {
+    set distance inf
+    foreach place $places {
+        set distance [expr {min($distance, [reach $x $y $place])}]
+    }
+    lappend nearest $distance
+}
+while 1 {
+    set worst -1
+    set index 0
+    foreach distance $nearest {
+        if {$distance > $fill && ($worst < 0 || $distance > [lindex $nearest $worst])} {
+            set worst $index
+        }
+        incr index
+    }
+    if {$worst < 0} break
+    lassign [lrange $coarse [expr {2 * $worst}] [expr {2 * $worst + 1}]] worst_x worst_y
+    set best {}
+    foreach candidate $candidates {
+        lassign $candidate x y reached
+        if {[reach $worst_x $worst_y [list $x $y]] > $fill || ![cluster_fits $x $y]} continue
+        set gain 0.0
+        set index 0
+        foreach {site_x site_y} $coarse {
+            if {[lindex $nearest $index] > $fill && [reach $site_x $site_y [list $x $y]] <= $fill} {
+                set gain [expr {$gain + 1.0}]
+            }
+            incr index
+        }
+        set gain [expr {$gain - $rest_charge * [lindex [group_gains $reached] 3]}]
+        if {![llength $best] || $gain > [lindex $best 0]} {
+            set best [list $gain $x $y $reached]
         }
     }
+    if {![llength $best]} {
+        error [format "spares: no free place within %.0f um of the top site at %.2f, %.2f um" \
+            $fill_radius [ord::dbu_to_microns $worst_x] [ord::dbu_to_microns $worst_y]]
+    }
+    lassign $best gain x y reached
+    add_cluster $x $y cover $reached
+    set group_totals [lmap total $group_totals gain [group_gains $reached] { expr {$total + $gain} }]
+    set index 0
+    foreach {site_x site_y} $coarse {
+        lset nearest $index [expr {min([lindex $nearest $index], [reach $site_x $site_y [list $x $y]])}]
+        incr index
+    }
 }
 
-# CLUSTERS IN THE SPINE
-# The spine's west edge beside an SRAM pair lies up to 226 um from any place in the bands, so one
-# cluster stands in the spine where the pair's SRAMs meet back to back, against their halo. Both
-# SRAMs' pins face away from there, and the cluster takes 19 um of the spine's width over four rows.
-set sram_boxes [lsort -integer -index 1 [lmap sram $srams { list [$sram getOrient] [[$sram getBBox] yMin] [[$sram getBBox] yMax] }]]
-set spine_clusters 0
-for {set index 0} {$index < [llength $sram_boxes] - 1} {incr index} {
-    lassign [lindex $sram_boxes $index] lower_orient -> lower_top
-    lassign [lindex $sram_boxes [expr {$index + 1}]] upper_orient upper_bottom
-    if {$lower_orient ne "R0" || $upper_orient ne "MX"} continue
-    set y [expr {($lower_top + $upper_bottom - $cluster_height) / 2}]
-    lappend places [concat [nearest_fit [expr {$spine_east - $halo_x - $cluster_width}] $y 1] spine]
-    lappend keep_outs [list {*}[lrange [lindex $places end] 0 1] \
-        [expr {[lindex $places end 0] + $cluster_width}] [expr {[lindex $places end 1] + $cluster_height}]]
-    incr spine_clusters
+# A cover cluster that later ones made redundant goes, those that reach the most of the rest's
+# registers first.
+proc covered_without {skip} {
+    global coarse places fill
+    foreach {x y} $coarse {
+        set covered 0
+        foreach place $places {
+            if {$place ne $skip && [reach $x $y $place] <= $fill} {
+                set covered 1
+                break
+            }
+        }
+        if {!$covered} {
+            return 0
+        }
+    }
+    return 1
+}
+set by_rest [lsort -integer -decreasing -index 1 [lmap place $places {
+    list $place [lindex [group_gains [dict get $reach_of [lrange $place 0 1]]] 3]
+}]]
+foreach entry $by_rest {
+    set place [lindex $entry 0]
+    if {![covered_without $place]} continue
+    lassign $place x y
+    set places [lsearch -all -inline -exact -not $places $place]
+    set keep_outs [lsearch -all -inline -exact -not $keep_outs [list $x $y [expr {$x + $cluster_width}] [expr {$y + $cluster_height}]]]
+    set group_totals [lmap total $group_totals gain [group_gains [dict get $reach_of [list $x $y]]] { expr {$total - $gain} }]
+}
+
+# LIKELY CLUSTERS
+# The rest of the count goes, one cluster at a time, where it most raises the lowest of the three
+# likely groups' mean count of clusters in reach above the rest's, and on a tie the sum of the
+# three, so the decoupling matrix in the middle band gets no more than the reach rule asks.
+while {[llength $places] < $cluster_count} {
+    set best {}
+    foreach candidate $candidates {
+        lassign $candidate x y reached
+        if {![spaced $x $y] || ![cluster_fits $x $y]} continue
+        set totals [lmap total $group_totals gain [group_gains $reached] { expr {$total + $gain} }]
+        lassign [margins $totals] lowest sum
+        if {![llength $best] || $lowest > [lindex $best 0] || ($lowest == [lindex $best 0] && $sum > [lindex $best 1])} {
+            set best [list $lowest $sum $x $y $totals $reached]
+        }
+    }
+    if {![llength $best]} {
+        error "spares: no free place for cluster [expr {[llength $places] + 1}] of $cluster_count"
+    }
+    lassign $best lowest sum x y group_totals reached
+    add_cluster $x $y likely $reached
 }
 
 # CELLS
@@ -279,51 +425,50 @@ foreach place $places {
 global_connect
 
 # COVERAGE
-# Every row site outside the full blockages, at a flop's centre, against the nearest cluster's outline.
-set full_blockages {}
-foreach blockage [$block getBlockages] {
-    if {[$blockage getMaxDensity] > 0} continue
-    set box [$blockage getBBox]
-    lappend full_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set flop_half_width [expr {[[[ord::get_db] findMaster sg13g2_sdfrbpq_1] getWidth] / 2}]
-set sample_step [ord::microns_to_dbu 10]
-set cluster_boxes [lmap place $places { lassign $place x y; list $x $y [expr {$x + $cluster_width}] [expr {$y + $cluster_height}] }]
+# Every row site at 10 um steps, and every register of the trial placement, against the nearest
+# cluster's outline.
 set worst {0 0 0}
-dict for {y segments} $rows {
-    set centre_y [expr {$y + $row_height / 2}]
-    foreach segment $segments {
-        lassign $segment x1 x2
-        for {set x [expr {$x1 + $flop_half_width}]} {$x <= $x2 - $flop_half_width} {incr x $sample_step} {
-            if {[overlaps [list $x $centre_y [expr {$x + 1}] [expr {$centre_y + 1}]] $full_blockages]} continue
-            set nearest inf
-            foreach box $cluster_boxes {
-                lassign $box a1 b1 a2 b2
-                set distance [expr {hypot(max($a1 - $x, 0, $x - $a2), max($b1 - $centre_y, 0, $centre_y - $b2))}]
-                if {$distance < $nearest} {
-                    set nearest $distance
-                }
-            }
-            if {$nearest > [lindex $worst 0]} {
-                set worst [list $nearest $x $centre_y]
-            }
-        }
+foreach {x y} [concat [sample_sites [ord::microns_to_dbu 10] 1] [join [lmap {x y group} $registers { list $x $y }]]] {
+    set distance inf
+    foreach place $places {
+        set distance [expr {min($distance, [reach $x $y $place])}]
+    }
+    if {$distance > [lindex $worst 0]} {
+        set worst [list $distance $x $y]
     }
 }
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 lassign [lmap value $worst { expr {$value / $dbu} }] reach worst_x worst_y
 
+# Clusters within reach of the trial placement's registers, on average, by group
+set means {}
+for {set group 0} {$group < 4} {incr group} {
+    set total 0
+    foreach {x y member} $registers {
+        if {$member != $group} continue
+        foreach place $places {
+            if {[reach $x $y $place] <= $radius} {
+                incr total
+            }
+        }
+    }
+    lappend means [format %.2f [expr {double($total) / [lindex $group_sizes $group]}]]
+}
+
 set report [open $build_dir/reports/spare_cells.txt w]
 set index 0
 foreach place $places {
-    lassign $place x y pitch
-    puts $report [format "spare_%02d %.2f %.2f %s" $index [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $pitch]
+    lassign $place x y kind
+    puts $report [format "spare_%02d %.2f %.2f %s" $index [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $kind]
     incr index
 }
 close $report
-puts [format "spares: %d clusters of %d cells, %d in the spine; every top site within %.1f um of one, the farthest at %.2f, %.2f um" \
-    [llength $places] [expr {[llength $spare_mix] / 4}] $spine_clusters $reach $worst_x $worst_y]
+set kinds [lmap place $places { lindex $place 2 }]
+puts [format "spares: %d clusters of %d cells, %d toward the likely modules and %d to cover the rest; every top site and trial register within %.1f um of one, the farthest at %.2f, %.2f um" \
+    [llength $places] [expr {[llength $spare_mix] / 4}] [llength [lsearch -all $kinds likely]] \
+    [llength [lsearch -all $kinds cover]] $reach $worst_x $worst_y]
+puts "spares: clusters within reach of the trial registers, by group (register file and AXI slave, loops and phase tracker, deskew and framer, rest) [join $means {, }]"
 if {$reach > $coverage_radius} {
-    error [format "spares: a top site at %.2f, %.2f um lies %.1f um from the nearest cluster, over %.0f um" \
+    error [format "spares: a top site or register at %.2f, %.2f um lies %.1f um from the nearest cluster, over %.0f um" \
         $worst_x $worst_y $reach $coverage_radius]
 }
