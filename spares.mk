@@ -24,19 +24,23 @@ define spare_case
 	    || { grep "^FAIL" $(SPARE_SELFTEST)/$(1).txt; echo "selftest: spare-cells failed the $(2) for another reason"; exit 1; }
 endef
 
-# A cluster without its XOR, the spine cluster beside the northern SRAM pair moved 400 um east, a spare
-# NAND driving the core reset's port net, and a DEF without its nets.
+# A cluster without its XOR, the spine cluster at the north end of the middle band moved 400 um east, a spare
+# NAND driving the core reset's port net, a DEF without its nets, and one where the deskew lines'
+# registers and the decoupling matrix's swap names, so that the matrix takes the likely region's place.
 top12-spare-cells-selftest: $(SPARE_CELLS)
 	@mkdir -p $(SPARE_SELFTEST)
 	python3 scripts/spoil_spares.py --def $(TOP12_TOP)/final.def --drop spare_05_xor --out $(SPARE_SELFTEST)/spare_missing_cell.def
-	python3 scripts/spoil_spares.py --def $(TOP12_TOP)/final.def --move spare_08 400 0 --out $(SPARE_SELFTEST)/spare_moved.def
+	python3 scripts/spoil_spares.py --def $(TOP12_TOP)/final.def --move spare_12 400 0 --out $(SPARE_SELFTEST)/spare_moved.def
 	python3 scripts/spoil_spares.py --def $(TOP12_TOP)/final.def --connect spare_03_nand0/Y rst_n --out $(SPARE_SELFTEST)/spare_driving.def
 	sed '/^NETS /,/^END NETS/d' $(TOP12_TOP)/final.def > $(SPARE_SELFTEST)/spare_no_nets.def
+	sed -e 's/u_deskew\./@swap@/g' -e 's/u_decouple\./u_deskew./g' -e 's/@swap@/u_decouple./g' \
+	    $(TOP12_TOP)/final.def > $(SPARE_SELFTEST)/spare_swapped.def
 	$(call spare_case,spare_missing_cell,cluster without its XOR,spare_05 incomplete: xor2 0 of 1)
 	$(call spare_case,spare_moved,moved cluster,[0-9]* top registers* over 200 um from a complete cluster)
 	$(call spare_case,spare_driving,spare NAND on rst_n,1 spare output connected: spare_03_nand0/Y drives rst_n)
 	$(call spare_case,spare_no_nets,DEF without nets,cannot run: .* no NETS section)
-	@echo "selftest: spare-cells rejected the incomplete cluster, the moved cluster, the connected output and the missing nets"
+	$(call spare_case,spare_swapped,swapped names,region deskew and framer not denser than the rest of the top)
+	@echo "selftest: spare-cells rejected the incomplete cluster, the moved cluster, the connected output, the missing nets and the swapped names"
 
 .PHONY: top12-spare-cells top12-spare-cells-selftest
 

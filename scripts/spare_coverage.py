@@ -246,18 +246,31 @@ def check(args):
         lines.append(f"{cluster} at {min(b[0] for b in boxes):.2f} {min(b[1] for b in boxes):.2f}, {len(names)} cells, "
                      + ("complete" if cluster in complete else "incomplete"))
     lines.append("REGIONS")
-    lines.append("Clusters within reach of each register, on average, by module; density is reported, not judged.")
+    lines.append("Clusters within reach of each register, on average, by module; every likely region must be denser than the rest.")
     claimed = set()
+    means = []
     for region, prefixes in REGIONS:
         members = [name for name in registers if show(name).startswith(prefixes)]
         claimed.update(members)
         lines.append(region_line(region, members, reach))
-    lines.append(region_line("rest of the top", [name for name in registers if name not in claimed], reach))
+        means.append((region, mean_reached(members, reach)))
+    rest = [name for name in registers if name not in claimed]
+    lines.append(region_line("rest of the top", rest, reach))
+    rest_mean = mean_reached(rest, reach)
+    for region, mean in means:
+        if mean is None:
+            failures.append(f"region {region} has no registers")
+        elif rest_mean is not None and mean <= rest_mean:
+            failures.append(f"region {region} not denser than the rest of the top: {mean:.2f} against {rest_mean:.2f} clusters within {REACH_UM:.0f} um")
     lines += [f"FAIL {failure}" for failure in failures]
     verdict = f"spare-cells: FAIL, {'; '.join(failures)}" if failures else \
         f"spare-cells: PASS, {len(complete)} complete clusters, {share:.2f}% of the top's cells, every top register within {REACH_UM:.0f} um"
     lines.append(verdict)
     return lines, not failures
+
+
+def mean_reached(members, reach):
+    return sum(reach[name][1] for name in members) / len(members) if members else None
 
 
 def region_line(region, members, reach):
