@@ -606,47 +606,69 @@ outputs. A flop taken into use gets its clock from a leaf of the tree, which
 was not balanced for it, and joins no chain unless the change stitches it in.
 
 The clusters are placed and fixed after the power grid and the clock trunk and
-before the functional placement (``flow/top12/spares.tcl``). There are 29,
-numbered from the north:
+before the functional placement (``flow/top12/spares.tcl``). There are 31,
+numbered from the north and drawn in ``runs/top12_spare_clusters.png``.
+
+The script first runs a quick global placement of the top. It reads where the
+registers of the modules that a change is likeliest to touch land, and then
+returns every movable cell to unplaced, so the functional placement starts from
+the same database as it would without it. We checked that the DEF written after
+the undo equals the one written before the trial. The clusters are then chosen
+from free places on a 20 um grid in two passes:
+
+- Cover. While a site or a register of the trial lies over 187 um from a
+  cluster, a cluster goes within reach of the farthest one, where it reaches the
+  most sites still uncovered less a charge for the decoupling matrix's
+  registers. Clusters that later ones made redundant are then removed. This
+  leaves 20 clusters.
+- Likely. The remaining 11 clusters go, one at a time, where they most raise
+  the lowest of the likely regions' mean count of clusters in reach above that
+  of the rest of the top. No two of them stand closer than 60 um.
+
+The likely regions are the register file with the AXI slave, the loop filters
+with the phase tracker, and the deskew lines with the framer. The rest is
+mostly the decoupling matrix in the band between the SRAM pairs, which gets no
+more clusters than the reach rule asks.
+
+No cluster stands in a channel between partitions, in an SRAM's halo, in the
+delay cells' room along an SRAM's pins or within two rows of a core edge, where
+the port buffers stand. In the spine the clusters stand at least 130 um east of
+the partitions' east edges. In the routed top of 6937be3 the exchange,
+configuration, phase update and scan buses and 97% of their repeaters in the
+spine lay within 120 um of those edges, and east of 130 um only the stream and
+timing error buses crossed the spine, on Metal3 and above.
+
+Every top site and every register of the trial lies within 200 um of a
+cluster, which the placement script checks before the functional placement.
+``make top12-spare-cells`` reads the routed top's DEF and checks the clusters'
+mix, the tie-offs, the spare cells' share of the top's cells (1.5% to 2.5%,
+counting every standard cell but fill, antenna diodes and the spares), the
+distance from every top register to the nearest complete cluster's outline (at
+most 200 um), and that each likely region has more clusters within 200 um of
+its registers, on average, than the rest of the top. On the routed top of the
+commit that brought the trial placement it gave:
 
 .. list-table::
    :header-rows: 1
 
-   * - Row of clusters
-     - Clusters
-     - Serves
-   * - Along the core's north edge
-     - 4
-     - AXI slave and register file
-   * - Along the pin edge of each delay-line SRAM
-     - 4 each, 16 in all
-     - the delay lines, and the framer beside delay line 1
-   * - Across the middle of the band between the SRAM pairs
-     - 4
-     - decoupling matrix, loop filters and phase tracker
-   * - In the spine, where each SRAM pair stands back to back
-     - 1 each, 2 in all
-     - the top registers in the spine beside the SRAMs
-   * - Along the core's south edge
-     - 3
-     - coverage alone
+   * - Region
+     - Registers
+     - Clusters within 200 um, mean
+   * - Register file and AXI slave
+     - 503
+     - 3.74
+   * - Loop filters and phase tracker
+     - 315
+     - 2.61
+   * - Deskew and framer
+     - 173
+     - 2.58
+   * - Rest of the top
+     - 255
+     - 2.22
 
-The rows east of the spine start at the SRAMs' west edge (x 1,934.88 um) and
-end 7.68 um inside the core's east edge. Rows where a change is likeliest have
-a cluster every 232 um, and the south edge row one every 348 um. No cluster
-stands in a channel between partitions, in an SRAM's halo, in the delay cells'
-room along an SRAM's pins or within two rows of a core edge, where the port
-buffers stand. The spine holds only the two clusters against the SRAM halos, at
-heights where both SRAMs' pins face away, and each takes 19 um of its width
-over four rows. Without them the spine's west edge beside a pair would lie up
-to 226 um from the nearest cluster.
-
-Every top site lies within 200 um of a cluster, which the placement script
-checks before the functional placement. ``make top12-spare-cells`` reads the
-routed top's DEF and checks the clusters' mix, the tie-offs, the spare cells'
-share of the top's cells (1.5% to 2.5%, counting every standard cell but fill,
-antenna diodes and the spares) and the distance from every top register to the
-nearest complete cluster's outline, at most 200 um.
+There are 527 spare cells, 2.31% of the top's 22,855 cells, and the farthest
+register lies 183.6 um from a complete cluster.
 
 Known limits and open points
 ----------------------------
