@@ -83,3 +83,46 @@ eco1-equivalence: EQUIVALENCE_HINTS := build/eco1/synth/stages
 eco1-equivalence: EQUIVALENCE_JOB := tools/equivalence_top.yaml
 eco1-equivalence: $(ECO1_EQUIVALENCE_DIR)/in/netlist.v $(ECO1_EQUIVALENCE_DIR)/in/reference.v build/eco1/synth/jtr_top.v
 	$(call equivalence_job,$(ECO1_EQUIVALENCE_DIR),0)
+
+# EQUIVALENCE OF THE 1.2 TOP WITH THE 1.2 RTL
+# The routed 1.2 top against the 1.2 sources, with the partitions as boxes and the stages of the 1.2
+# synthesis as hints. Its own job pairs the registers one to one. The spare cells stay in the netlist.
+TOP12_EQUIVALENCE_DIR := $(TOP12)/equivalence
+
+$(TOP12_EQUIVALENCE_DIR)/in/netlist.v: $(TOP12_TOP)/final.v scripts/ci_edit_netlist.py
+	@mkdir -p $(@D)
+	python3 scripts/ci_edit_netlist.py $< $@ --remove-port scan_out
+
+$(TOP12_EQUIVALENCE_DIR)/in/reference.v: $(TOP12_SRC)/applied.txt
+	@mkdir -p $(@D)
+	$(SYNTHESIS) ref --top jtr_top --blackbox jtr_path $(addprefix --lib ,$(EQUIVALENCE_LIBERTY)) --remove-port scan_out \
+	    --findings $(TOP12_EQUIVALENCE_DIR)/reference.findings -o $@ $(TOP12_RTL) > $(TOP12_EQUIVALENCE_DIR)/reference.log 2>&1 \
+	    || { tail -20 $(TOP12_EQUIVALENCE_DIR)/reference.log; exit 1; }
+
+.PHONY: top12-equivalence
+top12-equivalence: EQUIVALENCE_TOP := jtr_top
+top12-equivalence: EQUIVALENCE_HINTS := $(TOP12)/synth/stages
+top12-equivalence: EQUIVALENCE_JOB := tools/equivalence_top12.yaml
+top12-equivalence: $(TOP12_EQUIVALENCE_DIR)/in/netlist.v $(TOP12_EQUIVALENCE_DIR)/in/reference.v $(TOP12)/synth/jtr_top.v
+	$(call equivalence_job,$(TOP12_EQUIVALENCE_DIR),0)
+
+# The checker must reject the 1.2 top with one functional gate changed and name that gate among its
+# suspects. Success here means that it did.
+TOP12_EQUIVALENCE_SELFTEST_DIR := $(TOP12)/equivalence_selftest
+
+.PHONY: top12-equivalence-selftest
+top12-equivalence-selftest: EQUIVALENCE_TOP := jtr_top
+top12-equivalence-selftest: EQUIVALENCE_HINTS := $(TOP12)/synth/stages
+top12-equivalence-selftest: EQUIVALENCE_JOB := tools/equivalence_top12.yaml
+top12-equivalence-selftest: $(TOP12_EQUIVALENCE_DIR)/in/netlist.v $(TOP12_EQUIVALENCE_DIR)/in/reference.v $(TOP12)/synth/jtr_top.v
+	@mkdir -p $(TOP12_EQUIVALENCE_SELFTEST_DIR)/in
+	cp $(TOP12_EQUIVALENCE_DIR)/in/reference.v $(TOP12_EQUIVALENCE_DIR)/in/reference.v.boxes $(TOP12_EQUIVALENCE_SELFTEST_DIR)/in/
+	python3 scripts/ci_edit_netlist.py $(TOP12_EQUIVALENCE_DIR)/in/netlist.v $(TOP12_EQUIVALENCE_SELFTEST_DIR)/in/netlist.v \
+	    --swap-cell sg13g2_nand2_1 sg13g2_nor2_1 > $(TOP12_EQUIVALENCE_SELFTEST_DIR)/edit.log
+	@cat $(TOP12_EQUIVALENCE_SELFTEST_DIR)/edit.log
+	$(call equivalence_job,$(TOP12_EQUIVALENCE_SELFTEST_DIR),1)
+	@instance=$$(sed -n 's/^edit_netlist: \([^ ]*\) changed .*/\1/p' $(TOP12_EQUIVALENCE_SELFTEST_DIR)/edit.log); \
+	suspect=$$(grep -F -m1 "diagnosis: suspect: $$instance " $(TOP12_EQUIVALENCE_SELFTEST_DIR)/run.log) \
+	    || { echo "selftest: the checker rejected the 1.2 top but did not name $$instance"; exit 1; }; \
+	echo "$${suspect:0:200}"
+	@echo "selftest: the checker rejected the 1.2 top with one gate changed and named the gate"
