@@ -30,6 +30,22 @@ jtr_top,setup_slack_ns,0.504988
 jtr_top,synth_cells,18927
 jtr_top,timed_endpoints,7286
 jtr_top,wire_length_um,1.33446e+06
+jtr_top_12,bench_cycles_per_symbol,2
+jtr_top_12,bench_decision_to_phase_cycles,10
+jtr_top_12,bench_sample_to_symbol_cycles,22
+jtr_top_12,cell_area_um2,302693
+jtr_top_12,core_area_um2,4.39632e+06
+jtr_top_12,die_area_um2,4.42597e+06
+jtr_top_12,excepted_endpoints,20
+jtr_top_12,exceptions,10
+jtr_top_12,hold_slack_ns,0.093788
+jtr_top_12,max_delays_ns,62.554
+jtr_top_12,period_ns,7.518
+jtr_top_12,power_mw,120.978
+jtr_top_12,setup_slack_ns,0.519361
+jtr_top_12,synth_cells,19191
+jtr_top_12,timed_endpoints,7386
+jtr_top_12,wire_length_um,1.39054e+06
 jtr_top_eco1,bench_cycles_per_symbol,2
 jtr_top_eco1,bench_decision_to_phase_cycles,10
 jtr_top_eco1,bench_sample_to_symbol_cycles,22
