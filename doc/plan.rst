@@ -104,13 +104,13 @@ Clocking
 
 From release 1.2 the top's clock is a trunk laid out by plan. It runs from the
 ``clk`` pin on the north edge to taps for each partition's clock pin, the four
-delay-line SRAMs, the top's register groups and the AXI clock gate. The stage
-cells of the trunk are placed at points that the trunk stage
-(``flow/top12/trunk.tcl``) finds by query on the floorplan, fixed before
-placement and routed before the signals. The tree builder builds only the
-levels below the register taps and behind the clock gates. In release 1.0 the
-tree builder chose the whole tree. Its insertion delay at the top's registers
-rose from 1.658 ns in the first top build to 1.916 ns in the released layout
+delay-line SRAMs, the top's register groups and the AXI clock gate. The trunk
+stage (``flow/top12/trunk.tcl``) finds the stage points by query on the
+floorplan, places and fixes the stage cells before placement, and the trunk is
+routed before the signals. The tree builder builds only the levels below the
+register taps and behind the clock gates. In release 1.0 the tree builder
+chose the whole tree. Its insertion delay at the top's registers rose from
+1.658 ns in the first top build to 1.916 ns in the released layout
 (``runs/closure.rst``) and to 1.959 ns in 1.1, where the new wires beside the
 trunk delayed the top's registers by 33 to 45 ps (``runs/eco1.rst``).
 
@@ -153,9 +153,11 @@ delay. The table gives the rising edge at index points of the views' tables.
      - 0.449 ns
 
 The spread between earliest and latest is 0.171 ns at slow and 0.064 ns at
-fast at every slew. The insertion delay grows with the slew at the pin, so the
-size of a partition tap changes it, and the clock stage sizes the taps against
-the views.
+fast at every slew. The insertion delay grows by about 40 ps for each 0.1 ns
+of edge at the pin, in the view and in the partition's routed netlist alike.
+A weak partition tap would leave that edge to the load of a routed net, which
+the clock stage only estimates, so the partition taps are kept strong and the
+partition branch is slowed, where it must be, at stages ahead of them.
 
 Trunk
 ~~~~~
@@ -184,77 +186,127 @@ same wire.
                                                                +- south hub -- registers3 tap, SRAM 3 chain
 
 Every stage is named ``clk_trunk_`` and its net takes the stage's name with
-``_net``.
+``_net``, because a netlist reader refused a cell and a net of one name.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Cell as placed
+     - Cell placed
+     - Sizes that the clock stage or the trim may choose
      - Place
-   * - ``root``
+   * - ``root``, ``center``
      - ``sg13g2_inv_16``
-     - under the ``clk`` pin, in the top row
-   * - ``center``
-     - ``sg13g2_inv_16``
-     - on the spine's centre line, in the middle channel
+     - kept
+     - under the ``clk`` pin in the top row, and on the spine's centre line
+       in the middle channel
    * - ``north``, ``south``
      - ``sg13g2_inv_16``
+     - ``inv_16``, ``inv_8`` or ``inv_4``, both alike (clock stage)
      - on the spine's centre line, in the north and south channels
    * - ``path0`` to ``path3``
      - ``sg13g2_inv_16``
+     - ``inv_16`` or ``inv_8``, all four alike (clock stage)
      - level with the partition's ``clk`` pin, 10 um east of the partition's
        halo (10.08 um)
-   * - ``delay0``, ``delay1``
+   * - ``delay0``
      - ``sg13g2_buf_16``
-     - in the middle channel, at a third and two thirds of the way to the top hub
+     - ``buf_16`` to ``buf_2`` (clock stage)
+     - in the middle channel, a third of the way from the centre line to the
+       top hub
+   * - ``delay1``
+     - ``sg13g2_buf_16``
+     - kept
+     - in the middle channel, two thirds of the way to the top hub
    * - ``top``
      - ``sg13g2_buf_16``
+     - ``buf_16``, ``buf_8`` or ``buf_4`` (clock stage)
      - in the middle channel, 20 um west of the SRAMs' halo
    * - ``top_north``, ``top_middle``, ``top_south``
      - ``sg13g2_buf_16``
-     - midway between the register taps and the SRAM clock pins in x, north
-       of the north SRAM pair, in the middle channel and south of the south
-       pair
+     - kept
+     - midway in x between the north register tap and the SRAM clock pins,
+       midway between the north SRAM pair and the north register tap, in the
+       middle channel, and midway between the south pair and the south
+       register tap
    * - ``registers0`` to ``registers3``
      - ``sg13g2_buf_16``
-     - at the centroid of the top's rows in each partition row's band, from
-       channel centre line to channel centre line
-   * - ``sram0_delay0`` to ``sram3_delay4``
+     - ``buf_16`` to ``buf_2`` (clock stage, then trim)
+     - at the centroid of the top's rows east of the partitions in each
+       partition row's band, from channel centre line to channel centre line
+   * - ``gates``
      - ``sg13g2_buf_16``
-     - five in a row west of each SRAM tap
+     - ``buf_16`` to ``buf_2`` (clock stage, then trim)
+     - 20 um west of the north register tap
+   * - ``aclk``
+     - ``sg13g2_buf_16``
+     - ``buf_16`` to ``buf_2`` (clock stage)
+     - 20 um east of the north register tap, with the AXI clock gate fixed
+       four sites east of it
+   * - ``sram0_delay0`` to ``sram3_delay3``
+     - ``sg13g2_buf_16``
+     - kept
+     - four of the five stages in a row west of each SRAM tap
+   * - ``sram0_delay4`` to ``sram3_delay4``
+     - ``sg13g2_buf_16``
+     - ``buf_16`` to ``buf_1`` (clock stage, then trim)
+     - the last stage of each row, next to the SRAM tap
    * - ``sram0`` to ``sram3``
      - ``sg13g2_buf_8``
+     - ``buf_16`` to ``buf_2`` (clock stage)
      - at the mean x of the eight SRAM clock pins, in the row beyond the SRAM's
        pin-side halo and its two rows of hold delay cells
-   * - ``aclk``, ``gates``
-     - ``sg13g2_buf_16``
-     - 20 um east and 20 um west of the north register tap, with the AXI clock
-       gate fixed beside ``aclk``
 
 The partition branch has four inverters, so each ``clk`` pin gets the clock in
 phase. Its wire is about 1,050 um from the ``clk`` pin to ``center``, 406 um on
 to ``north`` or ``south``, 294 um to the tap and 20 um to the pin, 1.77 mm in
-all and the same for every partition. We make this branch as fast as the
-floorplan allows and hold the top's branch back to meet it, since the
-partition's registers come a whole partition tree after their pin. The two
-delay buffers, the top hub and the region hubs do that. Each SRAM gets five
-light stages ahead of its tap, because an SRAM is a sink with no tree below it
-and the stages stand in for the depth that the registers' trees have. The
-region hubs exist because an SRAM pair blocks Metal1 to Metal4 over 294 um of
-height and its TopMetal1 carries the SRAM straps. A trunk net with loads on
-both sides of a pair was routed round it through the spine, so every region of
-the top (north of the north pair, between the pairs and south of the south
-pair) is fed from its own hub along the spine.
+all and the same for every partition. The partition's registers come a whole
+partition tree after their pin, so this branch is built fast and the top's
+branch is held back to meet it by the two delay buffers, the top hub and the
+region hubs. Each SRAM gets five light stages ahead of its tap, because an SRAM
+is a sink with no tree below it and the stages stand in for the depth that the
+registers' trees have. The region hubs exist because an SRAM pair blocks
+Metal1 to Metal4 over 294 um of height and its TopMetal1 carries the SRAM
+straps. A trunk net with loads on both sides of a pair was routed round it
+through the spine, so every region of the top (north of the north pair,
+between the pairs and south of the south pair) is fed from its own hub along
+the spine.
 
-The sizes in the table are those placed. The clock stage sizes the taps on
-placement estimates. Every register tap and the SRAM, gate and AXI taps are
-sized toward the latest register tap. The top hub is then sized so that the
-partitions' registers come nearest the top registers that meet them, all four
-partitions at once. Where the top still comes more than 25 ps late, the four
-partition taps are weakened alike to ``sg13g2_inv_8`` or ``sg13g2_inv_4``.
-Every trunk stage is fixed and marked don't-touch, so the tree builder and the
-repairs leave it alone.
+The AXI clock gate is fixed beside its tap and marked don't-touch, so the
+repairs leave it alone. The port buffering skips a net with such a load, so the
+trunk stage gives ``aclk_en`` its input buffer (``aclk_en_input``) itself and
+the placer places it. Every trunk stage is fixed and marked don't-touch, so the
+tree builder and the repairs leave the trunk alone.
+
+Clock stage
+~~~~~~~~~~~
+
+The clock stage (``flow/top12/clock.tcl``) balances the trunk on placement
+estimates. It estimates clock wires with Metal4's resistance and capacitance,
+since the platform's clock values gave four times the resistance that
+extraction gave the trees below the taps. In order:
+
+- Each register on the port's net moves to the nearest register tap and each
+  register-file clock gate to the ``gates`` tap. The trees are built (see
+  Trees below the taps).
+- The latest register tap keeps its size. Every other register tap and the
+  ``gates``, ``aclk`` and SRAM taps are sized so that their sinks come nearest
+  the latest tap's registers, and then the last stage ahead of each SRAM tap,
+  since a tap that drives two pins alone hardly moves them with its size.
+- The top hub is sized so that the partitions' registers, at the mean of their
+  view's earliest and latest, come nearest the mean of the top registers that
+  meet them, all four partitions at once.
+- Where the top still comes more than 25 ps late, the partition branch is
+  slowed, all four partitions alike. The partition taps, the shared ``north``
+  and ``south`` stages and ``delay0`` are chosen together from the sizes in the
+  table. The shared stages move the partitions in steps of 60 to 110 ps, the
+  taps in steps of 20 to 40 ps, and ``delay0`` moves the top in steps of 5 to
+  50 ps, so no one of them alone brings the two within 25 ps.
+
+The top registers that meet a partition are those in the fan-in and fan-out
+of its ports, the clock and resets aside. The mean of every top register is not used, because it
+takes in the AXI clock's registers, which are a tree level earlier and met by
+no partition.
 
 Layers and wire rule
 ~~~~~~~~~~~~~~~~~~~~
@@ -264,33 +316,39 @@ directions of the two layers, and may use TopMetal1. Metal1 to Metal3 serve
 only to reach the stage pins. The spine's lower layers carry the exchange and
 configuration buses, and the SRAMs block Metal1 to Metal4.
 
-All trunk nets carry the rule ``clock_trunk``, twice the default width and three
+All trunk nets carry the rule ``clock_trunk``, twice the default width and five
 times the default spacing on every layer. On Metal4 and Metal5 that is 0.40 um
-wide with 0.63 um to the next wire, where the default is 0.20 um with 0.21 um.
-On TopMetal1 it is 3.28 um with 4.92 um.
+wide with 1.05 um to the next wire, where the default is 0.20 um with 0.21 um.
+On TopMetal1 it is 3.28 um with 8.20 um.
 
 - The spacing is what 1.1 lacked. Its new wires came to the default spacing
   beside the trunk and added coupling capacitance (the net behind
-  ``clkbuf_1_0_0_clk`` went from 0.0892 to 0.0967 pF). Three times the spacing
-  leaves roughly a third of the lateral coupling to a neighbour on the same
-  layer, and a later change that routes beside the trunk cannot come closer.
+  ``clkbuf_1_0_0_clk`` went from 0.0892 to 0.0967 pF). On the 0.48 um Metal4
+  pitch, 1.05 um keeps the first two tracks on either side of a trunk wire
+  free, and the nearest neighbour on the third track stands 1.14 um off. With
+  three times the spacing (0.63 um) the router filled the second track,
+  0.66 um from the trunk wire, and wires there gave most of the trunk's
+  coupling. At the third track the coupling per micron is about 40% of that
+  at the second. A later change that routes beside the trunk cannot come
+  closer.
 - The double width halves the resistance of the long runs, 1.77 mm from the
   ``clk`` pin to each partition.
 - A shield is not used. It would need supply wires beside the trunk on Metal4
   and Metal5, where the top's grid has none, and the top may not put power on
   Metal5.
-- A trunk wire with its spacing takes 0.40 + 2 x 0.63 = 1.66 um, about three and
-  a half Metal4 tracks (0.48 um pitch). The spine has about 350 Metal4 tracks
-  between the halos, and only a few trunk runs stand side by side in it.
+- A trunk wire with its spacing takes 0.40 + 2 x 1.05 = 2.50 um, about five
+  Metal4 tracks. The spine has about 330 Metal4 tracks between the halos
+  (158.88 um), and only a few trunk runs stand side by side in it.
+
+The rule addresses neighbours on the trunk's own layer. Wires that cross a
+trunk wire on the layer above or below are not kept off by it.
 
 Global routing keeps the clock's nets that reach no register or macro on
-Metal4 to TopMetal1, and the router takes the trunk's nets ahead of all others.
-We read the routed DEF of the 1.2 build at commit 66beb93, with a separation
-check in KLayout for the spacing. Every trunk net carries the rule. The
-router keeps the rule's width and spacing along the Metal4 and Metal5 runs,
-which hold most of the trunk's wire, and uses no TopMetal1. At the stage pins
-it tapers to the default width on Metal1 to Metal3, where neighbours may come
-to the default spacing. The run record gives the lengths and the coupling.
+Metal4 to TopMetal1, and the router takes the trunk's nets ahead of all
+others (``flow/top12/route.tcl``). The trunk stage lists its nets in
+``reports/trunk_nets.txt`` of the build, and ``make clock-coupling`` gives
+their coupling from the nominal SPEF. The run record gives the routed lengths
+and the coupling.
 
 Arrivals at the taps
 ~~~~~~~~~~~~~~~~~~~~
@@ -300,7 +358,7 @@ them across its ports. With ``T`` the mean arrival of those top registers and
 ``I`` the partition's insertion delay from the table above, the partition's
 ``clk`` pin must see the clock at ``T - I``. Those top registers hang on the
 same register taps as the rest, so ``T`` stays near the mean arrival of all top
-registers, whose target is at most 1.70 ns at slow. At slow and with about
+registers, whose target is at most 1.70 ns at slow. At slow and with at most
 0.17 ns of slew at the pin, the partition pins must therefore see the clock no
 later than 1.70 - 1.02 = 0.68 ns.
 
@@ -328,32 +386,46 @@ later than 1.70 - 1.02 = 0.68 ns.
 
 The AXI registers are met by no partition, and the AXI port budgets count from
 ``aclk``'s own mean arrival. The gate and the tree behind it take about half a
-nanosecond, so the ``aclk`` tap leaves the chain one stage before the top hub.
-The register file's gates come a level ahead of their registers in the same
-way, so the ``gates`` tap leaves the top hub a level ahead of the register
-taps.
+nanosecond, so the ``aclk`` tap is driven by ``delay1`` beside the top hub
+rather than from it. The register file's gates come a level ahead of their
+registers in the same way, so the ``gates`` tap leaves the top hub beside the
+region hubs, a level ahead of the register taps.
 
 Trees below the taps
 ~~~~~~~~~~~~~~~~~~~~
 
 After placement each register on the port's net moves to the nearest register
 tap, and each register-file clock gate to the ``gates`` tap. The tree builder
-then builds one tree for each register tap's net and for each clock gate's
-output, with a maximum slew of 0.2 ns, a skew bound of 0.05 ns, clusters of
-eight sinks and ``sg13g2_buf_16`` at each root. It does not touch the trunk.
+then builds one tree for each register tap's net, for the ``gates`` tap's net
+and for each clock gate's output, with a maximum slew of 0.2 ns, a skew bound of
+0.05 ns, clusters of eight sinks and ``sg13g2_buf_16`` at each root. It does not
+touch the trunk.
 
 Post-route trim
 ~~~~~~~~~~~~~~~
 
-The clock stage balances on placement estimates, which miss the routed clock
-by tens of picoseconds. After detailed routing, on the extracted parasitics,
-the last delay stage ahead of each SRAM tap and the leaves of the top
-registers that meet the partitions are sized toward the mean of those
-registers. A leaf is sized only where its registers stand more than 15 ps off
-that mean. The partition taps keep the sizes of the clock stage. The partition
-is judged through its view's clock tree path, which follows the slew at the
-pin, and a tap sized on a routed net changed that slew by more than the view
-tracks. The run record gives every clock figure before and after the trim.
+The placement estimates miss the routed clock by tens of picoseconds, and the
+routed top has come earlier against the partitions than the clock stage
+estimated. After detailed routing, on the extracted parasitics, the final
+stage (``flow/top12/eco.tcl``) trims the top's side toward the partitions'
+registers, at the mean of their view's earliest and latest, which the trim does
+not move. In order:
+
+- each register tap and the ``gates`` tap, ``buf_16`` to ``buf_2``, so that
+  its registers that meet the partitions come nearest the partitions' registers;
+- the last stage ahead of each SRAM tap, ``buf_16`` to ``buf_1``, toward the
+  same arrival;
+- each leaf of the tree that drives top registers meeting the partitions, where
+  its registers stand more than 15 ps off, in its own family (an inverter stays
+  an inverter), strengths 16 to 2.
+
+A trimmed trunk stage moves off its fixed place only as far as legalizing its
+new size asks. The partition taps keep the sizes of the clock stage. The
+partition is judged through its view's clock tree path, which follows the slew
+at the pin, and a tap sized on a routed net changed that slew by more than the
+view tracks (a trial moved the partitions 75 ps where the view said 43). The
+repairs of the final stage (slew and load, then setup and hold) follow the
+trim. The run record gives every clock figure before and after the trim.
 
 Targets
 ~~~~~~~
@@ -366,13 +438,17 @@ TOP_BUILD=build/top12/jtr_top``), in mode ``func``, in all four placements:
   and the limit of the specification stays 150 ps;
 - the slew at the SRAM clock pins is at most 0.2 ns.
 
+``make clock-figures-record CLOCK_STAGE=9_route`` gives the same figures
+before the trim, as a table without the targets.
+
 The interface skew pairs each register behind a partition port with every top
 register that it meets, each at the mean of its early and late arrival. Two
 spreads add to the offset between the two sides' means. One is the spread of
 the partition's own registers behind its ports, which the partition's layout
 fixes. The other is that of the top's trees, which the tree builder holds
-within 0.05 ns. The clock stage balances the two means to within 25 ps and the
-trim narrows the top's side.
+within 0.05 ns. The clock stage balances the two means to within 25 ps on
+estimates, and the trim brings the top's side to the partitions' registers on
+the routed layout.
 
 Pipeline budgets
 ----------------
