@@ -347,8 +347,8 @@ Global routing keeps the clock's nets that reach no register or macro on
 Metal4 to TopMetal1, and the router takes the trunk's nets ahead of all
 others (``flow/top12/route.tcl``). The trunk stage lists its nets in
 ``reports/trunk_nets.txt`` of the build, and ``make clock-coupling`` gives
-their coupling from the nominal SPEF. The run record gives the routed lengths
-and the coupling.
+their coupling from the nominal SPEF. The run record (``runs/base_1.2.rst``)
+gives the routed lengths and the coupling.
 
 Arrivals at the taps
 ~~~~~~~~~~~~~~~~~~~~
