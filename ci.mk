@@ -49,11 +49,11 @@ ci-eco1:
 	signoff run signoff/jtr_top_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1 -j $(CI_JOBS)
 
 # RELEASE 1.2
-# The 1.2 copy of the sources, the function of its configuration on it, and the comparison that the
-# folding into rtl/ will be checked with, seen to fail.
+# The function of the 1.2 configuration, and the folded sources against the patched copy that they
+# replaced, with the comparison seen to fail.
 ci-top12:
-	$(MAKE) --no-print-directory top12-src
 	signoff run signoff/jtr_top_12.toml --only lock,design,bench --out build/signoff/ci_top12 -j $(CI_JOBS)
+	$(MAKE) --no-print-directory top12-fold-compare
 	$(MAKE) --no-print-directory top12-fold-compare-selftest
 
 # EQUIVALENCE

@@ -6,81 +6,97 @@ TOP12 := build/top12
 TOP12_TOP := $(TOP12)/jtr_top
 
 # SOURCES
-# The 1.1 sources are eco1's patched copy. The fold/ patches hold what release 1.2 adds on top of it,
-# and apply to a copy of that in build/top12/src. rtl/ and the rest stay 1.0's until the release.
+# rtl/, model/, tb/ and tests/cases hold the 1.2 function. The 1.2 rules read a copy of them in
+# build/top12/src, which is made again when the content of any file changes.
 TOP12_SRC := $(TOP12)/src
-TOP12_PATCHES := $(sort $(wildcard fold/*.patch))
+TOP12_TREE := rtl model tb tests/cases
 TOP12_RTL := $(addprefix $(TOP12_SRC)/,$(RTL))
-TOP12_INPUTS := $(ECO1_SRC)/applied.txt $(TOP12_PATCHES) top12.mk
+TOP12_INPUTS := $(shell find $(TOP12_TREE) -type f | sort) top12.mk
 
-$(TOP12_SRC)/applied.txt: $(call hashes,$(TOP12_INPUTS))
+$(TOP12_SRC)/copied.txt: $(call hashes,$(TOP12_INPUTS))
 	@rm -rf $(TOP12_SRC)
 	@mkdir -p $(TOP12_SRC)
-	@cd $(ECO1_SRC) && cp -r --parents $(ECO1_TREE) $(abspath $(TOP12_SRC))/
-	@for patch in $(TOP12_PATCHES); do \
-	    patch -d $(TOP12_SRC) -p1 -F 0 -N -s --no-backup-if-mismatch -r - < $$patch \
-	        || { echo "top12: $$patch no longer applies"; rm -rf $(TOP12_SRC); exit 1; }; \
-	    echo "top12: applied $$patch"; \
-	done
+	@cp -r --parents $(TOP12_TREE) $(TOP12_SRC)/
 	@printf '%s\n' '-f tb/models.f' $(TOP12_SRC)/rtl/jtr_pkg.sv '-y $(TOP12_SRC)/rtl' '+libext+.sv' $(TOP12_SRC)/tb/jtr_top_tb.sv \
 	    > $(TOP12_SRC)/sim.f
 	@sha256sum $(TOP12_INPUTS) > $@
 
-$(filter-out $(TOP12_SRC)/applied.txt,$(TOP12_RTL) $(TOP12_SRC)/sim.f): $(TOP12_SRC)/applied.txt ;
+$(filter-out $(TOP12_SRC)/copied.txt,$(TOP12_RTL) $(TOP12_SRC)/sim.f): $(TOP12_SRC)/copied.txt ;
 
-top12-src: $(TOP12_SRC)/applied.txt
+top12-src: $(TOP12_SRC)/copied.txt
 
 # Four-state runs of the 1.2 bench on the 1.2 RTL: every run, and the reset check.
 TOP12_SIM := SIM_FILES=$(TOP12_SRC)/sim.f
-top12-sim: $(TOP12_SRC)/applied.txt
+top12-sim: $(TOP12_SRC)/copied.txt
 	$(MAKE) --no-print-directory sim $(TOP12_SIM) SIM_DIR=$(TOP12)/tb/four_state SIM_TESTS="$(SIM_TESTS) integral"
-top12-xcheck: $(TOP12_SRC)/applied.txt
+top12-xcheck: $(TOP12_SRC)/copied.txt
 	$(MAKE) --no-print-directory xcheck $(TOP12_SIM) XCHECK_DIR=$(TOP12)/tb/xcheck
 
 # The bench's own scripts run in a copy of the 1.2 sources, with their results under its build/
 # folder: every run in Verilator, then every bad input that the bench must reject.
 TOP12_BENCH := $(TOP12)/bench
-top12-bench: $(TOP12_SRC)/applied.txt
+top12-bench: $(TOP12_SRC)/copied.txt
 	@rm -rf $(TOP12_BENCH)
 	@mkdir -p $(TOP12_BENCH)
-	@cd $(TOP12_SRC) && cp -r --parents $(ECO1_TREE) $(abspath $(TOP12_BENCH))/
+	@cd $(TOP12_SRC) && cp -r --parents $(TOP12_TREE) $(abspath $(TOP12_BENCH))/
 	cd $(TOP12_BENCH) && tb/run_verilator.sh
 	cd $(TOP12_BENCH) && tb/check_bench.sh
 
 # FOLDED SOURCES AGAINST THE PATCHED COPY
-# scripts/fold_compare.py lists every file of the source folders as the same or not in a folded tree
-# and in the patched copy, and by which patch it differs from the tree before them.
-FOLD_SELFTEST := $(TOP12)/fold/selftest
-fold_compare = python3 scripts/fold_compare.py --folded $(1) --reference $(2) --base $(3) \
-    $(foreach patch,$(4),--patch $(patch)) --out $(5)
+# The release switch folded eco/*.patch and fold/*.patch into the sources. FOLD_FROM, the last commit
+# that holds the patches, is exported and makes its own patched copy with its own make. Every file of
+# the folded tree must equal that copy's, but the fault patches that the switch moves onto the folded
+# RTL. scripts/fold_compare.py also names the patch behind each change from the tree before them.
+FOLD_FROM := 1eaaf55
+FOLD := $(TOP12)/fold
+FOLD_BEFORE := $(FOLD)/before
+FOLD_PATCHES := eco/1_rtl.patch eco/2_model.patch eco/3_bench.patch fold/1_bench.patch
+FOLD_MOVED := axi_phase_parity.patch integral_stale.patch integral_swapped.patch top12_integral_stale.patch \
+    top12_integral_swapped.patch
+fold_compare = python3 scripts/fold_compare.py --folded $(1) --reference $(FOLD_BEFORE)/build/top12/src --base $(2) \
+    $(foreach patch,$(FOLD_PATCHES),--patch $(FOLD_BEFORE)/$(patch) --label $(patch)) \
+    $(foreach fault,$(FOLD_MOVED),--fold-commit tests/cases/faults/$(fault)) --build "$(FOLD_RECORD)" --out $(3)
+FOLD_RECORD ?= the tree of checkout $(shell git describe --always --dirty --abbrev=7) against make top12-src of commit $(FOLD_FROM)
+
+$(FOLD)/exported.txt:
+	@git cat-file -e $(FOLD_FROM)^{commit} 2>/dev/null \
+	    || { echo "fold: commit $(FOLD_FROM), the last with the patches, is not in this clone"; exit 1; }
+	@rm -rf $(FOLD_BEFORE)
+	@mkdir -p $(FOLD_BEFORE)
+	git archive $(FOLD_FROM) | tar -x -C $(FOLD_BEFORE)
+	@git rev-parse $(FOLD_FROM) > $@
+
+$(FOLD_BEFORE)/build/top12/src/applied.txt: $(FOLD)/exported.txt
+	$(call run_logged,(cd $(FOLD_BEFORE) && env -u MAKEFLAGS -u MFLAGS make top12-src),$(FOLD)/logs/top12_src.log)
+
+# The table is written whatever the verdict, and committed as runs/fold_compare.rst.
+top12-fold-compare: $(FOLD_BEFORE)/build/top12/src/applied.txt
+	$(call fold_compare,.,$(FOLD_BEFORE),$(FOLD)/fold_compare.rst)
 
 # $(call fold_case,NAME,FOLDED,BASE,FAILURE): the comparison must fail on the spoilt tree, and for the spoilt file.
+FOLD_SELFTEST := $(FOLD)/selftest
 define fold_case
-	@if $(call fold_compare,$(2),$(TOP12_SRC),$(3),$(ECO1_PATCHES) $(TOP12_PATCHES),$(FOLD_SELFTEST)/$(1).rst) \
-	        > $(FOLD_SELFTEST)/$(1).log 2>&1; then \
+	@if $(call fold_compare,$(2),$(3),$(FOLD_SELFTEST)/$(1).rst) > $(FOLD_SELFTEST)/$(1).log 2>&1; then \
 	    cat $(FOLD_SELFTEST)/$(1).log; echo "selftest: fold-compare passed the $(1) tree"; exit 1; \
 	fi
 	@grep "^FAIL $(4)$$" $(FOLD_SELFTEST)/$(1).log \
 	    || { cat $(FOLD_SELFTEST)/$(1).log; echo "selftest: fold-compare failed the $(1) tree for another reason"; exit 1; }
 endef
 
-# The patched copy against itself, then a folded tree with a line added to the register file, and a
-# base whose framer differs from the copy's while no patch names it.
-top12-fold-compare-selftest: $(TOP12_SRC)/applied.txt
+# A folded tree with a line added to the register file, and a base whose framer differs from the
+# patched copy's while no patch names it.
+top12-fold-compare-selftest: $(FOLD_BEFORE)/build/top12/src/applied.txt
 	@rm -rf $(FOLD_SELFTEST)
-	@mkdir -p $(FOLD_SELFTEST)
-	@$(call fold_compare,$(TOP12_SRC),$(TOP12_SRC),.,$(ECO1_PATCHES) $(TOP12_PATCHES),$(FOLD_SELFTEST)/itself.rst) \
-	    > $(FOLD_SELFTEST)/itself.log 2>&1 || { cat $(FOLD_SELFTEST)/itself.log; echo "selftest: fold-compare failed the patched copy against itself"; exit 1; }
-	cp -r $(TOP12_SRC) $(FOLD_SELFTEST)/folded
+	@mkdir -p $(FOLD_SELFTEST)/folded $(FOLD_SELFTEST)/base
+	cp -r --parents $(TOP12_TREE) $(FOLD_SELFTEST)/folded/
 	echo "// spoilt" >> $(FOLD_SELFTEST)/folded/rtl/jtr_regfile.sv
-	mkdir -p $(FOLD_SELFTEST)/base
-	cp -r --parents $(ECO1_TREE) $(FOLD_SELFTEST)/base/
+	cd $(FOLD_BEFORE) && cp -r --parents $(TOP12_TREE) $(abspath $(FOLD_SELFTEST))/base/
 	sed -i 's/^module jtr_framer/module  jtr_framer/' $(FOLD_SELFTEST)/base/rtl/jtr_framer.sv
-	$(call fold_case,spoilt,$(FOLD_SELFTEST)/folded,.,rtl/jtr_regfile.sv: differs)
-	$(call fold_case,unpatched,$(TOP12_SRC),$(FOLD_SELFTEST)/base,rtl/jtr_framer.sv: changed by no patch)
+	$(call fold_case,spoilt,$(FOLD_SELFTEST)/folded,$(FOLD_BEFORE),rtl/jtr_regfile.sv: differs)
+	$(call fold_case,unpatched,.,$(FOLD_SELFTEST)/base,rtl/jtr_framer.sv: changed by no patch)
 	@echo "selftest: fold-compare rejected the spoilt register file and the change that no patch makes"
 
-.PHONY: top12-src top12-sim top12-xcheck top12-bench top12-fold-compare-selftest
+.PHONY: top12-src top12-sim top12-xcheck top12-bench top12-fold-compare top12-fold-compare-selftest
 
 # RELEASE 1.1, REBUILT
 # From release 1.2 on, rtl/ holds the 1.2 function, so the start of the [frozen] table is made again

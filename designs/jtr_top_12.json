@@ -1,25 +1,25 @@
 {
   "top": "jtr_top",
   "files": [
-    "build/top12/src/rtl/jtr_pkg.sv",
-    "build/top12/src/rtl/jtr_saturate.sv",
-    "build/top12/src/rtl/jtr_sram_2p.sv",
-    "build/top12/src/rtl/jtr_history.sv",
-    "build/top12/src/rtl/jtr_farrow.sv",
-    "build/top12/src/rtl/jtr_equalizer.sv",
-    "build/top12/src/rtl/jtr_detector.sv",
-    "build/top12/src/rtl/jtr_path_regs.sv",
-    "build/top12/src/rtl/jtr_path.sv",
-    "build/top12/src/rtl/jtr_clk_gate.sv",
-    "build/top12/src/rtl/jtr_rst_sync.sv",
-    "build/top12/src/rtl/jtr_axi_slave.sv",
-    "build/top12/src/rtl/jtr_regfile.sv",
-    "build/top12/src/rtl/jtr_decouple.sv",
-    "build/top12/src/rtl/jtr_loop_filter.sv",
-    "build/top12/src/rtl/jtr_phase_tracker.sv",
-    "build/top12/src/rtl/jtr_deskew.sv",
-    "build/top12/src/rtl/jtr_framer.sv",
-    "build/top12/src/rtl/jtr_top.sv"
+    "rtl/jtr_pkg.sv",
+    "rtl/jtr_saturate.sv",
+    "rtl/jtr_sram_2p.sv",
+    "rtl/jtr_history.sv",
+    "rtl/jtr_farrow.sv",
+    "rtl/jtr_equalizer.sv",
+    "rtl/jtr_detector.sv",
+    "rtl/jtr_path_regs.sv",
+    "rtl/jtr_path.sv",
+    "rtl/jtr_clk_gate.sv",
+    "rtl/jtr_rst_sync.sv",
+    "rtl/jtr_axi_slave.sv",
+    "rtl/jtr_regfile.sv",
+    "rtl/jtr_decouple.sv",
+    "rtl/jtr_loop_filter.sv",
+    "rtl/jtr_phase_tracker.sv",
+    "rtl/jtr_deskew.sv",
+    "rtl/jtr_framer.sv",
+    "rtl/jtr_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -44,11 +44,11 @@
   "bench": {
     "top": "jtr_top_tb",
     "files": [
-      "build/top12/src/tb/jtr_top_tb.sv"
+      "tb/jtr_top_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/top12/src/tests/cases"
+      "tests/cases"
     ],
     "seconds": 30,
     "timescale": "1ns/1ps",
@@ -68,7 +68,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/top12/src/model/jtr_model.py",
+  "model": "model/jtr_model.py",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "jtr_path"

@@ -8,7 +8,7 @@ import numpy as np
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from jtr_model import LOAD_DELAY, PATHS, TAPS, UPDATE_DELAY, Config, coef_write, run  # noqa: E402
+from jtr_model import LOAD_DELAY, PATHS, TAPS, UPDATE_DELAY, Config, coef_write, integral_at, run  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -186,6 +186,7 @@ class Case:
     restart_line: int = 0
     alternate: list = None      # COEF writes made in mid-traffic
     segment_lines: int = 0      # played as separate runs, each after a restart
+    readback: bool = False      # LOOP_INTEGRAL accesses planned, the first part cut by a restart
     results: dict = field(default_factory=dict)
 
 
@@ -285,7 +286,7 @@ def restart():
 TURNING = [-504, 320, 440, -456]
 
 
-def turning_lines(count, gaps, noise, junk):
+def turning_lines(count, gaps, noise, junk, points=TURNING):
     lines = []
     sent = 0
     for line in range(count):
@@ -294,8 +295,8 @@ def turning_lines(count, gaps, noise, junk):
             continue
         samples = []
         for a in range(PATHS):
-            real = 4 * TURNING[(sent // 2 + a) % 4] + int(noise[a, sent, 0])
-            imaginary = 4 * TURNING[(sent // 2 + a + 2) % 4] + int(noise[a, sent, 1])
+            real = 4 * points[(sent // 2 + a) % 4] + int(noise[a, sent, 0])
+            imaginary = 4 * points[(sent // 2 + a + 2) % 4] + int(noise[a, sent, 1])
             samples.append(((real & 0xFFF) << 12) | (imaginary & 0xFFF))
         lines.append((0xF, samples))
         sent += 1
@@ -372,7 +373,170 @@ def restarts():
     return case
 
 
-BUILDERS = [workload, gaps, offsets, skip, clamp, coefchange, restart, pending, restarts]
+def common_gaps(rng, count):
+    gaps = []
+    line = 60
+    while line < count - 80:
+        length = int(rng.choice([1, 1, 2, 3, 5, 7, 30]))
+        gaps.append((line, length))
+        line += length + int(rng.integers(40, 160))
+    return gaps
+
+
+def integral():
+    first = 2400
+    second = 2000
+    config = Config()
+    config.frame_len = 32
+    config.kp = [300, 0, 150, 40]
+    config.ki = [4095, 4095, 2600, 1500]
+    config.dmat = [[2047] * PATHS, [-2048] * PATHS, [700, 500, 900, -300], [-600, -700, -900, -200]]
+    for k in range(PATHS):
+        config.coef[k][k][0] = (1024, 0)
+    rng = np.random.default_rng(10)
+
+    # The second part turns the other way, so every integrator changes sign. Antennas 0 and 1
+    # saturate near the end of the first part.
+    lines = []
+    for count, points in ((first, TURNING), (second, TURNING[::-1])):
+        noise = rng.integers(-24, 25, (PATHS, count, 2))
+        junk = rng.integers(0, 1 << 24, (count, PATHS))
+        lines += turning_lines(count, common_gaps(rng, count), noise, junk, points)
+    channel = Channel(np.eye(PATHS), np.zeros((PATHS, PATHS)), fixed([0.0] * PATHS, first + second))
+    case = Case("integral", config, lines, {"second_part_line": first}, None, channel, readback=True)
+    case.restart_line = first
+    return case
+
+
+BUILDERS = [workload, gaps, offsets, skip, clamp, coefchange, restart, pending, restarts, integral]
+
+
+# LOOP INTEGRATOR READBACK
+# Accesses are planned at even edges from line 0 of each part, which the testbench captures at an
+# aclk edge. A request taken at edge A lets the next one be taken at A + 8, or at A + 8 +
+# READ_HOLD_EDGES after a read whose RREADY is held low.
+READ, UPDATE_AT_A, UPDATE_AT_NEXT, HELD_READ, IGNORED_WRITE, RESTART_WRITE = range(6)
+READ_HOLD_EDGES = 16
+REQUEST_SPACING = 8
+IGNORED_VALUES = [0xFFFFFFFF, 0x00000000, 0x5A5A5A5A, 0x80000001]
+DESKEW_0 = 0x010
+
+
+@dataclass
+class Access:
+    part: int
+    kind: int
+    edge: int                   # from line 0 of the part
+    address: int
+    value: int                  # data written, or the value that the read returns
+
+    def packed(self):
+        return ((self.part << 68) | (self.kind << 64) | (self.edge << 44) | (self.address << 32)
+                | (self.value & 0xFFFFFFFF))
+
+
+def integral_address(antenna):
+    return 0x0A0 + 4 * antenna
+
+
+def integral_changes(result):
+    """Edge of every loop update, with the antennas whose integrator it changes."""
+    changes = {}
+    previous = [0] * PATHS
+    for edge, values in result.integrals:
+        changes[edge] = {a for a in range(PATHS) if values[a] != previous[a]}
+        previous = values
+    return changes
+
+
+def read_kind(changes, edge, antenna):
+    if antenna in changes.get(edge, ()):
+        return UPDATE_AT_A
+    if antenna in changes.get(edge + 1, ()):
+        return UPDATE_AT_NEXT
+    return READ
+
+
+def held_across_update(changes, edge, antenna):
+    return any(antenna in changes.get(later, ()) for later in range(edge + 1, edge + 5 + READ_HOLD_EDGES))
+
+
+def plan_reads(part, result, last, rng, plan):
+    """Reads that cycle through the antennas and the kinds up to edge last, with an ignored write now and then.
+    The first read of each antenna comes before the first loop update."""
+    changes = integral_changes(result)
+    for a in range(PATHS):
+        edge = 4 + REQUEST_SPACING * a
+        plan.append(Access(part, read_kind(changes, edge, a), edge, integral_address(a), integral_at(result, edge)[a]))
+    edge += REQUEST_SPACING
+    wanted = [UPDATE_AT_A, UPDATE_AT_NEXT, READ, HELD_READ, UPDATE_AT_NEXT, UPDATE_AT_A, IGNORED_WRITE]
+    number = 0
+    antenna = 0
+    written = 0
+    while edge <= last:
+        kind = wanted[number % len(wanted)]
+        number += 1
+        if kind == IGNORED_WRITE:
+            antenna = written % PATHS
+            plan.append(Access(part, kind, edge, integral_address(antenna), IGNORED_VALUES[written % 4]))
+            written += 1
+            edge += REQUEST_SPACING
+            continue
+        for candidate in range(edge, edge + 40, 2):
+            if kind == HELD_READ and held_across_update(changes, candidate, antenna) \
+               or kind == read_kind(changes, candidate, antenna):
+                edge = candidate
+                break
+        else:
+            kind = read_kind(changes, edge, antenna)
+        value = integral_at(result, edge)[antenna]
+        plan.append(Access(part, kind, edge, integral_address(antenna), value))
+        edge += REQUEST_SPACING + (READ_HOLD_EDGES if kind == HELD_READ else 0) + 2 * int(rng.integers(0, 6))
+        antenna = (antenna + 1) % PATHS
+    return edge
+
+
+def plan_readback(case, first, second):
+    """Accesses of both parts, and the edge of the restarting write that ends the first."""
+    rng = np.random.default_rng(110)
+    plan = []
+    edge = plan_reads(0, first, case.restart_line - 30, rng, plan)
+
+    # A DESKEW write of its own value restarts the core while the last updates of the first part are
+    # still in the pipeline, and every read after it must return 0.
+    restart_edge = max(edge, case.restart_line + case.restart_line % 2)
+    if not any(update > restart_edge + 1 and antennas for update, antennas in integral_changes(first).items()):
+        raise ValueError("integral: no loop update is in flight at the restart")
+    plan.append(Access(0, RESTART_WRITE, restart_edge, DESKEW_0, case.config.deskew[0]))
+    for a in range(PATHS):
+        plan.append(Access(0, READ, restart_edge + REQUEST_SPACING * (a + 1), integral_address(a), 0))
+
+    last_update = second.integrals[-1][0]
+    edge = plan_reads(1, second, last_update, rng, plan)
+    for a in range(PATHS):
+        plan.append(Access(1, READ, edge + REQUEST_SPACING * a, integral_address(a), second.integrals[-1][1][a]))
+    check_plan(plan)
+    return plan, restart_edge
+
+
+def check_plan(plan):
+    reads = [access for access in plan if access.kind <= HELD_READ]
+    for part in range(2):
+        for kind in (UPDATE_AT_A, UPDATE_AT_NEXT):
+            for a in range(PATHS):
+                if not any(r.part == part and r.kind == kind and r.address == integral_address(a) for r in reads):
+                    raise ValueError(f"integral: part {part} has no read of kind {kind} on antenna {a}")
+        if not any(r.part == part and r.kind == HELD_READ for r in reads):
+            raise ValueError(f"integral: part {part} has no held read")
+
+    # Every bit of 31:24 is read as 0 and as 1, and bits 30:23 also unlike the sign, so that a
+    # narrower register extended to 32 bits is seen.
+    values = [r.value & 0xFFFFFFFF for r in reads]
+    for bit in range(23, 32):
+        if len({value >> bit & 1 for value in values}) < 2:
+            raise ValueError(f"integral: bit {bit} of LOOP_INTEGRAL is read with one value only")
+        if bit < 31 and not any((value >> bit & 1) != (value >> 31) for value in values):
+            raise ValueError(f"integral: bit {bit} of LOOP_INTEGRAL is never read unlike the sign")
 
 
 # FILES
@@ -436,9 +600,18 @@ def generate(case):
     segment_params = {}
     if case.segment_lines:
         result = run_segments(config, case.lines, case.segment_lines, segment_params)
+    elif case.readback:
+        result = run(config, case.lines[:case.restart_line])
     else:
         result = run(config, case.lines)
     case.results["main"] = result
+    second = run(config, case.lines[case.restart_line:]) if case.restart_line else None
+
+    # A restart written at edge A acts at A + 1, and the words registered after that are lost.
+    plan = []
+    if case.readback:
+        plan, restart_edge = plan_readback(case, result, second)
+        result.words = [word for word in result.words if word.edge <= restart_edge + 1]
 
     extra = {}
     params = {
@@ -456,10 +629,10 @@ def generate(case):
     summarize(params, result)
     params.update(segment_params)
 
-    if case.restart_line:
+    if case.restart_line and not case.readback:
         last_line = case.params["reset_asserted_after_line"]
         params["words_registered_by_reset"] = sum(word.edge <= last_line for word in result.words)
-        second = run(config, case.lines[case.restart_line:])
+    if case.restart_line:
         case.results["restarted"] = second
         extra["expect2"] = second.words
         summarize(params, second, "restarted_", case.restart_line)
@@ -469,6 +642,8 @@ def generate(case):
         case.results["alternate"] = third
         extra["expect_alt"] = third.words
         summarize(params, third, "alternate_")
+    if plan:
+        params.update(planned_accesses=len(plan), read_hold_edges=READ_HOLD_EDGES, restart_write_edge=restart_edge)
     params.update(case.params)
 
     folder = CASES / case.name
@@ -482,6 +657,8 @@ def generate(case):
         write_hex(folder / "expect_alt.hex", case.name, [word.packed() for word in extra["expect_alt"]], 29)
         write_hex(folder / "regs_alt.hex", case.name,
                   [(address << 32) | data for address, data in case.alternate], 11)
+    if plan:
+        write_hex(folder / "plan.hex", case.name, [access.packed() for access in plan], 18)
     counts = [len(case.lines), len(result.words), len(writes),
               len(extra.get("expect2", [])), len(extra.get("expect_alt", [])), len(case.alternate or [])]
     write_hex(folder / "count.hex", case.name, counts, 8)

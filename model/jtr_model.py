@@ -13,6 +13,7 @@ PHASE_MAX = 8191
 SKIP_THRESHOLD = 4096
 SYMBOL_PHASE = 8192
 UPDATE_DELAY = 19               # slot load to tau update
+LOOP_DELAY = 16                 # slot load to loop filter register
 EAST_DELAY = 13                 # slot load to east word
 LOAD_DELAY = 4                  # capture of the completing sample to slot load
 
@@ -197,6 +198,17 @@ class Result:
     skips: int = 0
     dropped: int = 0
     updates: list = field(default_factory=list)     # (edge, T after the update)
+    integrals: list = field(default_factory=list)   # (edge, v after the update)
+
+
+def integral_at(result, edge):
+    """LOOP_INTEGRAL of every antenna for a read taken at edge, as held between edge and edge + 1."""
+    values = [0] * PATHS
+    for update_edge, integrals in result.integrals:
+        if update_edge > edge:
+            break
+        values = integrals
+    return list(values)
 
 
 def split_sample(word):
@@ -315,6 +327,7 @@ def run(config, lines):
             errors.append(error)
             steps.append(saturate((config.kp[a] * error + integrator[a]) >> 10, 16))
             integrator[a] = saturate(integrator[a] + config.ki[a] * error, 32)
+        result.integrals.append((load + LOOP_DELAY, list(integrator)))
 
         # PHASE TRACKER
         targets = []

@@ -18,7 +18,7 @@ module jtr_axi_slave (
   output logic        s_axi_arready,
   output logic        s_axi_rvalid,
   input  logic        s_axi_rready,
-  output logic [23:0] s_axi_rdata,
+  output logic [31:0] s_axi_rdata,
 
   // REQUEST TOGGLE
   output logic        req,
@@ -26,7 +26,7 @@ module jtr_axi_slave (
   output logic [9:0]  req_addr,        // word address
   output logic [23:0] req_wdata,
   input  logic        ack,
-  input  logic [23:0] ack_rdata
+  input  logic [31:0] ack_rdata
 );
 
   logic take_write;

@@ -9,7 +9,8 @@ module jtr_loop_filter
   input  logic [3:0][COEF_W-1:0]     kp,
   input  logic [3:0][COEF_W-1:0]     ki,
   output logic                       step_valid,
-  output logic [3:0][PHASE_W-1:0]    step
+  output logic [3:0][PHASE_W-1:0]    step,
+  output logic [3:0][31:0]           integrals
 );
 
   localparam int GAIN_W = COEF_W + 16;
@@ -69,6 +70,12 @@ module jtr_loop_filter
       for (int a = 0; a < 4; a++)
         step[a] <= step_next[a];
     end
+  end
+
+  // READBACK
+  always_comb begin
+    for (int a = 0; a < 4; a++)
+      integrals[a] = integral[a];
   end
 
 endmodule

@@ -12,7 +12,7 @@ module jtr_regfile
   input  logic [9:0]                        req_addr,
   input  logic [23:0]                       req_wdata,
   output logic                              ack,
-  output logic [23:0]                       ack_rdata,
+  output logic [31:0]                       ack_rdata,
 
   // CONFIGURATION BUS
   output logic [3:0]                        cfg_we,
@@ -30,7 +30,8 @@ module jtr_regfile
   output logic [3:0][3:0][COEF_W-1:0]       dmat,
   output logic [3:0][COEF_W-1:0]            kp,
   output logic [3:0][COEF_W-1:0]            ki,
-  input  logic [3:0]                        clamp_hit
+  input  logic [3:0]                        clamp_hit,
+  input  logic [3:0][31:0]                  integral
 );
 
   // AXI PHASE
@@ -161,7 +162,7 @@ module jtr_regfile
   end
 
   // READ DATA
-  logic [23:0] top_rdata;
+  logic [31:0] top_rdata;
 
   always_comb begin
     top_rdata = '0;
@@ -182,6 +183,8 @@ module jtr_regfile
         top_rdata[COEF_W-1:0] = kp[index[1:0]];
       if (index[7:2] == 6'h09)
         top_rdata[COEF_W-1:0] = ki[index[1:0]];
+      if (index[7:2] == 6'h0A)
+        top_rdata = integral[index[1:0]];
     end
   end
 
@@ -193,7 +196,7 @@ module jtr_regfile
     if (start && !req_write && !path_sel)
       ack_rdata <= top_rdata;
     else if (path_read[3])
-      ack_rdata <= cfg_rdata[req_addr[7:6]];
+      ack_rdata <= 32'(cfg_rdata[req_addr[7:6]]);
   end
 
   // ACKNOWLEDGE

@@ -265,6 +265,7 @@ module jtr_top
   logic                        step_valid;
   logic [3:0][PHASE_W-1:0]     step;
   logic [3:0]                  clamp_hit;
+  logic [3:0][31:0]            loop_integral;
 
   jtr_decouple u_decouple (
     .clk       (clk),
@@ -284,7 +285,8 @@ module jtr_top
     .kp         (kp),
     .ki         (ki),
     .step_valid (step_valid),
-    .step       (step)
+    .step       (step),
+    .integrals  (loop_integral)
   );
 
   jtr_phase_tracker u_phase_tracker (
@@ -355,8 +357,8 @@ module jtr_top
   logic [9:0]  req_addr;
   logic [23:0] req_wdata;
   logic        ack;
-  logic [23:0] ack_rdata;
-  logic [23:0] axi_rdata;
+  logic [31:0] ack_rdata;
+  logic [31:0] axi_rdata;
 
   jtr_axi_slave u_axi_slave (
     .aclk          (aclk),
@@ -384,7 +386,7 @@ module jtr_top
     .ack_rdata     (ack_rdata)
   );
 
-  assign s_axi_rdata = {8'h00, axi_rdata};
+  assign s_axi_rdata = axi_rdata;
   assign s_axi_bresp = 2'b00;
   assign s_axi_rresp = 2'b00;
 
@@ -411,7 +413,8 @@ module jtr_top
     .dmat         (dmat),
     .kp           (kp),
     .ki           (ki),
-    .clamp_hit    (clamp_hit)
+    .clamp_hit    (clamp_hit),
+    .integral     (loop_integral)
   );
 
   // Scan chains are stitched after synthesis.

@@ -3,10 +3,10 @@ design = "designs/jtr_top_12.json"
 
 # RELEASE 1.2
 # The top laid out again from its floorplan, with the 1.1 function synthesized from the RTL, a
-# planned clock trunk and spare cells. Its RTL, model, bench and cases are 1.1's patched copy with
-# the fold/ patches on top (make top12-src). files.synth is a full synthesis of that RTL.
+# planned clock trunk and spare cells. files.synth is a full synthesis of the RTL. The start of the
+# [frozen] table is 1.1's routed top, rebuilt from its release commit (make rel11).
 [frozen]
-start = "build/eco1/jtr_top/final.def"
+start = "build/rel11/src/build/eco1/jtr_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "a new base of the top for a block that integration already holds: its ports, pin shapes, pin order and outline stay those of release 1.1, and the cells, wires and clock tree inside are laid out anew"
 
@@ -73,44 +73,37 @@ modes = ["func"]
 reason = "AXI reset, synchronized on clk for the register file and on aclk for the slave"
 
 # FAULTS
-# The top's faults patch the released RTL, from which the 1.2 copy is made again.
 [[fault]]
 name = "exchange_crossed"
 patch = "tests/cases/faults/exchange_crossed.patch"
-build = "make top12-src"
 fails = "bench:run/test=workload"
 
 [[fault]]
 name = "axi_phase_parity"
 patch = "tests/cases/faults/axi_phase_parity.patch"
-build = "make top12-src"
 fails = "bench:run/test=axi"
 
 [[fault]]
 name = "history_collision"
 patch = "tests/cases/faults/history_collision.patch"
-build = "make top12-src"
 fails = "bench:run/test=offsets"
 
 [[fault]]
 name = "lagging_antenna_slip"
 patch = "tests/cases/faults/lagging_antenna_slip.patch"
-build = "make top12-src"
 fails = "bench:run/test=gaps"
 
 [[fault]]
 name = "phase_step_per_slot"
 patch = "tests/cases/faults/phase_step_per_slot.patch"
-build = "make top12-src"
 fails = "bench:run/test=gaps"
 
-# The readback's faults patch the 1.2 copy of the register file.
 [[fault]]
 name = "integral_swapped"
-patch = "tests/cases/faults/top12_integral_swapped.patch"
+patch = "tests/cases/faults/integral_swapped.patch"
 fails = "bench:run/test=integral"
 
 [[fault]]
 name = "integral_stale"
-patch = "tests/cases/faults/top12_integral_stale.patch"
+patch = "tests/cases/faults/integral_stale.patch"
 fails = "bench:run/test=integral"

@@ -55,16 +55,20 @@ set_param "$cases/clamp/params.txt" clamp_end 0
 flip_line "$cases/coefchange/expect_alt.hex" 1200
 flip_line "$cases/restart/expect2.hex" 700
 sed -i '$d' "$cases/offsets/stim.hex"
+flip_line "$cases/integral/plan.hex" 28
 rm "$work/missing/workload/stim.hex"
 
-# The second cases of skip and core_reset run only when the first passes,
-# so their faults go into a copy of their own.
+# The second cases of skip and core_reset and the second part of integral
+# run only when the first passes, so their faults go into a copy of their
+# own, as does the short plan, which stops integral before its first read.
 rm -rf "$work/second" "$work/peak"
 cp -r tests/cases "$work/second"
 cp -r tests/cases "$work/peak"
 flip_line "$work/second/pending/expect.hex" 200
 flip_line "$work/second/restarts/expect.hex" 1000
+flip_line "$work/second/integral/expect2.hex" 300
 set_param "$work/peak/pending/params.txt" pending_peak 8
+sed -i '$d' "$work/peak/integral/plan.hex"
 
 expect_failure workload_word 'workload word 499' "$bench" +test=workload +cases="$cases/"
 expect_failure gaps_status 'PATH_STATUS of path 3' "$bench" +test=gaps +cases="$cases/"
@@ -73,11 +77,14 @@ expect_failure clamp_status 'STATUS at the end' "$bench" +test=clamp +cases="$ca
 expect_failure coefchange_alt 'is neither the old' "$bench" +test=coefchange +cases="$cases/"
 expect_failure restart_second 'core_reset after word 699' "$bench" +test=core_reset +cases="$cases/"
 expect_failure offsets_short_stim 'disagrees with count.hex' "$bench" +test=offsets +cases="$cases/"
+expect_failure integral_read 'read of 0a0 planned at T0+496 .*: 198087de, model 198087d0' "$bench" +test=integral +cases="$cases/"
 expect_failure axi_reset_rerun 'axi_reset rerun word 499' "$bench" +test=axi_reset +cases="$cases/"
 expect_failure missing_stim 'cannot open' "$bench" +test=workload +cases="$work/missing/"
 expect_failure pending_word 'pending word 199' "$bench" +test=skip +cases="$work/second/"
 expect_failure pending_peak 'never has 9 skips pending' "$bench" +test=skip +cases="$work/peak/"
 expect_failure restart_sweep_word 'its data word 999' "$bench" +test=core_reset +cases="$work/second/"
+expect_failure integral_second_word 'integral second part word 299' "$bench" +test=integral +cases="$work/second/"
+expect_failure integral_short_plan 'plan.hex disagrees with params.txt' "$bench" +test=integral +cases="$work/peak/"
 
 # FAULTS IN THE BENCH
 expect_failure latency_offset 'differs from the specification' "$bench" +test=latency +fault=latency_offset
@@ -128,8 +135,9 @@ build_spoilt() {
 
 # Late: the AXI phase from the other parity of aclk_en, and a write taken
 # on either valid alone. Early: the write response raised at the handshake,
-# and a path read answered two edges early.
-for name in late early; do
+# and a path read answered two edges early. Sign: LOOP_INTEGRAL read back
+# with bit 31 cleared.
+for name in late early sign; do
   rm -rf "$work/$name"
   mkdir -p "$work/$name"
   cp rtl/*.sv "$work/$name/"
@@ -141,6 +149,7 @@ if spoil late jtr_regfile.sv 's/axi_phase <= aclk_en;/axi_phase <= !aclk_en;/' \
   expect_failure axi_r_late 'axi_r_time: read of 008 taken at edge [0-9]* answered late' "$work/late/obj/Vjtr_top_tb" +test=axi
   expect_failure axi_apart 'address taken at edge [0-9]*, data at [0-9]*, both due at' "$work/late/obj/Vjtr_top_tb" +test=axi
   expect_failure write_edge 'CTRL write of RUN taken at edge [0-9]*: first east word after it at edge' "$work/late/obj/Vjtr_top_tb" +test=axi
+  expect_failure integral_late 'axi_r_time: read of 0a0 taken at edge [0-9]* answered late' "$work/late/obj/Vjtr_top_tb" +test=integral
 else
   echo "late copy not built, see $work/late"
   missed=$((missed + 1))
@@ -152,6 +161,14 @@ if spoil early jtr_axi_slave.sv 's/s_axi_bvalid <= (done && req_write)/s_axi_bva
   expect_failure axi_r_early 'axi_r_time: read of 4[0-9a-f]* taken at edge [0-9]* answered early' "$work/early/obj/Vjtr_top_tb" +test=axi
 else
   echo "early copy not built, see $work/early"
+  missed=$((missed + 1))
+fi
+
+if spoil sign jtr_regfile.sv "s/top_rdata = integral\[index\[1:0\]\];/top_rdata = {1'b0, integral[index[1:0]][30:0]};/" \
+   && build_spoilt sign; then
+  expect_failure integral_sign 'read of 0ac planned at T0+28 .*: 7ffc44ec, model fffc44ec' "$work/sign/obj/Vjtr_top_tb" +test=integral
+else
+  echo "sign copy not built, see $work/sign"
   missed=$((missed + 1))
 fi
 

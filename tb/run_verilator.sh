@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload latency gaps offsets skip clamp coefchange core_reset axi_reset axi frame xcheck)
+  tests=(workload latency gaps offsets skip clamp coefchange core_reset axi_reset axi frame integral xcheck)
 fi
 period_ns=${PERIOD_NS:-7.518}
 work=build/tb/verilator
