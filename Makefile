@@ -39,7 +39,7 @@ build/$(1)/synth/$(1).v: $(call hashes,$(RTL) tools/synth.tcl constraints/$(1)_f
 	$$(call run_logged,$(SYNTHESIZE) $(1) build/$(1)/synth $(RTL),build/$(1)/logs/synth.log)
 	@python3 scripts/netlist_stats.py build/$(1)/synth/$(1).v | tee build/$(1)/synth/summary.txt
 endef
-$(foreach level,jtr_path jtr_top,$(eval $(call synthesis,$(level))))
+$(eval $(call synthesis,jtr_path))
 
 # LAYOUT STAGES
 common_inputs = flow/lib/common.tcl flow/$(1)/setup.tcl constraints/$(1)_func.sdc tools/layout_hooks.tcl \
@@ -61,19 +61,18 @@ build/$(1)/$(2).odb: $(call hashes,flow/stages/$(2).tcl $(call common_inputs,$(1
 	$$(call run_logged,FLOW_BLOCK=$(1) $(LAYOUT_RUN) flow/stages/$(2).tcl,build/$(1)/logs/$(2).log)
 build/$(1)/$(2).def: build/$(1)/$(2).odb
 endef
-$(foreach level,jtr_path jtr_top,$(foreach step,$(STAGES),$(eval $(call stage,$(level),$(step)))))
+$(foreach step,$(STAGES),$(eval $(call stage,jtr_path,$(step))))
 
 # FINAL LAYOUT
 # The routed database that the final stage takes: the ECO's where a level needs one.
 final_stage.jtr_path := 9_route
-final_stage.jtr_top := 10_eco
 
 define final
 build/$(1)/final.odb: $(call hashes,flow/stages/final.tcl $(call common_inputs,$(1)) build/$(1)/$(final_stage.$(1)).odb)
 	$$(call run_logged,FLOW_BLOCK=$(1) FLOW_FINAL_STAGE=$(final_stage.$(1)) $(LAYOUT_RUN) flow/stages/final.tcl,build/$(1)/logs/final.log)
 build/$(1)/final.def build/$(1)/final.v $(foreach corner,$(CORNERS),build/$(1)/final_$(corner).spef): build/$(1)/final.odb
 endef
-$(foreach level,jtr_path jtr_top,$(eval $(call final,$(level))))
+$(eval $(call final,jtr_path))
 
 # GDS
 # The DEF is streamed with the kit's cell and SRAM layouts; the top takes the partition's GDS whole.
@@ -89,8 +88,6 @@ stream = python3 flow/lib/stream_gds.py --def build/$(1)/final.def --top $(1) --
 
 build/jtr_path/final.gds: $(call hashes,build/jtr_path/final.def flow/lib/stream_gds.py)
 	$(call run_logged,$(call stream,jtr_path),build/jtr_path/logs/gds.log)
-build/jtr_top/final.gds: $(call hashes,build/jtr_top/final.def build/jtr_path/final.gds $(VIEWS)/jtr_path.lef flow/lib/stream_gds.py)
-	$(call run_logged,$(call stream,jtr_top,$(VIEWS)/jtr_path.lef,build/jtr_path/final.gds),build/jtr_top/logs/gds.log)
 
 # PARTITION VIEWS
 # One corner a session, since several loaded corners give every view the slow clock-to-output.
@@ -110,9 +107,6 @@ $(VIEW_SPEFS): $(VIEWS)/jtr_path_%.spef: build/jtr_path/final_%.spef
 build/%/picture.png: $(call hashes,flow/lib/picture.tcl flow/lib/common.tcl) build/%/final.def
 	$(call run_logged,FLOW_BLOCK=$* FLOW_PICTURE_STAGE=final $(VIEW_RUN) flow/lib/picture.tcl,build/$*/logs/picture.log)
 
-# The top's TopMetal1 alone shows that no top signal crosses a partition.
-build/jtr_top/picture_TopMetal1.png: $(call hashes,flow/lib/picture_layer.tcl flow/lib/common.tcl) build/jtr_top/final.def
-	$(call run_logged,FLOW_BLOCK=jtr_top FLOW_PICTURE_LAYER=TopMetal1 $(VIEW_RUN) flow/lib/picture_layer.tcl,build/jtr_top/logs/picture_TopMetal1.log)
 
 # FLOORPLAN CHECKS
 check-floorplan-%: build/%/6_dpl.def build/%/3_pdn.def
@@ -131,8 +125,8 @@ check-floorplan-selftest: build/jtr_path/6_dpl.def build/jtr_path/3_pdn.def
 
 # THE ROUTED TOP
 # The checks that read the routed top take it from TOP_BUILD and write under TOP_RESULTS, so that a
-# later build of the top is checked beside the released one (make flat-timing TOP_BUILD=build/eco1/jtr_top).
-TOP_BUILD := build/jtr_top
+# later build of the top is checked beside another (make flat-timing TOP_BUILD=build/other/jtr_top).
+TOP_BUILD := build/top12/jtr_top
 TOP_RESULTS := $(patsubst %/jtr_top,%,$(TOP_BUILD))
 TOP_SELFTEST := $(TOP_RESULTS)/flow/selftest
 
@@ -152,7 +146,7 @@ FLAT_SCRIPTS := scripts/flat_timing.tcl scripts/flat_design.tcl scripts/partitio
 # data and the AXI slave's read data registers to s_axi_rdata, which exists from release 1.1 on.
 # READ_PATH_FROM puts other registers in the integrators' place, for a build without that read. Such a
 # read is narrower, so the checker then does not ask for every bit to be timed.
-READ_PATH :=
+READ_PATH := yes
 READ_PATH_FROM := u_loop_filter.integral*
 READ_PATH_OPTIONS := $(FLAT_DIR)/read_path.txt
 read_path_check = $(if $(READ_PATH),--read-path $(if $(filter-out u_loop_filter.integral*,$(READ_PATH_FROM)),--read-from '$(READ_PATH_FROM)'))
@@ -228,21 +222,22 @@ PATH_RECORD := build/flow/path_record
 FASTER_PERIOD := 6.835
 RECORD_SCRIPTS := scripts/path_record.tcl scripts/flat_design.tcl flow/lib/common.tcl flow/jtr_path/setup.tcl \
     flow/jtr_top/setup.tcl tools/layout_hooks.tcl
-RECORD_INPUTS := build/jtr_path/final.odb build/jtr_top/final.odb $(VIEWS)/jtr_path.lef \
+RECORD_INPUTS := build/jtr_path/final.odb $(TOP_BUILD)/final.odb $(VIEWS)/jtr_path.lef \
     $(foreach corner,slow fast,build/jtr_path/final_$(corner).spef $(VIEWS)/jtr_path_$(corner).lib) \
-    $(foreach mode,func shift,constraints/jtr_path_$(mode).sdc) $(call flat_inputs,build/jtr_top)
+    $(foreach mode,func shift,constraints/jtr_path_$(mode).sdc) $(FLAT_INPUTS)
 RECORD_SESSIONS := $(foreach level,jtr_path jtr_top flat,$(foreach mode,func shift,$(foreach corner,slow fast,$(PATH_RECORD)/$(level)-$(mode)-$(corner).txt)))
 RECORD_FASTER := $(foreach corner,slow fast,$(PATH_RECORD)/faster-$(corner).txt)
 
 $(PATH_RECORD)/faster-%.txt: $(call hashes,$(RECORD_SCRIPTS) $(RECORD_INPUTS))
 	@mkdir -p $(@D)
-	$(call run_logged,RECORD_LEVEL=flat RECORD_MODE=func RECORD_CORNER=$* RECORD_PERIOD=$(FASTER_PERIOD) RECORD_OUT=$@ \
+	$(call run_logged,RECORD_LEVEL=flat RECORD_MODE=func RECORD_CORNER=$* RECORD_PERIOD=$(FASTER_PERIOD) RECORD_OUT=$@ FLAT_TOP_BUILD=$(TOP_BUILD) \
 	    $(LAYOUT_RUN) scripts/path_record.tcl,build/flow/logs/path_record_faster_$*.log)
 
 $(PATH_RECORD)/%.txt: $(call hashes,$(RECORD_SCRIPTS) $(RECORD_INPUTS))
 	@mkdir -p $(@D)
 	$(call run_logged,RECORD_LEVEL=$(word 1,$(subst -, ,$*)) RECORD_MODE=$(word 2,$(subst -, ,$*)) \
-	    RECORD_CORNER=$(word 3,$(subst -, ,$*)) RECORD_OUT=$@ $(LAYOUT_RUN) scripts/path_record.tcl,build/flow/logs/path_record_$*.log)
+	    RECORD_CORNER=$(word 3,$(subst -, ,$*)) RECORD_OUT=$@ RECORD_TOP_BUILD=$(TOP_BUILD) FLAT_TOP_BUILD=$(TOP_BUILD) \
+	    $(LAYOUT_RUN) scripts/path_record.tcl,build/flow/logs/path_record_$*.log)
 
 path-record: $(RECORD_SESSIONS) $(RECORD_FASTER)
 	python3 scripts/path_record.py --sessions $(RECORD_SESSIONS) --faster $(RECORD_FASTER) --inputs $(RECORD_INPUTS) \
@@ -252,14 +247,15 @@ path-record: $(RECORD_SESSIONS) $(RECORD_FASTER)
 # The top with the partition's views and the flat top, each at both corners, in mode func.
 VIEWS_CHECK := build/flow/check_views
 VIEWS_CHECK_SCRIPTS := scripts/check_views.tcl scripts/flat_design.tcl scripts/partition_buses.tcl
-VIEWS_CHECK_INPUTS := build/jtr_top/final.odb build/jtr_top/final.v $(VIEWS)/jtr_path.v $(VIEWS)/jtr_path.lef \
-    $(foreach corner,slow fast,build/jtr_top/final_$(corner).spef $(VIEWS)/jtr_path_$(corner).spef) constraints/jtr_top_func.sdc
+VIEWS_CHECK_INPUTS := $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.v $(VIEWS)/jtr_path.v $(VIEWS)/jtr_path.lef \
+    $(foreach corner,slow fast,$(TOP_BUILD)/final_$(corner).spef $(VIEWS)/jtr_path_$(corner).spef) constraints/jtr_top_func.sdc
 VIEWS_CHECK_LIBS := $(foreach corner,slow fast,$(VIEWS)/jtr_path_$(corner).lib)
 VIEWS_CHECK_SESSIONS := $(foreach timing,views flat,$(foreach corner,slow fast,$(VIEWS_CHECK)/$(timing)_$(corner).txt))
 VIEWS_EXCEPTIONS := flow/jtr_path/view_exceptions.toml
 
 # $(call views_session,TIMING,CORNER,LIBERTY,OUT,LOG)
 views_session = $(call run_logged,VIEWS_TIMING=$(1) VIEWS_CORNER=$(2) VIEWS_LIBERTY=$(3) VIEWS_OUT=$(4) \
+    VIEWS_TOP_BUILD=$(TOP_BUILD) FLAT_TOP_BUILD=$(TOP_BUILD) \
     $(LAYOUT_RUN) scripts/check_views.tcl,$(5))
 
 $(VIEWS_CHECK)/%.txt: $(call hashes,$(VIEWS_CHECK_SCRIPTS) $(VIEWS_CHECK_INPUTS) $(VIEWS_CHECK_LIBS))
@@ -371,21 +367,20 @@ bus-routes-selftest: $(BUS_ROUTES).txt
 # TARGETS
 .PHONY: synth place cts route gds views picture flat-timing flat-timing-selftest read-path-selftest path-record check-views check-views-selftest \
     eco ci-flow check-floorplan check-floorplan-selftest check-lef check-lef-selftest bus-routes bus-routes-selftest FORCE
-synth: build/jtr_path/synth/jtr_path.v build/jtr_top/synth/jtr_top.v
-place: build/jtr_path/6_dpl.odb build/jtr_top/6_dpl.odb
-cts: build/jtr_path/7_cts.odb build/jtr_top/7_cts.odb
-route: build/jtr_path/final.odb build/jtr_top/final.odb
-gds: build/jtr_path/final.gds build/jtr_top/final.gds
-eco: build/jtr_path/10_eco.odb build/jtr_top/10_eco.odb
+synth: build/jtr_path/synth/jtr_path.v top12-synth
+place: build/jtr_path/6_dpl.odb top12-place
+cts: build/jtr_path/7_cts.odb top12-cts
+route: build/jtr_path/final.odb top12-route
+gds: build/jtr_path/final.gds top12
+eco: build/jtr_path/10_eco.odb
 views: $(foreach corner,$(CORNERS),$(VIEWS)/jtr_path_$(corner).lib $(VIEWS)/jtr_path_$(corner).spef) $(VIEWS)/jtr_path.lef $(VIEWS)/jtr_path.v
-picture: build/jtr_path/picture.png build/jtr_top/picture.png build/jtr_top/picture_TopMetal1.png
-check-floorplan: check-floorplan-jtr_path check-floorplan-jtr_top
+picture: build/jtr_path/picture.png top12-picture
+check-floorplan: check-floorplan-jtr_path check-floorplan-top12
 
 # CI: synthesis and the partition through global placement, with its floorplan and scan checked there.
 ci-flow: synth build/jtr_path/4_gpl.def build/jtr_path/3_pdn.def
 	python3 scripts/check_floorplan.py jtr_path --placed build/jtr_path/4_gpl.def --start build/jtr_path/3_pdn.def --global-placement
 
-include eco.mk
 include top12.mk
 include ci.mk
 include signoff.mk

@@ -2,11 +2,11 @@ include tools/equivalence.mk
 
 # CONTINUOUS INTEGRATION
 # Each step runs in its own make call and keeps its log in build/ci/logs. The first failure ends the run.
-CI_STEPS := tools signoff eco1 top12 flow equivalence early floorplan
+CI_STEPS := tools signoff flow equivalence early floorplan
 CI_LOGS := build/ci/logs
 CI_JOBS ?= 4
 
-.PHONY: ci ci-tools ci-signoff ci-eco1 ci-top12 ci-equivalence ci-early ci-floorplan
+.PHONY: ci ci-tools ci-signoff ci-equivalence ci-early ci-floorplan
 
 ci:
 	@mkdir -p $(CI_LOGS)
@@ -40,30 +40,16 @@ ci-tools:
 
 # SIGN-OFF OF THE FUNCTION
 ci-signoff:
-	signoff run signoff/jtr_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j $(CI_JOBS)
-
-# ECO 1
-# The patched copy of the sources, and the function of the ECO's configuration on it.
-ci-eco1:
-	$(MAKE) --no-print-directory eco1-src
-	signoff run signoff/jtr_top_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1 -j $(CI_JOBS)
-
-# RELEASE 1.2
-# The function of the 1.2 configuration, and the folded sources against the patched copy that they
-# replaced, with the comparison seen to fail.
-ci-top12:
-	signoff run signoff/jtr_top_12.toml --only lock,design,bench --out build/signoff/ci_top12 -j $(CI_JOBS)
-	$(MAKE) --no-print-directory top12-fold-compare
-	$(MAKE) --no-print-directory top12-fold-compare-selftest
+	signoff run signoff/jtr_top_12.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j $(CI_JOBS)
 
 # EQUIVALENCE
 ci-equivalence: equivalence equivalence-selftest
 
 # EARLY SIGN-OFF
 # The partition on the placement that CI made, and the top, which CI does not place, on its netlist.
-ci-early: build/jtr_path/4_gpl.def build/jtr_top/synth/jtr_top.v
+ci-early: build/jtr_path/4_gpl.def $(TOP12)/synth/jtr_top.v
 	signoff run signoff/jtr_path.toml --early build/jtr_path/4_gpl.def --out build/signoff/ci_path_early -j $(CI_JOBS)
-	signoff run signoff/jtr_top.toml --early build/jtr_top/synth/jtr_top.v --out build/signoff/ci_top_early -j $(CI_JOBS)
+	signoff run signoff/jtr_top_12.toml --early $(TOP12)/synth/jtr_top.v --out build/signoff/ci_top_early -j $(CI_JOBS)
 
 # FLOORPLAN
 ci-floorplan: check-floorplan-selftest check-floorplan-jtr_path

@@ -51,8 +51,8 @@ FOLD_FROM := 1eaaf55
 FOLD := $(TOP12)/fold
 FOLD_BEFORE := $(FOLD)/before
 FOLD_PATCHES := eco/1_rtl.patch eco/2_model.patch eco/3_bench.patch fold/1_bench.patch
-FOLD_MOVED := axi_phase_parity.patch integral_stale.patch integral_swapped.patch top12_integral_stale.patch \
-    top12_integral_swapped.patch
+FOLD_MOVED := axi_phase_parity.patch eco1_integral_stale.patch eco1_integral_swapped.patch integral_stale.patch \
+    integral_swapped.patch top12_integral_stale.patch top12_integral_swapped.patch
 fold_compare = python3 scripts/fold_compare.py --folded $(1) --reference $(FOLD_BEFORE)/build/top12/src --base $(2) \
     $(foreach patch,$(FOLD_PATCHES),--patch $(FOLD_BEFORE)/$(patch) --label $(patch)) \
     $(foreach fault,$(FOLD_MOVED),--fold-commit tests/cases/faults/$(fault)) --build "$(FOLD_RECORD)" --out $(3)
@@ -157,9 +157,11 @@ top12_inputs.8_grt = $(TOP12_TOP)/7_cts.odb $(call top12_script,route.tcl)
 top12_inputs.9_route = $(TOP12_TOP)/8_grt.odb $(call top12_script,route.tcl)
 top12_inputs.10_eco = $(TOP12_TOP)/9_route.odb $(call top12_script,route.tcl) $(call top12_script,eco.tcl) $(call top12_script,balance.tcl) flow/jtr_top/balance.tcl
 
-# The released top's pins, kept as a table since main builds no 1.0 top after the release.
-top12-pins: build/jtr_top/1_floorplan.def
-	python3 scripts/release_pins.py --def $< --release "release 1.0 (commit 0586b0f)" --out flow/top12/pins.txt
+# The released top's pins, kept as a table. The floorplan of 1.0 comes from the rebuild of release 1.1,
+# whose top it is.
+top12-pins: $(REL11_SRC)/build/eco1/jtr_top/final.def
+	python3 scripts/release_pins.py --def $(REL11_SRC)/build/jtr_top/1_floorplan.def --release "release 1.0 (commit 0586b0f)" \
+	    --out flow/top12/pins.txt
 
 # Placement opens the trunk stage's database in place of the power grid's.
 top12_start.4_gpl := FLOW_START=3_trunk
@@ -232,6 +234,11 @@ include clockfig.mk
 
 
 # CHECKS OF THE ROUTED TOP
+# The released checks read the top of TOP_BUILD, which is this build. The floorplan check takes the
+# power grid's database as the start, ahead of the trunk's cells and the spare clusters.
+check-floorplan-top12: $(TOP12_TOP)/6_dpl.def $(TOP12_TOP)/3_pdn.def
+	python3 scripts/check_floorplan.py jtr_top --placed $(TOP12_TOP)/6_dpl.def --start $(TOP12_TOP)/3_pdn.def
 
+.PHONY: check-floorplan-top12
 
 # SIGN-OFF

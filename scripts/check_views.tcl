@@ -25,8 +25,12 @@ if {$timing eq "flat"} {
     read_liberty $platform/lib/sg13g2_stdcell_$cell_corner($corner).lib
     read_liberty $sram_dir/lib/${sram_cell}_$sram_corner($corner).lib
     read_liberty $liberty
-    read_db build/jtr_top/final.odb
-    read_spef build/jtr_top/final_$corner.spef
+    set top_build build/jtr_top
+    if {[info exists ::env(VIEWS_TOP_BUILD)]} {
+        set top_build $::env(VIEWS_TOP_BUILD)
+    }
+    read_db $top_build/final.odb
+    read_spef $top_build/final_$corner.spef
     set ::clock_tree_built 1
     read_sdc constraints/jtr_top_$mode.sdc
     set_propagated_clock [all_clocks]

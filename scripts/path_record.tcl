@@ -11,6 +11,9 @@ if {$level eq "flat"} {
 } elseif {$level in {jtr_path jtr_top}} {
     set ::env(FLOW_BLOCK) $level
     source flow/lib/common.tcl
+    if {$level eq "jtr_top" && [info exists ::env(RECORD_TOP_BUILD)]} {
+        set build_dir $::env(RECORD_TOP_BUILD)
+    }
     read_libraries $corner
     read_db $build_dir/final.odb
     read_spef $build_dir/final_$corner.spef
