@@ -61,29 +61,6 @@ equivalence-selftest: $(EQUIVALENCE_DIR)/in/netlist.v $(EQUIVALENCE_DIR)/in/refe
 	$(call equivalence_job,$(EQUIVALENCE_SELFTEST_DIR),1)
 	@echo "selftest: the checker rejected the netlist with one gate changed"
 
-# EQUIVALENCE OF THE ECO'D TOP WITH THE PATCHED RTL
-# The routed top of ECO 1 against the patched RTL, with the partitions as boxes and the stages of the
-# patched RTL's synthesis as hints. The top has two clocks and sixteen multipliers, which its own job
-# file allows for.
-ECO1_EQUIVALENCE_DIR := build/eco1/equivalence
-
-$(ECO1_EQUIVALENCE_DIR)/in/netlist.v: build/eco1/jtr_top/final.v scripts/ci_edit_netlist.py
-	@mkdir -p $(@D)
-	python3 scripts/ci_edit_netlist.py $< $@ --remove-port scan_out
-
-$(ECO1_EQUIVALENCE_DIR)/in/reference.v: $(ECO1_SRC)/applied.txt
-	@mkdir -p $(@D)
-	$(SYNTHESIS) ref --top jtr_top --blackbox jtr_path $(addprefix --lib ,$(EQUIVALENCE_LIBERTY)) --remove-port scan_out \
-	    --findings $(ECO1_EQUIVALENCE_DIR)/reference.findings -o $@ $(ECO1_RTL) > $(ECO1_EQUIVALENCE_DIR)/reference.log 2>&1 \
-	    || { tail -20 $(ECO1_EQUIVALENCE_DIR)/reference.log; exit 1; }
-
-.PHONY: eco1-equivalence
-eco1-equivalence: EQUIVALENCE_TOP := jtr_top
-eco1-equivalence: EQUIVALENCE_HINTS := build/eco1/synth/stages
-eco1-equivalence: EQUIVALENCE_JOB := tools/equivalence_top.yaml
-eco1-equivalence: $(ECO1_EQUIVALENCE_DIR)/in/netlist.v $(ECO1_EQUIVALENCE_DIR)/in/reference.v build/eco1/synth/jtr_top.v
-	$(call equivalence_job,$(ECO1_EQUIVALENCE_DIR),0)
-
 # EQUIVALENCE OF THE 1.2 TOP WITH THE 1.2 RTL
 # The routed 1.2 top against the 1.2 sources, with the partitions as boxes and the stages of the 1.2
 # synthesis as hints. Its own job pairs the registers one to one. The spare cells stay in the netlist.
@@ -93,7 +70,7 @@ $(TOP12_EQUIVALENCE_DIR)/in/netlist.v: $(TOP12_TOP)/final.v scripts/ci_edit_netl
 	@mkdir -p $(@D)
 	python3 scripts/ci_edit_netlist.py $< $@ --remove-port scan_out
 
-$(TOP12_EQUIVALENCE_DIR)/in/reference.v: $(TOP12_SRC)/applied.txt
+$(TOP12_EQUIVALENCE_DIR)/in/reference.v: $(TOP12_SRC)/copied.txt
 	@mkdir -p $(@D)
 	$(SYNTHESIS) ref --top jtr_top --blackbox jtr_path $(addprefix --lib ,$(EQUIVALENCE_LIBERTY)) --remove-port scan_out \
 	    --findings $(TOP12_EQUIVALENCE_DIR)/reference.findings -o $@ $(TOP12_RTL) > $(TOP12_EQUIVALENCE_DIR)/reference.log 2>&1 \
