@@ -156,6 +156,7 @@ signoff:
 	$(call signoff_item,bus-routes,$(SUBMAKE) bus-routes)
 	$(call signoff_item,path-record,$(SUBMAKE) path-record)
 	$(call signoff_item,fold-compare,$(SUBMAKE) top12-fold-compare)
+	$(call signoff_item,equivalence,$(SUBMAKE) top12-equivalence)
 	@echo; echo "SIGN-OFF SUMMARY"; cat $(SIGNOFF_SUMMARY); \
 	for level in jtr_path jtr_top_12; do echo "$$level: $$(cat $(SIGNOFF_LOGS)/$$level.verdict)"; done; \
 	failed=$$(grep -cv " PASS " $(SIGNOFF_SUMMARY)); \
