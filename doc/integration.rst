@@ -19,7 +19,44 @@ layers and wire crossings are read from the closed build's routed top DEF
 (``build/jtr_path/views/jtr_path.lef``). The release run of commit 0586b0f
 (``runs/release_1.0.rst``) rebuilt the same layouts, byte for byte in DEF and
 netlist, signed both levels off with ``--release`` and repeated every own
-check, with the same figures.
+check, with the same figures. What release 1.1 and release 1.2 change is
+given in their own sections below, and the sections after them describe
+release 1.0 where they give a figure.
+
+Release 1.2
+-----------
+
+Release 1.2 is the top's base for the modem's next tape-out. The top is laid
+out again from its floorplan, with the 1.1 function synthesized from the RTL, a
+clock trunk laid out by plan (*Plan*, Clocking) and spare-cell clusters for
+metal-only changes (Spare cells, below). The run record is ``runs/base_1.2.rst``
+and the release run ``runs/release_1.2.rst``. For the chip:
+
+- ports, pin shapes, pin order and the outline are those of releases 1.0 and
+  1.1, which sign-off's ``frozen`` check confirms against 1.1's routed top, and
+  the partitions stand where they stood. The register map and behaviour are
+  those of 1.1;
+- the partition was not laid out again. Every partition file of the hand-off
+  (abstract, Liberty, netlist, SPEF, SDC) is byte for byte that of 1.0 and 1.1,
+  as the manifests show (``runs/handoff_manifest_1.2.txt`` against
+  ``runs/handoff_manifest_1.1.txt``). A change inside the partition still needs
+  all layers;
+- everything inside the top is new: cells, wires and clock tree. The chip takes
+  the top's netlist, its SPEF, the merged GDS and the resolved SDC again;
+- the clock reaches the top's registers earlier. The mean arrival at the
+  registers on ``clk`` is 1.592 ns at the slow corner (1.959 ns in 1.1,
+  1.916 ns in 1.0), 1.044 ns typical and 0.736 ns fast, and on ``aclk``
+  1.410, 0.944 and 0.669 ns (sign-off ``clocks`` of the build of 9f43c8f).
+  The port budgets count from the mean arrival, so the chip's tree must take
+  the new insertion delay. The interface skew is at most 77 ps, flat at the
+  slow corner (150 ps allowed);
+- the top carries 31 spare-cell clusters, 527 cells, whose inputs are tied and
+  outputs open. They draw leakage only and are not on any scan chain, and the
+  next change to the top is planned as metal-only with them.
+
+The hand-off is built with ``make handoff`` and compared with 1.1's with ``make
+compare-manifests``. Releases 1.0 and 1.1 are rebuilt from their own commits,
+0586b0f and f253d90, as the README describes.
 
 Release 1.1
 -----------
@@ -47,9 +84,8 @@ of release 1.0 stays valid:
   from the mean arrival, so the chip's tree must take the new insertion delay.
   The interface skew is at most 127 ps (150 ps allowed).
 
-The 1.1 hand-off is built with ``make eco1-handoff`` into
-``build/eco1/handoff``, with its manifest compared with the released one
-(``runs/handoff_manifest_1.1.txt``).
+The 1.1 hand-off was built with ``make eco1-handoff`` at commit f253d90, with
+its manifest compared with the released one (``runs/handoff_manifest_1.1.txt``).
 
 Delivery
 --------
@@ -273,8 +309,9 @@ Clocks
 ``clk`` enters on the north edge (Metal2, x 2,063.04 um) and is the only clock
 input. The constraints drive it with ``sg13g2_buf_8``, and the net behind its
 pin carries about 39 fF at the slow corner (timing report of the closing run).
-The top's tree gives each partition's clock pin an early branch, so that the
-partitions' registers line up with the top's registers.
+In release 1.0 the top's tree gives each partition's clock pin an early
+branch, so that the partitions' registers line up with the top's registers.
+From release 1.2 the clock trunk does this by plan (*Plan*, Clocking).
 
 The port budgets below count from the mean clock arrival at the block's
 registers. The chip's tree must therefore treat the ``clk`` pin as a sink with
