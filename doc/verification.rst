@@ -601,11 +601,12 @@ eleven runs passed with each fault.
 Release 1.2: the bench's loose ends
 -----------------------------------
 
-Release 1.2 builds the top again from the RTL with the 1.1 function. Until its
-release the sources of record stay those of 1.0, and the 1.2 sources are the
-patched copy of 1.1 with the patches of ``fold/`` on top, made by ``make
-top12-src`` in ``build/top12/src``. ``fold/1_bench.patch`` changes the bench
-and its scripts only:
+Release 1.2 builds the top again from the RTL with the 1.1 function. Up to the
+release the 1.2 sources were the patched copy of 1.1 with the patch
+``fold/1_bench.patch`` on top. The release folded both into ``rtl/``,
+``model/``, ``tb/`` and ``tests/cases``, and ``make top12-fold-compare`` shows
+file by file that the folded tree equals that copy (``runs/fold_compare.rst``).
+The fold patch changed the bench and its scripts only:
 
 - the ``axi`` run lists ``LOOP_INTEGRAL[a]`` at 0x0A0 to 0x0AC as read-only
   registers. Each reads 0 before and after writes of ones and of a pattern,

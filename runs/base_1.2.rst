@@ -621,7 +621,13 @@ Failed or not checked
   +0.41 ns when the spare clusters moved to the guided pattern, and at
   sign-off from +0.811 ns to +0.519 ns. The cause is not traced.
 - Sign-off's ``rtl`` rests 289 of 5,811 compare points on its random runs, as
-  its note says.
+  its note says. Our own ``make top12-equivalence`` proves the routed top equal
+  to the 1.2 RTL register by register (1,246 register pairs, 161 outputs and
+  1,900 partition pins, equivalent in 15 s on this build), so those points are
+  proved there. Neither that proof nor sign-off's ``equiv`` and ``rtl`` judge
+  the spare cells: the 62 spare flops have no partner and the spare gates'
+  outputs are open. ``make top12-spare-cells`` checks their mix, tie-offs,
+  share and reach.
 - The stricter antenna deck of ``signoff help closing`` was not run, as for
   1.0 and 1.1.
 - Earlier sign-off runs of the 1.2 layout failed twice. Sign-off's netlist
@@ -632,16 +638,11 @@ Failed or not checked
   clock gate and a hold cell with no input buffer (build of d8cf7b5,
   ``--only slack,clocks,electrical,constrained``), so the trunk stage now
   buffers it.
-- The flat timing and bus-route reports in the build folder predate its
-  layout (their figures are those of the build of 272f6e5: read path
-  +2.518 ns, longest exchange route 1.892 ns). The figures above come from the
-  same scripts run again on the build's final files.
 - The rule's spacing was not checked on this build. Sign-off's ``routing``
   held the trunk's nets to the LEF's spacing, not to the rule's, as its note
   says, and the separation check of the plan's first reading (routed DEF of
   66beb93, three times the spacing) was not repeated.
-- The trunk picture was drawn from the build of f5c2c06, not from this build.
-- This record covers the build of 9f43c8f. The release run from a clean
-  checkout (``make signoff SIGNOFF_FLAGS=--release``, ``make handoff`` with
-  its manifest against 1.1's, and ``.ci/run``) had not been made when it was
-  written, so the partition's hand-off files are not compared here.
+- This record covers the build of 9f43c8f. The release run of commit b701478
+  (``runs/release_1.2.rst``) rebuilt the same top byte for byte, signed both
+  levels off with ``--release``, and its hand-off's manifest shows every
+  partition file the same as in 1.0 and 1.1.

@@ -219,3 +219,54 @@ positive. The records named in the last column give the cause and fix.
      - 0
      - 294,475
      - ``release_1.1.rst``
+   * - f5c2c06
+     - jtr_top_12
+     - signoff (whole), stopped: the netlist reader refused a cell and a net of
+       one name (``clk_trunk_aclk``)
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - n/a
+     - n/a
+     - ``base_1.2.rst``
+   * - 538fe55
+     - jtr_top_12
+     - signoff (whole), first run on a netlist that the sign-off could read
+     - +0.740
+     - 0
+     - +0.078
+     - none
+     - 0
+     - 302,060
+     - ``base_1.2.rst`` (electrical ``port_buffers``: ``aclk_en`` unbuffered)
+   * - 6937be3
+     - jtr_top_12
+     - signoff (whole, ``--record``, record not kept), spare clusters in rows
+     - +0.836
+     - 0
+     - +0.094
+     - none
+     - 0
+     - 306,480
+     - ``base_1.2.rst``
+   * - 9f43c8f
+     - jtr_top_12
+     - signoff (whole, ``--record``), spare clusters guided by a trial placement
+     - +0.519
+     - 0
+     - +0.094
+     - none
+     - 0
+     - 302,693
+     - ``base_1.2.rst``
+   * - b701478
+     - jtr_top_12
+     - signoff (whole, ``--release``), with ``jtr_path``
+     - +0.519
+     - 0
+     - +0.094
+     - none
+     - 0
+     - 302,693
+     - ``release_1.2.rst``
