@@ -382,5 +382,6 @@ ci-flow: synth build/jtr_path/4_gpl.def build/jtr_path/3_pdn.def
 	python3 scripts/check_floorplan.py jtr_path --placed build/jtr_path/4_gpl.def --start build/jtr_path/3_pdn.def --global-placement
 
 include top12.mk
+include top13.mk
 include ci.mk
 include signoff.mk

@@ -212,9 +212,11 @@ and cleared by writing 1.
      - Description
    * - 0x000
      - ``CTRL``
-     - 0 ``RUN``
+     - 0 ``RUN``, 1 ``HOLD``
      - 0
-     - Core runs while 1; 0 flushes it. A 0 to 1 write restarts it.
+     - ``RUN``: core runs while 1; 0 flushes it. A 0 to 1 write restarts it.
+       ``HOLD``: the loop filters take no update while 1. Release 1.3 on;
+       earlier releases read bit 1 as 0 and ignore it.
    * - 0x004
      - ``STATUS``
      - 3:0 ``CLAMP``
@@ -312,6 +314,41 @@ Register behaviour at collisions:
   is not. A read that meets an update therefore returns one whole value, never
   a mix: the new value for an update registered at A, the old one for an update
   registered at A + 1. Loop updates are registered at F + 16 (see Timing).
+
+Loop hold
+---------
+
+``CTRL.HOLD`` freezes the timing loops while the datapath goes on, for example
+while the link is measured at a fixed sampling phase. Every write of ``CTRL``
+sets both bits, so a write of 1 leaves the loops running as before, and a write
+of 3 runs the core with the loops held.
+
+While ``HOLD`` is 1, a loop update (see Timing) is not made. For every antenna
+a, the integrator ``v[a]`` and its ``LOOP_INTEGRAL[a]`` readback, the loop
+filter's ``step[a]``, the phase tracker's ``T[a]`` and the path's ``tau`` keep
+their values, no ``phase_step`` or ``phase_skip`` reaches the paths, and
+``STATUS.CLAMP`` sets no new bit. Symbols are still produced at every slot with
+the held ``tau`` (a skip that is already pending in a path is still taken), and
+the east port keeps its valid words. When ``HOLD`` returns to 0, the loops go on
+from the held state at the next loop update.
+
+A write of ``CTRL`` taken at ``aclk`` edge A holds the new ``HOLD`` from edge
+A + 1, as every top register. A loop update registered at edge A + 1 or earlier
+follows the old value, and one registered at A + 2 or later the new one. So
+after a write that sets ``HOLD``, an update registered at A + 1 is still made
+and reaches the phase trackers at A + 2 (where a clamp that it meets still sets
+its ``STATUS.CLAMP`` bit) and the paths at A + 3 and A + 4, and the first update
+stopped is the one registered at A + 2. After a write that
+clears ``HOLD``, the first update made is the first one registered at A + 2 or
+later.
+
+A restart while ``HOLD`` is 1 clears the loop state as any restart does (the
+integrators, the phase trackers and every path's ``tau`` and pending skips), and
+the loops then stay at that cleared state until ``HOLD`` is cleared. ``HOLD``
+itself is a register: a restart and the core reset keep it, and the AXI reset
+clears it. While ``HOLD`` is 0 the loop behaves exactly as in release 1.2, and
+the two latency figures below (west sample to east symbol, decision to applied
+phase) are unchanged.
 
 AXI timing
 ----------
