@@ -60,3 +60,68 @@ $(TOP13)/synth/jtr_top.v: $(call hashes,$(TOP13_RTL) tools/synth.tcl constraints
 top13-synth: $(TOP13)/synth/jtr_top.v
 
 .PHONY: top13-synth
+
+
+# PLAN
+# The logic to change, read from the patched synthesis against the routed 1.2 netlist, and the spare
+# cells and nets that take it. The edit list and the plan's table are generated and committed, and
+# the build fails when the 1.2 top that make rebuilds no longer gives the same list.
+ECO2_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+    $(VIEWS)/jtr_path_slow.lib
+ECO2_EDITS := flow/top13/edits.txt
+ECO2_TABLE := doc/eco2_table.rst
+eco2_plan = python3 scripts/eco2_plan.py --netlist $(TOP12_TOP)/final.v --def $(TOP12_TOP)/final.def \
+    $(addprefix --liberty ,$(ECO2_LIBERTY)) --chains $(TOP12_TOP)/reports/scan_chains.txt --edits $(1) --table $(2)
+eco_table = python3 scripts/eco_table.py --released $(TOP12_TOP)/final.v --patched $(TOP13)/synth/jtr_top.v \
+    $(addprefix --liberty ,$(ECO2_LIBERTY))
+
+# The synthesis comparison, with no edits: the registers whose next state changes.
+$(TOP13)/plan/difference.txt: $(call hashes,scripts/eco_table.py $(TOP12_TOP)/final.v $(TOP13)/synth/jtr_top.v)
+	@mkdir -p $(@D)
+	$(eco_table) --out $@ > /dev/null
+
+# The edit list applied to the 1.2 netlist must give the patched synthesis's next states.
+$(TOP13)/plan/screen.txt: $(call hashes,scripts/eco_table.py $(TOP12_TOP)/final.v $(TOP13)/synth/jtr_top.v $(ECO2_EDITS))
+	@mkdir -p $(@D)
+	$(eco_table) --edits $(ECO2_EDITS) --out $@ | tail -1
+
+$(TOP13)/plan/edits.txt: $(call hashes,scripts/eco2_plan.py scripts/eco_table.py $(TOP12_TOP)/final.v $(TOP12_TOP)/final.def \
+        $(TOP12_TOP)/reports/scan_chains.txt $(ECO2_EDITS) $(ECO2_TABLE))
+	@mkdir -p $(@D)
+	$(call eco2_plan,$@,$(TOP13)/plan/table.rst) > $(TOP13)/plan/plan.log
+	@cmp -s $@ $(ECO2_EDITS) && cmp -s $(TOP13)/plan/table.rst $(ECO2_TABLE) \
+	    || { echo "top13-plan: the 1.2 top gives another edit list or table than the committed ones (make top13-plan-write)"; rm -f $@; exit 1; }
+
+top13-plan: $(TOP13)/plan/edits.txt $(TOP13)/plan/difference.txt $(TOP13)/plan/screen.txt
+	@grep -c "^changed\|^added" $(TOP13)/plan/difference.txt | sed 's/^/top13-plan: next states that differ from 1.2: /'
+
+top13-plan-write: $(TOP12_TOP)/final.def
+	$(call eco2_plan,$(ECO2_EDITS),$(ECO2_TABLE))
+
+.PHONY: top13-plan top13-plan-write
+
+
+# THE ECO STAGE
+# On the routed 1.2 database: the spare pins leave their ties for the nets of the edit list, the new
+# register joins its scan chain, and only the nets whose pins changed are routed again.
+TOP13_LAYOUT = FLOW_BLOCK=jtr_top FLOW_VARIANT=top13 $(LAYOUT_RUN)
+TOP13_COMMON := $(TOP12_COMMON) flow/top12/route.tcl flow/jtr_top/route.tcl
+
+$(TOP13_TOP)/1_eco.odb: $(call hashes,flow/top13/eco.tcl $(ECO2_EDITS) $(TOP12_TOP)/final.odb $(TOP12_TOP)/reports/scan_chains.txt $(TOP13_COMMON)) \
+        $(TOP13)/plan/edits.txt
+	$(call run_logged,ECO_START=$(TOP12_TOP)/final.odb ECO_EDITS=$(ECO2_EDITS) ECO_CHAINS=$(TOP12_TOP)/reports/scan_chains.txt \
+	    $(TOP13_LAYOUT) flow/top13/eco.tcl,$(TOP13_TOP)/logs/1_eco.log)
+$(TOP13_TOP)/1_eco.def $(TOP13_TOP)/reports/connected.v $(TOP13_TOP)/reports/scan_chains.txt: $(TOP13_TOP)/1_eco.odb
+
+$(TOP13_TOP)/final.odb: $(call hashes,flow/stages/final.tcl $(TOP13_COMMON) $(TOP13_TOP)/1_eco.odb)
+	$(call run_logged,FLOW_FINAL_STAGE=1_eco $(TOP13_LAYOUT) flow/stages/final.tcl,$(TOP13_TOP)/logs/final.log)
+$(TOP13_TOP)/final.def $(TOP13_TOP)/final.v $(foreach corner,$(CORNERS),$(TOP13_TOP)/final_$(corner).spef): $(TOP13_TOP)/final.odb
+
+# GDS
+$(TOP13_TOP)/final.gds: $(call hashes,$(TOP13_TOP)/final.def build/jtr_path/final.gds $(VIEWS)/jtr_path.lef flow/lib/stream_gds.py)
+	$(call run_logged,$(subst build/jtr_top/,$(TOP13_TOP)/,$(call stream,jtr_top,$(VIEWS)/jtr_path.lef,build/jtr_path/final.gds)),$(TOP13_TOP)/logs/gds.log)
+
+top13-route: $(TOP13_TOP)/final.odb
+top13: $(TOP13_TOP)/final.gds
+
+.PHONY: top13 top13-route

@@ -629,3 +629,66 @@ reason are recorded in ``runs/``.
 
 The die outline at freeze is 2,661.12 x 1,663.20 um (1.600:1), as derived in
 the floorplan above from 52% partition utilization.
+
+Loop hold ECO (release 1.3)
+---------------------------
+
+Release 1.3 adds ``CTRL.HOLD`` (see the interface note, Loop hold) to the
+routed 1.2 top as a metal-only change: no cell is added, removed, moved or
+resized, and the function is made from the spare clusters that 1.2 placed.
+
+We compared the synthesis of the patched RTL with the routed 1.2 netlist by
+simulating both on 16,384 random patterns, with every register output, input
+port and macro output free and ``scan_en`` and ``test_mode`` low
+(``scripts/eco_table.py``, ``make top13-plan``). The next state differs for
+the 128 integrator bits, the 64 step bits and the step valid of the loop
+filter, and the patched netlist adds the ``HOLD`` register. Bit 1 of the
+register file's read data (``ack_rdata[1]``) changes too, but only for a top
+read of address 0 with ``HOLD`` set, which random patterns do not reach; it is
+taken from the RTL and left to the equivalence proof. The smallest logic that
+covers these differences is:
+
+- the ``HOLD`` register, a spare scan flop, with a spare mux as its write
+  enable. The mux's select is the 1.2 net that is low at a ``CTRL`` write
+  (``_18434_``, the complement of the write decode), so no new decode is needed;
+- a spare mux at the root of the loop filter's update, ``u_decouple.ea_valid``.
+  Its ``A1`` stays on its tie, so it passes ``ea_valid`` while ``HOLD`` is 0 and
+  0 while it is 1. Every load of ``ea_valid`` but the next scan flop's scan
+  input moves to its output, so the integrators, the steps, the step valid and
+  with it the phase tracker all stop together;
+- a spare NAND, NOR and mux at the data pin of ``ack_rdata[1]``. The NAND and NOR
+  form the load of a top read at index 0 from the 1.2 decode nets (top space,
+  index 0, and the complement of the top load), and the mux then takes ``HOLD``
+  in place of the 1.2 logic, which gives 0 for that read.
+
+Each function takes the nearest cluster that still holds its cells, and each
+1.2 signal the copy (the net or one of its buffers) nearest to the spare pin
+with room for one more load under the library's fanout limit of 8. The new
+register takes its clock from the leaf of ``u_regfile.run``, its reset from the
+synchronized configuration reset, and follows ``u_regfile.run`` in its scan
+chain, with the scan enable of that register's net. The edit list is
+``flow/top13/edits.txt``; applied to the 1.2 netlist it gives the patched
+synthesis's next state for every register on the same patterns. Six of the 527
+spare cells in three clusters are used, so the 1.2 spare plan held this change
+with room to spare.
+
+.. include:: eco2_table.rst
+
+The new net ``eco2_hold`` is the longest, about 600 um from cluster 14 to
+clusters 12 and 17 and the next scan flop. If its slew at the slow corner or a
+hold check of the new connections misses, the fix is the spare buffer of the
+nearest cluster and routing, never a new cell.
+
+**Layers.** The spare pins and ties are on Metal1, and the new nets run up to
+250 um along the spine, where the 1.2 router used Metal2 to Metal5. The
+detailed router also moves neighbouring wires where the new ones pass. The ECO
+may therefore change Metal1 to Metal5 and Via1 to Via4. TopVia1, TopMetal1,
+TopVia2 and TopMetal2 carry the supply grid and must not change, and the base
+layers (every cell and fill cell in its 1.2 place) stay as they are. The
+``[frozen]`` table of ``signoff/jtr_top_13.toml`` holds both, so sign-off proves
+that only those ten masks can differ.
+
+**Targets.** Cells added, removed, moved and resized are 0. The edits change
+the pins of 21 nets (6 new). Each is routed again, and we allow the detailed
+router ten neighbours for each that it rips up and routes again where the new
+wires pass, so at most 21 x 11 = 231 nets are rerouted.
