@@ -103,3 +103,49 @@ top12-equivalence-selftest: $(TOP12_EQUIVALENCE_DIR)/in/netlist.v $(TOP12_EQUIVA
 	    || { echo "selftest: the checker rejected the 1.2 top but did not name $$instance"; exit 1; }; \
 	echo "$${suspect:0:200}"
 	@echo "selftest: the checker rejected the 1.2 top with one gate changed and named the gate"
+
+# EQUIVALENCE OF THE 1.3 TOP WITH THE PATCHED RTL
+# The routed 1.3 top against the patched sources, as for 1.2. In the checker's copy, the output net
+# of the spare flop that the ECO wired in takes the name of the register that the edit list says it
+# stands for, since registers are paired by the nets they drive.
+TOP13_EQUIVALENCE_DIR := $(TOP13)/equivalence
+TOP13_REGISTERS := $(shell sed -n 's/^register //p' $(ECO2_EDITS))
+
+$(TOP13_EQUIVALENCE_DIR)/in/netlist.v: $(TOP13_TOP)/final.v $(ECO2_EDITS) scripts/ci_edit_netlist.py
+	@mkdir -p $(@D)
+	python3 scripts/ci_edit_netlist.py $< $@.0 --remove-port scan_out
+	@set -- $(TOP13_REGISTERS); while [ $$# -ge 2 ]; do \
+	    python3 scripts/ci_edit_netlist.py $@.0 $@.1 --rename-output $$1 Q $$2 && mv $@.1 $@.0 || exit 1; \
+	    shift 2; \
+	done
+	@mv $@.0 $@
+
+$(TOP13_EQUIVALENCE_DIR)/in/reference.v: $(TOP13_SRC)/applied.txt
+	@mkdir -p $(@D)
+	$(SYNTHESIS) ref --top jtr_top --blackbox jtr_path $(addprefix --lib ,$(EQUIVALENCE_LIBERTY)) --remove-port scan_out \
+	    --findings $(TOP13_EQUIVALENCE_DIR)/reference.findings -o $@ $(TOP13_RTL) > $(TOP13_EQUIVALENCE_DIR)/reference.log 2>&1 \
+	    || { tail -20 $(TOP13_EQUIVALENCE_DIR)/reference.log; exit 1; }
+
+.PHONY: top13-equivalence
+top13-equivalence: EQUIVALENCE_TOP := jtr_top
+top13-equivalence: EQUIVALENCE_HINTS := $(TOP13)/synth/stages
+top13-equivalence: EQUIVALENCE_JOB := tools/equivalence_top13.yaml
+top13-equivalence: $(TOP13_EQUIVALENCE_DIR)/in/netlist.v $(TOP13_EQUIVALENCE_DIR)/in/reference.v $(TOP13)/synth/jtr_top.v
+	$(call equivalence_job,$(TOP13_EQUIVALENCE_DIR),0)
+
+# The checker must reject the 1.3 top whose readback mux is selected by the wrong net. Success here means
+# that it did.
+TOP13_EQUIVALENCE_SELFTEST_DIR := $(TOP13)/equivalence_selftest
+
+.PHONY: top13-equivalence-selftest
+top13-equivalence-selftest: EQUIVALENCE_TOP := jtr_top
+top13-equivalence-selftest: EQUIVALENCE_HINTS := $(TOP13)/synth/stages
+top13-equivalence-selftest: EQUIVALENCE_JOB := tools/equivalence_top13.yaml
+top13-equivalence-selftest: $(TOP13_EQUIVALENCE_DIR)/in/netlist.v $(TOP13_EQUIVALENCE_DIR)/in/reference.v $(TOP13)/synth/jtr_top.v
+	@mkdir -p $(TOP13_EQUIVALENCE_SELFTEST_DIR)/in
+	cp $(TOP13_EQUIVALENCE_DIR)/in/reference.v $(TOP13_EQUIVALENCE_DIR)/in/reference.v.boxes $(TOP13_EQUIVALENCE_SELFTEST_DIR)/in/
+	sed 's/\.S(eco2_ctrl_load)/.S(eco2_ctrl_select_n)/' $(TOP13_EQUIVALENCE_DIR)/in/netlist.v > $(TOP13_EQUIVALENCE_SELFTEST_DIR)/in/netlist.v
+	@test "$$(grep -c 'eco2_ctrl_select_n' $(TOP13_EQUIVALENCE_SELFTEST_DIR)/in/netlist.v)" -gt "$$(grep -c 'eco2_ctrl_select_n' $(TOP13_EQUIVALENCE_DIR)/in/netlist.v)" \
+	    || { echo "selftest: the spoilt netlist is the same as the good one"; exit 1; }
+	$(call equivalence_job,$(TOP13_EQUIVALENCE_SELFTEST_DIR),1)
+	@echo "selftest: the checker rejected the 1.3 top with its readback mux selected by the wrong net"
