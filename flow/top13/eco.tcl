@@ -76,10 +76,20 @@ foreach line $lines {
                 }
                 dict set used $cell 1
             }
+            # Spare cells and their ties are held against repair; the hold is lifted for the edit and set again.
+            set inst [$iterm getInst]
+            set target [net_named $after]
+            set held [list [$inst isDoNotTouch] [expr {$current ne "NULL" && [$current isDoNotTouch]}] [$target isDoNotTouch]]
+            $inst setDoNotTouch 0
+            $target setDoNotTouch 0
             if {$current ne "NULL"} {
+                $current setDoNotTouch 0
                 $iterm disconnect
+                $current setDoNotTouch [lindex $held 1]
             }
-            $iterm connect [net_named $after]
+            $iterm connect $target
+            $inst setDoNotTouch [lindex $held 0]
+            $target setDoNotTouch [lindex $held 2]
         }
         register {
             dict set registers $cell $pin
