@@ -33,8 +33,15 @@ set_clock_gating -cells sg13g2_slgcp_1
 
 read_sdc -read_dir /opt/signoff constraints/${top}_func.sdc
 
-synthesize -stages $out/stages
+# A release made in metal on a routed base builds its operators as the base's synthesis did, so that
+# the sign-off can prove the new netlist against that layout. The choices of every run are kept.
+set like {}
+if {[info exists ::env(SYNTH_LIKE)]} {
+    set like [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -stages $out/stages {*}$like
 write_hints $out/hints
+report_choices > $out/choices.txt
 
 # RESULTS
 write_netlist $out/$top.v
