@@ -3,7 +3,7 @@
 # top register.
 SPARE_CELLS := $(TOP12)/flow/spare_cells.txt
 SPARE_SELFTEST := $(TOP12)/flow/selftest
-spare_coverage = python3 scripts/spare_coverage.py --def $(1) --lef $(word 2,$(KIT_LEF)) --out $(2)
+spare_coverage = python3 scripts/spare_coverage.py --def $(1) --lef $(word 2,$(KIT_LEF)) --out $(2) $(3)
 
 # The report stays whatever its verdict, and a run that ends without one fails here.
 $(SPARE_CELLS): $(call hashes,scripts/spare_coverage.py $(TOP12_TOP)/final.def)

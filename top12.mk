@@ -128,6 +128,7 @@ rel11: $(REL11_SRC)/build/eco1/jtr_top/final.def
 $(TOP12)/synth/jtr_top.v: $(call hashes,$(TOP12_RTL) tools/synth.tcl constraints/jtr_top_func.sdc)
 	$(call run_logged,$(SYNTHESIZE) jtr_top $(TOP12)/synth $(TOP12_RTL),$(TOP12)/logs/synth.log)
 	@python3 scripts/netlist_stats.py $@ | tee $(TOP12)/synth/summary.txt
+$(TOP12)/synth/choices.txt: $(TOP12)/synth/jtr_top.v
 
 top12-synth: $(TOP12)/synth/jtr_top.v
 

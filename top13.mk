@@ -51,10 +51,11 @@ top13-bench: $(TOP13_SRC)/applied.txt
 
 
 # SYNTHESIS OF THE PATCHED RTL
-# The same script and constraints as the 1.2 top. It is the sign-off's files.synth, and the plan's
-# table of the logic to change is read against it.
-$(TOP13)/synth/jtr_top.v: $(call hashes,$(TOP13_RTL) tools/synth.tcl constraints/jtr_top_func.sdc)
-	$(call run_logged,$(SYNTHESIZE) jtr_top $(TOP13)/synth $(TOP13_RTL),$(TOP13)/logs/synth.log)
+# The same script and constraints as the 1.2 top, with the operators built as the 1.2 synthesis
+# built them, which the proof against the 1.2 layout needs. It is the sign-off's files.synth, and the
+# plan's table of the logic to change is read against it.
+$(TOP13)/synth/jtr_top.v: $(call hashes,$(TOP13_RTL) tools/synth.tcl constraints/jtr_top_func.sdc $(TOP12)/synth/choices.txt)
+	$(call run_logged,SYNTH_LIKE=$(TOP12)/synth/choices.txt $(SYNTHESIZE) jtr_top $(TOP13)/synth $(TOP13_RTL),$(TOP13)/logs/synth.log)
 	@python3 scripts/netlist_stats.py $@ | tee $(TOP13)/synth/summary.txt
 
 top13-synth: $(TOP13)/synth/jtr_top.v
@@ -125,3 +126,43 @@ top13-route: $(TOP13_TOP)/final.odb
 top13: $(TOP13_TOP)/final.gds
 
 .PHONY: top13 top13-route
+
+
+# SPARE CELLS AFTER THE ECO
+# The used spare pins must be on the nets of the edit list, every other spare pin on its tie or open,
+# and the complete clusters left and their reach are reported.
+TOP13_SPARE_CELLS := $(TOP13)/flow/spare_cells.txt
+TOP13_SPARE_SELFTEST := $(TOP13)/flow/selftest
+
+$(TOP13_SPARE_CELLS): $(call hashes,scripts/spare_coverage.py $(TOP13_TOP)/final.def $(ECO2_EDITS))
+	@mkdir -p $(@D)
+	@$(call spare_coverage,$(TOP13_TOP)/final.def,$@,--used $(ECO2_EDITS)) > /dev/null 2>&1 || true
+	@grep -q "^spare-cells: \(PASS\|FAIL\)" $@ 2>/dev/null || { echo "spare-cells: no verdict"; exit 1; }
+
+top13-spare-cells: $(TOP13_SPARE_CELLS)
+	@grep -v "^spare_[0-9]* at " $<
+	@grep -q "^spare-cells: PASS" $<
+
+# $(call spare_used_case,CASE,WHAT,FAILURE,EDITS): the spoilt DEF or edit list must fail as named.
+define spare_used_case
+	@if $(call spare_coverage,$(TOP13_SPARE_SELFTEST)/$(1).def,$(TOP13_SPARE_SELFTEST)/$(1).txt,--used $(4)) > $(TOP13_SPARE_SELFTEST)/$(1).log 2>&1; then \
+	    tail -3 $(TOP13_SPARE_SELFTEST)/$(1).txt; echo "selftest: spare-cells passed the $(2)"; exit 1; \
+	fi
+	@grep "^FAIL $(3)" $(TOP13_SPARE_SELFTEST)/$(1).txt && test "$$(grep -c '^FAIL' $(TOP13_SPARE_SELFTEST)/$(1).txt)" = 1 \
+	    || { grep "^FAIL" $(TOP13_SPARE_SELFTEST)/$(1).txt; echo "selftest: spare-cells failed the $(2) for another reason"; exit 1; }
+endef
+
+# The readback mux's select left unconnected, a spare that the list does not name driving a net, and
+# an edit list that names a cell the DEF does not hold.
+top13-spare-cells-selftest: $(TOP13_SPARE_CELLS)
+	@mkdir -p $(TOP13_SPARE_SELFTEST)
+	sed 's/( spare_12_mux S )//' $(TOP13_TOP)/final.def > $(TOP13_SPARE_SELFTEST)/used_open.def
+	python3 scripts/spoil_spares.py --def $(TOP13_TOP)/final.def --connect spare_05_nand0/Y u_regfile.run --out $(TOP13_SPARE_SELFTEST)/unlisted.def
+	cp $(TOP13_TOP)/final.def $(TOP13_SPARE_SELFTEST)/unknown.def
+	sed 's/spare_17_mux/spare_47_mux/' $(ECO2_EDITS) > $(TOP13_SPARE_SELFTEST)/unknown_edits.txt
+	$(call spare_used_case,used_open,open readback select,1 used spare pin not as the edit list says: spare_12_mux/S on no net,$(ECO2_EDITS))
+	$(call spare_used_case,unlisted,unlisted spare driving a net,1 spare output connected: spare_05_nand0/Y drives u_regfile.run,$(ECO2_EDITS))
+	$(call spare_used_case,unknown,edit list with an unknown cell,cannot run: the edit list names spare_47_mux,$(TOP13_SPARE_SELFTEST)/unknown_edits.txt)
+	@echo "selftest: spare-cells rejected the open used pin, the unlisted spare and the unknown cell"
+
+.PHONY: top13-spare-cells top13-spare-cells-selftest

@@ -124,10 +124,28 @@ def read_def(path):
     return components, connections, pins_on
 
 
+# EDIT LIST
+# After a metal-only ECO the spare pins that it names are on their new nets; every other spare pin,
+# those of the used cells included, keeps its tie or stays open.
+def read_edits(path):
+    used = {}
+    for number, line in enumerate(read(path).splitlines(), 1):
+        words = line.split("#", 1)[0].split()
+        if not words or words[0] in ("move", "register"):
+            continue
+        if words[0] != "connect" or len(words) != 5:
+            raise Unread(f"{path}:{number}: unparsed line '{line.strip()}'")
+        used.setdefault(words[1], {})[words[2]] = words[4]
+    if not used:
+        raise Unread(f"{path}: no spare pin is connected")
+    return used
+
+
 # CHECKS
 def check(args):
     cells = read_lef(args.lef)
     components, connections, pins_on = read_def(args.def_path)
+    used = read_edits(args.used) if args.used else {}
     failures = []
     lines = []
 
@@ -165,6 +183,8 @@ def check(args):
                 short.append(f"{kind} {found} of {count}")
         if short:
             failures.append(f"{cluster} incomplete: {', '.join(short)}")
+        elif any(name in used for name in names):
+            continue
         else:
             boxes = [box(name) for name in names]
             complete[cluster] = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
@@ -179,7 +199,10 @@ def check(args):
                 for pin, direction in cells[master][1].items():
                     if direction == "OUTPUT" and (name, pin) in pins_on:
                         tie_nets[cluster].add(pins_on[(name, pin)])
-    untied, driven, scan_and_clock = [], [], []
+    untied, driven, scan_and_clock, misused = [], [], [], []
+    unknown = sorted(name for name in used if name not in components or not SPARE.match(name))
+    if unknown:
+        raise Unread(f"the edit list names {', '.join(unknown[:4])}, which is no spare cell of the DEF")
     for cluster, names in sorted(clusters.items()):
         for name in sorted(names):
             master = components[name][0]
@@ -187,6 +210,10 @@ def check(args):
                 continue
             for pin, direction in sorted(cells[master][1].items()):
                 net = pins_on.get((name, pin))
+                if pin in used.get(show(name), {}):
+                    if net is None or show(net) != used[show(name)][pin]:
+                        misused.append(f"{show(name)}/{pin} on {show(net) if net else 'no net'}, not {used[show(name)][pin]}")
+                    continue
                 if direction == "INPUT" and net not in tie_nets[cluster]:
                     untied.append(f"{show(name)}/{pin} on {show(net) if net else 'no net'}")
                     if pin in SCAN_AND_CLOCK:
@@ -203,7 +230,8 @@ def check(args):
                        if not instance.startswith(cluster + "_")]
             if len(loads) > TIE_FANOUT:
                 crowded.append(f"{show(net)} with {len(loads)} loads")
-    for noun, what, found in (("spare input", "off its cluster's tie nets", untied),
+    for noun, what, found in (("used spare pin", "not as the edit list says", misused),
+                              ("spare input", "off its cluster's tie nets", untied),
                               ("spare output", "connected", driven),
                               ("spare tie load", "beyond its cluster", strays),
                               ("spare tie net", f"over {TIE_FANOUT} loads", crowded)):
@@ -226,12 +254,16 @@ def check(args):
         distances = [math.hypot(max(a1 - x, 0, x - a2), max(b1 - y, 0, y - b2)) for a1, b1, a2, b2 in complete.values()]
         reach[name] = (min(distances) if distances else math.inf, sum(1 for d in distances if d <= REACH_UM), x, y)
     far = sorted((name for name in registers if reach[name][0] > REACH_UM), key=lambda name: -reach[name][0])
-    if far:
+    if far and not used:
         failures.append(f"{plural(len(far), 'top register')} over {REACH_UM:.0f} um from a complete cluster: "
                         + "; ".join(f"{show(name)} at {reach[name][0]:.1f} um" for name in far[:4]))
 
     # REPORT
     lines.append(f"SPARE CELLS {args.def_path}")
+    if used:
+        lines.append(f"used: {len(used)} spare cells as the edit list {args.used} says: "
+                     + ", ".join(f"{name} ({components[name][0]})" for name in sorted(used)))
+        lines.append("A cluster with a used cell no longer counts as complete, and the reach below is that of the clusters left.")
     lines.append(f"clusters: {len(clusters)}, complete {len(complete)}")
     lines.append(f"spare cells: {spares}, top cells {top_cells} (fill, decap and antenna diodes aside), share {share:.2f}%")
     lines.append("cells by type: " + ", ".join(f"{master} {count}" for master, count in sorted(kinds.items())))
@@ -243,8 +275,9 @@ def check(args):
     lines.append("CLUSTERS")
     for cluster, names in sorted(clusters.items()):
         boxes = [box(name) for name in names]
-        lines.append(f"{cluster} at {min(b[0] for b in boxes):.2f} {min(b[1] for b in boxes):.2f}, {len(names)} cells, "
-                     + ("complete" if cluster in complete else "incomplete"))
+        state = "complete" if cluster in complete else \
+            "used: " + ", ".join(show(name) for name in sorted(names) if show(name) in used) if any(show(name) in used for name in names) else "incomplete"
+        lines.append(f"{cluster} at {min(b[0] for b in boxes):.2f} {min(b[1] for b in boxes):.2f}, {len(names)} cells, {state}")
     lines.append("REGIONS")
     lines.append("Clusters within reach of each register, on average, by module; every likely region must be denser than the rest.")
     claimed = set()
@@ -263,8 +296,13 @@ def check(args):
         elif rest_mean is not None and mean <= rest_mean:
             failures.append(f"region {region} not denser than the rest of the top: {mean:.2f} against {rest_mean:.2f} clusters within {REACH_UM:.0f} um")
     lines += [f"FAIL {failure}" for failure in failures]
-    verdict = f"spare-cells: FAIL, {'; '.join(failures)}" if failures else \
-        f"spare-cells: PASS, {len(complete)} complete clusters, {share:.2f}% of the top's cells, every top register within {REACH_UM:.0f} um"
+    if used:
+        reach_text = f"{len(far)} top registers over {REACH_UM:.0f} um from a complete cluster, farthest {reach[worst][0]:.1f} um"
+        verdict = f"spare-cells: FAIL, {'; '.join(failures)}" if failures else \
+            f"spare-cells: PASS, {len(used)} spare cells used as listed and every other spare pin on its tie, {len(complete)} complete clusters left, {reach_text}"
+    else:
+        verdict = f"spare-cells: FAIL, {'; '.join(failures)}" if failures else \
+            f"spare-cells: PASS, {len(complete)} complete clusters, {share:.2f}% of the top's cells, every top register within {REACH_UM:.0f} um"
     lines.append(verdict)
     return lines, not failures
 
@@ -285,6 +323,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True, help="routed top DEF")
     parser.add_argument("--lef", action="append", default=[], help="cell LEFs")
+    parser.add_argument("--used", help="edit list of a metal-only ECO, whose connect lines name the spare pins in use")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     try:

@@ -102,31 +102,43 @@ foreach line $lines {
 puts "eco: [dict size $used] spare cells used: [lsort [dict keys $used]]"
 
 # SCAN
-# The new register follows the 1.2 register whose scan input it takes.
+# The new register follows the 1.2 register whose scan output it takes, and the chain list is
+# written again with the new lengths.
 set chains_in [open $::env(ECO_CHAINS)]
 set chain_lines [split [string trimright [read $chains_in]] \n]
 close $chains_in
+set follows {}
+foreach cell [dict keys $registers] {
+    set scan_in [[find_pin $cell SCD] getNet]
+    set driver [lindex [lmap iterm [$scan_in getITerms] { expr {[$iterm isOutputSignal] ? [[$iterm getInst] getName] : [continue]} }] 0]
+    dict set follows $driver $cell
+}
+set chains {}
 set inserted 0
-set chains_out [open $build_dir/reports/scan_chains.txt w]
 foreach chain_line $chain_lines {
-    puts $chains_out $chain_line
-    set name [string map {\\ {}} [string trim $chain_line]]
-    foreach cell [dict keys $registers] {
-        set scan_in [[[find_pin $cell SCD] getNet] getName]
-        set driver [lindex [lmap iterm [[$block findNet $scan_in] getITerms] { expr {[$iterm isOutputSignal] ? [[$iterm getInst] getName] : [continue]} }] 0]
-        if {$name eq $driver} {
-            puts $chains_out "  $cell"
-            incr inserted
-        }
+    if {[regexp {^chain (\d+) (\d+)$} $chain_line -> index length]} {
+        dict set chains $index {}
+        continue
+    }
+    set name [string trim $chain_line]
+    dict lappend chains $index $name
+    if {[dict exists $follows [string map {\\ {}} $name]]} {
+        dict lappend chains $index [dict get $follows [string map {\\ {}} $name]]
+        incr inserted
     }
 }
-close $chains_out
 if {$inserted != [dict size $registers]} {
     error "eco: $inserted of [dict size $registers] new registers found their place in the chain list"
 }
-set chains_in [open $build_dir/reports/scan_chains.txt]
-set counts [regexp -all -inline -line {^chain \d+ \d+$} [read $chains_in]]
-close $chains_in
+set chains_out [open $build_dir/reports/scan_chains.txt w]
+dict for {index flops} $chains {
+    puts $chains_out "chain $index [llength $flops]"
+    foreach flop $flops {
+        puts $chains_out "  $flop"
+    }
+}
+close $chains_out
+puts "eco: chain lengths [lmap {index flops} $chains { llength $flops }]"
 
 # CHECK BEFORE ROUTING
 # The netlist as connected, for the equivalence check.
