@@ -215,3 +215,85 @@ the bus plan and the hand-off. None needed an RTL change.
        exceptions from the port budgets' reference), abstract read back and
        compared with the routed partition.
      - ``make check-views``, ``make check-lef``, each with a selftest
+
+Loop hold review (release 1.3)
+------------------------------
+
+The loop hold change was reviewed against the requirements, the plan (with its
+Loop hold ECO section and table) and the change's specification, by working
+edges, resets, reads and the layout plan through them. No case showed wrong
+function. The table keeps the findings, and the record of the ECO
+(``runs/eco2.rst``) gives the figures of the runs named here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The table named the clock leaf, reset copy and scan enable net of the
+       new register without their loads, so a full leaf of eight could have
+       gone to nine, and its other registers' arrival would move with no
+       resize left to correct it.
+     - minor
+     - The table gives every joined net's loads before and after. The leaf
+       of ``u_regfile.run`` goes from 6 to 7 loads, the reset copy from 6 to 7
+       and the scan enable net from 5 to 6.
+     - ``make top13-plan``, and the clock figures of the ECO'd top
+   * - H2
+     - The router may rip up the clock trunk's nets beside the new wires, and
+       the 1.3 targets held no clock figure. In 1.1 new wires beside the trunk
+       delayed the top's registers by 33 to 45 ps.
+     - minor
+     - The clock targets are measured on the ECO'd top. The router rerouted
+       two signal neighbours and no clock net.
+     - ``make clock-figures`` and ``make clock-coupling`` on the 1.3 top,
+       sign-off ``clocks`` and ``goals`` (nets rerouted)
+   * - H3
+     - ``HOLD`` is cleared at once by the synchronized reset, an edge ahead of
+       the other registers, which the AXI reset paragraph did not allow for.
+       The clear is a new recovery and removal check, and it must stay
+       inactive in test mode.
+     - minor
+     - The specification states the one-edge difference and why it cannot be
+       seen. The reset copy is a buffer of the synchronized reset, which
+       ``test_mode`` holds inactive.
+     - sign-off ``slack`` (recovery and removal), scan shift simulation
+       through chain 2, ``axi_reset`` and ``hold`` runs
+   * - H4
+     - The random comparison cannot reach a top read of address 0 with
+       ``HOLD`` set, so the readback's three cells and their decode nets rest
+       on no pattern. A wrong polarity on the top load would pass it.
+     - serious
+     - The ECO'd netlist is proved equal to the patched RTL register by
+       register, ``ack_rdata[1]`` included, and the bench reads ``CTRL`` with
+       ``HOLD`` set.
+     - ``make top13-equivalence`` (with a selftest on a readback mux
+       selected by the wrong net), sign-off ``rtl`` and ``equiv``,
+       ``hold`` run
+   * - H5
+     - The plan named no model change and no bench case, so a fault of the
+       patched RTL itself could not be caught by a comparison with its own
+       synthesis.
+     - serious
+     - The model and the ``hold`` run are patches in ``eco/``, written from
+       the specification, and the ECO configuration plants two faults of its
+       own.
+     - ``hold`` run, sign-off ``bench``, ``mutants`` and ``faults``
+       (``hold_one_antenna``, ``hold_wrong_bit``)
+   * - H6
+     - Updates come at most every second edge, so "the first update stopped
+       is the one registered at A + 2" names an update that need not exist.
+     - minor
+     - The text says the first update registered at A + 2 or later.
+     - ``hold`` run
+   * - H7
+     - The plan said ten masks could change, while Metal1 to Metal5 and Via1
+       to Via4 are nine.
+     - minor
+     - Nine.
+     - sign-off ``frozen``

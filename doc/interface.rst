@@ -338,15 +338,17 @@ follows the old value, and one registered at A + 2 or later the new one. So
 after a write that sets ``HOLD``, an update registered at A + 1 is still made
 and reaches the phase trackers at A + 2 (where a clamp that it meets still sets
 its ``STATUS.CLAMP`` bit) and the paths at A + 3 and A + 4, and the first update
-stopped is the one registered at A + 2. After a write that
-clears ``HOLD``, the first update made is the first one registered at A + 2 or
-later.
+stopped is the first one registered at A + 2 or later. After a write that clears
+``HOLD``, the first update made is the first one registered at A + 2 or later.
 
 A restart while ``HOLD`` is 1 clears the loop state as any restart does (the
 integrators, the phase trackers and every path's ``tau`` and pending skips), and
 the loops then stay at that cleared state until ``HOLD`` is cleared. ``HOLD``
 itself is a register: a restart and the core reset keep it, and the AXI reset
-clears it. While ``HOLD`` is 0 the loop behaves exactly as in release 1.2, and
+clears it. It is the one register that the synchronized reset clears at once, an
+edge ahead of the others; by the time a request is accepted after the reset, RUN
+is 0 and the core has been flushed, so the difference cannot be seen at the
+ports or registers. While ``HOLD`` is 0 the loop behaves exactly as in release 1.2, and
 the two latency figures below (west sample to east symbol, decision to applied
 phase) are unchanged.
 

@@ -686,7 +686,7 @@ may therefore change Metal1 to Metal5 and Via1 to Via4. TopVia1, TopMetal1,
 TopVia2 and TopMetal2 carry the supply grid and must not change, and the base
 layers (every cell and fill cell in its 1.2 place) stay as they are. The
 ``[frozen]`` table of ``signoff/jtr_top_13.toml`` holds both, so sign-off proves
-that only those ten masks can differ.
+that only those nine masks can differ.
 
 **Targets.** Cells added, removed, moved and resized are 0. The edits change
 the pins of 21 nets (6 new). Each is routed again, and we allow the detailed

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Signal wire length by layer in two routed DEFs of one block, over all nets and over the nets
-whose routing differs between them."""
+"""Signal wire length and vias by layer in two routed DEFs of one block, over all nets and over the
+nets whose routing differs between them."""
 
 import argparse
 import re
@@ -34,10 +34,19 @@ def lengths(route, units):
     return by_layer
 
 
+def vias(route):
+    """Vias of one net's routing by cut layer, read from the via's name (Via1_XY, TopVia1EWNS)."""
+    by_layer = defaultdict(int)
+    for name in re.findall(r"\)\s+((?:Top)?[Vv]ia\d)\w*", route):
+        by_layer[name[0].upper() + name[1:]] += 1
+    return by_layer
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
+    parser.add_argument("--list", action="store_true", help="name the nets routed differently or new")
     args = parser.parse_args()
     before, units = read_nets(args.before)
     after, _ = read_nets(args.after)
@@ -46,23 +55,38 @@ def main():
     totals = {"before": defaultdict(float), "after": defaultdict(float),
               "changed before": defaultdict(float), "changed after": defaultdict(float)}
     for name, route in before.items():
+        for layer, count in vias(route).items():
+            totals["before"][layer] += count
+            if name in changed or name in removed:
+                totals["changed before"][layer] += count
         for layer, length in lengths(route, units).items():
             totals["before"][layer] += length
             if name in changed or name in removed:
                 totals["changed before"][layer] += length
     for name, route in after.items():
+        for layer, count in vias(route).items():
+            totals["after"][layer] += count
+            if name in changed:
+                totals["changed after"][layer] += count
         for layer, length in lengths(route, units).items():
             totals["after"][layer] += length
             if name in changed:
                 totals["changed after"][layer] += length
+    order = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1",
+             "TopVia2", "TopMetal2"]
     layers = sorted({layer for column in totals.values() for layer in column},
-                    key=lambda name: ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"].index(name)
-                    if name in ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"] else 99)
+                    key=lambda name: order.index(name) if name in order else 99)
     print(f"nets: {len(before)} before, {len(after)} after, {len(changed)} routed differently or new, {len(removed)} removed")
+    print("wire in um on metal layers, vias counted on cut layers")
     print(f"{'layer':10} {'before':>12} {'after':>12} {'of changed nets before':>24} {'after':>12}")
-    for layer in layers + ["total"]:
-        row = [sum(column.values()) if layer == "total" else column[layer] for column in totals.values()]
-        print(f"{layer:10} {row[0]:12.0f} {row[1]:12.0f} {row[2]:24.0f} {row[3]:12.0f}")
+    for kind, names in (("wire", [n for n in layers if "Via" not in n]), ("vias", [n for n in layers if "Via" in n])):
+        for layer in names + [f"total {kind}"]:
+            row = [sum(column[n] for n in names) if layer.startswith("total") else column[layer] for column in totals.values()]
+            print(f"{layer:10} {row[0]:12.0f} {row[1]:12.0f} {row[2]:24.0f} {row[3]:12.0f}")
+    if args.list:
+        print("routed differently or new: " + " ".join(sorted(changed)))
+        if removed:
+            print("removed: " + " ".join(sorted(removed)))
 
 
 if __name__ == "__main__":

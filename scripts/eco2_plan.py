@@ -275,14 +275,31 @@ def main():
         lines += [f"   * - ``{item['name']}``", f"     - ``{cell}`` ({netlist.cells[cell][0]})",
                   f"     - {cluster_of[item['name']]}, {distance(place(cell), place(near)):.0f} um from ``{near}``",
                   f"     - {item['function']}"]
+    # Loads of each 1.2 net that gains or loses pins, before and after, antenna diodes aside.
+    change = defaultdict(int)
+    for line in edits:
+        words = line.split()
+        if words[0] == "register":
+            continue
+        if words[3] != "-":
+            change[words[3]] -= 1
+        change[words[4]] += 1
+
+    def load_text(net):
+        if net.startswith(PREFIX) or net == "open":
+            return ""
+        before = len(loads(net))
+        return f" ({before} to {before + change[net]} loads)"
+
     lines += ["", ".. list-table:: Pins joined", "   :header-rows: 1", "",
               "   * - Function", "     - Pin", "     - 1.2 net", "     - ECO net"]
     for name, cell, pin, before, after_net in rows:
-        lines += [f"   * - ``{name}``", f"     - ``{cell}/{pin}``", f"     - ``{before}``", f"     - ``{after_net}``"]
+        lines += [f"   * - ``{name}``", f"     - ``{cell}/{pin}``", f"     - ``{before}``",
+                  f"     - ``{after_net}``{load_text(after_net) if after_net != 'kept on its tie' else ''}"]
     lines += ["", ".. list-table:: Pins moved off 1.2 nets", "   :header-rows: 1", "",
               "   * - 1.2 net", "     - Pin", "     - ECO net"]
     for net, cell, pin, new_net in cut:
-        lines += [f"   * - ``{net}``", f"     - ``{cell}/{pin}``", f"     - ``{new_net}``"]
+        lines += [f"   * - ``{net}``{load_text(net)}", f"     - ``{cell}/{pin}``", f"     - ``{new_net}``"]
     touched = set()
     for line in edits:
         words = line.split()
