@@ -151,23 +151,35 @@ READ_PATH_FROM := u_loop_filter.integral*
 READ_PATH_OPTIONS := $(FLAT_DIR)/read_path.txt
 read_path_check = $(if $(READ_PATH),--read-path $(if $(filter-out u_loop_filter.integral*,$(READ_PATH_FROM)),--read-from '$(READ_PATH_FROM)'))
 
-# The option's file changes only with the option, so that the reports are redone when it does.
+# HOLD PATHS
+# HOLD_REGISTER names the flop that holds CTRL.HOLD in a build that has it, and adds its paths out to
+# the loop update and the read data, into it, and out to the next flop of its scan chain.
+HOLD_REGISTER :=
+HOLD_REGISTER_OPTIONS := $(FLAT_DIR)/hold_register.txt
+hold_path_check = $(if $(HOLD_REGISTER),--hold-paths '$(HOLD_REGISTER)')
+
+# An option's file changes only with the option, so that the reports are redone when it does.
 $(READ_PATH_OPTIONS): FORCE
 	@mkdir -p $(@D)
 	@echo "read path from $(READ_PATH_FROM)" | cmp -s - $@ 2>/dev/null || echo "read path from $(READ_PATH_FROM)" > $@
 
-$(FLAT_DIR)/%.rpt: $(call hashes,$(FLAT_SCRIPTS) $(FLAT_INPUTS)) $(if $(READ_PATH),$(READ_PATH_OPTIONS))
+$(HOLD_REGISTER_OPTIONS): FORCE
+	@mkdir -p $(@D)
+	@echo "hold register $(or $(HOLD_REGISTER),none)" | cmp -s - $@ 2>/dev/null || echo "hold register $(or $(HOLD_REGISTER),none)" > $@
+
+$(FLAT_DIR)/%.rpt: $(call hashes,$(FLAT_SCRIPTS) $(FLAT_INPUTS)) $(if $(READ_PATH),$(READ_PATH_OPTIONS)) $(HOLD_REGISTER_OPTIONS)
 	@mkdir -p $(@D)
 	$(call run_logged,FLAT_TOP_BUILD=$(TOP_BUILD) $(if $(READ_PATH),FLAT_READ_FROM='$(READ_PATH_FROM)') \
+	    $(if $(HOLD_REGISTER),FLAT_HOLD_REGISTER='$(HOLD_REGISTER)') \
 	    FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_REPORT=$@ \
 	    $(LAYOUT_RUN) scripts/flat_timing.tcl,$(TOP_RESULTS)/flow/logs/flat_timing_$*.log)
 
 flat-timing: $(FLAT_REPORTS)
-	python3 scripts/check_flat_timing.py $(read_path_check) $(FLAT_REPORTS)
+	python3 scripts/check_flat_timing.py $(read_path_check) $(hold_path_check) $(FLAT_REPORTS)
 
 # $(call flat_case,NAME,REPORTS,FAILURE): the checker must reject the spoilt reports, and for the spoilt part.
 define flat_case
-	@if python3 scripts/check_flat_timing.py $(read_path_check) $(2) > $(TOP_SELFTEST)/flat_$(1).log 2>&1; then \
+	@if python3 scripts/check_flat_timing.py $(read_path_check) $(hold_path_check) $(2) > $(TOP_SELFTEST)/flat_$(1).log 2>&1; then \
 	    cat $(TOP_SELFTEST)/flat_$(1).log; echo "selftest: the checker passed a report with a spoilt $(1)"; exit 1; \
 	fi
 	@grep "^FAIL .*$(3)" $(TOP_SELFTEST)/flat_$(1).log \
@@ -199,7 +211,8 @@ flat-timing-selftest: $(FLAT_REPORTS)
 read-path-selftest: $(FLAT_REPORTS)
 	@test -n "$(READ_PATH)" || { echo "read-path-selftest: READ_PATH is not set, so the reports hold no read path"; exit 1; }
 	@mkdir -p $(TOP_SELFTEST)
-	sed '/^READ PATH$$/,/^WORST SETUP ENDPOINTS$$/{/^WORST SETUP ENDPOINTS$$/!d}' $< > $(TOP_SELFTEST)/func_slow_read_section.rpt
+	sed '/^READ PATH$$/,/^\(HOLD PATHS\|WORST SETUP ENDPOINTS\)$$/{/^\(HOLD PATHS\|WORST SETUP ENDPOINTS\)$$/!d}' $< \
+	    > $(TOP_SELFTEST)/func_slow_read_section.rpt
 	sed '/^read hold u_regfile/s/ endpoints/ bits/' $< > $(TOP_SELFTEST)/func_slow_read_line.rpt
 	sed 's/^\(read setup [^ ]* to u_regfile\.ack_rdata\*: slack \)[0-9.]*/\1-0.021/' $< > $(TOP_SELFTEST)/func_slow_read_setup.rpt
 	sed 's/^\(read hold u_axi_slave\.s_axi_rdata\* to s_axi_rdata\*: slack \)[0-9.]*/\1-0.003/' $(word 2,$(FLAT_REPORTS)) \
@@ -209,6 +222,25 @@ read-path-selftest: $(FLAT_REPORTS)
 	$(call flat_case,read_setup,$(TOP_SELFTEST)/func_slow_read_setup.rpt $(wordlist 2,4,$(FLAT_REPORTS)),read setup .* to u_regfile.ack_rdata\* slack -0.021)
 	$(call flat_case,read_hold,$< $(TOP_SELFTEST)/func_fast_read_hold.rpt $(wordlist 3,4,$(FLAT_REPORTS)),read hold u_axi_slave.s_axi_rdata\* to s_axi_rdata\* slack -0.003)
 	@echo "selftest: the checker rejected the read path's missing section, unparsed line, negative setup and negative hold"
+
+# A hold register line removed, a line that does not parse, a segment left untimed, a negative setup slack
+# to the loop update at slow and a negative hold slack into the register at fast. Needs HOLD_REGISTER.
+hold-paths-selftest: $(FLAT_REPORTS)
+	@test -n "$(HOLD_REGISTER)" || { echo "hold-paths-selftest: HOLD_REGISTER is not set, so the reports hold no hold paths"; exit 1; }
+	@mkdir -p $(TOP_SELFTEST)
+	sed '/^HOLD PATHS$$/,/^WORST SETUP ENDPOINTS$$/{/^hold to readback: /d}' $(word 2,$(FLAT_REPORTS)) > $(TOP_SELFTEST)/func_fast_hold_line.rpt
+	sed '/^HOLD PATHS$$/,/^WORST SETUP ENDPOINTS$$/s/^\(setup to scan successor: \).*/\1untimed at 1 endpoints/' $< \
+	    > $(TOP_SELFTEST)/func_slow_hold_untimed.rpt
+	sed '/^HOLD PATHS$$/,/^WORST SETUP ENDPOINTS$$/s/^\(hold to update: .*\) endpoints,/\1 registers,/' $< > $(TOP_SELFTEST)/func_slow_hold_parse.rpt
+	sed '/^HOLD PATHS$$/,/^WORST SETUP ENDPOINTS$$/s/^\(setup to update: slack \)[0-9.]*/\1-0.015/' $< > $(TOP_SELFTEST)/func_slow_hold_setup.rpt
+	sed '/^HOLD PATHS$$/,/^WORST SETUP ENDPOINTS$$/s/^\(hold into register: slack \)[0-9.]*/\1-0.006/' $(lastword $(FLAT_REPORTS)) \
+	    > $(TOP_SELFTEST)/shift_fast_hold_hold.rpt
+	$(call flat_case,hold_line,$< $(TOP_SELFTEST)/func_fast_hold_line.rpt $(wordlist 3,4,$(FLAT_REPORTS)),HOLD PATHS lacks hold to readback$$)
+	$(call flat_case,hold_parse,$(TOP_SELFTEST)/func_slow_hold_parse.rpt $(wordlist 2,4,$(FLAT_REPORTS)),unparsed line in HOLD PATHS: 'hold to update: )
+	$(call flat_case,hold_untimed,$(TOP_SELFTEST)/func_slow_hold_untimed.rpt $(wordlist 2,4,$(FLAT_REPORTS)),$(HOLD_REGISTER) setup to scan successor is untimed)
+	$(call flat_case,hold_setup,$(TOP_SELFTEST)/func_slow_hold_setup.rpt $(wordlist 2,4,$(FLAT_REPORTS)),$(HOLD_REGISTER) setup to update slack -0.015)
+	$(call flat_case,hold_hold,$(wordlist 1,3,$(FLAT_REPORTS)) $(TOP_SELFTEST)/shift_fast_hold_hold.rpt,$(HOLD_REGISTER) hold into register slack -0.006)
+	@echo "selftest: the checker rejected the hold register's missing line, unparsed line, untimed segment, negative setup and negative hold"
 
 # GENERATED RECORDS
 # The build that a record names in its first line. Name it on the command line where the build is
@@ -365,7 +397,7 @@ bus-routes-selftest: $(BUS_ROUTES).txt
 	@echo "selftest: bus-routes rejected the segment moved over u_path2"
 
 # TARGETS
-.PHONY: synth place cts route gds views picture flat-timing flat-timing-selftest read-path-selftest path-record check-views check-views-selftest \
+.PHONY: synth place cts route gds views picture flat-timing flat-timing-selftest read-path-selftest hold-paths-selftest path-record check-views check-views-selftest \
     eco ci-flow check-floorplan check-floorplan-selftest check-lef check-lef-selftest bus-routes bus-routes-selftest FORCE
 synth: build/jtr_path/synth/jtr_path.v top12-synth
 place: build/jtr_path/6_dpl.odb top12-place

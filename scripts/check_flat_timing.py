@@ -40,6 +40,12 @@ READ = re.compile(r"^read (setup|hold) (\S+) to (\S+): (?:slack (-?[\d.]+) ns at
                   r"|untimed at (\d+) endpoints)$")
 # The LOOP_INTEGRAL read, register group by register group.
 READ_STAGES = ["u_loop_filter.integral*", "u_regfile.ack_rdata*", "u_axi_slave.s_axi_rdata*", "s_axi_rdata*"]
+HOLD_REGISTER = re.compile(r"^register (\S+): update mux (\S+), readback mux (\S+), enable mux (\S+), scan successor (\S+)$")
+HOLD = re.compile(r"^(setup|hold) ([a-z ]+): (?:slack (-?[\d.]+) ns at (\d+) of (\d+) endpoints, worst (\S+) to (\S+)"
+                  r"|untimed at (\d+) endpoints)$")
+# The hold register's paths: out to the loop update and the read data, into its data and scan inputs
+# together, and out to the next flop's scan input.
+HOLD_SEGMENTS = ["to update", "to readback", "into register", "to scan successor"]
 SKEW = re.compile(r"^skew (u_path\d): ([\d.]+) ns over (\d+) register pairs, boundary registers ([-+][\d.]+) ns "
                   r"from the top's mean, worst (.*)$", re.M)
 
@@ -196,7 +202,45 @@ def check_read_path(path, text, run, faults, start):
     return found
 
 
-def check(path, faults, rows, read_from):
+# Every segment must reach each of its endpoints in both modes, since shift mode times the scan inputs.
+def check_hold_paths(path, text, run, faults, register):
+    corner = run[1]
+    found = {}
+    lines = section_lines(text, "HOLD PATHS")
+    if lines is None:
+        faults.append(f"{path}: no HOLD PATHS section")
+        return found
+    head = HOLD_REGISTER.match(lines[0]) if lines else None
+    if not head:
+        faults.append(f"{path}: HOLD PATHS does not begin with its register line")
+    elif head.group(1) != register:
+        faults.append(f"{path}: HOLD PATHS is of register {head.group(1)}, not {register}")
+    for line in lines[1 if head else 0:]:
+        match = HOLD.match(line)
+        if not match or match.group(2) not in HOLD_SEGMENTS:
+            faults.append(f"{path}: unparsed line in HOLD PATHS: {line!r}")
+            continue
+        check, segment = match.group(1), match.group(2)
+        if (check, segment) in found:
+            faults.append(f"{path}: {register} {check} {segment} twice")
+        if match.group(3) is None:
+            found[(check, segment)] = None
+            faults.append(f"{path}: {register} {check} {segment} is untimed")
+            continue
+        slack, timed, ends = float(match.group(3)), int(match.group(4)), int(match.group(5))
+        found[(check, segment)] = slack
+        if timed != ends:
+            faults.append(f"{path}: {register} {check} {segment} reaches {timed} of {ends} endpoints")
+        if corner == JUDGED[check] and slack < 0:
+            faults.append(f"{path}: {register} {check} {segment} slack {match.group(3)} ns, "
+                          f"worst {match.group(6)} to {match.group(7)}")
+    missing = [f"{check} {segment}" for check in JUDGED for segment in HOLD_SEGMENTS if (check, segment) not in found]
+    if missing:
+        faults.append(f"{path}: HOLD PATHS lacks {', '.join(missing)}")
+    return found
+
+
+def check(path, faults, rows, read_from, hold_register):
     try:
         with open(path) as file:
             text = file.read()
@@ -236,7 +280,8 @@ def check(path, faults, rows, read_from):
     routes = check_exchange(path, text, run, faults)
     bus_routes = check_bus_routes(path, text, run, faults)
     read = check_read_path(path, text, run, faults, read_from) if read_from else None
-    rows.append((run, found, skews, boundary, routes, bus_routes, read))
+    hold = check_hold_paths(path, text, run, faults, hold_register) if hold_register else None
+    rows.append((run, found, skews, boundary, routes, bus_routes, read, hold))
     return run
 
 
@@ -249,11 +294,13 @@ parser.add_argument("reports", nargs="+")
 parser.add_argument("--read-path", action="store_true", help="the reports must hold the LOOP_INTEGRAL read path")
 parser.add_argument("--read-from", default=READ_STAGES[0],
                     help="registers that stand in for the integrators, on a build without their read")
+parser.add_argument("--hold-paths", metavar="REGISTER",
+                    help="the reports must hold the paths of this loop hold register")
 args = parser.parse_args()
 
 faults = []
 rows = []
-seen = [check(path, faults, rows, args.read_from if args.read_path else None) for path in args.reports]
+seen = [check(path, faults, rows, args.read_from if args.read_path else None, args.hold_paths) for path in args.reports]
 for run in RUNS:
     if run not in seen:
         faults.append(f"no report for mode {run[0]} at the {run[1]} corner")
@@ -280,7 +327,7 @@ for partition in PARTITIONS:
 print()
 print("Longest top route of each bus over the four placements at the slow corner (ns), and the route in mode func")
 print(f"{'bus':13} {'func':>7} {'at':8} {'shift':>7} {'at':8} route")
-bus_routes = {mode: found for (mode, corner), _, _, _, _, found, _ in rows if corner == "slow"}
+bus_routes = {mode: found for (mode, corner), _, _, _, _, found, *_ in rows if corner == "slow"}
 for bus in BUSES:
     figures = []
     route = ""
@@ -300,7 +347,7 @@ if args.read_path:
     print(f"Worst slack of the read from {args.read_from}, setup at slow and hold at fast (ns)")
     print(f"{'segment':52} {'mode':6} {'setup':>8} {'hold':>8}")
     stages = [args.read_from] + READ_STAGES[1:]
-    judged = {(mode, check): read for (mode, corner), *_, read in rows for check in JUDGED
+    judged = {(mode, check): read for (mode, corner), *_, read, _ in rows for check in JUDGED
               if corner == JUDGED[check] and read is not None}
     for segment in zip(stages, stages[1:]):
         for mode in ("func", "shift"):
@@ -312,6 +359,22 @@ if args.read_path:
                     slack = judged[(mode, check)][(check, segment)]
                     slacks.append("untimed" if slack is None else f"{slack:.3f}")
             print(f"{segment[0] + ' to ' + segment[1]:52} {mode:6} {slacks[0]:>8} {slacks[1]:>8}")
+if args.hold_paths:
+    print()
+    print(f"Worst slack of the paths of the hold register {args.hold_paths}, setup at slow and hold at fast (ns)")
+    print(f"{'segment':20} {'mode':6} {'setup':>8} {'hold':>8}")
+    judged = {(mode, check): hold for (mode, corner), *_, hold in rows for check in JUDGED
+              if corner == JUDGED[check] and hold is not None}
+    for segment in HOLD_SEGMENTS:
+        for mode in ("func", "shift"):
+            slacks = []
+            for check in JUDGED:
+                if (mode, check) not in judged or (check, segment) not in judged[(mode, check)]:
+                    slacks.append("?")
+                else:
+                    slack = judged[(mode, check)][(check, segment)]
+                    slacks.append("untimed" if slack is None else f"{slack:.3f}")
+            print(f"{segment:20} {mode:6} {slacks[0]:>8} {slacks[1]:>8}")
 for fault in faults:
     print(f"FAIL {fault}")
 if faults:

@@ -363,6 +363,87 @@ if {[info exists ::env(FLAT_READ_FROM)]} {
     }
 }
 
+# HOLD PATHS
+# The register that FLAT_HOLD_REGISTER names: out to the loop update and to the read data, into its data
+# and scan inputs, and out to the scan input of the next flop in its chain. The muxes and that flop are
+# found from the register's output net, so an edit that went elsewhere stops the run here.
+proc hold_load {loads what} {
+    if {[llength $loads] != 1} {
+        error "hold paths: [llength $loads] loads of $::hold_register/Q are $what, not 1"
+    }
+    lindex $loads 0
+}
+
+proc output_pin {pin} {
+    get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"
+}
+
+proc endpoint_names {pin} {
+    lmap end [get_fanout -from $pin -endpoints_only -flat] {get_full_name $end}
+}
+
+if {[info exists ::env(FLAT_HOLD_REGISTER)]} {
+    set hold_register $::env(FLAT_HOLD_REGISTER)
+    if {![llength [get_cells -quiet $hold_register]]} {
+        error "hold paths: no cell $hold_register"
+    }
+    set hold_clock [get_pins $hold_register/CLK]
+    set hold_output [get_nets -of_objects [get_pins $hold_register/Q]]
+
+    # The update mux takes the register at its select and drives the loop filter's registers, the
+    # readback mux drives the register file's read data, and the next flop takes it at its scan input.
+    set update_loads {}
+    set readback_loads {}
+    set scan_loads {}
+    foreach load [get_pins -of_objects $hold_output -filter "direction == input"] {
+        set port [get_property $load lib_pin_name]
+        if {$port eq "SCD"} {
+            lappend scan_loads $load
+            continue
+        }
+        set ends [endpoint_names [output_pin $load]]
+        if {$port eq "S" && [llength [lsearch -all -glob $ends u_loop_filter.*]]} {
+            lappend update_loads $load
+        }
+        if {[llength [lsearch -all -glob $ends u_regfile.ack_rdata*/D]]} {
+            lappend readback_loads $load
+        }
+    }
+    set update_output [output_pin [hold_load $update_loads "mux selects that reach the loop filter"]]
+    set readback_output [output_pin [hold_load $readback_loads "cells that reach the register file's read data"]]
+    set successor_scan [hold_load $scan_loads "scan inputs"]
+    set enable_output [get_pins -of_objects [get_nets -of_objects [get_pins $hold_register/D]] -filter "direction == output"]
+    set readback_ends [get_pins [lsearch -all -inline -glob [endpoint_names $readback_output] u_regfile.ack_rdata*/D]]
+
+    set segments [list \
+        "to update" [list -from $hold_clock -through $update_output] [get_fanout -from $update_output -endpoints_only -flat] \
+        "to readback" [list -from $hold_clock -through $readback_output] $readback_ends \
+        "into register" {} [get_pins [list $hold_register/D $hold_register/SCD]] \
+        "to scan successor" [list -from $hold_clock] $successor_scan]
+    puts $channel "HOLD PATHS"
+    puts $channel [format "register %s: update mux %s, readback mux %s, enable mux %s, scan successor %s" $hold_register \
+        [file dirname [get_full_name $update_output]] [file dirname [get_full_name $readback_output]] \
+        [file dirname [get_full_name $enable_output]] [file dirname [get_full_name $successor_scan]]]
+    foreach {check delay} {setup max hold min} {
+        foreach {segment from to} $segments {
+            set paths [find_timing_paths {*}$from -to $to -path_delay $delay -sort_by_slack \
+                -group_path_count [llength $to] -endpoint_path_count 1]
+            set ends {}
+            foreach path $paths {
+                dict set ends [get_full_name [get_property $path endpoint]] 1
+            }
+            if {![llength $paths]} {
+                puts $channel [format "%s %s: untimed at %d endpoints" $check $segment [llength $to]]
+                continue
+            }
+            set worst [lindex $paths 0]
+            puts $channel [format "%s %s: slack %.3f ns at %d of %d endpoints, worst %s to %s" \
+                $check $segment [get_property $worst slack] [dict size $ends] [llength $to] \
+                [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+        }
+    }
+}
+
 puts $channel "WORST SETUP ENDPOINTS"
 with_output_to_variable text { report_checks -path_delay max -group_path_count 10 -format end }
 puts $channel $text
