@@ -166,3 +166,20 @@ top13-spare-cells-selftest: $(TOP13_SPARE_CELLS)
 	@echo "selftest: spare-cells rejected the open used pin, the unlisted spare and the unknown cell"
 
 .PHONY: top13-spare-cells top13-spare-cells-selftest
+
+
+# FLAT TIMING OF THE 1.3 TOP
+# The flat timing check of the routed 1.3 top with the paths of the HOLD register, which the edit
+# list's register line names.
+TOP13_HOLD_REGISTER := $(firstword $(shell sed -n 's/^register //p' $(ECO2_EDITS)))
+TOP13_FLAT := $(MAKE) --no-print-directory TOP_BUILD=$(TOP13_TOP) HOLD_REGISTER=$(TOP13_HOLD_REGISTER)
+
+top13-flat-timing:
+	@test -n "$(TOP13_HOLD_REGISTER)" || { echo "top13-flat-timing: $(ECO2_EDITS) has no register line"; exit 1; }
+	$(TOP13_FLAT) flat-timing
+
+top13-flat-timing-selftest:
+	@test -n "$(TOP13_HOLD_REGISTER)" || { echo "top13-flat-timing-selftest: $(ECO2_EDITS) has no register line"; exit 1; }
+	$(TOP13_FLAT) flat-timing-selftest read-path-selftest hold-paths-selftest
+
+.PHONY: top13-flat-timing top13-flat-timing-selftest
