@@ -126,7 +126,7 @@ check-floorplan-selftest: build/jtr_path/6_dpl.def build/jtr_path/3_pdn.def
 # THE ROUTED TOP
 # The checks that read the routed top take it from TOP_BUILD and write under TOP_RESULTS, so that a
 # later build of the top is checked beside another (make flat-timing TOP_BUILD=build/other/jtr_top).
-TOP_BUILD := build/top12/jtr_top
+TOP_BUILD := build/top13/jtr_top
 TOP_RESULTS := $(patsubst %/jtr_top,%,$(TOP_BUILD))
 TOP_SELFTEST := $(TOP_RESULTS)/flow/selftest
 
@@ -153,8 +153,9 @@ read_path_check = $(if $(READ_PATH),--read-path $(if $(filter-out u_loop_filter.
 
 # HOLD PATHS
 # HOLD_REGISTER names the flop that holds CTRL.HOLD in a build that has it, and adds its paths out to
-# the loop update and the read data, into it, and out to the next flop of its scan chain.
-HOLD_REGISTER :=
+# the loop update and the read data, into it, and out to the next flop of its scan chain. For the 1.3
+# top it is the spare flop that the ECO's edit list names.
+HOLD_REGISTER := $(if $(filter build/top13/jtr_top,$(TOP_BUILD)),$(firstword $(shell sed -n 's/^register //p' flow/top13/edits.txt)))
 HOLD_REGISTER_OPTIONS := $(FLAT_DIR)/hold_register.txt
 hold_path_check = $(if $(HOLD_REGISTER),--hold-paths '$(HOLD_REGISTER)')
 
@@ -403,7 +404,7 @@ synth: build/jtr_path/synth/jtr_path.v top12-synth
 place: build/jtr_path/6_dpl.odb top12-place
 cts: build/jtr_path/7_cts.odb top12-cts
 route: build/jtr_path/final.odb top12-route
-gds: build/jtr_path/final.gds top12
+gds: build/jtr_path/final.gds top12 top13
 eco: build/jtr_path/10_eco.odb
 views: $(foreach corner,$(CORNERS),$(VIEWS)/jtr_path_$(corner).lib $(VIEWS)/jtr_path_$(corner).spef) $(VIEWS)/jtr_path.lef $(VIEWS)/jtr_path.v
 picture: build/jtr_path/picture.png top12-picture

@@ -329,8 +329,10 @@ filter's ``step[a]``, the phase tracker's ``T[a]`` and the path's ``tau`` keep
 their values, no ``phase_step`` or ``phase_skip`` reaches the paths, and
 ``STATUS.CLAMP`` sets no new bit. Symbols are still produced at every slot with
 the held ``tau`` (a skip that is already pending in a path is still taken), and
-the east port keeps its valid words. When ``HOLD`` returns to 0, the loops go on
-from the held state at the next loop update.
+the east port keeps its valid words. The timing-error detectors and the
+decoupling matrix go on at every symbol, so when ``HOLD`` returns to 0 the loops
+go on from the held state at the next loop update, with the errors of the symbol
+that it belongs to.
 
 A write of ``CTRL`` taken at ``aclk`` edge A holds the new ``HOLD`` from edge
 A + 1, as every top register. A loop update registered at edge A + 1 or earlier
