@@ -212,8 +212,9 @@ read-path-selftest: $(FLAT_REPORTS)
 
 # GENERATED RECORDS
 # The build that a record names in its first line. Name it on the command line where the build is
-# older than the checkout.
-RECORD_BUILD ?= the build of checkout $(shell git rev-parse --short HEAD)
+# older than the checkout. The timing records also name the top they read, that of TOP_BUILD.
+RECORD_BUILD ?= the build of checkout $(shell git describe --always --dirty --abbrev=7)
+RECORD_LAYOUTS = $(TOP_BUILD) and build/jtr_path, $(RECORD_BUILD)
 
 # PATH RECORD
 # Each level alone and the flat block, in both modes, setup at slow and hold at fast, and the flat block
@@ -241,7 +242,7 @@ $(PATH_RECORD)/%.txt: $(call hashes,$(RECORD_SCRIPTS) $(RECORD_INPUTS))
 
 path-record: $(RECORD_SESSIONS) $(RECORD_FASTER)
 	python3 scripts/path_record.py --sessions $(RECORD_SESSIONS) --faster $(RECORD_FASTER) --inputs $(RECORD_INPUTS) \
-	    --build "$(RECORD_BUILD)" --out $(PATH_RECORD)/closed_paths.rst
+	    --build "$(RECORD_LAYOUTS)" --out $(PATH_RECORD)/closed_paths.rst
 
 # PARTITION VIEWS AGAINST FLAT TIMING
 # The top with the partition's views and the flat top, each at both corners, in mode func.
@@ -265,7 +266,7 @@ $(VIEWS_CHECK)/%.txt: $(call hashes,$(VIEWS_CHECK_SCRIPTS) $(VIEWS_CHECK_INPUTS)
 # $(call check_views,VIEWS_SLOW,LIBERTY_SLOW,OUT)
 check_views = python3 scripts/check_views.py --views-slow $(1) --flat-slow $(VIEWS_CHECK)/flat_slow.txt \
     --views-fast $(VIEWS_CHECK)/views_fast.txt --flat-fast $(VIEWS_CHECK)/flat_fast.txt --exceptions $(VIEWS_EXCEPTIONS) \
-    --liberty $(2) $(VIEWS)/jtr_path_fast.lib --inputs $(VIEWS_CHECK_INPUTS) --build "$(RECORD_BUILD)" --out $(3)
+    --liberty $(2) $(VIEWS)/jtr_path_fast.lib --inputs $(VIEWS_CHECK_INPUTS) --build "$(RECORD_LAYOUTS)" --out $(3)
 
 check-views: $(VIEWS_CHECK_SESSIONS) $(VIEWS_EXCEPTIONS)
 	$(call check_views,$(VIEWS_CHECK)/views_slow.txt,$(VIEWS)/jtr_path_slow.lib,$(VIEWS_CHECK)/view_vs_flat.rst)
