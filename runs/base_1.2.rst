@@ -619,7 +619,8 @@ Failed or not checked
   measured again on this build.
 - Setup at slow fell from +0.79 ns (flow estimate, build of 272f6e5) to
   +0.41 ns when the spare clusters moved to the guided pattern, and at
-  sign-off from +0.811 ns to +0.519 ns. The cause is not traced.
+  sign-off from +0.811 ns to +0.519 ns.
+- The cause of that fall is traced in *Setup of release 1.2 at the slow corner*.
 - Sign-off's ``rtl`` rests 289 of 5,811 compare points on its random runs, as
   its note says. Our own ``make top12-equivalence`` proves the routed top equal
   to the 1.2 RTL register by register (1,246 register pairs, 161 outputs and
