@@ -140,9 +140,10 @@ class Labels:
                 return True
         return False
 
-    def place(self, string, mark, size, first=(1, 0)):
+    def place(self, string, mark, size, first=(1, 0), width=None):
         anchor = mark.center()
-        width = CHARACTER_WIDTH * size * len(string)
+        if width is None:
+            width = CHARACTER_WIDTH * size * len(string)
         directions = [(1, 0), (-1, 0), (0, 1), (0, -1), (1, 1), (-1, 1), (1, -1), (-1, -1)]
         directions.remove(first)
         for gap in (5, 30, 70, 120, 180):
