@@ -386,3 +386,4 @@ include top12.mk
 include top13.mk
 include ci.mk
 include signoff.mk
+include antenna.mk
