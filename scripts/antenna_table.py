@@ -337,10 +337,11 @@ def main():
                 break
         lines += rows(f"Highest metal ratios below {args.limit:.0f}", highest)
     verdict = "PASS" if not misses else "FAIL"
-    summary = (f"antenna-strict: {verdict}, {len(items)} items, {len(nets) - len(below)} nets at or over the metal limit, "
-               f"{len(misses)} misses, {len(standing)} standing")
+    summary = (f"antenna-strict: {verdict}, {len(items)} items, {len(misses)} misses, "
+               f"{len(standing)} nets from {args.limit:.0f} to {args.stands:.0f} standing")
     if args.floor is not None:
-        summary += f", {len(below)} nets from {args.floor:.0f} to the limit" + (f", worst {below[0][0]:.1f}" if below else "")
+        summary += (f", {len(below)} gate shapes from {args.floor:.0f} to the limit"
+                    + (f", worst {below[0][0]:.1f}" if below else ""))
     lines.append(summary)
     with open(args.out, "w") as channel:
         channel.write("\n".join(lines) + "\n")
