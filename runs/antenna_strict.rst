@@ -1,0 +1,116 @@
+Strict antenna deck
+===================
+
+The kit's antenna deck takes a net as protected as soon as any diffusion joins
+it, on whatever metal, and then judges its metal at 20,000 instead of 200. A
+gate whose driver joins only through a higher metal, such as a partition input
+whose driver stands in the top, is therefore passed on the layers below. We
+run a stricter copy of the deck on the merged GDS of a top. Made at run time
+by ``make antenna-strict`` from the kit's deck and never kept, it counts a
+layer's area only while no driver or diode is joined up to that layer, so every
+cumulative metal ratio is judged against 200 as the net stands when that layer
+is laid. The metal ratio limit is 200, and a net up to 220 may stand. Above
+220, or on any other rule, a net is a miss.
+
+``scripts/antenna_table.py`` reads the report and writes the items by rule, the
+worst ratio of each and every net above 200, named from the DEF of the top and
+of the partition. A gate is named by the input of its cell whose pin shapes
+stand nearest it, which is certain for a cell with one input only. A net inside
+the partition holds for all four placements. The deck reports only what
+reaches a limit, so a second run with ``ANTENNA_FLOOR=50`` has it report metal
+ratios from 50 up, which shows the margin. The table still judges at 200.
+
+``make antenna-strict-selftest`` checks the copy on a small layout of its own
+(``scripts/antenna_case.py``), two gates on 40 by 40 um Metal1 plates, one
+driver joined on Metal1 and one through Metal2. The strict copy flagged the
+second gate alone, at its Metal1 ratio of 10,667, and the kit's deck passed
+both. The table rejected a report cut short and one with a ratio that is no
+number:
+
+.. code-block:: text
+
+   miss Ant.b_Metal1 10666.7 at 100.47, 0.50 net None gate None
+   FAIL report build/top12/antenna_strict/selftest/cut.lyrdb cannot be read: no element found: line 98, column 3
+   FAIL report build/top12/antenna_strict/selftest/value.lyrdb cannot be read: item 1: unparsed value '[#m4_ratio] float: n.a.'
+
+Release 1.2
+-----------
+
+The GDS is ``build/top12/jtr_top/final.gds`` (SHA-256 ``0099ba48...``), streamed
+in the build folder from the routed DEF of the release layout (``8670899a...``),
+with the partition's GDS whole. KLayout 0.30.8 ran the deck on one thread, and
+the two runs ran at the same time. The tables were written at commit 8e6d60a.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+     - Time
+   * - ``make antenna-strict``
+     - PASS, 0 items on every rule
+     - 907 s
+   * - ``make antenna-strict ANTENNA_OUT=build/top12/antenna_floor
+       ANTENNA_FLOOR=50``
+     - PASS, 7,769 items from 50 up, none at 200 or above
+     - 941 s
+   * - ``make antenna-strict-selftest``
+     - passed
+     - 11 s
+
+.. code-block:: text
+
+   antenna-strict: PASS, 0 items, 0 misses, 0 nets from 200 to 220 standing
+   antenna-strict: PASS, 7769 items, 0 misses, 0 nets from 200 to 220 standing, 1667 gate shapes from 50 to the limit, worst 198.7
+
+No rule has an item: ``Ant.a`` and ``Ant.c`` (gate poly and contact), the
+cumulative metal ratios ``Ant.b`` and via ratios ``Ant.d``, their diode forms
+``Ant.e`` and ``Ant.f``, which the strict copy never reaches, and the diode
+rules ``Ant.g`` to ``Ant.i``. There is no miss and no net between 200 and 220.
+The worst metal ratio of each layer, from the run with the floor:
+
+.. list-table:: Release 1.2, strict deck, worst cumulative metal ratio by layer (limit 200)
+   :header-rows: 1
+
+   * - Up to
+     - Worst ratio
+     - Net
+     - Gate
+     - At (um)
+   * - Metal1
+     - 81.5
+     - ``net3184``
+     - ``output3184/A``
+     - 2,640.12, 583.14
+   * - Metal2
+     - 167.0
+     - ``u_regfile.cfg_wdata[20]``
+     - ``u_regfile.cfg_wdata[17]$_DFFE_PP_/SCD``, nearest of five inputs
+     - 1,775.85, 1,543.46
+   * - Metal3
+     - 197.2
+     - ``net3180``
+     - ``output3180/A``
+     - 2,653.09, 592.42
+   * - Metal4 to TopMetal2
+     - 198.7
+     - ``net2433`` of the partition, in all four placements
+     - ``output2433/A``
+     - 1,721.40, 82.14 in ``jtr_path``
+
+The next highest are ``net3046`` (``load_slew4254/A``, 198.7, Metal4), the
+partition's ``net2367`` (``output2367/A``, 198.4, Metal4) and ``_00236_``
+(``rebuffer2355/A``, 195.8, Metal3). The top holds 1,175 of the 1,667 gate
+shapes from 50 up and the partition 492. The highest nets stand within 1.3 of
+the limit, so a later change that lengthens one of them can pass 200.
+
+Not checked
+-----------
+
+- The deck's ``Ant.a`` and ``Ant.c`` items carry no ratio, so their margin
+  below the limit is not known. The via ratios were not reported from a floor
+  either.
+- A net with several inputs on one cell is named by the nearest pin's shapes,
+  which was not checked against the layout's own connectivity.
+- The release hand-off's GDS (``84e1b666...``) is another stream of the same
+  DEF, of the same size, and was not run.
