@@ -183,3 +183,31 @@ top13-flat-timing-selftest:
 	$(TOP13_FLAT) flat-timing-selftest read-path-selftest hold-paths-selftest
 
 .PHONY: top13-flat-timing top13-flat-timing-selftest
+
+
+# PICTURES
+# The changed region of the routed top with the used spare cells, the other spares and the nets that
+# the ECO routed again, and the whole top's spare clusters with the used cells marked. The targets copy
+# them to runs/eco2_changed_region.png and runs/top13_spare_clusters.png, which are committed.
+$(TOP13_TOP)/picture_eco.png: $(call hashes,scripts/eco2_picture.py scripts/eco_picture.py scripts/def_wires.py \
+        $(TOP12_TOP)/final.def $(TOP13_TOP)/final.def $(ECO2_EDITS))
+	python3 scripts/eco2_picture.py --before $(TOP12_TOP)/final.def --after $(TOP13_TOP)/final.def $(TOP12_PICTURE_LEF) \
+	    --edits $(ECO2_EDITS) --out $@
+
+$(TOP13)/plan/used.txt: $(ECO2_EDITS)
+	@mkdir -p $(@D)
+	sed -n 's/^connect \([^ ]*\) .*/\1/p' $< | sort -u > $@
+
+$(TOP13_TOP)/picture_spares.png: $(call hashes,scripts/spare_picture.py scripts/drawing.py scripts/eco_picture.py $(TOP13_TOP)/final.def) \
+        $(TOP13)/plan/used.txt
+	python3 scripts/spare_picture.py --def $(TOP13_TOP)/final.def $(TOP12_PICTURE_LEF) --used $(TOP13)/plan/used.txt --out $@
+
+top13-picture: $(TOP13_TOP)/picture_eco.png $(TOP13_TOP)/picture_spares.png
+	cp $(TOP13_TOP)/picture_eco.png runs/eco2_changed_region.png
+	cp $(TOP13_TOP)/picture_spares.png runs/top13_spare_clusters.png
+
+# The ECO's masks: signal wire and vias by layer before and after, over the nets that changed.
+top13-masks: $(TOP12_TOP)/final.def $(TOP13_TOP)/final.def
+	python3 scripts/def_wires.py --before $(TOP12_TOP)/final.def --after $(TOP13_TOP)/final.def --list
+
+.PHONY: top13-picture top13-masks

@@ -1,0 +1,130 @@
+#!/usr/bin/env python3
+"""Draws the region that the metal-only ECO changed: the used spare cells filled in red, the other
+spare cells in orange, the wires of the nets that the ECO routed again in blue (new nets darker),
+over the 1.2 cells in grey. The picture frames the used cells and the new nets; wires of the other
+rerouted nets are cut at its edge."""
+
+import argparse
+import re
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+sys.path.insert(0, __file__.rsplit("/", 1)[0])
+from def_wires import read_nets  # noqa: E402
+from eco_picture import read_components, read_sizes  # noqa: E402
+
+WIRE_UM = 1.2
+
+
+def segments(route, units):
+    """Wire segments of one net's routing as (x1, y1, x2, y2) in micrometres."""
+    found_segments = []
+    for found in re.finditer(r"(?:ROUTED|NEW)\s+(\S+)(?:\s+\d+)?(?:\s+\+\s+\S+(?:\s+\S+)?)*((?:\s*\(\s*[-\d*]+\s+[-\d*]+(?:\s+[-\d]+)?\s*\))+)", route):
+        points = re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", found.group(2))
+        x, y = None, None
+        for px, py in points:
+            nx = x if px == "*" else int(px)
+            ny = y if py == "*" else int(py)
+            if x is not None and (nx, ny) != (x, y):
+                found_segments.append((x / units, y / units, nx / units, ny / units))
+            x, y = nx, ny
+    return found_segments
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--before", required=True, help="the routed DEF before the ECO")
+    parser.add_argument("--after", required=True, help="the routed DEF after the ECO")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--edits", required=True, help="the ECO's edit list")
+    parser.add_argument("--prefix", default="eco2_", help="the names of the ECO's new nets")
+    parser.add_argument("--margin", type=float, default=25.0)
+    parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    used = set()
+    with open(args.edits) as channel:
+        for line in channel:
+            words = line.split("#", 1)[0].split()
+            if words and words[0] == "connect":
+                used.add(words[1])
+    if not used:
+        raise SystemExit("eco2_picture: the edit list connects no spare cell")
+
+    sizes = read_sizes(args.lef)
+    before, units = read_nets(args.before)
+    after, _ = read_nets(args.after)
+    changed = [name for name in after if before.get(name) != after[name]]
+    if not changed:
+        raise SystemExit("eco2_picture: no net was routed again")
+
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("eco2")
+    cell_layer = layout.layer(1, 0)
+    macro_layer = layout.layer(2, 0)
+    spare_layer = layout.layer(3, 0)
+    used_layer = layout.layer(4, 0)
+    rerouted_layer = layout.layer(5, 0)
+    new_layer = layout.layer(6, 0)
+    region = None
+    found_used = set()
+    for name, master, x, y, orient in read_components(args.after):
+        if master.startswith("sg13g2_fill_") or master not in sizes:
+            continue
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        box = db.DBox(x, y, x + width, y + height)
+        if name in used:
+            top.shapes(used_layer).insert(box)
+            found_used.add(name)
+            region = box if region is None else region + box
+        elif name.startswith("spare_"):
+            top.shapes(spare_layer).insert(box)
+        elif master.startswith("sg13g2_"):
+            top.shapes(cell_layer).insert(box)
+        else:
+            top.shapes(macro_layer).insert(box)
+    missing = sorted(used - found_used)
+    if missing:
+        raise SystemExit(f"eco2_picture: {', '.join(missing)} not in {args.after}")
+    for name in changed:
+        layer = new_layer if name.startswith(args.prefix) else rerouted_layer
+        for x1, y1, x2, y2 in segments(after[name], units):
+            path = db.DPath([db.DPoint(x1, y1), db.DPoint(x2, y2)], WIRE_UM)
+            top.shapes(layer).insert(path)
+            if layer == new_layer:
+                region = region + path.bbox()
+    region = region.enlarged(args.margin, args.margin)
+
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    view.show_layout(layout, False)
+    view.clear_layers()
+    for layer, frame, fill in ((cell_layer, 0xb8b8b8, 0xe2e2e2), (macro_layer, 0x3050a0, 0xc8d4f0),
+                               (spare_layer, 0xd08000, 0xf5c060), (used_layer, 0xb00000, 0xe01010),
+                               (rerouted_layer, 0x6090d0, 0x6090d0), (new_layer, 0x0030a0, 0x0030a0)):
+        properties = lay.LayerProperties()
+        info = layout.get_info(layer)
+        properties.source = f"{info.layer}/{info.datatype}@1"
+        properties.frame_color = frame
+        properties.fill_color = fill
+        properties.dither_pattern = 0
+        properties.width = 1
+        view.insert_layer(view.end_layers(), properties)
+    view.max_hier()
+    view.zoom_box(region)
+    height = int(args.width * region.height() / region.width())
+    view.save_image_with_options(args.out, args.width, height, 0, 0, 0, region, False)
+    print(f"eco2_picture: {len(found_used)} used spare cells, {len(changed)} nets routed again, "
+          f"region {region.left:.1f} {region.bottom:.1f} {region.right:.1f} {region.top:.1f} um")
+
+
+if __name__ == "__main__":
+    main()
