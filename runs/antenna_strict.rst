@@ -104,6 +104,37 @@ partition's ``net2367`` (``output2367/A``, 198.4, Metal4) and ``_00236_``
 shapes from 50 up and the partition 492. The highest nets stand within 1.3 of
 the limit, so a later change that lengthens one of them can pass 200.
 
+Release 1.3
+-----------
+
+The GDS is ``build/top13/jtr_top/final.gds`` (SHA-256 ``ce3f5f23...``), the
+merged GDS of the metal-only ECO (``runs/eco2.rst``), streamed from its routed
+DEF (``2228cb22...``) at commit ec9ae72, whose layout is that of the release.
+The two runs ran one after the other on one thread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make antenna-strict``
+     - PASS, 0 items on every rule
+   * - ``make antenna-strict ANTENNA_FLOOR=50
+       ANTENNA_OUT=build/top13/antenna_floor50``
+     - PASS, 7,753 items from 50 up, none at 200 or above
+
+.. code-block:: text
+
+   antenna-strict: PASS, 0 items, 0 misses, 0 nets from 200 to 220 standing
+   antenna-strict: PASS, 7753 items, 0 misses, 0 nets from 200 to 220 standing, 1665 gate shapes from 50 to the limit, worst 198.7
+
+There is no miss and no net between 200 and 220. The worst ratio of each
+layer is that of 1.2, on the same nets (81.5 up to Metal1, 167.0 up to Metal2,
+197.2 up to Metal3 and 198.7 from Metal4), so the ECO's 23 rerouted nets made
+no new worst case, and 16 fewer items (two fewer gate shapes) stand from 50 up than in 1.2. The
+table names only the worst nets, so the ratios of the ECO's own nets were not
+listed one by one.
+
 Not checked
 -----------
 
