@@ -19,9 +19,41 @@ layers and wire crossings are read from the closed build's routed top DEF
 (``build/jtr_path/views/jtr_path.lef``). The release run of commit 0586b0f
 (``runs/release_1.0.rst``) rebuilt the same layouts, byte for byte in DEF and
 netlist, signed both levels off with ``--release`` and repeated every own
-check, with the same figures. What release 1.1 and release 1.2 change is
+check, with the same figures. What releases 1.1, 1.2 and 1.3 change is
 given in their own sections below, and the sections after them describe
 release 1.0 where they give a figure.
+
+Release 1.3
+-----------
+
+Release 1.3 adds ``CTRL.HOLD`` (bit 1 of ``CTRL``, read and write, reset 0),
+which freezes the four timing loops while the datapath goes on (*Interface and
+behaviour*, Loop hold). A write of ``CTRL`` sets both ``RUN`` and ``HOLD``, so
+software that writes 1 to ``CTRL`` runs the loops as before. It was made on the
+routed 1.2 top as a metal-only ECO from the 1.2 spare cells (``runs/eco2.rst``).
+For the chip:
+
+- no cell was added, removed, moved or resized, and fill is as in 1.2. Only
+  the masks of Metal1 to Metal5 and Via1 to Via4 change. TopVia1, TopMetal1,
+  TopVia2 and TopMetal2, which carry the supply grid, and the base layers are
+  those of 1.2, which sign-off's ``frozen`` check confirms;
+- ports, pin shapes, pin order and the outline are those of 1.2 and of 1.0 and
+  1.1 before it. Every partition file of the hand-off (abstract, Liberty,
+  netlist, SPEF, SDC) is byte for byte that of 1.2, as the manifests show
+  (``runs/handoff_manifest_1.3.txt`` against ``runs/handoff_manifest_1.2.txt``);
+- the chip takes the top's netlist, its SPEF and the merged GDS again. The
+  constraints did not change;
+- clock arrival, interface skew, IR drop and power are those of 1.2 within
+  1 ps, 0.001% and 0.1 mW. Setup at the top's worst path is 30 ps lower
+  (+0.489 ns at sign-off);
+- the top's scan chain 2 is one flop longer (the ``HOLD`` register follows
+  ``u_regfile.run``), 805 flops at the port;
+- six spare cells are in use, in clusters 12, 14 and 17. 521 spare cells
+  remain, 28 of the 31 clusters complete (Spare cells, below).
+
+The hand-off is built with ``make handoff`` and compared with 1.2's with ``make
+compare-manifests``. Release 1.2 is rebuilt by the same checkout (``make
+top12``), since the ECO works on its routed top.
 
 Release 1.2
 -----------
@@ -707,6 +739,16 @@ commit that brought the trial placement it gave:
 There are 527 spare cells, 2.31% of the top's 22,855 cells, and the farthest
 register lies 183.6 um from a complete cluster.
 
+Release 1.3 uses six of them for the loop hold: ``spare_12_nand0``,
+``spare_12_nor0`` and ``spare_12_mux`` (the readback), ``spare_14_flop0`` and
+``spare_14_mux`` (the ``HOLD`` register and its write enable) and
+``spare_17_mux`` (the gate of the loop update). Clusters 12, 14 and 17 still
+hold 13 to 15 cells each but no longer count as complete. The 28 complete
+clusters are within 200 um of every top register but 39 loop-filter registers
+west of those three, whose nearest complete cluster is at most 297.1 um away
+(``make top13-spare-cells``). The used cells are marked in
+``runs/top13_spare_clusters.png``.
+
 Known limits and open points
 ----------------------------
 
@@ -727,3 +769,9 @@ Known limits and open points
   of three samples two antennas can in principle lock a symbol apart
   (*Interface and behaviour*, section *Processing*). The chip's software
   programs the history offsets for the integer alignment between antennas.
+- In release 1.3, sign-off's ``equiv`` of the top leaves 44 register bits of
+  the decoupling matrix undecided against the fresh synthesis of the patched
+  RTL, which builds two of its products in another form than the 1.2 layout
+  holds. Our own equivalence proof of the routed 1.3 top against the patched
+  RTL passes for every register, and sign-off's ``rtl`` check passes; the
+  item stays open with a ``tool:`` reason (``runs/eco2.rst``).
