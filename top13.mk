@@ -30,10 +30,11 @@ $(filter-out $(TOP13_SRC)/applied.txt,$(TOP13_RTL) $(TOP13_SRC)/sim.f): $(TOP13_
 
 top13-src: $(TOP13_SRC)/applied.txt
 
-# Four-state runs of the patched bench on the patched RTL: every run, and the reset check.
+# Four-state runs of the patched bench on the patched RTL: every run, hold after integral as sign-off
+# runs it, and the reset check.
 TOP13_SIM := SIM_FILES=$(TOP13_SRC)/sim.f
 top13-sim: $(TOP13_SRC)/applied.txt
-	$(MAKE) --no-print-directory sim $(TOP13_SIM) SIM_DIR=$(TOP13)/tb/four_state SIM_TESTS="$(SIM_TESTS) integral hold"
+	$(MAKE) --no-print-directory sim $(TOP13_SIM) SIM_DIR=$(TOP13)/tb/four_state SIM_TESTS="$(SIM_TESTS) integral hold integral+hold"
 top13-xcheck: $(TOP13_SRC)/applied.txt
 	$(MAKE) --no-print-directory xcheck $(TOP13_SIM) XCHECK_DIR=$(TOP13)/tb/xcheck
 

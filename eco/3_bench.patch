@@ -1,5 +1,5 @@
 diff --git a/tb/check_bench.sh b/tb/check_bench.sh
-index b498f7a..2c7c725 100755
+index b498f7a..7d3e3cb 100755
 --- a/tb/check_bench.sh
 +++ b/tb/check_bench.sh
 @@ -56,17 +56,20 @@ flip_line "$cases/coefchange/expect_alt.hex" 1200
@@ -32,7 +32,7 @@ index b498f7a..2c7c725 100755
  
  # FAULTS IN THE BENCH
  expect_failure latency_offset 'differs from the specification' "$bench" +test=latency +fault=latency_offset
-@@ -95,6 +100,16 @@ expect_failure room 'OVERRUN of path 0 after 256 samples ahead' "$bench" +test=a
+@@ -95,9 +100,31 @@ expect_failure room 'OVERRUN of path 0 after 256 samples ahead' "$bench" +test=a
  expect_failure reset_defaults 'FRAME_LEN register 008' "$bench" +test=axi_reset +fault=reset_frame_len
  expect_failure reset_cut 'reset of 4 cycles 11 cycles after its write' "$bench" +test=axi_reset +fault=reset_cut
  expect_failure frame_slip 'slip 3 word' "$bench" +test=frame +fault=frame_slip
@@ -49,11 +49,80 @@ index b498f7a..2c7c725 100755
  expect_failure unknown_test 'unknown test' "$bench" +test=none
  expect_failure watchdog 'watchdog' "$bench" +test=workload +watchdog_cycles=2000
  
++# CHAINED RUN
++# The second test runs from both resets whether the first passed or not, and
++# a failure of either ends the run with its message. Without the resets,
++# hold finds RUN still set by integral.
++expect_failure chain_first 'read of 0a0 planned at T0+496 .*: 198087de, model 198087d0' "$bench" +test=integral +then=hold +cases="$cases/"
++expect_failure chain_second 'hold part 0 word 330' "$bench" +test=integral +then=hold +cases="$cases/"
++expect_failure chain_hold_late 'hold part 0: read of 0a0 planned at T0+660 .*: 00001c60, model 00001c70' "$bench" +test=integral +then=hold +fault=hold_late
++expect_failure chain_integral_second 'integral second part word 299' "$bench" +test=hold +then=integral +cases="$work/second/"
++expect_failure chain_without_reset 'hold: CTRL after reset register 000 reads 00000001' "$bench" +test=integral +then=hold +fault=then_without_reset
++expect_failure chain_unknown "unknown test 'none'" "$bench" +test=integral +then=none
++expect_failure chain_xcheck 'cannot follow another test' "$bench" +test=integral +then=xcheck
++
+ # FAULTY STAND-IN FOR THE BLOCK
+ if verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module jtr_top_tb \
+      tb/selftest/jtr_top.sv tb/jtr_top_tb.sv -Mdir "$work/obj" > "$work/build.log" 2>&1; then
 diff --git a/tb/jtr_top_tb.sv b/tb/jtr_top_tb.sv
-index ca277b3..2af9e48 100644
+index ca277b3..5ad01ff 100644
 --- a/tb/jtr_top_tb.sv
 +++ b/tb/jtr_top_tb.sv
-@@ -1396,7 +1396,7 @@ module jtr_top_tb;
+@@ -165,18 +165,29 @@ module jtr_top_tb;
+       fail(message);
+   endfunction
+ 
+-  task automatic finish_run();
++  // A run that chains a second test reports each test on its own, and
++  // passes only when both do.
++  int tests_failed = 0;
++
++  function automatic void close_test();
+     $display("AXI response time checked on %0d of %0d writes and %0d of %0d reads taken",
+              timed_writes, taken_writes, timed_reads, taken_reads);
+     foreach (assertion_failures[name])
+       $display("assertion %s failed %0d times", name, assertion_failures[name]);
+     if (errors == 0 && checks > 0) begin
+       $display("%s: %0d checks", test_name, checks);
+-      $display("BENCH PASS");
+     end else begin
+       $display("%s: %0d checks, %0d errors", test_name, checks, errors);
+-      $display("BENCH FAIL");
++      tests_failed++;
+     end
++  endfunction
++
++  task automatic finish_run();
++    close_test();
++    if (tests_failed == 0)
++      $display("BENCH PASS");
++    else
++      $display("BENCH FAIL");
+     $finish;
+   endtask
+ 
+@@ -187,12 +198,18 @@ module jtr_top_tb;
+     forever #(period_ns / 2.0) clk = ~clk;
+   end
+ 
++  // WATCHDOG
++  // A chained test moves the end on, so that each test has the whole budget.
++  int watchdog_cycles;
++  realtime watchdog_end;
++
+   initial begin
+-    int watchdog_cycles;
+     if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles))
+       watchdog_cycles = WATCHDOG_CYCLES;
+     #1;
+-    #(watchdog_cycles * period_ns);
++    watchdog_end = $realtime + watchdog_cycles * period_ns;
++    while (watchdog_end - $realtime > 0.001)
++      #(watchdog_end - $realtime);
+     fail($sformatf("watchdog: %0d cycles without an end", watchdog_cycles));
+     finish_run();
+   end
+@@ -1396,7 +1413,7 @@ module jtr_top_tb;
        for (int a = 0; a < 4; a++)
          for (int t = 0; t < 4; t++)
            axi_write(coef_address(k, a, t), 32'h00FF_FFFF);
@@ -62,7 +131,7 @@ index ca277b3..2af9e48 100644
      expect_register(coef_address(2, 3, 1), 32'h00FF_FFFF, 32'hFFFF_FFFF, "COEF before the reset");
      expect_register(dmat_address(1, 2), 32'hFFF, 32'hFFF, "DMAT before the reset");
      @(posedge clk);
-@@ -1735,7 +1735,7 @@ module jtr_top_tb;
+@@ -1735,7 +1752,7 @@ module jtr_top_tb;
      axi_write(dmat_address(1, 2), 32'h0000_0ABC);
      expect_register(dmat_address(1, 2), 32'h0000_0ABC, 32'h0000_0FFF, "DMAT field");
      axi_write(CTRL, 32'hFFFF_FFFE);
@@ -71,7 +140,7 @@ index ca277b3..2af9e48 100644
      axi_write(path_offset_address(1), 32'h0000_01FE);
      expect_register(path_offset_address(1), 32'h0000_00FE, 32'hFFFF_FFFF, "PATH_OFFSET width");
      axi_write(path_offset_address(1), 32'h0);
-@@ -2406,14 +2406,12 @@ module jtr_top_tb;
+@@ -2406,14 +2423,12 @@ module jtr_top_tb;
    string kind_name [6] = '{"no update at A or A + 1", "update at A", "update at A + 1", "RREADY held low",
                             "ignored write", "restarting write"};
  
@@ -88,7 +157,7 @@ index ca277b3..2af9e48 100644
      if (errors > 0)
        return;
      path = {case_folder, "plan.hex"};
-@@ -2421,7 +2419,7 @@ module jtr_top_tb;
+@@ -2421,7 +2436,7 @@ module jtr_top_tb;
        $readmemh(path, plan_mem);
      check(plan_mem[plan_lines - 1] !== '1 && plan_mem[plan_lines] === '1, $sformatf("%s disagrees with params.txt", path));
      for (int i = 0; i < plan_lines; i++)
@@ -97,7 +166,7 @@ index ca277b3..2af9e48 100644
              $sformatf("%s: access %0d of an unknown kind or part", path, i));
    endtask
  
-@@ -2508,7 +2506,9 @@ module jtr_top_tb;
+@@ -2508,7 +2523,9 @@ module jtr_top_tb;
      load_case("integral");
      if (errors > 0)
        return;
@@ -108,7 +177,7 @@ index ca277b3..2af9e48 100644
      second_line = int'(param_number("second_part_line"));
      check(second_line > 0 && second_line < stim_lines && expect2_lines > 0, "integral: no second part");
      if (errors > 0)
-@@ -2547,6 +2547,299 @@ module jtr_top_tb;
+@@ -2547,6 +2564,299 @@ module jtr_top_tb;
      end
    endtask
  
@@ -408,16 +477,136 @@ index ca277b3..2af9e48 100644
    // The folder two levels above a file, with its slash, or "" for a path
    // with fewer levels.
    function automatic string tree_root(input string path);
-@@ -2604,6 +2897,7 @@ module jtr_top_tb;
-       "frame": run_frame();
-       "xcheck": run_xcheck();
-       "integral": run_integral();
+@@ -2560,6 +2870,89 @@ module jtr_top_tb;
+     return "";
+   endfunction
+ 
++  // SECOND TEST OF A RUN
++  // +then=NAME plays a second test after the first, from both resets as at
++  // power-up. They fall in the low phase of clk ahead of an edge that is not
++  // an aclk edge, and the edges are counted from 0 again, so the second test
++  // sees the same edge numbers and aclk phase as in a run of its own. The
++  // block's RAMs and its flops without a reset keep what the first test left.
++  string then_name = "";
++
++  task automatic restart_run(input string name);
++    s_axi_awvalid = 1'b0;
++    s_axi_wvalid = 1'b0;
++    s_axi_arvalid = 1'b0;
++    s_axi_bready = 1'b1;
++    s_axi_rready = 1'b1;
++    west_idle();
++    if (aclk_en)
++      @(negedge clk);
++    close_test();
++    $display("%s follows %s: both resets at edge %0d, edges counted from 0 again", name, test_name, edge_number);
++
++    // BENCH STATE AS AT POWER-UP
++    edge_number = 0;
++    test_name = name;
++    errors = 0;
++    checks = 0;
++    messages = 0;
++    assertion_failures.delete();
++    taken_writes = 0;
++    taken_reads = 0;
++    timed_writes = 0;
++    timed_reads = 0;
++    aw_count = 0;
++    w_count = 0;
++    b_count = 0;
++    ar_count = 0;
++    r_count = 0;
++    last_aw_edge = 0;
++    last_w_edge = 0;
++    last_b_edge = 0;
++    last_ar_edge = 0;
++    last_r_edge = 0;
++    east_count = 0;
++    line_now = -1;
++    playing = 1'b0;
++    noise_state = 32'h1234_5678;
++    for (int kind = 0; kind < 6; kind++)
++      kind_count[kind] = 0;
++    for (int kind = 0; kind < 5; kind++)
++      hold_kind_count[kind] = 0;
++    hold_writes_done = 0;
++    watchdog_end = $realtime + watchdog_cycles * period_ns;
++
++    // Fault then_without_reset leaves both resets high, which the second
++    // test must see.
++    if (fault != "then_without_reset") begin
++      rst_n = 1'b0;
++      s_axi_aresetn = 1'b0;
++      power_up();
++    end
++    if (name == "xcheck")
++      fail("xcheck starts from unknown resets at time 0 and cannot follow another test");
++  endtask
++
++  task automatic run_test(input string name);
++    case (name)
++      "workload": run_workload();
++      "latency": run_latency();
++      "gaps": run_gaps();
++      "offsets": run_plain_case("offsets");
++      "skip": run_skip();
++      "clamp": run_clamp();
++      "coefchange": run_coefchange();
++      "core_reset": run_core_reset();
++      "axi_reset": run_axi_reset();
++      "axi": run_axi();
++      "frame": run_frame();
++      "xcheck": run_xcheck();
++      "integral": run_integral();
 +      "hold": run_hold();
-       default: fail($sformatf("unknown test '%s'", test_name));
-     endcase
++      default: fail($sformatf("unknown test '%s'", name));
++    endcase
++  endtask
++
+   // RUN SELECTION
+   // The cases are read from the tree that holds this bench, so that a
+   // patched copy of the sources runs its own cases from the project's root
+@@ -2568,6 +2961,8 @@ module jtr_top_tb;
+     case_root = {tree_root(`__FILE__), "tests/cases/"};
+     if (!$value$plusargs("test=%s", test_name))
+       test_name = "";
++    if ($value$plusargs("then=%s", then_name))
++      $display("test %s, then %s", test_name, then_name);
+     if ($value$plusargs("cases=%s", case_root))
+       $display("cases from %s", case_root);
+     if ($value$plusargs("fault=%s", fault))
+@@ -2590,22 +2985,12 @@ module jtr_top_tb;
+     if (test_name == "xcheck")
+       checks_armed = 1'b1;
+     power_up();
+-    case (test_name)
+-      "workload": run_workload();
+-      "latency": run_latency();
+-      "gaps": run_gaps();
+-      "offsets": run_plain_case("offsets");
+-      "skip": run_skip();
+-      "clamp": run_clamp();
+-      "coefchange": run_coefchange();
+-      "core_reset": run_core_reset();
+-      "axi_reset": run_axi_reset();
+-      "axi": run_axi();
+-      "frame": run_frame();
+-      "xcheck": run_xcheck();
+-      "integral": run_integral();
+-      default: fail($sformatf("unknown test '%s'", test_name));
+-    endcase
++    run_test(test_name);
++    if (then_name != "") begin
++      restart_run(then_name);
++      if (errors == 0)
++        run_test(then_name);
++    end
      finish_run();
+   end
+ 
 diff --git a/tb/run_verilator.sh b/tb/run_verilator.sh
-index b6ee43a..3e61bc9 100755
+index b6ee43a..552598c 100755
 --- a/tb/run_verilator.sh
 +++ b/tb/run_verilator.sh
 @@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
@@ -425,7 +614,33 @@ index b6ee43a..3e61bc9 100755
  tests=("$@")
  if [ ${#tests[@]} -eq 0 ]; then
 -  tests=(workload latency gaps offsets skip clamp coefchange core_reset axi_reset axi frame integral xcheck)
-+  tests=(workload latency gaps offsets skip clamp coefchange core_reset axi_reset axi frame integral hold xcheck)
++  tests=(workload latency gaps offsets skip clamp coefchange core_reset axi_reset axi frame integral hold integral+hold xcheck)
  fi
  period_ns=${PERIOD_NS:-7.518}
  work=build/tb/verilator
+@@ -24,10 +24,15 @@ printf 'build %.1f s\n' "$(echo "$built - $start" | bc)"
+ # RUNS
+ failed=0
+ total=0
++# A name FIRST+SECOND runs SECOND after FIRST in one simulation (+then).
+ for test in "${tests[@]}"; do
+   log="$work/$test.log"
++  plusargs=(+test="${test%%+*}")
++  if [ "$test" != "${test%%+*}" ]; then
++    plusargs+=(+then="${test#*+}")
++  fi
+   begin=$(date +%s.%N)
+-  timeout 60 "$work/obj/Vjtr_top_tb" +test="$test" +period_ns="$period_ns" > "$log" 2>&1
++  timeout 60 "$work/obj/Vjtr_top_tb" "${plusargs[@]}" +period_ns="$period_ns" > "$log" 2>&1
+   status=$?
+   end=$(date +%s.%N)
+   seconds=$(echo "$end - $begin" | bc)
+@@ -41,7 +46,7 @@ for test in "${tests[@]}"; do
+     failed=$((failed + 1))
+   fi
+   figures=$(grep '^FIGURE' "$log" | cut -d' ' -f2- | tr '\n' ' ')
+-  printf '%-11s %s %6.2f s  %s\n' "$test" "$verdict" "$seconds" "$figures"
++  printf '%-13s %s %6.2f s  %s\n' "$test" "$verdict" "$seconds" "$figures"
+ done
+ printf 'runs %.2f s, %d of %d failed\n' "$total" "$failed" "${#tests[@]}"
+ [ "$failed" -eq 0 ]

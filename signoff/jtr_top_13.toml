@@ -133,21 +133,21 @@ fails = "bench:run/test=gaps"
 name = "integral_swapped"
 patch = "tests/cases/faults/integral_swapped.patch"
 build = "make top13-src"
-fails = "bench:run/test=integral"
+fails = "bench:run/test=integral,then=hold"
 
 [[fault]]
 name = "integral_stale"
 patch = "tests/cases/faults/integral_stale.patch"
 build = "make top13-src"
-fails = "bench:run/test=integral"
+fails = "bench:run/test=integral,then=hold"
 
 # The ECO's own faults patch the patched copy.
 [[fault]]
 name = "hold_one_antenna"
 patch = "tests/cases/faults/top13_hold_one_antenna.patch"
-fails = "bench:run/test=hold"
+fails = "bench:run/test=integral,then=hold"
 
 [[fault]]
 name = "hold_wrong_bit"
 patch = "tests/cases/faults/top13_hold_wrong_bit.patch"
-fails = "bench:run/test=hold"
+fails = "bench:run/test=integral,then=hold"
