@@ -653,3 +653,114 @@ all six checks in 390 s. The bench passed its 15 items, coverage reached 532 of
 equivalent) and 18 of 20, with the three survivors of the default seed above.
 Faults caught the top's five and the readback's two (``integral_swapped``,
 ``integral_stale``), each in its named run.
+
+Release 1.3: loop hold
+----------------------
+
+The ``CTRL.HOLD`` change comes as patches in ``eco/`` again: ``1_rtl.patch``,
+``2_model.patch`` and ``3_bench.patch``, which ``make top13-src`` applies to a
+copy in ``build/top13/src``. The model and the bench were written from the
+specification (*Interface and behaviour*, Loop hold), not from the RTL change.
+
+The model lets a loop update registered at F + 16 follow ``HOLD`` as it stood
+in the cycle before, so after a ``CTRL`` write taken at ``aclk`` edge A the
+update registered at A + 1 is still made and the first update stopped is the
+first registered at A + 2 or later. A stopped update leaves the integrator,
+the step, the phase tracker, every path's ``tau`` and ``STATUS.CLAMP`` alone
+and sends no phase update, while a skip already pending in a path is still
+taken. The detectors and the decoupling matrix go on at every symbol. A write
+that leaves ``RUN`` at 1 changes ``HOLD`` alone and does not restart the core.
+The ten released cases come out of the patched generator byte for byte.
+
+The case ``hold`` has 4,560 lines in six parts, each played from a restart,
+with 383 planned accesses, 12 of them ``CTRL`` writes. Part 0 locks the loops,
+sets ``HOLD`` three times (once one edge before an update that takes a slot
+skip) and releases it twice, and ends with a ``DESKEW`` write while ``HOLD`` is
+1. Part 1 starts held and ends with a ``PATH_OFFSET`` write while ``HOLD`` is
+1. Parts 2 to 5 start held, after a core reset that keeps ``HOLD``, a core reset
+at whose end ``HOLD`` is written, and an AXI reset followed by the registers
+and a ``RUN`` write from 0 to 1. The generator refuses to write the case unless
+loops that ignore ``HOLD``, antenna 2 alone ignoring it, and every ``CTRL``
+write taken one ``aclk`` cycle early or late would each change what the bench
+compares.
+
+The run ``hold`` checks:
+
+- ``CTRL`` with the core stopped: writes of 2, 3, 1, ``fffffffe`` and
+  ``fffffffc`` read back 2, 3, 1, 2 and 0;
+- every planned access at its edge against the model, and every
+  ``LOOP_INTEGRAL`` read while held against the first held read of that
+  antenna; ``CTRL`` is read 10 edges after each ``CTRL`` write;
+- each part's east words word for word against the model's output with the
+  held phases, with their count, first and last edge, and ``STATUS``;
+- the core reset with ``HOLD`` set (``CTRL`` still reads 3 and the next part
+  starts held), a ``CTRL`` write taken at the ``aclk`` edge at which ``rst_n``
+  is first sampled high, a read that waits through an AXI reset with ``HOLD``
+  set (it returns 0), and a ``CTRL`` write of 2 as the first request after a
+  second AXI reset.
+
+The ``axi`` run now expects ``CTRL`` to read 2 after a write of ``fffffffe``,
+and ``axi_reset`` writes ``CTRL`` = 3 before its reset, so that its check of
+the defaults shows that the AXI reset clears ``HOLD``. ``tb/check_bench.sh``
+gains seven entries for ``hold``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Spoilt input
+     - Message looked for
+   * - ``hold_word``
+     - word 330 of ``expect.hex``, inside a held stretch
+     - ``hold part 0 word 330``
+   * - ``hold_held_read``
+     - a held read of antenna 2 in ``plan.hex``
+     - the read with its value and the model's
+   * - ``hold_bit``
+     - the bench writes ``HOLD`` into bit 2
+     - ``CTRL after a write of 2``
+   * - ``hold_ignored``
+     - the same bench fault, seen by the loops
+     - ``LOOP_INTEGRAL[2] changed while HOLD is 1``
+   * - ``hold_late``, ``hold_early``
+     - every ``CTRL`` write one ``aclk`` cycle late or early
+     - the read of 0x0A0 planned at T0+660
+   * - ``hold_after_reset``
+     - the write at the end of the core reset clears ``HOLD``
+     - ``hold part 4: LOOP_INTEGRAL[0] changed while HOLD is 1``
+
+The two faults of the ECO configuration, ``top13_hold_one_antenna`` (antenna 2's
+loop filter ignores ``HOLD``) and ``top13_hold_wrong_bit`` (``HOLD`` read back
+at bit 2), each failed the ``hold`` run: the first at its first held read of
+0x0A8 (``00002a28, model 000027c8``) and with ``LOOP_INTEGRAL[2] changed while
+HOLD is 1``, the second at its first ``CTRL`` read (``reads 00000004,
+expected 00000002``). Weaknesses:
+
+- the case has no clamp, so the clamp of the last update let through and the
+  absence of new ``STATUS.CLAMP`` bits while held are not tested;
+- within a part only the first and last word edges are compared, not every
+  word's edge;
+- ``hold_word`` and ``hold_held_read`` spoil expectations, not the design;
+- the write of ``HOLD`` right after the AXI reset is seen through the ``CTRL``
+  readback alone, since the ``RUN`` write that follows writes ``HOLD`` again.
+
+Sign-off allows a bench twelve runs, so the 1.3 configuration plays ``hold``
+right after ``integral`` in one simulation: ``+test=integral +then=hold``, the
+run ``test=integral,then=hold``. After the first test the bench idles the west
+and AXI inputs, waits for the ``clk`` phase of power-up, starts its edge count
+at 0 again, applies both resets as at power-up and clears its own counters and
+playback state before the second test. The SRAMs and the registers without a
+reset keep what the first test left. Each test prints its own checks, and
+``BENCH PASS`` comes only when both pass. The ``hold`` half of the chained log
+equals the standalone ``hold`` log line for line, edge numbers included, in
+Verilator and in the four-state simulator. ``tb/run_verilator.sh`` and ``make
+top13-sim`` run ``integral+hold`` beside the single tests, and
+``tb/check_bench.sh`` has seven entries for the chained run, one of them a bench
+that leaves out the resets between the tests.
+
+``make top13-bench`` passed all 15 runs in Verilator and ``check_bench.sh``
+caught 54 of 54 entries; ``make top13-sim`` passed every run in the four-state
+simulator. In the whole sign-off of the 1.3 top (``runs/eco2.rst``), coverage
+reached 537 of 537 lines and 234 of 235 branches, mutants caught 29 of 30 and
+18 of 20 with the three survivors of 1.2, and the faults caught all nine, the
+two of the ECO in the ``hold`` half of the chained run.
