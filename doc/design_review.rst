@@ -223,7 +223,8 @@ The loop hold change was reviewed against the requirements, the plan (with its
 Loop hold ECO section and table) and the change's specification, by working
 edges, resets, reads and the layout plan through them. No case showed wrong
 function. The table keeps the findings, and the record of the ECO
-(``runs/eco2.rst``) gives the figures of the runs named here.
+(``runs/eco2.rst``) gives the figures of the runs named here. Sign-off plays
+the ``hold`` run as the second half of its run ``test=integral,then=hold``.
 
 .. list-table::
    :header-rows: 1
