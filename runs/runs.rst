@@ -270,3 +270,24 @@ positive. The records named in the last column give the cause and fix.
      - 0
      - 302,693
      - ``release_1.2.rst``
+   * - 40df9aa
+     - jtr_top_13
+     - ECO stage on the routed 1.2 top (flow's timer), 6 spare cells, 21 nets
+       routed again
+     - +0.387
+     - 0
+     - +0.092
+     - none
+     - 0
+     - 302,693
+     - ``eco2.rst``
+   * - 763547c
+     - jtr_top_13
+     - signoff (whole), equiv undecided on 44 bits, 13 bench runs, no record
+     - +0.489
+     - 0
+     - +0.094
+     - none
+     - 0
+     - 302,693
+     - ``eco2.rst``
