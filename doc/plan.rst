@@ -691,4 +691,7 @@ that only those nine masks can differ.
 **Targets.** Cells added, removed, moved and resized are 0. The edits change
 the pins of 21 nets (6 new). Each is routed again, and we allow the detailed
 router ten neighbours for each that it rips up and routes again where the new
-wires pass, so at most 21 x 11 = 231 nets are rerouted.
+wires pass, so at most 21 x 11 = 231 nets are rerouted. The clock targets of
+release 1.2 (Clocking) hold for the ECO'd top and are measured on it, flat with
+SPEF, since the router may move wires beside the trunk: interface skew at most
+100 ps and mean arrival at the top's registers at most 1.70 ns at slow.
