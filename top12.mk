@@ -55,7 +55,8 @@ FOLD_MOVED := axi_phase_parity.patch eco1_integral_stale.patch eco1_integral_swa
     integral_swapped.patch top12_integral_stale.patch top12_integral_swapped.patch
 fold_compare = python3 scripts/fold_compare.py --folded $(1) --reference $(FOLD_BEFORE)/build/top12/src --base $(2) \
     $(foreach patch,$(FOLD_PATCHES),--patch $(FOLD_BEFORE)/$(patch) --label $(patch)) \
-    $(foreach fault,$(FOLD_MOVED),--fold-commit tests/cases/faults/$(fault)) --build "$(FOLD_RECORD)" --out $(3)
+    $(foreach fault,$(FOLD_MOVED),--fold-commit tests/cases/faults/$(fault)) $(addprefix --later ,$(FOLD_LATER)) \
+    --build "$(FOLD_RECORD)" --out $(3)
 FOLD_RECORD ?= the tree of checkout $(shell git describe --always --dirty --abbrev=7) against make top12-src of commit $(FOLD_FROM)
 
 $(FOLD)/exported.txt:

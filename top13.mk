@@ -28,6 +28,10 @@ $(TOP13_SRC)/applied.txt: $(call hashes,$(TOP13_INPUTS))
 
 $(filter-out $(TOP13_SRC)/applied.txt,$(TOP13_RTL) $(TOP13_SRC)/sim.f): $(TOP13_SRC)/applied.txt ;
 
+# The ECO's own faults patch the patched copy and stand beside the 1.2 cases, so the comparison of the
+# folded 1.2 sources with release 1.1's patched copy takes them as added by this release.
+FOLD_LATER := tests/cases/faults/top13_hold_one_antenna.patch tests/cases/faults/top13_hold_wrong_bit.patch
+
 top13-src: $(TOP13_SRC)/applied.txt
 
 # Four-state runs of the patched bench on the patched RTL: every run, hold after integral as sign-off

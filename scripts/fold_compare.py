@@ -55,6 +55,8 @@ def main():
     parser.add_argument("--folder", action="append", default=[], help="a folder compared in every tree")
     parser.add_argument("--fold-commit", action="append", default=[],
                         help="a file that the folding commit itself adds, changes or removes")
+    parser.add_argument("--later", action="append", default=[],
+                        help="a file that a later release adds to the folded tree, beside its own patches")
     parser.add_argument("--build", default="", help="the build that the table names")
     parser.add_argument("--out", required=True, help="table, reStructuredText")
     args = parser.parse_args()
@@ -87,6 +89,12 @@ def main():
                 verdict = "removed by the folding commit"
             else:
                 verdict = "changed by the folding commit"
+        elif path in args.later:
+            if path in reference or path not in folded:
+                verdict = "listed as added by a later release, but not so"
+                failures.append(f"{path}: {verdict}")
+            else:
+                verdict = "added by a later release"
         elif path not in folded and path not in reference:
             verdict = "in neither tree"
         elif path not in folded:
