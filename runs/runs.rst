@@ -291,3 +291,14 @@ positive. The records named in the last column give the cause and fix.
      - 0
      - 302,693
      - ``eco2.rst``
+   * - 273a982
+     - jtr_top_13
+     - signoff (whole, ``--record``), bench in twelve runs, equiv open with a
+       ``tool:`` row
+     - +0.489
+     - 0
+     - +0.094
+     - none
+     - 0
+     - 302,693
+     - ``eco2.rst``

@@ -46,6 +46,22 @@ jtr_top_12,setup_slack_ns,0.519361
 jtr_top_12,synth_cells,19191
 jtr_top_12,timed_endpoints,7386
 jtr_top_12,wire_length_um,1.39054e+06
+jtr_top_13,bench_cycles_per_symbol,2
+jtr_top_13,bench_decision_to_phase_cycles,10
+jtr_top_13,bench_sample_to_symbol_cycles,22
+jtr_top_13,cell_area_um2,302693
+jtr_top_13,core_area_um2,4.39632e+06
+jtr_top_13,die_area_um2,4.42597e+06
+jtr_top_13,excepted_endpoints,20
+jtr_top_13,exceptions,10
+jtr_top_13,hold_slack_ns,0.093721
+jtr_top_13,max_delays_ns,62.554
+jtr_top_13,period_ns,7.518
+jtr_top_13,power_mw,120.988
+jtr_top_13,setup_slack_ns,0.48871
+jtr_top_13,synth_cells,19072
+jtr_top_13,timed_endpoints,7391
+jtr_top_13,wire_length_um,1.39231e+06
 jtr_top_eco1,bench_cycles_per_symbol,2
 jtr_top_eco1,bench_decision_to_phase_cycles,10
 jtr_top_eco1,bench_sample_to_symbol_cycles,22
