@@ -136,12 +136,15 @@ define signoff_level
 	fi
 endef
 
+# The build makes every file that the levels' configurations name, the 1.2 and 1.3 tops' fresh
+# synthesis (files.synth) included, which no layout step needs.
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/*.log $(SIGNOFF_LOGS)/*.verdict
 	@echo "=== build"; start=$$(date +%s); \
 	if $(SUBMAKE) gds > $(SIGNOFF_LOGS)/build.log 2>&1 && $(SUBMAKE) views >> $(SIGNOFF_LOGS)/build.log 2>&1 \
-	        && $(SUBMAKE) rel11 >> $(SIGNOFF_LOGS)/build.log 2>&1 && $(SUBMAKE) top13-src >> $(SIGNOFF_LOGS)/build.log 2>&1; \
+	        && $(SUBMAKE) rel11 >> $(SIGNOFF_LOGS)/build.log 2>&1 && $(SUBMAKE) top13-src >> $(SIGNOFF_LOGS)/build.log 2>&1 \
+	        && $(SUBMAKE) top12-synth top13-synth >> $(SIGNOFF_LOGS)/build.log 2>&1; \
 	then result=PASS; else result=FAIL; tail -n 25 $(SIGNOFF_LOGS)/build.log; fi; \
 	printf '%-20s %s %6d s\n' build $$result $$(( $$(date +%s) - start )) > $(SIGNOFF_SUMMARY)
 	$(call signoff_level,jtr_path)
