@@ -302,3 +302,14 @@ positive. The records named in the last column give the cause and fix.
      - 0
      - 302,693
      - ``eco2.rst``
+   * - c8a4be7
+     - jtr_top_13
+     - release run (``make signoff``, ``--release``): ``jtr_path`` and
+       ``jtr_top_12`` SIGNOFF PASS, ``jtr_top_13`` FAIL on ``equiv`` alone
+     - +0.489
+     - 0
+     - +0.094
+     - none
+     - 0
+     - 302,693
+     - ``release_1.3.rst``
