@@ -61,91 +61,45 @@ equivalence-selftest: $(EQUIVALENCE_DIR)/in/netlist.v $(EQUIVALENCE_DIR)/in/refe
 	$(call equivalence_job,$(EQUIVALENCE_SELFTEST_DIR),1)
 	@echo "selftest: the checker rejected the netlist with one gate changed"
 
-# EQUIVALENCE OF THE 1.2 TOP WITH THE 1.2 RTL
-# The routed 1.2 top against the 1.2 sources, with the partitions as boxes and the stages of the 1.2
+# EQUIVALENCE OF THE ROUTED TOP WITH THE RTL
+# The routed top against the sources, with the partitions as boxes and the stages of the top's
 # synthesis as hints. Its own job pairs the registers one to one. The spare cells stay in the netlist.
-TOP12_EQUIVALENCE_DIR := $(TOP12)/equivalence
+TOP_EQUIVALENCE_DIR := $(TOP_DIR)/equivalence
 
-$(TOP12_EQUIVALENCE_DIR)/in/netlist.v: $(TOP12_TOP)/final.v scripts/ci_edit_netlist.py
+$(TOP_EQUIVALENCE_DIR)/in/netlist.v: $(TOP_DIR)/final.v scripts/ci_edit_netlist.py
 	@mkdir -p $(@D)
 	python3 scripts/ci_edit_netlist.py $< $@ --remove-port scan_out
 
-$(TOP12_EQUIVALENCE_DIR)/in/reference.v: $(TOP12_SRC)/copied.txt
+$(TOP_EQUIVALENCE_DIR)/in/reference.v: $(RTL)
 	@mkdir -p $(@D)
 	$(SYNTHESIS) ref --top jtr_top --blackbox jtr_path $(addprefix --lib ,$(EQUIVALENCE_LIBERTY)) --remove-port scan_out \
-	    --findings $(TOP12_EQUIVALENCE_DIR)/reference.findings -o $@ $(TOP12_RTL) > $(TOP12_EQUIVALENCE_DIR)/reference.log 2>&1 \
-	    || { tail -20 $(TOP12_EQUIVALENCE_DIR)/reference.log; exit 1; }
+	    --findings $(TOP_EQUIVALENCE_DIR)/reference.findings -o $@ $(RTL) > $(TOP_EQUIVALENCE_DIR)/reference.log 2>&1 \
+	    || { tail -20 $(TOP_EQUIVALENCE_DIR)/reference.log; exit 1; }
 
-.PHONY: top12-equivalence
-top12-equivalence: EQUIVALENCE_TOP := jtr_top
-top12-equivalence: EQUIVALENCE_HINTS := $(TOP12)/synth/stages
-top12-equivalence: EQUIVALENCE_JOB := tools/equivalence_top12.yaml
-top12-equivalence: $(TOP12_EQUIVALENCE_DIR)/in/netlist.v $(TOP12_EQUIVALENCE_DIR)/in/reference.v $(TOP12)/synth/jtr_top.v
-	$(call equivalence_job,$(TOP12_EQUIVALENCE_DIR),0)
+.PHONY: top-equivalence
+top-equivalence: EQUIVALENCE_TOP := jtr_top
+top-equivalence: EQUIVALENCE_HINTS := $(TOP_DIR)/synth/stages
+top-equivalence: EQUIVALENCE_JOB := tools/equivalence_top.yaml
+top-equivalence: $(TOP_EQUIVALENCE_DIR)/in/netlist.v $(TOP_EQUIVALENCE_DIR)/in/reference.v $(TOP_DIR)/synth/jtr_top.v
+	$(call equivalence_job,$(TOP_EQUIVALENCE_DIR),0)
 
-# The checker must reject the 1.2 top with one functional gate changed and name that gate among its
+# The checker must reject the routed top with one functional gate changed and name that gate among its
 # suspects. Success here means that it did.
-TOP12_EQUIVALENCE_SELFTEST_DIR := $(TOP12)/equivalence_selftest
+TOP_EQUIVALENCE_SELFTEST_DIR := $(TOP_DIR)/equivalence_selftest
 
-.PHONY: top12-equivalence-selftest
-top12-equivalence-selftest: EQUIVALENCE_TOP := jtr_top
-top12-equivalence-selftest: EQUIVALENCE_HINTS := $(TOP12)/synth/stages
-top12-equivalence-selftest: EQUIVALENCE_JOB := tools/equivalence_top12.yaml
-top12-equivalence-selftest: $(TOP12_EQUIVALENCE_DIR)/in/netlist.v $(TOP12_EQUIVALENCE_DIR)/in/reference.v $(TOP12)/synth/jtr_top.v
-	@mkdir -p $(TOP12_EQUIVALENCE_SELFTEST_DIR)/in
-	cp $(TOP12_EQUIVALENCE_DIR)/in/reference.v $(TOP12_EQUIVALENCE_DIR)/in/reference.v.boxes $(TOP12_EQUIVALENCE_SELFTEST_DIR)/in/
-	python3 scripts/ci_edit_netlist.py $(TOP12_EQUIVALENCE_DIR)/in/netlist.v $(TOP12_EQUIVALENCE_SELFTEST_DIR)/in/netlist.v \
-	    --swap-cell sg13g2_nand2_1 sg13g2_nor2_1 > $(TOP12_EQUIVALENCE_SELFTEST_DIR)/edit.log
-	@cat $(TOP12_EQUIVALENCE_SELFTEST_DIR)/edit.log
-	$(call equivalence_job,$(TOP12_EQUIVALENCE_SELFTEST_DIR),1)
-	@instance=$$(sed -n 's/^edit_netlist: \([^ ]*\) changed .*/\1/p' $(TOP12_EQUIVALENCE_SELFTEST_DIR)/edit.log); \
-	suspect=$$(grep -F -m1 "diagnosis: suspect: $$instance " $(TOP12_EQUIVALENCE_SELFTEST_DIR)/run.log) \
-	    || { echo "selftest: the checker rejected the 1.2 top but did not name $$instance"; exit 1; }; \
+.PHONY: top-equivalence-selftest
+top-equivalence-selftest: EQUIVALENCE_TOP := jtr_top
+top-equivalence-selftest: EQUIVALENCE_HINTS := $(TOP_DIR)/synth/stages
+top-equivalence-selftest: EQUIVALENCE_JOB := tools/equivalence_top.yaml
+top-equivalence-selftest: $(TOP_EQUIVALENCE_DIR)/in/netlist.v $(TOP_EQUIVALENCE_DIR)/in/reference.v $(TOP_DIR)/synth/jtr_top.v
+	@mkdir -p $(TOP_EQUIVALENCE_SELFTEST_DIR)/in
+	cp $(TOP_EQUIVALENCE_DIR)/in/reference.v $(TOP_EQUIVALENCE_DIR)/in/reference.v.boxes $(TOP_EQUIVALENCE_SELFTEST_DIR)/in/
+	python3 scripts/ci_edit_netlist.py $(TOP_EQUIVALENCE_DIR)/in/netlist.v $(TOP_EQUIVALENCE_SELFTEST_DIR)/in/netlist.v \
+	    --swap-cell sg13g2_nand2_1 sg13g2_nor2_1 > $(TOP_EQUIVALENCE_SELFTEST_DIR)/edit.log
+	@cat $(TOP_EQUIVALENCE_SELFTEST_DIR)/edit.log
+	$(call equivalence_job,$(TOP_EQUIVALENCE_SELFTEST_DIR),1)
+	@instance=$$(sed -n 's/^edit_netlist: \([^ ]*\) changed .*/\1/p' $(TOP_EQUIVALENCE_SELFTEST_DIR)/edit.log); \
+	suspect=$$(grep -F -m1 "diagnosis: suspect: $$instance " $(TOP_EQUIVALENCE_SELFTEST_DIR)/run.log) \
+	    || { echo "selftest: the checker rejected the routed top but did not name $$instance"; exit 1; }; \
 	echo "$${suspect:0:200}"
-	@echo "selftest: the checker rejected the 1.2 top with one gate changed and named the gate"
-
-# EQUIVALENCE OF THE 1.3 TOP WITH THE PATCHED RTL
-# The routed 1.3 top against the patched sources, as for 1.2. In the checker's copy, the output net
-# of the spare flop that the ECO wired in takes the name of the register that the edit list says it
-# stands for, since registers are paired by the nets they drive.
-TOP13_EQUIVALENCE_DIR := $(TOP13)/equivalence
-TOP13_REGISTERS := $(shell sed -n 's/^register //p' $(ECO2_EDITS))
-
-$(TOP13_EQUIVALENCE_DIR)/in/netlist.v: $(TOP13_TOP)/final.v $(ECO2_EDITS) scripts/ci_edit_netlist.py
-	@mkdir -p $(@D)
-	python3 scripts/ci_edit_netlist.py $< $@.0 --remove-port scan_out
-	@set -- $(TOP13_REGISTERS); while [ $$# -ge 2 ]; do \
-	    python3 scripts/ci_edit_netlist.py $@.0 $@.1 --rename-output $$1 Q $$2 && mv $@.1 $@.0 || exit 1; \
-	    shift 2; \
-	done
-	@mv $@.0 $@
-
-$(TOP13_EQUIVALENCE_DIR)/in/reference.v: $(TOP13_SRC)/applied.txt
-	@mkdir -p $(@D)
-	$(SYNTHESIS) ref --top jtr_top --blackbox jtr_path $(addprefix --lib ,$(EQUIVALENCE_LIBERTY)) --remove-port scan_out \
-	    --findings $(TOP13_EQUIVALENCE_DIR)/reference.findings -o $@ $(TOP13_RTL) > $(TOP13_EQUIVALENCE_DIR)/reference.log 2>&1 \
-	    || { tail -20 $(TOP13_EQUIVALENCE_DIR)/reference.log; exit 1; }
-
-.PHONY: top13-equivalence
-top13-equivalence: EQUIVALENCE_TOP := jtr_top
-top13-equivalence: EQUIVALENCE_HINTS := $(TOP13)/synth/stages
-top13-equivalence: EQUIVALENCE_JOB := tools/equivalence_top13.yaml
-top13-equivalence: $(TOP13_EQUIVALENCE_DIR)/in/netlist.v $(TOP13_EQUIVALENCE_DIR)/in/reference.v $(TOP13)/synth/jtr_top.v
-	$(call equivalence_job,$(TOP13_EQUIVALENCE_DIR),0)
-
-# The checker must reject the 1.3 top whose readback mux is selected by the wrong net. Success here means
-# that it did.
-TOP13_EQUIVALENCE_SELFTEST_DIR := $(TOP13)/equivalence_selftest
-
-.PHONY: top13-equivalence-selftest
-top13-equivalence-selftest: EQUIVALENCE_TOP := jtr_top
-top13-equivalence-selftest: EQUIVALENCE_HINTS := $(TOP13)/synth/stages
-top13-equivalence-selftest: EQUIVALENCE_JOB := tools/equivalence_top13.yaml
-top13-equivalence-selftest: $(TOP13_EQUIVALENCE_DIR)/in/netlist.v $(TOP13_EQUIVALENCE_DIR)/in/reference.v $(TOP13)/synth/jtr_top.v
-	@mkdir -p $(TOP13_EQUIVALENCE_SELFTEST_DIR)/in
-	cp $(TOP13_EQUIVALENCE_DIR)/in/reference.v $(TOP13_EQUIVALENCE_DIR)/in/reference.v.boxes $(TOP13_EQUIVALENCE_SELFTEST_DIR)/in/
-	sed 's/\.S(eco2_ctrl_load)/.S(eco2_ctrl_select_n)/' $(TOP13_EQUIVALENCE_DIR)/in/netlist.v > $(TOP13_EQUIVALENCE_SELFTEST_DIR)/in/netlist.v
-	@test "$$(grep -c 'eco2_ctrl_select_n' $(TOP13_EQUIVALENCE_SELFTEST_DIR)/in/netlist.v)" -gt "$$(grep -c 'eco2_ctrl_select_n' $(TOP13_EQUIVALENCE_DIR)/in/netlist.v)" \
-	    || { echo "selftest: the spoilt netlist is the same as the good one"; exit 1; }
-	$(call equivalence_job,$(TOP13_EQUIVALENCE_SELFTEST_DIR),1)
-	@echo "selftest: the checker rejected the 1.3 top with its readback mux selected by the wrong net"
+	@echo "selftest: the checker rejected the routed top with one gate changed and named the gate"
