@@ -126,7 +126,7 @@ check-floorplan-selftest: build/jtr_path/6_dpl.def build/jtr_path/3_pdn.def
 # THE ROUTED TOP
 # The checks that read the routed top take it from TOP_BUILD and write under TOP_RESULTS, so that a
 # later build of the top is checked beside another (make flat-timing TOP_BUILD=build/other/jtr_top).
-TOP_BUILD := build/top13/jtr_top
+TOP_BUILD := build/jtr_top
 TOP_RESULTS := $(patsubst %/jtr_top,%,$(TOP_BUILD))
 TOP_SELFTEST := $(TOP_RESULTS)/flow/selftest
 
@@ -152,10 +152,10 @@ READ_PATH_OPTIONS := $(FLAT_DIR)/read_path.txt
 read_path_check = $(if $(READ_PATH),--read-path $(if $(filter-out u_loop_filter.integral*,$(READ_PATH_FROM)),--read-from '$(READ_PATH_FROM)'))
 
 # HOLD PATHS
-# HOLD_REGISTER names the flop that holds CTRL.HOLD in a build that has it, and adds its paths out to
-# the loop update and the read data, into it, and out to the next flop of its scan chain. For the 1.3
-# top it is the spare flop that the ECO's edit list names.
-HOLD_REGISTER := $(if $(filter build/top13/jtr_top,$(TOP_BUILD)),$(firstword $(shell sed -n 's/^register //p' flow/top13/edits.txt)))
+# HOLD_REGISTER names a flop that holds CTRL.HOLD where an ECO put it, as the 1.3 top's spare flop, and
+# adds its paths out to the loop update and the read data, into it, and out to the next flop of its
+# scan chain. A top synthesized from the RTL has the register in its logic, timed as every other.
+HOLD_REGISTER :=
 HOLD_REGISTER_OPTIONS := $(FLAT_DIR)/hold_register.txt
 hold_path_check = $(if $(HOLD_REGISTER),--hold-paths '$(HOLD_REGISTER)')
 
@@ -401,22 +401,22 @@ bus-routes-selftest: $(BUS_ROUTES).txt
 # TARGETS
 .PHONY: synth place cts route gds views picture flat-timing flat-timing-selftest read-path-selftest hold-paths-selftest path-record check-views check-views-selftest \
     eco ci-flow check-floorplan check-floorplan-selftest check-lef check-lef-selftest bus-routes bus-routes-selftest FORCE
-synth: build/jtr_path/synth/jtr_path.v top12-synth
-place: build/jtr_path/6_dpl.odb top12-place
-cts: build/jtr_path/7_cts.odb top12-cts
-route: build/jtr_path/final.odb top12-route
-gds: build/jtr_path/final.gds top12 top13
+synth: build/jtr_path/synth/jtr_path.v build/jtr_top/synth/jtr_top.v
+place: build/jtr_path/6_dpl.odb build/jtr_top/6_dpl.odb
+cts: build/jtr_path/7_cts.odb build/jtr_top/7_cts.odb
+route: build/jtr_path/final.odb build/jtr_top/final.odb
+gds: build/jtr_path/final.gds build/jtr_top/final.gds
 eco: build/jtr_path/10_eco.odb
 views: $(foreach corner,$(CORNERS),$(VIEWS)/jtr_path_$(corner).lib $(VIEWS)/jtr_path_$(corner).spef) $(VIEWS)/jtr_path.lef $(VIEWS)/jtr_path.v
-picture: build/jtr_path/picture.png top12-picture
-check-floorplan: check-floorplan-jtr_path check-floorplan-top12
+picture: build/jtr_path/picture.png top-picture
+check-floorplan: check-floorplan-jtr_path check-floorplan-jtr_top
 
 # CI: synthesis and the partition through global placement, with its floorplan and scan checked there.
 ci-flow: synth build/jtr_path/4_gpl.def build/jtr_path/3_pdn.def
 	python3 scripts/check_floorplan.py jtr_path --placed build/jtr_path/4_gpl.def --start build/jtr_path/3_pdn.def --global-placement
 
-include top12.mk
-include top13.mk
+include top.mk
+include fold.mk
 include ci.mk
 include signoff.mk
 include antenna.mk

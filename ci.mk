@@ -39,21 +39,17 @@ ci-tools:
 	done
 
 # SIGN-OFF OF THE FUNCTION
-# The 1.2 sources, then their patched copy of release 1.3.
 ci-signoff:
-	signoff run signoff/jtr_top_12.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j $(CI_JOBS)
-	$(MAKE) --no-print-directory top13-src
-	signoff run signoff/jtr_top_13.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top13 -j $(CI_JOBS)
+	signoff run signoff/jtr_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j $(CI_JOBS)
 
 # EQUIVALENCE
 ci-equivalence: equivalence equivalence-selftest
 
 # EARLY SIGN-OFF
-# The partition on the placement that CI made, and the tops, which CI does not place, on their netlists.
-ci-early: build/jtr_path/4_gpl.def $(TOP12)/synth/jtr_top.v $(TOP13)/synth/jtr_top.v
+# The partition on the placement that CI made, and the top, which CI does not place, on its netlist.
+ci-early: build/jtr_path/4_gpl.def build/jtr_top/synth/jtr_top.v
 	signoff run signoff/jtr_path.toml --early build/jtr_path/4_gpl.def --out build/signoff/ci_path_early -j $(CI_JOBS)
-	signoff run signoff/jtr_top_12.toml --early $(TOP12)/synth/jtr_top.v --out build/signoff/ci_top_early -j $(CI_JOBS)
-	signoff run signoff/jtr_top_13.toml --early $(TOP13)/synth/jtr_top.v --out build/signoff/ci_top13_early -j $(CI_JOBS)
+	signoff run signoff/jtr_top.toml --early build/jtr_top/synth/jtr_top.v --out build/signoff/ci_top_early -j $(CI_JOBS)
 
 # FLOORPLAN
 ci-floorplan: check-floorplan-selftest check-floorplan-jtr_path

@@ -57,7 +57,7 @@ scan-sim-selftest: build/jtr_path/final.v $(PATH_CHAINS)
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE
 TARGETS_DIR := $(TOP_RESULTS)/targets
 TARGETS_SIGNOFF_PATH ?= build/signoff/jtr_path
-TARGETS_SIGNOFF_TOP ?= build/signoff/jtr_top_13
+TARGETS_SIGNOFF_TOP ?= build/signoff/jtr_top
 START_UTILIZATION := build/jtr_path/reports/4_gpl_start.utilization.txt
 TARGETS_INPUTS := $(TOP_BUILD)/final.def build/jtr_path/final.def $(VIEWS)/jtr_path.lef
 check_targets = python3 scripts/check_targets.py --top-def $(TOP_BUILD)/final.def --partition-def build/jtr_path/final.def \
@@ -95,13 +95,11 @@ check-targets-selftest: $(TARGETS_INPUTS) $(TARGETS_DIR)/flat_timing.log
 	@echo "selftest: check-targets rejected the spoilt utilization, channel, drop and skew inputs"
 
 # SIGN-OFF
-# Every level is rebuilt and signed off one at a time, the partition first, since the tops' levels
-# check reads the partition's verdict, then the 1.2 top and the 1.3 top made from it in metal.
-# Release 1.1 is rebuilt from its own commit for the 1.2 top's [frozen] table and for the comparison
-# of the folded sources. The checks of the routed top read the 1.3 top (TOP_BUILD); those that belong
-# to the 1.2 base (its spare cells, the folded sources and its equivalence proof) run on it as well.
-# Sub-makes are called through SUBMAKE, so that make -n lists the sequence without running it.
+# Every level of the current release is rebuilt and signed off one at a time, the partition first,
+# since the top's levels check reads the partition's verdict. Earlier releases are rebuilt from their
+# own commits. Sub-makes are called through SUBMAKE, so that make -n lists the sequence without running it.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_LEVELS := jtr_path jtr_top
 SIGNOFF_FLAGS ?=                           # --record renews runs/signoff.csv, which is then committed
 SIGNOFF_LOGS := build/targets/signoff
 SIGNOFF_SUMMARY := $(SIGNOFF_LOGS)/summary.txt
@@ -136,39 +134,31 @@ define signoff_level
 	fi
 endef
 
-# The build makes every file that the levels' configurations name, the 1.2 and 1.3 tops' fresh
-# synthesis (files.synth) included, which no layout step needs.
+# The build makes every file that the levels' configurations name.
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/*.log $(SIGNOFF_LOGS)/*.verdict
 	@echo "=== build"; start=$$(date +%s); \
-	if $(SUBMAKE) gds > $(SIGNOFF_LOGS)/build.log 2>&1 && $(SUBMAKE) views >> $(SIGNOFF_LOGS)/build.log 2>&1 \
-	        && $(SUBMAKE) rel11 >> $(SIGNOFF_LOGS)/build.log 2>&1 && $(SUBMAKE) top13-src >> $(SIGNOFF_LOGS)/build.log 2>&1 \
-	        && $(SUBMAKE) top12-synth top13-synth >> $(SIGNOFF_LOGS)/build.log 2>&1; \
+	if $(SUBMAKE) gds > $(SIGNOFF_LOGS)/build.log 2>&1 && $(SUBMAKE) views synth >> $(SIGNOFF_LOGS)/build.log 2>&1; \
 	then result=PASS; else result=FAIL; tail -n 25 $(SIGNOFF_LOGS)/build.log; fi; \
 	printf '%-20s %s %6d s\n' build $$result $$(( $$(date +%s) - start )) > $(SIGNOFF_SUMMARY)
 	$(call signoff_level,jtr_path)
-	$(call signoff_level,jtr_top_12)
-	$(call signoff_level,jtr_top_13)
+	$(call signoff_level,jtr_top)
 	$(call signoff_item,flat-timing,$(SUBMAKE) flat-timing)
 	$(call signoff_item,clock-figures,$(SUBMAKE) clock-figures)
-	$(call signoff_item,spare-cells-12,$(SUBMAKE) top12-spare-cells)
-	$(call signoff_item,spare-cells-13,$(SUBMAKE) top13-spare-cells)
-	$(call signoff_item,eco-plan,$(SUBMAKE) top13-plan)
+	$(call signoff_item,spare-cells,$(SUBMAKE) spare-cells)
 	$(call signoff_item,scan-sim,$(SUBMAKE) scan-sim)
-	$(call signoff_item,xcheck-12,$(SUBMAKE) xcheck)
-	$(call signoff_item,xcheck-13,$(SUBMAKE) top13-xcheck)
+	$(call signoff_item,xcheck,$(SUBMAKE) xcheck)
 	$(call signoff_item,check-floorplan,$(SUBMAKE) check-floorplan)
 	$(call signoff_item,check-targets,$(SUBMAKE) check-targets)
 	$(call signoff_item,check-views,$(SUBMAKE) check-views)
 	$(call signoff_item,check-lef,$(SUBMAKE) check-lef)
 	$(call signoff_item,bus-routes,$(SUBMAKE) bus-routes)
 	$(call signoff_item,path-record,$(SUBMAKE) path-record)
-	$(call signoff_item,fold-compare,$(SUBMAKE) top12-fold-compare)
-	$(call signoff_item,equivalence-12,$(SUBMAKE) top12-equivalence)
-	$(call signoff_item,equivalence-13,$(SUBMAKE) top13-equivalence)
+	$(call signoff_item,fold-compare,$(SUBMAKE) fold-compare)
+	$(call signoff_item,equivalence,$(SUBMAKE) top-equivalence)
 	@echo; echo "SIGN-OFF SUMMARY"; cat $(SIGNOFF_SUMMARY); \
-	for level in jtr_path jtr_top_12 jtr_top_13; do echo "$$level: $$(cat $(SIGNOFF_LOGS)/$$level.verdict)"; done; \
+	for level in $(SIGNOFF_LEVELS); do echo "$$level: $$(cat $(SIGNOFF_LOGS)/$$level.verdict)"; done; \
 	failed=$$(grep -cv " PASS " $(SIGNOFF_SUMMARY)); \
 	if [ $$failed -eq 0 ]; then \
 	    echo "signoff: every level SIGNOFF PASS and every check passed"; \
@@ -262,7 +252,7 @@ handoff-selftest:
 # HAND-OFF AGAINST AN EARLIER ONE
 # The partition's views and the top's constraints must come out byte for byte as released. With
 # TOP_CHANGED=yes the top's own files may differ, and without it only the GDS may.
-MANIFEST_REFERENCE := runs/handoff_manifest_1.2.txt
+MANIFEST_REFERENCE := runs/handoff_manifest_1.3.txt
 TOP_CHANGED := yes
 compare_manifests = python3 scripts/compare_manifests.py $(1) $(2) $(if $(3),--top-changed)
 

@@ -1,17 +1,17 @@
 # SPARE CELLS
 # The clusters on the routed top: their mix, tie-offs, share of the top's cells and reach from every
 # top register.
-SPARE_CELLS := $(TOP12)/flow/spare_cells.txt
-SPARE_SELFTEST := $(TOP12)/flow/selftest
+SPARE_CELLS := $(TOP_RESULTS)/flow/spare_cells.txt
+SPARE_SELFTEST := $(TOP_RESULTS)/flow/selftest
 spare_coverage = python3 scripts/spare_coverage.py --def $(1) --lef $(word 2,$(KIT_LEF)) --out $(2) $(3)
 
 # The report stays whatever its verdict, and a run that ends without one fails here.
-$(SPARE_CELLS): $(call hashes,scripts/spare_coverage.py $(TOP12_TOP)/final.def)
+$(SPARE_CELLS): $(call hashes,scripts/spare_coverage.py $(TOP_DIR)/final.def)
 	@mkdir -p $(@D)
-	@$(call spare_coverage,$(TOP12_TOP)/final.def,$@) > /dev/null 2>&1 || true
+	@$(call spare_coverage,$(TOP_DIR)/final.def,$@) > /dev/null 2>&1 || true
 	@grep -q "^spare-cells: \(PASS\|FAIL\)" $@ 2>/dev/null || { echo "spare-cells: no verdict"; exit 1; }
 
-top12-spare-cells: $(SPARE_CELLS)
+spare-cells: $(SPARE_CELLS)
 	@cat $<
 	@grep -q "^spare-cells: PASS" $<
 
@@ -27,14 +27,14 @@ endef
 # A cluster without its XOR, the spine cluster at the north end of the middle band moved 400 um east, a spare
 # NAND driving the core reset's port net, a DEF without its nets, and one where the deskew lines'
 # registers and the decoupling matrix's swap names, so that the matrix takes the likely region's place.
-top12-spare-cells-selftest: $(SPARE_CELLS)
+spare-cells-selftest: $(SPARE_CELLS)
 	@mkdir -p $(SPARE_SELFTEST)
-	python3 scripts/spoil_spares.py --def $(TOP12_TOP)/final.def --drop spare_05_xor --out $(SPARE_SELFTEST)/spare_missing_cell.def
-	python3 scripts/spoil_spares.py --def $(TOP12_TOP)/final.def --move spare_12 400 0 --out $(SPARE_SELFTEST)/spare_moved.def
-	python3 scripts/spoil_spares.py --def $(TOP12_TOP)/final.def --connect spare_03_nand0/Y rst_n --out $(SPARE_SELFTEST)/spare_driving.def
-	sed '/^NETS /,/^END NETS/d' $(TOP12_TOP)/final.def > $(SPARE_SELFTEST)/spare_no_nets.def
+	python3 scripts/spoil_spares.py --def $(TOP_DIR)/final.def --drop spare_05_xor --out $(SPARE_SELFTEST)/spare_missing_cell.def
+	python3 scripts/spoil_spares.py --def $(TOP_DIR)/final.def --move spare_12 400 0 --out $(SPARE_SELFTEST)/spare_moved.def
+	python3 scripts/spoil_spares.py --def $(TOP_DIR)/final.def --connect spare_03_nand0/Y rst_n --out $(SPARE_SELFTEST)/spare_driving.def
+	sed '/^NETS /,/^END NETS/d' $(TOP_DIR)/final.def > $(SPARE_SELFTEST)/spare_no_nets.def
 	sed -e 's/u_deskew\./@swap@/g' -e 's/u_decouple\./u_deskew./g' -e 's/@swap@/u_decouple./g' \
-	    $(TOP12_TOP)/final.def > $(SPARE_SELFTEST)/spare_swapped.def
+	    $(TOP_DIR)/final.def > $(SPARE_SELFTEST)/spare_swapped.def
 	$(call spare_case,spare_missing_cell,cluster without its XOR,spare_05 incomplete: xor2 0 of 1)
 	$(call spare_case,spare_moved,moved cluster,[0-9]* top registers* over 200 um from a complete cluster)
 	$(call spare_case,spare_driving,spare NAND on rst_n,1 spare output connected: spare_03_nand0/Y drives rst_n)
@@ -42,14 +42,14 @@ top12-spare-cells-selftest: $(SPARE_CELLS)
 	$(call spare_case,spare_swapped,swapped names,region deskew and framer not denser than the rest of the top)
 	@echo "selftest: spare-cells rejected the incomplete cluster, the moved cluster, the connected output, the missing nets and the swapped names"
 
-.PHONY: top12-spare-cells top12-spare-cells-selftest
+.PHONY: spare-cells spare-cells-selftest
 
 # The flow's constraint check takes the spare flops' tied clocks, and must still reject a functional
 # flop whose clock pin is tied low.
-top12-tied-clock-selftest: $(TOP12_TOP)/final.odb
+tied-clock-selftest: $(TOP_DIR)/final.odb
 	@mkdir -p $(SPARE_SELFTEST)
-	@FLOW_BLOCK=jtr_top FLOW_VARIANT=top12 $(LAYOUT_RUN) scripts/tied_clock_selftest.tcl > $(SPARE_SELFTEST)/tied_clock.log 2>&1 \
+	@FLOW_BLOCK=jtr_top $(LAYOUT_RUN) scripts/tied_clock_selftest.tcl > $(SPARE_SELFTEST)/tied_clock.log 2>&1 \
 	    || { tail -5 $(SPARE_SELFTEST)/tied_clock.log; echo "selftest: the tied clock run failed"; exit 1; }
 	@grep "^selftest: " $(SPARE_SELFTEST)/tied_clock.log
 
-.PHONY: top12-tied-clock-selftest
+.PHONY: tied-clock-selftest

@@ -1,3 +1,5 @@
+import copy
+import math
 import sys
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -8,7 +10,8 @@ import numpy as np
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from jtr_model import LOAD_DELAY, PATHS, TAPS, UPDATE_DELAY, Config, coef_write, integral_at, run  # noqa: E402
+from jtr_model import (ALL_PATHS, LOAD_DELAY, LOOP_DELAY, PATHS, TAPS, UPDATE_DELAY, Config,  # noqa: E402
+                       coef_write, hold_at, integral_at, path_address, run)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -49,7 +52,7 @@ class Channel:
     integer_delays: list = field(default_factory=lambda: [0] * PATHS)
 
 
-def make_transmitter(rng, first_time, last_time, period=2.0, preambles=(0,)):
+def make_transmitter(rng, first_time, last_time, period=2.0, preambles=(0,), preamble=PREAMBLE):
     first = int(np.floor(first_time / period)) - PULSE_SPAN - 2
     last = int(np.ceil(last_time / period)) + PULSE_SPAN + 2
     levels = rng.integers(0, 16, (PATHS, last - first + 1, 2))
@@ -58,7 +61,7 @@ def make_transmitter(rng, first_time, last_time, period=2.0, preambles=(0,)):
     # less than a tenth of a sample on full 256-QAM but from most of a sample on the corners.
     numbers = np.arange(first, last + 1)
     for start in preambles:
-        inside = (numbers < start / period + PREAMBLE) & (numbers >= start / period - PULSE_SPAN)
+        inside = (numbers < start / period + preamble) & (numbers >= start / period - PULSE_SPAN)
         levels[:, inside] = np.where(levels[:, inside] >= 8, 15, 0)
     return Transmitter(levels, first, period)
 
@@ -187,18 +190,19 @@ class Case:
     alternate: list = None      # COEF writes made in mid-traffic
     segment_lines: int = 0      # played as separate runs, each after a restart
     readback: bool = False      # LOOP_INTEGRAL accesses planned, the first part cut by a restart
+    parts: list = None          # first line of each part of hold, each played from a restart
     results: dict = field(default_factory=dict)
 
 
 def build(name, seed, count, delays, config, valid=None, period=2.0, integer_delays=None, preambles=(0,),
-          **params):
+          preamble=PREAMBLE, **params):
     rng = np.random.default_rng(seed)
     if valid is None:
         valid = continuous_schedule(count)
     samples = int(valid.sum(axis=1).max())
     channel = Channel(*make_mixing(rng), delays=delays, integer_delays=integer_delays or [0] * PATHS)
     shift = max(channel.integer_delays) + 3
-    transmitter = make_transmitter(rng, -shift, samples + 3, period, preambles)
+    transmitter = make_transmitter(rng, -shift, samples + 3, period, preambles, preamble)
     words, clipped = receive(rng, transmitter, channel, samples)
     config.coef = inverse_coefficients(channel)
     lines = make_lines(rng, valid, words)
@@ -408,9 +412,6 @@ def integral():
     return case
 
 
-BUILDERS = [workload, gaps, offsets, skip, clamp, coefchange, restart, pending, restarts, integral]
-
-
 # LOOP INTEGRATOR READBACK
 # Accesses are planned at even edges from line 0 of each part, which the testbench captures at an
 # aclk edge. A request taken at edge A lets the next one be taken at A + 8, or at A + 8 +
@@ -539,6 +540,325 @@ def check_plan(plan):
             raise ValueError(f"integral: bit {bit} of LOOP_INTEGRAL is never read unlike the sign")
 
 
+# LOOP HOLD
+# Case hold is played in six parts, each from a restart. Part 0 starts from the case's registers and ends with a
+# DESKEW write taken while HOLD is 1, and part 1 with a PATH_OFFSET write taken while HOLD is 1. Part 2 ends with
+# a core reset that HOLD is kept through, part 3 with a core reset at whose end HOLD is written, and part 4 with
+# an AXI reset, a write of HOLD, the case's registers and a CTRL write of 3 that starts part 5. Parts 1 to 5
+# therefore start with HOLD set.
+HOLD_PART_LINES = (1460, 700, 600, 600, 600, 600)
+HOLD_RATE = 0.9995              # symbol rate against half the sample rate, so that a held phase falls behind
+HOLD_PREAMBLE = 250
+HOLD_SPACING = 10               # edges free either side of a CTRL write, for the bench's late and early writes
+
+# CTRL writes as (part, line, HOLD, alignment). Alignment 1 puts loop updates at A + 1, the last to follow the
+# old HOLD, and at A + 3. Alignment 2 puts them at A and at A + 2, the first to follow the new HOLD. Either
+# way a HOLD that acts one aclk cycle late or early moves one update across the change. A line of None puts
+# the write one edge before the next update that takes a slot skip, so that the skip is still on its way to
+# the paths when HOLD acts.
+HOLD_WRITES = [
+    (0, 640, 1, 2), (0, 780, 0, 1), (0, None, 1, 1), (0, 1170, 0, 2), (0, 1310, 1, 2),
+    (1, 300, 0, 1), (1, 540, 1, 2),
+    (2, 250, 0, 2), (2, 480, 1, 1),
+    (3, 250, 0, 1),
+    (4, 250, 0, 2),
+    (5, 250, 0, 1),
+]
+HOLD_RESTARTS = {0: DESKEW_0, 1: path_address(2, 0x00)}
+
+LOOP_READ, HELD_LOOP_READ, CTRL_READ, CTRL_WRITE, RESTARTING_WRITE = range(5)
+
+
+def common_short_gaps(rng, count):
+    """Valids with common gaps of 1 to 3 cycles, which move the loop updates between the two edge parities."""
+    valid = np.ones((PATHS, count), bool)
+    line = 30
+    while line < count - 20:
+        line += int(rng.integers(12, 40))
+        valid[:, line:line + int(rng.choice([1, 1, 1, 2, 3]))] = False
+        line += 4
+    return valid
+
+
+def hold_case():
+    count = sum(HOLD_PART_LINES)
+    config = loop_config(32, kp=1000, ki=8)
+    valid = common_short_gaps(np.random.default_rng(111), count)
+    starts = np.cumsum((0,) + HOLD_PART_LINES[:-1])
+    preambles = tuple(int(valid[0, :start].sum()) for start in starts)
+    case = build("hold", 11, count, fixed([0.6, 0.5, 0.7, 0.65], count), config, valid=valid,
+                 period=2.0 / HOLD_RATE, preambles=preambles, preamble=HOLD_PREAMBLE,
+                 symbol_rate=f"{HOLD_RATE} x half the sample rate")
+    case.parts = [int(start) for start in starts]
+    return case
+
+
+def update_edges(result):
+    """Edges of every loop update, made or stopped."""
+    return {edge for edge, _ in result.integrals} | {edge for edge, _ in result.held}
+
+
+def aligned(updates, edge, alignment):
+    if alignment == 1:
+        return edge + 1 in updates and edge + 3 in updates
+    return edge in updates and edge + 2 in updates
+
+
+@dataclass
+class HoldPart:
+    number: int
+    config: Config
+    lines: list
+    hold: list = field(default_factory=list)        # HOLD schedule of the model, (edge, antennas)
+    writes: list = field(default_factory=list)      # (A, HOLD, alignment, last update on the old, first on the new)
+    skip_write: int = -1                            # index of the write placed before a skip
+    plan: list = field(default_factory=list)
+    restart_edge: int = -1
+    result: object = None
+
+
+def held_only(part, antennas):
+    """The part run with each HOLD of 1, including the one at its start, holding only the given antennas."""
+    config = copy.copy(part.config)
+    config.hold = 0
+    schedule = [(-1, antennas if part.config.hold else 0)] + [(edge, held & antennas) for edge, held in part.hold]
+    return run(config, part.lines, schedule)
+
+
+def place_writes(part, writes):
+    """Each write at the aclk edge nearest its line that has its alignment, and 140 edges or more after the
+    previous one, which leaves room for two reads of every antenna."""
+    earliest = 0
+    for line, value, alignment in writes:
+        result = run(part.config, part.lines, part.hold)
+        updates = update_edges(result)
+        if line is None:
+            line = min(symbol.edge + LOOP_DELAY for symbol in result.symbols
+                       if symbol.skip and symbol.edge + LOOP_DELAY > earliest)
+            candidates = [line - 1] if line % 2 and aligned(updates, line - 1, alignment) else []
+            part.skip_write = len(part.writes)
+        else:
+            candidates = [edge for edge in range(max(earliest, line - 150), line + 150, 2)
+                          if aligned(updates, edge, alignment)]
+        if not candidates:
+            raise ValueError(f"hold part {part.number}: no edge near line {line} with alignment {alignment}")
+        edge = min(candidates, key=lambda candidate: abs(candidate - line))
+        earliest = edge + 140
+        part.hold.append((edge + 1, ALL_PATHS if value else 0))
+        old = max(update for update in updates if update <= edge + 1)
+        new = min(update for update in updates if update >= edge + 2)
+        part.writes.append((edge, value, alignment, old, new))
+    part.result = run(part.config, part.lines, part.hold)
+
+
+def plan_hold_part(part, rng):
+    """CTRL writes and reads, and LOOP_INTEGRAL reads cycling through the antennas between them."""
+    fixed_accesses = []
+    for edge, value, *_ in part.writes:
+        fixed_accesses.append(Access(part.number, CTRL_WRITE, edge, 0x000, 1 | value << 1))
+        fixed_accesses.append(Access(part.number, CTRL_READ, edge + HOLD_SPACING, 0x000, 1 | value << 1))
+    if part.number in HOLD_RESTARTS:
+        end = len(part.lines) + len(part.lines) % 2
+    else:
+        end = max(update_edges(part.result)) + 2 * REQUEST_SPACING
+
+    edge = 4
+    antenna = 0
+    for access in fixed_accesses + [None]:
+        gap = HOLD_SPACING if access is not None and access.kind == CTRL_WRITE else REQUEST_SPACING
+        limit = end if access is None else access.edge - gap
+        while edge <= limit:
+            part.plan.append(Access(part.number, LOOP_READ, edge, integral_address(antenna), 0))
+            antenna = (antenna + 1) % PATHS
+            edge += REQUEST_SPACING + 2 * int(rng.integers(0, 6))
+        if access is not None:
+            part.plan.append(access)
+            edge = access.edge + (HOLD_SPACING if access.kind == CTRL_WRITE else REQUEST_SPACING)
+    for access in part.plan:
+        if access.kind == LOOP_READ:
+            access.value = integral_at(part.result, access.edge)[(access.address - 0x0A0) >> 2]
+            if hold_at(part.config, part.hold, access.edge - 1) == ALL_PATHS:
+                access.kind = HELD_LOOP_READ
+
+    # A write of its own value restarts the core with HOLD set, and every integrator reads 0 after it.
+    if part.number in HOLD_RESTARTS:
+        address = HOLD_RESTARTS[part.number]
+        part.restart_edge = max(edge, end)
+        data = part.config.deskew[0] if address == DESKEW_0 else part.config.offset[2]
+        part.plan.append(Access(part.number, RESTARTING_WRITE, part.restart_edge, address, data))
+        for a in range(PATHS):
+            part.plan.append(Access(part.number, HELD_LOOP_READ, part.restart_edge + REQUEST_SPACING * (a + 1),
+                                    integral_address(a), 0))
+        part.plan.append(Access(part.number, CTRL_READ, part.restart_edge + REQUEST_SPACING * (PATHS + 1), 0x000, 3))
+        part.result.words = [word for word in part.result.words if word.edge <= part.restart_edge + 1]
+
+
+def stretches(part):
+    """First and last edge of every run of held reads up to a restart, with the index of the CTRL write that
+    starts it (None at the start of the part)."""
+    spans = []
+    first = None
+    start_write = None
+    writes = 0
+    for access in part.plan:
+        if access.kind == HELD_LOOP_READ and first is None:
+            first = access.edge
+        elif access.kind in (CTRL_WRITE, RESTARTING_WRITE):
+            if first is not None:
+                spans.append((first, access.edge, start_write))
+                first = None
+            if access.kind == RESTARTING_WRITE:
+                return spans
+            start_write = writes
+            writes += 1
+    if first is not None:
+        spans.append((first, part.plan[-1].edge, start_write))
+    return spans
+
+
+def read_values(part, result):
+    return {access.edge: integral_at(result, access.edge)[(access.address - 0x0A0) >> 2]
+            for access in part.plan if access.kind in (LOOP_READ, HELD_LOOP_READ)
+            and not 0 <= part.restart_edge < access.edge}
+
+
+def word_values(result, first, last):
+    return {word.edge: word.packed() for word in result.words if first <= word.edge <= last}
+
+
+def check_hold_part(part, params):
+    """The faults that the hold run must catch change what it compares, in every place that is made for them."""
+    nominal = read_values(part, part.result)
+    free_reads = read_values(part, held_only(part, 0))
+    unheld_2_reads = read_values(part, held_only(part, ALL_PATHS & ~(1 << 2)))
+    moved = []
+    for first, last, write in stretches(part):
+        held = [access for access in part.plan if first <= access.edge <= last and access.kind == HELD_LOOP_READ]
+        for a in range(PATHS):
+            edges = [access.edge for access in held if access.address == integral_address(a)]
+            if len(edges) < 2:
+                raise ValueError(f"hold part {part.number}: antenna {a} read {len(edges)} times from edge {first}")
+            if all(free_reads[edge] == nominal[edge] for edge in edges):
+                raise ValueError(f"hold part {part.number}: a free loop {a} reads as held from edge {first}")
+            if a == 2 and all(unheld_2_reads[edge] == nominal[edge] for edge in edges):
+                raise ValueError(f"hold part {part.number}: antenna 2 without HOLD reads as held from edge {first}")
+
+        # The loops run freely through this stretch alone, so the words that differ show its held phases.
+        if write is None:
+            config = copy.copy(part.config)
+            config.hold = 0
+            alone = run(config, part.lines, part.hold)
+        else:
+            alone = run(part.config, part.lines, part.hold[:write] + part.hold[write + 1:])
+        held_words = word_values(part.result, first, last)
+        alone_words = word_values(alone, first, last)
+        changed = sum(alone_words.get(edge) != word for edge, word in held_words.items())
+        if not changed:
+            raise ValueError(f"hold part {part.number}: a free loop gives the held words from edge {first}")
+        moved.append(f"{changed}/{len(held_words)}")
+    params[f"part{part.number}_words_moved_by_free_loops"] = " ".join(moved)
+
+    # A write taken one aclk cycle late or early moves one update across the change of HOLD. After a write that
+    # sets HOLD, the words up to the next write show the phase step of that update.
+    ends = [edge for edge, *_ in part.writes[1:]] + [part.restart_edge if part.restart_edge >= 0 else math.inf]
+    for index, (edge, value, *_) in enumerate(part.writes):
+        for shift, name in ((2, "late"), (-2, "early")):
+            hold = [(change + (shift if number == index else 0), held)
+                    for number, (change, held) in enumerate(part.hold)]
+            shifted = run(part.config, part.lines, hold)
+            if read_values(part, shifted) == nominal:
+                raise ValueError(f"hold part {part.number}: CTRL write at {edge} taken {name} changes no read")
+            if value and word_values(shifted, edge, ends[index]) == word_values(part.result, edge, ends[index]):
+                raise ValueError(f"hold part {part.number}: CTRL write at {edge} taken {name} changes no word")
+
+    # Every integrator moves after a release.
+    for edge, value, *_ in part.writes:
+        if value:
+            continue
+        following = [access for access in part.plan if access.kind == LOOP_READ and access.edge > edge]
+        for a in range(PATHS):
+            values = {access.value for access in following if access.address == integral_address(a)}
+            if not values - {integral_at(part.result, edge)[a]}:
+                raise ValueError(f"hold part {part.number}: antenna {a} does not move after the release at {edge}")
+
+
+def slicer_error(words):
+    """Mean distance of the soft symbols from their levels, per axis."""
+    errors = [abs(y - (64 * index - 480)) for word in words for y_i, y_q, i_i, i_q in word.streams
+              for y, index in ((y_i, i_i), (y_q, i_q))]
+    return sum(errors) / len(errors)
+
+
+def generate_hold(case):
+    writes = case.config.register_writes()
+    config = Config.from_writes(writes)
+    held_config = Config.from_writes(writes)
+    held_config.hold = 1
+    rng = np.random.default_rng(112)
+    bounds = case.parts + [len(case.lines)]
+    parts = []
+    for number in range(len(case.parts)):
+        part = HoldPart(number, held_config if number else config, case.lines[bounds[number]:bounds[number + 1]])
+        place_writes(part, [(line, value, alignment) for p, line, value, alignment in HOLD_WRITES if p == number])
+        plan_hold_part(part, rng)
+        parts.append(part)
+
+    # The skip that HOLD meets on its way still drops its slot.
+    skip_edge = parts[0].writes[parts[0].skip_write][0] + 1
+    if [symbol.edge + LOOP_DELAY for symbol in parts[0].result.symbols if symbol.skip] != [skip_edge] \
+       or parts[0].result.dropped != 1:
+        raise ValueError("hold part 0: the skip is not the update at A + 1 of its write, or its slot is kept")
+
+    params = {
+        "lines": len(case.lines),
+        "taps": TAPS,
+        "path_offset": " ".join(str(o) for o in config.offset),
+        "deskew": " ".join(str(d) for d in config.deskew),
+        "frame_len": config.frame_len,
+        "kp": " ".join(str(v) for v in config.kp),
+        "ki": " ".join(str(v) for v in config.ki),
+        "fractional_delays": " ".join(f"{float(d[0]):.3f}" for d in case.channel.delays),
+        "parts": len(parts),
+        "part_first_line": " ".join(str(start) for start in case.parts),
+        "part_words": " ".join(str(len(part.result.words)) for part in parts),
+        "part_first_east_edge": " ".join(str(part.result.words[0].edge) for part in parts),
+        "part_last_east_edge": " ".join(str(part.result.words[-1].edge) for part in parts),
+        "part_clamp": " ".join(f"{part.result.clamp:x}" for part in parts),
+        "part_skips": " ".join(str(part.result.skips) for part in parts),
+        "restart_write_edge": " ".join(str(parts[number].restart_edge) for number in sorted(HOLD_RESTARTS)),
+    }
+    plan = [access for part in parts for access in part.plan]
+    params["planned_accesses"] = len(plan)
+    params["hold_writes"] = sum(len(part.writes) for part in parts)
+    number = 0
+    for part in parts:
+        for edge, value, alignment, old, new in part.writes:
+            params[f"hold_write_{number}"] = f"{part.number} {edge} {value} {old} {new}"
+            number += 1
+    for part in parts:
+        check_hold_part(part, params)
+
+    # The last hundred words before the final HOLD of part 0 show the loops locked again after two releases.
+    last_set = parts[0].writes[-1][0]
+    settled = [word for word in parts[0].result.words if word.edge < last_set][-100:]
+    params["part0_skip_update"] = skip_edge
+    params["part0_slicer_error_before_last_hold"] = f"{slicer_error(settled):.1f}"
+    params.update(case.params)
+
+    folder = CASES / case.name
+    folder.mkdir(parents=True, exist_ok=True)
+    words = [word for part in parts for word in part.result.words]
+    write_hex(folder / "stim.hex", case.name, [stim_value(*line) for line in case.lines], 25)
+    write_hex(folder / "expect.hex", case.name, [word.packed() for word in words], 29)
+    write_hex(folder / "regs.hex", case.name, [(address << 32) | data for address, data in writes], 11)
+    write_hex(folder / "plan.hex", case.name, [access.packed() for access in plan], 18)
+    write_hex(folder / "count.hex", case.name, [len(case.lines), len(words), len(writes), 0, 0, 0], 8)
+    (folder / "params.txt").write_text("".join(f"{key} {value}\n" for key, value in params.items()))
+    case.results["main"] = parts[0].result
+    case.results["parts"] = [part.result for part in parts]
+    return case
+
+
 # FILES
 
 def write_hex(path, name, values, digits):
@@ -595,6 +915,8 @@ def run_segments(config, lines, length, params):
 
 
 def generate(case):
+    if case.parts:
+        return generate_hold(case)
     writes = case.config.register_writes()
     config = Config.from_writes(writes)
     segment_params = {}
@@ -666,10 +988,13 @@ def generate(case):
     return case
 
 
+BUILDERS = [workload, gaps, offsets, skip, clamp, coefchange, restart, pending, restarts, integral, hold_case]
+
+
 def main(names):
     cases = []
     for builder in BUILDERS:
-        if names and builder.__name__ not in names:
+        if names and builder.__name__.removesuffix("_case") not in names:
             continue
         case = generate(builder())
         cases.append(case)

@@ -7,6 +7,7 @@ ROOT = Path(__file__).resolve().parent.parent
 PACKAGE = ROOT / "rtl" / "jtr_pkg.sv"
 
 PATHS = 4
+ALL_PATHS = (1 << PATHS) - 1
 HISTORY_WORDS = 256
 PHASE_MIN = -4096
 PHASE_MAX = 8191
@@ -49,6 +50,7 @@ def check_range(value, bits, name):
 class Config:
     def __init__(self):
         self.run = 0
+        self.hold = 0
         self.frame_len = 1024
         self.frame_slip = 0
         self.deskew = [0] * PATHS
@@ -65,6 +67,7 @@ class Config:
             self.write_path((address - 0x400) >> 8, (address & 0xFF) >> 2, data)
         elif address == 0x000:
             self.run = data & 1
+            self.hold = (data >> 1) & 1
         elif address == 0x008:
             self.frame_len = data & 0xFFFF
         elif address == 0x00C:
@@ -186,6 +189,7 @@ class Symbol:
     error: list
     step: list
     skip: int
+    held: int                   # antennas whose loop update HOLD stopped
 
 
 @dataclass
@@ -199,6 +203,7 @@ class Result:
     dropped: int = 0
     updates: list = field(default_factory=list)     # (edge, T after the update)
     integrals: list = field(default_factory=list)   # (edge, v after the update)
+    held: list = field(default_factory=list)        # (edge, antennas) of every loop update that HOLD stopped
 
 
 def integral_at(result, edge):
@@ -211,12 +216,25 @@ def integral_at(result, edge):
     return list(values)
 
 
+def hold_at(config, hold, edge):
+    """Antennas held between edge and edge + 1. hold lists (edge, antennas) in order: from that edge on, HOLD
+    holds those antennas, ALL_PATHS for HOLD = 1 and 0 for HOLD = 0. Other sets describe a faulty block, for the
+    generator's checks of what the bench would see."""
+    held = ALL_PATHS if config.hold else 0
+    for change_edge, antennas in hold:
+        if change_edge > edge:
+            break
+        held = antennas
+    return held
+
+
 def split_sample(word):
     return to_signed(word >> 12, 12), to_signed(word, 12)
 
 
-def run(config, lines):
-    """Run from a restart. lines[i] = (valid bits, four 24-bit words), captured at edge i."""
+def run(config, lines, hold=()):
+    """Run from a restart. lines[i] = (valid bits, four 24-bit words), captured at edge i. HOLD starts as
+    config.hold and changes as hold lists (see hold_at), where a write taken at edge A gives an entry at A + 1."""
     result = Result()
     offsets = [min(o, 254) for o in config.offset]
     first_slot = 6 + max(offsets)
@@ -319,35 +337,47 @@ def run(config, lines):
             streams.append((y_i, y_q, i_i, i_q))
 
         # DECOUPLING AND LOOP FILTER
+        # The update registered at F + 16 follows HOLD as held in the cycle before it. A held antenna keeps its
+        # integrator, step and tracker, and no phase update reaches its path.
+        held = hold_at(config, hold, load + LOOP_DELAY - 1)
         errors = []
         steps = []
         for a in range(PATHS):
             total_error = sum(config.dmat[a][s] * teds[s] for s in range(PATHS))
             error = check_range((total_error + 512) >> 10, 16, "decoupled error")
             errors.append(error)
+            if held >> a & 1:
+                steps.append(0)
+                continue
             steps.append(saturate((config.kp[a] * error + integrator[a]) >> 10, 16))
             integrator[a] = saturate(integrator[a] + config.ki[a] * error, 32)
-        result.integrals.append((load + LOOP_DELAY, list(integrator)))
+        if held:
+            result.held.append((load + LOOP_DELAY, held))
+        if held != ALL_PATHS:
+            result.integrals.append((load + LOOP_DELAY, list(integrator)))
 
         # PHASE TRACKER
         targets = []
         for a in range(PATHS):
             q = tracker[a] + steps[a]
-            if q < PHASE_MIN or q > PHASE_MAX:
+            if held >> a & 1:
+                q = tracker[a]
+            elif q < PHASE_MIN or q > PHASE_MAX:
                 result.clamp |= 1 << a
                 q = max(PHASE_MIN, min(PHASE_MAX, q))
             targets.append(q)
-        skip = int(all(q >= SKIP_THRESHOLD for q in targets))
+        skip = int(not held and all(q >= SKIP_THRESHOLD for q in targets))
         targets = [q - SYMBOL_PHASE * skip for q in targets]
         phase_steps = [targets[a] - tracker[a] for a in range(PATHS)]
         tracker = targets
         result.skips += skip
-        arrivals.append((load + UPDATE_DELAY, phase_steps, skip))
-        result.updates.append((load + UPDATE_DELAY, list(tracker)))
+        if held != ALL_PATHS:
+            arrivals.append((load + UPDATE_DELAY, phase_steps, skip))
+            result.updates.append((load + UPDATE_DELAY, list(tracker)))
 
         index = len(produced)
         produced.append(streams)
-        result.symbols.append(Symbol(index, load, centres, list(tau), streams, teds, errors, steps, skip))
+        result.symbols.append(Symbol(index, load, centres, list(tau), streams, teds, errors, steps, skip, held))
 
         # DESKEW AND FRAMER
         if index < longest_deskew:

@@ -22,6 +22,7 @@ module jtr_regfile
 
   // CORE CONTROL
   output logic                              run,
+  output logic                              hold,
   output logic                              restart,
   output logic [15:0]                       frame_len,
   output logic                              slip_pending,
@@ -138,6 +139,16 @@ module jtr_regfile
 
   assign slip_pending = |frame_slip;
 
+  // LOOP HOLD
+  // Cleared by the synchronized reset at once, an edge ahead of the other
+  // registers, which no request can see.
+  always_ff @(posedge clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n)
+      hold <= 1'b0;
+    else if (write_ctrl)
+      hold <= req_wdata[1];
+  end
+
   // RESTART REQUEST
   always_ff @(posedge clk) begin
     if (!cfg_rst_n)
@@ -168,7 +179,7 @@ module jtr_regfile
     top_rdata = '0;
     if (top_sel) begin
       if (index == 8'h00)
-        top_rdata[0] = run;
+        top_rdata[1:0] = {hold, run};
       if (index == 8'h01)
         top_rdata[3:0] = clamp;
       if (index == 8'h02)

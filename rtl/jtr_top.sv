@@ -102,6 +102,7 @@ module jtr_top
   // inactive like the two resets, since it acts as an asynchronous reset and
   // sits in a scan chain itself.
   logic run;
+  logic hold;
   logic restart;
   logic path_rst_n;
   logic datapath_rst_n;
@@ -261,6 +262,7 @@ module jtr_top
   logic [3:0][COEF_W-1:0]      kp;
   logic [3:0][COEF_W-1:0]      ki;
   logic                        ea_valid;
+  logic                        loop_update;
   logic [3:0][15:0]            ea;
   logic                        step_valid;
   logic [3:0][PHASE_W-1:0]     step;
@@ -277,10 +279,12 @@ module jtr_top
     .ea        (ea)
   );
 
+  assign loop_update = ea_valid && !hold;
+
   jtr_loop_filter u_loop_filter (
     .clk        (clk),
     .rst_n      (datapath_rst_n),
-    .ea_valid   (ea_valid),
+    .ea_valid   (loop_update),
     .ea         (ea),
     .kp         (kp),
     .ki         (ki),
@@ -405,6 +409,7 @@ module jtr_top
     .cfg_wdata    (cfg_wdata),
     .cfg_rdata    (cfg_rdata),
     .run          (run),
+    .hold         (hold),
     .restart      (restart),
     .frame_len    (frame_len),
     .slip_pending (slip_pending),

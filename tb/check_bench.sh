@@ -56,17 +56,20 @@ flip_line "$cases/coefchange/expect_alt.hex" 1200
 flip_line "$cases/restart/expect2.hex" 700
 sed -i '$d' "$cases/offsets/stim.hex"
 flip_line "$cases/integral/plan.hex" 28
+flip_line "$cases/hold/expect.hex" 331
 rm "$work/missing/workload/stim.hex"
 
 # The second cases of skip and core_reset and the second part of integral
 # run only when the first passes, so their faults go into a copy of their
 # own, as does the short plan, which stops integral before its first read.
+# The plan of hold goes there too, since the copy above spoils its words.
 rm -rf "$work/second" "$work/peak"
 cp -r tests/cases "$work/second"
 cp -r tests/cases "$work/peak"
 flip_line "$work/second/pending/expect.hex" 200
 flip_line "$work/second/restarts/expect.hex" 1000
 flip_line "$work/second/integral/expect2.hex" 300
+flip_line "$work/second/hold/plan.hex" 53
 set_param "$work/peak/pending/params.txt" pending_peak 8
 sed -i '$d' "$work/peak/integral/plan.hex"
 
@@ -85,6 +88,8 @@ expect_failure pending_peak 'never has 9 skips pending' "$bench" +test=skip +cas
 expect_failure restart_sweep_word 'its data word 999' "$bench" +test=core_reset +cases="$work/second/"
 expect_failure integral_second_word 'integral second part word 299' "$bench" +test=integral +cases="$work/second/"
 expect_failure integral_short_plan 'plan.hex disagrees with params.txt' "$bench" +test=integral +cases="$work/peak/"
+expect_failure hold_word 'hold part 0 word 330' "$bench" +test=hold +cases="$cases/"
+expect_failure hold_held_read 'hold part 0: read of 0a8 planned at T0+682 .*: 000027c8, model 000027c0' "$bench" +test=hold +cases="$work/second/"
 
 # FAULTS IN THE BENCH
 expect_failure latency_offset 'differs from the specification' "$bench" +test=latency +fault=latency_offset
@@ -95,8 +100,30 @@ expect_failure room 'OVERRUN of path 0 after 256 samples ahead' "$bench" +test=a
 expect_failure reset_defaults 'FRAME_LEN register 008' "$bench" +test=axi_reset +fault=reset_frame_len
 expect_failure reset_cut 'reset of 4 cycles 11 cycles after its write' "$bench" +test=axi_reset +fault=reset_cut
 expect_failure frame_slip 'slip 3 word' "$bench" +test=frame +fault=frame_slip
+
+# HOLD in bit 2 of every CTRL write leaves the loops running, and each
+# planned CTRL write taken one aclk cycle late or early moves one loop update
+# across the change of HOLD. The write at the end of the second core reset
+# clears HOLD in place of setting it.
+expect_failure hold_bit 'CTRL after a write of 2 register 000 reads 00000000, expected 00000002' "$bench" +test=hold +fault=hold_bit
+expect_failure hold_ignored 'LOOP_INTEGRAL\[2\] changed while HOLD is 1' "$bench" +test=hold +fault=hold_bit
+expect_failure hold_late 'hold part 0: read of 0a0 planned at T0+660 .*: 00001c60, model 00001c70' "$bench" +test=hold +fault=hold_late
+expect_failure hold_early 'hold part 0: read of 0a0 planned at T0+660 .*: 00001cf0, model 00001c70' "$bench" +test=hold +fault=hold_early
+expect_failure hold_after_reset 'hold part 4: LOOP_INTEGRAL\[0\] changed while HOLD is 1' "$bench" +test=hold +fault=hold_after_reset
 expect_failure unknown_test 'unknown test' "$bench" +test=none
 expect_failure watchdog 'watchdog' "$bench" +test=workload +watchdog_cycles=2000
+
+# CHAINED RUN
+# The second test runs from both resets whether the first passed or not, and
+# a failure of either ends the run with its message. Without the resets,
+# hold finds RUN still set by integral.
+expect_failure chain_first 'read of 0a0 planned at T0+496 .*: 198087de, model 198087d0' "$bench" +test=integral +then=hold +cases="$cases/"
+expect_failure chain_second 'hold part 0 word 330' "$bench" +test=integral +then=hold +cases="$cases/"
+expect_failure chain_hold_late 'hold part 0: read of 0a0 planned at T0+660 .*: 00001c60, model 00001c70' "$bench" +test=integral +then=hold +fault=hold_late
+expect_failure chain_integral_second 'integral second part word 299' "$bench" +test=hold +then=integral +cases="$work/second/"
+expect_failure chain_without_reset 'hold: CTRL after reset register 000 reads 00000001' "$bench" +test=integral +then=hold +fault=then_without_reset
+expect_failure chain_unknown "unknown test 'none'" "$bench" +test=integral +then=none
+expect_failure chain_xcheck 'cannot follow another test' "$bench" +test=integral +then=xcheck
 
 # FAULTY STAND-IN FOR THE BLOCK
 if verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module jtr_top_tb \

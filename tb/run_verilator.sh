@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload latency gaps offsets skip clamp coefchange core_reset axi_reset axi frame integral xcheck)
+  tests=(workload latency gaps offsets skip clamp coefchange core_reset axi_reset axi frame integral hold integral+hold xcheck)
 fi
 period_ns=${PERIOD_NS:-7.518}
 work=build/tb/verilator
@@ -24,10 +24,15 @@ printf 'build %.1f s\n' "$(echo "$built - $start" | bc)"
 # RUNS
 failed=0
 total=0
+# A name FIRST+SECOND runs SECOND after FIRST in one simulation (+then).
 for test in "${tests[@]}"; do
   log="$work/$test.log"
+  plusargs=(+test="${test%%+*}")
+  if [ "$test" != "${test%%+*}" ]; then
+    plusargs+=(+then="${test#*+}")
+  fi
   begin=$(date +%s.%N)
-  timeout 60 "$work/obj/Vjtr_top_tb" +test="$test" +period_ns="$period_ns" > "$log" 2>&1
+  timeout 60 "$work/obj/Vjtr_top_tb" "${plusargs[@]}" +period_ns="$period_ns" > "$log" 2>&1
   status=$?
   end=$(date +%s.%N)
   seconds=$(echo "$end - $begin" | bc)
@@ -41,7 +46,7 @@ for test in "${tests[@]}"; do
     failed=$((failed + 1))
   fi
   figures=$(grep '^FIGURE' "$log" | cut -d' ' -f2- | tr '\n' ' ')
-  printf '%-11s %s %6.2f s  %s\n' "$test" "$verdict" "$seconds" "$figures"
+  printf '%-13s %s %6.2f s  %s\n' "$test" "$verdict" "$seconds" "$figures"
 done
 printf 'runs %.2f s, %d of %d failed\n' "$total" "$failed" "${#tests[@]}"
 [ "$failed" -eq 0 ]

@@ -1,230 +1,139 @@
-source flow/jtr_top/balance.tcl
-
-proc bypass_buffer {inst} {
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    foreach load [$output getITerms] {
-        if {[$load getInst] eq $inst} continue
-        $load disconnect
-        $load connect $input
+# CLOCK TRIM
+# The clock stage balanced the trunk and the trees on placement estimates, which miss the routed
+# clock by tens of picoseconds; the routed top came 15 to 30 ps earlier against the partitions than
+# estimated. On the extracted parasitics, the register and gate taps, the last stage ahead of each
+# SRAM tap and the leaves of the top registers that meet the partitions are sized, each toward the
+# partitions' registers, whose arrival the trim leaves as it is. Trimmed trunk stages move off their
+# fixed place only as far as legalizing their new size asks.
+source [flow_script balance.tcl]
+set meeting_pins [meeting_clock_pins]
+set block [ord::get_db_block]
+set clock_masters {}
+foreach inst [$block getInsts] {
+    if {[string match clk_trunk_* [$inst getName]] || [string match clkbuf_* [$inst getName]]} {
+        dict set clock_masters [$inst getName] [[$inst getMaster] getName]
     }
-    $inst setDoNotTouch 0
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
 }
 
-# TOP CLOCK LEAVES
-# The tree was balanced on placement estimates, which miss the delay of each stage by 10 ps or so
-# either way, and the misses add up along the deep branches. After routing, the top's registers
-# that meet the partitions lay over 0.2 ns at the slow corner: the register file's read-back and
-# the detector-error registers late, the delay-line SRAMs and the eastern scan neighbours early.
-# The buffers that feed several of their leaves are sized, and then the leaves themselves are
-# sized or get a delay buffer, to bring these registers onto the top's mean.
-proc meeting_clock_pins {} {
-    global partitions
-    set found {}
-    foreach partition $partitions {
-        foreach port [get_pins $partition/*] {
-            regsub {\[\d+\]$} [string range [get_full_name $port] [string length $partition/] end] {} name
-            if {$name in {clk rst_n cfg_rst_n}} continue
-            if {[get_property $port direction] eq "input"} {
-                set pins [get_fanin -to $port -startpoints_only]
-            } else {
-                set pins [get_fanout -from $port -endpoints_only]
-            }
-            foreach pin $pins {
-                if {[get_property $pin is_port]} continue
-                set cell [get_cells -of_objects $pin]
-                if {[get_property $cell ref_name] eq "jtr_path"} continue
-                foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock == true"] {
-                    dict set found [get_full_name $clock_pin] 1
-                }
-            }
-        }
-    }
-    dict keys $found
-}
-
-proc driver_of {pin} {
-    get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-}
-
-proc leaf_gap {leaf} {
-    global leaves top_mean
-    set total 0.0
-    foreach name [dict get $leaves $leaf] {
-        set total [expr {$total + [slow_arrival [get_pins $name]]}]
-    }
-    expr {$total / [llength [dict get $leaves $leaf]] - $top_mean}
-}
-
-# Root mean square of the gaps, so that a change that moves other leaves on the net counts them too.
-proc group_gap {group} {
-    set total 0.0
-    foreach leaf $group {
-        set total [expr {$total + [leaf_gap $leaf] ** 2}]
-    }
-    expr {sqrt($total / [llength $group])}
-}
-
-proc load_slew {cell} {
-    set worst 0.0
-    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] -filter "direction == input"] {
-        set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
-    }
-    return $worst
-}
-
-# The slew at a sized buffer's loads stays within the tree's 0.2 ns, or what it was where the tree left more.
-proc size_for_group {cell group} {
-    global clock_sizes
-    set limit [expr {max(0.2, [load_slew $cell])}]
-    set best [list [group_gap $group] [get_property $cell ref_name]]
-    foreach size $clock_sizes {
+proc trim_cell {name sizes gap_of} {
+    set cell [get_cells $name]
+    unset_dont_touch $cell
+    set best {}
+    foreach size $sizes {
         replace_cell $cell $size
-        if {[load_slew $cell] > $limit} continue
-        set gap [group_gap $group]
-        if {$gap < [lindex $best 0]} {
+        set gap [{*}$gap_of]
+        if {![llength $best] || abs($gap) < abs([lindex $best 0])} {
             set best [list $gap $size]
         }
     }
     replace_cell $cell [lindex $best 1]
-    lindex $best 0
+    set_dont_touch $cell
+    return $best
 }
 
-set clock_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_tolerance 0.025                  ;# leaves this near the mean stay as routed
-set top_mean [top_mean_arrival]
+proc sram_gap {sram} {
+    global partition_level
+    expr {[slow_arrival [get_pins $sram/A_CLK]] - $partition_level}
+}
+
+# The registers and SRAMs that meet the partitions in the tree below a cell
+proc meeting_below {name} {
+    global meeting_pins
+    set wanted [lmap pin $meeting_pins { get_full_name $pin }]
+    set found {}
+    set nets [list [get_nets -of_objects [get_pins -of_objects [get_cells $name] -filter "direction == output"]]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            if {[get_full_name $pin] in $wanted} {
+                lappend found $pin
+            } elseif {![get_property $pin is_register_clock]} {
+                lappend nets {*}[get_nets -quiet -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]]
+            }
+        }
+    }
+    return $found
+}
+
+proc leaf_gap {pins target} {
+    expr {[meeting_mean $pins] - $target}
+}
+
+proc one_gap {partition} {
+    global meeting_pins
+    expr {-[partition_gap $partition [meeting_mean $meeting_pins]]}
+}
+
+proc mean_gap {} {
+    global partitions
+    expr {[tcl::mathop::+ {*}[lmap partition $partitions { one_gap $partition }]] / [llength $partitions]}
+}
+
+# The partitions' registers, at the mean of their view's earliest and latest
+set partition_level [expr {[meeting_mean $meeting_pins] + [mean_gap]}]
+puts [format "trim: partitions' registers at %.3f ns, %+.3f ns from the top registers that meet them" $partition_level [mean_gap]]
+
+# Register and gate taps
+foreach tap [concat [lsort [lmap cell [get_cells clk_trunk_registers*] { get_full_name $cell }]] clk_trunk_gates] {
+    set pins [meeting_below $tap]
+    if {![llength $pins]} continue
+    set before [leaf_gap $pins $partition_level]
+    lassign [trim_cell $tap {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} [list leaf_gap $pins $partition_level]] gap size
+    puts [format "trim: %s as %s, its %d registers that meet the partitions %+.3f ns from the partitions' registers, %+.3f before" \
+        $tap $size [llength $pins] $gap $before]
+}
+
+# SRAM taps
+# The tap drives two pins alone and hardly changes with its size, so the last stage ahead of it is sized.
+set srams [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == $sram_cell"] { get_full_name $cell }]]
+foreach sram $srams index {0 1 2 3} {
+    set before [sram_gap $sram]
+    set stage clk_trunk_sram${index}_delay4
+    lassign [trim_cell $stage {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1} [list sram_gap $sram]] gap size
+    puts [format "trim: %s as %s, SRAM clock %+.3f ns from the partitions' registers, %+.3f before" $stage $size $gap $before]
+}
+
+# Leaves of the registers that meet the partitions
+# A leaf whose registers stand more than 15 ps off the partitions' registers is sized toward them,
+# an inverter as an inverter, since the tree builder drives most leaves with inverters.
+set target $partition_level
 set leaves {}
-foreach name [meeting_clock_pins] {
-    set driver [driver_of [get_pins $name]]
-    if {[string match sg13g2_buf_* [get_property $driver ref_name]]} {
-        dict lappend leaves [get_full_name $driver] $name
+foreach pin $meeting_pins {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    if {[string match clkbuf_* [get_full_name $driver]]} {
+        dict lappend leaves [get_full_name $driver] $pin
     }
 }
-set parents {}
-set routed_sizes {}
-foreach leaf [dict keys $leaves] {
-    dict set routed_sizes $leaf [get_property [get_cells $leaf] ref_name]
-    set driver [driver_of [get_pins $leaf/A]]
-    if {[string match sg13g2_buf_* [get_property $driver ref_name]]} {
-        dict lappend parents [get_full_name $driver] $leaf
-        dict set routed_sizes [get_full_name $driver] [get_property $driver ref_name]
-    }
+set leaves_sized 0
+dict for {leaf pins} $leaves {
+    set before [leaf_gap $pins $target]
+    if {abs($before) <= 0.015} continue
+    regexp {^(sg13g2_(?:buf|inv))_\d+$} [get_property [get_cells $leaf] ref_name] -> family
+    lassign [trim_cell $leaf [lmap strength {16 8 4 2} { string cat $family _ $strength }] [list leaf_gap $pins $target]] gap size
+    puts [format "trim: %s as %s, its %d registers %+.3f ns from the partitions' registers, %+.3f before" \
+        $leaf $size [llength $pins] $gap $before]
+    incr leaves_sized
 }
-set neighbours {}
-dict for {parent group} $parents {
-    foreach leaf $group {
-        dict set neighbours $leaf $group
-    }
-}
-set gaps [lmap leaf [dict keys $leaves] { leaf_gap $leaf }]
-puts [format "clock leaves: %d leaves meet the partitions, registers %+.3f to %+.3f ns from the top's mean" \
-    [dict size $leaves] [tcl::mathfunc::min {*}$gaps] [tcl::mathfunc::max {*}$gaps]]
+puts "trim: $leaves_sized of [dict size $leaves] leaves sized"
 
-# FEEDING BUFFERS
-dict for {parent group} $parents {
-    set mean [expr {[tcl::mathop::+ {*}[lmap leaf $group { leaf_gap $leaf }]] / [llength $group]}]
-    if {abs($mean) <= $clock_tolerance} continue
-    set cell [get_cells $parent]
-    set start [get_property $cell ref_name]
-    size_for_group $cell $group
-    set end [expr {[tcl::mathop::+ {*}[lmap leaf $group { leaf_gap $leaf }]] / [llength $group]}]
-    puts [format "clock leaves: %s %s to %s, %d leaves %+.3f to %+.3f ns from the top's mean on average" \
-        $parent $start [get_property $cell ref_name] [llength $group] $mean $end]
-}
+# The partitions keep the taps of the clock stage. Their registers are judged through the view's
+# clock tree path, which follows the slew at the clock pin, and a tap sized on a routed net changed
+# that slew by more than the view tracks: a trial moved the partitions 75 ps where the view said 43.
+puts [format "trim: partitions' registers %+.3f ns from those they meet" [mean_gap]]
 
-# LEAF BUFFERS
-# A leaf still early after sizing gets a delay buffer ahead where that gains more than the tolerance.
-# Sizing a leaf moves the others on its feeding net, so a second round follows.
-foreach round {1 2} {
-    dict for {leaf pins} $leaves {
-        set gap [leaf_gap $leaf]
-        if {abs($gap) <= $clock_tolerance} continue
-        set cell [get_cells $leaf]
-        set ahead [driver_of [get_pins $leaf/A]]
-        set group [expr {[dict exists $neighbours $leaf] ? [dict get $neighbours $leaf] : [list $leaf]}]
-        set start [get_property $cell ref_name]
-        size_for_group $cell $group
-        set end [leaf_gap $leaf]
-        if {[string match ${leaf}_delay* [get_full_name $ahead]]} {
-            size_for_group $ahead $group
-            size_for_group $cell $group
-        } elseif {$end < -$clock_tolerance} {
-            set best [list [group_gap $group] none [get_property $cell ref_name]]
-            set buffer [insert_buffer -load_pins [get_pins $leaf/A] -buffer_cell sg13g2_buf_1 \
-                -buffer_name ${leaf}_delay -net_name ${leaf}_delay]
-            foreach size $clock_sizes {
-                replace_cell $buffer $size
-                set trial [size_for_group $cell $group]
-                if {$trial < [lindex $best 0] && abs([leaf_gap $leaf]) < abs($end) - $clock_tolerance} {
-                    set best [list $trial $size [get_property $cell ref_name]]
-                }
-            }
-            lassign $best -> delay size
-            if {$delay eq "none"} {
-                bypass_buffer [[ord::get_db_block] findInst [get_full_name $buffer]]
-            } else {
-                replace_cell $buffer $delay
-            }
-            replace_cell $cell $size
-        }
-        set ahead [driver_of [get_pins $leaf/A]]
-        set delay [expr {[string match ${leaf}_delay* [get_full_name $ahead]] ? [get_property $ahead ref_name] : "no"}]
-        puts [format "clock leaves: round %d, %s %s to %s with %s delay buffer, registers %+.3f to %+.3f ns from the top's mean" \
-            $round $leaf $start [get_property $cell ref_name] $delay $gap [leaf_gap $leaf]]
-    }
-}
-
-# Edits kept through repair
-dict for {name size} $routed_sizes {
-    set cell [get_cells $name]
-    if {[get_property $cell ref_name] ne $size} {
-        set_dont_touch $cell
-    }
-    set ahead [driver_of [get_pins $name/A]]
-    if {[string match ${name}_delay* [get_full_name $ahead]]} {
-        set_dont_touch $ahead
-    }
-}
-set gaps [lmap leaf [dict keys $leaves] { leaf_gap $leaf }]
-puts [format "clock leaves: registers now %+.3f to %+.3f ns from the top's mean" \
-    [tcl::mathfunc::min {*}$gaps] [tcl::mathfunc::max {*}$gaps]]
-
-# PARTITION CLOCKS
-# After routing, a partition's registers stray up to 0.06 ns from where the estimates put them when
-# the tree was balanced. Each partition's clock pin gets the delay buffer, or none, that brings its
-# registers closest to the top's mean, on extracted parasitics.
-set block [ord::get_db_block]
-set top_mean [top_mean_arrival]
-foreach partition $partitions {
-    set clock_pin [[$block findInst $partition] findITerm clk]
-    set driver [lindex [lmap iterm [[$clock_pin getNet] getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
-    if {[string match ${partition}_clock_* [$driver getName]]} {
-        bypass_buffer $driver
-    }
-    set best [list [expr {abs([partition_gap $partition $top_mean])}] none]
-    set buffer [insert_buffer -load_pins [get_pins $partition/clk] -buffer_cell sg13g2_buf_16 \
-        -buffer_name ${partition}_clock_trim -net_name ${partition}_clock_trim]
-    foreach cell {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
-        replace_cell $buffer $cell
-        set gap [expr {abs([partition_gap $partition $top_mean])}]
-        if {$gap < [lindex $best 0]} {
-            set best [list $gap $cell]
+dict for {name master} $clock_masters {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] ne $master} {
+        puts "trim: $name from $master to [[$inst getMaster] getName]"
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+            $inst setPlacementStatus PLACED
         }
     }
-    if {[lindex $best 1] eq "none"} {
-        bypass_buffer [$block findInst [get_full_name $buffer]]
-    } else {
-        replace_cell $buffer [lindex $best 1]
-        set_dont_touch $buffer
-    }
-    puts [format "clock trim: %s with %s delay buffer, registers %+.3f ns from the top's mean" \
-        $partition [lindex $best 1] [expr {-[partition_gap $partition $top_mean]}]]
 }
 
-# ECO EDITS
-# Slew and load first, then setup and hold, all on the extracted parasitics of the routed layout.
+# REPAIR ON THE ROUTED LAYOUT
+# Slew and load first, then setup and hold, on extracted parasitics.
 repair_design
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.05

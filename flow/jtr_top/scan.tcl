@@ -1,3 +1,10 @@
+# SPARE FLOPS
+# The spare clusters' flops keep their scan pins tied and stay off the chains.
+rename scan_flops every_scan_flop
+proc scan_flops {} {
+    lmap flop [every_scan_flop] { expr {[string match spare_* [$flop getName]] ? [continue] : $flop} }
+}
+
 # SCAN CHAINS
 # Top flops go to the segment of the partition row that holds them, then split west and east.
 set block [ord::get_db_block]

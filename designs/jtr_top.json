@@ -64,7 +64,7 @@
       "+test=axi_reset",
       "+test=axi",
       "+test=frame",
-      "+test=integral"
+      "+test=integral +then=hold"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,19 +1,13 @@
 include = "signoff/jtr_top.limits.toml"
-design = "designs/jtr_top_12.json"
+design = "designs/jtr_top.json"
 
-# RELEASE 1.2
-# The top laid out again from its floorplan, with the 1.1 function synthesized from the RTL, a
-# planned clock trunk and spare cells. files.synth is a full synthesis of the RTL. The start of the
-# [frozen] table is 1.1's routed top, rebuilt from its release commit (make rel11).
-[frozen]
-start = "build/rel11/src/build/eco1/jtr_top/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "a new base of the top for a block that integration already holds: its ports, pin shapes, pin order and outline stay those of release 1.1, and the cells, wires and clock tree inside are laid out anew"
-
+# THE TOP AT 133 MHZ
+# The top of the current release, synthesized from the RTL and laid out from its floorplan, at the
+# 133 MHz grade's clocks.
 [files]
-synth = "build/top12/synth/jtr_top.v"
-def = "build/top12/jtr_top/final.def"
-gds = "build/top12/jtr_top/final.gds"
+synth = "build/jtr_top/synth/jtr_top.v"
+def = "build/jtr_top/final.def"
+gds = "build/jtr_top/final.gds"
 
 # MODES
 [[mode]]
@@ -101,9 +95,20 @@ fails = "bench:run/test=gaps"
 [[fault]]
 name = "integral_swapped"
 patch = "tests/cases/faults/integral_swapped.patch"
-fails = "bench:run/test=integral"
+fails = "bench:run/test=integral,then=hold"
 
 [[fault]]
 name = "integral_stale"
 patch = "tests/cases/faults/integral_stale.patch"
-fails = "bench:run/test=integral"
+fails = "bench:run/test=integral,then=hold"
+
+# CTRL.HOLD
+[[fault]]
+name = "hold_one_antenna"
+patch = "tests/cases/faults/hold_one_antenna.patch"
+fails = "bench:run/test=integral,then=hold"
+
+[[fault]]
+name = "hold_wrong_bit"
+patch = "tests/cases/faults/hold_wrong_bit.patch"
+fails = "bench:run/test=integral,then=hold"

@@ -1,153 +1,0 @@
-include = "signoff/jtr_top.limits.toml"
-design = "designs/jtr_top_13.json"
-
-# RELEASE 1.3
-# The routed 1.2 top with the loop hold, made in metal from its spare cells. The RTL is the 1.2 RTL
-# with the patches of eco/ applied (make top13-src), and files.synth is a fresh synthesis of it. The
-# start of the [frozen] table is the routed 1.2 top, which make rebuilds first.
-[frozen]
-start = "build/top12/jtr_top/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only change: every cell and fill cell stays as placed in 1.2, and the supply grid's layers and vias stay as they are, so only the masks of Metal1 to Metal5 and Via1 to Via4 can change"
-
-[files]
-synth = "build/top13/synth/jtr_top.v"
-def = "build/top13/jtr_top/final.def"
-gds = "build/top13/jtr_top/final.gds"
-
-# ECO TARGETS
-# No cell is added, removed, moved or resized. From the plan's table (doc/plan.rst, Loop hold ECO),
-# 21 nets change pins, 6 of them new. Each is routed again, and the detailed router may rip up and
-# route again up to ten neighbours for each where the new wires pass, so 21 x 11 = 231 at most.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 231
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/jtr_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/jtr_top_shift.sdc"]
-
-# MACROS
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "jtr_path"
-lef = "build/jtr_path/views/jtr_path.lef"
-gds = "build/jtr_path/final.gds"
-lib = { slow = "build/jtr_path/views/jtr_path_slow.lib", typical = "build/jtr_path/views/jtr_path_typ.lib", fast = "build/jtr_path/views/jtr_path_fast.lib" }
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched by the layout flow"
-
-# PORTS LEFT CONSTANT OR UNREAD
-[[allow]]
-what = "constant_output"
-names = ["s_axi_bresp", "s_axi_rresp"]
-reason = "every response is OKAY"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wstrb", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
-reason = "registers are word-addressed, writable ones are at most 24 bits wide, and every write sets the whole register"
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["s_axi_aresetn"]
-to = ["u_axi_rst_sync.stage"]
-modes = ["func"]
-reason = "AXI reset into the slave's own synchronizer on aclk, asynchronous assertion"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "core reset, asynchronous assertion, released through jtr_rst_sync"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["s_axi_aresetn"]
-modes = ["func"]
-reason = "AXI reset, synchronized on clk for the register file and on aclk for the slave"
-
-# FAULTS
-# The top's faults patch the 1.2 RTL, from which the patched copy is made again.
-[[fault]]
-name = "exchange_crossed"
-patch = "tests/cases/faults/exchange_crossed.patch"
-build = "make top13-src"
-fails = "bench:run/test=workload"
-
-[[fault]]
-name = "axi_phase_parity"
-patch = "tests/cases/faults/axi_phase_parity.patch"
-build = "make top13-src"
-fails = "bench:run/test=axi"
-
-[[fault]]
-name = "history_collision"
-patch = "tests/cases/faults/history_collision.patch"
-build = "make top13-src"
-fails = "bench:run/test=offsets"
-
-[[fault]]
-name = "lagging_antenna_slip"
-patch = "tests/cases/faults/lagging_antenna_slip.patch"
-build = "make top13-src"
-fails = "bench:run/test=gaps"
-
-[[fault]]
-name = "phase_step_per_slot"
-patch = "tests/cases/faults/phase_step_per_slot.patch"
-build = "make top13-src"
-fails = "bench:run/test=gaps"
-
-[[fault]]
-name = "integral_swapped"
-patch = "tests/cases/faults/integral_swapped.patch"
-build = "make top13-src"
-fails = "bench:run/test=integral,then=hold"
-
-[[fault]]
-name = "integral_stale"
-patch = "tests/cases/faults/integral_stale.patch"
-build = "make top13-src"
-fails = "bench:run/test=integral,then=hold"
-
-# The ECO's own faults patch the patched copy.
-[[fault]]
-name = "hold_one_antenna"
-patch = "tests/cases/faults/top13_hold_one_antenna.patch"
-fails = "bench:run/test=integral,then=hold"
-
-[[fault]]
-name = "hold_wrong_bit"
-patch = "tests/cases/faults/top13_hold_wrong_bit.patch"
-fails = "bench:run/test=integral,then=hold"
