@@ -14,17 +14,17 @@ Pins, outline and partition placements are those of every release, and the
 partition and its hand-off files are those of 1.0, byte for byte. A change
 inside the partition still needs all layers.
 
-Release 1.3 is made as the requirements ask for a change to a frozen design.
-``rtl/``, ``model/``, ``tb/`` and ``tests/cases`` hold the 1.2 function, and
-``eco/1_rtl.patch`` to ``eco/3_bench.patch`` make the 1.3 function in a copy
-(``make top13-src``). ``make top13`` builds the ECO on the routed 1.2 top that
-``make top12`` rebuilds. ``scripts/eco2_plan.py`` chose the spare cells and
-nets by distance into ``flow/top13/edits.txt`` and the plan's table, and
-``flow/top13/eco.tcl`` connects them and reroutes the touched nets. The plan,
-the layers and the goals came first, in commit 00a700a (*Plan*, Loop hold ECO).
-The change was reviewed (*Design review*, Loop hold review). The run record is
-``runs/eco2.rst``. ``runs/top13_spare_clusters.png`` shows the routed 1.3 top
-with its spare clusters and the six cells in use, and
+Release 1.3 is made as the requirements ask for a change to a frozen design. In
+its tree, ``rtl/``, ``model/``, ``tb/`` and ``tests/cases`` hold the 1.2
+function, and ``eco/1_rtl.patch`` to ``eco/3_bench.patch`` make the 1.3
+function in a copy (``make top13-src``). ``make top13`` builds the ECO on the
+routed 1.2 top that ``make top12`` rebuilds. ``scripts/eco2_plan.py`` chose the
+spare cells and nets by distance into ``flow/top13/edits.txt`` and the plan's
+table, and ``flow/top13/eco.tcl`` connects them and reroutes the touched nets.
+The plan, the layers and the goals came first, in commit 00a700a (*Plan*, Loop
+hold ECO). The change was reviewed (*Design review*, Loop hold review). The run
+record is ``runs/eco2.rst``. ``runs/top13_spare_clusters.png`` shows the routed
+1.3 top with its spare clusters and the six cells in use, and
 ``runs/eco2_changed_region.png`` the region that the ECO changed (``make
 top13-picture``).
 
@@ -163,7 +163,7 @@ own, flat with SPEF (``make clock-figures``). At the slow corner they read
    * - Equivalence of the 1.3 top
      - proved against the patched RTL
      - proved by ``make top13-equivalence`` and sign-off ``rtl``; sign-off
-       ``equiv`` against the fresh synthesis open (Status)
+       ``equiv`` against the fresh synthesis open (above)
      - as named
    * - Die
      - 1.6:1, at most 4,426,000 um2
@@ -255,7 +255,8 @@ These points were open when release 1.3 was made.
   have no partner; ``make top12-spare-cells`` and ``make top13-spare-cells``
   check them.
 - The kit's stricter antenna deck finds no item on 1.2 or 1.3, but its worst
-  metal ratio, 198.7, stands within 1.3 of the limit (``runs/antenna_strict.rst``).
+  metal ratio, 198.7, stands within 1.3 of the limit
+  (``runs/antenna_strict.rst``).
 - Mutants that survive the sign-off's draws are listed with the reason that no
   test can reach them (``doc/verification.rst``). Every configuration drew the
   same three survivors, none of them in the 1.3 logic.
@@ -287,9 +288,9 @@ was laid out again from its floorplan, with a clock trunk laid out by plan and
 floorplan (``make top12-trunk-picture``), and ``runs/top12_spare_clusters.png``
 the routed top with its spare clusters.
 
-Release 1.2 folds release 1.1's patches into the sources. ``rtl/``,
-``model/``, ``tb/`` and ``tests/cases`` hold the 1.1 function, with the bench's
-two loose ends of 1.1 closed (the axi run lists 0x0A0 to 0x0AC, and
+Release 1.2 folds release 1.1's patches into the sources. In its tree,
+``rtl/``, ``model/``, ``tb/`` and ``tests/cases`` hold the 1.1 function, with
+the bench's two loose ends of 1.1 closed (the axi run lists 0x0A0 to 0x0AC, and
 ``tb/check_bench.sh`` covers the integral run). ``make top12-fold-compare``
 shows, file by file, that the sources equal 1.1's patched copy with those bench
 changes (``runs/fold_compare.rst``). The top is built by ``top12.mk`` into
@@ -384,7 +385,9 @@ own mean arrival on ``clk`` (1.521 against 1.592 ns).
    * - Spare cells
      - about 2% of the top's cells, every top register within 200 um of a
        complete cluster, denser where a change is likeliest
-     - 527 cells in 31 clusters, 2.31%, farthest register 183.6 um; 3.74, 2.61 and 2.58 clusters within 200 um of the likely modules' registers against 2.22 for the rest
+     - 527 cells in 31 clusters, 2.31%, farthest register 183.6 um; 3.74,
+       2.61 and 2.58 clusters within 200 um of the likely modules' registers
+       against 2.22 for the rest
      - ``make top12-spare-cells``
    * - Pins, pin order, outline against release 1.1
      - unchanged
