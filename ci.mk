@@ -39,8 +39,10 @@ ci-tools:
 	done
 
 # SIGN-OFF OF THE FUNCTION
+# The bench runs at both grades' periods, coverage and mutants once.
 ci-signoff:
-	signoff run signoff/jtr_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j $(CI_JOBS)
+	signoff run signoff/jtr_top_146.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j $(CI_JOBS)
+	signoff run signoff/jtr_top.toml --only design,bench --out build/signoff/ci_top_133 -j $(CI_JOBS)
 
 # EQUIVALENCE
 ci-equivalence: equivalence equivalence-selftest
@@ -48,8 +50,8 @@ ci-equivalence: equivalence equivalence-selftest
 # EARLY SIGN-OFF
 # The partition on the placement that CI made, and the top, which CI does not place, on its netlist.
 ci-early: build/jtr_path/4_gpl.def build/jtr_top/synth/jtr_top.v
-	signoff run signoff/jtr_path.toml --early build/jtr_path/4_gpl.def --out build/signoff/ci_path_early -j $(CI_JOBS)
-	signoff run signoff/jtr_top.toml --early build/jtr_top/synth/jtr_top.v --out build/signoff/ci_top_early -j $(CI_JOBS)
+	signoff run signoff/jtr_path_146.toml --early build/jtr_path/4_gpl.def --out build/signoff/ci_path_early -j $(CI_JOBS)
+	signoff run signoff/jtr_top_146.toml --early build/jtr_top/synth/jtr_top.v --out build/signoff/ci_top_early -j $(CI_JOBS)
 
 # FLOORPLAN
 ci-floorplan: check-floorplan-selftest check-floorplan-jtr_path

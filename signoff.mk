@@ -99,7 +99,7 @@ check-targets-selftest: $(TARGETS_INPUTS) $(TARGETS_DIR)/flat_timing.log
 # since the top's levels check reads the partition's verdict. Earlier releases are rebuilt from their
 # own commits. Sub-makes are called through SUBMAKE, so that make -n lists the sequence without running it.
 SIGNOFF_JOBS ?= 4
-SIGNOFF_LEVELS := jtr_path jtr_top
+SIGNOFF_LEVELS := jtr_path jtr_path_146 jtr_top jtr_top_146
 SIGNOFF_FLAGS ?=                           # --record renews runs/signoff.csv, which is then committed
 SIGNOFF_LOGS := build/targets/signoff
 SIGNOFF_SUMMARY := $(SIGNOFF_LOGS)/summary.txt
@@ -142,7 +142,9 @@ signoff:
 	if $(SUBMAKE) gds > $(SIGNOFF_LOGS)/build.log 2>&1 && $(SUBMAKE) views synth >> $(SIGNOFF_LOGS)/build.log 2>&1; \
 	then result=PASS; else result=FAIL; tail -n 25 $(SIGNOFF_LOGS)/build.log; fi; \
 	printf '%-20s %s %6d s\n' build $$result $$(( $$(date +%s) - start )) > $(SIGNOFF_SUMMARY)
+	$(call signoff_level,jtr_path_146)
 	$(call signoff_level,jtr_path)
+	$(call signoff_level,jtr_top_146)
 	$(call signoff_level,jtr_top)
 	$(call signoff_item,flat-timing,$(SUBMAKE) flat-timing)
 	$(call signoff_item,clock-figures,$(SUBMAKE) clock-figures)

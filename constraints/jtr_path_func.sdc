@@ -1,5 +1,7 @@
 # CLOCKS
-create_clock -name clk -period 7.518 [get_ports clk]
+# The 146.3 MHz grade's period, unless the run names the 133 MHz grade's (CLK_PERIOD=7.518).
+set clk_period [expr {[info exists ::env(CLK_PERIOD)] ? $::env(CLK_PERIOD) : 6.835}]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -35,9 +37,11 @@ set_input_delay {*}$outside -max 5.5 $west_inputs
 set_input_delay {*}$outside -min 0.0 $west_inputs
 
 # exchange
+# The exchange comes from the other partitions' output registers over at most 2.0 ns of the top's
+# wires, so it leaves more of the period inside than the other inputs do.
 set exchange_inputs [get_ports {xi_iq[*] xi_valid[*]}]
 set exchange_outputs [get_ports {xo_iq[*] xo_valid}]
-set_input_delay {*}$outside -max 5.5 $exchange_inputs
+set_input_delay {*}$outside -max 4.5 $exchange_inputs
 set_input_delay {*}$outside -min 0.0 $exchange_inputs
 set_output_delay {*}$outside -max 5.5 $exchange_outputs
 set_output_delay {*}$outside -min 0.0 $exchange_outputs
@@ -52,8 +56,15 @@ set phase_inputs [get_ports {phase_step[*] phase_skip phase_valid}]
 set_input_delay {*}$outside -max 5.5 $phase_inputs
 set_input_delay {*}$outside -min 0.0 $phase_inputs
 
-# configuration bus and resets
-set config_inputs [get_ports {rst_n cfg_rst_n cfg_we cfg_addr[*] cfg_wdata[*]}]
+# resets
+# Each reset reaches every register of the partition through a buffer tree, and comes from the top's
+# synchronizer, so it is given more of the period inside.
+set reset_inputs [get_ports {rst_n cfg_rst_n}]
+set_input_delay {*}$outside -max 4.5 $reset_inputs
+set_input_delay {*}$outside -min 0.0 $reset_inputs
+
+# configuration bus
+set config_inputs [get_ports {cfg_we cfg_addr[*] cfg_wdata[*]}]
 set_input_delay {*}$outside -max 5.5 $config_inputs
 set_input_delay {*}$outside -min 0.0 $config_inputs
 set_output_delay {*}$outside -max 5.5 [get_ports {cfg_rdata[*]}]

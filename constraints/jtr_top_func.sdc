@@ -1,8 +1,10 @@
 # CLOCKS
-create_clock -name clk -period 7.518 [get_ports clk]
+# The 146.3 MHz grade's period, unless the run names the 133 MHz grade's (CLK_PERIOD=7.518).
+set clk_period [expr {[info exists ::env(CLK_PERIOD)] ? $::env(CLK_PERIOD) : 6.835}]
+create_clock -name clk -period $clk_period [get_ports clk]
 
 # aclk is made by the one clock gate of the AXI clock, which passes clk's high phase in every second
-# cycle. It rises on clk edges 1 and 5 and falls on edge 2, so it is high for 3.759 ns of 15.036 ns,
+# cycle. It rises on clk edges 1 and 5 and falls on edge 2, so it is high for one half clk period in every two periods,
 # not a 50% clock. Every register on aclk takes the rising edge.
 set aclk_gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *aclk*]
 create_generated_clock -name aclk -source [get_ports clk] -edges {1 2 5} [get_pins -of_objects $aclk_gate -filter "direction == output"]
@@ -61,9 +63,9 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # ASYNCHRONOUS RESETS
 # rst_n asserts asynchronously into the core reset synchronizer. With its 3.0 ns outside, its spread is bounded to one clk period, and hold does not apply to an asynchronous assertion.
-set_max_delay -ignore_clock_latency 7.518 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # s_axi_aresetn clears the AXI slave at once and reaches the registers through synchronizers. With its 7.5 ns outside, its spread is bounded to one aclk period, and hold does not apply to an asynchronous assertion.
-set_max_delay -ignore_clock_latency 15.036 -from [get_ports s_axi_aresetn]
+set_max_delay -ignore_clock_latency [expr {2 * $clk_period}] -from [get_ports s_axi_aresetn]
 set_false_path -hold -from [get_ports s_axi_aresetn]

@@ -1,67 +1,17 @@
-include = "signoff/jtr_path.limits.toml"
+include = ["signoff/jtr_path.limits.toml", "signoff/parts/jtr_path.toml"]
 design = "designs/jtr_path.json"
 
-[files]
-synth = "build/jtr_path/synth/jtr_path.v"
-def = "build/jtr_path/final.def"
-gds = "build/jtr_path/final.gds"
+# 133 MHZ GRADE
+# The layout of the current release at the 133 MHz grade's clocks. Everything but the modes' clock
+# and the design's period is shared with the 146.3 MHz grade (signoff/parts/jtr_path.toml).
 
 # MODES
 [[mode]]
 name = "func"
 sdc = ["constraints/jtr_path_func.sdc"]
+vars = { CLK_PERIOD = "7.518" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/jtr_path_shift.sdc"]
 
-# MACROS
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# PARTITION BUDGET
-# Every data port is registered next to its pin, and the top has the rest of the period.
-[[timing.port]]
-name = ["*"]
-modes = ["func"]
-input_ns = [0.0, 5.5]
-output_ns = [0.0, 5.5]
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_pct = [0.0, 25.0]
-output_pct = [0.0, 25.0]
-
-[[timing.port]]
-name = ["clk"]
-driver = "sg13g2_buf_8"
-
-[[timing.port]]
-name = ["*"]
-driver = "sg13g2_buf_4"
-load_ff = 10.0
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched by the layout flow"
-
-# FAULTS
-# The partition's own hazards; the top's configuration also plants the exchange and AXI faults.
-[[fault]]
-name = "history_collision"
-patch = "tests/cases/faults/history_collision.patch"
-fails = "bench:run/test=offsets"
-
-[[fault]]
-name = "lagging_antenna_slip"
-patch = "tests/cases/faults/lagging_antenna_slip.patch"
-fails = "bench:run/test=gaps"
-
-[[fault]]
-name = "phase_step_per_slot"
-patch = "tests/cases/faults/phase_step_per_slot.patch"
-fails = "bench:run/test=gaps"

@@ -1,114 +1,25 @@
-include = "signoff/jtr_top.limits.toml"
+include = ["signoff/jtr_top.limits.toml", "signoff/parts/jtr_top.toml"]
 design = "designs/jtr_top.json"
 
-# THE TOP AT 133 MHZ
-# The top of the current release, synthesized from the RTL and laid out from its floorplan, at the
-# 133 MHz grade's clocks.
-[files]
-synth = "build/jtr_top/synth/jtr_top.v"
-def = "build/jtr_top/final.def"
-gds = "build/jtr_top/final.gds"
+# 133 MHZ GRADE
+# The layout of the current release at the 133 MHz grade's clocks. Everything but the modes' clock
+# and the design's period is shared with the 146.3 MHz grade (signoff/parts/jtr_top.toml).
 
 # MODES
 [[mode]]
 name = "func"
 sdc = ["constraints/jtr_top_func.sdc"]
+vars = { CLK_PERIOD = "7.518" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/jtr_top_shift.sdc"]
 
-# MACROS
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
+# PARTITION
+# The partition's run at the same grade.
 [[macro]]
 name = "jtr_path"
 lef = "build/jtr_path/views/jtr_path.lef"
 gds = "build/jtr_path/final.gds"
 lib = { slow = "build/jtr_path/views/jtr_path_slow.lib", typical = "build/jtr_path/views/jtr_path_typ.lib", fast = "build/jtr_path/views/jtr_path_fast.lib" }
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched by the layout flow"
-
-# PORTS LEFT CONSTANT OR UNREAD
-[[allow]]
-what = "constant_output"
-names = ["s_axi_bresp", "s_axi_rresp"]
-reason = "every response is OKAY"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wstrb", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
-reason = "registers are word-addressed, writable ones are at most 24 bits wide, and every write sets the whole register"
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["s_axi_aresetn"]
-to = ["u_axi_rst_sync.stage"]
-modes = ["func"]
-reason = "AXI reset into the slave's own synchronizer on aclk, asynchronous assertion"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "core reset, asynchronous assertion, released through jtr_rst_sync"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["s_axi_aresetn"]
-modes = ["func"]
-reason = "AXI reset, synchronized on clk for the register file and on aclk for the slave"
-
-# FAULTS
-[[fault]]
-name = "exchange_crossed"
-patch = "tests/cases/faults/exchange_crossed.patch"
-fails = "bench:run/test=workload"
-
-[[fault]]
-name = "axi_phase_parity"
-patch = "tests/cases/faults/axi_phase_parity.patch"
-fails = "bench:run/test=axi"
-
-[[fault]]
-name = "history_collision"
-patch = "tests/cases/faults/history_collision.patch"
-fails = "bench:run/test=offsets"
-
-[[fault]]
-name = "lagging_antenna_slip"
-patch = "tests/cases/faults/lagging_antenna_slip.patch"
-fails = "bench:run/test=gaps"
-
-[[fault]]
-name = "phase_step_per_slot"
-patch = "tests/cases/faults/phase_step_per_slot.patch"
-fails = "bench:run/test=gaps"
-
-[[fault]]
-name = "integral_swapped"
-patch = "tests/cases/faults/integral_swapped.patch"
-fails = "bench:run/test=integral,then=hold"
-
-[[fault]]
-name = "integral_stale"
-patch = "tests/cases/faults/integral_stale.patch"
-fails = "bench:run/test=integral,then=hold"
-
-# CTRL.HOLD
-[[fault]]
-name = "hold_one_antenna"
-patch = "tests/cases/faults/hold_one_antenna.patch"
-fails = "bench:run/test=integral,then=hold"
-
-[[fault]]
-name = "hold_wrong_bit"
-patch = "tests/cases/faults/hold_wrong_bit.patch"
-fails = "bench:run/test=integral,then=hold"
+report = "build/signoff/jtr_path/report.json"
