@@ -194,7 +194,7 @@ top13-flat-timing-selftest:
 # The changed region of the routed top with the used spare cells, the other spares and the nets that
 # the ECO routed again, and the whole top's spare clusters with the used cells marked. The targets copy
 # them to runs/eco2_changed_region.png and runs/top13_spare_clusters.png, which are committed.
-$(TOP13_TOP)/picture_eco.png: $(call hashes,scripts/eco2_picture.py scripts/eco_picture.py scripts/def_wires.py \
+$(TOP13_TOP)/picture_eco.png: $(call hashes,scripts/eco2_picture.py scripts/drawing.py scripts/eco_picture.py scripts/def_wires.py \
         $(TOP12_TOP)/final.def $(TOP13_TOP)/final.def $(ECO2_EDITS))
 	python3 scripts/eco2_picture.py --before $(TOP12_TOP)/final.def --after $(TOP13_TOP)/final.def $(TOP12_PICTURE_LEF) \
 	    --edits $(ECO2_EDITS) --out $@

@@ -1,3 +1,4 @@
+import math
 import re
 
 import klayout.db as db
@@ -41,10 +42,16 @@ class Drawing:
     def text(self, string, box):
         self.shapes("text").insert(db.DText(string, db.DTrans(db.DVector(box.left, box.bottom)), box.height(), 2))
 
+    # Shapes beyond the box are cut off, so that nothing shows under a legend drawn outside it.
+    def clip(self, box):
+        clipped = self.layout.clip(self.top, box)
+        self.layout.delete_cell(self.top.cell_index())
+        self.top = clipped
+
     # Texts take the text colour, and the mark that the viewer puts at a text's origin takes the
     # layer's, which is the background's.
     def save(self, styles, region, width, path):
-        styles = dict(styles, text=(0xffffff, 0xffffff, 0))
+        styles = dict(styles, text=(0xffffff, 0xffffff, 0), scale=(0x000000, 0x000000, 0))
         view = lay.LayoutView()
         view.set_config("background-color", "#ffffff")
         view.set_config("grid-visible", "false")
@@ -107,13 +114,37 @@ def draw_floorplan(drawing, def_path, lef_paths, die, picked):
     return chosen
 
 
-def draw_legend(drawing, entries, region, bottom):
-    column_width = (region.width() - 80) / 4
-    for index, (key, legend) in enumerate(entries):
-        x = region.left + 40 + (index % 4) * column_width
-        y = bottom - (index // 4) * 55
-        drawing.shapes(key).insert(db.DBox(x, y, x + 40, y + 18))
-        drawing.text(legend, text_box(legend, x + 55, y - 2, 24))
+# LEGEND
+# Entries in rows of four below the drawing, then the scale bar. Sizes are given in pixels of the
+# picture, so that the legend reads alike at every zoom. Returns the legend's bottom edge.
+def draw_legend(drawing, entries, region, bottom, width, columns=4):
+    pixel = region.width() / width
+    margin = 17 * pixel
+    column_width = (region.width() - 2 * margin) / columns
+    slots = []
+    for index in range(len(entries) + 1):
+        slots.append((region.left + margin + (index % columns) * column_width, bottom - (index // columns) * 24 * pixel))
+    for (key, legend), (x, y) in zip(entries, slots):
+        drawing.shapes(key).insert(db.DBox(x, y, x + 17 * pixel, y + 8 * pixel))
+        drawing.text(legend, text_box(legend, x + 24 * pixel, y - pixel, 10.5 * pixel))
+    x, y = slots[-1]
+    draw_scale_bar(drawing, scale_length(0.6 * column_width), x, y, pixel)
+    return y - 12 * pixel
+
+
+# The longest of 1, 2 or 5 times a power of ten that fits.
+def scale_length(room):
+    power = 10 ** math.floor(math.log10(room))
+    return max(step * power for step in (1, 2, 5) if step * power <= room)
+
+
+def draw_scale_bar(drawing, length, x, y, pixel):
+    shapes = drawing.shapes("scale")
+    shapes.insert(db.DBox(x, y + 3 * pixel, x + length, y + 5 * pixel))
+    shapes.insert(db.DBox(x, y, x + pixel, y + 8 * pixel))
+    shapes.insert(db.DBox(x + length - pixel, y, x + length, y + 8 * pixel))
+    legend = f"{length:g} um"
+    drawing.text(legend, text_box(legend, x + length + 7 * pixel, y - pixel, 10.5 * pixel))
 
 
 # LABELS

@@ -1,21 +1,29 @@
 #!/usr/bin/env python3
 """Draws the region that the metal-only ECO changed: the used spare cells filled in red, the other
 spare cells in orange, the wires of the nets that the ECO routed again in blue (new nets darker),
-over the 1.2 cells in grey. The picture frames the used cells and the new nets; wires of the other
-rerouted nets are cut at its edge."""
+over the 1.2 cells in grey, with a legend and a scale bar below. The picture frames the used cells
+and the new nets; cells and wires of the other rerouted nets are cut at its edge."""
 
 import argparse
 import re
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
 
 sys.path.insert(0, __file__.rsplit("/", 1)[0])
 from def_wires import read_nets  # noqa: E402
+from drawing import Drawing, draw_legend  # noqa: E402
 from eco_picture import read_components, read_sizes  # noqa: E402
 
 WIRE_UM = 1.2
+STYLES = {
+    "cell": ((0xb8b8b8, 0xe2e2e2, 0), "1.2 cell"),
+    "macro": ((0x3050a0, 0xc8d4f0, 0), "macro"),
+    "spare": ((0xd08000, 0xf5c060, 0), "spare cell"),
+    "used": ((0xb00000, 0xe01010, 0), "used spare cell"),
+    "rerouted": ((0x6090d0, 0x6090d0, 0), "net routed again"),
+    "new": ((0x0030a0, 0x0030a0, 0), "new net"),
+}
 
 
 def segments(route, units):
@@ -61,15 +69,10 @@ def main():
     if not changed:
         raise SystemExit("eco2_picture: no net was routed again")
 
-    layout = db.Layout()
-    layout.dbu = 0.001
-    top = layout.create_cell("eco2")
-    cell_layer = layout.layer(1, 0)
-    macro_layer = layout.layer(2, 0)
-    spare_layer = layout.layer(3, 0)
-    used_layer = layout.layer(4, 0)
-    rerouted_layer = layout.layer(5, 0)
-    new_layer = layout.layer(6, 0)
+    # Layers are made in drawing order, whatever order the DEF takes.
+    drawing = Drawing()
+    for key in STYLES:
+        drawing.shapes(key)
     region = None
     found_used = set()
     for name, master, x, y, orient in read_components(args.after):
@@ -80,48 +83,34 @@ def main():
             width, height = height, width
         box = db.DBox(x, y, x + width, y + height)
         if name in used:
-            top.shapes(used_layer).insert(box)
+            drawing.shapes("used").insert(box)
             found_used.add(name)
             region = box if region is None else region + box
         elif name.startswith("spare_"):
-            top.shapes(spare_layer).insert(box)
+            drawing.shapes("spare").insert(box)
         elif master.startswith("sg13g2_"):
-            top.shapes(cell_layer).insert(box)
+            drawing.shapes("cell").insert(box)
         else:
-            top.shapes(macro_layer).insert(box)
+            drawing.shapes("macro").insert(box)
     missing = sorted(used - found_used)
     if missing:
         raise SystemExit(f"eco2_picture: {', '.join(missing)} not in {args.after}")
     for name in changed:
-        layer = new_layer if name.startswith(args.prefix) else rerouted_layer
+        key = "new" if name.startswith(args.prefix) else "rerouted"
         for x1, y1, x2, y2 in segments(after[name], units):
             path = db.DPath([db.DPoint(x1, y1), db.DPoint(x2, y2)], WIRE_UM)
-            top.shapes(layer).insert(path)
-            if layer == new_layer:
+            drawing.shapes(key).insert(path)
+            if key == "new":
                 region = region + path.bbox()
     region = region.enlarged(args.margin, args.margin)
 
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "false")
-    view.show_layout(layout, False)
-    view.clear_layers()
-    for layer, frame, fill in ((cell_layer, 0xb8b8b8, 0xe2e2e2), (macro_layer, 0x3050a0, 0xc8d4f0),
-                               (spare_layer, 0xd08000, 0xf5c060), (used_layer, 0xb00000, 0xe01010),
-                               (rerouted_layer, 0x6090d0, 0x6090d0), (new_layer, 0x0030a0, 0x0030a0)):
-        properties = lay.LayerProperties()
-        info = layout.get_info(layer)
-        properties.source = f"{info.layer}/{info.datatype}@1"
-        properties.frame_color = frame
-        properties.fill_color = fill
-        properties.dither_pattern = 0
-        properties.width = 1
-        view.insert_layer(view.end_layers(), properties)
-    view.max_hier()
-    view.zoom_box(region)
-    height = int(args.width * region.height() / region.width())
-    view.save_image_with_options(args.out, args.width, height, 0, 0, 0, region, False)
+    # LEGEND
+    # Below the framed region, with an entry for each kind of shape in it.
+    drawing.clip(region)
+    entries = [(key, legend) for key, (style, legend) in STYLES.items() if not drawing.shapes(key).is_empty()]
+    picture = db.DBox(region)
+    picture.bottom = draw_legend(drawing, entries, region, region.bottom - 24 * region.width() / args.width, args.width)
+    drawing.save({key: style for key, (style, legend) in STYLES.items()}, picture, args.width, args.out)
     print(f"eco2_picture: {len(found_used)} used spare cells, {len(changed)} nets routed again, "
           f"region {region.left:.1f} {region.bottom:.1f} {region.right:.1f} {region.top:.1f} um")
 

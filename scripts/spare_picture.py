@@ -106,7 +106,7 @@ def main():
               ("reach", f"within {REACH_UM:.0f} um of a cluster")]
     if args.used:
         legend.insert(1, ("used", "used spare cell"))
-    draw_legend(drawing, legend, region, die.bottom - 75)
+    region.bottom = min(region.bottom, draw_legend(drawing, legend, region, die.bottom - 75, args.width))
 
     styles = dict(FLOORPLAN_STYLES)
     styles["spare"] = (SPARE_COLOUR, SPARE_COLOUR, 0)

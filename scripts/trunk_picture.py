@@ -141,7 +141,7 @@ def main():
     entries = [(("wire", colour), legend) for layers, colour, legend in LAYER_COLOURS
                if any(wire_layer in layers for wire_layer in lengths)]
     entries += [("stage", "stage cell")] + [(("tap", index), legend) for index, (pattern, colour, legend) in enumerate(TAP_KINDS)]
-    draw_legend(drawing, entries, region, die.bottom - 70)
+    region.bottom = min(region.bottom, draw_legend(drawing, entries, region, die.bottom - 70, args.width))
 
     styles = dict(FLOORPLAN_STYLES)
     styles["stage"] = (0x000000, 0x000000, 0)
