@@ -187,9 +187,11 @@ lies over a partition (``make eco1-bus-routes``: 0 crossings).
    :width: 400
    :alt: The changed region of the top, new cells in red
 
-The picture (``make eco1``, ``scripts/eco_picture.py``) frames the new cells
-(red) with the released cells (grey) and the macros (blue): the spine east of
-the partitions and the rows between the two pairs of delay-line SRAMs.
+The picture frames the new cells (red) with the released cells (grey) and the
+macros (blue): the spine east of the partitions and the rows between the two
+pairs of delay-line SRAMs. It is drawn by ``scripts/eco_picture.py`` with the
+arguments of ``make eco1``, from the ECO's layout that ``make rel11`` rebuilds,
+and has a legend and a scale bar below.
 
 Before and after
 ----------------

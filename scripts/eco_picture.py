@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-"""Draws the region that an ECO changed, from the DEF, with the ECO's new cells filled in red."""
+"""Draws the region that an ECO changed, from the DEF, with the ECO's new cells filled in red, and a
+legend and a scale bar below."""
 
 import argparse
 import re
 
 import klayout.db as db
-import klayout.lay as lay
 
 
 def read_sizes(paths):
@@ -36,7 +36,17 @@ def read_components(path):
     return components
 
 
+STYLES = {
+    "cell": ((0xb0b0b0, 0xdcdcdc, 0), "released cell"),
+    "macro": ((0x3050a0, 0xc8d4f0, 0), "macro"),
+    "new": ((0xc00000, 0xe01010, 0), "new cell"),
+}
+
+
 def main():
+    # The drawing module reads cells with this file's readers, so it is imported only here.
+    from drawing import Drawing, draw_legend
+
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", required=True)
@@ -54,12 +64,10 @@ def main():
                 if line.startswith("added "):
                     new.add(line.split()[1].replace("\\", ""))
 
-    layout = db.Layout()
-    layout.dbu = 0.001
-    top = layout.create_cell("eco")
-    released_layer = layout.layer(1, 0)
-    new_layer = layout.layer(2, 0)
-    macro_layer = layout.layer(3, 0)
+    # Layers are made in drawing order, whatever order the DEF takes.
+    drawing = Drawing()
+    for key in STYLES:
+        drawing.shapes(key)
     region = None
     drawn = 0
     for name, master, x, y, orient in read_components(args.def_path):
@@ -70,37 +78,24 @@ def main():
             width, height = height, width
         box = db.DBox(x, y, x + width, y + height)
         if name in new:
-            top.shapes(new_layer).insert(box)
+            drawing.shapes("new").insert(box)
             drawn += 1
             region = box if region is None else region + box
         elif master.startswith("sg13g2_"):
-            top.shapes(released_layer).insert(box)
+            drawing.shapes("cell").insert(box)
         else:
-            top.shapes(macro_layer).insert(box)
+            drawing.shapes("macro").insert(box)
     if region is None:
         raise SystemExit("eco_picture: no new cell is in the DEF")
     region = region.enlarged(args.margin, args.margin)
 
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "false")
-    view.show_layout(layout, False)
-    view.clear_layers()
-    for layer, frame, fill, pattern in ((released_layer, 0xb0b0b0, 0xdcdcdc, 0), (macro_layer, 0x3050a0, 0xc8d4f0, 0),
-                                        (new_layer, 0xc00000, 0xe01010, 0)):
-        properties = lay.LayerProperties()
-        info = layout.get_info(layer)
-        properties.source = f"{info.layer}/{info.datatype}@1"
-        properties.frame_color = frame
-        properties.fill_color = fill
-        properties.dither_pattern = pattern
-        properties.width = 1
-        view.insert_layer(view.end_layers(), properties)
-    view.max_hier()
-    view.zoom_box(region)
-    height = int(args.width * region.height() / region.width())
-    view.save_image_with_options(args.out, args.width, height, 0, 0, 0, region, False)
+    # LEGEND
+    # Below the framed region, with an entry for each kind of shape in it.
+    drawing.clip(region)
+    entries = [(key, legend) for key, (style, legend) in STYLES.items() if not drawing.shapes(key).is_empty()]
+    picture = db.DBox(region)
+    picture.bottom = draw_legend(drawing, entries, region, region.bottom - 24 * region.width() / args.width, args.width)
+    drawing.save({key: style for key, (style, legend) in STYLES.items()}, picture, args.width, args.out)
     print(f"eco_picture: {drawn} new cells, region {region.left:.1f} {region.bottom:.1f} {region.right:.1f} {region.top:.1f} um")
 
 
