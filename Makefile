@@ -104,7 +104,7 @@ $(VIEW_SPEFS): $(VIEWS)/jtr_path_%.spef: build/jtr_path/final_%.spef
 	cp $< $@
 
 # PICTURES
-build/%/picture.png: $(call hashes,flow/lib/picture.tcl flow/lib/common.tcl) build/%/final.def
+build/%/picture.png: $(call hashes,flow/lib/picture.tcl flow/lib/picture_legend.tcl flow/lib/common.tcl) build/%/final.def
 	$(call run_logged,FLOW_BLOCK=$* FLOW_PICTURE_STAGE=final $(VIEW_RUN) flow/lib/picture.tcl,build/$*/logs/picture.log)
 
 

@@ -193,10 +193,10 @@ $(TOP12_TOP)/final.gds: $(call hashes,$(TOP12_TOP)/final.def build/jtr_path/fina
 
 # PICTURES
 # The routed top as the released picture, and its TopMetal1 alone.
-$(TOP12_TOP)/picture.png: $(call hashes,flow/lib/picture.tcl flow/lib/common.tcl) $(TOP12_TOP)/final.def
+$(TOP12_TOP)/picture.png: $(call hashes,flow/lib/picture.tcl flow/lib/picture_legend.tcl flow/lib/common.tcl) $(TOP12_TOP)/final.def
 	$(call run_logged,FLOW_BLOCK=jtr_top FLOW_VARIANT=top12 FLOW_PICTURE_STAGE=final $(VIEW_RUN) flow/lib/picture.tcl,$(TOP12_TOP)/logs/picture.log)
 
-$(TOP12_TOP)/picture_TopMetal1.png: $(call hashes,flow/lib/picture_layer.tcl flow/lib/common.tcl) $(TOP12_TOP)/final.def
+$(TOP12_TOP)/picture_TopMetal1.png: $(call hashes,flow/lib/picture_layer.tcl flow/lib/picture_legend.tcl flow/lib/common.tcl) $(TOP12_TOP)/final.def
 	$(call run_logged,FLOW_BLOCK=jtr_top FLOW_VARIANT=top12 FLOW_PICTURE_LAYER=TopMetal1 $(VIEW_RUN) flow/lib/picture_layer.tcl,$(TOP12_TOP)/logs/picture_TopMetal1.log)
 
 # The clock trunk on the floorplan, from the nets that the trunk stage lists. The target copies it

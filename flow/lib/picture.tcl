@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source flow/lib/picture_legend.tcl
 set stage $::env(FLOW_PICTURE_STAGE)
 
 read_lef $platform/lef/sg13g2_tech.lef
@@ -10,4 +11,5 @@ if {$block_name eq "jtr_top"} {
 read_def $build_dir/$stage.def
 
 # Power straps hide the cells, so the supply nets are left out of the picture.
-save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build_dir/picture.png
+save_picture $build_dir/picture.png 800 [layer_entries] \
+    [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]

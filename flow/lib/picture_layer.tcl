@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source flow/lib/picture_legend.tcl
 set layer $::env(FLOW_PICTURE_LAYER)
 
 read_lef $platform/lef/sg13g2_tech.lef
@@ -17,4 +18,5 @@ foreach tech_layer [[ord::get_db_tech] getLayers] {
         lappend options -display_option [list Layers/[$tech_layer getName] [expr {[$tech_layer getName] eq $layer}]]
     }
 }
-save_image -width 800 {*}$options $build_dir/picture_$layer.png
+save_picture $build_dir/picture_$layer.png 800 \
+    [list $layer [dict get $legend_colours $layer] "cell and macro outline" $legend_outline_colour] $options
