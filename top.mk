@@ -44,7 +44,7 @@ $(TOP_DIR)/final.gds: $(call hashes,$(TOP_DIR)/final.def build/jtr_path/final.gd
 # PICTURES
 # The routed top, its TopMetal1 alone, the clock trunk on the floorplan and the spare clusters. The
 # last two are copied into runs/, where they are committed.
-$(TOP_DIR)/picture_TopMetal1.png: $(call hashes,flow/lib/picture_layer.tcl flow/lib/common.tcl) $(TOP_DIR)/final.def
+$(TOP_DIR)/picture_TopMetal1.png: $(call hashes,flow/lib/picture_layer.tcl flow/lib/picture_legend.tcl flow/lib/common.tcl) $(TOP_DIR)/final.def
 	$(call run_logged,FLOW_BLOCK=jtr_top FLOW_PICTURE_LAYER=TopMetal1 $(VIEW_RUN) flow/lib/picture_layer.tcl,$(TOP_DIR)/logs/picture_TopMetal1.log)
 
 $(TOP_DIR)/reports/trunk_nets.txt: $(TOP_DIR)/3_trunk.odb ;
