@@ -108,6 +108,15 @@ build/%/picture.png: $(call hashes,flow/lib/picture.tcl flow/lib/picture_legend.
 	$(call run_logged,FLOW_BLOCK=$* FLOW_PICTURE_STAGE=final $(VIEW_RUN) flow/lib/picture.tcl,build/$*/logs/picture.log)
 
 
+# FAILING ENDPOINTS OF A PLACED LEVEL
+# Every failing setup endpoint of a stage, with its cell depth and its delay in cells and in wires,
+# then the table by register groups: make probe-jtr_path PROBE_STAGE=4_gpl.
+PROBE_STAGE ?= 5_repair
+probe-%: build/%/$(PROBE_STAGE).odb
+	$(call run_logged,FLOW_BLOCK=$* PROBE_STAGE=$(PROBE_STAGE) PROBE_OUT=build/$*/reports/probe_$(PROBE_STAGE).tsv \
+	    $(LAYOUT_RUN) scripts/probe_endpoints.tcl,build/$*/logs/probe_$(PROBE_STAGE).log)
+	python3 scripts/probe_table.py build/$*/reports/probe_$(PROBE_STAGE).tsv | tee build/$*/reports/probe_$(PROBE_STAGE).txt
+
 # FLOORPLAN CHECKS
 check-floorplan-%: build/%/6_dpl.def build/%/3_pdn.def
 	python3 scripts/check_floorplan.py $* --placed build/$*/6_dpl.def --start build/$*/3_pdn.def

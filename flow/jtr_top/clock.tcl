@@ -22,13 +22,17 @@ foreach tap $register_taps {
     set tap_nets([$tap getName]) [[$tap findITerm X] getNet]
     set tap_count([$tap getName]) 0
 }
-set gate_net [[[$block findInst clk_trunk_gates] findITerm X] getNet]
+set gate_tap [$block findInst clk_trunk_gates]
+set gate_nets [expr {$gate_tap eq "NULL" ? {} : [list [[$gate_tap findITerm X] getNet]]}]
 set gates 0
 foreach iterm [$port_net getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "clk_trunk_root"} continue
     if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+        if {![llength $gate_nets]} {
+            error "clock: [[$iterm getInst] getName] is a clock gate, and the trunk has no gate tap"
+        }
         $iterm disconnect
-        $iterm connect $gate_net
+        $iterm connect [lindex $gate_nets 0]
         incr gates
         continue
     }
@@ -53,7 +57,7 @@ puts "clock: clk_trunk_gates takes $gates clock gates"
 # TREES BELOW THE TAPS
 # The trunk stays as placed. Each register tap and each clock gate's output gets a tree, with the
 # released tree's limits.
-set tree_nets [concat [lmap tap $register_taps { [[$tap findITerm X] getNet] getName }] [list [$gate_net getName]]]
+set tree_nets [concat [lmap tap $register_taps { [[$tap findITerm X] getNet] getName }] [lmap net $gate_nets { $net getName }]]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
         lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -88,7 +92,7 @@ set tap_names [lmap tap $register_taps { $tap getName }]
 set latest [lindex [lsort -real -decreasing -index 1 [lmap name $tap_names { list $name [sinks_mean $name] }]] 0]
 lassign $latest latest_tap target
 puts [format "clock: %s is the latest register tap, its registers at %.3f ns" $latest_tap $target]
-foreach name [concat $tap_names {clk_trunk_gates clk_trunk_aclk clk_trunk_sram0 clk_trunk_sram1 clk_trunk_sram2 clk_trunk_sram3}] {
+foreach name [concat $tap_names [lmap cell [get_cells -quiet {clk_trunk_gates clk_trunk_aclk clk_trunk_sram0 clk_trunk_sram1 clk_trunk_sram2 clk_trunk_sram3}] { get_full_name $cell }]] {
     if {$name eq $latest_tap} continue
     set cell [get_cells $name]
     unset_dont_touch $cell

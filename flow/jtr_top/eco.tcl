@@ -75,7 +75,7 @@ set partition_level [expr {[meeting_mean $meeting_pins] + [mean_gap]}]
 puts [format "trim: partitions' registers at %.3f ns, %+.3f ns from the top registers that meet them" $partition_level [mean_gap]]
 
 # Register and gate taps
-foreach tap [concat [lsort [lmap cell [get_cells clk_trunk_registers*] { get_full_name $cell }]] clk_trunk_gates] {
+foreach tap [concat [lsort [lmap cell [get_cells clk_trunk_registers*] { get_full_name $cell }]] [lmap cell [get_cells -quiet clk_trunk_gates] { get_full_name $cell }]] {
     set pins [meeting_below $tap]
     if {![llength $pins]} continue
     set before [leaf_gap $pins $partition_level]

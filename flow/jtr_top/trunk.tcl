@@ -237,7 +237,12 @@ if {$aclk_gate eq ""} {
 }
 lassign [lindex $register_points 0] north_x north_y
 set aclk_tap [trunk_cell clk_trunk_aclk $stage_cell [list [expr {$north_x + 20}] $north_y]]
-set gate_tap [trunk_cell clk_trunk_gates $stage_cell [list [expr {$north_x - 20}] $north_y]]
+# A synthesis that gates no register of the top leaves the gate tap out.
+set register_gates [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && $inst ne $aclk_gate ? $inst : [continue]} }]
+set gate_taps {}
+if {[llength $register_gates]} {
+    lappend gate_taps [trunk_cell clk_trunk_gates $stage_cell [list [expr {$north_x - 20}] $north_y]]
+}
 set tap_box [$aclk_tap getBBox]
 $aclk_gate setOrient [$aclk_tap getOrient]
 $aclk_gate setLocation [expr {[$tap_box xMax] + [ord::microns_to_dbu [expr {4 * $site_width}]]}] [$tap_box yMin]
@@ -268,7 +273,7 @@ foreach stage [lrange $chain 0 end-1] next [lrange $chain 1 end] {
     trunk_net $stage [list [trunk_input $next]]
 }
 trunk_net [lindex $chain end] [list [trunk_input $top_hub] [trunk_input $aclk_tap]]
-trunk_net $top_hub [list [trunk_input $hub_north] [trunk_input $hub_middle] [trunk_input $hub_south] [trunk_input $gate_tap]]
+trunk_net $top_hub [concat [list [trunk_input $hub_north] [trunk_input $hub_middle] [trunk_input $hub_south]] [lmap tap $gate_taps { trunk_input $tap }]]
 trunk_net $hub_north [list [trunk_input [lindex $register_taps 0]] [trunk_input [lindex $sram_chains 0 0]]]
 trunk_net $hub_middle [concat [lmap tap [lrange $register_taps 1 2] { trunk_input $tap }] \
     [lmap sram_chain [lrange $sram_chains 1 2] { trunk_input [lindex $sram_chain 0] }]]
@@ -284,7 +289,7 @@ foreach tap $sram_taps pins $sram_pins {
 trunk_net $aclk_tap [list [$aclk_gate findITerm CLK]]
 
 # The register and gate taps drive nothing until the tree is built.
-foreach tap [concat $register_taps [list $gate_tap]] {
+foreach tap [concat $register_taps $gate_taps] {
     set net [odb::dbNet_create $block [$tap getName]_net]
     $net setSigType CLOCK
     [trunk_output $tap] connect $net
