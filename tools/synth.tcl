@@ -30,6 +30,13 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 set_clock_gating -cells sg13g2_slgcp_1
+# The partition's registers next to its ports keep their enables as multiplexers. Behind a gate of
+# their own they saw the clock up to 150 ps before the rest of the boundary, and the top pairs each of
+# them with its own registers across the bus.
+if {$top eq "jtr_path"} {
+    set_clock_gating -cells sg13g2_slgcp_1 -except {u_detector.str_* u_detector.ted_* u_equalizer.u* u_equalizer.first
+        u_farrow.step_q* u_farrow.skip_q* u_farrow.xo_* u_history.sample_q* u_regs.wdata_q* u_regs.addr_q* u_regs.cfg_rdata*}
+}
 
 read_sdc -read_dir /opt/signoff constraints/${top}_func.sdc
 
