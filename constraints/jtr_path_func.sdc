@@ -52,8 +52,10 @@ set_output_delay {*}$outside -max 5.5 $stream_outputs
 set_output_delay {*}$outside -min 0.0 $stream_outputs
 
 # phase update
+# The phase update and the configuration bus come from the top's registers, as the exchange comes from
+# the other partitions', and leave as much inside.
 set phase_inputs [get_ports {phase_step[*] phase_skip phase_valid}]
-set_input_delay {*}$outside -max 5.5 $phase_inputs
+set_input_delay {*}$outside -max 4.5 $phase_inputs
 set_input_delay {*}$outside -min 0.0 $phase_inputs
 
 # resets
@@ -65,7 +67,7 @@ set_input_delay {*}$outside -min 0.0 $reset_inputs
 
 # configuration bus
 set config_inputs [get_ports {cfg_we cfg_addr[*] cfg_wdata[*]}]
-set_input_delay {*}$outside -max 5.5 $config_inputs
+set_input_delay {*}$outside -max 4.5 $config_inputs
 set_input_delay {*}$outside -min 0.0 $config_inputs
 set_output_delay {*}$outside -max 5.5 [get_ports {cfg_rdata[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {cfg_rdata[*]}]

@@ -24,6 +24,35 @@ foreach tap $register_taps {
 }
 set gate_tap [$block findInst clk_trunk_gates]
 set gate_nets [expr {$gate_tap eq "NULL" ? {} : [list [[$gate_tap findITerm X] getNet]]}]
+# A loop filter's registers and its gains go to the tap that the trunk stage chose from the trial
+# placement, so that the loop's update paths do not cross from one tap's tree to another's.
+source flow/jtr_top/loops.tcl
+set loop_taps {}
+set channel [open $build_dir/reports/loop_taps.txt]
+foreach line [split [string trim [read $channel]] \n] {
+    if {![regexp {^loop (\d) \d+ (clk_trunk_registers\d)$} $line -> loop tap]} {
+        error "clock: line of loop_taps.txt not read: $line"
+    }
+    dict set loop_taps $loop [$block findInst $tap]
+}
+close $channel
+if {[dict size $loop_taps] != 4} {
+    error "clock: loop_taps.txt names [dict size $loop_taps] loops, not 4"
+}
+
+proc nearest_tap {x y} {
+    global register_taps tap_points
+    set best ""
+    foreach tap $register_taps point $tap_points {
+        set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $tap
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
 set gates 0
 foreach iterm [$port_net getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "clk_trunk_root"} continue
@@ -36,14 +65,11 @@ foreach iterm [$port_net getITerms] {
         incr gates
         continue
     }
-    lassign [[$iterm getInst] getLocation] x y
-    set best ""
-    foreach tap $register_taps point $tap_points {
-        set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $tap
-            set best_distance $distance
-        }
+    set loop [loop_of [[$iterm getInst] getName]]
+    if {$loop ne ""} {
+        set best [dict get $loop_taps $loop]
+    } else {
+        set best [nearest_tap {*}[[$iterm getInst] getLocation]]
     }
     $iterm disconnect
     $iterm connect $tap_nets([$best getName])
@@ -97,7 +123,13 @@ foreach name [concat $tap_names [lmap cell [get_cells -quiet {clk_trunk_gates cl
     set cell [get_cells $name]
     unset_dont_touch $cell
     set best {}
-    foreach size {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
+    # A register tap drives the first level of a tree of up to several hundred registers, and is
+    # never smaller than buf_4; the leaves balance what the size does not.
+    set sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+    if {$name in $tap_names} {
+        set sizes [lrange $sizes 0 2]
+    }
+    foreach size $sizes {
         replace_cell $cell $size
         estimate_parasitics -placement
         set gap [expr {[sinks_mean $name] - $target}]
@@ -108,6 +140,32 @@ foreach name [concat $tap_names [lmap cell [get_cells -quiet {clk_trunk_gates cl
     replace_cell $cell [lindex $best 1]
     set_dont_touch $cell
     puts [format "clock: %s as %s, its sinks %+.3f ns from the latest register tap" $name [lindex $best 1] [lindex $best 0]]
+}
+
+# A register tap whose registers still come more than 50 ps early at its smallest size has too small a
+# tree below it for its place in the trunk. It gets a delay stage ahead of it, beside it, and is sized
+# again.
+foreach name $tap_names {
+    if {$name eq $latest_tap || [sinks_mean $name] - $target > -0.05} continue
+    set tap [$block findInst $name]
+    lassign [$tap getLocation] x y
+    set cell [get_cells $name]
+    unset_dont_touch $cell
+    set delay [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name/A] -buffer_name ${name}_delay \
+        -net_name ${name}_delay -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 3.78}]]]
+    set_dont_touch $delay
+    set best {}
+    foreach size {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} {
+        replace_cell $cell $size
+        estimate_parasitics -placement
+        set gap [expr {[sinks_mean $name] - $target}]
+        if {![llength $best] || abs($gap) < abs([lindex $best 0])} {
+            set best [list $gap $size]
+        }
+    }
+    replace_cell $cell [lindex $best 1]
+    set_dont_touch $cell
+    puts [format "clock: %s behind a delay stage, as %s, its sinks %+.3f ns from the latest register tap" $name [lindex $best 1] [lindex $best 0]]
 }
 
 # An SRAM tap drives two pins alone and hardly moves them with its size, so the last stage ahead of

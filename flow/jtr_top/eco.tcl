@@ -2,8 +2,8 @@
 # The clock stage balanced the trunk and the trees on placement estimates, which miss the routed
 # clock by tens of picoseconds; the routed top came 15 to 30 ps earlier against the partitions than
 # estimated. On the extracted parasitics, the register and gate taps, the last stage ahead of each
-# SRAM tap and the leaves of the top registers that meet the partitions are sized, each toward the
-# partitions' registers, whose arrival the trim leaves as it is. Trimmed trunk stages move off their
+# SRAM tap and the leaves below the register taps are sized, each toward the partitions' registers,
+# whose arrival the trim leaves as it is. Trimmed trunk stages move off their
 # fixed place only as far as legalizing their new size asks.
 source [flow_script balance.tcl]
 set meeting_pins [meeting_clock_pins]
@@ -36,19 +36,19 @@ proc sram_gap {sram} {
     expr {[slow_arrival [get_pins $sram/A_CLK]] - $partition_level}
 }
 
-# The registers and SRAMs that meet the partitions in the tree below a cell
-proc meeting_below {name} {
-    global meeting_pins
-    set wanted [lmap pin $meeting_pins { get_full_name $pin }]
+# Every register below a cell, spare flops aside, with the leaf that drives each
+proc registers_below {name} {
     set found {}
     set nets [list [get_nets -of_objects [get_pins -of_objects [get_cells $name] -filter "direction == output"]]]
     while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
         foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-            if {[get_full_name $pin] in $wanted} {
-                lappend found $pin
-            } elseif {![get_property $pin is_register_clock]} {
+            if {[get_property $pin is_register_clock]} {
+                if {![string match spare_* [get_full_name $pin]]} {
+                    lappend found $pin
+                }
+            } else {
                 lappend nets {*}[get_nets -quiet -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]]
             }
         }
@@ -75,12 +75,20 @@ set partition_level [expr {[meeting_mean $meeting_pins] + [mean_gap]}]
 puts [format "trim: partitions' registers at %.3f ns, %+.3f ns from the top registers that meet them" $partition_level [mean_gap]]
 
 # Register and gate taps
-foreach tap [concat [lsort [lmap cell [get_cells clk_trunk_registers*] { get_full_name $cell }]] [lmap cell [get_cells -quiet clk_trunk_gates] { get_full_name $cell }]] {
-    set pins [meeting_below $tap]
+# Each tap is judged by every register below it, and a register tap stays at buf_4 or larger, as
+# the clock stage sized it.
+set register_taps [concat [lsort [lmap cell [get_cells clk_trunk_registers*] { get_full_name $cell }]] [lmap cell [get_cells -quiet clk_trunk_gates] { get_full_name $cell }]]
+# A delay stage that the clock stage put ahead of a tap drives that tap alone, and may be as small as buf_1.
+foreach tap $register_taps {
+    set pins [registers_below $tap]
     if {![llength $pins]} continue
     set before [leaf_gap $pins $partition_level]
-    lassign [trim_cell $tap {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} [list leaf_gap $pins $partition_level]] gap size
-    puts [format "trim: %s as %s, its %d registers that meet the partitions %+.3f ns from the partitions' registers, %+.3f before" \
+    set sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
+    if {[string match *_delay* $tap]} {
+        lappend sizes sg13g2_buf_2 sg13g2_buf_1
+    }
+    lassign [trim_cell $tap $sizes [list leaf_gap $pins $partition_level]] gap size
+    puts [format "trim: %s as %s, its %d registers %+.3f ns from the partitions' registers, %+.3f before" \
         $tap $size [llength $pins] $gap $before]
 }
 
@@ -94,23 +102,27 @@ foreach sram $srams index {0 1 2 3} {
     puts [format "trim: %s as %s, SRAM clock %+.3f ns from the partitions' registers, %+.3f before" $stage $size $gap $before]
 }
 
-# Leaves of the registers that meet the partitions
-# A leaf whose registers stand more than 15 ps off the partitions' registers is sized toward them,
-# an inverter as an inverter, since the tree builder drives most leaves with inverters.
+# Leaves of the register taps
+# Every leaf below a register tap whose registers stand more than 8 ps off the partitions' registers
+# is sized toward them, an inverter as an inverter, since the tree builder drives most leaves with
+# inverters. Leaves whose registers meet no partition are sized as well, so that a tap's registers
+# stay together.
 set target $partition_level
 set leaves {}
-foreach pin $meeting_pins {
-    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-    if {[string match clkbuf_* [get_full_name $driver]]} {
-        dict lappend leaves [get_full_name $driver] $pin
+foreach tap $register_taps {
+    foreach pin [registers_below $tap] {
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+        if {[string match clkbuf_* [get_full_name $driver]]} {
+            dict lappend leaves [get_full_name $driver] $pin
+        }
     }
 }
 set leaves_sized 0
 dict for {leaf pins} $leaves {
     set before [leaf_gap $pins $target]
-    if {abs($before) <= 0.015} continue
+    if {abs($before) <= 0.008} continue
     regexp {^(sg13g2_(?:buf|inv))_\d+$} [get_property [get_cells $leaf] ref_name] -> family
-    lassign [trim_cell $leaf [lmap strength {16 8 4 2} { string cat $family _ $strength }] [list leaf_gap $pins $target]] gap size
+    lassign [trim_cell $leaf [lmap strength {16 8 4 2 1} { string cat $family _ $strength }] [list leaf_gap $pins $target]] gap size
     puts [format "trim: %s as %s, its %d registers %+.3f ns from the partitions' registers, %+.3f before" \
         $leaf $size [llength $pins] $gap $before]
     incr leaves_sized

@@ -152,6 +152,7 @@ set module_groups {
     {u_deskew.* u_framer.*}
 }
 set registers {}                          ;# x y group, group 3 for the rest of the top
+set loop_places {}
 foreach inst [$block getInsts] {
     if {[$inst isFixed] || ![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
     set name [$inst getName]
@@ -165,6 +166,36 @@ foreach inst [$block getInsts] {
     }
     set box [$inst getBBox]
     lappend registers [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $group
+    set loop [loop_of $name]
+    if {$loop ne ""} {
+        dict lappend loop_places $loop [lrange $registers end-2 end-1]
+    }
+}
+
+# LOOP TAPS
+# Each loop with its gains goes to the register tap nearest its mean place in the trial, and the
+# clock stage hangs all of them there.
+set channel [open $build_dir/reports/loop_taps.txt w]
+foreach loop [lsort [dict keys $loop_places]] {
+    set places [dict get $loop_places $loop]
+    set x [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / double([llength $places])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / double([llength $places])}]
+    set best ""
+    foreach tap [lsort [lmap inst [$block getInsts] { expr {[string match clk_trunk_registers* [$inst getName]] ? $inst : [continue]} }]] {
+        lassign [$tap getLocation] tap_x tap_y
+        set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best [$tap getName]
+            set best_distance $distance
+        }
+    }
+    puts $channel "loop $loop [llength $places] $best"
+    puts [format "spares: loop %d, %d registers with its gains, mean trial place %.1f %.1f um, tap %s" $loop [llength $places] \
+        [expr {$x / [$block getDefUnits]}] [expr {$y / [$block getDefUnits]}] $best]
+}
+close $channel
+if {[dict size $loop_places] != 4} {
+    error "spares: the trial placement shows registers of [dict size $loop_places] loops, not 4"
 }
 foreach {inst status location orient} $movable {
     $inst setOrient $orient

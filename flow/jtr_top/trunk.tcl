@@ -184,7 +184,7 @@ foreach partition $partitions index {0 1 2 3} {
 # up to 1.3 mm for 0.3 mm. Every region of the top (north of the north pair, between the pairs, south
 # of the south pair) therefore gets a hub of its own, reached from the top's hub along the spine.
 set top_x [expr {$spine_east - [lindex $macro_halo 0] - 20}]
-set top_delay_stages 2
+set top_delay_stages 1
 set chain {}
 for {set index 0} {$index < $top_delay_stages} {incr index} {
     set share [expr {($index + 1.0) / ($top_delay_stages + 1)}]

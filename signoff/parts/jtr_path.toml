@@ -8,10 +8,11 @@ gds = "build/jtr_path/final.gds"
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # PARTITION BUDGET
-# Every data port is registered next to its pin, and the top has the rest of the period. The resets
-# and the exchange come from registers over short paths of the top, and leave 1 ns more inside.
+# Every data port is registered next to its pin, and the top has the rest of the period. The inputs that
+# come from registers of the top or of the other partitions (resets, exchange, phase update and
+# configuration bus) leave 1 ns more inside.
 [[timing.port]]
-name = ["rst_n", "cfg_rst_n", "xi_*"]
+name = ["rst_n", "cfg_rst_n", "xi_*", "phase_*", "cfg_we", "cfg_addr*", "cfg_wdata*"]
 modes = ["func"]
 input_ns = [0.0, 4.5]
 
