@@ -49,7 +49,7 @@ Summary
    * - Routed 1.3 top, flat with SPEF
      - -0.406
      - -58.11
-     - (every one in the equalizer)
+     - 289
 
 Hold in the flat run was +0.244 ns at slow and +0.061 ns at fast, as at
 7.518 ns, since hold does not depend on the period.
@@ -108,11 +108,39 @@ against 30 bits gated at 7.518 ns), so the trunk's gate tap has no load.
 Flat, routed 1.3 top
 --------------------
 
+Timed flat with its SPEF, the routed 1.3 top fails in three places. The list
+of every failing endpoint came from a second session of the same inputs that
+reports each endpoint once (the first session's report shows only the worst
+ten); the partitions' four copies are counted together.
+
+.. code-block:: text
+
+     slack  ends  from -> to
+    -0.406    32  u_equalizer.u[][][] -> u_equalizer.real_ui[]
+    -0.400    20  u_equalizer.weight[][][] -> u_equalizer.imag_ui[]
+    -0.304    64  u_equalizer.weight[][][] -> u_equalizer.real_ur[]   (and three more equalizer groups)
+    -0.296    15  u_regfile.kp[] -> u_loop_filter.step[]
+    -0.122    11  u_decouple.ea[] -> u_loop_filter.step[]
+    -0.098    12  u_farrow.mu[] -> u_farrow.stage1_h2[]
+    -0.051     1  u_phase_tracker.track[][] -> u_phase_tracker.phase_step[]
+    -0.022     6  u_regfile.ki[] -> u_loop_filter.integral[][]
+    -0.006     4  u_farrow.stage2_h1[] -> u_farrow.z_i[]
+    -0.004     4  u_farrow.stage2_h1[] -> u_farrow.xo_iq[]
+    -0.003     4  u_farrow.stage1_mu[] -> u_farrow.stage2_h1[]
+
+- The equalizer fails by up to -0.406 ns in all four placements, as in the
+  partition alone.
+- The top's loop filter fails once its clock is routed: ``kp`` into ``step``
+  by -0.296 ns. At placement with ideal clocks repair met it with +0.389 ns
+  left, so the clock skew between register taps takes the difference, as
+  ``runs/setup_1.2.rst`` found at 7.518 ns (175 ps on this pair).
+- Every stage of the Farrow is near the period once routed: the ``mu`` path
+  into stage 1 by -0.098 ns, stages 2 and 3 within 6 ps.
+
 Every boundary of every placement keeps at least +0.906 ns at 6.835 ns (scan
 inputs of ``u_path0``), the exchange at least +2.026 ns and the resets +1.580
-ns. The longest exchange route is 1.675 ns (``u_path1`` to ``u_path3``) and
-the interface skew 73 to 77 ps. The only failing paths are the equalizer's
-(-0.406 ns, ``real_ui[19]`` in all four placements).
+ns, all against the 1.3 budgets of 5.5 ns outside. The longest exchange route
+is 1.675 ns (``u_path1`` to ``u_path3``) and the interface skew 73 to 77 ps.
 
 What was not probed
 -------------------
