@@ -81,29 +81,35 @@ module jtr_equalizer
   end
 
   // PRODUCTS
-  logic signed [ACC_W-1:0] sum_ur;
-  logic signed [ACC_W-1:0] sum_ui;
+  // Antennas 0 and 1 sum apart from antennas 2 and 3, so the multiply-add stops one adder level
+  // short and the round stage adds the two pairs.
+  localparam int PAIR_W = ACC_W - 2;       // half the terms, no spare bit
+
+  logic signed [PAIR_W-1:0] sum_ur [2];
+  logic signed [PAIR_W-1:0] sum_ui [2];
 
   always_comb begin
     logic signed [XO_W-1:0] ur;
     logic signed [XO_W-1:0] ui;
-    sum_ur = '0;
-    sum_ui = '0;
-    for (int a = 0; a < 4; a++) begin
-      for (int t = 0; t < TAPS; t++) begin
-        ur = u[a][t][2*XO_W-1:XO_W];
-        ui = u[a][t][XO_W-1:0];
-        sum_ur = sum_ur + ACC_W'(weight[a][t] * ur);
-        sum_ui = sum_ui + ACC_W'(weight[a][t] * ui);
+    for (int p = 0; p < 2; p++) begin
+      sum_ur[p] = '0;
+      sum_ui[p] = '0;
+      for (int a = 2 * p; a < 2 * p + 2; a++) begin
+        for (int t = 0; t < TAPS; t++) begin
+          ur = u[a][t][2*XO_W-1:XO_W];
+          ui = u[a][t][XO_W-1:0];
+          sum_ur[p] = sum_ur[p] + PAIR_W'(weight[a][t] * ur);
+          sum_ui[p] = sum_ui[p] + PAIR_W'(weight[a][t] * ui);
+        end
       end
     end
   end
 
   // HALF SUMS
-  logic signed [ACC_W-1:0] real_ur;        // wr ur
-  logic signed [ACC_W-1:0] real_ui;        // wr ui
-  logic signed [ACC_W-1:0] imag_ur;        // wi ur
-  logic signed [ACC_W-1:0] imag_ui;        // wi ui
+  logic signed [PAIR_W-1:0] real_ur [2];   // wr ur, by antenna pair
+  logic signed [PAIR_W-1:0] real_ui [2];   // wr ui
+  logic signed [PAIR_W-1:0] imag_ur [2];   // wi ur
+  logic signed [PAIR_W-1:0] imag_ui [2];   // wi ui
 
   always_ff @(posedge clk) begin
     if (first) begin
@@ -119,35 +125,38 @@ module jtr_equalizer
     end
   end
 
-  // ROUND AND SATURATE
+  // ROUND
+  localparam int ROUND_W = ACC_W - 10;
+
   logic signed [ACC_W-1:0]    bias_r;
   logic signed [ACC_W-1:0]    bias_i;
+  logic [2*ROUND_W-1:0]       y_round;     // not yet saturated
+
+  assign bias_r = ACC_W'(real_ur[0]) + ACC_W'(real_ur[1]) - ACC_W'(imag_ui[0]) - ACC_W'(imag_ui[1]) + ACC_W'(512);
+  assign bias_i = ACC_W'(real_ui[0]) + ACC_W'(real_ui[1]) + ACC_W'(imag_ur[0]) + ACC_W'(imag_ur[1]) + ACC_W'(512);
+
+  always_ff @(posedge clk) begin
+    if (sum_valid)
+      y_round <= {ROUND_W'(bias_r >>> 10), ROUND_W'(bias_i >>> 10)};
+  end
+
+  // SATURATE AND OUTPUT
   logic signed [SOFT_W-1:0]   y_r;
   logic signed [SOFT_W-1:0]   y_i;
-  logic [2*SOFT_W-1:0]        y_round;
 
-  assign bias_r = real_ur - imag_ui + ACC_W'(512);
-  assign bias_i = real_ui + imag_ur + ACC_W'(512);
-
-  jtr_saturate #(.IN_W(ACC_W - 10), .OUT_W(SOFT_W)) u_sat_r (
-    .value  ((ACC_W-10)'(bias_r >>> 10)),
+  jtr_saturate #(.IN_W(ROUND_W), .OUT_W(SOFT_W)) u_sat_r (
+    .value  (y_round[2*ROUND_W-1:ROUND_W]),
     .result (y_r)
   );
 
-  jtr_saturate #(.IN_W(ACC_W - 10), .OUT_W(SOFT_W)) u_sat_i (
-    .value  ((ACC_W-10)'(bias_i >>> 10)),
+  jtr_saturate #(.IN_W(ROUND_W), .OUT_W(SOFT_W)) u_sat_i (
+    .value  (y_round[ROUND_W-1:0]),
     .result (y_i)
   );
 
   always_ff @(posedge clk) begin
-    if (sum_valid)
-      y_round <= {y_r, y_i};
-  end
-
-  // OUTPUT REGISTER
-  always_ff @(posedge clk) begin
     if (round_valid)
-      y <= y_round;
+      y <= {y_r, y_i};
   end
 
 endmodule
