@@ -13,8 +13,9 @@ top_inputs.1_floorplan = $(TOP_DIR)/synth/jtr_top.v flow/jtr_top/floorplan.tcl f
     flow/lib/tracks.tcl flow/lib/blockages.tcl flow/lib/check_macros.tcl
 top_inputs.2_scan = $(TOP_DIR)/1_floorplan.odb
 top_inputs.3_pdn = $(TOP_DIR)/2_scan.odb flow/jtr_top/pdn.tcl flow/lib/check_supplies.tcl flow/jtr_top/routing_blockages.tcl
-top_inputs.3_trunk = $(TOP_DIR)/3_pdn.odb flow/jtr_top/trunk.tcl flow/jtr_top/spares.tcl flow/jtr_top/loops.tcl
-top_inputs.4_gpl = $(TOP_DIR)/3_trunk.odb flow/lib/scan_chains.tcl flow/jtr_top/placement.tcl flow/jtr_top/scan.tcl
+top_inputs.3_trunk = $(TOP_DIR)/3_pdn.odb flow/jtr_top/trunk.tcl
+top_inputs.4_gpl = $(TOP_DIR)/3_trunk.odb flow/lib/scan_chains.tcl flow/jtr_top/placement.tcl flow/jtr_top/scan.tcl \
+    flow/jtr_top/spares.tcl flow/jtr_top/loops.tcl
 top_inputs.5_repair = $(TOP_DIR)/4_gpl.odb
 top_inputs.6_dpl = $(TOP_DIR)/5_repair.odb flow/lib/check_macros.tcl flow/lib/check_supplies.tcl flow/jtr_top/antennas.tcl
 top_inputs.7_cts = $(TOP_DIR)/6_dpl.odb flow/jtr_top/clock.tcl flow/jtr_top/balance.tcl flow/jtr_top/loops.tcl

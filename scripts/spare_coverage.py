@@ -14,6 +14,11 @@ SHARE_PCT = (1.5, 2.5)                     # about 2% of the top's cells
 TIE_FANOUT = 8
 SCAN_AND_CLOCK = ("CLK", "SCE", "SCD")
 
+# The loop filter keeps room for a second change like that of release 1.3, which took the one mux of
+# each of three clusters.
+LOOP_PREFIX = "u_loop_filter."
+LOOP_CLUSTERS = 3
+
 # CLUSTER MIX
 # What a metal fix in the top may need, by kind: the pattern on the cell's name and the count.
 MIX = [
@@ -257,6 +262,13 @@ def check(args):
     if far and not used:
         failures.append(f"{plural(len(far), 'top register')} over {REACH_UM:.0f} um from a complete cluster: "
                         + "; ".join(f"{show(name)} at {reach[name][0]:.1f} um" for name in far[:4]))
+    loop = [name for name in registers if show(name).startswith(LOOP_PREFIX)]
+    if not loop:
+        raise Unread(f"{args.def_path}: no register of the loop filter")
+    short = sorted((name for name in loop if reach[name][1] < LOOP_CLUSTERS), key=lambda name: reach[name][1])
+    if short and not used:
+        failures.append(f"{plural(len(short), 'loop filter register')} within {REACH_UM:.0f} um of fewer than {LOOP_CLUSTERS} complete clusters: "
+                        + "; ".join(f"{show(name)} with {reach[name][1]}" for name in short[:4]))
 
     # REPORT
     lines.append(f"SPARE CELLS {args.def_path}")
@@ -272,6 +284,9 @@ def check(args):
     worst = max(registers, key=lambda name: reach[name][0])
     lines.append(f"reach: {len(registers)} top registers, {len(far)} over {REACH_UM:.0f} um, farthest {show(worst)} "
                  f"at {reach[worst][2]:.2f} {reach[worst][3]:.2f}, {reach[worst][0]:.1f} um from a complete cluster")
+    fewest = min(reach[name][1] for name in loop)
+    lines.append(f"loop filter: {len(loop)} registers, {len(short)} within {REACH_UM:.0f} um of fewer than {LOOP_CLUSTERS} complete clusters, "
+                 f"fewest {fewest}")
     lines.append("CLUSTERS")
     for cluster, names in sorted(clusters.items()):
         boxes = [box(name) for name in names]

@@ -40,7 +40,9 @@ set cluster_height [expr {$cluster_rows * $row_height}]
 # be made in metal alone. Beyond that the clusters stand where a change is likeliest.
 set coverage_radius 200.0                  ;# um from any top site or register to the nearest cluster
 set fill_radius 187.0                      ;# um, below the reach, for the coarse sites that the cover works on
-set cluster_count 31                       ;# about 2% of the top's cells
+set cluster_count 33                       ;# about 2% of the top's cells, 2.5% at most
+set loop_room 3                            ;# complete clusters within reach of every loop filter register
+set loop_reach 160.0                       ;# um, well below the reach, since placement still moves registers after the clusters
 set rest_charge 2.0                        ;# coarse sites that a register of the rest costs
 set cluster_spacing 60.0                  ;# um between the centres of two clusters at least
 set bus_reach 130.0                        ;# um of the spine east of the partitions that its buses take
@@ -71,7 +73,7 @@ foreach row [$block getRows] {
 }
 
 # KEEP-OUTS
-# Placed cells and macros with their halos, every placement blockage (the channels and the delay
+# Fixed cells and macros with their halos (the globally placed cells move aside later), every placement blockage (the channels and the delay
 # cells' room along the SRAM pins), the core's edges and the spine's bus channels. In the routed
 # top of 6937be3 the exchange, configuration, phase update and scan buses and 97% of their
 # repeaters in the spine lay within 120 um of the partitions' east edges, and east of 130 um only
@@ -79,7 +81,7 @@ foreach row [$block getRows] {
 # east of that.
 set keep_outs {}
 foreach inst [$block getInsts] {
-    if {![$inst isPlaced]} continue
+    if {![$inst isFixed]} continue
     set box [$inst getBBox]
     set margin_x [expr {[$inst isBlock] ? $halo_x : 0}]
     set margin_y [expr {[$inst isBlock] ? $halo_y : 0}]
@@ -134,18 +136,10 @@ proc reach {x y place} {
     expr {hypot(max($a1 - $x, 0, $x - $a2), max($b1 - $y, 0, $y - $b2))}
 }
 
-# TRIAL PLACEMENT
-# A quick global placement shows where the registers of the modules that a change is likeliest to
-# touch will land, and guides the clusters toward them. It is undone before the clusters go in, so
-# every movable cell is unplaced again and the real placement starts as it would have.
-set movable {}
-foreach inst [$block getInsts] {
-    if {![$inst isFixed]} {
-        lappend movable $inst [$inst getPlacementStatus] [$inst getLocation] [$inst getOrient]
-    }
-}
-global_placement -density $placement_density
-
+# PLACEMENT
+# The clusters go in after global placement, which shows where the registers of the modules that a
+# change is likeliest to touch have landed. They are fixed, and detailed placement moves the cells
+# beneath them aside.
 set module_groups {
     {u_regfile.* u_axi_slave.*}
     {u_loop_filter.* u_phase_tracker.*}
@@ -153,6 +147,7 @@ set module_groups {
 }
 set registers {}                          ;# x y group, group 3 for the rest of the top
 set loop_places {}
+set loop_filter {}                        ;# indices of the loop filter's registers
 foreach inst [$block getInsts] {
     if {[$inst isFixed] || ![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
     set name [$inst getName]
@@ -170,11 +165,14 @@ foreach inst [$block getInsts] {
     if {$loop ne ""} {
         dict lappend loop_places $loop [lrange $registers end-2 end-1]
     }
+    if {[string match u_loop_filter.* $name]} {
+        lappend loop_filter [expr {[llength $registers] / 3 - 1}]
+    }
 }
 
 # LOOP TAPS
-# Each loop with its gains goes to the register tap nearest its mean place in the trial, and the
-# clock stage hangs all of them there.
+# Each loop with its gains goes to the register tap nearest its mean place, and the clock stage hangs
+# all of them there.
 set channel [open $build_dir/reports/loop_taps.txt w]
 foreach loop [lsort [dict keys $loop_places]] {
     set places [dict get $loop_places $loop]
@@ -190,26 +188,21 @@ foreach loop [lsort [dict keys $loop_places]] {
         }
     }
     puts $channel "loop $loop [llength $places] $best"
-    puts [format "spares: loop %d, %d registers with its gains, mean trial place %.1f %.1f um, tap %s" $loop [llength $places] \
+    puts [format "spares: loop %d, %d registers with its gains, mean place %.1f %.1f um, tap %s" $loop [llength $places] \
         [expr {$x / [$block getDefUnits]}] [expr {$y / [$block getDefUnits]}] $best]
 }
 close $channel
 if {[dict size $loop_places] != 4} {
-    error "spares: the trial placement shows registers of [dict size $loop_places] loops, not 4"
-}
-foreach {inst status location orient} $movable {
-    $inst setOrient $orient
-    $inst setLocation {*}$location
-    $inst setPlacementStatus $status
+    error "spares: the placement shows registers of [dict size $loop_places] loops, not 4"
 }
 set group_sizes {0 0 0 0}
 foreach {x y group} $registers {
     lset group_sizes $group [expr {[lindex $group_sizes $group] + 1}]
 }
 if {0 in [lrange $group_sizes 0 2]} {
-    error "spares: the trial placement shows no register of [lindex $module_groups [lsearch $group_sizes 0]]"
+    error "spares: the placement shows no register of [lindex $module_groups [lsearch $group_sizes 0]]"
 }
-puts "spares: trial placement, registers by group [join $group_sizes {, }]"
+puts "spares: placed registers by group [join $group_sizes {, }]"
 
 # CANDIDATES
 # Free places on a grid of 20 um by five rows, with the registers that each would reach.
@@ -296,7 +289,7 @@ proc margins {totals} {
 }
 
 # COVER
-# While a coarse site or a register of the trial lies beyond reach, a cluster goes at the free place within reach of the
+# While a coarse site or a placed register lies beyond reach, a cluster goes at the free place within reach of the
 # farthest one that reaches the most sites still uncovered, less a charge for the rest's registers.
 set group_totals {0 0 0 0}
 set coarse [concat [sample_sites [ord::microns_to_dbu 20] 5] [join [lmap {x y group} $registers { list $x $y }]]]
@@ -381,6 +374,58 @@ foreach entry $by_rest {
     set group_totals [lmap total $group_totals gain [group_gains [dict get $reach_of [list $x $y]]] { expr {$total - $gain} }]
 }
 
+# LOOP ROOM
+# Every register of the loop filter keeps three complete clusters within reach, since a change like
+# that of release 1.3 took the one mux of each of three clusters.
+set loop_fill [ord::microns_to_dbu $loop_reach]
+proc loop_short {} {
+    global loop_filter registers places loop_fill loop_room
+    set short {}
+    foreach index $loop_filter {
+        set x [lindex $registers [expr {3 * $index}]]
+        set y [lindex $registers [expr {3 * $index + 1}]]
+        set count 0
+        foreach place $places {
+            if {[reach $x $y $place] <= $loop_fill} {
+                incr count
+            }
+        }
+        if {$count < $loop_room} {
+            lappend short $index
+        }
+    }
+    return $short
+}
+while {[llength [set short [loop_short]]]} {
+    set best {}
+    foreach candidate $candidates {
+        lassign $candidate x y reached
+        if {![spaced $x $y] || ![cluster_fits $x $y]} continue
+        set gain 0
+        foreach index $short {
+            if {[reach [lindex $registers [expr {3 * $index}]] [lindex $registers [expr {3 * $index + 1}]] [list $x $y]] <= $loop_fill} {
+                incr gain
+            }
+        }
+        if {!$gain} continue
+        # On a tie, the place that most raises the likely groups above the rest
+        set totals [lmap total $group_totals group_gain [group_gains $reached] { expr {$total + $group_gain} }]
+        set lowest [lindex [margins $totals] 0]
+        if {![llength $best] || $gain > [lindex $best 0] || ($gain == [lindex $best 0] && $lowest > [lindex $best 1])} {
+            set best [list $gain $lowest $x $y $reached]
+        }
+    }
+    if {![llength $best]} {
+        error "spares: [llength $short] loop filter registers short of $loop_room clusters, and no free place reaches one"
+    }
+    lassign $best gain lowest x y reached
+    add_cluster $x $y loop $reached
+    set group_totals [lmap total $group_totals gain [group_gains $reached] { expr {$total + $gain} }]
+}
+if {[llength $places] > $cluster_count} {
+    error "spares: [llength $places] clusters for reach and loop room, over the $cluster_count planned"
+}
+
 # LIKELY CLUSTERS
 # The rest of the count goes, one cluster at a time, where it most raises the lowest of the three
 # likely groups' mean count of clusters in reach above the rest's, and on a tie the sum of the
@@ -456,7 +501,7 @@ foreach place $places {
 global_connect
 
 # COVERAGE
-# Every row site at 10 um steps, and every register of the trial placement, against the nearest
+# Every row site at 10 um steps, and every placed register, against the nearest
 # cluster's outline.
 set worst {0 0 0}
 foreach {x y} [concat [sample_sites [ord::microns_to_dbu 10] 1] [join [lmap {x y group} $registers { list $x $y }]]] {
@@ -471,7 +516,7 @@ foreach {x y} [concat [sample_sites [ord::microns_to_dbu 10] 1] [join [lmap {x y
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 lassign [lmap value $worst { expr {$value / $dbu} }] reach worst_x worst_y
 
-# Clusters within reach of the trial placement's registers, on average, by group
+# Clusters within reach of the placed registers, on average, by group
 set means {}
 for {set group 0} {$group < 4} {incr group} {
     set total 0
@@ -495,10 +540,10 @@ foreach place $places {
 }
 close $report
 set kinds [lmap place $places { lindex $place 2 }]
-puts [format "spares: %d clusters of %d cells, %d toward the likely modules and %d to cover the rest; every top site and trial register within %.1f um of one, the farthest at %.2f, %.2f um" \
-    [llength $places] [expr {[llength $spare_mix] / 4}] [llength [lsearch -all $kinds likely]] \
-    [llength [lsearch -all $kinds cover]] $reach $worst_x $worst_y]
-puts "spares: clusters within reach of the trial registers, by group (register file and AXI slave, loops and phase tracker, deskew and framer, rest) [join $means {, }]"
+puts [format "spares: %d clusters of %d cells, %d to cover the top, %d for room at the loop filter and %d toward the likely modules; every top site and placed register within %.1f um of one, the farthest at %.2f, %.2f um" \
+    [llength $places] [expr {[llength $spare_mix] / 4}] [llength [lsearch -all $kinds cover]] [llength [lsearch -all $kinds loop]] \
+    [llength [lsearch -all $kinds likely]] $reach $worst_x $worst_y]
+puts "spares: clusters within reach of the placed registers, by group (register file and AXI slave, loops and phase tracker, deskew and framer, rest) [join $means {, }]"
 if {$reach > $coverage_radius} {
     error [format "spares: a top site or register at %.2f, %.2f um lies %.1f um from the nearest cluster, over %.0f um" \
         $worst_x $worst_y $reach $coverage_radius]

@@ -10,6 +10,13 @@ source [flow_script scan.tcl]
 global_connect
 global_placement -incremental -density $placement_density
 
+# Spare clusters go round the placed registers, where a level plans them. Detailed placement moves
+# the cells beneath them aside.
+if {[file exists flow/$block_name/spares.tcl]} {
+    source flow/$block_name/loops.tcl
+    source flow/$block_name/spares.tcl
+}
+
 check_constraints
 estimate_parasitics -placement
 timing_summary 4_gpl
