@@ -9,7 +9,7 @@ FOLD_BEFORE := $(FOLD)/before
 FOLD_TREE := rtl model tb tests/cases
 FOLD_PATCHES := eco/1_rtl.patch eco/2_model.patch eco/3_bench.patch
 FOLD_MOVED := $(foreach fault,hold_one_antenna hold_wrong_bit,tests/cases/faults/$(fault).patch tests/cases/faults/top13_$(fault).patch)
-FOLD_LATER :=
+FOLD_LATER := model/gen_cases.py $(addprefix tests/cases/hold/,count.hex expect.hex params.txt plan.hex stim.hex)
 comma := ,
 FOLD_RECORD ?= the tree of checkout $(shell git describe --always --dirty --abbrev=7) against make top13-src of commit $(FOLD_FROM)
 fold_compare = python3 scripts/fold_compare.py --folded $(1) --reference $(FOLD_BEFORE)/build/top13/src --base $(2) \

@@ -10,8 +10,8 @@ import numpy as np
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from jtr_model import (ALL_PATHS, LOAD_DELAY, LOOP_DELAY, PATHS, TAPS, UPDATE_DELAY, Config,  # noqa: E402
-                       coef_write, hold_at, integral_at, path_address, run)
+from jtr_model import (ALL_PATHS, LOAD_DELAY, LOOP_DELAY, PATHS, PHASE_MAX, PHASE_MIN, TAPS, UPDATE_DELAY,  # noqa: E402
+                       Config, coef_write, hold_at, integral_at, path_address, run)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -77,7 +77,7 @@ def make_mixing(rng, cross_polar=0.12, cross_antenna=0.05, echo=0.04):
     return mixing, echoes
 
 
-def receive(rng, transmitter, channel, count):
+def arrive(transmitter, channel, delays, count):
     symbols = transmitter.symbols()
     combined = channel.mixing @ symbols
     combined[:, 1:] += channel.echo @ symbols[:, :-1]
@@ -85,12 +85,20 @@ def receive(rng, transmitter, channel, count):
     numbers = np.arange(count)
     span = np.arange(-PULSE_SPAN, PULSE_SPAN + 1)
     for a in range(PATHS):
-        time = (numbers - channel.integer_delays[a] - channel.delays[a][:count]) / transmitter.period
+        time = (numbers - channel.integer_delays[a] - delays[a][:count]) / transmitter.period
         nearest = np.floor(time).astype(int)[:, None] + span[None, :]
         weights = raised_cosine(time[:, None] - nearest)
         received[a] = np.sum(weights * combined[a, nearest - transmitter.first], axis=1)
+    return received
 
-    power = np.mean(np.abs(received) ** 2, axis=1, keepdims=True)
+
+def receive(rng, transmitter, channel, count, noise_delays=None):
+    received = arrive(transmitter, channel, channel.delays, count)
+
+    # The noise may be scaled to the signal of other delays, so that a delay changed in one stretch leaves
+    # the samples elsewhere as they were.
+    reference = received if noise_delays is None else arrive(transmitter, channel, noise_delays, count)
+    power = np.mean(np.abs(reference) ** 2, axis=1, keepdims=True)
     sigma = np.sqrt(power / 10 ** (SNR_DB / 10) / 2)
     received += sigma * (rng.standard_normal(received.shape) + 1j * rng.standard_normal(received.shape))
 
@@ -195,7 +203,7 @@ class Case:
 
 
 def build(name, seed, count, delays, config, valid=None, period=2.0, integer_delays=None, preambles=(0,),
-          preamble=PREAMBLE, **params):
+          preamble=PREAMBLE, noise_delays=None, **params):
     rng = np.random.default_rng(seed)
     if valid is None:
         valid = continuous_schedule(count)
@@ -203,7 +211,7 @@ def build(name, seed, count, delays, config, valid=None, period=2.0, integer_del
     channel = Channel(*make_mixing(rng), delays=delays, integer_delays=integer_delays or [0] * PATHS)
     shift = max(channel.integer_delays) + 3
     transmitter = make_transmitter(rng, -shift, samples + 3, period, preambles, preamble)
-    words, clipped = receive(rng, transmitter, channel, samples)
+    words, clipped = receive(rng, transmitter, channel, samples, noise_delays)
     config.coef = inverse_coefficients(channel)
     lines = make_lines(rng, valid, words)
     params = dict(params, clipped_samples=clipped)
@@ -550,14 +558,22 @@ HOLD_PART_LINES = (1460, 700, 600, 600, 600, 600)
 HOLD_RATE = 0.9995              # symbol rate against half the sample rate, so that a held phase falls behind
 HOLD_PREAMBLE = 250
 HOLD_SPACING = 10               # edges free either side of a CTRL write, for the bench's late and early writes
+HOLD_DELAYS = [0.6, 0.5, 0.7, 0.65]
+
+# The delay of one antenna falls over some lines of part 0, as (antenna, first line, last line, samples), so
+# that its tracker runs onto -4096 while the loops are free for the last time in the part. The delay is back
+# at its own value from part 1 on.
+HOLD_RAMP = (3, 1080, 1370, -0.4)
 
 # CTRL writes as (part, line, HOLD, alignment). Alignment 1 puts loop updates at A + 1, the last to follow the
 # old HOLD, and at A + 3. Alignment 2 puts them at A and at A + 2, the first to follow the new HOLD. Either
 # way a HOLD that acts one aclk cycle late or early moves one update across the change. A line of None puts
 # the write one edge before the next update that takes a slot skip, so that the skip is still on its way to
-# the paths when HOLD acts.
+# the paths when HOLD acts. A line of CLAMP puts it one edge before the next update that clamps a tracker, so
+# that HOLD has to let that clamp through to STATUS.
+CLAMP = "clamp"
 HOLD_WRITES = [
-    (0, 640, 1, 2), (0, 780, 0, 1), (0, None, 1, 1), (0, 1170, 0, 2), (0, 1310, 1, 2),
+    (0, 640, 1, 2), (0, 780, 0, 1), (0, None, 1, 1), (0, 1170, 0, 2), (0, CLAMP, 1, 1),
     (1, 300, 0, 1), (1, 540, 1, 2),
     (2, 250, 0, 2), (2, 480, 1, 1),
     (3, 250, 0, 1),
@@ -586,9 +602,17 @@ def hold_case():
     valid = common_short_gaps(np.random.default_rng(111), count)
     starts = np.cumsum((0,) + HOLD_PART_LINES[:-1])
     preambles = tuple(int(valid[0, :start].sum()) for start in starts)
-    case = build("hold", 11, count, fixed([0.6, 0.5, 0.7, 0.65], count), config, valid=valid,
+
+    # Delays are given per sample number, so the ramp follows the line that carries each sample.
+    antenna, first, last, depth = HOLD_RAMP
+    delays = fixed(HOLD_DELAYS, count)
+    sample_lines = np.flatnonzero(valid[antenna])
+    fall = depth * np.clip((sample_lines - first) / (last - first), 0.0, 1.0)
+    delays[antenna][:len(sample_lines)] += np.where(sample_lines < starts[1], fall, 0.0)
+    case = build("hold", 11, count, delays, config, valid=valid,
                  period=2.0 / HOLD_RATE, preambles=preambles, preamble=HOLD_PREAMBLE,
-                 symbol_rate=f"{HOLD_RATE} x half the sample rate")
+                 noise_delays=fixed(HOLD_DELAYS, count), symbol_rate=f"{HOLD_RATE} x half the sample rate",
+                 delay_ramp=f"antenna {antenna} falling by {-depth} samples over lines {first} to {last} of part 0")
     case.parts = [int(start) for start in starts]
     return case
 
@@ -596,6 +620,25 @@ def hold_case():
 def update_edges(result):
     """Edges of every loop update, made or stopped."""
     return {edge for edge, _ in result.integrals} | {edge for edge, _ in result.held}
+
+
+def clamping_updates(result):
+    """Edge of every loop update that clamps a tracker, with the antennas that it clamps."""
+    clamps = []
+    tracker = [0] * PATHS
+    made = [symbol for symbol in result.symbols if symbol.held != ALL_PATHS]
+    for symbol, (_, after) in zip(made, result.updates):
+        antennas = sum(1 << a for a in range(PATHS)
+                       if not symbol.held >> a & 1 and not PHASE_MIN <= tracker[a] + symbol.step[a] <= PHASE_MAX)
+        if antennas:
+            clamps.append((symbol.edge + LOOP_DELAY, antennas))
+        tracker = after
+    found = 0
+    for _, antennas in clamps:
+        found |= antennas
+    if len(made) != len(result.updates) or found != result.clamp:
+        raise ValueError("the clamps found in the trace differ from the model's CLAMP")
+    return clamps
 
 
 def aligned(updates, edge, alignment):
@@ -612,6 +655,7 @@ class HoldPart:
     hold: list = field(default_factory=list)        # HOLD schedule of the model, (edge, antennas)
     writes: list = field(default_factory=list)      # (A, HOLD, alignment, last update on the old, first on the new)
     skip_write: int = -1                            # index of the write placed before a skip
+    clamp_write: int = -1                           # index of the write placed before a clamp
     plan: list = field(default_factory=list)
     restart_edge: int = -1
     result: object = None
@@ -637,6 +681,12 @@ def place_writes(part, writes):
                        if symbol.skip and symbol.edge + LOOP_DELAY > earliest)
             candidates = [line - 1] if line % 2 and aligned(updates, line - 1, alignment) else []
             part.skip_write = len(part.writes)
+        elif line == CLAMP:
+            line = min((edge for edge, _ in clamping_updates(result) if edge > earliest), default=None)
+            if line is None:
+                raise ValueError(f"hold part {part.number}: no tracker clamps after edge {earliest}")
+            candidates = [line - 1] if line % 2 and aligned(updates, line - 1, alignment) else []
+            part.clamp_write = len(part.writes)
         else:
             candidates = [edge for edge in range(max(earliest, line - 150), line + 150, 2)
                           if aligned(updates, edge, alignment)]
@@ -809,6 +859,22 @@ def generate_hold(case):
        or parts[0].result.dropped != 1:
         raise ValueError("hold part 0: the skip is not the update at A + 1 of its write, or its slot is kept")
 
+    # The updates that the skip write stops would clamp a tracker if the loops were free, and that bit stays
+    # clear, so STATUS shows whether a held loop sets it. The update at A + 1 of the clamp write is the one
+    # update of part 0 that clamps, so STATUS shows its bit only if HOLD lets it through.
+    skip_write = parts[0].skip_write
+    free = run(parts[0].config, parts[0].lines, parts[0].hold[:skip_write] + parts[0].hold[skip_write + 1:])
+    stopped_first = parts[0].writes[skip_write][4]
+    stopped_last = parts[0].writes[skip_write + 1][3]
+    stopped = [(edge, antennas & ~parts[0].result.clamp) for edge, antennas in clamping_updates(free)
+               if stopped_first <= edge <= stopped_last and antennas & ~parts[0].result.clamp]
+    if not stopped:
+        raise ValueError("hold part 0: no update that the skip write stops would set a CLAMP bit that stays clear")
+    clamp_edge = parts[0].writes[parts[0].clamp_write][0] + 1
+    clamps = clamping_updates(parts[0].result)
+    if [edge for edge, _ in clamps] != [clamp_edge]:
+        raise ValueError(f"hold part 0: the updates that clamp are {clamps}, not the update at A + 1 of its write")
+
     params = {
         "lines": len(case.lines),
         "taps": TAPS,
@@ -842,6 +908,8 @@ def generate_hold(case):
     last_set = parts[0].writes[-1][0]
     settled = [word for word in parts[0].result.words if word.edge < last_set][-100:]
     params["part0_skip_update"] = skip_edge
+    params["part0_clamp_update"] = f"{clamp_edge} {clamps[0][1]:x}"
+    params["part0_held_clamp_update"] = f"{stopped[0][0]} {stopped[0][1]:x}"
     params["part0_slicer_error_before_last_hold"] = f"{slicer_error(settled):.1f}"
     params.update(case.params)
 
