@@ -736,8 +736,6 @@ at bit 2), each failed the ``hold`` run: the first at its first held read of
 HOLD is 1``, the second at its first ``CTRL`` read (``reads 00000004,
 expected 00000002``). Weaknesses:
 
-- the case has no clamp, so the clamp of the last update let through and the
-  absence of new ``STATUS.CLAMP`` bits while held are not tested;
 - within a part only the first and last word edges are compared, not every
   word's edge;
 - ``hold_word`` and ``hold_held_read`` spoil expectations, not the design;
@@ -764,3 +762,99 @@ simulator. In the whole sign-off of the 1.3 top (``runs/eco2.rst``), coverage
 reached 537 of 537 lines and 234 of 235 branches, mutants caught 29 of 30 and
 18 of 20 with the three survivors of 1.2, and the faults caught all nine, the
 two of the ECO in the ``hold`` half of the chained run.
+
+Clamps in the hold case
+-----------------------
+
+The ``hold`` case first had no clamp in any part. Part 0 now ends with
+``STATUS.CLAMP`` = 0x8, and the generator refuses to write the case unless
+both of these hold:
+
+- the clamp of the last update that ``HOLD`` lets through reaches ``STATUS``.
+  The delay of antenna 3 falls by 0.4 samples over lines 1080 to 1370 of part
+  0, so its tracker runs down onto -4096 while the loops are free after the
+  second release. The generator places the part's last ``HOLD`` write one edge
+  before the first update that clamps: the write is taken at A = 1336, and the
+  update registered at A + 1 = 1337 clamps antenna 3. It is the only update of
+  part 0 that clamps, and the loops stay held from there to the restart, so bit
+  3 is set only if that clamp is let through;
+- a held loop sets no bit. The skip write's update at A + 1 = 1057 leaves
+  antenna 1's tracker at -4063, and the first update that ``HOLD`` stops, at
+  1059, would take it below -4096 (the model run without that write clamps
+  antenna 1 there). Bit 1 must stay clear. The earlier case had this stretch
+  too, but nothing required it.
+
+``params.txt`` gives both as ``part0_clamp_update`` (1337, 0x8) and
+``part0_held_clamp_update`` (1059, 0x2). The noise of the case is scaled to the
+signal of its fixed delays, so parts 1 to 5 and the first 513 words of part 0
+are the same as before, byte for byte, and the other cases are unchanged. Some
+edges of part 0 moved:
+
+- the last ``HOLD`` write from 1346 (alignment 2) to 1336 (alignment 1), with
+  its ``CTRL`` read and the reads around it;
+- the restarting ``DESKEW`` write from 1466 to 1472, so part 0 has 688 words
+  (was 685) and its last word at 1473.
+
+``make fold-compare`` lists the generator and the five case files as changed
+after the fold, and passes.
+
+Each of the generator's new checks was seen to fail on a bad input, with the
+case written to a scratch folder:
+
+- without the ramp, ``no tracker clamps after edge 1336``;
+- with the ramp from line 1060 to 1400 by 0.4 samples, antenna 1 clamps after
+  the release, and ``no update that the skip write stops would set a CLAMP bit
+  that stays clear``;
+- with the same ramp by 0.35 samples, ``the updates that clamp are [(1335, 8),
+  (1337, 8)], not the update at A + 1 of its write``;
+- with the tracker's range read from -5000, ``the clamps found in the trace
+  differ from the model's CLAMP``.
+
+We ran the bench on the new case and on four faulty copies of the RTL. Mutant A
+masks ``clamp_hit`` with ``HOLD`` in the register file, so the clamp of the
+update at A + 1 is lost. Mutant B lets an update that ``HOLD`` stops load the
+loop filter's step and run the tracker's clamp check, while the tracker and the
+paths keep their values, so a held loop still raises its bit. Neither is
+committed. The other two are the committed faults ``hold_one_antenna`` and
+``hold_wrong_bit``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Result
+   * - ``make sim SIM_TESTS="hold integral+hold"``
+     - as committed
+     - both pass, 4,193 checks in ``hold``
+   * - ``signoff run signoff/jtr_top.toml --only lock,design,bench -j 4``
+     - as committed
+     - lock 3 of 3, design 14 of 14, bench 15 of 15 items (64 s)
+   * - ``tb/run_verilator.sh``, then ``tb/check_bench.sh``
+     - as committed
+     - 15 of 15 runs pass, and 54 of 54 entries caught
+   * - ``make sim SIM_TESTS=hold``
+     - mutant A
+     - fails, one error: ``hold part 0: STATUS at the end register 004 reads
+       00000000, expected 00000008``
+   * - ``make sim SIM_TESTS=hold``
+     - mutant B
+     - fails, one error: ``hold part 0: STATUS at the end register 004 reads
+       0000000a, expected 00000008``
+   * - ``make sim SIM_TESTS=hold``
+     - ``hold_one_antenna``
+     - fails, 1,313 errors, the first ``hold part 0: read of 0a8 planned at
+       T0+682 (edge 1330, loops held): 00002a28, model 000027c8``
+   * - ``make sim SIM_TESTS=hold``
+     - ``hold_wrong_bit``
+     - fails, 14 errors, the first ``hold: CTRL after a write of 2 register 000
+       reads 00000004, expected 00000002``
+
+On the case before this change mutant A passed ``hold`` (4,189 checks), and
+mutant B already failed it, with ``STATUS`` at 0x2 against 0. Weaknesses:
+
+- only an update at A + 1 is shown to clamp. A clamp on the update registered
+  at A of a write with alignment 2 is not in the case;
+- ``STATUS`` is compared at the end of each part only, so a held loop that sets
+  the bit of antenna 3 after update 1337 is not seen. The held bit is shown
+  through antenna 1 alone.
