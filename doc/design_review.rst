@@ -298,3 +298,130 @@ the ``hold`` run as the second half of its run ``test=integral,then=hold``.
      - minor
      - Nine.
      - sign-off ``frozen``
+
+Speed grade review (release 2.0)
+--------------------------------
+
+The plan's section Speed grade 146.3 MHz and the probe were reviewed against
+the requirements, the specification with both grades' locked limits, the
+configurations and constraints, the RTL of the units it names and the top's
+clock and spare scripts. Nothing was built for the review. The table keeps the
+findings and how each was settled; the run record of the release
+(``runs/grade_146.rst``) gives the figures of the runs named here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The probe said that flat on the routed 1.3 top only the equalizer
+       fails, from a report that lists the worst ten endpoints. The top's
+       loop filter (``kp`` into ``step`` -0.296 ns) and every Farrow stage
+       fail or nearly do.
+     - major
+     - The probe record lists every failing endpoint from a second session,
+       and the plan drops "the top needs no retiming" in favour of the clock
+       stage's fixes for the loop paths.
+     - ``runs/grade_146_probe.rst``; ``make flat-timing`` on the 2.0 top
+   * - G2
+     - The Farrow stage 3 move as written could not work: every term but the
+       ``p0`` term depends on ``h1``, stage 2's own result.
+     - major
+     - The plan no longer claims that move; the Farrow's retiming and its
+       figures stand in the run record.
+     - ``make retimed-equivalence``, the bench at both grades, flat timing
+   * - G3
+     - The stage 1 move covered the Q half only, since I's points are chosen
+       in the load cycle itself, and missed the ``mu`` path.
+     - major
+     - As G2.
+     - As G2
+   * - G4
+     - The one-tap rule leaves the phase tracker, which takes all four loops'
+       steps, crossing taps.
+     - minor
+     - Stated in the plan; the flat run lists the cross-tap paths that stay.
+     - ``make flat-timing``, ``make path-record``
+   * - G5
+     - Two complete clusters beside the loop filter leave room for one
+       change like 1.3's only, since it took the one mux of three clusters, and
+       the check did not test the rule.
+     - major
+     - Three complete clusters within 200 um of every loop filter register,
+       placed after global placement; ``make spare-cells`` fails a register
+       with fewer.
+     - ``make spare-cells`` and its selftest
+   * - G6
+     - The committed partition budget had not been placed.
+     - minor
+     - The partition was laid out with the committed budgets before the RTL
+       changes.
+     - ``runs/grade_146.rst``
+   * - G7
+     - The stages that take time had no figures, and the register cost was
+       not given.
+     - minor
+     - The plan gives the round stage's slack and the equalizer's 100 added
+       bits a path; the record gives each stage's slack before and after.
+     - ``runs/grade_146.rst``
+   * - G8
+     - A buf_4 floor on register taps makes small taps earlier, against the
+       1.2 finding.
+     - minor
+     - An early tap gets a delay stage ahead of it, which the trim may size
+       down to buf_1; the trim balances every register of a tap.
+     - ``make clock-figures``
+   * - G9
+     - The clock stage had no access to the trial placement.
+     - minor
+     - The spare stage writes each loop's tap from the placed registers to
+       ``loop_taps.txt``, which the clock stage reads.
+     - The clock stage's log
+   * - G10
+     - The bus plan and the flat checker still used the 7.518 ns share of the
+       exchange (3.7 ns).
+     - major
+     - The checker derives the exchange limit from the grade's period and
+       the budgets (2.945 ns at 6.835 ns, 2.262 ns at 7.518 ns); the bus plan
+       is brought up to date from the 2.0 top.
+     - ``make flat-timing`` at both grades and its selftest
+   * - G11
+     - Some boundary figures were unsupported, and the top's side of the
+       4.5 ns reset budget was not worked out.
+     - minor
+     - Every input that comes from a register of the top or of a partition has
+       4.5 ns, and flat timing gives each bus's slack in every placement at
+       both grades.
+     - ``make flat-timing``, ``GRADE=133``
+   * - G12
+     - The placed-timing target of 5% of the period was missing.
+     - minor
+     - Stated in the plan, read from the flow's ``8_grt`` summary.
+     - ``runs/grade_146.rst``
+   * - G13
+     - The equivalence of the retimed units named no method.
+     - minor
+     - A sequential proof from reset with free registers against the fold
+       commit's source, with a spoilt-unit case that must fail.
+     - ``make retimed-equivalence`` and its selftest
+   * - G14
+     - Hold, SRAM hold, shift and the AXI crossings were not in the plan.
+     - minor
+     - Flat timing of both modes at slow and fast, at both grades.
+     - ``make flat-timing``, ``GRADE=133``, sign-off ``slack``
+   * - G15
+     - Flat timing and the clock figures at 133 MHz were not planned.
+     - minor
+     - ``make flat-timing GRADE=133`` is a sign-off item; the clock figures
+       do not depend on the period.
+     - ``make signoff``
+   * - G16
+     - The specification gave only the 133 MHz clocks.
+     - minor
+     - The specification's clock table gives both grades.
+     - ``doc/interface.rst``

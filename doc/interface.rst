@@ -20,10 +20,13 @@ Clocks and resets
    * - Signal
      - Description
    * - ``clk``
-     - Core clock, 7.518 ns (133.0 MHz). The only clock input.
+     - Core clock, 6.835 ns (146.3 MHz) in the fast grade and 7.518 ns
+       (133.0 MHz) in the standard one; one layout serves both. The only clock
+       input.
    * - ``aclk_en``
      - AXI clock enable from the chip's clock controller, high in every second
-       cycle. The block gates ``clk`` with it to make ``aclk`` (15.036 ns),
+       cycle. The block gates ``clk`` with it to make ``aclk`` (13.670 ns, or
+       15.036 ns in the standard grade),
        whose rising edges are the ``clk`` edges at which ``aclk_en`` was high
        in the preceding cycle.
    * - ``rst_n``

@@ -702,10 +702,10 @@ Speed grade 146.3 MHz
 Release 2.0 is a faster grade of the same block: ``clk`` at 6.835 ns (the
 133 MHz period divided by 1.1) and ``aclk`` at 13.670 ns, scan shift at 25 MHz
 as before. Ports, register map, pin positions and order, outline, partition
-placements and every latency stay those of release 1.3, and the same layouts
-must also meet 7.518 ns, so 2.0 replaces 1.3 in both grades. Both levels are
-laid out again from their floorplans. The probe before any RTL change is in
-``runs/grade_146_probe.rst``.
+placements and every latency stay those of release 1.3, TAPS stays 2 and the
+SRAMs are the same. The same layouts must also meet 7.518 ns, so 2.0 replaces
+1.3 in both grades. Both levels are laid out again from their floorplans. The
+probe before any RTL change is in ``runs/grade_146_probe.rst``.
 
 Retiming at fixed latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -715,7 +715,7 @@ to 36 cells, under 0.1 ns of wire), so they are retimed in the RTL. Each stage
 added to a path comes out of another stage of the same path, and the pipeline
 tables above stay as they are.
 
-.. list-table:: Units retimed for 6.835 ns (probe figures at slow, partition after repair unless noted)
+.. list-table:: Units retimed for 6.835 ns (probe figures at slow)
    :header-rows: 1
 
    * - Unit and path
@@ -724,94 +724,118 @@ tables above stay as they are.
      - Stage that gives time
      - Stage that takes it
    * - Equalizer, ``u`` and ``weight`` into ``real_*`` and ``imag_*``
-     - -0.342 (-1.510 placed, -0.406 flat on the routed 1.3 top)
-     - Each half sum is registered as two partial sums, so the sum's last
-       adder level moves behind the half-sum registers. The saturation moves
-       behind ``y_round``.
+     - -0.342 after repair, -1.510 placed, -0.406 flat on the routed 1.3 top
+     - Each half sum is registered as two partial sums (antennas 0 and 1,
+       antennas 2 and 3), so the sum's last adder level moves behind the
+       half-sum registers. The saturation moves behind ``y_round``.
      - multiply-add (both halves)
-     - round (final sum with the bias), and the output stage, which had no
-       logic, takes the saturation
-   * - Farrow stage 3, ``stage2_*`` into ``z_i`` and ``xo_iq``
-     - -0.360 (-0.991 placed)
-     - Terms of the last Horner step that depend only on registers of stage 2
-       move ahead of the stage 2 registers.
-     - stage 3
-     - stage 2, which did not fail
-   * - Farrow stage 1, ``point`` into ``stage1_h2``
-     - -0.136 (-0.279 placed)
-     - Coefficient sums that depend only on the four points move ahead of the
-       input register's second load, where the points are already known.
-     - stage 1
-     - the load cycle of the input register
+     - round, which adds the four partial sums with the bias (+0.555 ns placed
+       before the change), and the output stage, which had no logic
+   * - Farrow, stages 1 to 3
+     - stage 3 -0.360 after repair; flat on the routed 1.3 top ``mu`` into
+       stage 1 -0.098, stages 2 and 3 within 6 ps
+     - see the Farrow record in ``runs/grade_146.rst``
+     - the Horner stages
+     - the input register's load cycle, where a term depends on registers
+       that are known there
 
-``xo_iq`` stays a register next to the exchange output pin and ``y`` the
-equalizer's output register. A unit that cannot be retimed at fixed latency is
-recorded with its figures, and no latency changes. Each retimed unit is
-proved equal to its 1.3 form at its ports, cycle for cycle, and the locked bench
-runs at ``+period_ns=6.835`` and at 7.518.
+The equalizer adds 100 register bits a path (the partial sums, 4 x 2 x 24
+bits against 4 x 26, and ``y_round`` at 2 x 16 bits against 2 x 10). Every term
+of Farrow stage 3 but the ``p0`` term depends on ``h1``, stage 2's own result,
+so stage 3 can give little to stage 2; for the I half the points are only
+chosen in the load cycle itself. A unit that cannot be retimed at fixed latency
+is recorded with its figures, and no latency changes.
 
-The top needs no retiming: repair meets every path after placement with
-+0.389 ns left. Its worst paths are the loop filter's update and the gains
-into it, which cross register taps, so the clock stage below keeps each loop
-under one tap.
+Each retimed unit is proved equal to its 1.3 form at its ports, cycle for
+cycle from reset, by the equivalence checker with free registers (``make
+retimed-equivalence``, the 1.3 source from the fold commit), and the locked
+bench runs at ``+period_ns=6.835`` and at 7.518. The planted faults must still
+apply to the retimed RTL.
+
+The top is not retimed. With ideal clocks repair met it with +0.389 ns, but
+flat on the routed 1.3 top ``kp`` into ``step`` fails by -0.296 ns, ``ea`` into
+``step`` by -0.122 ns and the phase tracker by -0.051 ns, which is the clock
+skew between register taps that ``runs/setup_1.2.rst`` found. The clock stage
+below keeps each loop under one tap.
+
+Placed timing
+~~~~~~~~~~~~~
+
+Before detailed routing, the slow setup slack after the clock tree and global
+routing must lie within about 5% of the period (-0.34 ns) at both levels, with
+scan, clock gates, OCV and uncertainty in, and global routing must show no
+overflow. The flow's ``8_grt`` summary gives both.
 
 Partition budget
 ~~~~~~~~~~~~~~~~
 
-The partition keeps 5.5 ns outside on every data port, which leaves
-6.835 - 5.5 = 1.335 ns inside, 1.115 ns after uncertainty, for a register next
-to its pin. Two kinds of input come from registers over short paths of the top
-and get 4.5 ns outside, so 2.335 ns inside:
+The partition's data ports are registered next to their pins. Outputs and the
+west samples keep 5.5 ns outside, which leaves 6.835 - 5.5 = 1.335 ns inside,
+1.115 ns after uncertainty. The inputs that come from registers of the top or
+of another partition get 4.5 ns outside, so 2.335 ns inside:
 
 - the resets ``rst_n`` and ``cfg_rst_n``, from the top's synchronizers through
   a buffer tree to every register of the partition (1.2 ns of tree in the
-  probe). Flat on the routed 1.3 top their boundary had at least +1.58 ns;
+  probe);
 - the exchange inputs ``xi_iq`` and ``xi_valid``, whose four valids are ANDed
-  into the equalizer's start and enable every history and weight register.
-  The source is another partition's ``xo`` register, and the longest exchange
-  route is 1.675 ns.
+  into the equalizer's start;
+- the phase update and the configuration bus, whose enables (``phase_valid``,
+  ``cfg_we``) select the input registers' multiplexers once those registers
+  have no clock gate (see Clock stage).
 
-Between two partitions the exchange then needs source 1.335 ns, route and skew,
-and sink 2.335 ns within 6.835 - 0.22 ns, which leaves 2.945 ns for the route
-and the skew between their clock pins, against 1.675 ns and 77 ps measured on
-1.3. The phase update (top register to partition input register) and the
-detector's ``ted`` and stream outputs (partition output register to top
-register) have the top's side of 5.5 ns, against at least +3.1 ns and +2.3 ns
-flat on 1.3 at 6.835 ns. Flat timing checks the boundary of every bus in all
-four placements (the per-placement table), and ``doc/bus_plan.rst`` gives each
-bus's figures at 6.835 ns.
+Between two partitions the top's share is the receiving input budget less what
+the sender keeps inside and the uncertainty: 4.5 - 1.335 - 0.22 = 2.945 ns at
+6.835 ns, and 4.5 - 2.018 - 0.22 = 2.262 ns at 7.518 ns, which binds. The 1.3
+top's longest exchange route was 1.675 ns. The flat checker derives the limit
+from the grade's period. For the top's side of the registered inputs, the
+sending register's clock-to-output and its route must arrive within 4.5 ns in
+both grades; flat timing shows each bus's slack in every placement, and
+``doc/bus_plan.rst`` gives each bus's figures from the routed 2.0 top.
 
 Clock stage
 ~~~~~~~~~~~
 
-The trunk and its taps stay as planned for 1.2. Three changes follow
+The trunk and its taps stay as planned for 1.2. The changes follow
 ``runs/setup_1.2.rst``, where clock skew between taps took 175 ps off the worst
-top path:
+top path, and the probe:
 
 - the registers of one loop (``u_loop_filter.integral[a]``, the loop's bits of
-  ``step``) and its gains (the loop's bits of ``u_regfile.kp`` and ``ki``)
-  go to one register tap, the one nearest their mean place in the trial
-  placement, in place of each register's nearest tap;
-- no register tap is smaller than ``sg13g2_buf_4``, which drives the first level
-  of any of the four trees; the balancing between taps is left to the leaves;
-- the post-route trim balances every register of a tap, not only those that
-  meet a partition.
+  ``step``) and its gains (the loop's bits of ``u_regfile.kp`` and ``ki``) go to
+  one register tap, the one nearest their mean place after global placement,
+  which the spare stage writes to ``loop_taps.txt``, in place of each
+  register's nearest tap;
+- no register tap is smaller than ``sg13g2_buf_4``. A tap whose registers
+  still come more than 50 ps early gets a delay stage ahead of it, which may be
+  as small as ``buf_1``;
+- the post-route trim balances every register of a tap and every leaf below
+  the register taps, not only those that meet a partition;
+- in the partition, the registers next to the ports keep their enables as
+  multiplexers, since behind a clock gate of their own they came up to 150 ps
+  early, and the leaves of those registers are sized toward their mean; the
+  tree is built with no skew on purpose.
 
-The 1.2 targets hold: interface skew at most 100 ps at every partition, and a
-mean arrival at the top's registers of at most 1.70 ns at slow, both flat with
-SPEF (``make clock-figures``).
+The phase tracker takes the steps of all four loops, so its paths cross taps
+whatever tap it gets; the flat run names the cross-tap paths that remain. The
+1.2 targets hold: interface skew at most 100 ps at every partition, and a mean
+arrival at the top's registers of at most 1.70 ns at slow, both flat with
+SPEF (``make clock-figures``). Hold at fast in both modes, hold into each SRAM
+pin and the paths between ``aclk`` and ``clk`` are timed flat at both grades
+(``make flat-timing`` and ``GRADE=133``).
 
 Spare cells
 ~~~~~~~~~~~
 
-The new top keeps the 1.2 spare plan: clusters of 17 cells, about 2% of the
-top's cells, every top register within 200 um of a complete cluster, and more
-clusters toward the likely modules. After the 1.3 change took six cells from
-the clusters beside the loop filter, 39 of its registers were more than 200 um
-from a complete cluster. So every register of the loop filter must now lie
-within 200 um of at least two complete clusters, which leaves room for a
-second change there. ``make spare-cells`` checks all three rules on the routed
-top.
+The new top keeps the 1.2 spare plan: clusters of 17 cells, 1.5 to 2.5% of the
+top's cells, every top register within 200 um of a complete cluster, and every
+likely region denser than the rest. The 1.3 change took a NAND, a NOR and the
+mux of one cluster, a flop and the mux of another and the mux of a third, and
+every cluster holds one mux. After it, 39 loop filter registers were more than
+200 um from a complete cluster. So every register of the loop filter must now
+lie within 200 um of at least three complete clusters, room for a second
+change of the same kind. The clusters go in after global placement, round the
+placed registers, in 160 um of each loop filter register for this rule, since
+detailed placement still moves cells. ``make spare-cells`` checks every rule on
+the routed top, the loop rule included.
 
 Configurations
 ~~~~~~~~~~~~~~
@@ -819,6 +843,6 @@ Configurations
 The constraints take 6.835 ns unless ``CLK_PERIOD`` names 7.518 ns, and the AXI
 clock and the reset bounds follow. ``jtr_path_146`` and ``jtr_top_146`` include
 the locked 146.3 MHz limits; ``jtr_path`` and ``jtr_top`` include the 133 MHz
-ones and set ``CLK_PERIOD`` in their modes. All four read the same layouts, and
+ones and set ``CLK_PERIOD`` in their modes. All four read the same layouts and
 share everything else (``signoff/parts``). The top's ``levels`` check reads the
-partition's run of the same grade.
+partition's run of the same grade. Flat timing runs at both grades.
