@@ -145,7 +145,15 @@ flat_inputs = $(1)/final.v $(VIEWS)/jtr_path.v \
     $(foreach corner,slow fast,$(1)/final_$(corner).spef $(VIEWS)/jtr_path_$(corner).spef) \
     $(foreach mode,func shift,constraints/jtr_top_$(mode).sdc)
 FLAT_INPUTS := $(call flat_inputs,$(TOP_BUILD))
-FLAT_DIR := $(TOP_RESULTS)/flow/flat_timing
+# The layouts serve two speed grades: GRADE=146 times them at 6.835 ns, GRADE=133 at 7.518 ns. The
+# constraints take the period from CLK_PERIOD.
+GRADE ?= 146
+grade_period.146 := 6.835
+grade_period.133 := 7.518
+ifeq ($(grade_period.$(GRADE)),)
+$(error GRADE is $(GRADE); the grades are 146 and 133)
+endif
+FLAT_DIR := $(TOP_RESULTS)/flow/flat_timing_$(GRADE)
 FLAT_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT_DIR)/$(mode)_$(corner).rpt))
 
 FLAT_SCRIPTS := scripts/flat_timing.tcl scripts/flat_design.tcl scripts/partition_buses.tcl
@@ -179,17 +187,17 @@ $(HOLD_REGISTER_OPTIONS): FORCE
 
 $(FLAT_DIR)/%.rpt: $(call hashes,$(FLAT_SCRIPTS) $(FLAT_INPUTS)) $(if $(READ_PATH),$(READ_PATH_OPTIONS)) $(HOLD_REGISTER_OPTIONS)
 	@mkdir -p $(@D)
-	$(call run_logged,FLAT_TOP_BUILD=$(TOP_BUILD) $(if $(READ_PATH),FLAT_READ_FROM='$(READ_PATH_FROM)') \
+	$(call run_logged,CLK_PERIOD=$(grade_period.$(GRADE)) FLAT_TOP_BUILD=$(TOP_BUILD) $(if $(READ_PATH),FLAT_READ_FROM='$(READ_PATH_FROM)') \
 	    $(if $(HOLD_REGISTER),FLAT_HOLD_REGISTER='$(HOLD_REGISTER)') \
 	    FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_REPORT=$@ \
-	    $(LAYOUT_RUN) scripts/flat_timing.tcl,$(TOP_RESULTS)/flow/logs/flat_timing_$*.log)
+	    $(LAYOUT_RUN) scripts/flat_timing.tcl,$(TOP_RESULTS)/flow/logs/flat_timing_$(GRADE)_$*.log)
 
 flat-timing: $(FLAT_REPORTS)
-	python3 scripts/check_flat_timing.py $(read_path_check) $(hold_path_check) $(FLAT_REPORTS)
+	python3 scripts/check_flat_timing.py --period $(grade_period.$(GRADE)) $(read_path_check) $(hold_path_check) $(FLAT_REPORTS)
 
 # $(call flat_case,NAME,REPORTS,FAILURE): the checker must reject the spoilt reports, and for the spoilt part.
 define flat_case
-	@if python3 scripts/check_flat_timing.py $(read_path_check) $(hold_path_check) $(2) > $(TOP_SELFTEST)/flat_$(1).log 2>&1; then \
+	@if python3 scripts/check_flat_timing.py --period $(grade_period.$(GRADE)) $(read_path_check) $(hold_path_check) $(2) > $(TOP_SELFTEST)/flat_$(1).log 2>&1; then \
 	    cat $(TOP_SELFTEST)/flat_$(1).log; echo "selftest: the checker passed a report with a spoilt $(1)"; exit 1; \
 	fi
 	@grep "^FAIL .*$(3)" $(TOP_SELFTEST)/flat_$(1).log \
@@ -262,7 +270,7 @@ RECORD_LAYOUTS = $(TOP_BUILD) and build/jtr_path, $(RECORD_BUILD)
 # Each level alone and the flat block, in both modes, setup at slow and hold at fast, and the flat block
 # again at a clock 10% faster. A session file is named LEVEL-MODE-CORNER.
 PATH_RECORD := build/flow/path_record
-FASTER_PERIOD := 6.835
+FASTER_PERIOD := 6.214                   # the 146.3 MHz grade's period less 10%
 RECORD_SCRIPTS := scripts/path_record.tcl scripts/flat_design.tcl flow/lib/common.tcl flow/jtr_path/setup.tcl \
     flow/jtr_top/setup.tcl tools/layout_hooks.tcl
 RECORD_INPUTS := build/jtr_path/final.odb $(TOP_BUILD)/final.odb $(VIEWS)/jtr_path.lef \

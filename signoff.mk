@@ -147,6 +147,7 @@ signoff:
 	$(call signoff_level,jtr_top_146)
 	$(call signoff_level,jtr_top)
 	$(call signoff_item,flat-timing,$(SUBMAKE) flat-timing)
+	$(call signoff_item,flat-timing-133,$(SUBMAKE) flat-timing GRADE=133)
 	$(call signoff_item,clock-figures,$(SUBMAKE) clock-figures)
 	$(call signoff_item,spare-cells,$(SUBMAKE) spare-cells)
 	$(call signoff_item,scan-sim,$(SUBMAKE) scan-sim)

@@ -6,8 +6,11 @@ import sys
 RUNS = [(mode, corner) for mode in ("func", "shift") for corner in ("slow", "fast")]
 PARTITIONS = ["u_path0", "u_path1", "u_path2", "u_path3"]
 SKEW_LIMIT = 0.150
-# The top's share of a cycle between two partitions: 7.518 - 0.22 - 2 x 1.8 ns.
-EXCHANGE_ROUTE_LIMIT = 3.7
+# The top's share of a cycle between two partitions: the receiving partition's input budget, less what
+# the sending one keeps inside (the period less its output budget) and the uncertainty.
+EXCHANGE_INPUT_NS = 4.5
+EXCHANGE_OUTPUT_NS = 5.5
+UNCERTAINTY_NS = 0.22
 # 20 xo_iq bits and xo_valid, each to all four placements.
 EXCHANGE_ROUTES = 84
 BUSES = ["west_samples", "exchange_in", "exchange_out", "stream", "timing_error", "phase_update", "config_write",
@@ -291,12 +294,14 @@ def figure(worst):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("reports", nargs="+")
+parser.add_argument("--period", type=float, required=True, help="clk period of the grade that the reports time, ns")
 parser.add_argument("--read-path", action="store_true", help="the reports must hold the LOOP_INTEGRAL read path")
 parser.add_argument("--read-from", default=READ_STAGES[0],
                     help="registers that stand in for the integrators, on a build without their read")
 parser.add_argument("--hold-paths", metavar="REGISTER",
                     help="the reports must hold the paths of this loop hold register")
 args = parser.parse_args()
+EXCHANGE_ROUTE_LIMIT = round(EXCHANGE_INPUT_NS - (args.period - EXCHANGE_OUTPUT_NS) - UNCERTAINTY_NS, 3)
 
 faults = []
 rows = []
