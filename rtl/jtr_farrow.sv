@@ -84,23 +84,54 @@ module jtr_farrow
   end
 
   // INPUT REGISTER
-  // Both halves are loaded in the slot. Q moves into the I half one edge
-  // later, so stage 1 reads its operands straight from registers.
-  logic signed [SAMPLE_W-1:0] point [4];   // half in work, I then Q
-  logic [SAMPLE_W-1:0]        point_q [4];
+  // The coefficients of both halves are computed from the window in the load
+  // cycle. The I half goes to the working register at once and the Q half one
+  // edge later, so that load drives only the final select.
+  logic signed [SAMPLE_W-1:0] source [2][4];   // window I and Q halves
+  logic signed [15:0]         next_a3 [2];
+  logic signed [15:0]         next_a2 [2];
+  logic signed [15:0]         next_a1 [2];
+  logic signed [15:0]         a3_q;
+  logic signed [15:0]         a2_q;
+  logic signed [15:0]         a1_q;
+  logic signed [SAMPLE_W-1:0] p0_q;
+  logic signed [15:0]         a3;              // half in work, I then Q
+  logic signed [15:0]         a2;
+  logic signed [15:0]         a1;
+  logic signed [SAMPLE_W-1:0] p0;
   logic [MU_W-1:0]            mu;
-  logic [3:0]                 busy;        // cycles 1 to 4 after the load
+  logic [3:0]                 busy;            // cycles 1 to 4 after the load
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      source[0][i] = pick[i][IQ_W-1:SAMPLE_W];
+      source[1][i] = pick[i][SAMPLE_W-1:0];
+    end
+    for (int s = 0; s < 2; s++) begin
+      next_a3[s] = 16'(source[s][3]) - 16'(source[s][0])
+                 + 16'sd3 * (16'(source[s][1]) - 16'(source[s][2]));
+      next_a2[s] = 16'sd3 * (16'(source[s][0]) + 16'(source[s][2])) - 16'sd6 * 16'(source[s][1]);
+      next_a1[s] = 16'sd6 * 16'(source[s][2]) - 16'sd2 * 16'(source[s][0])
+                 - 16'sd3 * 16'(source[s][1]) - 16'(source[s][3]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (load) begin
-      for (int i = 0; i < 4; i++) begin
-        point[i] <= pick[i][IQ_W-1:SAMPLE_W];
-        point_q[i] <= pick[i][SAMPLE_W-1:0];
-      end
+      a3 <= next_a3[0];
+      a2 <= next_a2[0];
+      a1 <= next_a1[0];
+      p0 <= source[0][1];
+      a3_q <= next_a3[1];
+      a2_q <= next_a2[1];
+      a1_q <= next_a1[1];
+      p0_q <= source[1][1];
       mu <= tau[11:2];
     end else if (busy[0]) begin
-      for (int i = 0; i < 4; i++)
-        point[i] <= point_q[i];
+      a3 <= a3_q;
+      a2 <= a2_q;
+      a1 <= a1_q;
+      p0 <= p0_q;
     end
   end
 
@@ -116,46 +147,37 @@ module jtr_farrow
 
   // STAGE 1
   // Each stage takes I in one cycle and Q in the next, so Q runs one cycle
-  // behind I.
-  logic signed [15:0]         a3;
-  logic signed [15:0]         a2;
-  logic signed [15:0]         a1;
-  logic signed [25:0]         product3;
-  logic signed [15:0]         term3;
+  // behind I. The Horner steps of stages 1 and 2 add the coefficient inside
+  // the product as 1024 a, which keeps the floor and leaves one carry chain.
+  logic signed [25:0]         sum3;            // 1024 a2 + a3 mu
   logic signed [15:0]         h2;
   logic signed [15:0]         stage1_h2;
   logic signed [15:0]         stage1_a1;
   logic signed [SAMPLE_W-1:0] stage1_p0;
   logic [MU_W-1:0]            stage1_mu;
 
-  assign a3 = 16'(point[3]) - 16'(point[0]) + 16'sd3 * (16'(point[1]) - 16'(point[2]));
-  assign a2 = 16'sd3 * (16'(point[0]) + 16'(point[2])) - 16'sd6 * 16'(point[1]);
-  assign a1 = 16'sd6 * 16'(point[2]) - 16'sd2 * 16'(point[0]) - 16'sd3 * 16'(point[1]) - 16'(point[3]);
-  assign product3 = a3 * signed'({1'b0, mu});
-  assign term3 = 16'(product3 >>> 10);
-  assign h2 = a2 + term3;
+  assign sum3 = signed'({a2, 10'd0}) + a3 * signed'({1'b0, mu});
+  assign h2 = sum3[25:10];
 
   always_ff @(posedge clk) begin
     if (busy[0] || busy[1]) begin
       stage1_h2 <= h2;
       stage1_a1 <= a1;
-      stage1_p0 <= point[1];
+      stage1_p0 <= p0;
       stage1_mu <= mu;
     end
   end
 
   // STAGE 2
-  logic signed [25:0]         product2;
-  logic signed [15:0]         term2;
+  logic signed [25:0]         sum2;            // 1024 a1 + h2 mu
   logic signed [15:0]         h1;
   logic signed [15:0]         stage2_h1;
   logic signed [SAMPLE_W-1:0] stage2_p0;
   logic [MU_W-1:0]            stage2_mu;
   logic [MU_W+9:0]            stage2_mu_scaled;     // 683 mu
 
-  assign product2 = stage1_h2 * signed'({1'b0, stage1_mu});
-  assign term2 = 16'(product2 >>> 10);
-  assign h1 = stage1_a1 + term2;
+  assign sum2 = signed'({stage1_a1, 10'd0}) + stage1_h2 * signed'({1'b0, stage1_mu});
+  assign h1 = sum2[25:10];
 
   always_ff @(posedge clk) begin
     if (busy[1] || busy[2]) begin
