@@ -51,10 +51,10 @@ stage_inputs.3_pdn = build/$(1)/2_scan.odb flow/$(1)/pdn.tcl flow/lib/check_supp
 stage_inputs.4_gpl = build/$(1)/3_pdn.odb flow/lib/scan_chains.tcl flow/$(1)/placement.tcl flow/$(1)/scan.tcl
 stage_inputs.5_repair = build/$(1)/4_gpl.odb
 stage_inputs.6_dpl = build/$(1)/5_repair.odb flow/lib/check_macros.tcl flow/lib/check_supplies.tcl $(wildcard flow/$(1)/antennas.tcl)
-stage_inputs.7_cts = build/$(1)/6_dpl.odb flow/$(1)/clock.tcl $(wildcard flow/$(1)/balance.tcl)
+stage_inputs.7_cts = build/$(1)/6_dpl.odb flow/$(1)/clock.tcl $(wildcard flow/$(1)/balance.tcl) $(wildcard flow/$(1)/boundary.tcl)
 stage_inputs.8_grt = build/$(1)/7_cts.odb flow/$(1)/route.tcl
 stage_inputs.9_route = build/$(1)/8_grt.odb flow/$(1)/route.tcl
-stage_inputs.10_eco = build/$(1)/9_route.odb flow/$(1)/route.tcl flow/$(1)/eco.tcl $(wildcard flow/$(1)/balance.tcl)
+stage_inputs.10_eco = build/$(1)/9_route.odb flow/$(1)/route.tcl flow/$(1)/eco.tcl $(wildcard flow/$(1)/balance.tcl) $(wildcard flow/$(1)/boundary.tcl)
 
 define stage
 build/$(1)/$(2).odb: $(call hashes,flow/stages/$(2).tcl $(call common_inputs,$(1)) $(call stage_inputs.$(2),$(1)))
@@ -65,7 +65,7 @@ $(foreach step,$(STAGES),$(eval $(call stage,jtr_path,$(step))))
 
 # FINAL LAYOUT
 # The routed database that the final stage takes: the ECO's where a level needs one.
-final_stage.jtr_path := 9_route
+final_stage.jtr_path := 10_eco
 
 define final
 build/$(1)/final.odb: $(call hashes,flow/stages/final.tcl $(call common_inputs,$(1)) build/$(1)/$(final_stage.$(1)).odb)
@@ -73,6 +73,9 @@ build/$(1)/final.odb: $(call hashes,flow/stages/final.tcl $(call common_inputs,$
 build/$(1)/final.def build/$(1)/final.v $(foreach corner,$(CORNERS),build/$(1)/final_$(corner).spef): build/$(1)/final.odb
 endef
 $(eval $(call final,jtr_path))
+
+# The boundary registers' offset in the partition's clock tree, which the top's clock trim reads.
+build/jtr_path/reports/boundary_offset.txt: build/jtr_path/10_eco.odb ;
 
 # GDS
 # The DEF is streamed with the kit's cell and SRAM layouts; the top takes the partition's GDS whole.

@@ -26,7 +26,8 @@ endef
 
 # A cluster without its XOR, the spine cluster at the north end of the middle band moved 400 um east, a spare
 # NAND driving the core reset's port net, a DEF without its nets, and one where the deskew lines'
-# registers and the decoupling matrix's swap names, so that the matrix takes the likely region's place.
+# registers and the decoupling matrix's swap names, so that the matrix takes the likely region's place,
+# and one where the loop filter's step_valid register stands in the core's north-east corner.
 spare-cells-selftest: $(SPARE_CELLS)
 	@mkdir -p $(SPARE_SELFTEST)
 	python3 scripts/spoil_spares.py --def $(TOP_DIR)/final.def --drop spare_05_xor --out $(SPARE_SELFTEST)/spare_missing_cell.def
@@ -40,6 +41,9 @@ spare-cells-selftest: $(SPARE_CELLS)
 	$(call spare_case,spare_driving,spare NAND on rst_n,1 spare output connected: spare_03_nand0/Y drives rst_n)
 	$(call spare_case,spare_no_nets,DEF without nets,cannot run: .* no NETS section)
 	$(call spare_case,spare_swapped,swapped names,region deskew and framer not denser than the rest of the top)
+	python3 scripts/spoil_spares.py --def $(TOP_DIR)/final.def --place 'u_loop_filter.step_valid$$_DFF_PP0_' 2630 1640 \
+	    --out $(SPARE_SELFTEST)/spare_loop.def
+	$(call spare_case,spare_loop,loop filter register in the north-east corner,1 loop filter register within 200 um of fewer than 3 complete clusters)
 	@echo "selftest: spare-cells rejected the incomplete cluster, the moved cluster, the connected output, the missing nets and the swapped names"
 
 .PHONY: spare-cells spare-cells-selftest

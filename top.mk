@@ -21,7 +21,8 @@ top_inputs.6_dpl = $(TOP_DIR)/5_repair.odb flow/lib/check_macros.tcl flow/lib/ch
 top_inputs.7_cts = $(TOP_DIR)/6_dpl.odb flow/jtr_top/clock.tcl flow/jtr_top/balance.tcl flow/jtr_top/loops.tcl
 top_inputs.8_grt = $(TOP_DIR)/7_cts.odb flow/jtr_top/route.tcl
 top_inputs.9_route = $(TOP_DIR)/8_grt.odb flow/jtr_top/route.tcl
-top_inputs.10_eco = $(TOP_DIR)/9_route.odb flow/jtr_top/route.tcl flow/jtr_top/eco.tcl flow/jtr_top/balance.tcl
+top_inputs.10_eco = $(TOP_DIR)/9_route.odb flow/jtr_top/route.tcl flow/jtr_top/eco.tcl flow/jtr_top/balance.tcl \
+    build/jtr_path/reports/boundary_offset.txt
 
 # Placement opens the trunk stage's database in place of the power grid's.
 top_start.4_gpl := FLOW_START=3_trunk

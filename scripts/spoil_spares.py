@@ -28,6 +28,7 @@ def main():
     parser.add_argument("--drop", help="instance to take out, with its pins")
     parser.add_argument("--move", nargs=3, metavar=("CLUSTER", "DX", "DY"), help="cluster prefix and offset in um")
     parser.add_argument("--connect", nargs=2, metavar=("INSTANCE/PIN", "NET"), help="a spare output onto a net")
+    parser.add_argument("--place", nargs=3, metavar=("INSTANCE", "X", "Y"), help="an instance moved to a place in um")
     args = parser.parse_args()
     with open(args.def_path) as text:
         design = text.read()
@@ -50,6 +51,12 @@ def main():
         for index, statement in enumerate(components):
             if statement.split()[1].startswith(cluster + "_"):
                 components[index] = re.sub(r"(\+\s+(?:PLACED|FIXED)\s+)\(\s*(-?\d+)\s+(-?\d+)\s*\)", shift, statement)
+                changed += 1
+    if args.place:
+        name, x, y = args.place[0], round(float(args.place[1]) * dbu), round(float(args.place[2]) * dbu)
+        for index, statement in enumerate(components):
+            if statement.split()[1] == name:
+                components[index] = re.sub(r"(\+\s+(?:PLACED|FIXED)\s+)\(\s*-?\d+\s+-?\d+\s*\)", rf"\g<1>( {x} {y} )", statement)
                 changed += 1
     if args.connect:
         instance, pin = args.connect[0].split("/")

@@ -231,7 +231,7 @@ if {[lindex $best 0] > 0.025} {
     }
     set best_branch {}
     foreach tap_size {sg13g2_inv_16 sg13g2_inv_8} {
-        foreach shared_size {sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_4} {
+        foreach shared_size {sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_4 sg13g2_inv_2} {
             foreach first_size {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
                 foreach tap $taps {
                     replace_cell $tap $tap_size

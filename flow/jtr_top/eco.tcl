@@ -70,11 +70,40 @@ proc mean_gap {} {
     expr {[tcl::mathop::+ {*}[lmap partition $partitions { one_gap $partition }]] / [llength $partitions]}
 }
 
-# The partitions' registers, at the mean of their view's earliest and latest
-set partition_level [expr {[meeting_mean $meeting_pins] + [mean_gap]}]
-puts [format "trim: partitions' registers at %.3f ns, %+.3f ns from the top registers that meet them" $partition_level [mean_gap]]
+# The partitions' boundary registers: the mean of their view's earliest and latest, and the offset of
+# the boundary registers from it, which the partition's layout writes.
+set channel [open build/jtr_path/reports/boundary_offset.txt]
+if {![regexp {^boundary registers ([-+][\d.]+) ns} [read $channel] -> boundary_offset]} {
+    error "trim: build/jtr_path/reports/boundary_offset.txt not read"
+}
+close $channel
+set partition_level [expr {[meeting_mean $meeting_pins] + [mean_gap] + $boundary_offset}]
+puts [format "trim: partitions' boundary registers at %.3f ns (%+.3f ns from their midpoint), %+.3f ns from the top registers that meet them" $partition_level $boundary_offset [expr {[mean_gap] + $boundary_offset}]]
 
 # Register and gate taps
+# Top against partitions
+# The chain stage and the top's hub move every top register together, so they are sized first, for
+# the mean of the top registers that meet the partitions, nearest the partitions' registers but not
+# after them: a tap can be slowed below, but none can be made faster than its largest size. The
+# partitions' branch leaves the trunk ahead of both and keeps its arrival.
+foreach stage [lmap cell [get_cells -quiet {clk_trunk_delay* clk_trunk_top}] { get_full_name $cell }] {
+    set before [leaf_gap $meeting_pins $partition_level]
+    set cell [get_cells $stage]
+    unset_dont_touch $cell
+    set best {}
+    foreach size {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
+        replace_cell $cell $size
+        set gap [leaf_gap $meeting_pins $partition_level]
+        set late [expr {$gap > 0.010}]
+        if {![llength $best] || $late < [lindex $best 2] || ($late == [lindex $best 2] && abs($gap) < abs([lindex $best 0]))} {
+            set best [list $gap $size $late]
+        }
+    }
+    replace_cell $cell [lindex $best 1]
+    set_dont_touch $cell
+    puts [format "trim: %s as %s, the top registers that meet the partitions %+.3f ns from them, %+.3f before" $stage [lindex $best 1] [lindex $best 0] $before]
+}
+
 # Each tap is judged by every register below it, and a register tap stays at buf_4 or larger, as
 # the clock stage sized it.
 set register_taps [concat [lsort [lmap cell [get_cells clk_trunk_registers*] { get_full_name $cell }]] [lmap cell [get_cells -quiet clk_trunk_gates] { get_full_name $cell }]]
@@ -89,6 +118,23 @@ foreach tap $register_taps {
     }
     lassign [trim_cell $tap $sizes [list leaf_gap $pins $partition_level]] gap size
     puts [format "trim: %s as %s, its %d registers %+.3f ns from the partitions' registers, %+.3f before" \
+        $tap $size [llength $pins] $gap $before]
+}
+
+# A register tap whose registers stay more than 60 ps early at its smallest size gets a delay stage
+# ahead of it, beside it, sized toward the partitions' registers. A stage adds 60 ps at least.
+foreach tap [lsort [lmap cell [get_cells clk_trunk_registers*] { get_full_name $cell }]] {
+    if {[string match *_delay* $tap]} continue
+    set pins [registers_below $tap]
+    set before [leaf_gap $pins $partition_level]
+    if {$before > -0.060 || [llength [get_cells -quiet ${tap}_delay*]]} continue
+    lassign [[$block findInst $tap] getLocation] x y
+    unset_dont_touch [get_cells $tap]
+    set delay [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $tap/A] -buffer_name ${tap}_delay -net_name ${tap}_delay \
+        -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 3.78}]]]
+    set_dont_touch [get_cells $tap]
+    lassign [trim_cell [get_full_name $delay] {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1} [list leaf_gap $pins $partition_level]] gap size
+    puts [format "trim: %s behind a delay stage as %s, its %d registers %+.3f ns from the partitions' registers, %+.3f before" \
         $tap $size [llength $pins] $gap $before]
 }
 

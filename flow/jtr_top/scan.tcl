@@ -18,6 +18,15 @@ foreach row $rows {
     }
 }
 set segments [keep_synchronizers_whole $segments [synchronizer_pairs $sync_pattern]]
+
+# A segment's first flop takes a partition's scan output, and the interface skew pairs the two, so the
+# AXI clock's flops, a tree level earlier, go to the end of their segment.
+set aclk_gate [lindex [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [string match *aclk* [$inst getName]] ? $inst : [continue]} }] 0]
+set aclk_net [[$aclk_gate findITerm GCLK] getNet]
+set segments [lmap segment $segments {
+    set on_aclk [lmap flop $segment { expr {[[$flop findITerm CLK] getNet] eq $aclk_net ? $flop : [continue]} }]
+    concat [lmap flop $segment { expr {$flop in $on_aclk ? [continue] : $flop} }] $on_aclk
+}]
 report_chains $segments
 
 # Chain 2p + c enters partition p's chain c straight from its scan input, as the RTL wires it, and
