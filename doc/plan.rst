@@ -811,8 +811,7 @@ top path, and the probe:
   the register taps, not only those that meet a partition;
 - in the partition, the registers next to the ports keep their enables as
   multiplexers, since behind a clock gate of their own they came up to 150 ps
-  early, and the leaves of those registers are sized toward their mean; the
-  tree is built with no skew on purpose.
+  early, and the leaves of those registers are sized toward their mean.
 
 The phase tracker takes the steps of all four loops, so its paths cross taps
 whatever tap it gets; the flat run names the cross-tap paths that remain. The
