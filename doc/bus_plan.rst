@@ -15,22 +15,32 @@ between its supply straps, and the top places a routing blockage on TopMetal1
 over each partition, clear of those straps. ``make bus-routes`` reads the
 routed top DEF and fails on any top signal wire inside a partition's outline
 that ``flow/jtr_top/crossings.allow`` does not list. That file is empty, and
-the check finds none. The picture ``runs/jtr_top_topmetal1.png`` shows the
-top's TopMetal1 alone. Only supply wiring runs over the partitions (TopMetal2
-straps and their vias down to the partitions' TopMetal1 straps).
+on the 2.0 top the check finds no crossing. Only supply wiring lies over the
+partitions. The TopMetal2 straps run over each partition (25.9 to 27.6 mm) with
+their vias down to its TopMetal1 straps. Off those straps, 386 to 482 um of the
+top's TopMetal1 supply wire and 8 to 26 TopVia2 vias lie inside each outline.
+The picture ``runs/jtr_top_topmetal1.png`` shows the TopMetal1 of the 1.0 top
+alone. No such picture has been drawn from the 2.0 top.
 
 Routed buses
 ------------
 
-Figures come from the routed top of release 1.0 (``runs/release_1.0.rst``):
-wire and repeaters from ``make bus-routes`` (``runs/bus_routes.rst`` holds the
-full table), route delay and slack from ``make flat-timing``, the worst over the
-four placements, route delay and setup at the slow corner and hold at the fast
-corner, mode ``func``. Layers are those that carry most of each bus. The route
-delay is the top's part of the path, from the sending partition's output
-buffer or the top's register or port to the receiving partition's input buffer
-or the top's register, and it includes the top logic where a bus ends in logic
-(the ``BUS ROUTES`` section of the flat timing report).
+Figures come from the routed top of release 2.0, the build of commit 9f9b5e5.
+Wire, layers and repeaters come from ``scripts/bus_routes.py`` run on that
+build's routed DEF and partition abstract with the arguments of ``make
+bus-routes``. The bus table kept under ``runs`` is still the 1.3 top's. Route
+delay and slack come from flat timing of the same build at both grades (``make
+flat-timing`` with ``GRADE=146`` at 6.835 ns and ``GRADE=133`` at 7.518 ns),
+mode ``func``, the worst over the four placements. Clock skew comes from
+``make clock-figures`` on the same build with SPEF. Route delay and setup are
+taken at the slow corner and hold at the fast corner. Layers are those that
+carry most of each bus. The route delay is the top's part of the path, from the
+sending partition's output buffer or the top's register or port to the
+receiving partition's input buffer or the top's register, and it includes the
+top logic where a bus ends in logic (the ``BUS ROUTES`` section of the flat
+timing report). Route delays and hold slacks are the same in both grades' runs,
+since the layout and its parasitics are shared and neither depends on the
+period.
 
 .. list-table::
    :header-rows: 1
@@ -43,123 +53,142 @@ or the top's register, and it includes the top logic where a bus ends in logic
      - Repeaters
      - Longest route (um)
      - Route delay (ns)
-     - Setup (ns)
-     - Hold (ns)
+     - Setup at 6.835 / 7.518 ns (ns)
+     - Hold at 6.835 / 7.518 ns (ns)
    * - ``ant*_iq``
      - west pins to ``u_path k``
      - 96, 1
      - Metal2, Metal3
-     - 115
-     - 125
+     - 96
+     - 130
      - (with ``ant*_valid``)
-     - 2.200
-     - 0.123
+     - 1.353 / 2.036
+     - 0.156 / 0.156
    * - ``ant*_valid``
      - each west pin to all four paths
      - 4, 4
      - Metal4
      - 8
-     - 1,285
-     - 1.000
+     - 1,136
+     - 1.042
      - (with ``ant*_iq``)
      - (with ``ant*_iq``)
    * - ``xo`` to ``xi``
      - every path to all four paths
      - 84, 4
      - Metal4, Metal2
-     - 100
-     - 1,772
-     - 1.680
-     - 2.538
-     - 0.539
+     - 90
+     - 1,663
+     - 1.630
+     - 2.445 / 3.128
+     - 0.444 / 0.444
    * - ``str``
      - ``u_path k`` to delay line k and the framer
      - 116, 1 to 6
      - Metal3, Metal5
-     - 334
-     - 1,053
-     - 2.459 (7 logic cells)
-     - 3.127
-     - 0.202
+     - 376
+     - 1,217
+     - 2.995 (8 logic cells)
+     - 2.411 / 3.094
+     - 0.189 / 0.189
    * - ``ted``
      - every path to the decoupling matrix
-     - 52, 1 to 14
-     - Metal3, Metal4
-     - 7
-     - 458
-     - 2.068 (2 logic cells)
-     - 4.065
-     - 0.282
+     - 52, 1 to 15
+     - Metal4, Metal3
+     - 9
+     - 492
+     - 1.325 (1 logic cell)
+     - 4.130 / 4.813
+     - 0.247 / 0.247
    * - ``phase_*``
      - phase tracker to every path
      - 66, 1 to 4
-     - Metal3, Metal4
-     - 2
-     - 1,259
-     - 0.861
-     - 4.327
-     - 0.308
+     - Metal3, Metal5
+     - 5
+     - 1,612
+     - 0.916
+     - 3.118 / 3.801
+     - 0.433 / 0.433
    * - ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
      - register file to every path
      - 34, 1 to 4
      - Metal4, Metal2
-     - 48
-     - 1,901
-     - 1.781
-     - 3.210
-     - 0.300
+     - 31
+     - 1,667
+     - 1.656
+     - 3.614 / 4.297
+     - 0.297 / 0.297
    * - ``cfg_rdata``
      - every path to the register file
      - 96, 1
-     - Metal4
-     - 1
-     - 1,063
-     - 2.891 (4 logic cells)
-     - 2.382
-     - 0.360
+     - Metal4, Metal2
+     - 2
+     - 1,078
+     - 3.130 (4 logic cells)
+     - 1.642 / 2.325
+     - 0.305 / 0.305
    * - ``rst_n``, ``cfg_rst_n``
      - reset registers to every path
-     - 2, 4
+     - 2 from 3 drivers, 2 to 4
      - Metal4, Metal3
-     - 33
-     - 1,664
-     - 3.812 (1 logic cell)
-     - 1.460 (recovery)
-     - 0.541 (removal)
+     - 25
+     - 2,131
+     - 3.548 (1 logic cell)
+     - 0.801 / 1.484 (recovery)
+     - 0.638 / 0.638
    * - ``scan_in``, ``scan_out``
      - south pins and top segments to the paths
      - 16, 1
-     - Metal4
+     - Metal4, Metal3
      - 16
-     - 1,485
-     - 1.367
-     - 1.628
-     - 0.308
+     - 1,591
+     - 1.237
+     - 1.395 / 2.078
+     - 0.226 / 0.226
    * - ``scan_en``
      - south pin to every path
      - 1, 4
      - Metal4
-     - 11
-     - 1,806
+     - 17
+     - 1,687
      - held by case analysis
-     - shift only
-     - shift only
+     - untimed
+     - untimed
    * - ``clk``
      - north pin to every path's clock pin
      - 1, 4
-     - TopMetal1, Metal4, Metal5
-     - 11
-     - 2,212
+     - Metal4, Metal5
+     - 8
+     - 1,788
      - (clock)
-     - skew 93 to 104 ps
-     - (limit 150 ps)
+     - skew 81 to 84 ps at slow (target 100 ps)
+     - skew 39 to 40 ps at fast (specification limit 150 ps)
+
+The worst bus is the reset, whose recovery into ``u_path3`` has 0.801 ns at
+6.835 ns and 1.484 ns at 7.518 ns. Among the data buses the west samples have
+the least setup slack (``ant3_valid`` into ``u_path0``) and the least hold
+slack (``ant2_iq[20]`` into ``u_path2``). The reset's hold figure is a hold
+check at the D pin of a register that ``cfg_rst_n`` clears synchronously
+(``u_regs.weight_i``). The flat checker (``scripts/check_flat_timing.py`` as
+``make flat-timing`` calls it) finds every limit met in the reports of both
+grades.
 
 The slack of a bus counts the whole register-to-register path, so it includes
-the logic behind the pin registers where a bus feeds a clock gate enable
-(``xi_valid``, ``phase_valid``, ``cfg_we``). Scan slack is that of mode
-``func``, where the scan inputs are still timed. In mode ``shift`` at 40 ns the
-flat setup slack is 27.0 ns and the hold slack the same 0.061 ns as in
-``func`` (both inside a partition).
+the logic behind the pin registers where a bus's valid or enable fans out to
+the input registers (``xi_valid``, ``phase_valid``, ``cfg_we``). The resets,
+exchange inputs, phase update and configuration bus have 4.5 ns outside the
+partition at both grades. Of these the reset into ``u_path3`` has the longest
+top part, 0.377 ns from clock to output of ``path_rst_n`` and 3.548 ns of
+route, 3.925 ns from the launching register's clock pin and inside the 4.5 ns.
+
+Scan slack is that of mode ``func``, where the scan inputs are still timed.
+``scan_en`` is a constant in both modes (0 in ``func``, 1 in ``shift``), so
+neither mode times it, and the resets are not timed in ``shift``. Mode
+``shift`` has its own 40 ns clock, so both grades' runs give the same shift
+figures. There the flat setup slack is 27.520 ns at slow (``ant3_valid`` into
+``u_path0``) and the hold slack 0.056 ns at fast (``u_axi_slave``'s
+``s_axi_rdata[11]`` register to its port, in the top). The scan buses
+themselves have 27.562 ns of setup and 0.225 ns of hold in ``shift``.
 
 Exchange between the outermost partitions
 -----------------------------------------
@@ -173,25 +202,31 @@ the block's longest data route.
    * - Direction
      - Longest route
      - Repeaters
-     - Route delay, slow
-     - Worst exchange setup slack into the receiver
+     - Longest route delay, slow
+     - Worst exchange setup slack into the receiver at 6.835 / 7.518 ns
    * - ``u_path0`` to ``u_path3``
-     - 1,485 um
+     - 1,663 um (``xo_iq[1]``)
      - 1
-     - 1.680 ns (``xo_iq[17]``)
-     - 2.538 ns
+     - 1.481 ns (``xo_iq[7]``)
+     - 2.660 / 3.343 ns
    * - ``u_path3`` to ``u_path0``
-     - 1,772 um
-     - 2
-     - 1.477 ns (``xo_iq[15]``)
-     - 2.948 ns
+     - 1,529 um (``xo_iq[17]``)
+     - 1
+     - 1.630 ns (``xo_iq[0]``)
+     - 2.445 / 3.128 ns
 
 The route delay runs from the sending partition's output buffer to the
 receiving partition's input buffer (``EXCHANGE ROUTES`` in the flat timing
-report). Against the 7.518 ns period it takes 22%, and it lies well inside the
-3.7 ns that the partition budget leaves to the top between two partitions
-(*Plan*, Boundary budgets). The longest exchange route of any placement is
-1.680 ns, so the one partition budget holds in all four places.
+report). The slack column is the worst over every sender into that receiver.
+Between two partitions the top's share is the receiving input budget less what
+the sender keeps inside and the uncertainty, 4.5 - (period - 5.5) - 0.22 ns
+(*Plan*, Speed grade 146.3 MHz, Partition budget). That is 2.945 ns at 6.835 ns
+and 2.262 ns at 7.518 ns, which binds, because the sender keeps more inside at
+the longer period. The longest exchange route of any placement is 1.630 ns
+(``u_path3`` ``xo_iq[0]`` to ``u_path0`` ``xi_iq[60]``), 0.548 ns at the fast
+corner. It takes 55% of the share at 6.835 ns, with 1.315 ns to spare, and 72%
+at 7.518 ns, with 0.632 ns to spare, so the one partition budget holds in all
+four places at both grades.
 
 Folded pairs
 ------------
@@ -199,14 +234,15 @@ Folded pairs
 The reference design folds its processor array so that symmetric pairs share
 bus wiring (*IBM Extends DSP Performance with Mfast*, section Fold, Bend, and
 Mutate). We use the same idea for the exchange. In the partition the ``xo``
-pins lie 53.66 to 97.34 um from its south edge. ``u_path1`` and ``u_path3`` are
+pins lie 10.92 to 42.00 um from its south edge. ``u_path1`` and ``u_path3`` are
 mirrored, so each pair's ``xo`` pins face each other across the pair's shared
-channel, within about 100 um of it. Each ``xo`` bit is one net of fanout 4,
-the sender's own ``xi`` included: the partner in the pair is reached by a
-short stub across the channel, and the other pair by one trunk on Metal4 down
-the spine between the two channels. The 84 exchange bits take 127.5 mm of
-wire in all, 1.52 mm a bit for its four receivers, which is less than the
-longest single route (1.77 mm) because the trunk is shared. What the pairs do not share is the ``xi`` side. The 80
-``xi_iq`` pins spread over 258 um of the partition's edge, because the
+channel, within 42 um of it. Each ``xo`` bit drives all four receivers, the
+sender's own ``xi`` included. The partner in the pair is reached by a short
+stub across the channel, and the other pair by trunks down the spine, mostly
+on Metal4 (65.8 mm of the exchange's wire) with Metal2 next (29.7 mm). The 84
+exchange bits take 130.9 mm of wire in all, 1.56 mm a bit for its four
+receivers, which is less than the longest single route (1.66 mm) because the
+trunk is shared. What the pairs do not share is the ``xi`` side. The 80
+``xi_iq`` pins spread over 252 um of the partition's edge, because the
 equalizer's registers behind them fill the partition's east end, so each
 trunk branches into every partition along its edge.
