@@ -13,3 +13,20 @@ sdc = ["constraints/jtr_path_func.sdc"]
 name = "shift"
 sdc = ["constraints/jtr_path_shift.sdc"]
 
+# FAULTS
+# The bench's items carry the period that this grade's runs give it.
+# The partition's own hazards; the top's configuration also plants the exchange and AXI faults.
+[[fault]]
+name = "history_collision"
+patch = "tests/cases/faults/history_collision.patch"
+fails = "bench:run/test=offsets,period_ns=6.835"
+
+[[fault]]
+name = "lagging_antenna_slip"
+patch = "tests/cases/faults/lagging_antenna_slip.patch"
+fails = "bench:run/test=gaps,period_ns=6.835"
+
+[[fault]]
+name = "phase_step_per_slot"
+patch = "tests/cases/faults/phase_step_per_slot.patch"
+fails = "bench:run/test=gaps,period_ns=6.835"

@@ -21,3 +21,51 @@ lef = "build/jtr_path/views/jtr_path.lef"
 gds = "build/jtr_path/final.gds"
 lib = { slow = "build/jtr_path/views/jtr_path_slow.lib", typical = "build/jtr_path/views/jtr_path_typ.lib", fast = "build/jtr_path/views/jtr_path_fast.lib" }
 report = "build/signoff/jtr_path_146/report.json"
+
+# FAULTS
+# The bench's items carry the period that this grade's runs give it.
+[[fault]]
+name = "exchange_crossed"
+patch = "tests/cases/faults/exchange_crossed.patch"
+fails = "bench:run/test=workload,period_ns=6.835"
+
+[[fault]]
+name = "axi_phase_parity"
+patch = "tests/cases/faults/axi_phase_parity.patch"
+fails = "bench:run/test=axi,period_ns=6.835"
+
+[[fault]]
+name = "history_collision"
+patch = "tests/cases/faults/history_collision.patch"
+fails = "bench:run/test=offsets,period_ns=6.835"
+
+[[fault]]
+name = "lagging_antenna_slip"
+patch = "tests/cases/faults/lagging_antenna_slip.patch"
+fails = "bench:run/test=gaps,period_ns=6.835"
+
+[[fault]]
+name = "phase_step_per_slot"
+patch = "tests/cases/faults/phase_step_per_slot.patch"
+fails = "bench:run/test=gaps,period_ns=6.835"
+
+[[fault]]
+name = "integral_swapped"
+patch = "tests/cases/faults/integral_swapped.patch"
+fails = "bench:run/test=integral,then=hold,period_ns=6.835"
+
+[[fault]]
+name = "integral_stale"
+patch = "tests/cases/faults/integral_stale.patch"
+fails = "bench:run/test=integral,then=hold,period_ns=6.835"
+
+# CTRL.HOLD
+[[fault]]
+name = "hold_one_antenna"
+patch = "tests/cases/faults/hold_one_antenna.patch"
+fails = "bench:run/test=integral,then=hold,period_ns=6.835"
+
+[[fault]]
+name = "hold_wrong_bit"
+patch = "tests/cases/faults/hold_wrong_bit.patch"
+fails = "bench:run/test=integral,then=hold,period_ns=6.835"

@@ -1,7 +1,8 @@
 # BOUNDARY REGISTERS
 # The top pairs the registers next to the ports with its own across each bus, and its interface skew
 # counts every pair, so those registers should see the clock together. Each leaf that drives one of
-# them is sized, within its family, toward the boundary registers' mean arrival at the slow corner.
+# them is sized, within its family and no smaller than strength 4, which keeps the clock slew at the
+# registers under the specification's 150 ps, toward the boundary registers' mean arrival at slow.
 # The clock, resets and scan enable reach no boundary register in that sense and are left out. The
 # trim runs on placement estimates after the tree, and again on extracted parasitics after routing.
 proc slow_arrival {pin} {
@@ -52,7 +53,7 @@ foreach round {1 2} {
         set before [expr {[mean_arrival $pins] - $target}]
         if {abs($before) <= 0.008 || ![regexp {^(sg13g2_(?:buf|inv))_\d+$} [get_property [get_cells $leaf] ref_name] -> family]} continue
         set best {}
-        foreach strength {16 8 4 2 1} {
+        foreach strength {16 8 4} {
             replace_cell [get_cells $leaf] ${family}_$strength
             estimate
             set gap [expr {[mean_arrival $pins] - $target}]

@@ -168,7 +168,7 @@ dict for {leaf pins} $leaves {
     set before [leaf_gap $pins $target]
     if {abs($before) <= 0.008} continue
     regexp {^(sg13g2_(?:buf|inv))_\d+$} [get_property [get_cells $leaf] ref_name] -> family
-    lassign [trim_cell $leaf [lmap strength {16 8 4 2 1} { string cat $family _ $strength }] [list leaf_gap $pins $target]] gap size
+    lassign [trim_cell $leaf [lmap strength {16 8 4 2} { string cat $family _ $strength }] [list leaf_gap $pins $target]] gap size
     puts [format "trim: %s as %s, its %d registers %+.3f ns from the partitions' registers, %+.3f before" \
         $leaf $size [llength $pins] $gap $before]
     incr leaves_sized

@@ -43,20 +43,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow"
-
-# FAULTS
-# The partition's own hazards; the top's configuration also plants the exchange and AXI faults.
-[[fault]]
-name = "history_collision"
-patch = "tests/cases/faults/history_collision.patch"
-fails = "bench:run/test=offsets"
-
-[[fault]]
-name = "lagging_antenna_slip"
-patch = "tests/cases/faults/lagging_antenna_slip.patch"
-fails = "bench:run/test=gaps"
-
-[[fault]]
-name = "phase_step_per_slot"
-patch = "tests/cases/faults/phase_step_per_slot.patch"
-fails = "bench:run/test=gaps"

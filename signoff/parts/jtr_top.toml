@@ -44,50 +44,3 @@ scheme = "synchroniser"
 from = ["s_axi_aresetn"]
 modes = ["func"]
 reason = "AXI reset, synchronized on clk for the register file and on aclk for the slave"
-
-# FAULTS
-[[fault]]
-name = "exchange_crossed"
-patch = "tests/cases/faults/exchange_crossed.patch"
-fails = "bench:run/test=workload"
-
-[[fault]]
-name = "axi_phase_parity"
-patch = "tests/cases/faults/axi_phase_parity.patch"
-fails = "bench:run/test=axi"
-
-[[fault]]
-name = "history_collision"
-patch = "tests/cases/faults/history_collision.patch"
-fails = "bench:run/test=offsets"
-
-[[fault]]
-name = "lagging_antenna_slip"
-patch = "tests/cases/faults/lagging_antenna_slip.patch"
-fails = "bench:run/test=gaps"
-
-[[fault]]
-name = "phase_step_per_slot"
-patch = "tests/cases/faults/phase_step_per_slot.patch"
-fails = "bench:run/test=gaps"
-
-[[fault]]
-name = "integral_swapped"
-patch = "tests/cases/faults/integral_swapped.patch"
-fails = "bench:run/test=integral,then=hold"
-
-[[fault]]
-name = "integral_stale"
-patch = "tests/cases/faults/integral_stale.patch"
-fails = "bench:run/test=integral,then=hold"
-
-# CTRL.HOLD
-[[fault]]
-name = "hold_one_antenna"
-patch = "tests/cases/faults/hold_one_antenna.patch"
-fails = "bench:run/test=integral,then=hold"
-
-[[fault]]
-name = "hold_wrong_bit"
-patch = "tests/cases/faults/hold_wrong_bit.patch"
-fails = "bench:run/test=integral,then=hold"
