@@ -180,8 +180,8 @@ HANDOFF_FILES := $(HANDOFF)/gds/jtr_top.gds $(HANDOFF)/lef/jtr_path.lef \
     $(foreach corner,$(CORNERS),$(HANDOFF)/lib/jtr_path_$(corner).lib) \
     $(foreach level,jtr_path jtr_top,$(HANDOFF)/netlist/$(level).v $(foreach corner,$(CORNERS),$(HANDOFF)/spef/$(level)_$(corner).spef)) \
     $(foreach level,jtr_path jtr_top,$(foreach mode,$(MODES),$(HANDOFF)/sdc/$(level)_$(mode).sdc)) \
-    $(foreach mode,$(MODES),$(HANDOFF)/sdc/jtr_top_$(mode)_resolved.sdc) \
-    $(patsubst $(FLAT_DIR)/%,$(HANDOFF)/timing/flat_%,$(FLAT_REPORTS)) \
+    $(foreach grade,146 133,$(HANDOFF)/sdc/jtr_top_func_resolved_$(grade).sdc) $(HANDOFF)/sdc/jtr_top_shift_resolved.sdc \
+    $(foreach grade,146 133,$(foreach mode,func shift,$(foreach corner,slow fast,$(HANDOFF)/timing/flat_$(grade)_$(mode)_$(corner).rpt))) \
     $(HANDOFF)/checks/check_lef.txt $(HANDOFF)/checks/bus_routes.rst $(HANDOFF)/checks/bus_routes.txt
 HANDOFF_CHECKS := check-lef:checks/check_lef.txt bus-routes:checks/bus_routes.txt
 
@@ -203,11 +203,23 @@ $(HANDOFF)/spef/jtr_top_%.spef: $(TOP_BUILD)/final_%.spef
 	$(copy)
 $(HANDOFF)/sdc/%.sdc: constraints/%.sdc
 	$(copy)
-$(HANDOFF)/sdc/jtr_top_%_resolved.sdc: constraints/jtr_top_%.sdc scripts/write_handoff_sdc.tcl $(TOP_BUILD)/final.odb $(TOP_BUILD)/final_slow.spef
+# The function mode's constraints are resolved at each grade's period, and the shift mode's once,
+# since its clock is the same in both grades.
+$(HANDOFF)/sdc/jtr_top_func_resolved_%.sdc: constraints/jtr_top_func.sdc scripts/write_handoff_sdc.tcl $(TOP_BUILD)/final.odb $(TOP_BUILD)/final_slow.spef
 	@mkdir -p $(@D)
-	$(call run_logged,FLOW_BLOCK=jtr_top HANDOFF_TOP=$(TOP_BUILD) HANDOFF_MODE=$* HANDOFF_SDC=$@ $(LAYOUT_RUN) scripts/write_handoff_sdc.tcl,$(TOP_RESULTS)/flow/logs/handoff_sdc_$*.log)
-$(HANDOFF)/timing/flat_%.rpt: $(FLAT_DIR)/%.rpt
+	$(call run_logged,CLK_PERIOD=$(grade_period.$*) FLOW_BLOCK=jtr_top HANDOFF_TOP=$(TOP_BUILD) HANDOFF_MODE=func HANDOFF_SDC=$@ \
+	    $(LAYOUT_RUN) scripts/write_handoff_sdc.tcl,$(TOP_RESULTS)/flow/logs/handoff_sdc_func_$*.log)
+$(HANDOFF)/sdc/jtr_top_shift_resolved.sdc: constraints/jtr_top_shift.sdc scripts/write_handoff_sdc.tcl $(TOP_BUILD)/final.odb $(TOP_BUILD)/final_slow.spef
+	@mkdir -p $(@D)
+	$(call run_logged,FLOW_BLOCK=jtr_top HANDOFF_TOP=$(TOP_BUILD) HANDOFF_MODE=shift HANDOFF_SDC=$@ $(LAYOUT_RUN) scripts/write_handoff_sdc.tcl,$(TOP_RESULTS)/flow/logs/handoff_sdc_shift.log)
+$(HANDOFF)/timing/flat_146_%.rpt: $(TOP_RESULTS)/flow/flat_timing_146/%.rpt
 	$(copy)
+$(HANDOFF)/timing/flat_133_%.rpt: $(TOP_RESULTS)/flow/flat_timing_133/%.rpt
+	$(copy)
+ifneq ($(GRADE),133)
+$(TOP_RESULTS)/flow/flat_timing_133/%.rpt: FORCE
+	$(SUBMAKE) $@ GRADE=133
+endif
 $(HANDOFF)/checks/check_lef.txt: $(LEF_REPORT)
 	$(copy)
 $(HANDOFF)/checks/bus_routes.%: $(BUS_ROUTES).%
@@ -254,17 +266,20 @@ handoff-selftest:
 
 # HAND-OFF AGAINST AN EARLIER ONE
 # The partition's views and the top's constraints must come out byte for byte as released. With
-# TOP_CHANGED=yes the top's own files may differ, and without it only the GDS may.
+# TOP_CHANGED=yes the top's own files may differ, and without it only the GDS may. Release 2.0 lays
+# out both levels again at the new grade (REBUILT=yes), so every file may differ and the comparison
+# lists what did; the hand-off's files that 1.3 named otherwise are mapped by scripts/compare_manifests.py.
 MANIFEST_REFERENCE := runs/handoff_manifest_1.3.txt
 TOP_CHANGED := yes
-compare_manifests = python3 scripts/compare_manifests.py $(1) $(2) $(if $(3),--top-changed)
+REBUILT := yes
+compare_manifests = python3 scripts/compare_manifests.py $(1) $(2) $(if $(3),--top-changed) $(if $(4),--rebuilt)
 
 compare-manifests:
-	@$(call compare_manifests,$(MANIFEST_REFERENCE),$(HANDOFF)/MANIFEST,$(TOP_CHANGED))
+	@$(call compare_manifests,$(MANIFEST_REFERENCE),$(HANDOFF)/MANIFEST,$(TOP_CHANGED),$(REBUILT))
 
-# $(call manifest_case,NAME,TOP_CHANGED,FAILURE): the comparison must reject the spoilt manifest NAME.txt.
+# $(call manifest_case,NAME,TOP_CHANGED,FAILURE[,REBUILT]): the comparison must reject the spoilt manifest NAME.txt.
 define manifest_case
-	@if $(call compare_manifests,$(MANIFEST_REFERENCE),$(MANIFEST_SELFTEST)/$(1).txt,$(2)) > $(MANIFEST_SELFTEST)/$(1).log 2>&1; then \
+	@if $(call compare_manifests,$(MANIFEST_REFERENCE),$(MANIFEST_SELFTEST)/$(1).txt,$(2),$(4)) > $(MANIFEST_SELFTEST)/$(1).log 2>&1; then \
 	    cat $(MANIFEST_SELFTEST)/$(1).log; echo "selftest: compare-manifests passed $(1).txt"; exit 1; \
 	fi
 	@grep "^FAIL $(3)" $(MANIFEST_SELFTEST)/$(1).log \
@@ -272,7 +287,8 @@ define manifest_case
 endef
 
 # The released manifest against itself, then with one partition Liberty changed while the top may
-# change, with the top netlist changed while it may not, and with the partition netlist left out.
+# change, with the top netlist changed while it may not, with the partition netlist left out, and
+# with a file that no hand-off holds while both levels may differ.
 MANIFEST_SELFTEST := build/flow/selftest/manifests
 spoil_checksum = awk '$$1 == "$(1)" { $$3 = (substr($$3, 1, 1) == "0" ? "1" : "0") substr($$3, 2) } 1'
 compare-manifests-selftest:
@@ -285,4 +301,6 @@ compare-manifests-selftest:
 	$(call manifest_case,partition_lib,yes,lib/jtr_path_slow.lib: differs)
 	$(call manifest_case,top_netlist,,netlist/jtr_top.v: differs)
 	$(call manifest_case,no_partition_netlist,yes,netlist/jtr_path.v: in $(MANIFEST_REFERENCE) only)
-	@echo "selftest: compare-manifests rejected the changed partition Liberty, the changed top netlist and the missing partition netlist"
+	sed '1i notes/readme.txt 10 $(shell printf '0%.0s' $$(seq 64))' $(MANIFEST_REFERENCE) > $(MANIFEST_SELFTEST)/rebuilt_unknown.txt
+	$(call manifest_case,rebuilt_unknown,yes,notes/readme.txt: not a hand-off file that this comparison knows,yes)
+	@echo "selftest: compare-manifests rejected the changed partition Liberty, the changed top netlist, the missing partition netlist and the unknown file"

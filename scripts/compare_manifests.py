@@ -11,7 +11,7 @@ PARTITION = [r"lef/jtr_path\.lef", r"lib/jtr_path_\w+\.lib", r"netlist/jtr_path\
              r"sdc/jtr_path_\w+\.sdc", r"checks/check_lef\.txt"]
 CONSTRAINTS = [r"sdc/jtr_top_(?!\w+_resolved)\w+\.sdc"]
 GDS = [r"gds/jtr_top\.gds"]
-TOP = [r"netlist/jtr_top\.v", r"spef/jtr_top_\w+\.spef", r"sdc/jtr_top_\w+_resolved\.sdc", r"timing/flat_\w+\.rpt",
+TOP = [r"netlist/jtr_top\.v", r"spef/jtr_top_\w+\.spef", r"sdc/jtr_top_\w+_resolved(_\d+)?\.sdc", r"timing/flat_\w+\.rpt",
        r"checks/bus_routes\.(rst|txt)"]
 KINDS = [("partition", PARTITION), ("constraints", CONSTRAINTS), ("gds", GDS), ("top", TOP)]
 
@@ -52,6 +52,8 @@ def main():
     parser.add_argument("new", help="manifest of the new hand-off")
     parser.add_argument("--top-changed", action="store_true",
                         help="the top was rebuilt, so its netlist, parasitics and reports may differ")
+    parser.add_argument("--rebuilt", action="store_true",
+                        help="both levels were laid out again, so every file may differ, and the top's timing files come for two grades")
     args = parser.parse_args()
 
     faults = []
@@ -63,6 +65,9 @@ def main():
     if args.top_changed:
         allowed["gds"] = "the top's layout changed, and its header holds the date it was written"
         allowed["top"] = "the top was rebuilt"
+    if args.rebuilt:
+        allowed = {name: "both levels were laid out again" for name, _ in KINDS}
+        allowed["constraints"] = "the constraints take the period of either grade"
 
     same = {}
     for path in sorted(set(reference) | set(new)):
@@ -70,10 +75,18 @@ def main():
         if name is None:
             faults.append(f"{path}: not a hand-off file that this comparison knows")
             continue
+        # A file of one grade's timing in place of the earlier single one
+        graded = args.rebuilt and name == "top" and re.fullmatch(r"sdc/jtr_top_func_resolved(_\d+)?\.sdc|timing/flat_\w+\.rpt", path)
         if path not in new:
+            if graded:
+                print(f"replaced {path}, by one file for each grade")
+                continue
             faults.append(f"{path}: in {args.reference} only")
             continue
         if path not in reference:
+            if graded:
+                print(f"added    {path}, for one grade")
+                continue
             faults.append(f"{path}: in {args.new} only")
             continue
         if reference[path] == new[path]:
@@ -94,7 +107,10 @@ def main():
     if faults:
         print(f"compare-manifests: FAIL, {len(faults)} {'fault' if len(faults) == 1 else 'faults'}; the same: {counts}")
         sys.exit(1)
-    print(f"compare-manifests: PASS, every partition and constraints file the same; the same: {counts}")
+    if args.rebuilt:
+        print(f"compare-manifests: PASS, every difference of a rebuilt hand-off listed; the same: {counts}")
+    else:
+        print(f"compare-manifests: PASS, every partition and constraints file the same; the same: {counts}")
 
 
 if __name__ == "__main__":
