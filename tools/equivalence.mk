@@ -103,3 +103,87 @@ top-equivalence-selftest: $(TOP_EQUIVALENCE_DIR)/in/netlist.v $(TOP_EQUIVALENCE_
 	    || { echo "selftest: the checker rejected the routed top but did not name $$instance"; exit 1; }; \
 	echo "$${suspect:0:200}"
 	@echo "selftest: the checker rejected the routed top with one gate changed and named the gate"
+
+# RETIMED UNITS AGAINST RELEASE 1.3
+# Each retimed unit is proved equal at its ports to its 1.3 form, cycle for cycle from the reset. The
+# registers do not pair one to one, so the job leaves them free. A unit joins by its name in the list.
+RETIMED_UNITS := jtr_equalizer jtr_farrow
+RETIMED_BASE := 9d5eddc
+RETIMED_DIR := build/ci/retimed
+RETIMED_SELFTEST_DIR := build/ci/retimed_selftest
+RETIMED_PERIOD_PS := 6835
+RETIMED_LIBERTY := $(firstword $(EQUIVALENCE_LIBERTY))
+
+# The unit alone, with the register, polarity, clock gate and cell choices of synth.tcl.
+RETIMED_SYNTHESIS_FLAGS := --lib $(RETIMED_LIBERTY) --period $(RETIMED_PERIOD_PS) --same-polarity --registers keep \
+    --clock-gating --clock-gate sg13g2_slgcp_1 --tie-cells sg13g2_tielo L_LO sg13g2_tiehi L_HI --threads 4 \
+    $(foreach cell,sg13g2_sdf* sg13g2_dly* sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_ebufn* \
+        sg13g2_einvn* sg13g2_dlh* sg13g2_dll* sg13g2_fill* sg13g2_decap*,--dont-use '$(cell)')
+
+# 1.3 SOURCES
+$(RETIMED_DIR)/rtl13/.done:
+	@rm -rf $(@D) && mkdir -p $(@D)
+	git archive $(RETIMED_BASE) rtl | tar -x -C $(@D) --strip-components 1
+	@touch $@
+
+# GOLDEN AND CANDIDATE
+# Takes the unit.
+define retimed_unit
+$(RETIMED_DIR)/$(1)/in/reference.v: $(RETIMED_DIR)/rtl13/.done
+	@mkdir -p $$(@D)
+	cd $(RETIMED_DIR)/rtl13 && $(SYNTHESIS) ref --top $(1) --lib $(RETIMED_LIBERTY) --findings ../$(1)/reference.findings \
+	    -o ../$(1)/in/reference.v jtr_pkg.sv $$$$(ls *.sv | grep -vx jtr_pkg.sv) > ../$(1)/reference.log 2>&1 \
+	    || { tail -20 ../$(1)/reference.log; exit 1; }
+
+$(RETIMED_DIR)/$(1)/in/netlist.v: $(RTL)
+	@mkdir -p $$(@D)
+	rm -rf $(RETIMED_DIR)/$(1)/hints
+	$(SYNTHESIS) --top $(1) $(RETIMED_SYNTHESIS_FLAGS) --hints $(RETIMED_DIR)/$(1)/hints -o $$@ $(RTL) \
+	    > $(RETIMED_DIR)/$(1)/synth.log 2>&1 || { tail -20 $(RETIMED_DIR)/$(1)/synth.log; exit 1; }
+
+.PHONY: retimed-equivalence-$(1)
+retimed-equivalence-$(1): EQUIVALENCE_TOP := $(1)
+retimed-equivalence-$(1): EQUIVALENCE_HINTS := $(RETIMED_DIR)/$(1)/hints
+retimed-equivalence-$(1): EQUIVALENCE_JOB := tools/equivalence_retimed.yaml
+retimed-equivalence-$(1): $(RETIMED_DIR)/$(1)/in/reference.v $(RETIMED_DIR)/$(1)/in/netlist.v
+	$$(call equivalence_job,$(RETIMED_DIR)/$(1),0)
+endef
+$(foreach unit,$(RETIMED_UNITS),$(eval $(call retimed_unit,$(unit))))
+
+# Every unit runs, and the target fails if any unit failed.
+.PHONY: retimed-equivalence
+retimed-equivalence:
+	@failed=""; for unit in $(RETIMED_UNITS); do \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory retimed-equivalence-$$unit || failed="$$failed $$unit"; \
+	    echo "retimed-equivalence: $$unit $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "retimed-equivalence: failed:$$failed"; exit 1; fi
+
+# The checker must reject the equalizer whose rounding bias is 511 in place of 512. Success here means
+# that it did.
+RETIMED_SPOILT := $(RETIMED_SELFTEST_DIR)/jtr_equalizer
+
+$(RETIMED_SPOILT)/src/jtr_equalizer.sv: rtl/jtr_equalizer.sv
+	@mkdir -p $(@D)
+	sed 's/(512)/(511)/g' $< > $@
+	@test $$(grep -c '(511)' $@) -eq 2 || { echo "selftest: the bias was not found in $<"; exit 1; }
+
+$(RETIMED_SPOILT)/in/netlist.v: $(RETIMED_SPOILT)/src/jtr_equalizer.sv $(RTL)
+	@mkdir -p $(@D)
+	rm -rf $(RETIMED_SPOILT)/hints
+	$(SYNTHESIS) --top jtr_equalizer $(RETIMED_SYNTHESIS_FLAGS) --hints $(RETIMED_SPOILT)/hints -o $@ \
+	    $(filter-out rtl/jtr_equalizer.sv,$(RTL)) $< > $(RETIMED_SPOILT)/synth.log 2>&1 \
+	    || { tail -20 $(RETIMED_SPOILT)/synth.log; exit 1; }
+
+$(RETIMED_SPOILT)/in/reference.v: $(RETIMED_DIR)/jtr_equalizer/in/reference.v
+	@mkdir -p $(@D)
+	cp $< $<.boxes $(@D)/
+
+.PHONY: retimed-equivalence-selftest
+retimed-equivalence-selftest: EQUIVALENCE_TOP := jtr_equalizer
+retimed-equivalence-selftest: EQUIVALENCE_HINTS := $(RETIMED_SPOILT)/hints
+retimed-equivalence-selftest: EQUIVALENCE_JOB := tools/equivalence_retimed.yaml
+retimed-equivalence-selftest: $(RETIMED_SPOILT)/in/reference.v $(RETIMED_SPOILT)/in/netlist.v
+	$(call equivalence_job,$(RETIMED_SPOILT),1)
+	@echo "selftest: the checker rejected the equalizer with the bias 511"
