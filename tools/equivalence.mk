@@ -32,7 +32,9 @@ define equivalence_job
 	@mkdir -p $(1)/in
 	@sed -e 's|@TOP@|$(EQUIVALENCE_TOP)|g' \
 	    -e "s|@LIBERTY@|$$(for file in $(EQUIVALENCE_LIBERTY); do printf "'%s', " "$$(realpath -e $$file)"; done | sed 's/, $$//')|" \
-	    -e "s|@HINTS@|$$(realpath -e $(EQUIVALENCE_HINTS))|" $(EQUIVALENCE_JOB) > $(1)/job.yaml
+	    -e "s|@HINTS@|$$(realpath -e $(firstword $(EQUIVALENCE_HINTS)))|" \
+	    -e "s|@HINT_LIST@|$$(for path in $(EQUIVALENCE_HINTS); do printf "'%s', " "$$(realpath -e $$path)"; done | sed 's/, $$//')|" \
+	    $(EQUIVALENCE_JOB) > $(1)/job.yaml
 	@(cd "$$(realpath $(1))" && $(EQUIVALENCE) --config job.yaml > run.log 2>&1); status=$$?; \
 	case $$status in \
 	    0) verdict="equivalent" ;; \
@@ -141,11 +143,28 @@ $(RETIMED_DIR)/$(1)/in/netlist.v: $(RTL)
 	$(SYNTHESIS) --top $(1) $(RETIMED_SYNTHESIS_FLAGS) --hints $(RETIMED_DIR)/$(1)/hints -o $$@ $(RTL) \
 	    > $(RETIMED_DIR)/$(1)/synth.log 2>&1 || { tail -20 $(RETIMED_DIR)/$(1)/synth.log; exit 1; }
 
+# Middle forms of the unit in tests/cases/retimed, if any, are chained between the 1.3 form and the
+# netlist, so that the search takes one step of the retiming at a time. Nothing in them is believed.
+retimed_middles.$(1) := $(sort $(wildcard tests/cases/retimed/$(1)/*.sv))
+retimed_hints.$(1) := $(RETIMED_DIR)/$(1)/hints $$(if $$(retimed_middles.$(1)),$(RETIMED_DIR)/$(1)/in/chain/chain.lec)
+
+$(RETIMED_DIR)/$(1)/in/chain/chain.lec: $$(retimed_middles.$(1)) $(RETIMED_DIR)/rtl13/.done
+	@rm -rf $$(@D) && mkdir -p $$(@D)
+	out=$$$$(realpath $$(@D)); for form in $$(retimed_middles.$(1)); do \
+	    name=form_$$$$(basename $$$$form .sv); \
+	    (cd $(RETIMED_DIR)/rtl13 && $(SYNTHESIS) ref --top $(1) --lib $(RETIMED_LIBERTY) -o $$$$out/$$$$name.v \
+	        jtr_pkg.sv $$$$(ls *.sv | grep -vx -e jtr_pkg.sv -e $(1).sv) $(CURDIR)/$$$$form) \
+	        > $$(@D)/$$$$name.log 2>&1 || { tail -20 $$(@D)/$$$$name.log; exit 1; }; \
+	    rm -f $$(@D)/$$$$name.v.boxes; \
+	    echo "middle $$$$name $$$$name.v $(1)" >> $$@; \
+	done
+	echo "chain $$(foreach form,$$(retimed_middles.$(1)),form_$$(basename $$(notdir $$(form))))" >> $$@
+
 .PHONY: retimed-equivalence-$(1)
 retimed-equivalence-$(1): EQUIVALENCE_TOP := $(1)
-retimed-equivalence-$(1): EQUIVALENCE_HINTS := $(RETIMED_DIR)/$(1)/hints
+retimed-equivalence-$(1): EQUIVALENCE_HINTS := $$(retimed_hints.$(1))
 retimed-equivalence-$(1): EQUIVALENCE_JOB := tools/equivalence_retimed.yaml
-retimed-equivalence-$(1): $(RETIMED_DIR)/$(1)/in/reference.v $(RETIMED_DIR)/$(1)/in/netlist.v
+retimed-equivalence-$(1): $(RETIMED_DIR)/$(1)/in/reference.v $(RETIMED_DIR)/$(1)/in/netlist.v $$(filter %.lec,$$(retimed_hints.$(1)))
 	$$(call equivalence_job,$(RETIMED_DIR)/$(1),0)
 endef
 $(foreach unit,$(RETIMED_UNITS),$(eval $(call retimed_unit,$(unit))))
@@ -182,8 +201,8 @@ $(RETIMED_SPOILT)/in/reference.v: $(RETIMED_DIR)/jtr_equalizer/in/reference.v
 
 .PHONY: retimed-equivalence-selftest
 retimed-equivalence-selftest: EQUIVALENCE_TOP := jtr_equalizer
-retimed-equivalence-selftest: EQUIVALENCE_HINTS := $(RETIMED_SPOILT)/hints
+retimed-equivalence-selftest: EQUIVALENCE_HINTS := $(RETIMED_SPOILT)/hints $(filter %.lec,$(retimed_hints.jtr_equalizer))
 retimed-equivalence-selftest: EQUIVALENCE_JOB := tools/equivalence_retimed.yaml
-retimed-equivalence-selftest: $(RETIMED_SPOILT)/in/reference.v $(RETIMED_SPOILT)/in/netlist.v
+retimed-equivalence-selftest: $(RETIMED_SPOILT)/in/reference.v $(RETIMED_SPOILT)/in/netlist.v $(filter %.lec,$(retimed_hints.jtr_equalizer))
 	$(call equivalence_job,$(RETIMED_SPOILT),1)
 	@echo "selftest: the checker rejected the equalizer with the bias 511"
