@@ -154,7 +154,7 @@ $(RETIMED_DIR)/$(1)/in/chain/chain.lec: $$(retimed_middles.$(1)) $(RETIMED_DIR)/
 	    name=form_$$$$(basename $$$$form .sv); \
 	    (cd $(RETIMED_DIR)/rtl13 && $(SYNTHESIS) ref --top $(1) --lib $(RETIMED_LIBERTY) -o $$$$out/$$$$name.v \
 	        jtr_pkg.sv $$$$(ls *.sv | grep -vx -e jtr_pkg.sv -e $(1).sv) $(CURDIR)/$$$$form) \
-	        > $$(@D)/$$$$name.log 2>&1 || { tail -20 $$(@D)/$$$$name.log; exit 1; }; \
+	        > $$(@D)/$$$$name.log 2>&1 || { tail -20 $$(@D)/$$$$name.log; rm -f $$@; exit 1; }; \
 	    rm -f $$(@D)/$$$$name.v.boxes; \
 	    echo "middle $$$$name $$$$name.v $(1)" >> $$@; \
 	done
