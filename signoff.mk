@@ -160,6 +160,7 @@ signoff:
 	$(call signoff_item,path-record,$(SUBMAKE) path-record)
 	$(call signoff_item,fold-compare,$(SUBMAKE) fold-compare)
 	$(call signoff_item,equivalence,$(SUBMAKE) top-equivalence)
+	$(call signoff_item,retimed-equivalence,$(SUBMAKE) retimed-equivalence)
 	@echo; echo "SIGN-OFF SUMMARY"; cat $(SIGNOFF_SUMMARY); \
 	for level in $(SIGNOFF_LEVELS); do echo "$$level: $$(cat $(SIGNOFF_LOGS)/$$level.verdict)"; done; \
 	failed=$$(grep -cv " PASS " $(SIGNOFF_SUMMARY)); \
