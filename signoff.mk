@@ -153,6 +153,7 @@ signoff:
 	$(call signoff_item,scan-sim,$(SUBMAKE) scan-sim)
 	$(call signoff_item,xcheck,$(SUBMAKE) xcheck)
 	$(call signoff_item,check-floorplan,$(SUBMAKE) check-floorplan)
+	$(call signoff_item,floorplan-1.3,$(SUBMAKE) check-floorplan-1.3)
 	$(call signoff_item,check-targets,$(SUBMAKE) check-targets)
 	$(call signoff_item,check-views,$(SUBMAKE) check-views)
 	$(call signoff_item,check-lef,$(SUBMAKE) check-lef)

@@ -74,3 +74,39 @@ include spares.mk
 
 # CLOCK FIGURES
 include clockfig.mk
+
+# FLOORPLAN AGAINST RELEASE 1.3
+# Release 1.3's own scripts make its top's floorplan again from its commit, and the routed top must
+# keep that outline, every signal pin's shape and place, and the partitions' and SRAMs' places.
+REL13_COMMIT := c8a4be7
+REL13 := build/rel13
+REL13_FLOORPLAN := $(REL13)/src/build/top12/jtr_top/1_floorplan.def
+compare_floorplans = python3 scripts/compare_floorplans.py --reference $(REL13_FLOORPLAN) --layout $(1) \
+    --label "the 1.3 floorplan of commit $(REL13_COMMIT)"
+
+$(REL13)/exported.txt:
+	@git cat-file -e $(REL13_COMMIT)^{commit} 2>/dev/null \
+	    || { echo "rel13: commit $(REL13_COMMIT) of release 1.3 is not in this clone"; exit 1; }
+	@rm -rf $(REL13)/src
+	@mkdir -p $(REL13)/src
+	git archive $(REL13_COMMIT) | tar -x -C $(REL13)/src
+	@git rev-parse $(REL13_COMMIT) > $@
+
+$(REL13_FLOORPLAN): $(REL13)/exported.txt
+	$(call run_logged,(cd $(REL13)/src && env -u MAKEFLAGS -u MFLAGS make build/top12/jtr_top/1_floorplan.def),$(REL13)/logs/floorplan.log)
+
+check-floorplan-1.3: $(REL13_FLOORPLAN) $(TOP_DIR)/final.def
+	$(call compare_floorplans,$(TOP_DIR)/final.def)
+
+# The check must reject a routed top with aclk_en moved one track along the north edge.
+check-floorplan-1.3-selftest: $(REL13_FLOORPLAN) $(TOP_DIR)/final.def
+	@mkdir -p $(TOP_RESULTS)/flow/selftest
+	sed '/^    - aclk_en /,/;/s/+ PLACED ( \([0-9]*\) /+ PLACED ( 1\1 /' $(TOP_DIR)/final.def > $(TOP_RESULTS)/flow/selftest/moved_pin.def
+	@if $(call compare_floorplans,$(TOP_RESULTS)/flow/selftest/moved_pin.def) > $(TOP_RESULTS)/flow/selftest/moved_pin.log 2>&1; then \
+	    cat $(TOP_RESULTS)/flow/selftest/moved_pin.log; echo "selftest: the comparison passed a moved aclk_en"; exit 1; \
+	fi
+	@grep "^FAIL pin aclk_en: shape or place differs" $(TOP_RESULTS)/flow/selftest/moved_pin.log \
+	    || { cat $(TOP_RESULTS)/flow/selftest/moved_pin.log; echo "selftest: the comparison failed the moved pin for another reason"; exit 1; }
+	@echo "selftest: the comparison rejected the moved aclk_en"
+
+.PHONY: check-floorplan-1.3 check-floorplan-1.3-selftest

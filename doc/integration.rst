@@ -4,14 +4,17 @@ Integration notes
 We deliver ``jtr_top`` to the chip as a hard block in IHP SG13G2. It is a
 rectangle of 2,661.12 x 1,663.20 um with signal pins on all four edges, one
 supply domain (``VDD``, ``VSS``) on TopMetal2 straps, one clock input ``clk``
-at 7.518 ns and an AXI clock made inside from ``clk`` and ``aclk_en``. The four
+at 6.835 ns (146.3 MHz) or 7.518 ns (133 MHz) and an AXI clock made inside from
+``clk`` and ``aclk_en``. The four
 path partitions (``u_path0`` to ``u_path3``) and the four delay-line SRAMs are
 inside it. The behaviour at the ports is specified in *Interface and
 behaviour*, and the routes between the partitions and the top in *Bus plan*.
 
 Unless another run is named, the top's figures come from the closing run
 (``runs/closure.rst``), the whole sign-off of the top as rebuilt at commit
-f950de1, and the flat figures from ``make flat-timing`` on the closed build.
+f950de1, and the flat figures from ``make flat-timing`` on the closed build;
+they describe release 1.0 at 7.518 ns, and the section Release 2.0 says what
+2.0 changes.
 The partition's layout did not change in that rebuild, so its figures come from
 its own whole sign-off (run record *Whole sign-off at commit 03512d1*). Pins,
 layers and wire crossings are read from the closed build's routed top DEF
@@ -22,6 +25,43 @@ netlist, signed both levels off with ``--release`` and repeated every own
 check, with the same figures. What releases 1.1, 1.2 and 1.3 change is
 given in their own sections below, and the sections after them describe
 release 1.0 where they give a figure.
+
+Release 2.0
+-----------
+
+Release 2.0 is a faster grade of the 1.3 block: ``clk`` at 6.835 ns
+(146.3 MHz) and ``aclk`` at 13.670 ns, scan shift at 40 ns as before. One
+layout serves both grades, and the same hand-off is signed off at 7.518 ns as
+well, so 2.0 replaces 1.3 in both. For the chip:
+
+- ports, pin shapes, pin positions and pin order, the outline and the four
+  partition placements are those of 1.3 (the top's floorplan places every pin
+  from ``flow/jtr_top/pins.txt``, which the 1.3 top used, and
+  ``make check-floorplan`` holds the outline and placements);
+- the register map, every register's function and reset value, and every
+  latency are those of 1.3, cycle for cycle, as the locked testbench shows at
+  both periods (sample to symbol 22 cycles at the oldest base, decision to
+  phase 10);
+- both levels were laid out again, so every layer of the GDS changes, base
+  layers, Metal1 to TopMetal2 and the vias, and every hand-off file differs
+  from 1.3's: the merged GDS, the partition's abstract, Liberty, netlist and
+  SPEF, the top's netlist and SPEF, and the constraints;
+- the constraints of each level take the 146.3 MHz period by default and the
+  133 MHz one when ``CLK_PERIOD`` is set to 7.518 before they are read. The
+  AXI clock, the port budgets' reference and the reset bounds follow the
+  period; the port budgets themselves stay in ns. The hand-off carries the
+  function mode's resolved constraints for each grade,
+  ``sdc/jtr_top_func_resolved_146.sdc`` and ``_133.sdc``, and the shift mode's
+  once;
+- the flat timing reports come for each grade, ``timing/flat_146_*.rpt`` and
+  ``timing/flat_133_*.rpt``;
+- the partition budget changes inside the block only: inputs that come from
+  registers of the top or of another partition have 4.5 ns outside in place of
+  5.5 ns (*Bus plan*). The top's port budgets are unchanged.
+
+``make compare-manifests`` compares the 2.0 hand-off's manifest with 1.3's and
+lists every file that differs or was added for a grade. Release 1.3 is
+rebuilt from its own commit (README, Releases).
 
 Release 1.3
 -----------
