@@ -53,6 +53,14 @@ top, these included, equal to the patched RTL, and sign-off's ``rtl`` check
 passes. Every other check of the three levels passed, and so did every one of
 our own.
 
+Release 2.0 folded the 1.3 patches into the sources and locked the bench as
+1.3's, so the item's configuration and its ``tool:`` row left the tree at
+commit 9d5eddc; this record keeps them. ``signoff lock`` in a checkout of
+c8a4be7 beside the locked files now reports LOCK FAIL: 5 of 13 locked files are
+missing or changed, the two 146.3 MHz limits, which came later, and the
+bench's ``tb/check_bench.sh``, ``tb/jtr_top_tb.sv`` and ``tb/run_verilator.sh``,
+which that tree held as 1.2's with ``eco/3_bench.patch`` beside them.
+
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
