@@ -858,3 +858,32 @@ mutant B already failed it, with ``STATUS`` at 0x2 against 0. Weaknesses:
 - ``STATUS`` is compared at the end of each part only, so a held loop that sets
   the bit of antenna 3 after update 1337 is not seen. The held bit is shown
   through antenna 1 alone.
+
+Release 2.0: the faster grade
+-----------------------------
+
+The locked bench is release 1.3's, and it measures every latency exactly, so a
+retiming that moved a cycle would fail it. Both grades run it: the 146.3 MHz
+configurations give every run ``+period_ns=6.835``, and their sign-off items
+carry that period in their names, which the faults' ``fails`` entries follow.
+After the equalizer's and the Farrow filter's retiming the bench passed at both
+periods with ``bench_sample_to_symbol_cycles=22`` and
+``bench_decision_to_phase_cycles=10`` (sign-off ``bench`` of ``jtr_top_146``
+and ``jtr_top``), and ``make sim`` and ``make xcheck`` passed.
+
+- ``make retimed-equivalence`` compares each retimed unit with its form at the
+  fold commit 9d5eddc, from the same reset on, with free registers. The
+  Farrow filter's proof and the selftest (the equalizer with a rounding bias
+  of 511, rejected) are in ``tools/README.rst``. The equalizer's proof gives
+  no answer: the step that moves the final add behind the half-sum registers
+  stays open with the real multipliers, while each step proves with the
+  products as ports. Until it closes, the equalizer's equality to 1.3 rests on
+  the bench at both periods, a random comparison of the old and new unit over
+  200,000 cycles with no difference (which a bias of 511 fails with 52), and
+  sign-off's ``equiv`` and ``rtl`` of the new RTL against the layouts.
+- Mutant draws on the retimed units leave survivors in bits below the
+  equalizer's rounding (``real_ui[0]`` bit 2, a bit of the sum into
+  ``bias_i`` at bit 8). Such a bit changes the output only when it carries
+  across the 1,024 step of the rounding, which the cases, whose words are
+  those of 1.3, reach too seldom. The bench and the cases cannot change in
+  this release, so the survivors stand as a listed weakness.
