@@ -1,7 +1,8 @@
 include tools/equivalence.mk
 
 # CONTINUOUS INTEGRATION
-# Each step runs in its own make call and keeps its log in build/ci/logs. The first failure ends the run.
+# Each step runs in its own make call and keeps its log in build/ci/logs. Every step runs, and the run
+# fails if any step failed.
 CI_STEPS := tools signoff flow equivalence early floorplan
 CI_LOGS := build/ci/logs
 CI_JOBS ?= 4
@@ -21,7 +22,6 @@ ci:
 	        result=FAIL; failed=$$((failed + 1)); \
 	    fi; \
 	    printf '%-12s %s %5d s\n' $$step $$result $$(( $$(date +%s) - start )) >> $(CI_LOGS)/summary.txt; \
-	    if [ $$result = FAIL ]; then break; fi; \
 	done; \
 	for step in $(CI_STEPS); do \
 	    grep -q "^$$step " $(CI_LOGS)/summary.txt || printf '%-12s not run\n' $$step >> $(CI_LOGS)/summary.txt; \
