@@ -872,14 +872,16 @@ periods with ``bench_sample_to_symbol_cycles=22`` and
 and ``jtr_top``), and ``make sim`` and ``make xcheck`` passed.
 
 - ``make retimed-equivalence`` compares each retimed unit with its form at the
-  fold commit 9d5eddc, from the same reset on, with free registers. The
-  Farrow filter's proof and the selftest (the equalizer with a rounding bias
-  of 511, rejected) are in ``tools/README.rst``. The equalizer's proof gives
-  no answer: the step that moves the final add behind the half-sum registers
+  fold commit 9d5eddc, from the same reset on, with free registers, and its
+  selftest sees the equalizer with a rounding bias of 511 rejected
+  (``tools/README.rst``). It gives no answer for either unit. For the
+  equalizer the step that moves the final add behind the half-sum registers
   stays open with the real multipliers, while each step proves with the
-  products as ports. Until it closes, the equalizer's equality to 1.3 rests on
-  the bench at both periods, a random comparison of the old and new unit over
-  200,000 cycles with no difference (which a bias of 511 fails with 52), and
+  products as ports. Until the proofs close, the units' equality to 1.3 rests
+  on the bench at both periods, a random comparison of the old and new
+  equalizer over 200,000 cycles with no difference (which a bias of 511 fails
+  with 52), a comparison of the old and new Farrow filter by induction with
+  registers matched by name, run by hand and not kept in the project, and
   sign-off's ``equiv`` and ``rtl`` of the new RTL against the layouts.
 - Mutant draws on the retimed units leave survivors in bits below the
   equalizer's rounding (``real_ui[0]`` bit 2, a bit of the sum into
