@@ -159,3 +159,39 @@ partition read +0.019 ns and the top +0.109 ns at slow.
      - +0.277
      - +0.339
      - +0.102
+
+Worst paths after routing
+-------------------------
+
+From ``make path-record`` on the build of 1914b4b, mode ``func``, setup at
+slow and hold at fast (``build/flow/path_record/closed_paths.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing
+     - Setup (ns)
+     - Worst path and its limit
+     - Hold (ns)
+   * - ``jtr_path`` alone
+     - +0.009
+     - ``ant_valid[0]`` into ``u_history.sample_q[6]``: the west samples' budget
+       of 5.5 ns outside, with 120 ps of hold cells on the path
+     - +0.103
+   * - ``jtr_top`` with the views
+     - +0.277
+     - delay-line SRAM ``B_DOUT[8]`` into ``u_deskew.east_soft[60]``: the
+       SRAM's clock-to-output, 5.61 ns at slow
+     - +0.102
+   * - Flat
+     - +0.277
+     - as the top; the equalizer's ``u`` into ``imag_ui[1]`` follows at
+       +0.290 (27 logic cells, 404 ps of wire)
+     - +0.102
+
+The partition's worst path is now a port path, whose budget the partition
+cannot move: the west samples come from the top's ports with 3.0 ns outside
+and about 30 um of wire. Flat, that path has +1.353 ns (*Bus plan*). At a
+clock 10% faster than the grade (6.214 ns) the flat block fails by -0.344 ns
+at 603 endpoints, 516 of them logic-limited and 87 on the SRAMs'
+clock-to-output.

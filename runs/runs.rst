@@ -313,3 +313,63 @@ positive. The records named in the last column give the cause and fix.
      - 0
      - 302,693
      - ``release_1.3.rst``
+   * - 9d5eddc
+     - jtr_path
+     - probe at 6.835 ns: placement with repair (1.3 budgets)
+     - -0.360
+     - -64.01
+     - n/a
+     - n/a
+     - n/a
+     - 244,761 (start)
+     - ``grade_146_probe.rst``
+   * - 9d5eddc
+     - jtr_top
+     - probe at 6.835 ns: placement with repair
+     - +0.389
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``grade_146_probe.rst``
+   * - 5e44e70
+     - jtr_path
+     - routed at 6.835 ns with the 2.0 budgets, RTL of 1.3
+     - -0.044
+     - -0.04
+     - +0.092
+     - none
+     - 0
+     - n/a
+     - ``grade_146.rst``
+   * - 1914b4b
+     - jtr_path
+     - routed at 6.835 ns, retimed RTL, clock trims
+     - +0.012
+     - 0
+     - +0.103
+     - none
+     - 0
+     - 292,343
+     - ``grade_146.rst``
+   * - 1914b4b
+     - jtr_top
+     - routed at 6.835 ns, spares after placement, loop taps, trim
+     - +0.277
+     - 0
+     - +0.102
+     - none
+     - 0
+     - 317,329
+     - ``grade_146.rst``
+   * - 1914b4b
+     - jtr_path_146
+     - signoff (whole, alone)
+     - +0.005
+     - 0
+     - +0.103
+     - none
+     - 0
+     - 292,340
+     - ``grade_146.rst``
