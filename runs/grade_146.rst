@@ -195,3 +195,113 @@ and about 30 um of wire. Flat, that path has +1.353 ns (*Bus plan*). At a
 clock 10% faster than the grade (6.214 ns) the flat block fails by -0.344 ns
 at 603 endpoints, 516 of them logic-limited and 87 on the SRAMs'
 clock-to-output.
+
+Clock, IR drop and power against 1.3
+------------------------------------
+
+Clock figures are ours, flat with SPEF (``make clock-figures``, build of
+1914b4b); IR drop and power are sign-off's (``ir`` and ``power``) of the
+whole run named in Sign-off. The 1.3 figures are those of its release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 (7.518 ns)
+     - 2.0 at 7.518 ns
+     - 2.0 at 6.835 ns
+   * - Interface skew, slow (fast)
+     - 73 to 77 ps (42 to 44)
+     - 92 to 95 ps (39 to 43), the same layout
+     - 92 to 95 ps (39 to 43)
+   * - Mean clock arrival at the top's registers, slow
+     - 1.522 ns
+     - 1.441 ns
+     - 1.441 ns
+   * - Partition power
+     - 24.79 mW
+     - 26.2 mW
+     - 28.9 mW
+   * - Top power, partitions included
+     - 121.0 mW
+     - 126.8 mW
+     - 139.5 mW
+   * - Static IR drop, partition VDD and VSS
+     - 0.047%, 0.052%
+     - 0.040%, 0.055%
+     - 0.044%, 0.061%
+   * - Static IR drop, top VDD and VSS
+     - 0.065%, 0.061%
+     - 0.055%, 0.059%
+     - 0.060%, 0.065%
+
+The clock figures do not depend on the period. The interface skew is within
+the 100 ps target and the mean arrival within 1.70 ns.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record``, started at commit 60bb8e9 on the
+build of 1914b4b's layouts, four jobs a level (``runs/signoff.csv`` renewed).
+The floorplan check against 1.3 came into ``make signoff`` after the run had
+started, so the run does not hold it; it passed on its own:
+
+.. code-block:: text
+
+   build                PASS      9 s
+   signoff jtr_path_146 PASS   1744 s  SIGNOFF PASS
+   signoff jtr_path     PASS   1560 s  SIGNOFF PASS
+   signoff jtr_top_146  PASS   2277 s  SIGNOFF PASS
+   signoff jtr_top      PASS   2369 s  SIGNOFF PASS
+   flat-timing, flat-timing-133, clock-figures, spare-cells, scan-sim, xcheck PASS
+   check-floorplan      FAIL      4 s   (utilization 55.25%)
+   check-targets        FAIL     13 s   (the same)
+   check-views, check-lef, bus-routes, path-record, fold-compare PASS
+
+   SIGNOFF PASS jtr_path_146: 30 passed; not applicable: frozen, rebuilt, levels, goals
+   SIGNOFF PASS jtr_top_146: 31 passed; not applicable: frozen, rebuilt, record
+   jtr_path_146  setup +0.005 ns, hold +0.103 ns, power 28.9 mW, IR 0.061%
+   jtr_path      setup +0.688 ns, hold +0.103 ns, power 26.2 mW, IR 0.055%
+   jtr_top_146   setup +0.307 ns, hold +0.084 ns, power 139.5 mW, IR 0.065%, 94,279 cells in all
+   jtr_top       setup +0.990 ns, hold +0.084 ns, power 126.8 mW, IR 0.059%
+   SIGNOFF PASS jtr_path: 30 passed; SIGNOFF PASS jtr_top: 31 passed
+
+Our own checks on the same build, run one by one beside the sign-off of the
+levels (the whole run repeats them after the levels):
+
+.. code-block:: text
+
+   make flat-timing              flat timing: 4 reports, every limit met   (6.835 ns)
+   make flat-timing GRADE=133    flat timing: 4 reports, every limit met   (7.518 ns)
+   make clock-figures            clock-figures: PASS
+   make spare-cells              spare-cells: PASS, 34 complete clusters, 2.38% of the top's cells
+   make scan-sim                 scan-sim: every chain of both levels passed
+   make xcheck, make sim         xcheck PASS; every run PASS at 7.518 and 6.835 ns
+   make check-floorplan          jtr_path: 63695 checks passed, 1 failed (utilization 55.25%)
+   make check-floorplan-1.3      compare-floorplans: PASS, 348 signal pins and 8 macros the same
+   make check-views              check-views: every bus within its limit
+   make check-lef                check-lef: PASS
+   make bus-routes               bus-routes: PASS, 0 crossings
+   make fold-compare             fold-compare: PASS, 105 files
+   make top-equivalence          equivalent (exit 0), 1,218 s
+   make retimed-equivalence      equalizer: exit 2 (no answer, 1,494 s); Farrow filter: exit 2 (1,478 s)
+   make antenna-strict           antenna-strict: PASS, 0 items
+   make handoff                  handoff: PASS (31 files); compare-manifests: PASS, every difference listed
+   .ci/run                       4 passed, 2 failed (flow and floorplan, on the utilization), 585 s
+
+What failed or went unchecked
+-----------------------------
+
+- The partition's start utilization, 55.25% against 52% (README, Open
+  points). ``make check-floorplan``, ``make check-targets`` and CI's flow and
+  floorplan steps fail on it.
+- The retimed units' proof against 1.3 gives no answer for either unit.
+- Mutants survive below the equalizer's rounding; the locked cases cannot
+  change in this release.
+- The partition's worst path at sign-off is +0.005 ns, a west sample's port
+  path, which repair built with hold cells on it.
+- The release run from a clean checkout, and with it the README's figures
+  from that run, was not made in this work.
+- The bus plan's figures come from the build of 9f9b5e5, before the last
+  clock balance changes; the exchange route is 1.573 ns in the final build
+  against 1.630 ns there.

@@ -373,3 +373,24 @@ positive. The records named in the last column give the cause and fix.
      - 0
      - 292,340
      - ``grade_146.rst``
+   * - 60bb8e9
+     - jtr_path_146, jtr_path
+     - signoff (whole ``make signoff --record``): SIGNOFF PASS at 6.835 and 7.518 ns
+     - +0.005, +0.688
+     - 0
+     - +0.103
+     - none
+     - 0
+     - 292,343
+     - ``grade_146.rst``
+   * - 60bb8e9
+     - jtr_top_146, jtr_top
+     - signoff (same run): SIGNOFF PASS at both grades; own checks fail on the
+       partition's start utilization, retimed-unit proof without answer
+     - +0.307, +0.990
+     - 0
+     - +0.084
+     - none
+     - 0
+     - 317,329
+     - ``grade_146.rst``
