@@ -253,18 +253,36 @@ started, so the run does not hold it; it passed on its own:
    signoff jtr_path     PASS   1560 s  SIGNOFF PASS
    signoff jtr_top_146  PASS   2277 s  SIGNOFF PASS
    signoff jtr_top      PASS   2369 s  SIGNOFF PASS
-   flat-timing, flat-timing-133, clock-figures, spare-cells, scan-sim, xcheck PASS
-   check-floorplan      FAIL      4 s   (utilization 55.25%)
-   check-targets        FAIL     13 s   (the same)
-   check-views, check-lef, bus-routes, path-record, fold-compare PASS
+   flat-timing          PASS      6 s
+   flat-timing-133      PASS      5 s
+   clock-figures        PASS      5 s
+   spare-cells          PASS      9 s
+   scan-sim             PASS     10 s
+   xcheck               PASS      0 s
+   check-floorplan      FAIL      4 s
+   check-targets        FAIL     13 s
+   check-views          PASS      9 s
+   check-lef            PASS      3 s
+   bus-routes           PASS      6 s
+   path-record          PASS      9 s
+   fold-compare         PASS      1 s
+   equivalence          PASS   1118 s
+   retimed-equivalence  FAIL   2819 s
+   jtr_path: SIGNOFF PASS jtr_path: 29 passed; not applicable: frozen, rebuilt, levels, goals, record
+   jtr_path_146: SIGNOFF PASS jtr_path_146: 29 passed; not applicable: frozen, rebuilt, levels, goals, record
+   jtr_top: SIGNOFF PASS jtr_top: 31 passed; not applicable: frozen, rebuilt, record
+   jtr_top_146: SIGNOFF PASS jtr_top_146: 31 passed; not applicable: frozen, rebuilt, record
+   signoff: not signed off, 3 of 20 items failed or did not run
 
-   SIGNOFF PASS jtr_path_146: 30 passed; not applicable: frozen, rebuilt, levels, goals
-   SIGNOFF PASS jtr_top_146: 31 passed; not applicable: frozen, rebuilt, record
    jtr_path_146  setup +0.005 ns, hold +0.103 ns, power 28.9 mW, IR 0.061%
    jtr_path      setup +0.688 ns, hold +0.103 ns, power 26.2 mW, IR 0.055%
    jtr_top_146   setup +0.307 ns, hold +0.084 ns, power 139.5 mW, IR 0.065%, 94,279 cells in all
    jtr_top       setup +0.990 ns, hold +0.084 ns, power 126.8 mW, IR 0.059%
-   SIGNOFF PASS jtr_path: 30 passed; SIGNOFF PASS jtr_top: 31 passed
+
+The three items that failed are the partition's start utilization (both
+checks) and the retimed units' proof, which gave no answer for either unit
+(2,819 s for both). ``record`` was not applicable, since the run renewed
+``runs/signoff.csv``.
 
 Our own checks on the same build, run one by one beside the sign-off of the
 levels (the whole run repeats them after the levels):
