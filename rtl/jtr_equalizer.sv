@@ -106,34 +106,68 @@ module jtr_equalizer
   end
 
   // HALF SUMS
-  logic signed [PAIR_W-1:0] real_ur [2];   // wr ur, by antenna pair
-  logic signed [PAIR_W-1:0] real_ui [2];   // wr ui
-  logic signed [PAIR_W-1:0] imag_ur [2];   // wi ur
-  logic signed [PAIR_W-1:0] imag_ui [2];   // wi ui
+  // Each pair sum is kept as its bits from 10 up; the low ten bits of the two
+  // pairs are added at once, in one short carry chain, so the round stage
+  // still sees every carry and the registers hold 39 bits a half sum, not 48.
+  localparam int HIGH_W = PAIR_W - 10;
+  localparam int LOW_W = 11;               // two ten-bit words and their carry
+
+  logic signed [HIGH_W-1:0] sum_ur_high [2];
+  logic signed [HIGH_W-1:0] sum_ui_high [2];
+  logic [LOW_W-1:0]         sum_ur_low;
+  logic [LOW_W-1:0]         sum_ui_low;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      sum_ur_high[p] = sum_ur[p][PAIR_W-1:10];
+      sum_ui_high[p] = sum_ui[p][PAIR_W-1:10];
+    end
+    sum_ur_low = LOW_W'(sum_ur[0][9:0]) + LOW_W'(sum_ur[1][9:0]);
+    sum_ui_low = LOW_W'(sum_ui[0][9:0]) + LOW_W'(sum_ui[1][9:0]);
+  end
+
+  logic signed [HIGH_W-1:0] real_ur_high [2];   // wr ur, by antenna pair
+  logic signed [HIGH_W-1:0] real_ui_high [2];   // wr ui
+  logic signed [HIGH_W-1:0] imag_ur_high [2];   // wi ur
+  logic signed [HIGH_W-1:0] imag_ui_high [2];   // wi ui
+  logic [LOW_W-1:0]         real_ur_low;
+  logic [LOW_W-1:0]         real_ui_low;
+  logic [LOW_W-1:0]         imag_ur_low;
+  logic [LOW_W-1:0]         imag_ui_low;
 
   always_ff @(posedge clk) begin
     if (first) begin
-      real_ur <= sum_ur;
-      real_ui <= sum_ui;
+      real_ur_high <= sum_ur_high;
+      real_ui_high <= sum_ui_high;
+      real_ur_low <= sum_ur_low;
+      real_ui_low <= sum_ui_low;
     end
   end
 
   always_ff @(posedge clk) begin
     if (second) begin
-      imag_ur <= sum_ur;
-      imag_ui <= sum_ui;
+      imag_ur_high <= sum_ur_high;
+      imag_ui_high <= sum_ui_high;
+      imag_ur_low <= sum_ur_low;
+      imag_ui_low <= sum_ui_low;
     end
   end
 
   // ROUND
   localparam int ROUND_W = ACC_W - 10;
 
+  logic signed [ACC_W-1:0]    high_r;
+  logic signed [ACC_W-1:0]    high_i;
   logic signed [ACC_W-1:0]    bias_r;
   logic signed [ACC_W-1:0]    bias_i;
   logic [2*ROUND_W-1:0]       y_round;     // not yet saturated
 
-  assign bias_r = ACC_W'(real_ur[0]) + ACC_W'(real_ur[1]) - ACC_W'(imag_ui[0]) - ACC_W'(imag_ui[1]) + ACC_W'(512);
-  assign bias_i = ACC_W'(real_ui[0]) + ACC_W'(real_ui[1]) + ACC_W'(imag_ur[0]) + ACC_W'(imag_ur[1]) + ACC_W'(512);
+  assign high_r = ACC_W'(real_ur_high[0]) + ACC_W'(real_ur_high[1])
+                - ACC_W'(imag_ui_high[0]) - ACC_W'(imag_ui_high[1]);
+  assign high_i = ACC_W'(real_ui_high[0]) + ACC_W'(real_ui_high[1])
+                + ACC_W'(imag_ur_high[0]) + ACC_W'(imag_ur_high[1]);
+  assign bias_r = (high_r <<< 10) + ACC_W'(real_ur_low) - ACC_W'(imag_ui_low) + ACC_W'(512);
+  assign bias_i = (high_i <<< 10) + ACC_W'(real_ui_low) + ACC_W'(imag_ur_low) + ACC_W'(512);
 
   always_ff @(posedge clk) begin
     if (sum_valid)

@@ -84,17 +84,17 @@ module jtr_farrow
   end
 
   // INPUT REGISTER
-  // The coefficients of both halves are computed from the window in the load
-  // cycle. The I half goes to the working register at once and the Q half one
-  // edge later, so that load drives only the final select.
-  logic signed [SAMPLE_W-1:0] source [2][4];   // window I and Q halves
-  logic signed [15:0]         next_a3 [2];
-  logic signed [15:0]         next_a2 [2];
-  logic signed [15:0]         next_a1 [2];
-  logic signed [15:0]         a3_q;
-  logic signed [15:0]         a2_q;
-  logic signed [15:0]         a1_q;
-  logic signed [SAMPLE_W-1:0] p0_q;
+  // The cubic coefficients a3, a2, a1 and p0 are computed before the working
+  // register: from the window's I half in the load cycle, and from the Q
+  // samples held at the load in the cycle after it. One set of adders serves
+  // both halves; the select is busy[0], a register, so that load drives only
+  // the enables. Slots are never in consecutive cycles (the history takes them
+  // at even reads), so busy[0] and load never meet.
+  logic signed [SAMPLE_W-1:0] point_q [4];     // Q half of the window, held from the load
+  logic signed [SAMPLE_W-1:0] source [4];      // I in the load cycle, then Q
+  logic signed [15:0]         next_a3;
+  logic signed [15:0]         next_a2;
+  logic signed [15:0]         next_a1;
   logic signed [15:0]         a3;              // half in work, I then Q
   logic signed [15:0]         a2;
   logic signed [15:0]         a1;
@@ -103,36 +103,37 @@ module jtr_farrow
   logic [3:0]                 busy;            // cycles 1 to 4 after the load
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      source[0][i] = pick[i][IQ_W-1:SAMPLE_W];
-      source[1][i] = pick[i][SAMPLE_W-1:0];
-    end
-    for (int s = 0; s < 2; s++) begin
-      next_a3[s] = 16'(source[s][3]) - 16'(source[s][0])
-                 + 16'sd3 * (16'(source[s][1]) - 16'(source[s][2]));
-      next_a2[s] = 16'sd3 * (16'(source[s][0]) + 16'(source[s][2])) - 16'sd6 * 16'(source[s][1]);
-      next_a1[s] = 16'sd6 * 16'(source[s][2]) - 16'sd2 * 16'(source[s][0])
-                 - 16'sd3 * 16'(source[s][1]) - 16'(source[s][3]);
+    for (int i = 0; i < 4; i++)
+      source[i] = busy[0] ? point_q[i] : pick[i][IQ_W-1:SAMPLE_W];
+    next_a3 = 16'(source[3]) - 16'(source[0]) + 16'sd3 * (16'(source[1]) - 16'(source[2]));
+    next_a2 = 16'sd3 * (16'(source[0]) + 16'(source[2])) - 16'sd6 * 16'(source[1]);
+    next_a1 = 16'sd6 * 16'(source[2]) - 16'sd2 * 16'(source[0])
+            - 16'sd3 * 16'(source[1]) - 16'(source[3]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (load || busy[0]) begin
+      a3 <= next_a3;
+      a2 <= next_a2;
+      a1 <= next_a1;
+      p0 <= source[1];
     end
   end
 
   always_ff @(posedge clk) begin
     if (load) begin
-      a3 <= next_a3[0];
-      a2 <= next_a2[0];
-      a1 <= next_a1[0];
-      p0 <= source[0][1];
-      a3_q <= next_a3[1];
-      a2_q <= next_a2[1];
-      a1_q <= next_a1[1];
-      p0_q <= source[1][1];
+      for (int i = 0; i < 4; i++)
+        point_q[i] <= pick[i][SAMPLE_W-1:0];
       mu <= tau[11:2];
-    end else if (busy[0]) begin
-      a3 <= a3_q;
-      a2 <= a2_q;
-      a1 <= a1_q;
-      p0 <= p0_q;
     end
+  end
+
+  // The check runs at the falling edge, so that it never judges the power-up
+  // state before the resets act.
+  always @(negedge clk) begin
+    if (load === 1'b1)
+      assert (busy[0] !== 1'b1)
+        else $error("jtr_farrow: slots in two consecutive cycles");
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
