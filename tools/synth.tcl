@@ -33,8 +33,11 @@ set_clock_gating -cells sg13g2_slgcp_1
 # The partition's registers next to its ports keep their enables as multiplexers. Behind a gate of
 # their own they saw the clock up to 150 ps before the rest of the boundary, and the top pairs each of
 # them with its own registers across the bus.
+# Only the exchange input words u[a][0] meet the port; the second tap word u[a][1] takes its gate.
+# Eight bits may share a gate, against four or five by the gate's drive alone: the clock tree builder
+# buffers behind it, and the partition keeps its start utilization.
 if {$top eq "jtr_path"} {
-    set_clock_gating -cells sg13g2_slgcp_1 -except {u_detector.str_* u_detector.ted_* u_equalizer.u* u_equalizer.first
+    set_clock_gating -cells sg13g2_slgcp_1 -max_bits 8 -except {u_detector.str_* u_detector.ted_* u_equalizer.u??]?0]* u_equalizer.first
         u_farrow.step_q* u_farrow.skip_q* u_farrow.xo_* u_history.sample_q* u_regs.wdata_q* u_regs.addr_q* u_regs.cfg_rdata*}
 }
 
@@ -46,7 +49,12 @@ set like {}
 if {[info exists ::env(SYNTH_LIKE)]} {
     set like [list -like $::env(SYNTH_LIKE)]
 }
-synthesize -stages $out/stages {*}$like
+# The partition builds at high effort: at 6.835 ns the medium build took some 2,800 um2 more.
+set effort {}
+if {$top eq "jtr_path"} {
+    set effort [list -effort high]
+}
+synthesize -stages $out/stages {*}$effort {*}$like
 write_hints $out/hints
 report_choices > $out/choices.txt
 
