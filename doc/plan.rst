@@ -725,9 +725,10 @@ tables above stay as they are.
      - Stage that takes it
    * - Equalizer, ``u`` and ``weight`` into ``real_*`` and ``imag_*``
      - -0.342 after repair, -1.510 placed, -0.406 flat on the routed 1.3 top
-     - Each half sum is registered as two partial sums (antennas 0 and 1,
-       antennas 2 and 3), so the sum's last adder level moves behind the
-       half-sum registers. The saturation moves behind ``y_round``.
+     - Each half sum is summed as two partial sums (antennas 0 and 1,
+       antennas 2 and 3), registered from bit 10 up beside one sum of their
+       low ten bits, so the sum's last adder level moves behind the half-sum
+       registers. The saturation moves behind ``y_round``.
      - multiply-add (both halves)
      - round, which adds the four partial sums with the bias (+0.555 ns placed
        before the change), and the output stage, which had no logic
@@ -739,8 +740,11 @@ tables above stay as they are.
      - the input register's load cycle, where a term depends on registers
        that are known there
 
-The equalizer adds 100 register bits a path (the partial sums, 4 x 2 x 24
-bits against 4 x 26, and ``y_round`` at 2 x 16 bits against 2 x 10). Every term
+The equalizer adds 64 register bits a path (each half sum as 2 x 14 high bits
+and 11 low bits against 26, and ``y_round`` at 2 x 16 bits against 2 x 10). A
+first form that registered both partial sums whole (4 x 2 x 24 bits, 100 bits
+more) and a Farrow load cycle with two coefficient blocks took the partition to
+55.25% at the start of placement, against 52% (see Start utilization). Every term
 of Farrow stage 3 but the ``p0`` term depends on ``h1``, stage 2's own result,
 so stage 3 can give little to stage 2; for the I half the points are only
 chosen in the load cycle itself. A unit that cannot be retimed at fixed latency
@@ -757,6 +761,27 @@ flat on the routed 1.3 top ``kp`` into ``step`` fails by -0.296 ns, ``ea`` into
 ``step`` by -0.122 ns and the phase tracker by -0.051 ns, which is the clock
 skew between register taps that ``runs/setup_1.2.rst`` found. The clock stage
 below keeps each loop under one tap.
+
+Start utilization
+~~~~~~~~~~~~~~~~~
+
+The outline is kept, so the retiming must fit the 52% (within one point) that
+the floorplan was sized for. Release 1.3 started at 52.46%. The first 2.0
+build started at 55.25%: the equalizer's partial sums (100 register bits), the
+Farrow load cycle's second coefficient block (I and Q computed side by side),
+the multiplexers of the ungated port registers and the tighter clock each took
+2,500 to 7,500 um2 (synthesis figures in ``runs/grade_146.rst``, Start
+utilization). The partition now:
+
+- computes the Farrow coefficients with one block, from the window's I half in
+  the load cycle and from the Q samples held at the load in the next cycle (the
+  history takes slots only at even reads, so loads are never in consecutive
+  cycles, which the unit asserts);
+- keeps each equalizer half sum as its partial sums' high bits and one sum of
+  their low ten bits (36 register bits less);
+- gates the equalizer's second tap word, which does not meet the port, and lets
+  up to eight register bits share a clock gate;
+- synthesizes at high effort.
 
 Placed timing
 ~~~~~~~~~~~~~
