@@ -54,7 +54,7 @@ stage_inputs.6_dpl = build/$(1)/5_repair.odb flow/lib/check_macros.tcl flow/lib/
 stage_inputs.7_cts = build/$(1)/6_dpl.odb flow/$(1)/clock.tcl $(wildcard flow/$(1)/balance.tcl) $(wildcard flow/$(1)/boundary.tcl)
 stage_inputs.8_grt = build/$(1)/7_cts.odb flow/$(1)/route.tcl
 stage_inputs.9_route = build/$(1)/8_grt.odb flow/$(1)/route.tcl
-stage_inputs.10_eco = build/$(1)/9_route.odb flow/$(1)/route.tcl flow/$(1)/eco.tcl $(wildcard flow/$(1)/balance.tcl) $(wildcard flow/$(1)/boundary.tcl)
+stage_inputs.10_eco = build/$(1)/9_route.odb flow/lib/eco_route.tcl flow/$(1)/route.tcl flow/$(1)/eco.tcl $(wildcard flow/$(1)/balance.tcl) $(wildcard flow/$(1)/boundary.tcl)
 
 define stage
 build/$(1)/$(2).odb: $(call hashes,flow/stages/$(2).tcl $(call common_inputs,$(1)) $(call stage_inputs.$(2),$(1)))

@@ -2,7 +2,7 @@
 # Laid out from its floorplan, with the pins of every release, a clock trunk laid out by plan and
 # clusters of spare cells. The partition stands in four places as its views.
 TOP_DIR := build/jtr_top
-TOP_STAGES := 1_floorplan 2_scan 3_pdn 3_trunk 4_gpl 5_repair 6_dpl 7_cts 8_grt 9_route 10_eco
+TOP_STAGES := 1_floorplan 2_scan 3_pdn 3_trunk 4_gpl 5_repair 6_dpl 7_cts 8_grt 9_route 10_eco 11_shift
 TOP_LAYOUT = FLOW_BLOCK=jtr_top $(LAYOUT_RUN)
 TOP_COMMON := $(call common_inputs,jtr_top)
 
@@ -18,11 +18,13 @@ top_inputs.4_gpl = $(TOP_DIR)/3_trunk.odb flow/lib/scan_chains.tcl flow/jtr_top/
     flow/jtr_top/spares.tcl flow/jtr_top/loops.tcl
 top_inputs.5_repair = $(TOP_DIR)/4_gpl.odb
 top_inputs.6_dpl = $(TOP_DIR)/5_repair.odb flow/lib/check_macros.tcl flow/lib/check_supplies.tcl flow/jtr_top/antennas.tcl
-top_inputs.7_cts = $(TOP_DIR)/6_dpl.odb flow/jtr_top/clock.tcl flow/jtr_top/balance.tcl flow/jtr_top/loops.tcl
+top_inputs.7_cts = $(TOP_DIR)/6_dpl.odb flow/jtr_top/clock.tcl flow/jtr_top/balance.tcl flow/jtr_top/loops.tcl \
+    build/jtr_path/reports/boundary_offset.txt
 top_inputs.8_grt = $(TOP_DIR)/7_cts.odb flow/jtr_top/route.tcl
 top_inputs.9_route = $(TOP_DIR)/8_grt.odb flow/jtr_top/route.tcl
 top_inputs.10_eco = $(TOP_DIR)/9_route.odb flow/jtr_top/route.tcl flow/jtr_top/eco.tcl flow/jtr_top/balance.tcl \
-    build/jtr_path/reports/boundary_offset.txt
+    build/jtr_path/reports/boundary_offset.txt flow/lib/eco_route.tcl
+top_inputs.11_shift = $(TOP_DIR)/10_eco.odb flow/jtr_top/route.tcl constraints/jtr_top_shift.sdc flow/lib/eco_route.tcl
 
 # Placement opens the trunk stage's database in place of the power grid's.
 top_start.4_gpl := FLOW_START=3_trunk
@@ -35,7 +37,8 @@ endef
 $(foreach step,$(TOP_STAGES),$(eval $(call top_stage,$(step))))
 
 # FINAL LAYOUT
-final_stage.jtr_top := 10_eco
+# Hold in the shift mode is repaired last, on the function mode's routed ECO.
+final_stage.jtr_top := 11_shift
 $(eval $(call final,jtr_top))
 
 # GDS

@@ -48,6 +48,36 @@ foreach pin $boundary_pins {
 }
 set target [mean_arrival $boundary_pins]
 set sized 0
+
+# A leaf moves only its own registers. Where every leaf below one branch cell stays late or early, as
+# under an inverter of strength 2 that the tree left driving seven leaves of strength 8, the branch
+# cell is sized first, within its family and from strength 2 up, toward the same mean.
+set branches {}
+dict for {leaf pins} $leaves {
+    set input [get_pins -of_objects [get_cells $leaf] -filter "direction == input"]
+    set branch [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
+    if {$branch ne ""} {
+        dict lappend branches [get_full_name $branch] {*}$pins
+    }
+}
+dict for {branch pins} $branches {
+    set before [expr {[mean_arrival $pins] - $target}]
+    if {abs($before) <= 0.015 || ![regexp {^(sg13g2_(?:buf|inv))_\d+$} [get_property [get_cells $branch] ref_name] -> family]} continue
+    set best {}
+    foreach strength {16 8 4 2} {
+        replace_cell [get_cells $branch] ${family}_$strength
+        estimate
+        set gap [expr {[mean_arrival $pins] - $target}]
+        if {![llength $best] || abs($gap) < abs([lindex $best 0])} {
+            set best [list $gap ${family}_$strength]
+        }
+    }
+    replace_cell [get_cells $branch] [lindex $best 1]
+    estimate
+    puts [format "clock: branch %s %+.3f ns to %+.3f ns as %s" $branch $before [lindex $best 0] [lindex $best 1]]
+    incr sized
+}
+
 foreach round {1 2} {
     dict for {leaf pins} $leaves {
         set before [expr {[mean_arrival $pins] - $target}]

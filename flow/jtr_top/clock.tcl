@@ -191,13 +191,20 @@ estimate_parasitics -placement
 
 # TOP AGAINST PARTITIONS
 # The chain of the top's branch sets its delay in steps of a stage. The top's hub is then sized so
-# that the partitions' registers, at the mean of their view's earliest and latest, come nearest the
-# mean of the top registers that meet them, all four at once.
+# that the partitions' boundary registers come nearest the mean of the top registers that meet them,
+# all four at once. The view gives the mean of a partition's earliest and latest register; the
+# partition's layout writes how far its boundary registers stand from that, up to 80 ps early, which
+# the routed trim could not make up, since it can only slow the top's taps.
+set channel [open build/jtr_path/reports/boundary_offset.txt]
+if {![regexp {^boundary registers ([-+][\d.]+) ns} [read $channel] -> boundary_offset]} {
+    error "clock: build/jtr_path/reports/boundary_offset.txt not read"
+}
+close $channel
 set meeting_pins [meeting_clock_pins]
 proc mean_partition_gap {} {
-    global partitions meeting_pins
+    global partitions meeting_pins boundary_offset
     set target [meeting_mean $meeting_pins]
-    expr {[tcl::mathop::+ {*}[lmap partition $partitions { partition_gap $partition $target }]] / [llength $partitions]}
+    expr {[tcl::mathop::+ {*}[lmap partition $partitions { partition_gap $partition $target }]] / [llength $partitions] - $boundary_offset}
 }
 set hub [get_cells clk_trunk_top]
 unset_dont_touch $hub
