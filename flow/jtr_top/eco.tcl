@@ -105,7 +105,12 @@ foreach stage [lmap cell [get_cells -quiet {clk_trunk_delay* clk_trunk_top}] { g
 }
 
 # Each tap is judged by every register below it, and a register tap stays at buf_4 or larger, as
-# the clock stage sized it.
+# the clock stage sized it. A tap of 518 registers sized to buf_4 for their mean left its far leaves
+# 50 to 75 ps late even at inv_16, so a tap is sized for the register farthest from the partitions'
+# registers, on either side, and the leaves below then bring the rest toward them.
+proc farthest_gap {pins target} {
+    tcl::mathfunc::max {*}[lmap pin $pins { expr {abs([slow_arrival $pin] - $target)} }]
+}
 set register_taps [concat [lsort [lmap cell [get_cells clk_trunk_registers*] { get_full_name $cell }]] [lmap cell [get_cells -quiet clk_trunk_gates] { get_full_name $cell }]]
 # A delay stage that the clock stage put ahead of a tap drives that tap alone, and may be as small as buf_1.
 foreach tap $register_taps {
@@ -116,9 +121,9 @@ foreach tap $register_taps {
     if {[string match *_delay* $tap]} {
         lappend sizes sg13g2_buf_2 sg13g2_buf_1
     }
-    lassign [trim_cell $tap $sizes [list leaf_gap $pins $partition_level]] gap size
-    puts [format "trim: %s as %s, its %d registers %+.3f ns from the partitions' registers, %+.3f before" \
-        $tap $size [llength $pins] $gap $before]
+    lassign [trim_cell $tap $sizes [list farthest_gap $pins $partition_level]] farthest size
+    puts [format "trim: %s as %s, its %d registers %+.3f ns from the partitions' registers, the farthest %.3f, %+.3f before" \
+        $tap $size [llength $pins] [leaf_gap $pins $partition_level] $farthest $before]
 }
 
 # A register tap whose registers stay more than 60 ps early at its smallest size gets a delay stage
@@ -193,5 +198,24 @@ dict for {name master} $clock_masters {
 # REPAIR ON THE ROUTED LAYOUT
 # Slew and load first, then setup and hold, on extracted parasitics.
 repair_design
+repair_timing -setup -setup_margin 0.02
+
+# WEAK REPEATERS
+# With setup slack in hand, repair leaves inverters of strength 1 driving 0.14 pF of bus wire, which
+# took an exchange route to 2.32 ns against the 2.262 ns that the partitions' budgets leave the top at
+# 7.518 ns. Every repeater of the top's signal nets that drives an edge slower than 0.4 ns at strength 1
+# or 2 is made strength 4; hold is repaired after.
+set strengthened 0
+foreach cell [get_cells -filter "ref_name =~ sg13g2_buf_* || ref_name =~ sg13g2_inv_*" *] {
+    set name [get_full_name $cell]
+    if {[string match clk* $name] || [string match hold* $name]} continue
+    if {![regexp {^(sg13g2_(?:buf|inv))_([12])$} [get_property $cell ref_name] -> family strength]} continue
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    if {[sta::is_clock $output]} continue
+    if {max([get_property $output slew_max_rise], [get_property $output slew_max_fall]) <= 0.4} continue
+    replace_cell $cell ${family}_4
+    incr strengthened
+}
+puts "eco: $strengthened repeaters made strength 4"
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.05
