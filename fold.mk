@@ -9,10 +9,9 @@ FOLD_BEFORE := $(FOLD)/before
 FOLD_TREE := rtl model tb tests/cases
 FOLD_PATCHES := eco/1_rtl.patch eco/2_model.patch eco/3_bench.patch
 FOLD_MOVED := $(foreach fault,hold_one_antenna hold_wrong_bit,tests/cases/faults/$(fault).patch tests/cases/faults/top13_$(fault).patch)
-# Changes after the fold: the clamping hold case, the retimed equalizer and Farrow filter, and the
-# middle forms of the equalizer's proof.
+# Changes after the fold: the clamping hold case and the retimed equalizer and Farrow filter.
 FOLD_LATER := model/gen_cases.py model/README.rst $(addprefix tests/cases/hold/,count.hex expect.hex params.txt plan.hex stim.hex) \
-    rtl/jtr_equalizer.sv rtl/jtr_farrow.sv $(addprefix tests/cases/retimed/jtr_equalizer/,1_pairs.sv 2_saturate.sv)
+    rtl/jtr_equalizer.sv rtl/jtr_farrow.sv
 comma := ,
 FOLD_RECORD ?= the tree of checkout $(shell git describe --always --dirty --abbrev=7) against make top13-src of commit $(FOLD_FROM)
 fold_compare = python3 scripts/fold_compare.py --folded $(1) --reference $(FOLD_BEFORE)/build/top13/src --base $(2) \
