@@ -440,3 +440,4 @@ include fold.mk
 include ci.mk
 include signoff.mk
 include antenna.mk
+include formal/retimed/retimed.mk
