@@ -4,6 +4,7 @@
 # beside them.
 RETIMED_BASE := 9d5eddc
 RETIMED_FORMAL_DIR := build/formal/retimed
+RETIMED_SELFTEST_DIR := build/formal/retimed_selftest
 RETIMED_PROOFS := history:prove equalizer:registers equalizer:sum_ur equalizer:sum_ui equalizer:datapath \
     farrow:registers farrow:stage1 farrow:stage2 farrow:output
 RETIMED_FORMAL := formal/retimed/prove.sh
@@ -18,7 +19,17 @@ $(RETIMED_FORMAL_DIR)/base/.done: formal/retimed/retimed.mk
 	done
 	@touch $@
 
-.PHONY: retimed-equivalence
+.PHONY: retimed-equivalence retimed-equivalence-selftest
 
 retimed-equivalence: $(RETIMED_FORMAL_DIR)/base/.done
 	$(RETIMED_FORMAL) $(RETIMED_FORMAL_DIR) rtl $(RETIMED_FORMAL_DIR)/base pass $(RETIMED_PROOFS)
+
+# Each spoilt form must give a counterexample in the part of the proof that covers it.
+retimed-equivalence-selftest: $(RETIMED_FORMAL_DIR)/base/.done
+	python3 formal/retimed/spoil.py rtl $(RETIMED_SELFTEST_DIR)
+	@failed=0; for case in bias_511 coefficient odd_slots; do \
+	    $(RETIMED_FORMAL) $(RETIMED_SELFTEST_DIR)/$$case/run $(RETIMED_SELFTEST_DIR)/$$case/rtl $(RETIMED_FORMAL_DIR)/base fail \
+	        $$(cat $(RETIMED_SELFTEST_DIR)/$$case/proofs) || failed=1; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "selftest: a spoilt form was not rejected"; exit 1; fi; \
+	echo "selftest: every spoilt form was rejected"
