@@ -8,6 +8,8 @@ formal=$(cd "$(dirname "$0")" && pwd)
 sources=$(realpath -e "$sources") || exit 1
 base=$(realpath -e "$base") || exit 1
 mkdir -p "$work"
+label=retimed-equivalence
+[ "$expect" = pass ] || label=retimed-equivalence-selftest
 
 failed=0
 for proof in "$@"; do
@@ -21,7 +23,7 @@ for proof in "$@"; do
     seconds=$(( $(date +%s) - start ))
     verdict=$(sed -n 's/.*DONE (\([A-Z]*\), rc=.*/\1/p' "$work/${job}_$task.log" | tail -1)
     verdict=${verdict:-ERROR}
-    echo "retimed-equivalence: $job $task: ${verdict} ($seconds s, sby exit $status)"
+    echo "$label: $job $task: ${verdict} ($seconds s, sby exit $status)"
     if [ "$expect" = pass ] && [ "$verdict" != PASS -o $status -ne 0 ]; then
         failed=1
     elif [ "$expect" = fail ] && [ "$verdict" != FAIL ]; then

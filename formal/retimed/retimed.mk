@@ -27,7 +27,7 @@ retimed-equivalence: $(RETIMED_FORMAL_DIR)/base/.done
 # Each spoilt form must give a counterexample in the part of the proof that covers it.
 retimed-equivalence-selftest: $(RETIMED_FORMAL_DIR)/base/.done
 	python3 formal/retimed/spoil.py rtl $(RETIMED_SELFTEST_DIR)
-	@failed=0; for case in bias_511 coefficient odd_slots; do \
+	@failed=0; for case in $$(cat $(RETIMED_SELFTEST_DIR)/cases); do \
 	    $(RETIMED_FORMAL) $(RETIMED_SELFTEST_DIR)/$$case/run $(RETIMED_SELFTEST_DIR)/$$case/rtl $(RETIMED_FORMAL_DIR)/base fail \
 	        $$(cat $(RETIMED_SELFTEST_DIR)/$$case/proofs) || failed=1; \
 	done; \
