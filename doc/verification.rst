@@ -871,18 +871,16 @@ periods with ``bench_sample_to_symbol_cycles=22`` and
 ``bench_decision_to_phase_cycles=10`` (sign-off ``bench`` of ``jtr_top_146``
 and ``jtr_top``), and ``make sim`` and ``make xcheck`` passed.
 
-- ``make retimed-equivalence`` compares each retimed unit with its form at the
-  fold commit 9d5eddc, from the same reset on, with free registers, and its
-  selftest sees the equalizer with a rounding bias of 511 rejected
-  (``tools/README.rst``). It gives no answer for either unit. For the
-  equalizer the step that moves the final add behind the half-sum registers
-  stays open with the real multipliers, while each step proves with the
-  products as ports. Until the proofs close, the units' equality to 1.3 rests
-  on the bench at both periods, a random comparison of the old and new
-  equalizer over 200,000 cycles with no difference (which a bias of 511 fails
-  with 52), a comparison of the old and new Farrow filter by induction with
-  registers matched by name, run by hand and not kept in the project, and
-  sign-off's ``equiv`` and ``rtl`` of the new RTL against the layouts.
+- ``make retimed-equivalence`` proves each retimed unit equal at its ports
+  to its form at the fold commit 9d5eddc, from the same reset on, by formal
+  property checking on a miter of the two RTL forms
+  (``formal/retimed/README.rst``). The valid outputs are equal at every
+  cycle, and the data outputs whenever their valid is 1. The Farrow proof
+  assumes that ``window_slot`` never comes in two consecutive cycles, and a
+  proof on the history asserts it. Its selftest sees a spoilt form of each
+  part rejected, among them the equalizer with a rounding bias of 511. The
+  equivalence checker's earlier job gave no answer for either unit
+  (``tools/README.rst``).
 - Mutant draws on the retimed units leave survivors in bits below the
   equalizer's rounding (``real_ui[0]`` bit 2, a bit of the sum into
   ``bias_i`` at bit 8). Such a bit changes the output only when it carries
