@@ -57,7 +57,17 @@ well, so 2.0 replaces 1.3 in both. For the chip:
   ``timing/flat_133_*.rpt``;
 - the partition budget changes inside the block only: inputs that come from
   registers of the top or of another partition have 4.5 ns outside in place of
-  5.5 ns (*Bus plan*). The top's port budgets are unchanged.
+  5.5 ns (*Bus plan*). The top's port budgets are unchanged;
+- the partition's clock pin now drives one buffer beside it, which carries the
+  clock the 900 um to the tree's root, so the pin's load is that buffer's and
+  its timing views agree with flat timing to 0.1 ps at the clock pin (``make
+  check-views``, build of 58dc7e4). Inside the partition the clock arrives
+  1.04 ns after its pin at the slow corner and 0.42 ns at the fast corner, and
+  the top's registers 1.41 ns after ``clk`` at the slow corner (``make
+  clock-figures``, same build);
+- the top gained a last layout stage that repairs hold in the shift mode, with
+  buffers on the AXI outputs, since in shift the AXI registers take ``clk``
+  ahead of the mean arrival that the port budgets count from.
 
 ``make compare-manifests`` compares the 2.0 hand-off's manifest with 1.3's and
 lists every file that differs or was added for a grade. Release 1.3 is

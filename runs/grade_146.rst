@@ -5,9 +5,11 @@ Release 2.0 is the 1.3 block, cycle for cycle, at ``clk`` 6.835 ns and ``aclk``
 13.670 ns, with both levels laid out again from their floorplans. The same
 layouts are signed off at 133 MHz as well. This record follows the work from
 the probe to the closed layouts. Unless a line names another run, layout
-figures come from the flow's own timing of the build of commit 1914b4b, whose
+figures come from the flow's own timing of the build of commit 58dc7e4, whose
 layouts later commits leave as they are, and sign-off figures from the runs
-named in Sign-off.
+named in Sign-off. The first closed build, of commit 1914b4b, started placement
+at 55.25% utilization; Start utilization says how the partition came back to
+52.67%.
 
 Probe and plan
 --------------
@@ -32,62 +34,159 @@ The figures below are the partition placed with repair at 6.835 ns, before
 (commit 5e44e70, with the 2.0 budgets) and after each change, each from its own
 build; the synthesis estimate is gatesyn's (tools notes).
 
-.. list-table:: Equalizer (commit 83acbac), slack in ns and cells on the worst path
+.. list-table:: Equalizer (commits 83acbac and c00ebd9), slack in ns and cells on the worst path
    :header-rows: 1
 
    * - Stage
      - Before
-     - After
+     - 83acbac
+     - c00ebd9
      - What moved
-   * - Multiply-add into ``real_*``, ``imag_*``
+   * - Multiply-add into the half sums
      - +0.145 (42)
      - +0.208 (36)
+     - +0.207 (31)
      - gives the last adder level: each half sum is two partial sums by
        antenna pair
    * - Round into ``y_round``
      - +0.636 (26)
      - +0.654 (35)
-     - takes the final sum of the four partial sums with the bias
+     - +0.689 (27)
+     - takes the final sum of the partial sums with the bias
    * - Output into ``y``
      - +5.795 (0)
      - +4.197 (5)
+     - +4.452 (5)
      - takes the saturation, which had no logic stage before
 
-The change adds 100 register bits a path. Synthesis fits each path to the
-clock, so much of the gain went into smaller logic.
+The first form (83acbac) added 100 register bits a path: both partial sums of
+each half sum whole. The second (c00ebd9) keeps each partial sum from bit 10 up
+and one 11-bit sum of the two partial sums' low ten bits, which the multiply-add
+stage adds in a short carry chain, so it adds 64 bits. The round stage still
+sees every carry, and the output is bit for bit that of 1.3. Synthesis fits
+each path to the clock, so much of the gain went into smaller logic. The c00ebd9
+column is the build of 235cb2f (with the synthesis settings of Start
+utilization below), placed and repaired (``6_dpl``).
 
-.. list-table:: Farrow filter (commit 178182f), slack in ns and cells on the worst path
+.. list-table:: Farrow filter (commits 178182f and c00ebd9), slack in ns and cells on the worst path
    :header-rows: 1
 
    * - Stage
      - Before
-     - After
+     - 178182f
+     - c00ebd9
      - What moved
    * - Load cycle into the input register
      - +1.80
      - +0.318 (36)
-     - takes the cubic coefficients a3, a2, a1 and p0 from the window (I) and
-       from a holding register (Q)
+     - +0.395 (30)
+     - takes the cubic coefficients a3, a2, a1 and p0, from the window (I)
+       and then from the Q samples held at the load
    * - Stage 1
      - +0.150 (41)
      - +0.466 (32)
+     - +0.282 (38)
      - gives the coefficient sums; adds its coefficient inside the product
    * - Stage 2
      - +0.159 (37)
      - +0.312 (31)
+     - +0.304 (32)
      - adds its coefficient inside the product
    * - Stage 3 into ``z_i`` and ``xo_iq``
      - +0.145 (35)
      - +0.230 (33)
+     - +0.238 (41)
      - nothing: not retimed (finding below)
+
+The first form (178182f) computed the coefficients of both halves in the load
+cycle, with two coefficient blocks, and held Q's in 64 registers. The second
+(c00ebd9) keeps one block: the load cycle takes the window's I half, and the
+next cycle takes the four Q samples held at the load. The select is ``busy[0]``,
+a register. This is exact only because loads never come in consecutive cycles:
+the history takes a slot at even reads alone, and the unit asserts it.
 
 Finding: Farrow stage 3 cannot be retimed at fixed latency. Every operand but
 ``p0`` and ``mu`` comes from ``h1``, stage 2's own result, the only idle cycles
 are Q's before stage 1 and I's after stage 3, and ``xo_iq`` takes Q straight
 from stage 3. Moving the ``p0`` term into stage 2 (12 registers more) gave no
 gain (+0.218 against +0.230 ns), so it was left out. Its logic is unchanged,
-and its gain above is placement alone. The change adds 24 registers a path,
-and by the synthesis estimate the load cycle is now the unit's worst path.
+and its gain above is placement alone. The first form added 24 registers a
+path, the second 12.
+
+Start utilization
+-----------------
+
+The outline is kept, so the partition must start placement within one point
+of 52%. The first closed build (1914b4b) started at 55.25%, and ``make
+check-floorplan``, ``make check-targets`` and CI's flow and floorplan steps
+failed on it. Synthesis of the partition at 6.835 ns told where the area went.
+Each row is one synthesis of ``jtr_path`` with the 2.0 constraints unless
+noted, with the synthesis script of ff1698e (port registers ungated) at medium
+effort; the area includes the SRAM (96,267 um2), and the
+start of placement adds about 14.6 um2 a register for the scan flop.
+
+.. list-table:: Partition synthesis, gatesyn 0.19.0 (the runs of this section)
+   :header-rows: 1
+
+   * - Sources and settings
+     - Registers
+     - Area (um2)
+   * - 1.3 RTL (9d5eddc) with its own constraints (7.518 ns) and the synthesis
+       script of ff1698e
+     - 1,297
+     - 321,094
+   * - 1.3 equalizer and Farrow in the 2.0 RTL
+     - 1,297
+     - 326,511
+   * - 2.0 RTL of ff1698e (both first forms)
+     - 1,421
+     - 338,460
+   * - the same, 1.3 equalizer
+     - 1,321
+     - 334,468
+   * - the same, 1.3 Farrow
+     - 1,397
+     - 332,424
+   * - the same, every register may take a clock gate
+     - 1,421
+     - 335,948
+   * - second Farrow form
+     - 1,409
+     - 330,926
+   * - and second equalizer form (c00ebd9)
+     - 1,373
+     - 330,405
+   * - and the equalizer's second tap word gated
+     - 1,373
+     - 327,445
+   * - and up to eight bits behind a clock gate
+     - 1,373
+     - 325,269
+   * - and high effort (235cb2f)
+     - 1,373
+     - 322,439
+
+So the tighter clock took about 5,400 um2, the first equalizer form 4,000 and
+its 100 scan flops 1,500 more, the first Farrow form 6,000, and the ungated port
+registers 2,500. The three changes that stand:
+
+- the second retimed forms of both units (c00ebd9);
+- synthesis settings of the partition (235cb2f): high effort, up to eight bits
+  behind one clock gate (the gate's drive alone had split them into fours and
+  fives, 230 gates), and the gate for the equalizer's second tap word, which
+  does not meet the port and had been ungated with the first;
+- nothing else: the eight ungated port groups stay, since the interface skew
+  needs them.
+
+With the 1.3 equalizer instead of the second form the synthesis came to
+322,804 um2 with 1,309 registers at high effort, so the retiming now costs
+about 600 um2 at the start of placement. The seed alone moved the same netlist
+by 1,500 um2 (two further draws at medium effort). The partition now starts at
+**52.67%** (``make check-floorplan``, build of 235cb2f and later), against
+55.25%.
+
+The leaner forms changed the partition's clock tree and port paths, which the
+closure below follows.
 
 Closure
 -------
@@ -140,9 +239,71 @@ Each class of failure, its cause and the fix, in the order met:
      - the bench's items carry ``period_ns=6.835``
      - faults per grade, with that grade's item names
 
-Placed timing before detailed routing met the target of 5% of the period
-(-0.34 ns) at both levels, with no overflow: after global routing the
-partition read +0.019 ns and the top +0.109 ns at slow.
+The leaner partition (from 235cb2f) was closed again. Its classes, in the order
+met:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - Class
+     - Cause
+     - Fix
+   * - ``xo_iq[19]`` +0.06 ns in the partition's ECO, -0.016 ns in its final
+       timing
+     - the ECO's clock trim moves the registers' mean arrival, from which the
+       port budgets count, after the budgets were read (0.08 ns)
+     - the ECO reads the budgets again after the trim and keeps 0.05 ns of
+       setup in hand (84669a8)
+   * - Interface skew 110 to 146 ps (slow)
+     - the configuration bus registers 100 ps late in the partition: an
+       inverter of strength 2, left by the tree builder, drives seven leaves
+       that the trim had made strength 8; boundary spread 161 ps
+     - the boundary trim sizes branch cells too (spread 64 ps)
+   * - ``xo_iq`` ports -0.068 ns after the ECO
+     - setup repair took no step on repeaters of strength 1 that drive the
+       route to the pin (0.085 pF)
+     - the ECO tries the repeaters of each path that still fails at stronger
+       sizes (five sized, +0.059 ns)
+   * - Interface skew 177 to 211 ps (slow)
+     - the boundary registers now stand 82 ps before the partition's midpoint;
+       the top's clock stage aimed at the midpoint, and the routed trim can
+       only slow the top's taps
+     - the top's clock stage aims at the boundary registers (92 to 93 ps)
+   * - Shift-mode hold at the AXI outputs, -0.026 ns flat
+     - in shift the AXI clock's registers take ``clk`` about 0.1 ns ahead of
+       the mean arrival that the port budgets count from; only the function
+       mode was repaired
+     - a last top stage, ``11_shift``, repairs hold in the shift mode on the
+       routed database (76 hold buffers, +0.228 ns flat)
+   * - Views against flat timing, 21 to 23 ps on every bus (``make
+       check-views``, limit 20 ps)
+     - the partition's clock pin lies on the east edge, 900 um of wire from
+       the tree's root, and the view takes that wire (88 fF) as the pin's
+       capacitance, which slows the top's driver
+     - a buffer beside the pin drives the wire from inside the partition;
+       the views' clock pins now agree with flat timing to 0.1 ps
+   * - Interface skew 110 to 114 ps (slow) after the pin buffer
+     - a top register tap of 518 registers sized to ``buf_4`` for their mean
+       left its far leaves 50 to 75 ps late even at ``inv_16``
+     - register taps are sized for their farthest register (79 to 81 ps)
+   * - Exchange route 2.323 ns at 7.518 ns, against 2.262 ns
+     - with setup slack in hand, repair left inverters of strength 1 driving
+       0.14 pF of bus wire
+     - the top's ECO makes every repeater of strength 1 or 2 with an edge over
+       0.4 ns strength 4 (348 cells; longest route 1.313 ns)
+   * - ``west_samples`` and ``scan`` views 89 ps optimistic (exception limit
+       50 ps)
+     - the port budgets' reference register: with views the mean arrival is
+       taken over the top's registers alone, which now stand about 0.1 ns
+       before the partitions' registers
+     - none in the layout; the exceptions of ``make check-views`` give the
+       offset (100 ps limit) and the buses keep more than 1.9 ns flat
+
+These fixes are in 3f3b9bb and 58dc7e4. Placed timing before detailed routing
+met the target of 5% of the period (-0.34 ns) at both levels, with no overflow:
+after global routing the partition read -0.087 ns and the top +0.150 ns at
+slow (the first closed build: +0.019 and +0.109 ns).
 
 .. list-table:: The routed layouts at 6.835 ns, the flow's own timing (ns)
    :header-rows: 1
@@ -152,18 +313,18 @@ partition read +0.019 ns and the top +0.109 ns at slow.
      - Hold, slow
      - Hold, fast
    * - ``jtr_path``
-     - +0.012
-     - +0.230
-     - +0.103
+     - +0.038
+     - +0.242
+     - +0.090
    * - ``jtr_top`` (with the partition's views)
-     - +0.277
-     - +0.339
-     - +0.102
+     - +0.255
+     - +0.347
+     - +0.106
 
 Worst paths after routing
 -------------------------
 
-From ``make path-record`` on the build of 1914b4b, mode ``func``, setup at
+From ``make path-record`` on the build of 58dc7e4, mode ``func``, setup at
 slow and hold at fast (``build/flow/path_record/closed_paths.rst``):
 
 .. list-table::
@@ -174,27 +335,27 @@ slow and hold at fast (``build/flow/path_record/closed_paths.rst``):
      - Worst path and its limit
      - Hold (ns)
    * - ``jtr_path`` alone
-     - +0.009
-     - ``ant_valid[0]`` into ``u_history.sample_q[6]``: the west samples' budget
-       of 5.5 ns outside, with 120 ps of hold cells on the path
-     - +0.103
+     - +0.067
+     - ``ant_valid[0]`` into ``u_history.sample_q[3]``: the west samples'
+       budget of 5.5 ns outside
+     - +0.090
    * - ``jtr_top`` with the views
-     - +0.277
-     - delay-line SRAM ``B_DOUT[8]`` into ``u_deskew.east_soft[60]``: the
-       SRAM's clock-to-output, 5.61 ns at slow
-     - +0.102
+     - +0.255
+     - delay-line SRAM ``B_DOUT[12]`` into ``u_deskew.east_soft[24]``: the
+       SRAM's clock-to-output, 5.57 ns at slow
+     - +0.105
    * - Flat
-     - +0.277
-     - as the top; the equalizer's ``u`` into ``imag_ui[1]`` follows at
-       +0.290 (27 logic cells, 404 ps of wire)
-     - +0.102
+     - +0.255
+     - as the top
+     - +0.074
 
-The partition's worst path is now a port path, whose budget the partition
-cannot move: the west samples come from the top's ports with 3.0 ns outside
-and about 30 um of wire. Flat, that path has +1.353 ns (*Bus plan*). At a
-clock 10% faster than the grade (6.214 ns) the flat block fails by -0.344 ns
-at 603 endpoints, 516 of them logic-limited and 87 on the SRAMs'
-clock-to-output.
+The partition's worst path is a port path, whose budget the partition cannot
+move: the west samples come from the top's ports with 3.0 ns outside and
+about 30 um of wire. Flat, that path has more than 1.8 ns (*Bus plan*). At a
+clock 10% faster than the grade (6.214 ns) the flat block fails by -0.366 ns
+at 504 endpoints, led by the SRAMs' clock-to-output into the deskew lines and
+then logic in the decoupling matrix, the equalizer's multiply-add and Farrow
+stage 3.
 
 Clock, IR drop and power against 1.3
 ------------------------------------
