@@ -881,9 +881,18 @@ and ``jtr_top``), and ``make sim`` and ``make xcheck`` passed.
   part rejected, among them the equalizer with a rounding bias of 511. The
   equivalence checker's earlier job gave no answer for either unit
   (``tools/README.rst``).
-- Mutant draws on the retimed units leave survivors in bits below the
+- Mutant draws on the first retimed forms left survivors in bits below the
   equalizer's rounding (``real_ui[0]`` bit 2, a bit of the sum into
   ``bias_i`` at bit 8). Such a bit changes the output only when it carries
   across the 1,024 step of the rounding, which the cases, whose words are
-  those of 1.3, reach too seldom. The bench and the cases cannot change in
+  those of 1.3, reach too seldom.
+- On the sources of the release (28cf747) the partition's draws caught 30 of
+  30 mutants and 20 of 20 control mutants, and coverage reached 283 of 283
+  lines and 113 of 114 branches (sign-off of ``jtr_path_146``). The top's
+  draws at 146.3 MHz caught 29 of 30 and 18 of 20 (558 of 558 lines, 238 of
+  239 branches): bit 3 of the Farrow filter's ``pending - 1`` stuck at 0,
+  which matters only with nine or more skips pending, survived in both draws,
+  and the equalizer's ``sum_valid`` without its reset survived the control
+  draw. No run of the bench told either apart. Both are in logic that 1.3 had
+  as it is. The bench and the cases cannot change in
   this release, so the survivors stand as a listed weakness.

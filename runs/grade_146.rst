@@ -361,8 +361,10 @@ Clock, IR drop and power against 1.3
 ------------------------------------
 
 Clock figures are ours, flat with SPEF (``make clock-figures``, build of
-1914b4b); IR drop and power are sign-off's (``ir`` and ``power``) of the
-whole run named in Sign-off. The 1.3 figures are those of its release run.
+58dc7e4); IR drop and power are sign-off's (``ir`` and ``power``) of the runs
+that recorded the build of 58dc7e4 (``runs/signoff.csv``: the partitions'
+whole runs and the tops' timing, power and IR groups), which the release run
+repeats. The 1.3 figures are those of its release run.
 
 .. list-table::
    :header-rows: 1
@@ -373,28 +375,28 @@ whole run named in Sign-off. The 1.3 figures are those of its release run.
      - 2.0 at 6.835 ns
    * - Interface skew, slow (fast)
      - 73 to 77 ps (42 to 44)
-     - 92 to 95 ps (39 to 43), the same layout
-     - 92 to 95 ps (39 to 43)
+     - 79 to 81 ps (39 to 48), the same layout
+     - 79 to 81 ps (39 to 48)
    * - Mean clock arrival at the top's registers, slow
      - 1.522 ns
-     - 1.441 ns
-     - 1.441 ns
+     - 1.407 ns
+     - 1.407 ns
    * - Partition power
      - 24.79 mW
-     - 26.2 mW
-     - 28.9 mW
+     - 24.4 mW
+     - 26.8 mW
    * - Top power, partitions included
      - 121.0 mW
-     - 126.8 mW
-     - 139.5 mW
+     - 119.4 mW
+     - 131.3 mW
    * - Static IR drop, partition VDD and VSS
      - 0.047%, 0.052%
-     - 0.040%, 0.055%
-     - 0.044%, 0.061%
+     - 0.033%, 0.047%
+     - 0.036%, 0.052%
    * - Static IR drop, top VDD and VSS
      - 0.065%, 0.061%
-     - 0.055%, 0.059%
-     - 0.060%, 0.065%
+     - 0.056%, 0.059%
+     - 0.061%, 0.065%
 
 The clock figures do not depend on the period. The interface skew is within
 the 100 ps target and the mean arrival within 1.70 ns.
@@ -402,10 +404,31 @@ the 100 ps target and the mean arrival within 1.70 ns.
 Sign-off
 --------
 
-``make signoff SIGNOFF_FLAGS=--record``, started at commit 60bb8e9 on the
-build of 1914b4b's layouts, four jobs a level (``runs/signoff.csv`` renewed).
-The floorplan check against 1.3 came into ``make signoff`` after the run had
-started, so the run does not hold it; it passed on its own:
+The release run of 28cf747 (``runs/release_2.0.rst``) rebuilt the layouts of
+58dc7e4 bit for bit and gave SIGNOFF PASS at ``jtr_path_146`` (30 passed),
+``jtr_path`` (30), ``jtr_top_146`` (32) and ``jtr_top`` (32) under
+``--release``, with every own check passed, in 7,793 s. Before it, the build of
+58dc7e4 was recorded: the whole sign-off of both partition configurations and
+the timing, power, IR, routing and levels groups of both tops, with
+``--record`` (``runs/signoff.csv``), beside our own checks run one by one.
+
+.. code-block:: text
+
+   jtr_path_146: SIGNOFF PASS jtr_path_146: 29 passed; not applicable: frozen, rebuilt, levels, goals, record
+   jtr_path:     SIGNOFF PASS jtr_path: 29 passed; not applicable: frozen, rebuilt, levels, goals, record
+   jtr_top_146:  SIGNOFF PARTIAL jtr_top_146 (not signed off): 11 passed; not applicable: record
+   jtr_top:      SIGNOFF PARTIAL jtr_top (not signed off): 11 passed; not applicable: record
+   make top-equivalence     equivalent (exit 0), 1,380 s
+   make retimed-equivalence nine parts PASS, 132 s
+   make antenna-strict      PASS, 0 items, 1,797 s
+   .ci/run at 28cf747       6 passed, 727 s
+
+First closed build
+~~~~~~~~~~~~~~~~~~
+
+The build of 1914b4b, before the start utilization was met, had its own whole
+sign-off: ``make signoff SIGNOFF_FLAGS=--record``, started at commit 60bb8e9,
+four jobs a level.
 
 .. code-block:: text
 
@@ -414,73 +437,31 @@ started, so the run does not hold it; it passed on its own:
    signoff jtr_path     PASS   1560 s  SIGNOFF PASS
    signoff jtr_top_146  PASS   2277 s  SIGNOFF PASS
    signoff jtr_top      PASS   2369 s  SIGNOFF PASS
-   flat-timing          PASS      6 s
-   flat-timing-133      PASS      5 s
-   clock-figures        PASS      5 s
-   spare-cells          PASS      9 s
-   scan-sim             PASS     10 s
-   xcheck               PASS      0 s
    check-floorplan      FAIL      4 s
    check-targets        FAIL     13 s
-   check-views          PASS      9 s
-   check-lef            PASS      3 s
-   bus-routes           PASS      6 s
-   path-record          PASS      9 s
-   fold-compare         PASS      1 s
-   equivalence          PASS   1118 s
    retimed-equivalence  FAIL   2819 s
-   jtr_path: SIGNOFF PASS jtr_path: 29 passed; not applicable: frozen, rebuilt, levels, goals, record
-   jtr_path_146: SIGNOFF PASS jtr_path_146: 29 passed; not applicable: frozen, rebuilt, levels, goals, record
-   jtr_top: SIGNOFF PASS jtr_top: 31 passed; not applicable: frozen, rebuilt, record
-   jtr_top_146: SIGNOFF PASS jtr_top_146: 31 passed; not applicable: frozen, rebuilt, record
-   signoff: not signed off, 3 of 20 items failed or did not run
 
    jtr_path_146  setup +0.005 ns, hold +0.103 ns, power 28.9 mW, IR 0.061%
-   jtr_path      setup +0.688 ns, hold +0.103 ns, power 26.2 mW, IR 0.055%
    jtr_top_146   setup +0.307 ns, hold +0.084 ns, power 139.5 mW, IR 0.065%, 94,279 cells in all
-   jtr_top       setup +0.990 ns, hold +0.084 ns, power 126.8 mW, IR 0.059%
 
-The three items that failed are the partition's start utilization (both
-checks) and the retimed units' proof, which gave no answer for either unit
-(2,819 s for both). ``record`` was not applicable, since the run renewed
-``runs/signoff.csv``.
-
-Our own checks on the same build, run one by one beside the sign-off of the
-levels (the whole run repeats them after the levels):
-
-.. code-block:: text
-
-   make flat-timing              flat timing: 4 reports, every limit met   (6.835 ns)
-   make flat-timing GRADE=133    flat timing: 4 reports, every limit met   (7.518 ns)
-   make clock-figures            clock-figures: PASS
-   make spare-cells              spare-cells: PASS, 34 complete clusters, 2.38% of the top's cells
-   make scan-sim                 scan-sim: every chain of both levels passed
-   make xcheck, make sim         xcheck PASS; every run PASS at 7.518 and 6.835 ns
-   make check-floorplan          jtr_path: 63695 checks passed, 1 failed (utilization 55.25%)
-   make check-floorplan-1.3      compare-floorplans: PASS, 348 signal pins and 8 macros the same
-   make check-views              check-views: every bus within its limit
-   make check-lef                check-lef: PASS
-   make bus-routes               bus-routes: PASS, 0 crossings
-   make fold-compare             fold-compare: PASS, 105 files
-   make top-equivalence          equivalent (exit 0), 1,218 s
-   make retimed-equivalence      equalizer: exit 2 (no answer, 1,494 s); Farrow filter: exit 2 (1,478 s)
-   make antenna-strict           antenna-strict: PASS, 0 items
-   make handoff                  handoff: PASS (31 files); compare-manifests: PASS, every difference listed
-   .ci/run                       4 passed, 2 failed (flow and floorplan, on the utilization), 585 s
+The floorplan check and ``check-targets`` failed on the start utilization
+(55.25%), and the retimed units' proof, then run by the equivalence checker,
+gave no answer for either unit; every other item passed.
 
 What failed or went unchecked
 -----------------------------
 
-- The partition's start utilization, 55.25% against 52% (README, Open
-  points). ``make check-floorplan``, ``make check-targets`` and CI's flow and
-  floorplan steps fail on it.
-- The retimed units' proof against 1.3 gives no answer for either unit.
-- Mutants survive below the equalizer's rounding; the locked cases cannot
+- The layout tool crashed once with a bus error (exit 135) in the top's ECO
+  stage of the build of 3f3b9bb; the same stage run again passed, and the
+  release run did not meet it. Its cause was not traced.
+- The top's mutant draw at 146.3 MHz left one of 30 mutants and two of 20
+  control mutants alive (``doc/verification.rst``); the locked cases cannot
   change in this release.
-- The partition's worst path at sign-off is +0.005 ns, a west sample's port
-  path, which repair built with hold cells on it.
-- The release run from a clean checkout, and with it the README's figures
-  from that run, was not made in this work.
-- The bus plan's figures come from the build of 9f9b5e5, before the last
-  clock balance changes; the exchange route is 1.573 ns in the final build
-  against 1.630 ns there.
+- The views are 89 ps optimistic on the west samples and the scan inputs
+  against flat timing, from the port budgets' reference register, which
+  ``make check-views`` lists as exceptions.
+- The retimed units' proof merges registers that it has proved equal; that
+  this is sound rests on an argument read from the RTL
+  (``formal/retimed/README.rst``).
+- The stricter antenna deck ran once, on the build of 58dc7e4, outside
+  ``make signoff``.

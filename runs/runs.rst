@@ -394,3 +394,66 @@ positive. The records named in the last column give the cause and fix.
      - 0
      - 317,329
      - ``grade_146.rst``
+   * - c00ebd9, 235cb2f
+     - jtr_path
+     - placement (``6_dpl``), second retimed forms and partition synthesis
+       settings: start utilization 52.67%
+     - +0.207
+     - 0
+     - -0.630 (before the tree)
+     - n/a
+     - n/a
+     - 322,439 (synthesis, SRAM included)
+     - ``grade_146.rst``
+   * - 84669a8
+     - jtr_path
+     - final, ``xo_iq[19]`` failed the final timing after the ECO
+     - -0.016
+     - -0.02
+     - +0.068
+     - none
+     - 0
+     - n/a
+     - ``grade_146.rst``
+   * - 3f3b9bb
+     - jtr_path, jtr_top
+     - final; flat: interface skew 177 to 211 ps, then 92 to 93 ps, shift hold
+       fixed by ``11_shift``
+     - +0.059, +0.279
+     - 0
+     - +0.099, +0.105
+     - none
+     - 0
+     - n/a
+     - ``grade_146.rst``
+   * - 58dc7e4
+     - jtr_path_146, jtr_path
+     - signoff (whole, ``--record``): SIGNOFF PASS at 6.835 and 7.518 ns
+     - +0.052, +0.735
+     - 0
+     - +0.091
+     - none
+     - 0
+     - 273,064
+     - ``grade_146.rst``
+   * - 58dc7e4
+     - jtr_top_146, jtr_top
+     - signoff (timing, power, IR, routing and levels, ``--record``)
+     - +0.269, +0.952
+     - 0
+     - +0.094
+     - none
+     - 0
+     - 321,252
+     - ``grade_146.rst``
+   * - 28cf747
+     - all four configurations
+     - release run (``make signoff SIGNOFF_FLAGS=--release``, clean checkout):
+       SIGNOFF PASS at each, every own check passed, 7,793 s
+     - +0.052, +0.735, +0.269, +0.952
+     - 0
+     - +0.091, +0.094
+     - none
+     - 0
+     - 273,064 and 321,252
+     - ``release_2.0.rst``

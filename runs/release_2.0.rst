@@ -1,0 +1,157 @@
+Release 2.0
+===========
+
+Release 2.0 is commit 28cf747: the 1.3 block, cycle for cycle, at 146.3 MHz
+(``clk`` 6.835 ns), with both levels laid out again, and the same layouts
+signed off at 133 MHz. From a fresh checkout of it beside the specification
+lock, into an empty build folder and with an empty ``HOME``, we ran ``make
+signoff SIGNOFF_FLAGS=--release``. It rebuilds both levels from synthesis to
+GDS, signs off ``jtr_path_146``, ``jtr_path``, ``jtr_top_146`` and ``jtr_top``
+with ``signoff run --release`` and runs our own checks on that build. ``make
+handoff`` and ``make compare-manifests`` ran in the same checkout, and
+``.ci/run`` from another fresh checkout of the same commit, also with an empty
+``HOME``.
+
+Release 2.0 is signed off: every level gave SIGNOFF PASS with nothing open,
+and every one of our own checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Verdict
+     - Time
+   * - ``make signoff SIGNOFF_FLAGS=--release``
+     - SIGNOFF PASS at all four configurations, every own check passed,
+       "every level SIGNOFF PASS and every check passed"
+     - 7,793 s
+   * - ``make handoff``
+     - PASS, 31 files in the manifest (``runs/handoff_manifest_2.0.txt``)
+     - 33 s, on the built layouts
+   * - ``make compare-manifests``, against 1.3's manifest
+     - PASS, every difference listed as a rebuilt hand-off's: the partition's
+       shift SDC and the top's shift SDC the same, the rest laid out again or
+       added for a grade
+     - under a second
+   * - ``.ci/run``
+     - 6 steps passed
+     - 727 s
+
+The release build's routed DEFs and netlists of both levels have the same
+SHA-256 as the build of 58dc7e4 in the working checkout (top DEF
+``434a39a9...``, top netlist ``2e193b8d...``, partition DEF ``ba9ae69f...``,
+partition netlist ``fe94bfb9...``), so the figures of ``runs/grade_146.rst``
+hold for the release. Sign-off's ``record`` compared each level's figures
+with ``runs/signoff.csv``, which the runs of 58dc7e4 wrote, and passed, and
+``lock`` found none of the 13 locked files missing or changed.
+
+Summary of ``make signoff``:
+
+.. code-block:: text
+
+   build                PASS    308 s
+   signoff jtr_path_146 PASS   1052 s  SIGNOFF PASS
+   signoff jtr_path     PASS   1017 s  SIGNOFF PASS
+   signoff jtr_top_146  PASS   2009 s  SIGNOFF PASS
+   signoff jtr_top      PASS   1867 s  SIGNOFF PASS
+   flat-timing          PASS     49 s
+   flat-timing-133      PASS     48 s
+   clock-figures        PASS     21 s
+   spare-cells          PASS      8 s
+   scan-sim             PASS     10 s
+   xcheck               PASS      1 s
+   check-floorplan      PASS      6 s
+   floorplan-1.3        PASS     69 s
+   check-targets        PASS     12 s
+   check-views          PASS     26 s
+   check-lef            PASS      3 s
+   bus-routes           PASS     12 s
+   path-record          PASS     60 s
+   fold-compare         PASS      3 s
+   equivalence          PASS   1121 s
+   retimed-equivalence  PASS     91 s
+   jtr_path: SIGNOFF PASS jtr_path: 30 passed; not applicable: frozen, rebuilt, levels, goals
+   jtr_path_146: SIGNOFF PASS jtr_path_146: 30 passed; not applicable: frozen, rebuilt, levels, goals
+   jtr_top: SIGNOFF PASS jtr_top: 32 passed; not applicable: frozen, rebuilt
+   jtr_top_146: SIGNOFF PASS jtr_top_146: 32 passed; not applicable: frozen, rebuilt
+   signoff: every level SIGNOFF PASS and every check passed
+
+Check lines of ``jtr_top_146``, without their notes:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 7 s
+   PASS  structure    7 of 7 items passed, 24 s
+   PASS  antenna      1 of 1 items passed, 109 s
+   PASS  equiv        6 of 6 items passed, 347 s
+   PASS  placement    3 of 3 items passed, 376 s
+   PASS  crossings    5 of 5 items passed, 406 s
+   PASS  grid         7 of 7 items passed, 425 s
+   PASS  parasitics   3 of 3 items passed, 440 s
+   PASS  electrical   19 of 19 items passed, 446 s
+   PASS  slack        45 of 45 items passed, 447 s
+   PASS  corners      12 of 12 items passed, 456 s
+   PASS  routing      6 of 6 items passed, 818 s
+   PASS  power        3 of 3 items passed, 1233 s
+   PASS  constrained  19 of 19 items passed, 1264 s
+   PASS  clocks       13 of 13 items passed, 1264 s
+   PASS  exceptions   3 of 3 items passed, 1264 s
+   PASS  sdc          20 of 20 items passed, 1264 s
+   PASS  coverage     3 of 3 items passed, 1290 s
+   PASS  bench        15 of 15 items passed, 1317 s
+   PASS  ir           2 of 2 items passed, 1317 s
+   PASS  lvs          11 of 11 items passed, 1360 s
+   PASS  macros       11 of 11 items passed, 1372 s
+   PASS  drc          3 of 3 items passed, 1378 s
+   PASS  gatesim      24 of 24 items passed, 1394 s
+   PASS  rtl          7 of 7 items passed, 1408 s
+   PASS  mutants      2 of 2 items passed, 1624 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 380 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS jtr_top_146: 32 passed; not applicable: frozen, rebuilt
+
+Figures of the release run, at 6.835 ns and 7.518 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Setup (ns)
+     - Hold (ns)
+     - Power (mW)
+     - Static IR drop, VDD and VSS
+   * - ``jtr_path_146``
+     - +0.052
+     - +0.091
+     - 26.8
+     - 0.036%, 0.052%
+   * - ``jtr_path``
+     - +0.735
+     - +0.091
+     - 24.4
+     - 0.033%, 0.047%
+   * - ``jtr_top_146``
+     - +0.269
+     - +0.094
+     - 131.3 with the partitions
+     - 0.061%, 0.065%
+   * - ``jtr_top``
+     - +0.952
+     - +0.094
+     - 119.4 with the partitions
+     - 0.056%, 0.059%
+
+What this run did not cover, or left as a weakness:
+
+- The stricter antenna deck is not part of ``make signoff``. It ran once on
+  the build of 58dc7e4 (``make antenna-strict``, 1,797 s) and found no item.
+- The top's mutant draw at 146.3 MHz left one mutant of 30 and two of 20
+  control mutants alive (``doc/verification.rst``, Release 2.0).
+- The merged GDS holds its write times, so its hash differs from build to
+  build; the DEFs and netlists above are the same.
