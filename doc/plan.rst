@@ -751,8 +751,10 @@ chosen in the load cycle itself. A unit that cannot be retimed at fixed latency
 is recorded with its figures, and no latency changes.
 
 Each retimed unit is proved equal to its 1.3 form at its ports, cycle for
-cycle from reset, by the equivalence checker with free registers (``make
-retimed-equivalence``, the 1.3 source from the fold commit), and the locked
+cycle from reset (``make retimed-equivalence``, the 1.3 source from the fold
+commit). The equivalence checker with free registers gave no answer on either
+unit, so formal property checking on a miter of the two RTL forms stands in
+(``formal/retimed/README.rst``). The locked
 bench runs at ``+period_ns=6.835`` and at 7.518. The planted faults must still
 apply to the retimed RTL.
 
