@@ -357,6 +357,49 @@ check-lef: $(LEF_REPORT)
 	@cat $<
 	@grep -q "^check-lef: PASS" $<
 
+# TOP ABSTRACT
+# The chip's physical view of the routed top, read back against the routed top by the same check.
+TOP_ABSTRACT := $(TOP_BUILD)/views/jtr_top.lef
+$(TOP_ABSTRACT): $(call hashes,$(TOP_BUILD)/final.odb scripts/write_top_abstract.tcl flow/lib/common.tcl)
+	@mkdir -p $(@D)
+	$(call run_logged,FLOW_BLOCK=jtr_top ABSTRACT_TOP=$(TOP_BUILD) ABSTRACT_LEF=$@ $(LAYOUT_RUN) scripts/write_top_abstract.tcl,$(TOP_BUILD)/logs/top_abstract.log)
+
+TOP_LEF_REPORT := build/flow/check_lef_top.txt
+check_lef_top = LEF_MACRO=jtr_top LEF_TECH=$(word 1,$(KIT_LEF)) LEF_KIT="$(wordlist 2,3,$(KIT_LEF)) $(VIEWS)/jtr_path.lef" \
+    LEF_ROUTED=$(TOP_BUILD)/final.def LEF_ABSTRACT=$(1) LEF_REPORT=$(2) $(LAYOUT_RUN) scripts/check_lef.tcl
+TOP_LEF_INPUTS := $(call hashes,scripts/check_lef.tcl $(TOP_ABSTRACT) $(TOP_BUILD)/final.def $(VIEWS)/jtr_path.lef)
+
+$(TOP_LEF_REPORT): $(TOP_LEF_INPUTS)
+	@mkdir -p $(@D) build/flow/logs
+	@$(call check_lef_top,$(TOP_ABSTRACT),$@) > build/flow/logs/check_lef_top.log 2>&1 || true
+	@grep -q "^check-lef: " $@ 2>/dev/null || { tail -20 build/flow/logs/check_lef_top.log; echo "check-lef-top: no verdict"; exit 1; }
+
+check-lef-top: $(TOP_LEF_REPORT)
+	@cat $<
+	@grep -q "^check-lef: PASS" $<
+
+# $(call lef_top_case,CASE,WHAT,FAILURE): the spoilt top abstract must fail with the named failure.
+define lef_top_case
+	@if $(call check_lef_top,build/flow/selftest/top_$(1).lef,build/flow/selftest/top_$(1).txt) > build/flow/selftest/top_$(1).log 2>&1; then \
+	    cat build/flow/selftest/top_$(1).txt; echo "selftest: check-lef-top passed the $(2)"; exit 1; \
+	fi
+	@grep "^FAIL $(3)" build/flow/selftest/top_$(1).txt \
+	    || { tail -20 build/flow/selftest/top_$(1).log; echo "selftest: check-lef-top failed the $(2) for another reason"; exit 1; }
+endef
+
+check-lef-top-selftest: $(TOP_LEF_INPUTS)
+	@mkdir -p build/flow/selftest
+	awk '/^ *PIN s_axi_rdata\[7\]$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 += 0.48; $$4 += 0.48; pin = 0 } 1' $(TOP_ABSTRACT) \
+	    > build/flow/selftest/top_moved_pin.lef
+	awk '/^ *OBS$$/ { obs = 1 } obs && /LAYER Metal4 ;/ { skip = 2 } skip { skip--; next } 1' $(TOP_ABSTRACT) \
+	    > build/flow/selftest/top_dropped_obstruction.lef
+	awk '/^ *OBS$$/ { print; print "    LAYER TopMetal2 ;"; print "     RECT  0 0 2661.12 1663.2 ;"; next } 1' $(TOP_ABSTRACT) \
+	    > build/flow/selftest/top_closed_opening.lef
+	$(call lef_top_case,moved_pin,top abstract with s_axi_rdata[7] moved,pin s_axi_rdata\[7\]: shapes differ)
+	$(call lef_top_case,dropped_obstruction,top abstract without its Metal4 obstruction,layer Metal4: used by the routed top)
+	$(call lef_top_case,closed_opening,top abstract that obstructs TopMetal2,layer TopMetal2: listed here as an opening)
+	@echo "selftest: check-lef-top rejected the moved pin, the dropped obstruction and the obstructed TopMetal2"
+
 # $(call lef_case,CASE,WHAT,FAILURE): the spoilt abstract must fail with the named failure.
 define lef_case
 	@if $(call check_lef,build/flow/selftest/$(1).lef,build/flow/selftest/$(1).txt) > build/flow/selftest/$(1).log 2>&1; then \
@@ -420,7 +463,7 @@ bus-routes-selftest: $(BUS_ROUTES).txt
 
 # TARGETS
 .PHONY: synth place cts route gds views picture flat-timing flat-timing-selftest read-path-selftest hold-paths-selftest path-record check-views check-views-selftest \
-    eco ci-flow check-floorplan check-floorplan-selftest check-lef check-lef-selftest bus-routes bus-routes-selftest FORCE
+    eco ci-flow check-floorplan check-floorplan-selftest check-lef check-lef-selftest check-lef-top check-lef-top-selftest bus-routes bus-routes-selftest FORCE
 synth: build/jtr_path/synth/jtr_path.v build/jtr_top/synth/jtr_top.v
 place: build/jtr_path/6_dpl.odb build/jtr_top/6_dpl.odb
 cts: build/jtr_path/7_cts.odb build/jtr_top/7_cts.odb

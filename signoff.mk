@@ -157,6 +157,7 @@ signoff:
 	$(call signoff_item,check-targets,$(SUBMAKE) check-targets)
 	$(call signoff_item,check-views,$(SUBMAKE) check-views)
 	$(call signoff_item,check-lef,$(SUBMAKE) check-lef)
+	$(call signoff_item,check-lef-top,$(SUBMAKE) check-lef-top)
 	$(call signoff_item,bus-routes,$(SUBMAKE) bus-routes)
 	$(call signoff_item,path-record,$(SUBMAKE) path-record)
 	$(call signoff_item,fold-compare,$(SUBMAKE) fold-compare)
@@ -184,14 +185,17 @@ HANDOFF_FILES := $(HANDOFF)/gds/jtr_top.gds $(HANDOFF)/lef/jtr_path.lef \
     $(foreach level,jtr_path jtr_top,$(foreach mode,$(MODES),$(HANDOFF)/sdc/$(level)_$(mode).sdc)) \
     $(foreach grade,146 133,$(HANDOFF)/sdc/jtr_top_func_resolved_$(grade).sdc) $(HANDOFF)/sdc/jtr_top_shift_resolved.sdc \
     $(foreach grade,146 133,$(foreach mode,func shift,$(foreach corner,slow fast,$(HANDOFF)/timing/flat_$(grade)_$(mode)_$(corner).rpt))) \
-    $(HANDOFF)/checks/check_lef.txt $(HANDOFF)/checks/bus_routes.rst $(HANDOFF)/checks/bus_routes.txt
-HANDOFF_CHECKS := check-lef:checks/check_lef.txt bus-routes:checks/bus_routes.txt
+    $(HANDOFF)/checks/check_lef.txt $(HANDOFF)/checks/bus_routes.rst $(HANDOFF)/checks/bus_routes.txt \
+    $(HANDOFF)/lef/jtr_top.lef $(HANDOFF)/checks/check_lef_top.txt
+HANDOFF_CHECKS := check-lef:checks/check_lef.txt bus-routes:checks/bus_routes.txt check-lef:checks/check_lef_top.txt
 
 copy = @mkdir -p $(@D); cp $< $@
 
 $(HANDOFF)/gds/jtr_top.gds: $(TOP_BUILD)/final.gds
 	$(copy)
 $(HANDOFF)/lef/jtr_path.lef: $(VIEWS)/jtr_path.lef
+	$(copy)
+$(HANDOFF)/lef/jtr_top.lef: $(TOP_ABSTRACT)
 	$(copy)
 $(HANDOFF)/lib/%.lib: $(VIEWS)/%.lib
 	$(copy)
@@ -223,6 +227,8 @@ $(TOP_RESULTS)/flow/flat_timing_133/%.rpt: FORCE
 	$(SUBMAKE) $@ GRADE=133
 endif
 $(HANDOFF)/checks/check_lef.txt: $(LEF_REPORT)
+	$(copy)
+$(HANDOFF)/checks/check_lef_top.txt: $(TOP_LEF_REPORT)
 	$(copy)
 $(HANDOFF)/checks/bus_routes.%: $(BUS_ROUTES).%
 	$(copy)
@@ -268,12 +274,14 @@ handoff-selftest:
 
 # HAND-OFF AGAINST AN EARLIER ONE
 # The partition's views and the top's constraints must come out byte for byte as released. With
-# TOP_CHANGED=yes the top's own files may differ, and without it only the GDS may. Release 2.0 lays
-# out both levels again at the new grade (REBUILT=yes), so every file may differ and the comparison
-# lists what did; the hand-off's files that 1.3 named otherwise are mapped by scripts/compare_manifests.py.
-MANIFEST_REFERENCE := runs/handoff_manifest_1.3.txt
-TOP_CHANGED := yes
-REBUILT := yes
+# TOP_CHANGED=yes the top's own files may differ, and without it only the GDS may. Release 2.0 laid
+# out both levels again at the new grade (REBUILT=yes against 1.3's manifest), so every file could
+# differ and the comparison listed what did. The reference is now the 2.0 release's hand-off, whose
+# layouts this one carries: only the GDS may differ, and the top's abstract, which came after it,
+# is listed as added.
+MANIFEST_REFERENCE := runs/handoff_manifest_2.0.txt
+TOP_CHANGED :=
+REBUILT :=
 compare_manifests = python3 scripts/compare_manifests.py $(1) $(2) $(if $(3),--top-changed) $(if $(4),--rebuilt)
 
 compare-manifests:

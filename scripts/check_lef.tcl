@@ -3,13 +3,28 @@ set kit_lefs $::env(LEF_KIT)
 set abstract $::env(LEF_ABSTRACT)
 set routed_def $::env(LEF_ROUTED)
 set report_path $::env(LEF_REPORT)
-set macro_name jtr_path
+set macro_name [expr {[info exists ::env(LEF_MACRO)] ? $::env(LEF_MACRO) : "jtr_path"}]
 
 # OPENINGS
-# The abstract keeps TopMetal1 unobstructed, so that the top can route between the partition's
-# supply straps, which it holds as the VDD and VSS pins. Every other layer that the partition
-# uses must be obstructed over the whole outline.
-set openings {TopMetal1}
+# The partition's abstract keeps TopMetal1 unobstructed, so that the top can route between the
+# partition's supply straps, which it holds as the VDD and VSS pins. The top's abstract keeps
+# TopMetal2 so, where the chip may route between the top's supply straps. Every other layer that
+# the block uses must be obstructed over the whole outline. The supply straps are those of the
+# opening.
+switch -- $macro_name {
+    jtr_path {
+        set openings {TopMetal1}
+        set routed_block "routed partition"
+    }
+    jtr_top {
+        set openings {TopMetal2}
+        set routed_block "routed top"
+    }
+    default {
+        error "check-lef: no openings are known for $macro_name"
+    }
+}
+set strap_layer [lindex $openings 0]
 
 foreach path [list $tech_lef {*}$kit_lefs $abstract $routed_def] {
     if {![file isfile $path] || [file size $path] == 0} {
@@ -261,7 +276,7 @@ foreach bterm [$block getBTerms] {
 set pin_failures $failures
 dict for {pin fields} $routed_pins {
     if {![dict exists $abstract_pins $pin]} {
-        fail "pin $pin: in the routed partition, missing from the abstract"
+        fail "pin $pin: in the $routed_block, missing from the abstract"
         continue
     }
     set abstract_fields [dict get $abstract_pins $pin]
@@ -280,7 +295,7 @@ dict for {pin fields} $routed_pins {
 }
 dict for {pin fields} $abstract_pins {
     if {![dict exists $routed_pins $pin]} {
-        fail "pin $pin: in the abstract, not in the routed partition"
+        fail "pin $pin: in the abstract, not in the $routed_block"
     }
 }
 set pin_layers {}
@@ -296,7 +311,7 @@ dict for {pin fields} $routed_pins {
 note "pins: [dict size $routed_pins] routed, [dict size $abstract_pins] in the abstract ([join [lmap {use count} $uses { list $count $use }] {, }]) on [join [lsort [dict keys $pin_layers]] {, }]: [expr {$failures == $pin_failures ? "direction, use, layers and shapes match" : "[expr {$failures - $pin_failures}] mismatches"}]"
 
 # SUPPLY STRAPS
-# Each routed TopMetal1 stripe of a supply net must stand as one rectangle of that net's pin.
+# Each routed stripe of a supply net on the opening must stand as one rectangle of that net's pin.
 foreach supply {VDD VSS} {
     set net [$block findNet $supply]
     if {$net eq "NULL" || ![dict exists $abstract_pins $supply]} {
@@ -306,19 +321,19 @@ foreach supply {VDD VSS} {
     set straps {}
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
-            lappend straps [list TopMetal1 {*}[relative $box]]
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $strap_layer} continue
+            lappend straps [list $strap_layer {*}[relative $box]]
         }
     }
     set pin_shapes [dict get $abstract_pins $supply shapes]
     set missing [lmap strap $straps { expr {$strap in $pin_shapes ? [continue] : [shape_text $strap]} }]
     if {[llength $straps] == 0} {
-        fail "supply $supply: no TopMetal1 strap in the routed partition"
+        fail "supply $supply: no $strap_layer strap in the $routed_block"
     } elseif {[llength $missing]} {
-        fail "supply $supply: [llength $missing] of [llength $straps] routed TopMetal1 straps not in the abstract's pin, first {[lindex $missing 0]}"
+        fail "supply $supply: [llength $missing] of [llength $straps] routed $strap_layer straps not in the abstract's pin, first {[lindex $missing 0]}"
     } else {
-        set widths [lsort -unique [lmap strap $straps { um [expr {[lindex $strap 3] - [lindex $strap 1]}] }]]
-        note "supply $supply: [llength $straps] routed TopMetal1 straps, [join $widths {, }] um wide, each one a rectangle of the pin"
+        set widths [lsort -unique [lmap strap $straps { um [expr {min([lindex $strap 3] - [lindex $strap 1], [lindex $strap 4] - [lindex $strap 2])}] }]]
+        note "supply $supply: [llength $straps] routed $strap_layer straps, [join $widths {, }] um wide, each one a rectangle of the pin"
     }
 }
 
@@ -445,7 +460,7 @@ proc contains {outer inner} {
 # OBSTRUCTIONS BY LAYER
 set outline_area [expr {wide([lindex $outline 2]) * [lindex $outline 3]}]
 set exposed {}
-note [format "%-10s %-60s %s" layer "routed partition" abstract]
+note [format "%-10s %-60s %s" layer $routed_block abstract]
 foreach layer [[$db getTech] getLayers] {
     if {[$layer getType] ne "ROUTING"} continue
     set name [$layer getName]
@@ -476,20 +491,20 @@ foreach layer [[$db getTech] getLayers] {
             fail "layer $name: listed here as an opening, but the abstract obstructs [format %.2f $share]% of the outline"
         }
         if {!$used} {
-            fail "layer $name: listed here as an opening, but the routed partition has nothing on it"
+            fail "layer $name: listed here as an opening, but the $routed_block has nothing on it"
         }
         lappend exposed "$name (pins only)"
     } elseif {$used && $covered < $outline_area} {
-        fail "layer $name: used by the routed partition, obstructed over [format %.2f $share]% of the outline"
+        fail "layer $name: used by the $routed_block, obstructed over [format %.2f $share]% of the outline"
     } elseif {!$used && $covered > 0} {
-        fail "layer $name: obstructed, but the routed partition has nothing on it"
+        fail "layer $name: obstructed, but the $routed_block has nothing on it"
     } elseif {!$used} {
         lappend exposed "$name (unused)"
     }
 }
 
 # OPENINGS
-# What the partition has on an open layer must lie inside a pin of its own net.
+# What the block has on an open layer must lie inside a pin of its own net.
 set stray {}
 foreach item $open_shapes {
     lassign $item layer net source rect

@@ -11,9 +11,14 @@ PARTITION = [r"lef/jtr_path\.lef", r"lib/jtr_path_\w+\.lib", r"netlist/jtr_path\
              r"sdc/jtr_path_\w+\.sdc", r"checks/check_lef\.txt"]
 CONSTRAINTS = [r"sdc/jtr_top_(?!\w+_resolved)\w+\.sdc"]
 GDS = [r"gds/jtr_top\.gds"]
-TOP = [r"netlist/jtr_top\.v", r"spef/jtr_top_\w+\.spef", r"sdc/jtr_top_\w+_resolved(_\d+)?\.sdc", r"timing/flat_\w+\.rpt",
-       r"checks/bus_routes\.(rst|txt)"]
-KINDS = [("partition", PARTITION), ("constraints", CONSTRAINTS), ("gds", GDS), ("top", TOP)]
+TOP = [r"netlist/jtr_top\.v", r"spef/jtr_top_\w+\.spef", r"sdc/jtr_top_\w+_resolved(_\d+)?\.sdc", r"timing/flat_\w+\.rpt"]
+# The bus route reports name the commit of the checkout that made them in their first line.
+BUILD_REPORTS = [r"checks/bus_routes\.(rst|txt)"]
+# The top's abstract and its check came into the hand-off after release 2.0, so a hand-off made
+# before then lacks them, and they are listed as added.
+TOP_ABSTRACT = [r"lef/jtr_top\.lef", r"checks/check_lef_top\.txt"]
+KINDS = [("partition", PARTITION), ("constraints", CONSTRAINTS), ("gds", GDS), ("top", TOP), ("build reports", BUILD_REPORTS),
+         ("top abstract", TOP_ABSTRACT)]
 
 
 def kind(path):
@@ -61,10 +66,13 @@ def main():
     new = read(args.new, faults)
     # The stream writer puts the date into the GDS header (BGNLIB), so even a rebuild of the same
     # layout gives another checksum.
-    allowed = {"gds": "its header holds the date it was written"}
+    allowed = {"gds": "its header holds the date it was written",
+               "build reports": "its first line names the commit of the checkout that made it"}
     if args.top_changed:
         allowed["gds"] = "the top's layout changed, and its header holds the date it was written"
         allowed["top"] = "the top was rebuilt"
+        allowed["top abstract"] = "the top was rebuilt"
+        allowed["build reports"] = "the top was rebuilt"
     if args.rebuilt:
         allowed = {name: "both levels were laid out again" for name, _ in KINDS}
         allowed["constraints"] = "the constraints take the period of either grade"
@@ -86,6 +94,9 @@ def main():
         if path not in reference:
             if graded:
                 print(f"added    {path}, for one grade")
+                continue
+            if name == "top abstract":
+                print(f"added    {path}, which the earlier hand-off did not hold")
                 continue
             faults.append(f"{path}: in {args.new} only")
             continue
