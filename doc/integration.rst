@@ -69,9 +69,47 @@ well, so 2.0 replaces 1.3 in both. For the chip:
   buffers on the AXI outputs, since in shift the AXI registers take ``clk``
   ahead of the mean arrival that the port budgets count from.
 
-``make compare-manifests`` compares the 2.0 hand-off's manifest with 1.3's and
-lists every file that differs or was added for a grade. Release 1.3 is
-rebuilt from its own commit (README, Releases).
+At the release ``make compare-manifests`` compared the 2.0 hand-off's manifest
+with 1.3's and listed every file that differed or was added for a grade
+(``runs/release_2.0.rst``). Release 1.3 is rebuilt from its own commit
+(README, Releases).
+
+The top's abstract
+~~~~~~~~~~~~~~~~~~
+
+After the release the hand-off gained the abstract of the routed top,
+``lef/jtr_top.lef``, and its check, ``checks/check_lef_top.txt``, written from
+the same layouts (``make handoff``, ``make check-lef-top``). The abstract is a
+``CLASS BLOCK`` macro of the die's size with the 348 signal pins and the
+``VDD`` and ``VSS`` pins, whose shapes are the 34 TopMetal2 straps of each net.
+It obstructs Metal1 to TopMetal1 over the whole outline and leaves TopMetal2
+open but for the supply pins, so that the chip may route over the block on
+TopMetal2 between the straps (Layers over the block). The 332 signal pins
+that reach a cell carry the antenna figures of the wiring behind them
+(``ANTENNAGATEAREA`` on 163 inputs, ``ANTENNADIFFAREA`` on all 169 outputs,
+``ANTENNAPARTIALMETALAREA`` and the rest), for the chip's antenna check at the
+block's edge; the 16 inputs that the block does not read (``s_axi_araddr`` and
+``s_axi_awaddr`` bits 1:0, ``s_axi_wdata[31:24]``, ``s_axi_wstrb``) carry
+none. ``make check-lef-top`` reads the abstract alone and against the
+routed top's DEF and passed on the build of 58dc7e4, whose layouts the release
+run made again bit for bit: 350 pins with direction, use, layer and shape as
+routed, every routed TopMetal2 shape inside a pin of its own net, every other
+layer in use obstructed over the whole outline. Its selftest rejected an
+abstract with ``s_axi_rdata[7]`` moved by 0.48 um, one without its Metal4
+obstruction and one that obstructs TopMetal2. ``make compare-manifests`` now
+compares with the 2.0 release's manifest (``runs/handoff_manifest_2.0.txt``):
+every partition, constraint and top file came out byte for byte the same, the
+GDS differs in its write date and the bus route reports in the commit named
+in their first line, and the two files of the abstract are listed as added.
+
+No timing view of the top is handed off. A trial model written by the layout
+tool from the routed top in the function mode at the slow corner related every
+AXI port to ``clk`` with one-cycle setup and hold arcs, although those ports
+are timed on ``aclk``, which the block makes from every second ``clk`` edge,
+and gave the two resets plain setup arcs, although they are bounded by maximum
+delays and have no hold check. A chip timing the block through that model
+would time its AXI slave at the wrong clock, so the chip times the block flat,
+as described under Delivery.
 
 Release 1.3
 -----------
@@ -181,8 +219,8 @@ the reports of ``make check-lef`` and ``make bus-routes``, and copies the views
 into ``build/handoff/``. It does not run the sign-off, which ``make signoff``
 does. Next to the views it writes ``MANIFEST``, one line a file with its path,
 size in bytes and SHA-256. The hand-off fails on a missing or empty file, on a
-file that the manifest does not list, and on a failed ``check-lef`` or
-``bus-routes`` report. The manifest is written in every case. The manifest of
+file that the manifest does not list, and on a failed ``check-lef``,
+``check-lef-top`` or ``bus-routes`` report. The manifest is written in every case. The manifest of
 release 1.0 is ``runs/handoff_manifest.txt``. The GDS holds its write date in
 its header, so its SHA-256 differs from build to build while its layout does
 not.
@@ -195,6 +233,9 @@ not.
    * - ``gds/jtr_top.gds``
      - Merged layout of the block: the top, the partition's layout in its four
        places, the kit's standard cells and SRAMs
+   * - ``lef/jtr_top.lef``
+     - Abstract of the top, the block as the chip places it (added after
+       release 2.0, see Release 2.0)
    * - ``lef/jtr_path.lef``
      - Abstract of the partition
    * - ``lib/jtr_path_slow.lib``, ``_typ.lib``, ``_fast.lib``
@@ -206,16 +247,22 @@ not.
    * - ``sdc/jtr_top_func.sdc``, ``sdc/jtr_top_shift.sdc``
      - Constraints of the block in functional and shift mode, as the project
        keeps them
-   * - ``sdc/jtr_top_func_resolved.sdc``, ``sdc/jtr_top_shift_resolved.sdc``
+   * - ``sdc/jtr_top_func_resolved_146.sdc``, ``_133.sdc``,
+       ``sdc/jtr_top_shift_resolved.sdc``
      - The same constraints written out with the reference pin of every port
-       budget named, for a chip flow (see Timing)
+       budget named, for a chip flow (see Timing), the function mode's for
+       each grade (release 1.0 to 1.3: one ``jtr_top_func_resolved.sdc``)
    * - ``sdc/jtr_path_func.sdc``, ``sdc/jtr_path_shift.sdc``
      - Partition budget, as the partition was closed
-   * - ``timing/flat_{func,shift}_{slow,fast}.rpt``
-     - Flat timing of both levels' routed netlists and parasitics, with the
-       worst slack of each placement's ports by bus
+   * - ``timing/flat_{146,133}_{func,shift}_{slow,fast}.rpt``
+     - Flat timing of both levels' routed netlists and parasitics at each
+       grade, with the worst slack of each placement's ports by bus (release
+       1.0 to 1.3: ``timing/flat_{func,shift}_{slow,fast}.rpt``)
    * - ``checks/check_lef.txt``
      - The partition's abstract read back against its routed layout
+   * - ``checks/check_lef_top.txt``
+     - The top's abstract read back against the routed top (added after
+       release 2.0)
    * - ``checks/bus_routes.rst``, ``checks/bus_routes.txt``
      - Routed buses between the levels, wire by layer, and the check that no
        top wire lies inside a partition
@@ -228,10 +275,12 @@ The chip times the block flat, as our own flat timing does. It links
 u_pathK``), with the kit's cell and SRAM Liberty of that corner, and then the
 resolved SDC of the mode. The partition's abstract and timing views are needed
 only to place or time the top with the partitions as macros. Against flat
-timing the views are at most 20 ps optimistic on every bus but two. On the west
-samples and the scan inputs they are up to 18.5 ps optimistic in setup at the
-slow corner and 37.5 ps at the fast corner, within the 50 ps that the check
-allows these two buses (``make check-views`` on the closed build). With the
+timing the 2.0 views are at most 3 ps optimistic on every bus but two
+(``runs/view_vs_flat.rst``, ``make check-views`` in the 2.0 release run). On
+the west samples and the scan inputs they are up to 89.0 ps optimistic in
+setup at the slow corner and 40.8 ps at the fast corner, within the 100 ps that
+the check allows these two buses from release 2.0 on (50 ps before, when the
+offset was 18.5 and 37.5 ps on the 1.0 build). With the
 views the port budgets' reference register is taken over the top's registers,
 flat over every register, and the view's clock pin carries the partition's
 clock net as one lumped load.
@@ -802,8 +851,10 @@ west of those three, whose nearest complete cluster is at most 297.1 um away
 Known limits and open points
 ----------------------------
 
-- The hand-off has no abstract or timing view of ``jtr_top`` itself. The chip
-  takes the merged GDS, both netlists and SPEFs and times the block flat.
+- The hand-off has no timing view of ``jtr_top`` itself (Release 2.0, The
+  top's abstract). The chip takes the merged GDS, both netlists and SPEFs and
+  times the block flat. The top's abstract is handed off since the commit
+  that added it after release 2.0.
 - The resolved SDC fixes the reference register picked at the slow corner
   (``u_loop_filter.step[26]``). Sign-off picks one afresh at each corner from
   its own extraction, and in the closing run it took a different register at
