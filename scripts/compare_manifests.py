@@ -64,12 +64,13 @@ def main():
     faults = []
     reference = read(args.reference, faults)
     new = read(args.new, faults)
-    # The stream writer puts the date into the GDS header (BGNLIB), so even a rebuild of the same
-    # layout gives another checksum.
-    allowed = {"gds": "its header holds the date it was written",
+    # Until after release 2.0 the stream writer put the date into the GDS header (BGNLIB) and into each
+    # cell (BGNSTR), so even a rebuild of the same layout gave another checksum. It now writes zero
+    # time stamps, but the released hand-offs' GDS still hold theirs.
+    allowed = {"gds": "the time stamps in its records (the released GDS holds its write times)",
                "build reports": "its first line names the commit of the checkout that made it"}
     if args.top_changed:
-        allowed["gds"] = "the top's layout changed, and its header holds the date it was written"
+        allowed["gds"] = "the top's layout changed"
         allowed["top"] = "the top was rebuilt"
         allowed["top abstract"] = "the top was rebuilt"
         allowed["build reports"] = "the top was rebuilt"

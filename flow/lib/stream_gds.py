@@ -77,5 +77,10 @@ for fault in faults:
 if faults:
     sys.exit(f"stream: {len(faults)} faults, {args.out} not written")
 
-result.write(args.out)
+# The writer leaves the time stamps of the library and its cells at zero, so that the same layout
+# gives the same file byte for byte.
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+result.write(args.out, save)
 print(f"stream: {args.out} with {result.cells()} cells, {vias} of the LEFs' vias")
