@@ -221,9 +221,10 @@ does. Next to the views it writes ``MANIFEST``, one line a file with its path,
 size in bytes and SHA-256. The hand-off fails on a missing or empty file, on a
 file that the manifest does not list, and on a failed ``check-lef``,
 ``check-lef-top`` or ``bus-routes`` report. The manifest is written in every case. The manifest of
-release 1.0 is ``runs/handoff_manifest.txt``. The GDS holds its write date in
-its header, so its SHA-256 differs from build to build while its layout does
-not.
+release 1.0 is ``runs/handoff_manifest.txt``. Up to release 2.0 the GDS held
+its write time in its header and in each cell, so its SHA-256 differed from
+build to build while its layout did not. After release 2.0 the stream writes
+zero time stamps, and the same layout gives the same GDS byte for byte.
 
 .. list-table::
    :header-rows: 1
