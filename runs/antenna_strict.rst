@@ -135,6 +135,79 @@ no new worst case, and 16 fewer items (two fewer gate shapes) stand from 50 up t
 table names only the worst nets, so the ratios of the ECO's own nets were not
 listed one by one.
 
+Release 2.0
+-----------
+
+The GDS is ``build/jtr_top/final.gds`` of the build of 58dc7e4 (SHA-256
+``16f07ef0...``), streamed from its routed DEF (``434a39a9...``), which the
+release run of 28cf747 made again bit for bit. Both levels were laid out again
+for this release, so every net is new. The two runs ran one after the other on
+one thread, the first on 2026-12-21 beside other jobs, the second on
+2026-12-22; each table names the checkout in which it was written, not the
+build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+     - Time of the deck
+   * - ``make antenna-strict``
+     - PASS, 0 items on every rule
+     - 1,784 s
+   * - ``make antenna-strict ANTENNA_FLOOR=50
+       ANTENNA_OUT=build/antenna_strict/floor50_2.0``
+     - PASS, 7,864 items from 50 up, none at 200 or above
+     - 1,208 s
+
+.. code-block:: text
+
+   antenna-strict: PASS, 0 items, 0 misses, 0 nets from 200 to 220 standing
+   antenna-strict: PASS, 7864 items, 0 misses, 0 nets from 200 to 220 standing, 1694 gate shapes from 50 to the limit, worst 199.2
+
+There is no miss and no net between 200 and 220. The worst cumulative metal
+ratio is 71.7 up to Metal1 (in the partition), 187.2 up to Metal2 and 199.2
+from Metal3 up. The highest nets, from the run with the floor:
+
+.. list-table:: Release 2.0, strict deck, highest metal ratios below 200
+   :header-rows: 1
+
+   * - Net
+     - Gate
+     - At (um)
+     - Up to
+     - Ratio
+   * - ``net2148``
+     - ``hold12507/A`` (``sg13g2_dlygate4sd3_1``)
+     - 2,048.36, 258.06
+     - Metal3
+     - 199.2
+   * - ``clk_trunk_top_middle_net``
+     - ``clk_trunk_registers2/A`` (``sg13g2_buf_4``)
+     - 2,177.09, 685.14
+     - Metal4
+     - 199.1
+   * - ``net1955``
+     - ``hold12450/A`` (``sg13g2_dlygate4sd3_1``)
+     - 2,122.28, 1,409.14
+     - Metal4
+     - 198.7
+   * - ``net2142``
+     - ``hold12476/A`` (``sg13g2_dlygate4sd3_1``)
+     - 1,948.05, 260.02
+     - Metal3
+     - 197.3
+   * - ``net3534``
+     - ``output3534/A`` (``sg13g2_buf_1``)
+     - 2,652.12, 579.38
+     - Metal3
+     - 197.2
+
+As in 1.2 and 1.3 the highest nets stand within 1 of 200, so a later change
+that lengthens one of them can pass the limit. Three of the five are hold
+buffers of the top. From 50 up stand 7,864 items on 1,694 gate shapes, against
+7,753 items on 1,665 gate shapes in 1.3.
+
 Not checked
 -----------
 
@@ -143,5 +216,5 @@ Not checked
   either.
 - A net with several inputs on one cell is named by the nearest pin's shapes,
   which was not checked against the layout's own connectivity.
-- The release hand-off's GDS (``84e1b666...``) is another stream of the same
-  DEF, of the same size, and was not run.
+- The release hand-offs' GDS files (1.2 ``84e1b666...``, 2.0 ``79e3972c...``)
+  are other streams of the same DEFs, of the same size, and were not run.
