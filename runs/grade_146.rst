@@ -463,5 +463,6 @@ What failed or went unchecked
 - The retimed units' proof merges registers that it has proved equal; that
   this is sound rests on an argument read from the RTL
   (``formal/retimed/README.rst``).
-- The stricter antenna deck ran once, on the build of 58dc7e4, outside
-  ``make signoff``.
+- The stricter antenna deck ran on the build of 58dc7e4 outside ``make
+  signoff``, once at the limit and, after the release, once from a floor of
+  50 (worst 199.2, ``runs/antenna_strict.rst``).

@@ -149,9 +149,88 @@ Figures of the release run, at 6.835 ns and 7.518 ns:
 
 What this run did not cover, or left as a weakness:
 
-- The stricter antenna deck is not part of ``make signoff``. It ran once on
-  the build of 58dc7e4 (``make antenna-strict``, 1,797 s) and found no item.
+- The stricter antenna deck is not part of ``make signoff``. It ran on the
+  build of 58dc7e4 (``make antenna-strict``, 1,797 s) and found no item, and
+  again after the release with a floor of 50, which put the worst ratio at
+  199.2 (``runs/antenna_strict.rst``, Release 2.0).
 - The top's mutant draw at 146.3 MHz left one mutant of 30 and two of 20
   control mutants alive (``doc/verification.rst``, Release 2.0).
-- The merged GDS holds its write times, so its hash differs from build to
-  build; the DEFs and netlists above are the same.
+- The merged GDS of this run held its write times, so its hash differed from
+  build to build; the DEFs and netlists above are the same. From de81af9 on the
+  stream writes zero time stamps (After the release).
+
+After the release
+-----------------
+
+The commits after 28cf747 change no layout. Three of them change what the
+build delivers, and the rest are records:
+
+- e13bf47 adds the routed top's abstract to the hand-off (``lef/jtr_top.lef``,
+  TopMetal2 open between the supply straps) with its check, ``make
+  check-lef-top``, which ``make signoff`` and ``make handoff`` run; its selftest
+  rejected a moved pin, a dropped Metal4 obstruction and an obstructed TopMetal2
+  (*Integration notes*, Release 2.0). ``make compare-manifests`` now compares
+  with this release's manifest.
+- de81af9 writes the GDS with zero time stamps, so the same layout gives the
+  same GDS: two streams of the routed partition had the same SHA-256, and
+  every record but the BGNLIB and BGNSTR time stamps was that of the earlier
+  stream.
+- ``runs/view_vs_flat.rst`` is now the record that ``make check-views`` wrote
+  in the release run; before, it held the 1.3 build's.
+- ``make top-equivalence-selftest`` on the routed 2.0 top ended in exit 1
+  after 14 s and named the changed gate (``tools/README.rst``).
+
+From a fresh checkout of 99fc7f0 beside the specification lock, into an empty
+build folder and with an empty ``HOME``, ``make signoff
+SIGNOFF_FLAGS=--release`` passed again in 7,708 s, and ``make handoff`` and
+``make compare-manifests`` passed in the same checkout. ``.ci/run`` passed from
+another fresh checkout of 99fc7f0 with an empty ``HOME`` (6 steps, 697 s).
+
+.. code-block:: text
+
+   build                PASS    341 s
+   signoff jtr_path_146 PASS   1046 s  SIGNOFF PASS
+   signoff jtr_path     PASS    977 s  SIGNOFF PASS
+   signoff jtr_top_146  PASS   1866 s  SIGNOFF PASS
+   signoff jtr_top      PASS   1827 s  SIGNOFF PASS
+   flat-timing          PASS     60 s
+   flat-timing-133      PASS     63 s
+   clock-figures        PASS     26 s
+   spare-cells          PASS      9 s
+   scan-sim             PASS     11 s
+   xcheck               PASS      0 s
+   check-floorplan      PASS      8 s
+   floorplan-1.3        PASS     75 s
+   check-targets        PASS     13 s
+   check-views          PASS     32 s
+   check-lef            PASS      4 s
+   check-lef-top        PASS      9 s
+   bus-routes           PASS     14 s
+   path-record          PASS     71 s
+   fold-compare         PASS      2 s
+   equivalence          PASS   1124 s
+   retimed-equivalence  PASS    130 s
+   jtr_path: SIGNOFF PASS jtr_path: 30 passed; not applicable: frozen, rebuilt, levels, goals
+   jtr_path_146: SIGNOFF PASS jtr_path_146: 30 passed; not applicable: frozen, rebuilt, levels, goals
+   jtr_top: SIGNOFF PASS jtr_top: 32 passed; not applicable: frozen, rebuilt
+   jtr_top_146: SIGNOFF PASS jtr_top_146: 32 passed; not applicable: frozen, rebuilt
+   signoff: every level SIGNOFF PASS and every check passed
+
+   handoff: 33 files in build/handoff/MANIFEST
+   handoff: PASS
+   compare-manifests: PASS, every partition and constraints file the same; the same: 11 partition, 2 constraints, 0 gds, 15 top, 0 build reports, 0 top abstract
+
+Sign-off's ``lock`` (3 of 3) and ``record`` (17 of 17 at each partition
+configuration, 18 of 18 at each top) passed at every level, so the figures
+of the release stand. The build's routed DEFs and netlists have the SHA-256 of
+the release run's (top DEF ``434a39a9...``, top netlist ``2e193b8d...``,
+partition DEF ``ba9ae69f...``, partition netlist ``fe94bfb9...``). Its GDS files
+(top ``7d705c61...``, partition ``1f6df84d...``) and the top's abstract
+(``e49fbbeb...``) are byte for byte those that the working build made
+separately from the same commit's scripts. The comparison with this release's
+manifest found every partition, constraint and top file the same, the GDS
+different, and the bus route reports different in the commit named in their
+first line, and listed the two files of the abstract as added. Read record by
+record, this GDS and the release hand-off's hold the same 6,407,792 records,
+equal in all but the BGNLIB and BGNSTR time stamps. The manifest is ``runs/handoff_manifest_2.0_top_abstract.txt``.
+

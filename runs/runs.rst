@@ -457,3 +457,16 @@ positive. The records named in the last column give the cause and fix.
      - 0
      - 273,064 and 321,252
      - ``release_2.0.rst``
+   * - 99fc7f0
+     - all four configurations
+     - whole sign-off again (``make signoff SIGNOFF_FLAGS=--release``, clean
+       checkout), the layouts of 28cf747 with the top's abstract and its check
+       in the hand-off and a GDS without time stamps: SIGNOFF PASS at each,
+       every own check passed, 7,708 s
+     - +0.052, +0.735, +0.269, +0.952
+     - 0
+     - +0.091, +0.094
+     - none
+     - 0
+     - 273,064 and 321,252
+     - ``release_2.0.rst``, After the release
