@@ -99,8 +99,10 @@ abstract with ``s_axi_rdata[7]`` moved by 0.48 um, one without its Metal4
 obstruction and one that obstructs TopMetal2. ``make compare-manifests`` now
 compares with the 2.0 release's manifest (``runs/handoff_manifest_2.0.txt``):
 every partition, constraint and top file came out byte for byte the same, the
-GDS differs in its write date and the bus route reports in the commit named
-in their first line, and the two files of the abstract are listed as added.
+GDS differs in its time stamps alone (the release's GDS held its write times)
+and the bus route reports in the commit named in their first line, and the two
+files of the abstract are listed as added (clean checkout of 99fc7f0,
+``runs/release_2.0.rst``, After the release).
 
 No timing view of the top is handed off. A trial model written by the layout
 tool from the routed top in the function mode at the slow corner related every
