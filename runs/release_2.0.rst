@@ -184,7 +184,8 @@ From a fresh checkout of 99fc7f0 beside the specification lock, into an empty
 build folder and with an empty ``HOME``, ``make signoff
 SIGNOFF_FLAGS=--release`` passed again in 7,708 s, and ``make handoff`` and
 ``make compare-manifests`` passed in the same checkout. ``.ci/run`` passed from
-another fresh checkout of 99fc7f0 with an empty ``HOME`` (6 steps, 697 s).
+another fresh checkout of 99fc7f0 with an empty ``HOME`` (6 steps, 697 s), and
+again at 51cfecf, after the records that followed (6 steps, 717 s).
 
 .. code-block:: text
 
