@@ -297,6 +297,35 @@ path-record: $(RECORD_SESSIONS) $(RECORD_FASTER)
 	python3 scripts/path_record.py --sessions $(RECORD_SESSIONS) --faster $(RECORD_FASTER) --inputs $(RECORD_INPUTS) \
 	    --build "$(RECORD_LAYOUTS)" --out $(PATH_RECORD)/closed_paths.rst
 
+# BOUNDARY RECORD
+# The per-placement boundary table of both grades, from the flat timing reports of each.
+boundary_reports = $(foreach mode,func shift,$(foreach corner,slow fast,$(TOP_RESULTS)/flow/flat_timing_$(1)/$(mode)_$(corner).rpt))
+BOUNDARY_RECORD := $(TOP_RESULTS)/flow/boundary_record.rst
+
+boundary-record:
+	$(MAKE) --no-print-directory GRADE=146 $(call boundary_reports,146)
+	$(MAKE) --no-print-directory GRADE=133 $(call boundary_reports,133)
+	python3 scripts/boundary_record.py --grade146 $(TOP_RESULTS)/flow/flat_timing_146 --grade133 $(TOP_RESULTS)/flow/flat_timing_133 \
+	    --build "$(RECORD_LAYOUTS)" --out $(BOUNDARY_RECORD)
+
+# A boundary line that does not parse and a report without its hold section.
+boundary-record-selftest: boundary-record
+	@rm -rf $(TOP_SELFTEST)/boundary && mkdir -p $(TOP_SELFTEST)/boundary/line $(TOP_SELFTEST)/boundary/section
+	cp $(call boundary_reports,146) $(TOP_SELFTEST)/boundary/line
+	cp $(call boundary_reports,146) $(TOP_SELFTEST)/boundary/section
+	sed -i 's/^\(boundary setup u_path2 stream: slack [0-9.]*\) ns/\1 ps/' $(TOP_SELFTEST)/boundary/line/func_slow.rpt
+	sed -i '/^BOUNDARY HOLD$$/,/^EXCHANGE ROUTES$$/{/^EXCHANGE ROUTES$$/!d}' $(TOP_SELFTEST)/boundary/section/shift_fast.rpt
+	@for spoilt in line section; do \
+	    if python3 scripts/boundary_record.py --grade146 $(TOP_SELFTEST)/boundary/$$spoilt --grade133 $(TOP_RESULTS)/flow/flat_timing_133 \
+	            --build selftest --out $(TOP_SELFTEST)/boundary/$$spoilt.rst > $(TOP_SELFTEST)/boundary/$$spoilt.log 2>&1; then \
+	        echo "selftest: the boundary record took a report with a spoilt $$spoilt"; exit 1; \
+	    fi; \
+	    cat $(TOP_SELFTEST)/boundary/$$spoilt.log; \
+	done
+	@grep -q "does not parse in BOUNDARY SETUP" $(TOP_SELFTEST)/boundary/line.log
+	@grep -q "no BOUNDARY HOLD lines" $(TOP_SELFTEST)/boundary/section.log
+	@echo "selftest: the boundary record rejected the spoilt line and the missing section"
+
 # PARTITION VIEWS AGAINST FLAT TIMING
 # The top with the partition's views and the flat top, each at both corners, in mode func.
 VIEWS_CHECK := build/flow/check_views
@@ -462,7 +491,7 @@ bus-routes-selftest: $(BUS_ROUTES).txt
 	@echo "selftest: bus-routes rejected the segment moved over u_path2"
 
 # TARGETS
-.PHONY: synth place cts route gds views picture flat-timing flat-timing-selftest read-path-selftest hold-paths-selftest path-record check-views check-views-selftest \
+.PHONY: synth place cts route gds views picture flat-timing flat-timing-selftest read-path-selftest hold-paths-selftest path-record boundary-record boundary-record-selftest check-views check-views-selftest \
     eco ci-flow check-floorplan check-floorplan-selftest check-lef check-lef-selftest check-lef-top check-lef-top-selftest bus-routes bus-routes-selftest FORCE
 synth: build/jtr_path/synth/jtr_path.v build/jtr_top/synth/jtr_top.v
 place: build/jtr_path/6_dpl.odb build/jtr_top/6_dpl.odb

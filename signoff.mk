@@ -160,6 +160,7 @@ signoff:
 	$(call signoff_item,check-lef-top,$(SUBMAKE) check-lef-top)
 	$(call signoff_item,bus-routes,$(SUBMAKE) bus-routes)
 	$(call signoff_item,path-record,$(SUBMAKE) path-record)
+	$(call signoff_item,boundary-record,$(SUBMAKE) boundary-record)
 	$(call signoff_item,fold-compare,$(SUBMAKE) fold-compare)
 	$(call signoff_item,equivalence,$(SUBMAKE) top-equivalence)
 	$(call signoff_item,retimed-equivalence,$(SUBMAKE) retimed-equivalence)

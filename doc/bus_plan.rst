@@ -20,8 +20,9 @@ the check finds no crossing on either the 2.0 top or the build of commit
 TopMetal2 straps run over each partition (25.9 to 27.6 mm) with their vias down
 to its TopMetal1 straps. Off those straps, 386 to 482 um of the top's TopMetal1
 supply wire and 8 to 26 TopVia2 vias lie inside each outline. The picture
-``runs/jtr_top_topmetal1.png`` shows the TopMetal1 of the 1.0 top alone. No
-such picture has been drawn from the 2.0 top.
+``runs/jtr_top_topmetal1_2.0.png`` shows the TopMetal1 of the 2.0 top
+(``make top-picture`` on the build of 58dc7e4), with the partitions' own straps,
+and ``runs/jtr_top_topmetal1.png`` that of the 1.0 top.
 
 Routed buses
 ------------

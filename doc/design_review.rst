@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements before any design work, and a
 second set of cases was read against it later. Each entry below gives the
 failing case as it stood in the plan, its severity, what we changed, and the
-test or run that covers it. The testbench runs are those of
-``doc/verification.rst``. No requirement was eased.
+test or run that covers it. The testbench runs are those of *Verification*,
+Test plan. No requirement was eased.
 
 First review
 ------------
@@ -366,8 +366,9 @@ findings and how each was settled; the run record of the release
      - The stages that take time had no figures, and the register cost was
        not given.
      - minor
-     - The plan gives the round stage's slack and the equalizer's 100 added
-       bits a path; the record gives each stage's slack before and after.
+     - The plan gives the round stage's slack and the equalizer's added
+       register bits a path (100 in the first form, 64 in the second); the
+       record gives each stage's slack before and after.
      - ``runs/grade_146.rst``
    * - G8
      - A buf_4 floor on register taps makes small taps earlier, against the
@@ -381,7 +382,9 @@ findings and how each was settled; the run record of the release
      - minor
      - The spare stage writes each loop's tap from the placed registers to
        ``loop_taps.txt``, which the clock stage reads.
-     - The clock stage's log
+     - The top's clock stage, which stops unless the file names a tap for
+       each of the four loops; the loop paths' flat slack (``make
+       flat-timing``)
    * - G10
      - The bus plan and the flat checker still used the 7.518 ns share of the
        exchange (3.7 ns).
@@ -406,8 +409,11 @@ findings and how each was settled; the run record of the release
    * - G13
      - The equivalence of the retimed units named no method.
      - minor
-     - A sequential proof from reset with free registers against the fold
-       commit's source, with a spoilt-unit case that must fail.
+     - A proof from reset against the fold commit's source, with a
+       spoilt-unit case that must fail. The equivalence checker with free
+       registers gave no answer on either unit, so formal property checking
+       on a miter of the two RTL forms stands in (*Plan*, Retiming at fixed
+       latency).
      - ``make retimed-equivalence`` and its selftest
    * - G14
      - Hold, SRAM hold, shift and the AXI crossings were not in the plan.
@@ -424,4 +430,4 @@ findings and how each was settled; the run record of the release
      - The specification gave only the 133 MHz clocks.
      - minor
      - The specification's clock table gives both grades.
-     - ``doc/interface.rst``
+     - *Interface and behaviour*, Clocks and resets

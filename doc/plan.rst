@@ -13,7 +13,8 @@ streams leave through deskew delay lines and a framer, aligned, to the LDPC
 decoder. Throughput is one sample per antenna per cycle in and one symbol per
 stream every two cycles out, 66.5 Mbaud and 2.13 Gb/s of decisions at 133 MHz.
 
-What is seen at the ports and registers is specified in ``doc/interface.rst``.
+What is seen at the ports and registers is specified in *Interface and
+behaviour*.
 This note gives the structure, clocking, budgets, floorplan and power plan, and
 derives their sizes.
 
@@ -730,15 +731,18 @@ tables above stay as they are.
        low ten bits, so the sum's last adder level moves behind the half-sum
        registers. The saturation moves behind ``y_round``.
      - multiply-add (both halves)
-     - round, which adds the four partial sums with the bias (+0.555 ns placed
-       before the change), and the output stage, which had no logic
+     - round, which adds the four partial sums with the bias (+0.636 ns placed
+       with repair before the change, build of 5e44e70), and the output stage,
+       which had no logic
    * - Farrow, stages 1 to 3
      - stage 3 -0.360 after repair; flat on the routed 1.3 top ``mu`` into
        stage 1 -0.098, stages 2 and 3 within 6 ps
-     - see the Farrow record in ``runs/grade_146.rst``
-     - the Horner stages
-     - the input register's load cycle, where a term depends on registers
-       that are known there
+     - The cubic coefficients (a3, a2, a1 and p0) move from stage 1 into the
+       input register's load, from the window's I half in the load cycle and
+       from the Q samples held at the load in the next. Stages 1 and 2 then add
+       their coefficient inside the product. Stage 3 keeps its boundary.
+     - stages 1 and 2
+     - the input register's load cycle, where the points are already known
 
 The equalizer adds 64 register bits a path (each half sum as 2 x 14 high bits
 and 11 low bits against 26, and ``y_round`` at 2 x 16 bits against 2 x 10). A
@@ -768,8 +772,8 @@ Start utilization
 ~~~~~~~~~~~~~~~~~
 
 The outline is kept, so the retiming must fit the 52% (within one point) that
-the floorplan was sized for. Release 1.3 started at 52.46%. The first 2.0
-build started at 55.25%: the equalizer's partial sums (100 register bits), the
+the floorplan was sized for. Release 1.3 started at 51.71% (its release run).
+The first 2.0 build started at 55.25%: the equalizer's partial sums (100 register bits), the
 Farrow load cycle's second coefficient block (I and Q computed side by side),
 the multiplexers of the ungated port registers and the tighter clock each took
 2,500 to 7,500 um2 (synthesis figures in ``runs/grade_146.rst``, Start
@@ -816,8 +820,11 @@ the sender keeps inside and the uncertainty: 4.5 - 1.335 - 0.22 = 2.945 ns at
 top's longest exchange route was 1.675 ns. The flat checker derives the limit
 from the grade's period. For the top's side of the registered inputs, the
 sending register's clock-to-output and its route must arrive within 4.5 ns in
-both grades; flat timing shows each bus's slack in every placement, and
-``doc/bus_plan.rst`` gives each bus's figures from the routed 2.0 top.
+both grades. The phase update leaves a top register for the partitions' input
+registers, and the detector's outputs (``ted`` and the stream) leave the
+partitions' output registers for top registers. Flat timing gives the slack of
+every bus in each placement (``runs/boundary_2.0.rst``, from ``make
+boundary-record``), and *Bus plan* each bus's route from the routed 2.0 top.
 
 Clock stage
 ~~~~~~~~~~~

@@ -20,9 +20,11 @@ after repair, -1.510 ns placed), in Farrow stage 3 (-0.360 ns) and on its
 reset inputs (-0.360 ns, a budget matter); the routed 1.3 top, timed flat,
 failed in the equalizer (-0.406 ns), in the top's loop filter (``kp`` into
 ``step`` -0.296 ns, from clock skew between register taps) and by less than
-0.1 ns in each Farrow stage. The plan (doc/plan.rst, Speed grade 146.3 MHz)
-was committed at faaa5a8, ahead of the RTL changes, and revised at 5918a8b
-after its review (doc/design_review.rst, Speed grade review).
+0.1 ns in each Farrow stage. The plan (*Plan*, Speed grade 146.3 MHz) was
+committed at faaa5a8, ahead of the RTL changes. Its review (*Design review*,
+Speed grade review) and the revision that followed it came at 5918a8b, after
+the first forms of both retimed units (83acbac, 178182f) were committed, so
+those forms were written against the plan as first committed.
 
 Retiming
 --------
@@ -32,7 +34,16 @@ Both units keep every latency and every output bit; the locked bench passed at
 ``bench_sample_to_symbol_cycles=22`` and ``bench_decision_to_phase_cycles=10``.
 The figures below are the partition placed with repair at 6.835 ns, before
 (commit 5e44e70, with the 2.0 budgets) and after each change, each from its own
-build; the synthesis estimate is gatesyn's (tools notes).
+build; the synthesis estimate is the synthesis tool's own (``tools/README.rst``).
+
+The Before columns are the 1.3 RTL built at 5e44e70 with the 2.0 budgets, where
+repair met the multiply-add at placement (+0.145 ns). The probe's -0.342 ns
+came from its first run, with the resets at 5.5 ns outside; in its second run
+(resets at 4.5 ns) the worst path was ``xi_valid`` at -0.206 ns, so the
+multiply-add already stood better than that. The build of 5e44e70 still
+missed once routed (-0.044 ns, ``runs/runs.rst``), and the routed 1.3 top
+missed flat by -0.406 ns in the equalizer, so the retiming went ahead. Why
+repair did better with the 2.0 budgets was not traced.
 
 .. list-table:: Equalizer (commits 83acbac and c00ebd9), slack in ns and cells on the worst path
    :header-rows: 1
@@ -125,7 +136,7 @@ noted, with the synthesis script of ff1698e (port registers ungated) at medium
 effort; the area includes the SRAM (96,267 um2), and the
 start of placement adds about 14.6 um2 a register for the scan flop.
 
-.. list-table:: Partition synthesis, gatesyn 0.19.0 (the runs of this section)
+.. list-table:: Partition synthesis, at the synthesis version of ``tools/README.rst`` (the runs of this section)
    :header-rows: 1
 
    * - Sources and settings
@@ -205,7 +216,7 @@ Each class of failure, its cause and the fix, in the order met:
        (-0.85 ns routed)
      - 5.5 ns outside left 1.335 ns for a tree or a high-fanout select
      - 4.5 ns outside for inputs that come from registers of the top or of
-       a partition (doc/plan.rst, Partition budget)
+       a partition (*Plan*, Partition budget)
    * - Logic-limited partition stages
      - 32 to 42 cells in one cycle
      - the retiming above
@@ -298,7 +309,8 @@ met:
        taken over the top's registers alone, which now stand about 0.1 ns
        before the partitions' registers
      - none in the layout; the exceptions of ``make check-views`` give the
-       offset (100 ps limit) and the buses keep more than 1.9 ns flat
+       offset (100 ps limit), and flat the west samples keep +1.836 ns and the
+       scan inputs +1.926 ns (``runs/boundary_2.0.rst``)
 
 These fixes are in 3f3b9bb and 58dc7e4. Placed timing before detailed routing
 met the target of 5% of the period (-0.34 ns) at both levels, with no overflow:
@@ -321,11 +333,18 @@ slow (the first closed build: +0.019 and +0.109 ns).
      - +0.347
      - +0.106
 
+Three setup figures stand for the partition on this build: +0.038 ns in the
+flow's final report above, +0.067 ns in the path record below, which reads the
+flow's SPEF in a session of its own, and +0.052 ns at sign-off, which extracts
+the layout itself. The 29 ps between the first two was not traced. The top's
+fast hold reads +0.106 ns in the flow and +0.105 ns in the path record.
+
 Worst paths after routing
 -------------------------
 
 From ``make path-record`` on the build of 58dc7e4, mode ``func``, setup at
-slow and hold at fast (``build/flow/path_record/closed_paths.rst``):
+slow and hold at fast (``runs/closed_paths_2.0.rst``, the same record from the
+whole sign-off of 99fc7f0):
 
 .. list-table::
    :header-rows: 1
@@ -418,7 +437,7 @@ the timing, power, IR, routing and levels groups of both tops, with
    jtr_path:     SIGNOFF PASS jtr_path: 29 passed; not applicable: frozen, rebuilt, levels, goals, record
    jtr_top_146:  SIGNOFF PARTIAL jtr_top_146 (not signed off): 11 passed; not applicable: record
    jtr_top:      SIGNOFF PARTIAL jtr_top (not signed off): 11 passed; not applicable: record
-   make top-equivalence     equivalent (exit 0), 1,380 s
+   make top-equivalence     equivalent (exit 0), 1,380 s (1,372 s in the checker)
    make retimed-equivalence nine parts PASS, 132 s
    make antenna-strict      PASS, 0 items, 1,797 s
    .ci/run at 28cf747       6 passed, 727 s
@@ -455,8 +474,9 @@ What failed or went unchecked
   stage of the build of 3f3b9bb; the same stage run again passed, and the
   release run did not meet it. Its cause was not traced.
 - The top's mutant draw at 146.3 MHz left one of 30 mutants and two of 20
-  control mutants alive (``doc/verification.rst``); the locked cases cannot
-  change in this release.
+  control mutants alive (*Verification*, Release 2.0). The bench is locked
+  and the cases keep release 1.3's words and edges, the hold case's new clamp
+  aside, so no stronger test was added for them in this release.
 - The views are 89 ps optimistic on the west samples and the scan inputs
   against flat timing, from the port budgets' reference register, which
   ``make check-views`` lists as exceptions.

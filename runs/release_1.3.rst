@@ -46,8 +46,8 @@ failed.
 
 Two runs were made from fresh checkouts of c8a4be7. The first lay outside the
 project's folder, with no specification lock beside it, so sign-off's ``lock``
-check was not applicable at any level (``there is no ../shared/lock, so nothing
-was compared``); otherwise its verdicts were those above, in 7,754 s. The
+check was not applicable at any level (it found no lock to compare with);
+otherwise its verdicts were those above, in 7,754 s. The
 second, recorded here, lay beside the lock, and ``lock`` passed at each level.
 Both runs' hand-off manifests are the same but for the merged GDS, whose
 records differ only in the write times of the library and of its 275

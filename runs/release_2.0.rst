@@ -154,7 +154,7 @@ What this run did not cover, or left as a weakness:
   again after the release with a floor of 50, which put the worst ratio at
   199.2 (``runs/antenna_strict.rst``, Release 2.0).
 - The top's mutant draw at 146.3 MHz left one mutant of 30 and two of 20
-  control mutants alive (``doc/verification.rst``, Release 2.0).
+  control mutants alive (*Verification*, Release 2.0).
 - The merged GDS of this run held its write times, so its hash differed from
   build to build; the DEFs and netlists above are the same. From de81af9 on the
   stream writes zero time stamps (After the release).
