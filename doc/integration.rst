@@ -10,21 +10,15 @@ path partitions (``u_path0`` to ``u_path3``) and the four delay-line SRAMs are
 inside it. The behaviour at the ports is specified in *Interface and
 behaviour*, and the routes between the partitions and the top in *Bus plan*.
 
-Unless another run is named, the top's figures come from the closing run
-(``runs/closure.rst``), the whole sign-off of the top as rebuilt at commit
-f950de1, and the flat figures from ``make flat-timing`` on the closed build;
-they describe release 1.0 at 7.518 ns, and the section Release 2.0 says what
-2.0 changes.
-The partition's layout did not change in that rebuild, so its figures come from
-its own whole sign-off (run record *Whole sign-off at commit 03512d1*). Pins,
-layers and wire crossings are read from the closed build's routed top DEF
-(``build/jtr_top/final.def``) and partition abstract
-(``build/jtr_path/views/jtr_path.lef``). The release run of commit 0586b0f
-(``runs/release_1.0.rst``) rebuilt the same layouts, byte for byte in DEF and
-netlist, signed both levels off with ``--release`` and repeated every own
-check, with the same figures. What releases 1.1, 1.2 and 1.3 change is
-given in their own sections below, and the sections after them describe
-release 1.0 where they give a figure.
+The sections after the release notes describe release 2.0. Unless another run
+is named, their sign-off figures come from its release run, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of 28cf747
+(``runs/release_2.0.rst``), at 146.3 MHz with the 133 MHz figure beside it
+where the two differ, and their flat figures from ``make flat-timing`` on the
+same layouts (``runs/boundary_2.0.rst``, ``runs/grade_146.rst``). Pins, layers
+and wire crossings are read from the routed top DEF (``build/jtr_top/final.def``)
+and the partition's abstract (``build/jtr_path/views/jtr_path.lef``) of that
+build. The release sections say what each release changed for the chip.
 
 Release 2.0
 -----------
@@ -43,9 +37,12 @@ well, so 2.0 replaces 1.3 in both. For the chip:
   both periods (sample to symbol 22 cycles at the oldest base, decision to
   phase 10);
 - both levels were laid out again, so every layer of the GDS changes, base
-  layers, Metal1 to TopMetal2 and the vias, and every hand-off file differs
-  from 1.3's: the merged GDS, the partition's abstract, Liberty, netlist and
-  SPEF, the top's netlist and SPEF, and the constraints;
+  layers, Metal1 to TopMetal2 and the vias. The merged GDS, the partition's
+  abstract, Liberty, netlist and SPEF, the top's netlist and SPEF and the
+  function mode's constraints of both levels differ from 1.3's. The shift
+  mode's SDC of both levels is byte for byte that of 1.3. The one resolved
+  function-mode SDC and the flat timing reports of 1.3 are replaced by one
+  set for each grade;
 - the constraints of each level take the 146.3 MHz period by default and the
   133 MHz one when ``CLK_PERIOD`` is set to 7.518 before they are read. The
   AXI clock, the port budgets' reference and the reset bounds follow the
@@ -141,9 +138,13 @@ For the chip:
 - six spare cells are in use, in clusters 12, 14 and 17. 521 spare cells
   remain, 28 of the 31 clusters complete (Spare cells, below).
 
-The hand-off is built with ``make handoff`` and compared with 1.2's with ``make
-compare-manifests``. Release 1.2 is rebuilt by the same checkout (``make
-top12``), since the ECO works on its routed top.
+At its release commit the hand-off was built with ``make handoff`` and
+compared with 1.2's with ``make compare-manifests``. Release 1.3 and the 1.2
+top that its ECO started from are rebuilt from their own commits, c8a4be7 and
+b701478 (README, Releases). In release 1.3 sign-off's ``equiv`` of the top
+left 44 register bits of the decoupling matrix undecided against a fresh
+synthesis of the patched RTL; our own proof of the routed 1.3 top against that
+RTL passed for every register (``runs/eco2.rst``).
 
 Release 1.2
 -----------
@@ -288,8 +289,8 @@ views the port budgets' reference register is taken over the top's registers,
 flat over every register, and the view's clock pin carries the partition's
 clock net as one lumped load.
 
-Both levels passed DRC (0 violations, no waiver) and LVS in sign-off, the top
-in the closing run. Neither level's DRC checked density, and both took the
+Both levels passed DRC (0 violations, no waiver) and LVS in sign-off at both
+grades in the 2.0 release run. Neither level's DRC checked density, and both took the
 kit's SRAMs as black boxes, as the top took the partition, which passed its own
 DRC.
 
@@ -382,15 +383,15 @@ the top's supply straps cross the partitions there.
 
 The top places a TopMetal1 routing blockage over each partition in the gaps
 between those straps (``flow/jtr_top/routing_blockages.tcl``), and no top
-signal runs over a partition. ``make bus-routes`` on the closed build finds no
-top signal wire or via inside a partition's outline. Over the partitions lies
+signal runs over a partition. ``make bus-routes`` on the 2.0 build finds no
+top signal wire or via inside a partition's outline (``runs/bus_routes_2.0.rst``). Over the partitions lies
 only the top's supply grid.
 
 Inside its outline the top uses Metal1 to TopMetal1 for signals and Metal1,
 TopMetal1 and TopMetal2 for power, with Metal2 to Metal5 only as via landings
-on the supply stacks. The top's routed signal wire is 1,334,460 um, of which
-28,674 um is on TopMetal1 and none on TopMetal2 (wire lengths by layer of the
-closing run). The chip must therefore treat Metal1 to TopMetal1 as blocked over
+on the supply stacks. The top's routed signal wire is 1,473,760 um, of which
+35,296 um is on TopMetal1 and none on TopMetal2 (sign-off's wire lengths by
+layer in the 2.0 release run). The chip must therefore treat Metal1 to TopMetal1 as blocked over
 the whole outline. It may route over the block on TopMetal2 only, east to west
 in the 22.0 um gaps between the block's supply straps.
 
@@ -414,38 +415,43 @@ The static IR-drop limit of 3% a rail is split between the levels, since their
 drops add: at most 2.0% inside a partition and 1.0% at the top. The drop in the
 chip's grid up to the block's straps comes on top of these figures.
 
-.. list-table::
+.. list-table:: Static IR drop, sign-off ``ir`` of each level in the 2.0 release run
    :header-rows: 1
 
-   * - Rail
+   * - Rail and grade
      - Partition
      - Top
      - Together
-     - Run
-   * - ``VDD``
+   * - ``VDD``, 146.3 MHz
+     - 0.036% (0.429 mV)
+     - 0.061% (0.736 mV)
+     - 0.097%
+   * - ``VSS``, 146.3 MHz
+     - 0.052% (0.625 mV)
+     - 0.065% (0.785 mV)
+     - 0.118%
+   * - ``VDD``, 133 MHz
+     - 0.033% (0.390 mV)
+     - 0.056% (0.669 mV)
+     - 0.088%
+   * - ``VSS``, 133 MHz
      - 0.047% (0.568 mV)
-     - 0.116% (1.39 mV)
-     - 0.163%
-     - sign-off ``ir`` of each level, the top's in the closing run
-   * - ``VSS``
-     - 0.052% (0.624 mV)
-     - 0.098% (1.17 mV)
-     - 0.150%
-     - as above
+     - 0.059% (0.713 mV)
+     - 0.107%
 
-The block takes 120.4 mW at the typical corner on the testbench's ``workload``
-run at 7.518 ns, of which each partition takes 24.8 mW (sign-off ``power`` of
-each level, the top's in the closing run).
+The block takes 131.3 mW at 146.3 MHz and 119.4 mW at 133 MHz, at the typical
+corner on the testbench's ``workload`` run at the grade's period, of which each
+partition takes 26.8 mW and 24.4 mW (sign-off ``power`` of each level in the
+2.0 release run).
 
 Clocks
 ------
 
 ``clk`` enters on the north edge (Metal2, x 2,063.04 um) and is the only clock
-input. The constraints drive it with ``sg13g2_buf_8``, and the net behind its
-pin carries about 39 fF at the slow corner (timing report of the closing run).
-In release 1.0 the top's tree gives each partition's clock pin an early
-branch, so that the partitions' registers line up with the top's registers.
-From release 1.2 the clock trunk does this by plan (*Plan*, Clocking).
+input, and the constraints drive it with ``sg13g2_buf_8``. A clock trunk laid
+out by plan (*Plan*, Clocking) carries it to taps that line the partitions'
+boundary registers up with the top's registers, and in 2.0 each timing loop
+hangs with its gains on one tap.
 
 The port budgets below count from the mean clock arrival at the block's
 registers. The chip's tree must therefore treat the ``clk`` pin as a sink with
@@ -461,23 +467,26 @@ registers that face the block.
      - Fast
      - Run
    * - ``clk``
-     - 1.916 ns
-     - 1.173 ns
-     - 0.748 ns
-     - sign-off ``clocks`` of the closing run
+     - 1.474 ns
+     - 0.965 ns
+     - 0.678 ns
+     - sign-off ``clocks`` of the 2.0 release run, both grades
    * - ``aclk``
-     - 1.930 ns
-     - 1.180 ns
-     - 0.748 ns
+     - 1.272 ns
+     - 0.853 ns
+     - 0.608 ns
      - as above
 
-At the slow corner the registers on port paths lie within 0.092 ns of the mean
-on ``clk`` and within 0.005 ns on ``aclk`` (same run).
+At the slow corner the registers on port paths lie within 0.044 ns of the mean
+on ``clk`` and within 0.007 ns on ``aclk`` (same run). Flat, the mean over
+the top's registers alone is 1.407 ns at the slow corner and 0.572 ns at the
+fast corner (``make clock-figures``, build of 58dc7e4).
 
 ``aclk`` is made by one latch-based clock gate (``u_aclk_gate``) from ``clk``
 and ``aclk_en``. The gate passes the high phase of ``clk`` in every second
 cycle, so ``aclk`` rises with every second rising edge of ``clk`` and is high
-for 3.759 ns of its 15.036 ns period. The functional SDC declares it with
+for half a ``clk`` period, 3.418 ns of its 13.670 ns period at 146.3 MHz and
+3.759 ns of 15.036 ns at 133 MHz. The functional SDC declares it with
 ``clk`` edges 1, 2 and 5 (``-edges {1 2 5}``). A rising edge of ``aclk`` comes
 at the ``clk`` edge that ends a cycle in which ``aclk_en`` was high. The chip
 must drive ``aclk_en`` from the same enable that makes its own AXI clock, high
@@ -552,7 +561,8 @@ Timing
 
 The chip uses the top's constraints, one file a mode. Both set 5% early and late
 derates on cells and nets and an uncertainty of 0.22 ns for setup and 0.05 ns
-for hold on every clock.
+for hold on every clock. The function mode takes the 146.3 MHz period unless
+``CLK_PERIOD`` is set to 7.518 before the file is read.
 
 .. list-table::
    :header-rows: 1
@@ -561,8 +571,12 @@ for hold on every clock.
      - SDC
      - ``clk``
      - ``scan_en``, ``test_mode``
-   * - Functional
+   * - Functional, 146.3 MHz
      - ``jtr_top_func.sdc``
+     - 6.835 ns, with ``aclk`` at 13.670 ns, high for 3.418 ns
+     - 0, 0
+   * - Functional, 133 MHz
+     - ``jtr_top_func.sdc`` with ``CLK_PERIOD`` 7.518
      - 7.518 ns, with ``aclk`` at 15.036 ns, high for 3.759 ns
      - 0, 0
    * - Scan shift
@@ -574,12 +588,15 @@ The project's SDC sets the port budgets with ``at_mean_arrival`` from the
 sign-off command's ``sdc.tcl``. It returns ``-clock`` with a ``-reference_pin``
 at the register whose clock arrival lies nearest the mean at every loaded
 corner. The hand-off therefore also carries each mode's SDC resolved
-(``jtr_top_func_resolved.sdc``, ``jtr_top_shift_resolved.sdc``), with every
-budget's reference pin named, and the chip flow reads it as plain SDC without
-that procedure. ``make handoff`` writes it from the routed top with the
-partitions' timing views and the slow corner's parasitics
-(``scripts/write_handoff_sdc.tcl``). The reference registers are therefore the
-top's own registers nearest the mean clock arrival at the slow corner.
+(``jtr_top_func_resolved_146.sdc`` and ``_133.sdc``,
+``jtr_top_shift_resolved.sdc``), with every budget's reference pin named, and
+the chip flow reads it as plain SDC without that procedure. ``make handoff``
+writes it from the routed top with the partitions' timing views and the slow
+corner's parasitics (``scripts/write_handoff_sdc.tcl``). The reference
+registers are therefore the top's own registers nearest the mean clock arrival
+at the slow corner: ``u_deskew.east_soft[69]`` on ``clk`` and
+``u_axi_slave.s_axi_rdata[20]`` on ``aclk`` in the function mode at both
+grades, and ``u_loop_filter.step[41]`` in the shift mode.
 
 .. list-table:: Port budgets in functional mode, each against the clock's mean arrival
    :header-rows: 1
@@ -623,9 +640,10 @@ The block was closed with every input driven by ``sg13g2_buf_4``, ``clk`` by
 ``sg13g2_buf_8``, and a load of 10 fF on every output and 20 fF on ``str*``.
 The chip must drive the inputs at least that strongly and buffer the outputs
 near the pins. With 0.0 ns of outside delay, the block's own hold slack from
-the west inputs is +0.095 ns at the fast corner (sign-off ``slack`` of the
-closing run, ``ant1_iq[0]``), and west data must not change before the block's
-mean clock arrival.
+the west inputs is +0.155 ns at the fast corner, flat (``ant0_iq[3]`` into
+``u_path0``, ``runs/boundary_2.0.rst``), and the worst input hold at sign-off
+is +0.098 ns, from ``aclk_en`` (sign-off ``slack``, 2.0 release run). West
+data must not change before the block's mean clock arrival.
 
 .. list-table:: Corners of the views
    :header-rows: 1
@@ -652,32 +670,40 @@ The kit has no fast SRAM view at -40 C, so the fast corner takes the one at
 only in their ``*C_UNIT`` line, which a reader must honour.
 
 Inside the block every partition data port is registered next to its pin. The
-partition was closed against 5.5 ns of input and output delay at each port,
-against its own mean clock arrival, which leaves 3.7 ns for the top's route and
-the skew between partitions. The longest exchange route takes 1.680 ns at the
-slow corner (``u_path0`` to ``u_path3``, ``xo_iq[17]``). Flat timing across both
-levels met every limit. In functional mode the worst flat slack at any
-placement's ports is +1.460 ns in setup (resets) and +0.123 ns in hold (west
-samples).
+partition was closed against 5.5 ns of output delay and of input delay on the
+west samples, and 4.5 ns on the inputs that come from registers of the top or
+of another partition (resets, exchange, phase update, configuration), each
+against its own mean clock arrival. Between two partitions that leaves the
+top 2.945 ns at 146.3 MHz and 2.262 ns at 133 MHz for the exchange route and
+the skew (*Plan*, Partition budget). The longest exchange route takes
+1.313 ns at the slow corner (``u_path2`` to ``u_path0``, ``xo_iq[15]``). Flat
+timing across both levels met every limit. In the function mode the worst
+flat slack at any placement's ports is +1.771 ns in setup at 146.3 MHz
+(+2.454 ns at 133 MHz, the configuration read of ``u_path3``) and +0.155 ns
+in hold (west samples). ``runs/boundary_2.0.rst`` gives every bus of every
+placement in both modes at both grades.
 
-.. list-table::
+.. list-table:: Flat timing of the 2.0 layouts (``make flat-timing`` at both grades)
    :header-rows: 1
 
    * - Figure
-     - Result
-     - Run
-   * - Flat setup, functional, slow
-     - +0.277 ns
-     - ``make flat-timing`` on the closed build
-   * - Flat hold, functional and shift, fast
-     - +0.061 ns
-     - as above
-   * - Flat setup, shift, slow
-     - +27.109 ns
-     - as above
-   * - Skew at the partition interfaces, limit 150 ps
-     - 93, 98, 96 and 104 ps (slow), 70, 75, 63 and 70 ps (fast)
-     - as above
+     - 146.3 MHz
+     - 133 MHz
+   * - Setup, function mode, slow
+     - +0.255 ns
+     - +0.938 ns
+   * - Hold, function mode, fast
+     - +0.074 ns
+     - +0.074 ns
+   * - Setup, shift, slow
+     - +27.629 ns
+     - +27.629 ns
+   * - Hold, shift, fast
+     - +0.065 ns
+     - +0.065 ns
+   * - Skew at the partition interfaces, limit 100 ps
+     - 81, 79, 79 and 81 ps (slow), 48, 39, 39 and 40 ps (fast)
+     - the same
 
 Test
 ----
@@ -695,23 +721,24 @@ at ``scan_out[2p+c]``. Shift needs ``scan_en`` and ``test_mode`` high and
      - Partition part
      - Top part
      - Length
-   * - 0, 4
-     - 649
-     - 154
-     - 803
+   * - 0, 2, 4
+     - 687
+     - 156
+     - 843
    * - 1, 3, 5, 7
-     - 648
-     - 154
-     - 802
-   * - 2, 6
-     - 649
-     - 153
-     - 802
+     - 686
+     - 156
+     - 842
+   * - 6
+     - 687
+     - 155
+     - 842
 
-The lengths are read from the closed build's chain reports. The shift
-simulation of the routed netlists (``make scan-sim``) shifted a pattern through
-every chain of both levels in the release run. Flat timing of the closed build
-in shift mode has +27.109 ns of setup and +0.061 ns of hold slack.
+The lengths are read from the chain reports of the 2.0 release build, and the
+partition's chains grew by 38 flops each with the retimed registers. The shift
+simulation of the routed netlists (``make scan-sim``) shifted a pattern
+through every chain of both levels in the release run. Flat timing in shift
+mode has +27.629 ns of setup and +0.065 ns of hold slack.
 
 ``test_mode`` holds ``rst_n``, ``s_axi_aresetn`` and the datapath reset
 inactive inside the block, since they act as asynchronous resets of scan flops.
@@ -776,48 +803,40 @@ net and are in no scan chain. The cells and the tie nets are marked
 outputs. A flop taken into use gets its clock from a leaf of the tree, which
 was not balanced for it, and joins no chain unless the change stitches it in.
 
-The clusters are placed and fixed after the power grid and the clock trunk and
-before the functional placement (``flow/top12/spares.tcl``). There are 31,
-numbered from the north and drawn in ``runs/top12_spare_clusters.png``.
+The 2.0 top has 34 clusters, numbered from the north and drawn in
+``runs/top_spare_clusters.png``. They are placed and fixed after the top's
+global placement, which shows where the registers of the modules that a change
+is likeliest to touch have landed, and detailed placement moves the cells
+beneath them aside (``flow/jtr_top/spares.tcl``). The places are chosen from
+free spots on a 20 um grid in three passes:
 
-The script first runs a quick global placement of the top. It reads where the
-registers of the modules that a change is likeliest to touch land, and then
-returns every movable cell to unplaced, so the functional placement starts from
-the same database as it would without it. We checked that the DEF written after
-the undo equals the one written before the trial. The clusters are then chosen
-from free places on a 20 um grid in two passes:
-
-- Cover. While a site or a register of the trial lies over 187 um from a
-  cluster, a cluster goes within reach of the farthest one, where it reaches the
-  most sites still uncovered less a charge for the decoupling matrix's
-  registers. Clusters that later ones made redundant are then removed. This
-  leaves 20 clusters.
-- Likely. The remaining 11 clusters go, one at a time, where they most raise
-  the lowest of the likely regions' mean count of clusters in reach above that
-  of the rest of the top. No two of them stand closer than 60 um.
+- Cover. While a site or a placed register lies beyond 187 um of a cluster, a
+  cluster goes within reach of the farthest one, where it reaches the most
+  sites still uncovered less a charge for the registers outside the likely
+  regions. Clusters that later ones made redundant are then removed.
+- Loop room. Every register of the loop filter keeps three complete clusters
+  within 170 um, since the 1.3 change took one multiplexer from each of three
+  clusters.
+- Likely. The rest of the 34 go, one at a time, where they most raise the
+  lowest of the likely regions' mean count of clusters in reach above that of
+  the rest of the top. No two clusters stand closer than 60 um.
 
 The likely regions are the register file with the AXI slave, the loop filters
 with the phase tracker, and the deskew lines with the framer. The rest is
 mostly the decoupling matrix in the band between the SRAM pairs, which gets no
-more clusters than the reach rule asks.
+more clusters than the reach rule asks. No cluster stands in a channel between
+partitions, in an SRAM's halo, in the delay cells' room along an SRAM's pins or
+within two rows of a core edge, where the port buffers stand. In the spine the
+clusters stand at least 130 um east of the partitions' east edges, clear of the
+buses between the partitions.
 
-No cluster stands in a channel between partitions, in an SRAM's halo, in the
-delay cells' room along an SRAM's pins or within two rows of a core edge, where
-the port buffers stand. In the spine the clusters stand at least 130 um east of
-the partitions' east edges. In the routed top of 6937be3 the exchange,
-configuration, phase update and scan buses and 97% of their repeaters in the
-spine lay within 120 um of those edges, and east of 130 um only the stream and
-timing error buses crossed the spine, on Metal3 and above.
-
-Every top site and every register of the trial lies within 200 um of a
-cluster, which the placement script checks before the functional placement.
-``make top12-spare-cells`` reads the routed top's DEF and checks the clusters'
-mix, the tie-offs, the spare cells' share of the top's cells (1.5% to 2.5%,
-counting every standard cell but fill, antenna diodes and the spares), the
-distance from every top register to the nearest complete cluster's outline (at
-most 200 um), and that each likely region has more clusters within 200 um of
-its registers, on average, than the rest of the top. On the routed top of the
-commit that brought the trial placement it gave:
+``make spare-cells`` reads the routed top's DEF and checks the clusters' mix,
+the tie-offs, the spare cells' share of the top's cells (1.5% to 2.5%,
+counting every standard cell but fill, decap, antenna diodes and the spares),
+the distance from every top register to the nearest complete cluster's outline
+(at most 200 um), three complete clusters within 200 um of every loop filter
+register, and that each likely region has more clusters within 200 um of its
+registers, on average, than the rest of the top. On the 2.0 build it gave:
 
 .. list-table::
    :header-rows: 1
@@ -826,30 +845,23 @@ commit that brought the trial placement it gave:
      - Registers
      - Clusters within 200 um, mean
    * - Register file and AXI slave
-     - 503
-     - 3.74
+     - 504
+     - 4.49
    * - Loop filters and phase tracker
      - 315
-     - 2.61
+     - 4.76
    * - Deskew and framer
      - 173
-     - 2.58
+     - 4.57
    * - Rest of the top
      - 255
-     - 2.22
+     - 3.40
 
-There are 527 spare cells, 2.31% of the top's 22,855 cells, and the farthest
-register lies 183.6 um from a complete cluster.
-
-Release 1.3 uses six of them for the loop hold: ``spare_12_nand0``,
-``spare_12_nor0`` and ``spare_12_mux`` (the readback), ``spare_14_flop0`` and
-``spare_14_mux`` (the ``HOLD`` register and its write enable) and
-``spare_17_mux`` (the gate of the loop update). Clusters 12, 14 and 17 still
-hold 13 to 15 cells each but no longer count as complete. The 28 complete
-clusters are within 200 um of every top register but 39 loop-filter registers
-west of those three, whose nearest complete cluster is at most 297.1 um away
-(``make top13-spare-cells``). The used cells are marked in
-``runs/top13_spare_clusters.png``.
+There are 578 spare cells, 2.35% of the top's 24,622 cells, all 34 clusters
+are complete, the farthest register lies 184.0 um from a complete cluster, and
+each of the 193 loop filter registers has at least three complete clusters
+within 200 um (``make spare-cells``, whole sign-off of 99fc7f0 on the layouts
+of 58dc7e4). No spare cell is in use in release 2.0.
 
 Known limits and open points
 ----------------------------
@@ -858,13 +870,14 @@ Known limits and open points
   top's abstract). The chip takes the merged GDS, both netlists and SPEFs and
   times the block flat. The top's abstract is handed off since the commit
   that added it after release 2.0.
-- The resolved SDC fixes the reference register picked at the slow corner
-  (``u_loop_filter.step[26]``). Sign-off picks one afresh at each corner from
-  its own extraction, and in the closing run it took a different register at
-  each corner. With the flow's extraction the slow corner's register lies
-  1 ps (typical) and 7 ps (fast) from the mean clock arrival, midway between
-  early and late, so the chip's port slacks with the resolved SDC can differ
-  from sign-off's by about that much.
+- The resolved SDC fixes the reference registers picked at the slow corner
+  (Timing). Sign-off picks one afresh at each corner from its own extraction.
+  The ``clk`` reference, ``u_deskew.east_soft[69]``, is a port register, and
+  every port register lies within 0.044 ns of the mean arrival at the slow
+  corner and 0.041 ns at the fast corner (sign-off ``clocks``), so the chip's
+  port slacks with the resolved SDC can differ from sign-off's by up to about
+  that much. The exact offset at the typical and fast corners was not
+  measured.
 - The sign-off times two modes, functional and shift. Capture with
   ``test_mode`` high is not timed as a mode of its own.
 - The SPEF corners scale capacitance only, and resistance is nominal at every
@@ -873,9 +886,6 @@ Known limits and open points
   of three samples two antennas can in principle lock a symbol apart
   (*Interface and behaviour*, section *Processing*). The chip's software
   programs the history offsets for the integer alignment between antennas.
-- In release 1.3, sign-off's ``equiv`` of the top leaves 44 register bits of
-  the decoupling matrix undecided against the fresh synthesis of the patched
-  RTL, which builds two of its products in another form than the 1.2 layout
-  holds. Our own equivalence proof of the routed 1.3 top against the patched
-  RTL passes for every register, and sign-off's ``rtl`` check passes; the
-  item stays open with a ``tool:`` reason (``runs/eco2.rst``).
+- The partition's timing views are up to 89 ps optimistic in setup on the
+  west samples and the scan inputs against flat timing (Delivery), so the
+  chip times the block flat.
