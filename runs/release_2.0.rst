@@ -233,5 +233,24 @@ manifest found every partition, constraint and top file the same, the GDS
 different, and the bus route reports different in the commit named in their
 first line, and listed the two files of the abstract as added. Read record by
 record, this GDS and the release hand-off's hold the same 6,407,792 records,
-equal in all but the BGNLIB and BGNSTR time stamps. The manifest is ``runs/handoff_manifest_2.0_top_abstract.txt``.
+equal in all but the BGNLIB and BGNSTR time stamps. The manifest is
+``runs/handoff_manifest_2.0_top_abstract.txt``.
+
+Lines of the same run that the README's targets table quotes, from the top's
+sign-off at 146.3 MHz (``size``, ``clocks``), ``make clock-figures`` at both
+corners, ``make spare-cells`` and ``make flat-timing GRADE=133``:
+
+.. code-block:: text
+
+   size/cells: 18863 cells (at most 37500), buffers and ties aside; 25000 planned
+   figure all_levels_cells: 88447
+   figure clock_arrival_clk_func_slow_1p08V_125C_ns: 1.4739419377133105
+   clock-figures slow: top registers: 1255, mean clock arrival 1.407 ns, earliest 1.178 ns, latest 1.451 ns
+   clock-figures fast: top registers: 1255, mean clock arrival 0.572 ns, earliest 0.507 ns, latest 0.597 ns
+   spare-cells: PASS, 34 complete clusters, 2.35% of the top's cells, every top register within 200 um
+   flat-timing 133 func slow: setup: worst slack 0.938 ns, TNS 0.000 ns
+
+The figures are from sign-off's report of ``jtr_top_146``. The partitions'
+part of the size, 4 x 17,396 cells, is the ``logic_cells`` figure of
+``jtr_path_146``.
 
