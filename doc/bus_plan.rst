@@ -15,8 +15,9 @@ between its supply straps, and the top places a routing blockage on TopMetal1
 over each partition, clear of those straps. ``make bus-routes`` reads the
 routed top DEF and fails on any top signal wire inside a partition's outline
 that ``flow/jtr_top/crossings.allow`` does not list. That file is empty, and
-the check finds no crossing on either the 2.0 top or the build of commit
-58dc7e4. Only supply wiring lies over the partitions. In both builds the
+the check finds no crossing on the build of commit 9f9b5e5, an earlier 2.0
+build, or on that of 58dc7e4, whose layouts the release has. Only supply
+wiring lies over the partitions. In both builds the
 TopMetal2 straps run over each partition (25.9 to 27.6 mm) with their vias down
 to its TopMetal1 straps. Off those straps, 386 to 482 um of the top's TopMetal1
 supply wire and 8 to 26 TopVia2 vias lie inside each outline. The picture
@@ -29,8 +30,9 @@ Routed buses
 
 Figures come from the routed top of the build of commit 58dc7e4. Wire, layers
 and repeaters come from ``scripts/bus_routes.py`` run on that build's routed
-DEF and partition abstract with the arguments of ``make bus-routes``. The bus
-table kept under ``runs`` is still the 1.3 top's. Route delay and slack come
+DEF and partition abstract with the arguments of ``make bus-routes``, whose
+table for the 2.0 top is ``runs/bus_routes_2.0.rst`` (``runs/bus_routes.rst``
+is the 1.3 top's). Route delay and slack come
 from flat timing of the same build at both grades (``make flat-timing`` with
 ``GRADE=146`` at 6.835 ns and ``GRADE=133`` at 7.518 ns), mode ``func``, the
 worst over the four placements. Clock skew comes from ``make clock-figures`` on
