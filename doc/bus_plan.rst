@@ -17,7 +17,7 @@ routed top DEF and fails on any top signal wire inside a partition's outline
 that ``flow/jtr_top/crossings.allow`` does not list. That file is empty, and
 the check finds no crossing on the build of commit 9f9b5e5, an earlier 2.0
 build, or on that of 58dc7e4, whose layouts the release has. Only supply
-wiring lies over the partitions. In both builds the
+wiring lies over the partitions. In the build of 58dc7e4 the
 TopMetal2 straps run over each partition (25.9 to 27.6 mm) with their vias down
 to its TopMetal1 straps. Off those straps, 386 to 482 um of the top's TopMetal1
 supply wire and 8 to 26 TopVia2 vias lie inside each outline. The picture
