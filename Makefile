@@ -393,6 +393,18 @@ $(TOP_ABSTRACT): $(call hashes,$(TOP_BUILD)/final.odb scripts/write_top_abstract
 	@mkdir -p $(@D)
 	$(call run_logged,FLOW_BLOCK=jtr_top ABSTRACT_TOP=$(TOP_BUILD) ABSTRACT_LEF=$@ $(LAYOUT_RUN) scripts/write_top_abstract.tcl,$(TOP_BUILD)/logs/top_abstract.log)
 
+# TOP TIMING MODEL, TRIAL
+# The routed top's own timing model, which the hand-off does not carry, and the arcs it gives each
+# group of ports (Integration notes, Release 2.0).
+TOP_MODEL_TRIAL := $(TOP_RESULTS)/flow/top_model_trial
+$(TOP_MODEL_TRIAL)/jtr_top_slow.lib: $(call hashes,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final_slow.spef scripts/top_model_trial.tcl \
+        flow/lib/common.tcl constraints/jtr_top_func.sdc)
+	@mkdir -p $(@D)
+	$(call run_logged,FLOW_BLOCK=jtr_top TRIAL_TOP=$(TOP_BUILD) TRIAL_LIB=$@ $(LAYOUT_RUN) scripts/top_model_trial.tcl,$(TOP_MODEL_TRIAL)/trial.log)
+
+top-model-trial: $(TOP_MODEL_TRIAL)/jtr_top_slow.lib
+	python3 scripts/model_arcs.py --liberty $< --build "$(RECORD_LAYOUTS)" --out $(TOP_MODEL_TRIAL)/top_model_trial.rst
+
 TOP_LEF_REPORT := build/flow/check_lef_top.txt
 check_lef_top = LEF_MACRO=jtr_top LEF_TECH=$(word 1,$(KIT_LEF)) LEF_KIT="$(wordlist 2,3,$(KIT_LEF)) $(VIEWS)/jtr_path.lef" \
     LEF_ROUTED=$(TOP_BUILD)/final.def LEF_ABSTRACT=$(1) LEF_REPORT=$(2) $(LAYOUT_RUN) scripts/check_lef.tcl
@@ -491,7 +503,7 @@ bus-routes-selftest: $(BUS_ROUTES).txt
 	@echo "selftest: bus-routes rejected the segment moved over u_path2"
 
 # TARGETS
-.PHONY: synth place cts route gds views picture flat-timing flat-timing-selftest read-path-selftest hold-paths-selftest path-record boundary-record boundary-record-selftest check-views check-views-selftest \
+.PHONY: synth place cts route gds views picture flat-timing flat-timing-selftest read-path-selftest hold-paths-selftest path-record boundary-record boundary-record-selftest top-model-trial check-views check-views-selftest \
     eco ci-flow check-floorplan check-floorplan-selftest check-lef check-lef-selftest check-lef-top check-lef-top-selftest bus-routes bus-routes-selftest FORCE
 synth: build/jtr_path/synth/jtr_path.v build/jtr_top/synth/jtr_top.v
 place: build/jtr_path/6_dpl.odb build/jtr_top/6_dpl.odb
