@@ -102,8 +102,10 @@ files of the abstract are listed as added (clean checkout of 99fc7f0,
 ``runs/release_2.0.rst``, After the release).
 
 No timing view of the top is handed off. A trial model written by the layout
-tool from the routed top in the function mode at the slow corner related every
-AXI port to ``clk`` with one-cycle setup and hold arcs, although those ports
+tool from the routed top in the function mode at the slow corner (``make
+top-model-trial`` on the layouts of 58dc7e4, ``runs/top_model_trial.rst``)
+has ``clk`` as its only clock and related every AXI port to it with one-cycle
+setup and hold arcs, although those ports
 are timed on ``aclk``, which the block makes from every second ``clk`` edge,
 and gave the two resets plain setup arcs, although they are bounded by maximum
 delays and have no hold check. A chip timing the block through that model
