@@ -30,8 +30,9 @@ well, so 2.0 replaces 1.3 in both. For the chip:
 
 - ports, pin shapes, pin positions and pin order, the outline and the four
   partition placements are those of 1.3 (the top's floorplan places every pin
-  from ``flow/jtr_top/pins.txt``, which the 1.3 top used, and
-  ``make check-floorplan`` holds the outline and placements);
+  from ``flow/jtr_top/pins.txt``, byte for byte the pin list of the 1.3 top,
+  and ``make check-floorplan-1.3`` compares pins, outline and placements with
+  the 1.3 floorplan made again from its own commit);
 - the register map, every register's function and reset value, and every
   latency are those of 1.3, cycle for cycle, as the locked testbench shows at
   both periods (sample to symbol 22 cycles at the oldest base, decision to
@@ -39,14 +40,17 @@ well, so 2.0 replaces 1.3 in both. For the chip:
 - both levels were laid out again, so every layer of the GDS changes, base
   layers, Metal1 to TopMetal2 and the vias. The merged GDS, the partition's
   abstract, Liberty, netlist and SPEF, the top's netlist and SPEF and the
-  function mode's constraints of both levels differ from 1.3's. The shift
-  mode's SDC of both levels is byte for byte that of 1.3. The one resolved
-  function-mode SDC and the flat timing reports of 1.3 are replaced by one
-  set for each grade;
+  function mode's constraints of both levels differ from 1.3's, and so do the
+  resolved shift-mode SDC (its reference register is now
+  ``u_loop_filter.step[41]``) and the reports of ``check-lef`` and
+  ``bus-routes``. Only the shift mode's SDC of both levels, as the project
+  keeps them, is byte for byte that of 1.3. The one resolved function-mode
+  SDC and the flat timing reports of 1.3 are replaced by one set for each
+  grade;
 - the constraints of each level take the 146.3 MHz period by default and the
   133 MHz one when ``CLK_PERIOD`` is set to 7.518 before they are read. The
-  AXI clock, the port budgets' reference and the reset bounds follow the
-  period; the port budgets themselves stay in ns. The hand-off carries the
+  AXI clock and the reset bounds follow the period; the port budgets stay in
+  ns and count from the same reference registers at both grades. The hand-off carries the
   function mode's resolved constraints for each grade,
   ``sdc/jtr_top_func_resolved_146.sdc`` and ``_133.sdc``, and the shift mode's
   once;
@@ -288,8 +292,9 @@ setup at the slow corner and 40.8 ps at the fast corner, within the 100 ps that
 the check allows these two buses from release 2.0 on (50 ps before, when the
 offset was 18.5 and 37.5 ps on the 1.0 build). With the
 views the port budgets' reference register is taken over the top's registers,
-flat over every register, and the view's clock pin carries the partition's
-clock net as one lumped load.
+flat over every register. The views' clock pins agree with flat timing to
+0.1 ps, since from release 2.0 the partition's clock pin drives one buffer
+beside it (Release 2.0).
 
 Both levels passed DRC (0 violations, no waiver) and LVS in sign-off at both
 grades in the 2.0 release run. Neither level's DRC checked density, and both took the
@@ -642,7 +647,7 @@ The block was closed with every input driven by ``sg13g2_buf_4``, ``clk`` by
 ``sg13g2_buf_8``, and a load of 10 fF on every output and 20 fF on ``str*``.
 The chip must drive the inputs at least that strongly and buffer the outputs
 near the pins. With 0.0 ns of outside delay, the block's own hold slack from
-the west inputs is +0.155 ns at the fast corner, flat (``ant0_iq[3]`` into
+the west inputs is +0.156 ns at the fast corner, flat (``ant0_iq[3]`` into
 ``u_path0``, ``runs/boundary_2.0.rst``), and the worst input hold at sign-off
 is +0.098 ns, from ``aclk_en`` (sign-off ``slack``, 2.0 release run). West
 data must not change before the block's mean clock arrival.
@@ -681,7 +686,7 @@ the skew (*Plan*, Partition budget). The longest exchange route takes
 1.313 ns at the slow corner (``u_path2`` to ``u_path0``, ``xo_iq[15]``). Flat
 timing across both levels met every limit. In the function mode the worst
 flat slack at any placement's ports is +1.771 ns in setup at 146.3 MHz
-(+2.454 ns at 133 MHz, the configuration read of ``u_path3``) and +0.155 ns
+(+2.454 ns at 133 MHz, the configuration read of ``u_path3``) and +0.156 ns
 in hold (west samples). ``runs/boundary_2.0.rst`` gives every bus of every
 placement in both modes at both grades.
 
