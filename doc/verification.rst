@@ -8,8 +8,15 @@ override and no reference inside it, and it writes no files. Each run is
 selected by ``+test=NAME`` and takes the clock period from ``+period_ns``.
 ``aclk_en`` toggles every cycle, so ``aclk`` has twice the period. A run ends
 with ``BENCH PASS`` only when it made at least one check and none failed, and a
-watchdog ends a run that hangs. There are twelve runs. Sign-off runs the first
-eleven, and ``xcheck`` is meant for the four-state simulator.
+watchdog ends a run that hangs. The bench of release 1.3, which release 2.0
+keeps locked, has fifteen runs. Sign-off runs twelve of them, the last being
+``integral`` followed by ``hold`` in one simulation, and ``xcheck`` is meant
+for the four-state simulator.
+
+The sections up to Sign-off faults describe the bench as release 1.0 built
+it, with the results of that release's runs. The release sections after them
+give what each release added and its results, and Release 2.0 the results of
+the locked bench on the retimed RTL at both grades.
 
 Running it
 ----------
@@ -115,7 +122,7 @@ Test plan
 ---------
 
 The review findings R1 to R11 are those of the design review. The results are
-from the runs of the current RTL in Verilator at 7.518 ns. The last, with
+from the runs of the release 1.0 RTL in Verilator at 7.518 ns. The last, with
 ``tb/run_verilator.sh`` at commit 29f40bd, took 0.03 to 0.20 s a run and 0.73 s
 for all twelve, after a build of 89 s. In it the eleven sign-off runs timed
 2,091 write and 1,601 read responses, every one at its edge. The other 256
@@ -460,8 +467,9 @@ and start edges of the restart sweep have not yet been seen to fail.
 Sign-off faults
 ---------------
 
-The top's sign-off configuration lists five faults of the block's own
-(``[[fault]]`` in ``signoff/jtr_top.toml``). Each is a patch in
+In release 1.0 the top's sign-off configuration listed five faults of the
+block's own (``[[fault]]`` in ``signoff/jtr_top.toml``), and from
+release 1.3 it lists nine (Release 1.1 and Release 1.3). Each is a patch in
 ``tests/cases/faults`` that changes one or two lines of the RTL or of the top's
 wiring. Sign-off plants it in a copy of the project and passes it only when the
 named bench run, which passes on the clean copy, then fails. No patch touches a
@@ -869,7 +877,10 @@ carry that period in their names, which the faults' ``fails`` entries follow.
 After the equalizer's and the Farrow filter's retiming the bench passed at both
 periods with ``bench_sample_to_symbol_cycles=22`` and
 ``bench_decision_to_phase_cycles=10`` (sign-off ``bench`` of ``jtr_top_146``
-and ``jtr_top``), and ``make sim`` and ``make xcheck`` passed.
+and ``jtr_top``). The fourteen runs and ``xcheck`` with its selftest passed in
+the four-state simulator at both periods (``make -f tools/simulator.mk sim
+xcheck xcheck-selftest`` with ``SIM_PERIOD_NS`` 6.835 and 7.518, at commit
+cf634b1, whose RTL is the release's).
 
 - ``make retimed-equivalence`` proves each retimed unit equal at its ports
   to its form at the fold commit 9d5eddc, from the same reset on, by formal
@@ -894,5 +905,6 @@ and ``jtr_top``), and ``make sim`` and ``make xcheck`` passed.
   which matters only with nine or more skips pending, survived in both draws,
   and the equalizer's ``sum_valid`` without its reset survived the control
   draw. No run of the bench told either apart. Both are in logic that 1.3 had
-  as it is. The bench and the cases cannot change in
-  this release, so the survivors stand as a listed weakness.
+  as it is. The bench is locked and the cases keep release 1.3's words and
+  edges (the hold case's clamp aside), so the survivors stand as a listed
+  weakness.
