@@ -48,7 +48,7 @@ the sign-off command's version 1.6d on the build of commit 4e996c1 (634 s). A
 synthesis that builds all 32 operators as the 1.2 synthesis chose them gave
 the command the same problem, and that run was stopped without a verdict
 (``runs/eco2.rst``). The item stands in ``signoff/pending`` with a ``tool:``
-reason. ``make top13-equivalence`` proves every register of the routed 1.3
+reason. ``make top13-equivalence`` of the 1.3 tree proves every register of the routed 1.3
 top, these included, equal to the patched RTL, and sign-off's ``rtl`` check
 passes. Every other check of the three levels passed, and so did every one of
 our own.
@@ -237,7 +237,7 @@ These points were open when release 1.3 was made.
   copy of that signal.
 - The bench's ``hold`` case has no clamp, so the clamp of the last update let
   through and the absence of new ``STATUS.CLAMP`` bits while held are not
-  tested (``doc/verification.rst``).
+  tested (*Verification*, Release 1.3).
 - 39 loop-filter registers now lie more than 200 um from a complete spare
   cluster (297.1 um at most), since the three clusters next to them each gave
   a cell.
@@ -266,7 +266,7 @@ These points were open when release 1.3 was made.
   metal ratio, 198.7, stands within 1.3 of the limit
   (``runs/antenna_strict.rst``).
 - Mutants that survive the sign-off's draws are listed with the reason that no
-  test can reach them (``doc/verification.rst``). Every configuration drew the
+  test can reach them (*Verification*, Mutants). Every configuration drew the
   same three survivors, none of them in the 1.3 logic.
 - Each antenna's loop locks to its nearest lock point, and with a phase range of
   three samples two antennas can in principle lock a symbol apart. The test
@@ -312,8 +312,9 @@ Releases 1.0 and 1.1 are rebuilt from their own commits, since the sources of
    git worktree add ../jtr-1.1 f253d90    # or 0586b0f for release 1.0
    cd ../jtr-1.1 && make signoff
 
-``make rel11`` does the same for 1.1's layouts alone, from ``git archive``,
-into ``build/rel11`` (the start of the top's ``[frozen]`` table).
+In the 1.2 tree ``make rel11`` did the same for 1.1's layouts alone, from
+``git archive``, into ``build/rel11`` (the start of the top's ``[frozen]``
+table).
 
 ``make signoff SIGNOFF_FLAGS=--release`` from a fresh checkout of b701478, with
 an empty build folder and an empty ``HOME``, gave SIGNOFF PASS at ``jtr_path``
@@ -564,12 +565,12 @@ Release 1.0
 -----------
 
 Release 1.0 is commit 0586b0f. The RTL is frozen at commit 34d8ed5
-(``doc/plan.rst``), with the die outline 2,661.12 x 1,663.20 um. Since the
+(*Plan*), with the die outline 2,661.12 x 1,663.20 um. Since the
 first sign-off (commit 03512d1) the top keeps every signal off the partitions
 by a TopMetal1 blockage and a wider spine, ``aclk`` is constrained with the
 clock gate's own waveform, and the hand-off views are checked against the
 routed partition and flat timing (``runs/closure.rst``,
-``doc/design_review.rst``, Closure). ``runs/jtr_top_layout.png`` shows the
+*Design review*, Closure). ``runs/jtr_top_layout.png`` shows the
 routed top of release 1.0, and ``runs/jtr_top_topmetal1.png`` its TopMetal1
 alone, with no top signal over a partition.
 
