@@ -273,7 +273,7 @@ RECORD_LAYOUTS = $(TOP_BUILD) and build/jtr_path, $(RECORD_BUILD)
 # Each level alone and the flat block, in both modes, setup at slow and hold at fast, and the flat block
 # again at a clock 10% faster. A session file is named LEVEL-MODE-CORNER.
 PATH_RECORD := build/flow/path_record
-FASTER_PERIOD := 6.214                   # the 146.3 MHz grade's period less 10%
+FASTER_PERIOD := 6.214                   # a clock 10% faster than the 146.3 MHz grade (6.835 / 1.1)
 RECORD_SCRIPTS := scripts/path_record.tcl scripts/flat_design.tcl flow/lib/common.tcl flow/jtr_path/setup.tcl \
     flow/jtr_top/setup.tcl tools/layout_hooks.tcl
 RECORD_INPUTS := build/jtr_path/final.odb $(TOP_BUILD)/final.odb $(VIEWS)/jtr_path.lef \
@@ -515,7 +515,8 @@ views: $(foreach corner,$(CORNERS),$(VIEWS)/jtr_path_$(corner).lib $(VIEWS)/jtr_
 picture: build/jtr_path/picture.png top-picture
 check-floorplan: check-floorplan-jtr_path check-floorplan-jtr_top
 
-# CI: synthesis and the partition through global placement, with its floorplan and scan checked there.
+# CI: synthesis and the partition through global placement, with its floorplan and scan checked there,
+# and through detailed placement for the floorplan check (ci.mk).
 ci-flow: synth build/jtr_path/4_gpl.def build/jtr_path/3_pdn.def
 	python3 scripts/check_floorplan.py jtr_path --placed build/jtr_path/4_gpl.def --start build/jtr_path/3_pdn.def --global-placement
 

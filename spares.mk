@@ -44,7 +44,7 @@ spare-cells-selftest: $(SPARE_CELLS)
 	python3 scripts/spoil_spares.py --def $(TOP_DIR)/final.def --place 'u_loop_filter.step_valid$$_DFF_PP0_' 2630 1640 \
 	    --out $(SPARE_SELFTEST)/spare_loop.def
 	$(call spare_case,spare_loop,loop filter register in the north-east corner,1 loop filter register within 200 um of fewer than 3 complete clusters)
-	@echo "selftest: spare-cells rejected the incomplete cluster, the moved cluster, the connected output, the missing nets and the swapped names"
+	@echo "selftest: spare-cells rejected the incomplete cluster, the moved cluster, the connected output, the missing nets, the swapped names and the loop filter register short of room"
 
 .PHONY: spare-cells spare-cells-selftest
 

@@ -48,7 +48,7 @@ $(TOP_DIR)/final.gds: $(call hashes,$(TOP_DIR)/final.def build/jtr_path/final.gd
 
 # PICTURES
 # The routed top, its TopMetal1 alone, the clock trunk on the floorplan and the spare clusters. The
-# last two are copied into runs/, where they are committed.
+# last two are copied into runs/ for a record.
 $(TOP_DIR)/picture_TopMetal1.png: $(call hashes,flow/lib/picture_layer.tcl flow/lib/picture_legend.tcl flow/lib/common.tcl) $(TOP_DIR)/final.def
 	$(call run_logged,FLOW_BLOCK=jtr_top FLOW_PICTURE_LAYER=TopMetal1 $(VIEW_RUN) flow/lib/picture_layer.tcl,$(TOP_DIR)/logs/picture_TopMetal1.log)
 
@@ -101,10 +101,11 @@ $(REL13_FLOORPLAN): $(REL13)/exported.txt
 check-floorplan-1.3: $(REL13_FLOORPLAN) $(TOP_DIR)/final.def
 	$(call compare_floorplans,$(TOP_DIR)/final.def)
 
-# The check must reject a routed top with aclk_en moved one track along the north edge.
+# The check must reject a routed top with aclk_en moved one track (0.48 um) along the north edge.
 check-floorplan-1.3-selftest: $(REL13_FLOORPLAN) $(TOP_DIR)/final.def
 	@mkdir -p $(TOP_RESULTS)/flow/selftest
-	sed '/^    - aclk_en /,/;/s/+ PLACED ( \([0-9]*\) /+ PLACED ( 1\1 /' $(TOP_DIR)/final.def > $(TOP_RESULTS)/flow/selftest/moved_pin.def
+	perl -pe 'if (/^    - aclk_en / .. /;/) { s/\+ PLACED \( (\d+) /"+ PLACED ( " . ($$1 + 480) . " "/e }' $(TOP_DIR)/final.def \
+	    > $(TOP_RESULTS)/flow/selftest/moved_pin.def
 	@if $(call compare_floorplans,$(TOP_RESULTS)/flow/selftest/moved_pin.def) > $(TOP_RESULTS)/flow/selftest/moved_pin.log 2>&1; then \
 	    cat $(TOP_RESULTS)/flow/selftest/moved_pin.log; echo "selftest: the comparison passed a moved aclk_en"; exit 1; \
 	fi
