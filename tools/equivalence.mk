@@ -1,7 +1,7 @@
 # EQUIVALENCE OF THE PLACED PARTITION
 # eqcheck refuses inputs in its own folder, and a job that named its hints through the build link
-# ran out of time with no answer. Each job therefore runs in the real folder under build/ci, with
-# its inputs in in/ and every other path resolved.
+# ran out of time with no answer. Each job therefore runs in a real folder under build/ (build/ci for
+# CI's, the top's folder for the top's), with its inputs in in/ and every other path resolved.
 EQUIVALENCE_TOP := jtr_path
 EQUIVALENCE_STAGE ?= 4_gpl
 EQUIVALENCE_DIR := build/ci/equivalence

@@ -1,4 +1,4 @@
-POPPY ?= poppy
+SIMULATOR ?= poppy
 SIM_TOP = jtr_top_tb
 SIM_FILES = tb/jtr_top_tb.f
 SIM_SEED ?= 1
@@ -15,7 +15,7 @@ sim: $(addprefix sim-,$(SIM_TESTS))
 sim-%:
 	@mkdir -p $(SIM_DIR)
 	@start=$$(date +%s.%N); \
-	$(POPPY) sim -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED) --timescale 1ns/1ps \
+	$(SIMULATOR) sim -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED) --timescale 1ns/1ps \
 	  +test=$(subst +, +then=,$*) +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/$*.log 2>&1; \
 	status=$$?; \
 	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
@@ -36,7 +36,7 @@ XCHECK_STAND_IN = tb/selftest/jtr_top_unknown.sv
 .PHONY: xcheck xcheck-selftest
 xcheck:
 	@mkdir -p $(XCHECK_DIR)
-	@$(POPPY) sim -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED) --timescale 1ns/1ps \
+	@$(SIMULATOR) sim -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED) --timescale 1ns/1ps \
 	  +test=xcheck +period_ns=$(SIM_PERIOD_NS) > $(XCHECK_DIR)/xcheck.log 2>&1; \
 	status=$$?; \
 	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(XCHECK_DIR)/xcheck.log)" = "BENCH PASS" ]; then \
@@ -50,7 +50,7 @@ xcheck:
 
 xcheck-selftest:
 	@mkdir -p $(XCHECK_DIR)
-	@$(POPPY) sim $(XCHECK_STAND_IN) tb/jtr_top_tb.sv --top $(SIM_TOP) --seed $(SIM_SEED) --timescale 1ns/1ps \
+	@$(SIMULATOR) sim $(XCHECK_STAND_IN) tb/jtr_top_tb.sv --top $(SIM_TOP) --seed $(SIM_SEED) --timescale 1ns/1ps \
 	  +test=xcheck +period_ns=$(SIM_PERIOD_NS) > $(XCHECK_DIR)/selftest.log 2>&1; \
 	if [ "$$(tail -n 1 $(XCHECK_DIR)/selftest.log)" = "BENCH FAIL" ] \
 	   && grep -q 'east_valids_known: east valid or frame unknown' $(XCHECK_DIR)/selftest.log; then \
