@@ -2,7 +2,11 @@ Release history
 ===============
 
 The releases are listed newest first, each with its commit and the release
-run that its figures come from.
+run that its figures come from. Their records, and the generated files that
+they made (``runs/fold_compare.rst``, ``runs/handoff_manifest_1.1.txt``,
+``doc/eco2_table.rst`` and others), name the make targets of their own trees
+(``top12-*``, ``top13-*``, ``eco1-*``, ``rel11``), which the current tree no
+longer has. Each release is rebuilt from its own commit (README, Releases).
 
 Release 1.3
 -----------
