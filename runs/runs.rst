@@ -446,10 +446,33 @@ positive. The records named in the last column give the cause and fix.
      - 0
      - 321,252
      - ``grade_146.rst``
+   * - 58dc7e4
+     - jtr_top
+     - ``make top-equivalence``: the routed 2.0 top equal to its RTL, 1,380 s
+       (1,372 s in the checker); its selftest rejected a changed gate in 14 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``grade_146.rst``, ``tools/README.rst``
+   * - 58dc7e4
+     - jtr_top
+     - ``make antenna-strict`` on the merged GDS: no item, 1,797 s; with a
+       floor of 50 after the release, worst ratio 199.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``antenna_strict.rst``
    * - 28cf747
      - all four configurations
      - release run (``make signoff SIGNOFF_FLAGS=--release``, clean checkout):
-       SIGNOFF PASS at each, every own check passed, 7,793 s
+       SIGNOFF PASS at each, every own check passed, 7,793 s; ``.ci/run``
+       passed in 727 s
      - +0.052, +0.735, +0.269, +0.952
      - 0
      - +0.091, +0.094
@@ -462,7 +485,8 @@ positive. The records named in the last column give the cause and fix.
      - whole sign-off again (``make signoff SIGNOFF_FLAGS=--release``, clean
        checkout), the layouts of 28cf747 with the top's abstract and its check
        in the hand-off and a GDS without time stamps: SIGNOFF PASS at each,
-       every own check passed, 7,708 s
+       every own check passed, 7,708 s; ``.ci/run`` passed in 697 s, and in
+       717 s at 51cfecf
      - +0.052, +0.735, +0.269, +0.952
      - 0
      - +0.091, +0.094
@@ -470,3 +494,15 @@ positive. The records named in the last column give the cause and fix.
      - 0
      - 273,064 and 321,252
      - ``release_2.0.rst``, After the release
+   * - 89b0d14
+     - jtr_top
+     - ``make top-model-trial`` on the layouts of 58dc7e4: the top's own timing
+       model has ``clk`` as its only clock and relates every AXI port to it, so
+       the hand-off carries none
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``top_model_trial.rst``
