@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""Signal wire length and vias by layer in two routed DEFs of one block, over all nets and over the
-nets whose routing differs between them."""
-
 import argparse
 import re
 from collections import defaultdict

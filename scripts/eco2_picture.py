@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Draws the region that the metal-only ECO changed: the used spare cells filled in red, the other
-spare cells in orange, the wires of the nets that the ECO routed again in blue (new nets darker),
-over the 1.2 cells in grey, with a legend and a scale bar below. The picture frames the used cells
-and the new nets; cells and wires of the other rerouted nets are cut at its edge."""
-
 import argparse
 import re
 import sys

@@ -1,14 +1,4 @@
 #!/usr/bin/env python3
-"""Spare cells and nets for the loop hold ECO, chosen on the routed 1.2 top.
-
-The logic below comes from comparing the synthesis of the patched RTL with the 1.2 netlist
-(scripts/eco_table.py): one new register, the gating of the loop filter's update, and bit 1 of the
-register file's read data. Each function is given here with the 1.2 signals it reads. For each one
-the script picks the nearest spare cluster that still has the cells, and for each signal the copy
-(the net or a buffer of it) nearest to the spare pin with room for one more load. It writes the
-edit list that the ECO stage applies and the table for the plan.
-"""
-
 import argparse
 import re
 import sys
@@ -92,12 +82,23 @@ def read_def(path):
     return places
 
 
+DESCRIPTION = 'Spare cells and nets for the loop hold ECO, chosen on the routed 1.2 top.'
+DETAIL = (
+    'The logic below comes from comparing the synthesis of the patched RTL with the 1.2 netlist '
+    "(scripts/eco_table.py): one new register, the gating of the loop filter's update, and bit "
+    "1 of the register file's read data. Each function is given here with the 1.2 signals it "
+    'reads. For each one the script picks the nearest spare cluster that still has the cells, '
+    'and for each signal the copy (the net or a buffer of it) nearest to the spare pin with '
+    'room for one more load. It writes the edit list that the ECO stage applies and the table '
+    'for the plan. '
+)
+
 def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description=DESCRIPTION, epilog=DETAIL)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--liberty", action="append", required=True)

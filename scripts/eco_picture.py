@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""Draws the region that an ECO changed, from the DEF, with the ECO's new cells filled in red, and a
-legend and a scale bar below."""
-
 import argparse
 import re
 

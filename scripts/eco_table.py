@@ -1,18 +1,4 @@
 #!/usr/bin/env python3
-"""Logic of a metal-only ECO, read from the patched synthesis against the released netlist.
-
-Both netlists are simulated on the same random patterns, with every register output, input port and
-macro output as a free variable, scan enable and test mode held low. A register's next state is the
-function at its data pin, taken through the clock gate that clocks it. The registers whose next state
-differs between the two netlists, and those that only the patched one has, are the logic to change.
-For each net that feeds that logic in the patched netlist, the released nets with the same function
-(or its complement) are listed, nearest to the changed registers first.
-
-With --edits, the edit list of the ECO stage is applied to the released netlist, and every register's
-next state and every output port must then equal the patched netlist's. The patterns are random, so
-this screens the list before layout; the routed result is proved by the equivalence check.
-"""
-
 import argparse
 import random
 import re
@@ -52,6 +38,20 @@ def read_liberty(paths):
                     functions[cell][pin] = found.group(1)
     return functions, directions
 
+
+DESCRIPTION = 'Logic of a metal-only ECO, read from the patched synthesis against the released netlist.'
+DETAIL = (
+    'Both netlists are simulated on the same random patterns, with every register output, input '
+    "port and macro output as a free variable, scan enable and test mode held low. A register's "
+    'next state is the function at its data pin, taken through the clock gate that clocks it. '
+    'The registers whose next state differs between the two netlists, and those that only the '
+    'patched one has, are the logic to change. For each net that feeds that logic in the '
+    'patched netlist, the released nets with the same function (or its complement) are listed, '
+    'nearest to the changed registers first. With --edits, the edit list of the ECO stage is '
+    "applied to the released netlist, and every register's next state and every output port "
+    "must then equal the patched netlist's. The patterns are random, so this screens the list "
+    'before layout; the routed result is proved by the equivalence check. '
+)
 
 def compile_function(text):
     expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
@@ -293,7 +293,7 @@ def unused(netlist, key):
 
 # REPORT
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description=DESCRIPTION, epilog=DETAIL)
     parser.add_argument("--released", required=True)
     parser.add_argument("--patched", required=True)
     parser.add_argument("--liberty", action="append", required=True)

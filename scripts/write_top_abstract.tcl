@@ -1,4 +1,3 @@
-# Abstract of the routed top for the chip, written from the top's final database.
 source flow/lib/common.tcl
 set top_build $::env(ABSTRACT_TOP)
 set out $::env(ABSTRACT_LEF)

@@ -24,8 +24,8 @@ foreach tap $register_taps {
 }
 set gate_tap [$block findInst clk_trunk_gates]
 set gate_nets [expr {$gate_tap eq "NULL" ? {} : [list [[$gate_tap findITerm X] getNet]]}]
-# A loop filter's registers and its gains go to the tap that the trunk stage chose from the trial
-# placement, so that the loop's update paths do not cross from one tap's tree to another's.
+# A loop filter's registers and its gains go to the tap that the spare stage chose from the global
+# placement (loop_taps.txt), so that the loop's update paths do not cross from one tap's tree to another's.
 source flow/jtr_top/loops.tcl
 set loop_taps {}
 set channel [open $build_dir/reports/loop_taps.txt]

@@ -1,16 +1,9 @@
 set block_name $::env(FLOW_BLOCK)
 
-# VARIANT
-# A later base of a level is built in a folder of its own, and takes a script from flow/VARIANT
-# where one stands there in place of the level's own.
-set flow_variant [expr {[info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : ""}]
-set build_dir [expr {$flow_variant eq "" ? "build/$block_name" : "build/$flow_variant/$block_name"}]
+set build_dir build/$block_name
 
 proc flow_script {name} {
-    global flow_variant block_name
-    if {$flow_variant ne "" && [file exists flow/$flow_variant/$name]} {
-        return flow/$flow_variant/$name
-    }
+    global block_name
     return flow/$block_name/$name
 }
 
@@ -181,7 +174,7 @@ proc read_constraints {sdc} {
 }
 
 # FLOW_START names the database to open in place of the previous stage's: that of a stage which a
-# variant puts between two shared ones.
+# level puts between two shared ones, as the top's trunk stage.
 proc open_stage {previous} {
     global build_dir platform block_name
     if {[info exists ::env(FLOW_START)]} {

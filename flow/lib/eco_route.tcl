@@ -1,6 +1,5 @@
-# Edits on a routed database. Cells that stand are locked while the edits are legalized, so that only
-# new and resized cells move; then the wires of every net on a new, resized or moved cell, and of
-# every net whose pins changed, are routed afresh, and the fill goes back in.
+# ECO BEGIN
+# Cells that stand are locked while the edits are legalized, so that only new and resized cells move.
 proc eco_begin {} {
     global eco_standing eco_locked eco_connections
     set block [ord::get_db_block]
@@ -21,6 +20,9 @@ proc eco_begin {} {
     }
 }
 
+# ECO FINISH
+# The wires of every net on a new, resized or moved cell, and of every net whose pins changed, are
+# routed afresh, and the fill goes back in.
 proc eco_finish {stage} {
     global eco_standing eco_locked eco_connections build_dir detailed_route_args
     set block [ord::get_db_block]

@@ -1,5 +1,6 @@
-# Scan chains are stitched by place after the first global placement. Each chain runs out
-# along an outer band of its region and back along an inner one, in strips of this width.
+# CHAIN ORDER
+# Each chain runs out along an outer band of its region and back along an inner one, in strips of
+# this width.
 set strip_width 40.0
 
 proc scan_flops {} {

@@ -1,18 +1,4 @@
 // Release 1.3 and release 2.0 equalizer side by side on the same ports.
-//
-// Claim: both forms leave the reset together and see the same inputs. At
-// every cycle after the reset y_valid is equal, and y is equal whenever
-// y_valid is 1. Reset may come again at any cycle. The data registers have no
-// reset in either form, so their power-up values are free and independent.
-//
-// Part registers shows on this miter as it stands that u is equal in both
-// forms at every cycle after the reset, and weight whenever first or second
-// is 1. The other parts merge the registers whose inputs are the same in both
-// forms (the control flags, u and weight), so that the solver sees one
-// multiplier a product and not two with equal inputs. The merge gives the two
-// weight copies one power-up value. This is sound because weight is read only
-// by the products, and a product is kept only in the half sum registers,
-// which load when first or second is 1.
 module equalizer_miter
   import jtr_pkg::*;
 (

@@ -1,22 +1,4 @@
 // Release 1.3 and release 2.0 Farrow filter side by side on the same ports.
-//
-// Claim: both forms leave the reset together and see the same inputs. At
-// every cycle after the reset xo_valid is equal, and xo_iq is equal whenever
-// xo_valid is 1. Reset may come again at any cycle. The data registers have
-// no reset in either form, so their power-up values are free and
-// independent. The one assumption is that window_slot is never 1 in two
-// consecutive cycles, which the history proof asserts on jtr_history.
-//
-// The proof goes a stage at a time, so that the solver never has to show two
-// multipliers with equal inputs equal. Part registers runs on this miter as
-// it stands and shows that step_q, skip_q, mu and point_q are equal wherever
-// they are read, and that the 2.0 coefficient registers hold the 1.3
-// coefficients of point in busy[0] and busy[1]. Each later part reads, in the
-// 2.0 form, the 1.3 values of the registers that the parts before it proved
-// (the script reconnects them and merges registers with the same inputs), and
-// proves the next stage's registers. This is sound because each of these
-// registers is read only by logic whose result is kept in the cycles where
-// its part proved it equal.
 module farrow_miter
   import jtr_pkg::*;
 (

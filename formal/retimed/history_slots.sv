@@ -1,8 +1,4 @@
 // Slot spacing of the sample history, the assumption of the Farrow proof.
-//
-// Claim: after the reset window_slot is never 1 in two consecutive cycles.
-// Reset may come again at any cycle. The history buffer macro is a black box,
-// so its read data is free.
 module history_slots
   import jtr_pkg::*;
 (
