@@ -254,3 +254,42 @@ The figures are from sign-off's report of ``jtr_top_146``. The partitions'
 part of the size, 4 x 17,396 cells, is the ``logic_cells`` figure of
 ``jtr_path_146``.
 
+
+Whole sign-off at 6b6412f
+-------------------------
+
+The commits from f3f0a38 to 6b6412f add ``make boundary-record`` to ``make
+signoff`` (18 own checks) and change comments, file headers and the flow's
+unused build-folder variant, with no flow command changed. From a fresh
+checkout of 6b6412f into an empty build folder and with an empty ``HOME``,
+``make signoff SIGNOFF_FLAGS=--release`` passed in 7,884 s, and ``make
+handoff`` (33 files) and ``make compare-manifests`` passed in the same
+checkout in 29 s:
+
+.. code-block:: text
+
+   build                PASS    398 s
+   signoff jtr_path_146 PASS   1037 s  SIGNOFF PASS
+   signoff jtr_path     PASS   1174 s  SIGNOFF PASS
+   signoff jtr_top_146  PASS   1899 s  SIGNOFF PASS
+   signoff jtr_top      PASS   1832 s  SIGNOFF PASS
+   boundary-record      PASS     11 s
+   equivalence          PASS   1122 s
+   retimed-equivalence  PASS     94 s
+   signoff: every level SIGNOFF PASS and every check passed
+
+   compare-manifests: PASS, every partition and constraints file the same; the same: 11 partition, 2 constraints, 0 gds, 15 top, 0 build reports, 0 top abstract
+
+The other 15 own checks passed as in the run of 99fc7f0. The routed DEFs,
+netlists and GDS files have the SHA-256 of the release run's and of 99fc7f0's
+(top DEF ``434a39a9...``, top netlist ``2e193b8d...``, partition DEF
+``ba9ae69f...``, partition netlist ``fe94bfb9...``, top GDS ``7d705c61...``,
+partition GDS ``1f6df84d...``), and the hand-off's manifest equals
+``runs/handoff_manifest_2.0_top_abstract.txt`` in every line but the two bus
+route reports, whose first line names the checkout's commit. Sign-off's
+worst setup slacks are those of the release (+0.052, +0.735, +0.269 and
++0.952 ns at ``jtr_path_146``, ``jtr_path``, ``jtr_top_146`` and ``jtr_top``),
+as is the top's power at 146.3 MHz (131.3 mW). ``runs/view_vs_flat.rst`` is
+the record that ``make check-views`` wrote in this run. ``.ci/run`` passed from
+another fresh checkout of 6b6412f with an empty ``HOME`` (6 steps, 732 s,
+beside this run's build and sign-off).

@@ -506,3 +506,16 @@ positive. The records named in the last column give the cause and fix.
      - n/a
      - n/a
      - ``top_model_trial.rst``
+   * - 6b6412f
+     - all four configurations
+     - whole sign-off again (``make signoff SIGNOFF_FLAGS=--release``, clean
+       checkout) with ``make boundary-record`` among 18 own checks: SIGNOFF PASS
+       at each, every own check passed, 7,884 s, layouts of the release byte
+       for byte; ``.ci/run`` passed in 732 s
+     - +0.052, +0.735, +0.269, +0.952
+     - 0
+     - +0.091, +0.094
+     - none
+     - 0
+     - 273,064 and 321,252
+     - ``release_2.0.rst``, Whole sign-off at 6b6412f
