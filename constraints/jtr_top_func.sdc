@@ -62,7 +62,7 @@ set_output_delay {*}$outside -max 3.8 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # ASYNCHRONOUS RESETS
-# rst_n asserts asynchronously into the core reset synchronizer. With its 3.0 ns outside, its spread is bounded to one clk period, and hold does not apply to an asynchronous assertion.
+# rst_n asserts asynchronously into the east port's reset synchronizer and is sampled by the datapath's. With its 3.0 ns outside, its spread is bounded to one clk period, and hold does not apply to an asynchronous assertion.
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -396,7 +396,7 @@ def common_gaps(rng, count):
 
 
 def integral():
-    first = 2400
+    first = 3600
     second = 2000
     config = Config()
     config.frame_len = 32
@@ -407,8 +407,8 @@ def integral():
         config.coef[k][k][0] = (1024, 0)
     rng = np.random.default_rng(10)
 
-    # The second part turns the other way, so every integrator changes sign. Antennas 0 and 1
-    # saturate near the end of the first part.
+    # The second part turns the other way, so every integrator changes sign. Antenna 0 passes 2^30
+    # near the end of the first part.
     lines = []
     for count, points in ((first, TURNING), (second, TURNING[::-1])):
         noise = rng.integers(-24, 25, (PATHS, count, 2))

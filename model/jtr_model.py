@@ -350,7 +350,10 @@ def run(config, lines, hold=()):
                 steps.append(0)
                 continue
             steps.append(saturate((config.kp[a] * error + integrator[a]) >> 10, 16))
-            integrator[a] = saturate(integrator[a] + config.ki[a] * error, 32)
+            # An antenna that the tracker holds at its lower end keeps its integrator while the error
+            # pushes further down.
+            if not (tracker[a] == PHASE_MIN and error < 0):
+                integrator[a] = saturate(integrator[a] + config.ki[a] * error, 32)
         if held:
             result.held.append((load + LOOP_DELAY, held))
         if held != ALL_PATHS:
@@ -366,8 +369,10 @@ def run(config, lines, hold=()):
                 result.clamp |= 1 << a
                 q = max(PHASE_MIN, min(PHASE_MAX, q))
             targets.append(q)
-        skip = int(not held and all(q >= SKIP_THRESHOLD for q in targets))
-        targets = [q - SYMBOL_PHASE * skip for q in targets]
+        # An antenna at the upper end takes the skip with it; the antennas not yet past the threshold
+        # then keep their phase and move a symbol on.
+        skip = int(not held and (all(q >= SKIP_THRESHOLD for q in targets) or PHASE_MAX in targets))
+        targets = [q - SYMBOL_PHASE * (skip and q >= SKIP_THRESHOLD) for q in targets]
         phase_steps = [targets[a] - tracker[a] for a in range(PATHS)]
         tracker = targets
         result.skips += skip

@@ -8,6 +8,7 @@ module jtr_loop_filter
   input  logic [3:0][15:0]           ea,
   input  logic [3:0][COEF_W-1:0]     kp,
   input  logic [3:0][COEF_W-1:0]     ki,
+  input  logic [3:0]                 at_floor,     // tracker at its lower end
   output logic                       step_valid,
   output logic [3:0][PHASE_W-1:0]    step,
   output logic [3:0][31:0]           integrals
@@ -58,8 +59,10 @@ module jtr_loop_filter
         integral[a] <= '0;
     end else begin
       step_valid <= ea_valid;
-      if (ea_valid) begin
-        for (int a = 0; a < 4; a++)
+      // An antenna held at the tracker's lower end keeps its integrator
+      // while the error pushes it further down.
+      for (int a = 0; a < 4; a++) begin
+        if (ea_valid && !(at_floor[a] && ea[a][15]))
           integral[a] <= integral_next[a];
       end
     end

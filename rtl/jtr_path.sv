@@ -34,6 +34,9 @@ module jtr_path
   logic                       skew;
   logic                       overrun;
 
+  // The status events come from registers that the datapath reset clears.
+  // They are taken only while it is high, so that the clear never reaches the
+  // status register between two edges.
   jtr_path_regs u_regs (
     .clk       (clk),
     .cfg_rst_n (cfg_rst_n),
@@ -41,8 +44,8 @@ module jtr_path
     .cfg_addr  (cfg_addr),
     .cfg_wdata (cfg_wdata),
     .cfg_rdata (cfg_rdata),
-    .skew      (skew),
-    .overrun   (overrun),
+    .skew      (skew && rst_n),
+    .overrun   (overrun && rst_n),
     .offset    (offset),
     .coef      (coef)
   );

@@ -9,7 +9,8 @@ module jtr_phase_tracker
   output logic                    phase_valid,
   output logic [3:0][PHASE_W-1:0] phase_step,
   output logic                    phase_skip,
-  output logic [3:0]              clamp_hit
+  output logic [3:0]              clamp_hit,
+  output logic [3:0]              at_floor        // T[a] at the lower end, -4096
 );
 
   localparam int TRACK_W = 14;             // -4096 to 8191
@@ -20,6 +21,7 @@ module jtr_phase_tracker
   logic [3:0]                over;
   logic [3:0]                under;
   logic [3:0]                late;
+  logic [3:0]                top;
   logic                      skip;
   logic signed [TRACK_W-1:0] bounded [4];
   logic signed [PHASE_W-1:0] move [4];
@@ -43,25 +45,35 @@ module jtr_phase_tracker
         move[a] = signed'(step[a]);
       end
       late[a] = over[a] || (!under[a] && sum[a] >= SUM_W'(4096));
+      top[a] = over[a] || sum[a] == SUM_W'(8191);
     end
   end
 
   // SKIP
-  // A skip takes 8192 off the phase, which changes only bits 15:13 of the
-  // move and bit 13 of the 14-bit phase.
+  // Every antenna past the threshold, or one at the upper end, takes the
+  // skip. It takes 8192 off the phase of each antenna past the threshold,
+  // which changes only bits 15:13 of the move and bit 13 of the 14-bit
+  // phase; an antenna below it keeps its phase and so moves a symbol on.
   logic signed [TRACK_W-1:0] track_next [4];
   logic signed [PHASE_W-1:0] delta [4];
+  logic [3:0]                back;
 
-  assign skip = &late;
+  assign skip = (&late) || (|top);
+  assign back = skip ? late : 4'b0000;
 
   always_comb begin
     for (int a = 0; a < 4; a++) begin
-      track_next[a] = {bounded[a][TRACK_W-1] ^ skip, bounded[a][TRACK_W-2:0]};
-      delta[a] = {move[a][PHASE_W-1:13] - {2'b00, skip}, move[a][12:0]};
+      track_next[a] = {bounded[a][TRACK_W-1] ^ back[a], bounded[a][TRACK_W-2:0]};
+      delta[a] = {move[a][PHASE_W-1:13] - {2'b00, back[a]}, move[a][12:0]};
     end
   end
 
   assign clamp_hit = step_valid ? (over | under) : 4'b0000;
+
+  always_comb begin
+    for (int a = 0; a < 4; a++)
+      at_floor[a] = track[a] == -TRACK_W'(4096);
+  end
 
   // UPDATE
   always_ff @(posedge clk or negedge rst_n) begin

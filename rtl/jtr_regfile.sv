@@ -4,6 +4,8 @@ module jtr_regfile
 (
   input  logic                              clk,
   input  logic                              cfg_rst_n,
+  input  logic                              east_up,         // core_rst_n two edges ago
+  input  logic                              datapath_rst_n,  // flush, at clk edges
   input  logic                              aclk_en,
 
   // REQUEST TOGGLE
@@ -119,13 +121,31 @@ module jtr_regfile
     end
   end
 
-  // A clamp in the same cycle as a clearing write stays set.
+  // A clamp in the same cycle as a clearing write stays set. The flushed
+  // datapath sets nothing.
   always_ff @(posedge clk) begin
     if (!cfg_rst_n)
       clamp <= '0;
     else
-      clamp <= (clamp & ~({4{write_status}} & req_wdata[3:0])) | clamp_hit;
+      clamp <= (clamp & ~({4{write_status}} & req_wdata[3:0])) | (clamp_hit & {4{datapath_rst_n}});
   end
+
+  // SLIP GIVEN BACK
+  // The core reset clears the east valid at once, so a word that took a slip
+  // at edge X leaves the block only if core_rst_n is still high at X + 1,
+  // which east_up shows at X + 2. A slip whose word was cut off is given back
+  // at X + 3, unless a write has replaced the count since.
+  logic [2:0] taken;                       // slip taken one to three edges ago
+  logic       give_back;
+
+  always_ff @(posedge clk) begin
+    if (!cfg_rst_n || write_frame_slip)
+      taken <= '0;
+    else
+      taken <= {taken[1:0], slip_take};
+  end
+
+  assign give_back = taken[2] && !east_up;
 
   // A write replaces the slip still to be taken.
   always_ff @(posedge clk) begin
@@ -133,8 +153,8 @@ module jtr_regfile
       frame_slip <= '0;
     else if (write_frame_slip)
       frame_slip <= req_wdata[15:0];
-    else if (slip_take)
-      frame_slip <= frame_slip - 16'd1;
+    else if (slip_take != give_back)
+      frame_slip <= give_back ? frame_slip + 16'd1 : frame_slip - 16'd1;
   end
 
   assign slip_pending = |frame_slip;
@@ -194,7 +214,7 @@ module jtr_regfile
         top_rdata[COEF_W-1:0] = kp[index[1:0]];
       if (index[7:2] == 6'h09)
         top_rdata[COEF_W-1:0] = ki[index[1:0]];
-      if (index[7:2] == 6'h0A)
+      if (index[7:2] == 6'h0A && datapath_rst_n)
         top_rdata = integral[index[1:0]];
     end
   end

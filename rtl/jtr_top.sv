@@ -62,8 +62,12 @@ module jtr_top
 );
 
   // CLOCKS AND RESETS
+  // The core reset reaches the east valids and markers at once, and the rest
+  // of the core only at clk edges, so that no register that it leaves alone
+  // sees it change between edges.
   logic aclk;
   logic core_rst_n;
+  logic core_sync_n;
   logic cfg_rst_n;
   logic axi_rst_n;
 
@@ -83,6 +87,15 @@ module jtr_top
 
   jtr_rst_sync #(
     .ASYNC_ASSERT (1'b0)
+  ) u_core_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_sync_n)
+  );
+
+  jtr_rst_sync #(
+    .ASYNC_ASSERT (1'b0)
   ) u_cfg_rst_sync (
     .clk       (clk),
     .rst_in_n  (s_axi_aresetn),
@@ -98,23 +111,43 @@ module jtr_top
   );
 
   // DATAPATH RESET
-  // One register flushes the paths and the top datapath. Test mode holds it
-  // inactive like the two resets, since it acts as an asynchronous reset and
-  // sits in a scan chain itself.
-  logic run;
-  logic hold;
-  logic restart;
-  logic path_rst_n;
-  logic datapath_rst_n;
+  // One register flushes the paths and the top datapath, always at a clk
+  // edge. It follows rst_n through u_core_sync, which gives the release its
+  // timing, and core_rst_n sampled through two stages (east_sync), which
+  // also sees a pulse that no edge samples low, since core_rst_n stays low
+  // until two edges after it. reset_seen tells the release of a reset that
+  // u_core_sync saw, while east_sync is still low, from such a pulse.
+  // Test mode holds the register inactive like the resets, since it acts as
+  // an asynchronous reset and sits in a scan chain itself. Registers that the
+  // flush leaves alone take datapath state only while datapath_rst_n is high,
+  // so that the cleared registers' outputs never reach them untimed, and the
+  // slip only from a word that no flush cuts off (live).
+  logic       run;
+  logic       hold;
+  logic       restart;
+  logic [1:0] east_sync;                   // core_rst_n sampled at the last two edges
+  logic       reset_seen;
+  logic       path_next_n;
+  logic       path_rst_n;
+  logic       datapath_rst_n;
+  logic       live;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n)
-      path_rst_n <= 1'b0;
-    else
-      path_rst_n <= run && !restart;
+  always_ff @(posedge clk) begin
+    east_sync <= {east_sync[0], core_rst_n};
+  end
+
+  always_ff @(posedge clk) begin
+    reset_seen <= !(east_sync[1] && core_sync_n) && (reset_seen || !core_sync_n);
+  end
+
+  assign path_next_n = core_sync_n && (east_sync[1] || reset_seen) && run && !restart;
+
+  always_ff @(posedge clk) begin
+    path_rst_n <= path_next_n;
   end
 
   assign datapath_rst_n = path_rst_n || test_mode;
+  assign live = datapath_rst_n && path_next_n;
 
   // WEST VALIDS
   // A path has no parameter to tell its antenna, so each sees its own valid
@@ -267,6 +300,7 @@ module jtr_top
   logic                        step_valid;
   logic [3:0][PHASE_W-1:0]     step;
   logic [3:0]                  clamp_hit;
+  logic [3:0]                  at_floor;
   logic [3:0][31:0]            loop_integral;
 
   jtr_decouple u_decouple (
@@ -288,6 +322,7 @@ module jtr_top
     .ea         (ea),
     .kp         (kp),
     .ki         (ki),
+    .at_floor   (at_floor),
     .step_valid (step_valid),
     .step       (step),
     .integrals  (loop_integral)
@@ -301,7 +336,8 @@ module jtr_top
     .phase_valid (phase_valid),
     .phase_step  (phase_step),
     .phase_skip  (phase_skip),
-    .clamp_hit   (clamp_hit)
+    .clamp_hit   (clamp_hit),
+    .at_floor    (at_floor)
   );
 
   // DESKEW AND FRAMER
@@ -330,6 +366,8 @@ module jtr_top
   jtr_framer u_framer (
     .clk          (clk),
     .rst_n        (datapath_rst_n),
+    .east_rst_n   (core_rst_n),
+    .live         (live),
     .word_valid   (word_valid),
     .frame_len    (frame_len),
     .slip_pending (slip_pending),
@@ -397,6 +435,8 @@ module jtr_top
   jtr_regfile u_regfile (
     .clk          (clk),
     .cfg_rst_n    (cfg_rst_n),
+    .east_up      (east_sync[1]),
+    .datapath_rst_n (datapath_rst_n),
     .aclk_en      (aclk_en),
     .req          (req),
     .req_write    (req_write),

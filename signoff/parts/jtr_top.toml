@@ -36,8 +36,15 @@ reason = "AXI reset into the slave's own synchronizer on aclk, asynchronous asse
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
+to = ["u_core_rst_sync.stage"]
 modes = ["func"]
-reason = "core reset, asynchronous assertion, released through jtr_rst_sync"
+reason = "core reset into the east port's synchronizer, asynchronous assertion, released through jtr_rst_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, synchronized on clk in assertion and release for the datapath flush"
 
 [[crossing]]
 scheme = "synchroniser"
