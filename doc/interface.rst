@@ -40,12 +40,18 @@ The AXI slave runs on ``aclk``. Everything else runs on ``clk``. The two clocks
 are edge-aligned, so every path between them is timed as a single ``clk`` cycle
 and no synchronizer is used between them.
 
-**Core reset alone.** While ``rst_n`` is low the datapath is held in reset:
-west samples are dropped, every ``str*_valid`` and ``str*_frame`` is low, and
-all loop state is cleared. Registers and the AXI port keep working, and writes
-made during the core reset are kept. When ``rst_n`` is first sampled high at
-edge e, the core restarts and the first west sample accepted is the one captured
-at edge e+3 (if ``RUN`` is set).
+**Core reset alone.** While ``rst_n`` is low every ``str*_valid`` and
+``str*_frame`` is low, from the moment it falls. The rest of the core sees the
+reset only at ``clk`` edges: when ``rst_n`` is first sampled low at edge e0, the
+datapath is held in reset from edge e0 + 2, so that west samples captured from
+e0 + 2 on are dropped and all loop state is cleared. Samples, loop updates and
+status events of the edges before e0 + 2 act as usual. Registers and the AXI
+port keep working, and writes made during the core reset are kept. When
+``rst_n`` is first sampled high at edge e, the core restarts and the first west
+sample accepted is the one captured at edge e+3 (if ``RUN`` is set). A pulse of
+``rst_n`` that no edge samples low still restarts the core, and the first west
+sample accepted is then the one captured at edge e+5, where e is the first edge
+after the pulse.
 
 **AXI reset alone.** ``s_axi_aresetn`` resets the AXI slave at once and, through
 a two-stage synchronizer, every register of the block (including the
@@ -305,7 +311,11 @@ Register behaviour at collisions:
   antenna in the same way.
 - ``FRAME_LEN`` is compared at each valid east word, so a change acts at the
   next one. ``FRAME_SLIP`` replaces any slip still to be taken. A slip still to
-  be taken is kept through a restart, like the registers.
+  be taken is kept through a restart, like the registers. A word that does not
+  leave the block takes no slip. The word that a restart's flush would register
+  at its first edge (w + 1) is not registered. A word registered at edge X whose
+  valid the core reset clears before edge X + 1 is counted off ``FRAME_SLIP`` at
+  X and counted back at X + 3.
 - A ``PATH_OFFSET`` or ``DESKEW`` write restarts the core and loses lock. This
   is deliberate: the phase and loop state belong to the old alignment, and a
   loop restarted from zero phase reacquires the nearest lock point within its
@@ -353,9 +363,8 @@ itself is a register: a restart and the core reset keep it, and the AXI reset
 clears it. It is the one register that the synchronized reset clears at once, an
 edge ahead of the others; by the time a request is accepted after the reset, RUN
 is 0 and the core has been flushed, so the difference cannot be seen at the
-ports or registers. While ``HOLD`` is 0 the loop behaves exactly as in release 1.2, and
-the two latency figures below (west sample to east symbol, decision to applied
-phase) are unchanged.
+ports or registers. ``HOLD`` changes neither of the two latency figures below
+(west sample to east symbol, decision to applied phase).
 
 AXI timing
 ----------
@@ -479,15 +488,19 @@ symbol of the stream (zero after a restart):
 ``ea[a] = (sum over s of DMAT[a][s] * ted[s] + 512) >>> 10`` (16-bit signed).
 
 **Loop filter.** Per antenna, with integrator ``v[a]`` (32-bit signed, zero
-after a restart):
+after a restart) and the phase tracker's ``T[a]`` as the previous update left
+it:
 
 .. code-block:: text
 
    step[a] = sat_16((KP[a] * ea[a] + v[a]) >>> 10)    (v before this update)
-   v[a]    = sat_32(v[a] + KI[a] * ea[a])
+   v[a]    = v[a]                          if T[a] = -4096 and ea[a] < 0
+             sat_32(v[a] + KI[a] * ea[a])    otherwise
 
 The integrator is the loop's estimate of the sampling-clock frequency offset,
-and software reads it at ``LOOP_INTEGRAL[a]``.
+and software reads it at ``LOOP_INTEGRAL[a]``. It is held while the tracker
+keeps the antenna at the lower end of its range and the error pushes further
+down, so that it does not wind up there.
 
 **Phase tracker.** The top keeps a copy ``T[a]`` of each path's phase, zero
 after a restart, and at each update:
@@ -495,14 +508,19 @@ after a restart, and at each update:
 .. code-block:: text
 
    q[a] = T[a] + step[a], clamped to -4096 .. 8191 (clamping sets STATUS.CLAMP[a])
-   skip = 1 if q[a] >= 4096 for all four a, else 0
-   T[a] = q[a] - 8192 * skip
+   skip = 1 if q[a] >= 4096 for all four a, or q[a] = 8191 for any a, else 0
+   T[a] = q[a] - 8192   if skip = 1 and q[a] >= 4096
+          q[a]          otherwise
    phase_step[a] = T[a](new) - T[a](old);   phase_skip = skip
 
-So every path's ``tau`` stays within -4096 to 8191, and a skip moves all four
-interpolation points one symbol back together while the slot that would have
-taken them is dropped. This follows a transmitter whose symbol rate is below
-half the sample rate, with no limit on the accumulated offset.
+So every path's ``tau`` stays within -4096 to 8191. A skip drops one symbol
+slot in every path. The antennas at 4096 or above move back one symbol with
+it, so their interpolation points stay where they were, and an antenna below
+4096 keeps its phase and so moves on one symbol. An antenna that reaches the
+upper end therefore never waits for the others, and one that has locked a
+symbol behind them is brought to their symbol. This follows a transmitter
+whose symbol rate is below half the sample rate, with no limit on the
+accumulated offset.
 
 **Deskew delay lines.** The symbols since the restart are numbered j = 0, 1, ...
 over all produced symbols (the four streams are produced together). At symbol j
