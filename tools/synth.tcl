@@ -26,10 +26,12 @@ if {$top eq "jtr_top"} {
 }
 
 # REGISTERS AND CLOCK GATES
+# The top's registers keep their enables as multiplexers, as the release 2.0 top's did (synthesis then
+# gated none behind the asynchronous datapath reset). Its trunk balances register taps, and 117
+# gates behind the one gate tap put top registers up to 0.8 ns away from the partitions' boundary.
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-set_clock_gating -cells sg13g2_slgcp_1
 # The partition's registers next to its ports keep their enables as multiplexers. Behind a gate of
 # their own they saw the clock up to 150 ps before the rest of the boundary, and the top pairs each of
 # them with its own registers across the bus.
