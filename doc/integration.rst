@@ -10,11 +10,14 @@ path partitions (``u_path0`` to ``u_path3``) and the four delay-line SRAMs are
 inside it. The behaviour at the ports is specified in *Interface and
 behaviour*, and the routes between the partitions and the top in *Bus plan*.
 
-The sections after the release notes describe release 2.0. Unless another run
-is named, their sign-off figures come from its release run, ``make signoff
+The sections after the release notes describe release 2.0, except that the
+core reset (Resets) and the phase tracker's ends (Known limits and open points)
+are described as the RTL now stands. That RTL has not yet been laid out, and
+every layout figure here comes from the 2.0 layouts. Unless another run is
+named, the sign-off figures come from the 2.0 release run, ``make signoff
 SIGNOFF_FLAGS=--release`` from a clean checkout of 28cf747
 (``runs/release_2.0.rst``), at 146.3 MHz with the 133 MHz figure beside it
-where the two differ, and their flat figures from ``make flat-timing`` on the
+where the two differ, and the flat figures from ``make flat-timing`` on the
 same layouts (``runs/boundary_2.0.rst``, ``runs/grade_146.rst``). Pins, layers
 and wire crossings are read from the routed top DEF (``build/jtr_top/final.def``)
 and the partition's abstract (``build/jtr_path/views/jtr_path.lef``) of that
@@ -526,8 +529,9 @@ holds both resets inactive inside the block.
      - Assertion and release inside
      - What it resets alone
    * - ``rst_n``
-     - Asserts asynchronously, released through a two-stage synchronizer on
-       ``clk``
+     - Asserts asynchronously at the east valids and frame markers. Reaches the
+       rest of the block through two-stage synchronizers on ``clk``, in
+       assertion and release
      - The datapath of the partitions and the top. West samples are dropped,
        every ``str*_valid`` and ``str*_frame`` is low, and the loop state is
        cleared. Registers and the AXI port keep working, and writes made during
@@ -547,15 +551,21 @@ The chip must keep to these rules:
 - ``s_axi_aresetn`` is driven like the other AXI inputs, within its 7.5 ns
   budget against ``aclk``, and stays low for at least one ``aclk`` cycle, so
   that the registers see it at a ``clk`` edge.
-- ``rst_n`` acts at once when it is asserted. Its release passes a
-  synchronizer, and the block was timed with it arriving within 3.0 ns of a
-  ``clk`` edge.
+- ``rst_n`` takes every ``str*_valid`` and ``str*_frame`` low at once when it
+  is asserted. The datapath sees it only at ``clk`` edges: when ``rst_n`` is
+  first sampled low at edge e0, west samples captured from e0 + 2 on are
+  dropped, and those of earlier edges act as usual. Its assertion and release
+  pass synchronizers, and the block was timed with it arriving within 3.0 ns of
+  a ``clk`` edge.
 - After ``s_axi_aresetn`` is sampled high, ``AWREADY``, ``WREADY`` and
   ``ARREADY`` stay low for at most 4 ``aclk`` cycles. A request presented in the
   first cycle after that is accepted.
 - When ``rst_n`` is first sampled high at edge e, the first west sample
   accepted is the one captured at edge e + 3, if ``CTRL.RUN`` is set. Samples
   before that are dropped.
+- A pulse of ``rst_n`` that no ``clk`` edge samples low still takes the east
+  valids low and restarts the core. The first west sample accepted is then the
+  one captured at edge e + 5, where e is the first edge after the pulse.
 
 The testbench holds both resets low for 6 ``clk`` cycles at power-up. It
 asserts each reset alone in mid-traffic, ``rst_n`` also for less than a cycle
@@ -891,8 +901,10 @@ Known limits and open points
   corner. The sign-off extracts its own corners and times them.
 - Each antenna's loop locks to its nearest lock point, and with a phase range
   of three samples two antennas can in principle lock a symbol apart
-  (*Interface and behaviour*, section *Processing*). The chip's software
-  programs the history offsets for the integer alignment between antennas.
+  (*Interface and behaviour*, section *Processing*). The next slot skip brings
+  them to one symbol, but a transmitter at exactly half the sample rate may
+  give no skip. The chip's software programs the history offsets for the
+  integer alignment between antennas.
 - The partition's timing views are up to 89 ps optimistic in setup on the
   west samples and the scan inputs against flat timing (Delivery), so the
   chip times the block flat.

@@ -30,7 +30,8 @@ Clocks and resets
        whose rising edges are the ``clk`` edges at which ``aclk_en`` was high
        in the preceding cycle.
    * - ``rst_n``
-     - Core reset, active low, asynchronous assertion.
+     - Core reset, active low. It reaches the east port at once and the rest
+       of the core at ``clk`` edges (see below).
    * - ``s_axi_aresetn``
      - AXI and configuration reset, active low.
    * - ``test_mode``
@@ -45,7 +46,8 @@ and no synchronizer is used between them.
 reset only at ``clk`` edges: when ``rst_n`` is first sampled low at edge e0, the
 datapath is held in reset from edge e0 + 2, so that west samples captured from
 e0 + 2 on are dropped and all loop state is cleared. Samples, loop updates and
-status events of the edges before e0 + 2 act as usual. Registers and the AXI
+status events of the edges before e0 + 2 act as usual. ``clk`` must run while
+``rst_n`` is low, since the core takes the reset only at its edges. Registers and the AXI
 port keep working, and writes made during the core reset are kept. When
 ``rst_n`` is first sampled high at edge e, the core restarts and the first west
 sample accepted is the one captured at edge e+3 (if ``RUN`` is set). A pulse of
@@ -56,8 +58,10 @@ after the pulse.
 **AXI reset alone.** ``s_axi_aresetn`` resets the AXI slave at once and, through
 a two-stage synchronizer, every register of the block (including the
 partitions' configuration) at one ``clk`` edge. The default ``RUN`` is 0, so the
-core is flushed as long as ``RUN`` stays clear. The AXI channels accept nothing
-(``AWREADY``, ``WREADY`` and ``ARREADY`` low) while ``s_axi_aresetn`` is low
+core is flushed as long as ``RUN`` stays clear. No east word is valid from the
+third ``clk`` edge after the first that samples ``s_axi_aresetn`` low until the
+first word of a new run. The AXI channels accept nothing (``AWREADY``,
+``WREADY`` and ``ARREADY`` low) while ``s_axi_aresetn`` is low
 and until the registers have left reset, which is at most 4 ``aclk`` cycles
 after ``s_axi_aresetn`` is sampled high. A request presented in the first cycle
 after that is accepted and completes normally.
@@ -76,11 +80,15 @@ equalizer and detector history and the frame count. It keeps all registers. The
 first west sample accepted after a register-triggered restart is the one
 captured at edge w+3, where w is the edge at which the register is written in the
 ``clk`` domain; the testbench should hold the west valids low around a restart
-that it wants to align exactly.
+that it wants to align exactly. When such a restart and the end of a core reset
+come close together, the first sample accepted is the one captured at the later
+of e + 3 and w + 3.
 
 After a restart no output is built from data from before it: a symbol is
 produced only once the window holds samples written since the restart, and the
-east valids stay low until the delay lines hold only symbols written since.
+east valids stay low until the delay lines hold only symbols written since. No
+east word is valid from edge w + 1 (A + 2 after a write that restarts the core
+or clears ``RUN``, see AXI timing) until the first word of the new run.
 
 Top-level ports
 ---------------
@@ -174,12 +182,13 @@ The source must keep these rules:
   never add one.
 - No antenna leads the slowest one by more than ``254 - PATH_OFFSET`` samples
   (the room in its history buffer). A sample beyond that room is not written, its
-  buffer word keeps an older sample, and ``STATUS.OVERRUN`` of that path is set.
-  Later samples go to their own addresses, so the fault is confined to one
+  buffer word keeps an older sample, and ``PATH_STATUS.OVERRUN`` of that path is
+  set. Later samples go to their own addresses, so the fault is confined to one
   sample.
 
-A cycle in which the four valids differ sets ``STATUS.SKEW`` of every path. This
-is for information, since the alignment above handles it.
+A cycle in which the four valids differ sets ``PATH_STATUS.SKEW`` of every path.
+This is for information, since the alignment above handles it. A sample that is
+dropped sets no ``PATH_STATUS`` bit.
 
 **Lead counters.** Every path keeps a lead counter ``L[a]`` for each antenna,
 8 bits, saturating at 255, cleared at a restart. In a cycle with registered
@@ -284,7 +293,8 @@ index i:
      - ``PATH_OFFSET``
      - 7:0
      - 0
-     - History offset in samples, 0 to 254; 255 is taken as 254. A write restarts the core.
+     - History offset in samples, 0 to 254. 255 is taken as 254 and reads back
+       as 255. A write restarts the core.
    * - 0x01
      - ``PATH_STATUS``
      - 0 ``SKEW``, 1 ``OVERRUN``
@@ -297,6 +307,9 @@ index i:
      - Equalizer tap t (t < ``TAPS``) on antenna a for stream k, 1.0 = 1024.
        Indices with t of ``TAPS`` or more read 0.
 
+Bits outside a register's fields read 0, and signed fields are not
+sign-extended.
+
 Register behaviour at collisions:
 
 - The AXI slave serves one request at a time. When a complete write (address and
@@ -305,28 +318,32 @@ Register behaviour at collisions:
 - Each request acts exactly once, whatever the number of idle ``aclk`` cycles
   between requests.
 - A write to ``COEF`` lands between two symbols: every symbol is computed
-  entirely with the old or entirely with the new value. The first symbol to use
-  it is not specified beyond that it is computed after the write response.
+  entirely with the old or entirely with the new value. For a write taken at
+  ``aclk`` edge A (see AXI timing), symbols loaded at edge A - 2 or earlier use
+  the old value, and those loaded at A - 1 or later the new one.
 - A write to ``DMAT``, ``KP`` or ``KI`` lands between two loop updates of that
-  antenna in the same way.
-- ``FRAME_LEN`` is compared at each valid east word, so a change acts at the
-  next one. ``FRAME_SLIP`` replaces any slip still to be taken. A slip still to
-  be taken is kept through a restart, like the registers. A word that does not
-  leave the block takes no slip. The word that a restart's flush would register
-  at its first edge (w + 1) is not registered. A word registered at edge X whose
-  valid the core reset clears before edge X + 1 is counted off ``FRAME_SLIP`` at
-  X and counted back at X + 3.
+  antenna. A loop update registered at edge A + 1 or earlier uses the old value,
+  and one registered at A + 5 or later the new one.
+- A write of ``FRAME_LEN`` or ``FRAME_SLIP`` taken at A acts from the east word
+  registered at A + 2. ``FRAME_SLIP`` replaces any slip still to be taken. A
+  slip still to be taken is kept through a restart, like the registers. A word
+  that does not leave the block takes no slip. The word that a restart's flush
+  would register at its first edge (w + 1) is not registered. A word registered
+  at edge X whose valid the core reset clears before edge X + 1 is counted off
+  ``FRAME_SLIP`` at X and counted back at X + 3, unless a ``FRAME_SLIP`` write
+  acts in between.
 - A ``PATH_OFFSET`` or ``DESKEW`` write restarts the core and loses lock. This
   is deliberate: the phase and loop state belong to the old alignment, and a
   loop restarted from zero phase reacquires the nearest lock point within its
   range.
-- W1C bits set by the core in the same cycle as a clearing write stay set.
-- A read of ``LOOP_INTEGRAL[a]`` taken at ``aclk`` edge A (see AXI timing)
-  returns ``v[a]`` as it is held between edges A and A + 1. A loop update
-  registered at edge A or earlier is seen, and one registered at A + 1 or later
-  is not. A read that meets an update therefore returns one whole value, never
-  a mix: the new value for an update registered at A, the old one for an update
-  registered at A + 1. Loop updates are registered at F + 16 (see Timing).
+- ``PATH_STATUS.SKEW`` and ``OVERRUN`` of a sample captured at edge n are set
+  at n + 1, and ``STATUS.CLAMP`` of a loop update at F + 17 (see Timing). A
+  clearing write acts at A + 1 on ``STATUS`` and at A + 3 on ``PATH_STATUS``.
+  W1C bits set by the core in the same cycle as a clearing write stay set.
+- A read of ``LOOP_INTEGRAL[a]`` taken at A that meets a loop update returns
+  one whole value, never a mix: the new value for an update registered at A,
+  the old one for an update registered at A + 1. Loop updates are registered at
+  F + 16 (see Timing).
 
 Loop hold
 ---------
@@ -409,7 +426,8 @@ edges after it at the earliest.
 
 A write acts in the ``clk`` cycle after A. A top register holds the written
 value from edge A + 1, and a path register two edges later (see the path
-partition). A write that restarts the core is written at w = A + 1 in the sense
+partition). A read taken at A returns a top register as held between edges A
+and A + 1, and a path register as held between edges A + 3 and A + 4. A write that restarts the core is written at w = A + 1 in the sense
 of the restart rule, including a ``PATH_OFFSET`` write, whose restart comes
 from the top, so the first west sample accepted after it is the one captured at
 edge A + 4. For example, with samples every cycle, no offset and no deskew, the
@@ -590,7 +608,8 @@ Latency figures, with ``PATH_OFFSET`` = o and the deskew d:
 - West sample to east symbol: the sample used as ``p[0]`` is captured
   22 + o + 2d edges before the east word at the oldest base (b = -1) and 20 +
   o + 2d at the newest (b = 1), with samples every cycle. The limit is 25 beyond
-  the offsets.
+  the offsets. For the east word output at symbol j, which carries symbol
+  j - d, each slot dropped by a skip between the two adds 2 edges.
 - Decision to applied phase: the decision is registered at F + 10 and used at the
   slot loaded at F + 20, 10 edges, with samples every cycle. The limit is 12.
 - Symbol throughput: one symbol every 2 cycles with samples every cycle.

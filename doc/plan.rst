@@ -54,11 +54,21 @@ Each path holds a phase ``tau`` in 1/4096 sample. Its integer part picks the
 base of the four Farrow points from a six-sample window (-1, 0 or +1 about the
 centre), and its fraction gives mu. The loop updates arrive from the top's phase
 tracker, which holds a copy of every path's phase and keeps it within -1 to +2
-samples. When all four phases have moved past +1 sample, the tracker moves all
-four back by one symbol and the next symbol slot is dropped on every path. The
-block so follows a transmitter whose symbol rate is below half the sample rate
-for any length of time, and the four paths stay aligned because the skip is
-common. The integer alignment between antennas is the programmed history offset.
+samples. When all four phases have reached +1 sample, or any one has reached the
+upper end, the next symbol slot is dropped on every path. Every phase at +1
+sample or more moves back by one symbol with the skip, so its interpolation
+point stays where it was. A phase below +1 sample is kept, so that antenna moves
+on one symbol. An antenna at the upper end therefore never waits for the
+others, and one locked a symbol behind them joins their symbol at the next
+skip. The block so follows a transmitter whose symbol rate is below half the
+sample rate for any length of time, and the four paths stay aligned because the
+skip is common. The integer alignment between antennas is the programmed
+history offset.
+
+Each PI loop holds its integrator while the tracker keeps the antenna at the
+lower end (-1 sample) and the error pushes further down, so that the integrator
+does not wind up against the end. The tracker gives the loop filter a flag for
+each antenna at the lower end.
 
 A west gap stops the symbol slots but not the rest of the loop, so updates can
 arrive while no slot is taken. Each update is added once on arrival, and a slot
@@ -84,9 +94,14 @@ the two clocks are timed as one ``clk`` cycle, and no synchronizer is needed.
    * - Reset
      - Source
      - Reaches
-   * - Core
-     - ``rst_n`` through ``jtr_rst_sync`` (asynchronous assert, synchronous
-       release)
+   * - Core, east port
+     - ``rst_n`` through ``jtr_rst_sync`` (``u_core_rst_sync``, asynchronous
+       assert, synchronous release)
+     - the east valid and frame marker registers
+   * - Core, datapath
+     - ``rst_n`` through a second ``jtr_rst_sync`` with synchronous assertion
+       (``u_core_sync``), and the east port's reset sampled at two edges
+       (``east_sync``)
      - the register ``path_rst_n``, which resets the paths' and the top's
        datapath and also carries the flush (``RUN`` clear) and restarts
    * - Configuration
@@ -95,6 +110,27 @@ the two clocks are timed as one ``clk`` cycle, and no synchronizer is needed.
    * - AXI slave
      - ``s_axi_aresetn`` with asynchronous assertion, released on ``aclk``
      - the slave alone
+
+``path_rst_n`` is a plain register, so the datapath reset asserts and releases
+only at ``clk`` edges, and no register that the core reset leaves alone sees it
+change between edges. ``u_core_sync`` gives the release its timing.
+``east_sync`` also catches a pulse of ``rst_n`` that no edge samples low,
+because the east port's reset stays low until two edges after it.
+``reset_seen`` tells the release of a reset that ``u_core_sync`` saw, while
+``east_sync`` is still low, from such a pulse. The edges at which each case
+starts and ends are specified in *Interface and behaviour*, section *Clocks and
+resets*.
+
+The registers that a flush keeps take datapath state only while the datapath
+reset is high: ``STATUS.CLAMP``, ``PATH_STATUS``, the ``LOOP_INTEGRAL``
+readback and the slip count. A cleared register's output therefore never
+reaches them untimed. The framer takes a slip, or moves its frame count, only
+for a word that no flush cuts off, so a word that would be registered at a
+flush's first edge is neither registered nor absorbed. The core reset can
+still clear the east valid of a word that has taken a slip, since it acts there
+at once. ``east_sync`` shows two edges later whether that word left the block,
+and the register file then gives the slip back, unless a ``FRAME_SLIP`` write
+has replaced the count since.
 
 ``test_mode`` holds every reset inactive. In mode ``shift`` (``scan_en`` and
 ``test_mode`` high, ``clk`` at 40 ns) the clock gate's test enable is
@@ -847,11 +883,12 @@ top path, and the probe:
   multiplexers, since behind a clock gate of their own they came up to 150 ps
   early, and the leaves of those registers are sized toward their mean.
 
-The phase tracker takes the steps of all four loops, so its paths cross taps
-whatever tap it gets; the flat run names the cross-tap paths that remain. The
-1.2 targets hold: interface skew at most 100 ps at every partition, and a mean
-arrival at the top's registers of at most 1.70 ns at slow, both flat with
-SPEF (``make clock-figures``). Hold at fast in both modes, hold into each SRAM
+The phase tracker takes the steps of all four loops and returns each antenna's
+lower-end flag to its integrator, so its paths cross taps whatever tap it
+gets; the flat run names the cross-tap paths that remain. The 1.2 targets
+hold: interface skew at most 100 ps at every partition, and a mean arrival at
+the top's registers of at most 1.70 ns at slow, both flat with SPEF (``make
+clock-figures``). Hold at fast in both modes, hold into each SRAM
 pin and the paths between ``aclk`` and ``clk`` are timed flat at both grades
 (``make flat-timing`` and ``GRADE=133``).
 
