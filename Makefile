@@ -525,4 +525,5 @@ include fold.mk
 include ci.mk
 include signoff.mk
 include antenna.mk
+include resets.mk
 include formal/retimed/retimed.mk

@@ -3,11 +3,11 @@ include tools/equivalence.mk
 # CONTINUOUS INTEGRATION
 # Each step runs in its own make call and keeps its log in build/ci/logs. Every step runs, and the run
 # fails if any step failed.
-CI_STEPS := tools signoff flow equivalence early floorplan
+CI_STEPS := tools signoff flow equivalence early floorplan resets
 CI_LOGS := build/ci/logs
 CI_JOBS ?= 4
 
-.PHONY: ci ci-tools ci-signoff ci-equivalence ci-early ci-floorplan
+.PHONY: ci ci-tools ci-signoff ci-equivalence ci-early ci-floorplan ci-resets
 
 ci:
 	@mkdir -p $(CI_LOGS)
@@ -55,3 +55,7 @@ ci-early: build/jtr_path/4_gpl.def build/jtr_top/synth/jtr_top.v
 
 # FLOORPLAN
 ci-floorplan: check-floorplan-selftest check-floorplan-jtr_path
+
+# RESET CROSSINGS
+# On the netlists that the flow step synthesized.
+ci-resets: reset-crossings reset-crossings-selftest

@@ -3,6 +3,8 @@
 # FOLD_FROM, the last commit that holds the patches, is exported and makes its own patched copy with
 # its own make. Every file of the folded tree must equal that copy's, but for the two loop hold faults,
 # which the fold moves from the patched copy onto the folded RTL, and the files that FOLD_LATER lists.
+# It holds for release 2.0's tree, up to ecc5148, and make signoff no longer runs it: release 2.1
+# changed the folded RTL, model, cases and bench again.
 FOLD_FROM := 0c657fd
 FOLD := build/fold
 FOLD_BEFORE := $(FOLD)/before

@@ -152,6 +152,7 @@ signoff:
 	$(call signoff_item,spare-cells,$(SUBMAKE) spare-cells)
 	$(call signoff_item,scan-sim,$(SUBMAKE) scan-sim)
 	$(call signoff_item,xcheck,$(SUBMAKE) xcheck)
+	$(call signoff_item,reset-crossings,$(SUBMAKE) reset-crossings)
 	$(call signoff_item,check-floorplan,$(SUBMAKE) check-floorplan)
 	$(call signoff_item,floorplan-1.3,$(SUBMAKE) check-floorplan-1.3)
 	$(call signoff_item,check-targets,$(SUBMAKE) check-targets)
@@ -161,7 +162,6 @@ signoff:
 	$(call signoff_item,bus-routes,$(SUBMAKE) bus-routes)
 	$(call signoff_item,path-record,$(SUBMAKE) path-record)
 	$(call signoff_item,boundary-record,$(SUBMAKE) boundary-record)
-	$(call signoff_item,fold-compare,$(SUBMAKE) fold-compare)
 	$(call signoff_item,equivalence,$(SUBMAKE) top-equivalence)
 	$(call signoff_item,retimed-equivalence,$(SUBMAKE) retimed-equivalence)
 	@echo; echo "SIGN-OFF SUMMARY"; cat $(SIGNOFF_SUMMARY); \
@@ -277,12 +277,11 @@ handoff-selftest:
 # The partition's views and the top's constraints must come out byte for byte as released. With
 # TOP_CHANGED=yes the top's own files may differ, and without it only the GDS may. Release 2.0 laid
 # out both levels again at the new grade (REBUILT=yes against 1.3's manifest), so every file could
-# differ and the comparison listed what did. The reference is now the 2.0 release's hand-off, whose
-# layouts this one carries: only the GDS may differ, and the top's abstract, which came after it,
-# is listed as added.
-MANIFEST_REFERENCE := runs/handoff_manifest_2.0.txt
+# differ and the comparison listed what did. Release 2.1 changed the RTL of both levels and laid them
+# out again, so it is compared in the same way with the hand-off of 2.0 that holds the top's abstract.
+MANIFEST_REFERENCE := runs/handoff_manifest_2.0_top_abstract.txt
 TOP_CHANGED :=
-REBUILT :=
+REBUILT := yes
 compare_manifests = python3 scripts/compare_manifests.py $(1) $(2) $(if $(3),--top-changed) $(if $(4),--rebuilt)
 
 compare-manifests:
