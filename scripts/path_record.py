@@ -17,7 +17,7 @@ HOLD_UNCERTAINTY = 0.05
 
 HEAD = re.compile(r"^RECORD (\w+) (\w+) (\w+) period ([\d.]+)$")
 WORST = re.compile(r"^worst setup (-?[\d.]+|INF) hold (-?[\d.]+|INF)$")
-PATH = re.compile(r"^path (setup|hold) (\d+) slack (-?[\d.]+) group (\S+) start (\S+) (\S+) (input|output) "
+PATH = re.compile(r"^path (setup|hold) (\d+) slack (-?[\d.]+) group (\S+(?: \S+)*?) start (\S+) (\S+) (input|output) "
                   r"end (\S+) (\S+) (input|output) launch (-?[\d.]+|none) capture (-?[\d.]+) crpr (-?[\d.]+) "
                   r"margin (-?[\d.]+)$")
 POINT = re.compile(r"^point (\S+) (\S+) (input|output) (-?[\d.]+)$")
