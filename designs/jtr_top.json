@@ -57,13 +57,13 @@
       "+test=latency",
       "+test=gaps",
       "+test=offsets",
-      "+test=skip",
+      "+test=skip +then=drift",
       "+test=clamp",
       "+test=coefchange",
       "+test=core_reset",
       "+test=axi_reset",
       "+test=axi",
-      "+test=frame",
+      "+test=frame +then=slip",
       "+test=integral +then=hold"
     ]
   },

@@ -57,13 +57,13 @@
       "+test=latency +period_ns=6.835",
       "+test=gaps +period_ns=6.835",
       "+test=offsets +period_ns=6.835",
-      "+test=skip +period_ns=6.835",
+      "+test=skip +then=drift +period_ns=6.835",
       "+test=clamp +period_ns=6.835",
       "+test=coefchange +period_ns=6.835",
       "+test=core_reset +period_ns=6.835",
       "+test=axi_reset +period_ns=6.835",
       "+test=axi +period_ns=6.835",
-      "+test=frame +period_ns=6.835",
+      "+test=frame +then=slip +period_ns=6.835",
       "+test=integral +then=hold +period_ns=6.835"
     ]
   },

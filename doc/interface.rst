@@ -328,10 +328,10 @@ Register behaviour at collisions:
   registered at A + 2. ``FRAME_SLIP`` replaces any slip still to be taken. A
   slip still to be taken is kept through a restart, like the registers. A word
   that does not leave the block takes no slip. The word that a restart's flush
-  would register at its first edge (w + 1) is not registered. A word registered
-  at edge X whose valid the core reset clears before edge X + 1 is counted off
-  ``FRAME_SLIP`` at X and counted back at X + 3, unless a ``FRAME_SLIP`` write
-  acts in between.
+  would register at its first edge (w + 1) is not registered. A word due at
+  edge X that the core reset keeps from the port (its east valid held low at X
+  or cleared before X + 1) is counted off ``FRAME_SLIP`` at X and counted back
+  at X + 3, unless a ``FRAME_SLIP`` write acts in between.
 - A ``PATH_OFFSET`` or ``DESKEW`` write restarts the core and loses lock. This
   is deliberate: the phase and loop state belong to the old alignment, and a
   loop restarted from zero phase reacquires the nearest lock point within its

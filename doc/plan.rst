@@ -127,10 +127,10 @@ readback and the slip count. A cleared register's output therefore never
 reaches them untimed. The framer takes a slip, or moves its frame count, only
 for a word that no flush cuts off, so a word that would be registered at a
 flush's first edge is neither registered nor absorbed. The core reset can
-still clear the east valid of a word that has taken a slip, since it acts there
-at once. ``east_sync`` shows two edges later whether that word left the block,
-and the register file then gives the slip back, unless a ``FRAME_SLIP`` write
-has replaced the count since.
+still hold or clear the east valid of a word that has taken a slip, since it
+acts there at once. ``east_sync`` shows two edges later whether the reset was
+low at the word's edge or the next, and the register file then gives the slip
+back, unless a ``FRAME_SLIP`` write has replaced the count since.
 
 ``test_mode`` holds every reset inactive. In mode ``shift`` (``scan_en`` and
 ``test_mode`` high, ``clk`` at 40 ns) the clock gate's test enable is

@@ -908,3 +908,136 @@ cf634b1, whose RTL is the release's).
   as it is. The bench is locked and the cases keep release 1.3's words and
   edges (the hold case's clamp aside), so the survivors stand as a listed
   weakness.
+
+Loop, slip and core reset mends
+-------------------------------
+
+The interface specification now holds the integrator of an antenna that its
+tracker keeps at -4096 while the error is negative, skips when any tracker
+reaches 8191, takes no slip for a word that does not leave the block, and lets
+the core reset reach the east valids at once and the datapath two edges after
+it is sampled. The bench gains the runs ``drift`` and ``slip``, and the
+restart sweep of ``core_reset`` follows the new rule for an ``rst_n`` pulse
+that no edge samples. Each new check was written from the specification and
+run on the RTL as changed and on the RTL of commit ecc5148, which predates the
+change.
+
+Sign-off allows a bench twelve runs, so the new runs follow two others in one
+simulation, as ``hold`` follows ``integral``: ``+test=skip +then=drift`` and
+``+test=frame +then=slip`` (runs ``test=skip,then=drift`` and
+``test=frame,then=slip``). ``tb/run_verilator.sh`` runs ``drift``, ``slip``,
+``skip+drift`` and ``frame+slip`` beside the others, and takes its build folder
+from ``WORK_DIR`` when that is set.
+
+New and changed runs
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - Checks
+   * - ``drift``
+     - Cases ``drift`` and ``drift_preamble`` (see the model's notes), each
+       played as a plain case: every word bit for bit, the word count, the
+       first and last edges and the end status. Then the lock that the
+       generator found in the model's trace over the last 1,000 symbols,
+       against these bars: no loop update that clamps a tracker, the four
+       trackers within 512 (1/8 sample) of each other, every stream on one
+       transmitted symbol, every word one transmitted symbol after the one
+       before, at least 95% of each stream's decisions right, and a skip
+       count above 0 and within 1 of the rate offset's slots over the run.
+   * - ``slip``
+     - ``FRAME_LEN`` 1, unit main taps, samples every cycle. A slip of 9 to
+       18 is written while words flow, and a restart cuts it in two: a
+       ``DESKEW`` write, a ``PATH_OFFSET`` write, ``CTRL`` written 1 (which
+       must restart nothing), then 0 and 20 cycles later 1, ``rst_n`` low for
+       about 12 cycles, and a pulse from 1 ns after an edge to the falling
+       edge. Each comes once with a word due at the cut (A + 2 after a write
+       taken at A, or the edge X after which ``rst_n`` falls) and once
+       without. The last word before the cut must be at the cut less 2 or
+       less 1, the first word after it at A + 27 after the write that
+       restarts, or at e + 26 and e + 28 after ``rst_n`` (first sample
+       accepted at e + 3 and e + 5), and every
+       word after it every 2 edges, of the new samples, the unmarked first.
+       The unmarked words before and after the cut must add up to the slip
+       written, ``FRAME_SLIP`` must read the rest once the words are cut off
+       (during the long reset, and six cycles after the pulse, past X + 5,
+       where the word due at X + 2 is held off too), and 0 at the end.
+   * - ``core_reset``
+     - In the restart sweep the pulses of segments 0, 3, ..., 21 end at the
+       first falling edge, so no edge samples them low. Two samples captured
+       at e + 3 and e + 4 (e the first edge after the pulse) must now be
+       dropped, and the next segment starts at e + 5. Every other expectation
+       is as before.
+
+Results
+~~~~~~~
+
+From our runs of the bench with ``tb/run_verilator.sh`` on the RTL of release
+2.1, and of the same bench built against the RTL of ecc5148. The ``slip`` run
+on ecc5148 was made before the read after the pulse moved six cycles later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Run
+     - RTL as changed
+     - RTL of ecc5148
+   * - ``drift``
+     - Pass, 11,039 checks. 3,995 and 6,994 words equal. Over the last
+       1,000 symbols no clamp, trackers 270 and 263 apart, 2 and 3 skips
+       where the rate offset gives 2.00 and 3.50, decisions right 985 to
+       993 of 1,000.
+     - Fail. ``drift``: 3,997 words against 3,995, 2,757 differ, ``STATUS``
+       0xf against 0x3. ``drift_preamble`` does not start after a failed
+       first case; played first from a copy of the cases it gave 6,995
+       words against 6,994, differing from word 4,301 on.
+   * - ``slip``
+     - Pass, 91 checks.
+     - Fail, 12 errors. Every restart with a word due at the cut loses a
+       slip (9 of 10, 11 of 12, 17 of 18, 15 of 16, 17 of 18), and after
+       both short pulses the first word comes at e + 26, not e + 28.
+   * - ``core_reset``
+     - Pass, 4,194 checks.
+     - Fail, 349 errors, in the eight segments after the pulses that no
+       edge samples (segments 1, 4, ..., 22), which take the junk samples.
+
+``skip+drift`` and ``frame+slip`` gave the results of their parts, and the
+four-state simulator gave the same verdicts and messages for ``drift``,
+``skip+drift``, ``slip``, ``frame+slip`` and ``core_reset`` on the RTL as
+changed. Every other run passed on it. Before the sweep was changed,
+``core_reset`` failed on it in exactly segments 1, 4, ..., 22.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+- Every lock bar of ``drift`` failed on cases that the generator wrote with
+  the model of ecc5148 (``+cases=``): 1,000 and 850 updates that clamp,
+  trackers 12,287 and 8,948 apart, 1,000 symbols with the streams apart, 996 of 999 steps, decisions as
+  low as 27 of 1,000, and 0 and 2 skips. A copy with ``lock_symbols`` 400 and
+  no ``expected_skips`` failed the symbol count and the missing entry, and
+  one with ``expected_skips`` not a number failed that.
+- Bench faults (``+fault=NAME``) failed each check of ``slip`` once:
+  ``slip_levels`` (the levels expected swapped), ``slip_whole`` (a slip of 2,
+  all taken before the cut), ``slip_cut`` (the cut of a write expected an
+  edge late), ``slip_frame_len`` (``FRAME_LEN`` 2), ``slip_stopped``
+  (``RUN`` never set) and ``slip_left`` (a slip written before the last
+  read). ``sweep_junk`` drives one junk sample after a pulse that no edge
+  samples, and failed the segment's start edge and its words.
+- ``tb/check_bench.sh`` lists the seven bench faults and a spoilt word of
+  case ``drift``. Each entry was run on its own, and the script as a whole was
+  not run for release 2.1.
+
+Weaknesses:
+
+- ``FRAME_SLIP`` is read only once no words flow. Its value between X and X +
+  3 around a word that the core reset cuts off is not read.
+- The lock bars judge the model's trace, written when the case is generated;
+  the bench ties the RTL to it through the words alone.
+- The generator does not repeat the check that the model of ecc5148 sticks at
+  a stop on these signals. That was seen once, when the seeds were chosen.
+- ``slip`` tests one pulse that no edge samples and one reset of about 12
+  cycles, not a pulse that one edge samples.

@@ -27,10 +27,10 @@ GAIN_KI = 4
 
 # TRANSMITTER AND CHANNEL
 
-def raised_cosine(t):
-    denominator = 1.0 - (2.0 * ROLLOFF * t) ** 2
+def raised_cosine(t, rolloff=ROLLOFF):
+    denominator = 1.0 - (2.0 * rolloff * t) ** 2
     singular = np.abs(denominator) < 1e-9
-    shape = np.where(singular, np.pi / 4, np.cos(np.pi * ROLLOFF * t) / np.where(singular, 1.0, denominator))
+    shape = np.where(singular, np.pi / 4, np.cos(np.pi * rolloff * t) / np.where(singular, 1.0, denominator))
     return np.sinc(t) * shape
 
 
@@ -77,7 +77,7 @@ def make_mixing(rng, cross_polar=0.12, cross_antenna=0.05, echo=0.04):
     return mixing, echoes
 
 
-def arrive(transmitter, channel, delays, count):
+def arrive(transmitter, channel, delays, count, rolloff=ROLLOFF):
     symbols = transmitter.symbols()
     combined = channel.mixing @ symbols
     combined[:, 1:] += channel.echo @ symbols[:, :-1]
@@ -87,7 +87,7 @@ def arrive(transmitter, channel, delays, count):
     for a in range(PATHS):
         time = (numbers - channel.integer_delays[a] - delays[a][:count]) / transmitter.period
         nearest = np.floor(time).astype(int)[:, None] + span[None, :]
-        weights = raised_cosine(time[:, None] - nearest)
+        weights = raised_cosine(time[:, None] - nearest, rolloff)
         received[a] = np.sum(weights * combined[a, nearest - transmitter.first], axis=1)
     return received
 
@@ -101,7 +101,10 @@ def receive(rng, transmitter, channel, count, noise_delays=None):
     power = np.mean(np.abs(reference) ** 2, axis=1, keepdims=True)
     sigma = np.sqrt(power / 10 ** (SNR_DB / 10) / 2)
     received += sigma * (rng.standard_normal(received.shape) + 1j * rng.standard_normal(received.shape))
+    return quantize(received)
 
+
+def quantize(received):
     scaled = np.rint(AMPLITUDE * received)
     clipped = int(np.sum(np.abs(scaled.real) > 2047) + np.sum(np.abs(scaled.imag) > 2047))
     real = np.clip(scaled.real, -2048, 2047).astype(int)
@@ -199,6 +202,7 @@ class Case:
     segment_lines: int = 0      # played as separate runs, each after a restart
     readback: bool = False      # LOOP_INTEGRAL accesses planned, the first part cut by a restart
     parts: list = None          # first line of each part of hold, each played from a restart
+    lateness: list = None       # samples late of each antenna, for the lock figures
     results: dict = field(default_factory=dict)
 
 
@@ -383,6 +387,69 @@ def restarts():
     case = build("restarts", 9, count, fixed([0.2, -0.1, 0.45, 0.3], count), config)
     case.segment_lines = length
     return case
+
+
+# LOOP DRIFT
+# Antenna k carries stream k alone, sampled a little late, from a transmitter slower than two samples a
+# symbol. The rates are far above a real crystal's offset so that the loops take common skips within a
+# short run.
+DRIFT_ROLLOFF = 0.35
+DRIFT_LATENESS = [0.30 + 0.02 * k for k in range(PATHS)]
+LOCK_SYMBOLS = 1000             # last symbols whose lock is judged
+
+
+def drift_case(name, seed, count, rate, kp, ki, preambles):
+    rng = np.random.default_rng(seed)
+    period = 2.0 / rate
+    transmitter = make_transmitter(rng, -3, count + 3, period, preambles)
+    delays = fixed([-late for late in DRIFT_LATENESS], count)
+    channel = Channel(np.eye(PATHS), np.zeros((PATHS, PATHS)), delays)
+    words, clipped = quantize(arrive(transmitter, channel, delays, count, DRIFT_ROLLOFF))
+    config = Config()
+    config.kp = [kp] * PATHS
+    config.ki = [ki] * PATHS
+    for k in range(PATHS):
+        config.coef[k][k][0] = (2047, 0)
+    params = {"symbol_rate": f"{rate} x half the sample rate", "rolloff": DRIFT_ROLLOFF,
+              "samples_late": " ".join(f"{late:.2f}" for late in DRIFT_LATENESS), "clipped_samples": clipped}
+    case = Case(name, config, make_lines(rng, continuous_schedule(count), words), params, transmitter, channel,
+                preambles)
+    case.lateness = DRIFT_LATENESS
+    return case
+
+
+def drift():
+    return drift_case("drift", 3, 8000, 0.9995, 400, 8, ())
+
+
+def drift_preamble():
+    return drift_case("drift_preamble", 15, 14000, 0.9995, 100, 1, (0,))
+
+
+def lock_figures(case, result):
+    """The lock of the loops over the last LOCK_SYMBOLS symbols: the transmitted symbol that each stream's
+    interpolation point falls nearest, the decisions against the levels sent, and the trackers."""
+    transmitter = case.transmitter
+    last = result.symbols[-LOCK_SYMBOLS:]
+    numbers = [[round((symbol.centre[k] + symbol.tau[k] / 4096 + case.lateness[k]) / transmitter.period)
+                for k in range(PATHS)] for symbol in last]
+    right = []
+    for k in range(PATHS):
+        sent = transmitter.levels[k]
+        right.append(sum(tuple(symbol.soft[k][2:]) == tuple(sent[number[k] - transmitter.first])
+                         for symbol, number in zip(last, numbers)))
+    trackers = [after for edge, after in result.updates if edge >= last[0].edge + UPDATE_DELAY]
+    slots = len(result.symbols) + result.dropped
+    return {
+        "lock_symbols": len(last),
+        "lock_streams_apart": sum(len(set(number)) > 1 for number in numbers),
+        "lock_symbol_steps": sum(all(later[k] == earlier[k] + 1 for k in range(PATHS))
+                                 for earlier, later in zip(numbers, numbers[1:])),
+        "lock_decisions_right": " ".join(str(count) for count in right),
+        "lock_clamps": sum(edge >= last[0].edge + LOOP_DELAY for edge, _ in clamping_updates(result)),
+        "lock_tracker_spread": max(max(after) - min(after) for after in trackers),
+        "expected_skips": f"{slots * (1 - 2.0 / transmitter.period):.2f}",
+    }
 
 
 def common_gaps(rng, count):
@@ -1018,6 +1085,8 @@ def generate(case):
     }
     summarize(params, result)
     params.update(segment_params)
+    if case.lateness:
+        params.update(lock_figures(case, result))
 
     if case.restart_line and not case.readback:
         last_line = case.params["reset_asserted_after_line"]
@@ -1056,7 +1125,8 @@ def generate(case):
     return case
 
 
-BUILDERS = [workload, gaps, offsets, skip, clamp, coefchange, restart, pending, restarts, integral, hold_case]
+BUILDERS = [workload, gaps, offsets, skip, clamp, coefchange, restart, pending, restarts, integral, hold_case, drift,
+            drift_preamble]
 
 
 def main(names):

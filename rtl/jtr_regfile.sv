@@ -4,7 +4,7 @@ module jtr_regfile
 (
   input  logic                              clk,
   input  logic                              cfg_rst_n,
-  input  logic                              east_up,         // core_rst_n two edges ago
+  input  logic [1:0]                        east_up,         // core_rst_n three and two edges ago
   input  logic                              datapath_rst_n,  // flush, at clk edges
   input  logic                              aclk_en,
 
@@ -131,10 +131,11 @@ module jtr_regfile
   end
 
   // SLIP GIVEN BACK
-  // The core reset clears the east valid at once, so a word that took a slip
-  // at edge X leaves the block only if core_rst_n is still high at X + 1,
-  // which east_up shows at X + 2. A slip whose word was cut off is given back
-  // at X + 3, unless a write has replaced the count since.
+  // The core reset holds the east valid low and clears it at once, so a word
+  // that took a slip at edge X leaves the block only if core_rst_n is high at
+  // X and still at X + 1, which east_up shows at X + 2. A slip whose word was
+  // kept off the port is given back at X + 3, unless a write has replaced the
+  // count since.
   logic [2:0] taken;                       // slip taken one to three edges ago
   logic       give_back;
 
@@ -145,7 +146,7 @@ module jtr_regfile
       taken <= {taken[1:0], slip_take};
   end
 
-  assign give_back = taken[2] && !east_up;
+  assign give_back = taken[2] && !(&east_up);
 
   // A write replaces the slip still to be taken.
   always_ff @(posedge clk) begin

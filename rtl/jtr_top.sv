@@ -125,7 +125,7 @@ module jtr_top
   logic       run;
   logic       hold;
   logic       restart;
-  logic [1:0] east_sync;                   // core_rst_n sampled at the last two edges
+  logic [2:0] east_sync;                   // core_rst_n sampled at the last three edges
   logic       reset_seen;
   logic       path_next_n;
   logic       path_rst_n;
@@ -133,7 +133,7 @@ module jtr_top
   logic       live;
 
   always_ff @(posedge clk) begin
-    east_sync <= {east_sync[0], core_rst_n};
+    east_sync <= {east_sync[1:0], core_rst_n};
   end
 
   always_ff @(posedge clk) begin
@@ -435,7 +435,7 @@ module jtr_top
   jtr_regfile u_regfile (
     .clk          (clk),
     .cfg_rst_n    (cfg_rst_n),
-    .east_up      (east_sync[1]),
+    .east_up      (east_sync[2:1]),
     .datapath_rst_n (datapath_rst_n),
     .aclk_en      (aclk_en),
     .req          (req),

@@ -57,6 +57,7 @@ flip_line "$cases/restart/expect2.hex" 700
 sed -i '$d' "$cases/offsets/stim.hex"
 flip_line "$cases/integral/plan.hex" 28
 flip_line "$cases/hold/expect.hex" 331
+flip_line "$cases/drift/expect.hex" 1000
 rm "$work/missing/workload/stim.hex"
 
 # The second cases of skip and core_reset and the second part of integral
@@ -74,6 +75,7 @@ set_param "$work/peak/pending/params.txt" pending_peak 8
 sed -i '$d' "$work/peak/integral/plan.hex"
 
 expect_failure workload_word 'workload word 499' "$bench" +test=workload +cases="$cases/"
+expect_failure drift_word 'drift word 999' "$bench" +test=drift +cases="$cases/"
 expect_failure gaps_status 'PATH_STATUS of path 3' "$bench" +test=gaps +cases="$cases/"
 expect_failure skip_timing 'timing differs from the model' "$bench" +test=skip +cases="$cases/"
 expect_failure clamp_status 'STATUS at the end' "$bench" +test=clamp +cases="$cases/"
@@ -198,6 +200,15 @@ else
   echo "sign copy not built, see $work/sign"
   missed=$((missed + 1))
 fi
+
+# FAULTS PLANTED IN THE BENCH
+expect_failure slip_levels 'words before the cut not of the old samples' "$bench" +test=slip +fault=slip_levels
+expect_failure slip_whole 'the restart does not cut the slip in two' "$bench" +test=slip +fault=slip_whole
+expect_failure slip_cut 'do not come every 2 edges on the wanted parity' "$bench" +test=slip +fault=slip_cut
+expect_failure slip_frame_len 'markers after the restart missing or broken' "$bench" +test=slip +fault=slip_frame_len
+expect_failure slip_stopped 'no words flowing before the slip is written' "$bench" +test=slip +fault=slip_stopped
+expect_failure slip_left 'FRAME_SLIP reads 1 at the end' "$bench" +test=slip +fault=slip_left
+expect_failure sweep_junk 'restart sweep: segment 1 starts at edge' "$bench" +test=core_reset +fault=sweep_junk
 
 echo "$caught caught, $missed missed"
 [ "$missed" -eq 0 ]

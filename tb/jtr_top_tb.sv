@@ -2,8 +2,8 @@
 
 module jtr_top_tb;
 
-  localparam int STIM_MAX = 8192;
-  localparam int EXPECT_MAX = 4096;
+  localparam int STIM_MAX = 20480;
+  localparam int EXPECT_MAX = 10240;
   localparam int REGS_MAX = 256;
   localparam int EAST_MAX = 16384;
   localparam int READ_LOG = 256;
@@ -741,6 +741,20 @@ module jtr_top_tb;
     return value;
   endfunction
 
+  function automatic real param_real(input string key, input int position = 0);
+    string text;
+    text = param_text(key, position);
+    if (text == "") begin
+      fail($sformatf("%sparams.txt has no entry %0d under %s", case_folder, position, key));
+      return -1.0;
+    end
+    if ((text[0] < "0" || text[0] > "9") && text[0] != "-") begin
+      fail($sformatf("params.txt: %s is not a number: %s", key, text));
+      return -1.0;
+    end
+    return text.atoreal();
+  endfunction
+
   task automatic program_case();
     for (int i = 0; i < regs_lines; i++)
       axi_write(regs_mem[i][43:32], regs_mem[i][31:0]);
@@ -931,6 +945,48 @@ module jtr_top_tb;
     $display("pending: the model takes %0d slot skips, up to %0d pending", param_number("skips"),
              param_number("pending_peak"));
     check(param_number("pending_peak") >= 9, "pending: the case never has 9 skips pending");
+  endtask
+
+  // LOOP DRIFT
+  // Both cases come from a transmitter slower than two samples a symbol. The
+  // lock that the model reached over the last lock_symbols symbols is in
+  // params.txt and must meet the bars below.
+  localparam int LOCK_SPREAD = 512;             // tracker spread, 1/8 sample
+  localparam int LOCK_RIGHT_PERCENT = 95;
+
+  task automatic check_lock(input string name);
+    longint symbols;
+    longint skips;
+    real expected;
+    longint right;
+    symbols = param_number("lock_symbols");
+    skips = param_number("skips");
+    expected = param_real("expected_skips");
+    $display("%s: over the last %0d symbols %0d clamps, tracker spread %0d, %0d symbols apart, %0d steps of one symbol; %0d skips, %.2f expected",
+             name, symbols, param_number("lock_clamps"), param_number("lock_tracker_spread"),
+             param_number("lock_streams_apart"), param_number("lock_symbol_steps"), skips, expected);
+    check(symbols >= 500, $sformatf("%s: lock judged over %0d symbols", name, symbols));
+    check(param_number("lock_clamps") == 0, $sformatf("%s: a tracker clamps in the last symbols", name));
+    check(param_number("lock_tracker_spread") <= LOCK_SPREAD,
+          $sformatf("%s: trackers %0d apart in the last symbols", name, param_number("lock_tracker_spread")));
+    check(param_number("lock_streams_apart") == 0, $sformatf("%s: streams on different symbols", name));
+    check(param_number("lock_symbol_steps") == symbols - 1,
+          $sformatf("%s: %0d of %0d words one symbol after the last", name, param_number("lock_symbol_steps"), symbols - 1));
+    for (int k = 0; k < 4; k++) begin
+      right = param_number("lock_decisions_right", k);
+      check(right * 100 >= symbols * LOCK_RIGHT_PERCENT,
+            $sformatf("%s: %0d of %0d decisions of stream %0d right", name, right, symbols, k));
+    end
+    check(skips > 0 && real'(skips) > expected - 1.0 && real'(skips) < expected + 1.0,
+          $sformatf("%s: %0d skips where the rate offset gives %.2f", name, skips, expected));
+  endtask
+
+  task automatic run_drift();
+    run_plain_case("drift");
+    check_lock("drift");
+    next_case();
+    run_plain_case("drift_preamble");
+    check_lock("drift_preamble");
   endtask
 
   // CLAMP
@@ -1156,8 +1212,12 @@ module jtr_top_tb;
   // data stops at the end of a segment and the next restart comes 0 to 23
   // cycles later, first by rst_n and then by a register write, so that it
   // lands in every cycle of the last symbols' computation. The next segment
-  // starts with the first sample that the restart accepts.
+  // starts with the first sample that the restart accepts. A pulse that
+  // ends at the first falling edge is sampled low at no edge, and its restart
+  // accepts the sample captured 5 edges after the first edge that follows it.
+  // Two junk samples go ahead of the next segment there, and must be dropped.
   localparam int SWEEP_STEPS = 24;
+  localparam logic [95:0] SWEEP_JUNK = {24'h7FF800, 24'h8007FF, 24'h7FF7FF, 24'h800800};
 
   function automatic logic [31:0] case_register(input logic [11:0] address);
     for (int i = 0; i < regs_lines; i++)
@@ -1182,6 +1242,7 @@ module jtr_top_tb;
     longint accept_edge;
     longint response_edge;
     longint release_edge;
+    int accept_delay;
     logic [11:0] address;
     int misplaced;
     string label;
@@ -1202,13 +1263,14 @@ module jtr_top_tb;
     east_reset();
     release_edge = 0;
     response_edge = 0;
+    accept_delay = 3;
     for (int segment = 0; segment < segments; segment++) begin
       mark = east_count;
       step = segment % SWEEP_STEPS;
       play_lines(segment * length, (segment + 1) * length - 1);
       start_edge = line_edge[segment * length];
       if (segment > 0 && segment <= SWEEP_STEPS)
-        check(start_edge == release_edge + 3,
+        check(start_edge == release_edge + accept_delay,
               $sformatf("restart sweep: segment %0d starts at edge %0d, release at %0d", segment, start_edge, release_edge));
       else if (segment > SWEEP_STEPS)
         check(start_edge == response_edge + 3,
@@ -1230,6 +1292,13 @@ module jtr_top_tb;
         rst_n = 1'b1;
         release_edge = edge_number + 1;
         wait_cycles(2);
+        accept_delay = 3;
+        if (segment % 3 == 0) begin
+          accept_delay = 5;
+          drive_west({4'hF, SWEEP_JUNK});
+          if (fault != "sweep_junk")
+            drive_west({4'hF, SWEEP_JUNK});
+        end
         lowest = 0;
         while (lowest < words && start_edge + first_edge + 2 * lowest < cut_edge)
           lowest++;
@@ -2138,6 +2207,245 @@ module jtr_top_tb;
     check(value == 32'h0, "frame: slip left at the end");
   endtask
 
+  // SLIP THROUGH RESTARTS
+  // With FRAME_LEN 1 every word that is not absorbed carries a marker. A slip
+  // written while words flow is cut in two by each kind of restart, once
+  // with a word due where the restart cuts the words off and once without,
+  // and the unmarked words on both sides must add up to the slip written.
+  // The samples change level at the restart, so an old word after it shows.
+  localparam int SLIP_DESKEW = 0;
+  localparam int SLIP_OFFSET = 1;
+  localparam int SLIP_RUN = 2;
+  localparam int SLIP_RESET = 3;
+  localparam int SLIP_PULSE = 4;
+  localparam int SAMPLE_TO_WORD = 23;           // first sample accepted to first east word
+
+  string slip_kind_name [5] = '{"a DESKEW write", "a PATH_OFFSET write", "CTRL written 0 and then 1",
+                                "rst_n low for some cycles", "an rst_n pulse that no edge samples"};
+  logic [95:0] stream_level;
+  bit streaming = 1'b0;
+  bit stream_gap = 1'b0;
+  bit aclk_parity;
+
+  task automatic stream_west();
+    while (streaming) begin
+      @(negedge clk);
+      if (stream_gap) begin
+        west_valid = 4'h0;
+        stream_gap = 1'b0;
+      end else begin
+        west_valid = 4'hF;
+        for (int a = 0; a < 4; a++)
+          west_iq[a] = stream_level[24 * a +: 24];
+      end
+    end
+  endtask
+
+  // The samples captured from the edge after the write is taken are new.
+  task automatic restart_write(input logic [11:0] address, input logic [31:0] data, input logic [95:0] new_level,
+                               output longint taken);
+    int aw_start;
+    int w_start;
+    aw_start = aw_count;
+    w_start = w_count;
+    fork
+      axi_write(address, data);
+      begin
+        wait (aw_count > aw_start && w_count > w_start);
+        stream_level = new_level;
+      end
+    join
+    taken = last_aw_edge < last_w_edge ? last_w_edge : last_aw_edge;
+  endtask
+
+  // rst_n falls 1 ns after an edge X that registers a word, or after one
+  // that does not, and cut is X.
+  task automatic fall_after(input bit word_due, output longint cut);
+    @(posedge clk);
+    #1.0;
+    while ((edge_number % 2 == east_edge[east_count - 1] % 2) != word_due) begin
+      @(posedge clk);
+      #1.0;
+    end
+    rst_n = 1'b0;
+    cut = edge_number;
+  endtask
+
+  task automatic slip_restart(input int kind, input bit word_due, input int slip, input logic [95:0] old_level,
+                              input logic [95:0] new_level);
+    string label;
+    int mark;
+    int first_after;
+    int absorbed_before;
+    int absorbed_after;
+    int off_cadence;
+    int wrong_level;
+    int unmarked_late;
+    longint taken;
+    longint cut;
+    longint first_new;
+    longint last_old;
+    longint first_seen;
+    logic [31:0] remaining;
+    logic [111:0] old_words;
+    logic [111:0] new_words;
+    label = $sformatf("slip %0d through %s, no word due at the cut", slip, slip_kind_name[kind]);
+    if (word_due)
+      label = $sformatf("slip %0d through %s, a word due at the cut", slip, slip_kind_name[kind]);
+    old_words = constant_words(fault == "slip_levels" ? new_level : old_level);
+    new_words = constant_words(fault == "slip_levels" ? old_level : new_level);
+
+    // A write is taken at an aclk edge, so a sample left out moves the words
+    // to the parity wanted at A + 2.
+    stream_level = old_level;
+    wait_cycles(60);
+    if (east_count == 0 || east_edge[east_count - 1] < edge_number - 4) begin
+      fail($sformatf("%s: no words flowing before the slip is written", label));
+      return;
+    end
+    if (kind <= SLIP_RUN && (east_edge[east_count - 1] % 2 == longint'(aclk_parity)) != word_due) begin
+      stream_gap = 1'b1;
+      wait_cycles(40);
+    end
+    mark = east_count;
+    axi_write(FRAME_SLIP, fault == "slip_whole" ? 32'd2 : 32'(slip));
+    wait_cycles(2);
+
+    // RESTART
+    case (kind)
+      SLIP_DESKEW, SLIP_OFFSET: begin
+        restart_write(kind == SLIP_DESKEW ? deskew_address(1) : path_offset_address(2), 32'h0, new_level, taken);
+        cut = fault == "slip_cut" ? taken + 3 : taken + 2;
+        first_new = taken + 4 + SAMPLE_TO_WORD;
+        axi_read(FRAME_SLIP, remaining);
+      end
+      SLIP_RUN: begin
+        // RUN written 1 again while it is 1 restarts nothing
+        axi_write(CTRL, 32'h1);
+        restart_write(CTRL, 32'h0, new_level, taken);
+        cut = taken + 2;
+        axi_read(FRAME_SLIP, remaining);
+        wait_cycles(20);
+        restart_write(CTRL, 32'h1, new_level, taken);
+        first_new = taken + 4 + SAMPLE_TO_WORD;
+      end
+      SLIP_RESET: begin
+        fall_after(word_due, cut);
+        stream_level = new_level;
+        wait_cycles(2);
+        axi_read(FRAME_SLIP, remaining);
+        @(negedge clk);
+        rst_n = 1'b1;
+        first_new = edge_number + 1 + 3 + SAMPLE_TO_WORD;
+      end
+      default: begin
+        fall_after(word_due, cut);
+        stream_level = new_level;
+        @(negedge clk);
+        rst_n = 1'b1;
+        first_new = edge_number + 1 + 5 + SAMPLE_TO_WORD;
+        // The word due at X + 2 is held off too, and its slip comes back at X + 5.
+        wait_cycles(6);
+        axi_read(FRAME_SLIP, remaining);
+      end
+    endcase
+    while (edge_number < first_new + 2 * slip + 40)
+      @(negedge clk);
+
+    // WORDS BEFORE THE CUT
+    first_after = mark;
+    while (first_after < east_count && east_edge[first_after] < cut)
+      first_after++;
+    last_old = first_after > mark ? east_edge[first_after - 1] : -1;
+    absorbed_before = 0;
+    off_cadence = 0;
+    wrong_level = 0;
+    for (int i = mark; i < first_after; i++) begin
+      if (!east_word[i][112])
+        absorbed_before++;
+      if (i > mark && east_edge[i] - east_edge[i - 1] != 2)
+        off_cadence++;
+      if (east_word[i][111:0] !== old_words)
+        wrong_level++;
+    end
+    check(off_cadence == 0 && ((cut - last_old) % 2 == 0) == word_due,
+          $sformatf("%s: the words before the cut do not come every 2 edges on the wanted parity", label));
+    check(wrong_level == 0, $sformatf("%s: %0d words before the cut not of the old samples", label, wrong_level));
+    check(last_old == (word_due ? cut - 2 : cut - 1),
+          $sformatf("%s: last word before the cut at edge %0d, cut at edge %0d", label, last_old, cut));
+
+    // WORDS AFTER IT
+    first_seen = first_after < east_count ? east_edge[first_after] : -1;
+    absorbed_after = 0;
+    off_cadence = 0;
+    wrong_level = 0;
+    unmarked_late = 0;
+    for (int i = first_after; i < east_count; i++) begin
+      if (!east_word[i][112] && i == first_after + absorbed_after)
+        absorbed_after++;
+      else if (!east_word[i][112])
+        unmarked_late++;
+      if (i > first_after && east_edge[i] - east_edge[i - 1] != 2)
+        off_cadence++;
+      if (east_word[i][111:0] !== new_words)
+        wrong_level++;
+    end
+    check(first_seen == first_new,
+          $sformatf("%s: first word after the cut at edge %0d, due at %0d", label, first_seen, first_new));
+    check(off_cadence == 0 && wrong_level == 0,
+          $sformatf("%s: %0d words after the restart off the 2-edge cadence, %0d not of the new samples", label,
+                    off_cadence, wrong_level));
+    check(absorbed_after < east_count - first_after && unmarked_late == 0,
+          $sformatf("%s: markers after the restart missing or broken by %0d unmarked words", label, unmarked_late));
+
+    // SLIP COUNT
+    $display("%s: %0d words absorbed up to edge %0d (cut at %0d), %0d from edge %0d; FRAME_SLIP read %0d after the cut",
+             label, absorbed_before, last_old, cut, absorbed_after, first_seen, remaining);
+    check(absorbed_before > 0 && absorbed_after > 0, $sformatf("%s: the restart does not cut the slip in two", label));
+    check(absorbed_before + absorbed_after == slip,
+          $sformatf("%s: %0d words absorbed, %0d before the restart and %0d after, where %0d were written", label,
+                    absorbed_before + absorbed_after, absorbed_before, absorbed_after, slip));
+    check(remaining == 32'(slip - absorbed_before),
+          $sformatf("%s: FRAME_SLIP reads %0d after the cut, with %0d of %0d taken", label, remaining, absorbed_before, slip));
+  endtask
+
+  task automatic run_slip();
+    logic [95:0] levels [3];
+    logic [31:0] value;
+    int number;
+    levels[0] = {12'd700, 12'd900, 12'd500, -12'd600, -12'd400, 12'd300, 12'd200, 12'd1000};
+    levels[1] = {-12'd1200, 12'd100, 12'd1500, -12'd800, -12'd300, -12'd900, 12'd1100, 12'd60};
+    levels[2] = {12'd40, -12'd1700, -12'd1000, 12'd1300, 12'd600, 12'd800, -12'd1500, -12'd200};
+    for (int k = 0; k < 4; k++)
+      axi_write(coef_address(k, k, 0), UNIT_TAP);
+    axi_write(FRAME_LEN, fault == "slip_frame_len" ? 32'd2 : 32'd1);
+    axi_write(CTRL, fault == "slip_stopped" ? 32'h0 : 32'h1);
+    aclk_parity = last_b_edge[0];
+    wait_cycles(10);
+    east_reset();
+    stream_level = levels[0];
+    streaming = 1'b1;
+    fork
+      stream_west();
+      begin
+        number = 0;
+        for (int kind = SLIP_DESKEW; kind <= SLIP_PULSE; kind++)
+          for (int due = 1; due >= 0; due--) begin
+            slip_restart(kind, due[0], (kind == SLIP_RUN ? 17 : 9 + 2 * kind) + due, levels[number % 3],
+                         levels[(number + 1) % 3]);
+            number++;
+          end
+        streaming = 1'b0;
+      end
+    join
+    west_idle();
+    wait_cycles(DRAIN_CYCLES);
+    if (fault == "slip_left")
+      axi_write(FRAME_SLIP, 32'd1);
+    axi_read(FRAME_SLIP, value);
+    check(value == 32'h0, $sformatf("slip: FRAME_SLIP reads %0d at the end", value));
+  endtask
+
   // LATENCY
   localparam int PULSES = 32;
   localparam int PULSE_FIRST = 16;
@@ -2940,12 +3248,14 @@ module jtr_top_tb;
       "gaps": run_gaps();
       "offsets": run_plain_case("offsets");
       "skip": run_skip();
+      "drift": run_drift();
       "clamp": run_clamp();
       "coefchange": run_coefchange();
       "core_reset": run_core_reset();
       "axi_reset": run_axi_reset();
       "axi": run_axi();
       "frame": run_frame();
+      "slip": run_slip();
       "xcheck": run_xcheck();
       "integral": run_integral();
       "hold": run_hold();

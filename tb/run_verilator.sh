@@ -4,10 +4,11 @@ cd "$(dirname "$0")/.."
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload latency gaps offsets skip clamp coefchange core_reset axi_reset axi frame integral hold integral+hold xcheck)
+  tests=(workload latency gaps offsets skip drift skip+drift clamp coefchange core_reset axi_reset axi frame slip frame+slip
+         integral hold integral+hold xcheck)
 fi
 period_ns=${PERIOD_NS:-7.518}
-work=build/tb/verilator
+work=${WORK_DIR:-build/tb/verilator}
 mkdir -p "$work"
 
 # BUILD

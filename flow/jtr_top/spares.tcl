@@ -40,7 +40,7 @@ set cluster_height [expr {$cluster_rows * $row_height}]
 # be made in metal alone. Beyond that the clusters stand where a change is likeliest.
 set coverage_radius 200.0                  ;# um from any top site or register to the nearest cluster
 set fill_radius 187.0                      ;# um, below the reach, for the coarse sites that the cover works on
-set cluster_count 36                       ;# about 2% of the top's cells, 2.5% at most
+set cluster_count 34                       ;# about 2% of the top's cells, 2.5% at most
 set loop_room 3                            ;# complete clusters within reach of every loop filter register
 set loop_reach 185.0                       ;# um, below the reach, since placement still moves registers after the clusters
 set rest_charge 2.0                        ;# coarse sites that a register of the rest costs
