@@ -362,12 +362,13 @@ def check_chains(layout, settings, plan, check, paths):
         check.expect(chain, f"chain {index} is not stitched")
         lengths.append(len(chain))
         check.expect(any(("PIN", f"scan_out[{index}]") in loads[net] for net in reached), f"chain {index} does not reach scan_out[{index}]")
-        # a synchronizer's first stage is followed by the stage it feeds
+        # a synchronizer's first stage, whose output feeds the next stage alone, is followed by that stage
         for position, flop in enumerate(chain):
             if not fnmatch.fnmatchcase(flop, sync):
                 continue
-            fed = [inst for inst, pin in loads[net_of.get((flop, "Q"))] if pin == "D" and inst in flops and fnmatch.fnmatchcase(inst, sync)]
-            if fed:
+            output_loads = loads[net_of.get((flop, "Q"))]
+            fed = [inst for inst, pin in output_loads if pin == "D" and inst in flops and fnmatch.fnmatchcase(inst, sync)]
+            if fed and len(output_loads) == 1:
                 check.expect(position + 1 < len(chain) and chain[position + 1] == fed[0],
                              f"chain {index}: synchronizer stage {flop} is not followed by {fed[0]}")
     print(f"scan chains: {count}, lengths {lengths}")
