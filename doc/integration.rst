@@ -10,62 +10,140 @@ path partitions (``u_path0`` to ``u_path3``) and the four delay-line SRAMs are
 inside it. The behaviour at the ports is specified in *Interface and
 behaviour*, and the routes between the partitions and the top in *Bus plan*.
 
-The sections after the release notes describe release 2.0, except that the
-core reset (Resets) and the phase tracker's ends (Known limits and open points)
-are described as the RTL now stands. That RTL has not yet been laid out, and
-every layout figure here comes from the 2.0 layouts. Unless another run is
-named, the sign-off figures come from the 2.0 release run, ``make signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout of 28cf747
-(``runs/release_2.0.rst``), at 146.3 MHz with the 133 MHz figure beside it
-where the two differ, and the flat figures from ``make flat-timing`` on the
-same layouts (``runs/boundary_2.0.rst``, ``runs/grade_146.rst``). Pins, layers
-and wire crossings are read from the routed top DEF (``build/jtr_top/final.def``)
-and the partition's abstract (``build/jtr_path/views/jtr_path.lef``) of that
-build. The release sections say what each release changed for the chip.
+The sections after the release notes describe release 2.1. Unless another
+run is named, their figures come from the run of record, the whole sign-off
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 5d1dbfe
+with an empty build folder and ``HOME``. Sign-off figures are those of its four
+configurations, at 146.3 MHz with the 133 MHz figure beside it where the two
+differ. Flat, clock, boundary and spare-cell figures come from the own checks
+that the same run made on the same layouts (``make flat-timing`` at both
+grades, ``make boundary-record``, ``make clock-figures``, ``make check-views``,
+``make spare-cells``). Pins, layers and wire crossings are read from the routed
+top DEF (``build/jtr_top/final.def``) and the partition's abstract
+(``build/jtr_path/views/jtr_path.lef``) of that build. A figure that the run
+did not give is marked as release 2.0's. The release sections say what each
+release changed for the chip.
+
+Release 2.1
+-----------
+
+Release 2.1 mends the timing loops at the ends of the phase tracker and
+changes the way the core reset reaches the datapath. It keeps the two grades
+of 2.0, 146.3 MHz and 133 MHz on one layout, and both levels were laid out
+again from the new RTL. For the chip:
+
+- ports, pin shapes, pin positions and pin order, the outline, the four
+  partition placements and the SRAM places are those of 2.0 and 1.3 (``make
+  check-floorplan-1.3`` in the run of record). The port budgets, the grades and
+  the register map with every reset value are those of 2.0;
+- the loop filter holds the integrator of an antenna while the phase tracker
+  keeps that antenna at -4096 and its error is negative, so the integrator,
+  which software reads at ``LOOP_INTEGRAL[a]``, no longer winds up at the
+  lower end. The tracker skips when all four antennas have reached 4096, as
+  before, and also when any one reaches 8191. At a skip only the antennas at
+  4096 or above move back one symbol, and those below keep their phase and so
+  move on one symbol (*Interface and behaviour*, section *Processing*). A
+  transmitter slower than two samples a symbol therefore no longer leaves the
+  loops stuck at the tracker's ends. In the reference model's trials all 24
+  signals locked, against 10 with the 2.0 loop (``runs/loop_trials_2.1.rst``);
+- ``rst_n`` takes every ``str*_valid`` and ``str*_frame`` low at once, and the
+  rest of the core only at ``clk`` edges. West samples captured at the edge
+  that first samples ``rst_n`` low and at the next still act, ``clk`` must run
+  while ``rst_n`` is low, and a pulse that no edge samples still restarts the
+  core (Resets);
+- a word that a flush or the core reset keeps from the east port takes no
+  slip, so ``FRAME_SLIP`` counts off only words that leave the block. The word
+  that a restart's flush would register at its first edge is not registered.
+  ``STATUS.CLAMP``, ``PATH_STATUS``, the ``LOOP_INTEGRAL`` readback and the
+  slip count take datapath state only while the datapath reset is high, and a
+  dropped west sample sets no ``PATH_STATUS`` bit;
+- the specification now gives the edges at which writes of ``COEF``,
+  ``DMAT``, ``KP``, ``KI``, ``FRAME_LEN`` and ``FRAME_SLIP`` take effect, at
+  which reads of top and path registers are sampled, at which status bits are
+  set and cleared, and at which the flush of a restart or of the AXI reset
+  starts. It also gives the readback of unused bits (0) and of ``PATH_OFFSET``
+  255 (255), the first sample after a restart that meets the end of a core
+  reset, and the 2 cycles that each slot dropped by a skip adds to the latency
+  (*Interface and behaviour*, sections *Clocks and resets*, *Registers*,
+  *AXI timing* and *Timing*). Sign-off's bench gave 22 cycles from sample to
+  symbol and 10 from decision to phase at both grades, as in 2.0;
+- the top's registers keep their enables as multiplexers, as in 2.0, so
+  ``u_aclk_gate`` remains the top's only clock gate. The core reset and the
+  slip add nine registers to the top, 1,256 in all, and each of its eight
+  scan segments is now 157 flops long, so chains 0, 2, 4 and 6 have 844 flops
+  and chains 1, 3, 5 and 7 have 843 (Test);
+- both levels were laid out again, so every layer of the GDS changes. The
+  build of the run of record differs from the 2.0 hand-off's manifest
+  (``runs/handoff_manifest_2.0_top_abstract.txt``) in every file that the
+  layouts give: the GDS, the partition's abstract, Liberty, netlist and SPEF,
+  the top's abstract, netlist and SPEF, the flat timing reports and the
+  reports of ``check-lef``, ``check-lef-top`` and ``bus-routes``. The
+  resolved SDCs are written anew from the layouts by ``make handoff``. The
+  constraints as the project keeps them are those of 2.0:
+  ``jtr_path_func.sdc``, ``jtr_path_shift.sdc`` and ``jtr_top_shift.sdc``
+  byte for byte, and ``jtr_top_func.sdc`` but for the comment on ``rst_n``;
+- the clock reaches the top's registers later. The mean arrival on ``clk``,
+  from which the port budgets count, is 1.555 ns at the slow corner (1.474 ns
+  in 2.0), 1.038 ns typical and 0.741 ns fast, and on ``aclk`` 1.280, 0.855
+  and 0.603 ns, so the chip's tree must take the new insertion delay
+  (Clocks). The interface skew is at most 46 ps at the slow corner and 53 ps
+  at the fast one, flat;
+- the 34 spare-cell clusters were placed again on the new placement, with
+  the loop filter's room sought within 185 um (Spare cells). No spare cell is
+  in use.
+
+Sign-off gained ``make reset-crossings``, which reads both synthesized
+netlists and passed in the run of record (Resets). ``make fold-compare`` holds
+for release 2.0's tree alone and is no longer part of ``make signoff``. In the
+same checkout, after the run, ``make handoff`` built the 33 files of
+``runs/handoff_manifest_2.1.txt`` and ``make compare-manifests`` passed against
+``runs/handoff_manifest_2.0_top_abstract.txt``, with every file taken as
+rebuilt. Release 2.0 is rebuilt from its own commit, 28cf747 (README,
+Releases).
 
 Release 2.0
 -----------
 
-Release 2.0 is a faster grade of the 1.3 block: ``clk`` at 6.835 ns
+Release 2.0 was a faster grade of the 1.3 block: ``clk`` at 6.835 ns
 (146.3 MHz) and ``aclk`` at 13.670 ns, scan shift at 40 ns as before. One
-layout serves both grades, and the same hand-off is signed off at 7.518 ns as
-well, so 2.0 replaces 1.3 in both. For the chip:
+layout served both grades, and the same hand-off was signed off at 7.518 ns as
+well, so 2.0 replaced 1.3 in both. For the chip:
 
 - ports, pin shapes, pin positions and pin order, the outline and the four
-  partition placements are those of 1.3 (the top's floorplan places every pin
+  partition placements were those of 1.3 (the top's floorplan placed every pin
   from ``flow/jtr_top/pins.txt``, byte for byte the pin list of the 1.3 top,
-  and ``make check-floorplan-1.3`` compares pins, outline and placements with
+  and ``make check-floorplan-1.3`` compared pins, outline and placements with
   the 1.3 floorplan made again from its own commit);
 - the register map, every register's function and reset value, and every
-  latency are those of 1.3, cycle for cycle, as the locked testbench shows at
-  both periods (sample to symbol 22 cycles at the oldest base, decision to
+  latency were those of 1.3, cycle for cycle, as the locked testbench showed
+  at both periods (sample to symbol 22 cycles at the oldest base, decision to
   phase 10);
-- both levels were laid out again, so every layer of the GDS changes, base
+- both levels were laid out again, so every layer of the GDS changed, base
   layers, Metal1 to TopMetal2 and the vias. The merged GDS, the partition's
   abstract, Liberty, netlist and SPEF, the top's netlist and SPEF and the
-  function mode's constraints of both levels differ from 1.3's, and so do the
-  resolved shift-mode SDC (its reference register is now
+  function mode's constraints of both levels differed from 1.3's, and so did
+  the resolved shift-mode SDC (its reference register became
   ``u_loop_filter.step[41]``) and the reports of ``check-lef`` and
   ``bus-routes``. Only the shift mode's SDC of both levels, as the project
-  keeps them, is byte for byte that of 1.3. The one resolved function-mode
-  SDC and the flat timing reports of 1.3 are replaced by one set for each
+  keeps them, was byte for byte that of 1.3. The one resolved function-mode
+  SDC and the flat timing reports of 1.3 were replaced by one set for each
   grade;
-- the constraints of each level take the 146.3 MHz period by default and the
-  133 MHz one when ``CLK_PERIOD`` is set to 7.518 before they are read. The
-  AXI clock and the reset bounds follow the period; the port budgets stay in
-  ns and count from the same reference registers at both grades. The hand-off carries the
-  function mode's resolved constraints for each grade,
-  ``sdc/jtr_top_func_resolved_146.sdc`` and ``_133.sdc``, and the shift mode's
-  once;
-- the flat timing reports come for each grade, ``timing/flat_146_*.rpt`` and
+- the constraints of each level took the 146.3 MHz period by default and the
+  133 MHz one when ``CLK_PERIOD`` was set to 7.518 before they were read. The
+  AXI clock and the reset bounds followed the period, and the port budgets
+  stayed in ns and counted from the same reference registers at both grades.
+  The hand-off carried the function mode's resolved constraints for each
+  grade, ``sdc/jtr_top_func_resolved_146.sdc`` and ``_133.sdc``, and the shift
+  mode's once;
+- the flat timing reports came for each grade, ``timing/flat_146_*.rpt`` and
   ``timing/flat_133_*.rpt``;
-- the partition budget changes inside the block only: inputs that come from
-  registers of the top or of another partition have 4.5 ns outside in place of
-  5.5 ns (*Bus plan*). The top's port budgets are unchanged;
-- the partition's clock pin now drives one buffer beside it, which carries the
-  clock the 900 um to the tree's root, so the pin's load is that buffer's and
-  its timing views agree with flat timing to 0.1 ps at the clock pin (``make
-  check-views``, build of 58dc7e4). Inside the partition the clock arrives
+- the partition budget changed inside the block only: inputs that come from
+  registers of the top or of another partition had 4.5 ns outside in place of
+  5.5 ns (*Bus plan*). The top's port budgets were unchanged;
+- the partition's clock pin drove one buffer beside it, which carried the
+  clock the 900 um to the tree's root, so the pin's load was that buffer's and
+  its timing views agreed with flat timing to 0.1 ps at the clock pin (``make
+  check-views``, build of 58dc7e4). Inside the partition the clock arrived
   1.04 ns after its pin at the slow corner and 0.42 ns at the fast corner, and
   the top's registers 1.41 ns after ``clk`` at the slow corner (``make
   clock-figures``, same build);
@@ -83,41 +161,41 @@ The top's abstract
 
 After the release the hand-off gained the abstract of the routed top,
 ``lef/jtr_top.lef``, and its check, ``checks/check_lef_top.txt``, written from
-the same layouts (``make handoff``, ``make check-lef-top``). The abstract is a
-``CLASS BLOCK`` macro of the die's size with the 348 signal pins and the
-``VDD`` and ``VSS`` pins, whose shapes are the 34 TopMetal2 straps of each net.
-It obstructs Metal1 to TopMetal1 over the whole outline and leaves TopMetal2
-open but for the supply pins, so that the chip may route over the block on
-TopMetal2 between the straps (Layers over the block). The 332 signal pins
-that reach a cell carry the antenna figures of the wiring behind them
+the same layouts (``make handoff``, ``make check-lef-top``). The 2.0 abstract
+was a ``CLASS BLOCK`` macro of the die's size with the 348 signal pins and the
+``VDD`` and ``VSS`` pins, whose shapes were the 34 TopMetal2 straps of each
+net. It obstructed Metal1 to TopMetal1 over the whole outline and left
+TopMetal2 open but for the supply pins, so that the chip could route over the
+block on TopMetal2 between the straps (Layers over the block). The 332 signal
+pins that reach a cell carried the antenna figures of the wiring behind them
 (``ANTENNAGATEAREA`` on 163 inputs, ``ANTENNADIFFAREA`` on all 169 outputs,
 ``ANTENNAPARTIALMETALAREA`` and the rest), for the chip's antenna check at the
 block's edge; the 16 inputs that the block does not read (``s_axi_araddr`` and
-``s_axi_awaddr`` bits 1:0, ``s_axi_wdata[31:24]``, ``s_axi_wstrb``) carry
-none. ``make check-lef-top`` reads the abstract alone and against the
-routed top's DEF and passed on the build of 58dc7e4, whose layouts the release
-run made again bit for bit: 350 pins with direction, use, layer and shape as
+``s_axi_awaddr`` bits 1:0, ``s_axi_wdata[31:24]``, ``s_axi_wstrb``) carried
+none. ``make check-lef-top`` read the abstract alone and against the routed
+top's DEF and passed on the build of 58dc7e4, whose layouts the release run
+made again bit for bit: 350 pins with direction, use, layer and shape as
 routed, every routed TopMetal2 shape inside a pin of its own net, every other
 layer in use obstructed over the whole outline. Its selftest rejected an
 abstract with ``s_axi_rdata[7]`` moved by 0.48 um, one without its Metal4
-obstruction and one that obstructs TopMetal2. ``make compare-manifests`` now
-compares with the 2.0 release's manifest (``runs/handoff_manifest_2.0.txt``):
+obstruction and one that obstructs TopMetal2. ``make compare-manifests`` then
+compared with the 2.0 release's manifest (``runs/handoff_manifest_2.0.txt``):
 every partition, constraint and top file came out byte for byte the same, the
-GDS differs in its time stamps alone (the release's GDS held its write times)
+GDS differed in its time stamps alone (the release's GDS held its write times)
 and the bus route reports in the commit named in their first line, and the two
-files of the abstract are listed as added (clean checkout of 99fc7f0,
+files of the abstract were listed as added (clean checkout of 99fc7f0,
 ``runs/release_2.0.rst``, After the release).
 
-No timing view of the top is handed off. A trial model written by the layout
+No timing view of the top was handed off. A trial model written by the layout
 tool from the routed top in the function mode at the slow corner (``make
 top-model-trial`` on the layouts of 58dc7e4, ``runs/top_model_trial.rst``)
-has ``clk`` as its only clock and related every AXI port to it with one-cycle
-setup and hold arcs, although those ports
-are timed on ``aclk``, which the block makes from every second ``clk`` edge,
-and gave the two resets plain setup arcs, although they are bounded by maximum
-delays and have no hold check. A chip timing the block through that model
-would time its AXI slave at the wrong clock, so the chip times the block flat,
-as described under Delivery.
+had ``clk`` as its only clock and related every AXI port to it with one-cycle
+setup and hold arcs, although those ports are timed on ``aclk``, which the
+block makes from every second ``clk`` edge, and gave the two resets plain
+setup arcs, although they are bounded by maximum delays and have no hold
+check. A chip timing the block through that model would time its AXI slave at
+the wrong clock, so the chip times the block flat, as described under
+Delivery.
 
 Release 1.3
 -----------
@@ -232,11 +310,11 @@ into ``build/handoff/``. It does not run the sign-off, which ``make signoff``
 does. Next to the views it writes ``MANIFEST``, one line a file with its path,
 size in bytes and SHA-256. The hand-off fails on a missing or empty file, on a
 file that the manifest does not list, and on a failed ``check-lef``,
-``check-lef-top`` or ``bus-routes`` report. The manifest is written in every case. The manifest of
-release 1.0 is ``runs/handoff_manifest.txt``. Up to release 2.0 the GDS held
-its write time in its header and in each cell, so its SHA-256 differed from
-build to build while its layout did not. After release 2.0 the stream writes
-zero time stamps, and the same layout gives the same GDS byte for byte.
+``check-lef-top`` or ``bus-routes`` report. The manifest is written in every
+case. The manifest of release 1.0 is ``runs/handoff_manifest.txt``. The GDS is
+written with zero time stamps, so the same layout gives the same GDS byte for
+byte. The GDS of release 2.0 and earlier held its write times, so its SHA-256
+differed from build to build while its layout did not.
 
 .. list-table::
    :header-rows: 1
@@ -288,21 +366,17 @@ The chip times the block flat, as our own flat timing does. It links
 u_pathK``), with the kit's cell and SRAM Liberty of that corner, and then the
 resolved SDC of the mode. The partition's abstract and timing views are needed
 only to place or time the top with the partitions as macros. Against flat
-timing the 2.0 views are at most 3 ps optimistic on every bus but two
-(``runs/view_vs_flat.rst``, ``make check-views`` in the 2.0 release run). On
-the west samples and the scan inputs they are up to 89.0 ps optimistic in
-setup at the slow corner and 40.8 ps at the fast corner, within the 100 ps that
-the check allows these two buses from release 2.0 on (50 ps before, when the
-offset was 18.5 and 37.5 ps on the 1.0 build). With the
+timing the views are at most 2.5 ps optimistic on every bus but two
+(``make check-views``). On the west samples and the scan inputs they are up
+to 84.5 ps optimistic in setup at the slow corner and 31.1 ps at the fast
+corner, within the 100 ps that the check allows these two buses. With the
 views the port budgets' reference register is taken over the top's registers,
 flat over every register. The views' clock pins agree with flat timing to
-0.1 ps, since from release 2.0 the partition's clock pin drives one buffer
-beside it (Release 2.0).
+0.2 ps, since the partition's clock pin drives one buffer beside it.
 
 Both levels passed DRC (0 violations, no waiver) and LVS in sign-off at both
-grades in the 2.0 release run. Neither level's DRC checked density, and both took the
-kit's SRAMs as black boxes, as the top took the partition, which passed its own
-DRC.
+grades. Neither level's DRC checked density, and both took the kit's SRAMs as
+black boxes, as the top took the partition, which passed its own DRC.
 
 Outline and pins
 ----------------
@@ -393,17 +467,24 @@ the top's supply straps cross the partitions there.
 
 The top places a TopMetal1 routing blockage over each partition in the gaps
 between those straps (``flow/jtr_top/routing_blockages.tcl``), and no top
-signal runs over a partition. ``make bus-routes`` on the 2.0 build finds no
-top signal wire or via inside a partition's outline (``runs/bus_routes_2.0.rst``). Over the partitions lies
-only the top's supply grid.
+signal runs over a partition. ``make bus-routes`` finds no top signal wire or
+via inside a partition's outline. Over the partitions lies only the top's
+supply grid.
 
 Inside its outline the top uses Metal1 to TopMetal1 for signals and Metal1,
 TopMetal1 and TopMetal2 for power, with Metal2 to Metal5 only as via landings
-on the supply stacks. The top's routed signal wire is 1,473,760 um, of which
-35,296 um is on TopMetal1 and none on TopMetal2 (sign-off's wire lengths by
-layer in the 2.0 release run). The chip must therefore treat Metal1 to TopMetal1 as blocked over
-the whole outline. It may route over the block on TopMetal2 only, east to west
-in the 22.0 um gaps between the block's supply straps.
+on the supply stacks. The top's routed signal wire is 1,438,164 um, of which
+33,454 um is on TopMetal1 and none on TopMetal2 (sign-off's wire lengths by
+layer). The chip must therefore treat Metal1 to TopMetal1 as blocked over the
+whole outline. It may route over the block on TopMetal2 only, east to west in
+the 22.0 um gaps between the block's supply straps. The top's abstract
+(``lef/jtr_top.lef``) says the same: it obstructs Metal1 to TopMetal1 over the
+whole outline and leaves TopMetal2 open but for the 34 supply straps of each
+net, which are its ``VDD`` and ``VSS`` pins (``make check-lef-top``). Its
+signal pins that reach a cell carry the antenna figures of the wiring behind
+them, for the chip's antenna check at the block's edge, and the 16 inputs that
+the block does not read (``s_axi_araddr`` and ``s_axi_awaddr`` bits 1:0,
+``s_axi_wdata[31:24]``, ``s_axi_wstrb``) carry none.
 
 Power
 -----
@@ -425,7 +506,7 @@ The static IR-drop limit of 3% a rail is split between the levels, since their
 drops add: at most 2.0% inside a partition and 1.0% at the top. The drop in the
 chip's grid up to the block's straps comes on top of these figures.
 
-.. list-table:: Static IR drop, sign-off ``ir`` of each level in the 2.0 release run
+.. list-table:: Static IR drop, sign-off ``ir`` of each level
    :header-rows: 1
 
    * - Rail and grade
@@ -433,26 +514,25 @@ chip's grid up to the block's straps comes on top of these figures.
      - Top
      - Together
    * - ``VDD``, 146.3 MHz
-     - 0.036% (0.429 mV)
-     - 0.061% (0.736 mV)
-     - 0.097%
+     - 0.051% (0.608 mV)
+     - 0.061% (0.734 mV)
+     - 0.112%
    * - ``VSS``, 146.3 MHz
-     - 0.052% (0.625 mV)
-     - 0.065% (0.785 mV)
-     - 0.118%
+     - 0.048% (0.571 mV)
+     - 0.058% (0.700 mV)
+     - 0.106%
    * - ``VDD``, 133 MHz
-     - 0.033% (0.390 mV)
-     - 0.056% (0.669 mV)
-     - 0.088%
+     - 0.046% (0.553 mV)
+     - 0.056% (0.667 mV)
+     - 0.102%
    * - ``VSS``, 133 MHz
-     - 0.047% (0.568 mV)
-     - 0.059% (0.713 mV)
-     - 0.107%
+     - 0.043% (0.519 mV)
+     - 0.053% (0.636 mV)
+     - 0.096%
 
-The block takes 131.3 mW at 146.3 MHz and 119.4 mW at 133 MHz, at the typical
+The block takes 134.0 mW at 146.3 MHz and 121.8 mW at 133 MHz, at the typical
 corner on the testbench's ``workload`` run at the grade's period, of which each
-partition takes 26.8 mW and 24.4 mW (sign-off ``power`` of each level in the
-2.0 release run).
+partition takes 27.3 mW and 24.8 mW (sign-off ``power`` of each level).
 
 Clocks
 ------
@@ -460,8 +540,8 @@ Clocks
 ``clk`` enters on the north edge (Metal2, x 2,063.04 um) and is the only clock
 input, and the constraints drive it with ``sg13g2_buf_8``. A clock trunk laid
 out by plan (*Plan*, Clocking) carries it to taps that line the partitions'
-boundary registers up with the top's registers, and in 2.0 each timing loop
-hangs with its gains on one tap.
+boundary registers up with the top's registers, and each timing loop hangs
+with its gains on one tap.
 
 The port budgets below count from the mean clock arrival at the block's
 registers. The chip's tree must therefore treat the ``clk`` pin as a sink with
@@ -477,20 +557,20 @@ registers that face the block.
      - Fast
      - Run
    * - ``clk``
-     - 1.474 ns
-     - 0.965 ns
-     - 0.678 ns
-     - sign-off ``clocks`` of the 2.0 release run, both grades
+     - 1.555 ns
+     - 1.038 ns
+     - 0.741 ns
+     - sign-off ``clocks``, both grades
    * - ``aclk``
-     - 1.272 ns
-     - 0.853 ns
-     - 0.608 ns
+     - 1.280 ns
+     - 0.855 ns
+     - 0.603 ns
      - as above
 
-At the slow corner the registers on port paths lie within 0.044 ns of the mean
-on ``clk`` and within 0.007 ns on ``aclk`` (same run). Flat, the mean over
-the top's registers alone is 1.407 ns at the slow corner and 0.572 ns at the
-fast corner (``make clock-figures``, build of 58dc7e4).
+At the slow corner the registers on port paths lie within 0.090 ns of the mean
+on ``clk`` and within 0.003 ns on ``aclk`` (same check). Flat, the mean over
+the top's registers and SRAM clock pins alone is 1.456 ns at the slow corner
+and 0.601 ns at the fast corner (``make clock-figures``).
 
 ``aclk`` is made by one latch-based clock gate (``u_aclk_gate``) from ``clk``
 and ``aclk_en``. The gate passes the high phase of ``clk`` in every second
@@ -529,9 +609,10 @@ holds both resets inactive inside the block.
      - Assertion and release inside
      - What it resets alone
    * - ``rst_n``
-     - Asserts asynchronously at the east valids and frame markers. Reaches the
-       rest of the block through two-stage synchronizers on ``clk``, in
-       assertion and release
+     - Asserts asynchronously at the east valids and frame markers, through
+       ``u_core_rst_sync``. Reaches the rest of the block only at ``clk``
+       edges, in assertion and release, through a second two-stage
+       synchronizer and the register ``path_rst_n``
      - The datapath of the partitions and the top. West samples are dropped,
        every ``str*_valid`` and ``str*_frame`` is low, and the loop state is
        cleared. Registers and the AXI port keep working, and writes made during
@@ -546,8 +627,8 @@ holds both resets inactive inside the block.
 The chip must keep to these rules:
 
 - ``clk`` runs and ``aclk_en`` toggles while either reset is low and when it is
-  released, because the configuration reset acts and releases on ``clk`` edges
-  and the AXI slave's reset releases on ``aclk``.
+  released, because the core and configuration resets act and release on
+  ``clk`` edges and the AXI slave's reset releases on ``aclk``.
 - ``s_axi_aresetn`` is driven like the other AXI inputs, within its 7.5 ns
   budget against ``aclk``, and stays low for at least one ``aclk`` cycle, so
   that the registers see it at a ``clk`` edge.
@@ -567,11 +648,29 @@ The chip must keep to these rules:
   valids low and restarts the core. The first west sample accepted is then the
   one captured at edge e + 5, where e is the first edge after the pulse.
 
+A slip still to be taken is kept through the core reset, and a word that the
+reset holds off the east port gives its slip back three edges after it was
+due, so ``FRAME_SLIP`` counts off only words that leave the block
+(*Interface and behaviour*, section *Registers*).
+
 The testbench holds both resets low for 6 ``clk`` cycles at power-up. It
 asserts each reset alone in mid-traffic, ``rst_n`` also for less than a cycle
 and ``s_axi_aresetn`` also for one ``clk`` cycle, and checks an access in the
 first cycle after each (runs ``core_reset`` and ``axi_reset`` of
-*Verification*, section *Test plan*).
+*Verification*, section *Test plan*). The run ``slip`` cuts a slip in two with
+every kind of restart, ``rst_n`` low for about 12 cycles and a pulse that no
+edge samples among them (*Verification*, section *Loop, slip and core reset
+mends*).
+
+``make reset-crossings`` reads both synthesized netlists in the function mode.
+It passed in the run of record. Only ``u_core_rst_sync`` and the east valid and
+frame marker registers take ``rst_n`` at once, the first stages of
+``u_core_sync`` and ``east_sync`` take ``rst_n`` and the east port's reset
+alone, and each of the 55 register bits that a flush keeps and that take
+datapath state (``STATUS.CLAMP``, the read data, the slip count and its
+history, ``PATH_STATUS``) takes it only while the datapath reset is high. The
+east port pins themselves are not judged, since what samples them lies outside
+the block.
 
 Timing
 ------
@@ -611,9 +710,11 @@ the chip flow reads it as plain SDC without that procedure. ``make handoff``
 writes it from the routed top with the partitions' timing views and the slow
 corner's parasitics (``scripts/write_handoff_sdc.tcl``). The reference
 registers are therefore the top's own registers nearest the mean clock arrival
-at the slow corner: ``u_deskew.east_soft[69]`` on ``clk`` and
-``u_axi_slave.s_axi_rdata[20]`` on ``aclk`` in the function mode at both
-grades, and ``u_loop_filter.step[41]`` in the shift mode.
+at the slow corner. In release 2.1 they are ``u_decouple.ea[40]`` on ``clk``
+and ``u_axi_slave.req`` on ``aclk`` in the function mode at both grades, and
+``u_decouple.pair[0][0][16]`` in the shift mode (in 2.0
+``u_deskew.east_soft[69]``, ``u_axi_slave.s_axi_rdata[20]`` and
+``u_loop_filter.step[41]``).
 
 .. list-table:: Port budgets in functional mode, each against the clock's mean arrival
    :header-rows: 1
@@ -657,10 +758,10 @@ The block was closed with every input driven by ``sg13g2_buf_4``, ``clk`` by
 ``sg13g2_buf_8``, and a load of 10 fF on every output and 20 fF on ``str*``.
 The chip must drive the inputs at least that strongly and buffer the outputs
 near the pins. With 0.0 ns of outside delay, the block's own hold slack from
-the west inputs is +0.156 ns at the fast corner, flat (``ant0_iq[3]`` into
-``u_path0``, ``runs/boundary_2.0.rst``), and the worst input hold at sign-off
-is +0.098 ns, from ``aclk_en`` (sign-off ``slack``, 2.0 release run). West
-data must not change before the block's mean clock arrival.
+the west inputs is +0.161 ns at the fast corner, flat (``ant3_valid`` into
+``u_path2``, ``make boundary-record``). In release 2.0 the worst input hold at
+sign-off was +0.098 ns, from ``aclk_en``, and the run of record gives no such
+figure. West data must not change before the block's mean clock arrival.
 
 .. list-table:: Corners of the views
    :header-rows: 1
@@ -690,36 +791,36 @@ Inside the block every partition data port is registered next to its pin. The
 partition was closed against 5.5 ns of output delay and of input delay on the
 west samples, and 4.5 ns on the inputs that come from registers of the top or
 of another partition (resets, exchange, phase update, configuration), each
-against its own mean clock arrival. Between two partitions that leaves the
-top 2.945 ns at 146.3 MHz and 2.262 ns at 133 MHz for the exchange route and
-the skew (*Plan*, Partition budget). The longest exchange route takes
-1.313 ns at the slow corner (``u_path2`` to ``u_path0``, ``xo_iq[15]``). Flat
-timing across both levels met every limit. In the function mode the worst
-flat slack at any placement's ports is +1.771 ns in setup at 146.3 MHz
-(+2.454 ns at 133 MHz, the configuration read of ``u_path3``) and +0.156 ns
-in hold (west samples). ``runs/boundary_2.0.rst`` gives every bus of every
-placement in both modes at both grades.
+against its own mean clock arrival. Between two partitions that leaves the top
+2.945 ns at 146.3 MHz and 2.262 ns at 133 MHz for the exchange route and the
+skew (*Plan*, Partition budget). The longest exchange route takes 1.278 ns at
+the slow corner (``u_path1`` to ``u_path0``, ``xo_iq[3]``). Flat timing across
+both levels met every limit. In the function mode the worst flat slack at any
+placement's ports is +1.687 ns in setup at 146.3 MHz (+2.370 ns at 133 MHz, the
+scan inputs of ``u_path1``) and +0.161 ns in hold (west samples). ``make
+boundary-record`` gives every bus of every placement in both modes at both
+grades.
 
-.. list-table:: Flat timing of the 2.0 layouts (``make flat-timing`` at both grades)
+.. list-table:: Flat timing (``make flat-timing`` at both grades)
    :header-rows: 1
 
    * - Figure
      - 146.3 MHz
      - 133 MHz
    * - Setup, function mode, slow
-     - +0.255 ns
-     - +0.938 ns
+     - +0.125 ns
+     - +0.808 ns
    * - Hold, function mode, fast
-     - +0.074 ns
-     - +0.074 ns
+     - +0.093 ns
+     - +0.093 ns
    * - Setup, shift, slow
-     - +27.629 ns
-     - +27.629 ns
+     - +27.642 ns
+     - +27.642 ns
    * - Hold, shift, fast
-     - +0.065 ns
-     - +0.065 ns
+     - +0.093 ns
+     - +0.093 ns
    * - Skew at the partition interfaces, limit 100 ps
-     - 81, 79, 79 and 81 ps (slow), 48, 39, 39 and 40 ps (fast)
+     - 44, 46, 46 and 45 ps (slow), 53, 51, 50 and 51 ps (fast)
      - the same
 
 Test
@@ -738,24 +839,19 @@ at ``scan_out[2p+c]``. Shift needs ``scan_en`` and ``test_mode`` high and
      - Partition part
      - Top part
      - Length
-   * - 0, 2, 4
+   * - 0, 2, 4, 6
      - 687
-     - 156
-     - 843
+     - 157
+     - 844
    * - 1, 3, 5, 7
      - 686
-     - 156
-     - 842
-   * - 6
-     - 687
-     - 155
-     - 842
+     - 157
+     - 843
 
-The lengths are read from the chain reports of the 2.0 release build, and the
-partition's chains grew by 38 flops each with the retimed registers. The shift
-simulation of the routed netlists (``make scan-sim``) shifted a pattern
-through every chain of both levels in the release run. Flat timing in shift
-mode has +27.629 ns of setup and +0.065 ns of hold slack.
+The lengths are read from the chain reports of the build of the run of record,
+and the shift simulation of the routed netlists (``make scan-sim``) shifted a
+pattern through every chain of both levels in that run. Flat timing in shift
+mode has +27.642 ns of setup and +0.093 ns of hold slack.
 
 ``test_mode`` holds ``rst_n``, ``s_axi_aresetn`` and the datapath reset
 inactive inside the block, since they act as asynchronous resets of scan flops.
@@ -820,19 +916,20 @@ net and are in no scan chain. The cells and the tie nets are marked
 outputs. A flop taken into use gets its clock from a leaf of the tree, which
 was not balanced for it, and joins no chain unless the change stitches it in.
 
-The 2.0 top has 34 clusters, numbered from the north and drawn in
-``runs/top_spare_clusters.png``. They are placed and fixed after the top's
-global placement, which shows where the registers of the modules that a change
-is likeliest to touch have landed, and detailed placement moves the cells
-beneath them aside (``flow/jtr_top/spares.tcl``). The places are chosen from
-free spots on a 20 um grid in three passes:
+The top has 34 clusters, numbered from the north. ``make spare-cells`` lists
+their places, and ``runs/top_spare_clusters.png`` draws those of release 2.0.
+They are placed and fixed after the top's global
+placement, which shows where the registers of the modules that a change is
+likeliest to touch have landed, and detailed placement moves the cells beneath
+them aside (``flow/jtr_top/spares.tcl``). The places are chosen from free spots
+on a 20 um grid in three passes:
 
 - Cover. While a site or a placed register lies beyond 187 um of a cluster, a
   cluster goes within reach of the farthest one, where it reaches the most
   sites still uncovered less a charge for the registers outside the likely
   regions. Clusters that later ones made redundant are then removed.
 - Loop room. Every register of the loop filter keeps three complete clusters
-  within 170 um, since the 1.3 change took one multiplexer from each of three
+  within 185 um, since the 1.3 change took one multiplexer from each of three
   clusters.
 - Likely. The rest of the 34 go, one at a time, where they most raise the
   lowest of the likely regions' mean count of clusters in reach above that of
@@ -853,7 +950,7 @@ counting every standard cell but fill, decap, antenna diodes and the spares),
 the distance from every top register to the nearest complete cluster's outline
 (at most 200 um), three complete clusters within 200 um of every loop filter
 register, and that each likely region has more clusters within 200 um of its
-registers, on average, than the rest of the top. On the 2.0 build it gave:
+registers, on average, than the rest of the top. In the run of record it gave:
 
 .. list-table::
    :header-rows: 1
@@ -862,49 +959,51 @@ registers, on average, than the rest of the top. On the 2.0 build it gave:
      - Registers
      - Clusters within 200 um, mean
    * - Register file and AXI slave
-     - 504
-     - 4.49
+     - 507
+     - 4.00
    * - Loop filters and phase tracker
      - 315
-     - 4.76
+     - 3.97
    * - Deskew and framer
      - 173
-     - 4.57
+     - 3.97
    * - Rest of the top
-     - 255
-     - 3.40
+     - 261
+     - 2.92
 
-There are 578 spare cells, 2.35% of the top's 24,622 cells, all 34 clusters
-are complete, the farthest register lies 184.0 um from a complete cluster, and
+There are 578 spare cells, 2.31% of the top's 25,072 cells, all 34 clusters
+are complete, the farthest register lies 185.1 um from a complete cluster, and
 each of the 193 loop filter registers has at least three complete clusters
-within 200 um (``make spare-cells``, whole sign-off of 99fc7f0 on the layouts
-of 58dc7e4). No spare cell is in use in release 2.0.
+within 200 um. No spare cell is in use in release 2.1.
 
 Known limits and open points
 ----------------------------
 
-- The hand-off has no timing view of ``jtr_top`` itself (Release 2.0, The
-  top's abstract). The chip takes the merged GDS, both netlists and SPEFs and
-  times the block flat. The top's abstract is handed off since the commit
-  that added it after release 2.0.
+- The hand-off has no timing view of ``jtr_top`` itself, since a trial model
+  of the top related the AXI ports to ``clk`` (Release 2.0, The top's
+  abstract). The chip takes the merged GDS, both netlists and SPEFs and times
+  the block flat.
 - The resolved SDC fixes the reference registers picked at the slow corner
   (Timing). Sign-off picks one afresh at each corner from its own extraction.
-  The ``clk`` reference, ``u_deskew.east_soft[69]``, is a port register, and
-  every port register lies within 0.044 ns of the mean arrival at the slow
-  corner and 0.041 ns at the fast corner (sign-off ``clocks``), so the chip's
-  port slacks with the resolved SDC can differ from sign-off's by up to about
-  that much. The exact offset at the typical and fast corners was not
-  measured.
+  The top's port registers on ``clk`` lie within 0.090 ns of the mean arrival
+  at the slow corner and 0.075 ns at the fast corner (sign-off ``clocks``).
+  The 2.1 references are not port registers, and their offset from sign-off's
+  picks at each corner was not measured, so the chip's port slacks with the
+  resolved SDC can differ from sign-off's by that offset.
 - The sign-off times two modes, functional and shift. Capture with
   ``test_mode`` high is not timed as a mode of its own.
 - The SPEF corners scale capacitance only, and resistance is nominal at every
   corner. The sign-off extracts its own corners and times them.
 - Each antenna's loop locks to its nearest lock point, and with a phase range
-  of three samples two antennas can in principle lock a symbol apart
-  (*Interface and behaviour*, section *Processing*). The next slot skip brings
-  them to one symbol, but a transmitter at exactly half the sample rate may
-  give no skip. The chip's software programs the history offsets for the
-  integer alignment between antennas.
-- The partition's timing views are up to 89 ps optimistic in setup on the
+  of three samples two antennas can lock a symbol apart (*Interface and
+  behaviour*, section *Processing*). The skip rule mends this: at the next
+  skip the antenna behind keeps its phase while the others move back, so it
+  joins their symbol. A transmitter at exactly half the sample rate may give
+  no skip, and two antennas can then stay a symbol apart. The chip's software
+  programs the history offsets for the integer alignment between antennas.
+- The partition's timing views are up to 84.5 ps optimistic in setup on the
   west samples and the scan inputs against flat timing (Delivery), so the
   chip times the block flat.
+- The bench does not reach the loop filter's saturation of the step or of
+  the integrator, nor a ``PATH_OFFSET`` of 255 (sign-off ``coverage`` of the
+  top at both grades, four branches and one line left uncovered).

@@ -519,3 +519,52 @@ positive. The records named in the last column give the cause and fix.
      - 0
      - 273,064 and 321,252
      - ``release_2.0.rst``, Whole sign-off at 6b6412f
+   * - c95bc49
+     - jtr_top
+     - first layout of the 2.1 RTL: synthesis gated 117 groups of top
+       registers, interface skew 0.398 to 0.806 ns against 0.100 (``make
+       clock-figures``)
+     - +0.445
+     - 0
+     - +0.083
+     - none
+     - 0
+     - n/a
+     - ``release_2.1.rst``, Layout
+   * - 7590123
+     - jtr_top
+     - the top without inferred clock gates: interface skew 56 to 97 ps, but
+       deskew and framer 2.75 spare clusters in reach against the rest's 3.34
+       (``make spare-cells``)
+     - +0.202
+     - 0
+     - +0.107
+     - none
+     - 0
+     - n/a
+     - ``release_2.1.rst``, Layout
+   * - 03f71ae
+     - jtr_top
+     - the same RTL with 35 spare clusters, a setting not committed: spare
+       cells met, top mean clock arrival 1.705 ns at slow over the 1.70 ns
+       limit; the committed 34 clusters give 1.456 ns
+     - +0.215
+     - 0
+     - +0.105
+     - none
+     - 0
+     - n/a
+     - ``release_2.1.rst``, Layout
+   * - 5d1dbfe
+     - all four configurations
+     - whole sign-off (``make signoff SIGNOFF_FLAGS=--record``, clean checkout)
+       of release 2.1: SIGNOFF PASS at each, every one of 18 own checks passed,
+       4,990 s; ``make handoff``, ``make compare-manifests`` and ``.ci/run``
+       (413 s) passed
+     - +0.039, +0.722, +0.251, +0.934
+     - 0
+     - +0.094, +0.058
+     - none
+     - 0
+     - 275,774 and 326,931
+     - ``release_2.1.rst``

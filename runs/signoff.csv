@@ -2,49 +2,49 @@ name,figure,value
 jtr_path,bench_cycles_per_symbol,2
 jtr_path,bench_decision_to_phase_cycles,10
 jtr_path,bench_sample_to_symbol_cycles,22
-jtr_path,cell_area_um2,273064
+jtr_path,cell_area_um2,275774
 jtr_path,core_area_um2,650100
 jtr_path,die_area_um2,665322
 jtr_path,excepted_endpoints,0
 jtr_path,exceptions,2
-jtr_path,hold_slack_ns,0.090734
+jtr_path,hold_slack_ns,0.093817
 jtr_path,period_ns,7.518
-jtr_path,power_mw,24.3659
-jtr_path,setup_slack_ns,0.734986
-jtr_path,synth_cells,17594
+jtr_path,power_mw,24.8142
+jtr_path,setup_slack_ns,0.722477
+jtr_path,synth_cells,17672
 jtr_path,timed_endpoints,6618
-jtr_path,wire_length_um,796747
+jtr_path,wire_length_um,823208
 jtr_path_146,bench_cycles_per_symbol,2
 jtr_path_146,bench_decision_to_phase_cycles,10
 jtr_path_146,bench_sample_to_symbol_cycles,22
-jtr_path_146,cell_area_um2,273064
+jtr_path_146,cell_area_um2,275774
 jtr_path_146,core_area_um2,650100
 jtr_path_146,die_area_um2,665322
 jtr_path_146,excepted_endpoints,0
 jtr_path_146,exceptions,2
-jtr_path_146,hold_slack_ns,0.090734
+jtr_path_146,hold_slack_ns,0.093817
 jtr_path_146,period_ns,6.835
-jtr_path_146,power_mw,26.7964
-jtr_path_146,setup_slack_ns,0.051986
-jtr_path_146,synth_cells,17594
+jtr_path_146,power_mw,27.2894
+jtr_path_146,setup_slack_ns,0.039478
+jtr_path_146,synth_cells,17672
 jtr_path_146,timed_endpoints,6618
-jtr_path_146,wire_length_um,796747
+jtr_path_146,wire_length_um,823208
 jtr_top,bench_cycles_per_symbol,2
 jtr_top,bench_decision_to_phase_cycles,10
 jtr_top,bench_sample_to_symbol_cycles,22
-jtr_top,cell_area_um2,321252
+jtr_top,cell_area_um2,326931
 jtr_top,core_area_um2,4.39632e+06
 jtr_top,die_area_um2,4.42597e+06
-jtr_top,excepted_endpoints,20
+jtr_top,excepted_endpoints,24
 jtr_top,exceptions,10
-jtr_top,hold_slack_ns,0.093883
+jtr_top,hold_slack_ns,0.058452
 jtr_top,max_delays_ns,62.554
 jtr_top,period_ns,7.518
-jtr_top,power_mw,119.353
-jtr_top,setup_slack_ns,0.952395
-jtr_top,synth_cells,19357
-jtr_top,timed_endpoints,7379
-jtr_top,wire_length_um,1.47376e+06
+jtr_top,power_mw,121.814
+jtr_top,setup_slack_ns,0.933838
+jtr_top,synth_cells,19503
+jtr_top,timed_endpoints,7413
+jtr_top,wire_length_um,1.43816e+06
 jtr_top_12,bench_cycles_per_symbol,2
 jtr_top_12,bench_decision_to_phase_cycles,10
 jtr_top_12,bench_sample_to_symbol_cycles,22
@@ -80,19 +80,19 @@ jtr_top_13,wire_length_um,1.39231e+06
 jtr_top_146,bench_cycles_per_symbol,2
 jtr_top_146,bench_decision_to_phase_cycles,10
 jtr_top_146,bench_sample_to_symbol_cycles,22
-jtr_top_146,cell_area_um2,321252
+jtr_top_146,cell_area_um2,326931
 jtr_top_146,core_area_um2,4.39632e+06
 jtr_top_146,die_area_um2,4.42597e+06
-jtr_top_146,excepted_endpoints,20
+jtr_top_146,excepted_endpoints,24
 jtr_top_146,exceptions,10
-jtr_top_146,hold_slack_ns,0.093883
+jtr_top_146,hold_slack_ns,0.058452
 jtr_top_146,max_delays_ns,60.505
 jtr_top_146,period_ns,6.835
-jtr_top_146,power_mw,131.258
-jtr_top_146,setup_slack_ns,0.269395
-jtr_top_146,synth_cells,19357
-jtr_top_146,timed_endpoints,7379
-jtr_top_146,wire_length_um,1.47376e+06
+jtr_top_146,power_mw,133.965
+jtr_top_146,setup_slack_ns,0.250838
+jtr_top_146,synth_cells,19503
+jtr_top_146,timed_endpoints,7413
+jtr_top_146,wire_length_um,1.43816e+06
 jtr_top_eco1,bench_cycles_per_symbol,2
 jtr_top_eco1,bench_decision_to_phase_cycles,10
 jtr_top_eco1,bench_sample_to_symbol_cycles,22
