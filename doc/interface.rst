@@ -333,9 +333,8 @@ Register behaviour at collisions:
   or cleared before X + 1) is counted off ``FRAME_SLIP`` at X and counted back
   at X + 3, unless a ``FRAME_SLIP`` write acts in between.
 - A ``PATH_OFFSET`` or ``DESKEW`` write restarts the core and loses lock. This
-  is deliberate: the phase and loop state belong to the old alignment, and a
-  loop restarted from zero phase reacquires the nearest lock point within its
-  range.
+  is deliberate: the phase and loop state belong to the old alignment, and the
+  loops acquire afresh from zero phase (see Acquisition).
 - ``PATH_STATUS.SKEW`` and ``OVERRUN`` of a sample captured at edge n are set
   at n + 1, and ``STATUS.CLAMP`` of a loop update at F + 17 (see Timing). A
   clearing write acts at A + 1 on ``STATUS`` and at A + 3 on ``PATH_STATUS``.
@@ -512,33 +511,79 @@ it:
 .. code-block:: text
 
    step[a] = sat_16((KP[a] * ea[a] + v[a]) >>> 10)    (v before this update)
-   v[a]    = v[a]                          if T[a] = -4096 and ea[a] < 0
-             sat_32(v[a] + KI[a] * ea[a])    otherwise
+   v[a]    = sat_32(v[a] + KI[a] * ea[a]),  or 0 if T[a] = -4096 and that sum is negative
 
 The integrator is the loop's estimate of the sampling-clock frequency offset,
-and software reads it at ``LOOP_INTEGRAL[a]``. It is held while the tracker
-keeps the antenna at the lower end of its range and the error pushes further
-down, so that it does not wind up there.
+and software reads it at ``LOOP_INTEGRAL[a]``. While the tracker holds the
+antenna at the lower end of its range the integrator does not go below zero:
+the block follows only a transmitter whose symbol rate is at most half the
+sample rate (below), so a negative integrator there is wind-up, and it would
+carry the loop past its lock point once the antenna left the end.
 
 **Phase tracker.** The top keeps a copy ``T[a]`` of each path's phase, zero
-after a restart, and at each update:
+after a restart, and a count ``c[a]`` (0 to 16, zero after a restart) of the
+updates in a row that pushed the antenna below the lower end. Lock points
+repeat every symbol (8192), and only the part 0 to 4095 of the range holds one
+lock point a symbol; the parts -4096 to -1 and 4096 to 8191 are one symbol
+apart. Each update first brings the four antennas to one symbol, from ``T`` and
+``c`` as the previous update left them and ``v`` as this update leaves it:
 
 .. code-block:: text
 
-   q[a] = T[a] + step[a], clamped to -4096 .. 8191 (clamping sets STATUS.CLAMP[a])
+   anchor: the first a, in the order 0 to 3, with 0 <= T[a] <= 4095
+   with an anchor A:
+     J[a] = +1  if T[a] < T[A] - 4096 and v[a] >= 0
+            -1  if T[a] > T[A] + 4096
+             0  otherwise
+   with none, if some T[b] >= 4096 and some T[b] < 0:
+     J[a] = -1  if T[a] >= 4096, else 0
+   with none, if every T[b] < 0:
+     J[a] = +1  if c[b] = 16 for some b and v[a] >= 0, else 0
+   J[a] = 0 for every a while HOLD stops the update (no update is made)
+
+and then:
+
+.. code-block:: text
+
+   q[a] = T[a] + 8192 J[a] + step[a]
+   c[a] = min(c[a] + 1, 16) if q[a] < -4096, else 0
+   q[a] = q[a] clamped to -4096 .. 8191 (clamping sets STATUS.CLAMP[a])
    skip = 1 if q[a] >= 4096 for all four a, or q[a] = 8191 for any a, else 0
    T[a] = q[a] - 8192   if skip = 1 and q[a] >= 4096
           q[a]          otherwise
    phase_step[a] = T[a](new) - T[a](old);   phase_skip = skip
 
-So every path's ``tau`` stays within -4096 to 8191. A skip drops one symbol
-slot in every path. The antennas at 4096 or above move back one symbol with
-it, so their interpolation points stay where they were, and an antenna below
-4096 keeps its phase and so moves on one symbol. An antenna that reaches the
-upper end therefore never waits for the others, and one that has locked a
-symbol behind them is brought to their symbol. This follows a transmitter
-whose symbol rate is below half the sample rate, with no limit on the
-accumulated offset.
+``T[a] + 8192 J[a]`` always lies within -4096 to 8191, so every path's ``tau``
+stays within that range. ``J[a] = +1`` moves antenna a one symbol later and its
+stream drops one symbol; ``J[a] = -1`` moves it one symbol earlier and its
+stream repeats one. An antenna more than half a symbol from the anchor is
+brought to the anchor's symbol, but not upwards while its integrator is
+negative: a loop that is still moving down is left to stop at the lower end
+first. Without an anchor the antennas below zero and those at 4096 or above
+are on two symbols, and the upper ones move down. When every antenna lies
+below zero and one of them has been pushed below the lower end by 16 updates
+in a row, its lock point lies below the range, and all move up to the part
+where it lies inside. Four antennas whose delays differ by less than one
+sample therefore settle on one symbol, which lets the streams reach the east
+port aligned, whatever those delays and with or without a rate offset within
+the loops' pull-in.
+
+A skip drops one symbol slot in every path. The antennas at 4096 or above move
+back one symbol with it, so their interpolation points stay where they were,
+and an antenna below 4096 keeps its phase and so moves on one symbol. An
+antenna that reaches the upper end therefore never waits for the others. This
+follows a transmitter whose symbol rate is at most half the sample rate, with
+no limit on the accumulated offset.
+
+**Acquisition.** The decision-directed detector pulls a loop in from less than
+a tenth of a sample on full 256-QAM, but from most of a sample on the four
+corner points. A loop that restarts from zero phase therefore needs a
+preamble of corner-point symbols to reach its lock point from an arbitrary
+delay; the project's cases send 500 with ``KP`` 400 and ``KI`` 8. A loop that
+starts about half a symbol from its lock point (one sample early or late) can
+still miss it within 500, as can a loop without a preamble, and it then
+wanders, for thousands of symbols at times, before it locks. The antennas are
+brought to one symbol once they have locked.
 
 **Deskew delay lines.** The symbols since the restart are numbered j = 0, 1, ...
 over all produced symbols (the four streams are produced together). At symbol j

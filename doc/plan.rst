@@ -54,21 +54,32 @@ Each path holds a phase ``tau`` in 1/4096 sample. Its integer part picks the
 base of the four Farrow points from a six-sample window (-1, 0 or +1 about the
 centre), and its fraction gives mu. The loop updates arrive from the top's phase
 tracker, which holds a copy of every path's phase and keeps it within -1 to +2
-samples. When all four phases have reached +1 sample, or any one has reached the
-upper end, the next symbol slot is dropped on every path. Every phase at +1
-sample or more moves back by one symbol with the skip, so its interpolation
-point stays where it was. A phase below +1 sample is kept, so that antenna moves
-on one symbol. An antenna at the upper end therefore never waits for the
-others, and one locked a symbol behind them joins their symbol at the next
-skip. The block so follows a transmitter whose symbol rate is below half the
-sample rate for any length of time, and the four paths stay aligned because the
-skip is common. The integer alignment between antennas is the programmed
-history offset.
+samples. Lock points repeat every symbol, so within that range an antenna can
+lock on either of two symbols, except from 0 to +1 sample where there is one.
+Before each update the tracker brings the four antennas to one symbol. An
+antenna in that one-symbol part is the anchor, and any antenna more than half
+a symbol from it moves one symbol towards it. Without an anchor, antennas
+below 0 and at +1 sample or more are on two symbols, and the upper ones move
+down. When all lie below 0 and one has been pushed below -1 sample by 16
+updates in a row, its lock point lies outside the range, and all move up one
+symbol. An antenna does not move up while its integrator is negative, since a
+loop still moving down would be carried past its lock point.
 
-Each PI loop holds its integrator while the tracker keeps the antenna at the
-lower end (-1 sample) and the error pushes further down, so that the integrator
-does not wind up against the end. The tracker gives the loop filter a flag for
-each antenna at the lower end.
+When all four phases have reached +1 sample, or any one has reached the upper
+end, the next symbol slot is dropped on every path. Every phase at +1 sample or
+more moves back by one symbol with the skip, so its interpolation point stays
+where it was. A phase below +1 sample is kept, so that antenna moves on one
+symbol. An antenna at the upper end therefore never waits for the others. The
+block so follows a transmitter whose symbol rate is at most half the sample
+rate for any length of time, and the four paths stay aligned because the skip
+is common and the antennas are kept on one symbol. The integer alignment
+between antennas is the programmed history offset.
+
+Each PI loop keeps its integrator at zero or above while the tracker holds the
+antenna at the lower end (-1 sample), so that the integrator does not wind up
+against the end. The tracker gives the loop filter a flag for each antenna at
+the lower end, and the loop filter gives the tracker the sign of each
+integrator.
 
 A west gap stops the symbol slots but not the rest of the loop, so updates can
 arrive while no slot is taken. Each update is added once on arrival, and a slot

@@ -13,6 +13,8 @@ PHASE_MIN = -4096
 PHASE_MAX = 8191
 SKIP_THRESHOLD = 4096
 SYMBOL_PHASE = 8192
+JOIN_DISTANCE = 4096            # half a symbol
+STUCK_UPDATES = 16              # updates in a row that clamp an antenna at the lower end
 UPDATE_DELAY = 19               # slot load to tau update
 LOOP_DELAY = 16                 # slot load to loop filter register
 EAST_DELAY = 13                 # slot load to east word
@@ -250,6 +252,7 @@ def run(config, lines, hold=()):
     pending = 0
     arrivals = deque()
     tracker = [0] * PATHS
+    stuck_count = [0] * PATHS
     integrator = [0] * PATHS
     history = [[(0, 0)] * TAPS for _ in range(PATHS)]
     previous = [(0, 0, 0, 0)] * PATHS
@@ -350,24 +353,42 @@ def run(config, lines, hold=()):
                 steps.append(0)
                 continue
             steps.append(saturate((config.kp[a] * error + integrator[a]) >> 10, 16))
-            # An antenna that the tracker holds at its lower end keeps its integrator while the error
-            # pushes further down.
-            if not (tracker[a] == PHASE_MIN and error < 0):
-                integrator[a] = saturate(integrator[a] + config.ki[a] * error, 32)
+            # An antenna that the tracker holds at its lower end keeps its integrator at zero or above.
+            integrator[a] = saturate(integrator[a] + config.ki[a] * error, 32)
+            if tracker[a] == PHASE_MIN:
+                integrator[a] = max(0, integrator[a])
         if held:
             result.held.append((load + LOOP_DELAY, held))
         if held != ALL_PATHS:
             result.integrals.append((load + LOOP_DELAY, list(integrator)))
 
         # PHASE TRACKER
+        # Before the step, an antenna that lies more than half a symbol from the anchor (the first antenna in
+        # the one-symbol part of the range, 0 to 4095) moves one symbol towards it, upwards only while its
+        # integrator is not negative. With no anchor, the antennas at 4096 or above move down if some antenna
+        # lies below zero; and when every antenna lies below zero and one has been clamped at the lower end by
+        # STUCK_UPDATES updates in a row, they all move up.
+        if held:
+            join = [0] * PATHS
+        elif any(0 <= t < SKIP_THRESHOLD for t in tracker):
+            anchor = next(t for t in tracker if 0 <= t < SKIP_THRESHOLD)
+            join = [int(tracker[a] < anchor - JOIN_DISTANCE and integrator[a] >= 0)
+                    - int(tracker[a] > anchor + JOIN_DISTANCE) for a in range(PATHS)]
+        elif all(t < 0 for t in tracker):
+            stuck = max(stuck_count) == STUCK_UPDATES
+            join = [int(stuck and integrator[a] >= 0) for a in range(PATHS)]
+        else:
+            join = [-int(tracker[a] >= SKIP_THRESHOLD) for a in range(PATHS)]
         targets = []
         for a in range(PATHS):
-            q = tracker[a] + steps[a]
+            q = tracker[a] + SYMBOL_PHASE * join[a] + steps[a]
             if held >> a & 1:
                 q = tracker[a]
-            elif q < PHASE_MIN or q > PHASE_MAX:
-                result.clamp |= 1 << a
-                q = max(PHASE_MIN, min(PHASE_MAX, q))
+            else:
+                stuck_count[a] = min(stuck_count[a] + 1, STUCK_UPDATES) if q < PHASE_MIN else 0
+                if q < PHASE_MIN or q > PHASE_MAX:
+                    result.clamp |= 1 << a
+                    q = max(PHASE_MIN, min(PHASE_MAX, q))
             targets.append(q)
         # An antenna at the upper end takes the skip with it; the antennas not yet past the threshold
         # then keep their phase and move a symbol on.

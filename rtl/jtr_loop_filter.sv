@@ -59,11 +59,11 @@ module jtr_loop_filter
         integral[a] <= '0;
     end else begin
       step_valid <= ea_valid;
-      // An antenna held at the tracker's lower end keeps its integrator
-      // while the error pushes it further down.
+      // An antenna held at the tracker's lower end keeps its integrator at
+      // zero or above, since a negative one there is wind-up.
       for (int a = 0; a < 4; a++) begin
-        if (ea_valid && !(at_floor[a] && ea[a][15]))
-          integral[a] <= integral_next[a];
+        if (ea_valid)
+          integral[a] <= (at_floor[a] && integral_next[a][31]) ? '0 : integral_next[a];
       end
     end
   end
