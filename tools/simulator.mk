@@ -3,7 +3,7 @@ SIM_TOP = jtr_top_tb
 SIM_FILES = tb/jtr_top_tb.f
 SIM_SEED ?= 1
 SIM_PERIOD_NS ?= 7.518
-SIM_TESTS ?= workload latency gaps offsets skip drift skip+drift clamp coefchange core_reset axi_reset axi frame slip frame+slip integral hold integral+hold
+SIM_TESTS ?= workload latency gaps offsets skip drift skip+drift align clamp coefchange core_reset axi_reset core_reset+axi_reset axi frame slip frame+slip integral hold integral+hold
 SIM_DIR = build/tb/four_state
 
 # FOUR-STATE RUNS OF THE TOP BENCH
