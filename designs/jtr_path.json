@@ -51,6 +51,7 @@
       "+test=gaps",
       "+test=offsets",
       "+test=skip +then=drift",
+      "+test=align",
       "+test=clamp",
       "+test=coefchange",
       "+test=core_reset",

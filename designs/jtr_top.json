@@ -58,10 +58,10 @@
       "+test=gaps",
       "+test=offsets",
       "+test=skip +then=drift",
+      "+test=align",
       "+test=clamp",
       "+test=coefchange",
-      "+test=core_reset",
-      "+test=axi_reset",
+      "+test=core_reset +then=axi_reset",
       "+test=axi",
       "+test=frame +then=slip",
       "+test=integral +then=hold"

@@ -58,10 +58,10 @@
       "+test=gaps +period_ns=6.835",
       "+test=offsets +period_ns=6.835",
       "+test=skip +then=drift +period_ns=6.835",
+      "+test=align +period_ns=6.835",
       "+test=clamp +period_ns=6.835",
       "+test=coefchange +period_ns=6.835",
-      "+test=core_reset +period_ns=6.835",
-      "+test=axi_reset +period_ns=6.835",
+      "+test=core_reset +then=axi_reset +period_ns=6.835",
       "+test=axi +period_ns=6.835",
       "+test=frame +then=slip +period_ns=6.835",
       "+test=integral +then=hold +period_ns=6.835"

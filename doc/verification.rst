@@ -146,16 +146,18 @@ after the handshake.
      - Pass. 1,997 words equal, first and last at T0 + 23 and T0 + 4015 as in
        the model, 2.0000 cycles a symbol.
    * - ``latency``
-     - Pulses on stream 3, routed by ``DMAT`` into the integrators of
-       antennas 0 and 1, drive their phases to +4096 (newest base, mu 0) and
-       to the clamp of -4096 (oldest base, mu 0), and antenna 2 stays at 0.
-       A ramp of distinct samples then shows which sample each symbol used
-       as p[0]. The settings are offset 0, offset 6, deskews 2, 5 and 1, and
-       offset 17 with deskews 4, 1 and 0. For decision to phase, the same
-       stimulus with ``KP`` 0 and 4095, restarted between, and the first
-       east word that differs, less the Timing table's slot-to-east 13 and
-       decision at F + 10. Prints ``sample_to_symbol_cycles`` (worst of both
-       bases, beyond the offsets) and ``decision_to_phase_cycles``.
+     - Two passes at each setting. Pulses on stream 3, routed by ``DMAT``
+       into the integrator of one antenna, drive its phase to +4096 (antenna
+       0, newest base, mu 0) in the first pass and to the clamp of -4096
+       (antenna 1, oldest base, mu 0) in the second, while the other antennas
+       stay at 0 (middle base). A ramp of distinct samples then shows which
+       sample each symbol of streams 0 to 2 used as p[0]. The settings are
+       offset 0, offset 6, deskews 2, 5 and 1, and offset 17 with deskews 4,
+       1 and 0. For decision to phase, the same stimulus with ``KP`` 0 and
+       4095, restarted between, and the first east word that differs, less
+       the Timing table's slot-to-east 13 and decision at F + 10. Prints
+       ``sample_to_symbol_cycles`` (worst of the newest and oldest bases,
+       beyond the offsets) and ``decision_to_phase_cycles``.
      - R2, R11, latency limits
      - Pass. At the newest, oldest and middle base the latency was 20, 22
        and 21 cycles at offset 0, 26, 28 and 27 at offset 6, 24, 32 and 23
@@ -178,8 +180,10 @@ after the handshake.
      - Pass. 2,982 words equal, with the model's 15 skips. In ``pending``
        351 words equal, with 347 skips and 10 pending at most.
    * - ``clamp``
-     - Case ``clamp``. ``STATUS.CLAMP`` as the model, kept after writing 0
-       and the other bits, cleared by writing its own bits.
+     - Case ``clamp``, whose four lock points run down past -4096.
+       ``STATUS.CLAMP`` as the model, which must clamp all four antennas,
+       kept after writing 0 and the other bits, cleared by writing its own
+       bits.
      - phase tracker range
      - Pass. 1,497 words equal, ``CLAMP`` 0x4, cleared by W1C.
    * - ``coefchange``
@@ -1041,3 +1045,223 @@ Weaknesses:
   a stop on these signals. That was seen once, when the seeds were chosen.
 - ``slip`` tests one pulse that no edge samples and one reset of about 12
   cycles, not a pulse that one edge samples.
+
+Antennas on one symbol
+----------------------
+
+Lock points repeat every symbol, and the tracker's range of -4096 to 8191
+holds one or two of them. In release 2.1 each loop settled on its own nearest
+lock point, so two antennas could lock a symbol apart and stay so while no skip
+came, and one stream then reached the east port a symbol off the others. The
+interface specification now brings the four antennas to one symbol at every
+loop update (Phase tracker, with ``J[a]``, the anchor and the counts ``c[a]``)
+and keeps the integrator of an antenna at -4096 at zero or above (Loop filter).
+The bench gains the run ``align``, written from the specification and run on
+the RTL as changed and on the RTL of release 2.1 (4f9463a).
+
+Sign-off allows a bench twelve runs, and the top's configurations had twelve.
+There ``core_reset`` and ``axi_reset`` now run in one simulation
+(``+test=core_reset +then=axi_reset``), so that ``align`` can run alone as
+``test=align``. The partition's configurations had eleven runs and add
+``align`` alone. ``tb/run_verilator.sh`` runs ``align`` and
+``core_reset+axi_reset`` beside the others.
+
+New and changed runs
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - Checks
+   * - ``align``
+     - Cases ``align`` and ``align_acquire`` (see the model's notes), each
+       played as a plain case: every word bit for bit, the word count, the
+       first and last edges and the end status. Then the lock bars of
+       ``drift`` on the model's trace over the last 1,000 symbols, except
+       that with no rate offset no skip may come in those symbols (one may
+       come while the loops acquire). Then the block's own words: each
+       stream's decisions over the last 1,000 words are compared with the
+       model's shifted by -2 to +2 words, all four streams must agree best
+       at one shift, and at least 95% of each stream's decisions must agree
+       there. ``align_acquire`` is played only when ``align`` passed.
+   * - ``drift``
+     - The skip bar applies where the rate offset gives at least one skip,
+       as in both drift cases, so the run checks what it did before.
+
+The run does not check the trackers or the joins themselves, which the ports
+do not show. It ties the RTL to the model's trace through the words, as
+``drift`` does, and the shift comparison shows a stream a symbol off the
+others even where every word differs.
+
+Results
+~~~~~~~
+
+From our runs of ``tb/run_verilator.sh`` (``WORK_DIR=build/tb/verilator_align``)
+at 7.518 ns on the RTL as changed, and of the same bench built against the RTL
+of 4f9463a.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Run
+     - RTL as changed
+     - RTL of 4f9463a
+   * - ``align``
+     - Pass, 8,053 checks, 0.10 s. 3,997 and 3,996 words equal. Over the
+       last 1,000 symbols no clamp and no skip, trackers 258 and 277 apart,
+       decisions right 990 to 1,000 of 1,000, shifts 0 0 0 0 with 1,000
+       decisions agreeing on every stream.
+     - Fail. ``align``: 3,659 of 3,997 words differ from word 338 on,
+       ``STATUS`` 0xb against 0xf, shifts -1 -1 0 -1 (stream 2 a symbol
+       ahead of the others). ``align_acquire`` does not start after a failed
+       first case. Played first from a copy of the cases it gave 3,997 words
+       against 3,996, differing from word 600 on, and shifts 1 0 0 0.
+   * - ``core_reset+axi_reset``
+     - Pass, 0.22 s, each part as in its own run.
+     - Not run.
+
+The run also passed at 6.835 ns. Of the other runs, ``latency``, ``drift``,
+``skip+drift`` and ``clamp`` failed in that build, and the rest passed. The
+first three relied on behaviour that the join removes, and were reworked
+(Runs reworked for the join, below). All 21 runs took 1.25 s, the twelve of the top's
+configuration 0.78 s, after a build of 288 s.
+
+- ``latency`` fails for stream 1 at the oldest base: 20 cycles against 22,
+  and words that are no sample of the ramp at mu = 0. The run parks antenna 1
+  at the clamp of -4096 with 32 pulses, and under the new rule it is moved up
+  one symbol while antenna 0, on its way to +4096, is the anchor. The model
+  replayed on the run's stimulus ends with trackers 4096, 4064, 0 and 0, and
+  the model of 4f9463a with 4096, -4096, 0 and 0.
+- ``drift`` and ``skip+drift`` fail the lock bars of case ``drift``, whose
+  3,997 words are equal: 8 updates that clamp, trackers 6,613 apart, 181
+  symbols apart, 997 of 999 steps, 180 of 1,000 decisions of stream 1 right
+  and 0 skips where the rate offset gives 2.00. ``drift_preamble`` passes.
+- ``clamp`` fails because the case no longer clamps antenna 2, and its 1,497
+  words are equal. Antenna 2 is moved back one symbol once it lies more than
+  half a symbol above the anchor, so it never reaches 8191.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+- On the RTL of 4f9463a, ``align`` failed on its words, its end status and
+  its shifts (above).
+- The lock bars failed on cases that the generator wrote with the model of
+  4f9463a (``+cases=``), whose words the RTL of 4f9463a gave: ``align`` on
+  1,000 updates that clamp, trackers 8,153 apart and 1,000 symbols with the
+  streams apart, ``align_acquire`` (played first) on trackers 8,469 apart
+  and 1,000 symbols apart. Both gave shifts 0 0 0 0.
+- Copies of the cases failed the skip bar (``lock_skips`` 1), the word count
+  of the shift comparison (``lock_symbols`` 5000) and the agreement bar
+  (stream 1's decisions changed in every word: 6 of 1,000 at best).
+- ``tb/check_bench.sh`` has three new entries: ``align_word`` (a spoilt word
+  of ``align``), ``align_lock`` (``lock_streams_apart`` 1 in
+  ``align_acquire``) and ``align_east`` (stream 2 of ``align``'s
+  expectation delayed one word, shifts 0 0 1 0). Each was run on its own
+  with the bench of the RTL as changed and caught its fault, and the script
+  as a whole was not run.
+
+Weaknesses:
+
+- Both cases judge the last 1,000 symbols of 8,000 lines, with one set of
+  delays each, no noise and no rate offset. A split that forms later, or
+  one between antennas more than a sample apart, is not covered.
+- The shift comparison takes the model's decisions as the symbols sent, and
+  looks two words either way. A stream that never locks shows as low
+  agreement, not as a shift.
+- ``align_acquire`` is not played when ``align`` fails, so a fault that
+  spoils both shows only in ``align``.
+- The four-state simulator ran ``align`` and ``core_reset+axi_reset`` once
+  each (``make sim-align``, 0.38 s, and ``make sim-core_reset+axi_reset``,
+  0.53 s, both passed) before ``clamp`` and ``drift`` were reworked; the whole
+  four-state list was not run on the reworked cases.
+
+Runs reworked for the join
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three runs relied on a loop reaching an end of the range alone or on two
+antennas a symbol apart, which the join no longer allows. Their RTL words
+equalled the model's, so we changed their stimulus and kept their checks.
+
+- ``latency`` parked antenna 0 at +4096 and antenna 1 at -4096 in one pass.
+  Once antenna 0, then the anchor, lay more than 4096 above antenna 1, the
+  join moved antenna 1 up one symbol, and stream 1 was measured at the newest
+  base. The run now makes two passes at each setting, antenna 0 ramped to
+  +4096 with the others at 0, then antenna 1 ramped to the clamp at -4096 with
+  the others at 0. No join can act in either. In the first pass antenna 0 is
+  the anchor until it passes 4095 and antenna 1 at 0 after that, and +4096 is
+  not more than 4096 above it. In the second antenna 0 at 0 is the anchor
+  throughout, and -4096 is not more than 4096 below it. The latency of every
+  stream is checked in both passes, so the middle base is now checked on two
+  streams a pass.
+- Case ``clamp`` raised antenna 2's delay alone, and the join now moves that
+  antenna back a symbol before it reaches 8191. The delays of all four
+  antennas now fall together by 2.0 samples over lines 400 to 2000, so the four
+  lock points run below -4096. No join or skip lifts an antenna while all
+  four lie below zero, so every tracker clamps, and the run requires
+  ``clamp_end`` 0xf in place of bit 2. The W1C sequence is unchanged.
+- Case ``drift`` is release 2.1's case drawn again in one piece at 12,000
+  lines with the same seed (3). Release 2.1's data no longer meets the skip
+  bar. Without a preamble antenna 1 wanders until about line 8,500, and
+  meanwhile the joins that keep the streams on one symbol take the place of
+  two skips, so that data gives 1 skip against 3.00 expected while every
+  other check passes. The slower acquisition without a preamble also shows in the
+  model's trials (Loop trials of release 2.2), where 28 of 40 signals locked
+  within 8,000 cycles at 500 ppm against 35 with the loops of release 2.1.
+  That data is kept as case ``drift_kept``, whose first 8,000 lines are byte
+  for byte those of 2.1's case. Its run ``drift_kept`` is a listed miss, and
+  only ``tb/run_verilator.sh`` runs it, not sign-off.
+
+From our runs of ``tb/run_verilator.sh`` (``WORK_DIR=build/tb/verilator_fix``)
+at 7.518 ns and 6.835 ns, 19 of the 21 runs passed at both periods, in 1.39 s
+and 1.47 s for all 21. ``drift`` and ``skip+drift`` failed there on the data
+now kept as ``drift_kept``. After ``drift`` was drawn again, our run with
+``WORK_DIR=build/tb/verilator_kept`` at 7.518 ns passed 21 of the 22 runs, all
+but ``drift_kept``, in 2.10 s. The drift rows below come from that run, which
+was not repeated at 6.835 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - Result
+   * - ``latency``
+     - Pass at both periods, 32,840 checks, 0.06 and 0.05 s. Stream 0
+       ramped took 20, 26, 24 and 45 cycles at the four settings and stream
+       1 ramped 22, 28, 32 and 41, each 20 or 22 beyond the offsets. Every stream at the middle base
+       took 21 beyond the offsets. Figures 22 and 10.
+   * - ``clamp``
+     - Pass at both periods, 1,516 checks, 0.04 and 0.03 s. 1,497 words
+       equal, ``CLAMP`` 0xf, first clamps of antennas 3, 0, 2 and 1 at edges
+       1608 to 1696, cleared by W1C.
+   * - ``drift``, ``skip+drift``
+     - Pass, 13,038 checks, 0.23 s and 0.29 s. All 5,994 words of ``drift``
+       equal, and over the last 1,000 symbols no clamp, trackers 276 apart,
+       every stream on one symbol, 999 steps of one symbol and decisions
+       right 989, 980, 996 and 975. In the model every stream locks by about
+       line 3,000, and the run takes 3 skips where the rate offset gives
+       3.00.
+       ``drift_preamble`` passes as before.
+   * - ``drift_kept``
+     - Fail, a listed miss, one error, 6,021 checks, 0.11 s. All 5,996 words
+       equal, and over the last 1,000 symbols no clamp, trackers 274 apart,
+       every stream on one symbol, 999 steps of one symbol and decisions
+       right 996, 987, 995 and 975. The run takes 1 skip where the rate
+       offset gives 3.00, outside the skip bar. While antenna 1 still
+       wandered below zero, antennas 0, 2 and 3 were moved down a symbol by
+       joins at edges 2,731 and 6,735 in place of two skips.
+
+The skip bar stays as it was. The run ``drift_kept`` plays the case with the
+checks of ``drift`` (every word bit for bit and the lock bars).
+
+Checks seen to fail: with the bench built here, ``latency`` with
+``+fault=latency_offset`` and ``+fault=phase_gain``, ``clamp`` with
+``clamp_end`` 0 and with ``clamp_end`` 4 (a case that clamps one antenna),
+and ``drift`` with word 999 spoilt, each failed with its message. The last
+failed again on the case drawn anew, with the bench of the ``verilator_kept``
+run. These are the entries ``latency_offset``, ``phase_gain``,
+``clamp_status`` and ``drift_word`` of ``tb/check_bench.sh``, whose patterns
+still match. They were run alone, and the script as a whole was not run.

@@ -10,8 +10,8 @@ import numpy as np
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from jtr_model import (ALL_PATHS, LOAD_DELAY, LOOP_DELAY, PATHS, PHASE_MAX, PHASE_MIN, TAPS, UPDATE_DELAY,  # noqa: E402
-                       Config, coef_write, hold_at, integral_at, path_address, run)
+from jtr_model import (ALL_PATHS, LOAD_DELAY, LOOP_DELAY, PATHS, PHASE_MAX, PHASE_MIN, SKIP_THRESHOLD,  # noqa: E402
+                       SYMBOL_PHASE, TAPS, UPDATE_DELAY, Config, coef_write, hold_at, integral_at, path_address, run)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -269,10 +269,11 @@ def skip():
 def clamp():
     count = 3000
     numbers = np.arange(count)
-    ramp = 0.6 + 1.5 * np.clip((numbers - 400) / 1600, 0.0, 1.0)
-    delays = [np.full(count, 0.55), np.full(count, 0.6), ramp, np.full(count, 0.5)]
+    fall = 2.0 * np.clip((numbers - 400) / 1600, 0.0, 1.0)
+    delays = [np.full(count, start) - fall for start in (0.55, 0.6, 0.6, 0.5)]
     return build("clamp", 5, count, delays, loop_config(1),
-                 antenna2_delay="0.6 rising to 2.1 samples over lines 400 to 2000")
+                 delay_change="every delay falling by 2.0 samples over lines 400 to 2000, "
+                              "to -1.45 -1.40 -1.40 -1.50")
 
 
 def coefchange():
@@ -398,11 +399,18 @@ DRIFT_LATENESS = [0.30 + 0.02 * k for k in range(PATHS)]
 LOCK_SYMBOLS = 1000             # last symbols whose lock is judged
 
 
-def drift_case(name, seed, count, rate, kp, ki, preambles):
+def drift_case(name, seed, count, rate, kp, ki, preambles, lateness=DRIFT_LATENESS, drawn=None):
     rng = np.random.default_rng(seed)
     period = 2.0 / rate
-    transmitter = make_transmitter(rng, -3, count + 3, period, preambles)
-    delays = fixed([-late for late in DRIFT_LATENESS], count)
+    transmitter = make_transmitter(rng, -3, (drawn or count) + 3, period, preambles)
+
+    # A case lengthened after its release keeps the symbols it had, and those of the added lines are drawn
+    # after them.
+    if drawn:
+        last = int(np.ceil((count + 3) / period)) + PULSE_SPAN + 2
+        added = last - transmitter.first - transmitter.levels.shape[1] + 1
+        transmitter.levels = np.concatenate([transmitter.levels, rng.integers(0, 16, (PATHS, added, 2))], axis=1)
+    delays = fixed([-late for late in lateness], count)
     channel = Channel(np.eye(PATHS), np.zeros((PATHS, PATHS)), delays)
     words, clipped = quantize(arrive(transmitter, channel, delays, count, DRIFT_ROLLOFF))
     config = Config()
@@ -410,20 +418,42 @@ def drift_case(name, seed, count, rate, kp, ki, preambles):
     config.ki = [ki] * PATHS
     for k in range(PATHS):
         config.coef[k][k][0] = (2047, 0)
-    params = {"symbol_rate": f"{rate} x half the sample rate", "rolloff": DRIFT_ROLLOFF,
-              "samples_late": " ".join(f"{late:.2f}" for late in DRIFT_LATENESS), "clipped_samples": clipped}
+    params = {"seed": seed, "symbol_rate": f"{rate} x half the sample rate", "rolloff": DRIFT_ROLLOFF,
+              "samples_late": " ".join(f"{late:.2f}" for late in lateness), "clipped_samples": clipped}
     case = Case(name, config, make_lines(rng, continuous_schedule(count), words), params, transmitter, channel,
                 preambles)
-    case.lateness = DRIFT_LATENESS
+    if drawn:
+        params["symbols_kept_for_lines"] = drawn
+    case.lateness = lateness
     return case
 
 
 def drift():
-    return drift_case("drift", 3, 8000, 0.9995, 400, 8, ())
+    return drift_case("drift", 3, 12000, 0.9995, 400, 8, ())
+
+
+# Release 2.1's drift case, kept to show the slower acquisition without a preamble. It fails the skip bar.
+def drift_kept():
+    return drift_case("drift_kept", 3, 12000, 0.9995, 400, 8, (), drawn=8000)
 
 
 def drift_preamble():
     return drift_case("drift_preamble", 15, 14000, 0.9995, 100, 1, (0,))
+
+
+# SYMBOL ALIGNMENT
+# Transmitter at exactly half the sample rate. In align every antenna lies about half a symbol from two lock
+# points, and in align_acquire the loops pull in without a preamble. The seeds were chosen so that loops
+# that each settle on their own nearest lock point end with one stream a symbol off the others.
+ALIGN_LATENESS = [0.97 + 0.02 * k for k in range(PATHS)]
+
+
+def align():
+    return drift_case("align", 8, 8000, 1.0, 400, 8, (0,), ALIGN_LATENESS)
+
+
+def align_acquire():
+    return drift_case("align_acquire", 8, 8000, 1.0, 400, 8, ())
 
 
 def lock_figures(case, result):
@@ -447,6 +477,7 @@ def lock_figures(case, result):
                                  for earlier, later in zip(numbers, numbers[1:])),
         "lock_decisions_right": " ".join(str(count) for count in right),
         "lock_clamps": sum(edge >= last[0].edge + LOOP_DELAY for edge, _ in clamping_updates(result)),
+        "lock_skips": sum(symbol.skip for symbol in last),
         "lock_tracker_spread": max(max(after) - min(after) for after in trackers),
         "expected_skips": f"{slots * (1 - 2.0 / transmitter.period):.2f}",
     }
@@ -689,6 +720,24 @@ def update_edges(result):
     return {edge for edge, _ in result.integrals} | {edge for edge, _ in result.held}
 
 
+def clamps_antenna(before, step, skip, after):
+    """Whether an update from before to after clamped, for a move of -1, 0 or +1 symbol ahead of the step. The
+    trace holds no move, so each one that fits after is tried, and moves that disagree on the clamp stop the
+    generator."""
+    clamped = set()
+    for join in (-1, 0, 1):
+        start = before + SYMBOL_PHASE * join
+        if not PHASE_MIN <= start <= PHASE_MAX:
+            continue
+        target = start + step
+        q = max(PHASE_MIN, min(PHASE_MAX, target))
+        if q - SYMBOL_PHASE * (skip and q >= SKIP_THRESHOLD) == after:
+            clamped.add(q != target)
+    if len(clamped) != 1:
+        raise ValueError(f"tracker update from {before} by {step} to {after}: clamp undecided ({clamped})")
+    return clamped.pop()
+
+
 def clamping_updates(result):
     """Edge of every loop update that clamps a tracker, with the antennas that it clamps."""
     clamps = []
@@ -696,7 +745,8 @@ def clamping_updates(result):
     made = [symbol for symbol in result.symbols if symbol.held != ALL_PATHS]
     for symbol, (_, after) in zip(made, result.updates):
         antennas = sum(1 << a for a in range(PATHS)
-                       if not symbol.held >> a & 1 and not PHASE_MIN <= tracker[a] + symbol.step[a] <= PHASE_MAX)
+                       if not symbol.held >> a & 1
+                       and clamps_antenna(tracker[a], symbol.step[a], symbol.skip, after[a]))
         if antennas:
             clamps.append((symbol.edge + LOOP_DELAY, antennas))
         tracker = after
@@ -1126,7 +1176,7 @@ def generate(case):
 
 
 BUILDERS = [workload, gaps, offsets, skip, clamp, coefchange, restart, pending, restarts, integral, hold_case, drift,
-            drift_preamble]
+            drift_kept, drift_preamble, align, align_acquire]
 
 
 def main(names):

@@ -70,3 +70,9 @@ fails = "bench:run/test=integral,then=hold"
 name = "hold_wrong_bit"
 patch = "tests/cases/faults/hold_wrong_bit.patch"
 fails = "bench:run/test=integral,then=hold"
+
+# ANTENNAS ON ONE SYMBOL
+[[fault]]
+name = "antennas_not_joined"
+patch = "tests/cases/faults/antennas_not_joined.patch"
+fails = "bench:run/test=align"

@@ -43,6 +43,22 @@ set_param() {
   sed -i "s/^$2 .*/$2 $3/" "$1"
 }
 
+# Stream $2 of every word takes the value it had in the word before, so the
+# model's stream runs one symbol behind the block's.
+delay_stream() {
+  python3 - "$1" "$2" <<'PYTHON'
+import sys
+path, stream = sys.argv[1], int(sys.argv[2])
+lines = open(path).read().split("\n")
+numbers = [i for i, line in enumerate(lines) if line and not line.startswith("//")]
+mask = ((1 << 28) - 1) << (28 * stream)
+values = [int(lines[i], 16) for i in numbers]
+for i, before in zip(numbers[1:], values[:-1]):
+    lines[i] = f"{(int(lines[i], 16) & ~mask) | (before & mask):029x}"
+open(path, "w").write("\n".join(lines))
+PYTHON
+}
+
 # BAD CASE FILES
 rm -rf "$work/cases" "$work/missing"
 cp -r tests/cases "$work/cases"
@@ -58,12 +74,14 @@ sed -i '$d' "$cases/offsets/stim.hex"
 flip_line "$cases/integral/plan.hex" 28
 flip_line "$cases/hold/expect.hex" 331
 flip_line "$cases/drift/expect.hex" 1000
+flip_line "$cases/align/expect.hex" 1000
 rm "$work/missing/workload/stim.hex"
 
-# The second cases of skip and core_reset and the second part of integral
-# run only when the first passes, so their faults go into a copy of their
-# own, as does the short plan, which stops integral before its first read.
-# The plan of hold goes there too, since the copy above spoils its words.
+# The second cases of skip, core_reset and align and the second part of
+# integral run only when the first passes, so their faults go into a copy of
+# their own, as does the short plan, which stops integral before its first
+# read. The plan of hold and the delayed stream of align go there too, since
+# the copy above spoils their words.
 rm -rf "$work/second" "$work/peak"
 cp -r tests/cases "$work/second"
 cp -r tests/cases "$work/peak"
@@ -73,9 +91,14 @@ flip_line "$work/second/integral/expect2.hex" 300
 flip_line "$work/second/hold/plan.hex" 53
 set_param "$work/peak/pending/params.txt" pending_peak 8
 sed -i '$d' "$work/peak/integral/plan.hex"
+set_param "$work/second/align_acquire/params.txt" lock_streams_apart 1
+delay_stream "$work/peak/align/expect.hex" 2
 
 expect_failure workload_word 'workload word 499' "$bench" +test=workload +cases="$cases/"
 expect_failure drift_word 'drift word 999' "$bench" +test=drift +cases="$cases/"
+expect_failure align_word 'align word 999' "$bench" +test=align +cases="$cases/"
+expect_failure align_lock 'align_acquire: streams on different symbols$' "$bench" +test=align +cases="$work/second/"
+expect_failure align_east 'align: streams on different symbols at the east port, shifts 0 0 1 0' "$bench" +test=align +cases="$work/peak/"
 expect_failure gaps_status 'PATH_STATUS of path 3' "$bench" +test=gaps +cases="$cases/"
 expect_failure skip_timing 'timing differs from the model' "$bench" +test=skip +cases="$cases/"
 expect_failure clamp_status 'STATUS at the end' "$bench" +test=clamp +cases="$cases/"

@@ -959,11 +959,13 @@ module jtr_top_tb;
     longint skips;
     real expected;
     longint right;
+    longint lock_skips;
     symbols = param_number("lock_symbols");
     skips = param_number("skips");
+    lock_skips = param_number("lock_skips");
     expected = param_real("expected_skips");
-    $display("%s: over the last %0d symbols %0d clamps, tracker spread %0d, %0d symbols apart, %0d steps of one symbol; %0d skips, %.2f expected",
-             name, symbols, param_number("lock_clamps"), param_number("lock_tracker_spread"),
+    $display("%s: over the last %0d symbols %0d clamps, %0d skips, tracker spread %0d, %0d symbols apart, %0d steps of one symbol; %0d skips, %.2f expected",
+             name, symbols, param_number("lock_clamps"), lock_skips, param_number("lock_tracker_spread"),
              param_number("lock_streams_apart"), param_number("lock_symbol_steps"), skips, expected);
     check(symbols >= 500, $sformatf("%s: lock judged over %0d symbols", name, symbols));
     check(param_number("lock_clamps") == 0, $sformatf("%s: a tracker clamps in the last symbols", name));
@@ -977,8 +979,13 @@ module jtr_top_tb;
       check(right * 100 >= symbols * LOCK_RIGHT_PERCENT,
             $sformatf("%s: %0d of %0d decisions of stream %0d right", name, right, symbols, k));
     end
-    check(skips > 0 && real'(skips) > expected - 1.0 && real'(skips) < expected + 1.0,
-          $sformatf("%s: %0d skips where the rate offset gives %.2f", name, skips, expected));
+    // With no rate offset a skip may still come while the loops acquire.
+    if (expected >= 1.0)
+      check(skips > 0 && real'(skips) > expected - 1.0 && real'(skips) < expected + 1.0,
+            $sformatf("%s: %0d skips where the rate offset gives %.2f", name, skips, expected));
+    else
+      check(lock_skips == 0, $sformatf("%s: %0d skips in the last symbols where the rate offset gives %.2f",
+                                       name, lock_skips, expected));
   endtask
 
   task automatic run_drift();
@@ -989,13 +996,89 @@ module jtr_top_tb;
     check_lock("drift_preamble");
   endtask
 
+  // Release 2.1's drift data, a listed miss: antenna 1 locks too late for
+  // the skip bar.
+  task automatic run_drift_kept();
+    run_plain_case("drift_kept");
+    check_lock("drift_kept");
+  endtask
+
+  // SYMBOL ALIGNMENT
+  // Both cases come from a transmitter at exactly half the sample rate, and
+  // the model's lock must meet the drift bars. The block's own words then
+  // show whether its streams are on one symbol: the decisions of each stream
+  // over the last lock_symbols words are matched against the model's, shifted
+  // by up to ALIGN_SHIFT words either way, and all four streams must match
+  // best at one shift. A stream a symbol off the others matches one word away.
+  localparam int ALIGN_SHIFT = 2;
+
+  task automatic check_east_alignment(input string name);
+    longint symbols;
+    int best_shift [4];
+    int best_agreed [4];
+    int agreed;
+    string shifts;
+    string counts;
+    symbols = param_number("lock_symbols");
+    if (symbols <= 0 || east_count < symbols + ALIGN_SHIFT || expect_lines < symbols + 2 * ALIGN_SHIFT) begin
+      fail($sformatf("%s: %0d east words, too few to match %0d symbols", name, east_count, symbols));
+      return;
+    end
+
+    // Shift s pairs the block's word j with the model's word j + s.
+    for (int k = 0; k < 4; k++) begin
+      best_shift[k] = 0;
+      best_agreed[k] = -1;
+      for (int shift = -ALIGN_SHIFT; shift <= ALIGN_SHIFT; shift++) begin
+        agreed = 0;
+        for (int i = 1; i <= symbols; i++)
+          if (east_word[east_count - ALIGN_SHIFT - i][28 * k +: 8]
+              === expect_mem[expect_lines - ALIGN_SHIFT - i + shift][28 * k +: 8])
+            agreed++;
+        if (agreed > best_agreed[k]) begin
+          best_agreed[k] = agreed;
+          best_shift[k] = shift;
+        end
+      end
+    end
+
+    shifts = "";
+    counts = "";
+    for (int k = 0; k < 4; k++) begin
+      shifts = {shifts, $sformatf(" %0d", best_shift[k])};
+      counts = {counts, $sformatf(" %0d", best_agreed[k])};
+    end
+    $display("%s: east streams against the model's decisions over the last %0d words: shifts%s, matches%s",
+             name, symbols, shifts, counts);
+    check(best_shift[1] == best_shift[0] && best_shift[2] == best_shift[0] && best_shift[3] == best_shift[0],
+          $sformatf("%s: streams on different symbols at the east port, shifts%s against the model", name, shifts));
+    for (int k = 0; k < 4; k++)
+      check(best_agreed[k] * 100 >= symbols * LOCK_RIGHT_PERCENT,
+            $sformatf("%s: stream %0d matches %0d of the model's last %0d decisions at best", name, k,
+                      best_agreed[k], symbols));
+  endtask
+
+  task automatic run_align();
+    run_plain_case("align");
+    check_lock("align");
+    check_east_alignment("align");
+    if (errors > 0) begin
+      $display("align_acquire: not played after a failed first case");
+      return;
+    end
+    next_case();
+    run_plain_case("align_acquire");
+    check_lock("align_acquire");
+    check_east_alignment("align_acquire");
+  endtask
+
   // CLAMP
   task automatic run_clamp();
     logic [31:0] status;
     longint clamp_end;
     run_plain_case("clamp");
     clamp_end = param_hex("clamp_end");
-    check(clamp_end[2] == 1'b1, "clamp: the case does not clamp antenna 2");
+    check(clamp_end[3:0] == 4'hF, $sformatf("clamp: the case clamps antennas %h, not all four", clamp_end[3:0]));
     axi_read(STATUS, status);
     $display("clamp: STATUS %08h, model CLAMP %h", status, clamp_end);
     axi_write(STATUS, 32'h0);
@@ -2461,7 +2544,7 @@ module jtr_top_tb;
     return 12'(16 * (index % 256) - 2040);
   endfunction
 
-  task automatic program_loop_test(input int offset, input int deskew [4], input int kp0, input bit ramp_phase);
+  task automatic program_loop_test(input int offset, input int deskew [4], input int kp0, input int ramped);
     axi_write(CTRL, 32'h0);
     for (int k = 0; k < 4; k++) begin
       axi_write(path_offset_address(k), fault == "latency_offset" ? 32'(offset + 1) : 32'(offset));
@@ -2472,22 +2555,25 @@ module jtr_top_tb;
       for (int s = 0; s < 4; s++)
         axi_write(dmat_address(a, s), 32'h0);
     axi_write(dmat_address(0, 3), 32'h400);
-    if (ramp_phase)
+    if (ramped == 1)
       axi_write(dmat_address(1, 3), 32'hC00);
     for (int a = 0; a < 4; a++) begin
       axi_write(kp_address(a), a == 0 ? 32'(kp0) : 32'h0);
-      axi_write(ki_address(a), ramp_phase && a < 2 ? 32'd2081 : 32'h0);
+      axi_write(ki_address(a), a == ramped ? 32'd2081 : 32'h0);
     end
     axi_write(CTRL, 32'h1);
     wait_cycles(10);
   endtask
 
   // Pulses of 504 on stream 3 give the error pair +63, -63 through the
-  // matrix, so with KI = 2081 each pulse moves antenna 0 by +128 and
-  // antenna 1 by -129. Thirty-two pulses leave tau at +4096 (base +1, mu 0)
-  // and at the clamp of -4096 (base -1, mu 0). The ramp then tells by its
-  // value which sample each symbol took as p[0].
-  task automatic measure_latency(input int offset, input int deskew [4], output longint measured [3]);
+  // matrix, so with KI = 2081 each pulse moves antenna 0 by +128 or antenna 1
+  // by -129. Thirty-two pulses leave tau at +4096 (base +1, mu 0) or at the
+  // clamp of -4096 (base -1, mu 0). The ramp then tells by its value which
+  // sample each symbol took as p[0].
+  // Only one antenna moves in a pass, and the others stay at 0, so the
+  // antennas never lie more than half a symbol apart and no join acts. Two
+  // antennas parked a symbol apart would be brought to one symbol.
+  task automatic measure_latency(input int offset, input int deskew [4], input int ramped, output longint measured [3]);
     logic [23:0] pulse;
     logic [23:0] level;
     logic [27:0] field;
@@ -2497,7 +2583,7 @@ module jtr_top_tb;
     int sample;
     int words [3];
     longint latency;
-    program_loop_test(offset, deskew, 0, 1'b1);
+    program_loop_test(offset, deskew, 0, ramped);
     east_reset();
     for (int n = 0; n < RAMP_FIRST + RAMP_LENGTH; n++) begin
       pulse = 24'h0;
@@ -2580,8 +2666,8 @@ module jtr_top_tb;
     longint measured [3];
     longint worst;
     longint beyond;
-    longint spec [3];
-    string bases [3];
+    longint spec;
+    string base;
     int open_count;
     int loop_count;
     logic [27:0] open_words [256];
@@ -2600,24 +2686,26 @@ module jtr_top_tb;
     end
     offsets = '{0, 6, 0, 17};
     deskews = '{'{0, 0, 0, 0}, '{0, 0, 0, 0}, '{2, 5, 1, 3}, '{4, 1, 0, 2}};
-    bases = '{"newest (tau +4096)", "oldest (tau -4096)", "middle (tau 0)"};
     worst = 0;
-    for (int setting = 0; setting < 4; setting++) begin
-      measure_latency(offsets[setting], deskews[setting], measured);
-      for (int k = 0; k < 3; k++) begin
-        spec[k] = (k == 0 ? 20 : k == 1 ? 22 : 21) + offsets[setting] + 2 * deskews[setting][k];
-        beyond = measured[k] - offsets[setting] - 2 * deskews[setting][k];
-        $display("latency: PATH_OFFSET %0d, DESKEW %0d, stream %0d at the %s base: %0d cycles, %0d beyond the offsets (specification %0d)",
-                 offsets[setting], deskews[setting][k], k, bases[k], measured[k], beyond, spec[k]);
-        check(measured[k] == spec[k], $sformatf("latency: stream %0d differs from the specification", k));
-        if (k < 2 && beyond > worst)
-          worst = beyond;
+    for (int setting = 0; setting < 4; setting++)
+      for (int ramped = 0; ramped < 2; ramped++) begin
+        measure_latency(offsets[setting], deskews[setting], ramped, measured);
+        for (int k = 0; k < 3; k++) begin
+          base = k != ramped ? "middle (tau 0)" : k == 0 ? "newest (tau +4096)" : "oldest (tau -4096)";
+          spec = (k != ramped ? 21 : k == 0 ? 20 : 22) + offsets[setting] + 2 * deskews[setting][k];
+          beyond = measured[k] - offsets[setting] - 2 * deskews[setting][k];
+          $display("latency: PATH_OFFSET %0d, DESKEW %0d, antenna %0d ramped, stream %0d at the %s base: %0d cycles, %0d beyond the offsets (specification %0d)",
+                   offsets[setting], deskews[setting][k], ramped, k, base, measured[k], beyond, spec);
+          check(measured[k] == spec,
+                $sformatf("latency: stream %0d with antenna %0d ramped differs from the specification", k, ramped));
+          if (k == ramped && beyond > worst)
+            worst = beyond;
+        end
       end
-    end
     $display("FIGURE sample_to_symbol_cycles %0d", worst);
 
     // DECISION TO APPLIED PHASE
-    program_loop_test(0, '{0, 0, 0, 0}, 0, 1'b0);
+    program_loop_test(0, '{0, 0, 0, 0}, 0, -1);
     play_phase_pattern(open_count, open_words, open_edges, open_pulse);
     axi_write(kp_address(0), fault == "phase_gain" ? 32'd0 : 32'd4095);
     axi_write(CTRL, 32'h0);
@@ -3249,6 +3337,8 @@ module jtr_top_tb;
       "offsets": run_plain_case("offsets");
       "skip": run_skip();
       "drift": run_drift();
+      "drift_kept": run_drift_kept();
+      "align": run_align();
       "clamp": run_clamp();
       "coefchange": run_coefchange();
       "core_reset": run_core_reset();
