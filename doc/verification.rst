@@ -1264,4 +1264,14 @@ and ``drift`` with word 999 spoilt, each failed with its message. The last
 failed again on the case drawn anew, with the bench of the ``verilator_kept``
 run. These are the entries ``latency_offset``, ``phase_gain``,
 ``clamp_status`` and ``drift_word`` of ``tb/check_bench.sh``, whose patterns
-still match. They were run alone, and the script as a whole was not run.
+still match. They were run alone first.
+
+The whole of ``tb/check_bench.sh`` then ran on the bench of the RTL as
+changed (``tb/run_verilator.sh`` with its default folder, at 7.518 ns), for
+the first time since release 2.0. Three entries missed at first:
+``integral_read``, ``chain_first`` and ``integral_sign`` name the value that
+a spoilt or sign-changed read returns, and the case ``integral`` drawn with
+the new model returns another value there. The bench still failed each of
+them on that read. With the patterns set to the new values (read at T0+458,
+``07dd4224`` against ``07dd4220``, and at T0+28, ``7ffd4c98`` against
+``fffd4c98``) the script caught all 66 entries and exited 0.

@@ -105,7 +105,7 @@ expect_failure clamp_status 'STATUS at the end' "$bench" +test=clamp +cases="$ca
 expect_failure coefchange_alt 'is neither the old' "$bench" +test=coefchange +cases="$cases/"
 expect_failure restart_second 'core_reset after word 699' "$bench" +test=core_reset +cases="$cases/"
 expect_failure offsets_short_stim 'disagrees with count.hex' "$bench" +test=offsets +cases="$cases/"
-expect_failure integral_read 'read of 0a0 planned at T0+496 .*: 198087de, model 198087d0' "$bench" +test=integral +cases="$cases/"
+expect_failure integral_read 'read of 0a0 planned at T0+458 .*: 07dd4224, model 07dd4220' "$bench" +test=integral +cases="$cases/"
 expect_failure axi_reset_rerun 'axi_reset rerun word 499' "$bench" +test=axi_reset +cases="$cases/"
 expect_failure missing_stim 'cannot open' "$bench" +test=workload +cases="$work/missing/"
 expect_failure pending_word 'pending word 199' "$bench" +test=skip +cases="$work/second/"
@@ -142,7 +142,7 @@ expect_failure watchdog 'watchdog' "$bench" +test=workload +watchdog_cycles=2000
 # The second test runs from both resets whether the first passed or not, and
 # a failure of either ends the run with its message. Without the resets,
 # hold finds RUN still set by integral.
-expect_failure chain_first 'read of 0a0 planned at T0+496 .*: 198087de, model 198087d0' "$bench" +test=integral +then=hold +cases="$cases/"
+expect_failure chain_first 'read of 0a0 planned at T0+458 .*: 07dd4224, model 07dd4220' "$bench" +test=integral +then=hold +cases="$cases/"
 expect_failure chain_second 'hold part 0 word 330' "$bench" +test=integral +then=hold +cases="$cases/"
 expect_failure chain_hold_late 'hold part 0: read of 0a0 planned at T0+660 .*: 00001c60, model 00001c70' "$bench" +test=integral +then=hold +fault=hold_late
 expect_failure chain_integral_second 'integral second part word 299' "$bench" +test=hold +then=integral +cases="$work/second/"
@@ -218,7 +218,7 @@ fi
 
 if spoil sign jtr_regfile.sv "s/top_rdata = integral\[index\[1:0\]\];/top_rdata = {1'b0, integral[index[1:0]][30:0]};/" \
    && build_spoilt sign; then
-  expect_failure integral_sign 'read of 0ac planned at T0+28 .*: 7ffc44ec, model fffc44ec' "$work/sign/obj/Vjtr_top_tb" +test=integral
+  expect_failure integral_sign 'read of 0ac planned at T0+28 .*: 7ffd4c98, model fffd4c98' "$work/sign/obj/Vjtr_top_tb" +test=integral
 else
   echo "sign copy not built, see $work/sign"
   missed=$((missed + 1))
