@@ -10,9 +10,9 @@ path partitions (``u_path0`` to ``u_path3``) and the four delay-line SRAMs are
 inside it. The behaviour at the ports is specified in *Interface and
 behaviour*, and the routes between the partitions and the top in *Bus plan*.
 
-The sections after the release notes describe release 2.1. Unless another
+The sections after the release notes describe release 2.2. Unless another
 run is named, their figures come from the run of record, the whole sign-off
-``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 5d1dbfe
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 861af07
 with an empty build folder and ``HOME``. Sign-off figures are those of its four
 configurations, at 146.3 MHz with the 133 MHz figure beside it where the two
 differ. Flat, clock, boundary and spare-cell figures come from the own checks
@@ -23,6 +23,53 @@ top DEF (``build/jtr_top/final.def``) and the partition's abstract
 (``build/jtr_path/views/jtr_path.lef``) of that build. A figure that the run
 did not give is marked as release 2.0's. The release sections say what each
 release changed for the chip.
+
+Release 2.2
+-----------
+
+Release 2.2 mends the timing loops so that the four antennas settle on one
+symbol, which 2.1's loops did not ensure when the antennas' delays lay about
+one sample late or acquisition carried one loop past a midpoint. Only the
+top was laid out again; the partition's layout, abstract, views and netlist
+are 2.1's. For the chip:
+
+- ports, pin shapes, pin positions and pin order, the outline, the four
+  partition placements and the SRAM places are those of 2.1, 2.0 and 1.3
+  (``make check-floorplan-1.3`` in the run of record). The port budgets, the
+  grades and the register map with every reset value are those of 2.1;
+- before each loop update the phase tracker moves an antenna that lies more
+  than half a symbol from the anchor (the first antenna between 0 and 4095)
+  one symbol towards it, and without an anchor it brings the antennas on two
+  symbols to one. At the lower end the loop filter keeps the integrator,
+  which software reads at ``LOOP_INTEGRAL[a]``, at zero or above (*Interface
+  and behaviour*, section *Processing*). A stream whose antenna is moved drops
+  or repeats one symbol at that moment, during acquisition. In the reference
+  model's trials every signal of the kinds that split under 2.1 ended on one
+  symbol and locked (``runs/loop_trials_2.2.rst``);
+- acquisition from an arbitrary delay needs the corner-point preamble, as
+  the specification now says once (section *Processing*, Acquisition).
+  Without one, at 500 ppm, the model's loops locked 28 of 40 signals within
+  8,000 cycles against 35 with 2.1's;
+- latencies, throughput and the AXI behaviour are those of 2.1. Sign-off's
+  bench gave 22 cycles from sample to symbol and 10 from decision to phase
+  at both grades;
+- the top has 20 more registers, the tracker's four counts, 1,276 in all, so
+  each of the eight top scan chains now has 846 flops (Test). Its mean clock
+  arrival on ``clk``, from which the port budgets count, is 1.508 ns at the
+  slow corner in sign-off (1.555 ns in 2.1), 0.988 ns typical and 0.696 ns
+  fast, and on ``aclk`` 1.262, 0.849 and 0.603 ns (Clocks). The interface
+  skew is at most 46 ps at the slow corner and 29 ps at the fast one, flat;
+- only the top was laid out again, so its GDS layers, abstract, netlist,
+  SPEFs, resolved SDCs and flat timing reports change. In the same checkout,
+  after the run of record, ``make handoff`` built the 33 files of
+  ``runs/handoff_manifest_2.2.txt`` and ``make compare-manifests`` passed
+  against ``runs/handoff_manifest_2.1.txt`` with the partition's eleven files
+  (abstract, Liberty, netlist, SPEFs, SDCs and ``check_lef``) and the top's
+  two constraint files the same byte for byte;
+- the 34 spare-cell clusters were placed again on the new placement (Spare
+  cells). No spare cell is in use.
+
+Release 2.1 is rebuilt from its own commit, 5d1dbfe (README, Releases).
 
 Release 2.1
 -----------
@@ -368,7 +415,7 @@ resolved SDC of the mode. The partition's abstract and timing views are needed
 only to place or time the top with the partitions as macros. Against flat
 timing the views are at most 2.5 ps optimistic on every bus but two
 (``make check-views``). On the west samples and the scan inputs they are up
-to 84.5 ps optimistic in setup at the slow corner and 31.1 ps at the fast
+to 92.7 ps optimistic in setup at the slow corner and 38.6 ps at the fast
 corner, within the 100 ps that the check allows these two buses. With the
 views the port budgets' reference register is taken over the top's registers,
 flat over every register. The views' clock pins agree with flat timing to
@@ -515,22 +562,22 @@ chip's grid up to the block's straps comes on top of these figures.
      - Together
    * - ``VDD``, 146.3 MHz
      - 0.051% (0.608 mV)
-     - 0.061% (0.734 mV)
-     - 0.112%
+     - 0.070% (0.834 mV)
+     - 0.121%
    * - ``VSS``, 146.3 MHz
      - 0.048% (0.571 mV)
-     - 0.058% (0.700 mV)
-     - 0.106%
+     - 0.074% (0.883 mV)
+     - 0.122%
    * - ``VDD``, 133 MHz
      - 0.046% (0.553 mV)
-     - 0.056% (0.667 mV)
-     - 0.102%
+     - 0.063% (0.758 mV)
+     - 0.109%
    * - ``VSS``, 133 MHz
      - 0.043% (0.519 mV)
-     - 0.053% (0.636 mV)
-     - 0.096%
+     - 0.067% (0.803 mV)
+     - 0.110%
 
-The block takes 134.0 mW at 146.3 MHz and 121.8 mW at 133 MHz, at the typical
+The block takes 134.6 mW at 146.3 MHz and 122.4 mW at 133 MHz, at the typical
 corner on the testbench's ``workload`` run at the grade's period, of which each
 partition takes 27.3 mW and 24.8 mW (sign-off ``power`` of each level).
 
@@ -557,20 +604,20 @@ registers that face the block.
      - Fast
      - Run
    * - ``clk``
-     - 1.555 ns
-     - 1.038 ns
-     - 0.741 ns
+     - 1.508 ns
+     - 0.988 ns
+     - 0.696 ns
      - sign-off ``clocks``, both grades
    * - ``aclk``
-     - 1.280 ns
-     - 0.855 ns
+     - 1.262 ns
+     - 0.849 ns
      - 0.603 ns
      - as above
 
-At the slow corner the registers on port paths lie within 0.090 ns of the mean
-on ``clk`` and within 0.003 ns on ``aclk`` (same check). Flat, the mean over
-the top's registers and SRAM clock pins alone is 1.456 ns at the slow corner
-and 0.601 ns at the fast corner (``make clock-figures``).
+At the slow corner the registers on port paths lie within 0.046 ns of the mean
+on ``clk`` and within 0.004 ns on ``aclk`` (same check). Flat, the mean over
+the top's registers and SRAM clock pins alone is 1.457 ns at the slow corner
+and 0.594 ns at the fast corner (``make clock-figures``).
 
 ``aclk`` is made by one latch-based clock gate (``u_aclk_gate``) from ``clk``
 and ``aclk_en``. The gate passes the high phase of ``clk`` in every second
@@ -710,9 +757,11 @@ the chip flow reads it as plain SDC without that procedure. ``make handoff``
 writes it from the routed top with the partitions' timing views and the slow
 corner's parasitics (``scripts/write_handoff_sdc.tcl``). The reference
 registers are therefore the top's own registers nearest the mean clock arrival
-at the slow corner. In release 2.1 they are ``u_decouple.ea[40]`` on ``clk``
-and ``u_axi_slave.req`` on ``aclk`` in the function mode at both grades, and
-``u_decouple.pair[0][0][16]`` in the shift mode (in 2.0
+at the slow corner. In release 2.2 they are ``u_loop_filter.step[17]`` on
+``clk`` and ``u_axi_slave.s_axi_rdata[19]`` on ``aclk`` in the function mode at
+both grades, and ``u_regfile.dmat[111]`` in the shift mode (in 2.1
+``u_decouple.ea[40]``, ``u_axi_slave.req`` and ``u_decouple.pair[0][0][16]``,
+in 2.0
 ``u_deskew.east_soft[69]``, ``u_axi_slave.s_axi_rdata[20]`` and
 ``u_loop_filter.step[41]``).
 
@@ -758,8 +807,8 @@ The block was closed with every input driven by ``sg13g2_buf_4``, ``clk`` by
 ``sg13g2_buf_8``, and a load of 10 fF on every output and 20 fF on ``str*``.
 The chip must drive the inputs at least that strongly and buffer the outputs
 near the pins. With 0.0 ns of outside delay, the block's own hold slack from
-the west inputs is +0.161 ns at the fast corner, flat (``ant3_valid`` into
-``u_path2``, ``make boundary-record``). In release 2.0 the worst input hold at
+the west inputs is +0.165 ns at the fast corner, flat (west samples of
+``u_path1``, ``make boundary-record``). In release 2.0 the worst input hold at
 sign-off was +0.098 ns, from ``aclk_en``, and the run of record gives no such
 figure. West data must not change before the block's mean clock arrival.
 
@@ -793,11 +842,11 @@ west samples, and 4.5 ns on the inputs that come from registers of the top or
 of another partition (resets, exchange, phase update, configuration), each
 against its own mean clock arrival. Between two partitions that leaves the top
 2.945 ns at 146.3 MHz and 2.262 ns at 133 MHz for the exchange route and the
-skew (*Plan*, Partition budget). The longest exchange route takes 1.278 ns at
-the slow corner (``u_path1`` to ``u_path0``, ``xo_iq[3]``). Flat timing across
+skew (*Plan*, Partition budget). The longest exchange route takes 1.071 ns at
+the slow corner (``u_path0`` to ``u_path3``, ``xo_iq[3]``). Flat timing across
 both levels met every limit. In the function mode the worst flat slack at any
-placement's ports is +1.687 ns in setup at 146.3 MHz (+2.370 ns at 133 MHz, the
-scan inputs of ``u_path1``) and +0.161 ns in hold (west samples). ``make
+placement's ports is +1.783 ns in setup at 146.3 MHz (+2.466 ns at 133 MHz, the
+west samples of ``u_path1``) and +0.165 ns in hold (the same pins). ``make
 boundary-record`` gives every bus of every placement in both modes at both
 grades.
 
@@ -811,16 +860,16 @@ grades.
      - +0.125 ns
      - +0.808 ns
    * - Hold, function mode, fast
-     - +0.093 ns
-     - +0.093 ns
+     - +0.074 ns
+     - +0.074 ns
    * - Setup, shift, slow
-     - +27.642 ns
-     - +27.642 ns
+     - +27.614 ns
+     - +27.614 ns
    * - Hold, shift, fast
-     - +0.093 ns
-     - +0.093 ns
+     - +0.076 ns
+     - +0.076 ns
    * - Skew at the partition interfaces, limit 100 ps
-     - 44, 46, 46 and 45 ps (slow), 53, 51, 50 and 51 ps (fast)
+     - 43, 42, 46 and 38 ps (slow), 27, 29, 29 and 28 ps (fast)
      - the same
 
 Test
@@ -841,17 +890,17 @@ at ``scan_out[2p+c]``. Shift needs ``scan_en`` and ``test_mode`` high and
      - Length
    * - 0, 2, 4, 6
      - 687
-     - 157
-     - 844
+     - 159
+     - 846
    * - 1, 3, 5, 7
      - 686
-     - 157
-     - 843
+     - 160
+     - 846
 
 The lengths are read from the chain reports of the build of the run of record,
 and the shift simulation of the routed netlists (``make scan-sim``) shifted a
 pattern through every chain of both levels in that run. Flat timing in shift
-mode has +27.642 ns of setup and +0.093 ns of hold slack.
+mode has +27.614 ns of setup and +0.076 ns of hold slack.
 
 ``test_mode`` holds ``rst_n``, ``s_axi_aresetn`` and the datapath reset
 inactive inside the block, since they act as asynchronous resets of scan flops.
@@ -960,21 +1009,21 @@ registers, on average, than the rest of the top. In the run of record it gave:
      - Clusters within 200 um, mean
    * - Register file and AXI slave
      - 507
-     - 4.00
+     - 4.07
    * - Loop filters and phase tracker
-     - 315
-     - 3.97
+     - 335
+     - 4.21
    * - Deskew and framer
      - 173
-     - 3.97
+     - 4.11
    * - Rest of the top
      - 261
-     - 2.92
+     - 2.90
 
-There are 578 spare cells, 2.31% of the top's 25,072 cells, all 34 clusters
-are complete, the farthest register lies 185.1 um from a complete cluster, and
+There are 578 spare cells, 2.29% of the top's 25,294 cells, all 34 clusters
+are complete, the farthest register lies 182.1 um from a complete cluster, and
 each of the 193 loop filter registers has at least three complete clusters
-within 200 um. No spare cell is in use in release 2.1.
+within 200 um. No spare cell is in use in release 2.2.
 
 Known limits and open points
 ----------------------------
@@ -985,23 +1034,24 @@ Known limits and open points
   the block flat.
 - The resolved SDC fixes the reference registers picked at the slow corner
   (Timing). Sign-off picks one afresh at each corner from its own extraction.
-  The top's port registers on ``clk`` lie within 0.090 ns of the mean arrival
-  at the slow corner and 0.075 ns at the fast corner (sign-off ``clocks``).
-  The 2.1 references are not port registers, and their offset from sign-off's
+  The top's port registers on ``clk`` lie within 0.046 ns of the mean arrival
+  at the slow corner and 0.033 ns at the fast corner (sign-off ``clocks``).
+  The 2.2 references on ``clk`` are not port registers, and their offset from sign-off's
   picks at each corner was not measured, so the chip's port slacks with the
   resolved SDC can differ from sign-off's by that offset.
 - The sign-off times two modes, functional and shift. Capture with
   ``test_mode`` high is not timed as a mode of its own.
 - The SPEF corners scale capacitance only, and resistance is nominal at every
   corner. The sign-off extracts its own corners and times them.
-- Each antenna's loop locks to its nearest lock point, and with a phase range
-  of three samples two antennas can lock a symbol apart (*Interface and
-  behaviour*, section *Processing*). The skip rule mends this: at the next
-  skip the antenna behind keeps its phase while the others move back, so it
-  joins their symbol. A transmitter at exactly half the sample rate may give
-  no skip, and two antennas can then stay a symbol apart. The chip's software
-  programs the history offsets for the integer alignment between antennas.
-- The partition's timing views are up to 84.5 ps optimistic in setup on the
+- The loops acquire from an arbitrary delay only with a preamble of
+  corner-point symbols (*Interface and behaviour*, section *Processing*).
+  Without one a loop can wander for thousands of symbols before it locks, and
+  at 500 ppm the model's loops locked 28 of 40 trial signals within 8,000
+  cycles, against 35 with release 2.1's (``runs/loop_trials_2.2.rst``). While
+  the loops acquire, a stream whose antenna is moved to the others' symbol
+  drops or repeats one symbol. The chip's software programs the history
+  offsets for the integer alignment between antennas.
+- The partition's timing views are up to 92.7 ps optimistic in setup on the
   west samples and the scan inputs against flat timing (Delivery), so the
   chip times the block flat.
 - The bench does not reach the loop filter's saturation of the step or of

@@ -568,3 +568,16 @@ positive. The records named in the last column give the cause and fix.
      - 0
      - 275,774 and 326,931
      - ``release_2.1.rst``
+   * - 861af07
+     - all four configurations
+     - whole sign-off (``make signoff SIGNOFF_FLAGS=--record``, clean checkout)
+       of release 2.2: SIGNOFF PASS at each, every one of 18 own checks passed,
+       5,593 s; ``make handoff``, ``make compare-manifests`` and ``.ci/run``
+       (492 s) passed
+     - +0.039, +0.722, +0.252, +0.935
+     - 0
+     - +0.094, +0.100
+     - none
+     - 0
+     - 275,774 and 331,518
+     - ``release_2.2.rst``
