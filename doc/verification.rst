@@ -1173,10 +1173,10 @@ Weaknesses:
   agreement, not as a shift.
 - ``align_acquire`` is not played when ``align`` fails, so a fault that
   spoils both shows only in ``align``.
-- The four-state simulator ran ``align`` and ``core_reset+axi_reset`` once
-  each (``make sim-align``, 0.38 s, and ``make sim-core_reset+axi_reset``,
-  0.53 s, both passed) before ``clamp`` and ``drift`` were reworked; the whole
-  four-state list was not run on the reworked cases.
+- The four-state simulator ran its whole list of 20 runs on the final RTL and
+  cases of release 2.2 (``make sim`` at 7.518 ns and
+  with ``SIM_PERIOD_NS=6.835``, at b44df0e): every run exited 0 and ended
+  with ``BENCH PASS``, in 0.24 to 1.21 s each.
 
 Runs reworked for the join
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
