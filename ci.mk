@@ -3,11 +3,11 @@ include tools/equivalence.mk
 # CONTINUOUS INTEGRATION
 # Each step runs in its own make call and keeps its log in build/ci/logs. Every step runs, and the run
 # fails if any step failed.
-CI_STEPS := tools signoff flow equivalence early floorplan resets
+CI_STEPS := tools signoff tracker flow equivalence early floorplan resets
 CI_LOGS := build/ci/logs
 CI_JOBS ?= 4
 
-.PHONY: ci ci-tools ci-signoff ci-equivalence ci-early ci-floorplan ci-resets
+.PHONY: ci ci-tools ci-signoff ci-tracker ci-equivalence ci-early ci-floorplan ci-resets
 
 ci:
 	@mkdir -p $(CI_LOGS)
@@ -33,7 +33,7 @@ ci:
 
 # TOOLS
 ci-tools:
-	@for tool in $(SYNTHESIS) $(LAYOUT) $(EQUIVALENCE) signoff python3; do \
+	@for tool in $(SYNTHESIS) $(LAYOUT) $(SIMULATOR) $(EQUIVALENCE) signoff python3; do \
 	    path=$$(command -v $$tool) || { echo "ci: $$tool is not installed"; exit 1; }; \
 	    echo "$$tool: $$path"; \
 	done
@@ -43,6 +43,9 @@ ci-tools:
 ci-signoff:
 	signoff run signoff/jtr_top_146.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j $(CI_JOBS)
 	signoff run signoff/jtr_top.toml --only design,bench --out build/signoff/ci_top_133 -j $(CI_JOBS)
+
+# PHASE TRACKER ALONE
+ci-tracker: tracker-probe tracker-probe-selftest
 
 # EQUIVALENCE
 ci-equivalence: equivalence equivalence-selftest

@@ -1160,8 +1160,8 @@ Checks seen to fail
   of ``align``), ``align_lock`` (``lock_streams_apart`` 1 in
   ``align_acquire``) and ``align_east`` (stream 2 of ``align``'s
   expectation delayed one word, shifts 0 0 1 0). Each was run on its own
-  with the bench of the RTL as changed and caught its fault, and the script
-  as a whole was not run.
+  with the bench of the RTL as changed and caught its fault. The whole script
+  ran afterwards (Runs reworked for the join).
 
 Weaknesses:
 
@@ -1275,3 +1275,47 @@ the new model returns another value there. The bench still failed each of
 them on that read. With the patterns set to the new values (read at T0+458,
 ``07dd4224`` against ``07dd4220``, and at T0+28, ``7ffd4c98`` against
 ``fffd4c98``) the script caught all 66 entries and exited 0.
+
+Phase tracker alone
+~~~~~~~~~~~~~~~~~~~
+
+``make tracker-probe`` plays random updates to ``jtr_phase_tracker`` alone in
+the four-state simulator and compares every output with the arithmetic of
+*Interface and behaviour* (Processing, Phase tracker), which
+``scripts/tracker_vectors.py`` computes for each drawn update. The harness
+checks ``clamp_hit`` in the cycle of the update, the phase steps and the skip
+one cycle later and ``at_floor`` in every cycle, and drives the step and the
+integrator signs unknown between updates. The draw must reach each of its 46
+branches (parts of the range, anchors, joins up and down, a join refused on a
+negative integrator, no anchor, the count at 16, clamps, both skip rules,
+step sizes, gaps between updates and restarts) at least 100 times, or the
+check fails.
+
+With seed 1 and 200,000 updates every branch was reached 416 times or more,
+and the tracker gave 0 mismatches in 3,519,838 checks (0.57 s of simulation,
+14 s with the draw). The selftest (``make tracker-probe-selftest``) ran the
+same vectors on three spoiled inputs, and each failed for a mismatch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spoiled input
+     - Result
+   * - The tracker without the join (sign-off fault ``antennas_not_joined``)
+     - 590,023 mismatches, the first at update 21
+   * - The count below the lower end running past 16
+       (``tests/cases/tracker/count_not_held.patch``)
+     - 145,693 mismatches, the first at update 82
+   * - One digit of update 1000 changed in the expected values
+     - 1 mismatch, at update 1000
+
+Both targets run in CI. Weaknesses:
+
+- The tracker is judged alone. Its feedback through the loop filter
+  (``rate_negative``, ``at_floor``) and ``HOLD`` are judged by the bench only.
+- The phase steps that follow a reset are not compared, since the
+  specification does not define them.
+- With no anchor and all four phases at 4096 or above the specification
+  gives no rule. No update leaves the tracker there, since such an update
+  takes a skip, so the reference refuses that state. There the reference
+  model moves every antenna one symbol down and the RTL moves none.

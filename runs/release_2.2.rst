@@ -31,9 +31,10 @@ or above, where release 2.1 held it on a negative error, since a negative
 integrator there is wind-up that carries the loop past its lock point once it
 is lifted. The decision flips bit 13 of the phase that enters the step adder,
 so the latencies (22 and 20 cycles, 10 cycles) and the throughput are as
-before. A random-vector comparison of the RTL tracker against the
-specification's arithmetic matched on 200,000 updates that reached every
-branch.
+before. ``make tracker-probe`` compares the tracker alone with the
+specification's arithmetic on 200,000 random updates, which reach each of its
+46 branches 416 times or more, and found 0 mismatches (*Verification*, Phase
+tracker alone).
 
 In the reference model's trials (``runs/loop_trials_2.2.rst``) every signal of
 the defect's two kinds now ends on one symbol and locked: 24 of 24 of the first
