@@ -1055,5 +1055,7 @@ Known limits and open points
   west samples and the scan inputs against flat timing (Delivery), so the
   chip times the block flat.
 - The bench does not reach the loop filter's saturation of the step or of
-  the integrator, nor a ``PATH_OFFSET`` of 255 (sign-off ``coverage`` of the
-  top at both grades, four branches and one line left uncovered).
+  the integrator, a ``PATH_OFFSET`` of 255, nor the phase tracker's count
+  holding at 16 (sign-off ``coverage`` of the top at both grades, five
+  branches and one line left uncovered). The tracker's unit check reaches
+  the last (``make tracker-probe``).
