@@ -208,6 +208,76 @@ that lengthens one of them can pass the limit. Three of the five are hold
 buffers of the top. From 50 up stand 7,864 items on 1,694 gate shapes, against
 7,753 items on 1,665 gate shapes in 1.3.
 
+Release 2.2
+-----------
+
+The GDS is ``build/jtr_top/final.gds`` of the release run of b44df0e
+(SHA-256 ``6576ce52...``, the hand-off's GDS), streamed from its routed DEF
+(``42ac6b77...``), which is that of the run of record of 861af07. Only the
+top was laid out again, so the partition's nets are those of 2.1. The two
+runs ran side by side on one thread each, after the release run, on
+2026-12-23.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+     - Time of the deck
+   * - ``make antenna-strict``
+     - PASS, 0 items on every rule
+     - 1,192 s
+   * - ``make antenna-strict ANTENNA_FLOOR=50
+       ANTENNA_OUT=build/antenna_strict/floor50_2.2``
+     - PASS, 7,075 items from 50 up, none at 200 or above
+     - 1,207 s
+
+.. code-block:: text
+
+   antenna-strict: PASS, 0 items, 0 misses, 0 nets from 200 to 220 standing
+   antenna-strict: PASS, 7075 items, 0 misses, 0 nets from 200 to 220 standing, 1529 gate shapes from 50 to the limit, worst 197.9
+
+There is no miss and no net between 200 and 220. The worst cumulative metal
+ratio is 183.1 up to Metal1 and Metal2 and 197.9 from Metal3 up, both in the
+partition. The highest nets, from the run with the floor:
+
+.. list-table:: Release 2.2, strict deck, highest metal ratios below 200
+   :header-rows: 1
+
+   * - Net
+     - Gate
+     - At (um)
+     - Up to
+     - Ratio
+   * - ``u_history.sample_q[23]`` of the partition, in all four placements
+     - ``rebuffer627/A`` (``sg13g2_buf_2``)
+     - 544.75, 157.62 in ``jtr_path``
+     - Metal3
+     - 197.9
+   * - ``net3078``
+     - ``_33163_/A`` (``sg13g2_or2_1``), the nearer of two inputs
+     - 1,925.45, 246.45
+     - Metal4
+     - 197.3
+   * - ``net2418``
+     - ``_33163_/B`` (``sg13g2_or2_1``), the nearer of two inputs
+     - 1,925.45, 248.58
+     - Metal4
+     - 197.3
+   * - ``net2145``
+     - ``hold9919/A`` (``sg13g2_dlygate4sd3_1``)
+     - 2,470.28, 1,070.54
+     - Metal4
+     - 196.6
+   * - ``net2442``
+     - ``_36438_/B2`` (``sg13g2_a22oi_1``), the nearest of four inputs
+     - 1,815.76, 686.92
+     - Metal4
+     - 196.2
+
+The highest nets again stand within about 2 of 200, so a later change that
+lengthens one of them can pass the limit. The 2.1 layouts were not run.
+
 Not checked
 -----------
 

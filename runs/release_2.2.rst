@@ -192,21 +192,55 @@ pending count less one stuck at 0, the equalizer's ``sum_valid`` without
 reset); the partition caught 30 of 30 and 20 of 20. The ten faults of each
 top configuration were caught. The full proof of the routed top took 14 s.
 
-The bus-route reports, the path record, the boundary record and the view
-record name the checkout as 861af07-dirty, since ``--record`` had rewritten
-``runs/signoff.csv`` by the time they ran.
+Release run
+-----------
+
+From a fresh clone of b44df0e, which holds the records above and whose
+layout inputs are those of 861af07, with an empty build folder and an empty
+``HOME``, we ran ``make signoff SIGNOFF_FLAGS=--release``. It rebuilt both
+levels, and every routed file came out byte for byte as in the run of record
+(the SHA-256 digits above). Each configuration gave SIGNOFF PASS with nothing
+open, and its ``record`` check found every figure equal to
+``runs/signoff.csv``. ``make handoff`` and ``make compare-manifests`` passed
+again in the same checkout, and the 33 files of the manifest equal the run of
+record's but for the bus-route reports, whose first line names the checkout.
+
+.. code-block:: text
+
+   build                PASS    258 s
+   signoff jtr_path_146 PASS   1157 s  SIGNOFF PASS
+   signoff jtr_path     PASS   1084 s  SIGNOFF PASS
+   signoff jtr_top_146  PASS   1856 s  SIGNOFF PASS
+   signoff jtr_top      PASS   2037 s  SIGNOFF PASS
+   ...
+   equivalence          PASS   1122 s
+   retimed-equivalence  PASS    102 s
+   signoff: every level SIGNOFF PASS and every check passed
+
+The run took 7,969 s, against 5,593 s for the run of record. Most of the
+difference is the full proof of the routed top, 1,122 s against 14 s on the
+same netlist, whose cause is not known (``tools/README.rst``), and the top's
+sign-offs, 1,856 and 2,037 s against 1,613 and 1,284 s. The boundary,
+bus-route, path and view records in ``runs/`` are this run's. They differ from
+the run of record's only in the checkout that they name, and the view record
+also in the exceptions' reasons, which now give 2.2's offsets.
+
+After the release run
+---------------------
+
+- The kit's stricter antenna deck passed on the release run's top GDS with
+  no item, and with a floor of 50 gave a worst metal ratio of 197.9 against
+  200 (``runs/antenna_strict.rst``, Release 2.2).
+- The four-state simulator passed its whole list of 20 runs on the final RTL
+  and cases at both periods (``make sim``, *Verification*, Antennas on one
+  symbol).
+- ``make tracker-probe`` and its selftest were added and passed (*Verification*,
+  Phase tracker alone). They run in CI, and ``.ci/run`` passed from a fresh
+  clone of c883ef3 with an empty ``HOME``: 8 steps, 812 s, beside the release
+  run.
 
 Not run or not checked
 ----------------------
 
-- No ``--release`` run was made for 2.2, so no run has compared the
-  configurations' figures with the renewed ``runs/signoff.csv``.
-- The kit's stricter antenna deck (``make antenna-strict``) was not run on the
-  2.2 top.
-- The four-state simulator ran ``align`` and ``core_reset+axi_reset`` before
-  ``clamp`` and ``drift`` were reworked; its whole list was not run on the
-  final cases.
-- The view exceptions' reasons were brought to the 2.2 offsets after the run;
-  the run's ``check-views`` read them with 2.1's figures in the text.
 - ``drift_kept`` fails, as a listed miss, and the slower acquisition without a
   preamble stands in the README's open points.

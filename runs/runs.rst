@@ -581,3 +581,16 @@ positive. The records named in the last column give the cause and fix.
      - 0
      - 275,774 and 331,518
      - ``release_2.2.rst``
+   * - b44df0e
+     - all four configurations
+     - release run (``make signoff SIGNOFF_FLAGS=--release``, clean checkout)
+       of release 2.2: the same layouts byte for byte, SIGNOFF PASS at each
+       with every figure as recorded, 18 own checks passed, 7,969 s;
+       ``make handoff`` and ``make compare-manifests`` passed
+     - +0.039, +0.722, +0.252, +0.935
+     - 0
+     - +0.094, +0.100
+     - none
+     - 0
+     - 275,774 and 331,518
+     - ``release_2.2.rst``
