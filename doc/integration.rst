@@ -16,8 +16,8 @@ run is named, their figures come from the run of record, the whole sign-off
 with an empty build folder and ``HOME``. The release run, ``make signoff
 SIGNOFF_FLAGS=--release`` from a clean checkout of b44df0e, made the same
 layouts byte for byte and passed with the same figures. Sign-off figures are
-those of the four configurations of the run of record, at 146.3 MHz with the 133 MHz figure beside it where the two
-differ. Flat, clock, boundary and spare-cell figures come from the own checks
+those of the four configurations of the run of record, at 146.3 MHz with the
+133 MHz figure beside it where the two differ. Flat, clock, boundary and spare-cell figures come from the own checks
 that the same run made on the same layouts (``make flat-timing`` at both
 grades, ``make boundary-record``, ``make clock-figures``, ``make check-views``,
 ``make spare-cells``). Pins, layers and wire crossings are read from the routed
