@@ -13,8 +13,12 @@ PHASE_MIN = -4096
 PHASE_MAX = 8191
 SKIP_THRESHOLD = 4096
 SYMBOL_PHASE = 8192
-JOIN_DISTANCE = 4096            # half a symbol
-STUCK_UPDATES = 16              # updates in a row that clamp an antenna at the lower end
+HALF_SYMBOL = 4096              # antennas further apart than this lie on two symbols
+SKIP_MARGIN = 1024              # a skip waits until the antennas lie this far past the threshold
+STUCK_UPDATES = 16              # updates in a row that push an antenna below the lower end
+LEVEL_START = 8192              # error level after a restart, in 1/256 of an error LSB
+LEVEL_LOCK = 2816               # an antenna locks below this level (11 error LSB)
+LEVEL_UNLOCK = 3840             # and unlocks above this one (15 error LSB)
 UPDATE_DELAY = 19               # slot load to tau update
 LOOP_DELAY = 16                 # slot load to loop filter register
 EAST_DELAY = 13                 # slot load to east word
@@ -206,6 +210,7 @@ class Result:
     updates: list = field(default_factory=list)     # (edge, T after the update)
     integrals: list = field(default_factory=list)   # (edge, v after the update)
     held: list = field(default_factory=list)        # (edge, antennas) of every loop update that HOLD stopped
+    locks: list = field(default_factory=list)       # (edge, lock flags, reference) after every loop update
 
 
 def integral_at(result, edge):
@@ -234,6 +239,49 @@ def split_sample(word):
     return to_signed(word >> 12, 12), to_signed(word, 12)
 
 
+def join_moves(tracker, count, locked, reference):
+    """J[a] of every antenna: +1 moves it one symbol later (its stream drops a symbol), -1 one symbol earlier (its
+    stream repeats one). tracker and count are as the previous update left them, locked and reference as this
+    update leaves them."""
+    join = [0] * PATHS
+    if reference is None:
+        return join
+    t = tracker
+    r = t[reference]
+    above = [t[a] > r + HALF_SYMBOL for a in range(PATHS)]
+    below = [t[a] < r - HALF_SYMBOL for a in range(PATHS)]
+    # A locked antenna on another symbol moves to the reference's, where its phase stays in range.
+    for a in range(PATHS):
+        if locked[a] and above[a] and t[a] >= SKIP_THRESHOLD:
+            join[a] = -1
+        elif locked[a] and below[a] and t[a] < 0:
+            join[a] = 1
+    # A locked antenna on another symbol that cannot move brings the antennas on the reference's side to its own.
+    for a in range(PATHS):
+        if locked[a] and above[a] and t[a] < SKIP_THRESHOLD:
+            for b in range(PATHS):
+                if t[b] < t[a] - HALF_SYMBOL:
+                    join[b] = 1
+        elif locked[a] and below[a] and t[a] >= 0:
+            for b in range(PATHS):
+                if t[b] > t[a] + HALF_SYMBOL:
+                    join[b] = -1
+    if any(join):
+        return join
+    # Every antenna on the reference's symbol lies below zero and one that has not locked has been pushed below
+    # the lower end STUCK_UPDATES updates in a row: its lock point lies below the range, and all move up.
+    group = [a for a in range(PATHS) if not above[a] and not below[a]]
+    if all(t[a] < 0 for a in group) and any(not locked[a] and count[a] == STUCK_UPDATES for a in group):
+        return [int(t[a] < 0) for a in range(PATHS)]
+    # An antenna that has not locked and lies on another symbol moves when an end of the range stops it.
+    for a in range(PATHS):
+        if not locked[a] and below[a] and count[a] == STUCK_UPDATES:
+            join[a] = 1
+        elif not locked[a] and above[a] and t[a] == PHASE_MAX:
+            join[a] = -1
+    return join
+
+
 def run(config, lines, hold=()):
     """Run from a restart. lines[i] = (valid bits, four 24-bit words), captured at edge i. HOLD starts as
     config.hold and changes as hold lists (see hold_at), where a write taken at edge A gives an entry at A + 1."""
@@ -253,6 +301,9 @@ def run(config, lines, hold=()):
     arrivals = deque()
     tracker = [0] * PATHS
     stuck_count = [0] * PATHS
+    level = [LEVEL_START] * PATHS
+    locked = [0] * PATHS
+    reference = None
     integrator = [0] * PATHS
     history = [[(0, 0)] * TAPS for _ in range(PATHS)]
     previous = [(0, 0, 0, 0)] * PATHS
@@ -357,28 +408,26 @@ def run(config, lines, hold=()):
             integrator[a] = saturate(integrator[a] + config.ki[a] * error, 32)
             if tracker[a] == PHASE_MIN:
                 integrator[a] = max(0, integrator[a])
+            # LOCK: the error level follows the error's magnitude over about 256 updates.
+            level[a] += abs(error) - (level[a] >> 8)
+            if level[a] < LEVEL_LOCK:
+                locked[a] = 1
+            elif level[a] > LEVEL_UNLOCK:
+                locked[a] = 0
         if held:
             result.held.append((load + LOOP_DELAY, held))
         if held != ALL_PATHS:
             result.integrals.append((load + LOOP_DELAY, list(integrator)))
 
         # PHASE TRACKER
-        # Before the step, an antenna that lies more than half a symbol from the anchor (the first antenna in
-        # the one-symbol part of the range, 0 to 4095) moves one symbol towards it, upwards only while its
-        # integrator is not negative. With no anchor, the antennas at 4096 or above move down if some antenna
-        # lies below zero; and when every antenna lies below zero and one has been clamped at the lower end by
-        # STUCK_UPDATES updates in a row, they all move up.
-        if held:
-            join = [0] * PATHS
-        elif any(0 <= t < SKIP_THRESHOLD for t in tracker):
-            anchor = next(t for t in tracker if 0 <= t < SKIP_THRESHOLD)
-            join = [int(tracker[a] < anchor - JOIN_DISTANCE and integrator[a] >= 0)
-                    - int(tracker[a] > anchor + JOIN_DISTANCE) for a in range(PATHS)]
-        elif all(t < 0 for t in tracker):
-            stuck = max(stuck_count) == STUCK_UPDATES
-            join = [int(stuck and integrator[a] >= 0) for a in range(PATHS)]
-        else:
-            join = [-int(tracker[a] >= SKIP_THRESHOLD) for a in range(PATHS)]
+        # The reference is the antenna that has stayed locked longest (the first locked one in the order 0 to 3
+        # when the last reference unlocks). Locked antennas more than half a symbol from it are brought to its
+        # symbol; unlocked ones move only when the lower or the upper end stops them. See join().
+        if reference is not None and not locked[reference]:
+            reference = None
+        if reference is None and any(locked):
+            reference = locked.index(1)
+        join = [0] * PATHS if held else join_moves(tracker, stuck_count, locked, reference)
         targets = []
         for a in range(PATHS):
             q = tracker[a] + SYMBOL_PHASE * join[a] + steps[a]
@@ -390,9 +439,14 @@ def run(config, lines, hold=()):
                     result.clamp |= 1 << a
                     q = max(PHASE_MIN, min(PHASE_MAX, q))
             targets.append(q)
-        # An antenna at the upper end takes the skip with it; the antennas not yet past the threshold
-        # then keep their phase and move a symbol on.
-        skip = int(not held and (all(q >= SKIP_THRESHOLD for q in targets) or PHASE_MAX in targets))
+        # The skip follows the antennas on the reference's symbol (all four without a reference): it comes when
+        # all of them lie SKIP_MARGIN past the threshold or one reaches the upper end, and moves every antenna
+        # at the threshold or above back one symbol.
+        joined = [tracker[a] + SYMBOL_PHASE * join[a] for a in range(PATHS)]
+        followed = [a for a in range(PATHS)
+                    if reference is None or abs(joined[a] - joined[reference]) <= HALF_SYMBOL]
+        skip = int(not held and (all(targets[a] >= SKIP_THRESHOLD + SKIP_MARGIN for a in followed)
+                                 or any(targets[a] == PHASE_MAX for a in followed)))
         targets = [q - SYMBOL_PHASE * (skip and q >= SKIP_THRESHOLD) for q in targets]
         phase_steps = [targets[a] - tracker[a] for a in range(PATHS)]
         tracker = targets
@@ -400,6 +454,7 @@ def run(config, lines, hold=()):
         if held != ALL_PATHS:
             arrivals.append((load + UPDATE_DELAY, phase_steps, skip))
             result.updates.append((load + UPDATE_DELAY, list(tracker)))
+            result.locks.append((load + LOOP_DELAY, list(locked), reference))
 
         index = len(produced)
         produced.append(streams)

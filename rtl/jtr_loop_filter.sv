@@ -1,4 +1,4 @@
-// Proportional-integral loop filters of the four antennas.
+// Proportional-integral loop filters of the four antennas, with their lock flags.
 module jtr_loop_filter
   import jtr_pkg::*;
 (
@@ -11,7 +11,8 @@ module jtr_loop_filter
   input  logic [3:0]                 at_floor,     // tracker at its lower end
   output logic                       step_valid,
   output logic [3:0][PHASE_W-1:0]    step,
-  output logic [3:0][31:0]           integrals
+  output logic [3:0][31:0]           integrals,
+  output logic [3:0]                 locked        // error level below the lock threshold
 );
 
   localparam int GAIN_W = COEF_W + 16;
@@ -72,6 +73,41 @@ module jtr_loop_filter
     if (ea_valid) begin
       for (int a = 0; a < 4; a++)
         step[a] <= step_next[a];
+    end
+  end
+
+  // LOCK
+  // The error level follows the error's magnitude over about 256 updates, in
+  // 1/256 of an error LSB. The flag sets below 11 LSB and clears above 15.
+  localparam int LEVEL_W = 24;
+  localparam logic [LEVEL_W-1:0] LEVEL_START = 24'd8192;
+  localparam logic [LEVEL_W-1:0] LEVEL_LOCK = 24'd2816;
+  localparam logic [LEVEL_W-1:0] LEVEL_UNLOCK = 24'd3840;
+
+  logic [LEVEL_W-1:0] level [4];
+  logic [LEVEL_W-1:0] level_next [4];
+  logic [15:0]        magnitude [4];
+
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      magnitude[a] = ea[a][15] ? 16'(-ea[a]) : ea[a];
+      level_next[a] = level[a] + LEVEL_W'(magnitude[a]) - LEVEL_W'(level[a][LEVEL_W-1:8]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      locked <= 4'b0000;
+      for (int a = 0; a < 4; a++)
+        level[a] <= LEVEL_START;
+    end else if (ea_valid) begin
+      for (int a = 0; a < 4; a++) begin
+        level[a] <= level_next[a];
+        if (level_next[a] < LEVEL_LOCK)
+          locked[a] <= 1'b1;
+        else if (level_next[a] > LEVEL_UNLOCK)
+          locked[a] <= 1'b0;
+      end
     end
   end
 

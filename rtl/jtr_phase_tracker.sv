@@ -6,7 +6,7 @@ module jtr_phase_tracker
   input  logic                    rst_n,
   input  logic                    step_valid,
   input  logic [3:0][PHASE_W-1:0] step,
-  input  logic [3:0]              rate_negative,  // loop integrator below zero
+  input  logic [3:0]              locked,         // loop lock flags as this update leaves them
   output logic                    phase_valid,
   output logic [3:0][PHASE_W-1:0] phase_step,
   output logic                    phase_skip,
@@ -15,50 +15,96 @@ module jtr_phase_tracker
 );
 
   localparam int TRACK_W = 14;             // -4096 to 8191
+  localparam int DIFF_W = TRACK_W + 1;
   localparam int SUM_W = PHASE_W + 1;
   localparam int STUCK_UPDATES = 16;
+  localparam int HALF = 4096;
+  localparam int SKIP_PAST = 5120;         // threshold plus the skip margin
 
   logic signed [TRACK_W-1:0] track [4];
   logic [4:0]                stuck [4];
+  logic [1:0]                reference_q;
+  logic                      reference_valid_q;
+
+  // REFERENCE
+  // The antenna that has stayed locked longest: the last reference while it
+  // stays locked, otherwise the first locked antenna.
+  logic [1:0]                reference;
+  logic                      has_reference;
+
+  always_comb begin
+    reference = reference_q;
+    has_reference = reference_valid_q && locked[reference_q];
+    if (!has_reference) begin
+      for (int a = 3; a >= 0; a--) begin
+        if (locked[a])
+          reference = 2'(a);
+      end
+      has_reference = |locked;
+    end
+  end
 
   // JOIN
-  // Decided from the registered phases, so it runs beside the step adder and
-  // only flips bit 13 of the phase that enters it.
-  logic [3:0]                middle;
+  // Decided from the registered phases and flags, so it runs beside the step
+  // adder and only flips bit 13 of the phase that enters it.
+  logic signed [DIFF_W-1:0]  diff [4];          // T[a] - T[reference]
+  logic signed [DIFF_W-1:0]  pair [4][4];       // T[b] - T[a]
+  logic [3:0]                above;
   logic [3:0]                below;
-  logic [3:0]                upper;
-  logic signed [TRACK_W:0]   anchor;
-  logic                      stuck_any;
+  logic [3:0]                upper;             // T[a] >= 4096
+  logic [3:0]                negative;          // T[a] < 0
+  logic [3:0]                full;              // T[a] = 8191
+  logic [3:0]                at_count;          // pushed below the lower end 16 updates in a row
+  logic [3:0]                near;              // within half a symbol of the reference
+  logic [3:0]                move_up;
+  logic [3:0]                move_down;
   logic [3:0]                join_up;
   logic [3:0]                join_down;
+  logic                      lift;
 
   always_comb begin
     for (int a = 0; a < 4; a++) begin
-      below[a] = track[a][TRACK_W-1];
+      diff[a] = DIFF_W'(track[a]) - DIFF_W'(track[reference]);
+      above[a] = diff[a] > DIFF_W'(HALF);
+      below[a] = diff[a] < -DIFF_W'(HALF);
+      near[a] = !above[a] && !below[a];
+      negative[a] = track[a][TRACK_W-1];
       upper[a] = !track[a][TRACK_W-1] && track[a][TRACK_W-2];
-      middle[a] = !below[a] && !upper[a];
-    end
-    stuck_any = 1'b0;
-    for (int a = 0; a < 4; a++)
-      stuck_any |= stuck[a] == 5'(STUCK_UPDATES);
-
-    anchor = '0;
-    for (int a = 3; a >= 0; a--) begin
-      if (middle[a])
-        anchor = (TRACK_W+1)'(track[a]);
+      full[a] = track[a] == TRACK_W'(8191);
+      at_count[a] = stuck[a] == 5'(STUCK_UPDATES);
+      for (int b = 0; b < 4; b++)
+        pair[a][b] = DIFF_W'(track[b]) - DIFF_W'(track[a]);
     end
 
-    for (int a = 0; a < 4; a++) begin
-      if (|middle) begin
-        join_up[a] = (TRACK_W+1)'(track[a]) < anchor - (TRACK_W+1)'(4096) && !rate_negative[a];
-        join_down[a] = (TRACK_W+1)'(track[a]) > anchor + (TRACK_W+1)'(4096);
-      end else if (&below) begin
-        join_up[a] = stuck_any && !rate_negative[a];
-        join_down[a] = 1'b0;
-      end else begin
-        join_up[a] = 1'b0;
-        join_down[a] = upper[a] && |below;
+    // A locked antenna on another symbol moves to the reference's, or, where
+    // its phase would leave the range, brings the other side to its own.
+    for (int b = 0; b < 4; b++) begin
+      move_up[b] = locked[b] && below[b] && negative[b];
+      move_down[b] = locked[b] && above[b] && upper[b];
+      for (int a = 0; a < 4; a++) begin
+        if (locked[a] && above[a] && !upper[a] && pair[a][b] < -DIFF_W'(HALF))
+          move_up[b] = 1'b1;
+        if (locked[a] && below[a] && !negative[a] && pair[a][b] > DIFF_W'(HALF))
+          move_down[b] = 1'b1;
       end
+    end
+
+    // All antennas on the reference's symbol below zero, and one of them not
+    // locked and stopped by the lower end: every antenna below zero moves up.
+    lift = (&(~near | negative)) && (|(near & ~locked & at_count));
+
+    if (!has_reference) begin
+      join_up = 4'b0000;
+      join_down = 4'b0000;
+    end else if (|(move_up | move_down)) begin
+      join_up = move_up;
+      join_down = move_down;
+    end else if (lift) begin
+      join_up = negative;
+      join_down = 4'b0000;
+    end else begin
+      join_up = ~locked & below & at_count;
+      join_down = ~locked & above & full;
     end
   end
 
@@ -70,6 +116,7 @@ module jtr_phase_tracker
   logic [3:0]                over;
   logic [3:0]                under;
   logic [3:0]                late;
+  logic [3:0]                past;
   logic [3:0]                top;
   logic                      skip;
   logic signed [TRACK_W-1:0] bounded [4];
@@ -92,20 +139,41 @@ module jtr_phase_tracker
         move[a] = signed'(step[a]);
       end
       late[a] = over[a] || (!under[a] && sum[a] >= SUM_W'(4096));
+      past[a] = over[a] || (!under[a] && sum[a] >= SUM_W'(SKIP_PAST));
       top[a] = over[a] || sum[a] == SUM_W'(8191);
     end
   end
 
   // SKIP
-  // Every antenna past the threshold, or one at the upper end, takes the
-  // skip. It takes 8192 off the phase of each antenna past the threshold,
-  // which changes only bits 15:13 of the move and bit 13 of the 14-bit
-  // phase; an antenna below it keeps its phase and so moves a symbol on.
+  // The antennas on the reference's symbol after the join (all four without
+  // a reference) take the skip once every one of them lies past the
+  // threshold plus the margin, or one reaches the upper end. It takes 8192
+  // off the phase of each antenna at the threshold or above, which changes
+  // only bits 15:13 of the move and bit 13 of the 14-bit phase; an antenna
+  // below it keeps its phase and so moves a symbol on.
   logic signed [TRACK_W-1:0] track_next [4];
   logic signed [PHASE_W-1:0] delta [4];
   logic [3:0]                back;
+  logic [3:0]                followed;
+  logic signed [2:0]         shift [4];         // J[a] - J[reference]
 
-  assign skip = (&late) || (|top);
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      shift[a] = 3'(join_up[a]) - 3'(join_down[a]) - 3'(join_up[reference]) + 3'(join_down[reference]);
+      if (!has_reference)
+        followed[a] = 1'b1;
+      else if (shift[a] == 3'sd0)
+        followed[a] = near[a];
+      else if (shift[a] == 3'sd1)
+        followed[a] = diff[a] <= -DIFF_W'(HALF);
+      else if (shift[a] == -3'sd1)
+        followed[a] = diff[a] >= DIFF_W'(HALF);
+      else
+        followed[a] = 1'b0;
+    end
+  end
+
+  assign skip = (&(~followed | past)) || (|(followed & top));
   assign back = skip ? late : 4'b0000;
 
   always_comb begin
@@ -129,6 +197,8 @@ module jtr_phase_tracker
       phase_valid <= 1'b0;
       phase_skip <= 1'b0;
       phase_step <= '0;
+      reference_q <= 2'd0;
+      reference_valid_q <= 1'b0;
       for (int a = 0; a < 4; a++) begin
         track[a] <= '0;
         stuck[a] <= '0;
@@ -137,6 +207,8 @@ module jtr_phase_tracker
       phase_valid <= step_valid;
       if (step_valid) begin
         phase_skip <= skip;
+        reference_q <= reference;
+        reference_valid_q <= has_reference;
         for (int a = 0; a < 4; a++) begin
           track[a] <= track_next[a];
           phase_step[a] <= delta[a];

@@ -301,7 +301,7 @@ module jtr_top
   logic [3:0][PHASE_W-1:0]     step;
   logic [3:0]                  clamp_hit;
   logic [3:0]                  at_floor;
-  logic [3:0]                  rate_negative;
+  logic [3:0]                  loop_locked;
   logic [3:0][31:0]            loop_integral;
 
   jtr_decouple u_decouple (
@@ -326,20 +326,16 @@ module jtr_top
     .at_floor   (at_floor),
     .step_valid (step_valid),
     .step       (step),
-    .integrals  (loop_integral)
+    .integrals  (loop_integral),
+    .locked     (loop_locked)
   );
-
-  always_comb begin
-    for (int a = 0; a < 4; a++)
-      rate_negative[a] = loop_integral[a][31];
-  end
 
   jtr_phase_tracker u_phase_tracker (
     .clk           (clk),
     .rst_n         (datapath_rst_n),
     .step_valid    (step_valid),
     .step          (step),
-    .rate_negative (rate_negative),
+    .locked        (loop_locked),
     .phase_valid   (phase_valid),
     .phase_step    (phase_step),
     .phase_skip    (phase_skip),
