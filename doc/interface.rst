@@ -520,26 +520,51 @@ the block follows only a transmitter whose symbol rate is at most half the
 sample rate (below), so a negative integrator there is wind-up, and it would
 carry the loop past its lock point once the antenna left the end.
 
-**Phase tracker.** The top keeps a copy ``T[a]`` of each path's phase, zero
-after a restart, and a count ``c[a]`` (0 to 16, zero after a restart) of the
-updates in a row that pushed the antenna below the lower end. Lock points
-repeat every symbol (8192), and only the part 0 to 4095 of the range holds one
-lock point a symbol; the parts -4096 to -1 and 4096 to 8191 are one symbol
-apart. Each update first brings the four antennas to one symbol, from ``T`` and
-``c`` as the previous update left them and ``v`` as this update leaves it:
+**Lock.** Each loop keeps an error level ``g[a]`` (16-bit unsigned, in 1/256 of
+an ``ea`` LSB, 8192 after a restart) and a lock flag ``L[a]`` (clear after a
+restart). At each update, after the filter:
 
 .. code-block:: text
 
-   anchor: the first a, in the order 0 to 3, with 0 <= T[a] <= 4095
-   with an anchor A:
-     J[a] = +1  if T[a] < T[A] - 4096 and v[a] >= 0
-            -1  if T[a] > T[A] + 4096
-             0  otherwise
-   with none, if some T[b] >= 4096 and some T[b] < 0:
-     J[a] = -1  if T[a] >= 4096, else 0
-   with none, if every T[b] < 0:
-     J[a] = +1  if c[b] = 16 for some b and v[a] >= 0, else 0
-   J[a] = 0 for every a while HOLD stops the update (no update is made)
+   g[a] = g[a] + min(|ea[a]|, 255) - (g[a] >> 8)
+   L[a] = 1 if g[a] < 2816,  0 if g[a] > 3840,  unchanged otherwise
+
+The level is the error's mean magnitude over about 256 updates. With one
+antenna a stream and ``KP`` up to 400, a loop at its lock point gives a level
+of about 4 to 10 error LSB at 29 to 39 dB, and one that is still wandering
+about 16, so the antenna locks below 11 and unlocks only above 15. Higher
+gains and the residual interference of a mixing channel raise the level of a
+locked loop towards the threshold. Neither the level nor the flag is visible
+in a register.
+
+**Phase tracker.** The top keeps a copy ``T[a]`` of each path's phase, zero
+after a restart, a count ``c[a]`` (0 to 16, zero after a restart) of the
+updates in a row that pushed the antenna below the lower end, and a reference
+antenna ``R``, none after a restart. Lock points repeat every symbol (8192),
+and the range -4096 to 8191 holds one or two lock points of each antenna. Two
+antennas whose phases differ by more than half a symbol (4096) lie on two
+symbols, and their streams are a symbol apart. Each update first updates the
+reference from the lock flags as this update leaves them, and then brings the
+antennas to one symbol, from ``T`` and ``c`` as the previous update left them:
+
+.. code-block:: text
+
+   R: kept while L[R] = 1, else the first a, in the order 0 to 3, with L[a] = 1,
+      else none
+   D[a] = T[a] - T[R];  above: D[a] > 4096;  below: D[a] < -4096;  near: neither
+   held apart: L[a] = 1 and either above with T[a] < 4096 or below with T[a] >= 0
+
+   with no reference:  J[a] = 0
+   otherwise the first of these rules that applies:
+     0. some antenna is held apart: J[a] = 0, and the first such antenna, in
+        the order 0 to 3, is R for the next update
+     1. J[a] = -1  if L[a] = 1 and above;  J[a] = +1  if L[a] = 1 and below
+     2. J[a] = +1 for every T[a] < 0,  if every near antenna has T < 0 and one
+        near antenna has L = 0 and c = 16
+     3. J[a] = +1  if L[a] = 0, below and c[a] = 16
+        J[a] = -1  if L[a] = 0, above and T[a] = 8191
+   J[a] = 0 for every a while HOLD stops the update (no update is made, and R
+   stays as it is)
 
 and then:
 
@@ -548,7 +573,10 @@ and then:
    q[a] = T[a] + 8192 J[a] + step[a]
    c[a] = min(c[a] + 1, 16) if q[a] < -4096, else 0
    q[a] = q[a] clamped to -4096 .. 8191 (clamping sets STATUS.CLAMP[a])
-   skip = 1 if q[a] >= 4096 for all four a, or q[a] = 8191 for any a, else 0
+   F    = every a with |(T[a] + 8192 J[a]) - (T[R] + 8192 J[R])| <= 4096,
+          with R of this update, or all four with no reference
+   skip = 1 if q[a] >= 5120 for every a in F, or q[a] = 8191 for some a in F,
+          else 0
    T[a] = q[a] - 8192   if skip = 1 and q[a] >= 4096
           q[a]          otherwise
    phase_step[a] = T[a](new) - T[a](old);   phase_skip = skip
@@ -556,24 +584,43 @@ and then:
 ``T[a] + 8192 J[a]`` always lies within -4096 to 8191, so every path's ``tau``
 stays within that range. ``J[a] = +1`` moves antenna a one symbol later and its
 stream drops one symbol; ``J[a] = -1`` moves it one symbol earlier and its
-stream repeats one. An antenna more than half a symbol from the anchor is
-brought to the anchor's symbol, but not upwards while its integrator is
-negative: a loop that is still moving down is left to stop at the lower end
-first. Without an anchor the antennas below zero and those at 4096 or above
-are on two symbols, and the upper ones move down. When every antenna lies
-below zero and one of them has been pushed below the lower end by 16 updates
-in a row, its lock point lies below the range, and all move up to the part
-where it lies inside. Four antennas whose delays differ by less than one
-sample therefore settle on one symbol, which lets the streams reach the east
-port aligned, whatever those delays and with or without a rate offset within
-the loops' pull-in.
+stream repeats one.
+
+The reference is the antenna that has stayed locked longest, and the locked
+antennas define the symbol that the streams carry. A locked antenna on
+another symbol is moved to the reference's (rule 1). Where its phase would
+leave the range, it takes over as the reference instead (rule 0), since the
+lock points can then lie in the range on its symbol only, and the next update
+moves the other locked antennas to its symbol. Rule 2 acts when the antennas
+on the reference's symbol all lie below zero and one that has not locked is
+held below the lower end: its lock point lies below the range, and every
+antenna moves up to the symbol where all four lie inside it. An antenna that has not locked is otherwise left to
+acquire, and moves only when an end of the range stops it on another symbol
+than the reference's (rule 3). A locked antenna whose lock point lies just
+below -4096 stays held at the lower end, a few hundredths of a sample from
+it.
 
 A skip drops one symbol slot in every path. The antennas at 4096 or above move
 back one symbol with it, so their interpolation points stay where they were,
-and an antenna below 4096 keeps its phase and so moves on one symbol. An
-antenna that reaches the upper end therefore never waits for the others. This
-follows a transmitter whose symbol rate is at most half the sample rate, with
-no limit on the accumulated offset.
+and an antenna below 4096 keeps its phase and so moves on one symbol. The skip
+follows the antennas on the reference's symbol. It waits until all of them lie
+a quarter of a sample (1024) past 4096, so they land at -3072 or above, and
+noise at a lock point near either end of the range never carries the loops
+across it and back. An antenna of that group that reaches the upper end takes
+the skip at once. Antennas whose delays differ by less than one sample all
+lie at 4096 or above by then, so none of them moves on. This follows a
+transmitter whose symbol rate is at most half the sample rate, with no limit
+on the accumulated offset.
+
+Together these rules give what the streams need. Four antennas whose delays
+differ by less than one sample settle on one symbol once they have locked,
+whatever those delays and with or without a rate offset within the loops'
+pull-in, which lets the streams reach the east port aligned. A locked stream
+keeps consecutive symbols at every skip and while other antennas acquire. It
+drops or repeats a symbol only when it is moved onto one symbol with another
+locked antenna, by rule 1 or after rule 0, or by rule 2, which can happen
+only while not all four have locked and their antennas lie on two symbols.
+A stream that locks on the reference's symbol is never moved.
 
 **Acquisition.** The decision-directed detector pulls a loop in from less than
 a tenth of a sample on full 256-QAM, but from most of a sample on the four
@@ -582,8 +629,10 @@ preamble of corner-point symbols to reach its lock point from an arbitrary
 delay; the project's cases send 500 with ``KP`` 400 and ``KI`` 8. A loop that
 starts about half a symbol from its lock point (one sample early or late) can
 still miss it within 500, as can a loop without a preamble, and it then
-wanders, for thousands of symbols at times, before it locks. The antennas are
-brought to one symbol once they have locked.
+wanders, for thousands of symbols at times, before it locks. The streams of
+antennas that have not locked can drop or repeat symbols. An antenna is
+brought to the others' symbol once it has locked, and the antennas that
+locked first keep theirs.
 
 **Deskew delay lines.** The symbols since the restart are numbered j = 0, 1, ...
 over all produced symbols (the four streams are produced together). At symbol j

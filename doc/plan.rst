@@ -56,30 +56,37 @@ centre), and its fraction gives mu. The loop updates arrive from the top's phase
 tracker, which holds a copy of every path's phase and keeps it within -1 to +2
 samples. Lock points repeat every symbol, so within that range an antenna can
 lock on either of two symbols, except from 0 to +1 sample where there is one.
-Before each update the tracker brings the four antennas to one symbol. An
-antenna in that one-symbol part is the anchor, and any antenna more than half
-a symbol from it moves one symbol towards it. Without an anchor, antennas
-below 0 and at +1 sample or more are on two symbols, and the upper ones move
-down. When all lie below 0 and one has been pushed below -1 sample by 16
-updates in a row, its lock point lies outside the range, and all move up one
-symbol. An antenna does not move up while its integrator is negative, since a
-loop still moving down would be carried past its lock point.
+Each loop also keeps an error level, the magnitude of its error averaged over
+about 256 updates, and counts as locked while the level is low. The tracker
+takes the antenna that has stayed locked longest as its reference, and the
+locked antennas define the symbol that the streams carry. Before each update
+a locked antenna more than half a symbol from the reference moves one symbol
+towards it, or, where that would take its phase out of the range, it becomes
+the reference and the others move to its symbol. An antenna that has not
+locked is left to acquire and moves only when an end of the range stops it on
+another symbol. When the antennas on the reference's symbol all lie below 0
+and one that has not locked has been pushed below -1 sample by 16 updates in
+a row, its lock point lies outside the range, and all move up one symbol. A
+locked antenna is therefore moved only to bring the locked antennas onto one
+symbol, and its stream keeps its symbols once they are.
 
-When all four phases have reached +1 sample, or any one has reached the upper
-end, the next symbol slot is dropped on every path. Every phase at +1 sample or
-more moves back by one symbol with the skip, so its interpolation point stays
-where it was. A phase below +1 sample is kept, so that antenna moves on one
-symbol. An antenna at the upper end therefore never waits for the others. The
-block so follows a transmitter whose symbol rate is at most half the sample
-rate for any length of time, and the four paths stay aligned because the skip
-is common and the antennas are kept on one symbol. The integer alignment
-between antennas is the programmed history offset.
+When every antenna on the reference's symbol (all four before any has locked)
+has passed +1.25 samples, or one of them has reached the upper end, the next
+symbol slot is dropped on every path. Every phase at +1 sample or more moves
+back by one symbol with the skip, so its interpolation point stays where it
+was. A phase below +1 sample is kept, so that antenna moves on one symbol,
+which happens only to antennas on another symbol. The quarter sample past +1
+keeps the phases a quarter sample above the lower end after the skip, so noise
+at a lock point near either end never carries the loops across it and back.
+The block so follows a transmitter whose symbol rate is at most half the
+sample rate for any length of time, and the four paths stay aligned because
+the skip is common and the antennas are kept on one symbol. The integer
+alignment between antennas is the programmed history offset.
 
 Each PI loop keeps its integrator at zero or above while the tracker holds the
 antenna at the lower end (-1 sample), so that the integrator does not wind up
 against the end. The tracker gives the loop filter a flag for each antenna at
-the lower end, and the loop filter gives the tracker the sign of each
-integrator.
+the lower end, and the loop filter gives the tracker the lock flags.
 
 A west gap stops the symbol slots but not the rest of the loop, so updates can
 arrive while no slot is taken. Each update is added once on arrival, and a slot

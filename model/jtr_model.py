@@ -17,6 +17,7 @@ HALF_SYMBOL = 4096              # antennas further apart than this lie on two sy
 SKIP_MARGIN = 1024              # a skip waits until the antennas lie this far past the threshold
 STUCK_UPDATES = 16              # updates in a row that push an antenna below the lower end
 LEVEL_START = 8192              # error level after a restart, in 1/256 of an error LSB
+LEVEL_ERROR_MAX = 255           # an error counts towards the level up to this magnitude
 LEVEL_LOCK = 2816               # an antenna locks below this level (11 error LSB)
 LEVEL_UNLOCK = 3840             # and unlocks above this one (15 error LSB)
 UPDATE_DELAY = 19               # slot load to tau update
@@ -240,46 +241,41 @@ def split_sample(word):
 
 
 def join_moves(tracker, count, locked, reference):
-    """J[a] of every antenna: +1 moves it one symbol later (its stream drops a symbol), -1 one symbol earlier (its
-    stream repeats one). tracker and count are as the previous update left them, locked and reference as this
-    update leaves them."""
+    """J[a] of every antenna and the reference for the next update. J = +1 moves an antenna one symbol later
+    (its stream drops a symbol), -1 one symbol earlier (its stream repeats one). tracker and count are as the
+    previous update left them, locked and reference as this update leaves them."""
     join = [0] * PATHS
     if reference is None:
-        return join
+        return join, reference
     t = tracker
     r = t[reference]
     above = [t[a] > r + HALF_SYMBOL for a in range(PATHS)]
     below = [t[a] < r - HALF_SYMBOL for a in range(PATHS)]
-    # A locked antenna on another symbol moves to the reference's, where its phase stays in range.
+    # A locked antenna on another symbol whose phase would leave the range on the reference's takes over as the
+    # reference, and the next update brings the others to its symbol.
     for a in range(PATHS):
-        if locked[a] and above[a] and t[a] >= SKIP_THRESHOLD:
+        if locked[a] and ((above[a] and t[a] < SKIP_THRESHOLD) or (below[a] and t[a] >= 0)):
+            return join, a
+    # A locked antenna on another symbol moves to the reference's.
+    for a in range(PATHS):
+        if locked[a] and above[a]:
             join[a] = -1
-        elif locked[a] and below[a] and t[a] < 0:
+        elif locked[a] and below[a]:
             join[a] = 1
-    # A locked antenna on another symbol that cannot move brings the antennas on the reference's side to its own.
-    for a in range(PATHS):
-        if locked[a] and above[a] and t[a] < SKIP_THRESHOLD:
-            for b in range(PATHS):
-                if t[b] < t[a] - HALF_SYMBOL:
-                    join[b] = 1
-        elif locked[a] and below[a] and t[a] >= 0:
-            for b in range(PATHS):
-                if t[b] > t[a] + HALF_SYMBOL:
-                    join[b] = -1
     if any(join):
-        return join
+        return join, reference
     # Every antenna on the reference's symbol lies below zero and one that has not locked has been pushed below
     # the lower end STUCK_UPDATES updates in a row: its lock point lies below the range, and all move up.
     group = [a for a in range(PATHS) if not above[a] and not below[a]]
     if all(t[a] < 0 for a in group) and any(not locked[a] and count[a] == STUCK_UPDATES for a in group):
-        return [int(t[a] < 0) for a in range(PATHS)]
+        return [int(t[a] < 0) for a in range(PATHS)], reference
     # An antenna that has not locked and lies on another symbol moves when an end of the range stops it.
     for a in range(PATHS):
         if not locked[a] and below[a] and count[a] == STUCK_UPDATES:
             join[a] = 1
         elif not locked[a] and above[a] and t[a] == PHASE_MAX:
             join[a] = -1
-    return join
+    return join, reference
 
 
 def run(config, lines, hold=()):
@@ -409,7 +405,7 @@ def run(config, lines, hold=()):
             if tracker[a] == PHASE_MIN:
                 integrator[a] = max(0, integrator[a])
             # LOCK: the error level follows the error's magnitude over about 256 updates.
-            level[a] += abs(error) - (level[a] >> 8)
+            level[a] += min(abs(error), LEVEL_ERROR_MAX) - (level[a] >> 8)
             if level[a] < LEVEL_LOCK:
                 locked[a] = 1
             elif level[a] > LEVEL_UNLOCK:
@@ -427,7 +423,10 @@ def run(config, lines, hold=()):
             reference = None
         if reference is None and any(locked):
             reference = locked.index(1)
-        join = [0] * PATHS if held else join_moves(tracker, stuck_count, locked, reference)
+        join = [0] * PATHS
+        followed_reference = reference
+        if not held:
+            join, reference = join_moves(tracker, stuck_count, locked, reference)
         targets = []
         for a in range(PATHS):
             q = tracker[a] + SYMBOL_PHASE * join[a] + steps[a]
@@ -443,8 +442,8 @@ def run(config, lines, hold=()):
         # all of them lie SKIP_MARGIN past the threshold or one reaches the upper end, and moves every antenna
         # at the threshold or above back one symbol.
         joined = [tracker[a] + SYMBOL_PHASE * join[a] for a in range(PATHS)]
-        followed = [a for a in range(PATHS)
-                    if reference is None or abs(joined[a] - joined[reference]) <= HALF_SYMBOL]
+        followed = [a for a in range(PATHS) if followed_reference is None
+                    or abs(joined[a] - joined[followed_reference]) <= HALF_SYMBOL]
         skip = int(not held and (all(targets[a] >= SKIP_THRESHOLD + SKIP_MARGIN for a in followed)
                                  or any(targets[a] == PHASE_MAX for a in followed)))
         targets = [q - SYMBOL_PHASE * (skip and q >= SKIP_THRESHOLD) for q in targets]

@@ -77,21 +77,24 @@ module jtr_loop_filter
   end
 
   // LOCK
-  // The error level follows the error's magnitude over about 256 updates, in
-  // 1/256 of an error LSB. The flag sets below 11 LSB and clears above 15.
-  localparam int LEVEL_W = 24;
-  localparam logic [LEVEL_W-1:0] LEVEL_START = 24'd8192;
-  localparam logic [LEVEL_W-1:0] LEVEL_LOCK = 24'd2816;
-  localparam logic [LEVEL_W-1:0] LEVEL_UNLOCK = 24'd3840;
+  // The error level follows the error's magnitude, taken up to 255, over
+  // about 256 updates, in 1/256 of an error LSB. The flag sets below 11 LSB
+  // and clears above 15.
+  localparam int LEVEL_W = 16;
+  localparam logic [LEVEL_W-1:0] LEVEL_START = 16'd8192;
+  localparam logic [LEVEL_W-1:0] LEVEL_LOCK = 16'd2816;
+  localparam logic [LEVEL_W-1:0] LEVEL_UNLOCK = 16'd3840;
 
   logic [LEVEL_W-1:0] level [4];
   logic [LEVEL_W-1:0] level_next [4];
   logic [15:0]        magnitude [4];
+  logic [7:0]         counted [4];
 
   always_comb begin
     for (int a = 0; a < 4; a++) begin
       magnitude[a] = ea[a][15] ? 16'(-ea[a]) : ea[a];
-      level_next[a] = level[a] + LEVEL_W'(magnitude[a]) - LEVEL_W'(level[a][LEVEL_W-1:8]);
+      counted[a] = |magnitude[a][15:8] ? 8'hff : magnitude[a][7:0];
+      level_next[a] = level[a] + LEVEL_W'(counted[a]) - LEVEL_W'(level[a][LEVEL_W-1:8]);
     end
   end
 

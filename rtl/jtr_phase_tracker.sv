@@ -28,7 +28,8 @@ module jtr_phase_tracker
 
   // REFERENCE
   // The antenna that has stayed locked longest: the last reference while it
-  // stays locked, otherwise the first locked antenna.
+  // stays locked, otherwise the first locked antenna. A locked antenna that
+  // cannot move to the reference's symbol takes over for the next update.
   logic [1:0]                reference;
   logic                      has_reference;
 
@@ -48,19 +49,18 @@ module jtr_phase_tracker
   // Decided from the registered phases and flags, so it runs beside the step
   // adder and only flips bit 13 of the phase that enters it.
   logic signed [DIFF_W-1:0]  diff [4];          // T[a] - T[reference]
-  logic signed [DIFF_W-1:0]  pair [4][4];       // T[b] - T[a]
   logic [3:0]                above;
   logic [3:0]                below;
+  logic [3:0]                near;              // within half a symbol of the reference
   logic [3:0]                upper;             // T[a] >= 4096
   logic [3:0]                negative;          // T[a] < 0
   logic [3:0]                full;              // T[a] = 8191
   logic [3:0]                at_count;          // pushed below the lower end 16 updates in a row
-  logic [3:0]                near;              // within half a symbol of the reference
-  logic [3:0]                move_up;
-  logic [3:0]                move_down;
+  logic [3:0]                held_apart;        // locked, on another symbol, and cannot move to the reference's
+  logic [1:0]                takeover;
+  logic                      lift;
   logic [3:0]                join_up;
   logic [3:0]                join_down;
-  logic                      lift;
 
   always_comb begin
     for (int a = 0; a < 4; a++) begin
@@ -72,33 +72,25 @@ module jtr_phase_tracker
       upper[a] = !track[a][TRACK_W-1] && track[a][TRACK_W-2];
       full[a] = track[a] == TRACK_W'(8191);
       at_count[a] = stuck[a] == 5'(STUCK_UPDATES);
-      for (int b = 0; b < 4; b++)
-        pair[a][b] = DIFF_W'(track[b]) - DIFF_W'(track[a]);
+      held_apart[a] = locked[a] && ((above[a] && !upper[a]) || (below[a] && !negative[a]));
     end
 
-    // A locked antenna on another symbol moves to the reference's, or, where
-    // its phase would leave the range, brings the other side to its own.
-    for (int b = 0; b < 4; b++) begin
-      move_up[b] = locked[b] && below[b] && negative[b];
-      move_down[b] = locked[b] && above[b] && upper[b];
-      for (int a = 0; a < 4; a++) begin
-        if (locked[a] && above[a] && !upper[a] && pair[a][b] < -DIFF_W'(HALF))
-          move_up[b] = 1'b1;
-        if (locked[a] && below[a] && !negative[a] && pair[a][b] > DIFF_W'(HALF))
-          move_down[b] = 1'b1;
-      end
+    takeover = reference;
+    for (int a = 3; a >= 0; a--) begin
+      if (held_apart[a])
+        takeover = 2'(a);
     end
 
     // All antennas on the reference's symbol below zero, and one of them not
     // locked and stopped by the lower end: every antenna below zero moves up.
     lift = (&(~near | negative)) && (|(near & ~locked & at_count));
 
-    if (!has_reference) begin
+    if (!has_reference || |held_apart) begin
       join_up = 4'b0000;
       join_down = 4'b0000;
-    end else if (|(move_up | move_down)) begin
-      join_up = move_up;
-      join_down = move_down;
+    end else if (|(locked & (above | below))) begin
+      join_up = locked & below;
+      join_down = locked & above;
     end else if (lift) begin
       join_up = negative;
       join_down = 4'b0000;
@@ -207,7 +199,7 @@ module jtr_phase_tracker
       phase_valid <= step_valid;
       if (step_valid) begin
         phase_skip <= skip;
-        reference_q <= reference;
+        reference_q <= has_reference ? takeover : reference;
         reference_valid_q <= has_reference;
         for (int a = 0; a < 4; a++) begin
           track[a] <= track_next[a];
