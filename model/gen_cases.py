@@ -652,16 +652,18 @@ def check_plan(plan):
 # a core reset that HOLD is kept through, part 3 with a core reset at whose end HOLD is written, and part 4 with
 # an AXI reset, a write of HOLD, the case's registers and a CTRL write of 3 that starts part 5. Parts 1 to 5
 # therefore start with HOLD set.
-HOLD_PART_LINES = (1460, 700, 600, 600, 600, 600)
+HOLD_PART_LINES = (2450, 700, 600, 600, 600, 600)
 HOLD_RATE = 0.9995              # symbol rate against half the sample rate, so that a held phase falls behind
 HOLD_PREAMBLE = 250
 HOLD_SPACING = 10               # edges free either side of a CTRL write, for the bench's late and early writes
 HOLD_DELAYS = [0.6, 0.5, 0.7, 0.65]
 
-# The delay of one antenna falls over some lines of part 0, as (antenna, first line, last line, samples), so
-# that its tracker runs onto -4096 while the loops are free for the last time in the part. The delay is back
-# at its own value from part 1 on.
-HOLD_RAMP = (3, 1080, 1370, -0.4)
+# Every delay of part 0 falls along a parabola, as (first line, last line, samples), from shortly before the
+# skip. After the skip the trackers run down onto -4096, antenna 1 first while the loops are free for the last
+# time in the part and the others only after the last HOLD, which stops their clamps. The fall speeds up
+# slowly, because the detector pulls in from little more than a tenth of a sample on full 256-QAM. The delays
+# are back at their own values from part 1 on.
+HOLD_FALL = (1450, 2450, -1.0)
 
 # CTRL writes as (part, line, HOLD, alignment). Alignment 1 puts loop updates at A + 1, the last to follow the
 # old HOLD, and at A + 3. Alignment 2 puts them at A and at A + 2, the first to follow the new HOLD. Either
@@ -671,7 +673,7 @@ HOLD_RAMP = (3, 1080, 1370, -0.4)
 # that HOLD has to let that clamp through to STATUS.
 CLAMP = "clamp"
 HOLD_WRITES = [
-    (0, 640, 1, 2), (0, 780, 0, 1), (0, None, 1, 1), (0, 1170, 0, 2), (0, CLAMP, 1, 1),
+    (0, 640, 1, 2), (0, 780, 0, 1), (0, None, 1, 1), (0, 1680, 0, 2), (0, CLAMP, 1, 1),
     (1, 300, 0, 1), (1, 540, 1, 2),
     (2, 250, 0, 2), (2, 480, 1, 1),
     (3, 250, 0, 1),
@@ -701,16 +703,18 @@ def hold_case():
     starts = np.cumsum((0,) + HOLD_PART_LINES[:-1])
     preambles = tuple(int(valid[0, :start].sum()) for start in starts)
 
-    # Delays are given per sample number, so the ramp follows the line that carries each sample.
-    antenna, first, last, depth = HOLD_RAMP
+    # Delays are given per sample number, so the fall follows the line that carries each sample.
+    first, last, depth = HOLD_FALL
     delays = fixed(HOLD_DELAYS, count)
-    sample_lines = np.flatnonzero(valid[antenna])
-    fall = depth * np.clip((sample_lines - first) / (last - first), 0.0, 1.0)
-    delays[antenna][:len(sample_lines)] += np.where(sample_lines < starts[1], fall, 0.0)
+    for antenna in range(PATHS):
+        sample_lines = np.flatnonzero(valid[antenna])
+        fall = depth * np.clip((sample_lines - first) / (last - first), 0.0, 1.0) ** 2
+        delays[antenna][:len(sample_lines)] += np.where(sample_lines < starts[1], fall, 0.0)
     case = build("hold", 11, count, delays, config, valid=valid,
                  period=2.0 / HOLD_RATE, preambles=preambles, preamble=HOLD_PREAMBLE,
                  noise_delays=fixed(HOLD_DELAYS, count), symbol_rate=f"{HOLD_RATE} x half the sample rate",
-                 delay_ramp=f"antenna {antenna} falling by {-depth} samples over lines {first} to {last} of part 0")
+                 delay_fall=f"every antenna by {-depth} samples over lines {first} to {last} of part 0, "
+                            "along a parabola")
     case.parts = [int(start) for start in starts]
     return case
 
@@ -976,17 +980,19 @@ def generate_hold(case):
        or parts[0].result.dropped != 1:
         raise ValueError("hold part 0: the skip is not the update at A + 1 of its write, or its slot is kept")
 
-    # The updates that the skip write stops would clamp a tracker if the loops were free, and that bit stays
-    # clear, so STATUS shows whether a held loop sets it. The update at A + 1 of the clamp write is the one
-    # update of part 0 that clamps, so STATUS shows its bit only if HOLD lets it through.
-    skip_write = parts[0].skip_write
-    free = run(parts[0].config, parts[0].lines, parts[0].hold[:skip_write] + parts[0].hold[skip_write + 1:])
-    stopped_first = parts[0].writes[skip_write][4]
-    stopped_last = parts[0].writes[skip_write + 1][3]
-    stopped = [(edge, antennas & ~parts[0].result.clamp) for edge, antennas in clamping_updates(free)
-               if stopped_first <= edge <= stopped_last and antennas & ~parts[0].result.clamp]
+    # Some update that a held stretch stops would clamp a tracker if the loops ran through that stretch, and
+    # its bit stays clear, so STATUS shows whether a held loop sets it. The update at A + 1 of the clamp write
+    # is the one update of part 0 that clamps, so STATUS shows its bit only if HOLD lets it through.
+    stopped = []
+    for index, (_, value, _, _, first) in enumerate(parts[0].writes):
+        if not value:
+            continue
+        last = parts[0].writes[index + 1][3] if index + 1 < len(parts[0].writes) else parts[0].restart_edge
+        free = run(parts[0].config, parts[0].lines, parts[0].hold[:index] + parts[0].hold[index + 1:])
+        stopped += [(edge, antennas & ~parts[0].result.clamp) for edge, antennas in clamping_updates(free)
+                    if first <= edge <= last and antennas & ~parts[0].result.clamp]
     if not stopped:
-        raise ValueError("hold part 0: no update that the skip write stops would set a CLAMP bit that stays clear")
+        raise ValueError("hold part 0: no update that HOLD stops would set a CLAMP bit that stays clear")
     clamp_edge = parts[0].writes[parts[0].clamp_write][0] + 1
     clamps = clamping_updates(parts[0].result)
     if [edge for edge, _ in clamps] != [clamp_edge]:
@@ -1021,7 +1027,8 @@ def generate_hold(case):
     for part in parts:
         check_hold_part(part, params)
 
-    # The last hundred words before the final HOLD of part 0 show the loops locked again after two releases.
+    # The last hundred words before the final HOLD of part 0 show how closely the loops follow the falling
+    # delays after two releases.
     last_set = parts[0].writes[-1][0]
     settled = [word for word in parts[0].result.words if word.edge < last_set][-100:]
     params["part0_skip_update"] = skip_edge
