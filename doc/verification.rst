@@ -778,51 +778,39 @@ two of the ECO in the ``hold`` half of the chained run.
 Clamps in the hold case
 -----------------------
 
-The ``hold`` case first had no clamp in any part. Part 0 now ends with
-``STATUS.CLAMP`` = 0x8, and the generator refuses to write the case unless
-both of these hold:
+Part 0 of the ``hold`` case ends with ``STATUS.CLAMP`` = 0x2, and the
+generator refuses to write the case unless both of these hold:
 
 - the clamp of the last update that ``HOLD`` lets through reaches ``STATUS``.
-  The delay of antenna 3 falls by 0.4 samples over lines 1080 to 1370 of part
-  0, so its tracker runs down onto -4096 while the loops are free after the
-  second release. The generator places the part's last ``HOLD`` write one edge
-  before the first update that clamps: the write is taken at A = 1336, and the
-  update registered at A + 1 = 1337 clamps antenna 3. It is the only update of
-  part 0 that clamps, and the loops stay held from there to the restart, so bit
-  3 is set only if that clamp is let through;
-- a held loop sets no bit. The skip write's update at A + 1 = 1057 leaves
-  antenna 1's tracker at -4063, and the first update that ``HOLD`` stops, at
-  1059, would take it below -4096 (the model run without that write clamps
-  antenna 1 there). Bit 1 must stay clear. The earlier case had this stretch
-  too, but nothing required it.
+  Every delay of part 0 falls by one sample along a parabola over lines 1450
+  to 2450, so after the part's one skip (update 1525) the trackers run down
+  onto -4096, antenna 1 first, while the loops are free after the second
+  release. The generator places the part's last ``HOLD`` write one edge before
+  the first update that clamps: the write is taken at A = 2208, and the update
+  registered at A + 1 = 2209 clamps antenna 1. It is the only update of part 0
+  that clamps, and the loops stay held from there to the restart, so bit 1 is
+  set only if that clamp is let through;
+- a held loop sets no bit. Run without the last ``HOLD`` write, the model's
+  loops follow the falling delays and clamp antenna 0 at update 2312, and
+  antennas 3 and 2 after it. Those bits must stay clear. The check looks for
+  such an update in every held stretch of part 0 and fails when it finds
+  none.
 
-``params.txt`` gives both as ``part0_clamp_update`` (1337, 0x8) and
-``part0_held_clamp_update`` (1059, 0x2). The noise of the case is scaled to the
-signal of its fixed delays, so parts 1 to 5 and the first 513 words of part 0
-are the same as before, byte for byte, and the other cases are unchanged. Some
-edges of part 0 moved:
+``params.txt`` gives both as ``part0_clamp_update`` (2209, 0x2) and
+``part0_held_clamp_update`` (2312, 0x1). The skip waits until the followed
+antennas lie a quarter sample past the threshold, so no tracker lands just
+above -4096 after it, which is why the fall drives the clamps. The detector
+pulls in from little more than a tenth of a sample on full 256-QAM at 32 dB,
+so the fall starts slowly: linear falls of 0.3 to 0.4 samples over 300 lines
+and a parabola of 1.5 samples lost an antenna. With a fall of 0.7 samples on
+antennas 0, 2 and 3 the generator stops with ``no update that HOLD stops
+would set a CLAMP bit that stays clear``.
 
-- the last ``HOLD`` write from 1346 (alignment 2) to 1336 (alignment 1), with
-  its ``CTRL`` read and the reads around it;
-- the restarting ``DESKEW`` write from 1466 to 1472, so part 0 has 688 words
-  (was 685) and its last word at 1473.
+The runs below were made when the clamps first came into the case, on its
+earlier part 0 (one antenna's delay ramp, ``CLAMP`` 0x8); the faults' results
+on the present case are those of the sign-off run of release 2.3.
 
-``make fold-compare`` lists the generator and the five case files as changed
-after the fold, and passes.
-
-Each of the generator's new checks was seen to fail on a bad input, with the
-case written to a scratch folder:
-
-- without the ramp, ``no tracker clamps after edge 1336``;
-- with the ramp from line 1060 to 1400 by 0.4 samples, antenna 1 clamps after
-  the release, and ``no update that the skip write stops would set a CLAMP bit
-  that stays clear``;
-- with the same ramp by 0.35 samples, ``the updates that clamp are [(1335, 8),
-  (1337, 8)], not the update at A + 1 of its write``;
-- with the tracker's range read from -5000, ``the clamps found in the trace
-  differ from the model's CLAMP``.
-
-We ran the bench on the new case and on four faulty copies of the RTL. Mutant A
+We ran the bench on that case and on four faulty copies of the RTL. Mutant A
 masks ``clamp_hit`` with ``HOLD`` in the register file, so the clamp of the
 update at A + 1 is lost. Mutant B lets an update that ``HOLD`` stops load the
 loop filter's step and run the tracker's clamp check, while the tracker and the
@@ -868,8 +856,8 @@ mutant B already failed it, with ``STATUS`` at 0x2 against 0. Weaknesses:
 - only an update at A + 1 is shown to clamp. A clamp on the update registered
   at A of a write with alignment 2 is not in the case;
 - ``STATUS`` is compared at the end of each part only, so a held loop that sets
-  the bit of antenna 3 after update 1337 is not seen. The held bit is shown
-  through antenna 1 alone.
+  the bit of antenna 1 after update 2209 is not seen. The held bits are shown
+  through antennas 0, 2 and 3.
 
 Release 2.0: the faster grade
 -----------------------------
