@@ -9,6 +9,7 @@ ANTENNAS = 4
 LOWER_END = -4096
 UPPER_END = 8191
 THRESHOLD = 4096
+SKIP_PAST = 5120
 SYMBOL = 8192
 HALF_SYMBOL = 4096
 STUCK = 16
@@ -22,59 +23,114 @@ class Tracker:
     def restart(self):
         self.phase = [0] * ANTENNAS
         self.count = [0] * ANTENNAS
+        self.reference = None
 
-    def anchor(self):
-        return next((a for a in range(ANTENNAS) if 0 <= self.phase[a] < THRESHOLD), None)
+    def next_reference(self, locked):
+        if self.reference is not None and locked[self.reference]:
+            return self.reference
+        return next((a for a in range(ANTENNAS) if locked[a]), None)
 
-    # rate_negative[a] is the integrator's sign after this update, which the top registers with the step.
-    def joins(self, rate_negative):
-        phase = self.phase
-        anchor = self.anchor()
-        if anchor is not None:
-            centre = phase[anchor]
-            return [int(phase[a] < centre - HALF_SYMBOL and not rate_negative[a]) - int(phase[a] > centre + HALF_SYMBOL)
-                    for a in range(ANTENNAS)]
-        if all(t < 0 for t in phase):
-            stuck = STUCK in self.count
-            return [int(stuck and not rate_negative[a]) for a in range(ANTENNAS)]
-        # The text gives no rule for four antennas at 4096 or above with no anchor. No update leaves them
-        # there, since such an update takes a skip, so that state is refused here.
-        if not any(t < 0 for t in phase):
-            raise ValueError(f"phases {phase}: no anchor and none below zero")
-        return [-int(t >= THRESHOLD) for t in phase]
+    def side(self, a, reference):
+        distance = self.phase[a] - self.phase[reference]
+        return 1 if distance > HALF_SYMBOL else -1 if distance < -HALF_SYMBOL else 0
 
-    def update(self, step, rate_negative):
+    # Returns J, the rule that applies (None with no reference or when none applies) and R for the next update.
+    def joins(self, locked, reference):
+        if reference is None:
+            return [0] * ANTENNAS, None, None
+        phase, count = self.phase, self.count
+        side = [self.side(a, reference) for a in range(ANTENNAS)]
+
+        # rule 0
+        apart = [a for a in range(ANTENNAS) if locked[a] and ((side[a] > 0 and phase[a] < THRESHOLD)
+                                                              or (side[a] < 0 and phase[a] >= 0))]
+        if apart:
+            return [0] * ANTENNAS, 0, apart[0]
+
+        # rule 1
+        join = [-side[a] if locked[a] else 0 for a in range(ANTENNAS)]
+        if any(join):
+            return join, 1, reference
+
+        # rule 2
+        near = [a for a in range(ANTENNAS) if side[a] == 0]
+        if all(phase[a] < 0 for a in near) and any(not locked[a] and count[a] == STUCK for a in near):
+            return [int(phase[a] < 0) for a in range(ANTENNAS)], 2, reference
+
+        # rule 3
+        for a in range(ANTENNAS):
+            if not locked[a] and side[a] < 0 and count[a] == STUCK:
+                join[a] = +1
+            elif not locked[a] and side[a] > 0 and phase[a] == UPPER_END:
+                join[a] = -1
+        return join, 3 if any(join) else None, reference
+
+    def update(self, step, locked):
         old = list(self.phase)
-        join = self.joins(rate_negative)
-        target = [old[a] + SYMBOL * join[a] + step[a] for a in range(ANTENNAS)]
         count_before = list(self.count)
+        reference_before = self.reference
+        reference = self.next_reference(locked)
+        join, rule, following = self.joins(locked, reference)
+
+        joined = [old[a] + SYMBOL * join[a] for a in range(ANTENNAS)]
+        if not all(LOWER_END <= value <= UPPER_END for value in joined):
+            raise ValueError(f"phases {old}, moves {join}: a joined phase leaves the range")
+        target = [joined[a] + step[a] for a in range(ANTENNAS)]
         self.count = [min(count_before[a] + 1, STUCK) if target[a] < LOWER_END else 0 for a in range(ANTENNAS)]
         clamp = [int(q < LOWER_END or q > UPPER_END) for q in target]
         bounded = [max(LOWER_END, min(UPPER_END, q)) for q in target]
-        skip = int(all(q >= THRESHOLD for q in bounded) or UPPER_END in bounded)
+
+        if reference is None:
+            followed = list(range(ANTENNAS))
+        else:
+            followed = [a for a in range(ANTENNAS) if abs(joined[a] - joined[reference]) <= HALF_SYMBOL]
+        skip = int(all(bounded[a] >= SKIP_PAST for a in followed) or any(bounded[a] == UPPER_END for a in followed))
         self.phase = [q - SYMBOL if skip and q >= THRESHOLD else q for q in bounded]
+        self.reference = following
+
         phase_step = [self.phase[a] - old[a] for a in range(ANTENNAS)]
         # at_floor is the loop filter's test T[a] = -4096 on the phases that this update leaves.
         at_floor = [int(t == LOWER_END) for t in self.phase]
-        detail = {"old": old, "join": join, "target": target, "count_before": count_before, "bounded": bounded}
+        detail = {"old": old, "count_before": count_before, "reference_before": reference_before,
+                  "reference": reference, "following": following, "join": join, "rule": rule, "joined": joined,
+                  "target": target, "bounded": bounded, "followed": followed}
         return phase_step, skip, clamp, at_floor, detail
 
 
 # BRANCHES
 BRANCHES = (
     [f"antenna {a} {part}" for a in range(ANTENNAS) for part in ("lower", "middle", "upper")]
-    + [f"anchor at antenna {a}" for a in range(ANTENNAS)]
-    + ["join up", "join down", "join up refused, integrator negative",
-       "half a symbol below the anchor, not joined", "half a symbol above the anchor, not joined",
-       "later middle antenna would join otherwise",
-       "no anchor, upper antennas move down",
-       "all below zero, no count at 16", "all below zero, count at 16, join up",
-       "all below zero, count at 16, join up refused", "all below zero, join up on another's count",
-       "count reaches 16", "count holds at 16", "count cleared",
-       "clamp at lower end", "clamp at upper end", "lower end without clamp", "upper end without clamp",
-       "skip, all at 4096 or above, none at upper end", "skip, one at upper end, not all at 4096 or above",
-       "no skip, three at 4096 or above",
-       "step positive", "step negative", "step of a symbol or more up", "step of a symbol or more down",
+    + ["lock flag set", "lock flag cleared", "lock flag kept 20 updates or more", "none locked", "all four locked"]
+    + ["no reference", "reference from none", "reference kept", "reference kept, an earlier antenna locked",
+       "reference lost and replaced", "reference lost, none left", "restart drops the reference",
+       "reference taken over", "reference taken over and kept", "reference taken over and lost"]
+    + [f"reference at antenna {a}" for a in range(ANTENNAS)]
+    + ["above the reference", "below the reference", "half a symbol above, near", "half a symbol below, near",
+       "4097 above", "4097 below",
+       "rule 0, held apart above, below 4096", "rule 0, held apart below, at 0 or above",
+       "rule 0, held apart above at 4095", "rule 0, held apart below at 0",
+       "rule 0, two held apart, the first takes over",
+       "rule 1, locked antenna moves down", "rule 1, locked antenna moves up",
+       "rule 1, locked antenna at 4096 moves down", "rule 1, locked antenna at -1 moves up",
+       "rule 1 moves up and down at once", "rule 1, unlocked antenna on another symbol stays",
+       "rule 2, antennas below zero move up", "rule 2, an antenna at zero or above stays",
+       "rule 2 withheld, a near antenna at zero or above", "rule 2 withheld, the antenna at 16 locked",
+       "rule 3, unlocked antenna below at 16 moves up", "rule 3, unlocked antenna above at 8191 moves down",
+       "rule 1 met, rule 0 first", "rule 2 met, rule 0 first", "rule 3 met, rule 0 first",
+       "rule 2 met, rule 1 first", "rule 3 met, rule 1 first", "rule 3 met, rule 2 first",
+       "reference, no rule moves", "no reference, antennas on two symbols stay"]
+    + ["in F, same move as the reference", "out of F, same move as the reference",
+       "in F, one symbol above the reference's move", "in F, one symbol below the reference's move",
+       "in F, exactly half a symbol from the reference after the join"]
+    + ["skip by the margin, reference", "skip by the margin, no reference",
+       "skip by 8191, reference", "skip by 8191, no reference",
+       "no skip, one of F between 4096 and 5119", "skip with one of F at exactly 5120",
+       "no skip, antenna outside F at 8191", "skip, antenna outside F below 5120",
+       "skip, antenna below 4096 keeps its phase"]
+    + ["count reaches 16", "count holds at 16", "count cleared",
+       "rule 2 on a count held past 16 updates", "rule 3 on a count held past 16 updates",
+       "clamp at lower end", "clamp at upper end", "lower end without clamp", "upper end without clamp"]
+    + ["step positive", "step negative", "step of a symbol or more up", "step of a symbol or more down",
        "step at the 16-bit limit",
        "back to back", "one idle cycle", "several idle cycles", "restart before update"]
 )
@@ -84,101 +140,225 @@ def part(phase):
     return "lower" if phase < 0 else "middle" if phase < THRESHOLD else "upper"
 
 
-def count_branches(branches, detail, rate_negative, step, skip, gap, restart):
-    old, join, target, count_before = detail["old"], detail["join"], detail["target"], detail["count_before"]
-    bounded = detail["bounded"]
-    for a in range(ANTENNAS):
-        branches[f"antenna {a} {part(old[a])}"] += 1
+class Census:
+    def __init__(self):
+        self.branches = Counter({name: 0 for name in BRANCHES})
+        self.restart()
 
-    anchor = next((a for a in range(ANTENNAS) if 0 <= old[a] < THRESHOLD), None)
-    if anchor is not None:
-        branches[f"anchor at antenna {anchor}"] += 1
-        centre = old[anchor]
+    def restart(self):
+        self.locked = [0] * ANTENNAS
+        self.kept = [0] * ANTENNAS
+        self.pushes = [0] * ANTENNAS
+        self.taken = None
+
+    def add(self, name, times=1):
+        if name not in self.branches:
+            raise KeyError(name)
+        self.branches[name] += times
+
+    def lock_flags(self, locked):
         for a in range(ANTENNAS):
-            if join[a] == 1:
-                branches["join up"] += 1
-            elif join[a] == -1:
-                branches["join down"] += 1
-            elif old[a] < centre - HALF_SYMBOL:
-                branches["join up refused, integrator negative"] += 1
-            if old[a] == centre - HALF_SYMBOL:
-                branches["half a symbol below the anchor, not joined"] += 1
-            if old[a] == centre + HALF_SYMBOL:
-                branches["half a symbol above the anchor, not joined"] += 1
-        last = max(a for a in range(ANTENNAS) if 0 <= old[a] < THRESHOLD)
-        other = old[last]
-        if any(join[a] != int(old[a] < other - HALF_SYMBOL and not rate_negative[a]) - int(old[a] > other + HALF_SYMBOL)
-               for a in range(ANTENNAS)):
-            branches["later middle antenna would join otherwise"] += 1
-    elif all(t < 0 for t in old):
-        if STUCK not in count_before:
-            branches["all below zero, no count at 16"] += 1
+            if locked[a] != self.locked[a]:
+                self.add("lock flag set" if locked[a] else "lock flag cleared")
+                self.kept[a] = 0
+            self.kept[a] += 1
+            if self.kept[a] == 20:
+                self.add("lock flag kept 20 updates or more")
+        self.locked = list(locked)
+        if not any(locked):
+            self.add("none locked")
+        if all(locked):
+            self.add("all four locked")
+
+    def reference(self, detail, locked):
+        before, now, following = detail["reference_before"], detail["reference"], detail["following"]
+        if self.taken is not None:
+            self.add("reference taken over and kept" if now == self.taken else "reference taken over and lost")
+        self.taken = following if following != now else None
+        self.add("reference taken over", self.taken is not None)
+        if now is None:
+            self.add("no reference" if before is None else "reference lost, none left")
+            return
+        self.add(f"reference at antenna {now}")
+        if before is None:
+            self.add("reference from none")
+        elif before == now:
+            self.add("reference kept")
+            self.add("reference kept, an earlier antenna locked", any(locked[:now]))
         else:
-            branches["all below zero, count at 16, join up"] += join.count(1)
-            branches["all below zero, count at 16, join up refused"] += sum(rate_negative)
-            branches["all below zero, join up on another's count"] += sum(
-                join[a] == 1 and count_before[a] != STUCK for a in range(ANTENNAS))
-    else:
-        branches["no anchor, upper antennas move down"] += 1
+            self.add("reference lost and replaced")
 
-    for a in range(ANTENNAS):
-        if target[a] < LOWER_END:
-            branches["clamp at lower end"] += 1
-            if count_before[a] == STUCK - 1:
-                branches["count reaches 16"] += 1
-            elif count_before[a] == STUCK:
-                branches["count holds at 16"] += 1
-        elif count_before[a] > 0:
-            branches["count cleared"] += 1
-        if target[a] > UPPER_END:
-            branches["clamp at upper end"] += 1
-        if target[a] == LOWER_END:
-            branches["lower end without clamp"] += 1
-        if target[a] == UPPER_END:
-            branches["upper end without clamp"] += 1
+    def joins(self, detail, locked):
+        old, count, join, rule, reference = (detail["old"], detail["count_before"], detail["join"],
+                                             detail["rule"], detail["reference"])
+        if reference is None:
+            self.add("no reference, antennas on two symbols stay", max(old) - min(old) > HALF_SYMBOL)
+            return
+        distance = [old[a] - old[reference] for a in range(ANTENNAS)]
+        above = [d > HALF_SYMBOL for d in distance]
+        below = [d < -HALF_SYMBOL for d in distance]
+        near = [not above[a] and not below[a] for a in range(ANTENNAS)]
+        for d in distance:
+            self.add("above the reference", d > HALF_SYMBOL)
+            self.add("below the reference", d < -HALF_SYMBOL)
+            self.add("half a symbol above, near", d == HALF_SYMBOL)
+            self.add("half a symbol below, near", d == -HALF_SYMBOL)
+            self.add("4097 above", d == HALF_SYMBOL + 1)
+            self.add("4097 below", d == -HALF_SYMBOL - 1)
 
-    above = sum(q >= THRESHOLD for q in bounded)
-    if skip and above == ANTENNAS and UPPER_END not in bounded:
-        branches["skip, all at 4096 or above, none at upper end"] += 1
-    elif skip and above < ANTENNAS:
-        branches["skip, one at upper end, not all at 4096 or above"] += 1
-    elif above == ANTENNAS - 1:
-        branches["no skip, three at 4096 or above"] += 1
+        # The conditions of the later rules, to see that an earlier rule takes precedence.
+        apart_above = [locked[a] and above[a] and old[a] < THRESHOLD for a in range(ANTENNAS)]
+        apart_below = [locked[a] and below[a] and old[a] >= 0 for a in range(ANTENNAS)]
+        movable = any(locked[a] and ((above[a] and old[a] >= THRESHOLD) or (below[a] and old[a] < 0))
+                      for a in range(ANTENNAS))
+        lift = (all(old[a] < 0 for a in range(ANTENNAS) if near[a])
+                and any(near[a] and not locked[a] and count[a] == STUCK for a in range(ANTENNAS)))
+        stopped = any(not locked[a] and ((below[a] and count[a] == STUCK) or (above[a] and old[a] == UPPER_END))
+                      for a in range(ANTENNAS))
+        if rule in (0, 3, None) and not lift:
+            self.add("rule 2 withheld, a near antenna at zero or above",
+                     any(near[a] and not locked[a] and count[a] == STUCK for a in range(ANTENNAS)))
+            self.add("rule 2 withheld, the antenna at 16 locked",
+                     any(near[a] and locked[a] and count[a] == STUCK for a in range(ANTENNAS)))
 
-    for value in step:
-        if value > 0:
-            branches["step positive"] += 1
-        if value < 0:
-            branches["step negative"] += 1
-        if value >= SYMBOL:
-            branches["step of a symbol or more up"] += 1
-        if value <= -SYMBOL:
-            branches["step of a symbol or more down"] += 1
-        if value in (-32768, 32767):
-            branches["step at the 16-bit limit"] += 1
+        if rule == 0:
+            for a in range(ANTENNAS):
+                if apart_above[a]:
+                    self.add("rule 0, held apart above, below 4096")
+                    self.add("rule 0, held apart above at 4095", old[a] == THRESHOLD - 1)
+                if apart_below[a]:
+                    self.add("rule 0, held apart below, at 0 or above")
+                    self.add("rule 0, held apart below at 0", old[a] == 0)
+            self.add("rule 0, two held apart, the first takes over", sum(apart_above) + sum(apart_below) > 1)
+            self.add("rule 1 met, rule 0 first", movable)
+            self.add("rule 2 met, rule 0 first", lift)
+            self.add("rule 3 met, rule 0 first", stopped)
+        elif rule == 1:
+            for a in range(ANTENNAS):
+                if join[a] == -1:
+                    self.add("rule 1, locked antenna moves down")
+                    self.add("rule 1, locked antenna at 4096 moves down", old[a] == THRESHOLD)
+                elif join[a] == 1:
+                    self.add("rule 1, locked antenna moves up")
+                    self.add("rule 1, locked antenna at -1 moves up", old[a] == -1)
+                elif not locked[a] and not near[a]:
+                    self.add("rule 1, unlocked antenna on another symbol stays")
+            self.add("rule 1 moves up and down at once", 1 in join and -1 in join)
+            self.add("rule 2 met, rule 1 first", lift)
+            self.add("rule 3 met, rule 1 first", stopped)
+        elif rule == 2:
+            self.add("rule 2, antennas below zero move up", join.count(1))
+            self.add("rule 2, an antenna at zero or above stays", join.count(0))
+            self.add("rule 3 met, rule 2 first", stopped)
+            self.add("rule 2 on a count held past 16 updates",
+                     any(near[a] and not locked[a] and count[a] == STUCK and self.pushes[a] > STUCK
+                         for a in range(ANTENNAS)))
+        elif rule == 3:
+            for a in range(ANTENNAS):
+                if join[a] == 1:
+                    self.add("rule 3, unlocked antenna below at 16 moves up")
+                    self.add("rule 3 on a count held past 16 updates", self.pushes[a] > STUCK)
+                elif join[a] == -1:
+                    self.add("rule 3, unlocked antenna above at 8191 moves down")
+        else:
+            self.add("reference, no rule moves")
 
-    branches["back to back" if gap == 0 else "one idle cycle" if gap == 1 else "several idle cycles"] += 1
-    if restart:
-        branches["restart before update"] += 1
+    def skip(self, detail, skip):
+        reference, join, joined, bounded, followed = (detail["reference"], detail["join"], detail["joined"],
+                                                      detail["bounded"], detail["followed"])
+        if reference is not None:
+            for a in range(ANTENNAS):
+                shift = join[a] - join[reference]
+                if shift == 0:
+                    self.add(f"{'in F' if a in followed else 'out of F'}, same move as the reference")
+                elif a in followed:
+                    self.add(f"in F, one symbol {'above' if shift > 0 else 'below'} the reference's move")
+                else:
+                    # The rules never move an antenna against the reference's move and out of F.
+                    raise ValueError(f"antenna {a} moved {shift} from the reference and left out of F")
+                self.add("in F, exactly half a symbol from the reference after the join",
+                         abs(joined[a] - joined[reference]) == HALF_SYMBOL)
+        outside = [a for a in range(ANTENNAS) if a not in followed]
+        by_margin = all(bounded[a] >= SKIP_PAST for a in followed)
+        by_end = any(bounded[a] == UPPER_END for a in followed)
+        owner = "reference" if reference is not None else "no reference"
+        if skip:
+            if by_margin and not by_end:
+                self.add(f"skip by the margin, {owner}")
+            if by_end and not by_margin:
+                self.add(f"skip by 8191, {owner}")
+            self.add("skip with one of F at exactly 5120", any(bounded[a] == SKIP_PAST for a in followed))
+            self.add("skip, antenna outside F below 5120", any(bounded[a] < SKIP_PAST for a in outside))
+            self.add("skip, antenna below 4096 keeps its phase", sum(q < THRESHOLD for q in bounded))
+        else:
+            if all(bounded[a] >= THRESHOLD for a in followed):
+                self.add("no skip, one of F between 4096 and 5119")
+            self.add("no skip, antenna outside F at 8191", any(bounded[a] == UPPER_END for a in outside))
+
+    def ends(self, detail):
+        target, count = detail["target"], detail["count_before"]
+        for a in range(ANTENNAS):
+            if target[a] < LOWER_END:
+                self.add("clamp at lower end")
+                self.add("count reaches 16", count[a] == STUCK - 1)
+                self.add("count holds at 16", count[a] == STUCK)
+                self.pushes[a] += 1
+            else:
+                self.add("count cleared", count[a] > 0)
+                self.pushes[a] = 0
+            self.add("clamp at upper end", target[a] > UPPER_END)
+            self.add("lower end without clamp", target[a] == LOWER_END)
+            self.add("upper end without clamp", target[a] == UPPER_END)
+
+    def update(self, detail, locked, step, skip, gap, restart, dropped):
+        if restart:
+            self.add("restart before update")
+            self.add("restart drops the reference", dropped)
+            self.restart()
+        for a in range(ANTENNAS):
+            self.add(f"antenna {a} {part(detail['old'][a])}")
+        self.lock_flags(locked)
+        self.reference(detail, locked)
+        self.joins(detail, locked)
+        self.skip(detail, skip)
+        self.ends(detail)
+        for value in step:
+            self.add("step positive", value > 0)
+            self.add("step negative", value < 0)
+            self.add("step of a symbol or more up", value >= SYMBOL)
+            self.add("step of a symbol or more down", value <= -SYMBOL)
+            self.add("step at the 16-bit limit", value in (-32768, 32767))
+        self.add("back to back" if gap == 0 else "one idle cycle" if gap == 1 else "several idle cycles")
 
 
 # DRAW
-# Each stretch of updates follows one scenario, which aims the antennas at parts of the range, so that the
-# rarer states (a count of 16, the ends, half a symbol from the anchor) are reached often.
-SCENARIOS = {"walk": 3, "aim": 4, "spread": 4, "sink": 3, "rise": 3, "split": 2, "wild": 2}
+# Each stretch of updates follows one scenario, which aims the antennas at places relative to the ends of
+# the range and to the reference and holds some lock flags, so that the rarer states (a count of 16, a
+# locked antenna on another symbol, the skip margin) are reached often. The other flags stay set or clear
+# for runs of updates and change at a rate drawn for the stretch.
+SCENARIOS = {"walk": 3, "aim": 3, "spread": 6, "sink": 4, "rise": 3, "ceiling": 2, "split": 2, "wild": 1}
+EXACT = [LOWER_END, -1, 0, THRESHOLD - 1, THRESHOLD, SKIP_PAST - 1, SKIP_PAST, UPPER_END]
 
 
 def clip16(value):
     return max(-32768, min(32767, value))
 
 
-def aim(rng, kind, centre):
+def inside(value):
+    return max(LOWER_END, min(UPPER_END, value))
+
+
+def aim(rng, kind):
     if kind == "lower":
         return rng.randint(LOWER_END, -1)
     if kind == "middle":
         return rng.randint(0, THRESHOLD - 1)
     if kind == "upper":
         return rng.randint(THRESHOLD, UPPER_END - 1)
+    if kind == "margin":
+        return rng.randint(THRESHOLD, SKIP_PAST + 200)
+    if kind == "exact":
+        return rng.choice(EXACT)
     if kind == "below":
         return LOWER_END - rng.choice([1, rng.randint(1, 30000)])
     if kind == "above":
@@ -187,55 +367,142 @@ def aim(rng, kind, centre):
         return LOWER_END
     if kind == "ceiling":
         return UPPER_END
-    if kind == "far below":
-        return centre - HALF_SYMBOL - rng.choice([0, 1, rng.randint(1, centre + 1)])
-    if kind == "far above":
-        return centre + HALF_SYMBOL + rng.choice([0, 1, rng.randint(1, max(1, UPPER_END - 1 - centre - HALF_SYMBOL))])
     raise ValueError(kind)
 
 
-def targets(rng, scenario, focus):
-    if scenario == "aim":
-        kinds = ["lower", "middle", "upper", "below", "above", "floor", "ceiling"]
-        return [aim(rng, rng.choice(kinds), 0) for _ in range(ANTENNAS)]
-    if scenario == "spread":
-        # One antenna in the middle part and the others about half a symbol from it.
-        centre = rng.randint(0, THRESHOLD - 2)
-        anchor = rng.randrange(ANTENNAS)
-        kinds = ["far below", "far above", "lower", "upper", "middle"]
-        chosen = [aim(rng, rng.choice(kinds[:4] if a < anchor else kinds), centre) for a in range(ANTENNAS)]
-        chosen[anchor] = centre
-        return [min(q, UPPER_END - 1) for q in chosen]
-    if scenario == "sink":
-        # The focus antenna is pushed below the lower end at every update of the stretch.
-        return [aim(rng, "below" if a == focus or rng.random() < 0.1 else
-                     rng.choice(["lower", "lower", "floor"]), 0) for a in range(ANTENNAS)]
-    if scenario == "rise":
-        chosen = [aim(rng, rng.choice(["upper", "upper", "middle"]), 0) for _ in range(ANTENNAS)]
-        if rng.random() < 0.4:
-            chosen[focus] = aim(rng, rng.choice(["ceiling", "above"]), 0)
-        elif rng.random() < 0.5:
-            chosen = [aim(rng, "upper", 0) for _ in range(ANTENNAS)]
-            if rng.random() < 0.5:
-                chosen[focus] = THRESHOLD - 1
-        return chosen
-    if scenario == "split":
-        # None in the middle part, some below zero and some at 4096 or above.
-        low = rng.randrange(ANTENNAS)
-        high = (low + rng.randint(1, ANTENNAS - 1)) % ANTENNAS
-        return [aim(rng, "lower" if a == low else "upper" if a == high else rng.choice(["lower", "upper"]), 0)
-                for a in range(ANTENNAS)]
-    return None
+def offset(rng):
+    roll = rng.random()
+    sign = rng.choice([-1, 1])
+    if roll < 0.25:
+        return sign * rng.choice([HALF_SYMBOL, HALF_SYMBOL + 1])
+    if roll < 0.65:
+        return sign * rng.randint(HALF_SYMBOL + 1, SYMBOL + HALF_SYMBOL)
+    return rng.randint(-HALF_SYMBOL, HALF_SYMBOL)
 
 
-def draw_step(rng, scenario, focus, tracker, join):
-    if scenario == "walk":
-        return [rng.randint(-700, 700) for _ in range(ANTENNAS)]
-    if scenario == "wild":
-        return [rng.choice([-32768, 32767, rng.randint(-32768, 32767), rng.randint(-12000, 12000)])
-                for _ in range(ANTENNAS)]
-    chosen = targets(rng, scenario, focus)
-    return [clip16(chosen[a] - tracker.phase[a] - SYMBOL * join[a]) for a in range(ANTENNAS)]
+# An antenna reaches the upper end on another symbol than the centre's only from a phase already more than
+# half a symbol above it, since from nearer it would take the skip with it.
+def climb(rng, tracker, antenna, centre):
+    if tracker.phase[antenna] - tracker.phase[centre] > HALF_SYMBOL:
+        return aim(rng, rng.choice(["ceiling", "ceiling", "above"]))
+    return rng.randint(min(UPPER_END - 1, tracker.phase[centre] + HALF_SYMBOL + 1), UPPER_END - 1)
+
+
+class Stretch:
+    def __init__(self, rng, tracker, locked):
+        self.scenario = rng.choices(list(SCENARIOS), weights=list(SCENARIOS.values()))[0]
+        self.focus = rng.randrange(ANTENNAS)
+        self.left = rng.randint(18, 40) if self.scenario == "sink" else rng.randint(4, 40)
+        self.flip = rng.choice([0.0, 0.01, 0.03, 0.1, 0.3])
+        self.held = {}
+        self.variant = None
+        self.centre = None
+        others = [a for a in range(ANTENNAS) if a != self.focus]
+        current = tracker.reference if tracker.reference is not None and locked[tracker.reference] else None
+
+        if self.scenario == "spread":
+            # One locked antenna as the centre, the others placed about half a symbol or more from it.
+            self.centre = current if current is not None else self.focus
+            self.held[self.centre] = 1
+            self.place = rng.choice(["lower", "middle", "upper", "exact"])
+        elif self.scenario == "sink":
+            # The focus is pushed below the lower end at every update. "lift" keeps the centre below zero
+            # (rule 2), "blocked" holds one near antenna at zero or above for a while, "drop" puts the
+            # centre above zero (rule 3) and "locked" keeps the focus locked.
+            self.variant = rng.choice(["lift", "lift", "blocked", "drop", "drop", "locked"])
+            self.centre = current if current is not None and current != self.focus else rng.choice(others)
+            self.held[self.centre] = 1
+            self.held[self.focus] = int(self.variant == "locked")
+            self.blocked_for = rng.randint(STUCK, STUCK + 8)
+            self.helper, self.climber = rng.sample([a for a in others if a != self.centre], 2)
+            self.ceiling = rng.random() < 0.5 and self.variant in ("lift", "blocked")
+            if self.ceiling:
+                self.held[self.climber] = 0
+            self.distant = rng.random() < 0.3 and self.variant == "lift"
+            if self.distant:
+                self.held[self.helper] = 1
+        elif self.scenario == "rise":
+            self.variant = rng.choice(["reference", "reference", "none"])
+            if self.variant == "none":
+                self.held = {a: 0 for a in range(ANTENNAS)}
+        elif self.scenario == "ceiling":
+            # The focus, not locked, is driven to the upper end more than half a symbol above the centre.
+            self.centre = current if current is not None and current != self.focus else rng.choice(others)
+            self.held[self.centre] = 1
+            self.held[self.focus] = 0
+        elif self.scenario == "split":
+            self.held = {a: 0 for a in range(ANTENNAS)}
+            self.low = rng.randrange(ANTENNAS)
+            self.high = (self.low + rng.randint(1, ANTENNAS - 1)) % ANTENNAS
+
+    def locked(self, rng, locked):
+        flags = [flag ^ int(rng.random() < self.flip) for flag in locked]
+        for a, flag in self.held.items():
+            flags[a] = flag
+        return flags
+
+    def targets(self, rng, tracker, updates_done):
+        if self.scenario == "aim":
+            kinds = ["lower", "middle", "upper", "margin", "exact", "below", "above", "floor", "ceiling"]
+            return [aim(rng, rng.choice(kinds)) for _ in range(ANTENNAS)]
+        if self.scenario == "spread":
+            centre = aim(rng, self.place) if rng.random() < 0.5 else tracker.phase[self.centre]
+            chosen = [rng.choice(EXACT) if rng.random() < 0.15 else inside(centre + offset(rng))
+                      for _ in range(ANTENNAS)]
+            chosen[self.centre] = centre
+            return chosen
+        if self.scenario == "sink":
+            if self.variant in ("lift", "blocked", "locked"):
+                centre = aim(rng, rng.choice(["lower", "lower", "floor"]))
+            else:
+                centre = rng.randint(1, UPPER_END - 1)
+            chosen = [aim(rng, rng.choice(["lower", "lower", "floor"])) if self.variant != "drop" else
+                      inside(centre + offset(rng)) for _ in range(ANTENNAS)]
+            chosen[self.centre] = centre
+            if self.variant == "blocked" and updates_done < self.blocked_for:
+                chosen[self.helper] = rng.randint(0, max(0, centre + HALF_SYMBOL))
+            if self.distant:
+                chosen[self.helper] = rng.randint(THRESHOLD, UPPER_END - 1)
+            if self.ceiling:
+                # The climber reaches the upper end in the update before rule 2 first acts, more than half a
+                # symbol above the centre, so that rule 3 is met there as well.
+                onset = STUCK - tracker.count[self.focus] if self.variant == "lift" else self.blocked_for - updates_done
+                if onset in (2, 3):
+                    chosen[self.climber] = rng.randint(THRESHOLD, UPPER_END - 1)
+                elif onset == 1:
+                    chosen[self.climber] = aim(rng, rng.choice(["ceiling", "above"]))
+            chosen[self.focus] = aim(rng, "below")
+            return chosen
+        if self.scenario == "rise":
+            roll = rng.random()
+            if roll < 0.3:
+                chosen = [aim(rng, rng.choice(["upper", "margin", "margin", "middle"])) for _ in range(ANTENNAS)]
+                chosen[self.focus] = aim(rng, rng.choice(["ceiling", "above"]))
+            elif roll < 0.6:
+                chosen = [aim(rng, "margin") for _ in range(ANTENNAS)]
+                chosen[self.focus] = rng.choice([SKIP_PAST - 1, SKIP_PAST, THRESHOLD - 1])
+            else:
+                chosen = [rng.randint(SKIP_PAST - 100, UPPER_END - 1) for _ in range(ANTENNAS)]
+            return chosen
+        if self.scenario == "ceiling":
+            centre = rng.randint(LOWER_END, THRESHOLD - 2)
+            chosen = [inside(centre + offset(rng)) for _ in range(ANTENNAS)]
+            chosen[self.centre] = centre
+            chosen[self.focus] = climb(rng, tracker, self.focus, self.centre)
+            return chosen
+        if self.scenario == "split":
+            return [aim(rng, "lower" if a == self.low else "upper" if a == self.high else
+                         rng.choice(["lower", "upper"])) for a in range(ANTENNAS)]
+        return None
+
+    def step(self, rng, tracker, join, updates_done):
+        if self.scenario == "walk":
+            return [rng.randint(-700, 700) for _ in range(ANTENNAS)]
+        if self.scenario == "wild":
+            return [rng.choice([-32768, 32767, rng.randint(-32768, 32767), rng.randint(-12000, 12000)])
+                    for _ in range(ANTENNAS)]
+        chosen = self.targets(rng, tracker, updates_done)
+        return [clip16(chosen[a] - tracker.phase[a] - SYMBOL * join[a]) for a in range(ANTENNAS)]
 
 
 def draw_gap(rng):
@@ -250,7 +517,7 @@ def draw_gap(rng):
 
 
 # FILES
-# Stimulus: restart (4 bits), idle cycles before the update (8), rate_negative (4), step of antenna 3 to 0 (16 each).
+# Stimulus: restart (4 bits), idle cycles before the update (8), locked (4), step of antenna 3 to 0 (16 each).
 # Expected: at_floor (4), clamp (4), phase_skip (4), zero (4), phase_step of antenna 3 to 0 (16 each).
 def pack(values):
     word = 0
@@ -273,28 +540,32 @@ def main():
 
     rng = random.Random(arguments.seed)
     tracker = Tracker()
-    branches = Counter({name: 0 for name in BRANCHES})
+    census = Census()
     stimulus = []
     expected = []
-    scenario, focus, left = "walk", 0, 0
+    locked = [0] * ANTENNAS
+    stretch = Stretch(rng, tracker, locked)
+    done = 0
 
     for _ in range(arguments.updates):
-        if left == 0:
-            scenario = rng.choices(list(SCENARIOS), weights=list(SCENARIOS.values()))[0]
-            focus = rng.randrange(ANTENNAS)
-            left = rng.randint(14, 30) if scenario == "sink" else rng.randint(4, 40)
-        left -= 1
+        if done == stretch.left:
+            stretch = Stretch(rng, tracker, locked)
+            done = 0
 
         restart = int(rng.random() < 0.002)
+        dropped = restart and tracker.reference is not None
         if restart:
             tracker.restart()
+            locked = [0] * ANTENNAS
         gap = draw_gap(rng)
-        rate_negative = [int(rng.random() < 0.3) for _ in range(ANTENNAS)]
-        step = draw_step(rng, scenario, focus, tracker, tracker.joins(rate_negative))
-        phase_step, skip, clamp, at_floor, detail = tracker.update(step, rate_negative)
-        count_branches(branches, detail, rate_negative, step, skip, gap, restart)
+        locked = stretch.locked(rng, locked)
+        join, _, _ = tracker.joins(locked, tracker.next_reference(locked))
+        step = stretch.step(rng, tracker, join, done)
+        phase_step, skip, clamp, at_floor, detail = tracker.update(step, locked)
+        census.update(detail, locked, step, skip, gap, restart, dropped)
+        done += 1
 
-        stimulus.append(restart << 76 | gap << 68 | bits(rate_negative) << 64 | pack(step))
+        stimulus.append(restart << 76 | gap << 68 | bits(locked) << 64 | pack(step))
         expected.append(bits(at_floor) << 76 | bits(clamp) << 72 | skip << 68 | pack(phase_step))
 
     arguments.folder.mkdir(parents=True, exist_ok=True)
@@ -302,6 +573,7 @@ def main():
     (arguments.folder / "stimulus.hex").write_text("".join(f"{word:020x}\n" for word in stimulus))
     (arguments.folder / "expected.hex").write_text("".join(f"{word:020x}\n" for word in expected))
 
+    branches = census.branches
     short = [name for name in BRANCHES if branches[name] < arguments.least]
     width = max(len(name) for name in BRANCHES)
     print(f"{arguments.updates} updates, seed {arguments.seed}; a branch of one antenna counts antenna updates")
@@ -310,6 +582,7 @@ def main():
     if short:
         print(f"tracker_vectors: {len(short)} branches reached fewer than {arguments.least} times")
         sys.exit(1)
+    print(f"tracker_vectors: all {len(BRANCHES)} branches reached {min(branches.values())} times or more")
 
 
 if __name__ == "__main__":

@@ -10,7 +10,7 @@ module jtr_phase_tracker_tb;
   logic                    rst_n = 1'b0;
   logic                    step_valid = 1'b0;
   logic [3:0][PHASE_W-1:0] step = 'x;
-  logic [3:0]              rate_negative = 'x;
+  logic [3:0]              locked = 'x;
   logic                    phase_valid;
   logic [3:0][PHASE_W-1:0] phase_step;
   logic                    phase_skip;
@@ -22,7 +22,7 @@ module jtr_phase_tracker_tb;
   always #5 clk = ~clk;
 
   // VECTORS
-  // Stimulus: restart, idle cycles before the update, rate_negative, step.
+  // Stimulus: restart, idle cycles before the update, lock flags, step.
   // Expected: at_floor, clamp_hit, phase_skip, phase_step after the update.
   logic [31:0] update_count [1];
   logic [79:0] stimulus [UPDATES_MAX];
@@ -122,19 +122,19 @@ module jtr_phase_tracker_tb;
 
       step_valid = 1'b0;
       step = 'x;
-      rate_negative = 'x;
+      locked = 'x;
       repeat (gap)
         check_cycle(i);
 
       step_valid = 1'b1;
       step = stimulus[i][63:0];
-      rate_negative = stimulus[i][67:64];
+      locked = stimulus[i][67:64];
       check_cycle(i);
     end
 
     step_valid = 1'b0;
     step = 'x;
-    rate_negative = 'x;
+    locked = 'x;
     check_cycle(updates);
     finish("");
   end
