@@ -562,7 +562,7 @@ antennas to one symbol, from ``T`` and ``c`` as the previous update left them:
      2. J[a] = +1 for every T[a] < 0,  if every near antenna has T < 0 and one
         near antenna has L = 0 and c = 16
      3. J[a] = +1  if L[a] = 0, below and c[a] = 16
-        J[a] = -1  if L[a] = 0, above and T[a] = 8191
+        J[a] = -1  if L[a] = 0 and T[a] = 8191
    J[a] = 0 for every a while HOLD stops the update (no update is made, and R
    stays as it is)
 
@@ -575,8 +575,8 @@ and then:
    q[a] = q[a] clamped to -4096 .. 8191 (clamping sets STATUS.CLAMP[a])
    F    = every a with |(T[a] + 8192 J[a]) - (T[R] + 8192 J[R])| <= 4096,
           with R of this update, or all four with no reference
-   skip = 1 if q[a] >= 5120 for every a in F, or q[a] = 8191 for some a in F,
-          else 0
+   skip = 1 if q[a] >= 5120 for every a in F, or q[a] = 8191 for some a in F
+          with L[a] = 1 (some a with no reference), else 0
    T[a] = q[a] - 8192   if skip = 1 and q[a] >= 4096
           q[a]          otherwise
    phase_step[a] = T[a](new) - T[a](old);   phase_skip = skip
@@ -595,8 +595,8 @@ moves the other locked antennas to its symbol. Rule 2 acts when the antennas
 on the reference's symbol all lie below zero and one that has not locked is
 held below the lower end: its lock point lies below the range, and every
 antenna moves up to the symbol where all four lie inside it. An antenna that has not locked is otherwise left to
-acquire, and moves only when an end of the range stops it on another symbol
-than the reference's (rule 3). A locked antenna whose lock point lies just
+acquire, and moves only when the lower end stops it on another symbol than
+the reference's, or the upper end on any (rule 3). A locked antenna whose lock point lies just
 below -4096 stays held at the lower end, a few hundredths of a sample from
 it.
 
@@ -606,9 +606,11 @@ and an antenna below 4096 keeps its phase and so moves on one symbol. The skip
 follows the antennas on the reference's symbol. It waits until all of them lie
 a quarter of a sample (1024) past 4096, so they land at -3072 or above, and
 noise at a lock point near either end of the range never carries the loops
-across it and back. An antenna of that group that reaches the upper end takes
-the skip at once. Antennas whose delays differ by less than one sample all
-lie at 4096 or above by then, so none of them moves on. This follows a
+across it and back. A locked antenna of that group that reaches the upper end
+takes the skip at once. Locked antennas whose delays differ by less than one
+sample all lie at 4096 or above by then, so none of them moves on. An
+antenna that has not locked moves down alone at the upper end, since it can
+lie anywhere and would make the skip move a locked antenna on. This follows a
 transmitter whose symbol rate is at most half the sample rate, with no limit
 on the accumulated offset.
 

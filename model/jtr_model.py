@@ -269,11 +269,12 @@ def join_moves(tracker, count, locked, reference):
     group = [a for a in range(PATHS) if not above[a] and not below[a]]
     if all(t[a] < 0 for a in group) and any(not locked[a] and count[a] == STUCK_UPDATES for a in group):
         return [int(t[a] < 0) for a in range(PATHS)], reference
-    # An antenna that has not locked and lies on another symbol moves when an end of the range stops it.
+    # An antenna that has not locked moves when the lower end stops it on another symbol, or the upper end on
+    # any.
     for a in range(PATHS):
         if not locked[a] and below[a] and count[a] == STUCK_UPDATES:
             join[a] = 1
-        elif not locked[a] and above[a] and t[a] == PHASE_MAX:
+        elif not locked[a] and t[a] == PHASE_MAX:
             join[a] = -1
     return join, reference
 
@@ -439,13 +440,14 @@ def run(config, lines, hold=()):
                     q = max(PHASE_MIN, min(PHASE_MAX, q))
             targets.append(q)
         # The skip follows the antennas on the reference's symbol (all four without a reference): it comes when
-        # all of them lie SKIP_MARGIN past the threshold or one reaches the upper end, and moves every antenna
-        # at the threshold or above back one symbol.
+        # all of them lie SKIP_MARGIN past the threshold or a locked one (any without a reference) reaches the
+        # upper end, and moves every antenna at the threshold or above back one symbol.
         joined = [tracker[a] + SYMBOL_PHASE * join[a] for a in range(PATHS)]
         followed = [a for a in range(PATHS) if followed_reference is None
                     or abs(joined[a] - joined[followed_reference]) <= HALF_SYMBOL]
+        leading = [a for a in followed if followed_reference is None or locked[a]]
         skip = int(not held and (all(targets[a] >= SKIP_THRESHOLD + SKIP_MARGIN for a in followed)
-                                 or any(targets[a] == PHASE_MAX for a in followed)))
+                                 or any(targets[a] == PHASE_MAX for a in leading)))
         targets = [q - SYMBOL_PHASE * (skip and q >= SKIP_THRESHOLD) for q in targets]
         phase_steps = [targets[a] - tracker[a] for a in range(PATHS)]
         tracker = targets

@@ -96,7 +96,7 @@ module jtr_phase_tracker
       join_down = 4'b0000;
     end else begin
       join_up = ~locked & below & at_count;
-      join_down = ~locked & above & full;
+      join_down = ~locked & full;
     end
   end
 
@@ -139,7 +139,9 @@ module jtr_phase_tracker
   // SKIP
   // The antennas on the reference's symbol after the join (all four without
   // a reference) take the skip once every one of them lies past the
-  // threshold plus the margin, or one reaches the upper end. It takes 8192
+  // threshold plus the margin, or a locked one reaches the upper end. An
+  // antenna that has not locked may lie below 4096 on that symbol, and its
+  // move down keeps it from skipping the others there. It takes 8192
   // off the phase of each antenna at the threshold or above, which changes
   // only bits 15:13 of the move and bit 13 of the 14-bit phase; an antenna
   // below it keeps its phase and so moves a symbol on.
@@ -165,7 +167,7 @@ module jtr_phase_tracker
     end
   end
 
-  assign skip = (&(~followed | past)) || (|(followed & top));
+  assign skip = (&(~followed | past)) || (|(followed & top & (has_reference ? locked : 4'b1111)));
   assign back = skip ? late : 4'b0000;
 
   always_comb begin
