@@ -61,7 +61,7 @@ class Tracker:
         for a in range(ANTENNAS):
             if not locked[a] and side[a] < 0 and count[a] == STUCK:
                 join[a] = +1
-            elif not locked[a] and side[a] > 0 and phase[a] == UPPER_END:
+            elif not locked[a] and phase[a] == UPPER_END:
                 join[a] = -1
         return join, 3 if any(join) else None, reference
 
@@ -84,7 +84,8 @@ class Tracker:
             followed = list(range(ANTENNAS))
         else:
             followed = [a for a in range(ANTENNAS) if abs(joined[a] - joined[reference]) <= HALF_SYMBOL]
-        skip = int(all(bounded[a] >= SKIP_PAST for a in followed) or any(bounded[a] == UPPER_END for a in followed))
+        leading = [a for a in followed if reference is None or locked[a]]
+        skip = int(all(bounded[a] >= SKIP_PAST for a in followed) or any(bounded[a] == UPPER_END for a in leading))
         self.phase = [q - SYMBOL if skip and q >= THRESHOLD else q for q in bounded]
         self.reference = following
 
@@ -93,7 +94,7 @@ class Tracker:
         at_floor = [int(t == LOWER_END) for t in self.phase]
         detail = {"old": old, "count_before": count_before, "reference_before": reference_before,
                   "reference": reference, "following": following, "join": join, "rule": rule, "joined": joined,
-                  "target": target, "bounded": bounded, "followed": followed}
+                  "target": target, "bounded": bounded, "followed": followed, "leading": leading}
         return phase_step, skip, clamp, at_floor, detail
 
 
@@ -116,14 +117,19 @@ BRANCHES = (
        "rule 2, antennas below zero move up", "rule 2, an antenna at zero or above stays",
        "rule 2 withheld, a near antenna at zero or above", "rule 2 withheld, the antenna at 16 locked",
        "rule 3, unlocked antenna below at 16 moves up", "rule 3, unlocked antenna above at 8191 moves down",
+       "rule 3, unlocked antenna near at 8191 moves down",
+       "rule 3, antenna of F left at 8191 without a skip moves down",
        "rule 1 met, rule 0 first", "rule 2 met, rule 0 first", "rule 3 met, rule 0 first",
        "rule 2 met, rule 1 first", "rule 3 met, rule 1 first", "rule 3 met, rule 2 first",
        "reference, no rule moves", "no reference, antennas on two symbols stay"]
     + ["in F, same move as the reference", "out of F, same move as the reference",
        "in F, one symbol above the reference's move", "in F, one symbol below the reference's move",
+       "out of F, one symbol below the reference's move",
        "in F, exactly half a symbol from the reference after the join"]
     + ["skip by the margin, reference", "skip by the margin, no reference",
        "skip by 8191, reference", "skip by 8191, no reference",
+       "skip by 8191 from a locked antenna of F other than the reference",
+       "no skip, unlocked antenna of F at 8191",
        "no skip, one of F between 4096 and 5119", "skip with one of F at exactly 5120",
        "no skip, antenna outside F at 8191", "skip, antenna outside F below 5120",
        "skip, antenna below 4096 keeps its phase"]
@@ -150,6 +156,7 @@ class Census:
         self.kept = [0] * ANTENNAS
         self.pushes = [0] * ANTENNAS
         self.taken = None
+        self.stranded = set()
 
     def add(self, name, times=1):
         if name not in self.branches:
@@ -213,7 +220,7 @@ class Census:
                       for a in range(ANTENNAS))
         lift = (all(old[a] < 0 for a in range(ANTENNAS) if near[a])
                 and any(near[a] and not locked[a] and count[a] == STUCK for a in range(ANTENNAS)))
-        stopped = any(not locked[a] and ((below[a] and count[a] == STUCK) or (above[a] and old[a] == UPPER_END))
+        stopped = any(not locked[a] and ((below[a] and count[a] == STUCK) or old[a] == UPPER_END)
                       for a in range(ANTENNAS))
         if rule in (0, 3, None) and not lift:
             self.add("rule 2 withheld, a near antenna at zero or above",
@@ -259,13 +266,15 @@ class Census:
                     self.add("rule 3, unlocked antenna below at 16 moves up")
                     self.add("rule 3 on a count held past 16 updates", self.pushes[a] > STUCK)
                 elif join[a] == -1:
-                    self.add("rule 3, unlocked antenna above at 8191 moves down")
+                    self.add(f"rule 3, unlocked antenna {'above' if above[a] else 'near'} at 8191 moves down")
+                    self.add("rule 3, antenna of F left at 8191 without a skip moves down", a in self.stranded)
         else:
             self.add("reference, no rule moves")
 
     def skip(self, detail, skip):
-        reference, join, joined, bounded, followed = (detail["reference"], detail["join"], detail["joined"],
-                                                      detail["bounded"], detail["followed"])
+        reference, join, joined, bounded, followed, leading = (
+            detail["reference"], detail["join"], detail["joined"], detail["bounded"], detail["followed"],
+            detail["leading"])
         if reference is not None:
             for a in range(ANTENNAS):
                 shift = join[a] - join[reference]
@@ -273,20 +282,26 @@ class Census:
                     self.add(f"{'in F' if a in followed else 'out of F'}, same move as the reference")
                 elif a in followed:
                     self.add(f"in F, one symbol {'above' if shift > 0 else 'below'} the reference's move")
+                elif shift < 0:
+                    self.add("out of F, one symbol below the reference's move")
                 else:
-                    # The rules never move an antenna against the reference's move and out of F.
+                    # Only rule 3 moves an antenna out of F, from the upper end and down.
                     raise ValueError(f"antenna {a} moved {shift} from the reference and left out of F")
                 self.add("in F, exactly half a symbol from the reference after the join",
                          abs(joined[a] - joined[reference]) == HALF_SYMBOL)
         outside = [a for a in range(ANTENNAS) if a not in followed]
         by_margin = all(bounded[a] >= SKIP_PAST for a in followed)
-        by_end = any(bounded[a] == UPPER_END for a in followed)
+        by_end = any(bounded[a] == UPPER_END for a in leading)
         owner = "reference" if reference is not None else "no reference"
+        stranded = {a for a in followed if a not in leading and bounded[a] == UPPER_END}
+        self.stranded = set() if skip else stranded
         if skip:
             if by_margin and not by_end:
                 self.add(f"skip by the margin, {owner}")
             if by_end and not by_margin:
                 self.add(f"skip by 8191, {owner}")
+                self.add("skip by 8191 from a locked antenna of F other than the reference",
+                         any(a != reference and bounded[a] == UPPER_END for a in leading))
             self.add("skip with one of F at exactly 5120", any(bounded[a] == SKIP_PAST for a in followed))
             self.add("skip, antenna outside F below 5120", any(bounded[a] < SKIP_PAST for a in outside))
             self.add("skip, antenna below 4096 keeps its phase", sum(q < THRESHOLD for q in bounded))
@@ -294,6 +309,7 @@ class Census:
             if all(bounded[a] >= THRESHOLD for a in followed):
                 self.add("no skip, one of F between 4096 and 5119")
             self.add("no skip, antenna outside F at 8191", any(bounded[a] == UPPER_END for a in outside))
+            self.add("no skip, unlocked antenna of F at 8191", bool(stranded))
 
     def ends(self, detail):
         target, count = detail["target"], detail["count_before"]
@@ -380,14 +396,6 @@ def offset(rng):
     return rng.randint(-HALF_SYMBOL, HALF_SYMBOL)
 
 
-# An antenna reaches the upper end on another symbol than the centre's only from a phase already more than
-# half a symbol above it, since from nearer it would take the skip with it.
-def climb(rng, tracker, antenna, centre):
-    if tracker.phase[antenna] - tracker.phase[centre] > HALF_SYMBOL:
-        return aim(rng, rng.choice(["ceiling", "ceiling", "above"]))
-    return rng.randint(min(UPPER_END - 1, tracker.phase[centre] + HALF_SYMBOL + 1), UPPER_END - 1)
-
-
 class Stretch:
     def __init__(self, rng, tracker, locked):
         self.scenario = rng.choices(list(SCENARIOS), weights=list(SCENARIOS.values()))[0]
@@ -426,7 +434,8 @@ class Stretch:
             if self.variant == "none":
                 self.held = {a: 0 for a in range(ANTENNAS)}
         elif self.scenario == "ceiling":
-            # The focus, not locked, is driven to the upper end more than half a symbol above the centre.
+            # The focus, not locked, is driven to the upper end above the centre or near it. The centre stays
+            # below the skip margin, so that the focus at the end makes no skip.
             self.centre = current if current is not None and current != self.focus else rng.choice(others)
             self.held[self.centre] = 1
             self.held[self.focus] = 0
@@ -485,10 +494,10 @@ class Stretch:
                 chosen = [rng.randint(SKIP_PAST - 100, UPPER_END - 1) for _ in range(ANTENNAS)]
             return chosen
         if self.scenario == "ceiling":
-            centre = rng.randint(LOWER_END, THRESHOLD - 2)
+            centre = rng.randint(LOWER_END, SKIP_PAST - 1)
             chosen = [inside(centre + offset(rng)) for _ in range(ANTENNAS)]
             chosen[self.centre] = centre
-            chosen[self.focus] = climb(rng, tracker, self.focus, self.centre)
+            chosen[self.focus] = aim(rng, rng.choice(["ceiling", "ceiling", "above"]))
             return chosen
         if self.scenario == "split":
             return [aim(rng, "lower" if a == self.low else "upper" if a == self.high else
