@@ -15,6 +15,7 @@ ROLLOFF = 0.35
 
 # KINDS
 # Name: samples late per antenna, samples a symbol, preamble symbols, KP, KI, cycles, signals, symbols judged.
+# A late entry of None draws the delays, and a period of None the rate, per signal (see draw()).
 KINDS = {
     "A": ([0.97, 0.99, 1.01, 1.03], 2.0, 500, 400, 8, 40000, 24, 2000),
     "B": ([0.30, 0.32, 0.34, 0.36], 2.0, 0, 400, 8, 40000, 40, 2000),
@@ -25,21 +26,38 @@ KINDS = {
     "2.1 B": ([0.30, 0.32, 0.34, 0.36], 2.0002, 500, 100, 1, 100000, 12, 2000),
     "drift 8k": ([0.30, 0.32, 0.34, 0.36], 2.001, 0, 400, 8, 8000, 40, 1000),
     "drift 16k": ([0.30, 0.32, 0.34, 0.36], 2.001, 0, 400, 8, 16000, 40, 1000),
+    "ends, noise": (None, 2.0, 500, 400, 8, 212000, 10, 2000),
+    "one acquiring": ([1.307, 1.298, 1.267, 1.243], 2 / (1 - 403e-6), 0, 100, 1, 140000, 4, 2000),
+    "slow, drawn": (None, None, None, None, None, 120000, 40, 2000),
 }
 
+# Words after which "ends, noise" judges every stream as locked.
+LOCKED_AFTER = 10000
+
+
+def draw(kind, seed):
+    """Delays, period, preamble, gains and noise of one signal. "ends, noise" puts every lock point at an end
+    of the trackers' range (1 + c + 0.001k samples late, c within +-0.002) with noise of 0.1 to 0.2 level
+    units; "slow, drawn" takes 10 to 500 ppm slow, any common delay with antennas up to 0.1 sample apart,
+    gains 400/8 or 100/1, preamble or none."""
+    late, period, preamble, kp, ki = KINDS[kind][:5]
+    rng = np.random.default_rng(1000 * (list(KINDS).index(kind) + 1) + seed)
+    noise = 0.0
+    if kind == "ends, noise":
+        common = -0.002 + 0.004 * rng.random()
+        late = [1 + common + 0.001 * k for k in range(4)]
+        noise = 0.1 + 0.1 * rng.random()
+    elif kind == "slow, drawn":
+        period = 2 / (1 - (10 + 490 * rng.random()) * 1e-6)
+        base = 3 * rng.random() - 0.5
+        late = [base + 0.1 * rng.random() for _ in range(4)]
+        kp, ki = [(400, 8), (100, 1)][rng.integers(2)]
+        preamble = [0, 500][rng.integers(2)]
+    return late, period, preamble, kp, ki, noise
+
+
 # MODEL VARIANTS
-# "join alone" is the current model with the integrator's floor and the join's integrator
-# condition put back to what release 2.1 had.
-FLOOR_LINES = ("integrator[a] = saturate(integrator[a] + config.ki[a] * error, 32)\n"
-               "            if tracker[a] == PHASE_MIN:\n"
-               "                integrator[a] = max(0, integrator[a])\n",
-               "if not (tracker[a] == PHASE_MIN and error < 0):\n"
-               "                integrator[a] = saturate(integrator[a] + config.ki[a] * error, 32)\n")
-VARIANTS = {
-    "current": [],
-    "join alone": [FLOOR_LINES, ("JOIN_DISTANCE and integrator[a] >= 0)", "JOIN_DISTANCE)"),
-                   ("stuck and integrator[a] >= 0)", "stuck)")],
-}
+VARIANTS = {"current": []}
 
 
 def model_source(variant, before):
@@ -81,7 +99,7 @@ def raised_cosine(t):
 
 # SIGNAL
 # Antenna k carries stream k alone and is sampled late[k] samples late.
-def signal(seed, late, period, preamble, cycles):
+def signal(seed, late, period, preamble, cycles, noise=0.0):
     rng = np.random.default_rng(seed)
     symbols = int(cycles / period) + 80
     levels = rng.integers(0, 16, (4, symbols, 2))
@@ -95,7 +113,13 @@ def signal(seed, late, period, preamble, cycles):
     for k in range(4):
         time = (numbers + late[k]) / period
         nearest = np.floor(time).astype(int)[:, None] + span[None, :]
-        received = np.sum(raised_cosine(time[:, None] - nearest) * values[k, nearest - first], axis=1)
+        received = np.zeros(cycles, dtype=complex)
+        for start in range(0, cycles, 20000):
+            part = slice(start, start + 20000)
+            received[part] = np.sum(raised_cosine(time[part, None] - nearest[part])
+                                    * values[k, nearest[part] - first], axis=1)
+        if noise:
+            received = received + noise * (rng.standard_normal(cycles) + 1j * rng.standard_normal(cycles))
         scaled = np.rint(64 * received)
         real = np.clip(scaled.real, -2048, 2047).astype(int)
         imaginary = np.clip(scaled.imag, -2048, 2047).astype(int)
@@ -110,11 +134,21 @@ def symbol_numbers(symbols, late, period):
             for symbol in symbols]
 
 
+def locked_from(right, window=500, share=0.9):
+    """Index of the first symbol from which every window of the stream's decisions is at least share right,
+    or None."""
+    mean = np.convolve(right.astype(float), np.ones(window) / window, mode="valid")
+    bad = np.flatnonzero(mean < share)
+    start = int(bad[-1]) + 1 if len(bad) else 0
+    return start if start < len(mean) else None
+
+
 def trial(job):
     variant, kind, seed, folder = job
     model = load_model(variant, folder)
-    late, period, preamble, kp, ki, cycles, _, checked = KINDS[kind]
-    words, levels, first = signal(seed, late, period, preamble, cycles)
+    cycles, checked = KINDS[kind][5], KINDS[kind][7]
+    late, period, preamble, kp, ki, noise = draw(kind, seed)
+    words, levels, first = signal(seed, late, period, preamble, cycles, noise)
     lines = [(0xF, [int(words[k, i]) for k in range(4)]) for i in range(cycles)]
     config = model.Config()
     config.kp = [kp] * 4
@@ -122,22 +156,28 @@ def trial(job):
     config.coef = [[[(2047 if a == k and t == 0 else 0, 0) for t in range(model.TAPS)] for a in range(4)]
                    for k in range(4)]
     result = model.run(config, lines)
-    numbers = symbol_numbers(result.symbols, late, period)
-    last = list(zip(result.symbols[-checked:], numbers[-checked:]))
-    apart = sum(len(set(number)) > 1 for _, number in last)
-    right = min(sum(tuple(symbol.soft[k][2:]) == tuple(levels[k, number[k] - first]) for symbol, number in last)
-                for k in range(4))
+    numbers = np.array(symbol_numbers(result.symbols, late, period))
+    right = np.array([[tuple(symbol.soft[k][2:]) == tuple(levels[k, number[k] - first]) for k in range(4)]
+                      for symbol, number in zip(result.symbols, numbers)])
+    last = numbers[-checked:]
+    apart = int(np.sum(np.ptp(last, axis=1) > 0))
+    worst = int(right[-checked:].sum(axis=0).min())
     later = numbers[len(numbers) // 4:]
-    jumps = sum(any(b[k] != a[k] + 1 for k in range(4)) for a, b in zip(later, later[1:]))
+    jumps = int(np.sum(np.any(np.diff(later, axis=0) != 1, axis=1)))
+    # Steps other than one symbol on each stream after it locked: from word LOCKED_AFTER with noise, else from
+    # the start of its last stretch of right decisions.
+    starts = [LOCKED_AFTER] * 4 if noise else [locked_from(right[:, k]) for k in range(4)]
+    lost = [None if start is None else int(np.sum(np.diff(numbers[start:, k]) != 1)) for start, k in
+            zip(starts, range(4))]
     trackers = result.updates[-1][1]
     ends = sum(t in (model.PHASE_MIN, model.PHASE_MAX) for t in trackers)
-    return variant, kind, seed, trackers, result.skips, ends, apart, right, jumps
+    return variant, kind, seed, trackers, result.skips, ends, apart, worst, jumps, starts, lost
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Lock and symbol alignment of the four loops on the reference "
-                                                 "model before and after the join of the antennas.")
-    parser.add_argument("--before", default="4f9463a", help="commit whose model is the one before the mend")
+    parser = argparse.ArgumentParser(description="Lock, symbol alignment and symbol continuity of the four loops "
+                                                 "on the reference model before and after a change.")
+    parser.add_argument("--before", default="30e8986", help="commit whose model is the one before the change")
     parser.add_argument("--kinds", nargs="*", default=list(KINDS))
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
@@ -149,20 +189,26 @@ def main():
                 for seed in range(1, KINDS[kind][6] + 1)]
         with Pool(args.jobs) as pool:
             results = pool.map(trial, jobs)
-    print("variant, kind, seed, trackers, skips, antennas at an end, symbols judged (the last 2,000, or 1,000 in "
-          "the drift kinds) with the streams apart, right decisions of the worst stream there, steps other than one "
-          "symbol in the last three quarters")
+    print("variant, kind, seed, trackers, skips, antennas at an end, judged symbols with the streams apart, right "
+          "decisions of the worst stream there, steps other than one symbol in the last three quarters, symbol "
+          "from which each stream counts as locked, steps other than one symbol on each stream after that")
     for row in results:
         print(", ".join(str(value) for value in row))
     print()
     print("variant, kind, signals on one symbol and locked (at least 90% of the worst stream's judged decisions "
-          "right), signals with steps other than one symbol in the last three quarters")
+          "right), signals with steps other than one symbol in the last three quarters, signals with a stream "
+          "that never locks, signals with a locked stream that loses or repeats a symbol more than once, "
+          "most steps on one locked stream")
     for kind in args.kinds:
         for variant in variants:
             rows = [r for r in results if r[0] == variant and r[1] == kind]
             good = sum(r[6] == 0 and r[7] >= KINDS[kind][7] * 9 // 10 for r in rows)
             stepped = sum(r[8] > 0 for r in rows)
-            print(f"{variant}, {kind}, {good} of {len(rows)}, {stepped}")
+            unlocked = sum(None in r[10] for r in rows)
+            limit = 0 if kind == "ends, noise" else 1
+            losing = sum(any(lost is not None and lost > limit for lost in r[10]) for r in rows)
+            most = max((lost for r in rows for lost in r[10] if lost is not None), default=0)
+            print(f"{variant}, {kind}, {good} of {len(rows)}, {stepped}, {unlocked}, {losing}, {most}")
 
 
 if __name__ == "__main__":
