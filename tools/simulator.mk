@@ -3,7 +3,7 @@ SIM_TOP = jtr_top_tb
 SIM_FILES = tb/jtr_top_tb.f
 SIM_SEED ?= 1
 SIM_PERIOD_NS ?= 7.518
-SIM_TESTS ?= workload latency gaps offsets skip drift skip+drift align clamp coefchange core_reset axi_reset core_reset+axi_reset axi frame slip frame+slip integral hold integral+hold
+SIM_TESTS ?= workload latency gaps offsets skip drift skip+drift align locked align+locked clamp coefchange core_reset axi_reset core_reset+axi_reset axi frame slip frame+slip integral hold integral+hold
 SIM_DIR = build/tb/four_state
 
 # FOUR-STATE RUNS OF THE TOP BENCH
@@ -123,7 +123,7 @@ endef
 
 # The spoiled expected file has one digit of update 1000 changed, phase_step[0]'s lowest.
 tracker-probe-selftest: $(TRACKER_VECTORS)/count.hex
-	$(call tracker_patched,antennas_not_joined,tests/cases/faults/antennas_not_joined.patch)
+	$(call tracker_patched,antennas_not_joined,tests/cases/tracker/antennas_not_joined.patch)
 	$(call tracker_rejected,antennas_not_joined,$(TRACKER_SELFTEST)/antennas_not_joined/files.f,$(TRACKER_VECTORS))
 	$(call tracker_patched,count_not_held,tests/cases/tracker/count_not_held.patch)
 	$(call tracker_rejected,count_not_held,$(TRACKER_SELFTEST)/count_not_held/files.f,$(TRACKER_VECTORS))
