@@ -58,7 +58,7 @@
       "+test=gaps",
       "+test=offsets",
       "+test=skip +then=drift",
-      "+test=align",
+      "+test=align +then=locked",
       "+test=clamp",
       "+test=coefchange",
       "+test=core_reset +then=axi_reset",

@@ -203,6 +203,7 @@ class Case:
     readback: bool = False      # LOOP_INTEGRAL accesses planned, the first part cut by a restart
     parts: list = None          # first line of each part of hold, each played from a restart
     lateness: list = None       # samples late of each antenna, for the lock figures
+    locked: bool = False        # figures of each stream from its lock on
     results: dict = field(default_factory=dict)
 
 
@@ -480,6 +481,71 @@ def lock_figures(case, result):
         "lock_skips": sum(symbol.skip for symbol in last),
         "lock_tracker_spread": max(max(after) - min(after) for after in trackers),
         "expected_skips": f"{slots * (1 - 2.0 / transmitter.period):.2f}",
+    }
+
+
+# LOCKED STREAMS
+# Antenna k carries stream k alone, as in the drift cases. In locked_noise every lock point lies at an end of the
+# trackers' range (1 + c + 0.001k samples late) and the samples carry noise; in locked_acquire a slow transmitter
+# is followed without a preamble, and the antennas lock thousands of symbols apart. The seeds were chosen by
+# running release 2.2's model as well, whose locked streams drop or repeat symbols within these lines.
+LOCKED_NOISE_SEED = 1
+LOCKED_NOISE_LINES = 12000
+LOCKED_ACQUIRE_SEED = 54
+LOCKED_ACQUIRE_LINES = 16000
+LOCKED_ACQUIRE_RATE = 1 - 403e-6
+LOCKED_ACQUIRE_LATENESS = [1.307, 1.298, 1.267, 1.243]
+
+
+def locked_noise(seed=LOCKED_NOISE_SEED, count=LOCKED_NOISE_LINES):
+    draw = np.random.default_rng([seed, 1])
+    common = draw.uniform(-0.002, 0.002)
+    sigma = draw.uniform(0.1, 0.2)
+    lateness = [1 + common + 0.001 * k for k in range(PATHS)]
+    case = drift_case("locked_noise", seed, count, 1.0, 400, 8, (0,), lateness)
+
+    # Noise of sigma level units on I and Q of every sample, added before rounding.
+    received = arrive(case.transmitter, case.channel, case.channel.delays, count, DRIFT_ROLLOFF)
+    received += sigma * (draw.standard_normal(received.shape) + 1j * draw.standard_normal(received.shape))
+    words, clipped = quantize(received)
+    case.lines = make_lines(draw, continuous_schedule(count), words)
+    case.params.update(samples_late=" ".join(f"{late:.4f}" for late in lateness), clipped_samples=clipped,
+                       noise_sigma=f"{sigma:.3f} level units")
+    case.locked = True
+    return case
+
+
+def locked_acquire(seed=LOCKED_ACQUIRE_SEED, count=LOCKED_ACQUIRE_LINES):
+    case = drift_case("locked_acquire", seed, count, LOCKED_ACQUIRE_RATE, 100, 1, (), LOCKED_ACQUIRE_LATENESS)
+    case.params["samples_late"] = " ".join(f"{late:.3f}" for late in LOCKED_ACQUIRE_LATENESS)
+    case.locked = True
+    return case
+
+
+def locked_figures(case, result):
+    """Each stream from the first word made with a phase that follows the loop update that first set its lock
+    flag: the steps between the transmitted symbols of its words other than one, from the step into that word
+    on, and the moves allowed. The stream that locks first (the first in the order 0 to 3 among those that lock
+    at one update) may not move, and every other one may move once, to the symbol of the antennas that locked
+    before it. A stream that never locks has word -1."""
+    if any(case.config.deskew) or len(result.locks) != len(result.symbols) or len(result.words) != len(result.symbols):
+        raise ValueError(f"{case.name}: the lock figures need one word and one loop update per symbol")
+    period = case.transmitter.period
+    numbers = [[round((symbol.centre[k] + symbol.tau[k] / 4096 + case.lateness[k]) / period) for k in range(PATHS)]
+               for symbol in result.symbols]
+    updates = [next((index for index, (_, locked, _) in enumerate(result.locks) if locked[k]), None)
+               for k in range(PATHS)]
+    first = [-1 if update is None else
+             next((index for index, symbol in enumerate(result.symbols)
+                   if symbol.edge > result.symbols[update].edge + UPDATE_DELAY), -1) for update in updates]
+    steps = [sum(later[k] - earlier[k] != 1 for earlier, later in zip(numbers[first[k] - 1:], numbers[first[k]:]))
+             if first[k] > 0 else 0 for k in range(PATHS)]
+    order = sorted((update, k) for k, update in enumerate(updates) if update is not None)
+    allowed = [int(not order or k != order[0][1]) for k in range(PATHS)]
+    return {
+        "locked_from_word": " ".join(str(word) for word in first),
+        "steps_after_lock": " ".join(str(count) for count in steps),
+        "moves_allowed": " ".join(str(count) for count in allowed),
     }
 
 
@@ -1144,6 +1210,8 @@ def generate(case):
     params.update(segment_params)
     if case.lateness:
         params.update(lock_figures(case, result))
+    if case.locked:
+        params.update(locked_figures(case, result))
 
     if case.restart_line and not case.readback:
         last_line = case.params["reset_asserted_after_line"]
@@ -1183,7 +1251,7 @@ def generate(case):
 
 
 BUILDERS = [workload, gaps, offsets, skip, clamp, coefchange, restart, pending, restarts, integral, hold_case, drift,
-            drift_kept, drift_preamble, align, align_acquire]
+            drift_kept, drift_preamble, align, align_acquire, locked_noise, locked_acquire]
 
 
 def main(names):

@@ -2,8 +2,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-work=build/tb/selftest
-bench=build/tb/verilator/obj/Vjtr_top_tb
+work=${SELFTEST_DIR:-build/tb/selftest}
+bench=${WORK_DIR:-build/tb/verilator}/obj/Vjtr_top_tb
 period_ns=7.518
 caught=0
 missed=0
@@ -75,13 +75,17 @@ flip_line "$cases/integral/plan.hex" 28
 flip_line "$cases/hold/expect.hex" 331
 flip_line "$cases/drift/expect.hex" 1000
 flip_line "$cases/align/expect.hex" 1000
+flip_line "$cases/locked_noise/expect.hex" 3000
+set_param "$cases/locked_acquire/params.txt" moves_allowed "1 1 1 0"
+set_param "$cases/locked_acquire/params.txt" lock_skips 2
 rm "$work/missing/workload/stim.hex"
 
 # The second cases of skip, core_reset and align and the second part of
 # integral run only when the first passes, so their faults go into a copy of
 # their own, as does the short plan, which stops integral before its first
 # read. The plan of hold and the delayed stream of align go there too, since
-# the copy above spoils their words.
+# the copy above spoils their words, and so do the spoilt figures of
+# drift_kept and of the locked cases.
 rm -rf "$work/second" "$work/peak"
 cp -r tests/cases "$work/second"
 cp -r tests/cases "$work/peak"
@@ -93,12 +97,26 @@ set_param "$work/peak/pending/params.txt" pending_peak 8
 sed -i '$d' "$work/peak/integral/plan.hex"
 set_param "$work/second/align_acquire/params.txt" lock_streams_apart 1
 delay_stream "$work/peak/align/expect.hex" 2
+set_param "$work/second/drift_kept/params.txt" skips 5
+set_param "$work/second/locked_noise/params.txt" steps_after_lock "0 0 2 0"
+flip_line "$work/second/locked_acquire/expect.hex" 7000
+set_param "$work/peak/locked_noise/params.txt" moves_allowed "1 1 1 1"
+set_param "$work/peak/locked_acquire/params.txt" locked_from_word "3806 7100 3687 -1"
 
 expect_failure workload_word 'workload word 499' "$bench" +test=workload +cases="$cases/"
 expect_failure drift_word 'drift word 999' "$bench" +test=drift +cases="$cases/"
 expect_failure align_word 'align word 999' "$bench" +test=align +cases="$cases/"
 expect_failure align_lock 'align_acquire: streams on different symbols$' "$bench" +test=align +cases="$work/second/"
 expect_failure align_east 'align: streams on different symbols at the east port, shifts 0 0 1 0' "$bench" +test=align +cases="$work/peak/"
+expect_failure drift_kept_skips 'drift_kept: 5 skips where the rate offset gives 3.00' "$bench" +test=drift +cases="$work/second/"
+expect_failure locked_noise_word 'locked_noise word 2999' "$bench" +test=locked +cases="$cases/"
+expect_failure locked_acquire_word 'locked_acquire word 6999' "$bench" +test=locked +cases="$work/second/"
+expect_failure locked_steps 'locked_noise: stream 2 steps other than one symbol 2 times after its lock at word 2418, 1 allowed' "$bench" +test=locked +cases="$work/second/"
+expect_failure locked_first_moved 'locked_acquire: stream 0 locked before stream 3, which is allowed no move' "$bench" +test=locked +cases="$cases/"
+expect_failure locked_none_first 'locked_noise: every stream allowed a move' "$bench" +test=locked +cases="$work/peak/"
+expect_failure locked_late 'locked_acquire: stream 1 locks at word 7100, within the last 1000 words' "$bench" +test=locked +cases="$work/peak/"
+expect_failure locked_never 'locked_acquire: stream 3 never locks' "$bench" +test=locked +cases="$work/peak/"
+expect_failure locked_last_skips 'locked_acquire: 2 skips in the last symbols where the rate offset gives 0.40' "$bench" +test=locked +cases="$cases/"
 expect_failure gaps_status 'PATH_STATUS of path 3' "$bench" +test=gaps +cases="$cases/"
 expect_failure skip_timing 'timing differs from the model' "$bench" +test=skip +cases="$cases/"
 expect_failure clamp_status 'STATUS at the end' "$bench" +test=clamp +cases="$cases/"
@@ -148,6 +166,7 @@ expect_failure chain_hold_late 'hold part 0: read of 0a0 planned at T0+660 .*: 0
 expect_failure chain_integral_second 'integral second part word 299' "$bench" +test=hold +then=integral +cases="$work/second/"
 expect_failure chain_without_reset 'hold: CTRL after reset register 000 reads 00000001' "$bench" +test=integral +then=hold +fault=then_without_reset
 expect_failure chain_unknown "unknown test 'none'" "$bench" +test=integral +then=none
+expect_failure chain_locked 'locked_noise word 2999' "$bench" +test=align +then=locked +cases="$cases/"
 expect_failure chain_xcheck 'cannot follow another test' "$bench" +test=integral +then=xcheck
 
 # FAULTY STAND-IN FOR THE BLOCK

@@ -948,16 +948,20 @@ module jtr_top_tb;
   endtask
 
   // LOOP DRIFT
-  // Both cases come from a transmitter slower than two samples a symbol. The
+  // The cases come from a transmitter slower than two samples a symbol. The
   // lock that the model reached over the last lock_symbols symbols is in
-  // params.txt and must meet the bars below.
+  // params.txt and must meet the bars below. A case whose lock points lie at
+  // an end of the range leaves the trackers held there, so they clamp. A case
+  // whose loops lock thousands of symbols in has its skips judged over the
+  // last symbols alone, because the phase does not follow the rate before.
   localparam int LOCK_SPREAD = 512;             // tracker spread, 1/8 sample
   localparam int LOCK_RIGHT_PERCENT = 95;
 
-  task automatic check_lock(input string name);
+  task automatic check_lock(input string name, input bit held_at_end = 1'b0, input bit late_lock = 1'b0);
     longint symbols;
     longint skips;
     real expected;
+    real expected_last;
     longint right;
     longint lock_skips;
     symbols = param_number("lock_symbols");
@@ -968,7 +972,8 @@ module jtr_top_tb;
              name, symbols, param_number("lock_clamps"), lock_skips, param_number("lock_tracker_spread"),
              param_number("lock_streams_apart"), param_number("lock_symbol_steps"), skips, expected);
     check(symbols >= 500, $sformatf("%s: lock judged over %0d symbols", name, symbols));
-    check(param_number("lock_clamps") == 0, $sformatf("%s: a tracker clamps in the last symbols", name));
+    if (!held_at_end)
+      check(param_number("lock_clamps") == 0, $sformatf("%s: a tracker clamps in the last symbols", name));
     check(param_number("lock_tracker_spread") <= LOCK_SPREAD,
           $sformatf("%s: trackers %0d apart in the last symbols", name, param_number("lock_tracker_spread")));
     check(param_number("lock_streams_apart") == 0, $sformatf("%s: streams on different symbols", name));
@@ -980,7 +985,12 @@ module jtr_top_tb;
             $sformatf("%s: %0d of %0d decisions of stream %0d right", name, right, symbols, k));
     end
     // With no rate offset a skip may still come while the loops acquire.
-    if (expected >= 1.0)
+    if (late_lock) begin
+      expected_last = expected * real'(symbols) / real'(param_number("symbols") + param_number("dropped_slots"));
+      check(real'(lock_skips) > expected_last - 1.0 && real'(lock_skips) < expected_last + 1.0,
+            $sformatf("%s: %0d skips in the last symbols where the rate offset gives %.2f", name, lock_skips,
+                      expected_last));
+    end else if (expected >= 1.0)
       check(skips > 0 && real'(skips) > expected - 1.0 && real'(skips) < expected + 1.0,
             $sformatf("%s: %0d skips where the rate offset gives %.2f", name, skips, expected));
     else
@@ -994,13 +1004,67 @@ module jtr_top_tb;
     next_case();
     run_plain_case("drift_preamble");
     check_lock("drift_preamble");
-  endtask
-
-  // Release 2.1's drift data, a listed miss: antenna 1 locks too late for
-  // the skip bar.
-  task automatic run_drift_kept();
+    next_case();
     run_plain_case("drift_kept");
     check_lock("drift_kept");
+  endtask
+
+  // LOCKED STREAMS
+  // From the first word made with a phase that follows the loop update that
+  // locked it, each stream must step one transmitted symbol a word, apart
+  // from the moves allowed in params.txt: none for the stream that locked
+  // first, one for the others, which join the antennas locked before them.
+  // Every stream must lock before the last lock_symbols words, over which
+  // the lock itself is judged.
+  task automatic check_locked_streams(input string name);
+    longint words;
+    longint symbols;
+    longint from [4];
+    longint steps;
+    longint allowed;
+    int first;
+    words = param_number("east_words");
+    symbols = param_number("lock_symbols");
+    check(words == expect_lines, $sformatf("%s: params.txt gives %0d words, count.hex %0d", name, words, expect_lines));
+    first = -1;
+    for (int k = 0; k < 4; k++) begin
+      from[k] = param_number("locked_from_word", k);
+      steps = param_number("steps_after_lock", k);
+      allowed = param_number("moves_allowed", k);
+      $display("%s: stream %0d locked from word %0d, steps other than one symbol after it %0d, allowed %0d",
+               name, k, from[k], steps, allowed);
+      check(from[k] >= 0, $sformatf("%s: stream %0d never locks", name, k));
+      check(from[k] <= words - symbols,
+            $sformatf("%s: stream %0d locks at word %0d, within the last %0d words", name, k, from[k], symbols));
+      check(allowed == 0 || allowed == 1, $sformatf("%s: %0d moves allowed on stream %0d", name, allowed, k));
+      check(steps <= allowed, $sformatf("%s: stream %0d steps other than one symbol %0d times after its lock at word %0d, %0d allowed",
+                                        name, k, steps, from[k], allowed));
+      if (allowed == 0) begin
+        check(first < 0, $sformatf("%s: streams %0d and %0d both allowed no move", name, first, k));
+        first = k;
+      end
+    end
+    check(first >= 0, $sformatf("%s: every stream allowed a move", name));
+    for (int k = 0; k < 4; k++)
+      if (first >= 0 && k != first)
+        check(from[k] > from[first] || (from[k] == from[first] && k > first),
+              $sformatf("%s: stream %0d locked before stream %0d, which is allowed no move", name, k, first));
+  endtask
+
+  // Lock points at an end of the range with noise, then a slow transmitter
+  // followed without a preamble while one antenna still acquires.
+  task automatic run_locked();
+    run_plain_case("locked_noise");
+    check_lock("locked_noise", 1'b1);
+    check_locked_streams("locked_noise");
+    if (errors > 0) begin
+      $display("locked_acquire: not played after a failed first case");
+      return;
+    end
+    next_case();
+    run_plain_case("locked_acquire");
+    check_lock("locked_acquire", 1'b0, 1'b1);
+    check_locked_streams("locked_acquire");
   endtask
 
   // SYMBOL ALIGNMENT
@@ -3337,7 +3401,7 @@ module jtr_top_tb;
       "offsets": run_plain_case("offsets");
       "skip": run_skip();
       "drift": run_drift();
-      "drift_kept": run_drift_kept();
+      "locked": run_locked();
       "align": run_align();
       "clamp": run_clamp();
       "coefchange": run_coefchange();

@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload latency gaps offsets skip drift skip+drift drift_kept align clamp coefchange core_reset axi_reset
+  tests=(workload latency gaps offsets skip drift skip+drift align locked align+locked clamp coefchange core_reset axi_reset
          core_reset+axi_reset axi frame slip frame+slip integral hold integral+hold xcheck)
 fi
 period_ns=${PERIOD_NS:-7.518}
