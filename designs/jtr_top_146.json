@@ -58,7 +58,7 @@
       "+test=gaps +period_ns=6.835",
       "+test=offsets +period_ns=6.835",
       "+test=skip +then=drift +period_ns=6.835",
-      "+test=align +period_ns=6.835",
+      "+test=align +then=locked +period_ns=6.835",
       "+test=clamp +period_ns=6.835",
       "+test=coefchange +period_ns=6.835",
       "+test=core_reset +then=axi_reset +period_ns=6.835",

@@ -10,12 +10,12 @@ path partitions (``u_path0`` to ``u_path3``) and the four delay-line SRAMs are
 inside it. The behaviour at the ports is specified in *Interface and
 behaviour*, and the routes between the partitions and the top in *Bus plan*.
 
-The sections after the release notes describe release 2.2. Unless another
-run is named, their figures come from the run of record, the whole sign-off
-``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 861af07
-with an empty build folder and ``HOME``. The release run, ``make signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout of b44df0e, made the same
-layouts byte for byte and passed with the same figures. Sign-off figures are
+The sections after the release notes give the figures of release 2.2's run of
+record, the whole sign-off ``make signoff SIGNOFF_FLAGS=--record`` from a
+clean checkout of commit 861af07 with an empty build folder and ``HOME``,
+unless another run is named. Release 2.3 laid the top out again, and its
+whole sign-off did not finish (README, Status), so the top's figures below are
+2.2's until it does. Sign-off figures are
 those of the four configurations of the run of record, at 146.3 MHz with the
 133 MHz figure beside it where the two differ. Flat, clock, boundary and spare-cell figures come from the own checks
 that the same run made on the same layouts (``make flat-timing`` at both
@@ -25,6 +25,45 @@ top DEF (``build/jtr_top/final.def``) and the partition's abstract
 (``build/jtr_path/views/jtr_path.lef``) of that build. A figure that the run
 did not give is marked as release 2.0's. The release sections say what each
 release changed for the chip.
+
+Release 2.3
+-----------
+
+Release 2.3 mends the timing loops so that a stream whose loop has locked keeps
+its symbols. Under 2.2, noise at a lock point near an end of the tracker's
+range made all four streams lose a symbol every few tens of thousands of
+symbols, and locked antennas were moved after one that was still acquiring.
+Only the top was laid out again; the partition's layout, abstract, views and
+netlist are 2.2's. For the chip:
+
+- ports, pin shapes, pin positions and pin order, the outline, the four
+  partition placements and the SRAM places are those of 2.2 and earlier
+  (``make check-floorplan-1.3`` in the run of record). The port budgets, the
+  grades and the register map with every reset value are those of 2.2;
+- each loop filter keeps an error level, the mean magnitude of its error over
+  about 256 updates, and counts as locked below 11 LSB (unlocked above 15).
+  The phase tracker takes the antenna that has stayed locked longest as its
+  reference and brings only locked antennas onto its symbol; an antenna that
+  has not locked moves only when an end of the range stops it. The skip waits
+  until the locked antennas on the reference's symbol lie a quarter sample
+  past +1 sample (*Interface and behaviour*, section *Processing*). Neither
+  the level nor the flag is in a register;
+- in the reference model's trials no locked stream lost a symbol with the
+  lock points at an end of the range and noise, and with one antenna still
+  acquiring every stream locked and none was moved more than once
+  (``runs/loop_trials_2.3.rst``). With 0.9 to 1.2 samples of delay, one
+  antenna stayed unlocked a symbol apart in 4 of 24 signals (Known limits);
+- latencies, throughput and the AXI behaviour are those of 2.2. Sign-off's
+  bench gave 22 cycles from sample to symbol and 10 from decision to phase
+  at both grades;
+- the top has 71 more registers than 2.2 (the four error levels, lock flags
+  and the reference), 1,347 in all, and 21,095 logic cells in the run of
+  b4c493a;
+- only the top was laid out again, so its GDS layers, abstract, netlist,
+  SPEFs, resolved SDCs and flat timing reports change. The hand-off of 2.3 was not built in this
+  release's work yet.
+
+Release 2.2 is rebuilt from its own commit, 861af07 (README, Releases).
 
 Release 2.2
 -----------
@@ -1047,12 +1086,18 @@ Known limits and open points
   corner. The sign-off extracts its own corners and times them.
 - The loops acquire from an arbitrary delay only with a preamble of
   corner-point symbols (*Interface and behaviour*, section *Processing*).
-  Without one a loop can wander for thousands of symbols before it locks, and
-  at 500 ppm the model's loops locked 28 of 40 trial signals within 8,000
-  cycles, against 35 with release 2.1's (``runs/loop_trials_2.2.rst``). While
-  the loops acquire, a stream whose antenna is moved to the others' symbol
-  drops or repeats one symbol. The chip's software programs the history
-  offsets for the integer alignment between antennas.
+  Without one a loop can wander for thousands of symbols before it locks,
+  and the stream of an antenna that has not locked can drop or repeat
+  symbols. At 500 ppm the model's loops locked 37 of 40 trial signals within
+  8,000 cycles (``runs/loop_trials_2.3.rst``). The chip's software programs
+  the history offsets for the integer alignment between antennas.
+- An antenna whose loop does not reach the lock level is not joined to the
+  others. With delays of 0.9 to 1.2 samples, one antenna stayed near its
+  lower end a symbol apart from the others, with about 30% of its decisions
+  right, in 4 of 24 model signals. With ``KP`` 1000 and the project's mixing
+  channel at 32 dB the error level of a locked loop lies near the threshold,
+  and the flags of some antennas came and went in the bench cases
+  (``workload``: antenna 3 locked for 24% of the second half).
 - The partition's timing views are up to 92.7 ps optimistic in setup on the
   west samples and the scan inputs against flat timing (Delivery), so the
   chip times the block flat.

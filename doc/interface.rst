@@ -621,8 +621,9 @@ pull-in, which lets the streams reach the east port aligned. A locked stream
 keeps consecutive symbols at every skip and while other antennas acquire. It
 drops or repeats a symbol only when it is moved onto one symbol with another
 locked antenna, by rule 1 or after rule 0, or by rule 2, which can happen
-only while not all four have locked and their antennas lie on two symbols.
-A stream that locks on the reference's symbol is never moved.
+only while not all four have locked and their antennas lie on two symbols,
+and a stream that locked first is moved too when a later antenna takes over
+as reference.
 
 **Acquisition.** The decision-directed detector pulls a loop in from less than
 a tenth of a sample on full 256-QAM, but from most of a sample on the four

@@ -433,7 +433,7 @@ def drift():
     return drift_case("drift", 3, 12000, 0.9995, 400, 8, ())
 
 
-# Release 2.1's drift case, kept to show the slower acquisition without a preamble. It fails the skip bar.
+# Release 2.1's drift case, kept to show the acquisition without a preamble.
 def drift_kept():
     return drift_case("drift_kept", 3, 12000, 0.9995, 400, 8, (), drawn=8000)
 

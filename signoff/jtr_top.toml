@@ -75,10 +75,10 @@ fails = "bench:run/test=integral,then=hold"
 [[fault]]
 name = "antennas_not_joined"
 patch = "tests/cases/faults/antennas_not_joined.patch"
-fails = "bench:run/test=align,then=locked"
+fails = "bench:run/test=skip,then=drift"
 
 # LOCKED STREAMS
 [[fault]]
 name = "lock_flags_ignored"
 patch = "tests/cases/faults/lock_flags_ignored.patch"
-fails = "bench:run/test=align,then=locked"
+fails = "bench:run/test=offsets"

@@ -74,10 +74,10 @@ fails = "bench:run/test=integral,then=hold,period_ns=6.835"
 [[fault]]
 name = "antennas_not_joined"
 patch = "tests/cases/faults/antennas_not_joined.patch"
-fails = "bench:run/test=align,then=locked,period_ns=6.835"
+fails = "bench:run/test=skip,then=drift,period_ns=6.835"
 
 # LOCKED STREAMS
 [[fault]]
 name = "lock_flags_ignored"
 patch = "tests/cases/faults/lock_flags_ignored.patch"
-fails = "bench:run/test=align,then=locked,period_ns=6.835"
+fails = "bench:run/test=offsets,period_ns=6.835"

@@ -76,8 +76,8 @@ flip_line "$cases/hold/expect.hex" 331
 flip_line "$cases/drift/expect.hex" 1000
 flip_line "$cases/align/expect.hex" 1000
 flip_line "$cases/locked_noise/expect.hex" 3000
-set_param "$cases/locked_acquire/params.txt" moves_allowed "1 1 1 0"
-set_param "$cases/locked_acquire/params.txt" lock_skips 2
+set_param "$cases/locked_noise/params.txt" east_words 5996
+set_param "$cases/locked_noise/params.txt" moves_allowed "0 1 1 0"
 rm "$work/missing/workload/stim.hex"
 
 # The second cases of skip, core_reset and align and the second part of
@@ -85,10 +85,13 @@ rm "$work/missing/workload/stim.hex"
 # their own, as does the short plan, which stops integral before its first
 # read. The plan of hold and the delayed stream of align go there too, since
 # the copy above spoils their words, and so do the spoilt figures of
-# drift_kept and of the locked cases.
-rm -rf "$work/second" "$work/peak"
+# drift_kept and of locked_noise. locked_acquire is played only when
+# locked_noise passes, and its faults go into two copies of their own.
+rm -rf "$work/second" "$work/peak" "$work/acquire" "$work/unlocked"
 cp -r tests/cases "$work/second"
 cp -r tests/cases "$work/peak"
+cp -r tests/cases "$work/acquire"
+cp -r tests/cases "$work/unlocked"
 flip_line "$work/second/pending/expect.hex" 200
 flip_line "$work/second/restarts/expect.hex" 1000
 flip_line "$work/second/integral/expect2.hex" 300
@@ -99,9 +102,12 @@ set_param "$work/second/align_acquire/params.txt" lock_streams_apart 1
 delay_stream "$work/peak/align/expect.hex" 2
 set_param "$work/second/drift_kept/params.txt" skips 5
 set_param "$work/second/locked_noise/params.txt" steps_after_lock "0 0 2 0"
-flip_line "$work/second/locked_acquire/expect.hex" 7000
 set_param "$work/peak/locked_noise/params.txt" moves_allowed "1 1 1 1"
-set_param "$work/peak/locked_acquire/params.txt" locked_from_word "3806 7100 3687 -1"
+flip_line "$work/acquire/locked_acquire/expect.hex" 7000
+set_param "$work/acquire/locked_acquire/params.txt" moves_allowed "1 1 1 0"
+set_param "$work/acquire/locked_acquire/params.txt" lock_skips 2
+set_param "$work/unlocked/locked_acquire/params.txt" locked_from_word "3806 7100 3687 -1"
+set_param "$work/unlocked/locked_acquire/params.txt" moves_allowed "1 1 2 0"
 
 expect_failure workload_word 'workload word 499' "$bench" +test=workload +cases="$cases/"
 expect_failure drift_word 'drift word 999' "$bench" +test=drift +cases="$cases/"
@@ -110,20 +116,23 @@ expect_failure align_lock 'align_acquire: streams on different symbols$' "$bench
 expect_failure align_east 'align: streams on different symbols at the east port, shifts 0 0 1 0' "$bench" +test=align +cases="$work/peak/"
 expect_failure drift_kept_skips 'drift_kept: 5 skips where the rate offset gives 3.00' "$bench" +test=drift +cases="$work/second/"
 expect_failure locked_noise_word 'locked_noise word 2999' "$bench" +test=locked +cases="$cases/"
-expect_failure locked_acquire_word 'locked_acquire word 6999' "$bench" +test=locked +cases="$work/second/"
+expect_failure locked_acquire_word 'locked_acquire word 6999' "$bench" +test=locked +cases="$work/acquire/"
+expect_failure locked_count 'locked_noise: params.txt gives 5996 words, count.hex 5997' "$bench" +test=locked +cases="$cases/"
+expect_failure locked_two_first 'locked_noise: streams 0 and 3 both allowed no move' "$bench" +test=locked +cases="$cases/"
+expect_failure locked_moves_range 'locked_acquire: 2 moves allowed on stream 2' "$bench" +test=locked +cases="$work/unlocked/"
 expect_failure locked_steps 'locked_noise: stream 2 steps other than one symbol 2 times after its lock at word 2418, 1 allowed' "$bench" +test=locked +cases="$work/second/"
-expect_failure locked_first_moved 'locked_acquire: stream 0 locked before stream 3, which is allowed no move' "$bench" +test=locked +cases="$cases/"
+expect_failure locked_first_moved 'locked_acquire: stream 0 locked before stream 3, which is allowed no move' "$bench" +test=locked +cases="$work/acquire/"
 expect_failure locked_none_first 'locked_noise: every stream allowed a move' "$bench" +test=locked +cases="$work/peak/"
-expect_failure locked_late 'locked_acquire: stream 1 locks at word 7100, within the last 1000 words' "$bench" +test=locked +cases="$work/peak/"
-expect_failure locked_never 'locked_acquire: stream 3 never locks' "$bench" +test=locked +cases="$work/peak/"
-expect_failure locked_last_skips 'locked_acquire: 2 skips in the last symbols where the rate offset gives 0.40' "$bench" +test=locked +cases="$cases/"
+expect_failure locked_late 'locked_acquire: stream 1 locks at word 7100, within the last 1000 words' "$bench" +test=locked +cases="$work/unlocked/"
+expect_failure locked_never 'locked_acquire: stream 3 never locks' "$bench" +test=locked +cases="$work/unlocked/"
+expect_failure locked_last_skips 'locked_acquire: 2 skips in the last symbols where the rate offset gives 0.40' "$bench" +test=locked +cases="$work/acquire/"
 expect_failure gaps_status 'PATH_STATUS of path 3' "$bench" +test=gaps +cases="$cases/"
 expect_failure skip_timing 'timing differs from the model' "$bench" +test=skip +cases="$cases/"
 expect_failure clamp_status 'STATUS at the end' "$bench" +test=clamp +cases="$cases/"
 expect_failure coefchange_alt 'is neither the old' "$bench" +test=coefchange +cases="$cases/"
 expect_failure restart_second 'core_reset after word 699' "$bench" +test=core_reset +cases="$cases/"
 expect_failure offsets_short_stim 'disagrees with count.hex' "$bench" +test=offsets +cases="$cases/"
-expect_failure integral_read 'read of 0a0 planned at T0+458 .*: 07dd4224, model 07dd4220' "$bench" +test=integral +cases="$cases/"
+expect_failure integral_read 'read of 0a0 planned at T0+508 .*: 089ed60a, model 089ed600' "$bench" +test=integral +cases="$cases/"
 expect_failure axi_reset_rerun 'axi_reset rerun word 499' "$bench" +test=axi_reset +cases="$cases/"
 expect_failure missing_stim 'cannot open' "$bench" +test=workload +cases="$work/missing/"
 expect_failure pending_word 'pending word 199' "$bench" +test=skip +cases="$work/second/"
@@ -132,7 +141,7 @@ expect_failure restart_sweep_word 'its data word 999' "$bench" +test=core_reset 
 expect_failure integral_second_word 'integral second part word 299' "$bench" +test=integral +cases="$work/second/"
 expect_failure integral_short_plan 'plan.hex disagrees with params.txt' "$bench" +test=integral +cases="$work/peak/"
 expect_failure hold_word 'hold part 0 word 330' "$bench" +test=hold +cases="$cases/"
-expect_failure hold_held_read 'hold part 0: read of 0a8 planned at T0+682 .*: 000027c8, model 000027c0' "$bench" +test=hold +cases="$work/second/"
+expect_failure hold_held_read 'hold part 0: read of 0a8 planned at T0+682 .*: 000028d8, model 000028d0' "$bench" +test=hold +cases="$work/second/"
 
 # FAULTS IN THE BENCH
 expect_failure latency_offset 'differs from the specification' "$bench" +test=latency +fault=latency_offset
@@ -150,8 +159,8 @@ expect_failure frame_slip 'slip 3 word' "$bench" +test=frame +fault=frame_slip
 # clears HOLD in place of setting it.
 expect_failure hold_bit 'CTRL after a write of 2 register 000 reads 00000000, expected 00000002' "$bench" +test=hold +fault=hold_bit
 expect_failure hold_ignored 'LOOP_INTEGRAL\[2\] changed while HOLD is 1' "$bench" +test=hold +fault=hold_bit
-expect_failure hold_late 'hold part 0: read of 0a0 planned at T0+660 .*: 00001c60, model 00001c70' "$bench" +test=hold +fault=hold_late
-expect_failure hold_early 'hold part 0: read of 0a0 planned at T0+660 .*: 00001cf0, model 00001c70' "$bench" +test=hold +fault=hold_early
+expect_failure hold_late 'hold part 0: read of 0a0 planned at T0+660 .*: 000018e8, model 000018c0' "$bench" +test=hold +fault=hold_late
+expect_failure hold_early 'hold part 0: read of 0a0 planned at T0+660 .*: 000018d8, model 000018c0' "$bench" +test=hold +fault=hold_early
 expect_failure hold_after_reset 'hold part 4: LOOP_INTEGRAL\[0\] changed while HOLD is 1' "$bench" +test=hold +fault=hold_after_reset
 expect_failure unknown_test 'unknown test' "$bench" +test=none
 expect_failure watchdog 'watchdog' "$bench" +test=workload +watchdog_cycles=2000
@@ -160,9 +169,9 @@ expect_failure watchdog 'watchdog' "$bench" +test=workload +watchdog_cycles=2000
 # The second test runs from both resets whether the first passed or not, and
 # a failure of either ends the run with its message. Without the resets,
 # hold finds RUN still set by integral.
-expect_failure chain_first 'read of 0a0 planned at T0+458 .*: 07dd4224, model 07dd4220' "$bench" +test=integral +then=hold +cases="$cases/"
+expect_failure chain_first 'read of 0a0 planned at T0+508 .*: 089ed60a, model 089ed600' "$bench" +test=integral +then=hold +cases="$cases/"
 expect_failure chain_second 'hold part 0 word 330' "$bench" +test=integral +then=hold +cases="$cases/"
-expect_failure chain_hold_late 'hold part 0: read of 0a0 planned at T0+660 .*: 00001c60, model 00001c70' "$bench" +test=integral +then=hold +fault=hold_late
+expect_failure chain_hold_late 'hold part 0: read of 0a0 planned at T0+660 .*: 000018e8, model 000018c0' "$bench" +test=integral +then=hold +fault=hold_late
 expect_failure chain_integral_second 'integral second part word 299' "$bench" +test=hold +then=integral +cases="$work/second/"
 expect_failure chain_without_reset 'hold: CTRL after reset register 000 reads 00000001' "$bench" +test=integral +then=hold +fault=then_without_reset
 expect_failure chain_unknown "unknown test 'none'" "$bench" +test=integral +then=none

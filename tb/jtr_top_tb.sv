@@ -1046,7 +1046,7 @@ module jtr_top_tb;
     end
     check(first >= 0, $sformatf("%s: every stream allowed a move", name));
     for (int k = 0; k < 4; k++)
-      if (first >= 0 && k != first)
+      if (first >= 0 && k != first && from[k] >= 0)
         check(from[k] > from[first] || (from[k] == from[first] && k > first),
               $sformatf("%s: stream %0d locked before stream %0d, which is allowed no move", name, k, first));
   endtask
