@@ -85,6 +85,18 @@ top-equivalence: EQUIVALENCE_JOB := tools/equivalence_top.yaml
 top-equivalence: $(TOP_EQUIVALENCE_DIR)/in/netlist.v $(TOP_EQUIVALENCE_DIR)/in/reference.v $(TOP_DIR)/synth/jtr_top.v
 	$(call equivalence_job,$(TOP_EQUIVALENCE_DIR),0)
 
+# The same top with every register paired one to one, in a folder of its own. Not a sign-off item.
+TOP_PAIRED_DIR := $(TOP_DIR)/equivalence_paired
+
+.PHONY: top-equivalence-paired
+top-equivalence-paired: EQUIVALENCE_TOP := jtr_top
+top-equivalence-paired: EQUIVALENCE_HINTS := $(TOP_DIR)/synth/stages
+top-equivalence-paired: EQUIVALENCE_JOB := tools/equivalence_top_paired.yaml
+top-equivalence-paired: $(TOP_EQUIVALENCE_DIR)/in/netlist.v $(TOP_EQUIVALENCE_DIR)/in/reference.v $(TOP_DIR)/synth/jtr_top.v
+	@mkdir -p $(TOP_PAIRED_DIR)/in
+	cp $(TOP_EQUIVALENCE_DIR)/in/netlist.v $(TOP_EQUIVALENCE_DIR)/in/reference.v $(TOP_EQUIVALENCE_DIR)/in/reference.v.boxes $(TOP_PAIRED_DIR)/in/
+	$(call equivalence_job,$(TOP_PAIRED_DIR),0)
+
 # The checker must reject the routed top with one functional gate changed and name that gate among its
 # suspects. Success here means that it did.
 TOP_EQUIVALENCE_SELFTEST_DIR := $(TOP_DIR)/equivalence_selftest
