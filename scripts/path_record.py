@@ -365,6 +365,6 @@ for level in LEVELS:
     for mode in MODES:
         print(f"{level:9} {mode:6} setup {sessions[(level, mode, 'slow')]['worst'][0]:>8} "
               f"hold {sessions[(level, mode, 'fast')]['worst'][1]:>8}")
-print(f"at {faster_period:.3f} ns: setup {faster_slow['worst'][0]} ns, {faster_slow['failing']} failing endpoints, "
+print(f"record, no limit, at {faster_period:.3f} ns (10% faster): setup {faster_slow['worst'][0]} ns, {faster_slow['failing']} failing endpoints, "
       + ", ".join(f"{cause} {count}" for cause, count in sorted(by_cause.items(), key=lambda item: -item[1])))
 print(f"record: {args.out}")
