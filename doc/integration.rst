@@ -10,12 +10,10 @@ path partitions (``u_path0`` to ``u_path3``) and the four delay-line SRAMs are
 inside it. The behaviour at the ports is specified in *Interface and
 behaviour*, and the routes between the partitions and the top in *Bus plan*.
 
-The sections after the release notes give the figures of release 2.2's run of
+The sections after the release notes give the figures of release 2.3's run of
 record, the whole sign-off ``make signoff SIGNOFF_FLAGS=--record`` from a
-clean checkout of commit 861af07 with an empty build folder and ``HOME``,
-unless another run is named. Release 2.3 laid the top out again, and its
-whole sign-off did not finish (README, Status), so the top's figures below are
-2.2's until it does. Sign-off figures are
+clean checkout of commit 1e3a317 with an empty build folder and ``HOME``,
+unless another run is named. Sign-off figures are
 those of the four configurations of the run of record, at 146.3 MHz with the
 133 MHz figure beside it where the two differ. Flat, clock, boundary and spare-cell figures come from the own checks
 that the same run made on the same layouts (``make flat-timing`` at both
@@ -57,11 +55,24 @@ netlist are 2.2's. For the chip:
   bench gave 22 cycles from sample to symbol and 10 from decision to phase
   at both grades;
 - the top has 71 more registers than 2.2 (the four error levels, lock flags
-  and the reference), 1,347 in all, and 21,095 logic cells in the run of
-  b4c493a;
+  and the reference), 1,347 in all, and 21,095 logic cells, so each of the
+  eight top scan chains now has 854 or 855 flops (Test). Its mean clock
+  arrival on ``clk``, from which the port budgets count, is 1.589 ns at the
+  slow corner in sign-off (1.508 ns in 2.2), 1.045 ns typical and 0.741 ns
+  fast, and on ``aclk`` 1.346, 0.905 and 0.644 ns (Clocks). The interface
+  skew is at most 91 ps at the slow corner (46 ps in 2.2) and 38 ps at the
+  fast one, flat;
 - only the top was laid out again, so its GDS layers, abstract, netlist,
-  SPEFs, resolved SDCs and flat timing reports change. The hand-off of 2.3 was not built in this
-  release's work yet.
+  SPEFs, resolved SDCs and flat timing reports change. In the same checkout,
+  after the run of record, ``make handoff`` built the 33 files of
+  ``runs/handoff_manifest_2.3.txt`` and ``make compare-manifests`` passed
+  against ``runs/handoff_manifest_2.2.txt`` with the partition's eleven files
+  and the top's two constraint files the same byte for byte;
+- the routed top is proved equal to the RTL at its outputs and at the
+  partitions' and SRAMs' pins with free registers. Four registers (bit 13 of
+  each error level, which resets to 1) hold their complement, since the kit
+  has no plain flip-flop with a set, and the proof that pairs every register
+  gives no answer on them (README, Open points).
 
 Release 2.2 is rebuilt from its own commit, 861af07 (README, Releases).
 
@@ -456,7 +467,7 @@ resolved SDC of the mode. The partition's abstract and timing views are needed
 only to place or time the top with the partitions as macros. Against flat
 timing the views are at most 2.5 ps optimistic on every bus but two
 (``make check-views``). On the west samples and the scan inputs they are up
-to 92.7 ps optimistic in setup at the slow corner and 38.6 ps at the fast
+to 77.9 ps optimistic in setup at the slow corner and 20.2 ps at the fast
 corner, within the 100 ps that the check allows these two buses. With the
 views the port budgets' reference register is taken over the top's registers,
 flat over every register. The views' clock pins agree with flat timing to
@@ -603,22 +614,22 @@ chip's grid up to the block's straps comes on top of these figures.
      - Together
    * - ``VDD``, 146.3 MHz
      - 0.051% (0.608 mV)
-     - 0.070% (0.834 mV)
-     - 0.121%
+     - 0.074% (0.883 mV)
+     - 0.125%
    * - ``VSS``, 146.3 MHz
      - 0.048% (0.571 mV)
-     - 0.074% (0.883 mV)
-     - 0.122%
+     - 0.060% (0.719 mV)
+     - 0.108%
    * - ``VDD``, 133 MHz
      - 0.046% (0.553 mV)
-     - 0.063% (0.758 mV)
-     - 0.109%
+     - 0.067% (0.803 mV)
+     - 0.113%
    * - ``VSS``, 133 MHz
      - 0.043% (0.519 mV)
-     - 0.067% (0.803 mV)
-     - 0.110%
+     - 0.055% (0.654 mV)
+     - 0.098%
 
-The block takes 134.6 mW at 146.3 MHz and 122.4 mW at 133 MHz, at the typical
+The block takes 136.5 mW at 146.3 MHz and 124.2 mW at 133 MHz, at the typical
 corner on the testbench's ``workload`` run at the grade's period, of which each
 partition takes 27.3 mW and 24.8 mW (sign-off ``power`` of each level).
 
@@ -645,20 +656,20 @@ registers that face the block.
      - Fast
      - Run
    * - ``clk``
-     - 1.508 ns
-     - 0.988 ns
-     - 0.696 ns
+     - 1.589 ns
+     - 1.045 ns
+     - 0.741 ns
      - sign-off ``clocks``, both grades
    * - ``aclk``
-     - 1.262 ns
-     - 0.849 ns
-     - 0.603 ns
+     - 1.346 ns
+     - 0.905 ns
+     - 0.644 ns
      - as above
 
-At the slow corner the registers on port paths lie within 0.046 ns of the mean
-on ``clk`` and within 0.004 ns on ``aclk`` (same check). Flat, the mean over
-the top's registers and SRAM clock pins alone is 1.457 ns at the slow corner
-and 0.594 ns at the fast corner (``make clock-figures``).
+At the slow corner the registers on port paths lie within 0.040 ns of the mean
+on ``clk`` and within 0.003 ns on ``aclk`` (same check). Flat, the mean over
+the top's registers and SRAM clock pins alone is 1.531 ns at the slow corner
+and 0.628 ns at the fast corner (``make clock-figures``).
 
 ``aclk`` is made by one latch-based clock gate (``u_aclk_gate``) from ``clk``
 and ``aclk_en``. The gate passes the high phase of ``clk`` in every second
@@ -798,9 +809,11 @@ the chip flow reads it as plain SDC without that procedure. ``make handoff``
 writes it from the routed top with the partitions' timing views and the slow
 corner's parasitics (``scripts/write_handoff_sdc.tcl``). The reference
 registers are therefore the top's own registers nearest the mean clock arrival
-at the slow corner. In release 2.2 they are ``u_loop_filter.step[17]`` on
-``clk`` and ``u_axi_slave.s_axi_rdata[19]`` on ``aclk`` in the function mode at
-both grades, and ``u_regfile.dmat[111]`` in the shift mode (in 2.1
+at the slow corner. In release 2.3 they are ``u_decouple.pair[0][1][24]`` on
+``clk`` and ``u_axi_slave.s_axi_rdata[28]`` on ``aclk`` in the function mode at
+both grades, and ``u_regfile.dmat[90]`` in the shift mode (in 2.2
+``u_loop_filter.step[17]``, ``u_axi_slave.s_axi_rdata[19]`` and
+``u_regfile.dmat[111]``, in 2.1
 ``u_decouple.ea[40]``, ``u_axi_slave.req`` and ``u_decouple.pair[0][0][16]``,
 in 2.0
 ``u_deskew.east_soft[69]``, ``u_axi_slave.s_axi_rdata[20]`` and
@@ -883,11 +896,11 @@ west samples, and 4.5 ns on the inputs that come from registers of the top or
 of another partition (resets, exchange, phase update, configuration), each
 against its own mean clock arrival. Between two partitions that leaves the top
 2.945 ns at 146.3 MHz and 2.262 ns at 133 MHz for the exchange route and the
-skew (*Plan*, Partition budget). The longest exchange route takes 1.071 ns at
-the slow corner (``u_path0`` to ``u_path3``, ``xo_iq[3]``). Flat timing across
+skew (*Plan*, Partition budget). The longest exchange route takes 0.986 ns at
+the slow corner (``u_path0`` to ``u_path3``, ``xo_iq[7]``). Flat timing across
 both levels met every limit. In the function mode the worst flat slack at any
-placement's ports is +1.783 ns in setup at 146.3 MHz (+2.466 ns at 133 MHz, the
-west samples of ``u_path1``) and +0.165 ns in hold (the same pins). ``make
+placement's ports is +0.979 ns in setup at 146.3 MHz (the configuration read
+of ``u_path3``) and +0.166 ns in hold (the west samples of ``u_path1``). ``make
 boundary-record`` gives every bus of every placement in both modes at both
 grades.
 
@@ -901,16 +914,16 @@ grades.
      - +0.125 ns
      - +0.808 ns
    * - Hold, function mode, fast
-     - +0.074 ns
-     - +0.074 ns
+     - +0.093 ns
+     - +0.093 ns
    * - Setup, shift, slow
-     - +27.614 ns
-     - +27.614 ns
+     - +27.537 ns
+     - +27.537 ns
    * - Hold, shift, fast
-     - +0.076 ns
-     - +0.076 ns
+     - +0.093 ns
+     - +0.093 ns
    * - Skew at the partition interfaces, limit 100 ps
-     - 43, 42, 46 and 38 ps (slow), 27, 29, 29 and 28 ps (fast)
+     - 91, 67, 69 and 90 ps (slow), 33, 37, 38 and 33 ps (fast)
      - the same
 
 Test
@@ -931,17 +944,21 @@ at ``scan_out[2p+c]``. Shift needs ``scan_en`` and ``test_mode`` high and
      - Length
    * - 0, 2, 4, 6
      - 687
-     - 159
-     - 846
-   * - 1, 3, 5, 7
+     - 168
+     - 855
+   * - 1, 3, 5
      - 686
-     - 160
-     - 846
+     - 169
+     - 855
+   * - 7
+     - 686
+     - 168
+     - 854
 
 The lengths are read from the chain reports of the build of the run of record,
 and the shift simulation of the routed netlists (``make scan-sim``) shifted a
 pattern through every chain of both levels in that run. Flat timing in shift
-mode has +27.614 ns of setup and +0.076 ns of hold slack.
+mode has +27.537 ns of setup and +0.093 ns of hold slack.
 
 ``test_mode`` holds ``rst_n``, ``s_axi_aresetn`` and the datapath reset
 inactive inside the block, since they act as asynchronous resets of scan flops.
@@ -1050,21 +1067,21 @@ registers, on average, than the rest of the top. In the run of record it gave:
      - Clusters within 200 um, mean
    * - Register file and AXI slave
      - 507
-     - 4.07
+     - 4.29
    * - Loop filters and phase tracker
-     - 335
-     - 4.21
+     - 406
+     - 3.78
    * - Deskew and framer
      - 173
-     - 4.11
+     - 3.42
    * - Rest of the top
      - 261
-     - 2.90
+     - 2.98
 
-There are 578 spare cells, 2.29% of the top's 25,294 cells, all 34 clusters
-are complete, the farthest register lies 182.1 um from a complete cluster, and
-each of the 193 loop filter registers has at least three complete clusters
-within 200 um. No spare cell is in use in release 2.2.
+There are 578 spare cells, 2.15% of the top's 26,837 cells, all 34 clusters
+are complete, the farthest register lies 180.2 um from a complete cluster, and
+each of the 261 loop filter registers has at least three complete clusters
+within 200 um. No spare cell is in use in release 2.3.
 
 Known limits and open points
 ----------------------------
@@ -1075,9 +1092,9 @@ Known limits and open points
   the block flat.
 - The resolved SDC fixes the reference registers picked at the slow corner
   (Timing). Sign-off picks one afresh at each corner from its own extraction.
-  The top's port registers on ``clk`` lie within 0.046 ns of the mean arrival
-  at the slow corner and 0.033 ns at the fast corner (sign-off ``clocks``).
-  The 2.2 references on ``clk`` are not port registers, and their offset from sign-off's
+  The top's port registers on ``clk`` lie within 0.040 ns of the mean arrival
+  at the slow corner and 0.034 ns at the fast corner (sign-off ``clocks``).
+  The offset of the 2.3 references from sign-off's
   picks at each corner was not measured, so the chip's port slacks with the
   resolved SDC can differ from sign-off's by that offset.
 - The sign-off times two modes, functional and shift. Capture with
@@ -1098,11 +1115,12 @@ Known limits and open points
   channel at 32 dB the error level of a locked loop lies near the threshold,
   and the flags of some antennas came and went in the bench cases
   (``workload``: antenna 3 locked for 24% of the second half).
-- The partition's timing views are up to 92.7 ps optimistic in setup on the
+- The partition's timing views are up to 77.9 ps optimistic in setup on the
   west samples and the scan inputs against flat timing (Delivery), so the
   chip times the block flat.
 - The bench does not reach the loop filter's saturation of the step or of
-  the integrator, a ``PATH_OFFSET`` of 255, nor the phase tracker's count
-  holding at 16 (sign-off ``coverage`` of the top at both grades, five
-  branches and one line left uncovered). The tracker's unit check reaches
-  the last (``make tracker-probe``).
+  the integrator, a ``PATH_OFFSET`` of 255, nor the phase tracker's takeover
+  of the reference (sign-off ``coverage`` of the top at both grades, six
+  branches and four lines left uncovered, one line of them a default arm that
+  no update can take). The tracker's unit check reaches the takeover (``make
+  tracker-probe``).

@@ -70,48 +70,153 @@ plays 200,000 random updates on the tracker alone and reaches each of 99
 branches 156 times or more with 0 mismatches (*Verification*, Phase tracker
 alone).
 
-In sign-off's bench (``signoff run signoff/jtr_top.toml --only
-lock,design,bench``, 105 s at b4c493a's tree) all twelve runs passed. In the
-sign-off run below, the two planted faults of the loops were caught by other
-runs than ``align`` + ``locked``, which passed on both: with the join removed
-``skip`` + ``drift`` failed (``drift`` word 1305), and with every antenna taken
-as locked ``offsets`` failed (word 0). So the locked cases show the defect of
-release 2.2 but do not tell the lock-qualified join from a join of every
-antenna; that is a weakness of the bench.
+In sign-off's bench all twelve runs passed at both grades. The two planted
+faults of the loops are caught by other runs than ``align`` + ``locked``, which
+passes on both: with the join removed ``skip`` + ``drift`` fails (``drift``
+word 1305), and with every antenna taken as locked ``offsets`` fails (word 0).
+So the locked cases show the defect of release 2.2 but do not tell the
+lock-qualified join from a join of every antenna; that is a weakness of the
+bench.
+
+Equivalence
+-----------
+
+The error level's bit 13 resets to 1 (8192). The kit's only flip-flop with a
+set pin is a scan flop that synthesis does not map a plain register to, so
+synthesis stores these four bits as their complement, the top's only such
+registers. The equivalence checker pairs registers by name and takes a
+complement only where every clock and reset is plain, which the top's test-mode
+reset bypass is not. The job that pairs every register therefore gives no
+answer on the 2.3 top (``make top-equivalence-paired``, exit 2), and
+``make top-equivalence`` now leaves the registers free: it proves the 161
+outputs, the 1,900 partition and SRAM pins and three register inputs from the
+first frame, with the checker's certificate (``tools/README.rst``, Equivalence
+of the 2.3 top). Its selftest, one NAND2 of the routed top changed to a NOR2,
+ends in exit 1 with that gate named.
 
 Sign-off
 --------
 
-From a fresh clone of b4c493a with an empty build folder and an empty
-``HOME`` we ran ``make signoff SIGNOFF_FLAGS=--record``. The session ended
-while it signed off ``jtr_top``, so the run is incomplete:
+From a fresh clone of 1e3a317 with an empty build folder and an empty
+``HOME`` we ran ``make signoff SIGNOFF_FLAGS=--record``. It rebuilt both
+levels from synthesis to GDS, signed off the four configurations and ran our
+own checks. ``--record`` wrote the new figures to ``runs/signoff.csv``, so the
+``record`` check reads N/A. ``make handoff`` and ``make compare-manifests``
+against 2.2's manifest, with the top allowed to change, ran in the same
+checkout afterwards, and ``.ci/run`` from another fresh clone of the same
+commit with an empty ``HOME``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Verdict
+     - Time
+   * - ``make signoff SIGNOFF_FLAGS=--record``
+     - SIGNOFF PASS at all four configurations, every own check passed,
+       "every level SIGNOFF PASS and every check passed"
+     - 6,102 s
+   * - ``make handoff``
+     - PASS, 33 files (``runs/handoff_manifest_2.3.txt``)
+     - on the built layouts
+   * - ``make compare-manifests`` against 2.2's hand-off
+     - PASS: the partition's eleven files and the top's two constraint files
+       the same byte for byte, the top's files different as allowed
+     - under a second
+   * - ``.ci/run``
+     - 8 steps passed
+     - 612 s
+
+Summary of ``make signoff``:
 
 .. code-block:: text
 
-   build                PASS    320 s
-   signoff jtr_path_146 PASS   1866 s  SIGNOFF PASS
-   signoff jtr_path     PASS   1501 s  SIGNOFF PASS
-   signoff jtr_top_146  FAIL   2747 s  SIGNOFF FAIL
-   SIGNOFF FAIL jtr_top_146 (not signed off): 30 passed; failed: faults
+   build                PASS    184 s
+   signoff jtr_path_146 PASS   1141 s  SIGNOFF PASS
+   signoff jtr_path     PASS   1238 s  SIGNOFF PASS
+   signoff jtr_top_146  PASS   1633 s  SIGNOFF PASS
+   signoff jtr_top      PASS   1644 s  SIGNOFF PASS
+   flat-timing          PASS     26 s
+   flat-timing-133      PASS     24 s
+   clock-figures        PASS     12 s
+   spare-cells          PASS      3 s
+   scan-sim             PASS      5 s
+   xcheck               PASS      0 s
+   reset-crossings      PASS      5 s
+   check-floorplan      PASS      4 s
+   floorplan-1.3        PASS     39 s
+   check-targets        PASS      4 s
+   check-views          PASS     12 s
+   check-lef            PASS      2 s
+   check-lef-top        PASS      3 s
+   bus-routes           PASS      7 s
+   path-record          PASS     29 s
+   boundary-record      PASS      4 s
+   equivalence          PASS     22 s
+   retimed-equivalence  PASS     61 s
 
-``faults`` failed on its two loop entries only, as described above; the entries
-now name the runs that catch them, and ``signoff run --only faults`` then
-caught 11 of 11 at ``jtr_top_146`` and ``jtr_top``. ``jtr_top_146``'s design
-file still gave its bench ``align`` without ``locked``, so that configuration
-did not play the locked cases; it now does. Figures of ``jtr_top_146``: setup +0.330 ns
-and hold +0.049 ns, 136.5 mW, 21,095 logic cells, clock latency 1.589 ns;
-coverage 644 of 648 lines and 270 of 276 branches. Not reached: the loop
-filter's saturation and ``PATH_OFFSET`` 255 (as in 2.2), the tracker's
-takeover of the reference (rule 0, ``jtr_phase_tracker.sv`` lines 80 and 81),
-which the tracker's unit check reaches, and the default arm of the skip set
-for a move two symbols from the reference's (line 166), which no update can
-take; mutants
-28 of 30 and 18 of 20 caught. The partition's configurations gave +0.039 ns
-and +0.722 ns setup, +0.094 ns hold, 27.3 and 24.8 mW, as in 2.2.
-``.ci/run`` from another fresh clone of b4c493a with an empty ``HOME`` passed
-its 8 steps in 1,089 s.
+Figures of the four configurations:
 
-Not run yet on 2.3: ``jtr_top`` at 133 MHz, the 18 own checks (flat timing,
-clock figures, spare cells, scan, views, records), ``make handoff`` and
-``make compare-manifests`` against 2.2, the strict antenna deck and the
-release run.
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Setup
+     - Hold
+     - Power
+     - IR drop, VDD and VSS
+   * - ``jtr_path_146``
+     - +0.039 ns
+     - +0.094 ns
+     - 27.3 mW
+     - 0.051%, 0.048%
+   * - ``jtr_path``
+     - +0.722 ns
+     - +0.094 ns
+     - 24.8 mW
+     - 0.046%, 0.043%
+   * - ``jtr_top_146``
+     - +0.330 ns
+     - +0.049 ns
+     - 136.5 mW
+     - 0.074%, 0.060%
+   * - ``jtr_top``
+     - +1.013 ns
+     - +0.049 ns
+     - 124.2 mW
+     - 0.067%, 0.055%
+
+The partition's figures are those of 2.2, whose layout it rebuilt byte for
+byte. The top has 21,095 logic cells (21,381 synthesized, 1,347 registers),
+1,456 more than 2.2, so the block has 90,779. In 2.2 the top gave +0.252 and
++0.935 ns, hold +0.100 ns and 134.6 and 122.4 mW. The top's worst hold is in
+the shift mode at the fast corner (+0.055 ns in the function mode). Flat
+timing gave +0.125 and +0.808 ns setup and +0.093 ns hold in both modes; the
+top's mean clock arrival at slow is 1.531 ns (``make clock-figures``, 1.457 ns
+in 2.2), sign-off's ``clk`` latency 1.589 ns, and the interface skew 67 to
+91 ps at slow and 33 to 38 ps at fast (46 ps at most in 2.2). After global
+routing the top had +0.104 ns at slow with no overflow. The spare stage
+placed 34 complete clusters, 2.15% of the top's 26,837 cells, every top
+register within 180.2 um of one and every loop filter register within 200 um
+of three. ``make check-views`` gives the west samples' view offset as 77.9 ps
+at slow (limit 100 ps, 92.7 ps in 2.2). The eight top scan chains have 855
+flops each but the last, which has 854 (846 in 2.2). At the clock 10% faster
+(6.214 ns), a record with no limit, flat setup is -0.496 ns with 563 failing
+endpoints (``runs/closed_paths_2.3.rst``). SHA-256 of the routed files (first
+eight digits): top DEF 03ffc0ee, top netlist 5b84ac54, top GDS 46a6c007;
+partition DEF 7d062cc4, netlist 8d96ae0f and GDS a7ecab70, as in 2.2.
+
+Coverage of the top at both grades: lines 644 of 648, branches 270 of 276.
+Not reached: the loop filter's step and integrator saturation
+(``jtr_loop_filter.sv`` lines 24 and 31) and ``PATH_OFFSET`` 255, as in 2.2,
+the tracker's takeover of the reference (rule 0, ``jtr_phase_tracker.sv``
+lines 80 and 81), which the tracker's unit check reaches, and the default arm
+of the skip set for a move two symbols from the reference's (line 166),
+which no update can take. Mutants 28 of 30 and 18 of 20 caught. The
+survivors are bit 3 of the Farrow filter's pending count less one stuck at 0
+(in both sets) and the equalizer's ``sum_valid`` without reset, as in 2.0 to
+2.2, and the tracker's ``near[0]`` stuck at 0, new in this draw; no test was
+added for it. The partition caught 30 of 30 and 20 of 20. The eleven faults of
+each top configuration were caught.
+
+Not run on 2.3: the kit's stricter antenna deck (``make antenna-strict``).

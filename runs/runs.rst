@@ -594,3 +594,16 @@ positive. The records named in the last column give the cause and fix.
      - 0
      - 275,774 and 331,518
      - ``release_2.2.rst``
+   * - 1e3a317
+     - all four configurations
+     - whole sign-off (``make signoff SIGNOFF_FLAGS=--record``, clean checkout)
+       of release 2.3: SIGNOFF PASS at each, every one of 18 own checks passed
+       (the top's equivalence with free registers), 6,102 s; ``make
+       handoff``, ``make compare-manifests`` and ``.ci/run`` (612 s) passed
+     - +0.039, +0.722, +0.330, +1.013
+     - 0
+     - +0.094, +0.049
+     - none
+     - 0
+     - 275,774 and 347,276
+     - ``release_2.3.rst``
