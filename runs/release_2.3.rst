@@ -219,4 +219,17 @@ survivors are bit 3 of the Farrow filter's pending count less one stuck at 0
 added for it. The partition caught 30 of 30 and 20 of 20. The eleven faults of
 each top configuration were caught.
 
+Release run
+-----------
+
+From a fresh clone of 6bc31ac, which holds the records above and whose layout
+inputs are those of 1e3a317, with an empty build folder and an empty ``HOME``,
+we ran a plain ``make signoff``. It rebuilt both levels with the same SHA-256
+for every routed DEF, netlist and GDS, gave SIGNOFF PASS at the four
+configurations with ``record`` passing at each (18 of 18 figures as recorded
+at the top, 30 and 32 checks passed at the partition and the top), and every
+own check passed: "every level SIGNOFF PASS and every check passed" in
+5,717 s (build 173 s, the four configurations 1,135, 1,064, 1,551 and
+1,511 s, ``equivalence`` 27 s).
+
 Not run on 2.3: the kit's stricter antenna deck (``make antenna-strict``).

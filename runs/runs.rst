@@ -607,3 +607,15 @@ positive. The records named in the last column give the cause and fix.
      - 0
      - 275,774 and 347,276
      - ``release_2.3.rst``
+   * - 6bc31ac
+     - all four configurations
+     - plain ``make signoff`` (clean checkout) of release 2.3 with its
+       records: the same layouts byte for byte, SIGNOFF PASS at each with
+       every figure as recorded, 18 own checks passed, 5,717 s
+     - +0.039, +0.722, +0.330, +1.013
+     - 0
+     - +0.094, +0.049
+     - none
+     - 0
+     - 275,774 and 347,276
+     - ``release_2.3.rst``
