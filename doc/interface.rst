@@ -538,14 +538,16 @@ locked loop towards the threshold. Neither the level nor the flag is visible
 in a register.
 
 **Phase tracker.** The top keeps a copy ``T[a]`` of each path's phase, zero
-after a restart, a count ``c[a]`` (0 to 16, zero after a restart) of the
-updates in a row that pushed the antenna below the lower end, and a reference
-antenna ``R``, none after a restart. Lock points repeat every symbol (8192),
+after a restart, two counts of the updates that pushed the antenna below the
+lower end, ``c[a]`` (0 to 16) of those in a row and ``p[a]`` (0 to 512) of
+those since it last lay half a sample above that end, both zero after a
+restart, and a reference antenna ``R``, none after a restart. Lock points repeat every symbol (8192),
 and the range -4096 to 8191 holds one or two lock points of each antenna. Two
 antennas whose phases differ by more than half a symbol (4096) lie on two
 symbols, and their streams are a symbol apart. Each update first updates the
 reference from the lock flags as this update leaves them, and then brings the
-antennas to one symbol, from ``T`` and ``c`` as the previous update left them:
+antennas to one symbol, from ``T``, ``c`` and ``p`` as the previous update
+left them:
 
 .. code-block:: text
 
@@ -553,6 +555,7 @@ antennas to one symbol, from ``T`` and ``c`` as the previous update left them:
       else none
    D[a] = T[a] - T[R];  above: D[a] > 4096;  below: D[a] < -4096;  near: neither
    held apart: L[a] = 1 and either above with T[a] < 4096 or below with T[a] >= 0
+   stopped: c[a] = 16 or p[a] = 512
 
    with no reference:  J[a] = 0
    otherwise the first of these rules that applies:
@@ -560,8 +563,8 @@ antennas to one symbol, from ``T`` and ``c`` as the previous update left them:
         the order 0 to 3, is R for the next update
      1. J[a] = -1  if L[a] = 1 and above;  J[a] = +1  if L[a] = 1 and below
      2. J[a] = +1 for every T[a] < 0,  if every near antenna has T < 0 and one
-        near antenna has L = 0 and c = 16
-     3. J[a] = +1  if L[a] = 0, below and c[a] = 16
+        near antenna has L = 0 and is stopped
+     3. J[a] = +1  if L[a] = 0, below and stopped
         J[a] = -1  if L[a] = 0 and T[a] = 8191
    J[a] = 0 for every a while HOLD stops the update (no update is made, and R
    stays as it is)
@@ -572,6 +575,7 @@ and then:
 
    q[a] = T[a] + 8192 J[a] + step[a]
    c[a] = min(c[a] + 1, 16) if q[a] < -4096, else 0
+   p[a] = min(p[a] + 1, 512) if q[a] < -4096, 0 if q[a] >= -2048, else unchanged
    q[a] = q[a] clamped to -4096 .. 8191 (clamping sets STATUS.CLAMP[a])
    F    = every a with |(T[a] + 8192 J[a]) - (T[R] + 8192 J[R])| <= 4096,
           with R of this update, or all four with no reference
@@ -592,13 +596,22 @@ another symbol is moved to the reference's (rule 1). Where its phase would
 leave the range, it takes over as the reference instead (rule 0), since the
 lock points can then lie in the range on its symbol only, and the next update
 moves the other locked antennas to its symbol. Rule 2 acts when the antennas
-on the reference's symbol all lie below zero and one that has not locked is
-held below the lower end: its lock point lies below the range, and every
-antenna moves up to the symbol where all four lie inside it. An antenna that has not locked is otherwise left to
-acquire, and moves only when the lower end stops it on another symbol than
-the reference's, or the upper end on any (rule 3). A locked antenna whose lock point lies just
-below -4096 stays held at the lower end, a few hundredths of a sample from
-it.
+on the reference's symbol all lie below zero and the lower end stops one that
+has not locked: its lock point lies below the range, and every antenna moves
+up to the symbol where all four lie inside it. An antenna that has not locked
+is otherwise left to acquire, and moves only when the lower end stops it on
+another symbol than the reference's, or the upper end on any (rule 3). A
+locked antenna whose lock point lies just below -4096 stays held at the lower
+end, a few hundredths of a sample from it.
+
+The lower end stops an antenna once it has pushed the antenna back 16 updates
+in a row, as it does where the lock point lies just below the range, or 512
+times without the antenna rising half a sample above the end. The second
+count serves a lock point further below the range than the detector's
+pull-in on full 256-QAM, where the errors carry the antenna back from the end
+now and then and never 16 times in a row. Its length leaves a loop that
+follows a slow transmitter the time to learn the rate at the end, while its
+lock point rises into the range.
 
 A skip drops one symbol slot in every path. The antennas at 4096 or above move
 back one symbol with it, so their interpolation points stay where they were,
@@ -633,9 +646,11 @@ delay; the project's cases send 500 with ``KP`` 400 and ``KI`` 8. A loop that
 starts about half a symbol from its lock point (one sample early or late) can
 still miss it within 500, as can a loop without a preamble, and it then
 wanders, for thousands of symbols at times, before it locks. The streams of
-antennas that have not locked can drop or repeat symbols. An antenna is
-brought to the others' symbol once it has locked, and the antennas that
-locked first keep theirs.
+antennas that have not locked can drop or repeat symbols. An antenna that
+wanders to the lower end where its lock point lies below the range is moved
+to the symbol on which that point lies inside it once the end stops it, and
+then locks there. An antenna is brought to the others' symbol once it has
+locked, and the antennas that locked first keep theirs.
 
 **Deskew delay lines.** The symbols since the restart are numbered j = 0, 1, ...
 over all produced symbols (the four streams are produced together). At symbol j

@@ -65,8 +65,11 @@ towards it, or, where that would take its phase out of the range, it becomes
 the reference and the others move to its symbol. An antenna that has not
 locked is left to acquire and moves only when an end of the range stops it on
 another symbol. When the antennas on the reference's symbol all lie below 0
-and one that has not locked has been pushed below -1 sample by 16 updates in
-a row, its lock point lies outside the range, and all move up one symbol. A
+and the lower end stops one that has not locked, its lock point lies outside
+the range, and all move up one symbol. The lower end stops an antenna that it
+pushes back 16 updates in a row, or 512 times before the antenna rises half a
+sample above it, which catches a lock point beyond the detector's pull-in
+below the range as well. A
 locked antenna is therefore moved only to bring the locked antennas onto one
 symbol, and its stream keeps its symbols once they are.
 

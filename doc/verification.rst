@@ -1276,16 +1276,37 @@ the cycle of the update, the phase steps and the skip one cycle later and
 ``at_floor`` in every cycle, and drives the steps and the lock flags unknown
 between updates.
 
+The lower end stops an antenna in two ways, by the count of updates in a row
+that push it below the end and by the push count, which counts such updates
+until the antenna lies at -2048 or above. Rules 2 and 3 act on either. The
+push count needs 512 pushes, so the draw reaches it in long stretches of
+their own.
+
 The draw runs in stretches of 4 to 40 updates. A stretch aims the phases at
 the ends of the range, at the skip margin or at places half a symbol and more
 from a locked antenna, or pushes one antenna below the lower end at every
-update for 18 to 40 updates. It holds the flags that its aim needs, such as
+update for 17 to 39 updates. The last update of such a sink leaves the antenna
+at -2049, at -2048, between the end and -2049 or between -2048 and -1. About
+one sink in 17 is a grind instead:
+
+- The antenna is pushed at most 15 updates in a row, so that its count stays
+  below 16, and between the runs 1 to 3 updates leave it from the lower end up
+  to -2049. About half the grinds take one or two of the other antennas
+  along in the same way.
+- Once every ground antenna has a push count of 512, the grind goes on for 4
+  to 40 updates with runs of 1 to 3 pushes, and then one update leaves each
+  ground antenna at -2048 or above.
+
+A grind takes about 690 updates, and in the run below 93 grinds took 63,890
+of the 300,000 updates. A stretch holds the flags that its aim needs, such as
 the antenna below the lower end unlocked or every antenna unlocked for a skip
 without a reference. The other flags stay set or clear for runs of updates
 and change with a probability of 0, 0.01, 0.03, 0.1 or 0.3 an update, drawn
-for the stretch. A restart comes with about one update in 500 and clears the
-flags. The draw counts 99 branches, and the check fails if any of them is
-reached fewer than 100 times:
+for the stretch. A restart comes with about one update in 500, one in 5,000
+within a grind, and clears the flags.
+
+The draw counts 112 branches, and the check fails if any of them is reached
+fewer than 100 times:
 
 .. list-table::
    :header-rows: 1
@@ -1304,11 +1325,14 @@ reached fewer than 100 times:
        directions in one update, unlocked antenna on another symbol left
    * - Rule 2
      - antennas below zero moved up, one at zero or above left, withheld by a
-       near antenna at zero or above and by a locked antenna at count 16
+       near antenna at zero or above, by a locked antenna at count 16 and by
+       a locked antenna at push count 512, acting on the count alone and on
+       the push count alone
    * - Rule 3
-     - unlocked antenna below at count 16 moved up, unlocked antenna at 8191
-       moved down from above and from near the reference, and moved down
-       after it was left in F at 8191 without a skip
+     - unlocked antenna below moved up at count 16, on the count alone and on
+       the push count alone, unlocked antenna at 8191 moved down from above
+       and from near the reference, and moved down after it was left in F at
+       8191 without a skip
    * - Order of the rules
      - rules 1, 2 and 3 met where rule 0 applies, rules 2 and 3 met where
        rule 1 applies, rule 3 met where rule 2 applies, no rule applying,
@@ -1330,10 +1354,22 @@ reached fewer than 100 times:
      - count reaching 16, held at 16, cleared, rules 2 and 3 acting on a
        count held longer than 16 updates, clamps at both ends, both ends
        reached without a clamp
+   * - Push count
+     - held by an update that clears the count, held at exactly -2049,
+       cleared at exactly -2048, reaching 512 while the count is below 16,
+       held at 512 by a push and by an update between the end and -2049,
+       cleared from 512
    * - Stimulus
      - each antenna in each part of the range, lock flags set, cleared, kept
        20 updates, none and all locked, steps of each sign, of a symbol or
-       more and at the 16-bit limits, gaps of 0, 1 and more cycles, restarts
+       more and at the 16-bit limits, gaps of 0, 1 and more cycles, restarts,
+       restarts that clear a push count
+
+A rule acts on one count alone when every antenna that it moves up for the
+lower end has that count at its limit and the other below it. These four
+branches count only updates in which a moved antenna lands at the lower end
+or above. An antenna that the update pushes below the end again is clamped to
+the same phase with the move or without it, so no output shows the move.
 
 Under these rules an antenna leaves F with a move other than the
 reference's only when rule 3 moves it down from the upper end near the
@@ -1341,14 +1377,23 @@ reference. An antenna moved one symbol above the reference's move always lies
 in F, so the draw has no branch for one outside F, and the script stops with
 an error if it meets one.
 
-We ran the check with seed 1 and 200,000 updates as
-``make tracker-probe TRACKER_DIR=build/unit_tracker36``, and every branch was
-reached 156 times or more. The fewest were rule 2 met where rule 0 applies
-(156), rule 3 met where rule 2 applies (157) and rule 2 leaving an antenna at
-zero or above (230). The tracker gave 0 mismatches in 3,506,800 checks
-(0.57 s of simulation, 30 s with the draw). The selftest
-(``make tracker-probe-selftest`` with the same folder) ran the same vectors on
-three spoiled inputs, and each failed for a mismatch:
+The grinds take their updates from the other stretches. With 200,000 updates
+the rarest other branch, rule 2 met where rule 0 applies, was reached 101, 91
+and 100 times with seeds 1, 2 and 3 (``scripts/tracker_vectors.py --updates
+200000`` alone), and seed 2 failed the draw. The check therefore plays
+300,000 updates (``TRACKER_UPDATES``). With it the rarest branch was reached
+131 to 163 times with seeds 1 to 8.
+
+We ran both targets with seed 1 and 300,000 updates as
+``make -f tools/simulator.mk tracker-probe tracker-probe-selftest
+TRACKER_DIR=build/unit_tracker41``, and every branch was reached 156 times or
+more. The fewest were a push count reaching 512 with the count below 16 and a
+push count cleared from 512 (156 each), rule 2 met where rule 0 applies (169)
+and a restart that clears a push count (171). Rule 2 acted on the push count
+alone 1,127 times and on the count alone 7,382 times, rule 3 200 and 302
+times. The tracker gave 0 mismatches in 5,278,620 checks (0.59 s of
+simulation, 33 s for both targets with the draw). The selftest ran the same
+vectors on four spoiled inputs, and each failed for a mismatch:
 
 .. list-table::
    :header-rows: 1
@@ -1357,12 +1402,48 @@ three spoiled inputs, and each failed for a mismatch:
      - Result
    * - The tracker without the join, every move set to zero
        (``tests/cases/tracker/antennas_not_joined.patch``)
-     - 462,582 mismatches, the first at update 128
+     - 616,907 mismatches, the first at update 128
    * - The count below the lower end running past 16
        (``tests/cases/tracker/count_not_held.patch``)
-     - 138,274 mismatches, the first at update 573
+     - 146,118 mismatches, the first at update 573
+   * - The push count cleared by every update that does not push
+       (``tests/cases/tracker/pushes_not_held.patch``)
+     - 14,580 mismatches, the first at update 7096
    * - One digit of update 1000 changed in the expected values
      - 1 mismatch, at update 1000
+
+The tracker of release 2.3, which has no push count, failed the same vectors
+in ``build/unit_tracker41_r23`` with the selftest's file list pointed at it.
+It gave 14,580 mismatches, the first at update 7096, as the third patched
+tracker does. That update is the first in which rule 2 acts on a push count
+of 512 alone (antenna 1, count 0), and the 2.3 tracker leaves the antennas
+where they were.
+
+We also ran eight further faults of the stopping rule by hand on the same
+vectors in ``build/unit_tracker41_mutants``. They are not part of the
+selftest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Result
+   * - Push count cleared at -2049 and above
+     - 14,580 mismatches, the first at update 7096
+   * - Push count cleared only above -2048
+     - 1,263 mismatches, the first at update 4653
+   * - Push count running past 512
+     - 14,353 mismatches, the first at update 7096
+   * - Antenna stopped at push count 511
+     - 14,974 mismatches, the first at update 7096
+   * - Rule 2 ignoring the push count
+     - 11,877 mismatches, the first at update 7096
+   * - Rule 3 ignoring the push count
+     - 2,614 mismatches, the first at update 8419
+   * - Rule 3 ignoring the count
+     - 27,240 mismatches, the first at update 564
+   * - Rule 2 ignoring the lock flags
+     - 35,823 mismatches, the first at update 1406
 
 Both targets run in CI. Weaknesses:
 
@@ -1371,10 +1452,20 @@ Both targets run in CI. Weaknesses:
   (``locked``, ``at_floor``) and ``HOLD`` are judged by the bench only.
 - The phase steps that follow a reset are not compared, since the
   specification does not define them.
-- The selftest plants faults in the join and the count only. The reference
-  register, the takeover of rule 0, the set F, the skip margin and the lock
-  flag's part in rule 3 and in the skip by 8191 have no planted fault of
-  their own.
+- A move up of an antenna that the same update pushes below the end again
+  shows in no output. Most updates in which a count stops an antenna check
+  only the moves of the other antennas and the skip.
+- A push count reaches 512 only in grinds, 156 times in the run above and
+  always with the count below 16. The pushes come in runs of 1 to 15 with 1
+  to 3 updates between them, and no other pattern brings a push count to
+  512.
+- Rule 3's lock condition on a move up cannot be seen. Rules 0 and 1 always
+  act first on a locked antenna below the reference, and the tracker with
+  that condition removed gave 0 mismatches.
+- The selftest plants faults in the join and the two counts only. The
+  reference register, the takeover of rule 0, the set F, the skip margin and
+  the lock flag's part in rule 3's move down and in the skip by 8191 have no
+  planted fault of their own.
 
 Locked streams
 --------------

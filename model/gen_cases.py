@@ -457,6 +457,24 @@ def align_acquire():
     return drift_case("align_acquire", 8, 8000, 1.0, 400, 8, ())
 
 
+# ANTENNAS A SYMBOL APART
+# The antennas lie up to 0.3 sample apart, and antenna 3 has a lock point in the range on one symbol only. In
+# wide it misses that point and wanders to the lower end on the symbol below the others, in wide_low to the lower
+# end on theirs, with its lock point further below the range than the detector's pull-in on full 256-QAM. The
+# seeds are the first with which release 2.3's loops left antenna 3 there to the end of the case.
+WIDE_LINES = 40000
+WIDE_LATENESS = [0.9, 1.0, 1.1, 1.2]
+WIDE_LOW_LATENESS = [0.7, 0.8, 0.9, 1.2]
+
+
+def wide():
+    return drift_case("wide", 4, WIDE_LINES, 1.0, 400, 8, (0,), WIDE_LATENESS)
+
+
+def wide_low():
+    return drift_case("wide_low", 4, WIDE_LINES, 1.0, 400, 8, (0,), WIDE_LOW_LATENESS)
+
+
 def lock_figures(case, result):
     """The lock of the loops over the last LOCK_SYMBOLS symbols: the transmitted symbol that each stream's
     interpolation point falls nearest, the decisions against the levels sent, and the trackers."""
@@ -1251,7 +1269,7 @@ def generate(case):
 
 
 BUILDERS = [workload, gaps, offsets, skip, clamp, coefchange, restart, pending, restarts, integral, hold_case, drift,
-            drift_kept, drift_preamble, align, align_acquire, locked_noise, locked_acquire]
+            drift_kept, drift_preamble, align, align_acquire, wide, wide_low, locked_noise, locked_acquire]
 
 
 def main(names):

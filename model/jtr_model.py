@@ -16,6 +16,8 @@ SYMBOL_PHASE = 8192
 HALF_SYMBOL = 4096              # antennas further apart than this lie on two symbols
 SKIP_MARGIN = 1024              # a skip waits until the antennas lie this far past the threshold
 STUCK_UPDATES = 16              # updates in a row that push an antenna below the lower end
+STUCK_PUSHES = 512              # or pushes below it since the antenna last lay at STUCK_RELEASE or above
+STUCK_RELEASE = -2048           # half a sample above the lower end
 LEVEL_START = 8192              # error level after a restart, in 1/256 of an error LSB
 LEVEL_ERROR_MAX = 255           # an error counts towards the level up to this magnitude
 LEVEL_LOCK = 2816               # an antenna locks below this level (11 error LSB)
@@ -240,9 +242,16 @@ def split_sample(word):
     return to_signed(word >> 12, 12), to_signed(word, 12)
 
 
-def join_moves(tracker, count, locked, reference):
+def stopped_at_end(stuck_count, push_count):
+    """The lower end stops an antenna that it has pushed back STUCK_UPDATES updates in a row, where the lock point
+    lies just below the range, or STUCK_PUSHES times without the antenna rising half a sample above it, where the
+    lock point lies further below and the detector's errors on full 256-QAM carry it back now and then."""
+    return [stuck_count[a] == STUCK_UPDATES or push_count[a] == STUCK_PUSHES for a in range(PATHS)]
+
+
+def join_moves(tracker, stopped, locked, reference):
     """J[a] of every antenna and the reference for the next update. J = +1 moves an antenna one symbol later
-    (its stream drops a symbol), -1 one symbol earlier (its stream repeats one). tracker and count are as the
+    (its stream drops a symbol), -1 one symbol earlier (its stream repeats one). tracker and stopped are as the
     previous update left them, locked and reference as this update leaves them."""
     join = [0] * PATHS
     if reference is None:
@@ -264,15 +273,15 @@ def join_moves(tracker, count, locked, reference):
             join[a] = 1
     if any(join):
         return join, reference
-    # Every antenna on the reference's symbol lies below zero and one that has not locked has been pushed below
-    # the lower end STUCK_UPDATES updates in a row: its lock point lies below the range, and all move up.
+    # Every antenna on the reference's symbol lies below zero and the lower end stops one that has not locked:
+    # its lock point lies below the range, and all move up.
     group = [a for a in range(PATHS) if not above[a] and not below[a]]
-    if all(t[a] < 0 for a in group) and any(not locked[a] and count[a] == STUCK_UPDATES for a in group):
+    if all(t[a] < 0 for a in group) and any(not locked[a] and stopped[a] for a in group):
         return [int(t[a] < 0) for a in range(PATHS)], reference
     # An antenna that has not locked moves when the lower end stops it on another symbol, or the upper end on
     # any.
     for a in range(PATHS):
-        if not locked[a] and below[a] and count[a] == STUCK_UPDATES:
+        if not locked[a] and below[a] and stopped[a]:
             join[a] = 1
         elif not locked[a] and t[a] == PHASE_MAX:
             join[a] = -1
@@ -298,6 +307,7 @@ def run(config, lines, hold=()):
     arrivals = deque()
     tracker = [0] * PATHS
     stuck_count = [0] * PATHS
+    push_count = [0] * PATHS
     level = [LEVEL_START] * PATHS
     locked = [0] * PATHS
     reference = None
@@ -427,7 +437,7 @@ def run(config, lines, hold=()):
         join = [0] * PATHS
         followed_reference = reference
         if not held:
-            join, reference = join_moves(tracker, stuck_count, locked, reference)
+            join, reference = join_moves(tracker, stopped_at_end(stuck_count, push_count), locked, reference)
         targets = []
         for a in range(PATHS):
             q = tracker[a] + SYMBOL_PHASE * join[a] + steps[a]
@@ -435,6 +445,10 @@ def run(config, lines, hold=()):
                 q = tracker[a]
             else:
                 stuck_count[a] = min(stuck_count[a] + 1, STUCK_UPDATES) if q < PHASE_MIN else 0
+                if q < PHASE_MIN:
+                    push_count[a] = min(push_count[a] + 1, STUCK_PUSHES)
+                elif q >= STUCK_RELEASE:
+                    push_count[a] = 0
                 if q < PHASE_MIN or q > PHASE_MAX:
                     result.clamp |= 1 << a
                     q = max(PHASE_MIN, min(PHASE_MAX, q))

@@ -29,6 +29,7 @@ KINDS = {
     "ends, noise": (None, 2.0, 500, 400, 8, 212000, 10, 2000),
     "one acquiring": ([1.307, 1.298, 1.267, 1.243], 2 / (1 - 403e-6), 0, 100, 1, 140000, 4, 2000),
     "slow, drawn": (None, None, None, None, None, 120000, 40, 2000),
+    "wide low": ([0.7, 0.8, 0.9, 1.2], 2.0, 500, 400, 8, 40000, 24, 2000),
 }
 
 # Words after which "ends, noise" judges every stream as locked.
@@ -177,7 +178,7 @@ def trial(job):
 def main():
     parser = argparse.ArgumentParser(description="Lock, symbol alignment and symbol continuity of the four loops "
                                                  "on the reference model before and after a change.")
-    parser.add_argument("--before", default="30e8986", help="commit whose model is the one before the change")
+    parser.add_argument("--before", default="752f955", help="commit whose model is the one before the change")
     parser.add_argument("--kinds", nargs="*", default=list(KINDS))
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()

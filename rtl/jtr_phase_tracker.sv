@@ -18,11 +18,14 @@ module jtr_phase_tracker
   localparam int DIFF_W = TRACK_W + 1;
   localparam int SUM_W = PHASE_W + 1;
   localparam int STUCK_UPDATES = 16;
+  localparam int STUCK_PUSHES = 512;
+  localparam int STUCK_RELEASE = -2048;   // half a sample above the lower end
   localparam int HALF = 4096;
   localparam int SKIP_PAST = 5120;         // threshold plus the skip margin
 
   logic signed [TRACK_W-1:0] track [4];
   logic [4:0]                stuck [4];
+  logic [9:0]                pushes [4];
   logic [1:0]                reference_q;
   logic                      reference_valid_q;
 
@@ -55,7 +58,7 @@ module jtr_phase_tracker
   logic [3:0]                upper;             // T[a] >= 4096
   logic [3:0]                negative;          // T[a] < 0
   logic [3:0]                full;              // T[a] = 8191
-  logic [3:0]                at_count;          // pushed below the lower end 16 updates in a row
+  logic [3:0]                at_count;          // stopped by the lower end
   logic [3:0]                held_apart;        // locked, on another symbol, and cannot move to the reference's
   logic [1:0]                takeover;
   logic                      lift;
@@ -71,7 +74,7 @@ module jtr_phase_tracker
       negative[a] = track[a][TRACK_W-1];
       upper[a] = !track[a][TRACK_W-1] && track[a][TRACK_W-2];
       full[a] = track[a] == TRACK_W'(8191);
-      at_count[a] = stuck[a] == 5'(STUCK_UPDATES);
+      at_count[a] = stuck[a] == 5'(STUCK_UPDATES) || pushes[a] == 10'(STUCK_PUSHES);
       held_apart[a] = locked[a] && ((above[a] && !upper[a]) || (below[a] && !negative[a]));
     end
 
@@ -110,6 +113,7 @@ module jtr_phase_tracker
   logic [3:0]                late;
   logic [3:0]                past;
   logic [3:0]                top;
+  logic [3:0]                released;
   logic                      skip;
   logic signed [TRACK_W-1:0] bounded [4];
   logic signed [PHASE_W-1:0] move [4];
@@ -133,6 +137,7 @@ module jtr_phase_tracker
       late[a] = over[a] || (!under[a] && sum[a] >= SUM_W'(4096));
       past[a] = over[a] || (!under[a] && sum[a] >= SUM_W'(SKIP_PAST));
       top[a] = over[a] || sum[a] == SUM_W'(8191);
+      released[a] = sum[a] >= SUM_W'(STUCK_RELEASE);
     end
   end
 
@@ -196,6 +201,7 @@ module jtr_phase_tracker
       for (int a = 0; a < 4; a++) begin
         track[a] <= '0;
         stuck[a] <= '0;
+        pushes[a] <= '0;
       end
     end else begin
       phase_valid <= step_valid;
@@ -210,6 +216,13 @@ module jtr_phase_tracker
             stuck[a] <= '0;
           else if (stuck[a] != 5'(STUCK_UPDATES))
             stuck[a] <= stuck[a] + 5'd1;
+          // A lock point further below the range than the detector's pull-in on
+          // full 256-QAM lets the errors carry the antenna back now and then, so
+          // the pushes are also counted until it rises half a sample.
+          if (under[a] && pushes[a] != 10'(STUCK_PUSHES))
+            pushes[a] <= pushes[a] + 10'd1;
+          else if (released[a])
+            pushes[a] <= '0;
         end
       end
     end

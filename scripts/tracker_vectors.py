@@ -13,6 +13,8 @@ SKIP_PAST = 5120
 SYMBOL = 8192
 HALF_SYMBOL = 4096
 STUCK = 16
+STUCK_PUSHES = 512
+RELEASE = -2048                 # a push count clears at or above this
 
 
 # REFERENCE TRACKER
@@ -23,6 +25,7 @@ class Tracker:
     def restart(self):
         self.phase = [0] * ANTENNAS
         self.count = [0] * ANTENNAS
+        self.pushes = [0] * ANTENNAS
         self.reference = None
 
     def next_reference(self, locked):
@@ -34,11 +37,14 @@ class Tracker:
         distance = self.phase[a] - self.phase[reference]
         return 1 if distance > HALF_SYMBOL else -1 if distance < -HALF_SYMBOL else 0
 
+    def stopped(self):
+        return [self.count[a] == STUCK or self.pushes[a] == STUCK_PUSHES for a in range(ANTENNAS)]
+
     # Returns J, the rule that applies (None with no reference or when none applies) and R for the next update.
     def joins(self, locked, reference):
         if reference is None:
             return [0] * ANTENNAS, None, None
-        phase, count = self.phase, self.count
+        phase, stopped = self.phase, self.stopped()
         side = [self.side(a, reference) for a in range(ANTENNAS)]
 
         # rule 0
@@ -54,12 +60,12 @@ class Tracker:
 
         # rule 2
         near = [a for a in range(ANTENNAS) if side[a] == 0]
-        if all(phase[a] < 0 for a in near) and any(not locked[a] and count[a] == STUCK for a in near):
+        if all(phase[a] < 0 for a in near) and any(not locked[a] and stopped[a] for a in near):
             return [int(phase[a] < 0) for a in range(ANTENNAS)], 2, reference
 
         # rule 3
         for a in range(ANTENNAS):
-            if not locked[a] and side[a] < 0 and count[a] == STUCK:
+            if not locked[a] and side[a] < 0 and stopped[a]:
                 join[a] = +1
             elif not locked[a] and phase[a] == UPPER_END:
                 join[a] = -1
@@ -68,6 +74,8 @@ class Tracker:
     def update(self, step, locked):
         old = list(self.phase)
         count_before = list(self.count)
+        pushes_before = list(self.pushes)
+        stopped = self.stopped()
         reference_before = self.reference
         reference = self.next_reference(locked)
         join, rule, following = self.joins(locked, reference)
@@ -77,6 +85,8 @@ class Tracker:
             raise ValueError(f"phases {old}, moves {join}: a joined phase leaves the range")
         target = [joined[a] + step[a] for a in range(ANTENNAS)]
         self.count = [min(count_before[a] + 1, STUCK) if target[a] < LOWER_END else 0 for a in range(ANTENNAS)]
+        self.pushes = [min(pushes_before[a] + 1, STUCK_PUSHES) if target[a] < LOWER_END else
+                       0 if target[a] >= RELEASE else pushes_before[a] for a in range(ANTENNAS)]
         clamp = [int(q < LOWER_END or q > UPPER_END) for q in target]
         bounded = [max(LOWER_END, min(UPPER_END, q)) for q in target]
 
@@ -92,7 +102,8 @@ class Tracker:
         phase_step = [self.phase[a] - old[a] for a in range(ANTENNAS)]
         # at_floor is the loop filter's test T[a] = -4096 on the phases that this update leaves.
         at_floor = [int(t == LOWER_END) for t in self.phase]
-        detail = {"old": old, "count_before": count_before, "reference_before": reference_before,
+        detail = {"old": old, "count_before": count_before, "pushes_before": pushes_before, "stopped": stopped,
+                  "reference_before": reference_before,
                   "reference": reference, "following": following, "join": join, "rule": rule, "joined": joined,
                   "target": target, "bounded": bounded, "followed": followed, "leading": leading}
         return phase_step, skip, clamp, at_floor, detail
@@ -116,7 +127,9 @@ BRANCHES = (
        "rule 1 moves up and down at once", "rule 1, unlocked antenna on another symbol stays",
        "rule 2, antennas below zero move up", "rule 2, an antenna at zero or above stays",
        "rule 2 withheld, a near antenna at zero or above", "rule 2 withheld, the antenna at 16 locked",
-       "rule 3, unlocked antenna below at 16 moves up", "rule 3, unlocked antenna above at 8191 moves down",
+       "rule 2 withheld, the antenna at 512 locked", "rule 2 on the count alone", "rule 2 on the push count alone",
+       "rule 3, unlocked antenna below at 16 moves up", "rule 3 on the count alone",
+       "rule 3 on the push count alone", "rule 3, unlocked antenna above at 8191 moves down",
        "rule 3, unlocked antenna near at 8191 moves down",
        "rule 3, antenna of F left at 8191 without a skip moves down",
        "rule 1 met, rule 0 first", "rule 2 met, rule 0 first", "rule 3 met, rule 0 first",
@@ -135,10 +148,14 @@ BRANCHES = (
        "skip, antenna below 4096 keeps its phase"]
     + ["count reaches 16", "count holds at 16", "count cleared",
        "rule 2 on a count held past 16 updates", "rule 3 on a count held past 16 updates",
+       "push count held, count cleared", "push count held at -2049", "push count cleared at -2048",
+       "push count reaches 512, count below 16", "push count holds at 512",
+       "push count at 512 held above the end", "push count cleared from 512",
        "clamp at lower end", "clamp at upper end", "lower end without clamp", "upper end without clamp"]
     + ["step positive", "step negative", "step of a symbol or more up", "step of a symbol or more down",
        "step at the 16-bit limit",
-       "back to back", "one idle cycle", "several idle cycles", "restart before update"]
+       "back to back", "one idle cycle", "several idle cycles", "restart before update",
+       "restart clears a push count"]
 )
 
 
@@ -154,7 +171,7 @@ class Census:
     def restart(self):
         self.locked = [0] * ANTENNAS
         self.kept = [0] * ANTENNAS
-        self.pushes = [0] * ANTENNAS
+        self.pushed = [0] * ANTENNAS        # pushes in a row
         self.taken = None
         self.stranded = set()
 
@@ -196,8 +213,12 @@ class Census:
             self.add("reference lost and replaced")
 
     def joins(self, detail, locked):
-        old, count, join, rule, reference = (detail["old"], detail["count_before"], detail["join"],
-                                             detail["rule"], detail["reference"])
+        old, count, pushes, stopped, join, rule, reference = (
+            detail["old"], detail["count_before"], detail["pushes_before"], detail["stopped"], detail["join"],
+            detail["rule"], detail["reference"])
+        # A move up is seen only where the antenna lands at the lower end or above. Pushed below it again, the
+        # antenna is clamped to the same phase with the move or without it.
+        shown = [join[a] == 1 and detail["target"][a] >= LOWER_END for a in range(ANTENNAS)]
         if reference is None:
             self.add("no reference, antennas on two symbols stay", max(old) - min(old) > HALF_SYMBOL)
             return
@@ -218,15 +239,15 @@ class Census:
         apart_below = [locked[a] and below[a] and old[a] >= 0 for a in range(ANTENNAS)]
         movable = any(locked[a] and ((above[a] and old[a] >= THRESHOLD) or (below[a] and old[a] < 0))
                       for a in range(ANTENNAS))
-        lift = (all(old[a] < 0 for a in range(ANTENNAS) if near[a])
-                and any(near[a] and not locked[a] and count[a] == STUCK for a in range(ANTENNAS)))
-        stopped = any(not locked[a] and ((below[a] and count[a] == STUCK) or old[a] == UPPER_END)
-                      for a in range(ANTENNAS))
+        lifting = [a for a in range(ANTENNAS) if near[a] and not locked[a] and stopped[a]]
+        lift = all(old[a] < 0 for a in range(ANTENNAS) if near[a]) and bool(lifting)
+        ending = any(not locked[a] and ((below[a] and stopped[a]) or old[a] == UPPER_END) for a in range(ANTENNAS))
         if rule in (0, 3, None) and not lift:
-            self.add("rule 2 withheld, a near antenna at zero or above",
-                     any(near[a] and not locked[a] and count[a] == STUCK for a in range(ANTENNAS)))
+            self.add("rule 2 withheld, a near antenna at zero or above", bool(lifting))
             self.add("rule 2 withheld, the antenna at 16 locked",
                      any(near[a] and locked[a] and count[a] == STUCK for a in range(ANTENNAS)))
+            self.add("rule 2 withheld, the antenna at 512 locked",
+                     any(near[a] and locked[a] and pushes[a] == STUCK_PUSHES for a in range(ANTENNAS)))
 
         if rule == 0:
             for a in range(ANTENNAS):
@@ -239,7 +260,7 @@ class Census:
             self.add("rule 0, two held apart, the first takes over", sum(apart_above) + sum(apart_below) > 1)
             self.add("rule 1 met, rule 0 first", movable)
             self.add("rule 2 met, rule 0 first", lift)
-            self.add("rule 3 met, rule 0 first", stopped)
+            self.add("rule 3 met, rule 0 first", ending)
         elif rule == 1:
             for a in range(ANTENNAS):
                 if join[a] == -1:
@@ -252,19 +273,23 @@ class Census:
                     self.add("rule 1, unlocked antenna on another symbol stays")
             self.add("rule 1 moves up and down at once", 1 in join and -1 in join)
             self.add("rule 2 met, rule 1 first", lift)
-            self.add("rule 3 met, rule 1 first", stopped)
+            self.add("rule 3 met, rule 1 first", ending)
         elif rule == 2:
             self.add("rule 2, antennas below zero move up", join.count(1))
             self.add("rule 2, an antenna at zero or above stays", join.count(0))
-            self.add("rule 3 met, rule 2 first", stopped)
-            self.add("rule 2 on a count held past 16 updates",
-                     any(near[a] and not locked[a] and count[a] == STUCK and self.pushes[a] > STUCK
-                         for a in range(ANTENNAS)))
+            self.add("rule 3 met, rule 2 first", ending)
+            self.add("rule 2 on a count held past 16 updates", any(self.pushed[a] > STUCK for a in lifting))
+            if any(shown):
+                self.add("rule 2 on the count alone", all(pushes[a] < STUCK_PUSHES for a in lifting))
+                self.add("rule 2 on the push count alone", all(count[a] < STUCK for a in lifting))
         elif rule == 3:
             for a in range(ANTENNAS):
                 if join[a] == 1:
-                    self.add("rule 3, unlocked antenna below at 16 moves up")
-                    self.add("rule 3 on a count held past 16 updates", self.pushes[a] > STUCK)
+                    self.add("rule 3, unlocked antenna below at 16 moves up", count[a] == STUCK)
+                    self.add("rule 3 on a count held past 16 updates", self.pushed[a] > STUCK)
+                    self.add("rule 3 on the count alone", shown[a] and count[a] == STUCK and pushes[a] < STUCK_PUSHES)
+                    self.add("rule 3 on the push count alone",
+                             shown[a] and pushes[a] == STUCK_PUSHES and count[a] < STUCK)
                 elif join[a] == -1:
                     self.add(f"rule 3, unlocked antenna {'above' if above[a] else 'near'} at 8191 moves down")
                     self.add("rule 3, antenna of F left at 8191 without a skip moves down", a in self.stranded)
@@ -312,24 +337,35 @@ class Census:
             self.add("no skip, unlocked antenna of F at 8191", bool(stranded))
 
     def ends(self, detail):
-        target, count = detail["target"], detail["count_before"]
+        target, count, pushes = detail["target"], detail["count_before"], detail["pushes_before"]
         for a in range(ANTENNAS):
             if target[a] < LOWER_END:
                 self.add("clamp at lower end")
                 self.add("count reaches 16", count[a] == STUCK - 1)
                 self.add("count holds at 16", count[a] == STUCK)
-                self.pushes[a] += 1
+                self.add("push count reaches 512, count below 16",
+                         pushes[a] == STUCK_PUSHES - 1 and count[a] < STUCK - 1)
+                self.add("push count holds at 512", pushes[a] == STUCK_PUSHES)
+                self.pushed[a] += 1
             else:
                 self.add("count cleared", count[a] > 0)
-                self.pushes[a] = 0
+                self.pushed[a] = 0
+                if target[a] < RELEASE:
+                    self.add("push count held, count cleared", pushes[a] > 0 and count[a] > 0)
+                    self.add("push count at 512 held above the end", pushes[a] == STUCK_PUSHES)
+                else:
+                    self.add("push count cleared from 512", pushes[a] == STUCK_PUSHES)
+                self.add("push count held at -2049", target[a] == RELEASE - 1 and pushes[a] > 0)
+                self.add("push count cleared at -2048", target[a] == RELEASE and pushes[a] > 0)
             self.add("clamp at upper end", target[a] > UPPER_END)
             self.add("lower end without clamp", target[a] == LOWER_END)
             self.add("upper end without clamp", target[a] == UPPER_END)
 
-    def update(self, detail, locked, step, skip, gap, restart, dropped):
+    def update(self, detail, locked, step, skip, gap, restart, dropped, cleared):
         if restart:
             self.add("restart before update")
             self.add("restart drops the reference", dropped)
+            self.add("restart clears a push count", cleared)
             self.restart()
         for a in range(ANTENNAS):
             self.add(f"antenna {a} {part(detail['old'][a])}")
@@ -349,10 +385,15 @@ class Census:
 
 # DRAW
 # Each stretch of updates follows one scenario, which aims the antennas at places relative to the ends of
-# the range and to the reference and holds some lock flags, so that the rarer states (a count of 16, a
-# locked antenna on another symbol, the skip margin) are reached often. The other flags stay set or clear
-# for runs of updates and change at a rate drawn for the stretch.
+# the range and to the reference and holds some lock flags, so that the rarer states (a count of 16 or a
+# push count of 512, a locked antenna on another symbol, the skip margin) are reached often. The other flags
+# stay set or clear for runs of updates and change at a rate drawn for the stretch.
 SCENARIOS = {"walk": 3, "aim": 3, "spread": 6, "sink": 4, "rise": 3, "ceiling": 2, "split": 2, "wild": 1}
+# A grind takes about 700 updates and brings one to three push counts to 512, and the check asks for 100 of
+# these. In 200,000 updates the grinds crowd out the rarest other branches, which then fall to about 100, so
+# the draw plays 300,000 by default.
+GRIND_SHARE = 0.06              # of the sinks
+RESTART_RATE = 0.002
 EXACT = [LOWER_END, -1, 0, THRESHOLD - 1, THRESHOLD, SKIP_PAST - 1, SKIP_PAST, UPPER_END]
 
 
@@ -405,6 +446,8 @@ class Stretch:
         self.held = {}
         self.variant = None
         self.centre = None
+        self.grind = False
+        self.restart_rate = RESTART_RATE
         others = [a for a in range(ANTENNAS) if a != self.focus]
         current = tracker.reference if tracker.reference is not None and locked[tracker.reference] else None
 
@@ -414,9 +457,9 @@ class Stretch:
             self.held[self.centre] = 1
             self.place = rng.choice(["lower", "middle", "upper", "exact"])
         elif self.scenario == "sink":
-            # The focus is pushed below the lower end at every update. "lift" keeps the centre below zero
-            # (rule 2), "blocked" holds one near antenna at zero or above for a while, "drop" puts the
-            # centre above zero (rule 3) and "locked" keeps the focus locked.
+            # The focus is pushed below the lower end at every update but the last. "lift" keeps the centre
+            # below zero (rule 2), "blocked" holds one near antenna at zero or above for a while, "drop" puts
+            # the centre above zero (rule 3) and "locked" keeps the focus locked.
             self.variant = rng.choice(["lift", "lift", "blocked", "drop", "drop", "locked"])
             self.centre = current if current is not None and current != self.focus else rng.choice(others)
             self.held[self.centre] = 1
@@ -429,6 +472,25 @@ class Stretch:
             self.distant = rng.random() < 0.3 and self.variant == "lift"
             if self.distant:
                 self.held[self.helper] = 1
+
+            # A grind pushes the focus at most 15 updates in a row and between the runs leaves it from the end
+            # to -2049, so that only the push count stops it. In "lift" and "drop" some of the others are ground
+            # alongside. It ends when every ground antenna has stood at 512 for a while. A restart is rarer
+            # there, because it starts every count again.
+            self.grind = rng.random() < GRIND_SHARE
+            if self.grind:
+                self.ceiling = False
+                self.blocked_for = rng.randint(1, 8)
+                spare = [a for a in others if a != self.centre and not (self.distant and a == self.helper)]
+                self.grinders = [self.focus]
+                if self.variant in ("lift", "drop"):
+                    self.grinders += [a for a in spare if rng.random() < 0.5]
+                self.run = {a: rng.randint(1, STUCK - 1) for a in self.grinders}
+                self.pause = {a: 0 for a in self.grinders}
+                self.held_for = rng.randint(4, 40)
+                self.after = 0
+                self.released = False
+                self.restart_rate = RESTART_RATE / 10
         elif self.scenario == "rise":
             self.variant = rng.choice(["reference", "reference", "none"])
             if self.variant == "none":
@@ -443,6 +505,24 @@ class Stretch:
             self.held = {a: 0 for a in range(ANTENNAS)}
             self.low = rng.randrange(ANTENNAS)
             self.high = (self.low + rng.randint(1, ANTENNAS - 1)) % ANTENNAS
+
+    def over(self, done):
+        return self.released if self.grind else done == self.left
+
+    def grind_target(self, rng, a):
+        if self.after > self.held_for:
+            self.released = True
+            return rng.choice([RELEASE, rng.randint(RELEASE, -1), rng.randint(0, THRESHOLD - 1)])
+        if self.run[a] > 0:
+            self.run[a] -= 1
+            if self.run[a] == 0:
+                self.pause[a] = rng.choice([1, 1, 1, 2, 3])
+            return aim(rng, "below")
+        # Shorter runs once every count stands at 512, so that more of the moves up show.
+        self.pause[a] -= 1
+        if self.pause[a] == 0:
+            self.run[a] = rng.randint(1, 3 if self.after else STUCK - 1)
+        return rng.choice([LOWER_END, RELEASE - 1, rng.randint(LOWER_END, RELEASE - 1)])
 
     def locked(self, rng, locked):
         flags = [flag ^ int(rng.random() < self.flip) for flag in locked]
@@ -468,7 +548,7 @@ class Stretch:
             chosen = [aim(rng, rng.choice(["lower", "lower", "floor"])) if self.variant != "drop" else
                       inside(centre + offset(rng)) for _ in range(ANTENNAS)]
             chosen[self.centre] = centre
-            if self.variant == "blocked" and updates_done < self.blocked_for:
+            if self.variant == "blocked" and (self.after if self.grind else updates_done) < self.blocked_for:
                 chosen[self.helper] = rng.randint(0, max(0, centre + HALF_SYMBOL))
             if self.distant:
                 chosen[self.helper] = rng.randint(THRESHOLD, UPPER_END - 1)
@@ -480,7 +560,16 @@ class Stretch:
                     chosen[self.climber] = rng.randint(THRESHOLD, UPPER_END - 1)
                 elif onset == 1:
                     chosen[self.climber] = aim(rng, rng.choice(["ceiling", "above"]))
+            if self.grind:
+                if all(tracker.pushes[a] == STUCK_PUSHES for a in self.grinders):
+                    self.after += 1
+                for a in self.grinders:
+                    chosen[a] = self.grind_target(rng, a)
+                return chosen
             chosen[self.focus] = aim(rng, "below")
+            if updates_done == self.left - 1:
+                chosen[self.focus] = rng.choice([RELEASE - 1, RELEASE, rng.randint(LOWER_END, RELEASE - 1),
+                                                 rng.randint(RELEASE, -1)])
             return chosen
         if self.scenario == "rise":
             roll = rng.random()
@@ -542,7 +631,7 @@ def bits(flags):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", type=Path)
-    parser.add_argument("--updates", type=int, default=200000)
+    parser.add_argument("--updates", type=int, default=300000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--least", type=int, default=100, help="updates that every branch must reach")
     arguments = parser.parse_args()
@@ -557,12 +646,13 @@ def main():
     done = 0
 
     for _ in range(arguments.updates):
-        if done == stretch.left:
+        if stretch.over(done):
             stretch = Stretch(rng, tracker, locked)
             done = 0
 
-        restart = int(rng.random() < 0.002)
+        restart = int(rng.random() < stretch.restart_rate)
         dropped = restart and tracker.reference is not None
+        cleared = restart and any(tracker.pushes)
         if restart:
             tracker.restart()
             locked = [0] * ANTENNAS
@@ -571,7 +661,7 @@ def main():
         join, _, _ = tracker.joins(locked, tracker.next_reference(locked))
         step = stretch.step(rng, tracker, join, done)
         phase_step, skip, clamp, at_floor, detail = tracker.update(step, locked)
-        census.update(detail, locked, step, skip, gap, restart, dropped)
+        census.update(detail, locked, step, skip, gap, restart, dropped, cleared)
         done += 1
 
         stimulus.append(restart << 76 | gap << 68 | bits(locked) << 64 | pack(step))

@@ -109,11 +109,39 @@ set_param "$work/acquire/locked_acquire/params.txt" lock_skips 2
 set_param "$work/unlocked/locked_acquire/params.txt" locked_from_word "3806 7100 3687 -1"
 set_param "$work/unlocked/locked_acquire/params.txt" moves_allowed "1 1 2 0"
 
+# wide is played only when both align cases pass, and wide_low only when wide
+# passes too, so each fault of theirs goes into a copy of the four cases of
+# its own. Word 19000 of wide lies within the last 1000 words. With
+# samples_late 0.3 sample apart, the trackers of wide_low are allowed 1741
+# apart, against 2080 in the case.
+align_cases() {
+  rm -rf "$work/$1"
+  mkdir -p "$work/$1"
+  cp -r tests/cases/align tests/cases/align_acquire tests/cases/wide tests/cases/wide_low "$work/$1/"
+}
+for name in wide_east wide_right wide_decision wide_spread wide_low_apart wide_low_right wide_low_spread; do
+  align_cases "$name"
+done
+delay_stream "$work/wide_east/wide/expect.hex" 3
+set_param "$work/wide_right/wide/params.txt" lock_decisions_right "1000 1000 999 1000"
+flip_line "$work/wide_decision/wide/expect.hex" 19001
+set_param "$work/wide_spread/wide/params.txt" lock_tracker_spread 1742
+set_param "$work/wide_low_apart/wide_low/params.txt" lock_streams_apart 1
+set_param "$work/wide_low_right/wide_low/params.txt" lock_decisions_right "949 1000 1000 1000"
+set_param "$work/wide_low_spread/wide_low/params.txt" samples_late "0.70 0.80 0.90 1.00"
+
 expect_failure workload_word 'workload word 499' "$bench" +test=workload +cases="$cases/"
 expect_failure drift_word 'drift word 999' "$bench" +test=drift +cases="$cases/"
 expect_failure align_word 'align word 999' "$bench" +test=align +cases="$cases/"
 expect_failure align_lock 'align_acquire: streams on different symbols$' "$bench" +test=align +cases="$work/second/"
 expect_failure align_east 'align: streams on different symbols at the east port, shifts 0 0 1 0' "$bench" +test=align +cases="$work/peak/"
+expect_failure wide_east 'wide: streams on different symbols at the east port, shifts 0 0 0 1' "$bench" +test=align +cases="$work/wide_east/"
+expect_failure wide_right 'wide: 999 of 1000 decisions of stream 2 right' "$bench" +test=align +cases="$work/wide_right/"
+expect_failure wide_decision "wide: stream 0 matches 999 of the model's last 1000 decisions at best" "$bench" +test=align +cases="$work/wide_decision/"
+expect_failure wide_spread 'wide: trackers 1742 apart in the last symbols, 1741 allowed' "$bench" +test=align +cases="$work/wide_spread/"
+expect_failure wide_low_apart 'wide_low: streams on different symbols$' "$bench" +test=align +cases="$work/wide_low_apart/"
+expect_failure wide_low_right 'wide_low: 949 of 1000 decisions of stream 0 right' "$bench" +test=align +cases="$work/wide_low_right/"
+expect_failure wide_low_spread 'wide_low: trackers 2080 apart in the last symbols, 1741 allowed' "$bench" +test=align +cases="$work/wide_low_spread/"
 expect_failure drift_kept_skips 'drift_kept: 5 skips where the rate offset gives 3.00' "$bench" +test=drift +cases="$work/second/"
 expect_failure locked_noise_word 'locked_noise word 2999' "$bench" +test=locked +cases="$cases/"
 expect_failure locked_acquire_word 'locked_acquire word 6999' "$bench" +test=locked +cases="$work/acquire/"

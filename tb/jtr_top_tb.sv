@@ -2,10 +2,10 @@
 
 module jtr_top_tb;
 
-  localparam int STIM_MAX = 20480;
-  localparam int EXPECT_MAX = 10240;
+  localparam int STIM_MAX = 40960;
+  localparam int EXPECT_MAX = 20480;
   localparam int REGS_MAX = 256;
-  localparam int EAST_MAX = 16384;
+  localparam int EAST_MAX = 24576;
   localparam int READ_LOG = 256;
   localparam int SAMPLE_MAX = 2048;
   localparam int DRAIN_CYCLES = 80;
@@ -957,7 +957,8 @@ module jtr_top_tb;
   localparam int LOCK_SPREAD = 512;             // tracker spread, 1/8 sample
   localparam int LOCK_RIGHT_PERCENT = 95;
 
-  task automatic check_lock(input string name, input bit held_at_end = 1'b0, input bit late_lock = 1'b0);
+  task automatic check_lock(input string name, input bit held_at_end = 1'b0, input bit late_lock = 1'b0,
+                            input longint spread_bar = LOCK_SPREAD, input int right_percent = LOCK_RIGHT_PERCENT);
     longint symbols;
     longint skips;
     real expected;
@@ -971,17 +972,21 @@ module jtr_top_tb;
     $display("%s: over the last %0d symbols %0d clamps, %0d skips, tracker spread %0d, %0d symbols apart, %0d steps of one symbol; %0d skips, %.2f expected",
              name, symbols, param_number("lock_clamps"), lock_skips, param_number("lock_tracker_spread"),
              param_number("lock_streams_apart"), param_number("lock_symbol_steps"), skips, expected);
+    $display("%s: decisions right %0d %0d %0d %0d, bars %0d%% of decisions and a tracker spread of %0d", name,
+             param_number("lock_decisions_right", 0), param_number("lock_decisions_right", 1),
+             param_number("lock_decisions_right", 2), param_number("lock_decisions_right", 3), right_percent, spread_bar);
     check(symbols >= 500, $sformatf("%s: lock judged over %0d symbols", name, symbols));
     if (!held_at_end)
       check(param_number("lock_clamps") == 0, $sformatf("%s: a tracker clamps in the last symbols", name));
-    check(param_number("lock_tracker_spread") <= LOCK_SPREAD,
-          $sformatf("%s: trackers %0d apart in the last symbols", name, param_number("lock_tracker_spread")));
+    check(param_number("lock_tracker_spread") <= spread_bar,
+          $sformatf("%s: trackers %0d apart in the last symbols, %0d allowed", name, param_number("lock_tracker_spread"),
+                    spread_bar));
     check(param_number("lock_streams_apart") == 0, $sformatf("%s: streams on different symbols", name));
     check(param_number("lock_symbol_steps") == symbols - 1,
           $sformatf("%s: %0d of %0d words one symbol after the last", name, param_number("lock_symbol_steps"), symbols - 1));
     for (int k = 0; k < 4; k++) begin
       right = param_number("lock_decisions_right", k);
-      check(right * 100 >= symbols * LOCK_RIGHT_PERCENT,
+      check(right * 100 >= symbols * right_percent && right <= symbols,
             $sformatf("%s: %0d of %0d decisions of stream %0d right", name, right, symbols, k));
     end
     // With no rate offset a skip may still come while the loops acquire.
@@ -1068,7 +1073,7 @@ module jtr_top_tb;
   endtask
 
   // SYMBOL ALIGNMENT
-  // Both cases come from a transmitter at exactly half the sample rate, and
+  // Every case comes from a transmitter at exactly half the sample rate, and
   // the model's lock must meet the drift bars. The block's own words then
   // show whether its streams are on one symbol: the decisions of each stream
   // over the last lock_symbols words are matched against the model's, shifted
@@ -1076,7 +1081,7 @@ module jtr_top_tb;
   // best at one shift. A stream a symbol off the others matches one word away.
   localparam int ALIGN_SHIFT = 2;
 
-  task automatic check_east_alignment(input string name);
+  task automatic check_east_alignment(input string name, input int right_percent = LOCK_RIGHT_PERCENT);
     longint symbols;
     int best_shift [4];
     int best_agreed [4];
@@ -1117,9 +1122,37 @@ module jtr_top_tb;
     check(best_shift[1] == best_shift[0] && best_shift[2] == best_shift[0] && best_shift[3] == best_shift[0],
           $sformatf("%s: streams on different symbols at the east port, shifts%s against the model", name, shifts));
     for (int k = 0; k < 4; k++)
-      check(best_agreed[k] * 100 >= symbols * LOCK_RIGHT_PERCENT,
+      check(best_agreed[k] * 100 >= symbols * right_percent,
             $sformatf("%s: stream %0d matches %0d of the model's last %0d decisions at best", name, k,
                       best_agreed[k], symbols));
+  endtask
+
+  // WIDE DELAYS
+  // The antennas of wide and wide_low lie up to 0.3 and 0.5 sample apart, so
+  // their trackers lock that far apart on one symbol. Their spread bar is
+  // LOCK_SPREAD plus the spread of samples_late at 4096 a sample (1229 and
+  // 2048). wide must get every decision right, in the model's figures and in
+  // the block's words. wide_low keeps the usual bar, because stream 0's lock
+  // point lies where even a locked loop gets about one decision in a hundred
+  // wrong on that signal.
+  function automatic longint delay_spread();
+    real late;
+    real earliest;
+    real latest;
+    for (int k = 0; k < 4; k++) begin
+      late = param_real("samples_late", k);
+      if (k == 0 || late < earliest)
+        earliest = late;
+      if (k == 0 || late > latest)
+        latest = late;
+    end
+    return longint'((latest - earliest) * 4096.0);
+  endfunction
+
+  task automatic run_wide_case(input string name, input int right_percent);
+    run_plain_case(name);
+    check_lock(name, 1'b0, 1'b0, LOCK_SPREAD + delay_spread(), right_percent);
+    check_east_alignment(name, right_percent);
   endtask
 
   task automatic run_align();
@@ -1134,6 +1167,18 @@ module jtr_top_tb;
     run_plain_case("align_acquire");
     check_lock("align_acquire");
     check_east_alignment("align_acquire");
+    if (errors > 0) begin
+      $display("wide: not played after a failed earlier case");
+      return;
+    end
+    next_case();
+    run_wide_case("wide", 100);
+    if (errors > 0) begin
+      $display("wide_low: not played after a failed earlier case");
+      return;
+    end
+    next_case();
+    run_wide_case("wide_low", LOCK_RIGHT_PERCENT);
   endtask
 
   // CLAMP
