@@ -1708,3 +1708,226 @@ Weaknesses
 - Each case is one draw, chosen where the bars hold. The bench checks the
   model's figures, not the lock flags of the RTL.
 - ``locked_acquire`` is not played when ``locked_noise`` fails.
+
+Wide delay spreads
+------------------
+
+With the antennas 0.9, 1.0, 1.1 and 1.2 samples late, antenna 3 has a lock
+point in the trackers' range on one symbol only, and release 2.3's loops could
+leave it at the lower end on the symbol below the others for good. Its stream
+then reached the east port one symbol off the others, with most of its
+decisions wrong. With 0.7, 0.8, 0.9 and 1.2 samples late, antenna 3 could stay
+at the lower end on the others' symbol instead, with its decisions wrong and no
+stream apart. In both, the detector's errors on full 256-QAM carried antenna 3
+back above -4096 now and then, so it never collected 16 pushes in a row. The
+tracker now also counts the pushes since the antenna last lay half a sample
+above the lower end, and 512 of them stop it as 16 in a row do (*Interface
+and behaviour*, Processing, Phase tracker).
+
+The run ``align`` plays one case of each after its own two. Sign-off runs it
+as ``+test=align +then=locked``, and the number of runs may not grow.
+
+Cases
+~~~~~
+
+Both follow the drift cases: antenna k carries stream k alone, with
+raised-cosine pulses of roll-off 0.35 and no noise, the transmitter runs at
+exactly half the sample rate, and ``COEF[k][k][0]`` is 2047.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Case
+     - Signal
+     - Model
+   * - ``wide``
+     - Seed 4, 40,000 lines, antennas 0.9, 1.0, 1.1 and 1.2 samples late,
+       500 corner-point symbols, ``KP`` 400, ``KI`` 8
+     - 19,997 words, no skip, ``CLAMP`` ends 0x9. Over the last 1,000
+       symbols no clamp, every stream on one symbol, 999 steps of one symbol,
+       every decision right and trackers 1,255 apart.
+   * - ``wide_low``
+     - As ``wide``, with antennas 0.7, 0.8, 0.9 and 1.2 samples late
+     - 19,997 words, no skip, ``CLAMP`` ends 0xf. Over the last 1,000
+       symbols as ``wide``, except decisions right 990, 1,000, 1,000 and
+       1,000 and trackers 2,080 apart.
+
+Stream 0 of ``wide_low`` locks at 1.3 samples, where even a locked loop gets
+about one decision in a hundred wrong on this signal. Release 2.3's model
+gives the same 990.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Check
+     - Bar
+   * - Plain case
+     - Every word bit for bit, the word count, the first and last edges and
+       the end status.
+   * - Lock over the last 1,000 symbols
+     - The bars of ``align``: no clamp, no skip, every stream on one symbol
+       and 999 steps of one symbol. The trackers may lie 512 apart plus the
+       delays' own spread, which is the largest less the smallest
+       ``samples_late`` of ``params.txt`` at 4,096 a sample. That allows
+       1,741 in ``wide`` and 2,560 in ``wide_low``. In ``wide`` every
+       decision of every stream must be right (``lock_decisions_right``
+       equal to ``lock_symbols``), and in ``wide_low`` at least 95%.
+   * - East alignment
+     - As in ``align``. Each stream's decisions over the last 1,000 words
+       are compared with the model's shifted by -2 to +2 words, and all four
+       streams must agree best at one shift. There all 1,000 must agree on
+       every stream in ``wide``, and at least 95% in ``wide_low``.
+
+``wide`` is played only when ``align`` and ``align_acquire`` passed, and
+``wide_low`` only when ``wide`` passed too. The bench now takes cases of up to
+40,960 lines and 20,480 words, and logs up to 24,576 east words. The lock
+check of every case now also fails a ``lock_decisions_right`` above
+``lock_symbols``.
+
+Results
+~~~~~~~
+
+We ran the bench on the working tree's RTL and cases. In Verilator we used
+``tb/run_verilator.sh align align+locked`` with
+``WORK_DIR=build/tb/wide_verilator`` at 7.518 ns (build 768 s), and then ran
+the same binary at 6.835 ns. In the four-state simulator we used
+``make -f tools/simulator.mk sim-align sim-align+locked`` with
+``SIM_DIR=build/tb/wide_fs``, and again with ``SIM_PERIOD_NS=6.835`` and
+``SIM_DIR=build/tb/wide_fs146``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Result
+   * - ``align``
+     - Pass in both simulators at both periods, 48,108 checks. It took 0.79
+       and 0.80 s in Verilator and 0.57 to 0.84 s in the four-state
+       simulator. All 19,997 words of ``wide`` and of ``wide_low`` are equal,
+       with the first and last words at T0+23 and T0+40015 as in the model.
+       In ``wide`` there is no clamp and no skip over the last 1,000
+       symbols, the trackers are 1,255 apart (1,741 allowed), every stream
+       gets 1,000 decisions right, and the shifts are 0 0 0 0 with 1,000
+       decisions agreeing on every stream. ``wide_low`` is the same with
+       trackers 2,080 apart (2,560 allowed) and decisions right 990, 1,000,
+       1,000 and 1,000. The run ends near edge 98,900, within the watchdog
+       of 150,000 cycles.
+   * - ``align+locked``
+     - Pass in both simulators at both periods, 48,108 and 14,086 checks,
+       1.01 and 0.75 s in Verilator and 0.64 and 0.67 s in the four-state
+       simulator.
+
+Run directly at 7.518 ns, the same Verilator binary passed all 23 runs of the
+script's list. The four-state list
+(``make -f tools/simulator.mk sim``) passed all 22 runs at both periods
+(``SIM_DIR=build/tb/wide_fs_all`` and ``build/tb/wide_fs146_all``).
+
+Release 2.3
+~~~~~~~~~~~
+
+We built the same bench in Verilator against a copy of the RTL with release
+2.3's phase tracker, that of 752f955 (``build/tb/wide_rtl23``). Every other
+RTL file is the same as in 2.3. We ran ``+test=align`` at 7.518 ns, first on
+the tree's cases and then on the cases that the generator writes with release
+2.3's model (``+cases=``). For the second set we ran a copy of the generator
+beside 2.3's model, which writes ``align`` and ``align_acquire`` byte for byte
+as the tree holds them. The four-state simulator gave the same lines. Because
+``wide_low`` follows a failed ``wide``, we played it in the four-state
+simulator from a copy of the bench that leaves ``wide`` out
+(``build/tb/wide_fs23``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Case
+     - Cases of the tree
+     - Cases of release 2.3's model
+   * - ``align``, ``align_acquire``
+     - Pass, as on the RTL as changed.
+     - Pass.
+   * - ``wide``
+     - Fail. 13,364 of 19,997 words differ, from word 6,633 on. The shifts
+       are 0 0 0 -1, with stream 3 a symbol off the others and agreeing with
+       264 of the model's last 1,000 decisions.
+     - Fail on the lock bars alone, with every word equal: 90 updates that
+       clamp, trackers 8,609 apart (1,741 allowed), the streams apart in all
+       1,000 symbols and 263 of 1,000 decisions of stream 3 right. The
+       shifts are 0 0 0 0. ``wide_low`` is not played.
+   * - ``wide_low``, played alone
+     - Fail. 13,364 words differ, from word 6,633 on. The shifts are -1 -1
+       -1 -1, so the four streams stay together, one word from the model's,
+       and stream 3 agrees with 264 decisions.
+     - Fail on the lock bars, with every word equal: 90 updates that clamp
+       and 263 of 1,000 decisions of stream 3 right. The trackers are 1,241
+       apart and no symbol has the streams apart, both within their bars.
+       The shifts are 0 0 0 0.
+
+The second set of cases is the one that tells. The 2.3 loops give every word
+of their own model, so only the lock bars catch them there. In ``wide`` they
+show the split, and in ``wide_low`` they show the clamps and the wrong
+decisions.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+``tb/check_bench.sh`` has 7 new entries. Each spoils a copy of the four cases
+of ``align`` that is used by that entry alone, because ``wide`` and
+``wide_low`` are played only after the cases before them pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Entry
+     - Fault and message
+   * - ``wide_east``
+     - Stream 3 of ``wide``'s expectation delayed by one word. ``shifts 0 0
+       0 1`` at the east port.
+   * - ``wide_right``
+     - ``lock_decisions_right`` 999 on stream 2 of ``wide``, which the 95%
+       bar would pass.
+   * - ``wide_decision``
+     - One digit of word 19,000 of ``wide``, within the last 1,000 words.
+       Stream 0 matches 999 of the model's last 1,000 decisions at best.
+   * - ``wide_spread``
+     - ``lock_tracker_spread`` 1,742 in ``wide``, one above its bar of
+       1,741.
+   * - ``wide_low_apart``
+     - ``lock_streams_apart`` 1 in ``wide_low``.
+   * - ``wide_low_right``
+     - ``lock_decisions_right`` 949 on stream 0 of ``wide_low``.
+   * - ``wide_low_spread``
+     - ``samples_late`` of ``wide_low`` set to 0.7 to 1.0, which allows the
+       trackers 1,741 apart against their 2,080.
+
+With the bench of the Results runs (``WORK_DIR=build/tb/wide_verilator``,
+``SELFTEST_DIR=build/tb/wide_selftest``), the whole script caught all 85
+entries and exited 0 in 65 minutes. Most of that time went to its builds.
+
+Weaknesses
+~~~~~~~~~~
+
+- Each case is one draw of 40,000 lines, with one set of delays, no noise
+  and no rate offset. The every-decision bar of ``wide`` holds only on such a
+  clean signal.
+- The lock bars judge the model's trace, and the words tie the block to it.
+  The east alignment check compares the block with the model, so it did not
+  fail the 2.3 loops on their own model's cases. It also accepts a shift
+  that is common to all four streams, as ``wide_low`` gave on the tree's
+  cases.
+- The spread bar rests on ``samples_late``, which the generator writes to
+  two decimals. A case with finer delays would get a bar that is off by up
+  to 0.005 sample (20).
+- ``wide_low`` is not played when ``wide`` fails, so a fault that spoils both
+  shows only in ``wide``. Its 2.3 result comes from a copy of the bench.
+- ``align`` now plays 96,000 lines and ends near edge 98,900, about two
+  thirds of the watchdog. A longer case would need a larger watchdog.
+- Sign-off's bench allows 30 s a run, and ``align+locked`` took about 1 s
+  here.
