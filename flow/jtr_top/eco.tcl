@@ -145,12 +145,18 @@ foreach tap [lsort [lmap cell [get_cells clk_trunk_registers*] { get_full_name $
 
 # SRAM taps
 # The tap drives two pins alone and hardly changes with its size, so the last stage ahead of it is sized.
+# An SRAM clock that stays more than 25 ps early then has the stages before it sized as well, from the
+# last back: the partitions' detector registers meet the SRAMs, and an SRAM clock 105 ps early took
+# the interface skew to 116 ps against its limit of 100.
 set srams [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == $sram_cell"] { get_full_name $cell }]]
 foreach sram $srams index {0 1 2 3} {
     set before [sram_gap $sram]
-    set stage clk_trunk_sram${index}_delay4
-    lassign [trim_cell $stage {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1} [list sram_gap $sram]] gap size
-    puts [format "trim: %s as %s, SRAM clock %+.3f ns from the partitions' registers, %+.3f before" $stage $size $gap $before]
+    foreach position {4 3 2 1 0} {
+        set stage clk_trunk_sram${index}_delay$position
+        if {$position < 4 && $gap > -0.025} break
+        lassign [trim_cell $stage {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1} [list sram_gap $sram]] gap size
+        puts [format "trim: %s as %s, SRAM clock %+.3f ns from the partitions' registers, %+.3f before" $stage $size $gap $before]
+    }
 }
 
 # Leaves of the register taps
