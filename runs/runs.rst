@@ -619,3 +619,28 @@ positive. The records named in the last column give the cause and fix.
      - 0
      - 275,774 and 347,276
      - ``release_2.3.rst``
+   * - 1487cd5
+     - all four configurations
+     - whole sign-off (``make signoff SIGNOFF_FLAGS=--record``, clean checkout)
+       of the loop mend of release 2.4: SIGNOFF PASS at each, 17 of 18 own
+       checks passed, ``clock-figures`` failed (interface skew 111 and 116 ps
+       against 100), 6,547 s
+     - +0.039, +0.722, +0.259, +0.942
+     - 0
+     - +0.094, +0.083
+     - none
+     - 0
+     - 275,774 and 354,844
+     - ``release_2.4.rst``
+   * - d36128c
+     - jtr_top_146, jtr_top
+     - the top laid out again from its ECO stage on the build of 1487cd5, with
+       the SRAM clock chains sized: SIGNOFF PASS at both (``--record``), all 18
+       own checks passed, interface skew 43 to 51 ps
+     - +0.176, +0.859
+     - 0
+     - +0.083
+     - none
+     - 0
+     - 355,022
+     - ``release_2.4.rst``
