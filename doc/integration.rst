@@ -10,10 +10,14 @@ path partitions (``u_path0`` to ``u_path3``) and the four delay-line SRAMs are
 inside it. The behaviour at the ports is specified in *Interface and
 behaviour*, and the routes between the partitions and the top in *Bus plan*.
 
-The sections after the release notes give the figures of release 2.3's run of
-record, the whole sign-off ``make signoff SIGNOFF_FLAGS=--record`` from a
-clean checkout of commit 1e3a317 with an empty build folder and ``HOME``,
-unless another run is named. Sign-off figures are
+The sections after the release notes give the figures of release 2.4's
+layouts, those of commit d36128c: the partition's configurations from the
+whole sign-off ``make signoff SIGNOFF_FLAGS=--record`` of a clean checkout of
+1487cd5 with an empty build folder and ``HOME``, whose partition d36128c
+rebuilds byte for byte, and the top's configurations and every own check
+from the run on d36128c that README Status describes, unless another run is
+named. Where a sentence names release 2.3's run of record (1e3a317), its
+figure was not read again on 2.4's layouts. Sign-off figures are
 those of the four configurations of the run of record, at 146.3 MHz with the
 133 MHz figure beside it where the two differ. Flat, clock, boundary and spare-cell figures come from the own checks
 that the same run made on the same layouts (``make flat-timing`` at both
@@ -23,6 +27,50 @@ top DEF (``build/jtr_top/final.def``) and the partition's abstract
 (``build/jtr_path/views/jtr_path.lef``) of that build. A figure that the run
 did not give is marked as release 2.0's. The release sections say what each
 release changed for the chip.
+
+Release 2.4
+-----------
+
+Release 2.4 mends the timing loops so that an antenna that wanders to the
+lower end of its tracker, with its lock point further below the range than
+the detector's pull-in, is brought to the symbol on which it locks. Under
+2.3 such an antenna stayed at the end for good, and its stream reached the
+east port a symbol off the others, or on their symbol, with most decisions
+wrong. Only the top was laid out again; the partition's layout, abstract,
+views and netlist are 2.2's. For the chip:
+
+- ports, pin shapes, pin positions and pin order, the outline, the four
+  partition placements, the SRAM places, the port budgets, the grades and
+  the register map with every reset value are those of 2.3
+  (``make check-floorplan-1.3``);
+- the phase tracker keeps, beside its count of pushes below the lower end in
+  a row, a count of those since the antenna last lay half a sample above the
+  end, and the end stops an antenna at 16 in a row or 512 in all (*Interface
+  and behaviour*, section *Processing*, Phase tracker). In the reference
+  model's trials antennas 0.9 to 1.2 and 0.7 to 1.2 samples late ended on
+  one symbol and locked in 24 of 24 signals each (20 and 19 under 2.3), and
+  every other kind as under 2.3 (``runs/loop_trials_2.4.rst``). The count
+  moves an antenna thousands of symbols after the preamble, and in 2 of 40
+  slowly drifting signals it lifted all four streams by one symbol once
+  while only one antenna had locked;
+- latencies, throughput and the AXI behaviour are those of 2.3. Sign-off's
+  bench gave 22 cycles from sample to symbol and 10 from decision to phase
+  at both grades;
+- the top has 40 more registers (the four push counts), 1,387 in all, and
+  21,074 logic cells, so each top scan chain has 859 or 860 flops (Test).
+  Its mean clock arrival on ``clk`` is 1.621 ns at the slow corner in
+  sign-off (1.589 ns in 2.3), 1.064 ns typical and 0.751 ns fast, and on
+  ``aclk`` 1.437, 0.958 and 0.672 ns (Clocks). The top's ECO now sizes the
+  delay-line SRAMs' clock chains as well, and the interface skew is at most
+  51 ps at the slow corner (91 ps in 2.3) and 28 ps at the fast one, flat;
+- only the top was laid out again, so its GDS layers, abstract, netlist,
+  SPEFs, resolved SDCs and flat timing reports change. ``make handoff``
+  built the 33 files of ``runs/handoff_manifest_2.4.txt`` and ``make
+  compare-manifests`` passed against ``runs/handoff_manifest_2.3.txt`` with
+  the partition's eleven files and the top's two constraint files the same
+  byte for byte;
+- the routed top is proved equal to the RTL at its outputs and at the
+  partitions' and SRAMs' pins with free registers, as in 2.3.
 
 Release 2.3
 -----------
@@ -50,7 +98,8 @@ netlist are 2.2's. For the chip:
   lock points at an end of the range and noise, and with one antenna still
   acquiring every stream locked and none was moved more than once
   (``runs/loop_trials_2.3.rst``). With 0.9 to 1.2 samples of delay, one
-  antenna stayed unlocked a symbol apart in 4 of 24 signals (Known limits);
+  antenna stayed unlocked a symbol apart in 4 of 24 signals, which release
+  2.4 mends;
 - latencies, throughput and the AXI behaviour are those of 2.2. Sign-off's
   bench gave 22 cycles from sample to symbol and 10 from decision to phase
   at both grades;
@@ -467,7 +516,7 @@ resolved SDC of the mode. The partition's abstract and timing views are needed
 only to place or time the top with the partitions as macros. Against flat
 timing the views are at most 2.5 ps optimistic on every bus but two
 (``make check-views``). On the west samples and the scan inputs they are up
-to 77.9 ps optimistic in setup at the slow corner and 20.2 ps at the fast
+to 88.0 ps optimistic in setup at the slow corner and 34.9 ps at the fast
 corner, within the 100 ps that the check allows these two buses. With the
 views the port budgets' reference register is taken over the top's registers,
 flat over every register. The views' clock pins agree with flat timing to
@@ -614,11 +663,11 @@ chip's grid up to the block's straps comes on top of these figures.
      - Together
    * - ``VDD``, 146.3 MHz
      - 0.051% (0.608 mV)
-     - 0.074% (0.883 mV)
+     - 0.079% (0.952 mV)
      - 0.125%
    * - ``VSS``, 146.3 MHz
      - 0.048% (0.571 mV)
-     - 0.060% (0.719 mV)
+     - 0.071% (0.853 mV)
      - 0.108%
    * - ``VDD``, 133 MHz
      - 0.046% (0.553 mV)
@@ -629,7 +678,7 @@ chip's grid up to the block's straps comes on top of these figures.
      - 0.055% (0.654 mV)
      - 0.098%
 
-The block takes 136.5 mW at 146.3 MHz and 124.2 mW at 133 MHz, at the typical
+The block takes 136.0 mW at 146.3 MHz and 123.6 mW at 133 MHz, at the typical
 corner on the testbench's ``workload`` run at the grade's period, of which each
 partition takes 27.3 mW and 24.8 mW (sign-off ``power`` of each level).
 
@@ -656,20 +705,20 @@ registers that face the block.
      - Fast
      - Run
    * - ``clk``
-     - 1.589 ns
-     - 1.045 ns
-     - 0.741 ns
+     - 1.621 ns
+     - 1.064 ns
+     - 0.751 ns
      - sign-off ``clocks``, both grades
    * - ``aclk``
-     - 1.346 ns
-     - 0.905 ns
-     - 0.644 ns
+     - 1.437 ns
+     - 0.958 ns
+     - 0.672 ns
      - as above
 
-At the slow corner the registers on port paths lie within 0.040 ns of the mean
-on ``clk`` and within 0.003 ns on ``aclk`` (same check). Flat, the mean over
-the top's registers and SRAM clock pins alone is 1.531 ns at the slow corner
-and 0.628 ns at the fast corner (``make clock-figures``).
+At the slow corner the registers on port paths lie within 0.063 ns of the mean
+on ``clk`` and within 0.004 ns on ``aclk`` (same check). Flat, the mean over
+the top's registers and SRAM clock pins alone is 1.552 ns at the slow corner
+and 0.634 ns at the fast corner (``make clock-figures``).
 
 ``aclk`` is made by one latch-based clock gate (``u_aclk_gate``) from ``clk``
 and ``aclk_en``. The gate passes the high phase of ``clk`` in every second
@@ -809,9 +858,11 @@ the chip flow reads it as plain SDC without that procedure. ``make handoff``
 writes it from the routed top with the partitions' timing views and the slow
 corner's parasitics (``scripts/write_handoff_sdc.tcl``). The reference
 registers are therefore the top's own registers nearest the mean clock arrival
-at the slow corner. In release 2.3 they are ``u_decouple.pair[0][1][24]`` on
-``clk`` and ``u_axi_slave.s_axi_rdata[28]`` on ``aclk`` in the function mode at
-both grades, and ``u_regfile.dmat[90]`` in the shift mode (in 2.2
+at the slow corner. In release 2.4 they are ``u_deskew.read_addr[26]`` on
+``clk`` and ``u_axi_slave.req_wdata[3]`` on ``aclk`` in the function mode at
+both grades, and ``u_regfile.kp[23]`` in the shift mode (in 2.3
+``u_decouple.pair[0][1][24]``, ``u_axi_slave.s_axi_rdata[28]`` and
+``u_regfile.dmat[90]``, in 2.2
 ``u_loop_filter.step[17]``, ``u_axi_slave.s_axi_rdata[19]`` and
 ``u_regfile.dmat[111]``, in 2.1
 ``u_decouple.ea[40]``, ``u_axi_slave.req`` and ``u_decouple.pair[0][0][16]``,
@@ -896,11 +947,11 @@ west samples, and 4.5 ns on the inputs that come from registers of the top or
 of another partition (resets, exchange, phase update, configuration), each
 against its own mean clock arrival. Between two partitions that leaves the top
 2.945 ns at 146.3 MHz and 2.262 ns at 133 MHz for the exchange route and the
-skew (*Plan*, Partition budget). The longest exchange route takes 0.986 ns at
-the slow corner (``u_path0`` to ``u_path3``, ``xo_iq[7]``). Flat timing across
+skew (*Plan*, Partition budget). The longest exchange route takes 1.166 ns at
+the slow corner (``u_path3`` to ``u_path0``). Flat timing across
 both levels met every limit. In the function mode the worst flat slack at any
-placement's ports is +0.979 ns in setup at 146.3 MHz (the configuration read
-of ``u_path3``) and +0.166 ns in hold (the west samples of ``u_path1``). ``make
+placement's ports is +1.818 ns in setup at 146.3 MHz (the west samples of
+``u_path3``) and +0.153 ns in hold (the west samples of ``u_path2``). ``make
 boundary-record`` gives every bus of every placement in both modes at both
 grades.
 
@@ -914,16 +965,16 @@ grades.
      - +0.125 ns
      - +0.808 ns
    * - Hold, function mode, fast
-     - +0.093 ns
-     - +0.093 ns
+     - +0.070 ns
+     - +0.070 ns
    * - Setup, shift, slow
-     - +27.537 ns
-     - +27.537 ns
+     - +27.595 ns
+     - +27.595 ns
    * - Hold, shift, fast
-     - +0.093 ns
-     - +0.093 ns
+     - +0.067 ns
+     - +0.067 ns
    * - Skew at the partition interfaces, limit 100 ps
-     - 91, 67, 69 and 90 ps (slow), 33, 37, 38 and 33 ps (fast)
+     - 43, 43, 43 and 51 ps (slow), 25, 26, 28 and 26 ps (fast)
      - the same
 
 Test
@@ -944,21 +995,21 @@ at ``scan_out[2p+c]``. Shift needs ``scan_en`` and ``test_mode`` high and
      - Length
    * - 0, 2, 4, 6
      - 687
-     - 168
-     - 855
+     - 173
+     - 860
    * - 1, 3, 5
      - 686
-     - 169
-     - 855
+     - 174
+     - 860
    * - 7
      - 686
-     - 168
-     - 854
+     - 173
+     - 859
 
 The lengths are read from the chain reports of the build of the run of record,
 and the shift simulation of the routed netlists (``make scan-sim``) shifted a
 pattern through every chain of both levels in that run. Flat timing in shift
-mode has +27.537 ns of setup and +0.093 ns of hold slack.
+mode has +27.595 ns of setup and +0.067 ns of hold slack.
 
 ``test_mode`` holds ``rst_n``, ``s_axi_aresetn`` and the datapath reset
 inactive inside the block, since they act as asynchronous resets of scan flops.
@@ -1067,21 +1118,21 @@ registers, on average, than the rest of the top. In the run of record it gave:
      - Clusters within 200 um, mean
    * - Register file and AXI slave
      - 507
-     - 4.29
+     - 3.29
    * - Loop filters and phase tracker
-     - 406
-     - 3.78
+     - 446
+     - 3.34
    * - Deskew and framer
      - 173
-     - 3.42
+     - 3.70
    * - Rest of the top
      - 261
-     - 2.98
+     - 2.72
 
-There are 578 spare cells, 2.15% of the top's 26,837 cells, all 34 clusters
-are complete, the farthest register lies 180.2 um from a complete cluster, and
+There are 578 spare cells, 2.12% of the top's 27,252 cells, all 34 clusters
+are complete, the farthest register lies 183.0 um from a complete cluster, and
 each of the 261 loop filter registers has at least three complete clusters
-within 200 um. No spare cell is in use in release 2.3.
+within 200 um. No spare cell is in use in release 2.4.
 
 Known limits and open points
 ----------------------------
@@ -1092,9 +1143,9 @@ Known limits and open points
   the block flat.
 - The resolved SDC fixes the reference registers picked at the slow corner
   (Timing). Sign-off picks one afresh at each corner from its own extraction.
-  The top's port registers on ``clk`` lie within 0.040 ns of the mean arrival
-  at the slow corner and 0.034 ns at the fast corner (sign-off ``clocks``).
-  The offset of the 2.3 references from sign-off's
+  The top's port registers on ``clk`` lie within 0.063 ns of the mean arrival
+  at the slow corner and 0.053 ns at the fast corner (sign-off ``clocks``).
+  The offset of the 2.4 references from sign-off's
   picks at each corner was not measured, so the chip's port slacks with the
   resolved SDC can differ from sign-off's by that offset.
 - The sign-off times two modes, functional and shift. Capture with
@@ -1106,21 +1157,17 @@ Known limits and open points
   Without one a loop can wander for thousands of symbols before it locks,
   and the stream of an antenna that has not locked can drop or repeat
   symbols. At 500 ppm the model's loops locked 37 of 40 trial signals within
-  8,000 cycles (``runs/loop_trials_2.3.rst``). The chip's software programs
+  8,000 cycles (``runs/loop_trials_2.4.rst``). The chip's software programs
   the history offsets for the integer alignment between antennas.
-- An antenna whose loop does not reach the lock level is not joined to the
-  others. With delays of 0.9 to 1.2 samples, one antenna stayed near its
-  lower end a symbol apart from the others, with about 30% of its decisions
-  right, in 4 of 24 model signals. With ``KP`` 1000 and the project's mixing
-  channel at 32 dB the error level of a locked loop lies near the threshold,
-  and the flags of some antennas came and went in the bench cases
-  (``workload``: antenna 3 locked for 24% of the second half).
-- The partition's timing views are up to 77.9 ps optimistic in setup on the
+- With ``KP`` 1000 and the project's mixing channel at 32 dB the error level
+  of a locked loop lies near the threshold, and the flags of some antennas
+  came and went in the bench cases (``workload``: antenna 3 locked for 24% of
+  the second half).
+- The partition's timing views are up to 88.0 ps optimistic in setup on the
   west samples and the scan inputs against flat timing (Delivery), so the
   chip times the block flat.
 - The bench does not reach the loop filter's saturation of the step or of
-  the integrator, a ``PATH_OFFSET`` of 255, nor the phase tracker's takeover
-  of the reference (sign-off ``coverage`` of the top at both grades, six
-  branches and four lines left uncovered, one line of them a default arm that
-  no update can take). The tracker's unit check reaches the takeover (``make
-  tracker-probe``).
+  the integrator, nor a ``PATH_OFFSET`` of 255 (sign-off ``coverage`` of the
+  top at both grades, five branches and two lines left uncovered, one line
+  and one branch of them the default arm of the skip set, which no update
+  can take).
