@@ -112,8 +112,12 @@ seven jobs each, and every own check of ``make signoff`` as its own target
 in the first, with the 133 MHz report copied beside the 146.3 MHz one for
 ``check-targets``. ``runs/signoff.csv`` takes the top's rows of both runs.
 ``make handoff`` and ``make compare-manifests`` against 2.3's manifest ran in
-the same checkout. A whole ``make signoff`` of d36128c from a clean checkout
-was started but had not ended when this record was written.
+the same checkout. A whole ``make signoff SIGNOFF_FLAGS=--record`` of d36128c
+from a fresh clone with an empty build folder and ``HOME`` then rebuilt both
+levels with the same SHA-256 for the routed DEFs and GDS files (top DEF
+976e49f4, top GDS 03646887, partition GDS a7ecab70), gave SIGNOFF PASS at the
+four configurations and passed all 18 own checks: "every level SIGNOFF PASS
+and every check passed" in 6,730 s.
 
 .. list-table::
    :header-rows: 1
