@@ -279,9 +279,9 @@ handoff-selftest:
 # out both levels again at the new grade (REBUILT=yes against 1.3's manifest), so every file could
 # differ and the comparison listed what did. Release 2.1 changed the RTL of both levels and laid them
 # out again, and was compared in the same way with the hand-off of 2.0 that holds the top's abstract.
-# Releases 2.3 and 2.4 change the top alone, so the partition's files and the top's constraints must be
+# Releases 2.3 to 2.5 change the top alone, so the partition's files and the top's constraints must be
 # those of the release before.
-MANIFEST_REFERENCE := runs/handoff_manifest_2.3.txt
+MANIFEST_REFERENCE := runs/handoff_manifest_2.4.txt
 TOP_CHANGED := yes
 REBUILT :=
 compare_manifests = python3 scripts/compare_manifests.py $(1) $(2) $(if $(3),--top-changed) $(if $(4),--rebuilt)

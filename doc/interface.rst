@@ -555,7 +555,8 @@ left them:
       else none
    D[a] = T[a] - T[R];  above: D[a] > 4096;  below: D[a] < -4096;  near: neither
    held apart: L[a] = 1 and either above with T[a] < 4096 or below with T[a] >= 0
-   stopped: c[a] = 16 or p[a] = 512
+   stopped: c[a] = 16, or p[a] = 512 and T[a] = -4096
+   anchored: some antenna with L = 1 has T >= 0
 
    with no reference:  J[a] = 0
    otherwise the first of these rules that applies:
@@ -564,7 +565,7 @@ left them:
      1. J[a] = -1  if L[a] = 1 and above;  J[a] = +1  if L[a] = 1 and below
      2. J[a] = +1 for every T[a] < 0,  if every near antenna has T < 0 and one
         near antenna has L = 0 and is stopped
-     3. J[a] = +1  if L[a] = 0, below and stopped
+     3. J[a] = +1  if L[a] = 0, stopped, and either below or anchored
         J[a] = -1  if L[a] = 0 and T[a] = 8191
    J[a] = 0 for every a while HOLD stops the update (no update is made, and R
    stays as it is)
@@ -599,19 +600,25 @@ moves the other locked antennas to its symbol. Rule 2 acts when the antennas
 on the reference's symbol all lie below zero and the lower end stops one that
 has not locked: its lock point lies below the range, and every antenna moves
 up to the symbol where all four lie inside it. An antenna that has not locked
-is otherwise left to acquire, and moves only when the lower end stops it on
-another symbol than the reference's, or the upper end on any (rule 3). A
+is otherwise left to acquire, and moves only when the lower end stops it, or
+the upper end on any symbol (rule 3). The lower end moves it up one symbol
+when it stops it on another symbol than the reference's, or on the
+reference's while a locked antenna lies at zero or above: with delays less
+than a sample apart, the stopped antenna's lock point on that antenna's
+symbol cannot lie below -4096, so it lies inside the range one symbol up. A
 locked antenna whose lock point lies just below -4096 stays held at the lower
 end, a few hundredths of a sample from it.
 
 The lower end stops an antenna once it has pushed the antenna back 16 updates
-in a row, as it does where the lock point lies just below the range, or 512
-times without the antenna rising half a sample above the end. The second
-count serves a lock point further below the range than the detector's
-pull-in on full 256-QAM, where the errors carry the antenna back from the end
-now and then and never 16 times in a row. Its length leaves a loop that
-follows a slow transmitter the time to learn the rate at the end, while its
-lock point rises into the range.
+in a row, as it does where the lock point lies just below the range, or when
+the antenna lies at the end after 512 pushes without rising half a sample
+above it. The second count serves a lock point further below the range than
+the detector's pull-in on full 256-QAM, where the errors carry the antenna
+back from the end now and then and never 16 times in a row. Its length
+leaves a loop that follows a slow transmitter the time to learn the rate at
+the end, while its lock point rises into the range; and since it stops the
+antenna only at the end, an antenna that has risen from the end to a lock
+point inside the range is not moved for pushes that lie behind it.
 
 A skip drops one symbol slot in every path. The antennas at 4096 or above move
 back one symbol with it, so their interpolation points stay where they were,
@@ -634,9 +641,11 @@ pull-in, which lets the streams reach the east port aligned. A locked stream
 keeps consecutive symbols at every skip and while other antennas acquire. It
 drops or repeats a symbol only when it is moved onto one symbol with another
 locked antenna, by rule 1 or after rule 0, or by rule 2, which can happen
-only while not all four have locked and their antennas lie on two symbols,
-and a stream that locked first is moved too when a later antenna takes over
-as reference.
+only while an antenna that has not locked lies at the lower end with its lock
+point below the range, and a stream that locked first is moved too when a
+later antenna takes over as reference. A stopped antenna lies at -4096, so no
+locked stream moves while the four antennas lie on one symbol and none lies
+at the lower end.
 
 **Acquisition.** The decision-directed detector pulls a loop in from less than
 a tenth of a sample on full 256-QAM, but from most of a sample on the four

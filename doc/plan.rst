@@ -63,15 +63,18 @@ locked antennas define the symbol that the streams carry. Before each update
 a locked antenna more than half a symbol from the reference moves one symbol
 towards it, or, where that would take its phase out of the range, it becomes
 the reference and the others move to its symbol. An antenna that has not
-locked is left to acquire and moves only when an end of the range stops it on
-another symbol. When the antennas on the reference's symbol all lie below 0
-and the lower end stops one that has not locked, its lock point lies outside
-the range, and all move up one symbol. The lower end stops an antenna that it
-pushes back 16 updates in a row, or 512 times before the antenna rises half a
+locked is left to acquire and moves only when an end of the range stops it.
+The lower end moves it up one symbol when it stops it on another symbol, or
+on the reference's while a locked antenna lies at 0 or above, since its lock
+point on their symbol then lies inside the range one symbol up. When the
+antennas on the reference's symbol all lie below 0 and the lower end stops
+one that has not locked, its lock point lies outside the range, and all move
+up one symbol. The lower end stops an antenna that it pushes back 16 updates
+in a row, or that lies at the end after 512 pushes without rising half a
 sample above it, which catches a lock point beyond the detector's pull-in
-below the range as well. A
-locked antenna is therefore moved only to bring the locked antennas onto one
-symbol, and its stream keeps its symbols once they are.
+below the range as well. A locked antenna is therefore moved only to bring
+the locked antennas onto one symbol, or by that lift while an antenna lies
+stopped at the lower end, and its stream keeps its symbols once they are.
 
 When every antenna on the reference's symbol (all four before any has locked)
 has passed +1.25 samples, or one of them has reached the upper end, the next

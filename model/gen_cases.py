@@ -475,6 +475,33 @@ def wide_low():
     return drift_case("wide_low", 4, WIDE_LINES, 1.0, 400, 8, (0,), WIDE_LOW_LATENESS)
 
 
+# THE LOWER END
+# In end_reference antenna 1 has its lock points about 2530 and -5660 and wanders to the lower end on the
+# symbol of the three others, which lock, two of them at zero or above. In slow_close a slow transmitter
+# raises the four lock points from below the range, and the loops follow them up from the lower end before they
+# lock. The seeds are the first with which release 2.4's loops left antenna 1 at the end to the end of the case,
+# and moved a locked stream while the four lay on one symbol.
+END_REFERENCE_SEED = 47
+END_REFERENCE_LATENESS = [1.716, 1.382, 2.227, 2.122]
+SLOW_CLOSE_SEED = 1
+SLOW_CLOSE_RATE = 2 / 2.00049
+SLOW_CLOSE_LATENESS = [0.755, 0.759, 0.801, 0.780]
+
+
+def end_reference():
+    case = drift_case("end_reference", END_REFERENCE_SEED, WIDE_LINES, 1.0, 400, 8, (0,), END_REFERENCE_LATENESS)
+    case.params["samples_late"] = " ".join(f"{late:.3f}" for late in END_REFERENCE_LATENESS)
+    case.locked = True
+    return case
+
+
+def slow_close():
+    case = drift_case("slow_close", SLOW_CLOSE_SEED, WIDE_LINES, SLOW_CLOSE_RATE, 100, 1, (0,), SLOW_CLOSE_LATENESS)
+    case.params["samples_late"] = " ".join(f"{late:.3f}" for late in SLOW_CLOSE_LATENESS)
+    case.locked = True
+    return case
+
+
 def lock_figures(case, result):
     """The lock of the loops over the last LOCK_SYMBOLS symbols: the transmitted symbol that each stream's
     interpolation point falls nearest, the decisions against the levels sent, and the trackers."""
@@ -543,7 +570,8 @@ def locked_acquire(seed=LOCKED_ACQUIRE_SEED, count=LOCKED_ACQUIRE_LINES):
 def locked_figures(case, result):
     """Each stream from the first word made with a phase that follows the loop update that first set its lock
     flag: the steps between the transmitted symbols of its words other than one, from the step into that word
-    on, and the moves allowed. The stream that locks first (the first in the order 0 to 3 among those that lock
+    on, those of them from words in which the four streams lay on one symbol, and the moves allowed. The
+    stream that locks first (the first in the order 0 to 3 among those that lock
     at one update) may not move, and every other one may move once, to the symbol of the antennas that locked
     before it. A stream that never locks has word -1."""
     if any(case.config.deskew) or len(result.locks) != len(result.symbols) or len(result.words) != len(result.symbols):
@@ -558,11 +586,15 @@ def locked_figures(case, result):
                    if symbol.edge > result.symbols[update].edge + UPDATE_DELAY), -1) for update in updates]
     steps = [sum(later[k] - earlier[k] != 1 for earlier, later in zip(numbers[first[k] - 1:], numbers[first[k]:]))
              if first[k] > 0 else 0 for k in range(PATHS)]
+    together = [sum(later[k] - earlier[k] != 1 and len(set(earlier)) == 1
+                    for earlier, later in zip(numbers[first[k] - 1:], numbers[first[k]:]))
+                if first[k] > 0 else 0 for k in range(PATHS)]
     order = sorted((update, k) for k, update in enumerate(updates) if update is not None)
     allowed = [int(not order or k != order[0][1]) for k in range(PATHS)]
     return {
         "locked_from_word": " ".join(str(word) for word in first),
         "steps_after_lock": " ".join(str(count) for count in steps),
+        "steps_on_one_symbol": " ".join(str(count) for count in together),
         "moves_allowed": " ".join(str(count) for count in allowed),
     }
 
@@ -1269,7 +1301,8 @@ def generate(case):
 
 
 BUILDERS = [workload, gaps, offsets, skip, clamp, coefchange, restart, pending, restarts, integral, hold_case, drift,
-            drift_kept, drift_preamble, align, align_acquire, wide, wide_low, locked_noise, locked_acquire]
+            drift_kept, drift_preamble, align, align_acquire, wide, wide_low, locked_noise, locked_acquire,
+            end_reference, slow_close]
 
 
 def main(names):

@@ -242,11 +242,13 @@ def split_sample(word):
     return to_signed(word >> 12, 12), to_signed(word, 12)
 
 
-def stopped_at_end(stuck_count, push_count):
+def stopped_at_end(stuck_count, push_count, tracker):
     """The lower end stops an antenna that it has pushed back STUCK_UPDATES updates in a row, where the lock point
-    lies just below the range, or STUCK_PUSHES times without the antenna rising half a sample above it, where the
-    lock point lies further below and the detector's errors on full 256-QAM carry it back now and then."""
-    return [stuck_count[a] == STUCK_UPDATES or push_count[a] == STUCK_PUSHES for a in range(PATHS)]
+    lies just below the range, or that lies at the end after STUCK_PUSHES pushes without rising half a sample above
+    it, where the lock point lies further below and the detector's errors on full 256-QAM carry it back now and
+    then. Pushes behind an antenna that has since left the end, to a lock point inside the range, stop nothing."""
+    return [stuck_count[a] == STUCK_UPDATES or (push_count[a] == STUCK_PUSHES and tracker[a] == PHASE_MIN)
+            for a in range(PATHS)]
 
 
 def join_moves(tracker, stopped, locked, reference):
@@ -278,10 +280,12 @@ def join_moves(tracker, stopped, locked, reference):
     group = [a for a in range(PATHS) if not above[a] and not below[a]]
     if all(t[a] < 0 for a in group) and any(not locked[a] and stopped[a] for a in group):
         return [int(t[a] < 0) for a in range(PATHS)], reference
-    # An antenna that has not locked moves when the lower end stops it on another symbol, or the upper end on
-    # any.
+    # An antenna that has not locked moves up when the lower end stops it on another symbol, or on the
+    # reference's while a locked antenna lies at zero or above: with delays less than a sample apart, its lock
+    # point on their symbol then lies inside the range, one symbol up. The upper end moves one down on any.
+    anchored = any(locked[a] and t[a] >= 0 for a in range(PATHS))
     for a in range(PATHS):
-        if not locked[a] and below[a] and stopped[a]:
+        if not locked[a] and stopped[a] and (below[a] or anchored):
             join[a] = 1
         elif not locked[a] and t[a] == PHASE_MAX:
             join[a] = -1
@@ -437,7 +441,7 @@ def run(config, lines, hold=()):
         join = [0] * PATHS
         followed_reference = reference
         if not held:
-            join, reference = join_moves(tracker, stopped_at_end(stuck_count, push_count), locked, reference)
+            join, reference = join_moves(tracker, stopped_at_end(stuck_count, push_count, tracker), locked, reference)
         targets = []
         for a in range(PATHS):
             q = tracker[a] + SYMBOL_PHASE * join[a] + steps[a]

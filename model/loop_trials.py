@@ -30,17 +30,28 @@ KINDS = {
     "one acquiring": ([1.307, 1.298, 1.267, 1.243], 2 / (1 - 403e-6), 0, 100, 1, 140000, 4, 2000),
     "slow, drawn": (None, None, None, None, None, 120000, 40, 2000),
     "wide low": ([0.7, 0.8, 0.9, 1.2], 2.0, 500, 400, 8, 40000, 24, 2000),
+    "end, reference's symbol": ([1.581, 2.168, 1.746, 1.448], 2.0, 500, 400, 8, 100000, 24, 2000),
+    "end, reference's symbol 2": ([1.716, 1.382, 2.227, 2.122], 2.0, 500, 400, 8, 100000, 40, 2000),
+    "spread, drawn": (None, None, 500, 400, 8, 100000, 40, 2000),
+    "slow, close": ([0.755, 0.759, 0.801, 0.780], 2.00049, 500, 100, 1, 120000, 12, 2000),
+    "slow, close, drawn": (None, None, None, 100, 1, 120000, 40, 2000),
 }
 
 # Words after which "ends, noise" judges every stream as locked.
 LOCKED_AFTER = 10000
+
+# Updates before a symbol within which a join can have moved it (the update to east-word delay in symbols, with
+# room to spare).
+STEP_UPDATES = 16
 
 
 def draw(kind, seed):
     """Delays, period, preamble, gains and noise of one signal. "ends, noise" puts every lock point at an end
     of the trackers' range (1 + c + 0.001k samples late, c within +-0.002) with noise of 0.1 to 0.2 level
     units; "slow, drawn" takes 10 to 500 ppm slow, any common delay with antennas up to 0.1 sample apart,
-    gains 400/8 or 100/1, preamble or none."""
+    gains 400/8 or 100/1, preamble or none; "spread, drawn" antennas 0.2 to 0.9 sample apart anywhere within two
+    samples, no rate offset or 10 to 500 ppm slow; "slow, close, drawn" 188 to 357 ppm slow, antennas up to 0.1
+    sample apart anywhere from 0 to 2.1 samples late, preamble or none."""
     late, period, preamble, kp, ki = KINDS[kind][:5]
     rng = np.random.default_rng(1000 * (list(KINDS).index(kind) + 1) + seed)
     noise = 0.0
@@ -53,6 +64,16 @@ def draw(kind, seed):
         base = 3 * rng.random() - 0.5
         late = [base + 0.1 * rng.random() for _ in range(4)]
         kp, ki = [(400, 8), (100, 1)][rng.integers(2)]
+        preamble = [0, 500][rng.integers(2)]
+    elif kind == "spread, drawn":
+        period = 2.0 if rng.integers(2) else 2 / (1 - (10 + 490 * rng.random()) * 1e-6)
+        spread = 0.2 + 0.7 * rng.random()
+        base = (2 - spread) * rng.random()
+        late = [base + spread * rng.random() for _ in range(4)]
+    elif kind == "slow, close, drawn":
+        period = 2 / (1 - (188 + 169 * rng.random()) * 1e-6)
+        base = 2.0 * rng.random()
+        late = [base + 0.1 * rng.random() for _ in range(4)]
         preamble = [0, 500][rng.integers(2)]
     return late, period, preamble, kp, ki, noise
 
@@ -170,15 +191,27 @@ def trial(job):
     starts = [LOCKED_AFTER] * 4 if noise else [locked_from(right[:, k]) for k in range(4)]
     lost = [None if start is None else int(np.sum(np.diff(numbers[start:, k]) != 1)) for start, k in
             zip(starts, range(4))]
+    # Steps other than one symbol of a stream whose lock flag has been set, from the update that set it, while
+    # the four streams lay on one symbol and no antenna lay at the lower end in the updates that can have made
+    # the step (rule 2 lifts the four on one symbol when the end stops one).
+    if len(result.locks) != len(result.symbols):
+        raise ValueError(f"{kind} {seed}: {len(result.locks)} loop updates for {len(result.symbols)} symbols")
+    flagged = [next((index for index, (_, locked, _) in enumerate(result.locks) if locked[k]), None)
+               for k in range(4)]
+    floor = np.array([min(trackers) == model.PHASE_MIN for _, trackers in result.updates])
+    near_floor = np.convolve(floor, np.ones(STEP_UPDATES), mode="full")[:len(floor)] > 0
+    together = sum(int(np.sum((np.diff(numbers[first:, k]) != 1) & (np.ptp(numbers[first:-1], axis=1) == 0)
+                              & ~near_floor[first:-1]))
+                   for first, k in zip(flagged, range(4)) if first is not None)
     trackers = result.updates[-1][1]
     ends = sum(t in (model.PHASE_MIN, model.PHASE_MAX) for t in trackers)
-    return variant, kind, seed, trackers, result.skips, ends, apart, worst, jumps, starts, lost
+    return variant, kind, seed, trackers, result.skips, ends, apart, worst, jumps, starts, lost, together
 
 
 def main():
     parser = argparse.ArgumentParser(description="Lock, symbol alignment and symbol continuity of the four loops "
                                                  "on the reference model before and after a change.")
-    parser.add_argument("--before", default="752f955", help="commit whose model is the one before the change")
+    parser.add_argument("--before", default="1487cd5", help="commit whose model is the one before the change")
     parser.add_argument("--kinds", nargs="*", default=list(KINDS))
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
@@ -192,14 +225,17 @@ def main():
             results = pool.map(trial, jobs)
     print("variant, kind, seed, trackers, skips, antennas at an end, judged symbols with the streams apart, right "
           "decisions of the worst stream there, steps other than one symbol in the last three quarters, symbol "
-          "from which each stream counts as locked, steps other than one symbol on each stream after that")
+          "from which each stream counts as locked, steps other than one symbol on each stream after that, such "
+          "steps of a stream with its lock flag set while the four streams lay on one symbol and no antenna at the "
+          "lower end")
     for row in results:
         print(", ".join(str(value) for value in row))
     print()
     print("variant, kind, signals on one symbol and locked (at least 90% of the worst stream's judged decisions "
           "right), signals with steps other than one symbol in the last three quarters, signals with a stream "
           "that never locks, signals with a locked stream that loses or repeats a symbol more than once, "
-          "most steps on one locked stream")
+          "most steps on one locked stream, signals with such a step while the four lay on one symbol and no "
+          "antenna at the lower end")
     for kind in args.kinds:
         for variant in variants:
             rows = [r for r in results if r[0] == variant and r[1] == kind]
@@ -209,7 +245,8 @@ def main():
             limit = 0 if kind == "ends, noise" else 1
             losing = sum(any(lost is not None and lost > limit for lost in r[10]) for r in rows)
             most = max((lost for r in rows for lost in r[10] if lost is not None), default=0)
-            print(f"{variant}, {kind}, {good} of {len(rows)}, {stepped}, {unlocked}, {losing}, {most}")
+            together = sum(r[11] > 0 for r in rows)
+            print(f"{variant}, {kind}, {good} of {len(rows)}, {stepped}, {unlocked}, {losing}, {most}, {together}")
 
 
 if __name__ == "__main__":

@@ -59,6 +59,7 @@ module jtr_phase_tracker
   logic [3:0]                negative;          // T[a] < 0
   logic [3:0]                full;              // T[a] = 8191
   logic [3:0]                at_count;          // stopped by the lower end
+  logic                      anchored;          // a locked antenna at zero or above
   logic [3:0]                held_apart;        // locked, on another symbol, and cannot move to the reference's
   logic [1:0]                takeover;
   logic                      lift;
@@ -74,7 +75,10 @@ module jtr_phase_tracker
       negative[a] = track[a][TRACK_W-1];
       upper[a] = !track[a][TRACK_W-1] && track[a][TRACK_W-2];
       full[a] = track[a] == TRACK_W'(8191);
-      at_count[a] = stuck[a] == 5'(STUCK_UPDATES) || pushes[a] == 10'(STUCK_PUSHES);
+      // The push count stops an antenna only while it lies at the end, not once
+      // it has left it for a lock point inside the range.
+      at_count[a] = stuck[a] == 5'(STUCK_UPDATES)
+                    || (pushes[a] == 10'(STUCK_PUSHES) && track[a] == -TRACK_W'(4096));
       held_apart[a] = locked[a] && ((above[a] && !upper[a]) || (below[a] && !negative[a]));
     end
 
@@ -88,6 +92,10 @@ module jtr_phase_tracker
     // locked and stopped by the lower end: every antenna below zero moves up.
     lift = (&(~near | negative)) && (|(near & ~locked & at_count));
 
+    // With delays less than a sample apart, an antenna stopped below a locked
+    // one at zero or above has its lock point on their symbol one symbol up.
+    anchored = |(locked & ~negative);
+
     if (!has_reference || |held_apart) begin
       join_up = 4'b0000;
       join_down = 4'b0000;
@@ -98,7 +106,7 @@ module jtr_phase_tracker
       join_up = negative;
       join_down = 4'b0000;
     end else begin
-      join_up = ~locked & below & at_count;
+      join_up = ~locked & at_count & (below | {4{anchored}});
       join_down = ~locked & full;
     end
   end

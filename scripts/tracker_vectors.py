@@ -18,6 +18,43 @@ RELEASE = -2048                 # a push count clears at or above this
 
 
 # REFERENCE TRACKER
+def stopped_at(phase, count, pushes):
+    return [count[a] == STUCK or (pushes[a] == STUCK_PUSHES and phase[a] == LOWER_END) for a in range(ANTENNAS)]
+
+
+# Returns J, the rule that applies (None with no reference or when none applies) and R for the next update.
+def rules(phase, stopped, locked, reference):
+    if reference is None:
+        return [0] * ANTENNAS, None, None
+    side = [1 if d > HALF_SYMBOL else -1 if d < -HALF_SYMBOL else 0
+            for d in (phase[a] - phase[reference] for a in range(ANTENNAS))]
+
+    # rule 0
+    apart = [a for a in range(ANTENNAS) if locked[a] and ((side[a] > 0 and phase[a] < THRESHOLD)
+                                                          or (side[a] < 0 and phase[a] >= 0))]
+    if apart:
+        return [0] * ANTENNAS, 0, apart[0]
+
+    # rule 1
+    join = [-side[a] if locked[a] else 0 for a in range(ANTENNAS)]
+    if any(join):
+        return join, 1, reference
+
+    # rule 2
+    near = [a for a in range(ANTENNAS) if side[a] == 0]
+    if all(phase[a] < 0 for a in near) and any(not locked[a] and stopped[a] for a in near):
+        return [int(phase[a] < 0) for a in range(ANTENNAS)], 2, reference
+
+    # rule 3
+    anchored = any(locked[a] and phase[a] >= 0 for a in range(ANTENNAS))
+    for a in range(ANTENNAS):
+        if not locked[a] and stopped[a] and (side[a] < 0 or anchored):
+            join[a] = +1
+        elif not locked[a] and phase[a] == UPPER_END:
+            join[a] = -1
+    return join, 3 if any(join) else None, reference
+
+
 class Tracker:
     def __init__(self):
         self.restart()
@@ -33,43 +70,11 @@ class Tracker:
             return self.reference
         return next((a for a in range(ANTENNAS) if locked[a]), None)
 
-    def side(self, a, reference):
-        distance = self.phase[a] - self.phase[reference]
-        return 1 if distance > HALF_SYMBOL else -1 if distance < -HALF_SYMBOL else 0
-
     def stopped(self):
-        return [self.count[a] == STUCK or self.pushes[a] == STUCK_PUSHES for a in range(ANTENNAS)]
+        return stopped_at(self.phase, self.count, self.pushes)
 
-    # Returns J, the rule that applies (None with no reference or when none applies) and R for the next update.
     def joins(self, locked, reference):
-        if reference is None:
-            return [0] * ANTENNAS, None, None
-        phase, stopped = self.phase, self.stopped()
-        side = [self.side(a, reference) for a in range(ANTENNAS)]
-
-        # rule 0
-        apart = [a for a in range(ANTENNAS) if locked[a] and ((side[a] > 0 and phase[a] < THRESHOLD)
-                                                              or (side[a] < 0 and phase[a] >= 0))]
-        if apart:
-            return [0] * ANTENNAS, 0, apart[0]
-
-        # rule 1
-        join = [-side[a] if locked[a] else 0 for a in range(ANTENNAS)]
-        if any(join):
-            return join, 1, reference
-
-        # rule 2
-        near = [a for a in range(ANTENNAS) if side[a] == 0]
-        if all(phase[a] < 0 for a in near) and any(not locked[a] and stopped[a] for a in near):
-            return [int(phase[a] < 0) for a in range(ANTENNAS)], 2, reference
-
-        # rule 3
-        for a in range(ANTENNAS):
-            if not locked[a] and side[a] < 0 and stopped[a]:
-                join[a] = +1
-            elif not locked[a] and phase[a] == UPPER_END:
-                join[a] = -1
-        return join, 3 if any(join) else None, reference
+        return rules(self.phase, self.stopped(), locked, reference)
 
     def update(self, step, locked):
         old = list(self.phase)
@@ -129,7 +134,12 @@ BRANCHES = (
        "rule 2 withheld, a near antenna at zero or above", "rule 2 withheld, the antenna at 16 locked",
        "rule 2 withheld, the antenna at 512 locked", "rule 2 on the count alone", "rule 2 on the push count alone",
        "rule 3, unlocked antenna below at 16 moves up", "rule 3 on the count alone",
-       "rule 3 on the push count alone", "rule 3, unlocked antenna above at 8191 moves down",
+       "rule 3 on the push count alone",
+       "rule 3, near antenna moves up, a locked one at zero or above", "rule 3, near, on the count alone",
+       "rule 3, near, on the push count alone",
+       "rule 3 withheld, near antenna stopped, no locked one at zero or above",
+       "rule 2 withheld, push count 512 above the end", "rule 3 withheld, push count 512 above the end",
+       "rule 3, unlocked antenna above at 8191 moves down",
        "rule 3, unlocked antenna near at 8191 moves down",
        "rule 3, antenna of F left at 8191 without a skip moves down",
        "rule 1 met, rule 0 first", "rule 2 met, rule 0 first", "rule 3 met, rule 0 first",
@@ -137,7 +147,7 @@ BRANCHES = (
        "reference, no rule moves", "no reference, antennas on two symbols stay"]
     + ["in F, same move as the reference", "out of F, same move as the reference",
        "in F, one symbol above the reference's move", "in F, one symbol below the reference's move",
-       "out of F, one symbol below the reference's move",
+       "out of F, one symbol below the reference's move", "out of F, one symbol above the reference's move",
        "in F, exactly half a symbol from the reference after the join"]
     + ["skip by the margin, reference", "skip by the margin, no reference",
        "skip by 8191, reference", "skip by 8191, no reference",
@@ -216,9 +226,10 @@ class Census:
         old, count, pushes, stopped, join, rule, reference = (
             detail["old"], detail["count_before"], detail["pushes_before"], detail["stopped"], detail["join"],
             detail["rule"], detail["reference"])
-        # A move up is seen only where the antenna lands at the lower end or above. Pushed below it again, the
-        # antenna is clamped to the same phase with the move or without it.
-        shown = [join[a] == 1 and detail["target"][a] >= LOWER_END for a in range(ANTENNAS)]
+        # A move up, made or withheld, is seen only where the antenna lands at the lower end or above. Pushed
+        # below it again, the antenna is clamped to the same phase with the move or without it.
+        seen = [target >= LOWER_END for target in detail["target"]]
+        shown = [join[a] == 1 and seen[a] for a in range(ANTENNAS)]
         if reference is None:
             self.add("no reference, antennas on two symbols stay", max(old) - min(old) > HALF_SYMBOL)
             return
@@ -241,13 +252,30 @@ class Census:
                       for a in range(ANTENNAS))
         lifting = [a for a in range(ANTENNAS) if near[a] and not locked[a] and stopped[a]]
         lift = all(old[a] < 0 for a in range(ANTENNAS) if near[a]) and bool(lifting)
-        ending = any(not locked[a] and ((below[a] and stopped[a]) or old[a] == UPPER_END) for a in range(ANTENNAS))
+        anchored = any(locked[a] and old[a] >= 0 for a in range(ANTENNAS))
+        ending = any(not locked[a] and (((below[a] or anchored) and stopped[a]) or old[a] == UPPER_END)
+                     for a in range(ANTENNAS))
         if rule in (0, 3, None) and not lift:
             self.add("rule 2 withheld, a near antenna at zero or above", bool(lifting))
             self.add("rule 2 withheld, the antenna at 16 locked",
                      any(near[a] and locked[a] and count[a] == STUCK for a in range(ANTENNAS)))
             self.add("rule 2 withheld, the antenna at 512 locked",
-                     any(near[a] and locked[a] and pushes[a] == STUCK_PUSHES for a in range(ANTENNAS)))
+                     any(near[a] and locked[a] and stopped[a] and pushes[a] == STUCK_PUSHES for a in range(ANTENNAS)))
+        if rule in (3, None):
+            self.add("rule 3 withheld, near antenna stopped, no locked one at zero or above",
+                     any(near[a] and not locked[a] and stopped[a] and join[a] == 0 and seen[a]
+                         for a in range(ANTENNAS)))
+
+        # A push count of 512 stops only an antenna at the lower end. Above it, the antenna stays where rule 2
+        # or 3 would move it if it were stopped.
+        for a in range(ANTENNAS):
+            if locked[a] or stopped[a] or pushes[a] < STUCK_PUSHES or not seen[a]:
+                continue
+            would = list(stopped)
+            would[a] = True
+            join_would, rule_would, _ = rules(old, would, locked, reference)
+            if join_would[a] == 1 and join[a] == 0:
+                self.add(f"rule {rule_would} withheld, push count 512 above the end")
 
         if rule == 0:
             for a in range(ANTENNAS):
@@ -284,12 +312,16 @@ class Census:
                 self.add("rule 2 on the push count alone", all(count[a] < STUCK for a in lifting))
         elif rule == 3:
             for a in range(ANTENNAS):
-                if join[a] == 1:
+                if join[a] == 1 and below[a]:
                     self.add("rule 3, unlocked antenna below at 16 moves up", count[a] == STUCK)
                     self.add("rule 3 on a count held past 16 updates", self.pushed[a] > STUCK)
                     self.add("rule 3 on the count alone", shown[a] and count[a] == STUCK and pushes[a] < STUCK_PUSHES)
                     self.add("rule 3 on the push count alone",
                              shown[a] and pushes[a] == STUCK_PUSHES and count[a] < STUCK)
+                elif join[a] == 1:
+                    self.add("rule 3, near antenna moves up, a locked one at zero or above", shown[a])
+                    self.add("rule 3, near, on the count alone", shown[a] and pushes[a] < STUCK_PUSHES)
+                    self.add("rule 3, near, on the push count alone", shown[a] and count[a] < STUCK)
                 elif join[a] == -1:
                     self.add(f"rule 3, unlocked antenna {'above' if above[a] else 'near'} at 8191 moves down")
                     self.add("rule 3, antenna of F left at 8191 without a skip moves down", a in self.stranded)
@@ -309,8 +341,11 @@ class Census:
                     self.add(f"in F, one symbol {'above' if shift > 0 else 'below'} the reference's move")
                 elif shift < 0:
                     self.add("out of F, one symbol below the reference's move")
+                elif detail["rule"] == 3 and detail["old"][a] == LOWER_END and abs(
+                        detail["old"][a] - detail["old"][reference]) <= HALF_SYMBOL:
+                    self.add("out of F, one symbol above the reference's move")
                 else:
-                    # Only rule 3 moves an antenna out of F, from the upper end and down.
+                    # Rule 3 moves an antenna up and out of F only from the lower end near the reference.
                     raise ValueError(f"antenna {a} moved {shift} from the reference and left out of F")
                 self.add("in F, exactly half a symbol from the reference after the join",
                          abs(joined[a] - joined[reference]) == HALF_SYMBOL)
@@ -388,11 +423,11 @@ class Census:
 # the range and to the reference and holds some lock flags, so that the rarer states (a count of 16 or a
 # push count of 512, a locked antenna on another symbol, the skip margin) are reached often. The other flags
 # stay set or clear for runs of updates and change at a rate drawn for the stretch.
-SCENARIOS = {"walk": 3, "aim": 3, "spread": 6, "sink": 4, "rise": 3, "ceiling": 2, "split": 2, "wild": 1}
+SCENARIOS = {"walk": 3, "aim": 3, "spread": 5, "sink": 5, "rise": 3, "ceiling": 2, "split": 2, "wild": 1}
 # A grind takes about 700 updates and brings one to three push counts to 512, and the check asks for 100 of
 # these. In 200,000 updates the grinds crowd out the rarest other branches, which then fall to about 100, so
 # the draw plays 300,000 by default.
-GRIND_SHARE = 0.06              # of the sinks
+GRIND_SHARE = 0.05              # of the sinks
 RESTART_RATE = 0.002
 EXACT = [LOWER_END, -1, 0, THRESHOLD - 1, THRESHOLD, SKIP_PAST - 1, SKIP_PAST, UPPER_END]
 
@@ -458,14 +493,21 @@ class Stretch:
             self.place = rng.choice(["lower", "middle", "upper", "exact"])
         elif self.scenario == "sink":
             # The focus is pushed below the lower end at every update but the last. "lift" keeps the centre
-            # below zero (rule 2), "blocked" holds one near antenna at zero or above for a while, "drop" puts
-            # the centre above zero (rule 3) and "locked" keeps the focus locked.
-            self.variant = rng.choice(["lift", "lift", "blocked", "drop", "drop", "locked"])
+            # below zero (rule 2), "blocked" holds one unlocked near antenna at zero or above for a while or to
+            # the end, "anchored" holds a locked one there to the end (rule 3 on the reference's symbol), "drop"
+            # puts the centre above zero (rule 3) and "locked" keeps the focus locked.
+            self.variant = rng.choice(["lift", "lift", "blocked", "anchored", "drop", "drop", "locked"])
             self.centre = current if current is not None and current != self.focus else rng.choice(others)
             self.held[self.centre] = 1
             self.held[self.focus] = int(self.variant == "locked")
-            self.blocked_for = rng.randint(STUCK, STUCK + 8)
             self.helper, self.climber = rng.sample([a for a in others if a != self.centre], 2)
+            self.blocked_for = 0
+            if self.variant == "blocked":
+                self.blocked_for = rng.choice([rng.randint(STUCK, STUCK + 8), self.left])
+                self.held[self.helper] = 0
+            elif self.variant == "anchored":
+                self.blocked_for = self.left
+                self.held[self.helper] = 1
             self.ceiling = rng.random() < 0.5 and self.variant in ("lift", "blocked")
             if self.ceiling:
                 self.held[self.climber] = 0
@@ -480,14 +522,20 @@ class Stretch:
             self.grind = rng.random() < GRIND_SHARE
             if self.grind:
                 self.ceiling = False
-                self.blocked_for = rng.randint(1, 8)
-                spare = [a for a in others if a != self.centre and not (self.distant and a == self.helper)]
+                kept = [self.centre]
+                if self.distant or self.variant in ("blocked", "anchored"):
+                    kept.append(self.helper)
+                spare = [a for a in others if a not in kept]
                 self.grinders = [self.focus]
-                if self.variant in ("lift", "drop"):
+                if self.variant in ("lift", "drop", "anchored"):
                     self.grinders += [a for a in spare if rng.random() < 0.5]
                 self.run = {a: rng.randint(1, STUCK - 1) for a in self.grinders}
                 self.pause = {a: 0 for a in self.grinders}
-                self.held_for = rng.randint(4, 40)
+                self.held_for = rng.randint(16, 64)
+                if self.variant == "blocked":
+                    self.blocked_for = rng.choice([rng.randint(1, 8), self.held_for + 1])
+                elif self.variant == "anchored":
+                    self.blocked_for = self.held_for + 1
                 self.after = 0
                 self.released = False
                 self.restart_rate = RESTART_RATE / 10
@@ -516,7 +564,7 @@ class Stretch:
         if self.run[a] > 0:
             self.run[a] -= 1
             if self.run[a] == 0:
-                self.pause[a] = rng.choice([1, 1, 1, 2, 3])
+                self.pause[a] = rng.randint(1, 4) if self.after else rng.choice([1, 1, 1, 2, 3])
             return aim(rng, "below")
         # Shorter runs once every count stands at 512, so that more of the moves up show.
         self.pause[a] -= 1
@@ -541,14 +589,14 @@ class Stretch:
             chosen[self.centre] = centre
             return chosen
         if self.scenario == "sink":
-            if self.variant in ("lift", "blocked", "locked"):
+            if self.variant != "drop":
                 centre = aim(rng, rng.choice(["lower", "lower", "floor"]))
             else:
                 centre = rng.randint(1, UPPER_END - 1)
             chosen = [aim(rng, rng.choice(["lower", "lower", "floor"])) if self.variant != "drop" else
                       inside(centre + offset(rng)) for _ in range(ANTENNAS)]
             chosen[self.centre] = centre
-            if self.variant == "blocked" and (self.after if self.grind else updates_done) < self.blocked_for:
+            if (self.after if self.grind else updates_done) < self.blocked_for:
                 chosen[self.helper] = rng.randint(0, max(0, centre + HALF_SYMBOL))
             if self.distant:
                 chosen[self.helper] = rng.randint(THRESHOLD, UPPER_END - 1)
@@ -614,6 +662,44 @@ def draw_gap(rng):
     return rng.randint(4, 40)
 
 
+# DIRECTED VECTOR
+# After a restart antenna 1 locks first and stays the reference. Antenna 3, not locked, is pushed below the lower
+# end in runs of 15 with one update at the end between them, until its push count reaches 512 with its count at
+# 2. It then lies at the end near the reference while antenna 0 lies locked at zero or above, and the last update
+# must move it up one symbol (rule 3). The first update comes with a restart.
+CHECKED_PHASES = [1715, -702, 1044, LOWER_END]
+CHECKED_LOCKED = [1, 1, 1, 0]
+DIRECTED_PUSH = -300
+
+
+def directed():
+    updates = [([0, 1, 0, 0], list(CHECKED_PHASES))]
+    pushes = 0
+    while pushes < STUCK_PUSHES:
+        if pushes:
+            updates.append((CHECKED_LOCKED, [0] * ANTENNAS))
+        run = min(STUCK - 1, STUCK_PUSHES - pushes)
+        updates += [(CHECKED_LOCKED, [0, 0, 0, DIRECTED_PUSH])] * run
+        pushes += run
+    updates.append((CHECKED_LOCKED, [0] * ANTENNAS))
+    return updates
+
+
+def play_directed(tracker, stimulus, expected):
+    updates = directed()
+    tracker.restart()
+    for index, (locked, step) in enumerate(updates):
+        if index == len(updates) - 1:
+            state = (tracker.reference, tracker.phase, tracker.pushes[3], tracker.count[3] < STUCK)
+            if state != (1, CHECKED_PHASES, STUCK_PUSHES, True):
+                raise ValueError(f"directed vector: reference, phases, push count {state} before the last update")
+        phase_step, skip, clamp, at_floor, detail = tracker.update(step, locked)
+        if index == len(updates) - 1 and (detail["rule"], detail["join"]) != (3, [0, 0, 0, 1]):
+            raise ValueError(f"directed vector: rule {detail['rule']}, moves {detail['join']} in the last update")
+        stimulus.append(stimulus_word(int(index == 0), 1, locked, step))
+        expected.append(expected_word(phase_step, skip, clamp, at_floor))
+
+
 # FILES
 # Stimulus: restart (4 bits), idle cycles before the update (8), locked (4), step of antenna 3 to 0 (16 each).
 # Expected: at_floor (4), clamp (4), phase_skip (4), zero (4), phase_step of antenna 3 to 0 (16 each).
@@ -626,6 +712,14 @@ def pack(values):
 
 def bits(flags):
     return sum(flag << a for a, flag in enumerate(flags))
+
+
+def stimulus_word(restart, gap, locked, step):
+    return restart << 76 | gap << 68 | bits(locked) << 64 | pack(step)
+
+
+def expected_word(phase_step, skip, clamp, at_floor):
+    return bits(at_floor) << 76 | bits(clamp) << 72 | skip << 68 | pack(phase_step)
 
 
 def main():
@@ -664,11 +758,13 @@ def main():
         census.update(detail, locked, step, skip, gap, restart, dropped, cleared)
         done += 1
 
-        stimulus.append(restart << 76 | gap << 68 | bits(locked) << 64 | pack(step))
-        expected.append(bits(at_floor) << 76 | bits(clamp) << 72 | skip << 68 | pack(phase_step))
+        stimulus.append(stimulus_word(restart, gap, locked, step))
+        expected.append(expected_word(phase_step, skip, clamp, at_floor))
+
+    play_directed(tracker, stimulus, expected)
 
     arguments.folder.mkdir(parents=True, exist_ok=True)
-    (arguments.folder / "count.hex").write_text(f"{arguments.updates:08x}\n")
+    (arguments.folder / "count.hex").write_text(f"{len(stimulus):08x}\n")
     (arguments.folder / "stimulus.hex").write_text("".join(f"{word:020x}\n" for word in stimulus))
     (arguments.folder / "expected.hex").write_text("".join(f"{word:020x}\n" for word in expected))
 
@@ -676,6 +772,8 @@ def main():
     short = [name for name in BRANCHES if branches[name] < arguments.least]
     width = max(len(name) for name in BRANCHES)
     print(f"{arguments.updates} updates, seed {arguments.seed}; a branch of one antenna counts antenna updates")
+    print(f"directed vector: updates {arguments.updates} to {len(stimulus) - 1}, rule 3 moves antenna 3 up at "
+          f"update {len(stimulus) - 1}")
     for name in BRANCHES:
         print(f"  {name:<{width}}  {branches[name]:7d}{'  SHORT' if name in short else ''}")
     if short:

@@ -130,6 +130,41 @@ set_param "$work/wide_low_apart/wide_low/params.txt" lock_streams_apart 1
 set_param "$work/wide_low_right/wide_low/params.txt" lock_decisions_right "949 1000 1000 1000"
 set_param "$work/wide_low_spread/wide_low/params.txt" samples_late "0.70 0.80 0.90 1.00"
 
+# end_reference is played only when both earlier cases of locked pass, and
+# slow_close only when end_reference passes too, so each of their faults, and
+# each steps_on_one_symbol set to 1, goes into a copy of the four cases of its
+# own. samples_late of end_reference 0.334 sample apart allows the trackers
+# 1880 apart, against 3488 in the case.
+locked_cases() {
+  rm -rf "$work/$1"
+  mkdir -p "$work/$1"
+  cp -r tests/cases/locked_noise tests/cases/locked_acquire tests/cases/end_reference tests/cases/slow_close "$work/$1/"
+}
+for name in end_reference_word end_reference_apart end_reference_right end_reference_spread end_reference_delays \
+            end_reference_east slow_close_word slow_close_apart slow_close_right slow_close_spread slow_close_skips \
+            slow_close_east locked_noise_together locked_acquire_together end_reference_together slow_close_together; do
+  locked_cases "$name"
+done
+flip_line "$work/end_reference_word/end_reference/expect.hex" 15000
+set_param "$work/end_reference_apart/end_reference/params.txt" lock_streams_apart 1
+set_param "$work/end_reference_right/end_reference/params.txt" lock_decisions_right "997 949 1000 1000"
+set_param "$work/end_reference_spread/end_reference/params.txt" lock_tracker_spread 3974
+set_param "$work/end_reference_delays/end_reference/params.txt" samples_late "1.716 1.382 1.716 1.716"
+delay_stream "$work/end_reference_east/end_reference/expect.hex" 1
+flip_line "$work/slow_close_word/slow_close/expect.hex" 15000
+set_param "$work/slow_close_apart/slow_close/params.txt" lock_streams_apart 1
+set_param "$work/slow_close_right/slow_close/params.txt" lock_decisions_right "990 993 949 991"
+set_param "$work/slow_close_spread/slow_close/params.txt" lock_tracker_spread 701
+set_param "$work/slow_close_skips/slow_close/params.txt" lock_skips 2
+delay_stream "$work/slow_close_east/slow_close/expect.hex" 3
+set_param "$work/locked_noise_together/locked_noise/params.txt" steps_on_one_symbol "0 0 1 0"
+set_param "$work/locked_acquire_together/locked_acquire/params.txt" steps_on_one_symbol "0 1 0 0"
+set_param "$work/end_reference_together/end_reference/params.txt" steps_on_one_symbol "0 1 0 0"
+set_param "$work/slow_close_together/slow_close/params.txt" steps_on_one_symbol "0 0 0 1"
+rm -rf "$work/chain_slow_close"
+cp -r tests/cases "$work/chain_slow_close"
+flip_line "$work/chain_slow_close/slow_close/expect.hex" 15000
+
 expect_failure workload_word 'workload word 499' "$bench" +test=workload +cases="$cases/"
 expect_failure drift_word 'drift word 999' "$bench" +test=drift +cases="$cases/"
 expect_failure align_word 'align word 999' "$bench" +test=align +cases="$cases/"
@@ -154,6 +189,22 @@ expect_failure locked_none_first 'locked_noise: every stream allowed a move' "$b
 expect_failure locked_late 'locked_acquire: stream 1 locks at word 7100, within the last 1000 words' "$bench" +test=locked +cases="$work/unlocked/"
 expect_failure locked_never 'locked_acquire: stream 3 never locks' "$bench" +test=locked +cases="$work/unlocked/"
 expect_failure locked_last_skips 'locked_acquire: 2 skips in the last symbols where the rate offset gives 0.40' "$bench" +test=locked +cases="$work/acquire/"
+expect_failure end_reference_word 'end_reference word 14999' "$bench" +test=locked +cases="$work/end_reference_word/"
+expect_failure end_reference_apart 'end_reference: streams on different symbols$' "$bench" +test=locked +cases="$work/end_reference_apart/"
+expect_failure end_reference_right 'end_reference: 949 of 1000 decisions of stream 1 right' "$bench" +test=locked +cases="$work/end_reference_right/"
+expect_failure end_reference_spread 'end_reference: trackers 3974 apart in the last symbols, 3973 allowed' "$bench" +test=locked +cases="$work/end_reference_spread/"
+expect_failure end_reference_delays 'end_reference: trackers 3488 apart in the last symbols, 1880 allowed' "$bench" +test=locked +cases="$work/end_reference_delays/"
+expect_failure end_reference_east 'end_reference: streams on different symbols at the east port, shifts 0 1 0 0' "$bench" +test=locked +cases="$work/end_reference_east/"
+expect_failure slow_close_word 'slow_close word 14999' "$bench" +test=locked +cases="$work/slow_close_word/"
+expect_failure slow_close_apart 'slow_close: streams on different symbols$' "$bench" +test=locked +cases="$work/slow_close_apart/"
+expect_failure slow_close_right 'slow_close: 949 of 1000 decisions of stream 2 right' "$bench" +test=locked +cases="$work/slow_close_right/"
+expect_failure slow_close_spread 'slow_close: trackers 701 apart in the last symbols, 700 allowed' "$bench" +test=locked +cases="$work/slow_close_spread/"
+expect_failure slow_close_skips 'slow_close: 2 skips in the last symbols where the rate offset gives 0.25' "$bench" +test=locked +cases="$work/slow_close_skips/"
+expect_failure slow_close_east 'slow_close: streams on different symbols at the east port, shifts 0 0 0 1' "$bench" +test=locked +cases="$work/slow_close_east/"
+expect_failure locked_noise_together 'locked_noise: stream 2 steps other than one symbol 1 times after its lock with the four streams on one symbol' "$bench" +test=locked +cases="$work/locked_noise_together/"
+expect_failure locked_acquire_together 'locked_acquire: stream 1 steps other than one symbol 1 times after its lock with the four streams on one symbol' "$bench" +test=locked +cases="$work/locked_acquire_together/"
+expect_failure end_reference_together 'end_reference: stream 1 steps other than one symbol 1 times after its lock with the four streams on one symbol' "$bench" +test=locked +cases="$work/end_reference_together/"
+expect_failure slow_close_together 'slow_close: stream 3 steps other than one symbol 1 times after its lock with the four streams on one symbol' "$bench" +test=locked +cases="$work/slow_close_together/"
 expect_failure gaps_status 'PATH_STATUS of path 3' "$bench" +test=gaps +cases="$cases/"
 expect_failure skip_timing 'timing differs from the model' "$bench" +test=skip +cases="$cases/"
 expect_failure clamp_status 'STATUS at the end' "$bench" +test=clamp +cases="$cases/"
@@ -204,6 +255,7 @@ expect_failure chain_integral_second 'integral second part word 299' "$bench" +t
 expect_failure chain_without_reset 'hold: CTRL after reset register 000 reads 00000001' "$bench" +test=integral +then=hold +fault=then_without_reset
 expect_failure chain_unknown "unknown test 'none'" "$bench" +test=integral +then=none
 expect_failure chain_locked 'locked_noise word 2999' "$bench" +test=align +then=locked +cases="$cases/"
+expect_failure chain_slow_close 'slow_close word 14999' "$bench" +test=align +then=locked +cases="$work/chain_slow_close/"
 expect_failure chain_xcheck 'cannot follow another test' "$bench" +test=integral +then=xcheck
 
 # FAULTY STAND-IN FOR THE BLOCK

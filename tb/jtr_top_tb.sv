@@ -722,6 +722,9 @@ module jtr_top_tb;
       fail($sformatf("%sparams.txt has no entry %0d under %s", case_folder, position, key));
     else if ((text[0] < "0" || text[0] > "9") && text[0] != "-")
       fail($sformatf("params.txt: %s is not a number: %s", key, text));
+    // atoi() takes no sign in the four-state simulator, which reads -1 as 0.
+    else if (text[0] == "-")
+      value = -text.substr(1, text.len() - 1).atoi();
     else
       value = text.atoi();
     return value;
@@ -1026,6 +1029,7 @@ module jtr_top_tb;
     longint symbols;
     longint from [4];
     longint steps;
+    longint together;
     longint allowed;
     int first;
     words = param_number("east_words");
@@ -1035,15 +1039,18 @@ module jtr_top_tb;
     for (int k = 0; k < 4; k++) begin
       from[k] = param_number("locked_from_word", k);
       steps = param_number("steps_after_lock", k);
+      together = param_number("steps_on_one_symbol", k);
       allowed = param_number("moves_allowed", k);
-      $display("%s: stream %0d locked from word %0d, steps other than one symbol after it %0d, allowed %0d",
-               name, k, from[k], steps, allowed);
+      $display("%s: stream %0d locked from word %0d, steps other than one symbol after it %0d (%0d with the streams on one symbol), allowed %0d",
+               name, k, from[k], steps, together, allowed);
       check(from[k] >= 0, $sformatf("%s: stream %0d never locks", name, k));
       check(from[k] <= words - symbols,
             $sformatf("%s: stream %0d locks at word %0d, within the last %0d words", name, k, from[k], symbols));
       check(allowed == 0 || allowed == 1, $sformatf("%s: %0d moves allowed on stream %0d", name, allowed, k));
       check(steps <= allowed, $sformatf("%s: stream %0d steps other than one symbol %0d times after its lock at word %0d, %0d allowed",
                                         name, k, steps, from[k], allowed));
+      check(together == 0, $sformatf("%s: stream %0d steps other than one symbol %0d times after its lock with the four streams on one symbol",
+                                     name, k, together));
       if (allowed == 0) begin
         check(first < 0, $sformatf("%s: streams %0d and %0d both allowed no move", name, first, k));
         first = k;
@@ -1056,8 +1063,22 @@ module jtr_top_tb;
               $sformatf("%s: stream %0d locked before stream %0d, which is allowed no move", name, k, first));
   endtask
 
+  // In end_reference an antenna that has not locked is stopped at the lower
+  // end on the reference's symbol, and in slow_close the loops follow a slow
+  // transmitter up from the end before they lock. Their antennas lie up to
+  // 0.85 sample apart, so the spread bar takes in the delays as in wide.
+  // The loops of slow_close lock thousands of symbols in, so its skips are
+  // judged over the last symbols, as in locked_acquire.
+  task automatic run_lower_end_case(input string name, input bit late_lock);
+    run_plain_case(name);
+    check_lock(name, 1'b0, late_lock, LOCK_SPREAD + delay_spread());
+    check_locked_streams(name);
+    check_east_alignment(name);
+  endtask
+
   // Lock points at an end of the range with noise, then a slow transmitter
-  // followed without a preamble while one antenna still acquires.
+  // followed without a preamble while one antenna still acquires, then the
+  // two cases at the lower end.
   task automatic run_locked();
     run_plain_case("locked_noise");
     check_lock("locked_noise", 1'b1);
@@ -1070,6 +1091,18 @@ module jtr_top_tb;
     run_plain_case("locked_acquire");
     check_lock("locked_acquire", 1'b0, 1'b1);
     check_locked_streams("locked_acquire");
+    if (errors > 0) begin
+      $display("end_reference: not played after a failed earlier case");
+      return;
+    end
+    next_case();
+    run_lower_end_case("end_reference", 1'b0);
+    if (errors > 0) begin
+      $display("slow_close: not played after a failed earlier case");
+      return;
+    end
+    next_case();
+    run_lower_end_case("slow_close", 1'b1);
   endtask
 
   // SYMBOL ALIGNMENT
