@@ -61,13 +61,14 @@ xcheck-selftest:
 	fi
 
 # PHASE TRACKER UNIT CHECK
-# tracker-probe plays random updates to the phase tracker alone and compares
-# every output with the values drawn by scripts/tracker_vectors.py. It passes
-# when the draw reaches every branch, the simulator exits 0 and the log ends
-# with TRACKER PASS. tracker-probe-selftest runs the same check on three patched
-# trackers and on one spoiled expected value, and passes only when each run
-# fails for a mismatch. The draw spends about a fifth of its updates bringing
-# push counts to 512, so it plays 300,000.
+# tracker-probe plays random updates to the phase tracker alone, then one
+# directed vector, and compares every output with the values drawn by
+# scripts/tracker_vectors.py. It passes when the draw reaches every branch, the
+# simulator exits 0 and the log ends with TRACKER PASS. tracker-probe-selftest
+# runs the same check on five patched trackers and on one spoiled expected
+# value, and passes only when each run fails for a mismatch. The draw spends
+# about a fifth of its updates bringing push counts to 512, so it plays 300,000
+# random updates.
 TRACKER_DIR = build/unit_tracker
 TRACKER_TOP = jtr_phase_tracker_tb
 TRACKER_FILES = tb/unit/jtr_phase_tracker_tb.f
@@ -130,6 +131,10 @@ tracker-probe-selftest: $(TRACKER_VECTORS)/count.hex
 	$(call tracker_rejected,count_not_held,$(TRACKER_SELFTEST)/count_not_held/files.f,$(TRACKER_VECTORS))
 	$(call tracker_patched,pushes_not_held,tests/cases/tracker/pushes_not_held.patch)
 	$(call tracker_rejected,pushes_not_held,$(TRACKER_SELFTEST)/pushes_not_held/files.f,$(TRACKER_VECTORS))
+	$(call tracker_patched,stop_off_end,tests/cases/tracker/stop_off_end.patch)
+	$(call tracker_rejected,stop_off_end,$(TRACKER_SELFTEST)/stop_off_end/files.f,$(TRACKER_VECTORS))
+	$(call tracker_patched,rule3_below_only,tests/cases/tracker/rule3_below_only.patch)
+	$(call tracker_rejected,rule3_below_only,$(TRACKER_SELFTEST)/rule3_below_only/files.f,$(TRACKER_VECTORS))
 	@mkdir -p $(TRACKER_SELFTEST)/expected
 	@cp $(TRACKER_VECTORS)/count.hex $(TRACKER_VECTORS)/stimulus.hex $(TRACKER_SELFTEST)/expected/
 	@awk 'NR == 1001 { $$0 = substr($$0, 1, 19) (substr($$0, 20) == "0" ? "1" : "0") } 1' \
@@ -138,4 +143,4 @@ tracker-probe-selftest: $(TRACKER_VECTORS)/count.hex
 	@grep -q '^mismatch at update 1000, cycle [0-9]*: phase_step\[0\] ' $(TRACKER_SELFTEST)/expected.log \
 	  && tail -n 1 $(TRACKER_SELFTEST)/expected.log | grep -q ', 1 mismatches$$' \
 	  || { echo "selftest: the spoiled expected value was not found alone at update 1000"; exit 1; }
-	@echo "selftest: the tracker check rejected all three patched trackers and the spoiled expected value"
+	@echo "selftest: the tracker check rejected all five patched trackers and the spoiled expected value"
