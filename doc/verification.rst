@@ -25,7 +25,8 @@ Running it
 ``build/tb/verilator`` and runs every test, or those named on its command line.
 It prints one line a run, with the figures, and the total time.
 ``tb/check_bench.sh`` then shows that the checks fail on bad inputs (see
-below), in about 5 minutes, most of them for its three builds. The four-state
+below). Its three builds of spoilt copies take most of its time, which was
+96 minutes on the release 2.5 tree. The four-state
 runs use the simulator's make include in ``tools/``::
 
    python3 model/gen_cases.py
@@ -1268,36 +1269,44 @@ Phase tracker alone
 ~~~~~~~~~~~~~~~~~~~
 
 ``make tracker-probe`` plays random updates to ``jtr_phase_tracker`` alone in
-the four-state simulator and compares every output with the arithmetic of
-*Interface and behaviour* (Processing, Phase tracker), which
-``scripts/tracker_vectors.py`` computes for each update that it draws (lock
-flags, steps, idle cycles and restarts). The harness checks ``clamp_hit`` in
-the cycle of the update, the phase steps and the skip one cycle later and
-``at_floor`` in every cycle, and drives the steps and the lock flags unknown
-between updates.
+the four-state simulator, then one directed vector, and compares every output
+with the arithmetic of *Interface and behaviour* (Processing, Phase tracker),
+which ``scripts/tracker_vectors.py`` computes for each update that it draws
+(lock flags, steps, idle cycles and restarts). The harness checks
+``clamp_hit`` in the cycle of the update, the phase steps and the skip one
+cycle later and ``at_floor`` in every cycle, and drives the steps and the lock
+flags unknown between updates.
 
 The lower end stops an antenna in two ways, by the count of updates in a row
 that push it below the end and by the push count, which counts such updates
-until the antenna lies at -2048 or above. Rules 2 and 3 act on either. The
-push count needs 512 pushes, so the draw reaches it in long stretches of
-their own.
+until the antenna lies at -2048 or above. The push count stops the antenna
+only while it lies at -4096. Rules 2 and 3 act on either. Rule 3 moves a
+stopped antenna that has not locked up from below the reference, and also
+from near it while a locked antenna lies at zero or above. The push count
+needs 512 pushes, so the draw reaches it in long stretches of their own.
 
 The draw runs in stretches of 4 to 40 updates. A stretch aims the phases at
 the ends of the range, at the skip margin or at places half a symbol and more
 from a locked antenna, or pushes one antenna below the lower end at every
 update for 17 to 39 updates. The last update of such a sink leaves the antenna
-at -2049, at -2048, between the end and -2049 or between -2048 and -1. About
-one sink in 17 is a grind instead:
+at -2049, at -2048, between the end and -2049 or between -2048 and -1. In one
+sink in seven a locked antenna lies at zero or above near the reference for
+the whole sink, so rule 3 moves the pushed antenna up from near the reference
+once it is stopped. In another one in seven that antenna is not locked and
+lies there for 16 to 24 updates or for the whole sink (in a grind, until 1 to
+8 updates after the push counts reach 512, or to its end), so neither rule 2
+nor rule 3 moves the pushed antenna meanwhile. About one sink in 20 is a
+grind instead:
 
 - The antenna is pushed at most 15 updates in a row, so that its count stays
   below 16, and between the runs 1 to 3 updates leave it from the lower end up
   to -2049. About half the grinds take one or two of the other antennas
   along in the same way.
-- Once every ground antenna has a push count of 512, the grind goes on for 4
-  to 40 updates with runs of 1 to 3 pushes, and then one update leaves each
-  ground antenna at -2048 or above.
+- Once every ground antenna has a push count of 512, the grind goes on for 16
+  to 64 updates with runs of 1 to 3 pushes and 1 to 4 updates between them,
+  and then one update leaves each ground antenna at -2048 or above.
 
-A grind takes about 690 updates, and in the run below 93 grinds took 63,890
+A grind takes about 700 updates, and in the run below 96 grinds took 66,957
 of the 300,000 updates. A stretch holds the flags that its aim needs, such as
 the antenna below the lower end unlocked or every antenna unlocked for a skip
 without a reference. The other flags stay set or clear for runs of updates
@@ -1305,7 +1314,7 @@ and change with a probability of 0, 0.01, 0.03, 0.1 or 0.3 an update, drawn
 for the stretch. A restart comes with about one update in 500, one in 5,000
 within a grind, and clears the flags.
 
-The draw counts 112 branches, and the check fails if any of them is reached
+The draw counts 119 branches, and the check fails if any of them is reached
 fewer than 100 times:
 
 .. list-table::
@@ -1326,13 +1335,16 @@ fewer than 100 times:
    * - Rule 2
      - antennas below zero moved up, one at zero or above left, withheld by a
        near antenna at zero or above, by a locked antenna at count 16 and by
-       a locked antenna at push count 512, acting on the count alone and on
-       the push count alone
+       a locked antenna stopped at push count 512, acting on the count alone
+       and on the push count alone
    * - Rule 3
      - unlocked antenna below moved up at count 16, on the count alone and on
-       the push count alone, unlocked antenna at 8191 moved down from above
-       and from near the reference, and moved down after it was left in F at
-       8191 without a skip
+       the push count alone, unlocked antenna near the reference moved up
+       while a locked antenna lies at zero or above, on the count alone and
+       on the push count alone, a stopped unlocked antenna near the reference
+       left while no locked antenna lies at zero or above, unlocked antenna at
+       8191 moved down from above and from near the reference, and moved down
+       after it was left in F at 8191 without a skip
    * - Order of the rules
      - rules 1, 2 and 3 met where rule 0 applies, rules 2 and 3 met where
        rule 1 applies, rule 3 met where rule 2 applies, no rule applying,
@@ -1341,8 +1353,8 @@ fewer than 100 times:
      - above and below the reference, exactly 4096 and 4097 each way
    * - Skip set F
      - in and out of F with the reference's move, in F one symbol above and
-       below it, out of F one symbol below it, exactly 4096 from the
-       reference after the join
+       below it, out of F one symbol above and below it, exactly 4096 from
+       the reference after the join
    * - Skip
      - by the margin and by 8191, each with and without a reference, by 8191
        from a locked antenna of F other than the reference, one of F at
@@ -1358,7 +1370,8 @@ fewer than 100 times:
      - held by an update that clears the count, held at exactly -2049,
        cleared at exactly -2048, reaching 512 while the count is below 16,
        held at 512 by a push and by an update between the end and -2049,
-       cleared from 512
+       cleared from 512, an unlocked antenna at 512 above the end left where
+       rule 2 and where rule 3 would move it if it were stopped
    * - Stimulus
      - each antenna in each part of the range, lock flags set, cleared, kept
        20 updates, none and all locked, steps of each sign, of a symbol or
@@ -1366,34 +1379,52 @@ fewer than 100 times:
        restarts that clear a push count
 
 A rule acts on one count alone when every antenna that it moves up for the
-lower end has that count at its limit and the other below it. These four
-branches count only updates in which a moved antenna lands at the lower end
-or above. An antenna that the update pushes below the end again is clamped to
-the same phase with the move or without it, so no output shows the move.
+lower end has that count at its limit and the other below it. These six
+branches, the move up near the reference, and the three in which rule 2 or 3
+leaves an antenna count only updates in which that antenna lands at the lower
+end or above. An antenna that the update pushes below the end again is
+clamped to the same phase with the move or without it, so no output shows the
+move.
 
-Under these rules an antenna leaves F with a move other than the
-reference's only when rule 3 moves it down from the upper end near the
-reference. An antenna moved one symbol above the reference's move always lies
-in F, so the draw has no branch for one outside F, and the script stops with
-an error if it meets one.
+Under these rules an antenna leaves F with a move other than the reference's
+only when rule 3 moves it down from the upper end near the reference, or up
+from the lower end near a reference below zero, where it lands at 4096. The
+script stops with an error if an antenna leaves F one symbol above the
+reference's move in any other way.
+
+After the draw the check plays one directed vector of 548 updates (updates
+300,000 to 300,547 of the check). It starts with a restart, in which antenna 1
+locks alone and becomes the reference and antennas 0 to 3 move to 1715, -702,
+1044 and -4096. Antennas 0 and 2 then lock too. Antenna 3, not locked, is
+pushed below the lower end in 34 runs of 15 and one of 2, with one update at
+the end between them, so its push count reaches 512 with its count at 2. In
+the last update it lies at -4096 near the reference while antenna 0 lies
+locked at 1715, and rule 3 moves it up one symbol (phase step 8192). The
+tracker of release 2.4 leaves it there. The script stops with an error if
+that state or that move is not reached.
 
 The grinds take their updates from the other stretches. With 200,000 updates
-the rarest other branch, rule 2 met where rule 0 applies, was reached 101, 91
-and 100 times with seeds 1, 2 and 3 (``scripts/tracker_vectors.py --updates
-200000`` alone), and seed 2 failed the draw. The check therefore plays
-300,000 updates (``TRACKER_UPDATES``). With it the rarest branch was reached
-131 to 163 times with seeds 1 to 8.
+the rarest branch was reached 94, 100 and 107 times with seeds 1, 2 and 3
+(``scripts/tracker_vectors.py --updates 200000`` alone), and seed 1 failed the
+draw on rule 2 met where rule 0 applies. The check therefore keeps 300,000
+updates (``TRACKER_UPDATES``). With it the rarest branch was reached 148 to
+171 times with seeds 1 to 8.
 
-We ran both targets with seed 1 and 300,000 updates as
-``make -f tools/simulator.mk tracker-probe tracker-probe-selftest
-TRACKER_DIR=build/unit_tracker41``, and every branch was reached 156 times or
-more. The fewest were a push count reaching 512 with the count below 16 and a
-push count cleared from 512 (156 each), rule 2 met where rule 0 applies (169)
-and a restart that clears a push count (171). Rule 2 acted on the push count
-alone 1,127 times and on the count alone 7,382 times, rule 3 200 and 302
-times. The tracker gave 0 mismatches in 5,278,620 checks (0.59 s of
-simulation, 33 s for both targets with the draw). The selftest ran the same
-vectors on four spoiled inputs, and each failed for a mismatch:
+We ran both targets with seed 1 and 300,000 updates as ``make tracker-probe
+tracker-probe-selftest`` (``TRACKER_DIR`` ``build/unit_tracker``), and every
+branch was reached 149 times or more. The fewest were rule 2 met where rule 0
+applies (149), a push count reaching 512 with the count below 16 and a push
+count cleared from 512 (167 each) and a restart that clears a push count
+(188). Rule 3 moved an antenna near the reference up 484 times, 257 on the
+count alone and 227 on the push count alone, and left a stopped antenna near
+the reference 343 times with no locked antenna at zero or above. An antenna
+at push count 512 above the end was left 219 times where rule 2 and 364 times
+where rule 3 would have moved it. Rule 2 acted on the push count alone 1,142
+times and on the count alone 6,448 times, and rule 3 on an antenna below the
+reference 407 and 387 times. The tracker gave 0 mismatches in 5,280,649
+checks over 300,548 updates (0.41 s of simulation, 30 s for both targets with
+the draw). The selftest ran the same vectors on six spoiled inputs, and each
+failed for a mismatch:
 
 .. list-table::
    :header-rows: 1
@@ -1402,26 +1433,40 @@ vectors on four spoiled inputs, and each failed for a mismatch:
      - Result
    * - The tracker without the join, every move set to zero
        (``tests/cases/tracker/antennas_not_joined.patch``)
-     - 616,907 mismatches, the first at update 128
+     - 581,193 mismatches, the first at update 128
    * - The count below the lower end running past 16
        (``tests/cases/tracker/count_not_held.patch``)
-     - 146,118 mismatches, the first at update 573
+     - 137,728 mismatches, the first at update 580
    * - The push count cleared by every update that does not push
        (``tests/cases/tracker/pushes_not_held.patch``)
-     - 14,580 mismatches, the first at update 7096
+     - 22,213 mismatches, the first at update 3867
+   * - The push count stopping the antenna wherever it lies
+       (``tests/cases/tracker/stop_off_end.patch``)
+     - 19,002 mismatches, the first at update 3872
+   * - Rule 3 moving up only antennas below the reference
+       (``tests/cases/tracker/rule3_below_only.patch``)
+     - 16,927 mismatches, the first at update 580
    * - One digit of update 1000 changed in the expected values
      - 1 mismatch, at update 1000
 
-The tracker of release 2.3, which has no push count, failed the same vectors
-in ``build/unit_tracker41_r23`` with the selftest's file list pointed at it.
-It gave 14,580 mismatches, the first at update 7096, as the third patched
-tracker does. That update is the first in which rule 2 acts on a push count
-of 512 alone (antenna 1, count 0), and the 2.3 tracker leaves the antennas
-where they were.
+The tracker of release 2.4 (``git show 1eb1a66:rtl/jtr_phase_tracker.sv``),
+which has both faults of the last two patches, failed the same vectors in
+``build/unit_tracker/release_2.4`` with the selftest's file list pointed at
+it. It gave 32,176 mismatches, the first at update 580. That update is the
+first in which rule 3 moves an antenna near the reference up: antenna 0, not
+locked, at -4096 with count 16, near the reference (antenna 3 at -625) while
+antenna 2 lies locked at 2645. The ``stop_off_end`` tracker first differs at
+update 3872, where antenna 0, not locked, lies at -2831 with push count 512
+and every antenna near the reference lies below zero, so rule 2 would lift
+them if antenna 0 were stopped. The directed vector alone
+(``scripts/tracker_vectors.py --updates 0 --least 0``, 548 updates) passed
+the tracker as changed and the ``stop_off_end`` tracker and gave 2
+mismatches with the tracker of release 2.4 and with the ``rule3_below_only``
+tracker, ``phase_step[3]`` of its last update (0 for 8192) and ``at_floor``
+after it.
 
-We also ran eight further faults of the stopping rule by hand on the same
-vectors in ``build/unit_tracker41_mutants``. They are not part of the
-selftest.
+We also ran eleven further faults by hand on the same vectors in
+``build/unit_tracker/mutants``. They are not part of the selftest.
 
 .. list-table::
    :header-rows: 1
@@ -1429,21 +1474,28 @@ selftest.
    * - Fault
      - Result
    * - Push count cleared at -2049 and above
-     - 14,580 mismatches, the first at update 7096
+     - 22,211 mismatches, the first at update 3867
    * - Push count cleared only above -2048
-     - 1,263 mismatches, the first at update 4653
-   * - Push count running past 512
-     - 14,353 mismatches, the first at update 7096
+     - 476 mismatches, the first at update 5242
+   * - Push count running past 512 (wrapping at 1024)
+     - 22,057 mismatches, the first at update 3867
    * - Antenna stopped at push count 511
-     - 14,974 mismatches, the first at update 7096
+     - 22,567 mismatches, the first at update 3867
    * - Rule 2 ignoring the push count
-     - 11,877 mismatches, the first at update 7096
+     - 16,810 mismatches, the first at update 3867
    * - Rule 3 ignoring the push count
-     - 2,614 mismatches, the first at update 8419
+     - 10,317 mismatches, the first at update 5190
    * - Rule 3 ignoring the count
-     - 27,240 mismatches, the first at update 564
+     - 45,060 mismatches, the first at update 580
    * - Rule 2 ignoring the lock flags
-     - 35,823 mismatches, the first at update 1406
+     - 35,572 mismatches, the first at update 1257
+   * - Rule 3's move up ignoring the lock flag
+     - 243 mismatches, the first at update 33222
+   * - Any antenna at zero or above, locked or not, letting rule 3 move a
+       near antenna up
+     - 36,196 mismatches, the first at update 691
+   * - Only a locked antenna above zero letting rule 3 move a near antenna up
+     - 8,625 mismatches, the first at update 2099
 
 Both targets run in CI. Weaknesses:
 
@@ -1455,17 +1507,22 @@ Both targets run in CI. Weaknesses:
 - A move up of an antenna that the same update pushes below the end again
   shows in no output. Most updates in which a count stops an antenna check
   only the moves of the other antennas and the skip.
-- A push count reaches 512 only in grinds, 156 times in the run above and
+- A push count reaches 512 only in grinds, 167 times in the run above and
   always with the count below 16. The pushes come in runs of 1 to 15 with 1
   to 3 updates between them, and no other pattern brings a push count to
   512.
-- Rule 3's lock condition on a move up cannot be seen. Rules 0 and 1 always
-  act first on a locked antenna below the reference, and the tracker with
-  that condition removed gave 0 mismatches.
-- The selftest plants faults in the join and the two counts only. The
+- Rule 3's lock condition on a move up shows only near the reference, where
+  a locked antenna stopped at the lower end stays while another locked
+  antenna lies at zero or above. Below it rules 0 and 1 always act first. The
+  draw has no branch for that state, and the tracker with the condition
+  removed gave only 243 mismatches.
+- The directed vector checks one state, and no other directed vector is
+  played.
+- The selftest plants faults in the join, the two counts, the push count's
+  stop at the end and rule 3's move up near the reference only. The
   reference register, the takeover of rule 0, the set F, the skip margin and
-  the lock flag's part in rule 3's move down and in the skip by 8191 have no
-  planted fault of their own.
+  the lock flag's part in rule 3 and in the skip by 8191 have no planted
+  fault of their own.
 
 Locked streams
 --------------
@@ -1931,3 +1988,288 @@ Weaknesses
   thirds of the watchdog. A longer case would need a larger watchdog.
 - Sign-off's bench allows 30 s a run, and ``align+locked`` took about 1 s
   here.
+
+Lower end of the range
+----------------------
+
+Release 2.4's trackers had two faults at the lower end of their range
+(*Interface and behaviour*, Processing, Phase tracker):
+
+- An antenna that had not locked and was stopped at the lower end on the
+  reference's symbol was never moved, although a locked antenna lay at zero
+  or above. Its stream stayed a symbol off the others for good.
+- A push count left at 512 from earlier pushes made rule 2 lift the antennas,
+  locked ones among them, after they had risen from the lower end to lock
+  points inside the range. A stream that had just locked then dropped a
+  symbol while all four lay on one symbol.
+
+Rule 3 now also moves such an antenna up one symbol while a locked antenna
+lies at zero or above, and 512 pushes stop an antenna only while it lies at
+the end. The run ``locked`` plays one case of each fault after
+``locked_acquire``, each only when every case before it passed, so sign-off
+keeps its twelve runs.
+
+Cases
+~~~~~
+
+Both follow the drift cases: antenna k carries stream k alone, with
+raised-cosine pulses of roll-off 0.35 and no noise, 500 corner-point symbols
+open the signal, and ``COEF[k][k][0]`` is 2047. The generator writes
+``samples_late`` of these two cases to three decimals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Case
+     - Signal
+     - Model
+   * - ``end_reference``
+     - Seed 47, 40,000 lines, two samples a symbol, antennas 1.716, 1.382,
+       2.227 and 2.122 samples late, ``KP`` 400, ``KI`` 8
+     - 19,997 words, no skip, ``CLAMP`` ends 0x2. Streams locked from words
+       992, 11,285, 866 and 632, stream 3 first. Over the last 1,000
+       symbols no clamp, every stream on one symbol, trackers 3,488 apart,
+       decisions right 997, 983, 1,000 and 1,000.
+   * - ``slow_close``
+     - Seed 1, 40,000 lines, symbol rate 245 ppm below half the sample rate
+       (2.00049 samples a symbol), antennas 0.755, 0.759, 0.801 and 0.780
+       samples late, ``KP`` 100, ``KI`` 1
+     - 19,994 words, 3 skips where the rate gives 4.90, ``CLAMP`` ends 0xf.
+       Streams locked from words 3,969, 3,958, 4,059 and 7,325, stream 1
+       first. Over the last 1,000 symbols no clamp and no skip, every stream
+       on one symbol, trackers 197 apart, decisions right 990, 993, 987 and
+       991.
+
+In ``end_reference`` the current model moves antenna 1 up one symbol from
+the lower end near word 10,401, and it locks at word 11,285. Its stream then
+gets 983 of the last 1,000 decisions right, within the usual 95% bar.
+
+The generator now writes a fourth figure of each locked stream, in these two
+cases and in ``locked_noise`` and ``locked_acquire`` (0 on every stream in
+all four):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Figure
+     - Meaning
+   * - ``steps_on_one_symbol``
+     - Those of the ``steps_after_lock`` that were made from a word in which
+       the four streams lay on one symbol
+
+Choice of the seeds
+~~~~~~~~~~~~~~~~~~~
+
+Each seed is the first with which release 2.4's model shows its fault. We ran
+2.4's model (``model/jtr_model.py`` of 1eb1a66, beside the current generator)
+on ``end_reference`` with seeds 1 to 47. With seeds 1 to 46 antenna 1 locks
+and ends at 2,501 to 2,537. With seed 47 it never locks, and it lies at
+-4,096 in 151 of the last 1,000 updates. ``slow_close`` shows its fault with
+seed 1 already. The cases that this model writes give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Case
+     - Release 2.4's model
+   * - ``end_reference``
+     - 19,997 words. Stream 1 never locks. Over the last 1,000 symbols 138
+       updates clamp, the trackers lie 5,270 apart, the streams are apart in
+       all 1,000 symbols and stream 1 gets 110 decisions right.
+   * - ``slow_close``
+     - 19,993 words and 4 skips. Streams locked from words 3,970, 3,958, 4,061
+       and 7,296. Stream 1, which locked first, steps once after its lock,
+       with the four streams on one symbol.
+   * - ``locked_noise``, ``locked_acquire``
+     - Every file byte for byte as the tree holds it.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Check
+     - Bar
+   * - Plain case
+     - Every word bit for bit, the word count, the first and last edges and
+       the end status.
+   * - Lock over the last 1,000 symbols
+     - The bars of ``wide_low``: no clamp, every stream on one symbol, 999
+       steps of one symbol, at least 95% of the decisions of every stream
+       right, and the trackers at most 512 apart plus the delays' own
+       spread. That allows 3,973 in ``end_reference`` and 700 in
+       ``slow_close``. ``end_reference`` may take no skip in the last 1,000
+       symbols. ``slow_close`` judges its skips over the last 1,000 symbols
+       against the rate's share of them (0.25), as ``locked_acquire`` does.
+   * - Locked streams
+     - The checks of ``locked_noise`` and ``locked_acquire``: every stream
+       locks before the last 1,000 words, steps no more often than its
+       ``moves_allowed``, and exactly one stream, the first to lock, is
+       allowed no move.
+   * - No step on one symbol
+     - ``steps_on_one_symbol`` is 0 on every stream. This holds in all four
+       cases of ``locked``.
+   * - East alignment
+     - As in ``align``, with the 95% bar.
+
+While checking the results in the four-state simulator we found that its
+``atoi()`` takes no sign, so the bench read ``locked_from_word`` -1 as 0
+there. A stream that never locked then passed the check that every stream
+locks. The bench now reads the sign itself, and the four-state simulator
+failed a copy of ``locked_acquire`` with ``locked_from_word`` -1 on stream 3
+with ``locked_acquire: stream 3 never locks``, as Verilator does.
+
+Results
+~~~~~~~
+
+We ran ``tb/run_verilator.sh`` (``WORK_DIR=build/tb/verilator``, ``-j 4``)
+on the working tree. The build took 1,098 s and all 23 runs passed in 4.52
+s, ``locked`` in 0.86 s and ``align+locked`` in 0.99 s. ``locked`` now makes
+54,197 checks, against 14,086 before. We ran the same binary again directly
+at 7.518 ns and 6.835 ns, and ``locked`` and ``align+locked`` passed with the
+same lines at both. The four-state list (``make -k -f tools/simulator.mk
+sim``, with ``SIM_DIR=build/tb/four_state`` and, at 6.835 ns,
+``build/tb/four_state146``) passed all 22 runs at both periods, in 8.8 s and
+7.7 s, and its logs of ``locked`` and ``align+locked`` carry the same lines
+as Verilator's, apart from the simulator's own warnings.
+
+The bench prints for the two new cases:
+
+.. code-block:: text
+
+   end_reference: 19997 words compared, 0 differ
+   end_reference: first word at T0+23 (model 23), last at T0+40015 (model 40015)
+   end_reference: over the last 1000 symbols 0 clamps, 0 skips, tracker spread 3488, 0 symbols apart, 999 steps of one symbol; 0 skips, 0.00 expected
+   end_reference: decisions right 997 983 1000 1000, bars 95% of decisions and a tracker spread of 3973
+   end_reference: east streams against the model's decisions over the last 1000 words: shifts 0 0 0 0, matches 1000 1000 1000 1000
+   slow_close: 19994 words compared, 0 differ
+   slow_close: first word at T0+23 (model 23), last at T0+40015 (model 40015)
+   slow_close: over the last 1000 symbols 0 clamps, 0 skips, tracker spread 197, 0 symbols apart, 999 steps of one symbol; 3 skips, 4.90 expected
+   slow_close: decisions right 990 993 987 991, bars 95% of decisions and a tracker spread of 700
+   slow_close: east streams against the model's decisions over the last 1000 words: shifts 0 0 0 0, matches 1000 1000 1000 1000
+
+and for every stream of the four cases a line such as
+``slow_close: stream 3 locked from word 7325, steps other than one symbol
+after it 0 (0 with the streams on one symbol), allowed 1``. The run
+``locked`` ends near edge 110,900, about three quarters of the watchdog of
+150,000 cycles.
+
+Release 2.4
+~~~~~~~~~~~
+
+We built the same bench in Verilator against a copy of the RTL whose phase
+tracker is that of 1eb1a66 (``WORK_DIR=build/tb/verilator_24``, build
+1,270 s). Every other RTL file is the same as in 2.4. We ran
+``+test=align +then=locked`` at 7.518 ns, first on the tree's cases and then
+on those that the generator writes with 2.4's model
+(``+cases=build/tb/cases_24/``, written by a copy of ``model/`` with
+1eb1a66's ``jtr_model.py``). ``align`` passed on both. Because
+``slow_close`` follows a failed ``end_reference``, we played it in the
+four-state simulator from a copy of the bench that leaves ``end_reference``
+out. For the whole run the four-state simulator gave the same lines as
+Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Case
+     - Cases of the tree
+     - Cases of 2.4's model
+   * - ``locked_noise``, ``locked_acquire``
+     - Pass.
+     - Pass.
+   * - ``end_reference``
+     - Fail. 9,596 of 19,997 words differ, from word 10,401 on, where
+       stream 1 stays one symbol behind the model's. At the east port
+       ``shifts 0 -1 0 0``, and ``stream 1 matches 112 of the model's last
+       1000 decisions at best``.
+     - Fail on the lock bars, with every word equal: ``a tracker clamps in
+       the last symbols``, ``trackers 5270 apart in the last symbols, 3973
+       allowed``, ``streams on different symbols``, ``110 of 1000 decisions
+       of stream 1 right`` and ``stream 1 never locks``. The shifts are 0 0
+       0 0.
+   * - ``slow_close``, played without ``end_reference``
+     - Fail. ``19993 east words, model 19994``, and 16,035 words differ from
+       word 3,958 on, where all four streams run one symbol ahead of the
+       model's. The shifts are 0 0 0 0.
+     - Fail, with every word equal: ``stream 1 steps other than one symbol 1
+       times after its lock at word 3958, 0 allowed`` and ``stream 1 steps
+       other than one symbol 1 times after its lock with the four streams on
+       one symbol``.
+
+As with the wide cases, the second set is the one that tells, since there
+only the model's figures can fail the 2.4 loops. The east alignment check
+did not fail them. On the tree's ``slow_close`` it saw no shift either,
+because it pairs the last words of the block and of the model, and all four
+streams had dropped the same symbol. The word count caught it.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+``tb/check_bench.sh`` has 17 new entries. Each spoils a copy of the four
+cases of ``locked`` used by that entry alone, because ``end_reference`` and
+``slow_close`` are played only after the cases before them pass. Every entry
+ended in ``BENCH FAIL`` with its message.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Entry
+     - Fault and message
+   * - ``end_reference_word``, ``slow_close_word``
+     - One digit of word 14,999 of each case. ``end_reference word 14999``
+       and ``slow_close word 14999``
+   * - ``end_reference_apart``, ``slow_close_apart``
+     - ``lock_streams_apart`` 1. ``streams on different symbols``
+   * - ``end_reference_right``, ``slow_close_right``
+     - ``lock_decisions_right`` 949 on stream 1 of ``end_reference`` and on
+       stream 2 of ``slow_close``
+   * - ``end_reference_spread``, ``slow_close_spread``
+     - ``lock_tracker_spread`` 3,974 and 701, one above each bar
+   * - ``end_reference_delays``
+     - ``samples_late`` of ``end_reference`` 1.716, 1.382, 1.716 and 1.716,
+       which allows the trackers 1,880 apart against their 3,488
+   * - ``slow_close_skips``
+     - ``lock_skips`` 2. ``2 skips in the last symbols where the rate offset
+       gives 0.25``
+   * - ``end_reference_east``, ``slow_close_east``
+     - Stream 1 of ``end_reference``'s and stream 3 of ``slow_close``'s
+       expectation delayed by one word. ``shifts 0 1 0 0`` and ``shifts 0 0
+       0 1`` at the east port.
+   * - ``locked_noise_together``, ``locked_acquire_together``,
+       ``end_reference_together``, ``slow_close_together``
+     - ``steps_on_one_symbol`` 1 on stream 2, 1, 1 and 3 of each case.
+       ``stream 2 steps other than one symbol 1 times after its lock with
+       the four streams on one symbol`` and the like
+   * - ``chain_slow_close``
+     - The spoilt word of ``slow_close``, played after ``align``
+
+With the bench of the Results runs (``WORK_DIR=build/tb/verilator``,
+``SELFTEST_DIR=build/tb/selftest``), the whole script caught all 102 entries
+and exited 0 in 96 minutes, most of them for its builds.
+
+Weaknesses
+~~~~~~~~~~
+
+- Each fault is shown by one draw. In ``end_reference`` the moved antenna
+  locks only at word 11,285 of 19,997, and its stream gets 983 of the last
+  1,000 decisions right, the fewest of the eight streams.
+- The antennas of ``end_reference`` lie 0.845 sample apart, so its spread
+  bar allows the trackers 3,973 apart, close to a sample.
+- The seeds were chosen with release 2.4's model. We did not draw other seeds
+  with the current model to see how often its bars hold on these signals.
+- The lock bars and ``steps_on_one_symbol`` judge the model's trace, and the
+  words tie the block to it. The block's own lock flags are not checked.
+- ``end_reference`` is not played when ``locked_noise`` or ``locked_acquire``
+  fails, nor ``slow_close`` when ``end_reference`` fails. The 2.4 results of
+  ``slow_close`` come from a copy of the bench, run in the four-state
+  simulator alone.
+- ``locked`` now plays 108,000 lines, and a longer case would need a larger
+  watchdog.
