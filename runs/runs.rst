@@ -644,3 +644,16 @@ positive. The records named in the last column give the cause and fix.
      - 0
      - 355,022
      - ``release_2.4.rst``
+   * - 4f84e57
+     - all four configurations
+     - whole sign-off (``make signoff SIGNOFF_FLAGS=--record``, clean checkout)
+       of the lower-end loop mend of release 2.5, the top laid out again:
+       SIGNOFF PASS at each, all 18 own checks passed, 7,583 s; ``make
+       handoff`` and ``make compare-manifests`` against 2.4 passed
+     - +0.039, +0.722, +0.242, +0.925
+     - 0
+     - +0.094, +0.091
+     - none
+     - 0
+     - 275,774 and 344,500
+     - ``release_2.5.rst``

@@ -32,19 +32,19 @@ jtr_path_146,wire_length_um,823208
 jtr_top,bench_cycles_per_symbol,2
 jtr_top,bench_decision_to_phase_cycles,10
 jtr_top,bench_sample_to_symbol_cycles,22
-jtr_top,cell_area_um2,355022
+jtr_top,cell_area_um2,344500
 jtr_top,core_area_um2,4.39632e+06
 jtr_top,die_area_um2,4.42597e+06
 jtr_top,excepted_endpoints,24
 jtr_top,exceptions,10
-jtr_top,hold_slack_ns,0.082912
+jtr_top,hold_slack_ns,0.090712
 jtr_top,max_delays_ns,62.554
 jtr_top,period_ns,7.518
-jtr_top,power_mw,123.648
-jtr_top,setup_slack_ns,0.859033
-jtr_top,synth_cells,21530
+jtr_top,power_mw,123.321
+jtr_top,setup_slack_ns,0.925409
+jtr_top,synth_cells,21577
 jtr_top,timed_endpoints,8068
-jtr_top,wire_length_um,1.60898e+06
+jtr_top,wire_length_um,1.64258e+06
 jtr_top_12,bench_cycles_per_symbol,2
 jtr_top_12,bench_decision_to_phase_cycles,10
 jtr_top_12,bench_sample_to_symbol_cycles,22
@@ -80,19 +80,19 @@ jtr_top_13,wire_length_um,1.39231e+06
 jtr_top_146,bench_cycles_per_symbol,2
 jtr_top_146,bench_decision_to_phase_cycles,10
 jtr_top_146,bench_sample_to_symbol_cycles,22
-jtr_top_146,cell_area_um2,355022
+jtr_top_146,cell_area_um2,344500
 jtr_top_146,core_area_um2,4.39632e+06
 jtr_top_146,die_area_um2,4.42597e+06
 jtr_top_146,excepted_endpoints,24
 jtr_top_146,exceptions,10
-jtr_top_146,hold_slack_ns,0.082912
+jtr_top_146,hold_slack_ns,0.090712
 jtr_top_146,max_delays_ns,60.505
 jtr_top_146,period_ns,6.835
-jtr_top_146,power_mw,135.982
-jtr_top_146,setup_slack_ns,0.176033
-jtr_top_146,synth_cells,21530
+jtr_top_146,power_mw,135.622
+jtr_top_146,setup_slack_ns,0.242409
+jtr_top_146,synth_cells,21577
 jtr_top_146,timed_endpoints,8068
-jtr_top_146,wire_length_um,1.60898e+06
+jtr_top_146,wire_length_um,1.64258e+06
 jtr_top_eco1,bench_cycles_per_symbol,2
 jtr_top_eco1,bench_decision_to_phase_cycles,10
 jtr_top_eco1,bench_sample_to_symbol_cycles,22
