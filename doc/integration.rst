@@ -10,14 +10,12 @@ path partitions (``u_path0`` to ``u_path3``) and the four delay-line SRAMs are
 inside it. The behaviour at the ports is specified in *Interface and
 behaviour*, and the routes between the partitions and the top in *Bus plan*.
 
-The sections after the release notes give the figures of release 2.4's
-layouts, those of commit d36128c: the partition's configurations from the
-whole sign-off ``make signoff SIGNOFF_FLAGS=--record`` of a clean checkout of
-1487cd5 with an empty build folder and ``HOME``, whose partition d36128c
-rebuilds byte for byte, and the top's configurations and every own check
-from the run on d36128c that README Status describes, unless another run is
+The sections after the release notes give the figures of release 2.5's
+layouts, those of commit 4f84e57, from the whole sign-off ``make signoff
+SIGNOFF_FLAGS=--record`` of a clean checkout of 4f84e57 with an empty build
+folder and ``HOME`` that README Status describes, unless another run is
 named. Where a sentence names release 2.3's run of record (1e3a317), its
-figure was not read again on 2.4's layouts. Sign-off figures are
+figure was not read again on 2.5's layouts. Sign-off figures are
 those of the four configurations of the run of record, at 146.3 MHz with the
 133 MHz figure beside it where the two differ. Flat, clock, boundary and spare-cell figures come from the own checks
 that the same run made on the same layouts (``make flat-timing`` at both
@@ -27,6 +25,49 @@ top DEF (``build/jtr_top/final.def``) and the partition's abstract
 (``build/jtr_path/views/jtr_path.lef``) of that build. A figure that the run
 did not give is marked as release 2.0's. The release sections say what each
 release changed for the chip.
+
+Release 2.5
+-----------
+
+Release 2.5 mends two faults of the timing loops at the lower end of the
+phase tracker's range. Under 2.4 an antenna that had not locked and that the
+end stopped on the reference's symbol, while a locked antenna lay at zero or
+above, was never moved, and its stream reached the east port a symbol off
+the others for good; and with a slow transmitter a push count left from
+earlier pushes lifted all four antennas once as the first of them locked, so
+a stream that had just locked dropped a symbol. Only the top was laid out
+again; the partition's layout, abstract, views and netlist are 2.2's. For the
+chip:
+
+- ports, pin shapes, pin positions and pin order, the outline, the four
+  partition placements, the SRAM places, the port budgets, the grades and
+  the register map with every reset value are those of 2.4
+  (``make check-floorplan-1.3``);
+- the lower end stops an antenna on its push count only while the antenna
+  lies at the end, and rule 3 moves an antenna that has not locked and that
+  the end stops up one symbol also when a locked antenna lies at zero or
+  above (*Interface and behaviour*, section *Processing*, Phase tracker). In
+  the reference model's trials no stream with its lock flag set stepped
+  while the four lay on one symbol with none at the lower end, in any of 490
+  signals, and every kind settled as under 2.4 or better
+  (``runs/loop_trials_2.5.rst``). An antenna that the end moves can still
+  wander for thousands of symbols before it locks;
+- latencies, throughput and the AXI behaviour are those of 2.4. Sign-off's
+  bench gave 22 cycles from sample to symbol and 10 from decision to phase
+  at both grades;
+- the top has the same 1,387 registers and 21,226 logic cells. Its mean
+  clock arrival on ``clk`` is 1.551 ns at the slow corner in sign-off (1.621
+  ns in 2.4), 1.030 ns typical and 0.731 ns fast, and on ``aclk`` 1.374,
+  0.928 and 0.658 ns (Clocks). The interface skew is at most 46 ps at the
+  slow corner and 26 ps at the fast one, flat;
+- only the top was laid out again, so its GDS layers, abstract, netlist,
+  SPEFs, resolved SDCs and flat timing reports change. ``make handoff``
+  built the 33 files of ``runs/handoff_manifest_2.5.txt`` and ``make
+  compare-manifests`` passed against ``runs/handoff_manifest_2.4.txt`` with
+  the partition's eleven files and the top's two constraint files the same
+  byte for byte;
+- the routed top is proved equal to the RTL at its outputs and at the
+  partitions' and SRAMs' pins with free registers, as in 2.4.
 
 Release 2.4
 -----------
@@ -516,7 +557,7 @@ resolved SDC of the mode. The partition's abstract and timing views are needed
 only to place or time the top with the partitions as macros. Against flat
 timing the views are at most 2.5 ps optimistic on every bus but two
 (``make check-views``). On the west samples and the scan inputs they are up
-to 88.0 ps optimistic in setup at the slow corner and 34.9 ps at the fast
+to 88.7 ps optimistic in setup at the slow corner and 35.7 ps at the fast
 corner, within the 100 ps that the check allows these two buses. With the
 views the port budgets' reference register is taken over the top's registers,
 flat over every register. The views' clock pins agree with flat timing to
@@ -663,22 +704,22 @@ chip's grid up to the block's straps comes on top of these figures.
      - Together
    * - ``VDD``, 146.3 MHz
      - 0.051% (0.608 mV)
-     - 0.079% (0.952 mV)
-     - 0.125%
+     - 0.064% (0.771 mV)
+     - 0.115%
    * - ``VSS``, 146.3 MHz
      - 0.048% (0.571 mV)
-     - 0.071% (0.853 mV)
-     - 0.108%
+     - 0.065% (0.780 mV)
+     - 0.113%
    * - ``VDD``, 133 MHz
      - 0.046% (0.553 mV)
-     - 0.067% (0.803 mV)
-     - 0.113%
+     - 0.058% (0.701 mV)
+     - 0.104%
    * - ``VSS``, 133 MHz
      - 0.043% (0.519 mV)
-     - 0.055% (0.654 mV)
-     - 0.098%
+     - 0.059% (0.709 mV)
+     - 0.102%
 
-The block takes 136.0 mW at 146.3 MHz and 123.6 mW at 133 MHz, at the typical
+The block takes 135.6 mW at 146.3 MHz and 123.3 mW at 133 MHz, at the typical
 corner on the testbench's ``workload`` run at the grade's period, of which each
 partition takes 27.3 mW and 24.8 mW (sign-off ``power`` of each level).
 
@@ -705,20 +746,20 @@ registers that face the block.
      - Fast
      - Run
    * - ``clk``
-     - 1.621 ns
-     - 1.064 ns
-     - 0.751 ns
+     - 1.551 ns
+     - 1.030 ns
+     - 0.731 ns
      - sign-off ``clocks``, both grades
    * - ``aclk``
-     - 1.437 ns
-     - 0.958 ns
-     - 0.672 ns
+     - 1.374 ns
+     - 0.928 ns
+     - 0.658 ns
      - as above
 
-At the slow corner the registers on port paths lie within 0.063 ns of the mean
+At the slow corner the registers on port paths lie within 0.053 ns of the mean
 on ``clk`` and within 0.004 ns on ``aclk`` (same check). Flat, the mean over
-the top's registers and SRAM clock pins alone is 1.552 ns at the slow corner
-and 0.634 ns at the fast corner (``make clock-figures``).
+the top's registers and SRAM clock pins alone is 1.547 ns at the slow corner
+and 0.629 ns at the fast corner (``make clock-figures``).
 
 ``aclk`` is made by one latch-based clock gate (``u_aclk_gate``) from ``clk``
 and ``aclk_en``. The gate passes the high phase of ``clk`` in every second
@@ -858,9 +899,11 @@ the chip flow reads it as plain SDC without that procedure. ``make handoff``
 writes it from the routed top with the partitions' timing views and the slow
 corner's parasitics (``scripts/write_handoff_sdc.tcl``). The reference
 registers are therefore the top's own registers nearest the mean clock arrival
-at the slow corner. In release 2.4 they are ``u_deskew.read_addr[26]`` on
-``clk`` and ``u_axi_slave.req_wdata[3]`` on ``aclk`` in the function mode at
-both grades, and ``u_regfile.kp[23]`` in the shift mode (in 2.3
+at the slow corner. In release 2.5 they are ``u_loop_filter.step[41]`` on
+``clk`` and ``u_axi_slave.take_write`` on ``aclk`` in the function mode at
+both grades, and ``u_regfile.ack_rdata[31]`` in the shift mode (in 2.4
+``u_deskew.read_addr[26]``, ``u_axi_slave.req_wdata[3]`` and
+``u_regfile.kp[23]``, in 2.3
 ``u_decouple.pair[0][1][24]``, ``u_axi_slave.s_axi_rdata[28]`` and
 ``u_regfile.dmat[90]``, in 2.2
 ``u_loop_filter.step[17]``, ``u_axi_slave.s_axi_rdata[19]`` and
@@ -947,11 +990,11 @@ west samples, and 4.5 ns on the inputs that come from registers of the top or
 of another partition (resets, exchange, phase update, configuration), each
 against its own mean clock arrival. Between two partitions that leaves the top
 2.945 ns at 146.3 MHz and 2.262 ns at 133 MHz for the exchange route and the
-skew (*Plan*, Partition budget). The longest exchange route takes 1.166 ns at
-the slow corner (``u_path3`` to ``u_path0``). Flat timing across
+skew (*Plan*, Partition budget). The longest exchange route takes 1.010 ns at
+the slow corner (``u_path0`` to ``u_path3``). Flat timing across
 both levels met every limit. In the function mode the worst flat slack at any
-placement's ports is +1.818 ns in setup at 146.3 MHz (the west samples of
-``u_path3``) and +0.153 ns in hold (the west samples of ``u_path2``). ``make
+placement's ports is +1.466 ns in setup at 146.3 MHz (the configuration read
+of ``u_path3``) and +0.158 ns in hold (the west samples of ``u_path2``). ``make
 boundary-record`` gives every bus of every placement in both modes at both
 grades.
 
@@ -965,16 +1008,16 @@ grades.
      - +0.125 ns
      - +0.808 ns
    * - Hold, function mode, fast
-     - +0.070 ns
-     - +0.070 ns
+     - +0.063 ns
+     - +0.063 ns
    * - Setup, shift, slow
-     - +27.595 ns
-     - +27.595 ns
+     - +27.170 ns
+     - +27.170 ns
    * - Hold, shift, fast
-     - +0.067 ns
-     - +0.067 ns
+     - +0.063 ns
+     - +0.063 ns
    * - Skew at the partition interfaces, limit 100 ps
-     - 43, 43, 43 and 51 ps (slow), 25, 26, 28 and 26 ps (fast)
+     - 44, 46, 46 and 42 ps (slow), 26 ps at each (fast)
      - the same
 
 Test
@@ -1009,7 +1052,7 @@ at ``scan_out[2p+c]``. Shift needs ``scan_en`` and ``test_mode`` high and
 The lengths are read from the chain reports of the build of the run of record,
 and the shift simulation of the routed netlists (``make scan-sim``) shifted a
 pattern through every chain of both levels in that run. Flat timing in shift
-mode has +27.595 ns of setup and +0.067 ns of hold slack.
+mode has +27.170 ns of setup and +0.063 ns of hold slack.
 
 ``test_mode`` holds ``rst_n``, ``s_axi_aresetn`` and the datapath reset
 inactive inside the block, since they act as asynchronous resets of scan flops.
@@ -1118,21 +1161,21 @@ registers, on average, than the rest of the top. In the run of record it gave:
      - Clusters within 200 um, mean
    * - Register file and AXI slave
      - 507
-     - 3.29
+     - 3.87
    * - Loop filters and phase tracker
      - 446
-     - 3.34
+     - 3.77
    * - Deskew and framer
      - 173
-     - 3.70
+     - 3.75
    * - Rest of the top
      - 261
-     - 2.72
+     - 3.00
 
-There are 578 spare cells, 2.12% of the top's 27,252 cells, all 34 clusters
-are complete, the farthest register lies 183.0 um from a complete cluster, and
+There are 578 spare cells, 2.13% of the top's 27,117 cells, all 34 clusters
+are complete, the farthest register lies 181.5 um from a complete cluster, and
 each of the 261 loop filter registers has at least three complete clusters
-within 200 um. No spare cell is in use in release 2.4.
+within 200 um. No spare cell is in use in release 2.5.
 
 Known limits and open points
 ----------------------------
@@ -1143,9 +1186,9 @@ Known limits and open points
   the block flat.
 - The resolved SDC fixes the reference registers picked at the slow corner
   (Timing). Sign-off picks one afresh at each corner from its own extraction.
-  The top's port registers on ``clk`` lie within 0.063 ns of the mean arrival
-  at the slow corner and 0.053 ns at the fast corner (sign-off ``clocks``).
-  The offset of the 2.4 references from sign-off's
+  The top's port registers on ``clk`` lie within 0.053 ns of the mean arrival
+  at the slow corner and 0.033 ns at the fast corner (sign-off ``clocks``).
+  The offset of the 2.5 references from sign-off's
   picks at each corner was not measured, so the chip's port slacks with the
   resolved SDC can differ from sign-off's by that offset.
 - The sign-off times two modes, functional and shift. Capture with
@@ -1157,13 +1200,13 @@ Known limits and open points
   Without one a loop can wander for thousands of symbols before it locks,
   and the stream of an antenna that has not locked can drop or repeat
   symbols. At 500 ppm the model's loops locked 37 of 40 trial signals within
-  8,000 cycles (``runs/loop_trials_2.4.rst``). The chip's software programs
+  8,000 cycles (``runs/loop_trials_2.5.rst``). The chip's software programs
   the history offsets for the integer alignment between antennas.
 - With ``KP`` 1000 and the project's mixing channel at 32 dB the error level
   of a locked loop lies near the threshold, and the flags of some antennas
   came and went in the bench cases (``workload``: antenna 3 locked for 24% of
   the second half).
-- The partition's timing views are up to 88.0 ps optimistic in setup on the
+- The partition's timing views are up to 88.7 ps optimistic in setup on the
   west samples and the scan inputs against flat timing (Delivery), so the
   chip times the block flat.
 - The bench does not reach the loop filter's saturation of the step or of
